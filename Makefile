@@ -22,7 +22,7 @@ SIM_LIBS   := $(filter-out %_tb.sv,$(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)
 
 NEXTPNR      := timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --package $(PACKAGE)
 PLACEMENT    := flow/shell_placement.txt
-FLOW_SCRIPTS := flow/read_rtl.tcl flow/synth.tcl flow/synth_shell.tcl flow/settings.mk Makefile
+FLOW_SCRIPTS := flow/read_rtl.tcl flow/map_ecp5.tcl flow/synth.tcl flow/synth_shell.tcl flow/settings.mk Makefile
 
 ifeq ($(filter $(IMAGE),$(IMAGES)),)
 $(error IMAGE must be one of $(IMAGES))
@@ -70,13 +70,13 @@ lint: files-check
 # Synthesis
 # -----------------------------------------------------------------------------
 shell: tables | $(SHELL_DIR)
-	FILES=$(FILES) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" OUTPUT=$(SHELL_JSON) \
+	FILES=$(FILES) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) OUTPUT=$(SHELL_JSON) \
 	$(STAMP) --stamp $(SHELL_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) \
 	    --tool yosys --output $(SHELL_JSON) -- \
 	    sh -c 'yosys -c flow/synth_shell.tcl -l $(SHELL_DIR)/synth.log > /dev/null'
 
 synth: shell | $(IMAGE_DIR)
-	FILES=$(FILES) TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" IMAGE=$(IMAGE) \
+	FILES=$(FILES) TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) \
 	EXTRA_GROUPS=$(EXTRA_GROUPS) SHELL_JSON=$(SHELL_JSON) OUTPUT=$(IMAGE_DIR)/synth.json \
 	$(STAMP) --stamp $(IMAGE_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) $(SHELL_JSON) $(TABLES) \
 	    --tool yosys --output $(IMAGE_DIR)/synth.json -- \
@@ -142,9 +142,8 @@ OOC_DIR := $(BUILD)/ooc/$(UNIT)
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_DIR)
-	yosys -q -l $(OOC_DIR)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-	    read_slang -f $(FILES) --top $(UNIT); hierarchy -top $(UNIT); \
-	    synth_ecp5 $(SYNTH_OPTS) -top $(UNIT); write_json $(OOC_DIR)/synth.json"
+	FILES=$(FILES) UNIT=$(UNIT) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) OUTPUT=$(OOC_DIR)/synth.json \
+	    yosys -q -c flow/synth_ooc.tcl -l $(OOC_DIR)/synth.log
 	$(NEXTPNR) --json $(OOC_DIR)/synth.json --out-of-context --freq $(OOC_FREQ) \
 	    --placer $(PLACER) --seed $(SEED) --report $(OOC_DIR)/report.json -l $(OOC_DIR)/pnr.log -q
 	$(PYTHON) scripts/pnr_check.py --min-freq $(OOC_FREQ) --report $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log

@@ -17,6 +17,7 @@ TOP          := tsf_top
 SHELL_TOP    := tsf_shell
 SHELL_PREFIX := shell.
 SYNTH_OPTS   := -nowidelut
+RESET_FLOOR  := 512
 
 # -----------------------------------------------------------------------------
 # Place and route
@@ -25,7 +26,7 @@ PLACER       := static
 SEED         := 1
 OTHER_SEEDS  := 2 3 4
 PNR_TIMEOUT  := 7200
-CORE_REGION  := 14 13 124 93
+CORE_REGION  :=
 
 # -----------------------------------------------------------------------------
 # Out of context

@@ -5,7 +5,7 @@
 import os
 
 placement_path = os.environ["SHELL_PLACEMENT"]
-core_region = [int(value) for value in os.environ["CORE_REGION"].split()]
+core_region = [int(value) for value in os.environ.get("CORE_REGION", "").split()]
 logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # committed placement
@@ -44,8 +44,9 @@ def packer_key(name):
     return None
 
 
-# lock shell, fence core
-ctx.createRectangularRegion("core", *core_region)
+# lock shell, fence core if a region is set
+if core_region:
+    ctx.createRectangularRegion("core", *core_region)
 locked = set()
 for name, cell in ctx.cells:
     key = name if name.startswith(prefix) else packer_key(name) if name.startswith("$nextpnr_") else None
@@ -54,10 +55,10 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"shell cell {name} ({key}) has no committed BEL")
         cell.setAttr("BEL", placement[key])
         locked.add(key)
-    elif cell.type in logic_types:
+    elif core_region and cell.type in logic_types:
         ctx.constrainCellToRegion(name, "core")
 
 missing = sorted(set(placement) - locked)
 if missing:
     raise RuntimeError(f"{len(missing)} committed shell cells not in the design, first {missing[0]}")
-print(f"shell_lock: {len(locked)} shell cells locked, core region {core_region}")
+print(f"shell_lock: {len(locked)} shell cells locked, core region {core_region or 'none'}")

@@ -11,6 +11,7 @@ set opts   $::env(SYNTH_OPTS)
 set image  $::env(IMAGE)
 set extra  $::env(EXTRA_GROUPS)
 set output $::env(OUTPUT)
+set floor  $::env(RESET_FLOOR)
 
 # elaborate with the shell as a black box
 source flow/read_rtl.tcl
@@ -23,7 +24,8 @@ setattr -set keep 1 w:*_replica %ci1
 # as a parameter, which abc9 then rejects.
 setparam -unset l t:$shell
 hierarchy -top $top
-synth_ecp5 {*}$opts -top $top
+source flow/map_ecp5.tcl
+map_ecp5 $top $opts $floor
 
 # merge the out-of-context shell
 # The shell is flattened in without any later optimization, so its cells keep
