@@ -404,10 +404,13 @@ module tsf_sram
   assign play_step    = tick_active && !run_record && tick_cycle >= 4'd2 && play_slice < slices;
   assign playback_pop = play_read;
 
-  always_comb begin
-    slice_word = '0;
+  // The record vector holds still from cycle 0 to the tick edge, so slice j
+  // is taken one cycle early, in cycle j, to keep the cycle decode off the
+  // packing path.
+  always_ff @(posedge clk) begin
+    slice_word <= '0;
     for (int j = 0; j < VECTOR_WORDS; j++)
-      if (record_slice == 4'(j)) slice_word = record_vector[WORD * j +: WORD];
+      if (tick_cycle == 4'(j)) slice_word <= record_vector[WORD * j +: WORD];
   end
 
   assign rotate_in = run_record ? slice_word : playback_read_data;
