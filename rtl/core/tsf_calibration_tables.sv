@@ -193,11 +193,13 @@ module tsf_calibration_tables
   // ---------------------------------------------------------------------------
   // Read return
   // ---------------------------------------------------------------------------
-  // Unaddressed blocks are zeroed, four groups of eight are merged, then the
+  // Unaddressed blocks are zeroed in the merge of four groups of eight, then the
   // word is turned into the engine's relative first and last half ticks:
   // first = 10 + 2 offset - t0 - delta_t, last = 10 + 2 offset - t0 + delta_t.
   logic [4:0]        select_a, select_b;
-  logic [BLOCKS-1:0] addressed_a, addressed_b;
+  logic [BLOCKS-1:0] addressed_a, addressed_b, hit_a, hit_b;
+  logic [8:0]        held_a [BLOCKS];
+  logic [8:0]        held_b [BLOCKS];
   logic [8:0]        gated_a [BLOCKS];
   logic [8:0]        gated_b [BLOCKS];
   logic [8:0]        group_a [4];
@@ -221,6 +223,12 @@ module tsf_calibration_tables
     return {meta[3:2], word[8:5], first, last};
   endfunction
 
+  always_comb
+    for (int block = 0; block < BLOCKS; block++) begin
+      gated_a[block] = hit_a[block] ? held_a[block] : '0;
+      gated_b[block] = hit_b[block] ? held_b[block] : '0;
+    end
+
   always_ff @(posedge clk) begin
     for (int stage = 3; stage <= 7; stage++) begin
       meta_a[stage] <= meta_a[stage - 1];
@@ -232,8 +240,10 @@ module tsf_calibration_tables
     for (int block = 0; block < BLOCKS; block++) begin
       addressed_a[block] <= select_a == 5'(block);
       addressed_b[block] <= select_b == 5'(block);
-      gated_a[block]     <= addressed_a[block] ? data_a[block] : '0;
-      gated_b[block]     <= addressed_b[block] ? data_b[block] : '0;
+      hit_a[block]       <= addressed_a[block];
+      hit_b[block]       <= addressed_b[block];
+      held_a[block]      <= data_a[block];
+      held_b[block]      <= data_b[block];
     end
     for (int group = 0; group < 4; group++) begin
       group_a[group] <= merge_group(gated_a, group);

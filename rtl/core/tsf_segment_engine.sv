@@ -72,8 +72,17 @@ module tsf_segment_engine
 
   // A late slot samples in the first cycles of the next tick, when the
   // pattern input already shows P(S + 1) and the held copy holds P(S).
-  always_ff @(posedge clk)
-    weight_request <= weight_sample ? (LATE_SLOT ? pattern_held : pattern) : '0;
+  // The strobe gates the request after the register, because a sync reset of
+  // a few flip-flops costs the engine whole tiles (one LSR net per tile).
+  pattern_t weight_pattern_q;
+  logic     weight_valid_q;
+
+  always_ff @(posedge clk) begin
+    weight_pattern_q <= LATE_SLOT ? pattern_held : pattern;
+    weight_valid_q   <= weight_sample;
+  end
+
+  assign weight_request = weight_valid_q ? weight_pattern_q : '0;
 
   always_ff @(posedge clk)
     if (weight_capture)
@@ -155,8 +164,15 @@ module tsf_segment_engine
     if (request_load && closing_held)
       request <= {best_weight, best_offset, best_pattern};
 
-  always_ff @(posedge clk)
-    calibration_request <= calibration_sample ? request : '0;
+  logic [19:0] calibration_word_q;
+  logic        calibration_valid_q;
+
+  always_ff @(posedge clk) begin
+    calibration_word_q  <= request;
+    calibration_valid_q <= calibration_sample;
+  end
+
+  assign calibration_request = calibration_valid_q ? calibration_word_q : '0;
 
   always_ff @(posedge clk)
     if (calibration_capture)

@@ -171,10 +171,12 @@ module tsf_weight_tables
   // ---------------------------------------------------------------------------
   // Read return
   // ---------------------------------------------------------------------------
-  // Every block's output register is zeroed unless that block was addressed,
-  // and the padding stages fix the return at LATENCY edges after the slot.
+  // Blocks that were not addressed are zeroed in the merge, and the padding
+  // stages fix the return at LATENCY edges after the slot.
   logic [2:0]        select_a, select_b;
-  logic [BLOCKS-1:0] addressed_a, addressed_b;
+  logic [BLOCKS-1:0] addressed_a, addressed_b, hit_a, hit_b;
+  weight_t           held_a [BLOCKS];
+  weight_t           held_b [BLOCKS];
   weight_t           gated_a [BLOCKS];
   weight_t           gated_b [BLOCKS];
   weight_t           return_pipe_a [RETURN_STAGES];
@@ -186,14 +188,22 @@ module tsf_weight_tables
       merge_blocks |= words[block];
   endfunction
 
+  always_comb
+    for (int block = 0; block < BLOCKS; block++) begin
+      gated_a[block] = hit_a[block] ? held_a[block] : '0;
+      gated_b[block] = hit_b[block] ? held_b[block] : '0;
+    end
+
   always_ff @(posedge clk) begin
     select_a <= address_a[15:13];
     select_b <= address_b[15:13];
     for (int block = 0; block < BLOCKS; block++) begin
       addressed_a[block] <= select_a == 3'(block);
       addressed_b[block] <= select_b == 3'(block);
-      gated_a[block]     <= addressed_a[block] ? data_a[block] : '0;
-      gated_b[block]     <= addressed_b[block] ? data_b[block] : '0;
+      hit_a[block]       <= addressed_a[block];
+      hit_b[block]       <= addressed_b[block];
+      held_a[block]      <= data_a[block];
+      held_b[block]      <= data_b[block];
     end
     return_pipe_a[0] <= merge_blocks(gated_a);
     return_pipe_b[0] <= merge_blocks(gated_b);
