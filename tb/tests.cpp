@@ -88,7 +88,8 @@ tsf::GeneratorSettings traffic_settings(const Run &run, int64_t ticks, uint64_t 
     return generator;
 }
 
-std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generated = true) {
+std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generated = true,
+                              bool reset_return_delay = false) {
     auto run = std::make_unique<Run>();
     run->settings.config.image = options.image;
     run->settings.seed         = seed;
@@ -98,7 +99,7 @@ std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generat
     // the reset value and settle after it.
     // The netlist has no hook, so it settles after the reset value as well.
     if (options.long_mode || options.gate) run->settings.settle_ticks = 7800;
-    else                   run->settings.return_windows = 8;
+    else if (!reset_return_delay)          run->settings.return_windows = 8;
     if (options.settle > 0) run->settings.settle_ticks = options.settle;
     ModelDevice *stand_in = nullptr;
     if (options.stand_in) {
@@ -172,6 +173,13 @@ bool finish(Run &run, const std::string &name, std::function<bool(Bench &)> chec
 bool test_traffic() {
     auto run = make_run(101, options.gate ? 200 : scaled(500, 20000));
     return finish(*run, "traffic", nullptr, "");
+}
+
+// The monitor keeps its reset return delay of 512 windows, so every tick up
+// to about 7,100 would be flagged if PLL UL started on a link substitute.
+bool test_startup() {
+    auto run = make_run(111, scaled(500, 5000), true, true);
+    return finish(*run, "startup", nullptr, "return delay at its reset value");
 }
 
 bool test_stop(int64_t stop_ticks, const char *name) {
@@ -270,6 +278,7 @@ struct TestEntry {
 std::vector<TestEntry> all_tests() {
     return {
         {"traffic",    test_traffic},
+        {"startup",    test_startup},
         {"r2_stop40",  [] { return test_stop(40, "r2_stop40"); }},
         {"r2_stop600", [] { return test_stop(600, "r2_stop600"); }},
         {"r5_phase",   test_reference_phase},

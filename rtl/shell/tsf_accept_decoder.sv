@@ -47,6 +47,10 @@ module tsf_accept_decoder
     return {crc[6:0], 1'b0} ^ (feedback ? FRAME_CRC_POLY : 8'd0);
   endfunction
 
+  // decoder tick, realigned to the marks
+  logic [4:0]  phase_q;
+  logic [15:0] mark_tick_q;
+
   // ---------------------------------------------------------------------------
   // Pulse widths
   // ---------------------------------------------------------------------------
@@ -54,8 +58,10 @@ module tsf_accept_decoder
   logic       level_q;
   logic [3:0] high_count_q;
   logic [4:0] since_rise_q;
-  logic       edge_seen_q;
-  logic [4:0] rise_phase_q;
+  logic        edge_seen_q;
+  logic [4:0]  rise_phase_q;
+  logic [15:0] rise_tick_q;
+  logic [4:0]  rise_age_q;
 
   logic       level_d;
   logic [3:0] high_count_d;
@@ -106,6 +112,8 @@ module tsf_accept_decoder
       since_rise_q <= '1;
       edge_seen_q  <= 1'b0;
       rise_phase_q <= '0;
+      rise_tick_q  <= '0;
+      rise_age_q   <= '1;
     end else begin
       samples_q    <= ref_samples;
       level_q      <= level_d;
@@ -113,7 +121,12 @@ module tsf_accept_decoder
       since_rise_q <= since_rise_d;
       if (rise_d)              edge_seen_q <= 1'b1;
       else if (missing_edge_d) edge_seen_q <= 1'b0;
-      if (rise_d) rise_phase_q <= tick_phase;
+      if (rise_d) begin
+        rise_phase_q <= phase_q;
+        rise_tick_q  <= mark_tick_q;
+      end
+      if (rise_d)                rise_age_q <= 5'd1;
+      else if (rise_age_q != '1) rise_age_q <= rise_age_q + 5'd1;
     end
   end
 
@@ -213,7 +226,7 @@ module tsf_accept_decoder
           if (slot_q == 2'd1) begin
             if (symbol_q == SYMBOL_ONE) begin
               accept         <= 1'b1;
-              accept_tick    <= tick_number;
+              accept_tick    <= mark_tick_q;
               accept_event   <= event_count_q;
               event_count_q  <= event_count_q + 24'd1;
               word_accepts_q <= word_accepts_q + 6'd1;
@@ -236,11 +249,10 @@ module tsf_accept_decoder
   end
 
   // ---------------------------------------------------------------------------
-  // Local tick
+  // Decoder tick
   // ---------------------------------------------------------------------------
   // A mark within one tx cycle of its expected phase leaves the count alone,
   // so that a reference edge sitting on a sample boundary cannot move the tick.
-  logic [4:0]  phase_q;
   logic        locked_q;
   logic        reload_q;
   logic [15:0] reload_value_q;
@@ -249,6 +261,7 @@ module tsf_accept_decoder
   logic        realign;
   logic [4:0]  phase_advanced;
   logic [4:0]  phase_d;
+  logic [15:0] mark_next;
 
   // The mark offset is registered from rise_phase_q together with the symbol,
   // so it belongs to the same pulse. Computing it after the symbol register
@@ -259,21 +272,26 @@ module tsf_accept_decoder
     return offset <= 1 || offset == LINK_CYCLES_PER_TICK - 1;
   endfunction
 
-  logic [4:0] mark_offset_q;
-  logic       mark_in_place_q;
-  logic [4:0] rise_offset;
+  logic [4:0]  mark_offset_q;
+  logic        mark_in_place_q;
+  logic [15:0] mark_number_q;
+  logic [4:0]  rise_offset;
 
   assign rise_offset = rise_phase_q >= 5'(MARK_PHASE)
                      ? rise_phase_q - 5'(MARK_PHASE)
                      : rise_phase_q + 5'(LINK_CYCLES_PER_TICK - MARK_PHASE);
 
+  // A mark opens the tick after the one its edge fell in, unless the edge
+  // came so late that the count had already passed the boundary.
   always_ff @(posedge clock) begin
     if (reset) begin
       mark_offset_q   <= 5'(RESET_OFFSET);
       mark_in_place_q <= in_place(RESET_OFFSET);
+      mark_number_q   <= '0;
     end else begin
       mark_offset_q   <= rise_offset;
       mark_in_place_q <= in_place(int'(rise_offset));
+      mark_number_q   <= rise_tick_q + 16'(rise_phase_q >= 5'(MARK_PHASE - LINK_CYCLES_PER_TICK / 2));
     end
   end
 
@@ -289,10 +307,22 @@ module tsf_accept_decoder
       phase_d = phase_advanced;
   end
 
+  assign mark_next = reload_q ? reload_value_q : mark_tick_q + 16'd1;
+
+  // A realign can jump over phase 0 or pass it twice, so the number is set
+  // from the mark, not counted. Landing just before the mark's tick starts
+  // leaves the reload to that start. Whether phase_d lands in the first half
+  // of a tick follows from the age of the mark's edge alone, which keeps the
+  // realign subtraction out of this path.
+  localparam int EARLY_AGE = LINK_CYCLES_PER_TICK - MARK_PHASE - 1;
+
+  logic landing_early;
+  assign landing_early = rise_age_q >= 5'(EARLY_AGE) && rise_age_q < 5'(EARLY_AGE + LINK_CYCLES_PER_TICK / 2);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       phase_q        <= '0;
-      tick_number    <= '0;
+      mark_tick_q    <= '0;
       locked_q       <= 1'b0;
       reload_q       <= 1'b0;
       reload_value_q <= '0;
@@ -302,8 +332,13 @@ module tsf_accept_decoder
 
       if (realign) locked_q <= 1'b1;
 
-      if (phase_d == 5'd0) begin
-        tick_number <= next_tick_number;
+      if (realign && !landing_early) begin
+        mark_tick_q <= mark_number_q - 16'd1;
+      end else if (realign) begin
+        mark_tick_q <= reload_q ? reload_value_q : mark_number_q;
+        reload_q    <= 1'b0;
+      end else if (phase_d == 5'd0) begin
+        mark_tick_q <= mark_next;
         reload_q    <= 1'b0;
       end
 
@@ -317,10 +352,77 @@ module tsf_accept_decoder
     end
   end
 
-  assign tick_phase       = phase_q;
-  assign next_tick_number = reload_q ? reload_value_q : tick_number + 16'd1;
-  assign tick_confirmed   = confirmed_q;
-  assign phase_locked     = locked_q;
+  assign tick_confirmed = confirmed_q;
+  assign phase_locked   = locked_q;
+
+  // ---------------------------------------------------------------------------
+  // Local tick
+  // ---------------------------------------------------------------------------
+  // The output lanes and the core run on this count. It takes the decoder
+  // phase at the first lock and whenever the two drift more than one
+  // reference period apart, and otherwise never jumps, because a jump cuts a
+  // frame on the output lanes and gives the core a short tick. Each local
+  // tick takes the number of the decoder tick whose start lies nearest.
+  localparam int TOLERANCE   = PERIOD / 2;    // one reference period in tx cycles
+  localparam int LATCH_FIRST = LINK_CYCLES_PER_TICK / 2;
+  localparam int LATCH_LAST  = 16;
+
+  logic [4:0]  local_phase_q;
+  logic [15:0] local_next_q;
+  logic [4:0]  local_offset_q;
+  logic [1:0]  realigned_q;
+  logic [1:0]  first_lock_q;
+
+  logic        follow;
+  logic [4:0]  local_phase_d;
+  logic        latch;
+  logic        decoder_started;
+
+  // The offset is registered, so a follow comes two cycles after the realign,
+  // when the decoder advances normally.
+  assign follow = realigned_q[1] && (first_lock_q[1] || (local_offset_q > 5'(TOLERANCE)
+                                     && local_offset_q < 5'(LINK_CYCLES_PER_TICK - TOLERANCE)));
+
+  always_comb begin
+    if (follow)
+      local_phase_d = phase_advanced;
+    else
+      local_phase_d = local_phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : local_phase_q + 5'd1;
+  end
+
+  // Latched by phase 16 for the reads in phase 17. The nearest decoder start
+  // is the current one only when it lies more than half a tick before the
+  // coming local start.
+  assign latch           = local_phase_q >= 5'(LATCH_FIRST) && local_phase_q <= 5'(LATCH_LAST);
+  assign decoder_started = phase_q + 5'(LINK_CYCLES_PER_TICK / 2) < local_phase_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      local_phase_q  <= '0;
+      tick_number    <= '0;
+      local_next_q   <= 16'd1;
+      local_offset_q <= '0;
+      realigned_q    <= '0;
+      first_lock_q   <= '0;
+    end else begin
+      realigned_q    <= {realigned_q[0], realign};
+      first_lock_q   <= {first_lock_q[0], realign && !locked_q};
+      local_phase_q  <= local_phase_d;
+      local_offset_q <= phase_q >= local_phase_q
+                      ? phase_q - local_phase_q
+                      : phase_q + 5'(LINK_CYCLES_PER_TICK) - local_phase_q;
+
+      if (follow)
+        tick_number <= phase_advanced == 5'd0 ? mark_next : mark_tick_q;
+      else if (local_phase_d == 5'd0)
+        tick_number <= local_next_q;
+
+      if (latch) local_next_q <= decoder_started ? mark_tick_q : mark_next;
+    end
+  end
+
+  assign tick_phase       = local_phase_q;
+  assign next_tick_number = local_next_q;
 
   // ---------------------------------------------------------------------------
   // Command channel and status

@@ -11,6 +11,8 @@ module tsf_reference_monitor
   parameter int          REFERENCE_MINIMUM    = 45,
   parameter int          LINK_MINIMUM         = 235,
   parameter int          SWITCH_HOLD_WINDOWS  = 64,
+  // assumed PLL lock-in time of 15 ms, rounded up in windows
+  parameter int          LOCK_WAIT_WINDOWS    = 8192,
   parameter logic [15:0] RETURN_DELAY_DEFAULT = 16'd512
 ) (
   input  logic                                 clock,
@@ -56,11 +58,42 @@ module tsf_reference_monitor
   assign window_end = window_q == '1;
 
   // ---------------------------------------------------------------------------
+  // Reference judgement after PLL UL lock
+  // ---------------------------------------------------------------------------
+  // The reference edges are counted on the tx clock, which runs only once PLL
+  // UL has locked after its reset. The reference is therefore judged from the
+  // window after the first one in which PLL UL stayed locked throughout. A
+  // reference too poor for PLL UL to lock on is judged after the lock wait.
+  logic        lock_host;
+  logic        lock_window_q;
+  logic        judged_q;
+  logic [15:0] live_windows_q;
+
+  tsf_bit_sync #(.STAGES(2)) lock_sync (
+    .clock (clock),
+    .in    (pll_ul_lock),
+    .out   (lock_host)
+  );
+
+  always_ff @(posedge clock) begin
+    if (board_reset) begin
+      lock_window_q <= 1'b0;
+      judged_q      <= 1'b0;
+    end else begin
+      if (window_end)      lock_window_q <= lock_host;
+      else if (!lock_host) lock_window_q <= 1'b0;
+
+      if (window_end && ((lock_window_q && lock_host) || live_windows_q >= 16'(LOCK_WAIT_WINDOWS - 1)))
+        judged_q <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Edge counts, reference in slot LINKS
   // ---------------------------------------------------------------------------
   // Counts cross as Gray code through two flops. Every source starts live
   // after board reset, so PLL UL stays on a good reference through the first
-  // window.
+  // window, and the reference stays live until it is judged.
   logic [LINKS:0][LINK_BITS-1:0] gray;
   logic [LINKS:0][LINK_BITS-1:0] gray_host;
   logic [LINKS:0]                live_q;
@@ -90,7 +123,7 @@ module tsf_reference_monitor
         live_q[s] <= 1'b1;
       end else if (window_end) begin
         last_q    <= count;
-        live_q[s] <= edges >= LINK_BITS'(MINIMUM);
+        live_q[s] <= (s == LINKS && !judged_q) || edges >= LINK_BITS'(MINIMUM);
       end
     end
   end
@@ -101,7 +134,6 @@ module tsf_reference_monitor
   // ---------------------------------------------------------------------------
   // Return timer in windows
   // ---------------------------------------------------------------------------
-  logic [15:0] live_windows_q;
   logic        returned;
 
   always_ff @(posedge clock) begin
@@ -163,14 +195,6 @@ module tsf_reference_monitor
         end
     endcase
   end
-
-  logic lock_host;
-
-  tsf_bit_sync #(.STAGES(2)) lock_sync (
-    .clock (clock),
-    .in    (pll_ul_lock),
-    .out   (lock_host)
-  );
 
   logic [$clog2(SWITCH_HOLD_WINDOWS+1)-1:0] hold_q;
 

@@ -17,7 +17,7 @@ PKG        := $(BUILD)/pkg/tsf_pkg.sv
 VFLAGS := --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal -Wno-UNUSEDPARAM \
           -CFLAGS "-O2 -I$(CURDIR)"
 
-TESTS := decoder output_links shell
+TESTS := decoder output_links shell outage
 
 .PHONY: test lint synth planted clean $(TESTS)
 
@@ -50,10 +50,18 @@ output_links: $(PKG)
 # the shell holds the host port
 HOST := $(RTL)/host/tsf_host_pkg.sv $(filter-out %_pkg.sv,$(wildcard $(RTL)/host/*.sv))
 
-shell: $(PKG)
+SHELL_BIN := $(BUILD)/shell/Vtsf_shell
+
+$(SHELL_BIN): $(PKG) $(HOST) $(wildcard $(RTL)/shell/*.sv) tb_shell.cpp crc.h
 	$(VERILATOR) $(VFLAGS) --public-flat-rw -DSIMULATION --top-module tsf_shell -Mdir $(BUILD)/shell \
 	  $(PKG) $(HOST) $(wildcard $(RTL)/shell/*.sv) tb_shell.cpp
-	$(BUILD)/shell/Vtsf_shell
+
+shell: $(SHELL_BIN)
+	$(SHELL_BIN)
+
+# reference outages of review case R3
+outage: $(SHELL_BIN)
+	$(SHELL_BIN) --outage
 
 # whole design, both images, with and without the simulation hook
 SIM_MODELS := $(filter-out %_tb.sv,$(wildcard $(ROOT)/sim/ecp5/*.sv))

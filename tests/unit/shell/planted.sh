@@ -15,7 +15,7 @@ plant() {
   copy=$OUT/$name/rtl
   rm -rf "$OUT/$name"
   mkdir -p "$copy"
-  cp -r "$ROOT/rtl/shell" "$copy/"
+  cp -r "$ROOT/rtl/shell" "$ROOT/rtl/host" "$copy/"
   sed -i "s|$from|$to|" "$copy/shell/$file"
   if cmp -s "$ROOT/rtl/shell/$file" "$copy/shell/$file"; then
     echo "MISSED $name: fault did not apply"
@@ -37,6 +37,10 @@ plant dead_substitute  tsf_reference_monitor.sv "else if (!link_live\[link_q\])"
 plant host_clears_pll  tsf_shell.sv             ".board_reset     (board_reset),"     ".board_reset     (host_reset),"  shell
 plant half_bit         tsf_output_links.sv      "1'(half),"                           "1'(1 - half),"                   output_links
 plant crc_init         tsf_output_links.sv      "momentum_crc_q\[lane\] <= FRAME_CRC_INIT;" "momentum_crc_q[lane] <= 8'h00;" output_links
+plant realign_count    tsf_accept_decoder.sv    "mark_tick_q <= mark_number_q - 16'd1;" "mark_tick_q <= mark_number_q;" decoder
+plant follow_always    tsf_accept_decoder.sv    "TOLERANCE   = PERIOD / 2"           "TOLERANCE   = 1"                decoder
+plant judge_unlocked   tsf_reference_monitor.sv "(lock_window_q && lock_host)"       "1'b1"                            shell
+plant early_return     tsf_reference_monitor.sv "live_windows_q >= return_delay"     "live_windows_q >= 16'd8"         outage
 
 echo "$caught caught, $missed missed"
 test "$missed" -eq 0

@@ -45,6 +45,7 @@ struct Run {
   long flip_tick = -1;
   long outage_start = -1;       // reference cycles held low
   long outage_length = 0;
+  double drift = 0;             // samples the edges move over the whole run
 };
 
 static int failures = 0;
@@ -62,8 +63,10 @@ static Result simulate(const Run& run, Transmitter& tx) {
   auto context = std::make_unique<VerilatedContext>();
   auto top = std::make_unique<Vtsf_accept_decoder>(context.get());
 
+  long cycles = run.ticks * 20 + 200;
+  auto phase_at = [&](double n) { return run.phase + run.drift * n / (2.0 * cycles); };
   auto level = [&](long n) -> int {
-    double t = n - run.phase;
+    double t = n - phase_at(n);
     if (t < 0) return 0;
     long k = (long)std::floor(t / 10.0);
     int width = tx.width(k);
@@ -77,7 +80,6 @@ static Result simulate(const Run& run, Transmitter& tx) {
   top->ref_samples = 0;
   top->eval();
 
-  long cycles = run.ticks * 20 + 200;
   long last_start = -1;
   std::map<long, uint32_t> mark_input_cycle;  // tx cycle holding the mark's rising sample
   size_t marks_seen = 0;
@@ -91,7 +93,8 @@ static Result simulate(const Run& run, Transmitter& tx) {
 
     // marks generated so far, located on tx cycles
     while (marks_seen < tx.mark_cycles.size()) {
-      double rise = tx.mark_cycles[marks_seen] * 10.0 + run.phase;
+      double rise = tx.mark_cycles[marks_seen] * 10.0;
+      rise += phase_at(rise + run.phase);
       long sample = (long)std::ceil(rise);
       mark_input_cycle[sample / 2] = tx.mark_ticks[marks_seen];
       marks_seen++;
@@ -117,10 +120,12 @@ static Result simulate(const Run& run, Transmitter& tx) {
       }
       if (confirmed_once) {
         if (last_start >= 0 && c - last_start != 20) result.length_errors++;
-        // mark must sit six to eight cycles before the tick start
+        // mark must sit six to eight cycles before the tick start, or within
+        // one reference period of that while the edges drift
         int found = -1;
         uint32_t tick = 0;
-        for (int d = 5; d <= 9; d++) {
+        int slack = run.drift != 0 ? 6 : 1;
+        for (int d = 6 - slack; d <= 8 + slack; d++) {
           auto it = mark_input_cycle.find(c - d);
           if (it != mark_input_cycle.end()) {
             found = d;
@@ -255,6 +260,41 @@ static void sweep(long total_ticks, int phases) {
 }
 
 // ---------------------------------------------------------------------------
+// Edges drifting by one reference period within a run
+// ---------------------------------------------------------------------------
+// The decoder realigns to the marks twice on the way, and the local tick must
+// keep its 20 cycles, consecutive numbers and the accepts.
+static void drift(double samples, long ticks) {
+  Run run;
+  run.phase = 2.5;
+  run.ticks = ticks;
+  run.drift = samples;
+  run.seed = samples > 0 ? 11 : 12;
+  Transmitter tx(0x7000, run.accept_rate, run.seed);
+  Result r = simulate(run, tx);
+  char label[64];
+  std::snprintf(label, sizeof label, "drift %+.0f samples", samples);
+  std::printf("edges drift by %+.0f samples over %ld ticks\n", samples, ticks);
+  check(r.first_confirmed_cycle >= 0, label, "no good word");
+  check(r.errors_after_lock == 0, label, "decode errors after lock: " + std::to_string(r.errors_after_lock));
+  check(r.tick_mismatches == 0, label, "tick number or mark mismatches: " + std::to_string(r.tick_mismatches));
+  check(r.length_errors == 0, label, "ticks not 20 cycles long: " + std::to_string(r.length_errors));
+  check(r.offset_changes >= 2, label, "mark offset moved only " + std::to_string(r.offset_changes) + " times");
+
+  auto got = decoded_from(r, r.first_checked_tick);
+  std::vector<SentAccept> want;
+  for (auto& a : tx.accepts)
+    if (((a.tick - r.first_checked_tick) & 0xFFFF) < 0x8000) want.push_back(a);
+  while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
+  bool same = got.size() == want.size();
+  for (size_t i = 0; same && i < got.size(); i++)
+    same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+  check(same, label, "accepts differ: decoded " + std::to_string(got.size()) + ", sent " + std::to_string(want.size()));
+  std::printf("  %zu accepts, mark offset moved %ld times, %ld confirmed ticks\n", got.size(), r.offset_changes,
+              r.confirmed_ticks);
+}
+
+// ---------------------------------------------------------------------------
 // One accept-bit error
 // ---------------------------------------------------------------------------
 static void bit_error(bool make_extra) {
@@ -339,6 +379,8 @@ int main(int argc, char** argv) {
     if (!std::strcmp(argv[i], "--phases") && i + 1 < argc) phases = std::atoi(argv[++i]);
   }
   sweep(total, phases);
+  drift(10.0, 3000);
+  drift(-10.0, 3000);
   bit_error(true);
   bit_error(false);
   outage();

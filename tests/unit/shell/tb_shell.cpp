@@ -2,8 +2,11 @@
 // tb_shell.cpp : reference monitor, domain resets and tick crossing
 // =============================================================================
 
+#include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
+#include <algorithm>
 #include <memory>
 #include <string>
 #include <vector>
@@ -22,6 +25,15 @@ struct Clock {
   long next;
   bool running = true;
   bool level = false;
+  double ppm = 0;      // frequency offset, taken as a fraction of a unit per half period
+  double error = 0;
+
+  long next_half() {
+    error -= half * ppm * 1e-6;
+    long step = std::lround(error);
+    error -= step;
+    return half + step;
+  }
 };
 
 enum { HOST, ETH_RX, TX, CORE, SRAM, RX0, RX1, RX2, RX3, CLOCKS };
@@ -64,6 +76,25 @@ struct Bench {
   // host-side observation
   long select_changes = 0;
 
+  // outage run: PLL UL drops its lock for a while after every input switch
+  // and runs from the oscillator's rate while on the oscillator
+  bool emulate_pll = false;
+  int last_select = SELECT_REFERENCE;
+  long unlocked_until = -1;
+  long relocks = 0;
+
+  // outage run: local tick numbers against the marks on the line, and the
+  // tick flag of every core tick
+  bool check_marks = false;
+  long mark_errors = 0;
+  long marks_checked = 0;
+  struct TickFlag {
+    long time;
+    bool flag;
+  };
+  std::vector<TickFlag> tick_flags;
+  bool record_flags = false;
+
   Bench() : context(new VerilatedContext), top(new Vtsf_shell(context.get())) {
     root = top->rootp;
     const long halves[CLOCKS] = {1152, 1152, 1200, 1600, 1125, 1200, 1200, 1200, 1200};
@@ -78,6 +109,8 @@ struct Bench {
     top->momentum_flag = 0;
     top->image_axial = 1;
     top->ref_samples = 0;
+    clocks[TX].running = false;
+    clocks[CORE].running = false;
     apply();
     top->eval();
   }
@@ -130,6 +163,7 @@ struct Bench {
         if (offset > offset_max) offset_max = offset;
       }
       if (expect_flag && !top->tick_flag) unflagged_ticks++;
+      if (record_flags) tick_flags.push_back({now, (bool)top->tick_flag});
     }
     if (core_cycles_since_start >= 0) core_cycles_since_start++;
   }
@@ -144,21 +178,54 @@ struct Bench {
       Clock& c = clocks[i];
       if (c.running && c.next == now) {
         c.level = !c.level;
-        c.next += c.half;
+        c.next += c.next_half();
         if (c.level && i == TX) tx_rise = true;
         if (c.level && i == CORE) core_rise = true;
         if (c.level && i == HOST) host_rise = true;
       }
     }
     if (tx_rise) {
-      if (root->tsf_shell__DOT__tx_tick_phase == 0) tx_tick_start_time = now;
+      if (root->tsf_shell__DOT__tx_tick_phase == 0) {
+        tx_tick_start_time = now;
+        if (check_marks) check_mark();
+      }
       long period = 2 * clocks[TX].half;
       top->ref_samples = (reference_level(now - period) << 1) | reference_level(now - period / 2);
     }
     apply();
     top->eval();
     if (core_rise) on_core_posedge();
-    (void)host_rise;
+    if (host_rise && emulate_pll) follow_pll();
+  }
+
+  void follow_pll() {
+    if (top->ref_select != last_select) {
+      last_select = top->ref_select;
+      unlocked_until = now + 20 * UNITS_PER_US;
+      relocks++;
+    }
+    top->pll_ul_lock = now >= unlocked_until;
+    double ppm = top->ref_select == SELECT_OSCILLATOR ? clocks[HOST].ppm : 0.0;
+    clocks[TX].ppm = ppm;
+    clocks[CORE].ppm = ppm;
+  }
+
+  // The local tick starts six tx cycles after its mark, give or take the
+  // decoder's tolerance, also while the line is off.
+  void check_mark() {
+    long tx_period = 2 * clocks[TX].half;
+    long latest = now - reference_t0 - tx_period;
+    if (latest < 0 || tx.mark_cycles.empty()) return;
+    auto it = std::upper_bound(tx.mark_cycles.begin(), tx.mark_cycles.end(), latest / 12000);
+    if (it == tx.mark_cycles.begin()) return;
+    size_t i = (it - tx.mark_cycles.begin()) - 1;
+    long age = now - (reference_t0 + 12000 * tx.mark_cycles[i]);
+    marks_checked++;
+    if (age > 14 * tx_period || tx.mark_ticks[i] != root->tsf_shell__DOT__tx_tick_number) {
+      if (mark_errors++ < 4)
+        std::printf("  tx tick %u starts %.1f ns after the mark of tick %u\n", root->tsf_shell__DOT__tx_tick_number,
+                    age * 1000.0 / UNITS_PER_US, tx.mark_ticks[i]);
+    }
   }
 
   void run_until(long t) {
@@ -209,6 +276,16 @@ struct Bench {
     root->tsf_shell__DOT__sim_port__DOT__settings_write_request = 0;
   }
 
+  // PLL UL drives tx and core, which stop while it is unlocked
+  void lock_pll(bool locked) {
+    top->pll_ul_lock = locked;
+    for (int i : {TX, CORE}) {
+      clocks[i].running = locked;
+      clocks[i].level = false;
+      clocks[i].next = now + clocks[i].half;
+    }
+  }
+
   void stop_link(int l) { clocks[RX0 + l].running = false; }
   void start_link(int l) {
     clocks[RX0 + l].running = true;
@@ -220,22 +297,98 @@ static const char* select_name(int s) {
   return s == SELECT_REFERENCE ? "reference" : s == SELECT_LINK ? "link" : "oscillator";
 }
 
-int main() {
-  Bench b;
-  const double window_us = 2.048;
+static const double window_us = 2.048;
 
-  // power-up
+// Review case R3: the reference is removed while every link is live, so PLL
+// UL runs from link 0 with the tick rate of the master, whatever the
+// oscillator does. The outage of 1 s is run as 12 ms, which already takes the
+// 16-bit tick number and every edge counter through a wrap.
+static void outage(Bench& b, double length_us, double ppm) {
+  const long tick_units = 48000;
+  std::printf("reference outage of %.0f us, oscillator %+.0f ppm\n", length_us, ppm);
+  b.clocks[HOST].ppm = ppm;
+  b.run_us(50.0);
+  b.tick_flags.clear();
+  b.mark_errors = 0;
+  b.marks_checked = 0;
+  b.tick_length_errors = 0;
+  b.tick_number_errors = 0;
+  b.checking_ticks = true;
+  b.check_marks = true;
+  b.record_flags = true;
+  long relocks = b.relocks;
+
+  // loss
+  long lost_at = b.now;
+  b.reference_on = false;
+  double t = b.wait_select(4 * window_us, SELECT_LINK, 0);
+  check(t > 0 && t <= 2 * window_us + 0.1, "outage: link 0 not selected within two windows");
+  b.hold_select(length_us - t, SELECT_LINK, 0, "outage");
+
+  // return after the reset value of 512 windows
+  b.reference_on = true;
+  double r = b.wait_select(600 * window_us, SELECT_REFERENCE, 0);
+  std::printf("  back on the reference %.1f windows after the line returned\n", r / window_us);
+  check(r >= 511.9 * window_us && r <= 515 * window_us, "outage: return not after 512 windows");
+  long returned_at = b.now;
+  b.hold_select(64 * window_us + 40.0, SELECT_REFERENCE, 0, "after the return");
+
+  // flags from the loss to the end of the switch hold and the next good word
+  long hold_end = returned_at + (long)(64 * window_us * UNITS_PER_US);
+  long unflagged = 0, flagged = 0, last_flagged = -1;
+  for (const auto& tick : b.tick_flags) {
+    if (tick.time > lost_at + 3 * tick_units && tick.time < hold_end && !tick.flag) unflagged++;
+    if (tick.flag) {
+      flagged++;
+      last_flagged = tick.time;
+    }
+  }
+  double clear_us = (double)(last_flagged - hold_end) / UNITS_PER_US;
+  std::printf("  %ld of %zu ticks flagged, flag clear %.2f us after the switch hold, %ld relocks\n", flagged,
+              b.tick_flags.size(), clear_us, b.relocks - relocks);
+  check(unflagged == 0, "outage: " + std::to_string(unflagged) + " ticks not flagged");
+  check(last_flagged > hold_end - tick_units && clear_us < 32 * 0.1667 + 2.0, "outage: flag not cleared by the next good word");
+
+  // no slip, every core tick 15 cycles
+  std::printf("  %ld local ticks checked against the marks, %ld off; tick length errors %ld, number errors %ld\n",
+              b.marks_checked, b.mark_errors, b.tick_length_errors, b.tick_number_errors);
+  check(b.marks_checked > 1000 && b.mark_errors == 0, "outage: local tick left its mark");
+  check(b.tick_length_errors == 0 && b.tick_number_errors == 0, "outage: core ticks irregular");
+  b.check_marks = false;
+  b.record_flags = false;
+}
+
+int main(int argc, char** argv) {
+  bool outages = argc > 1 && !std::strcmp(argv[1], "--outage");
+  Bench b;
+
+  // power-up, PLL UL locking 4 us after board reset, after the first window
   b.run_us(1.0);
   b.top->board_reset_n = 1;
-  b.run_us(4.0);
-  b.top->pll_ul_lock = 1;
   b.top->pll_ll_lock = 1;
-  b.run_us(20.0);
-  std::printf("power-up: select %s, resets core %d tx %d rx %x\n", select_name(b.top->ref_select),
-              b.root->tsf_shell__DOT__core_reset, b.root->tsf_shell__DOT__tx_reset, b.top->rx_reset);
+  bool stayed = b.hold_select(4.0, SELECT_REFERENCE, 0, "power-up before lock");
+  b.lock_pll(true);
+  stayed &= b.hold_select(20.0, SELECT_REFERENCE, 0, "power-up after lock");
+  std::printf("power-up: select %s%s, resets core %d tx %d rx %x\n", select_name(b.top->ref_select),
+              stayed ? "" : " (moved)", b.root->tsf_shell__DOT__core_reset, b.root->tsf_shell__DOT__tx_reset,
+              b.top->rx_reset);
   check(b.top->ref_select == SELECT_REFERENCE, "power-up: not on the reference");
+  check(!b.root->tsf_shell__DOT__substitute_flag, "power-up: substitute flag still set after lock");
   check(!b.root->tsf_shell__DOT__core_reset && !b.root->tsf_shell__DOT__tx_reset, "power-up: core or tx still in reset");
   check(b.top->rx_reset == 0, "power-up: a receive domain still in reset");
+
+  if (outages) {
+    b.emulate_pll = true;
+    b.run_us(40.0);
+    outage(b, 1000.0, +100.0);
+    outage(b, 1000.0, -100.0);
+    outage(b, 12000.0, +100.0);
+    outage(b, 12000.0, -100.0);
+    b.top->final();
+    std::printf("outage: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
+    return failures ? 1 : 0;
+  }
+
   b.write_return_delay(20);
   b.run_us(40.0);
   b.checking_ticks = true;
@@ -340,6 +493,19 @@ int main() {
   b.run_us(0.5);
   check(b.top->ref_select == SELECT_REFERENCE, "board reset did not clear the select");
   std::printf("  select after board reset: %s\n", select_name(b.top->ref_select));
+
+  // power-up without a reference: PLL UL never locks, so the monitor judges
+  // the reference only after its lock wait and then takes the live link 1
+  std::printf("power-up without a reference\n");
+  b.lock_pll(false);
+  b.start_link(1);
+  b.run_us(1.0);
+  b.top->board_reset_n = 1;
+  const double lock_wait_us = 8192 * window_us;
+  b.hold_select(lock_wait_us - window_us, SELECT_REFERENCE, 0, "lock wait");
+  t = b.wait_select(3 * window_us, SELECT_LINK, 1);
+  std::printf("  on link 1 after %.1f us more (lock wait %.1f us)\n", t, lock_wait_us);
+  check(t > 0, "no substitute after the lock wait");
 
   b.top->final();
   std::printf("shell: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
