@@ -99,8 +99,10 @@ pack: synth
 	        -l $(IMAGE_DIR)/pack.log -q
 	$(PYTHON) scripts/pnr_check.py --pack $(IMAGE_DIR)/pack.log
 
+# A failing nextpnr run still writes its log and report, so both checks run
+# and the target fails if either does.
 pnr: synth
-	$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
+	-$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
 	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(wildcard $(PLACEMENT)) \
 	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
 	    $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
@@ -108,8 +110,10 @@ pnr: synth
 	        --write $(IMAGE_DIR)/routed-$(SEED).json --textcfg $(IMAGE_DIR)/tsf-$(SEED).config \
 	        -l $(IMAGE_DIR)/pnr-$(SEED).log -q
 	$(PYTHON) scripts/pnr_check.py --clocks flow/clocks.txt \
-	    --report $(IMAGE_DIR)/report-$(SEED).json $(IMAGE_DIR)/pnr-$(SEED).log
-	$(PYTHON) scripts/cdc_report.py --allowed flow/cdc_allowed.txt $(IMAGE_DIR)/report-$(SEED).json
+	    --report $(IMAGE_DIR)/report-$(SEED).json $(IMAGE_DIR)/pnr-$(SEED).log; timing=$$?; \
+	$(PYTHON) scripts/cdc_report.py --allowed flow/cdc_allowed.txt $(IMAGE_DIR)/report-$(SEED).json \
+	    > $(IMAGE_DIR)/cdc-$(SEED).txt; crossings=$$?; tail -n 2 $(IMAGE_DIR)/cdc-$(SEED).txt; \
+	test $$timing -eq 0 -a $$crossings -eq 0
 
 # every image on every seed, then the shell comparison and a side-by-side table
 FULL_RUNS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),pnr-$(image)-$(seed)))

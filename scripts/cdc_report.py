@@ -34,7 +34,7 @@ def read_allowed(path):
         if len(fields) != 4:
             raise ReportError(f"{path}:{number}: expected launch, capture, net and max_ns")
         try:
-            allowed.append({"launch": fields[0], "capture": fields[1], "net": re.compile(fields[2]),
+            allowed.append({"launch": re.compile(fields[0]), "capture": re.compile(fields[1]), "net": re.compile(fields[2]),
                             "bound": float(fields[3]), "line": number, "used": 0})
         except (re.error, ValueError) as error:
             raise ReportError(f"{path}:{number}: {error}")
@@ -88,7 +88,7 @@ def main():
     print(f"{'launch':<24} {'capture':<24} {'max ns':>7}  net -> sink")
     for crossing in sorted(found, key=lambda entry: (entry["launch"], entry["capture"], entry["net"])):
         rule = next((rule for rule in allowed
-                     if rule["launch"] == crossing["launch"] and rule["capture"] == crossing["capture"]
+                     if rule["launch"].fullmatch(crossing["launch"]) and rule["capture"].fullmatch(crossing["capture"])
                      and rule["net"].fullmatch(crossing["net"])), None)
         verdict = "ok"
         if rule is None:

@@ -179,10 +179,12 @@ def main():
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
-        if len(fields) != 3 or fields[0] not in ("PORT", "NET"):
+        if len(fields) != 3 or fields[0] not in ("PORT", "NET", "ROUTED"):
             faults.append(f"{args.clocks}:{number}: cannot parse '{line.strip()}'")
             continue
-        listed[fields[1]] = (fields[0], float(fields[2]))
+        # routed names are checked against the routed report, not the LPF
+        if fields[0] != "ROUTED":
+            listed[fields[1]] = (fields[0], float(fields[2]))
     for name in sorted(set(listed) | set(frequency)):
         if name not in frequency:
             faults.append(f"{name}: listed clock has no FREQUENCY")

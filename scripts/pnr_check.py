@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-FMAX = re.compile(r"^Info: Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'(?P<clock>[^']+)': (?P<achieved>[0-9.]+) MHz "
                   r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)$")
 HOLD_COUNT = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
 TOTALS = re.compile(r"^(?P<warnings>\d+) warnings, (?P<errors>\d+) errors$")
@@ -59,7 +59,8 @@ def routed_results(path, lines):
         raise CheckError(f"{path}: expected one 'Routing complete.', found {len(ends)}")
     clocks, hold = {}, 0
     for line in lines[ends[0]:]:
-        if line.startswith("Info: Max frequency"):
+        # a failing clock is printed as a warning or, without allow-fail, as an error
+        if line.startswith(("Info: Max frequency", "Warning: Max frequency", "ERROR: Max frequency")):
             match = FMAX.match(line)
             if not match:
                 raise CheckError(f"{path}: cannot parse '{line}'")
@@ -95,9 +96,9 @@ def read_clocks(path):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
-        if len(fields) != 3 or fields[0] not in ("PORT", "NET"):
+        if len(fields) != 3 or fields[0] not in ("PORT", "NET", "ROUTED"):
             raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
-        clocks[fields[1]] = float(fields[2])
+        clocks[fields[1]] = (fields[0], float(fields[2]))
     return clocks
 
 
@@ -114,7 +115,8 @@ def check_pnr(path, report_path, clocks_path, min_freq):
     faults = common_faults(path, lines)
     clocks, hold = routed_results(path, lines)
     report = read_report(report_path)
-    expected = read_clocks(clocks_path) if clocks_path else {}
+    listed = read_clocks(clocks_path) if clocks_path else {}
+    expected = {name: mhz for name, (kind, mhz) in listed.items() if kind in ("PORT", "ROUTED")}
 
     if set(clocks) != set(report):
         faults.append(f"log clocks {sorted(clocks)} differ from report clocks {sorted(report)}")
@@ -131,7 +133,10 @@ def check_pnr(path, report_path, clocks_path, min_freq):
             elif abs(expected[name] - target) > 0.05:
                 faults.append(f"{name}: timed at {target:.2f} MHz, listed at {expected[name]:.2f} MHz")
     for name in sorted(set(expected) - {clock_name(clock) for clock in clocks}):
-        print(f"pnr_check: {name:<32} no register endpoints, not timed")
+        if listed[name][0] == "ROUTED":
+            faults.append(f"{name}: listed routed clock not timed")
+        else:
+            print(f"pnr_check: {name:<32} no register endpoints, not timed")
     print(f"pnr_check: hold violations {hold}")
     if hold:
         faults.append(f"{hold} hold violations")
