@@ -40,8 +40,8 @@ The shell's clock inputs and resets are listed below.
 2 Local Tick
 ============
 
-2.1 Decoder
------------
+2.1 Decoder and local tick
+--------------------------
 
 The decoder takes two pin samples per tx cycle (``ref_samples``, bit 1 the
 earlier) and classifies each high phase by the table of the specification,
@@ -51,16 +51,55 @@ errors. The symbols are framed four to a tick, and the 64-bit broadcast word
 is assembled from the W tick on. Its CRC runs bit-serially over the first 56
 bits as they arrive.
 
-The tick phase counts 0 to 19 in the tx domain. The rising edge of a T or W
-mark is expected in phase 14, and phase 0 follows six tx clock edges after
-the edge that loads the sample word holding the mark's first high sample. A
-mark found one tx cycle early or late leaves the count alone, so that a
-reference edge sitting on a sample boundary cannot move the tick. A mark
-further off realigns the count and clears the confirmation.
+The decoder tick counts phases 0 to 19 in the tx domain. The rising edge of a
+T or W mark is expected in decoder phase 14, and phase 0 follows six tx clock
+edges after the edge that loads the sample word holding the mark's first high
+sample. A mark found one tx cycle early or late leaves the count alone. A
+mark further off realigns the count and clears the confirmation. A realign
+can skip phase 0 or pass it twice, so the decoder tick number is then set
+from the mark: the tick that the mark opens is numbered one above the tick in
+which its edge arrived, or equal to it when the edge arrived in phase 0 to 3.
+Accepts carry the decoder tick number (``accept_tick``).
 
-A good word is recognized in tick phase 13 or 14 of the word's last tick in
-every phase of the sweep in Section 7. The tick number it carries is loaded at
-the next tick boundary, and ``next_tick_number`` shows the reload from then on.
+The local tick drives ``tick_phase``, ``tick_number`` and
+``next_tick_number``, so the output links and the tick crossing run on it, and
+the tx phases named in the rest of this document are its phases. It counts
+phases 0 to 19 and changes its phase only when it follows the decoder tick.
+Two tx cycles after a realign it compares the two phases, and it follows when
+the realign was the first since a tx reset or when the decoder phase differs
+from its own by more than 5 tx cycles either way. It then takes the decoder
+phase and, with it, the decoder tick number. Between follows the local tick
+lies up to 5 tx cycles from the decoder tick. In the top-level test
+``r5_phase`` (Section 7), which sweeps the PLL UL phase by one reference
+period, the linker frames moved from 79 ns to about 121 ns after the mark.
+
+``next_tick_number`` is latched on the edges that end local phases 10 to 16
+and is valid from phase 17, where the output links and the tick crossing read
+it, to the end of phase 10 of the next tick. It holds the number of the
+decoder tick whose start lies nearest to the coming local tick start: the
+decoder's current tick when the decoder is in phase 0 to 5 during local
+phase 16, and otherwise its next tick, with a pending reload. ``tick_number``
+takes this value at local phase 0.
+
+A good word is recognized in decoder phase 13 or 14 of the word's last tick
+in every phase of the sweep in Section 7. The tick number it carries is
+loaded into the decoder tick at its next phase 0 and reaches
+``next_tick_number`` if the reload is pending by local phase 16. When the
+decoder trails the local tick by 3 tx cycles or more, the reload can come
+later, and the next local tick keeps the counted number, which is wrong only
+if the count had slipped. The confirmation is set on the same edge as the
+reload, so that tick is flagged only when the reload becomes visible after
+local phase 17. A reload visible in phase 17 itself confirms the tick record
+that still carries the counted number, and the tick leaves unflagged.
+
+This was seen in a decoder simulation outside the unit tests, in which the
+line was held low for two reference cycles and then delayed by one tick and
+3, 4 or 5 tx cycles, a slip too short for the monitor. The decoder realigned
+and trailed the local tick by that amount, and the local tick after the next
+good word kept the counted number, one too high. With 3 tx cycles the good
+word became visible in local phase 17 and that tick was confirmed at the
+record load, so it would leave unflagged. With 4 and 5 tx cycles it was
+flagged. The shell's flag logic was not part of that simulation.
 
 2.2 Crossing into the core
 --------------------------
@@ -83,8 +122,9 @@ The fixed offset is set by the PLL output phase and the placement. Core tick
 L starts on the third core edge after the marker of tx tick L rises, which is
 22.2 to 33.3 ns after the start of tx phase 1, or 30.5 to 41.6 ns after tx
 tick L begins. In the unit testbench it starts 26.4 ns after the marker. The
-offset holds for as long as PLL UL stays locked, because the hysteresis keeps
-the count through a marker that lands one cycle off.
+offset holds for as long as PLL UL stays locked and the local tick does not
+follow the decoder, because the hysteresis keeps the count through a marker
+that lands one cycle off.
 
 2.3 Crossing back to tx
 -----------------------
@@ -118,12 +158,12 @@ latency after these ports.
 -------------
 
 The shell flags a local tick when its number is not confirmed by a good
-broadcast word since the last decode error or realignment, when the tick
-phase has never locked, while PLL UL runs from a substitute or is out of
-lock, and from a substitute until the next good broadcast word on the
-reference. The core counts the shell flag of local tick L against the sampled
-tick S = L - 4 whose buffer slot is read in that tick, merges it with the hit
-flag and the table flag of S, and delays the result to aligned ticks
+broadcast word since the last decode error or realign of the decoder tick,
+when the tick phase has never locked, while PLL UL runs from a substitute or
+is out of lock, and from a substitute until the next good broadcast word on
+the reference. The core counts the shell flag of local tick L against the
+sampled tick S = L - 4 whose buffer slot is read in that tick, merges it with
+the hit flag and the table flag of S, and delays the result to aligned ticks
 N + 27 and N + 21.
 
 3 Reference Monitor
@@ -154,8 +194,23 @@ or to the oscillator PLL when no link is live. On a link, the select stays
 only while that link is live and otherwise takes the next live link upwards
 from it. On the oscillator, the first live link is taken as soon as one
 appears. From a link or the oscillator the monitor returns to the reference
-after the programmed number of live windows (reset value 512). Every source
-counts as live for the first window after board reset.
+after the programmed number of live windows (reset value 512). Every link
+clock counts as live for the first window after board reset, and the
+reference until it has been judged.
+
+The reference count runs on the tx clock, which stops while PLL UL is held in
+reset or has not yet locked, so a window before lock would always find the
+reference missing. The monitor therefore judges the reference only after PLL
+UL has locked. The synchronized PLL UL lock is watched per window, and the
+reference is judged from the window after the first one in which the lock
+stayed high throughout. When PLL UL never locks, for example because the
+reference is absent at power-up, the reference is judged after 8,192 windows
+(16.8 ms, parameter ``LOCK_WAIT_WINDOWS``) and PLL UL then moves to a live
+link. The lock wait assumes a PLL lock-in time of at most 15 ms, which has not
+been checked against the device datasheet. Once judged, the reference stays
+judged until the next board reset, so a loss of lock during a later switch
+does not hold it live. Until the reference is judged, ``REFERENCE_STATUS``
+reports it present.
 
 The select, the window counters and the return setting are cleared by board
 reset only. A host-domain reset leaves PLL UL on the input it runs from. The
@@ -193,8 +248,9 @@ and what the neighbouring domains see.
 +---------+---------------------------+-------------------------------+-----------------------------------+
 | Domain  | Released                  | Clears                        | Neighbours see                    |
 +=========+===========================+===============================+===================================+
-| board   | 4 host cycles after the   | monitor select, windows and   | every domain in reset, PLLs in    |
-|         | pin                       | settings, PLL readiness,      | reset, PLL UL on the reference    |
+| board   | 4 host cycles after the   | monitor select, windows,      | every domain in reset, PLLs in    |
+|         | pin                       | settings and reference        | reset, PLL UL on the reference    |
+|         |                           | judgement, PLL readiness,     |                                   |
 |         |                           | request stretchers            |                                   |
 +---------+---------------------------+-------------------------------+-----------------------------------+
 | host    | 4 host cycles after the   | MAC transmit, control engine, | PLL select and reference          |
@@ -329,7 +385,8 @@ off.
 ==============
 
 The unit tests in ``tests/unit/shell`` run with ``make -C tests/unit/shell
-test``. Their results on the current sources are listed below.
+test``. Their results on the current sources (4 passed, 0 failed) are listed
+below.
 
 +----------------+---------------------------------------------------------+--------+
 | Test           | Content                                                 | Result |
@@ -337,7 +394,11 @@ test``. Their results on the current sources are listed below.
 | decoder        | reference phase stepped over one period in 40 steps of  | pass   |
 |                | 0.25 samples, 25,000 ticks each (10^6 ticks): every     |        |
 |                | accept, event number, tick number and command exact,    |        |
-|                | tick start fixed; one extra and one lost accept bit     |        |
+|                | local tick start fixed 6 tx cycles after the mark;      |        |
+|                | edges drifting by +10 and by -10 samples (one reference |        |
+|                | period) over 3,000 ticks each: every local tick 20 tx   |        |
+|                | cycles with consecutive numbers through the realigns,   |        |
+|                | every accept exact; one extra and one lost accept bit   |        |
 |                | give one repeat and one gap; a 40-tick outage keeps the |        |
 |                | tick count running                                      |        |
 +----------------+---------------------------------------------------------+--------+
@@ -345,12 +406,45 @@ test``. Their results on the current sources are listed below.
 |                | by hand-built stream, stereo idle frames, core held in  | pass   |
 |                | reset, tick number reload                               |        |
 +----------------+---------------------------------------------------------+--------+
-| shell          | reference loss, host-domain reset alone on a substitute,| pass   |
+| shell          | power-up with the tx and core clocks stopped until PLL  | pass   |
+|                | UL locks, select kept on the reference throughout;      |        |
+|                | reference loss, host-domain reset alone on a substitute,|        |
 |                | substitute link stopped (to the next link and to the    |        |
 |                | oscillator), link restart, return after 20 windows, tx  |        |
 |                | and core resets alone, board reset, core tick length    |        |
-|                | and number against the tx tick                          |        |
+|                | and number against the tx tick; power-up without a      |        |
+|                | reference: PLL UL never locks, link 1 taken after 8,193 |        |
+|                | windows                                                 |        |
 +----------------+---------------------------------------------------------+--------+
+| outage         | reference removed for 1 ms and for 12 ms, host clock at | pass   |
+|                | +100 and at -100 ppm, every link live: link 0 taken     |        |
+|                | within two windows and kept; return to the reference    |        |
+|                | 513.0 to 513.9 windows after the line came back; every  |        |
+|                | tick flagged from the loss to the end of the 64-window  |        |
+|                | switch hold, flag clear 0.4 to 3.4 us after it; 13,330  |        |
+|                | to 79,334 local ticks per run checked against their     |        |
+|                | marks, none off; no core tick length or number error    |        |
++----------------+---------------------------------------------------------+--------+
+
+The outage test (``make -C tests/unit/shell outage``) models a relock of PLL
+UL only as 20 us with the lock low after every switch, and the tx and core
+clocks stay ideal. The 1 s outage of the review case R3 is run as 12 ms,
+because no shell counter distinguishes the two once the 16-bit tick number
+has wrapped (every 10.9 ms). The shell test holds no core, no links and no
+model, so the checks of R3 on masked wires, model compare and a latency of 32
+ticks across the outage are not made, and neither is the oscillator
+substitute at +-100 ppm with every link lost.
+
+The top-level testbench runs ``r5_phase`` and ``startup`` among its nine
+tests, and both passed in both images (9 passed, 0 failed per image). The
+``r5_phase`` test sweeps the phase of PLL UL by one reference period in one
+direction over 600 ticks of traffic and compares every output frame with the
+model. The ``startup`` test keeps the monitor's reset return delay of 512
+windows, so PLL UL must start on the reference for the ticks to leave
+unflagged. The long run of ``r5_phase`` at 10^6 ticks was not made. The
+following cases are not tested at the top level: a sweep in the other
+direction, a move of the local tick after the first lock, and a reload that
+arrives after local phase 16 while the decoder trails by 3 tx cycles or more.
 
 ``make -C tests/unit/shell lint`` runs Verilator with ``-Wall`` on the whole
 design for both images, with and without ``SIMULATION``, and ``synth`` runs
@@ -358,15 +452,22 @@ design for both images, with and without ``SIMULATION``, and ``synth`` runs
 images were accepted by yosys, and the shell came out with the same cell
 counts in both (1,156 LUT4, 1,587 flip-flops and 86 LUT RAMs in stereo). The
 lint reported no warning in the shell, ``tsf_core`` or ``tsf_top``, but
-failed on warnings in other units.
+failed on warnings in other units. These lint and synthesis results were
+taken before the local tick of Section 2.1 was added and have not been
+repeated since.
 
 The sweep steps the phase but holds it during a run, and the edges carry no
 jitter. The width bins of the specification put the nominal widths 4, 6 and
 8 on the lower edge of their bins, so one sample of jitter that shortens a
 pulse turns a 1 into a 0, a T into a 1 and a W into a T. This is not tested.
-The tests drive ideal clocks, so no PLL relock transient and no slip is
-simulated. ``make -C tests/unit/shell planted`` plants five faults in copies
-of the shell sources and fails unless each is caught.
+Apart from the lock model of the outage test, the tests drive ideal clocks,
+so no PLL relock transient and no slip is simulated.
+
+``make -C tests/unit/shell planted`` plants nine faults in copies of the
+shell sources and fails unless each is caught. All nine were caught,
+including a tick number counted instead of taken from the mark at a realign
+(decoder), a local tick that follows every realign (decoder), a reference
+judged before PLL UL lock (shell) and a return after 8 windows (outage).
 
 8 Tick Recovery on a Substitute
 ===============================
@@ -383,4 +484,6 @@ every tick is flagged until this is done.
 
 This reload is not built. The shell flags every tick on a substitute and
 until the next good broadcast word on the reference, as the specification
-requires, and a slip is then corrected by that word.
+requires. A slip is then corrected when the reference returns: the decoder
+realigns to the first marks, the local tick follows it if the two are more
+than 5 tx cycles apart, and the tick number is set by that word.

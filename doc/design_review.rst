@@ -51,7 +51,10 @@ The findings of the first review are listed below.
        when every link is lost (Section 11.2).
      - Reference removed for 1 ms and 1 s with the oscillator at +100 and
        -100 ppm.
-     - open: the outage test is not written
+     - open: shell outage test passed with ideal clocks (1 ms, and 12 ms for
+       1 s, every local tick on its mark, every tick flagged, return after
+       513 to 514 windows); the top-level test with model compare and
+       latency is not written
    * - R4
      - With 608 stereo hits, 14 words per tick hold 37,449 ticks and 9 words
        hold 58,254, both below the requirement.
@@ -65,8 +68,13 @@ The findings of the first review are listed below.
        measure the pulse width of the accept stream.
      - medium
      - Oversample the pin at 240 Msample/s on the tx clock (Section 3.1).
+       The outputs and the core run on a local tick that follows the
+       decoder only at the first lock or beyond one reference period of
+       drift (Section 3.3).
      - Reference phase swept over a full period against the PLL outputs.
-     - failed: top-level testbench, frames corrupted on realign
+     - passed: decoder unit test (10^6 ticks, drift of one period both ways)
+       and top-level testbench at 600 ticks in one direction, both images;
+       the 10^6-tick top-level run is not made
    * - R6
      - The engine in the last weight slot gets its result in cycle 2 of the next
        tick, and a calibration request that just misses its slot waits 47
@@ -132,7 +140,8 @@ The cases of the second review are listed below.
        broadcast word (Section 11.2). Reloading the tick from link arrivals is
        not built.
      - Reference removed with a relock excursion, flags checked.
-     - open: reload not built
+     - open: reload not built; the shell outage test checks the flags across
+       a 20 us loss of lock, but with ideal clocks, so no slip is simulated
    * - S2
      - A drifting link read as 100, 100, 102, 103 was declared lost while its
        receiver stayed locked, and without a new lock report it stayed masked.

@@ -364,6 +364,12 @@ Counters are 32 bits, saturate and are cleared by writing zero.
 cleared by board reset only, never by a host-domain reset, so a host reset
 does not move the PLL input select.
 
+After board reset the reference reads as present (``REFERENCE_STATUS`` bit 4
+low, ``REFERENCE_EVENTS`` bit 0 not set) until the monitor has judged it. It
+is judged from the window after the first 2.048 us window in which PLL UL
+stayed locked throughout, or after 8,192 windows (16.8 ms) when PLL UL does
+not lock (specification, Section 11.2).
+
 6.3 Core control registers (space 0x3)
 --------------------------------------
 

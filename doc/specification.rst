@@ -178,21 +178,50 @@ significant bit first.
 | 7:0    | crc          | CRC-8 (as the lane frame) over bits 63:8         |
 +--------+--------------+--------------------------------------------------+
 
-A word with good CRC sets the local tick number. The event number of an accept
-is the word's event field plus the accepts already seen since the word's first
-tick, so a lost or extra accept bit shows as a gap or a repeat in the DAQ event
-numbers after the next word. Until the first good word the local tick count
+A word with good CRC sets the tick number of the decoder, which the local
+tick takes over (Section 3.3). The event number of an accept is the word's
+event field plus the accepts already seen since the word's first tick, so a
+lost or extra accept bit shows as a gap or a repeat in the DAQ event numbers
+after the next word. Until the first good word the local tick count
 free-runs from zero and every tick is flagged.
 
 3.3 Local tick
 --------------
 
-The local tick starts a fixed number of tx cycles after the rising edge of the
-T or W symbol and lasts exactly 20 tx cycles, or 15 core cycles after it crosses
-into the core domain through a synchronized tick strobe. Both clocks come from
-the same PLL, so the crossing latency is fixed by the placement. While the
-reference is missing, the decoder keeps counting 20 tx cycles per tick from the
-last good mark.
+The decoder keeps a tick of its own, the decoder tick, which follows the
+marks. A decoder tick starts 6 tx cycles after the rising edge of its T or W
+symbol. A mark that arrives within one tx cycle of that position leaves the
+decoder tick alone, so that a reference edge sitting on a sample boundary
+cannot move it. A mark further off realigns the decoder tick, sets its number
+from the mark instead of counting it, and clears the confirmation of
+Section 3.2.
+
+The output links and the core run on the local tick, which lasts exactly 20
+tx cycles, or 15 core cycles after it crosses into the core domain through a
+synchronized tick strobe. Both clocks come from the same PLL, so the crossing
+latency is fixed by the placement. The local tick takes the phase of the
+decoder tick at the first realign after a tx reset and at a realign that
+leaves the two more than 5 tx cycles (one reference period) apart. It keeps
+its own count otherwise, so a realign of the decoder tick neither cuts an
+output frame nor gives the core a short tick. Each local tick carries the
+number of the decoder tick whose start lies nearest to its own start.
+
+At the first lock the local tick starts 6 tx cycles after its mark, as the
+decoder tick does. Later realigns can leave it up to 5 tx cycles from the
+decoder tick, which itself stays within one tx cycle of its mark, so the
+local tick is not fixed against the mark. It moves again only when realigns
+have taken the decoder tick more than 5 tx cycles away from it, which needs a
+drift of the reference phase by about one reference period. Such a move
+changes the length of the local tick in which it falls, which cuts the output
+frames of that tick and makes the core restart its tick with the flag set.
+While the reference is missing, both ticks keep counting 20 tx cycles per
+tick from the last good mark.
+
+The tick number of a good broadcast word reaches the local tick only if the
+decoder has taken it by the fourth-last tx cycle of a local tick, when the
+number of the next local tick is fixed. When the decoder trails the local tick by 3 tx cycles or more,
+the word can arrive later, and the next local tick then keeps the counted
+number. The reloaded number is used from the tick after.
 
 4 Wire Geometry and Pivot Groups
 ================================
@@ -485,9 +514,10 @@ one.
 
 The tick flag of sampled tick S is set when, in local tick S + 4 where slot S
 is read, any lane entry that carries wired bits was masked or any link was
-lost (Section 2), the local tick number was not
-confirmed by a good broadcast word since the last decode error, PLL UL ran from
-a substitute, or table access was set in local tick S + 6 or S + 7.
+lost (Section 2), the local tick number was not confirmed by a good
+broadcast word since the last decode error or realign of the decoder tick,
+PLL UL ran from a substitute, or table access was set in local tick S + 6 or
+S + 7.
 
 10 Latency
 ==========
@@ -564,6 +594,14 @@ oscillator when none is left. The monitor returns to the reference after it
 has been live for a programmed number of windows (reset value 512, about
 1 ms). The select and the monitor settings are cleared by board reset only,
 never by a host-domain reset.
+
+The reference edges are counted on the tx clock, which runs only after PLL UL
+has locked. After board reset the reference therefore counts as live, and
+stays selected, until it is judged. It is judged from the window after the
+first one in which PLL UL stayed locked throughout. When PLL UL does not
+lock, the reference is judged after 8,192 windows (16.8 ms). This wait
+assumes a PLL lock-in time of at most 15 ms, a figure that has not been
+checked against the device datasheet.
 
 The front ends run from the same master as the reference, so a link
 substitute keeps the tick rate exact. During a switch PLL UL may relock with a
