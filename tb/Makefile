@@ -6,8 +6,9 @@ IMAGE ?= stereo
 JOBS  ?= 4
 TESTS ?=
 
-ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD := $(ROOT)/build/tb/$(IMAGE)
+ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TB_BUILD ?= $(ROOT)/build/tb
+BUILD    := $(TB_BUILD)/$(IMAGE)
 
 ifeq ($(filter $(IMAGE),stereo axial),)
 $(error IMAGE must be stereo or axial)
@@ -41,7 +42,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O3 --build-jobs $(JOBS) \
 
 RUN_FLAGS := --image $(IMAGE) --jobs $(JOBS) --tables $(TABLE_DIR)
 
-.PHONY: all build test long inject selftest stand-in coverage gate clean
+.PHONY: all build test long inject selftest stand-in coverage gate ports ports-inject clean
 
 all: test
 
@@ -91,9 +92,43 @@ inject: build
 	else echo "inject: bench reported the corrupted frame"; fi
 
 # -----------------------------------------------------------------------------
+# Port tests: host port, DAQ and SRAM at the board pins
+# -----------------------------------------------------------------------------
+# tb_board.sv is tb_top.sv with the PHY, flash and SRAM peers on the pins, so
+# the same device class drives it.
+BOARD_TOP     := $(ROOT)/tb/tb_board.sv
+BOARD_SIM     := $(ROOT)/sim/sram/zbt_sram.sv
+PORT_HARNESS  := $(addprefix $(ROOT)/tb/,frames.cpp sources.cpp sinks.cpp traffic.cpp bench.cpp \
+                                         device_verilated.cpp host_peer.cpp tests_ports.cpp)
+PORT_FLAGS    := -CFLAGS -I$(ROOT)/sim/host
+PORTS         := $(TB_BUILD)/ports/$(IMAGE)
+PORTS_BIN     := $(PORTS)/obj/Vtb_top
+PORT_INPUTS   := $(RTL) $(SIM_LIBS) $(BOARD_TOP) $(BOARD_SIM) $(PORT_HARNESS) $(HEADERS) \
+                 $(ROOT)/sim/host/host_models.h $(MODEL_LIB) $(TABLES) $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
+
+$(PORTS_BIN): $(PORT_INPUTS)
+	mkdir -p $(PORTS)/obj
+	verilator $(VERILATOR_FLAGS) $(PORT_FLAGS) --Mdir $(PORTS)/obj $(SIM_LIBS) $(BOARD_SIM) $(RTL) \
+	    $(BOARD_TOP) $(PORT_HARNESS) > $(PORTS)/verilator.log 2>&1 || { tail -40 $(PORTS)/verilator.log; exit 1; }
+
+ports: $(PORTS_BIN)
+	$(PORTS_BIN) $(RUN_FLAGS) --known-misses $(ROOT)/tb/known_misses.txt $(TESTS)
+
+# One bit flipped in an ID reply, a raw event word and an SRAM record word:
+# each of the three tests must fail.
+PORT_INJECT := port_host port_daq_raw port_sram
+
+ports-inject: $(PORTS_BIN)
+	@for test in $(PORT_INJECT); do \
+	    if $(PORTS_BIN) $(RUN_FLAGS) --inject $$test > $(PORTS)/inject-$$test.log 2>&1; then \
+	        echo "ports-inject: $$test missed the flipped bit"; exit 1; \
+	    else echo "ports-inject: $$test reported the flipped bit"; grep -m 3 "  $$test:" $(PORTS)/inject-$$test.log; fi; \
+	done
+
+# -----------------------------------------------------------------------------
 # Line coverage
 # -----------------------------------------------------------------------------
-COVERAGE     := $(ROOT)/build/tb/coverage/$(IMAGE)
+COVERAGE     := $(TB_BUILD)/coverage/$(IMAGE)
 COVERAGE_BIN := $(COVERAGE)/obj/Vtb_top
 
 $(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(ROOT)/tb/tb_top.sv $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
@@ -103,17 +138,33 @@ $(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(ROOT)/tb/tb_top.sv $(HARNESS) $(HEADERS) $
 	    $(SIM_LIBS) $(RTL) $(ROOT)/tb/tb_top.sv $(HARNESS) \
 	    > $(COVERAGE)/verilator.log 2>&1 || { tail -40 $(COVERAGE)/verilator.log; exit 1; }
 
-# Both images run the CI tests; the report counts RTL lines only (rtl/).
+PORTS_COVERAGE     := $(TB_BUILD)/coverage/ports-$(IMAGE)
+PORTS_COVERAGE_BIN := $(PORTS_COVERAGE)/obj/Vtb_top
+
+$(PORTS_COVERAGE_BIN): $(PORT_INPUTS)
+	mkdir -p $(PORTS_COVERAGE)/obj
+	verilator $(VERILATOR_FLAGS) $(PORT_FLAGS) --coverage-line -CFLAGS -DTB_COVERAGE --Mdir $(PORTS_COVERAGE)/obj \
+	    $(SIM_LIBS) $(BOARD_SIM) $(RTL) $(BOARD_TOP) $(PORT_HARNESS) \
+	    > $(PORTS_COVERAGE)/verilator.log 2>&1 || { tail -40 $(PORTS_COVERAGE)/verilator.log; exit 1; }
+
+# Both images run the CI tests and the port tests; the report counts RTL
+# lines only (rtl/). PORT_TESTS=no leaves the port tests out.
+PORT_TESTS ?= yes
+COVERAGE_IMAGES := stereo axial $(if $(filter yes,$(PORT_TESTS)),ports-stereo ports-axial)
+
 coverage:
-	$(MAKE) --no-print-directory $(ROOT)/build/tb/coverage/stereo/obj/Vtb_top IMAGE=stereo
-	$(MAKE) --no-print-directory $(ROOT)/build/tb/coverage/axial/obj/Vtb_top IMAGE=axial
-	rm -f $(ROOT)/build/tb/coverage/*/coverage-*.dat
-	cd $(ROOT)/build/tb/coverage/stereo && ./obj/Vtb_top --image stereo --jobs $(JOBS) \
-	    --tables $(TABLE_DIR) --coverage-prefix coverage- $(TESTS) || true
-	cd $(ROOT)/build/tb/coverage/axial && ./obj/Vtb_top --image axial --jobs $(JOBS) \
-	    --tables $(TABLE_DIR) --coverage-prefix coverage- $(TESTS) || true
-	python3 $(ROOT)/tb/coverage_report.py --root $(ROOT) --out $(ROOT)/build/tb/coverage/report \
-	    --target 90 $(ROOT)/build/tb/coverage/*/coverage-*.dat
+	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/stereo/obj/Vtb_top IMAGE=stereo
+	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/axial/obj/Vtb_top IMAGE=axial
+	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory $(TB_BUILD)/coverage/ports-stereo/obj/Vtb_top IMAGE=stereo)
+	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory $(TB_BUILD)/coverage/ports-axial/obj/Vtb_top IMAGE=axial)
+	rm -f $(TB_BUILD)/coverage/*/coverage-*.dat
+	for build in $(COVERAGE_IMAGES); do \
+	    image=$${build#ports-}; \
+	    ( cd $(TB_BUILD)/coverage/$$build && ./obj/Vtb_top --image $$image --jobs $(JOBS) \
+	        --tables $(TABLE_DIR) --coverage-prefix coverage- $(TESTS) ) || true; \
+	done
+	python3 $(ROOT)/tb/coverage_report.py --root $(ROOT) --out $(TB_BUILD)/coverage/report \
+	    --target 90 $(addsuffix /coverage-*.dat,$(addprefix $(TB_BUILD)/coverage/,$(COVERAGE_IMAGES)))
 
 # -----------------------------------------------------------------------------
 # Netlist smoke run
@@ -122,8 +173,8 @@ coverage:
 # never touches the flow's outputs in build/<image>.
 include $(ROOT)/flow/settings.mk
 
-GATE_SHELL := $(ROOT)/build/tb/gate/shell.json
-GATE       := $(ROOT)/build/tb/gate/$(IMAGE)
+GATE_SHELL := $(TB_BUILD)/gate/shell.json
+GATE       := $(TB_BUILD)/gate/$(IMAGE)
 GATE_BIN   := $(GATE)/obj/Vtb_top
 NETLIST    := $(GATE)/tsf_top.v
 GATE_LIBS  := $(SIM_LIBS) $(sort $(wildcard $(ROOT)/sim/ecp5/gate/*.sv))
@@ -158,18 +209,18 @@ gate: $(GATE_BIN)
 # Harness checks without the design
 # -----------------------------------------------------------------------------
 selftest:
-	mkdir -p $(ROOT)/build/tb/selftest
-	g++ $(CXXFLAGS) -Wall -Wextra -o $(ROOT)/build/tb/selftest/selftest \
+	mkdir -p $(TB_BUILD)/selftest
+	g++ $(CXXFLAGS) -Wall -Wextra -o $(TB_BUILD)/selftest/selftest \
 	    $(ROOT)/tb/selftest.cpp $(ROOT)/tb/frames.cpp $(ROOT)/tb/sources.cpp $(ROOT)/tb/sinks.cpp
-	$(ROOT)/build/tb/selftest/selftest
+	$(TB_BUILD)/selftest/selftest
 
 # Harness against a model-backed device: must pass clean and fail on each
 # planted fault (one tick late, one flipped occupancy bit).
-STAND_IN       := $(ROOT)/build/tb/stand_in/tb_stand_in
+STAND_IN       := $(TB_BUILD)/stand_in/tb_stand_in
 STAND_IN_TESTS := traffic r6_slots r7_halves
 
 stand-in: $(MODEL_LIB) $(TABLES)
-	mkdir -p $(ROOT)/build/tb/stand_in
+	mkdir -p $(TB_BUILD)/stand_in
 	g++ $(CXXFLAGS) -DTB_STAND_IN_ONLY -o $(STAND_IN) \
 	    $(filter-out %/device_verilated.cpp,$(HARNESS)) \
 	    $(MODEL_LIB) -pthread
@@ -180,5 +231,5 @@ stand-in: $(MODEL_LIB) $(TABLES)
 	    echo "stand-in: flipped bit not caught"; exit 1; else echo "stand-in: flipped bit caught"; fi
 
 clean:
-	rm -rf $(BUILD) $(ROOT)/build/tb/selftest $(ROOT)/build/tb/stand_in \
-	       $(ROOT)/build/tb/coverage $(ROOT)/build/tb/gate
+	rm -rf $(BUILD) $(TB_BUILD)/selftest $(TB_BUILD)/stand_in \
+	       $(TB_BUILD)/coverage $(TB_BUILD)/gate $(TB_BUILD)/ports

@@ -45,18 +45,19 @@ bool Bench::Result::ok() const {
 }
 
 std::string Bench::Result::summary() const {
-    char text[320];
+    char text[400];
     std::snprintf(text, sizeof text,
                   "linker ticks %llu (non-zero %llu, halves differ %llu, flagged %llu), "
                   "momentum ticks %llu, mismatches %llu, missing %llu, crc %llu, "
-                  "probe %llu, latency 32 in %llu of %llu",
+                  "probe %llu, latency 32 in %llu of %llu%s",
                   (unsigned long long)linker_ticks, (unsigned long long)nonzero_linker,
                   (unsigned long long)half_differ, (unsigned long long)flagged,
                   (unsigned long long)momentum_ticks, (unsigned long long)mismatches,
                   (unsigned long long)missing, (unsigned long long)crc_errors,
                   (unsigned long long)probe_errors,
                   (unsigned long long)(latency_seen - latency_wrong),
-                  (unsigned long long)latency_seen);
+                  (unsigned long long)latency_seen,
+                  skipped ? (", skipped " + std::to_string(skipped)).c_str() : "");
     return text;
 }
 
@@ -70,7 +71,7 @@ void Bench::error(const std::string &message) {
 Bench::Bench(Device &device, const BenchSettings &settings)
     : device_(device), settings_(settings), traffic_(settings.config),
       model_(std::make_unique<tsf::Model>(settings.config)) {
-    model_->set_probes_enabled(false);
+    model_->set_probes_enabled(settings.model_probes);
     settle_tick_ = settings.first_tick + settings.settle_ticks;
     check_from_  = settle_tick_ + tsf::linker_latency + 8;
 
@@ -420,7 +421,7 @@ void Bench::step_model(int64_t tick, const TickProbe *probe) {
     resolve("substitute", 0, sampled, Expect::low, probe->substitute, substitute);
     resolve("table_access", 0, tick, table_access_.at(tick), probe->table_access, access);
     input.substitute_clock = substitute;
-    input.table_access     = access;
+    input.table_access     = access || register_table_access_.at(tick) == Expect::high;
 
     if (!unconfirmed && probe->local_tick != uint16_t(tick)) {
         result_.probe_errors++;
@@ -432,6 +433,7 @@ void Bench::step_model(int64_t tick, const TickProbe *probe) {
 
     model_->step(input, record.output);
     record.stepped = true;
+    if (on_step) on_step(tick, record);
 }
 
 // Without probes the core is taken to read exactly what the bench expects,
@@ -460,6 +462,12 @@ void Bench::compare_tick(int64_t tick) {
     }
     TickRecord &record = records_[tick];
     char text[400];
+    if (on_compare) on_compare(tick, record);
+    for (const auto &[first, last] : skipped_)
+        if (tick >= first && tick <= last) {
+            result_.skipped++;
+            return;
+        }
 
     // expected linker pair
     std::array<uint64_t, 2> expected{};

@@ -57,6 +57,7 @@ struct BenchSettings {
     int         return_windows  = 0;       // monitor return delay, 0 keeps the reset value
     bool        inject_error    = false;   // corrupt one expected frame
     bool        self_step       = false;   // no core probes (netlist), step from the reference
+    bool        model_probes    = false;   // model stage probes in every step record
 };
 
 // -----------------------------------------------------------------------------
@@ -82,6 +83,8 @@ public:
     Timeline &link_lost(int link) { return link_lost_[link]; }
     Timeline &unconfirmed() { return unconfirmed_; }
     Timeline &table_access() { return table_access_; }
+    // table access set through CORE_CONTROL, which the shell probe does not see
+    Timeline &register_table_access() { return register_table_access_; }
     int64_t   settle_tick() const { return settle_tick_; }
     int64_t   first_all_valid() const { return first_all_valid_; }
     int64_t   start_tick() const { return settings_.first_tick; }
@@ -92,13 +95,15 @@ public:
 
     // checks from this reference tick on
     void check_from(int64_t tick) { check_from_ = tick; }
+    void skip_compare(int64_t first, int64_t last) { skipped_.push_back({first, last}); }
     void run_until(int64_t tick);
+    int64_t current_tick() const { return reference_->tick_of(double(now_)); }
 
     // results
     struct Result {
         uint64_t linker_ticks = 0, momentum_ticks = 0, mismatches = 0, probe_errors = 0;
         uint64_t missing = 0, crc_errors = 0, latency_seen = 0, latency_wrong = 0;
-        uint64_t nonzero_linker = 0, half_differ = 0, flagged = 0;
+        uint64_t nonzero_linker = 0, half_differ = 0, flagged = 0, skipped = 0;
         std::map<int, uint64_t> latency;
         std::vector<std::string> messages;
         bool ok() const;
@@ -124,6 +129,10 @@ public:
         std::vector<bool>    momentum_good[4];
     };
     const std::map<int64_t, TickRecord> &records() const { return records_; }
+
+    // directed checks see every model step and every compared tick
+    std::function<void(int64_t tick, const TickRecord &)> on_step;
+    std::function<void(int64_t tick, const TickRecord &)> on_compare;
 
     void fire(Time now, int tag) override;
 
@@ -154,6 +163,8 @@ private:
     Timeline link_lost_[4];
     Timeline unconfirmed_;
     Timeline table_access_;
+    Timeline register_table_access_;
+    std::vector<std::pair<int64_t, int64_t>> skipped_;
     std::vector<uint32_t> mask_words_;
     struct Flip {
         bool value     = false;

@@ -77,6 +77,15 @@ def main(argv=None):
             line = f"{name:48s} {covered:6d} / {found:6d}  {100.0 * covered / found:6.1f} %"
             print(line)
             report.write(line + "\n")
+        folders = collections.OrderedDict()
+        for name, covered, found in rows:
+            folder = os.path.dirname(name)
+            total_hit, total_found = folders.get(folder, (0, 0))
+            folders[folder] = (total_hit + covered, total_found + found)
+        for folder, (covered, found) in folders.items():
+            line = f"{folder + '/':48s} {covered:6d} / {found:6d}  {100.0 * covered / found:6.1f} %"
+            print(line)
+            report.write(line + "\n")
         share = 100.0 * hit / total
         line = f"{'RTL total':48s} {hit:6d} / {total:6d}  {share:6.1f} %  (target {args.target:.0f} %)"
         print(line)

@@ -154,11 +154,21 @@ bool ReferenceSource::accept_of(int64_t tick) const {
     return index >= 0 && index < int64_t(accept_log_.size()) && accept_log_[index];
 }
 
+uint64_t ReferenceSource::accepts_before(int64_t tick) const {
+    uint64_t count = 0;
+    for (int64_t index = 0; index < tick - first_tick_ && index < int64_t(accept_log_.size()); index++)
+        count += accept_log_[index];
+    return count;
+}
+
+// The word is formed in its first tick, after that tick's accept bit, which
+// the event field must not count yet.
 uint64_t ReferenceSource::word_for(int64_t base_tick) {
     if (base_tick != word_base_) {
         BroadcastWord word;
         word.tick  = uint16_t(base_tick);
-        word.event = uint32_t(accepts_) & 0xFFFFFF;
+        uint64_t own = accept_tick_ == base_tick && accept_bit_ ? 1 : 0;
+        word.event = uint32_t(accepts_ - own) & 0xFFFFFF;
         word_      = broadcast_word(word);
         if (std::find(corrupt_.begin(), corrupt_.end(), base_tick) != corrupt_.end())
             word_ ^= uint64_t(1) << 40;
@@ -175,6 +185,7 @@ int ReferenceSource::symbol_width(int64_t cycle) {
         if (tick != accept_tick_) {
             std::bernoulli_distribution draw(accept_rate_);
             accept_bit_  = accept_rate_ > 0 && draw(random_);
+            if (std::find(forced_.begin(), forced_.end(), tick) != forced_.end()) accept_bit_ = true;
             accept_tick_ = tick;
             accept_log_.push_back(accept_bit_);
             if (accept_bit_) accepts_++;

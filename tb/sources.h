@@ -173,12 +173,14 @@ public:
     void set_width_offset(double ps) { width_offset_ = ps; }
     void stop(Time begin, Time end) { stops_.push_back({begin, end}); }
     void corrupt_word(int64_t word_tick) { corrupt_.push_back(word_tick); }
+    void force_accept(int64_t tick) { forced_.push_back(tick); }
 
     double  tick_edge(int64_t tick) const;   // rising edge of the T or W symbol
     int64_t tick_of(double time) const;      // tick whose edge is the last at or before time
     int64_t first_tick() const { return first_tick_; }
     uint64_t accepts_sent() const { return accepts_; }
     bool accept_of(int64_t tick) const;
+    uint64_t accepts_before(int64_t tick) const;   // event number of an accept in tick
 
 private:
     double   rising(int64_t cycle) const;
@@ -195,6 +197,7 @@ private:
     std::function<double(int64_t)> phase_;
     std::vector<Interval> stops_;
     std::vector<int64_t>  corrupt_;
+    std::vector<int64_t>  forced_;
 
     int64_t  cycle_   = 0;
     uint64_t accepts_ = 0;

@@ -1,0 +1,248 @@
+// =============================================================================
+// tb_board.sv : board pins with PHY, flash and SRAM peers
+// =============================================================================
+
+`include "tb_paths.svh"
+
+// Host control of the quiet time, see the counter poke below
+`define TB_HOST_CONTROL dut.shell.host.control
+
+module tb_top #(
+  parameter string IMAGE = "stereo"
+) (
+  // board pins
+  input  logic        ref_in,
+  input  logic [3:0]  link_clk,
+  input  logic [11:0] link_lane,
+  input  logic        osc_125,
+  input  logic        rgmii_rxc,
+  input  logic        board_reset_n,
+  output logic        linker_clk,
+  output logic        linker_lane,
+  output logic        momentum_clk,
+  output logic [3:0]  momentum_lane,
+
+  // configuration hook
+  input  logic        hook_config_write,
+  input  logic [19:0] hook_config_address,
+  input  logic [31:0] hook_config_data,
+  input  logic        hook_table_access,
+  input  logic        hook_core_reset,
+  input  logic        hook_settings_write,
+  input  logic [15:0] hook_settings_data,
+  input  logic [31:0] hook_pll_shift,
+
+  // core probes
+  output logic        probe_core_clock,
+  output logic        probe_core_reset,
+  output logic        probe_config_write,
+  output logic [31:0] probe_tick_count,
+  output logic [15:0] probe_tick_number,
+  output logic        probe_tick_flag,
+  output logic        probe_table_access,
+  output logic [31:0] probe_update_count,
+  output logic [11:0] probe_lane_ok,
+  output logic [3:0]  probe_link_lost,
+  output logic [31:0] probe_status
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------------------
+  // Board
+  // ---------------------------------------------------------------------------
+  wire        mdio;
+  wire [3:0]  qspi_dq;
+  wire [71:0] sram_dq;
+
+  logic       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n, qspi_sck, qspi_cs_n;
+  logic [3:0] rgmii_txd;
+  logic       rgmii_rx_ctl = 1'b0;
+  logic [3:0] rgmii_rxd    = 4'h0;
+  logic [1:0] sram_clk;
+  logic [18:0] sram_addr;
+  logic       sram_we_n, sram_adv_ld_n, sram_ce_n, sram_oe_n, sram_cke_n;
+  logic [7:0] sram_bw_n;
+
+  tsf_top #(.IMAGE(IMAGE)) dut (
+    .ref_in        (ref_in),
+    .link_clk      (link_clk),
+    .link_lane     (link_lane),
+    .linker_clk    (linker_clk),
+    .linker_lane   (linker_lane),
+    .momentum_clk  (momentum_clk),
+    .momentum_lane (momentum_lane),
+    .osc_125       (osc_125),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .rgmii_txd     (rgmii_txd),
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .phy_reset_n   (phy_reset_n),
+    .qspi_sck      (qspi_sck),
+    .qspi_cs_n     (qspi_cs_n),
+    .qspi_dq       (qspi_dq),
+    .board_reset_n (board_reset_n),
+    .sram_clk      (sram_clk),
+    .sram_addr     (sram_addr),
+    .sram_dq       (sram_dq),
+    .sram_we_n     (sram_we_n),
+    .sram_adv_ld_n (sram_adv_ld_n),
+    .sram_ce_n     (sram_ce_n),
+    .sram_oe_n     (sram_oe_n),
+    .sram_cke_n    (sram_cke_n),
+    .sram_bw_n     (sram_bw_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // PHY peer (RGMII-ID), frames kept in the C++ host peer
+  // ---------------------------------------------------------------------------
+  import "DPI-C" function int  tb_rgmii_receive(input int rising);
+  import "DPI-C" function void tb_rgmii_transmit(input int rising, input int control, input int data);
+  import "DPI-C" function int  tb_flash_update(input int cs_n, input int sck, input int data);
+
+  // The PHY delays its receive clock by 2 ns, so data change a quarter
+  // period after each edge and are sampled at the next one.
+  int rx_symbol;
+
+  always @(rgmii_rxc) begin
+    #2000;
+    rx_symbol    = tb_rgmii_receive(rgmii_rxc ? 0 : 1);
+    rgmii_rx_ctl = rx_symbol[4];
+    rgmii_rxd    = rx_symbol[3:0];
+  end
+
+  // transmit leaves edge aligned; sampled 1 ns into each half period
+  always @(rgmii_txc) begin
+    #1000;
+    tb_rgmii_transmit(rgmii_txc ? 1 : 0, int'(rgmii_tx_ctl), int'(rgmii_txd));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flash and management pins
+  // ---------------------------------------------------------------------------
+  logic flash_data = 1'b1;
+  int   flash_bit;
+
+  // pins are read once the host clock edge that moved them has settled
+  always @(qspi_sck or qspi_cs_n) begin
+    #100;
+    flash_bit  = tb_flash_update(int'(qspi_cs_n), int'(qspi_sck), int'(qspi_dq[0]));
+    flash_data = flash_bit[0];
+  end
+
+  assign qspi_dq[1] = qspi_cs_n ? 1'bz : flash_data;
+  assign mdio       = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Two 512K by 36 SRAMs side by side
+  // ---------------------------------------------------------------------------
+  zbt_sram sram_a (
+    .clk      (sram_clk[0]),
+    .cke_n    (sram_cke_n),
+    .ce_n     (sram_ce_n),
+    .adv_ld_n (sram_adv_ld_n),
+    .we_n     (sram_we_n),
+    .bw_n     (sram_bw_n[3:0]),
+    .oe_n     (sram_oe_n),
+    .address  (sram_addr),
+    .dq       (sram_dq[35:0])
+  );
+
+  zbt_sram sram_b (
+    .clk      (sram_clk[1]),
+    .cke_n    (sram_cke_n),
+    .ce_n     (sram_ce_n),
+    .adv_ld_n (sram_adv_ld_n),
+    .we_n     (sram_we_n),
+    .bw_n     (sram_bw_n[7:4]),
+    .oe_n     (sram_oe_n),
+    .address  (sram_addr),
+    .dq       (sram_dq[71:36])
+  );
+
+  export "DPI-C" function tb_sram_word;
+  export "DPI-C" function tb_sram_errors;
+
+  function longint tb_sram_word(input int part, input int address);
+    return part != 0 ? longint'(sram_b.memory[address]) : longint'(sram_a.memory[address]);
+  endfunction
+
+  function int tb_sram_errors();
+    return sram_a.errors + sram_b.errors;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Quiet time
+  // ---------------------------------------------------------------------------
+  // The control port drops every datagram for 2^27 host cycles after a reset,
+  // over a second of simulated time. The bench lets half of QUIET_CYCLES pass
+  // and then moves the down counter to the other half, so the drop, its count
+  // and the first request after it are still seen.
+  localparam logic [31:0] QUIET_CYCLES = 32'd4000;
+  localparam logic [31:0] QUIET_FULL   = 32'd134_217_728;
+
+  always @(negedge osc_125)
+    if (`TB_HOST_CONTROL.quiet_q && `TB_HOST_CONTROL.quiet_left_q == QUIET_FULL - 32'd1 - QUIET_CYCLES / 2)
+      `TB_HOST_CONTROL.quiet_left_q = QUIET_CYCLES / 2;
+
+  // ---------------------------------------------------------------------------
+  // Configuration hook
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    `TB_SIM_PORT.config_write_request   = hook_config_write;
+    `TB_SIM_PORT.config_address_request = hook_config_address;
+    `TB_SIM_PORT.config_data_request    = hook_config_data;
+    `TB_SIM_PORT.table_access_request   = hook_table_access;
+    `TB_SIM_PORT.reset_pulse            = {5'b0, hook_core_reset, 3'b0};
+    `TB_SIM_PORT.settings_write_request = hook_settings_write;
+    `TB_SIM_PORT.settings_data_request  = hook_settings_data;
+  end
+
+  // PLL UL output phase against the reference pin, in ps
+  always @(hook_pll_shift) `TB_MAIN_PLL.phase_shift = real'($signed(hook_pll_shift));
+
+  // ---------------------------------------------------------------------------
+  // Core probes
+  // ---------------------------------------------------------------------------
+  logic core_clock;
+  assign core_clock         = `TB_CORE_CLOCK;
+  assign probe_core_clock   = core_clock;
+  assign probe_core_reset   = `TB_SHELL.core_reset;
+  assign probe_config_write = `TB_SHELL.config_write;
+
+  initial begin
+    probe_tick_count   = '0;
+    probe_update_count = '0;
+  end
+
+  // shell and receiver state for traces only, never checked
+  assign probe_status = {12'd0,
+                         `TB_HIT_PATH.g_link[3].receiver.running, `TB_HIT_PATH.g_link[2].receiver.running,
+                         `TB_HIT_PATH.g_link[1].receiver.running, `TB_HIT_PATH.g_link[0].receiver.running,
+                         `TB_HIT_PATH.g_link[3].receiver.fresh, `TB_HIT_PATH.g_link[2].receiver.fresh,
+                         `TB_HIT_PATH.g_link[1].receiver.fresh, `TB_HIT_PATH.g_link[0].receiver.fresh,
+                         `TB_SHELL.core_reset, `TB_SHELL.rx_reset,
+                         `TB_SHELL.substitute_seen_q, `TB_SHELL.tx_phase_locked,
+                         `TB_SHELL.tx_tick_confirmed, `TB_SHELL.substitute_flag,
+                         `TB_SHELL.ref_select};
+
+  always_ff @(posedge core_clock) begin
+    if (`TB_SHELL.tick_start) begin
+      probe_tick_count   <= probe_tick_count + 32'd1;
+      probe_tick_number  <= `TB_SHELL.local_tick;
+      probe_tick_flag    <= `TB_SHELL.tick_flag;
+      probe_table_access <= `TB_SHELL.table_access;
+    end
+    if (`TB_HIT_PATH.update_copies[0]) begin
+      probe_update_count <= probe_update_count + 32'd1;
+      probe_lane_ok      <= `TB_HIT_PATH.lane_ok;
+      probe_link_lost    <= `TB_HIT_PATH.lost;
+    end
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+# =============================================================================
+# netlist.tcl : tsf_top as plain Verilog for Icarus
+# =============================================================================
+
+yosys -import
+
+set image  $::env(IMAGE)
+set output $::env(OUTPUT)
+
+# elaborate as synthesis does, primitives left as cells
+source flow/read_rtl.tcl
+read_slang {*}$rtl_libraries -f flow/files.f --top tsf_top -G IMAGE=\"$image\" -G EXTRA_GROUPS=0
+hierarchy -top tsf_top
+
+# Processes and memories only, no logic optimization, so every register keeps
+# its name and its four-state start value.
+yosys proc
+flatten -noscopeinfo
+opt_clean -purge
+memory_collect
+bwmuxmap
+write_verilog -noattr $output.v
+
+# registers with a reset or set, listed for the X check
+opt_dff -nodffe
+hierarchy -top tsf_top -purge_lib
+write_json $output.json

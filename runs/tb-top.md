@@ -27,11 +27,14 @@ The long runs (`make -C tb long`) keep the monitor's reset value and settle at 7
 | `make -C tb test IMAGE=stereo` (or `axial`) | build tsf_top, run the eight tests, end with `N passed, N failed` |
 | `make -C tb long IMAGE=...` | the same tests at full length (traffic 20,000 ticks, R5 10^6 ticks) |
 | `make -C tb inject IMAGE=...` | traffic with one corrupted expected frame, which must fail |
-| `make -C tb coverage` | line-coverage builds of both images, CI tests, RTL share against 90% |
+| `make -C tb ports IMAGE=...` | build tsf_top in tb/tb_board.sv with the PHY, flash and SRAM peers, run the seven port tests of Section 5 |
+| `make -C tb ports-inject IMAGE=...` | three port tests with one flipped bit each, which must all fail |
+| `make -C tb coverage` | line-coverage builds of both images, CI tests and port tests, RTL share against 90% (`PORT_TESTS=no` leaves the port tests out) |
 | `make -C tb gate IMAGE=...` | flow synthesis into build/tb/gate, netlist with the cell models of sim/ecp5/gate, short traffic run |
 | `make -C tb selftest`, `make -C tb stand-in IMAGE=...` | harness checks without the design |
+| `make -C tests/icarus test` | four-state run of both images in Icarus and its planted fault (Section 8) |
 
-`TB_TRACE=1` prints every change of the probed lane, link and flag state, and `--settle N` moves the settle tick.
+`TB_TRACE=1` prints every change of the probed lane, link and flag state, and `--settle N` moves the settle tick. `TB_BUILD=DIR` moves every build of tb/Makefile from build/tb to DIR.
 
 ## 2 Receiver Training
 
@@ -108,46 +111,142 @@ r5_phase: tick 42507 linker 0: got occ=00000038 half=0 flag=0 (bad CRC), model o
 
 **Axial tick flag, fixed (rtl/link).** tsf_hit_path flagged a tick whenever any of the 12 lane entries was invalid. In the axial image lane 2 of every link carries no wired bit, and Sections 2.1 and 9.3 say that such an entry never flags a tick. The axial r2_stop40 run showed it as the frames of aligned ticks 44,363 and 44,364 flagged by the design and not by the model, while the unwired lane 8 relocked after lanes 6 and 7. The flag now ignores lanes 2, 5, 8 and 11 in the axial image, and the stereo image is unchanged. The link unit test `flag_consistent_with_lanes` expected the old behaviour and failed on the fix with 267 errors, so its expectation in tests/unit/link/tb_hit_path.cpp now exempts the same lanes. `make -C tests/unit/link test` then gives 73 passed, 0 failed.
 
-## 5 Line Coverage
+## 5 Port Tests
 
-`make -C tb coverage` builds both images with `--coverage-line`, runs the CI tests and counts the lines of rtl/ that any point hit. The stereo run below took 5 min 33 s to build and 66 s to run, and the report script exits non-zero because the total is below the 90% release target.
+tb/tb_board.sv holds tsf_top with its host, flash and SRAM pins attached, and otherwise carries the pins, hook and probes of tb_top.sv, so the same device class and bench drive it. The RGMII receive and transmit pins, the QSPI flash and the two 512K x 36 ZBT parts (sim/sram/zbt_sram.sv) are served through DPI by tb/host_peer.cpp, which sends and decodes frames with the codec of sim/host/host_models.h. The PHY delays its receive clock by 2 ns (RGMII-ID), and transmit nibbles are sampled 1 ns into each half period. The flash holds a good record with MAC 02:A1:B2:C3:D4:E5 and IPv4 10.0.0.2. The tests (tb/tests_ports.cpp) have their own runner and run in a binary of their own, because tests.cpp builds against tb_top.sv.
 
-| Area | Lines hit | Lines | Share |
+The control port drops every datagram for 2^27 host cycles after a reset, over a second of simulated time. tb_board.sv lets 2,000 of those cycles pass, then sets the down counter of tsf_host_control (`quiet_left_q`) to 2,000, so the drop, its count in `RX_DROPPED` and the first request after it are still seen. Verilator takes no `defparam` below the first level, so the counter is set instead of the parameter, and the bench depends on that register name.
+
+Every test runs the full scoreboard of Section 3 beside its own checks, so every linker and momentum frame is compared with the model throughout. The tests are listed below.
+
+| Test | Stimulus | Checked against |
+|---|---|---|
+| port_host | QUERY in and after the quiet time, ARP for the board and for another address, OPEN, READ, WRITE, READ_PORT and WRITE_PORT of shell and core words, a duplicate, a stale sequence number, three malformed requests, unmapped words, a second host, CLOSE, generated traffic | interface, Sections 2 to 4, 6.2 and 6.3 |
+| port_masks | three wire masks written and read back, one cleared, a mask word past the wires, tracks over the masked pivot wire | interface 7.1, model with the same masks |
+| port_tables | weight and calibration writes outside table access, table access on, the best patterns of placed tracks set to weight 0 or given a new t0, a 256-word weight block write, access off, the same tracks again | interface 7.2 and 7.3, model with the same table words |
+| port_daq_raw | four accepts 287 ticks apart at D = 40 in raw mode, readout over UDP | specification 12, interface 5 and 7.4; every row word against the bench's counters, probes and model best ticks |
+| port_daq_sparse | three accepts 40 ticks apart at D = 24 in each of best, one-word and two-word mode; then 26 raw accepts with readout disabled, the last ten in consecutive ticks; then readout enabled | specification 12.2 bodies from the model patterns and best ticks, compared as sets; DAQ counters |
+| port_sram | 300 ticks recorded with outputs at word 0x1000, played back with the links empty, 120 ticks recorded without outputs at 0x40000 | memory words against the core's masked hits and the model frames; played frames against the recorded ones |
+| port_resets | eth_rx reset, SRAM reset in a record, host reset through `RESET`, each followed by requests | interface 3.4, 6.4 and 7.5 |
+
+The raw row layout and the SRAM record layout are not in the specification. The checks take them from the DAQ and SRAM run records (runs/daq-unit.md, Section 1, and runs/sram-unit.md, Section 2): flag word and core words per superlayer, then the extra word, and a record of hits from bit 0, the two linker words and the 32 momentum words. Sparse bodies are compared as sets, because the specification fixes no order. The SRAM record offsets are found from the memory and then held for every record. Hits must match for exactly one sampled-tick offset and the linker words for exactly one aligned-tick offset.
+
+The results of the snapshot of Section 6 are listed below (`Vtb_top --image stereo|axial --jobs 2`, 2,773 to 7,489 ticks per test).
+
+| Test | Stereo | Axial |
+|---|---|---|
+| port_host | pass | pass |
+| port_masks | pass | pass |
+| port_tables | fail: DP16KD port collision (5 copies) | fail: DP16KD port collision (4 copies) |
+| port_daq_raw | pass, 128 rows compared | pass, 128 rows compared |
+| port_daq_sparse | fail: 3 of 9 sparse events header-only | fail: 3 of 9 sparse events header-only |
+| port_sram | pass | pass |
+| port_resets | pass | pass |
+
+Both images end with `5 passed, 2 failed`. A rerun at 14:35 UTC on commit 47078e8 with the uncommitted rtl/host changes of that time gave the same results and the same figures in both images. Some lines of the stereo run are given below.
+
+```
+port_sram: record input and output: 300 records, the hits of sampled ticks 2323 on (268 with hits)
+port_sram: record input and output: linker words of aligned tick S -22 (86 non-zero), momentum words of S 0 (49 offsets)
+port_sram: playback repeats the recorded linker frames 427 ticks later: 250 ticks compared, 80 non-zero, 0 differ
+port_tables: 256-word weight write answered after 342 ticks
+port_tables: CORE_CONTROL writes answered after 14 and 14 ticks
+port_daq_sparse: event 2: flags 11, 0 body words, accept in tick 2468
+port_daq_sparse: burst of 26: events 35, overruns 17 (deadline 0, queue 0, FIFO 14), lost 0
+```
+
+In the axial image the momentum words of a record are those of aligned tick S - 16, and exactly one offset matches. In the stereo image every word is zero, so every offset matches.
+
+The checks were seen to fail on bad input. `make -C tb ports-inject` flips one bit in the ID word read back (port_host: `ID reads 54530000, expected 54530100`), in the first body word of the first readout datagram (port_daq_raw: `event 0 row 0 (sampled tick 2357) word 0: c00000001, expected c00000000`) and in record 20 of each SRAM run (port_sram: the records match the core's hits at 0 offsets), and each test then fails.
+
+**Table writes collide with the idle lookup port (port_tables, open).** Port B of every weight block RAM keeps CEB high during table access, and a host write to the word that port B addresses is a port collision, which sim/ecp5/dp16kd.sv reports as an error. The 256-word block write from pattern 0x8000 hits block 4 of every copy at address 0. In silicon the read data of that cycle is undefined, and the lookups ignore it while table access is set, so the loaded table is not at risk. Either port B is disabled in table access (tsf_weight_tables.sv, and the calibration tables likewise) or the model is told that this collision is harmless. Apart from the collision messages every check of the test passes: the changed words reach every copy, and the model with the same words matches every frame.
+
+**Sparse events lose rows within their start deadline (port_daq_sparse, open).** The third accept of each sparse mode, 40 ticks after the second, ends as a header-only event with flags 0x11 (overrun and row lost during the copy). `DAQ_OVERRUNS` counts it, but none of `DAQ_DEADLINE`, `DAQ_QUEUE_FULL` and `DAQ_FIFO_FULL` does, so the overrun counters of the interface (Section 7.4) do not add up and the row-lost cause has no register. The specification (Section 12.2) shows that a copy started by A - D + 91 finishes before its oldest row is overwritten at A - D + 103, which holds for the raw copy of 11.3 ticks. The sparse scan takes much longer: with D = 24 the third copy cannot start before the second ends and is still running at A + 79, so a sparse copy takes more than about 50 ticks. The specification gives no sparse copy time, and the deadline check does not cover it.
+
+**Assertion messages do not fail a test.** VerilatedDevice::assertions_failed() returns `gotError()`, which Verilator sets only at the error limit, and the device raises that limit to 10^6. A `$error` of the RTL or of a model therefore never failed a test. The port tests read `errorCount()` instead. tb/device_verilated.cpp should do the same. No CI test printed an assertion message in the runs of Section 6.
+
+**Other observations.** `TABLE_IGNORED` counts words, not requests (a 2-word calibration write outside table access adds 2). After a request that is not executed (BAD_REQUEST, NOT_OWNER, BUSY, a stale drop), the board's last executed sequence number stays, so a host that increments its number for every new request (interface, Section 3.1) has its next request dropped as stale. The port tests keep their number after such replies, and the interface should say which rule holds. A 1-word core write is answered after 14 ticks (2.3 us) and a 256-word table write after 342 ticks (57 us). `LINK_LOSSES` reads 1 on every link after start-up, from the loss declared while the receivers trained. The broadcast word of the bench counted the accept of its own first tick in its event field, against Section 3.2 of the specification. tb/sources.cpp now leaves it out, which only the DAQ event numbers see.
+
+## 6 Line Coverage
+
+The RTL moved while these runs were made, so the figures come from one snapshot of the working tree, taken at 13:45 UTC on top of commit 9b53ed7 with the uncommitted changes of rtl/host and rtl/shell (8 files) and tests.cpp at that time. `make -C <snapshot>/tb coverage JOBS=3` built the four coverage binaries and ran the nine CI tests and the seven port tests in both images (28 min 43 s). The before column is the same run reported from the CI tests alone (`coverage_report.py` on the 18 CI data files), so both columns count the same lines.
+
+| Area | Lines | CI tests | CI and port tests |
 |---|---|---|---|
-| rtl/link | 317 | 317 | 100.0% |
-| rtl/core | 369 | 413 | 89.3% |
-| rtl/shell | 456 | 481 | 94.8% |
-| rtl/top | 15 | 16 | 93.8% |
-| rtl/daq | 429 | 589 | 72.8% |
-| rtl/sram | 155 | 261 | 59.4% |
-| rtl/host | 397 | 949 | 41.8% |
-| Total | 2,138 | 3,026 | 70.7% |
+| rtl/core | 434 | 390 (89.9%) | 426 (98.2%) |
+| rtl/daq | 589 | 434 (73.7%) | 541 (91.9%) |
+| rtl/host | 976 | 472 (48.4%) | 938 (96.1%) |
+| rtl/link | 319 | 319 (100.0%) | 319 (100.0%) |
+| rtl/shell | 519 | 482 (92.9%) | 483 (93.1%) |
+| rtl/sram | 261 | 155 (59.4%) | 239 (91.6%) |
+| rtl/top | 16 | 14 (87.5%) | 14 (87.5%) |
+| Total, both images | 3,114 | 2,266 (72.8%) | 2,960 (95.1%) |
+| Total, stereo alone | 3,093 | 2,240 (72.4%) | 2,923 (94.5%) |
 
-The host port, the DAQ and the SRAM unit are reached only through their idle pins, because the bench has no PHY or SRAM model on the board pins yet, and tsf_config's register paths are not written. These account for most of the missing lines. The axial coverage run was not made.
+The report script now also prints these folder totals. The total passes the 90% target with the port tests, although two of them fail, and lines hit by a failing test count as hit. The files with the most missed lines are tsf_daq.sv (41, mostly layout functions that run only at elaboration), tsf_sram.sv (22, mostly the packed record path of the later change, which no coverage build has), tsf_host_mdio.sv (19, the MDIO master, which no register starts) and tsf_reference_monitor.sv (16, the return from a link substitute and the oscillator fallback). The axial and stereo images were both run, the later-change build was not.
 
-## 6 Netlist Smoke Run
+## 7 Netlist Smoke Run
 
 `make -C tb gate` runs the flow's synth_shell.tcl and synth.tcl into build/tb/gate, writes the netlist as Verilog and drops the cell parameters that the models do not declare, because Verilator stops on them (79 in the stereo netlist). The netlist holds LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and TRELLIS_IO cells besides the primitives that the RTL instantiates, and sim/ecp5/gate has a model of each, written from the cell behaviour. The netlist has no hierarchy to probe and no simulation hook, so the bench steps the model from the reference with the expected lane and flag values, and the frames are the only check. The run settles after the monitor's reset value (7,800 ticks) and then compares 200 ticks of traffic.
 
-The first stereo run built in 8 min 25 s and stopped at once, because yosys maps 14 of the inferred DAQ memories to DP16KD with RESETMODE ASYNC, which the block RAM model refused. The model now clears its output latches at the reset edge in that mode. The second run passed, as listed below. The axial netlist was not run.
+The first stereo run built in 8 min 25 s and stopped at once, because yosys maps 14 of the inferred DAQ memories to DP16KD with RESETMODE ASYNC, which the block RAM model refused. The model now clears its output latches at the reset edge in that mode. The second run passed. The axial netlist was then run with `make -C tb gate IMAGE=axial JOBS=2 TB_BUILD=build/h-verif` on the RTL of commit 9b53ed7, and it passed as well. Both runs are listed below.
 
-| Item | Stereo netlist |
-|---|---|
-| Verilator build and run | 12 min 6 s on 4 jobs (synthesis before it about 6 min) |
-| Simulated ticks | 8,068 in 55.7 s |
-| Linker ticks compared | 226 (39 non-zero, 24 with differing halves) |
-| Mismatches, missing, bad CRC | 0, 0, 0 |
-| Linker latency | 32 ticks in 39 of 39 frames |
+| Item | Stereo netlist | Axial netlist |
+|---|---|---|
+| Synthesis (shell, then image) | about 6 min | 1 min 30 s and 3 min 45 s |
+| Netlist cells | | 31,535 LUT4, 45,969 TRELLIS_FF, 145 DP16KD |
+| Verilator build | 12 min 6 s on 4 jobs, run included | 14 min 26 s on 2 jobs |
+| Simulated ticks | 8,068 in 55.7 s | 8,068 in 65.8 s |
+| Linker ticks compared | 226 (39 non-zero, 24 with differing halves) | 226 (46 non-zero, 34 with differing halves) |
+| Mismatches, missing, bad CRC | 0, 0, 0 | 0, 0, 0 |
+| Linker latency | 32 ticks in 39 of 39 frames | 32 ticks in 46 of 46 frames |
+
+The axial netlist dropped 77 cell parameters that the models lack, and the whole target took 20 min 21 s.
 
 ```
 traffic          PASS  linker ticks 226 (non-zero 39, halves differ 24, flagged 0), momentum ticks 226,
                        mismatches 0, missing 0, crc 0, probe 0, latency 32 in 39 of 39 (8068 ticks in 55.7 s)
+traffic          PASS  linker ticks 226 (non-zero 46, halves differ 34, flagged 0), momentum ticks 226,
+                       mismatches 0, missing 0, crc 0, probe 0, latency 32 in 46 of 46 (8068 ticks in 65.8 s)
 ```
 
-## 7 Not Run or Not Checked
+## 8 Four-State Run in Icarus
+
+Icarus 13.0 (`iverilog -g2012`) cannot parse the RTL. `make -C tests/icarus direct` ends with exit code 42 and 37 error lines, from these constructs:
+
+- packed and unpacked array parameters (the generated wire map, the table initial values, tsf_sram.sv, tsf_host_control.sv),
+- `case ... inside` and `inside` expressions (tsf_config.sv, tsf_segment_engine.sv),
+- the assignment pattern `'{default: '0}` (tsf_segment_engine.sv, tsf_reducer.sv),
+- a named struct pattern (tsf_host_control.sv).
+
+The shared models sim/ecp5/dp16kd.sv and ehxplll.sv use unpacked array parameters as well. The run therefore simulates Verilog written by yosys. tests/icarus/netlist.tcl elaborates tsf_top with read_slang and the settings of flow/read_rtl.tcl, runs only `proc`, `flatten`, `opt_clean`, `memory_collect` and `bwmuxmap`, and writes the design with `write_verilog`. Registers keep their names and initial values, and no logic is optimized. The I/O primitives use their sim/ecp5 models, and tests/icarus holds Icarus versions of DP16KD (ecp5_ebr.v) and EHXPLLL (ecp5_pll.v). tb/gate_params.py drops the 623 cell parameters that the models do not declare.
+
+tb_four_state.v holds board_reset_n low for 2 us and runs 40 us after its release, with the oscillator, the PHY clock, four 240 MHz link clocks with idle lanes, a 24 MHz reference carrying tick marks but no valid broadcast word, the two SRAM models and board pull-ups on MDIO and the QSPI lines. Every domain reset is released about 5 us after board reset. It then checks every output pin for X or Z, and every register whose flip-flop yosys gives a reset, set or load from a net named reset or rst (tests/icarus/reset_registers.py). Registers without any reset are not checked. The counts and results are listed below (`make -C tests/icarus test`, about 4 min per run).
+
+| Run | Registers checked | Pins and registers unknown | Result |
+|---|---|---|---|
+| stereo | 2,797 flip-flops in 1,896 checks, 21 pin groups | 79 of 1,917 | FOUR-STATE FAIL |
+| axial | 2,877 flip-flops in 1,794 checks, 21 pin groups | 78 of 1,815 | FOUR-STATE FAIL |
+| stereo, core reset synchronizer forced to X (planted) | as stereo | 1,273 of 1,917 | FAIL, caught |
+
+A rerun at 14:40 UTC on commit 47078e8 with the uncommitted rtl/host changes gave 79 of 1,919 (stereo) and 78 of 1,817 (axial) unknown. The planted target fails unless the planted run shows more unknowns than the clean one. Leaving board_reset_n undriven instead is not a useful plant: the run then gave as many unknowns as the clean one, because every reset synchronizer starts in reset from its initial value and an asynchronous-reset flip-flop takes its else branch on an X hold. The board thus starts from its power-up values without the pin.
+
+Note that yosys turns `if` and `case` into multiplexers, so an X select gives X where the RTL would take the else branch. The run is therefore more pessimistic than a four-state simulation of the RTL, and part of what it reports would not show there. The causes traced in a debug run outside the repository, which deposited start values in the registers named, are given below.
+
+| Cause | Effect | In RTL semantics |
+|---|---|---|
+| `ref_rise`, `ref_fall`, `ref_samples` in tsf_io.sv have no initial value, and the never-reset edge counters of tsf_reference_edges.sv add that X and keep it | `reference_live`, `ref_select` and `substitute_link` unknown from about 9 us on, so the PLL UL input multiplexer selects X | the same, the counters add the X |
+| `request_sync` and `acknowledge_sync` in tsf_host_bridge.sv have no initial value | the acknowledge toggle goes X in the core reset, `config_write` and `config_read` stay X, and with them `TABLE_IGNORED`, the DAQ counters and the SRAM command path | not seen, the `if` is not taken |
+| not traced | 34 registers left unknown with both start values set, none of them a pin: link buffer state, loss flag and count, receiver request, the DAQ readout side, 128 formatter counter bits | not known |
+
+The SRAM address, write, chip-enable and byte-write pins are among the unknowns of the clean run, and they are known once both start values are set. The requirement (no unknown control output after reset) is therefore not shown, and the run stays a failing check.
+
+
+## 9 Not Run or Not Checked
 
 - The long runs (`make -C tb long`) were not made. R5 at 10^6 ticks takes about an hour at the measured speed.
-- RGMII, SRAM and QSPI pins stay idle, so DAQ events, accept numbers and record or playback are not checked at the top level.
-- The table-access mode and the CRC readback are not exercised, because the tables now come from the EBR initial values.
+- The MDIO pins stay idle, and the host lease expiry (10 s) and loop playback are not exercised. The table CRC readback is not built.
+- The port tests ran on the snapshot of Section 6 only, with one seed each, and not in the later-change build. They are not in `make test`.
+- The Icarus run checks registers with a reset only, and its netlist is X-pessimistic (Section 8).
 - The stereo results above were taken before the axial flag fix, which does not change the stereo image.
 - `make -C tests/unit/core test`, run into a private build directory, gives 23 passed, 2 failed: `axial/reset` (606 mismatches) and `stereo_later/reset` (672 mismatches), in the aligned weights right after a core reset. The only change made here in rtl/core is the arrival check of Section 4, which is simulation code and drives no data, so these failures come from the present state of the core units and were not examined further.
