@@ -66,7 +66,7 @@ module tsf_core
   output logic                             sram_clock_enable_n,
   output logic [7:0]                       sram_byte_write_n,
   output logic [71:0]                      sram_write_data,
-  output logic                             sram_drive,
+  output logic [7:0]                       sram_float,
   input  logic [71:0]                      sram_read_data
 );
 
@@ -325,7 +325,7 @@ module tsf_core
     .sram_clock_enable_n  (sram_clock_enable_n),
     .sram_byte_write_n    (sram_byte_write_n),
     .sram_write_data      (sram_write_data),
-    .sram_drive           (sram_drive),
+    .sram_float           (sram_float),
     .sram_read_data       (sram_read_data)
   );
 

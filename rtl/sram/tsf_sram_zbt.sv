@@ -27,13 +27,14 @@ module tsf_sram_zbt #(
   output logic        sram_clock_enable_n,
   output logic [7:0]  sram_byte_write_n,
   output logic [71:0] sram_write_data,
-  output logic        sram_drive,
+  output logic [7:0]  sram_float,
   input  logic [71:0] sram_read_data
 );
 
   logic                  last_write;
   /* verilator lint_off PROCASSINIT */
   logic [1:0]            write_stage = '0;
+  logic [7:0]            float_replica = '1;
   /* verilator lint_on PROCASSINIT */
   logic [READ_LATENCY:0] read_stage;
   logic                  issue_read, issue_write;
@@ -78,8 +79,13 @@ module tsf_sram_zbt #(
   always_ff @(posedge clock) begin
     sram_clock_enable_n <= 1'b0;
     write_stage         <= {write_stage[0], issue_write};
-    sram_drive          <= write_stage[1];
   end
+
+  // One inverted copy per byte lane, so that each copy sits beside the
+  // tristate registers of its nine pads.
+  always_ff @(posedge clock) float_replica <= {8{!write_stage[1]}};
+
+  assign sram_float = float_replica;
 
   always_ff @(posedge clock) sram_write_data <= write_data;
 

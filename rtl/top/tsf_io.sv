@@ -95,7 +95,7 @@ module tsf_io (
   input  logic              sram_clock_enable_n,
   input  logic [7:0]        sram_byte_write_n,
   input  logic [71:0]       sram_write_data,
-  input  logic              sram_drive,
+  input  logic [7:0]        sram_float,
   output logic [71:0]       sram_read_data
 );
 
@@ -222,13 +222,20 @@ module tsf_io (
   // The reference pin also feeds the PLL input multiplexer, and nextpnr packs
   // an IDDRX1F only when it is the pin's sole load. The two samples per tx
   // cycle are therefore taken by fabric flip-flops on both clock edges.
-  logic ref_rise, ref_fall;
+  // The samples start at zero, because the edge counters behind them are
+  // never reset and would keep an unknown start value in a four-state run.
+  /* verilator lint_off PROCASSINIT */
+  logic       ref_rise = 1'b0, ref_fall = 1'b0;
+  logic [1:0] ref_held = '0;
+  /* verilator lint_on PROCASSINIT */
 
   assign ref_clock = ref_in;
 
   always_ff @(posedge tx_clk) ref_rise <= ref_in;
   always_ff @(negedge tx_clk) ref_fall <= ref_in;
-  always_ff @(posedge tx_clk) ref_samples <= {ref_rise, ref_fall};
+  always_ff @(posedge tx_clk) ref_held <= {ref_rise, ref_fall};
+
+  assign ref_samples = ref_held;
 
   // ==========================================================================
   // RGMII
@@ -364,7 +371,7 @@ module tsf_io (
       .SCLK (sram_clock),
       .SP   (1'b1),
       .CD   (1'b0),
-      .D    (~sram_drive),
+      .D    (sram_float[i / 9]),
       .Q    (float_pin[i])
     );
 

@@ -96,7 +96,7 @@ module tsf_top
   logic                   sram_clock_enable_n;
   logic [7:0]             sram_byte_write_n;
   logic [71:0]            sram_write_data;
-  logic                   sram_drive;
+  logic [7:0]             sram_float;
 
   tsf_io io (
     .link_clk             (link_clk),
@@ -168,7 +168,7 @@ module tsf_top
     .sram_clock_enable_n  (sram_clock_enable_n),
     .sram_byte_write_n    (sram_byte_write_n),
     .sram_write_data      (sram_write_data),
-    .sram_drive           (sram_drive),
+    .sram_float           (sram_float),
     .sram_read_data       (sram_read_data)
   );
 
@@ -354,7 +354,7 @@ module tsf_top
     .sram_clock_enable_n  (sram_clock_enable_n),
     .sram_byte_write_n    (sram_byte_write_n),
     .sram_write_data      (sram_write_data),
-    .sram_drive           (sram_drive),
+    .sram_float           (sram_float),
     .sram_read_data       (sram_read_data)
   );
 

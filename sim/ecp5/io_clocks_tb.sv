@@ -81,7 +81,7 @@ module io_clocks_tb;
     .sram_clock, .sram_capture_clock, .sram_address ('0), .sram_write_n (1'b1),
     .sram_advance_n (1'b1), .sram_enable_n (1'b1), .sram_output_enable_n (1'b1),
     .sram_clock_enable_n (1'b0), .sram_byte_write_n ('1), .sram_write_data ('0),
-    .sram_drive (1'b0), .sram_read_data
+    .sram_float (8'hFF), .sram_read_data
   );
 
   // ===========================================================================

@@ -82,7 +82,7 @@ planted: $(PKG)
 	  name=$${plant%%:*}; rest=$${plant#*:}; b=$${rest%%:*}; t=$${rest##*:}; \
 	  dir=$(BUILD)/planted/$$name; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
 	  case $$name in \
-	    bus)     sed -i 's/sram_drive          <= write_stage\[1\];/sram_drive          <= write_stage[0];/' $$dir/rtl/tsf_sram_zbt.sv ;; \
+	    bus)     sed -i 's/float_replica <= {8{!write_stage\[1\]}};/float_replica <= {8{!write_stage[0]}};/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    slice)   sed -i "s/assign record_slice = tick_cycle - 4'd1;/assign record_slice = tick_cycle - 4'd0;/" $$dir/rtl/tsf_sram.sv ;; \
 	    residue) sed -i 's/        held              <= rotated;/        held              <= merged;/' $$dir/rtl/tsf_sram.sv ;; \
 	  esac; \

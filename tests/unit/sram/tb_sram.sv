@@ -109,7 +109,8 @@ module tb_sram
 
   logic [18:0] sram_address;
   logic        sram_write_n, sram_advance_n, sram_enable_n, sram_output_enable_n;
-  logic        sram_clock_enable_n, sram_drive;
+  logic        sram_clock_enable_n;
+  logic [7:0]  sram_float;
   logic [7:0]  sram_byte_write_n;
   logic [71:0] sram_write_data, sram_read_data;
 
@@ -144,7 +145,7 @@ module tb_sram
     .sram_address (sram_address), .sram_write_n (sram_write_n), .sram_advance_n (sram_advance_n),
     .sram_enable_n (sram_enable_n), .sram_output_enable_n (sram_output_enable_n),
     .sram_clock_enable_n (sram_clock_enable_n), .sram_byte_write_n (sram_byte_write_n),
-    .sram_write_data (sram_write_data), .sram_drive (sram_drive), .sram_read_data (sram_read_data)
+    .sram_write_data (sram_write_data), .sram_float (sram_float), .sram_read_data (sram_read_data)
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_part
