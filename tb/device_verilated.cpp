@@ -113,7 +113,8 @@ bool VerilatedDevice::tick_probe(TickProbe &probe) {
     return false;
 }
 
-bool VerilatedDevice::assertions_failed() { return context_->gotError(); }
+// $error below the error limit leaves gotError clear, so the count is read
+bool VerilatedDevice::assertions_failed() { return context_->gotError() || context_->errorCount() > 0; }
 
 bool VerilatedDevice::core_in_reset() { return top_->probe_core_reset; }
 
