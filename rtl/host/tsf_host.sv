@@ -6,7 +6,8 @@ module tsf_host
   import tsf_host_pkg::*;
 #(
   parameter logic [31:0] QUIET_CYCLES = 32'd134_217_728,
-  parameter logic [31:0] LEASE_CYCLES = 32'd1_250_000_000
+  parameter logic [31:0] LEASE_CYCLES = 32'd1_250_000_000,
+  parameter bit          LINK_FLAGS   = 1'b0
 ) (
   // clocks and resets
   input  logic         host_clock,
@@ -63,7 +64,11 @@ module tsf_host
   output logic [31:0]  config_data,
   input  logic         config_done,
   input  logic [1:0]   config_status,
-  input  logic [31:0]  config_read_data
+  input  logic [31:0]  config_read_data,
+
+  // core domain: link status of the sampled tick, read with LINK_FLAGS set
+  input  logic [3:0]   link_lost  = 4'h0,
+  input  logic [11:0]  lane_valid = 12'hFFF
 );
 
   localparam int POINTER_BITS = 12;
@@ -87,6 +92,23 @@ module tsf_host
     .clock (host_clock),
     .in    ({pll_ur_lock, pll_ll_lock, pll_ul_lock}),
     .out   (pll_lock_host)
+  );
+
+  // CDC: link status and core reset, core to host, two flops, levels that
+  // each hold for a tick or more and are kept only as sticky flags
+  logic [15:0] link_status_host;
+  logic        core_held;
+
+  tsf_bit_sync #(.WIDTH(16)) link_sync (
+    .clock (host_clock),
+    .in    ({~lane_valid, link_lost}),
+    .out   (link_status_host)
+  );
+
+  tsf_bit_sync #(.INIT(1'b1)) core_reset_sync (
+    .clock (host_clock),
+    .in    (core_reset),
+    .out   (core_held)
   );
 
   // ===========================================================================
@@ -164,7 +186,8 @@ module tsf_host
   tsf_host_control #(
     .POINTER_BITS (POINTER_BITS),
     .QUIET_CYCLES (QUIET_CYCLES),
-    .LEASE_CYCLES (LEASE_CYCLES)
+    .LEASE_CYCLES (LEASE_CYCLES),
+    .LINK_FLAGS   (LINK_FLAGS)
   ) control (
     .clock                (host_clock),
     .reset                (host_reset),
@@ -179,6 +202,8 @@ module tsf_host
     .board_ip             (board_ip),
     .image_type           (image_type_host),
     .pll_lock             (pll_lock_host),
+    .link_status          (link_status_host),
+    .core_held            (core_held),
     .arp_valid            (arp_valid),
     .arp_mac              (arp_mac),
     .arp_ip               (arp_ip),

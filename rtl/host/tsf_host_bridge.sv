@@ -5,7 +5,8 @@
 module tsf_host_bridge
   import tsf_host_pkg::*;
 #(
-  parameter int TIMEOUT_BITS = 18
+  parameter int TIMEOUT_BITS      = 18,
+  parameter int LONG_TIMEOUT_BITS = 24
 ) (
   // host domain
   input  logic        host_clock,
@@ -91,9 +92,14 @@ module tsf_host_bridge
   // Core side
   // ===========================================================================
   (* async_reg = "true" *) logic [1:0] request_sync;
-  logic                    busy_q;
-  logic [TIMEOUT_BITS-1:0] timer_q;
-  logic                    expired_q;
+  logic                         busy_q;
+  logic [LONG_TIMEOUT_BITS-1:0] timer_q;
+  logic                         expired_q;
+  logic                         long_q;
+
+  // CRC_START is answered only after every table copy has been read back, so
+  // it gets the long time-out (186 ms at 90 MHz).
+  localparam logic [19:0] CRC_START_ADDRESS = 20'h3002F;
 
   // CDC: request toggle, host to core, two flops; write, address and data
   // are held from before the toggle until the acknowledge returns
@@ -113,7 +119,8 @@ module tsf_host_bridge
       end
     end else if (busy_q) begin
       timer_q   <= timer_q + 1'b1;
-      expired_q <= timer_q == TIMEOUT_BITS'((1 << TIMEOUT_BITS) - 2);
+      expired_q <= long_q ? timer_q == LONG_TIMEOUT_BITS'((1 << LONG_TIMEOUT_BITS) - 2)
+                          : timer_q == LONG_TIMEOUT_BITS'((1 << TIMEOUT_BITS) - 2);
       if (config_done || expired_q) begin
         busy_q          <= 1'b0;
         answer_status_q <= config_done ? config_status : CONFIG_BAD_ADDRESS;
@@ -124,6 +131,7 @@ module tsf_host_bridge
       busy_q         <= 1'b1;
       timer_q        <= '0;
       expired_q      <= 1'b0;
+      long_q         <= write_q && address_q == CRC_START_ADDRESS;
       config_write   <= write_q;
       config_read    <= !write_q;
       config_address <= address_q;

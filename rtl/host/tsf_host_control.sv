@@ -7,7 +7,8 @@ module tsf_host_control
 #(
   parameter int          POINTER_BITS = 12,
   parameter logic [31:0] QUIET_CYCLES = 32'd134_217_728,
-  parameter logic [31:0] LEASE_CYCLES = 32'd1_250_000_000
+  parameter logic [31:0] LEASE_CYCLES = 32'd1_250_000_000,
+  parameter bit          LINK_FLAGS   = 1'b0
 ) (
   input  logic                    clock,
   input  logic                    reset,
@@ -26,6 +27,8 @@ module tsf_host_control
   input  logic [31:0]             board_ip,
   input  logic [1:0]              image_type,
   input  logic [2:0]              pll_lock,
+  input  logic [15:0]             link_status,
+  input  logic                    core_held,
 
   // transmitter
   output logic                    arp_valid,
@@ -117,18 +120,21 @@ module tsf_host_control
     PARSE_SUM,
     PARSE_CHECK,
     PARSE_DECIDE,
+    PARSE_ROUTE,
     PARSE_ARP,
     PARSE_READY
   } parse_state_t;
 
-  parse_state_t          parse_state_q;
-  parse_state_t          next_parse_state;
-  logic [POINTER_BITS:0] frame_start_q;
-  logic [11:0]           issued_q;
-  logic [11:0]           received_q;
-  logic [10:0]           frame_length_q;
-  logic [39:0]           shift_q;
-  logic [2:0]            length_high_q;
+  parse_state_t            parse_state_q;
+  parse_state_t            next_parse_state;
+  logic [POINTER_BITS:0]   frame_start_q;
+  logic [POINTER_BITS:0]   frame_next_q;
+  logic [POINTER_BITS-1:0] parse_pointer_q;
+  logic [11:0]             unread_q;
+  logic [11:0]             received_q;
+  logic [10:0]             frame_length_q;
+  logic [39:0]             shift_q;
+  logic [2:0]              length_high_q;
 
   // captured fields, named by their use in an IPv4/UDP frame
   logic [47:0] destination_mac_q, source_mac_q;
@@ -148,8 +154,10 @@ module tsf_host_control
 
   request_class_t parse_class;
   logic           arp_request;
+  parse_state_t   route_state_q;
+  logic           route_arp_q;
   logic        issue;
-  logic [11:0] read_limit;
+  logic [11:0] read_limit_q;
   logic [10:0] offset_q;         // received_q - 2, counted alongside
   logic        in_frame_q;       // received_q >= 2
   logic [47:0] shifted;
@@ -157,15 +165,27 @@ module tsf_host_control
   logic        count_drop;
   logic [15:0] udp_word;
 
-  // raw offsets 0 and 1 hold the length, the frame follows without its FCS
-  assign read_limit         = received_q >= 12'd2 ? 12'd2 + 12'(frame_length_q) - 12'd4 : 12'd2;
-  assign parse_want         = parse_state_q == PARSE_READ && issued_q < read_limit;
-  assign parse_read_address = frame_start_q[POINTER_BITS-1:0] + POINTER_BITS'(issued_q);
+  // position flags of the byte at offset_q
+  logic        ip_words_q;       // offsets 14 to 33
+  logic        udp_header_q;     // offsets 27 to 39
+  logic        udp_length_at_q;  // offset 39
+  logic        udp_data_q;       // offsets 40 on
+  logic        udp_inside_q;     // at most offset 33 + UDP length
+  logic        udp_last_q;       // offset 33 + UDP length
+  logic [11:0] udp_left_q;
+
+  // Raw offsets 0 and 1 hold the length, and the frame follows without its
+  // FCS. The two length bytes are read first and the other length - 4 once
+  // the length is known. The bytes still to read count down, and the read
+  // pointer and next frame start are flops, so the ring grant needs no adder
+  // or compare chain.
+  assign parse_want         = parse_state_q == PARSE_READ && unread_q != 12'd0;
+  assign parse_read_address = parse_pointer_q;
 
   // The pseudo-header takes the source and destination addresses from the IP
   // header (offsets 26 to 33) and the UDP length a second time. Twice the
   // length is the length rotated left by one in one's complement.
-  assign udp_word = offset_q == 11'd39 ? {shifted[14:0], shifted[15]} : shifted[15:0];
+  assign udp_word = udp_length_at_q ? {shifted[14:0], shifted[15]} : shifted[15:0];
   assign shifted            = {shift_q, ring_byte_q};
 
   always_ff @(posedge clock) begin
@@ -175,66 +195,69 @@ module tsf_host_control
     end else begin
       case (parse_state_q)
         PARSE_IDLE: begin
-          issued_q   <= '0;
-          received_q <= '0;
-          offset_q   <= 11'h7FE;
-          in_frame_q <= 1'b0;
-          ip_sum_q   <= '0;
-          udp_sum_q  <= 17'd17;
+          unread_q        <= 12'd2;
+          read_limit_q    <= 12'd2;
+          parse_pointer_q <= frame_start_q[POINTER_BITS-1:0];
+          frame_next_q    <= frame_start_q + (POINTER_BITS + 1)'(2);
+          received_q      <= '0;
+          offset_q        <= 11'h7FE;
+          in_frame_q      <= 1'b0;
+          ip_words_q      <= 1'b0;
+          udp_header_q    <= 1'b0;
+          udp_length_at_q <= 1'b0;
+          udp_data_q      <= 1'b0;
+          ip_sum_q        <= '0;
+          udp_sum_q       <= 17'd17;
           if (commit_pointer != frame_start_q) parse_state_q <= PARSE_READ;
         end
 
         PARSE_READ: begin
-          if (parse_grant) issued_q <= issued_q + 12'd1;
+          if (parse_grant) begin
+            unread_q        <= unread_q - 12'd1;
+            parse_pointer_q <= parse_pointer_q + 1'b1;
+          end
           if (parse_byte_valid) begin
             received_q <= received_q + 12'd1;
             offset_q   <= offset_q + 11'd1;
             if (received_q == 12'd0) length_high_q <= ring_byte_q[2:0];
             if (received_q == 12'd1) begin
               frame_length_q <= {length_high_q, ring_byte_q};
+              read_limit_q   <= {1'b0, length_high_q, ring_byte_q} - 12'd2;
+              unread_q       <= {1'b0, length_high_q, ring_byte_q} - 12'd4;
+              frame_next_q   <= frame_next_q + (POINTER_BITS + 1)'({length_high_q, ring_byte_q});
               in_frame_q     <= 1'b1;
             end
             if (in_frame_q) begin
-              shift_q <= shifted[39:0];
-              case (offset_q)
-                11'd5:  destination_mac_q  <= shifted;
-                11'd11: source_mac_q       <= shifted;
-                11'd13: ethertype_q        <= shifted[15:0];
-                11'd14: version_ihl_q      <= shifted[7:0];
-                11'd17: word16_q           <= shifted[15:0];
-                11'd21: word20_q           <= shifted[15:0];
-                11'd23: protocol_q         <= shifted[7:0];
-                11'd27: arp_sender_mac_q   <= shifted;
-                11'd29: source_ip_q        <= shifted[31:0];
-                11'd31: arp_sender_ip_q    <= shifted[31:0];
-                11'd33: destination_ip_q   <= shifted[31:0];
-                11'd35: source_port_q      <= shifted[15:0];
-                11'd37: destination_port_q <= shifted[15:0];
-                11'd39: udp_length_q       <= shifted[15:0];
-                11'd41: begin
-                  udp_checksum_q  <= shifted[15:0];
-                  arp_target_ip_q <= shifted[31:0];
-                end
-                11'd43: magic_q            <= shifted[15:0];
-                11'd44: version_q          <= shifted[7:0];
-                11'd45: operation_q        <= shifted[7:0];
-                11'd49: session_q          <= shifted[31:0];
-                11'd53: sequence_q         <= shifted[31:0];
-                11'd57: address_q          <= shifted[31:0];
-                11'd59: count_q            <= shifted[15:0];
-                default: ;
-              endcase
+              // position flags for the next byte
+              if (offset_q == 11'd13) ip_words_q <= 1'b1;
+              if (offset_q == 11'd33) ip_words_q <= 1'b0;
+              if (offset_q == 11'd26) udp_header_q <= 1'b1;
+              udp_length_at_q <= offset_q == 11'd38;
+
+              // A UDP length below 8 fails the length check, so the datagram
+              // is taken to reach past offset 40.
+              if (offset_q == 11'd39) begin
+                udp_header_q <= 1'b0;
+                udp_data_q   <= 1'b1;
+                udp_inside_q <= 1'b1;
+                udp_last_q   <= 1'b0;
+                udp_left_q   <= shifted[11:0] - 12'd7;
+              end else begin
+                udp_left_q   <= udp_left_q - 12'd1;
+                udp_last_q   <= udp_left_q == 12'd1;
+                udp_inside_q <= udp_inside_q && !udp_last_q;
+              end
 
               // header and datagram sums, big-endian 16-bit words
-              if (offset_q >= 11'd14 && offset_q <= 11'd33 && offset_q[0])
+              if (ip_words_q && offset_q[0])
                 ip_sum_q <= ones_add(ip_sum_q, shifted[15:0]);
-              if (offset_q >= 11'd27 && offset_q[0] && (offset_q < 11'd40 || offset_q <= 11'd33 + udp_length_q[10:0]))
+              if (offset_q[0] && (udp_header_q || (udp_data_q && udp_inside_q)))
                 udp_sum_q <= ones_add(udp_sum_q, udp_word);
-              else if (offset_q >= 11'd40 && !offset_q[0] && offset_q == 11'd33 + udp_length_q[10:0])
+              else if (!offset_q[0] && udp_data_q && udp_last_q)
                 udp_sum_q <= ones_add(udp_sum_q, {shifted[7:0], 8'd0});
             end
           end
-          if (received_q >= 12'd2 && received_q == read_limit && !parse_byte_valid)
+          if (in_frame_q && received_q == read_limit_q && !parse_byte_valid)
             parse_state_q <= PARSE_SUM;
         end
 
@@ -242,7 +265,14 @@ module tsf_host_control
         PARSE_SUM:   parse_state_q <= PARSE_CHECK;
         PARSE_CHECK: parse_state_q <= PARSE_DECIDE;
 
-        PARSE_DECIDE: parse_state_q <= next_parse_state;
+        // decision registered for PARSE_ROUTE
+        PARSE_DECIDE: begin
+          route_state_q <= next_parse_state;
+          route_arp_q   <= arp_request;
+          parse_state_q <= PARSE_ROUTE;
+        end
+
+        PARSE_ROUTE: parse_state_q <= route_state_q;
 
         PARSE_ARP: if (!arp_valid) parse_state_q <= PARSE_IDLE;
 
@@ -251,10 +281,61 @@ module tsf_host_control
         default: parse_state_q <= PARSE_IDLE;
       endcase
 
-      if ((parse_state_q == PARSE_DECIDE && next_parse_state == PARSE_IDLE)
+      if ((parse_state_q == PARSE_ROUTE && route_state_q == PARSE_IDLE)
           || (parse_state_q == PARSE_ARP && !arp_valid)
           || (parse_state_q == PARSE_READY && issue))
-        frame_start_q <= frame_start_q + (POINTER_BITS + 1)'(2) + (POINTER_BITS + 1)'(frame_length_q);
+        frame_start_q <= frame_next_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Field capture
+  // ---------------------------------------------------------------------------
+  // Each field has a strobe flop for the byte at offset_q, decoded one byte
+  // ahead, so that the capture enables are a single gate.
+  localparam int FIELDS = 22;
+  localparam logic [10:0] FIELD_END [FIELDS] = '{
+    11'd5,  11'd11, 11'd13, 11'd14, 11'd17, 11'd21, 11'd23, 11'd27, 11'd29, 11'd31, 11'd33,
+    11'd35, 11'd37, 11'd39, 11'd41, 11'd43, 11'd44, 11'd45, 11'd49, 11'd53, 11'd57, 11'd59
+  };
+
+  logic [FIELDS-1:0] field_q;
+
+  always_ff @(posedge clock) begin
+    if (parse_state_q == PARSE_IDLE)
+      field_q <= '0;
+    else if (parse_byte_valid)
+      for (int i = 0; i < FIELDS; i++) field_q[i] <= offset_q == FIELD_END[i] - 11'd1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (parse_byte_valid) begin
+      shift_q <= shifted[39:0];
+      if (field_q[0])  destination_mac_q  <= shifted;
+      if (field_q[1])  source_mac_q       <= shifted;
+      if (field_q[2])  ethertype_q        <= shifted[15:0];
+      if (field_q[3])  version_ihl_q      <= shifted[7:0];
+      if (field_q[4])  word16_q           <= shifted[15:0];
+      if (field_q[5])  word20_q           <= shifted[15:0];
+      if (field_q[6])  protocol_q         <= shifted[7:0];
+      if (field_q[7])  arp_sender_mac_q   <= shifted;
+      if (field_q[8])  source_ip_q        <= shifted[31:0];
+      if (field_q[9])  arp_sender_ip_q    <= shifted[31:0];
+      if (field_q[10]) destination_ip_q   <= shifted[31:0];
+      if (field_q[11]) source_port_q      <= shifted[15:0];
+      if (field_q[12]) destination_port_q <= shifted[15:0];
+      if (field_q[13]) udp_length_q       <= shifted[15:0];
+      if (field_q[14]) begin
+        udp_checksum_q  <= shifted[15:0];
+        arp_target_ip_q <= shifted[31:0];
+      end
+      if (field_q[15]) magic_q            <= shifted[15:0];
+      if (field_q[16]) version_q          <= shifted[7:0];
+      if (field_q[17]) operation_q        <= shifted[7:0];
+      if (field_q[18]) session_q          <= shifted[31:0];
+      if (field_q[19]) sequence_q         <= shifted[31:0];
+      if (field_q[20]) address_q          <= shifted[31:0];
+      if (field_q[21]) count_q            <= shifted[15:0];
     end
   end
 
@@ -266,12 +347,13 @@ module tsf_host_control
   logic        ip_header_good;
   logic        udp_sum_good;
   logic        addressed_q, ip_header_good_q, udp_sum_good_q, request_good_q, lengths_good_q;
-  logic        arp_good_q, ip_addressed_q, control_port_q;
+  logic        arp_good_q, ip_addressed_q, control_port_q, arp_type_q, ip_type_q;
   logic [15:0] payload_bytes_q;
   logic [15:0] expected_bytes_q;
   logic        counted_op;
   logic        write_op;
-  logic        request_good;
+  logic [15:0] frame_room_q, ip_room_q;
+  logic        header_good_q, payload_good_q;
 
   assign addressed      = destination_mac_q == board_mac || destination_mac_q == 48'hFFFF_FFFF_FFFF;
   assign ip_header_good = version_ihl_q == 8'h45 && (word20_q & 16'h3FFF) == 16'd0
@@ -279,23 +361,29 @@ module tsf_host_control
   assign udp_sum_good   = udp_checksum_q == 16'd0 || ones_good(udp_sum_q);
   assign counted_op     = operation_q >= 8'd3 && operation_q <= 8'd6;
   assign write_op       = operation_q == 8'd4 || operation_q == 8'd6;
-  assign request_good   = payload_bytes_q >= 16'd20 && magic_q == CONTROL_MAGIC
-                       && version_q == CONTROL_VERSION && operation_q <= 8'd6
-                       && address_q[31:24] == 8'd0
-                       && (counted_op ? (count_q >= 16'd1 && count_q <= 16'd256) : count_q == 16'd0)
-                       && payload_bytes_q == expected_bytes_q;
 
   always_ff @(posedge clock) begin
     addressed_q      <= addressed;
+    arp_type_q       <= ethertype_q == 16'h0806;
+    ip_type_q        <= ethertype_q == 16'h0800;
     ip_addressed_q   <= destination_ip_q == board_ip;
     control_port_q   <= destination_port_q == CONTROL_PORT;
     ip_header_good_q <= ip_header_good;
     udp_sum_good_q   <= udp_sum_good;
-    request_good_q   <= request_good;
+
+    // request checks in two registered steps
+    header_good_q    <= magic_q == CONTROL_MAGIC && version_q == CONTROL_VERSION && operation_q <= 8'd6
+                     && address_q[31:24] == 8'd0
+                     && (counted_op ? (count_q != 16'd0 && count_q <= 16'd256) : count_q == 16'd0);
     payload_bytes_q  <= udp_length_q - 16'd8;
     expected_bytes_q <= write_op ? 16'd20 + {count_q[13:0], 2'b00} : 16'd20;
-    lengths_good_q   <= !(word16_q > 16'(frame_length_q) - 16'd18 || udp_length_q < 16'd8
-                          || udp_length_q > word16_q - 16'd20);
+    payload_good_q   <= payload_bytes_q >= 16'd20 && payload_bytes_q == expected_bytes_q;
+    request_good_q   <= header_good_q && payload_good_q;
+
+    // length checks in two registered steps
+    frame_room_q     <= 16'(frame_length_q) - 16'd18;
+    ip_room_q        <= word16_q - 16'd20;
+    lengths_good_q   <= !(word16_q > frame_room_q || udp_length_q < 16'd8 || udp_length_q > ip_room_q);
     arp_good_q       <= word16_q == 16'h0800 && word20_q == 16'd1 && arp_target_ip_q == board_ip
                         && frame_length_q >= 11'd46;
   end
@@ -309,12 +397,12 @@ module tsf_host_control
       count_drop = 1'b1;
     end else if (!addressed_q) begin
       next_parse_state = PARSE_IDLE;
-    end else if (ethertype_q == 16'h0806) begin
+    end else if (arp_type_q) begin
       if (arp_good_q) begin
         arp_request      = 1'b1;
         next_parse_state = PARSE_ARP;
       end
-    end else if (ethertype_q == 16'h0800) begin
+    end else if (ip_type_q) begin
       if (!ip_header_good_q) begin
         count_drop = 1'b1;
       end else if (!ip_addressed_q) begin
@@ -337,7 +425,7 @@ module tsf_host_control
   always_ff @(posedge clock) begin
     if (reset) begin
       arp_valid <= 1'b0;
-    end else if (parse_state_q == PARSE_DECIDE && arp_request && !arp_valid) begin
+    end else if (parse_state_q == PARSE_ROUTE && route_arp_q && !arp_valid) begin
       arp_valid <= 1'b1;
       arp_mac   <= arp_sender_mac_q;
       arp_ip    <= arp_sender_ip_q;
@@ -400,6 +488,10 @@ module tsf_host_control
   request_t end_q;
   logic     execute_valid_q;
   logic     end_valid_q;
+
+  // The end stage reads the execute register, which holds its request until
+  // the next issue, and no request issues while the end stage is full.
+  assign end_q = execute_q;
 
   assign parse_request = '{
     class_code:      ready_class_q,
@@ -499,12 +591,18 @@ module tsf_host_control
   // ===========================================================================
   // Execute stage
   // ===========================================================================
+  // LINK_LOSS_FLAGS sits in the core control space but is answered here,
+  // because the host port keeps the flags. Like every core word it is
+  // refused with RESOURCE_BUSY during a core reset.
+  localparam logic [23:0] LINK_FLAGS_ADDRESS = 24'h30002C;
+
   typedef enum logic [2:0] {
     EXECUTE_WAIT,
     EXECUTE_FETCH,
     EXECUTE_ACCESS,
     EXECUTE_LOCAL,
     EXECUTE_BRIDGE,
+    EXECUTE_SETTLE,
     EXECUTE_DONE
   } execute_state_t;
 
@@ -523,28 +621,43 @@ module tsf_host_control
   logic                    execute_write;
   logic                    execute_read;
   logic                    execute_increments;
-  logic                    local_space;
-  logic                    core_space;
+  logic                    local_space_q;
+  logic                    core_space_q;
+  logic                    word_low_q;
+  logic                    link_word_q;
+  logic                    last_word_q;
+  logic [POINTER_BITS-1:0] fetch_pointer_q;
   logic                    local_mapped;
   logic [31:0]             local_read_data;
   logic                    local_start;
   logic                    bridge_request;
   logic                    local_mapped_q;
   logic [5:0]              local_word_q;
+  logic                    local_link_q;
+  logic                    local_busy_q;
+  logic [31:0]             link_flags_q;
   logic [31:0]             local_read_q;
 
   assign execute_write      = execute_q.operation == OP_WRITE || execute_q.operation == OP_WRITE_PORT;
   assign execute_read       = execute_q.operation == OP_READ  || execute_q.operation == OP_READ_PORT;
   assign execute_increments = execute_q.operation == OP_READ  || execute_q.operation == OP_WRITE;
-  assign local_space        = word_address_q[23:20] == 4'h8;
-  assign core_space         = word_address_q[23:20] <= 4'h5 && word_address_q[19:16] == 4'h0;
+
+  // Address decodes and the last-word compare are registered, so they lag
+  // word_address_q and word_index_q by one cycle. EXECUTE_SETTLE and the
+  // write data fetch give them that cycle before an access starts.
+  always_ff @(posedge clock) begin
+    local_space_q <= word_address_q[23:20] == 4'h8;
+    core_space_q  <= word_address_q[23:20] <= 4'h5 && word_address_q[19:16] == 4'h0;
+    word_low_q    <= word_address_q[19:6] == 14'd0;
+    link_word_q   <= LINK_FLAGS && word_address_q == LINK_FLAGS_ADDRESS;
+    last_word_q   <= word_index_q + 9'd1 == execute_q.count[8:0];
+  end
 
   assign execute_want         = execute_valid_q && execute_state_q == EXECUTE_FETCH && fetch_issued_q < 3'd4;
-  assign execute_read_address = execute_frame_q[POINTER_BITS-1:0] + POINTER_BITS'(64)
-                              + POINTER_BITS'({word_index_q, 2'b00}) + POINTER_BITS'(fetch_issued_q);
+  assign execute_read_address = fetch_pointer_q;
 
   // request frame stays in the ring until its write data has been read
-  assign free_pointer = execute_holds_frame_q ? execute_frame_q : frame_start_q;
+  always_ff @(posedge clock) free_pointer <= execute_holds_frame_q ? execute_frame_q : frame_start_q;
 
   // payload of the reply cache, one EBR
   // The payload is never read while a request writes it (EXECUTE_WAIT), so
@@ -561,36 +674,52 @@ module tsf_host_control
   // ---------------------------------------------------------------------------
   // Word access
   // ---------------------------------------------------------------------------
+  // Words outside the shell and core spaces take the local path with the
+  // mapped flag clear, so every word ends in EXECUTE_LOCAL or EXECUTE_BRIDGE.
+  // The execute state is reset, so neither state is held after a reset.
   logic        access_done;
   logic [1:0]  access_status;
   logic [31:0] access_data;
-  logic        local_write;
+  logic        local_write_q;
 
   always_comb begin
     access_done    = 1'b0;
     access_status  = CONFIG_OK;
     access_data    = '0;
-    local_write    = 1'b0;
     local_start    = 1'b0;
     bridge_request = 1'b0;
-    if (execute_valid_q && execute_state_q == EXECUTE_ACCESS) begin
-      if (local_space) begin
-        local_start = 1'b1;
-      end else if (core_space) begin
-        bridge_request = 1'b1;
-      end else begin
-        access_done   = 1'b1;
-        access_status = CONFIG_BAD_ADDRESS;
-      end
-    end else if (execute_valid_q && execute_state_q == EXECUTE_LOCAL) begin
+    if (execute_state_q == EXECUTE_ACCESS) begin
+      if (core_space_q && !link_word_q) bridge_request = 1'b1;
+      else                              local_start    = 1'b1;
+    end else if (execute_state_q == EXECUTE_LOCAL) begin
       access_done   = 1'b1;
-      access_status = local_mapped_q ? CONFIG_OK : CONFIG_BAD_ADDRESS;
+      access_status = local_busy_q ? CONFIG_BUSY : local_mapped_q ? CONFIG_OK : CONFIG_BAD_ADDRESS;
       access_data   = local_read_q;
-      local_write   = execute_write && local_mapped_q;
-    end else if (execute_valid_q && execute_state_q == EXECUTE_BRIDGE && bridge_done) begin
+    end else if (execute_state_q == EXECUTE_BRIDGE && bridge_done) begin
       access_done   = 1'b1;
       access_status = bridge_status;
       access_data   = bridge_read_data;
+    end
+  end
+
+  // The word answers reach the request status one cycle late, which is
+  // still ahead of the end stage.
+  logic       answer_q;
+  logic [1:0] answer_status_q;
+
+  always_ff @(posedge clock) begin
+    answer_q        <= access_done;
+    answer_status_q <= access_status;
+    if (issue) begin
+      execute_status_q <= STATUS_OK;
+    end else if (answer_q) begin
+      // a bad address ends the request, other refusals are kept
+      if (answer_status_q == CONFIG_BAD_ADDRESS)
+        execute_status_q <= STATUS_BAD_ADDRESS;
+      else if (answer_status_q == CONFIG_IGNORED && execute_status_q == STATUS_OK)
+        execute_status_q <= STATUS_IGNORED;
+      else if (answer_status_q == CONFIG_BUSY && execute_status_q == STATUS_OK)
+        execute_status_q <= STATUS_RESOURCE_BUSY;
     end
   end
 
@@ -603,38 +732,50 @@ module tsf_host_control
   always_ff @(posedge clock) begin
     if (reset) begin
       execute_valid_q       <= 1'b0;
+      execute_state_q       <= EXECUTE_DONE;
       execute_holds_frame_q <= 1'b0;
       end_valid_q           <= 1'b0;
     end else begin
       end_valid_q <= 1'b0;
 
-      if (issue) begin
-        execute_valid_q       <= 1'b1;
-        execute_q             <= parse_request;
-        execute_q.class_code  <= issue_class;
-        execute_state_q       <= EXECUTE_WAIT;
-        execute_frame_q       <= frame_start_q;
-        execute_holds_frame_q <= issue_class == CLASS_EXECUTE && write_op;
-        word_index_q          <= '0;
-        word_address_q        <= address_q[23:0];
-        execute_status_q      <= STATUS_OK;
-      end else if (execute_valid_q) begin
+      if (execute_state_q != EXECUTE_FETCH) begin
+        fetch_issued_q   <= '0;
+        fetch_received_q <= '0;
+      end
+
+      // issue, only into an empty stage
+      if (!execute_valid_q) begin
+        if (issue) begin
+          execute_valid_q       <= 1'b1;
+          execute_q             <= parse_request;
+          execute_q.class_code  <= issue_class;
+          execute_state_q       <= EXECUTE_WAIT;
+          execute_frame_q       <= frame_start_q;
+          execute_holds_frame_q <= issue_class == CLASS_EXECUTE && write_op;
+        end
+      end else begin
         case (execute_state_q)
           // a reply still being sent reads the payload, so wait for it
+          // The word address and index are loaded here rather than at issue,
+          // which keeps issue off their enables. A read settles for a cycle.
           EXECUTE_WAIT: if (!reply_pending_q) begin
-            fetch_issued_q   <= '0;
-            fetch_received_q <= '0;
+            fetch_pointer_q <= execute_frame_q[POINTER_BITS-1:0] + POINTER_BITS'(64);
+            word_index_q    <= '0;
+            word_address_q  <= execute_q.address[23:0];
             if (execute_q.class_code != CLASS_EXECUTE || execute_q.operation == OP_OPEN
                 || execute_q.operation == OP_CLOSE)
               execute_state_q <= EXECUTE_DONE;
             else if (execute_write)
               execute_state_q <= EXECUTE_FETCH;
             else
-              execute_state_q <= EXECUTE_ACCESS;
+              execute_state_q <= EXECUTE_SETTLE;
           end
 
           EXECUTE_FETCH: begin
-            if (execute_want) fetch_issued_q <= fetch_issued_q + 3'd1;
+            if (execute_want) begin
+              fetch_issued_q  <= fetch_issued_q + 3'd1;
+              fetch_pointer_q <= fetch_pointer_q + 1'b1;
+            end
             if (execute_byte_valid) begin
               write_word_q     <= {write_word_q[23:0], ring_byte_q};
               fetch_received_q <= fetch_received_q + 3'd1;
@@ -646,30 +787,21 @@ module tsf_host_control
             if (bridge_request) execute_state_q <= EXECUTE_BRIDGE;
             if (local_start)  execute_state_q <= EXECUTE_LOCAL;
             if (access_done) begin
-              // a bad address ends the request, other refusals are kept
-              if (access_status == CONFIG_BAD_ADDRESS)
-                execute_status_q <= STATUS_BAD_ADDRESS;
-              else if (access_status == CONFIG_IGNORED && execute_status_q == STATUS_OK)
-                execute_status_q <= STATUS_IGNORED;
-              else if (access_status == CONFIG_BUSY && execute_status_q == STATUS_OK)
-                execute_status_q <= STATUS_RESOURCE_BUSY;
-
               word_index_q     <= word_index_q + 9'd1;
-              fetch_issued_q   <= '0;
-              fetch_received_q <= '0;
               if (execute_increments) word_address_q <= word_address_q + 24'd1;
-              if (access_status == CONFIG_BAD_ADDRESS || word_index_q + 9'd1 == execute_q.count[8:0])
+              if (access_status == CONFIG_BAD_ADDRESS || last_word_q)
                 execute_state_q <= EXECUTE_DONE;
               else
-                execute_state_q <= execute_write ? EXECUTE_FETCH : EXECUTE_ACCESS;
+                execute_state_q <= execute_write ? EXECUTE_FETCH : EXECUTE_SETTLE;
             end
           end
+
+          EXECUTE_SETTLE: execute_state_q <= EXECUTE_ACCESS;
 
           default: begin
             execute_valid_q       <= 1'b0;
             execute_holds_frame_q <= 1'b0;
             end_valid_q           <= 1'b1;
-            end_q                 <= execute_q;
           end
         endcase
       end
@@ -679,8 +811,9 @@ module tsf_host_control
   // ===========================================================================
   // End stage
   // ===========================================================================
-  logic [31:0] lease_count_q;
-  logic [31:0] quiet_count_q;
+  logic [31:0] lease_left_q;
+  logic        lease_expired_q;
+  logic [31:0] quiet_left_q;
   logic        quiet_q;
   logic        pipeline_empty;
   logic [7:0]  state_now;
@@ -704,14 +837,15 @@ module tsf_host_control
       reset_seen_q    <= 1'b1;
       reply_valid     <= 1'b0;
       reply_pending_q <= 1'b0;
-      lease_count_q   <= '0;
-      quiet_count_q   <= '0;
+      lease_left_q    <= LEASE_CYCLES;
+      lease_expired_q <= 1'b0;
+      quiet_left_q    <= QUIET_CYCLES - 32'd1;
       quiet_q         <= 1'b1;
     end else begin
-      // quiet_q equals quiet_count_q < QUIET_CYCLES, one compare ahead
+      // quiet time and lease
       if (quiet_q) begin
-        quiet_count_q <= quiet_count_q + 32'd1;
-        quiet_q       <= quiet_count_q < QUIET_CYCLES - 32'd1;
+        quiet_left_q <= quiet_left_q - 32'd1;
+        quiet_q      <= quiet_left_q != 32'd0;
       end
 
       if (reply_sent) begin
@@ -719,8 +853,11 @@ module tsf_host_control
         reply_pending_q <= 1'b0;
       end
 
-      if (owned_q && lease_count_q < LEASE_CYCLES) lease_count_q <= lease_count_q + 32'd1;
-      if (owned_q && lease_count_q >= LEASE_CYCLES && pipeline_empty) owned_q <= 1'b0;
+      if (owned_q && !lease_expired_q) begin
+        lease_left_q    <= lease_left_q - 32'd1;
+        lease_expired_q <= lease_left_q == 32'd1;
+      end
+      if (owned_q && lease_expired_q && pipeline_empty) owned_q <= 1'b0;
 
       if (end_valid_q) begin
         reply_mac          <= end_q.mac;
@@ -747,7 +884,8 @@ module tsf_host_control
 
             owned_q         <= owned_after;
             last_sequence_q <= end_q.sequence_number;
-            lease_count_q   <= '0;
+            lease_left_q    <= LEASE_CYCLES;
+            lease_expired_q <= 1'b0;
             if (end_q.operation == OP_OPEN) begin
               owner_ip_q      <= end_q.ip;
               owner_port_q    <= end_q.port;
@@ -776,8 +914,9 @@ module tsf_host_control
           end
 
           CLASS_DUPLICATE: begin
-            reply_header <= header_of(end_q.magic, end_q.version, cache_operation_q, cache_session_q,
-                                      cache_sequence_q, cache_address_q, cache_count_q);
+            // the key match makes operation and sequence equal to the cached ones
+            reply_header <= header_of(end_q.magic, end_q.version, end_q.operation, cache_session_q,
+                                      end_q.sequence_number, cache_address_q, cache_count_q);
             reply_status <= cache_status_q;
             reply_state  <= cache_state_q;
             reply_words  <= cache_words_q;
@@ -813,33 +952,52 @@ module tsf_host_control
   assign readout_enable   = readout_enable_q;
   assign write_value      = write_word_q;
 
-  always_comb begin
-    local_mapped    = 1'b1;
-    local_read_data = '0;
-    case (word_address_q[19:0])
-      20'h00000: local_read_data = identity;
-      20'h00001: local_read_data = {26'd0, pll_lock, owned_q, reset_seen_q, flash_ok};
-      20'h00002: local_read_data = {31'd0, readout_enable_q};
-      20'h00003: local_read_data = '0;
-      20'h00004: local_read_data = session_register;
-      20'h00008: local_read_data = {16'd0, board_mac[47:32]};
-      20'h00009: local_read_data = board_mac[31:0];
-      20'h0000A: local_read_data = board_ip;
-      20'h0000C: local_read_data = {mdio_busy, 15'd0, mdio_read_data};
-      20'h00010: local_read_data = {16'd0, readout_mac[47:32]};
-      20'h00011: local_read_data = readout_mac[31:0];
-      20'h00012: local_read_data = readout_ip;
-      20'h00013: local_read_data = {16'd0, readout_port};
-      20'h00018: local_read_data = rx_dropped_q;
-      20'h00019: local_read_data = stale_q;
-      20'h0001A: local_read_data = bad_requests_q;
-      20'h0001B: local_read_data = datagrams_q;
-      20'h00020: local_read_data = reference_control;
-      20'h00021: local_read_data = reference_status;
-      20'h00022: local_read_data = reference_events;
-      default:   local_mapped    = 1'b0;
-    endcase
+  // Every mapped word has its own select flop, decoded from the address a
+  // cycle ahead, and the read data is an OR of the selected words.
+  localparam int LOCAL_WORDS = 20;
+  localparam logic [5:0] LOCAL_ADDRESS [LOCAL_WORDS] = '{
+    6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h08, 6'h09, 6'h0A, 6'h0C, 6'h10, 6'h11,
+    6'h12, 6'h13, 6'h18, 6'h19, 6'h1A, 6'h1B, 6'h20, 6'h21, 6'h22
+  };
+
+  logic [LOCAL_WORDS-1:0] local_select_q;
+  logic [31:0]            local_value [LOCAL_WORDS];
+
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < LOCAL_WORDS; i++)
+      local_select_q[i] <= word_address_q[5:0] == LOCAL_ADDRESS[i];
   end
+
+  assign local_value = '{
+    identity,
+    {26'd0, pll_lock, owned_q, reset_seen_q, flash_ok},
+    {31'd0, readout_enable_q},
+    32'd0,
+    session_register,
+    {16'd0, board_mac[47:32]},
+    board_mac[31:0],
+    board_ip,
+    {mdio_busy, 15'd0, mdio_read_data},
+    {16'd0, readout_mac[47:32]},
+    readout_mac[31:0],
+    readout_ip,
+    {16'd0, readout_port},
+    rx_dropped_q,
+    stale_q,
+    bad_requests_q,
+    datagrams_q,
+    reference_control,
+    reference_status,
+    reference_events
+  };
+
+  always_comb begin
+    local_read_data = link_word_q ? link_flags_q : 32'd0;
+    for (int i = 0; i < LOCAL_WORDS; i++)
+      if (local_select_q[i]) local_read_data |= local_value[i];
+  end
+
+  assign local_mapped = |local_select_q;
 
   // The bridge sees its start one cycle into EXECUTE_BRIDGE, to keep the
   // address decode away from its answer logic.
@@ -849,8 +1007,20 @@ module tsf_host_control
   // Every mapped word lies below 0x40, so the writes decode six address bits.
   always_ff @(posedge clock) begin
     local_read_q   <= local_read_data;
-    local_mapped_q <= local_mapped;
+    local_mapped_q <= (local_mapped && word_low_q && local_space_q) || link_word_q;
+    local_link_q   <= link_word_q;
+    local_busy_q   <= link_word_q && core_held;
     local_word_q   <= word_address_q[5:0];
+  end
+
+  // LINK_LOSS_FLAGS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      link_flags_q <= '0;
+    end else begin
+      link_flags_q <= (link_flags_q & ~(local_write_q && local_link_q ? write_value : 32'd0))
+                    | (core_held ? 32'd0 : {4'd0, link_status[15:4], 12'd0, link_status[3:0]});
+    end
   end
 
   function automatic logic [31:0] counter_next(input logic [31:0] value, input logic [1:0] increment,
@@ -865,7 +1035,13 @@ module tsf_host_control
   logic       clear_word;
   logic [3:0] clear_counter_q;
   logic decide_drop_q;
-  assign clear_word = local_write && write_value == 32'd0;
+  // shell register write strobe, a cycle after EXECUTE_LOCAL
+  always_ff @(posedge clock) begin
+    local_write_q <= execute_state_q == EXECUTE_LOCAL && execute_write && local_mapped_q && !local_busy_q
+                  && !reset;
+  end
+
+  assign clear_word = local_write_q && write_value == 32'd0;
 
   // counter clears land one cycle after the write
   always_ff @(posedge clock) begin
@@ -875,7 +1051,14 @@ module tsf_host_control
     clear_counter_q[3] <= clear_word && local_word_q == 6'h1B;
   end
 
-  always_ff @(posedge clock) decide_drop_q <= parse_state_q == PARSE_DECIDE && count_drop && !reset;
+  // counter events
+  logic stale_event_q, bad_request_event_q;
+
+  always_ff @(posedge clock) begin
+    decide_drop_q       <= parse_state_q == PARSE_DECIDE && count_drop && !reset;
+    stale_event_q       <= end_valid_q && end_q.class_code == CLASS_STALE;
+    bad_request_event_q <= end_valid_q && end_q.class_code == CLASS_BAD_REQUEST;
+  end
 
   always_ff @(posedge clock) begin
     mdio_start      <= 1'b0;
@@ -895,15 +1078,12 @@ module tsf_host_control
       rx_dropped_q   <= counter_next(rx_dropped_q,
                                      {1'b0, frame_dropped} + {1'b0, decide_drop_q},
                                      clear_counter_q[0]);
-      stale_q        <= counter_next(stale_q, {1'b0, end_valid_q && end_q.class_code == CLASS_STALE},
-                                     clear_counter_q[1]);
-      bad_requests_q <= counter_next(bad_requests_q,
-                                     {1'b0, end_valid_q && end_q.class_code == CLASS_BAD_REQUEST},
-                                     clear_counter_q[2]);
+      stale_q        <= counter_next(stale_q, {1'b0, stale_event_q}, clear_counter_q[1]);
+      bad_requests_q <= counter_next(bad_requests_q, {1'b0, bad_request_event_q}, clear_counter_q[2]);
       datagrams_q    <= counter_next(datagrams_q, {1'b0, datagram_sent},
                                      clear_counter_q[3]);
 
-      if (local_write) begin
+      if (local_write_q) begin
         case (local_word_q)
           6'h02: readout_enable_q <= write_value[0];
           6'h03: begin

@@ -12,7 +12,10 @@ module tsf_host_flash
   output logic        qspi_cs_n,
   output logic [3:0]  qspi_dq_out,
   output logic [3:0]  qspi_dq_oe,
+  // the READ command samples DQ1 only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  qspi_dq_in,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        done,
   output logic        flash_ok,
@@ -32,6 +35,7 @@ module tsf_host_flash
   typedef enum logic [1:0] {
     FLASH_SHIFT,
     FLASH_CHECK,
+    FLASH_APPLY,
     FLASH_DONE
   } flash_state_t;
 
@@ -46,6 +50,10 @@ module tsf_host_flash
   logic [31:0]       crc_q;
   logic [4:0]        crc_bytes_q;
   logic              sample_q;
+  logic              magic_good_q;
+  logic              crc_good_q;
+  logic              step_q;
+  logic              data_q;
 
   // SCK is the host clock divided by 8, mode 0: DQ0 changes after the
   // falling edge and DQ1 is sampled on the rising edge
@@ -58,6 +66,8 @@ module tsf_host_flash
       crc_q       <= '1;
       crc_steps_q <= '0;
       crc_bytes_q <= '0;
+      step_q      <= 1'b0;
+      data_q      <= 1'b0;
       qspi_sck    <= 1'b0;
       qspi_cs_n   <= 1'b1;
       done        <= 1'b0;
@@ -66,6 +76,9 @@ module tsf_host_flash
       ip_address  <= FALLBACK_IP;
     end else begin
       sample_q <= qspi_dq_in[1];
+
+      // the bit step is decoded a cycle ahead, in the last divider cycle
+      step_q <= state_q == FLASH_SHIFT && divider_q == 3'd6;
 
       // bit-serial CRC of each completed record byte, least significant first
       if (crc_steps_q != 0) begin
@@ -79,11 +92,12 @@ module tsf_host_flash
           qspi_cs_n <= 1'b0;
           divider_q <= divider_q + 3'd1;
           if (divider_q == 3'd3) qspi_sck <= 1'b1;
-          if (divider_q == 3'd7) begin
+          if (step_q) begin
             qspi_sck    <= 1'b0;
             command_q   <= command_q << 1;
             bit_count_q <= bit_count_q + 8'd1;
-            if (bit_count_q >= 8'(COMMAND_BITS)) begin
+            if (bit_count_q == 8'(COMMAND_BITS - 1)) data_q <= 1'b1;
+            if (data_q) begin
               record_q <= {record_q[158:0], sample_q};
               byte_q   <= {byte_q[5:0], sample_q};
               if (bit_count_q[2:0] == 3'd7 && crc_bytes_q < 5'd16) begin
@@ -98,20 +112,28 @@ module tsf_host_flash
 
         FLASH_CHECK: begin
           qspi_cs_n <= 1'b1;
-          if (crc_steps_q == 0) begin
-            state_q <= FLASH_DONE;
-            done    <= 1'b1;
-            if (record_q[159:128] == RECORD_MAGIC && record_q[31:0] == ~crc_q) begin
-              flash_ok    <= 1'b1;
-              mac_address <= record_q[127:80];
-              ip_address  <= record_q[79:48];
-            end
+          if (crc_steps_q == 0) state_q <= FLASH_APPLY;
+        end
+
+        // the record compares are registered, see below
+        FLASH_APPLY: begin
+          state_q <= FLASH_DONE;
+          done    <= 1'b1;
+          if (magic_good_q && crc_good_q) begin
+            flash_ok    <= 1'b1;
+            mac_address <= record_q[127:80];
+            ip_address  <= record_q[79:48];
           end
         end
 
         default: ;
       endcase
     end
+  end
+
+  always_ff @(posedge clock) begin
+    magic_good_q <= record_q[159:128] == RECORD_MAGIC;
+    crc_good_q   <= record_q[31:0] == ~crc_q;
   end
 
   // DQ2 and DQ3 are WP# and HOLD#, held high

@@ -8,7 +8,10 @@ module tsf_host_mdio (
 
   // start: 31:30 operation (1 write, 2 read), 29:25 PHY, 24:20 register
   input  logic        start,
+  // bits 19:16 unused
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] command,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        busy,
   output logic [15:0] read_data,
 
@@ -24,18 +27,23 @@ module tsf_host_mdio (
   logic [63:0] shift_q;
   logic        read_q;
   logic        sample_q;
+  logic        step_q;
+  logic        start_q;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       busy      <= 1'b0;
+      start_q   <= 1'b0;
       divider_q <= '0;
       mdc       <= 1'b0;
       mdio_oe   <= 1'b0;
       read_data <= '0;
     end else begin
       sample_q <= mdio_in;
+      step_q   <= busy && divider_q == 6'd62;
+      start_q  <= start && command[31:30] != 2'b00 && !busy;
       if (!busy) begin
-        if (start && command[31:30] != 2'b00) begin
+        if (start_q) begin
           busy        <= 1'b1;
           read_q      <= command[31];
           bit_count_q <= '0;
@@ -48,7 +56,7 @@ module tsf_host_mdio (
       end else begin
         divider_q <= divider_q + 6'd1;
         if (divider_q == 6'd31) mdc <= 1'b1;
-        if (divider_q == 6'd63) begin
+        if (step_q) begin
           mdc         <= 1'b0;
           shift_q     <= {shift_q[62:0], 1'b1};
           bit_count_q <= bit_count_q + 7'd1;

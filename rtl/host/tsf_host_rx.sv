@@ -62,12 +62,13 @@ module tsf_host_rx
   logic [10:0] count_q;
   logic [31:0] crc_q;
   logic        bad_q;
-  logic        drop_toggle_q = 1'b0;
 
-  // committed frame boundary and the host's free pointer have no reset, so
-  // that a reset of either side leaves the ring consistent
+  // The committed frame boundary, the host's free pointer and the drop
+  // toggle have no reset, so that a reset of either side leaves the ring and
+  // the crossing consistent.
   /* verilator lint_off PROCASSINIT */
-  logic [POINTER_BITS:0] commit_q = '0;
+  logic [POINTER_BITS:0] commit_q      = '0;
+  logic                  drop_toggle_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [POINTER_BITS:0] free_rx;
   logic [POINTER_BITS:0] position_q;

@@ -115,9 +115,13 @@ module tsf_host_tx
 
   // Registered, so the frame start does not wait for the FIFO count. It is
   // cleared in the datagram_done cycle, because event_read_q moves after it.
+  // The count is a cycle old, which EVENT_SETTLE covers after a move.
+  logic [9:0] event_count_q;
+
   always_ff @(posedge clock) begin
+    event_count_q  <= event_count;
     datagram_ready <= event_state_q == EVENT_WAIT && !datagram_done && !reset
-                   && event_count >= 10'(datagram_words);
+                   && event_count_q >= 10'(datagram_words);
   end
 
   always_ff @(posedge clock) begin
@@ -194,21 +198,28 @@ module tsf_host_tx
   } tag_t;
 
   logic        active_q;
+  logic        starting_q;
   kind_t       kind_q;
   logic [10:0] index_q;
   logic [10:0] frame_bytes_q;
   logic [10:0] padded_bytes_q;
+  logic        short_q;
   logic [10:0] udp_bytes_q;
   logic [47:0] destination_mac_q;
   logic [31:0] destination_ip_q;
   logic [15:0] destination_port_q;
   logic [15:0] source_port_q;
   logic [15:0] ip_checksum_q;
-  logic [16:0] checksum_q;
+  logic [18:0] checksum_q;
+  logic [18:0] checksum_base;
+  logic [15:0] checksum_term;
   logic [8:0]  readout_words_q;
   logic [3:0]  pair_byte_q;
   logic [8:0]  pair_word_q;
-  logic [10:0] reply_offset;
+  logic [10:0] reply_offset_q;
+  logic [10:0] offset_q;
+  logic [10:0] body_q;
+  logic [10:0] fcs_end_q;
   logic [10:0] last_index_q;
   logic        pair_window_q;
   logic [10:0] pair_window_end_q;
@@ -219,6 +230,20 @@ module tsf_host_tx
   always_ff @(posedge clock) begin
     last_index_q      <= padded_bytes_q + 11'd11 + 11'(GAP_BYTES);
     pair_window_end_q <= frame_bytes_q + 11'd7;
+    fcs_end_q         <= padded_bytes_q + 11'd4;
+  end
+
+  // frame, UDP body and reply payload offsets of the byte at index_q
+  always_ff @(posedge clock) begin
+    if (!active_q) begin
+      offset_q       <= -11'd8;
+      body_q         <= -11'd8 - 11'(HEADER_BYTES);
+      reply_offset_q <= -11'd8 - 11'd62;
+    end else begin
+      offset_q       <= offset_q + 11'd1;
+      body_q         <= body_q + 11'd1;
+      reply_offset_q <= reply_offset_q + 11'd1;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -227,57 +252,58 @@ module tsf_host_tx
     datagram_sent <= 1'b0;
     datagram_done <= 1'b0;
     if (reset) begin
-      active_q <= 1'b0;
+      active_q   <= 1'b0;
+      starting_q <= 1'b0;
     end else if (!active_q) begin
       // the sources see their sent pulse one cycle late, so wait that cycle
       index_q       <= '0;
       pair_byte_q   <= '0;
       pair_word_q   <= '0;
       pair_window_q <= 1'b0;
-      if (arp_sent || reply_sent || datagram_done) begin
-        active_q <= 1'b0;
-      end else if (arp_valid) begin
-        active_q       <= 1'b1;
-        kind_q         <= KIND_ARP;
-        frame_bytes_q  <= 11'(HEADER_BYTES);
-        padded_bytes_q <= 11'(MIN_BYTES);
-        destination_mac_q <= arp_mac;
-        destination_ip_q  <= arp_ip;
-      end else if (reply_valid) begin
-        active_q           <= 1'b1;
-        kind_q             <= KIND_REPLY;
-        udp_bytes_q        <= 11'd28 + {reply_words, 2'b00};
-        frame_bytes_q      <= 11'd62 + {reply_words, 2'b00};
-        padded_bytes_q     <= 11'd62 + {reply_words, 2'b00};
-        destination_mac_q  <= reply_mac;
-        destination_ip_q   <= reply_ip;
-        destination_port_q <= reply_port;
-        source_port_q      <= CONTROL_PORT;
-      end else if (datagram_ready) begin
-        active_q           <= 1'b1;
-        kind_q             <= KIND_READOUT;
-        udp_bytes_q        <= readout_udp_bytes;
-        frame_bytes_q      <= 11'd34 + readout_udp_bytes;
-        padded_bytes_q     <= 11'd34 + readout_udp_bytes;
-        readout_words_q    <= datagram_words;
-        destination_mac_q  <= readout_mac;
-        destination_ip_q   <= readout_ip;
-        destination_port_q <= readout_port;
-        source_port_q      <= READOUT_PORT;
+      // The next frame is chosen in one cycle and loaded in the next, so the
+      // loads see a registered kind.
+      if (!starting_q) begin
+        if (!(arp_sent || reply_sent || datagram_done) && (arp_valid || reply_valid || datagram_ready)) begin
+          starting_q <= 1'b1;
+          kind_q     <= arp_valid ? KIND_ARP : reply_valid ? KIND_REPLY : KIND_READOUT;
+        end
+      end else begin
+        starting_q <= 1'b0;
+        active_q   <= 1'b1;
+        case (kind_q)
+          KIND_ARP: begin
+            frame_bytes_q     <= 11'(HEADER_BYTES);
+            padded_bytes_q    <= 11'(MIN_BYTES);
+            destination_mac_q <= arp_mac;
+            destination_ip_q  <= arp_ip;
+          end
+          KIND_REPLY: begin
+            udp_bytes_q        <= 11'd28 + {reply_words, 2'b00};
+            frame_bytes_q      <= 11'd62 + {reply_words, 2'b00};
+            padded_bytes_q     <= 11'd62 + {reply_words, 2'b00};
+            destination_mac_q  <= reply_mac;
+            destination_ip_q   <= reply_ip;
+            destination_port_q <= reply_port;
+            source_port_q      <= CONTROL_PORT;
+          end
+          default: begin
+            udp_bytes_q        <= readout_udp_bytes;
+            frame_bytes_q      <= 11'd34 + readout_udp_bytes;
+            padded_bytes_q     <= 11'd34 + readout_udp_bytes;
+            readout_words_q    <= datagram_words;
+            destination_mac_q  <= readout_mac;
+            destination_ip_q   <= readout_ip;
+            destination_port_q <= readout_port;
+            source_port_q      <= READOUT_PORT;
+          end
+        endcase
       end
     end else begin
       index_q <= index_q + 11'd1;
-      if (index_q == 11'd1 && padded_bytes_q < 11'(MIN_BYTES)) padded_bytes_q <= 11'(MIN_BYTES);
+      short_q <= padded_bytes_q < 11'(MIN_BYTES);
+      if (index_q == 11'd1 && short_q) padded_bytes_q <= 11'(MIN_BYTES);
 
-      // IP header checksum, one term per preamble byte
-      case (index_q[2:0])
-        3'd0:    checksum_q <= {1'b0, IP_HEADER_CONSTANT} + 17'(udp_bytes_q);
-        3'd1:    checksum_q <= ones_add(checksum_q, board_ip[31:16]);
-        3'd2:    checksum_q <= ones_add(checksum_q, board_ip[15:0]);
-        3'd3:    checksum_q <= ones_add(checksum_q, destination_ip_q[31:16]);
-        3'd4:    checksum_q <= ones_add(checksum_q, destination_ip_q[15:0]);
-        default: checksum_q <= ones_add(checksum_q, 16'd0);
-      endcase
+      checksum_q <= checksum_base + 19'(checksum_term);
       if (index_q == 11'd7) ip_checksum_q <= ~checksum_q[15:0];
 
       // Pair position of the packed event words, for the byte at index_q. The
@@ -306,11 +332,30 @@ module tsf_host_tx
     end
   end
 
-  // payload offsets of the byte at index_q
-  assign reply_offset   = index_q - 11'd8 - 11'd62;
+  // IP header checksum, one term per preamble byte into a 19-bit sum whose
+  // carries are folded back at index 5 and 6
+  always_comb begin
+    checksum_base = checksum_q;
+    checksum_term = 16'd0;
+    case (index_q[2:0])
+      3'd0: begin
+        checksum_base = 19'(IP_HEADER_CONSTANT);
+        checksum_term = 16'(udp_bytes_q);
+      end
+      3'd1:       checksum_term = board_ip[31:16];
+      3'd2:       checksum_term = board_ip[15:0];
+      3'd3:       checksum_term = destination_ip_q[31:16];
+      3'd4:       checksum_term = destination_ip_q[15:0];
+      3'd5, 3'd6: begin
+        checksum_base = {3'd0, checksum_q[15:0]};
+        checksum_term = 16'(checksum_q[18:16]);
+      end
+      default: ;
+    endcase
+  end
 
   // stage 0: memory addresses for the byte at index_q
-  assign payload_address = reply_offset[9:2];
+  assign payload_address = reply_offset_q[9:2];
   assign event_address   = (active_q && kind_q == KIND_READOUT)
                          ? event_read_q[8:0] + pair_word_q + {8'd0, pair_byte_q >= 4'd4}
                          : peek_address;
@@ -330,25 +375,28 @@ module tsf_host_tx
   logic [8:0]  stage_pair_word_q;
   logic [1:0]  stage_body_q;
   logic        stage_preamble_q, stage_delimiter_q, stage_data_q, stage_pad_q, stage_fcs_q;
-  logic        stage_mac_q, stage_header_q, stage_reply_header_q, stage_status_q, stage_state_q;
+  logic        stage_header_q, stage_reply_header_q;
   logic        stage_readout_header_q;
   logic [1:0]  stage_fcs_byte_q;
-  logic [10:0] offset;
-  logic [10:0] body;
   logic [7:0]  header_byte;
   select_t     header_select;
   tag_t        header_tag;
   logic [15:0] ip_length;
-  logic [7:0]  mac_byte, arp_byte, ip_byte, reply_byte, readout_byte, query_byte;
-  logic [7:0]  mac_byte_q, arp_byte_q, ip_byte_q, reply_byte_q, readout_byte_q, query_byte_q;
+  logic [7:0]  address_byte, misc_byte, reply_byte, readout_byte;
+  logic [7:0]  address_byte_q, misc_byte_q, reply_byte_q, readout_byte_q;
+  logic [31:0] reply_word, reply_word_q;
+  logic        address_select, address_select_q;
+  logic [4:0]  address_index, address_index_q;
+  logic [31:0]      address_word;
+  logic [31:0]      address_word_q;
+  logic [1:0]       address_lane_q;
   logic [5:0]  early_offset_q;
+  logic [5:0]  lead_offset_q;
   logic [4:0]  early_body_q;
-  logic        early_query_id;
+  logic [4:0]  lead_body_q;
 
-  // Every offset compare is made one cycle ahead from index_q, so that
-  // stage 1 only selects.
-  assign offset    = index_q - 11'd8;
-  assign body      = offset - 11'(HEADER_BYTES);
+  // Every offset compare is made one cycle ahead on the offset counters, so
+  // that stage 1 only selects.
   assign ip_length = {5'd0, udp_bytes_q} + 16'd20;
 
   // The byte selects run one cycle earlier still, on offset counters that
@@ -358,24 +406,43 @@ module tsf_host_tx
     if (!reset) begin
       if (!active_q) begin
         early_offset_q <= 6'd56;
+        lead_offset_q  <= 6'd58;
         early_body_q   <= 5'd14;
+        lead_body_q    <= 5'd15;
       end else begin
         early_offset_q <= early_offset_q + 6'd1;
+        lead_offset_q  <= lead_offset_q + 6'd1;
         early_body_q   <= early_body_q + 5'd1;
+        lead_body_q    <= lead_body_q + 5'd1;
       end
     end
   end
 
-  // QUERY data bytes are at body offsets 20 to 27
-  assign early_query_id = early_body_q < 5'd24;
+  // destination MAC, board MAC, board IPv4 and destination IPv4, five words
+  always_comb begin
+    case (address_index_q[4:2])
+      3'd0:    address_word = destination_mac_q[47:16];
+      3'd1:    address_word = {destination_mac_q[15:0], board_mac[47:32]};
+      3'd2:    address_word = board_mac[31:0];
+      3'd3:    address_word = board_ip;
+      default: address_word = destination_ip_q;
+    endcase
+  end
 
+  // The address bytes of the MAC, ARP and IP headers share one mux, a word
+  // and then a byte. Its index is looked up from lead_offset_q, which runs two
+  // bytes ahead. The index is not aligned in the first two cycles of a frame,
+  // which are preamble.
   always_ff @(posedge clock) begin
-    mac_byte_q       <= mac_byte;
-    arp_byte_q       <= arp_byte;
-    ip_byte_q        <= ip_byte;
+    address_index_q  <= address_index;
+    address_word_q   <= address_word;
+    address_lane_q   <= address_index_q[1:0];
+    address_byte_q   <= address_byte;
+    address_select_q <= address_select;
+    misc_byte_q      <= misc_byte;
+    reply_word_q     <= reply_word;
     reply_byte_q     <= reply_byte;
     readout_byte_q   <= readout_byte;
-    query_byte_q     <= query_byte;
   end
 
   always_ff @(posedge clock) begin
@@ -383,119 +450,89 @@ module tsf_host_tx
     stage_kind_q           <= kind_q;
     stage_pair_byte_q      <= pair_byte_q;
     stage_pair_word_q      <= pair_word_q;
-    stage_body_q           <= body[1:0];
+    stage_body_q           <= body_q[1:0];
     stage_preamble_q       <= index_q < 11'd8;
     stage_delimiter_q      <= index_q == 11'd7;
-    stage_data_q           <= offset < padded_bytes_q;
-    stage_pad_q            <= offset >= frame_bytes_q;
-    stage_fcs_q            <= offset < padded_bytes_q + 11'd4;
-    stage_fcs_byte_q       <= 2'(offset - padded_bytes_q);
-    stage_mac_q            <= offset < 11'd12;
-    stage_header_q         <= offset < 11'(HEADER_BYTES);
-    stage_reply_header_q   <= body < 11'd18;
-    stage_status_q         <= body == 11'd18;
-    stage_state_q          <= body == 11'd19;
-    stage_readout_header_q <= body < 11'd8;
+    stage_data_q           <= offset_q < padded_bytes_q;
+    stage_pad_q            <= offset_q >= frame_bytes_q;
+    stage_fcs_q            <= offset_q < fcs_end_q;
+    stage_fcs_byte_q       <= offset_q[1:0] - padded_bytes_q[1:0];
+    stage_header_q         <= offset_q < 11'(HEADER_BYTES);
+    stage_reply_header_q   <= body_q < 11'd20;
+    stage_readout_header_q <= body_q < 11'd8;
   end
 
 
   // byte selects on the registered offsets
   always_comb begin
-    case (early_offset_q[3:0])
-      4'd0:     mac_byte = destination_mac_q[47:40];
-      4'd1:     mac_byte = destination_mac_q[39:32];
-      4'd2:     mac_byte = destination_mac_q[31:24];
-      4'd3:     mac_byte = destination_mac_q[23:16];
-      4'd4:     mac_byte = destination_mac_q[15:8];
-      4'd5:     mac_byte = destination_mac_q[7:0];
-      4'd6:    mac_byte = board_mac[47:40];
-      4'd7:    mac_byte = board_mac[39:32];
-      4'd8:    mac_byte = board_mac[31:24];
-      4'd9:    mac_byte = board_mac[23:16];
-      4'd10:   mac_byte = board_mac[15:8];
-      4'd11:   mac_byte = board_mac[7:0];
-      default: mac_byte = 8'h00;
-    endcase
+    // address index: destination MAC 0 to 5, board MAC 6 to 11, board IPv4
+    // 12 to 15 and destination IPv4 16 to 19, first octet first
+    address_index = 5'd0;
+    if (lead_offset_q < 6'd12)
+      address_index = 5'(lead_offset_q);
+    else if (kind_q == KIND_ARP) begin
+      if (lead_offset_q >= 6'd22 && lead_offset_q <= 6'd31)
+        address_index = 5'(lead_offset_q - 6'd16);
+      else if (lead_offset_q >= 6'd32 && lead_offset_q <= 6'd37)
+        address_index = 5'(lead_offset_q - 6'd32);
+      else if (lead_offset_q >= 6'd38 && lead_offset_q <= 6'd41)
+        address_index = 5'(lead_offset_q - 6'd22);
+    end else if (lead_offset_q >= 6'd26 && lead_offset_q <= 6'd33)
+      address_index = 5'(lead_offset_q - 6'd14);
 
-    case (early_offset_q)
-      6'd12:   arp_byte = 8'h08;
-      6'd13:   arp_byte = 8'h06;
-      6'd15:   arp_byte = 8'h01;
-      6'd16:   arp_byte = 8'h08;
-      6'd18:   arp_byte = 8'h06;
-      6'd19:   arp_byte = 8'h04;
-      6'd21:   arp_byte = 8'h02;
-      6'd22:   arp_byte = board_mac[47:40];
-      6'd23:   arp_byte = board_mac[39:32];
-      6'd24:   arp_byte = board_mac[31:24];
-      6'd25:   arp_byte = board_mac[23:16];
-      6'd26:   arp_byte = board_mac[15:8];
-      6'd27:   arp_byte = board_mac[7:0];
-      6'd28:   arp_byte = board_ip[31:24];
-      6'd29:   arp_byte = board_ip[23:16];
-      6'd30:   arp_byte = board_ip[15:8];
-      6'd31:   arp_byte = board_ip[7:0];
-      6'd32:   arp_byte = destination_mac_q[47:40];
-      6'd33:   arp_byte = destination_mac_q[39:32];
-      6'd34:   arp_byte = destination_mac_q[31:24];
-      6'd35:   arp_byte = destination_mac_q[23:16];
-      6'd36:   arp_byte = destination_mac_q[15:8];
-      6'd37:   arp_byte = destination_mac_q[7:0];
-      6'd38:   arp_byte = destination_ip_q[31:24];
-      6'd39:   arp_byte = destination_ip_q[23:16];
-      6'd40:   arp_byte = destination_ip_q[15:8];
-      6'd41:   arp_byte = destination_ip_q[7:0];
-      default: arp_byte = 8'h00;
-    endcase
+    address_select = early_offset_q < 6'd12
+                  || (kind_q == KIND_ARP ? early_offset_q >= 6'd22 && early_offset_q <= 6'd41
+                                         : early_offset_q >= 6'd26 && early_offset_q <= 6'd33);
 
-    case (early_offset_q)
-      6'd12:   ip_byte = 8'h08;
-      6'd14:   ip_byte = 8'h45;
-      6'd16:   ip_byte = ip_length[15:8];
-      6'd17:   ip_byte = ip_length[7:0];
-      6'd20:   ip_byte = 8'h40;
-      6'd22:   ip_byte = 8'd64;
-      6'd23:   ip_byte = 8'd17;
-      6'd24:   ip_byte = ip_checksum_q[15:8];
-      6'd25:   ip_byte = ip_checksum_q[7:0];
-      6'd26:   ip_byte = board_ip[31:24];
-      6'd27:   ip_byte = board_ip[23:16];
-      6'd28:   ip_byte = board_ip[15:8];
-      6'd29:   ip_byte = board_ip[7:0];
-      6'd30:   ip_byte = destination_ip_q[31:24];
-      6'd31:   ip_byte = destination_ip_q[23:16];
-      6'd32:   ip_byte = destination_ip_q[15:8];
-      6'd33:   ip_byte = destination_ip_q[7:0];
-      6'd34:   ip_byte = source_port_q[15:8];
-      6'd35:   ip_byte = source_port_q[7:0];
-      6'd36:   ip_byte = destination_port_q[15:8];
-      6'd37:   ip_byte = destination_port_q[7:0];
-      6'd38:   ip_byte = 8'(udp_bytes_q >> 8);
-      6'd39:   ip_byte = udp_bytes_q[7:0];
-      default: ip_byte = 8'h00;
-    endcase
+    address_byte = address_word_q[31 - 8 * address_lane_q -: 8];
 
-    case (early_body_q)
-      5'd0:    reply_byte = reply_header[143:136];
-      5'd1:    reply_byte = reply_header[135:128];
-      5'd2:    reply_byte = reply_header[127:120];
-      5'd3:    reply_byte = reply_header[119:112];
-      5'd4:    reply_byte = reply_header[111:104];
-      5'd5:    reply_byte = reply_header[103:96];
-      5'd6:    reply_byte = reply_header[95:88];
-      5'd7:    reply_byte = reply_header[87:80];
-      5'd8:    reply_byte = reply_header[79:72];
-      5'd9:    reply_byte = reply_header[71:64];
-      5'd10:   reply_byte = reply_header[63:56];
-      5'd11:   reply_byte = reply_header[55:48];
-      5'd12:   reply_byte = reply_header[47:40];
-      5'd13:   reply_byte = reply_header[39:32];
-      5'd14:   reply_byte = reply_header[31:24];
-      5'd15:   reply_byte = reply_header[23:16];
-      5'd16:   reply_byte = reply_header[15:8];
-      5'd17:   reply_byte = reply_header[7:0];
-      default: reply_byte = 8'h00;
+    // every other header byte
+    misc_byte = 8'h00;
+    if (kind_q == KIND_ARP) begin
+      case (early_offset_q)
+        6'd12:   misc_byte = 8'h08;
+        6'd13:   misc_byte = 8'h06;
+        6'd15:   misc_byte = 8'h01;
+        6'd16:   misc_byte = 8'h08;
+        6'd18:   misc_byte = 8'h06;
+        6'd19:   misc_byte = 8'h04;
+        6'd21:   misc_byte = 8'h02;
+        default: ;
+      endcase
+    end else begin
+      case (early_offset_q)
+        6'd12:   misc_byte = 8'h08;
+        6'd14:   misc_byte = 8'h45;
+        6'd16:   misc_byte = ip_length[15:8];
+        6'd17:   misc_byte = ip_length[7:0];
+        6'd20:   misc_byte = 8'h40;
+        6'd22:   misc_byte = 8'd64;
+        6'd23:   misc_byte = 8'd17;
+        6'd24:   misc_byte = ip_checksum_q[15:8];
+        6'd25:   misc_byte = ip_checksum_q[7:0];
+        6'd34:   misc_byte = source_port_q[15:8];
+        6'd35:   misc_byte = source_port_q[7:0];
+        6'd36:   misc_byte = destination_port_q[15:8];
+        6'd37:   misc_byte = destination_port_q[7:0];
+        6'd38:   misc_byte = 8'(udp_bytes_q >> 8);
+        6'd39:   misc_byte = udp_bytes_q[7:0];
+        default: ;
+      endcase
+    end
+
+    // Reply header, status and state, then the QUERY data (ID and session
+    // number), a word at a time from lead_body_q and then a byte at a time.
+    case (lead_body_q[4:2])
+      3'd0:    reply_word = reply_header[143:112];
+      3'd1:    reply_word = reply_header[111:80];
+      3'd2:    reply_word = reply_header[79:48];
+      3'd3:    reply_word = reply_header[47:16];
+      3'd4:    reply_word = {reply_header[15:0], reply_status, reply_state};
+      3'd5:    reply_word = reply_query[63:32];
+      3'd6:    reply_word = reply_query[31:0];
+      default: reply_word = 32'd0;
     endcase
+    reply_byte = reply_word_q[31 - 8 * early_body_q[1:0] -: 8];
 
     case (early_body_q[2:0])
       3'd0:    readout_byte = READOUT_MAGIC[15:8];
@@ -506,18 +543,6 @@ module tsf_host_tx
       3'd5:    readout_byte = event_number_q[23:16];
       3'd6:    readout_byte = event_number_q[15:8];
       default: readout_byte = event_number_q[7:0];
-    endcase
-
-    // QUERY data, ID then session number
-    case ({early_query_id, early_body_q[1:0]})
-      3'd0:    query_byte = reply_query[31:24];
-      3'd1:    query_byte = reply_query[23:16];
-      3'd2:    query_byte = reply_query[15:8];
-      3'd3:    query_byte = reply_query[7:0];
-      3'd4:    query_byte = reply_query[63:56];
-      3'd5:    query_byte = reply_query[55:48];
-      3'd6:    query_byte = reply_query[47:40];
-      default: query_byte = reply_query[39:32];
     endcase
   end
 
@@ -535,18 +560,11 @@ module tsf_host_tx
       header_tag = TAG_DATA;
       if (stage_pad_q)
         header_byte = 8'h00;
-      else if (stage_mac_q)
-        header_byte = mac_byte_q;
-      else if (stage_kind_q == KIND_ARP)
-        header_byte = arp_byte_q;
       else if (stage_header_q)
-        header_byte = ip_byte_q;
+        header_byte = address_select_q ? address_byte_q : misc_byte_q;
       else if (stage_kind_q == KIND_REPLY) begin
-        if (stage_reply_header_q)   header_byte = reply_byte_q;
-        else if (stage_status_q)    header_byte = reply_status;
-        else if (stage_state_q)     header_byte = reply_state;
-        else if (reply_from_payload) header_select = SELECT_PAYLOAD;
-        else                        header_byte = query_byte_q;
+        if (!stage_reply_header_q && reply_from_payload) header_select = SELECT_PAYLOAD;
+        else                                             header_byte   = reply_byte_q;
       end else if (stage_readout_header_q)
         header_byte = readout_byte_q;
       else

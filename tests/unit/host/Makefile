@@ -11,12 +11,13 @@ HOST_RTL ?= $(ROOT)/rtl/host
 SOURCES  := $(ROOT)/rtl/shell/tsf_bit_sync.sv $(HOST_RTL)/tsf_host_pkg.sv \
             $(filter-out %_pkg.sv,$(wildcard $(HOST_RTL)/*.sv))
 
-# quiet time and lease shortened so that every case runs in microseconds
+# quiet time and lease shortened so that every case runs in microseconds,
+# LINK_LOSS_FLAGS mapped
 VFLAGS := --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal -Wno-UNUSEDPARAM \
-          -GQUIET_CYCLES=4000 -GLEASE_CYCLES=60000 \
+          -GQUIET_CYCLES=4000 -GLEASE_CYCLES=60000 -GLINK_FLAGS=1 \
           -CFLAGS "-O2 -I$(CURDIR) -I$(ROOT)/sim/host"
 
-.PHONY: test build lint planted planted-forward planted-owned ooc clean
+.PHONY: test build lint planted planted-forward planted-owned planted-link planted-timeout ooc clean
 
 test: build
 	@$(BUILD)/Vtsf_host
@@ -48,12 +49,14 @@ ooc:
 	  --report $(OOC)/report.json --log $(OOC)/nextpnr.log -q
 	@grep -E "Max frequency|LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR" $(OOC)/nextpnr.log | tail -12
 
-# Two faults, each planted alone in a copy of the sources, and the case that
+# Four faults, each planted alone in a copy of the sources, and the case that
 # must then fail. The first removes the forwarding of the end-stage write into
-# the match register, the second takes the owned bit from that register.
+# the match register, the second takes the owned bit from that register, the
+# third clears every LINK_LOSS_FLAGS bit on any write, the fourth gives
+# CRC_START the short bridge time-out.
 PLANTED := $(ROOT)/build/host/planted
 
-planted: planted-forward planted-owned
+planted: planted-forward planted-owned planted-link planted-timeout
 
 planted-forward:
 	@rm -rf $(PLANTED)/forward; mkdir -p $(PLANTED)/forward/rtl
@@ -82,4 +85,30 @@ planted-owned:
 	  echo "planted owned fault not caught"; exit 1; \
 	else \
 	  grep -c "check failed" $(PLANTED)/owned/run.log | sed 's/^/owned fault caught, failed checks: /'; \
+	fi
+
+planted-link:
+	@rm -rf $(PLANTED)/link; mkdir -p $(PLANTED)/link/rtl
+	cp $(ROOT)/rtl/host/*.sv $(PLANTED)/link/rtl/
+	sed -i 's/local_write_q \&\& local_link_q ? write_value : /local_write_q \&\& local_link_q ? 32'"'"'hFFFFFFFF : /' \
+	  $(PLANTED)/link/rtl/tsf_host_control.sv
+	@! cmp -s $(ROOT)/rtl/host/tsf_host_control.sv $(PLANTED)/link/rtl/tsf_host_control.sv
+	$(MAKE) --no-print-directory build HOST_RTL=$(PLANTED)/link/rtl BUILD=$(PLANTED)/link/unit
+	@if $(PLANTED)/link/unit/Vtsf_host link_loss_flags > $(PLANTED)/link/run.log; then \
+	  echo "planted flag clear fault not caught"; exit 1; \
+	else \
+	  grep -c "check failed" $(PLANTED)/link/run.log | sed 's/^/flag clear fault caught, failed checks: /'; \
+	fi
+
+planted-timeout:
+	@rm -rf $(PLANTED)/timeout; mkdir -p $(PLANTED)/timeout/rtl
+	cp $(ROOT)/rtl/host/*.sv $(PLANTED)/timeout/rtl/
+	sed -i 's/long_q         <= write_q \&\& address_q == CRC_START_ADDRESS;/long_q         <= 1'"'"'b0;/' \
+	  $(PLANTED)/timeout/rtl/tsf_host_bridge.sv
+	@! cmp -s $(ROOT)/rtl/host/tsf_host_bridge.sv $(PLANTED)/timeout/rtl/tsf_host_bridge.sv
+	$(MAKE) --no-print-directory build HOST_RTL=$(PLANTED)/timeout/rtl BUILD=$(PLANTED)/timeout/unit
+	@if $(PLANTED)/timeout/unit/Vtsf_host bridge_timeout > $(PLANTED)/timeout/run.log; then \
+	  echo "planted time-out fault not caught"; exit 1; \
+	else \
+	  grep -c "check failed" $(PLANTED)/timeout/run.log | sed 's/^/time-out fault caught, failed checks: /'; \
 	fi

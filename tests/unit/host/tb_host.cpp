@@ -44,6 +44,7 @@ struct Bench {
   uint64_t host_next = 0, rx_next = 1300, core_next = 2700;
   static const uint64_t HOST_HALF = 4000, RX_HALF = 4003, CORE_HALF = 5556;
   uint64_t host_cycles = 0, rx_cycles = 0, core_cycles = 0;
+  uint64_t strobes = 0;                 // configuration bus accesses
 
   std::deque<int> rx_line;              // byte or -1 for idle
   std::vector<uint8_t> tx_bytes;
@@ -68,6 +69,8 @@ struct Bench {
     dut->reference_status = 0;
     dut->reference_events = 0;
     dut->mdio_in = 1;
+    dut->link_lost = 0;
+    dut->lane_valid = 0xFFF;
     dut->host_reset = 1;
     dut->eth_rx_reset = 1;
     dut->core_reset = 1;
@@ -116,6 +119,7 @@ struct Bench {
     if (rising) {
       core_cycles++;
       if (dut->config_write || dut->config_read) {
+        strobes++;
         if (dut->core_reset) strobe_in_reset = true;
         core.pending = core.latency;
         core.pending_write = dut->config_write;
@@ -127,6 +131,8 @@ struct Bench {
       if (core.pending > 0 && --core.pending == 0 && !dut->core_reset) {
         uint32_t data = 0;
         int status = core.access(core.pending_write, core.pending_address, core.pending_data, data);
+        // CRC_START, which the core model does not map, is answered OK
+        if (core.pending_write && core.pending_address == 0x3002F) status = 0;
         dut->config_done = 1;
         dut->config_status = status;
         dut->config_read_data = data;
@@ -812,6 +818,105 @@ static void test_mdio() {
         "MDIO frame %d bits %016llx", count, (unsigned long long)bits);
 }
 
+// LINK_LOSS_FLAGS in the core control space, answered by the host port
+static void test_link_loss_flags() {
+  const uint32_t FLAGS = 0x30002C;
+  Bench b;
+  b.wait_ready();
+  Host a(b, HOST_A, 500);
+  CHECK(a.request(OPEN).status == OK, "OPEN");
+  CHECK(read_word(a, FLAGS) == 0, "LINK_LOSS_FLAGS not clear after reset");
+
+  // link 2 lost for two ticks, lane 7 without a valid entry for one tick
+  b.dut->link_lost = 0x4;
+  b.run(42);
+  b.dut->link_lost = 0;
+  b.dut->lane_valid = 0xFFF & ~(1u << 7);
+  b.run(21);
+  b.dut->lane_valid = 0xFFF;
+  b.run(10);
+  uint64_t strobes = b.strobes;
+  uint32_t flags = read_word(a, FLAGS);
+  CHECK(flags == 0x00800004, "LINK_LOSS_FLAGS %08x after link 2 and lane 7", flags);
+  CHECK(b.strobes == strobes, "LINK_LOSS_FLAGS read reached the core bus");
+  Reply r = a.request(READ, 0x300001, 1);
+  CHECK(r.status == OK && b.strobes == strobes + 1, "CORE_CONTROL read did not reach the core bus");
+
+  // writing ones clears those bits only
+  Reply w = a.request(WRITE, FLAGS, 1, {0x00000004});
+  CHECK(w.status == OK, "LINK_LOSS_FLAGS write status %d", w.status);
+  flags = read_word(a, FLAGS);
+  CHECK(flags == 0x00800000, "LINK_LOSS_FLAGS %08x after clearing bit 2", flags);
+
+  // a level still present sets its flag again after the clear
+  b.dut->link_lost = 0x1;
+  b.run(42);
+  w = a.request(WRITE, FLAGS, 1, {0xFFFFFFFF});
+  flags = read_word(a, FLAGS);
+  CHECK(flags == 0x00000001, "LINK_LOSS_FLAGS %08x with link 0 still lost", flags);
+  b.dut->link_lost = 0;
+  b.run(10);
+  w = a.request(WRITE, FLAGS, 1, {0xFFFFFFFF});
+  flags = read_word(a, FLAGS);
+  CHECK(flags == 0, "LINK_LOSS_FLAGS %08x after clearing all", flags);
+
+  // core reset: no flag is taken, and the word is refused like any core word
+  b.dut->link_lost = 0x1;
+  b.run(42);
+  b.dut->link_lost = 0;
+  b.run(10);
+  b.dut->core_reset = 1;
+  b.dut->link_lost = 0xF;
+  b.dut->lane_valid = 0;
+  b.run(100);
+  r = a.request(READ, FLAGS, 1);
+  CHECK(r.status == RESOURCE_BUSY && r.data.empty(), "LINK_LOSS_FLAGS read in core reset gives %d", r.status);
+  w = a.request(WRITE, FLAGS, 1, {0xFFFFFFFF});
+  CHECK(w.status == RESOURCE_BUSY, "LINK_LOSS_FLAGS write in core reset gives %d", w.status);
+  b.dut->link_lost = 0;
+  b.dut->lane_valid = 0xFFF;
+  b.run(10);
+  b.dut->core_reset = 0;
+  b.run(10);
+  flags = read_word(a, FLAGS);
+  CHECK(flags == 0x00000001, "LINK_LOSS_FLAGS %08x after a core reset", flags);
+}
+
+// bridge time-outs: 2^18 core cycles, and 2^24 for CRC_START
+static void test_bridge_timeout() {
+  Bench b;
+  b.wait_ready();
+  Host a(b, HOST_A, 700);
+  CHECK(a.request(OPEN).status == OK, "OPEN");
+
+  // an answer 400,000 core cycles late is cut by the time-out
+  b.core.latency = 400000;
+  uint64_t start = b.core_cycles;
+  Reply r = b.transact(HOST_A, a.make(READ, 0x300001, 1), 1000000);
+  a.sequence++;
+  uint64_t waited = b.core_cycles - start;
+  CHECK(r.valid && r.status == BAD_ADDRESS, "late core answer gives %d", r.status);
+  CHECK(waited > 262144 && waited < 300000, "time-out after %llu core cycles", (unsigned long long)waited);
+  b.run(400000 * 3 / 4);
+  b.drain();
+
+  // the test lease has run out while idle, so the session is opened again
+  a.session = 0;
+  CHECK(a.request(OPEN).status == OK, "OPEN after the wait");
+
+  // CRC_START waits for an answer 300,000 core cycles late
+  b.core.latency = 300000;
+  start = b.core_cycles;
+  r = b.transact(HOST_A, a.make(WRITE, 0x30002F, 1, {1}), 1000000);
+  a.sequence++;
+  waited = b.core_cycles - start;
+  CHECK(r.valid && r.status == OK, "CRC_START gives %d", r.status);
+  CHECK(waited > 300000, "CRC_START answered after %llu core cycles", (unsigned long long)waited);
+  b.core.latency = 1;
+  r = a.request(READ, 0x300001, 1);
+  CHECK(r.valid && r.status == OK, "core read after CRC_START gives %d, valid %d", r.status, r.valid);
+}
+
 // =============================================================================
 // Main
 // =============================================================================
@@ -841,6 +946,8 @@ int main(int argc, char** argv) {
     {"host_reset_mid_traffic", test_host_reset_mid_traffic},
     {"readout", test_readout},
     {"mdio", test_mdio},
+    {"link_loss_flags", test_link_loss_flags},
+    {"bridge_timeout", test_bridge_timeout},
   };
   const char* only = argc > 1 && argv[1][0] != '+' ? argv[1] : nullptr;
   int passed = 0, failed = 0;

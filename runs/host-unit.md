@@ -2,7 +2,7 @@
 
 ## 1 Design and tests
 
-The host port `tsf_host` (rtl/host) holds the RGMII receive MAC with a 4 KB frame ring in the eth_rx domain, and in the host domain the parser, the three-stage control engine, the shell registers, the transmit MAC with ARP, control replies and event datagrams, the QSPI address read and a minimal MDIO master. A toggle-handshake bridge carries one configuration access at a time into the core domain. `make -C tests/unit/host test` builds the Verilator bench (quiet time 4,000 and lease 60,000 host cycles) and runs 22 cases. The last line reads `22 passed, 0 failed`.
+The host port `tsf_host` (rtl/host) holds the RGMII receive MAC with a 4 KB frame ring in the eth_rx domain, and in the host domain the parser, the three-stage control engine, the shell registers, the transmit MAC with ARP, control replies and event datagrams, the QSPI address read and a minimal MDIO master. A toggle-handshake bridge carries one configuration access at a time into the core domain. `make -C tests/unit/host test` builds the Verilator bench (quiet time 4,000 and lease 60,000 host cycles, `LINK_LOSS_FLAGS` mapped) and runs 24 cases. The last line reads `24 passed, 0 failed`.
 
 The table lists the cases and what each checks.
 
@@ -30,10 +30,12 @@ The table lists the cases and what each checks.
 | host_reset_mid_traffic | host reset during a 256-word write, retry NOT_OWNER, reset_seen, no DAQ word taken in reset |
 | readout | events of 5, 700 and 7 words in 5 datagrams, headers, event numbers, packing, DATAGRAMS_SENT |
 | mdio | write frame bits on MDC |
+| link_loss_flags | `LINK_LOSS_FLAGS` (space 0x3, word 0x02C) clear after reset, link 2 and lane 7 levels of one and two ticks set bits 2 and 23, the word never reaches the core bus while word 0x001 does, writing ones clears only those bits, a level still present sets its bit again, no bit is taken during a core reset and both accesses are refused RESOURCE_BUSY |
+| bridge_timeout | a core answer 400,000 core cycles late is cut at 2^18 cycles with BAD_ADDRESS, a `CRC_START` write answered 300,000 cycles late completes OK |
 
-`make -C tests/unit/host planted` plants two faults, each alone in a copy of the sources, and runs the case that must then fail. Removing the forwarding of the end-stage write into the match register makes `ctl_duplicate_back_to_back` fail (10 failed checks, the 256-word WRITE executes twice at every gap). Taking the owned bit from the match register in place of its flop makes `ctl_lease_at_arrival` fail (2 failed checks, host B's OPEN is refused BUSY at offset -245 with state 0x04, the board already free). The after-end case does not catch the first fault, because a copy arriving a full frame behind a short original never waits in parse while the original sits in the end stage.
+`make -C tests/unit/host planted` plants four faults, each alone in a copy of the sources, and runs the case that must then fail. Removing the forwarding of the end-stage write into the match register makes `ctl_duplicate_back_to_back` fail (10 failed checks, the 256-word WRITE executes twice at every gap). Taking the owned bit from the match register in place of its flop makes `ctl_lease_at_arrival` fail (2 failed checks, host B's OPEN is refused BUSY at offset -245 with state 0x04, the board already free). The after-end case does not catch the first fault, because a copy arriving a full frame behind a short original never waits in parse while the original sits in the end stage. Clearing every `LINK_LOSS_FLAGS` bit on any write makes `link_loss_flags` fail (1 failed check), and giving `CRC_START` the short time-out makes `bridge_timeout` fail (2 failed checks).
 
-## 2 Out-of-context results
+## 2 Out-of-context results, first round
 
 `make -C tests/unit/host ooc` runs yosys `synth_ecp5` and `nextpnr-ecp5 --out-of-context --freq 166.67` (every clock at 125 x 4/3 MHz), seed 1, and `SEED=2` for the last row. LUT4 counts the carry cells twice, as the nextpnr utilisation does. The table gives the runs.
 
@@ -87,15 +89,81 @@ The next fixes would decode the space of the next word address when it is loaded
 
 `make -C tests/unit/host test` passes 22 of 22 on the final sources. It was run after every step except the drop count step, which was first run together with the shell register step. `make -C tests/unit/host planted` was run on the final sources and catches both planted faults.
 
-## 3 Open items
+## 3 Out-of-context results, second round
 
-- Host clock Fmax 132.4 MHz (seed 1) and 140.0 MHz (seed 2) fails 166.67 MHz and meets 125 MHz on both seeds. The replay decision is no longer on the worst path. Every fix above removed the path it was aimed at, and the next one was of the same kind (a wide decode or compare running into enables of many flops). What is left is spread over the parser, the execute stage and the transmitter rather than one path.
-- 5,527 LUT4 against a budget of about 3,000. The registered decision saved about 550 LUT4, and yosys gave counts that moved by up to 1,100 LUT4 between runs whose RTL differed in one counter (Section 2), which was not explained. The transmit byte multiplexer, the request copies in execute and end, the reply header register and the byte-wise CRCs are unchanged. The transmit CRC is about 60 LUT4.
-- A request that waits behind another now issues one cycle after the end stage is empty, a cost of one cycle per such request.
-- `make -C tests/unit/host lint` fails on seven warnings that were there before these changes (unused bits in the parser, flash, MDIO and transmitter, an initial value in the receiver). None was added.
-- No testbench case sends a bad UDP or IP checksum, so the rejection side of the new sums was not exercised. Good sums are exercised by every request.
-- The old UDP sum could add a byte at an even offset from 34 to 38 when the previous frame left an odd UDP length of 1 to 5. The sum now adds an odd last byte only from offset 40 on.
-- Seed 1 was run for every row and seed 2 for the last one only. eth_rx and core meet 166.67 MHz on every run.
-- One configuration word took about 11 host cycles through the handshake bridge before these changes, and the registered bridge start adds one, against the 4 host cycles per word that the timing section of the interface document states. The new figure was not measured. A 256-word request took about 23 us before.
-- The reply cache key is held in flops, not in the EBR, so the write bypass is implicit. The payload is in one EBR.
+The second round started from the sources of the first round's last row, which reproduced exactly (5,527 LUT4, 132.36 and 140.00 MHz on seeds 1 and 2). Each row below was synthesized once and placed and routed with the seeds named, by the same yosys and nextpnr commands as `make -C tests/unit/host ooc SEED=n`, at 166.67 MHz out of context. LUT4 counts each CCU2C twice. `LINK_LOSS_FLAGS` is unmapped in these builds, as it is in the shell until its ports are connected (Section 4). The table lists the changes in order.
+
+| Run | Change | LUT4 | FF | host MHz, seeds 1 / 2 / 3 |
+|---|---|---|---|---|
+| 0 | sources of the first round | 5,527 | 3,734 | 132.4 / 140.0 |
+| 1 | read limit, read pointer and next frame start in flops, UDP and IP sum ranges as position flags, request and length checks in two registered steps, execute address decodes and last-word compare registered | 5,037 | 3,849 | 149.1 / 152.8 |
+| 2 | end stage reads the execute register, fetch counters cleared outside `EXECUTE_FETCH`, short-frame flag, MDIO bit step, FIFO count and EtherType compares registered | 5,071 | 3,626 | 156.1 / 157.9 |
+| 3 | transmit offsets as counters, counter events and word answers registered ahead of their adders | 5,106 | 3,674 | 159.0 / 144.5 |
+| 4 | 19-bit IP checksum folded once, lease and quiet time as down-counters, duplicate header from the request, unmapped words through `EXECUTE_LOCAL`, shell writes one cycle after it | 5,046 | 3,678 | 163.5 / 161.3 |
+| 5 | one address byte mux for the MAC, ARP and IP headers, reply bytes a word and then a byte, flash record compares registered | 4,969 | 3,710 | 158.8 / 158.1 |
+| 6 | next frame chosen in one cycle and loaded in the next, shell register read as an OR of one-hot selected words | 4,765 | 3,731 | 169.1 / 168.6 |
+| 7 | address bytes indexed as a vector | 4,608 | 3,731 | 164.5 / 171.9 |
+| 8 | address bytes a word and then a byte, MDIO start registered, `LINK_LOSS_FLAGS` host side | 4,633 | 3,766 | 158.1 / 161.8 |
+| 9 | flash bit step decoded a cycle ahead | 4,620 | 3,768 | 166.2 / 172.8 / 171.9 |
+| 10 | issue kept off the execute state mux, long bridge time-out for `CRC_START` | 4,620 | 3,775 | 155.9 / 171.9 / 173.3 |
+| 11 | frame decision registered (`PARSE_ROUTE`) | 4,641 | 3,774 | 169.9 / 152.2 / 151.0 |
+| 12 | word address and index loaded in `EXECUTE_WAIT` | 4,624 | 3,774 | 151.4 / 161.3 / 156.2 |
+| 13 | field capture strobes decoded a byte ahead | 4,649 | 3,796 | 167.3 / 166.6 / 169.3 |
+| 14 | address word selected by a case | 4,659 | 3,796 | 174.3 / 161.2 / 171.6 |
+| 15 | bytes still to read counted down in place of the read limit compare | 4,705 | 3,796 | 174.1 / 165.4 / 167.9 |
+| 16 | EBR output registers in place of the fabric copies (reverted) | 4,678 | 3,728 | 120.8 / 118.0 / 133.5 |
+
+Run 15 is the final state. Its eth_rx clock reached 204.0 / 200.5 / 205.3 MHz and its core clock 284.4 / 259.9 / 260.4 MHz. nextpnr reports 5,103 TRELLIS_COMB cells for it against 5,921 for run 0.
+
+The eth_rx clock reached 185.0 MHz or more and the core clock 200.6 MHz or more in every run. EBR use stayed at 4.
+
+The paths of the first round were all of one kind, a wide decode, compare or adder running into the enables of many flops, and the second round removed them at their source rather than one at a time. Every compare that only depends on a counter or a held field is now made one cycle ahead and registered (read limit, address space, last word, field position, shell register select, frame decision, flash step). Pointers that were sums (parse read address, fetch address, next frame start, transmit offsets) are kept as counters. Events that feed 33-bit saturating adders are registered first. Issue no longer reaches the execute state mux, because the load of the word address moved from issue to `EXECUTE_WAIT`.
+
+The failing seed of run 15 is limited by the EBR clock-to-output of the event FIFO into its fabric copy, with no logic on the path:
+
+    Info:   clk-to-q  4.26  4.26 Source transmit.event_ram.0.0.DOB17
+    Info:    routing  1.78  6.05 Net transmit.event_data[35]
+    ERROR: Max frequency for clock   'host_clock': 165.40 MHz (FAIL at 166.67 MHz)
+
+The EBR clock-to-output alone is 4.26 ns, so every EBR read sets a ceiling near 167 MHz that only the route to the first flop decides. Run 16 moved the fabric copies of the event FIFO and reply payload into the EBR output register (`DP16KD` instantiated with `REGMODE_B = "OUTREG"`, as the SRAM FIFO does). nextpnr times that output with the same 4.10 ns clock-to-output, so the logic behind it failed badly (120.8 MHz), and the change was reverted. Nearly identical netlists also spread by up to 20 MHz between seeds (runs 10 to 12), so a single seed decides little.
+
+The LUT4 count fell by 822 (5,527 to 4,705), mainly from the shell register read (495 to about 390 LUT4 as a one-hot OR), the shared address byte mux, the end stage reading the execute register (229 flops fewer, and no 229-flop enable), the serial checksum and the down-counters. The largest remaining cones of run 13, each flop group with its share of the LUTs that feed it, are the shell register read (about 390), the transmit address, reply and other header byte muxes (about 400 together), the reply header mux of the end stage (128), the IP checksum (131), the key compares of the match register (186) and the four 32-bit saturating counters (about 210). A count near 3,000 would need the request copies and compares reduced in the control engine, which the Murphi pipeline model fixes, so it was not attempted.
+
+The unit figures above come from `synth_ecp5` without options, as the unit target runs it. The image flow maps with `-nowidelut`, and with that option the same unit synthesis gives 4,818 LUT4 for run 0 and 4,615 for run 15, a saving of 203 rather than 822. Without the option ABC maps wide muxes onto LUT4 with PFUMX and L6MUX cells, which inflated run 0, and much of the saving above was in those muxes. In the shell flow (`flow/synth_shell.tcl`, `-nowidelut`, reset floor 512) the whole shell is 5,443 LUT4, 929 CCU2C and 5,442 FF with the run 0 host and 5,457 LUT4, 871 CCU2C and 5,504 FF with run 15, which is 102 LUT4 fewer when each CCU2C counts twice. The shell was not placed with either host.
+
+The image flow's own out-of-context target (`make ooc UNIT=tsf_host`, which maps with `-nowidelut` and places with the static placer) was run by hand with `--freq 166.67` in place of its 120 MHz. The table compares the run 0 and run 15 hosts that way.
+
+| Host | LUT4 | FF | host MHz, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| run 0 | 4,783 | 3,734 | 135.0 / 139.0 |
+| run 15 | 4,604 | 3,796 | 174.6 / 180.8 / 183.5 |
+
+The changes add latency inside the host only. A frame takes one more cycle in the parser (`PARSE_ROUTE`) and the transmitter one more cycle before a frame starts. A read takes one settle cycle per word, and a shell register word one more cycle in all. A shell register write lands one cycle after `EXECUTE_LOCAL`, and a counter event one cycle after the end stage. None of these is seen at the ports beyond the timing of replies.
+
+## 4 LINK_LOSS_FLAGS and CRC_START
+
+No link status reaches `tsf_host`. The shell passes it the configuration bus, resets, PLL locks, the reference registers and the DAQ words, and the link state (`link_lost`, `lane_valid`) stays inside the core (`tsf_hit_path`, read by `tsf_config`). Table contents never leave the core either.
+
+The interface document names `LINK_LOSS_FLAGS` but gives it no word, and word 0x01C of space 0x3, where the first issue of the document placed it, now holds `LINK_LOCK_LOSSES_0`. The host side builds it with the layout of that first issue at word 0x02C of space 0x3, which is free. The table gives the fields.
+
+| Bits | Field | Type |
+|---|---|---|
+| 3:0 | link l lost in a tick since the last clear | W1C |
+| 27:16 | lane 3l + k had no valid entry in a tick since the last clear | W1C |
+
+The flags are set from two new `tsf_host` inputs in the core domain, `link_lost[3:0]` and `lane_valid[11:0]`, which must carry the core's `link_lost` and `lane_valid` (the per-tick registers of `tsf_hit_path`, as `tsf_config` receives them). They cross in two flops each and are kept only as sticky bits, so no coherent word is needed, and no bit is taken while the synchronized core reset is asserted. A host-domain reset clears the flags, and a core reset does not. The word is answered inside the host, never on the core bus, and like every core word it is refused with RESOURCE_BUSY during a core reset. The word is mapped only with the new parameter `LINK_FLAGS = 1`, and the new inputs default to no loss, so the shell builds and lints unchanged and the word still answers BAD_ADDRESS until the ports are connected and the parameter is set. With it set, the run 13 sources are 4,734 LUT4 (85 more) and 3,863 FF.
+
+`CRC_START`, `WEIGHT_CRC_0..4` and `CALIBRATION_CRC_0..1` cannot be built in the host, because the host never sees table words. The host side that they need is a bridge that waits for the core's answer to `CRC_START` (word 0x02F of space 0x3 in the first issue) until every copy has been read back. A read-back of all copies at once, one word per cycle, takes about 0.73 ms and fits the bridge time-out of 2^18 core cycles (2.9 ms), but reading the copies in turn (5.1 ms) or a byte-serial CRC (four cycles per word) would not. The bridge now gives a write to that word a time-out of 2^24 core cycles (186 ms) and keeps 2^18 for every other access. The read-back, the CRC-32 of each copy and the registers belong next to the tables in the core and answer over the existing configuration bus, so no new host port is needed for them.
+
+## 5 Open items
+
+- Host clock 174.1 / 165.4 / 167.9 MHz on seeds 1, 2 and 3 with the unit target (run 15), against 132.4 / 140.0 MHz before. Two of three seeds meet 166.67 MHz, and the third misses by 1.3 MHz on the EBR output path of the event FIFO, which has no logic left to remove. With the image flow's mapping and placer all three seeds meet it (174.6 / 180.8 / 183.5 MHz, against 135.0 / 139.0 before). Seed 4 was not run.
+- 4,705 LUT4 (run 15) against 5,527 before, or 4,615 against 4,818 with `-nowidelut` as the images map, and a plan figure of about 3,000 (Section 3). In the shell flow the saving is 102.
+- `LINK_LOSS_FLAGS` is built and tested in the unit only. Its ports and the parameter are not connected in `tsf_shell` and `tsf_top`, and its word address and reset behaviour are not in the interface document. The top-level testbench does not reach it.
+- The table read-back and CRC registers are not built. Only the long bridge time-out for `CRC_START` exists, tested against a late answer from the bench's core model.
+- Every new check of `link_loss_flags` and `bridge_timeout` was seen to fail on a wrong design, each in a copy of the sources with one change (flags never set, lane bits moved, word sent to the bridge, clear of every bit, set on an edge only, no core-reset gate, no RESOURCE_BUSY, all of space 0x3 answered locally, flags set at reset, short and long time-out for every access). The last check of `bridge_timeout`, a plain read after `CRC_START`, has no such fault.
+- A core reset during a long `CRC_START` answer is refused only as the bridge refuses any access in core reset, which was not run.
+- `make -C tests/unit/host lint` now passes. Its three earlier warnings (unused QSPI and MDIO bits, the drop toggle's initial value) were waived at their lines.
+- No testbench case sends a bad UDP or IP checksum, so the rejection side of the sums is still not exercised.
+- One configuration word through the bridge was not measured again.
 - Not run: four-state simulation, the top-level testbench, a routed CDC bound check, RGMII pin timing, and liveness of the lease under continuous frame traffic.
