@@ -394,11 +394,18 @@ Word    Name                   Type  Content
                                      count, wraps, cleared by core reset
 0x01C   LINK_LOCK_LOSSES_0..3  RO    lock losses reported by the receiver,
                                      16-bit count, wraps
+0x02C   LINK_LOSS_FLAGS        W1C   3:0 link lost, 27:16 lane without a
+                                     valid entry, each set by any sampled
+                                     tick that shows it and cleared by
+                                     writing one, zero after host reset
 ======  =====================  ====  ==========================================
 
-Table readback, the CRC registers (``WEIGHT_CRC``, ``CALIBRATION_CRC``,
-``CRC_START``) and ``LINK_LOSS_FLAGS`` are not built, and their words answer
-BAD_ADDRESS.
+``LINK_LOSS_FLAGS`` is kept by the host port from the link status of every
+sampled tick, so no tick between two reads is missed. Like every word of this
+space it answers RESOURCE_BUSY during a core reset, and it takes no flags
+while the core is in reset. Table readback and the CRC registers
+(``WEIGHT_CRC``, ``CALIBRATION_CRC``, ``CRC_START``) are not built, and their
+words answer BAD_ADDRESS.
 
 6.4 Resets
 ----------

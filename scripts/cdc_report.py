@@ -89,7 +89,8 @@ def main():
     for crossing in sorted(found, key=lambda entry: (entry["launch"], entry["capture"], entry["net"])):
         rule = next((rule for rule in allowed
                      if rule["launch"].fullmatch(crossing["launch"]) and rule["capture"].fullmatch(crossing["capture"])
-                     and rule["net"].fullmatch(crossing["net"])), None)
+                     and (rule["net"].fullmatch(crossing["net"]) or rule["net"].fullmatch(crossing["sink"]))),
+                    None)
         verdict = "ok"
         if rule is None:
             verdict = "NOT LISTED"

@@ -38,6 +38,8 @@ module tsf_core
   output logic [SUPERCELLS-1:0][7:0]       momentum_word,
   output logic                             momentum_flag,
   output logic                             image_axial,
+  output logic [LINKS-1:0]                 link_lost,
+  output logic [LANES-1:0]                 lane_valid,
 
   // receive domains
   input  logic [LINKS-1:0]                 rx_clk,
@@ -78,8 +80,6 @@ module tsf_core
   pattern_t               pattern [ENGINES];
   logic [WIRES-1:0][1:0]  wire_counter;
   logic                   tick_flag_hits;
-  logic [LINKS-1:0]       link_lost;
-  logic [LANES-1:0]       lane_valid;
   logic [LINKS-1:0][15:0] crc_error_count;
   logic [LINKS-1:0][15:0] lock_loss_count;
   logic [LINKS-1:0][15:0] link_loss_count;

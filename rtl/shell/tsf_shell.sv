@@ -86,7 +86,11 @@ module tsf_shell
   input  logic                             linker_flag,
   input  logic [SUPERCELLS-1:0][7:0]       momentum_word,
   input  logic                             momentum_flag,
-  input  logic                             image_axial
+  input  logic                             image_axial,
+
+  // core domain: link status of the sampled tick
+  input  logic [LINKS-1:0]                 link_lost,
+  input  logic [LINKS*LANES_PER_LINK-1:0]  lane_valid
 );
 
   // ===========================================================================
@@ -343,7 +347,9 @@ module tsf_shell
   logic [31:0]                    host_config_data;
 
   // image_type passes two flops inside tsf_host before any logic
-  tsf_host host (
+  tsf_host #(
+    .LINK_FLAGS (1'b1)
+  ) host (
     .host_clock           (host_clock),
     .host_reset           (host_reset),
     .eth_rx_clock         (eth_rx_clock),
@@ -384,7 +390,9 @@ module tsf_shell
     .config_data          (host_config_data),
     .config_done          (config_done),
     .config_status        (config_status),
-    .config_read_data     (config_read_data)
+    .config_read_data     (config_read_data),
+    .link_lost            (link_lost),
+    .lane_valid           (lane_valid)
   );
 
   // ===========================================================================

@@ -233,6 +233,8 @@ module tsf_top
   logic [SUPERCELLS-1:0][7:0]     momentum_word;
   logic                           momentum_flag;
   logic                           image_axial;
+  logic [LINKS-1:0]               link_lost;
+  logic [LINKS*LANES_PER_LINK-1:0] lane_valid;
   logic [35:0]                    daq_word;
   logic                           daq_valid;
   logic                           daq_ready;
@@ -299,7 +301,9 @@ module tsf_top
     .linker_flag      (linker_flag),
     .momentum_word    (momentum_word),
     .momentum_flag    (momentum_flag),
-    .image_axial      (image_axial)
+    .image_axial      (image_axial),
+    .link_lost        (link_lost),
+    .lane_valid       (lane_valid)
   );
 
   // ===========================================================================
@@ -332,6 +336,8 @@ module tsf_top
     .momentum_word        (momentum_word),
     .momentum_flag        (momentum_flag),
     .image_axial          (image_axial),
+    .link_lost            (link_lost),
+    .lane_valid           (lane_valid),
     .rx_clk               (rx_clk),
     .rx_reset             (rx_reset),
     .rx_nibble            (rx_nibble),
