@@ -30,7 +30,7 @@ endif
 
 export TMPDIR := /tmp
 
-# Pattern targets (tb-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
+# Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
 # because make skips pattern rules for phony targets.
 .PHONY: all tables lint files-check shell synth pack pnr full ooc bit model test \
         test-checks model-tests queue-test constraints shell-placement clean
@@ -186,6 +186,10 @@ tb-%: tables
 	@test -f tb/Makefile || { echo "tb: tb/Makefile is missing"; exit 1; }
 	$(MAKE) -C tb test IMAGE=$*
 
+# pin-level tests of the host port, DAQ, SRAM and resets
+board-%: tables
+	$(MAKE) -C tb ports IMAGE=$*
+
 pack-%: shell
 	$(MAKE) --no-print-directory pack IMAGE=$*
 
@@ -197,7 +201,7 @@ unit-%: tables
 queue-test: tables
 	$(MAKE) -C tests/queue test
 
-TEST_STEPS := lint model-tests queue-test $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) \
+TEST_STEPS := lint model-tests queue-test $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
               $(addprefix pack-,$(IMAGES)) constraints
 
 test-checks: $(TEST_STEPS)
