@@ -87,19 +87,21 @@ loaded into the decoder tick at its next phase 0 and reaches
 ``next_tick_number`` if the reload is pending by local phase 16. When the
 decoder trails the local tick by 3 tx cycles or more, the reload can come
 later, and the next local tick keeps the counted number, which is wrong only
-if the count had slipped. The confirmation is set on the same edge as the
-reload, so that tick is flagged only when the reload becomes visible after
-local phase 17. A reload visible in phase 17 itself confirms the tick record
-that still carries the counted number, and the tick leaves unflagged.
+if the count had slipped. The confirmation is latched together with
+``next_tick_number`` in local phases 10 to 16, and a tick record leaves
+unflagged only if the decoder was confirmed both at that latch and in phase
+17, when the crossing loads the record. A tick whose record keeps the counted
+number is therefore always flagged, and the reload takes effect from the
+tick after. A confirmation rises up to one tick later than before because of
+this.
 
-This was seen in a decoder simulation outside the unit tests, in which the
-line was held low for two reference cycles and then delayed by one tick and
-3, 4 or 5 tx cycles, a slip too short for the monitor. The decoder realigned
-and trailed the local tick by that amount, and the local tick after the next
-good word kept the counted number, one too high. With 3 tx cycles the good
-word became visible in local phase 17 and that tick was confirmed at the
-record load, so it would leave unflagged. With 4 and 5 tx cycles it was
-flagged. The shell's flag logic was not part of that simulation.
+The decoder unit test holds the line low for two reference cycles and then
+delays it by one tick and 3, 4 or 5 tx cycles, a slip too short for the
+monitor, at eight reference phases each, and checks that every tick record
+with a wrong number is flagged. Before the confirmation was latched, trails
+of 3 and 4 tx cycles failed at 3 and 5 of the eight phases (number 9281 sent
+unflagged for tick 9280), in every case with the good word visible in local
+phase 17.
 
 2.2 Crossing into the core
 --------------------------
@@ -444,7 +446,8 @@ windows, so PLL UL must start on the reference for the ticks to leave
 unflagged. The long run of ``r5_phase`` at 10^6 ticks was not made. The
 following cases are not tested at the top level: a sweep in the other
 direction, a move of the local tick after the first lock, and a reload that
-arrives after local phase 16 while the decoder trails by 3 tx cycles or more.
+arrives after local phase 16 while the decoder trails by 3 tx cycles or more
+(covered by the decoder unit test only).
 
 ``make -C tests/unit/shell lint`` runs Verilator with ``-Wall`` on the whole
 design for both images, with and without ``SIMULATION``, and ``synth`` runs

@@ -219,9 +219,10 @@ tick from the last good mark.
 
 The tick number of a good broadcast word reaches the local tick only if the
 decoder has taken it by the fourth-last tx cycle of a local tick, when the
-number of the next local tick is fixed. When the decoder trails the local tick by 3 tx cycles or more,
-the word can arrive later, and the next local tick then keeps the counted
-number. The reloaded number is used from the tick after.
+number of the next local tick is fixed. When the decoder trails the local
+tick by 3 tx cycles or more, the word can arrive later, and the next local
+tick then keeps the counted number and is flagged. The reloaded number is
+used from the tick after.
 
 4 Wire Geometry and Pivot Groups
 ================================

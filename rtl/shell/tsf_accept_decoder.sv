@@ -313,7 +313,9 @@ module tsf_accept_decoder
   // from the mark, not counted. Landing just before the mark's tick starts
   // leaves the reload to that start. Whether phase_d lands in the first half
   // of a tick follows from the age of the mark's edge alone, which keeps the
-  // realign subtraction out of this path.
+  // realign subtraction out of this path. Without a realign the next phase
+  // is 0 exactly when the phase is 19, so the number enables test phase_q
+  // directly and stay clear of the realign arithmetic as well.
   localparam int EARLY_AGE = LINK_CYCLES_PER_TICK - MARK_PHASE - 1;
 
   logic landing_early;
@@ -337,7 +339,7 @@ module tsf_accept_decoder
       end else if (realign) begin
         mark_tick_q <= reload_q ? reload_value_q : mark_number_q;
         reload_q    <= 1'b0;
-      end else if (phase_d == 5'd0) begin
+      end else if (phase_q == 5'(LINK_CYCLES_PER_TICK - 1)) begin
         mark_tick_q <= mark_next;
         reload_q    <= 1'b0;
       end
@@ -352,8 +354,7 @@ module tsf_accept_decoder
     end
   end
 
-  assign tick_confirmed = confirmed_q;
-  assign phase_locked   = locked_q;
+  assign phase_locked = locked_q;
 
   // ---------------------------------------------------------------------------
   // Local tick
@@ -369,6 +370,7 @@ module tsf_accept_decoder
 
   logic [4:0]  local_phase_q;
   logic [15:0] local_next_q;
+  logic        next_confirmed_q;
   logic [4:0]  local_offset_q;
   logic [1:0]  realigned_q;
   logic [1:0]  first_lock_q;
@@ -398,12 +400,13 @@ module tsf_accept_decoder
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      local_phase_q  <= '0;
-      tick_number    <= '0;
-      local_next_q   <= 16'd1;
-      local_offset_q <= '0;
-      realigned_q    <= '0;
-      first_lock_q   <= '0;
+      local_phase_q    <= '0;
+      tick_number      <= '0;
+      local_next_q     <= 16'd1;
+      next_confirmed_q <= 1'b0;
+      local_offset_q   <= '0;
+      realigned_q      <= '0;
+      first_lock_q     <= '0;
     end else begin
       realigned_q    <= {realigned_q[0], realign};
       first_lock_q   <= {first_lock_q[0], realign && !locked_q};
@@ -413,16 +416,23 @@ module tsf_accept_decoder
                       : phase_q + 5'(LINK_CYCLES_PER_TICK) - local_phase_q;
 
       if (follow)
-        tick_number <= phase_advanced == 5'd0 ? mark_next : mark_tick_q;
-      else if (local_phase_d == 5'd0)
+        tick_number <= phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? mark_next : mark_tick_q;
+      else if (local_phase_q == 5'(LINK_CYCLES_PER_TICK - 1))
         tick_number <= local_next_q;
 
-      if (latch) local_next_q <= decoder_started ? mark_tick_q : mark_next;
+      if (latch) begin
+        local_next_q     <= decoder_started ? mark_tick_q : mark_next;
+        next_confirmed_q <= confirmed_q;
+      end
     end
   end
 
+  // The record of the next tick is loaded in phase 17. A word confirmed on
+  // the last latch edge shows in phase 17 although its reload missed the
+  // number, so the confirmation must also hold at the latch.
   assign tick_phase       = local_phase_q;
   assign next_tick_number = local_next_q;
+  assign tick_confirmed   = confirmed_q && next_confirmed_q;
 
   // ---------------------------------------------------------------------------
   // Command channel and status

@@ -41,6 +41,7 @@ plant realign_count    tsf_accept_decoder.sv    "mark_tick_q <= mark_number_q - 
 plant follow_always    tsf_accept_decoder.sv    "TOLERANCE   = PERIOD / 2"           "TOLERANCE   = 1"                decoder
 plant judge_unlocked   tsf_reference_monitor.sv "(lock_window_q && lock_host)"       "1'b1"                            shell
 plant early_return     tsf_reference_monitor.sv "live_windows_q >= return_delay"     "live_windows_q >= 16'd8"         outage
+plant confirm_late     tsf_accept_decoder.sv    "confirmed_q && next_confirmed_q"    "confirmed_q"                     decoder
 
 echo "$caught caught, $missed missed"
 test "$missed" -eq 0

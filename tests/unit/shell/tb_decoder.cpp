@@ -35,6 +35,15 @@ struct Result {
   bool checking = false;
   int earliest_word_phase = 99;
   int latest_word_phase = -1;
+  long records_checked = 0;
+  long wrong_records = 0;
+  long wrong_unflagged = 0;
+  long wrong_flagged = 0;
+  long last_wrong_cycle = -1;
+  long wrong_after_slip = 0;
+  int nearest_before_slip = -99;
+  int nearest_after_slip = 99;
+  int slip_word_phase = -1;
 };
 
 struct Run {
@@ -46,6 +55,9 @@ struct Run {
   long outage_start = -1;       // reference cycles held low
   long outage_length = 0;
   double drift = 0;             // samples the edges move over the whole run
+  long slip_start = -1;         // reference cycle where the line is held low
+  long slip_hold = 0;           // reference cycles held low
+  double slip_delay = 0;        // samples the line runs late after the hold
 };
 
 static int failures = 0;
@@ -65,8 +77,14 @@ static Result simulate(const Run& run, Transmitter& tx) {
 
   long cycles = run.ticks * 20 + 200;
   auto phase_at = [&](double n) { return run.phase + run.drift * n / (2.0 * cycles); };
+  double hold_begin = 10.0 * run.slip_start;
+  double hold_end = hold_begin + 10.0 * run.slip_hold;
   auto level = [&](long n) -> int {
     double t = n - phase_at(n);
+    if (run.slip_start >= 0 && t >= hold_begin) {
+      if (t < hold_end) return 0;
+      t -= run.slip_delay;
+    }
     if (t < 0) return 0;
     long k = (long)std::floor(t / 10.0);
     int width = tx.width(k);
@@ -84,6 +102,9 @@ static Result simulate(const Run& run, Transmitter& tx) {
   std::map<long, uint32_t> mark_input_cycle;  // tx cycle holding the mark's rising sample
   size_t marks_seen = 0;
   bool confirmed_once = false;
+  bool record_pending = false;
+  uint32_t record_number = 0;
+  bool record_flag = false;
 
   for (long c = 0; c < cycles; c++) {
     if (c == 8) top->reset = 0;
@@ -91,12 +112,15 @@ static Result simulate(const Run& run, Transmitter& tx) {
     top->clock = 1;
     top->eval();
 
-    // marks generated so far, located on tx cycles
+    // marks generated so far, located on tx cycles, late after a slip
     while (marks_seen < tx.mark_cycles.size()) {
-      double rise = tx.mark_cycles[marks_seen] * 10.0;
-      rise += phase_at(rise + run.phase);
-      long sample = (long)std::ceil(rise);
-      mark_input_cycle[sample / 2] = tx.mark_ticks[marks_seen];
+      auto place = [&](double rise) {
+        long sample = (long)std::ceil(rise + phase_at(rise + run.phase));
+        mark_input_cycle[sample / 2] = tx.mark_ticks[marks_seen];
+      };
+      double sent = tx.mark_cycles[marks_seen] * 10.0;
+      if (run.slip_start < 0 || sent < hold_begin) place(sent);
+      if (run.slip_start >= 0 && sent + run.slip_delay >= hold_end) place(sent + run.slip_delay);
       marks_seen++;
     }
 
@@ -106,6 +130,47 @@ static Result simulate(const Run& run, Transmitter& tx) {
       if ((int)top->tick_phase < result.earliest_word_phase) result.earliest_word_phase = top->tick_phase;
     }
     if (top->command_valid) result.commands.push_back({top->command, top->argument});
+    if (top->word_good && run.slip_start >= 0 && result.slip_word_phase < 0 &&
+        c * 2 > hold_end + run.slip_delay + run.phase)
+      result.slip_word_phase = top->tick_phase;
+
+    // The tick crossing loads the record of the next tick in phase 17. Its
+    // number must be the one of the mark nearest that tick's start, or the
+    // record must be flagged.
+    if (top->tick_phase == 17) {
+      record_pending = true;
+      record_number = top->next_tick_number;
+      record_flag = !top->tick_confirmed || !top->phase_locked;
+    }
+    if (top->tick_phase == 0 && record_pending) {
+      record_pending = false;
+      int nearest = -1;
+      uint32_t true_tick = 0;
+      for (int d = -3; d <= 17; d++) {
+        auto it = mark_input_cycle.find(c - d);
+        if (it != mark_input_cycle.end() && (nearest < 0 || std::abs(d - 7) < std::abs(nearest - 7))) {
+          nearest = d;
+          true_tick = it->second;
+        }
+      }
+      if (nearest >= 0) {
+        result.records_checked++;
+        if (run.slip_start >= 0 && c * 2 < hold_begin + run.phase) result.nearest_before_slip = nearest;
+        if (run.slip_start >= 0 && c * 2 > hold_end + run.slip_delay + run.phase) result.nearest_after_slip = nearest;
+        if (record_number != true_tick) {
+          result.wrong_records++;
+          result.last_wrong_cycle = c;
+          if (run.slip_start >= 0 && c * 2 > hold_begin + run.phase) result.wrong_after_slip++;
+          if (record_flag) {
+            result.wrong_flagged++;
+          } else {
+            result.wrong_unflagged++;
+            if (result.wrong_unflagged < 4)
+              std::printf("  unflagged record at cycle %ld: number %u, true tick %u\n", c, record_number, true_tick);
+          }
+        }
+      }
+    }
 
     if (top->tick_confirmed && !confirmed_once) {
       confirmed_once = true;
@@ -139,7 +204,7 @@ static Result simulate(const Run& run, Transmitter& tx) {
         }
         if (found < 0 || tick != top->tick_number) {
           result.tick_mismatches++;
-          if (result.tick_mismatches < 4)
+          if (result.tick_mismatches < 4 && run.slip_start < 0)
             std::printf("  tick start at cycle %ld: decoder %u, mark %s %u\n", c, top->tick_number,
                         found < 0 ? "missing" : "tick", tick);
         } else {
@@ -209,6 +274,7 @@ static void sweep(long total_ticks, int phases) {
     check(r.length_errors == 0, label, "ticks not 20 cycles long: " + std::to_string(r.length_errors));
     check(r.offset_changes == 0, label, "tick offset moved: " + std::to_string(r.offset_changes));
     check(r.unconfirmed_after_lock == 0, label, "unconfirmed ticks after lock: " + std::to_string(r.unconfirmed_after_lock));
+    check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
     // a reload must be pending before the shell reads the next tick number at phase 17
     check(r.latest_word_phase >= 0 && r.latest_word_phase <= 16, label,
           "good word at tick phase " + std::to_string(r.latest_word_phase));
@@ -280,6 +346,7 @@ static void drift(double samples, long ticks) {
   check(r.tick_mismatches == 0, label, "tick number or mark mismatches: " + std::to_string(r.tick_mismatches));
   check(r.length_errors == 0, label, "ticks not 20 cycles long: " + std::to_string(r.length_errors));
   check(r.offset_changes >= 2, label, "mark offset moved only " + std::to_string(r.offset_changes) + " times");
+  check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
 
   auto got = decoded_from(r, r.first_checked_tick);
   std::vector<SentAccept> want;
@@ -368,7 +435,55 @@ static void outage() {
   check(r.tick_mismatches == 0, label, "tick count did not run on: " + std::to_string(r.tick_mismatches));
   check(r.length_errors == 0, label, "tick length changed");
   check(r.unconfirmed_after_lock == 0, label, "ticks unconfirmed outside the outage and the next word");
+  check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
   std::printf("  %ld decode error pulse(s), ticks kept 20 cycles\n", r.errors_after_lock);
+}
+
+// ---------------------------------------------------------------------------
+// Short slip of the line
+// ---------------------------------------------------------------------------
+// The line is held low for two reference cycles and then runs one tick and a
+// few tx cycles late, too short an outage for the reference monitor. The
+// decoder realigns and trails the local tick, and counts one tick too high
+// until the next good word. Every record with a wrong number must be flagged.
+static void slip(int trail_cycles, int phases) {
+  std::printf("slip of one tick and %d tx cycles, %d reference phases\n", trail_cycles, phases);
+  int word_in_phase_17 = 0;
+  for (int p = 0; p < phases; p++) {
+    Run run;
+    run.phase = 10.0 * (p + 0.5) / phases;
+    run.ticks = 400;
+    run.seed = 20 + 10 * trail_cycles + p;
+    run.slip_start = 4 * 200 + 1;
+    run.slip_hold = 2;
+    run.slip_delay = 40.0 + 2.0 * trail_cycles;
+    Transmitter tx(0x2345, run.accept_rate, run.seed);
+    Result r = simulate(run, tx);
+    int before = failures;
+
+    char label[64];
+    std::snprintf(label, sizeof label, "slip %d, phase %.3f samples", trail_cycles, run.phase);
+    check(r.first_confirmed_cycle >= 0, label, "no good word before the slip");
+    check(r.errors_after_lock >= 1, label, "no decode error at the hold");
+    int trail = r.nearest_before_slip - r.nearest_after_slip;
+    check(trail == trail_cycles, label, "decoder trails the local tick by " + std::to_string(trail) + " cycles");
+    check(r.wrong_after_slip >= 1, label, "no record with a slipped number");
+    check(r.last_wrong_cycle < 20 * (run.ticks - 100), label, "numbers still wrong 100 ticks before the end");
+    check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
+    if (r.slip_word_phase == 17) word_in_phase_17++;
+
+    std::printf("  phase %6.3f: %ld records, %ld wrong (%ld flagged, %ld after the slip), word after the slip"
+                " at local phase %d%s\n",
+                run.phase, r.records_checked, r.wrong_records, r.wrong_flagged, r.wrong_after_slip, r.slip_word_phase,
+                failures != before ? "  FAILED" : "");
+  }
+  // The hazard needs the word to show in local phase 17, which a trail of 3
+  // or 4 cycles gives at some reference phases and a trail of 5 at none.
+  if (trail_cycles <= 4) {
+    char label[16];
+    std::snprintf(label, sizeof label, "slip %d", trail_cycles);
+    check(word_in_phase_17 >= 1, label, "no run put the good word in local phase 17");
+  }
 }
 
 int main(int argc, char** argv) {
@@ -384,6 +499,7 @@ int main(int argc, char** argv) {
   bit_error(true);
   bit_error(false);
   outage();
+  for (int trail = 3; trail <= 5; trail++) slip(trail, 8);
   std::printf("decoder: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
   return failures ? 1 : 0;
 }
