@@ -82,6 +82,9 @@ module tsf_calibration_tables
   // ---------------------------------------------------------------------------
   // Block RAM, 2K x 9 each
   // ---------------------------------------------------------------------------
+  // Port B pauses on a block while port A writes it, so that a table write
+  // never meets a lookup read of the same word. Lookups are discarded during
+  // table access anyway.
   logic [8:0] data_a [BLOCKS];
   logic [8:0] data_b [BLOCKS];
 
@@ -175,7 +178,7 @@ module tsf_calibration_tables
         .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(),
         .DOA11(), .DOA10(), .DOA9(), .DOA8(data_a[block][8]), .DOA7(data_a[block][7]), .DOA6(data_a[block][6]),
         .DOA5(data_a[block][5]), .DOA4(data_a[block][4]), .DOA3(data_a[block][3]), .DOA2(data_a[block][2]), .DOA1(data_a[block][1]), .DOA0(data_a[block][0]),
-        .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0),
+        .CLKB(clk), .CEB(!write_enable[block]), .OCEB(1'b1), .RSTB(1'b0),
         .WEB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
         .ADB13(address_b[10]), .ADB12(address_b[9]), .ADB11(address_b[8]), .ADB10(address_b[7]),
         .ADB9(address_b[6]), .ADB8(address_b[5]), .ADB7(address_b[4]), .ADB6(address_b[3]),

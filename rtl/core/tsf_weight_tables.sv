@@ -60,6 +60,9 @@ module tsf_weight_tables
   // ---------------------------------------------------------------------------
   // Block RAM, 8K x 2 each
   // ---------------------------------------------------------------------------
+  // Port B pauses on a block while port A writes it, so that a table write
+  // never meets a lookup read of the same word. Lookups are discarded during
+  // table access anyway.
   weight_t data_a [BLOCKS];
   weight_t data_b [BLOCKS];
 
@@ -153,7 +156,7 @@ module tsf_weight_tables
         .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(),
         .DOA11(), .DOA10(), .DOA9(), .DOA8(), .DOA7(), .DOA6(),
         .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(data_a[block][1]), .DOA0(data_a[block][0]),
-        .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0),
+        .CLKB(clk), .CEB(!write_enable[block]), .OCEB(1'b1), .RSTB(1'b0),
         .WEB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
         .ADB13(address_b[12]), .ADB12(address_b[11]), .ADB11(address_b[10]), .ADB10(address_b[9]),
         .ADB9(address_b[8]), .ADB8(address_b[7]), .ADB7(address_b[6]), .ADB6(address_b[5]),
