@@ -25,12 +25,17 @@ TABLE_DIR := $(ROOT)/build/tables
 TABLES    := $(TABLE_DIR)/weight.mem $(TABLE_DIR)/calibration.mem \
              $(TABLE_DIR)/weight_initval.svh $(TABLE_DIR)/calibration_initval.svh
 
-HARNESS   := $(addprefix $(ROOT)/tb/,frames.cpp sources.cpp sinks.cpp traffic.cpp bench.cpp device_model.cpp \
-                                     device_verilated.cpp tests.cpp)
-HEADERS   := $(wildcard $(ROOT)/tb/*.h $(ROOT)/tb/*.svh)
-MODEL_LIB := $(ROOT)/build/model/libtsf_model.a
+# One bench top for every build, with the PHY, flash and SRAM peers on the pins
+BENCH     := $(ROOT)/tb/tb_top.sv $(ROOT)/sim/sram/zbt_sram.sv
 
-CXXFLAGS := -O2 -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb
+COMMON       := $(addprefix $(ROOT)/tb/,frames.cpp sources.cpp sinks.cpp traffic.cpp bench.cpp runner.cpp)
+PEERS        := $(addprefix $(ROOT)/tb/,device_verilated.cpp host_peer.cpp)
+HARNESS      := $(COMMON) $(PEERS) $(ROOT)/tb/device_model.cpp $(ROOT)/tb/tests.cpp
+PORT_HARNESS := $(COMMON) $(PEERS) $(ROOT)/tb/tests_ports.cpp
+HEADERS      := $(wildcard $(ROOT)/tb/*.h $(ROOT)/tb/*.svh) $(ROOT)/sim/host/host_models.h
+MODEL_LIB    := $(ROOT)/build/model/libtsf_model.a
+
+CXXFLAGS := -O2 -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb -I$(ROOT)/sim/host
 
 VERILATOR_FLAGS := --cc --exe --build --timing -O3 --build-jobs $(JOBS) \
                    --top-module tb_top -GIMAGE='"$(IMAGE)"' -DSIMULATION \
@@ -66,14 +71,14 @@ BIN := $(BUILD)/obj/Vtb_top
 
 build: $(BIN)
 
-$(BIN): $(RTL) $(SIM_LIBS) $(ROOT)/tb/tb_top.sv $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
+$(BIN): $(RTL) $(SIM_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
         $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
 	@test -f $(ROOT)/rtl/top/tsf_top.sv || \
 	    { echo "tb: rtl/top/tsf_top.sv is missing"; echo "0 passed, 1 failed"; exit 1; }
 	@test -n "$(SIM_LIBS)" || \
 	    { echo "tb: no ECP5 primitive models in sim/ecp5"; echo "0 passed, 1 failed"; exit 1; }
 	mkdir -p $(BUILD)/obj
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj $(SIM_LIBS) $(RTL) $(ROOT)/tb/tb_top.sv \
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj $(SIM_LIBS) $(RTL) $(BENCH) \
 	    $(HARNESS) > $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -94,22 +99,16 @@ inject: build
 # -----------------------------------------------------------------------------
 # Port tests: host port, DAQ and SRAM at the board pins
 # -----------------------------------------------------------------------------
-# tb_board.sv is tb_top.sv with the PHY, flash and SRAM peers on the pins, so
-# the same device class drives it.
-BOARD_TOP     := $(ROOT)/tb/tb_board.sv
-BOARD_SIM     := $(ROOT)/sim/sram/zbt_sram.sv
-PORT_HARNESS  := $(addprefix $(ROOT)/tb/,frames.cpp sources.cpp sinks.cpp traffic.cpp bench.cpp \
-                                         device_verilated.cpp host_peer.cpp tests_ports.cpp)
-PORT_FLAGS    := -CFLAGS -I$(ROOT)/sim/host
+# Same bench top as the core tests, with the port test cases linked instead
 PORTS         := $(TB_BUILD)/ports/$(IMAGE)
 PORTS_BIN     := $(PORTS)/obj/Vtb_top
-PORT_INPUTS   := $(RTL) $(SIM_LIBS) $(BOARD_TOP) $(BOARD_SIM) $(PORT_HARNESS) $(HEADERS) \
-                 $(ROOT)/sim/host/host_models.h $(MODEL_LIB) $(TABLES) $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
+PORT_INPUTS   := $(RTL) $(SIM_LIBS) $(BENCH) $(PORT_HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
+                 $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
 
 $(PORTS_BIN): $(PORT_INPUTS)
 	mkdir -p $(PORTS)/obj
-	verilator $(VERILATOR_FLAGS) $(PORT_FLAGS) --Mdir $(PORTS)/obj $(SIM_LIBS) $(BOARD_SIM) $(RTL) \
-	    $(BOARD_TOP) $(PORT_HARNESS) > $(PORTS)/verilator.log 2>&1 || { tail -40 $(PORTS)/verilator.log; exit 1; }
+	verilator $(VERILATOR_FLAGS) --Mdir $(PORTS)/obj $(SIM_LIBS) $(RTL) \
+	    $(BENCH) $(PORT_HARNESS) > $(PORTS)/verilator.log 2>&1 || { tail -40 $(PORTS)/verilator.log; exit 1; }
 
 ports: $(PORTS_BIN)
 	$(PORTS_BIN) $(RUN_FLAGS) --known-misses $(ROOT)/tb/known_misses.txt $(TESTS)
@@ -131,11 +130,11 @@ ports-inject: $(PORTS_BIN)
 COVERAGE     := $(TB_BUILD)/coverage/$(IMAGE)
 COVERAGE_BIN := $(COVERAGE)/obj/Vtb_top
 
-$(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(ROOT)/tb/tb_top.sv $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
+$(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
                  $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
 	mkdir -p $(COVERAGE)/obj
 	verilator $(VERILATOR_FLAGS) --coverage-line -CFLAGS -DTB_COVERAGE --Mdir $(COVERAGE)/obj \
-	    $(SIM_LIBS) $(RTL) $(ROOT)/tb/tb_top.sv $(HARNESS) \
+	    $(SIM_LIBS) $(RTL) $(BENCH) $(HARNESS) \
 	    > $(COVERAGE)/verilator.log 2>&1 || { tail -40 $(COVERAGE)/verilator.log; exit 1; }
 
 PORTS_COVERAGE     := $(TB_BUILD)/coverage/ports-$(IMAGE)
@@ -143,8 +142,8 @@ PORTS_COVERAGE_BIN := $(PORTS_COVERAGE)/obj/Vtb_top
 
 $(PORTS_COVERAGE_BIN): $(PORT_INPUTS)
 	mkdir -p $(PORTS_COVERAGE)/obj
-	verilator $(VERILATOR_FLAGS) $(PORT_FLAGS) --coverage-line -CFLAGS -DTB_COVERAGE --Mdir $(PORTS_COVERAGE)/obj \
-	    $(SIM_LIBS) $(BOARD_SIM) $(RTL) $(BOARD_TOP) $(PORT_HARNESS) \
+	verilator $(VERILATOR_FLAGS) --coverage-line -CFLAGS -DTB_COVERAGE --Mdir $(PORTS_COVERAGE)/obj \
+	    $(SIM_LIBS) $(RTL) $(BENCH) $(PORT_HARNESS) \
 	    > $(PORTS_COVERAGE)/verilator.log 2>&1 || { tail -40 $(PORTS_COVERAGE)/verilator.log; exit 1; }
 
 # Both images run the CI tests and the port tests; the report counts RTL
@@ -179,7 +178,7 @@ GATE_BIN   := $(GATE)/obj/Vtb_top
 NETLIST    := $(GATE)/tsf_top.v
 GATE_LIBS  := $(SIM_LIBS) $(sort $(wildcard $(ROOT)/sim/ecp5/gate/*.sv))
 SYNTH_ENV  := TMPDIR=/tmp FILES=flow/files.f TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) \
-              SYNTH_OPTS="$(SYNTH_OPTS)" IMAGE=$(IMAGE) EXTRA_GROUPS=0
+              SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=0
 
 $(GATE_SHELL): $(RTL) $(TABLES) $(FILES) $(ROOT)/flow/synth_shell.tcl
 	mkdir -p $(dir $@)
@@ -196,10 +195,12 @@ $(NETLIST): $(GATE)/synth.json $(GATE_LIBS) $(ROOT)/tb/gate_params.py
 	TMPDIR=/tmp yosys -q -p 'read_json $<; delete t:$$scopeinfo; write_verilog -noattr $(GATE)/synth.v'
 	python3 $(ROOT)/tb/gate_params.py $(GATE)/synth.v $@ $(GATE_LIBS)
 
-$(GATE_BIN): $(NETLIST) $(GATE_LIBS) $(ROOT)/tb/tb_top.sv $(HARNESS) $(HEADERS) $(MODEL_LIB)
+# TB_GATE keeps the hierarchical hook, probes and quiet-time poke out of the
+# netlist build, and the peers stay on the pins.
+$(GATE_BIN): $(NETLIST) $(GATE_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB)
 	mkdir -p $(GATE)/obj
 	verilator $(VERILATOR_FLAGS) -DTB_GATE --Mdir $(GATE)/obj \
-	    $(GATE_LIBS) $(NETLIST) $(ROOT)/tb/tb_top.sv $(HARNESS) \
+	    $(GATE_LIBS) $(NETLIST) $(BENCH) $(HARNESS) \
 	    > $(GATE)/verilator.log 2>&1 || { tail -40 $(GATE)/verilator.log; exit 1; }
 
 gate: $(GATE_BIN)
@@ -222,7 +223,7 @@ STAND_IN_TESTS := traffic r6_slots r7_halves
 stand-in: $(MODEL_LIB) $(TABLES)
 	mkdir -p $(TB_BUILD)/stand_in
 	g++ $(CXXFLAGS) -DTB_STAND_IN_ONLY -o $(STAND_IN) \
-	    $(filter-out %/device_verilated.cpp,$(HARNESS)) \
+	    $(filter-out $(PEERS),$(HARNESS)) \
 	    $(MODEL_LIB) -pthread
 	$(STAND_IN) $(RUN_FLAGS) --stand-in $(STAND_IN_TESTS)
 	@if $(STAND_IN) $(RUN_FLAGS) --stand-in-late 1 traffic > /dev/null; then \

@@ -60,7 +60,7 @@ void HostPeer::transmit(bool rising, int control, int data) {
 }  // namespace tb
 
 // -----------------------------------------------------------------------------
-// DPI entry points of tb_board.sv
+// DPI entry points of tb_top.sv
 // -----------------------------------------------------------------------------
 extern "C" int tb_rgmii_receive(int rising) { return tb::host_peer().receive(rising != 0); }
 

@@ -28,7 +28,7 @@ enum Operation : uint8_t { QUERY = 0, OPEN, CLOSE, READ, WRITE, READ_PORT, WRITE
 enum Status : uint8_t { OK = 0, BUSY, NOT_OWNER, BAD_REQUEST, BAD_ADDRESS, IGNORED, RESOURCE_BUSY };
 
 // -----------------------------------------------------------------------------
-// Peer on the RGMII and flash pins, called from tb_board.sv
+// Peer on the RGMII and flash pins, called from tb_top.sv
 // -----------------------------------------------------------------------------
 class HostPeer {
 public:

@@ -2,8 +2,9 @@
 // tb_paths.svh : hierarchical paths into tsf_top
 // =============================================================================
 
-`define TB_SHELL      dut.shell
-`define TB_SIM_PORT   dut.shell.sim_port
-`define TB_CORE_CLOCK dut.core_clk
-`define TB_HIT_PATH   dut.core.hit_path
-`define TB_MAIN_PLL   dut.clocks.main_pll
+`define TB_SHELL        dut.shell
+`define TB_SIM_PORT     dut.shell.sim_port
+`define TB_CORE_CLOCK   dut.core_clk
+`define TB_HIT_PATH     dut.core.hit_path
+`define TB_MAIN_PLL     dut.clocks.main_pll
+`define TB_HOST_CONTROL dut.shell.host.control

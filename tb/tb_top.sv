@@ -1,5 +1,5 @@
 // =============================================================================
-// tb_top.sv : board pins, configuration hook and core probes
+// tb_top.sv : board pins and peers, configuration hook, core probes
 // =============================================================================
 
 `include "tb_paths.svh"
@@ -43,6 +43,9 @@ module tb_top #(
   output logic [31:0] probe_status
 );
 
+  timeunit 1ps;
+  timeprecision 1ps;
+
   // ---------------------------------------------------------------------------
   // Board
   // ---------------------------------------------------------------------------
@@ -52,6 +55,8 @@ module tb_top #(
 
   logic       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n, qspi_sck, qspi_cs_n;
   logic [3:0] rgmii_txd;
+  logic       rgmii_rx_ctl = 1'b0;
+  logic [3:0] rgmii_rxd    = 4'h0;
   logic [1:0] sram_clk;
   logic [18:0] sram_addr;
   logic       sram_we_n, sram_adv_ld_n, sram_ce_n, sram_oe_n, sram_cke_n;
@@ -74,8 +79,8 @@ module tb_top #(
     .rgmii_tx_ctl  (rgmii_tx_ctl),
     .rgmii_txd     (rgmii_txd),
     .rgmii_rxc     (rgmii_rxc),
-    .rgmii_rx_ctl  (1'b0),
-    .rgmii_rxd     (4'h0),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
     .mdc           (mdc),
     .mdio          (mdio),
     .phy_reset_n   (phy_reset_n),
@@ -94,7 +99,99 @@ module tb_top #(
     .sram_bw_n     (sram_bw_n)
   );
 
+  // ---------------------------------------------------------------------------
+  // PHY peer (RGMII-ID), frames kept in the C++ host peer
+  // ---------------------------------------------------------------------------
+  import "DPI-C" function int  tb_rgmii_receive(input int rising);
+  import "DPI-C" function void tb_rgmii_transmit(input int rising, input int control, input int data);
+  import "DPI-C" function int  tb_flash_update(input int cs_n, input int sck, input int data);
+
+  // The PHY delays its receive clock by 2 ns, so data change a quarter
+  // period after each edge and are sampled at the next one.
+  int rx_symbol;
+
+  always @(rgmii_rxc) begin
+    #2000;
+    rx_symbol    = tb_rgmii_receive(rgmii_rxc ? 0 : 1);
+    rgmii_rx_ctl = rx_symbol[4];
+    rgmii_rxd    = rx_symbol[3:0];
+  end
+
+  // transmit leaves edge aligned; sampled 1 ns into each half period
+  always @(rgmii_txc) begin
+    #1000;
+    tb_rgmii_transmit(rgmii_txc ? 1 : 0, int'(rgmii_tx_ctl), int'(rgmii_txd));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flash and management pins
+  // ---------------------------------------------------------------------------
+  logic flash_data = 1'b1;
+  int   flash_bit;
+
+  // pins are read once the host clock edge that moved them has settled
+  always @(qspi_sck or qspi_cs_n) begin
+    #100;
+    flash_bit  = tb_flash_update(int'(qspi_cs_n), int'(qspi_sck), int'(qspi_dq[0]));
+    flash_data = flash_bit[0];
+  end
+
+  assign qspi_dq[1] = qspi_cs_n ? 1'bz : flash_data;
+  assign mdio       = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Two 512K by 36 SRAMs side by side
+  // ---------------------------------------------------------------------------
+  zbt_sram sram_a (
+    .clk      (sram_clk[0]),
+    .cke_n    (sram_cke_n),
+    .ce_n     (sram_ce_n),
+    .adv_ld_n (sram_adv_ld_n),
+    .we_n     (sram_we_n),
+    .bw_n     (sram_bw_n[3:0]),
+    .oe_n     (sram_oe_n),
+    .address  (sram_addr),
+    .dq       (sram_dq[35:0])
+  );
+
+  zbt_sram sram_b (
+    .clk      (sram_clk[1]),
+    .cke_n    (sram_cke_n),
+    .ce_n     (sram_ce_n),
+    .adv_ld_n (sram_adv_ld_n),
+    .we_n     (sram_we_n),
+    .bw_n     (sram_bw_n[7:4]),
+    .oe_n     (sram_oe_n),
+    .address  (sram_addr),
+    .dq       (sram_dq[71:36])
+  );
+
+  export "DPI-C" function tb_sram_word;
+  export "DPI-C" function tb_sram_errors;
+
+  function longint tb_sram_word(input int part, input int address);
+    return part != 0 ? longint'(sram_b.memory[address]) : longint'(sram_a.memory[address]);
+  endfunction
+
+  function int tb_sram_errors();
+    return sram_a.errors + sram_b.errors;
+  endfunction
+
 `ifndef TB_GATE
+  // ---------------------------------------------------------------------------
+  // Quiet time
+  // ---------------------------------------------------------------------------
+  // The control port drops every datagram for 2^27 host cycles after a reset,
+  // over a second of simulated time. The bench lets half of QUIET_CYCLES pass
+  // and then moves the down counter to the other half, so the drop, its count
+  // and the first request after it are still seen.
+  localparam logic [31:0] QUIET_CYCLES = 32'd4000;
+  localparam logic [31:0] QUIET_FULL   = 32'd134_217_728;
+
+  always @(negedge osc_125)
+    if (`TB_HOST_CONTROL.quiet_q && `TB_HOST_CONTROL.quiet_left_q == QUIET_FULL - 32'd1 - QUIET_CYCLES / 2)
+      `TB_HOST_CONTROL.quiet_left_q = QUIET_CYCLES / 2;
+
   // ---------------------------------------------------------------------------
   // Configuration hook
   // ---------------------------------------------------------------------------

@@ -1,15 +1,11 @@
 // =============================================================================
 // tests_ports.cpp : host port, DAQ and SRAM tests at the board pins
 // =============================================================================
-#include <sys/wait.h>
-#include <unistd.h>
-
 #include <algorithm>
 #include <chrono>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
-#include <fstream>
 #include <functional>
 #include <map>
 #include <set>
@@ -20,6 +16,7 @@
 #include "bench.h"
 #include "device_verilated.h"
 #include "host_peer.h"
+#include "runner.h"
 #include "svdpi.h"
 #include "verilated.h"
 
@@ -29,15 +26,8 @@ using namespace tb;
 
 namespace {
 
-struct Options {
-    tsf::Image  image = tsf::Image::stereo;
-    int         jobs  = 2;
-    std::string coverage_prefix;
-    std::string tables = "build/tables";
-    bool        inject = false;   // one bit flipped in a reply, an event and a record
-};
-
-Options options;
+// --inject flips one bit in a reply, an event and a record
+RunnerOptions options;
 
 // -----------------------------------------------------------------------------
 // Register addresses
@@ -1249,11 +1239,6 @@ bool test_resets() {
     return finish(r, "port_resets", "eth_rx, SRAM and host resets over RESET");
 }
 
-struct TestEntry {
-    const char *name;
-    std::function<bool()> run;
-};
-
 std::vector<TestEntry> all_tests() {
     return {
         {"port_host",       test_host_registers},
@@ -1268,109 +1253,4 @@ std::vector<TestEntry> all_tests() {
 
 }  // namespace
 
-// -----------------------------------------------------------------------------
-// Runner: one child process per test, at most `jobs` at a time
-// -----------------------------------------------------------------------------
-int main(int argc, char **argv) {
-    std::map<std::string, std::string> known_misses;
-    std::vector<std::string> selected;
-    for (int i = 1; i < argc; i++) {
-        std::string arg = argv[i];
-        if (arg == "--image" && i + 1 < argc) {
-            std::string image = argv[++i];
-            if (image != "stereo" && image != "axial") {
-                std::fprintf(stderr, "unknown image %s\n", image.c_str());
-                std::printf("0 passed, 1 failed\n");
-                return 2;
-            }
-            options.image = image == "axial" ? tsf::Image::axial : tsf::Image::stereo;
-        } else if (arg == "--coverage-prefix" && i + 1 < argc) {
-            options.coverage_prefix = argv[++i];
-        } else if (arg == "--tables" && i + 1 < argc) {
-            options.tables = argv[++i];
-        } else if (arg == "--jobs" && i + 1 < argc) {
-            options.jobs = std::max(1, std::atoi(argv[++i]));
-        } else if (arg == "--inject") {
-            options.inject = true;
-        } else if (arg == "--known-misses" && i + 1 < argc) {
-            std::ifstream list(argv[++i]);
-            if (!list) {
-                std::fprintf(stderr, "cannot read known-miss list %s\n", argv[i]);
-                std::printf("0 passed, 1 failed\n");
-                return 1;
-            }
-            std::string line;
-            while (std::getline(list, line)) {
-                if (line.empty() || line[0] == '#') continue;
-                const size_t end = line.find_first_of(" \t");
-                known_misses[line.substr(0, end)] =
-                    end == std::string::npos ? "" : line.substr(line.find_first_not_of(" \t", end));
-            }
-        } else if (arg.rfind("+", 0) == 0) {
-            continue;
-        } else {
-            selected.push_back(arg);
-        }
-    }
-
-    std::vector<TestEntry> tests;
-    for (const TestEntry &test : all_tests())
-        if (selected.empty() || std::find(selected.begin(), selected.end(), test.name) != selected.end())
-            tests.push_back(test);
-    if (tests.empty() || tests.size() < selected.size()) {
-        std::fprintf(stderr, "unknown or no test selected\n");
-        std::printf("0 passed, 1 failed\n");
-        return 1;
-    }
-
-    int passed = 0, failed = 0, missed = 0;
-    size_t next = 0;
-    std::vector<std::pair<pid_t, std::string>> running;
-    while (next < tests.size() || !running.empty()) {
-        while (next < tests.size() && int(running.size()) < options.jobs) {
-            std::fflush(stdout);
-            pid_t pid = fork();
-            if (pid == 0) {
-                bool ok = false;
-                if (!options.coverage_prefix.empty())
-                    VerilatedDevice::coverage_file = options.coverage_prefix + tests[next].name + ".dat";
-                try {
-                    ok = tests[next].run();
-                } catch (const std::exception &exception) {
-                    std::printf("%-16s FAIL  exception: %s\n", tests[next].name, exception.what());
-                }
-                std::fflush(stdout);
-                _exit(ok ? 0 : 1);
-            }
-            running.push_back({pid, tests[next].name});
-            next++;
-        }
-        int status = 0;
-        pid_t done = wait(&status);
-        for (auto it = running.begin(); it != running.end(); ++it) {
-            if (it->first != done) continue;
-            const bool ok = WIFEXITED(status) && WEXITSTATUS(status) == 0;
-            const auto known = known_misses.find(it->second);
-            if (!WIFEXITED(status))
-                std::printf("%-16s FAIL  terminated by signal %d\n", it->second.c_str(), WTERMSIG(status));
-            if (known != known_misses.end()) {
-                if (ok) {
-                    std::printf("%-16s FAIL  listed as a known miss but passed\n", it->second.c_str());
-                    failed++;
-                } else {
-                    std::printf("%-16s KNOWN MISS  %s\n", it->second.c_str(), known->second.c_str());
-                    missed++;
-                }
-            } else if (ok) {
-                passed++;
-            } else {
-                failed++;
-            }
-            running.erase(it);
-            break;
-        }
-    }
-    if (missed) std::printf("%d known misses, listed in the known issues\n", missed);
-    std::printf("%d passed, %d failed\n", passed, failed);
-    return failed ? 1 : 0;
-}
+int main(int argc, char **argv) { return run_tests(argc, argv, options, all_tests()); }

@@ -27,7 +27,7 @@ The long runs (`make -C tb long`) keep the monitor's reset value and settle at 7
 | `make -C tb test IMAGE=stereo` (or `axial`) | build tsf_top, run the eight tests, end with `N passed, N failed` |
 | `make -C tb long IMAGE=...` | the same tests at full length (traffic 20,000 ticks, R5 10^6 ticks) |
 | `make -C tb inject IMAGE=...` | traffic with one corrupted expected frame, which must fail |
-| `make -C tb ports IMAGE=...` | build tsf_top in tb/tb_board.sv with the PHY, flash and SRAM peers, run the seven port tests of Section 5 |
+| `make -C tb ports IMAGE=...` | run the seven port tests of Section 5 on the same bench top |
 | `make -C tb ports-inject IMAGE=...` | three port tests with one flipped bit each, which must all fail |
 | `make -C tb coverage` | line-coverage builds of both images, CI tests and port tests, RTL share against 90% (`PORT_TESTS=no` leaves the port tests out) |
 | `make -C tb gate IMAGE=...` | flow synthesis into build/tb/gate, netlist with the cell models of sim/ecp5/gate, short traffic run |
@@ -93,13 +93,15 @@ traffic          FAIL  ... mismatches 1 ...                                   (-
 r5_phase: tick 42507 linker 0: got occ=00000038 half=0 flag=0 (bad CRC), model occ=00000000 half=0 flag=0
 ```
 
+The tables above are from the runs before commit 47078e8. From that commit on the bench has nine tests (`startup` added), and `make -C tb test` ended with `9 passed, 0 failed` in both images, on the working tree of 13:53 to 14:04 and again for stereo on commit 09f8183 with the host changes (5 min 36 s on 3 jobs). r5_phase then passed with 0 mismatches and latency 32 in 152 of 152 frames.
+
 ## 4 Failures and Findings
 
-**Reference phase sweep (R5), open.** About 200 ticks into the sweep, when the PLL outputs have moved by 1.5 tx cycles, the linker lane sends frames with bad CRC, frames go missing, and the momentum frames carry wrong tick fields with the flag set. The decoder realigns the local tick as the marks cross the tx samples, and the output links do not keep their framing through it. The cause in tsf_accept_decoder or tsf_output_links (rtl/shell) has not been traced. The test stays in and fails.
+**Reference phase sweep (R5), fixed in 47078e8.** About 200 ticks into the sweep, when the PLL outputs have moved by 1.5 tx cycles, the linker lane sent frames with bad CRC, frames went missing, and the momentum frames carried wrong tick fields with the flag set. The decoder realigned the tick phase that the output lanes and the core run on, which cut a frame and gave the core a short tick. A separate local tick now drives them and follows the decoder only at the first lock or beyond one reference period of drift (specification, Section 3.3). The test passes in both images.
 
 **PLL model frequency error, fixed.** The behavioural PLL in sim/ecp5/ehxplll.sv kept the VCO period measured over one input period at its first lock. That lock happened on the link substitute, whose phase wanders, so the tx clock kept a frequency error against the reference after PLL UL returned to it. At local tick 43,282 the decoder realigned and the linker frames left one frame late from then on (latency 33 in 63 to 81 frames of r2_stop40, r2_stop600 and link_drop). The model now averages the period over the stable run before lock and realigns its feedback output to CLKI every four input edges (the fewest after which every output has whole periods), as a locked loop does.
 
-**Start-up on a substitute, open (rtl/shell).** tsf_reference_monitor judges the reference in the first window after board reset. The reference edges are counted on the tx clock of PLL UL, which does not run before PLL UL has locked, so the first window always sees the reference as missing and the monitor switches PLL UL to a link. With the reset value the ticks stay flagged until local tick 7,136. The proposed fix is to hold `live_q` of the reference at 1 until PLL UL has been locked once since board reset (a sticky `lock_host` qualifier on `window_end` for the reference slot).
+**Start-up on a substitute, fixed in 47078e8 (rtl/shell).** tsf_reference_monitor judges the reference in the first window after board reset. The reference edges are counted on the tx clock of PLL UL, which does not run before PLL UL has locked, so the first window always sees the reference as missing and the monitor switches PLL UL to a link. With the reset value the ticks stayed flagged until local tick 7,136. The monitor now judges the reference only from the window after the first one with PLL UL locked throughout, and the `startup` test keeps the reset return delay to show it.
 
 **Arrival budget, specification gap.** The specification does not state how late after its sampled tick a lane frame may reach the board pins. With a read at S + 4 the receiver met 1.6 ticks on link 1 and missed most ticks at 1.9 ticks on link 3. The specification should give this figure.
 
@@ -113,9 +115,9 @@ r5_phase: tick 42507 linker 0: got occ=00000038 half=0 flag=0 (bad CRC), model o
 
 ## 5 Port Tests
 
-tb/tb_board.sv holds tsf_top with its host, flash and SRAM pins attached, and otherwise carries the pins, hook and probes of tb_top.sv, so the same device class and bench drive it. The RGMII receive and transmit pins, the QSPI flash and the two 512K x 36 ZBT parts (sim/sram/zbt_sram.sv) are served through DPI by tb/host_peer.cpp, which sends and decodes frames with the codec of sim/host/host_models.h. The PHY delays its receive clock by 2 ns (RGMII-ID), and transmit nibbles are sampled 1 ns into each half period. The flash holds a good record with MAC 02:A1:B2:C3:D4:E5 and IPv4 10.0.0.2. The tests (tb/tests_ports.cpp) have their own runner and run in a binary of their own, because tests.cpp builds against tb_top.sv.
+tb/tb_top.sv holds tsf_top with its host, flash and SRAM pins attached to simulated devices, beside the link and reference pins, the hook and the probes, so one device class and bench drive every test. The RGMII receive and transmit pins, the QSPI flash and the two 512K x 36 ZBT parts (sim/sram/zbt_sram.sv) are served through DPI by tb/host_peer.cpp, which sends and decodes frames with the codec of sim/host/host_models.h. The PHY delays its receive clock by 2 ns (RGMII-ID), and transmit nibbles are sampled 1 ns into each half period. The flash holds a good record with MAC 02:A1:B2:C3:D4:E5 and IPv4 10.0.0.2. The port tests (tb/tests_ports.cpp) run in a binary of their own and share the runner of tb/runner.cpp (options, known misses, result and closing lines) with tests.cpp. With the devices attached, the core tests run 12 to 18% slower (traffic 14.8 s against 12.5 s) with identical results.
 
-The control port drops every datagram for 2^27 host cycles after a reset, over a second of simulated time. tb_board.sv lets 2,000 of those cycles pass, then sets the down counter of tsf_host_control (`quiet_left_q`) to 2,000, so the drop, its count in `RX_DROPPED` and the first request after it are still seen. Verilator takes no `defparam` below the first level, so the counter is set instead of the parameter, and the bench depends on that register name.
+The control port drops every datagram for 2^27 host cycles after a reset, over a second of simulated time. The bench lets 2,000 of those cycles pass, then sets the down counter of tsf_host_control (`quiet_left_q`) to 2,000, so the drop, its count in `RX_DROPPED` and the first request after it are still seen. Verilator takes no `defparam` below the first level, so the counter is set instead of the parameter, and the bench depends on that register name.
 
 Every test runs the full scoreboard of Section 3 beside its own checks, so every linker and momentum frame is compared with the model throughout. The tests are listed below.
 
