@@ -40,22 +40,25 @@ make test
 ```
 
 It lints the RTL with Verilator, runs the model unit tests, the unit
-testbenches and the queue check, runs the short top-level testbench of both
-images against the C++ model, synthesizes and packs both images, checks the
-constraints and runs the planted-bug check of tests/mutation/table.csv. It
-needs yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on
-the PATH and g++ and Python 3.
+testbenches and the queue check, runs the short top-level testbench and the
+pin-level board tests of both images against the C++ model, synthesizes and
+packs both images, checks the constraints and runs the planted-bug check of
+tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
+ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
 
 Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make full` | both images at full size: synthesis, place and route on the committed seed and three others, the shell comparison and a summary (outside CI) |
+| `make full` | both images at full size: synthesis, place and route with the shell locked to flow/shell_placement.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the shell comparison and a summary (outside CI, one to two hours on 8 cores) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
+| `make shell-placement` | rewrite flow/shell_placement.txt from the stereo run of the committed seed |
 | `make ooc UNIT=tsf_segment_array` | one unit out of context at 120 MHz |
 | `make model` | the Murphi models of the host protocol (needs the Debian package rumur, outside CI) |
 | `make -C model efficiency` | the occupancy efficiency study |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
+| `make -C tb coverage` | line coverage of the top-level and board tests |
+| `make -C tests/icarus test` | the four-state run after reset in Icarus (fails, known issue 5) |
 | `make -C tests/queue full` | the full event FIFO queue simulation |
 
 Build outputs go to `build/`, which is meant to be a link to a folder outside
@@ -63,103 +66,128 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Synthesis, placement and testbench figures below come from commit c7b4f4e, and
-the clean-checkout CI run of commit 7001341 passed every step of `make test` in
-14 min 47 s. A row that names another run takes its figure from there. The run
-records in runs/ hold the commands and report lines.
+Synthesis and place-and-route figures come from commit 573c243 (the RTL of
+every later commit is the same), run with `make full` and by hand as named
+in runs/full-size.md. Testbench figures come from the commits named in
+runs/tb-top.md, and the clean-clone CI run of commit 6ede63d passed every
+step of `make test` in 21 min 17 s, at low priority beside eight
+place-and-route runs. The run records in runs/ hold the commands and report
+lines.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
-| Whole function in RTL, both images | met for the segment pipeline, links, shell, host port, DAQ and SRAM unit; table CRC readback and tick reload from link arrivals are not built | doc/interface.rst, known issues |
-| Bit-exact model, tick by tick against both images | met for traffic, R2, R6, R7, core reset and link drop; R5 fails | runs/tb-top.md |
+| Whole function in RTL, both images | met for the segment pipeline, links, shell, host port with LINK_LOSS_FLAGS, DAQ and SRAM unit; table CRC readback, SRAM loop playback, the host SRAM data port and tick reload from link arrivals are not built | doc/interface.rst, known issue 7 |
+| Bit-exact model, tick by tick against both images | met: 9 of 9 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop); board tests 6 of 7, port_daq_sparse fails | runs/tb-top.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
-| Latency exactly 32 ticks, across resets and link drops | met in simulation for core reset, link drop and relock; not run across a reference loss | runs/tb-top.md |
-| Resources, stereo / axial | 36,445 / 37,428 LUTs (LUT4 + 2 x CCU2C + 4 x DPR16X4), 44,942 / 45,969 FF, 154 / 145 EBR, no multipliers | synthesis of c7b4f4e |
-| Place and route at full size, both images | open: both images place, neither routes | runs/full-size.md |
-| Every clock met, hold too, four seeds | open: not routed; the main-path image of a1dba16 routed with the core at 120.1 MHz against 91.8 | runs/full-size.md |
-| One shell placement for both images | open: the shell netlist is shared (10,910 cells in both), the lock is not run | runs/flow-facts.md |
+| Latency exactly 32 ticks, across resets and link drops | met in simulation for core reset, link drop, relock and the reference phase sweep; not run across a reference outage at the top level | runs/tb-top.md, known issue 8 |
+| Resources, stereo / axial | 43,179 / 43,841 LUTs (36,995 / 37,867 LUT4 + 2 x 2,898 / 2,793 CCU2C + 4 x 97 DPR16X4) against 45,200, 45,066 / 46,101 FF, 154 / 145 EBR, no multipliers | synthesis of 573c243 |
+| Place and route at full size, both images | met for axial on the final RTL (seed 1, every clock met); stereo on the final RTL routed on seed 4 (core, host and eth_rx met, tx 115.4, sram 125.1 and rx0 118.5 MHz missed), and on commit d225460 it met every clock on seed 1 | runs/full-size.md, Sections 3 and 5 |
+| Every clock met, hold too, four seeds | open: axial seed 1 meets every clock with no hold violation; axial seed 3 too (tx 122.61 against 122.41 MHz); stereo seed 4 misses three clocks (known issue 2); the other four runs were stopped unfinished | runs/full-size.md, Section 5 |
+| One shell placement for both images | open: the shell netlist is shared and its placement committed (flow/shell_placement.txt, 14,147 cells), but the locked axial runs fail in routing and locked stereo seeds 2 to 4 abort in nextpnr | runs/full-size.md, Section 4, known issue 1 |
+| Clock crossings listed and bounded in the routed delays | met on the routed axial image (907 endpoints) and on stereo seed 4 (651 endpoints) | flow/cdc_allowed.txt, runs/full-size.md |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
 | SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md |
-| Line coverage 90% | open: 70.7% (stereo) | runs/tb-top.md |
-| Smoke test on the synthesized netlist | passed for stereo on the netlist of the testbench run, not run for axial | runs/tb-top.md |
-| Four-state (Icarus) run after reset | open: not run | |
+| Line coverage 90% | met: 95.1% over both images (stereo 94.5%) with the board tests, measured on a working tree of 13:45 before the final commits | runs/tb-top.md |
+| Smoke test on the synthesized netlist | passed for stereo (6ede63d) and axial (9b53ed7) | runs/tb-top.md |
+| Four-state (Icarus) run after reset | fails: 79 / 78 registers or pins unknown 40 us after board reset | runs/tb-top.md, known issue 5 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Neither whole image routes.** Both images place at full size, but router1
-   and router2 both stalled with thousands of overused wires (runs/full-size.md).
-   The main-path image without the host port, DAQ and SRAM unit routed in
-   2 min 17 s, so the added units are the cause. They bring wide buses that
-   converge on one unit each from the whole device: 1,152 counter bits into
-   the DAQ row writer, 576 record bits into the SRAM unit and 576 mask bits
-   into the configuration read-back. Tying off the two widest buses cut the
-   placed wire length by a quarter but left the core estimate near 73 MHz, so
-   a second cause sits in the core logic (runs/full-size.md, Section 6).
-   Placing the DAQ and SRAM record paths next to the formatter, or collecting
-   their rows over several cycles, and timing the core units together out of
-   context to find the second cause are the next steps. Until then no clock,
-   hold or crossing result of the whole image exists.
-2. **Timing at placement.** The placement estimates of the whole stereo image
-   are 67 MHz for the core clock (target 91.8), 102 MHz for tx (122.4),
-   87 MHz for sram (130.6), 87.5 MHz for the host clock (125) and 89 to
-   170 MHz for the rx clocks (120). The main-path image missed only tx, which
-   has since been fixed at its cause.
-3. **Identical shell not shown.** The shell netlist is synthesized once and
-   is the same in both images (10,910 cells), but its placement lock and the
-   cell-by-cell comparison need a routed image and have not been run.
-4. **Clock crossings not bounded.** nextpnr does not time crossings.
-   scripts/cdc_report.py checks them against flow/cdc_allowed.txt, which is
-   still empty, so `make pnr` fails there by design until the list is filled
-   from a routed image.
-5. **R5 fails** (tb/known_misses.txt). When the reference phase is swept by
-   one period against the PLL outputs, the decoder realigns the local tick and
-   the output links then send frames with a bad CRC and wrong tick fields. The
-   test runs in CI and is reported as a known miss.
-6. **The board starts on a link substitute.** The reference monitor judges the
-   reference in its first window after board reset, before PLL UL has locked,
-   so ticks stay flagged until the return delay (reset value 512 windows,
-   about 1 ms) has passed. The testbench sets a short return delay.
-7. **Tick reload from link arrivals is not built** (second review, case 1).
-   Ticks on a substitute clock are flagged until the next good broadcast word.
-   The 1 ms and 1 s reference-outage test of R3 is not written.
-8. **Table CRC-32 readback and LINK_LOSS_FLAGS are not built**; their
-   register words answer BAD_ADDRESS.
-9. **Units above their estimates or aims out of context.** The host port is
-   5,527 LUT4 against about 3,000 and reaches 132.4 / 140.0 MHz (seeds 1, 2)
-   against the 166.7 MHz aim, meeting 125. The DAQ is 7,232 LUT4 against
-   3,500. The link receivers are 4,744 LUTs against 3,600. The SRAM unit is
-   2,159 LUTs against 1,500, and in the later-change build its core side
-   reaches only 85.7 MHz. The estimates were plan figures, not targets.
-10. **Later-change record capacity.** Input alone fits 62,086 whole ticks in
+1. **Shell lock.** Both images are locked to the committed shell placement
+   by `make full`. The axial runs fail in routing on every seed on one shell
+   net (`shell.decoder.argument_LUT4_B_Z[2]`), and stereo seeds 2 to 4 abort
+   in nextpnr's annealing refinement (`Assertion failure: slot == nullptr`).
+   The likely cause is that nextpnr's packer pairs a shell LUT with one of
+   the flip-flops it feeds in an order that differs between images, so the
+   committed sites do not fit the axial packing (runs/full-size.md,
+   Section 4). A shell netlist without LUTs that feed several flip-flops, or
+   a placement keyed on packed clusters, is the next step. Until then
+   `make full` fails, the shell comparison is not reached, and the reported
+   place-and-route figures come from runs without the lock.
+2. **Timing on four seeds.** On the final RTL without the lock, axial seeds
+   1 and 3 meet every clock, axial seed 3 with 0.2 MHz of margin on tx.
+   Stereo seed 4 misses tx (115.4 MHz, decoder local phase into the momentum
+   shift register, 7.2 of 8.7 ns routing), sram (125.1 MHz, record FIFO EBR
+   clock-to-output plus 3.9 ns of routing to the write-data register) and
+   rx0 (118.5 MHz). Stereo seeds 1 and 2 and axial seeds 2 and 4 were stopped
+   unfinished when the session's time ran out (runs/full-size.md,
+   Section 5). Registering the EBR output of the record FIFO and a local copy
+   of the tick phase at the output links are the next fixes; neither was
+   made.
+3. **Long routing.** Router1 took 46 to 55 minutes per run with up to ten
+   runs side by side, and the stereo runs of seed 1 had not finished after
+   85 to 100 minutes. Router2 stalls at about 12,700 overused wires on these
+   netlists. `make full` therefore takes one to two hours on 8 cores.
+4. **Sync resets in LUTs.** The reset floor that lets the images legalize
+   (runs/full-size.md, Section 2) costs about 5,000 LUT4 over mapping every
+   sync reset to LSR. The images stay below the 45,200 LUTs of the plan.
+5. **Four-state run fails.** In Icarus, 79 (stereo) and 78 (axial) registers
+   or pins are unknown 40 us after board reset. The request and acknowledge
+   synchronizers of the host bridge have no start value, which leaves the
+   configuration strobes and the SRAM control pins unknown in the
+   yosys-written netlist, and 34 further registers (link buffers, DAQ
+   readout, 128 formatter counter bits) were not traced. The reference
+   samples got start values after that run, which was not repeated. The run
+   is not part of CI.
+6. **port_daq_sparse fails** (tb/known_misses.txt). A sparse event started
+   within its deadline loses rows during the copy and leaves as header-only
+   with flags 0x11 and no DEADLINE, QUEUE or FIFO count. The deadline
+   argument of the specification covers the 11.3-tick raw copy only, and a
+   sparse copy takes more than about 50 ticks.
+7. **Not built.** Table CRC-32 readback (its words answer BAD_ADDRESS), SRAM
+   loop playback and the host SRAM data port (a playback file can only be made
+   by recording), and the tick reload from link arrivals (second review,
+   case 1: ticks on a substitute clock are flagged until the next good
+   broadcast word). The REFERENCE_CONTROL mode and preferred-link mask are
+   stored and read back but do not reach the reference monitor.
+8. **Reference outage at the top level.** The R3 outage test runs in the
+   shell unit bench only (1 ms and 12 ms at +-100 ppm, ideal clocks, relock
+   modelled as 20 us without lock). The top-level test with model compare and
+   latency across an outage is not written. The 8,192-window wait for a
+   reference that never lets PLL UL lock assumes a 15 ms lock-in time that was
+   not checked against a datasheet.
+9. **Local tick offset.** The local tick can now sit up to 5 tx cycles from
+   mark + 6 (specification, Section 3.3). In r5_phase the linker frames
+   leave 79 to 204 ns after the mark; the limit of the receiving board is not
+   specified. Not tested at the top level: a sweep in the other direction and
+   a move of the local tick after the first lock.
+10. **Units above their plan figures.** Host port 4,705 LUTs (plan about
+   3,000), DAQ 7,232 LUT4 (3,500), link receivers 4,744 (3,600), SRAM unit
+   2,159 (1,500). In the later-change build the SRAM core side reached only
+   85.7 MHz out of context. The host port misses the 166.7 MHz out-of-context
+   aim on one of three seeds (165.4 MHz, block RAM clock-to-output plus
+   routing).
+11. **Later-change record capacity.** Input alone fits 62,086 whole ticks in
     two 512K x 36 parts, below the 65,000 of the requirements
-    (specification, Section 13). The external figure is kept.
-11. **SRAM loop playback and the host SRAM data port are not built**, so a
-    playback file can only be made by recording.
-12. **Verification gaps.** Line coverage of the top-level testbench is 70.7%
-    (stereo) against 90%, because the host port, DAQ and SRAM pins are idle
-    in it. The netlist smoke test ran for stereo only. The four-state Icarus
-    run, the full-length Verilator runs (R5 at 10^6 ticks, raw mode at
-    10 kHz) and the DAQ deadline loss at D = 63 after its rework are not
-    run.
-13. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM capture
-    phase and the skew between the 120 MHz and 240 MHz clocks at the transmit
-    gearboxes are not timed by nextpnr. The DELAYF direction (0 adds delay)
-    is assumed.
-14. **Frame arrival.** The specification gives no limit on how late a lane
+    (specification, Section 13).
+12. **Verification gaps.** The full-length Verilator runs (R5 at 10^6 ticks,
+    raw mode at 10 kHz), the DAQ deadline loss at D = 63 after its rework,
+    the board tests on more than one seed and in the later-change build, MDIO,
+    lease expiry and loop playback are not run. Coverage was measured on a
+    working-tree snapshot of 13:45 and not repeated on the final commit.
+13. **Interface details found by the board tests.** After a request that is
+    not executed (BAD_REQUEST, NOT_OWNER, BUSY) the board keeps its last
+    sequence number, so a host that increments on every request has its next
+    one dropped as stale; doc/interface.rst does not say which rule holds.
+    TABLE_IGNORED counts words, not requests, and LINK_LOSSES reads 1 per
+    link after start-up, from training.
+14. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM capture
+    phase (bounded in flow/cdc_allowed.txt from the assumed 2.60 ns) and the
+    skew between the 120 MHz and 240 MHz clocks at the transmit gearboxes are
+    not timed by nextpnr. The DELAYF direction (0 adds delay) is assumed.
+15. **Frame arrival.** The specification gives no limit on how late a lane
     frame may reach the board. The design accepts 1.6 ticks and misses 1.9.
     A link whose lanes have all lost lock stops and retrains, which takes about
     1,900 ticks although its clock never stopped.
-15. **Model.** The drop of a segment whose calibration read overlaps table
+16. **Model.** The drop of a segment whose calibration read overlaps table
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).
-16. **Seeds.** Only seed 1 was run; the release needs four seeds reported.
-

@@ -3,124 +3,208 @@
 ## 1 Runs
 
 All runs use nextpnr-ecp5 0.11.1 on the LFE5U-85F, speed grade 8, CABGA554,
-with constraints/tsf.lpf, no allow-fail or allow-unconstrained option, and
-Yosys 0.69 `synth_ecp5 -nowidelut`. The clock targets carry the 2% relock
-margin of the specification (core 91.8, tx 122.4, edge 244.8, sram 130.6 MHz),
-and the rx, host and eth_rx clocks are checked at 120, 125 and 125 MHz.
+with constraints/tsf.lpf and Yosys 0.69 `synth_ecp5 -nowidelut`. The clock
+targets carry the 2% relock margin of the specification (core 91.8, tx 122.4,
+sram 130.6 MHz), and the rx, host and eth_rx clocks are checked at 120, 125 and
+125 MHz. The release runs of Section 5 use `make full`, which runs without any
+allow-fail option and checks every run with scripts/pnr_check.py and
+scripts/cdc_report.py. The experiments of Sections 2 to 4 were run by hand
+with `--timing-allow-fail` on the static placer and router1, seed 1 unless
+stated, and their netlists are not committed.
 
-## 2 Main path only (commit a1dba16)
+## 2 Why the whole images did not route
 
-The first image held the I/O ring, clocks, shell without host port, link
-receivers, formatter, all 136 engines, both table sets and the reducers. It was
-placed with the static placer and routed with router1 on seed 1 in 5 min 40 s
-(placement 204 s, routing 137 s).
-
-| Resource | Used | Device |
-|---|---|---|
-| TRELLIS_COMB | 20,862 | 83,640 |
-| TRELLIS_FF | 29,283 | 83,640 |
-| DP16KD | 108 | 208 |
-
-| Clock | Target (MHz) | Routed (MHz) |
-|---|---|---|
-| core | 91.8 | 120.1 |
-| tx | 122.4 | 115.7, fail |
-| rx0 to rx3 | 120 | 145.1 to 168.1 |
-| host (oscillator) | 125 | 140.5 |
-
-The tx path ran from the tick phase through the mark-offset subtraction of the
-accept decoder into the tick-number update. The offset is now registered from
-the rise phase in the cycle that loads the pulse phase (commit 53af5a1), which
-is exactly equivalent.
+Until commit 9b53ed7 both whole images placed but never routed (router1 and
+router2 stalled with about 12,700 overused wires). The placement log showed
+the cause. The static placer converged with little overlap, and then its
+strict legalizer doubled the placed wire length of the stereo image:
 
 ```
-Info: Max frequency for clock '$glbnet$tx_clk': 115.66 MHz (FAIL at 122.41 MHz)
-Info: Max frequency for clock '$glbnet$core_clk': 120.08 MHz (PASS at 91.80 MHz)
+Info: Strict legalising 61400 cells...
+Info: HPWL after legalise: 780764.000000 (delta: 414144.906250)
 ```
 
-## 3 Whole design, first attempt (commit 345b298 with the working tree of 09:11)
+In nextpnr's ECP5 model all eight flip-flops of a PLC tile share one clock
+and one LSR net. Yosys maps every synchronous reset onto LSR, and the design
+had 834 clock and LSR pairs, 685 of them with fewer than eight flip-flops.
+The worst were per-slot strobes that cleared the request registers of every
+engine (53 nets of 60 to 128 flip-flops, 16 to 20 per engine) and the block
+return registers of the tables (194 nets of 2 to 5 flip-flops beside the
+EBRs). Each such net needs tiles of its own inside its unit, which the
+placer's density model does not see, so the legalizer moved thousands of
+cells far from their units. The heap placer failed outright on the same
+netlist, on one of those block return flip-flops:
 
-With the host port, DAQ and SRAM units added, the images grew to 39,101 /
-40,072 TRELLIS_COMB, 43,170 / 44,365 TRELLIS_FF and 154 / 145 DP16KD (stereo /
-axial). Placement took 397 s and 305 s. The placement estimate of the core
-clock fell to 66.7 / 72.0 MHz, and router1 did not converge: after 20 minutes
-79,000 (stereo) and 140,000 (axial) arcs were still unrouted and the count had
-stopped falling, so both runs were stopped. A router2 run of the same stereo
-netlist held about 12,700 overused wires from iteration 9 on and was stopped
-as well.
+```
+ERROR: Unable to find legal placement for cell
+'core.segment_array.calibration_gen[1].tables.gated_b_TRELLIS_FF_Q_56' of type 'TRELLIS_FF' after 10001 attempts
+```
 
-The netlist showed the cause. The per-engine strobe copies had been merged
-back into one flip-flop (4,928 loads), because the rule that keeps them was
-not yet in the synthesis script, and the formatter's tick update and reset
-each drove 2,881 registers from one flip-flop. The keep rule is now in
-flow/synth.tcl (commit 2f417de) and the formatter takes eight scalar copies of
-each (commit 8b0bf7d).
+The table compares the stereo netlist of 9b53ed7 with synchronous resets
+moved into LUTs below a fanout floor (`dfflegalize -minsrst`). Estimates are
+the placer's, before routing.
 
-## 4 Whole design, second attempt (commits 8b0bf7d and c7b4f4e)
+| Reset floor | LUT4 | Legalize delta | HPWL after legalize | Core estimate (MHz) | Routing |
+|---|---|---|---|---|---|
+| none (9b53ed7) | 30,296 | 414,145 | 780,764 | 64.3 | stalled |
+| 64 | 32,518 | 278,976 | 641,949 | 69.6 | not finished, stopped |
+| 128 | 36,598 | 148,771 | 511,276 | 72.1 | router2 stalled at 12,700 overused wires |
+| 512 | 39,351 | 66,250 | 442,696 | 78.7 | routed, core 99.1 MHz |
+| every reset | 43,891 | 37,279 | 431,163 | 70.6 | routed, core 89.2 MHz |
 
-With the replicas kept, the widest remaining nets are the core reset (4,117
-loads), the DAQ row strobe (1,224) and the core tick strobe (1,130). The
-netlist of commit c7b4f4e was placed with the static placer on seed 1.
+The floor of 512 keeps the wide resets (core reset 4,059 flip-flops, board
+reset 730, tx reset 759) on LSR, where they fill whole tiles, and moves the
+rest into LUTs. It is now the RESET_FLOOR setting of flow/settings.mk and is
+applied by flow/map_ecp5.tcl to the shell, both images and every
+out-of-context run (commit a039c0a). Moving the request and return strobes
+out of the flip-flops (commit ba9ff5f), so that they gate the word after the
+register in the merge that follows, took back about 4,100 of the 9,000 LUT4
+that the floor had added.
 
-| Resource | Stereo | Axial | Device |
+## 3 First routed whole images
+
+The routed stereo image of the floor-512 experiment (9b53ed7 RTL) met every
+clock except tx, with no hold violation:
+
+```
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 185.08 MHz (PASS at 125.00 MHz)
+Warning: Max frequency for clock                  '$glbnet$tx_clk': 86.18 MHz (FAIL at 122.41 MHz)
+Info: Max frequency for clock              '$glbnet$sram_clock': 143.97 MHz (PASS at 130.62 MHz)
+Info: Max frequency for clock               '$glbnet$rx_clk[0]': 122.94 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock   '$glbnet$osc_125$TRELLIS_IO_IN': 131.20 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$core_clk': 99.10 MHz (PASS at 91.80 MHz)
+```
+
+The same flow on commit d225460 (floor in the flow, record slice taken a
+cycle early) gave the results below on seed 1, and seed 2 of stereo for
+comparison. Router1 took 39 to 54 minutes per image on the loaded machine.
+
+| Clock (target MHz) | Stereo seed 1 | Stereo seed 2 | Axial seed 1 |
 |---|---|---|---|
-| LUT4 + 2 x CCU2C + 4 x DPR16X4 (synthesis) | 36,445 | 37,428 | 83,640 |
-| TRELLIS_FF (synthesis) | 44,942 | 45,969 | 83,640 |
-| DP16KD | 154 | 145 | 208 |
+| core (91.8) | 106.4 | 101.4 | 102.3 |
+| tx (122.4) | 124.9 | 92.1, fail | 116.0, fail |
+| sram (130.6) | 147.1 | 129.9, fail | 132.4 |
+| host oscillator (125) | 135.4 | 130.1 | 121.7, fail |
+| eth_rx (125) | 199.0 | 160.5 | 144.6 |
+| rx0 to rx3 (120) | 142.1 to 152.4 | 123.4 to 150.2 | 130.8 to 151.3 |
+| hold violations | 0 | 0 | 0 |
 
-The placement estimates of the stereo image were these:
+The causes found in these paths were fixed as listed below. A run of commit 47078e8 (steady local tick, host port not yet reworked) routed the stereo image on seed 1 with every clock met except the host oscillator clock (core 106.3, tx 128.0, sram 135.5, host 122.3, eth_rx 174.6, rx 132.8 to 146.5 MHz).
+
+| Clock | Worst path | Fix |
+|---|---|---|
+| core | tick cycle decode, record slice mux, byte rotate and merge into the SRAM playback assembly, 8 LUTs, 11.2 ns | slice registered one cycle early (d225460) |
+| sram | one tristate flop through an inverter to the 72 data pads, 4.4 ns of routing | eight inverted copies, one per byte lane (afeab34) |
+| host | wide decodes and adders into many enables | registered one cycle ahead in the host port (09f8183) |
+| tx | mark-offset arithmetic through the decoder phase into the tick number enable, 8.6 to 11.6 ns | the number enables test phase 19 directly (c5f51b7); the run of 47078e8 already reached 128.0 MHz on stereo |
+
+## 4 Shell lock
+
+flow/shell_placement.txt was written by scripts/shell_placement.py from the
+stereo image of commit 573c243, placed with the static placer on seed 1
+(`--no-route`), and holds 14,147 shell cells with the carry feed cells.
+`make full` then placed every image with flow/shell_lock.py as pre-place
+hook:
 
 ```
-Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 149.63 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock                  '$glbnet$tx_clk': 102.21 MHz (FAIL at 122.41 MHz)
-Info: Max frequency for clock              '$glbnet$sram_clock': 87.24 MHz (FAIL at 130.62 MHz)
-Info: Max frequency for clock               '$glbnet$rx_clk[2]': 89.16 MHz (FAIL at 120.00 MHz)
-Info: Max frequency for clock   '$glbnet$osc_125$TRELLIS_IO_IN': 87.50 MHz (FAIL at 125.00 MHz)
-Info: Max frequency for clock                '$glbnet$core_clk': 67.29 MHz (FAIL at 91.80 MHz)
+shell_lock: 14147 shell cells locked, core region none
 ```
 
-The axial image placed with the core clock at 65.0 MHz, tx at 92.8, sram at
-88.7, the host clock at 113.5 and the rx clocks at 90.4 to 135.0 MHz.
+The stereo runs placed and routed with the lock (Section 5). All four axial
+runs placed and then failed in routing on the same shell net:
 
-Routing failed again. On the netlist of 8b0bf7d, router1 still had 157,000
-arcs unrouted after 1,013 s, and router2 held about 36,000 overused wires at
-its fifth iteration; both were stopped. Runs with the heap placer were started
-and stopped before placement ended, because the machine was needed for the CI
-run. The picture runs/placement-stereo.png shows the placement of c7b4f4e,
-coloured by unit: the DAQ (magenta) and the SRAM unit (red) sit in the upper
-left and the lower middle, far from the formatter tiles (cyan) that feed them
-1,152 and 576 bits. runs/placement-axial.png shows the axial image of the same
-commit. In both the shell cells (yellow) are spread over the device, because no
-shell region was set for these runs.
+```
+Warning: Failed to find a route for arc 1 of net shell.decoder.argument_LUT4_B_Z[2].
+ERROR: Routing design failed.
+```
 
-## 5 Not run
+The net runs from one shell LUT to the D inputs of two shell flip-flops
+(`tick_crossing.argument_q[1]` and `tick_crossing.record_q[11]`). In the
+committed placement the LUT shares its logic cell with `argument_q[1]`,
+and `record_q[11]` sits two tiles away and takes the signal through its M
+input. nextpnr's packer pairs a LUT with the first flip-flop it meets on
+its output, in the order of its cell table, which is not the same in the two
+images, because the core cells differ. If the axial packer paired the LUT with
+`record_q[11]`, that flip-flop is marked as fed from its own logic cell and
+cannot be reached at its locked site, which is unroutable on every seed, as
+seen. This was reasoned from the placement and the packer, not shown with a
+packed axial netlist. A lock that holds in both images must make the pairing
+independent of the image, for example by giving every shell LUT that feeds
+several flip-flops one copy per flip-flop in the shell netlist, or by keying
+the committed placement on the packed clusters instead of on single cells.
+Until then the axial figures of Section 5 come from runs without the lock.
 
-No whole image has been routed, so no clock, hold or crossing figure of the
-whole design exists, the shell lock and comparison have not been run, and only
-seed 1 was tried. nextpnr printed no critical paths after placement alone
-(`--no-route`), so the estimates above come without their paths.
+## 5 Runs of the final RTL (commit 573c243)
 
-## 6 Experiment: converging buses tied off
+`make full JOBS=8` synthesized both images and started eight locked runs.
+The stereo netlist has 36,995 LUT4, 2,898 CCU2C, 97 DPR16X4, 45,066
+flip-flops and 154 EBR; the axial netlist 37,867, 2,793, 97, 46,101 and 145.
+The locked runs ended as listed below.
 
-To test the cause of the congestion, a copy of commit 7001341 (not committed)
-fed zeros to the DAQ counter input and the SRAM record input of tsf_core, so
-the 1,152-bit and 576-bit buses and the logic behind them fell away. The stereo
-image then placed with 35,903 TRELLIS_COMB, 41,619 TRELLIS_FF and 146 DP16KD,
-and the placed wire length fell from about 669,000 to 502,000. The placement
-estimates were these:
+| Image | Seed | Result of the locked run |
+|---|---|---|
+| stereo | 1 | placed with the lock; router1 still had 27,152 arcs to route after 4,980 s when it was stopped at the end of the session |
+| stereo | 2, 3, 4 | nextpnr aborted in the annealing refinement after placement (`Assertion failure: slot == nullptr`, ecp5/arch.h:585) |
+| axial | 1 to 4 | routing failed on `shell.decoder.argument_LUT4_B_Z[2]` (Section 4) |
 
-| Clock | Whole image | Buses tied off | Target |
+Runs without the lock were therefore made by hand with the same nextpnr
+options plus `--timing-allow-fail`, and checked afterwards with
+scripts/pnr_check.py and scripts/cdc_report.py as `make pnr` does. The
+placement pictures show stereo seed 4 and axial seed 1
+without the lock.
+
+| Clock (target MHz) | Axial seed 1 | Axial seed 3 | Stereo seed 4 |
 |---|---|---|---|
-| core | 67.3 | 73.1 | 91.8 |
-| tx | 102.2 | 82.3 | 122.4 |
-| sram | 87.2 | 102.2 | 130.6 |
-| host | 87.5 | 123.8 | 125.0 |
-| rx0 to rx3 | 89.2 to 170.2 | 109.1 to 143.7 | 120.0 |
+| core (91.8) | 102.3 | 110.1 | 104.7 |
+| tx (122.4) | 133.5 | 122.6 | 115.4, fail |
+| sram (130.6) | 146.3 | 148.5 | 125.1, fail |
+| host oscillator (125) | 140.3 | 137.0 | 139.7 |
+| eth_rx (125) | 189.5 | 170.7 | 167.9 |
+| rx0 to rx3 (120) | 124.0 to 150.7 | 129.8 to 147.0 | 118.5 (rx0, fail) to 162.2 |
+| hold violations | 0 | 0 | 0 |
+| crossing endpoints, all within bounds | 907 | 907 | 651 |
+| router1 time | 2,777 s | 3,285 s | 3,228 s |
 
-Router1 then worked through the 178,763 arcs at about 600 net arcs per 9 s,
-with 148,394 left after 517 s, and was stopped unfinished when the session
-ended its runs. The buses explain part of the wire length but not the core
-estimate, which stayed near 73 MHz, so another cause sits in the core logic
-that the main-path image did not have. nextpnr prints no critical path after
-placement alone, so the next run must route, or time a smaller part of the
-core out of context, to name it.
+Axial seeds 2 and 4 and stereo seeds 2 and 3 were started as well and stopped
+before they finished, to free the machine for the two stereo runs of seed 1,
+which were themselves still routing when the session ended (stereo seed 1
+without the lock had 35,000 arcs left after 6,100 s). On stereo seed 4 the
+tx path runs from the decoder's local phase to the momentum shift register
+of the output links (8.67 ns, 7.23 of it routing), the sram path from the
+output of a record FIFO block RAM to the write-data register (7.99 ns, 4.1 ns
+clock-to-output and 3.89 ns routing), and rx0 misses by 1.5 MHz. Stereo
+seed 4 used 46,071 TRELLIS_COMB, 44,890 TRELLIS_FF and 154 DP16KD.
+
+The axial image on seed 1 met every clock with no hold violation, and all
+907 crossing endpoints were listed and within their bounds. Its utilization
+was 46,605 TRELLIS_COMB, 45,925 TRELLIS_FF and 145 DP16KD of 83,640, 83,640
+and 208, and router1 took 2,777 s. The worst path of each clock is listed
+below; most of each is routing.
+
+| Clock | Worst path (ns, routing) | From, to |
+|---|---|---|
+| core | 9.78, 7.23 | configuration read word into the read-data register, through 23 logic steps of a carry chain and mux |
+| tx | 7.49, 5.84 | linker frame check into the output shift register |
+| sram | 6.84, 5.97 | SRAM-domain reset release into the bridge chain |
+| rx0 to rx3 | 6.63 to 8.07 | lane slip and loss counters, reset release |
+| host oscillator | 7.13, 4.48 | monitor Gray synchronizer into the live flags |
+| eth_rx | 5.28, 3.25 | receive counter into the frame position |
+
+```
+Info: Max frequency for clock                  '$glbnet$tx_clk': 133.48 MHz (PASS at 122.41 MHz)
+Info: Max frequency for clock              '$glbnet$sram_clock': 146.31 MHz (PASS at 130.62 MHz)
+Info: Max frequency for clock   '$glbnet$osc_125$TRELLIS_IO_IN': 140.25 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$core_clk': 102.28 MHz (PASS at 91.80 MHz)
+```
+
+## 6 Hold, crossings and what was not checked
+
+nextpnr checks hold after routing on ECP5 (runs/flow-facts.md), and no run
+of this record reported a hold violation. Crossings are not timed by
+nextpnr; scripts/cdc_report.py checks every crossing endpoint of the routed
+report against flow/cdc_allowed.txt, whose bounds come from the clock and
+reset plan. The edge clocks (tx_edge_clk at 244.8 MHz and the link ECLKs)
+drive only I/O gearboxes, which nextpnr does not time, and the I/O timing of
+the RGMII, SRAM and link pins is assumed (README, known issues). The shell
+comparison of `make full` was not reached, because the axial locked runs
+failed.
