@@ -6,11 +6,13 @@ All runs use nextpnr-ecp5 0.11.1 on the LFE5U-85F, speed grade 8, CABGA554,
 with constraints/tsf.lpf and Yosys 0.69 `synth_ecp5 -nowidelut`. The clock
 targets carry the 2% relock margin of the specification (core 91.8, tx 122.4,
 sram 130.6 MHz), and the rx, host and eth_rx clocks are checked at 120, 125 and
-125 MHz. The release runs of Section 5 use `make full`, which runs without any
-allow-fail option and checks every run with scripts/pnr_check.py and
-scripts/cdc_report.py. The experiments of Sections 2 to 4 were run by hand
-with `--timing-allow-fail` on the static placer and router1, seed 1 unless
-stated, and their netlists are not committed.
+125 MHz. The locked runs of Section 5 use `make full`, which runs without
+any allow-fail option and checks every run with scripts/pnr_check.py and
+scripts/cdc_report.py. The unlocked runs of Section 5 and the experiments of
+Sections 2 to 4 were run by hand with `--timing-allow-fail` on the static
+placer and router1, seed 1 unless stated, and checked with the same two
+scripts where a figure is given as met. No netlist of these runs is
+committed.
 
 ## 2 Why the whole images did not route
 
