@@ -16,13 +16,14 @@ IMAGES   := stereo axial
 STAMP    := $(PYTHON) scripts/stamp.py
 
 IMAGE_DIR  := $(BUILD)/$(IMAGE)
-SHELL_DIR  := $(BUILD)/shell
-SHELL_JSON := $(SHELL_DIR)/$(SHELL_TOP).json
+SHELL_DIR  ?= $(BUILD)/shell
+SHELL_NETLISTS := $(addprefix $(SHELL_DIR)/,$(addsuffix .json,$(SHELL_MODULES)))
 SIM_LIBS   := $(filter-out %_tb.sv,$(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)))
 
 NEXTPNR      := timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --package $(PACKAGE)
 PLACEMENT    := flow/shell_placement.txt
-FLOW_SCRIPTS := flow/read_rtl.tcl flow/map_ecp5.tcl flow/synth.tcl flow/synth_shell.tcl flow/settings.mk Makefile
+FLOW_SCRIPTS := flow/read_rtl.tcl flow/map_ecp5.tcl flow/synth.tcl flow/synth_unit.tcl scripts/shell_pairs.py \
+                flow/settings.mk Makefile
 
 ifeq ($(filter $(IMAGE),$(IMAGES)),)
 $(error IMAGE must be one of $(IMAGES))
@@ -33,7 +34,7 @@ export TMPDIR := /tmp
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
 # because make skips pattern rules for phony targets.
 .PHONY: all tables lint files-check shell synth pack pnr full ooc bit model test \
-        test-checks model-tests queue-test constraints shell-placement clean
+        test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
 
 all: test
 
@@ -69,19 +70,24 @@ lint: files-check
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
+# Each shell module is synthesized alone and its flip-flops get drivers of
+# their own (scripts/shell_pairs.py), so that both images pack it alike.
 shell: tables | $(SHELL_DIR)
-	FILES=$(FILES) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) OUTPUT=$(SHELL_JSON) \
 	$(STAMP) --stamp $(SHELL_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) \
-	    --tool yosys --output $(SHELL_JSON) -- \
-	    sh -c 'yosys -c flow/synth_shell.tcl -l $(SHELL_DIR)/synth.log > /dev/null'
+	    --tool yosys $(addprefix --output ,$(SHELL_NETLISTS)) -- \
+	    sh -c 'for module in $(SHELL_MODULES); do \
+	        FILES=$(FILES) UNIT=$$module SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) \
+	        OUTPUT=$(SHELL_DIR)/$$module-mapped.json yosys -c flow/synth_unit.tcl -l $(SHELL_DIR)/$$module.log > /dev/null && \
+	        $(PYTHON) scripts/shell_pairs.py $(SHELL_DIR)/$$module-mapped.json $(SHELL_DIR)/$$module.json || exit 1; \
+	    done'
 
 synth: shell | $(IMAGE_DIR)
-	FILES=$(FILES) TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) \
-	EXTRA_GROUPS=$(EXTRA_GROUPS) SHELL_JSON=$(SHELL_JSON) OUTPUT=$(IMAGE_DIR)/synth.json \
-	$(STAMP) --stamp $(IMAGE_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) $(SHELL_JSON) $(TABLES) \
+	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" SHELL_DIR=$(SHELL_DIR) SYNTH_OPTS="$(SYNTH_OPTS)" \
+	RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=$(EXTRA_GROUPS) OUTPUT=$(IMAGE_DIR)/synth.json \
+	$(STAMP) --stamp $(IMAGE_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) $(SHELL_NETLISTS) $(TABLES) \
 	    --tool yosys --output $(IMAGE_DIR)/synth.json -- \
 	    sh -c 'yosys -c flow/synth.tcl -l $(IMAGE_DIR)/synth.log > /dev/null'
-	$(PYTHON) scripts/shell_cells.py --count $(IMAGE_DIR)/synth.json $(SHELL_PREFIX)
+	$(PYTHON) scripts/shell_cells.py --count $(IMAGE_DIR)/synth.json $(SHELL_PREFIXES)
 
 # -----------------------------------------------------------------------------
 # Pack, place and route
@@ -94,10 +100,16 @@ export CORE_REGION
 
 pack: synth
 	$(STAMP) --stamp $(IMAGE_DIR)/pack.stamp --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk \
-	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/pack.log -- \
+	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/pack.log --output $(IMAGE_DIR)/packed.json -- \
 	    $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --pack-only \
-	        -l $(IMAGE_DIR)/pack.log -q
+	        --write $(IMAGE_DIR)/packed.json -l $(IMAGE_DIR)/pack.log -q
 	$(PYTHON) scripts/pnr_check.py --pack $(IMAGE_DIR)/pack.log
+
+# The committed shell placement holds only where both images pack every shell
+# cell into the same cluster, which this compares before any placement.
+shell-clusters: $(addprefix pack-,$(IMAGES))
+	$(PYTHON) scripts/shell_clusters.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
+	    $(foreach image,$(IMAGES),$(BUILD)/$(image)/packed.json)
 
 # A failing nextpnr run still writes its log and report, so both checks run
 # and the target fails if either does.
@@ -123,19 +135,21 @@ pnr-%:
 	    > $(BUILD)/full/pnr-$*.out 2>&1; echo $$? > $(BUILD)/full/pnr-$*.rc
 
 full: shell | $(BUILD)/full
-	$(MAKE) -j$(JOBS) $(foreach image,$(IMAGES),synth-$(image))
+	$(MAKE) -j$(JOBS) shell-clusters
 	$(MAKE) -j$(JOBS) $(FULL_RUNS)
 	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md \
 	    $(foreach run,$(FULL_RUNS),--run $(run):$(BUILD)/full/$(run).rc)
-	$(PYTHON) scripts/shell_compare.py --prefix $(SHELL_PREFIX) \
+	$(PYTHON) scripts/shell_compare.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
 	    $(BUILD)/stereo/routed-$(SEED).json $(BUILD)/axial/routed-$(SEED).json
+	$(PYTHON) scripts/shell_io_paths.py --names stereo axial --output $(BUILD)/full/shell-io.txt \
+	    $(foreach image,$(IMAGES),$(BUILD)/$(image)/routed-$(SEED).json $(BUILD)/$(image)/report-$(SEED).json)
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$*
 
 # placement of the shell taken from the committed-seed stereo run
 shell-placement:
-	$(PYTHON) scripts/shell_placement.py --prefix $(SHELL_PREFIX) \
+	$(PYTHON) scripts/shell_placement.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
 	    $(BUILD)/stereo/routed-$(SEED).json $(PLACEMENT)
 
 # -----------------------------------------------------------------------------
@@ -147,7 +161,7 @@ ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	mkdir -p $(OOC_DIR)
 	FILES=$(FILES) UNIT=$(UNIT) SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) OUTPUT=$(OOC_DIR)/synth.json \
-	    yosys -q -c flow/synth_ooc.tcl -l $(OOC_DIR)/synth.log
+	    yosys -q -c flow/synth_unit.tcl -l $(OOC_DIR)/synth.log
 	$(NEXTPNR) --json $(OOC_DIR)/synth.json --out-of-context --freq $(OOC_FREQ) \
 	    --placer $(PLACER) --seed $(SEED) --report $(OOC_DIR)/report.json -l $(OOC_DIR)/pnr.log -q
 	$(PYTHON) scripts/pnr_check.py --min-freq $(OOC_FREQ) --report $(OOC_DIR)/report.json $(OOC_DIR)/pnr.log
@@ -168,7 +182,7 @@ model:
 # Constraints
 # -----------------------------------------------------------------------------
 ports-%: tables | $(BUILD)/%
-	FILES=$(FILES) TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) IMAGE=$* EXTRA_GROUPS=$(EXTRA_GROUPS) \
+	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" IMAGE=$* EXTRA_GROUPS=$(EXTRA_GROUPS) \
 	OUTPUT=$(BUILD)/$*/ports.json yosys -q -l $(BUILD)/$*/ports.log -c flow/ports.tcl > /dev/null
 
 constraints: $(addprefix ports-,$(IMAGES))
@@ -201,8 +215,11 @@ unit-%: tables
 queue-test: tables
 	$(MAKE) -C tests/queue test
 
-TEST_STEPS := lint model-tests queue-test $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
-              $(addprefix pack-,$(IMAGES)) constraints
+flow-tests:
+	$(PYTHON) tests/flow/test_shell_checks.py
+
+TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
+              shell-clusters constraints
 
 test-checks: $(TEST_STEPS)
 

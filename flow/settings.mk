@@ -13,11 +13,11 @@ LPF          := constraints/tsf.lpf
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-TOP          := tsf_top
-SHELL_TOP    := tsf_shell
-SHELL_PREFIX := shell.
-SYNTH_OPTS   := -nowidelut
-RESET_FLOOR  := 512
+TOP            := tsf_top
+SHELL_MODULES  := tsf_shell tsf_io tsf_clocks
+SHELL_PREFIXES := shell. io. clocks.
+SYNTH_OPTS     := -nowidelut
+RESET_FLOOR    := 512
 
 # -----------------------------------------------------------------------------
 # Place and route

@@ -9,17 +9,17 @@ core_region = [int(value) for value in os.environ.get("CORE_REGION", "").split()
 logic_types = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # committed placement
-prefix = None
+prefixes = None
 placement = {}
 for line in open(placement_path):
     fields = line.split()
-    if line.startswith("# prefix"):
-        prefix = fields[2]
+    if line.startswith("# prefixes"):
+        prefixes = tuple(fields[2:])
     if not fields or line.startswith("#"):
         continue
     placement[fields[0]] = fields[1]
-if prefix is None or not placement:
-    raise RuntimeError(f"{placement_path}: no prefix line or no cells")
+if not prefixes or not placement:
+    raise RuntimeError(f"{placement_path}: no prefixes line or no cells")
 
 
 # carry neighbours
@@ -39,7 +39,7 @@ def packer_key(name):
         while cursor is not None and hops < 64:
             cursor = links.get(cursor)
             hops += 1
-            if cursor is not None and cursor.startswith(prefix):
+            if cursor is not None and cursor.startswith(prefixes):
                 return f"{cursor}~{back}{hops}"
     return None
 
@@ -49,7 +49,7 @@ if core_region:
     ctx.createRectangularRegion("core", *core_region)
 locked = set()
 for name, cell in ctx.cells:
-    key = name if name.startswith(prefix) else packer_key(name) if name.startswith("$nextpnr_") else None
+    key = name if name.startswith(prefixes) else packer_key(name) if name.startswith("$nextpnr_") else None
     if key is not None:
         if key not in placement:
             raise RuntimeError(f"shell cell {name} ({key}) has no committed BEL")

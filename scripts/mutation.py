@@ -24,7 +24,7 @@ BASE_SEED = 7411
 FUZZY_RATIO = 0.75
 STEP_TIMEOUT = 3600
 
-SETUP_FILES = ["constraints/tsf.lpf", "flow/settings.mk", "flow/synth.tcl", "flow/synth_shell.tcl"]
+SETUP_FILES = ["constraints/tsf.lpf", "flow/settings.mk", "flow/synth.tcl", "flow/synth_unit.tcl"]
 
 # checks in the order they run on a mutant, the first failure catches it; an RTL
 # mutant also runs the unit testbench of its own unit after lint

@@ -69,11 +69,11 @@ def packer_key(name, links, is_shell):
     return None
 
 
-def shell_cells(path, prefix):
+def shell_cells(path, prefixes):
     top = load_top(path)
     cells = top.get("cells", {})
     links = chain_links(cells)
-    is_shell = lambda name: name.startswith(prefix)
+    is_shell = lambda name: name.startswith(tuple(prefixes))
     result = {}
     for name, cell in cells.items():
         if is_shell(name):
@@ -101,19 +101,20 @@ def main():
     count_only = arguments[:1] == ["--count"]
     if count_only:
         arguments = arguments[1:]
-    if len(arguments) != 2:
-        print("usage: shell_cells.py [--count] NETLIST PREFIX")
+    if len(arguments) < 2:
+        print("usage: shell_cells.py [--count] NETLIST PREFIX...")
         return 2
+    netlist, prefixes = arguments[0], arguments[1:]
     try:
-        cells = shell_cells(*arguments)
+        cells = shell_cells(netlist, prefixes)
     except NetlistError as error:
         print(f"shell_cells: {error}")
         return 1
     if not cells:
-        print(f"shell_cells: no cells under prefix {arguments[1]} in {arguments[0]}")
+        print(f"shell_cells: no cells under {' '.join(prefixes)} in {netlist}")
         return 1
     if count_only:
-        print(f"shell_cells: {len(cells)} cells under prefix {arguments[1]}")
+        print(f"shell_cells: {len(cells)} cells under {' '.join(prefixes)}")
         return 0
     for key, cell in sorted(cells.items()):
         print(key, cell["type"], cell["bel"])

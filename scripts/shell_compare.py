@@ -11,7 +11,7 @@ from shell_cells import NetlistError, shell_cells
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--prefix", action="append", required=True)
     parser.add_argument("first")
     parser.add_argument("second")
     args = parser.parse_args()
@@ -25,7 +25,7 @@ def main():
 
     faults = []
     if not first or not second:
-        faults.append(f"no cells under prefix {args.prefix}")
+        faults.append(f"no cells under {' '.join(args.prefix)}")
     for key in sorted(set(first) - set(second)):
         faults.append(f"{key}: only in {args.first}")
     for key in sorted(set(second) - set(first)):

@@ -172,22 +172,21 @@ coverage:
 # never touches the flow's outputs in build/<image>.
 include $(ROOT)/flow/settings.mk
 
-GATE_SHELL := $(TB_BUILD)/gate/shell.json
+GATE_SHELL := $(TB_BUILD)/gate/shell
 GATE       := $(TB_BUILD)/gate/$(IMAGE)
 GATE_BIN   := $(GATE)/obj/Vtb_top
 NETLIST    := $(GATE)/tsf_top.v
 GATE_LIBS  := $(SIM_LIBS) $(sort $(wildcard $(ROOT)/sim/ecp5/gate/*.sv))
-SYNTH_ENV  := TMPDIR=/tmp FILES=flow/files.f TOP=$(TOP) SHELL_TOP=$(SHELL_TOP) \
+SYNTH_ENV  := TMPDIR=/tmp FILES=flow/files.f TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" SHELL_DIR=$(GATE_SHELL) \
               SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=0
 
-$(GATE_SHELL): $(RTL) $(TABLES) $(FILES) $(ROOT)/flow/synth_shell.tcl
-	mkdir -p $(dir $@)
-	cd $(ROOT) && $(SYNTH_ENV) OUTPUT=$@ yosys -c flow/synth_shell.tcl -l $(dir $@)shell.log > /dev/null
+.PHONY: gate-shell
+gate-shell:
+	$(MAKE) -C $(ROOT) --no-print-directory shell SHELL_DIR=$(GATE_SHELL)
 
-$(GATE)/synth.json: $(GATE_SHELL) $(ROOT)/flow/synth.tcl
+$(GATE)/synth.json: gate-shell $(ROOT)/flow/synth.tcl
 	mkdir -p $(GATE)
-	cd $(ROOT) && $(SYNTH_ENV) SHELL_JSON=$(GATE_SHELL) OUTPUT=$@ \
-	    yosys -c flow/synth.tcl -l $(GATE)/synth.log > /dev/null
+	cd $(ROOT) && $(SYNTH_ENV) OUTPUT=$@ yosys -c flow/synth.tcl -l $(GATE)/synth.log > /dev/null
 
 # yosys writes every black-box parameter onto each cell, and Verilator stops
 # on one that a model lacks, so those assignments are dropped.

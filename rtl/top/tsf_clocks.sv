@@ -2,9 +2,7 @@
 // tsf_clocks.sv : PLLs and the reference input multiplexer
 // =============================================================================
 
-module tsf_clocks #(
-  parameter int CAPTURE_PHASE_STEPS = 2          // VCO cycles, 1.30 ns each
-) (
+module tsf_clocks (
   input  logic       pll_reset,
   input  logic       ref_clock,
   input  logic       osc_clk,
@@ -168,7 +166,9 @@ module tsf_clocks #(
   // ==========================================================================
 
   // CLKOP 128 MHz SRAM clock and feedback, CLKOS the same clock delayed by
-  // CAPTURE_PHASE_STEPS VCO cycles for read capture
+  // CAPTURE_PHASE_STEPS VCO cycles (1.30 ns each) for read capture
+  localparam int CAPTURE_PHASE_STEPS = 2;
+
   logic sram_feedback;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)

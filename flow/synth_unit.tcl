@@ -1,5 +1,5 @@
 # =============================================================================
-# synth_ooc.tcl : out-of-context synthesis of one unit
+# synth_unit.tcl : out-of-context synthesis of one module
 # =============================================================================
 
 yosys -import
@@ -15,4 +15,8 @@ read_slang {*}$rtl_libraries -f $files --top $top
 hierarchy -top $top
 source flow/map_ecp5.tcl
 map_ecp5 $top $opts $floor
+
+# only the module itself goes into the netlist, the cell library comes with each image
+delete =A:blackbox
+stat
 write_json $output
