@@ -346,6 +346,14 @@ on the routed delays.
 | SRAM FIFO pointers and      | core,   | sram,  | 10-bit Gray code, two     | 7.8 ns                |
 | command toggle              | sram    | core   | flops; toggle handshake   |                       |
 +-----------------------------+---------+--------+---------------------------+-----------------------+
+| SRAM command words (mode,   | core    | sram   | held from before the      | 7.8 ns                |
+| start address, layout,      |         |        | request toggle until the  |                       |
+| loop flag and length)       |         |        | acknowledge, the run words|                       |
+|                             |         |        | for the whole run         |                       |
++-----------------------------+---------+--------+---------------------------+-----------------------+
+
+The SRAM data port moves its words through the two SRAM FIFOs and starts each
+access with the command toggle, so it adds no crossing of its own.
 
 6 Pin Levels in Reset and Simulation Hook
 =========================================

@@ -502,7 +502,7 @@ Word    Name                  Type  Content
 0x000   SRAM_CONTROL          RW    1:0 mode (0 off, 1 record input,
                                     2 record input and output, 3 playback),
                                     2 playback layout (0 input only,
-                                    1 input and output)
+                                    1 input and output), 3 loop playback
 0x001   SRAM_START            RW    18:0 first word address of the run
 0x002   SRAM_LENGTH           RW    19:0 ticks to record or play, 0 for up
                                     to the end of the memory
@@ -513,10 +513,59 @@ Word    Name                  Type  Content
 0x00B   SRAM_OVERFLOWS        RO    15:0 record ticks dropped, saturating
 0x00C   SRAM_UNDERFLOWS       RO    15:0 playback ticks short of words,
                                     saturating
+0x010   SRAM_ADDRESS          RW    18:0 word address of the data port
+0x011   SRAM_DATA             RW    data port, one 32-bit part of a
+                                    72-bit word per access
+0x012   SRAM_PLAY_END         RW    19:0 ticks in the loaded file, used by
+                                    loop playback when ``SRAM_LENGTH`` is 0
 ======  ====================  ====  ==========================================
 
-Loop playback and a host data port into the SRAM are not built, so a file is
-loaded into the memory only by recording.
+A file is written into the memory by a record run or through the data port,
+and both give the layout of the specification (Section 13), so a loaded file
+plays exactly like a recorded one.
+
+Loop playback is selected by bit 3 of ``SRAM_CONTROL`` in playback mode. The
+first tick of the file is then played again in the tick after its last tick.
+No tick is left out and no tick lacks recorded hits at the wrap. The file is
+``SRAM_LENGTH`` ticks long, or ``SRAM_PLAY_END`` ticks when ``SRAM_LENGTH``
+is 0. When both are 0 the file ends at the last whole record below word
+524,288. The loop runs until ``SRAM_CONTROL`` is written again. Bit 3 has no
+effect in the record modes. ``SRAM_PLAY_END`` is only written by the host,
+so after a record the host copies ``SRAM_TICKS`` into it. In loop playback
+``SRAM_WORDS`` counts the words of the current pass and ``SRAM_TICKS`` counts
+every played tick modulo 2^20.
+
+The data port moves 72-bit words between the host and the memory through the
+SRAM controller. A word takes the three accesses of ``SRAM_DATA`` listed
+below. A part counter, shared by reads and writes, steps 0, 1, 2, 0 on every
+access of ``SRAM_DATA`` and is cleared by a write of ``SRAM_ADDRESS``.
+
+====  =========  ===============================================================
+Part  Bits       Access
+====  =========  ===============================================================
+0     31:0       a read fetches the word at ``SRAM_ADDRESS`` and returns its
+                 bits 31:0, a write holds the bits
+1     63:32      returns or holds the bits, no memory access
+2     71:64 in   a write stores the held word at ``SRAM_ADDRESS``, a read
+      bits 7:0   returns the bits (31:8 read zero); either increments
+                 ``SRAM_ADDRESS``, which wraps from 0x7FFFF to 0
+====  =========  ===============================================================
+
+A ``WRITE_PORT`` or ``READ_PORT`` request of 3n words to ``SRAM_DATA`` moves n
+words, so a request of 255 words moves 85. The answer to a store (write of
+part 2) or a fetch (read of part 0) is held until the SRAM controller has
+done the access, which took at most 15 core cycles in the unit testbench.
+Every other access is answered like a core register. ``SRAM_ADDRESS`` and the
+part counter are cleared by board reset. The held and fetched words are not
+cleared.
+
+From the ``SRAM_CONTROL`` write that starts a record or playback until the
+run has ended, and while the SRAM domain or the crossing to it is held in
+reset, every access of ``SRAM_ADDRESS`` and ``SRAM_DATA`` is answered
+RESOURCE_BUSY and changes neither the address, the part counter nor the
+memory. A store or fetch that a SRAM reset cuts is answered RESOURCE_BUSY as
+well and leaves the address and the part counter unchanged, so it can be
+repeated. The memory word of a cut store may or may not have been written.
 
 8 Colliding Requests
 ====================
@@ -554,6 +603,8 @@ SRAM_CONTROL record against playback       one mode field, a new mode stops
                                            after
 core access during a core reset            RESOURCE_BUSY from the bridge,
                                            nothing is written
+SRAM data port access and a running        RESOURCE_BUSY, the run goes on
+record or playback                         and the port does nothing
 REFERENCE_CONTROL write during a switch    the monitor finishes the switch in
                                            progress, then applies the mode
 readout destination write while events     takes effect at the next datagram

@@ -745,6 +745,38 @@ word boundaries, 928 bits per tick for input and output, which holds
 requirements cannot be met with two 512K by 36 parts in that image. The
 external figure is kept and the shortfall is carried as a known issue.
 
+A run writes its records one after the other from the start address, in the
+layout below. Bit 0 of a record is bit 0 of its first word, and the table
+gives record bits. Playback reads the same layout, so a file written by the
+host through the SRAM data port plays exactly like a recorded one.
+
++-------------------+---------------------------------+-----------------------------------+
+| Field             | Up to 576 hits                  | 608 hits (later change)           |
++===================+=================================+===================================+
+| Hits              | 575:0, zero above the last wire | 607:0                             |
++-------------------+---------------------------------+-----------------------------------+
+| Linker frame pair | 639:576, ``record_linker[0]``   | 671:608                           |
+|                   | in the low half                 |                                   |
++-------------------+---------------------------------+-----------------------------------+
+| Momentum words    | 895:640, supercell 0 lowest     | 927:672                           |
++-------------------+---------------------------------+-----------------------------------+
+| Padding           | 935:896, zero                   | none                              |
++-------------------+---------------------------------+-----------------------------------+
+| Record length     | 13 words, 8 for input only      | 928 bits, 608 for input only      |
++-------------------+---------------------------------+-----------------------------------+
+| Next record       | on the next word                | at the next bit, zeros pad the    |
+|                   |                                 | last word of a run                |
++-------------------+---------------------------------+-----------------------------------+
+
+Input-only runs leave out the linker, momentum and padding fields. Loop
+playback plays the first record again after the last one of the file, in the
+next tick. The SRAM side counts the reads of each record as the core side
+unpacks them (8 or 13 words, in the later change 8 or 9 and 12 or 13, set by
+the bytes left in the word before), so the read after the last word of the
+file goes to the start address in the next SRAM cycle and the reads go on
+without a pause. In the later change the padding of the last word is dropped
+and the first record starts again at bit 0 of its word.
+
 14 Device Figures
 =================
 

@@ -49,13 +49,17 @@ module tsf_config
   input  logic [19:0]                    sram_words,
   input  logic [19:0]                    sram_ticks,
   input  logic [15:0]                    sram_overflows,
-  input  logic [15:0]                    sram_underflows
+  input  logic [15:0]                    sram_underflows,
+  input  logic                           sram_port_done,
+  input  logic                           sram_port_refused,
+  input  logic [31:0]                    sram_port_data
 );
 
   // answer codes of the host bridge
   localparam logic [1:0] ANSWER_OK          = 2'd0;
   localparam logic [1:0] ANSWER_BAD_ADDRESS = 2'd1;
   localparam logic [1:0] ANSWER_IGNORED     = 2'd2;
+  localparam logic [1:0] ANSWER_BUSY        = 2'd3;
 
   localparam int MASK_WORDS = (WIRES + 31) / 32;
   localparam int MASK_BITS  = 32 * MASK_WORDS;
@@ -131,24 +135,31 @@ module tsf_config
   // SRAM register copies
   // ===========================================================================
   // tsf_sram decodes the same writes. The copies serve the read path only.
-  logic [2:0]  sram_control_q;
+  logic [3:0]  sram_control_q;
   logic [18:0] sram_start_q;
   logic [19:0] sram_length_q;
+  logic [19:0] sram_play_end_q;
+  logic        sram_port_q;
 
   always_ff @(posedge clk) begin
     if (board_reset) begin
-      sram_control_q <= '0;
-      sram_start_q   <= '0;
-      sram_length_q  <= '0;
+      sram_control_q  <= '0;
+      sram_start_q    <= '0;
+      sram_length_q   <= '0;
+      sram_play_end_q <= '0;
     end else if (access_q && write_q && space_q == CONFIG_SPACE_SRAM) begin
       case (word_q)
-        16'h0000: sram_control_q <= data_q[2:0];
-        16'h0001: sram_start_q   <= data_q[18:0];
-        16'h0002: sram_length_q  <= data_q[19:0];
+        16'h0000: sram_control_q  <= data_q[3:0];
+        16'h0001: sram_start_q    <= data_q[18:0];
+        16'h0002: sram_length_q   <= data_q[19:0];
+        16'h0012: sram_play_end_q <= data_q[19:0];
         default: ;
       endcase
     end
   end
+
+  // SRAM_ADDRESS and SRAM_DATA are answered by tsf_sram
+  assign sram_port_q = space_q == CONFIG_SPACE_SRAM && (word_q == 16'h0010 || word_q == 16'h0011);
 
   // ===========================================================================
   // Read path
@@ -198,7 +209,7 @@ module tsf_config
 
       CONFIG_SPACE_SRAM: begin
         case (word_q)
-          16'h0000: read_word = {29'd0, sram_control_q};
+          16'h0000: read_word = {28'd0, sram_control_q};
           16'h0001: read_word = {13'd0, sram_start_q};
           16'h0002: read_word = {12'd0, sram_length_q};
           16'h0008: read_word = {26'd0, sram_aborted, sram_full, 2'd0, sram_mode};
@@ -206,6 +217,8 @@ module tsf_config
           16'h000A: read_word = {12'd0, sram_ticks};
           16'h000B: read_word = {16'd0, sram_overflows};
           16'h000C: read_word = {16'd0, sram_underflows};
+          16'h0010, 16'h0011: ;
+          16'h0012: read_word = {12'd0, sram_play_end_q};
           default:  mapped = 1'b0;
         endcase
       end
@@ -221,15 +234,16 @@ module tsf_config
     if (reset) begin
       config_done <= 1'b0;
     end else begin
-      config_done <= access_q;
+      config_done <= (access_q && !sram_port_q) || sram_port_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!mapped)            config_status <= ANSWER_BAD_ADDRESS;
+    if (sram_port_done)     config_status <= sram_port_refused ? ANSWER_BUSY : ANSWER_OK;
+    else if (!mapped)       config_status <= ANSWER_BAD_ADDRESS;
     else if (table_refused) config_status <= ANSWER_IGNORED;
     else                    config_status <= ANSWER_OK;
-    config_read_data <= mapped && !write_q ? read_word : 32'd0;
+    config_read_data <= sram_port_done ? sram_port_data : mapped && !write_q ? read_word : 32'd0;
   end
 
 endmodule

@@ -288,6 +288,9 @@ module tsf_core
   logic [19:0] sram_ticks;
   logic [15:0] sram_overflows;
   logic [15:0] sram_underflows;
+  logic        sram_port_done;
+  logic        sram_port_refused;
+  logic [31:0] sram_port_data;
 
   tsf_sram #(
     .AXIAL        (AXIAL),
@@ -300,8 +303,12 @@ module tsf_core
     .tick_cycle           (tick_cycle),
     .local_tick           (local_tick),
     .config_write         (config_write),
+    .config_read          (config_read),
     .config_address       (config_address),
     .config_data          (config_data),
+    .port_done            (sram_port_done),
+    .port_refused         (sram_port_refused),
+    .port_read_data       (sram_port_data),
     .record_hits          (record_hits),
     .record_linker        (linker_occupancy),
     .record_momentum      (momentum_word),
@@ -365,7 +372,10 @@ module tsf_core
     .sram_words         (sram_words),
     .sram_ticks         (sram_ticks),
     .sram_overflows     (sram_overflows),
-    .sram_underflows    (sram_underflows)
+    .sram_underflows    (sram_underflows),
+    .sram_port_done     (sram_port_done),
+    .sram_port_refused  (sram_port_refused),
+    .sram_port_data     (sram_port_data)
   );
 
   // playback_hits already read zero in ticks without a recorded tick

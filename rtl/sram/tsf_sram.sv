@@ -19,8 +19,13 @@ module tsf_sram
   input  logic [15:0]                   local_tick,
 
   input  logic                          config_write,
+  input  logic                          config_read,
   input  logic [CONFIG_ADDRESS_BITS-1:0] config_address,
   input  logic [31:0]                   config_data,
+
+  output logic                          port_done,
+  output logic                          port_refused,
+  output logic [31:0]                   port_read_data,
 
   input  logic [WIRES-1:0]              record_hits,
   input  logic [1:0][SUPERCELLS-1:0]    record_linker,
@@ -84,6 +89,16 @@ module tsf_sram
   localparam logic [8:0][3:0] PLAY_READS_IO   = words_read(IO_BITS);
   localparam logic [8:0][3:0] PLAY_READS_IN   = words_read(INPUT_FIELD);
 
+  // per residual byte count b: bytes left over after reading one record
+  function automatic logic [8:0][3:0] residual_after(input int bits);
+    logic [8:0][3:0] reads;
+    reads = words_read(bits);
+    for (int b = 0; b < 9; b++) residual_after[b] = 4'(b + 9 * int'(reads[b]) - bits / 8);
+  endfunction
+
+  localparam logic [8:0][3:0] PLAY_NEXT_IO    = residual_after(IO_BITS);
+  localparam logic [8:0][3:0] PLAY_NEXT_IN    = residual_after(INPUT_FIELD);
+
   typedef logic [8:0][7:0] word_t;
 
   function automatic word_t rotate_up(input word_t value, input logic [3:0] bytes);
@@ -108,8 +123,10 @@ module tsf_sram
   localparam logic [1:0] MODE_RECORD_IO = 2'd2;
   localparam logic [1:0] MODE_PLAYBACK  = 2'd3;
 
+  localparam logic [1:0] COMMAND_IDLE     = 2'd0;
   localparam logic [1:0] COMMAND_RECORD   = 2'd1;
   localparam logic [1:0] COMMAND_PLAYBACK = 2'd2;
+  localparam logic [1:0] COMMAND_FETCH    = 2'd3;
 
   // ===========================================================================
   // Clock-domain bridge reset
@@ -133,13 +150,15 @@ module tsf_sram
   logic [71:0] record_write_data, record_read_data;
   logic [9:0]  record_free;
   logic        record_two, record_one, record_popped;
+  logic        port_push;
+  logic [71:0] port_write_word;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tsf_sram_fifo #(.READ_REGISTER(1'b1)) record_fifo (
     .write_clock    (clk),
     .write_reset    (bridge_core),
-    .write_enable   (record_write),
-    .write_data     (record_write_data),
+    .write_enable   (record_write || port_push),
+    .write_data     (port_push ? port_write_word : record_write_data),
     .write_free     (record_free),
     .read_clock     (sram_clock),
     .read_reset     (bridge_sram),
@@ -150,7 +169,7 @@ module tsf_sram
     .read_one       (record_one)
   );
 
-  logic        playback_push, playback_pop;
+  logic        playback_push, playback_pop, port_pop;
   logic [71:0] playback_push_data, playback_read_data;
   logic [9:0]  playback_free, playback_available;
 
@@ -175,9 +194,11 @@ module tsf_sram
   // ===========================================================================
   logic [1:0]  control_mode;
   logic        control_layout_io;
+  logic        control_loop;
   logic        control_pending;
   logic [18:0] control_start;
   logic [19:0] control_length;
+  logic [19:0] control_play_end;
   logic        sram_space;
   logic        consume_pending;
 
@@ -189,16 +210,20 @@ module tsf_sram
     if (board_reset) begin
       control_mode      <= MODE_OFF;
       control_layout_io <= 1'b0;
+      control_loop      <= 1'b0;
       control_start     <= '0;
       control_length    <= '0;
+      control_play_end  <= '0;
     end else if (!reset && sram_space) begin
       case (config_address[15:0])
         16'h0000: begin
           control_mode      <= config_data[1:0];
           control_layout_io <= config_data[2];
+          control_loop      <= config_data[3];
         end
-        16'h0001: control_start  <= config_data[18:0];
-        16'h0002: control_length <= config_data[19:0];
+        16'h0001: control_start    <= config_data[18:0];
+        16'h0002: control_length   <= config_data[19:0];
+        16'h0012: control_play_end <= config_data[19:0];
         default: ;
       endcase
     end
@@ -226,9 +251,11 @@ module tsf_sram
 
   run_state_t  state;
   logic [1:0]  run_mode;
-  logic        run_record, run_io;
+  logic        run_record, run_io, run_loop;
   logic        priming;
   logic [19:0] capacity, words, ticks;
+  logic [19:0] loop_length, file_ticks;
+  logic        file_end, loop_wrap, run_end, pass_started, wrap_start;
   logic [3:0]  residual;
   word_t       held;
   logic [1:0]  stop_count;
@@ -238,9 +265,20 @@ module tsf_sram
   logic [18:0] command_start;
 
   logic        tick_active, assembly_ready;
-  logic        flush_word;
-  logic [3:0]  slices, last_bytes, tick_words;
-  logic        capacity_left, space_left, length_done;
+  logic        flush_word, play_read;
+  logic [3:0]  slices, last_bytes, tick_words, wrap_words;
+  logic        capacity_left, space_left, space_play, space_wrap, length_done;
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_SEND,
+    PORT_WAIT,
+    PORT_TAKE
+  } port_state_t;
+
+  port_state_t port_state;
+  logic        port_command, port_fetch;
+  logic [18:0] port_address;
 
   assign run_record = run_mode != MODE_PLAYBACK;
   assign slices     = run_io ? 4'(SLICES_IO) : 4'(SLICES_IN);
@@ -249,11 +287,24 @@ module tsf_sram
                                  : (run_io ? PLAY_READS_IO[residual] : PLAY_READS_IN[residual]);
 
   assign capacity_left = words + 20'(tick_words) <= capacity;
-  assign space_left    = run_record ? record_free >= 10'd16 : playback_available >= 10'(tick_words);
-
   assign length_done   = control_length != '0 && ticks == control_length;
 
-  assign consume_pending = tick_start && state == RUN_IDLE && control_pending && !bridge_core;
+  // A loop pass ends after the file length or at the last record that fits.
+  // The next tick then restarts at residual 0, which drops the padding of
+  // the last word of the file. The residual is cleared at the end of tick
+  // cycle 1, which is early enough because the first read of a tick does
+  // not depend on it.
+  assign loop_wrap  = run_loop && pass_started && (file_end || !capacity_left);
+  assign run_end    = control_pending || (!run_loop && length_done) || (!capacity_left && !loop_wrap);
+  assign wrap_words = run_io ? PLAY_READS_IO[0] : PLAY_READS_IN[0];
+  assign space_play = playback_available >= 10'(tick_words);
+  assign space_wrap = playback_available >= 10'(wrap_words);
+  assign space_left = run_record ? record_free >= 10'd16 : loop_wrap ? space_wrap : space_play;
+
+  always_ff @(posedge clk) file_end <= loop_length != '0 && file_ticks == loop_length;
+
+  assign consume_pending = tick_start && state == RUN_IDLE && control_pending && !bridge_core
+                           && port_state == PORT_IDLE;
 
   // CDC: sram -> core : command acknowledge toggle, two-stage synchronizer, level held until the next request
   tsf_sram_sync acknowledge_sync (
@@ -267,10 +318,15 @@ module tsf_sram
       state             <= RUN_IDLE;
       run_mode          <= MODE_OFF;
       run_io            <= 1'b0;
+      run_loop          <= 1'b0;
+      loop_length       <= '0;
       priming           <= 1'b0;
       capacity          <= '0;
       words             <= '0;
       ticks             <= '0;
+      file_ticks        <= '0;
+      pass_started      <= 1'b0;
+      wrap_start        <= 1'b0;
       tick_active       <= 1'b0;
       flush             <= 1'b0;
       flush_word        <= 1'b0;
@@ -284,6 +340,7 @@ module tsf_sram
       status_underflows <= '0;
     end else begin
       flush_word <= 1'b0;
+      wrap_start <= 1'b0;
       if (tick_start)
         tick_active <= 1'b0;
       else if (tick_cycle == 4'd14)
@@ -296,15 +353,23 @@ module tsf_sram
             run_mode          <= control_mode;
             run_io            <= control_mode == MODE_RECORD_IO
                                  || (control_mode == MODE_PLAYBACK && control_layout_io);
+            run_loop          <= control_mode == MODE_PLAYBACK && control_loop;
+            loop_length       <= control_length != '0 ? control_length : control_play_end;
             capacity          <= 20'(MEMORY_WORDS) - 20'(control_start);
             words             <= '0;
             ticks             <= '0;
+            file_ticks        <= '0;
+            pass_started      <= 1'b0;
             status_full       <= 1'b0;
             status_aborted    <= 1'b0;
             status_overflows  <= '0;
             status_underflows <= '0;
             command_op        <= control_mode == MODE_PLAYBACK ? COMMAND_PLAYBACK : COMMAND_RECORD;
             command_start     <= control_start;
+            command_request   <= !command_request;
+          end else if (port_command) begin
+            command_op        <= port_fetch ? COMMAND_FETCH : COMMAND_RECORD;
+            command_start     <= port_address;
             command_request   <= !command_request;
           end
         end
@@ -318,7 +383,7 @@ module tsf_sram
 
         RUN_ACTIVE: begin
           if (tick_start) begin
-            if (control_pending || length_done || !capacity_left) begin
+            if (run_end) begin
               status_full <= run_record && !capacity_left && !control_pending && !length_done;
               if (run_record) begin
                 state      <= RUN_DRAIN;
@@ -328,12 +393,21 @@ module tsf_sram
               end
             end else if (priming) begin
               priming <= 1'b0;
-            end else if (!space_left) begin
-              if (run_record) status_overflows  <= status_overflows  + {15'd0, ~&status_overflows};
-              else            status_underflows <= status_underflows + {15'd0, ~&status_underflows};
             end else begin
-              tick_active <= 1'b1;
-              ticks       <= ticks + 20'd1;
+              if (loop_wrap) begin
+                words        <= '0;
+                file_ticks   <= '0;
+                pass_started <= 1'b0;
+                wrap_start   <= 1'b1;
+              end
+              if (!space_left) begin
+                if (run_record) status_overflows  <= status_overflows  + {15'd0, ~&status_overflows};
+                else            status_underflows <= status_underflows + {15'd0, ~&status_underflows};
+              end else begin
+                tick_active <= 1'b1;
+                ticks       <= ticks + 20'd1;
+                file_ticks  <= loop_wrap ? 20'd1 : file_ticks + 20'd1;
+              end
             end
           end
         end
@@ -359,8 +433,10 @@ module tsf_sram
         default: state <= RUN_IDLE;
       endcase
 
-      if (record_write || playback_pop)
+      if (record_write || play_read)
         words <= words + 20'd1;
+      if (play_read)
+        pass_started <= 1'b1;
 
       // A reset of the other side ends the run. The request toggle restarts
       // from zero with the acknowledge, so no old command is replayed.
@@ -385,7 +461,7 @@ module tsf_sram
 
   logic [VECTOR_WORDS*WORD-1:0] record_vector;
   logic [3:0]                   record_slice, play_slice;
-  logic                         record_step, play_read, play_step, play_had_read;
+  logic                         record_step, play_step, play_had_read;
   logic                         record_last, play_last;
   word_t                        slice_word, rotate_in, rotated, merged;
   logic [3:0]                   step_bytes;
@@ -402,7 +478,7 @@ module tsf_sram
   assign play_read    = tick_active && !run_record && tick_cycle >= 4'd1 && record_slice < slices
                         && (!record_last || residual < last_bytes);
   assign play_step    = tick_active && !run_record && tick_cycle >= 4'd2 && play_slice < slices;
-  assign playback_pop = play_read;
+  assign playback_pop = play_read || port_pop;
 
   // The record vector holds still from cycle 0 to the tick edge, so slice j
   // is taken one cycle early, in cycle j, to keep the cycle decode off the
@@ -441,6 +517,8 @@ module tsf_sram
       record_write      <= 1'b1;
       record_write_data <= merge_low(held, '0, residual);
       residual          <= '0;
+    end else if (wrap_start) begin
+      residual <= '0;
     end else if (play_step) begin
       if (!play_last) begin
         held <= rotated;
@@ -498,14 +576,145 @@ module tsf_sram
   end
 
   // ===========================================================================
+  // Core side: host data port
+  // ===========================================================================
+  logic        port_access, port_write, port_data_word, port_busy, acknowledged;
+  logic [31:0] port_value;
+  logic [1:0]  port_part;
+  logic [71:32] port_read_word;
+
+  always_ff @(posedge clk) begin
+    port_access    <= !reset && (config_write || config_read)
+                      && config_address[CONFIG_ADDRESS_BITS-1 -: 4] == CONFIG_SPACE_SRAM
+                      && (config_address[15:0] == 16'h0010 || config_address[15:0] == 16'h0011);
+    port_write     <= config_write;
+    port_data_word <= config_address[0];
+    port_value     <= config_data;
+  end
+
+  assign port_busy    = state != RUN_IDLE || (control_pending && control_mode != MODE_OFF) || bridge_core;
+  assign acknowledged = command_acknowledge_synced == command_request;
+  assign port_command = port_state == PORT_SEND;
+  assign port_pop     = port_state == PORT_WAIT && port_fetch && acknowledged && !bridge_core
+                        && playback_available != '0;
+
+  // Part 2 of a write and part 0 of a read wait for the SRAM side. The
+  // answer of every other access leaves one cycle after it arrived.
+  always_ff @(posedge clk) begin
+    port_done <= 1'b0;
+    port_push <= 1'b0;
+    if (reset) begin
+      port_state     <= PORT_IDLE;
+      port_fetch     <= 1'b0;
+      port_refused   <= 1'b0;
+      port_read_data <= '0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (port_access) begin
+            port_done      <= 1'b1;
+            port_refused   <= port_busy;
+            port_read_data <= '0;
+            if (!port_busy && !port_data_word) begin
+              if (port_write) begin
+                port_address <= port_value[18:0];
+                port_part    <= 2'd0;
+              end else begin
+                port_read_data <= {13'd0, port_address};
+              end
+            end else if (!port_busy) begin
+              case (port_part)
+                2'd0: begin
+                  if (port_write) begin
+                    port_write_word[31:0] <= port_value;
+                    port_part             <= 2'd1;
+                  end else begin
+                    port_done  <= 1'b0;
+                    port_fetch <= 1'b1;
+                    port_state <= PORT_SEND;
+                  end
+                end
+                2'd1: begin
+                  if (port_write) port_write_word[63:32] <= port_value;
+                  else            port_read_data         <= port_read_word[63:32];
+                  port_part <= 2'd2;
+                end
+                default: begin
+                  if (port_write) begin
+                    port_write_word[71:64] <= port_value[7:0];
+                    port_push              <= 1'b1;
+                    port_done              <= 1'b0;
+                    port_fetch             <= 1'b0;
+                    port_state             <= PORT_SEND;
+                  end else begin
+                    port_read_data <= {24'd0, port_read_word[71:64]};
+                    port_part      <= 2'd0;
+                    port_address   <= port_address + 19'd1;
+                  end
+                end
+              endcase
+            end
+          end
+        end
+
+        PORT_SEND: begin
+          port_state <= PORT_WAIT;
+          if (bridge_core) begin
+            port_state   <= PORT_IDLE;
+            port_done    <= 1'b1;
+            port_refused <= 1'b1;
+          end
+        end
+
+        // the store has gone to the controller once the record FIFO is empty
+        PORT_WAIT: begin
+          if (bridge_core) begin
+            port_state   <= PORT_IDLE;
+            port_done    <= 1'b1;
+            port_refused <= 1'b1;
+          end else if (port_pop) begin
+            port_state <= PORT_TAKE;
+          end else if (acknowledged && !port_fetch && record_free == 10'd512) begin
+            port_state   <= PORT_IDLE;
+            port_done    <= 1'b1;
+            port_refused <= 1'b0;
+            port_part    <= 2'd0;
+            port_address <= port_address + 19'd1;
+          end
+        end
+
+        default: begin
+          port_state     <= PORT_IDLE;
+          port_done      <= 1'b1;
+          port_refused   <= 1'b0;
+          port_read_word <= playback_read_data[71:32];
+          port_read_data <= playback_read_data[31:0];
+          port_part      <= 2'd1;
+        end
+      endcase
+    end
+
+    if (board_reset) begin
+      port_address <= '0;
+      port_part    <= '0;
+    end
+  end
+
+  // ===========================================================================
   // SRAM side: command
   // ===========================================================================
-  logic        command_request_synced;
+  logic        command_request_synced, command_new;
   logic [1:0]  sram_op;
   logic [19:0] sram_pointer;
   logic        space_ok;
   logic        issue_write, issue_read, read_ready, read_valid;
   logic [71:0] read_data;
+  logic        sram_io, sram_loop;
+  logic [18:0] sram_start;
+  logic [19:0] sram_length;
+  logic        first_read, last_read, wrap_next, length_reached;
+  logic [3:0]  reads_left, sram_residual, record_reads;
+  logic [19:0] record_count, next_start, end_pointer;
 
   // CDC: core -> sram : command request toggle, two-stage synchronizer, level held until acknowledged
   tsf_sram_sync request_sync (
@@ -514,6 +723,8 @@ module tsf_sram
     .out   (command_request_synced)
   );
 
+  assign command_new = command_request_synced != command_acknowledge;
+
   // CDC: core -> sram : command_op and command_start, held from before the request toggle until the acknowledge, max delay 7.8 ns
   always_ff @(posedge sram_clock) begin
     if (bridge_sram) begin
@@ -521,14 +732,72 @@ module tsf_sram
       sram_op             <= '0;
       sram_pointer        <= '0;
     end else begin
-      if (command_request_synced != command_acknowledge) begin
+      if (command_new) begin
         command_acknowledge <= command_request_synced;
         sram_op             <= command_op;
         sram_pointer        <= {1'b0, command_start};
-      end else if (issue_write || issue_read) begin
-        sram_pointer <= sram_pointer + 20'd1;
+      end else begin
+        if (issue_write || issue_read)
+          sram_pointer <= last_read && wrap_next ? {1'b0, sram_start} : sram_pointer + 20'd1;
+        if (issue_read && sram_op == COMMAND_FETCH)
+          sram_op <= COMMAND_IDLE;
       end
     end
+  end
+
+  // CDC: core -> sram : run_io, run_loop, loop_length and command_start, held for the whole run, max delay 7.8 ns
+  always_ff @(posedge sram_clock) begin
+    if (command_new) begin
+      sram_io     <= run_io;
+      sram_loop   <= run_loop;
+      sram_length <= loop_length;
+      sram_start  <= command_start;
+    end
+  end
+
+  // ===========================================================================
+  // SRAM side: loop playback
+  // ===========================================================================
+
+  // The reads are counted record by record with the residual arithmetic of
+  // the core side, so the last read of the file is known ahead and the next
+  // read goes to the start address without a gap. The wrap flag takes three
+  // cycles to settle after the first read of a record, and every record is
+  // at least eight reads long.
+  assign record_reads = sram_io ? PLAY_READS_IO[sram_residual] : PLAY_READS_IN[sram_residual];
+
+  always_ff @(posedge sram_clock) begin
+    if (bridge_sram || command_new) begin
+      first_read    <= 1'b1;
+      last_read     <= 1'b0;
+      sram_residual <= '0;
+      record_count  <= '0;
+    end else if (issue_read) begin
+      if (first_read) begin
+        first_read    <= 1'b0;
+        reads_left    <= record_reads - 4'd1;
+        sram_residual <= sram_io ? PLAY_NEXT_IO[sram_residual] : PLAY_NEXT_IN[sram_residual];
+        record_count  <= record_count + 20'd1;
+        next_start    <= sram_pointer + 20'(record_reads);
+      end else if (last_read) begin
+        first_read <= 1'b1;
+        last_read  <= 1'b0;
+        if (wrap_next) begin
+          sram_residual <= '0;
+          record_count  <= '0;
+        end
+      end else begin
+        reads_left <= reads_left - 4'd1;
+        last_read  <= reads_left == 4'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge sram_clock) begin
+    end_pointer    <= next_start + 20'(record_reads);
+    length_reached <= sram_length != '0 && record_count == sram_length;
+    wrap_next      <= sram_op == COMMAND_PLAYBACK && sram_loop
+                      && (length_reached || end_pointer > 20'(MEMORY_WORDS));
   end
 
   // ===========================================================================
@@ -537,8 +806,8 @@ module tsf_sram
   assign issue_write = sram_op == COMMAND_RECORD && (record_two || (record_one && !record_popped))
                        && !sram_pointer[19]
                        && !bridge_sram;
-  assign issue_read  = sram_op == COMMAND_PLAYBACK && space_ok && read_ready && !sram_pointer[19]
-                       && !bridge_sram;
+  assign issue_read  = (sram_op == COMMAND_FETCH || (sram_op == COMMAND_PLAYBACK && space_ok))
+                       && read_ready && !sram_pointer[19] && !bridge_sram;
   assign record_pop  = issue_write;
 
   always_ff @(posedge sram_clock) record_popped <= record_pop;
@@ -579,6 +848,6 @@ module tsf_sram
   assign playback_push_data = read_data;
 
   logic unused;
-  assign unused = ^local_tick ^ ^config_data[31:20];
+  assign unused = ^local_tick;
 
 endmodule

@@ -28,10 +28,11 @@ module tsf_sram_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own parity of the bits above it, which maps to two LUT
+  // levels. The running form became a chain of nine LUTs.
   function automatic logic [9:0] from_gray(input logic [9:0] gray);
     logic [9:0] value;
-    value[9] = gray[9];
-    for (int i = 8; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < 10; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -103,6 +104,10 @@ module tsf_sram_fifo #(
   // Each EBR runs as a 512 by 36 pseudo dual port: port A writes through
   // DIA (low half) and DIB (high half), port B reads onto DOA and DOB.
   // ADA3..ADA0 are the byte enables in this mode.
+  // The output register is enabled on both ports, because nextpnr times DOA
+  // with REGMODE_A even in this mode. REGMODE_A at NOREG would leave the low
+  // half unregistered in timing (4.1 ns clock to output), and likely in the
+  // device too.
   // CDC: core -> sram and sram -> core : FIFO storage in DP16KD, a word is read only after its write pointer has crossed, no timing path
   logic [8:0] write_address, read_address;
 
@@ -121,7 +126,7 @@ module tsf_sram_fifo #(
     DP16KD #(
       .DATA_WIDTH_A (36),
       .DATA_WIDTH_B (36),
-      .REGMODE_A    ("NOREG"),
+      .REGMODE_A    (READ_REGISTER ? "OUTREG" : "NOREG"),
       .REGMODE_B    (READ_REGISTER ? "OUTREG" : "NOREG"),
       .RESETMODE    ("SYNC"),
       .CSDECODE_A   ("0b000"),
@@ -130,7 +135,7 @@ module tsf_sram_fifo #(
       .WRITEMODE_B  ("NORMAL"),
       .GSR          ("DISABLED")
     ) ram (
-      .CLKA  (write_clock), .CEA (write_enable && !write_reset), .OCEA (1'b0), .WEA (1'b1),
+      .CLKA  (write_clock), .CEA (write_enable && !write_reset), .OCEA (1'b1), .WEA (1'b1),
       .RSTA  (1'b0), .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
       .ADA13 (address_a[13]), .ADA12 (address_a[12]), .ADA11 (address_a[11]), .ADA10 (address_a[10]),
       .ADA9  (address_a[9]),  .ADA8  (address_a[8]),  .ADA7  (address_a[7]),  .ADA6  (address_a[6]),

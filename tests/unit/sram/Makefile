@@ -12,11 +12,13 @@ JOBS      ?= 2
 PKG_SOURCE := $(ROOT)/rtl/pkg/tsf_pkg.sv
 PKG        := $(BUILD)/pkg/tsf_pkg.sv
 
-# tsf_io and the ECP5 models give the real pin timing. The shared DP16KD
-# model has no 36-bit mode, so the FIFOs run on dp16kd_pdp36.sv.
+# tsf_io and the ECP5 models give the real pin timing. The FIFOs run on
+# dp16kd_pdp36.sv, which registers each output half by the register mode of
+# its own port, as nextpnr times it. The shared DP16KD model applies
+# REGMODE_B to both halves.
 MODELS  := $(filter-out %/dp16kd.sv %_tb.sv,$(wildcard $(ROOT)/sim/ecp5/*.sv))
 RTL     := $(wildcard $(ROOT)/rtl/sram/*.sv)
-SOURCES := $(PKG) $(RTL) $(ROOT)/sim/sram/zbt_sram.sv $(CURDIR)/dp16kd_pdp36.sv \
+SOURCES := $(PKG) $(RTL) $(ROOT)/rtl/core/tsf_config.sv $(ROOT)/sim/sram/zbt_sram.sv $(CURDIR)/dp16kd_pdp36.sv \
            $(ROOT)/rtl/top/tsf_io.sv $(MODELS) $(CURDIR)/tb_sram.sv
 
 VFLAGS := --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
@@ -31,7 +33,7 @@ PARAMS_OF = case $(1) in stereo) echo "$(stereo_PARAMS)";; axial) echo "$(axial_
             extra2) echo "$(extra2_PARAMS)";; esac
 
 BUILDS := stereo axial extra2
-SHORT  := basic reset_core reset_sram mode_change
+SHORT  := basic reset_core reset_sram mode_change port busy loop
 FILLS  := stereo:fill_io stereo:fill_in extra2:fill_io extra2:fill_in
 RUNS   := $(foreach b,$(BUILDS),$(addprefix $(b):,$(SHORT))) $(FILLS)
 
@@ -75,7 +77,12 @@ lint: $(PKG)
 #   bus:     write data and drive one cycle early (pin timing checks)
 #   slice:   record slices taken one cycle late (memory compare)
 #   residue: packing keeps the merged word after an emit (packed builds)
-PLANTS := bus:stereo:basic slice:stereo:basic residue:extra2:basic
+#   regmode: record FIFO low half without its output register
+#   restart: SRAM side never returns to the start address in a loop
+#   wrap:    core side keeps the residual across the loop wrap
+#   busy:    data port accesses taken during a run
+PLANTS := bus:stereo:basic slice:stereo:basic residue:extra2:basic regmode:stereo:basic \
+          restart:stereo:loop wrap:extra2:loop busy:stereo:busy
 
 planted: $(PKG)
 	@status=0; for plant in $(PLANTS); do \
@@ -85,10 +92,14 @@ planted: $(PKG)
 	    bus)     sed -i 's/float_replica <= {8{!write_stage\[1\]}};/float_replica <= {8{!write_stage[0]}};/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    slice)   sed -i "s/assign record_slice = tick_cycle - 4'd1;/assign record_slice = tick_cycle - 4'd0;/" $$dir/rtl/tsf_sram.sv ;; \
 	    residue) sed -i 's/        held              <= rotated;/        held              <= merged;/' $$dir/rtl/tsf_sram.sv ;; \
+	    regmode) sed -i 's/REGMODE_A    (READ_REGISTER ? "OUTREG" : "NOREG")/REGMODE_A    ("NOREG")/' $$dir/rtl/tsf_sram_fifo.sv ;; \
+	    restart) sed -i 's/sram_pointer <= last_read \&\& wrap_next ?/sram_pointer <= 1'"'"'b0 \&\& wrap_next ?/' $$dir/rtl/tsf_sram.sv ;; \
+	    wrap)    sed -i 's/end else if (wrap_start) begin/end else if (1'"'"'b0) begin/' $$dir/rtl/tsf_sram.sv ;; \
+	    busy)    sed -i 's/assign port_busy    = state != RUN_IDLE/assign port_busy    = 1'"'"'b0/' $$dir/rtl/tsf_sram.sv ;; \
 	  esac; \
 	  if diff -rq $$dir/rtl $(ROOT)/rtl/sram > /dev/null; then echo "planted $$name: sed found nothing"; status=1; continue; fi; \
 	  $(VERILATOR) $(VFLAGS) $$($(call PARAMS_OF,$$b)) -Mdir $$dir/obj \
-	    $(PKG) $$dir/rtl/*.sv $(ROOT)/sim/sram/zbt_sram.sv $(CURDIR)/dp16kd_pdp36.sv \
+	    $(PKG) $$dir/rtl/*.sv $(ROOT)/rtl/core/tsf_config.sv $(ROOT)/sim/sram/zbt_sram.sv $(CURDIR)/dp16kd_pdp36.sv \
 	    $(ROOT)/rtl/top/tsf_io.sv $(MODELS) $(CURDIR)/tb_sram.sv > $$dir/build.log 2>&1 || { echo "planted $$name: build failed"; status=1; continue; }; \
 	  if $$dir/obj/Vtb_sram +test=$$t > $$dir/run.log 2>&1 && grep -q "^PASS" $$dir/run.log; then \
 	    echo "planted $$name: NOT caught by $$b $$t"; status=1; \

@@ -3,7 +3,10 @@
 // =============================================================================
 
 // Port A writes {DIB, DIA} with byte enables on ADA3..ADA0, port B reads
-// onto {DOB, DOA}. Any other configuration stops the simulation.
+// onto {DOB, DOA}. Any other configuration stops the simulation. The low
+// half on DOA takes the register mode and output enable of port A, and the
+// high half on DOB those of port B, both clocked by CLKB, which is how
+// nextpnr times the primitive in this mode.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 module DP16KD #(
@@ -60,7 +63,8 @@ module DP16KD #(
 
   always @(posedge CLKB) begin
     if (CEB) latch_b <= memory[address_b];
-    if (OCEB) register_b <= latch_b;
+    if (OCEA) register_b[17:0] <= latch_b[17:0];
+    if (OCEB) register_b[35:18] <= latch_b[35:18];
     if (RSTB) begin
       latch_b    <= '0;
       register_b <= '0;
@@ -68,7 +72,8 @@ module DP16KD #(
   end
 
   logic [35:0] data_out;
-  assign data_out = REGMODE_B == "OUTREG" ? register_b : latch_b;
+  assign data_out[17:0]  = REGMODE_A == "OUTREG" ? register_b[17:0] : latch_b[17:0];
+  assign data_out[35:18] = REGMODE_B == "OUTREG" ? register_b[35:18] : latch_b[35:18];
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
           DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,

@@ -97,9 +97,11 @@ module tb_sram
   // ===========================================================================
   // Unit, I/O ring and SRAM parts
   // ===========================================================================
-  logic                          config_write = 0;
+  logic                          config_write = 0, config_read = 0;
   logic [CONFIG_ADDRESS_BITS-1:0] config_address = 0;
   logic [31:0]                   config_data = 0;
+  logic                          port_done, port_refused;
+  logic [31:0]                   port_read_data;
   logic                          playback_on, playback_valid;
   logic [WIRES-1:0]              playback_hits;
   logic [1:0]                    status_mode;
@@ -115,6 +117,49 @@ module tb_sram
   logic [71:0] sram_write_data, sram_read_data;
 
   tsf_sram #(.AXIAL(AXIAL), .EXTRA_GROUPS(EXTRA_GROUPS)) dut (.*);
+
+  // The responder gives the answer the host bridge sees.
+  logic        config_done;
+  logic [1:0]  config_status;
+  logic [31:0] config_read_data;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tsf_config #(.AXIAL(AXIAL), .EXTRA_GROUPS(EXTRA_GROUPS)) responder (
+    .clk                (clk),
+    .reset              (reset),
+    .board_reset        (board_reset),
+    .tick_start         (tick_start),
+    .tick_flag          (1'b0),
+    .config_write       (config_write),
+    .config_read        (config_read),
+    .config_address     (config_address),
+    .config_data        (config_data),
+    .config_done        (config_done),
+    .config_status      (config_status),
+    .config_read_data   (config_read_data),
+    .table_access_force (1'b0),
+    .table_access       (),
+    .wire_mask          ('0),
+    .lane_valid         ('0),
+    .link_lost          ('0),
+    .crc_error_count    ('0),
+    .lock_loss_count    ('0),
+    .link_loss_count    ('0),
+    .daq_mode           ('0),
+    .daq_latency        ('0),
+    .daq_counters       ('0),
+    .sram_mode          (status_mode),
+    .sram_full          (status_full),
+    .sram_aborted       (status_aborted),
+    .sram_words         (status_words),
+    .sram_ticks         (status_ticks),
+    .sram_overflows     (status_overflows),
+    .sram_underflows    (status_underflows),
+    .sram_port_done     (port_done),
+    .sram_port_refused  (port_refused),
+    .sram_port_data     (port_read_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic [1:0]  pin_clk;
   logic [18:0] pin_addr;
@@ -241,6 +286,7 @@ module tb_sram
   // ===========================================================================
   int          recorded_ticks [$];
   logic [WIRES-1:0] played [$];
+  bit          valid_log [$];
   int          watch_counters = 1;
 
   always @(posedge clk) begin
@@ -248,6 +294,8 @@ module tb_sram
       recorded_ticks.push_back(tick_number);
     if (tick_cycle == 4'd1 && playback_valid)
       played.push_back(playback_hits);
+    if (tick_cycle == 4'd1 && (playback_on || playback_valid))
+      valid_log.push_back(playback_valid);
     if (watch_counters != 0 && (status_overflows != 0 || status_underflows != 0)) begin
       $display("ERROR %0t: overflow %0d, underflow %0d", $time, status_overflows, status_underflows);
       errors++;
@@ -285,6 +333,79 @@ module tb_sram
         return;
       end
     end
+  endtask
+
+  // data port words and answers
+  localparam logic [15:0] SRAM_ADDRESS  = 16'h0010;
+  localparam logic [15:0] SRAM_DATA     = 16'h0011;
+  localparam logic [15:0] SRAM_PLAY_END = 16'h0012;
+  localparam logic [1:0]  ANSWER_OK     = 2'd0;
+  localparam logic [1:0]  ANSWER_BUSY   = 2'd3;
+
+  int longest_answer = 0;
+
+  // one access as the host bridge makes it: strobe, then hold until done
+  task automatic access(input bit write, input logic [15:0] offset, input logic [31:0] data,
+                        output logic [1:0] status, output logic [31:0] value);
+    int cycles = 0;
+    @(negedge clk);
+    config_write   <= write;
+    config_read    <= !write;
+    config_address <= {CONFIG_SPACE_SRAM, offset};
+    config_data    <= data;
+    @(negedge clk);
+    config_write <= 1'b0;
+    config_read  <= 1'b0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!config_done && cycles < 500);
+    if (!config_done) begin
+      $display("ERROR %0t: no answer to %s of word %h", $time, write ? "write" : "read", offset);
+      errors++;
+    end
+    status = config_status;
+    value  = config_read_data;
+    if (cycles > longest_answer) longest_answer = cycles;
+  endtask
+
+  // an access that must be answered OK
+  task automatic access_ok(input bit write, input logic [15:0] offset, input logic [31:0] data,
+                           output logic [31:0] value);
+    logic [1:0] status;
+    access(write, offset, data, status, value);
+    if (status != ANSWER_OK) begin
+      $display("ERROR %0t: %s of word %h answered %0d", $time, write ? "write" : "read", offset, status);
+      errors++;
+    end
+  endtask
+
+  task automatic port_write(input logic [71:0] word);
+    logic [31:0] value;
+    access_ok(1, SRAM_DATA, word[31:0], value);
+    access_ok(1, SRAM_DATA, word[63:32], value);
+    access_ok(1, SRAM_DATA, {24'd0, word[71:64]}, value);
+  endtask
+
+  task automatic port_read(output logic [71:0] word);
+    logic [31:0] value;
+    access_ok(0, SRAM_DATA, 0, value);
+    word[31:0] = value;
+    access_ok(0, SRAM_DATA, 0, value);
+    word[63:32] = value;
+    access_ok(0, SRAM_DATA, 0, value);
+    if (value[31:8] != '0) begin
+      $display("ERROR: part 2 reads %h, bits 31:8 must be zero", value);
+      errors++;
+    end
+    word[71:64] = value[7:0];
+  endtask
+
+  // the expected stream written through the data port
+  task automatic port_load(input int start);
+    logic [31:0] value;
+    access_ok(1, SRAM_ADDRESS, 32'(start), value);
+    foreach (expected[w]) port_write(expected[w]);
   endtask
 
   task automatic reset_all();
@@ -496,6 +617,201 @@ module tb_sram
     $display("mode change: %0d ticks recorded, %0d played", ticks.size(), played.size());
   endtask
 
+
+  // random words written through the data port across the top of the
+  // memory, compared in the memory and read back through the port
+  task automatic port_test();
+    localparam int COUNT = 300;
+    logic [71:0] words [COUNT];
+    logic [71:0] word;
+    logic [31:0] value;
+    int          start, mismatches;
+    start = MEMORY_WORDS - 100;
+    foreach (words[i]) words[i] = {$urandom, $urandom, $urandom};
+
+    access_ok(1, SRAM_ADDRESS, 32'(start), value);
+    foreach (words[i]) begin
+      port_write(words[i]);
+      repeat ($urandom_range(0, 3)) @(posedge clk);
+    end
+    access_ok(0, SRAM_ADDRESS, 0, value);
+    if (value != 32'((start + COUNT) % MEMORY_WORDS)) begin
+      $display("ERROR: SRAM_ADDRESS reads %h after the writes, expected %h", value, (start + COUNT) % MEMORY_WORDS);
+      errors++;
+    end
+
+    mismatches = 0;
+    foreach (words[i])
+      if (memory_word((start + i) % MEMORY_WORDS) !== words[i]) begin
+        if (mismatches < 5) $display("ERROR: memory word %h reads %h, written %h", (start + i) % MEMORY_WORDS,
+                                     memory_word((start + i) % MEMORY_WORDS), words[i]);
+        mismatches++;
+      end
+
+    access_ok(1, SRAM_ADDRESS, 32'(start), value);
+    foreach (words[i]) begin
+      port_read(word);
+      if (word !== words[i]) begin
+        if (mismatches < 5) $display("ERROR: port word %0d reads %h, written %h", i, word, words[i]);
+        mismatches++;
+      end
+    end
+    errors += mismatches;
+
+    // an address write restarts the part counter
+    access_ok(1, SRAM_ADDRESS, 32'd1000, value);
+    access_ok(1, SRAM_DATA, 32'h1111_1111, value);
+    access_ok(1, SRAM_ADDRESS, 32'd1000, value);
+    port_write(72'hA5_2222_2222_3333_3333);
+    access_ok(0, SRAM_ADDRESS, 0, value);
+    if (memory_word(1000) !== 72'hA5_2222_2222_3333_3333 || value != 32'd1001) begin
+      $display("ERROR: word 1000 reads %h and the address %0d after an address write", memory_word(1000), value);
+      errors++;
+    end
+    $display("port: %0d words written and read back, %0d mismatches, longest answer %0d cycles",
+             COUNT, mismatches, longest_answer);
+  endtask
+
+  // every kind of port access during a record and a playback
+  task automatic refuse_all(input string phase);
+    logic [1:0]  status;
+    logic [31:0] value;
+    for (int kind = 0; kind < 4; kind++) begin
+      access(kind[0], kind[1] ? SRAM_DATA : SRAM_ADDRESS, 32'h0BAD_0BAD, status, value);
+      if (status != ANSWER_BUSY) begin
+        $display("ERROR: %s, %s of word %0h answered %0d, expected RESOURCE_BUSY", phase,
+                 kind[0] ? "write" : "read", kind[1] ? SRAM_DATA : SRAM_ADDRESS, status);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic busy_test();
+    logic [1:0]  status;
+    logic [31:0] value;
+    logic [71:0] word;
+    int          ticks [$];
+
+    // a known address and a half-written word before the run
+    access_ok(1, SRAM_ADDRESS, 32'd20000, value);
+    access_ok(1, SRAM_DATA, 32'hCAFE_0001, value);
+
+    recorded_ticks.delete();
+    start(2, 0, 100, 200);
+    refuse_all("record pending");
+    repeat (20 * 15) @(posedge clk);
+    refuse_all("record running");
+    wait_idle(220);
+    ticks = recorded_ticks;
+    expect_records(ticks, 1);
+    errors += memory_compare(100);
+
+    played.delete();
+    start(3, 1, 100, 200);
+    repeat (30 * 15) @(posedge clk);
+    refuse_all("playback running");
+    wait_idle(220);
+    errors += compare_played(ticks, 200, 1);
+
+    // the refused accesses left address and part counter alone
+    access_ok(0, SRAM_ADDRESS, 0, value);
+    if (value != 32'd20000) begin
+      $display("ERROR: SRAM_ADDRESS reads %0d after refused accesses", value);
+      errors++;
+    end
+    access_ok(1, SRAM_DATA, 32'hCAFE_0002, value);
+    access_ok(1, SRAM_DATA, 32'h0000_00AB, value);
+    if (memory_word(20000) !== 72'hAB_CAFE_0002_CAFE_0001) begin
+      $display("ERROR: word 20000 reads %h", memory_word(20000));
+      errors++;
+    end
+
+    // a SRAM reset in the middle of a fetch
+    access_ok(1, SRAM_ADDRESS, 32'd20000, value);
+    fork
+      access(0, SRAM_DATA, 0, status, value);
+      begin
+        repeat (3) @(posedge clk);
+        @(posedge sram_clock);
+        sram_reset <= 1;
+        repeat (4) @(posedge sram_clock);
+        sram_reset <= 0;
+      end
+    join
+    if (status != ANSWER_BUSY) begin
+      $display("ERROR: fetch cut by a SRAM reset answered %0d", status);
+      errors++;
+    end
+    repeat (20) @(posedge clk);
+    port_read(word);
+    if (word !== 72'hAB_CAFE_0002_CAFE_0001) begin
+      $display("ERROR: port reads %h after the SRAM reset", word);
+      errors++;
+    end
+    $display("busy: %0d ticks recorded and played with refused accesses", played.size());
+  endtask
+
+  // a short file loaded through the port and played in a loop for several
+  // passes; spare words behind the file must never play
+  task automatic loop_case(input int io, input int address, input int file_ticks, input int spare,
+                           input int length, input int play_end, input int passes);
+    int          ticks [$];
+    int          cycles, first, last, gaps;
+    logic [31:0] value;
+    for (int t = 0; t < file_ticks; t++) ticks.push_back(7 * t + 11);
+    expect_records(ticks, io);
+    repeat (spare) expected.push_back({$urandom, $urandom, $urandom});
+    port_load(address);
+    access_ok(1, SRAM_PLAY_END, 32'(play_end), value);
+
+    played.delete();
+    valid_log.delete();
+    start(3 | 8, io, address, length);
+    cycles = 0;
+    while (played.size() < passes * file_ticks + 2 && cycles < (passes * file_ticks + 30) * 15) begin
+      @(posedge clk);
+      cycles++;
+    end
+    write_register(16'h0000, 32'd0);
+    wait_idle(10);
+
+    for (int i = 0; i < file_ticks; i++) ticks.push_back(ticks[i]);
+    while (ticks.size() < played.size()) ticks.push_back(ticks[ticks.size() - file_ticks]);
+    errors += compare_played(ticks, passes * file_ticks + 2, 0);
+
+    first = -1;
+    last  = -1;
+    gaps  = 0;
+    foreach (valid_log[i])
+      if (valid_log[i]) begin
+        if (first < 0) first = i;
+        last = i;
+      end
+    for (int i = first; i <= last && first >= 0; i++)
+      if (!valid_log[i]) gaps++;
+    if (first < 0 || gaps != 0 || last - first + 1 != played.size()) begin
+      $display("ERROR: %0d ticks without a recorded tick inside the loop, %0d valid ticks from %0d to %0d, %0d played",
+               gaps, last - first + 1 - gaps, first, last, played.size());
+      errors++;
+    end
+    $display("loop: %0d-tick file at %0d (%0d words), length %0d, play end %0d: %0d ticks played, %0d passes",
+             file_ticks, address, expected.size(), length, play_end, played.size(), played.size() / file_ticks);
+  endtask
+
+  task automatic loop_test();
+    int bits_io, bits_in, words_io, words_in;
+    bits_io  = PACKED ? IO_BITS : 936;
+    bits_in  = PACKED ? INPUT_FIELD : 576;
+    words_io = (5 * bits_io + 71) / 72;
+    words_in = (5 * bits_in + 71) / 72;
+    loop_case(1, 3000, 7, 4, 7, 3, 4);
+    loop_case(0, 5000, 5, 4, 0, 5, 4);
+    loop_case(1, 9000, 1, 2, 1, 0, 6);
+    // no length: the loop ends at the last record that fits, 5 here
+    loop_case(1, MEMORY_WORDS - words_io - 3, 5, 3, 0, 0, 4);
+    loop_case(0, MEMORY_WORDS - words_in - 3, 5, 3, 0, 0, 4);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) name = "basic";
@@ -519,6 +835,9 @@ module tb_sram
         reset_in_playback(0);
       end
       "mode_change": mode_change();
+      "port": port_test();
+      "busy": busy_test();
+      "loop": loop_test();
       "fill_io": fill(1, PACKED ? (MEMORY_WORDS * 72) / IO_BITS : MEMORY_WORDS / 13);
       "fill_in": fill(0, PACKED ? (MEMORY_WORDS * 72) / INPUT_FIELD : MEMORY_WORDS / 8);
       default: begin
