@@ -244,46 +244,129 @@ core reset never touches it.
 4.2 Effect
 ----------
 
-The table gives, for each domain, when its reset is released, what it clears
-and what the neighbouring domains see.
+A reset of one domain clears only the logic of that domain. Every port
+between two domains is built so that the side that stays out of reset sees it
+idle, or sees the last complete transfer, and never waits for an edge that the
+reset has removed (the toggles, the commit pointer of the receive ring and the
+edge counters have no reset for this reason). The table below gives, for each
+domain and each of its ports, what a reset of that domain alone clears and
+what the other side of the port sees. Release times are those of Section 4.1.
 
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| Domain  | Released                  | Clears                        | Neighbours see                    |
-+=========+===========================+===============================+===================================+
-| board   | 4 host cycles after the   | monitor select, windows,      | every domain in reset, PLLs in    |
-|         | pin                       | settings and reference        | reset, PLL UL on the reference    |
-|         |                           | judgement, PLL readiness,     |                                   |
-|         |                           | request stretchers            |                                   |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| host    | 4 host cycles after the   | MAC transmit, control engine, | PLL select and reference          |
-|         | request ends              | session table, shell          | registers unchanged, no           |
-|         |                           | registers, DAQ readout side   | configuration or settings write,  |
-|         |                           |                               | DAQ words not taken               |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| eth_rx  | 4 PHY clocks after the    | MAC receive, frame in flight  | host: no new frame                |
-|         | request ends              | dropped                       |                                   |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| tx      | PLL UL ready, 4 tx cycles | decoder, tick number back to  | core: no fresh tick record, so it |
-|         | after the request ends    | 0 and unconfirmed, tick       | counts its own ticks and flags    |
-|         |                           | record, output buffers,       | them; output lanes idle low;      |
-|         |                           | serializers                   | monitor unaffected                |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| core    | PLL UL ready, 4 core      | hit path core side, engines,  | tx: results captured while held   |
-|         | cycles after the request  | tables' request logic,        | go out empty and flagged; rx:     |
-|         | ends                      | reducers, flag delay line     | receivers keep writing, the core  |
-|         |                           | (all flagged), core tick      | side restarts and declares links  |
-|         |                           | count, DAQ queue and copy,    | lost until relock; host: every    |
-|         |                           | counters, SRAM run; the       | core access answered              |
-|         |                           | configuration is kept         | RESOURCE_BUSY; sram: run ends     |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| rx l    | link l live, 4 rx cycles  | receiver training, framing,   | core: write count stops, link l   |
-|         | after the request ends    | lock, write count             | lost after two ticks, masked and  |
-|         |                           |                               | flagged until a new lock report   |
-+---------+---------------------------+-------------------------------+-----------------------------------+
-| sram    | PLL LL ready, 4 sram      | SRAM controller and both      | core: run ends with               |
-|         | cycles after the request  | FIFOs, parts deselected       | ``status_aborted``, registers     |
-|         | ends                      |                               | kept                              |
-+---------+---------------------------+-------------------------------+-----------------------------------+
++---------+------------------+-------------------------------+-------------------------------------+
+| Domain  | Port             | Cleared                       | Other side sees                     |
++=========+==================+===============================+=====================================+
+| board   | every port       | every domain, the three PLLs, | tx, core and sram clocks stop until |
+|         |                  | PLL readiness, request        | PLL UL and LL lock again; PLL UL    |
+|         |                  | stretchers, monitor select,   | starts on the reference; the links  |
+|         |                  | windows, return delay and     | train again (about 2,000 ticks);    |
+|         |                  | reference judgement, core     | the control port is quiet for its   |
+|         |                  | configuration, event FIFO,    | full time; table contents in EBR    |
+|         |                  | reference and shell registers | are kept                            |
++---------+------------------+-------------------------------+-------------------------------------+
+| host    | RGMII transmit   | MAC transmit, a frame in      | a reply in flight is lost;          |
+|         |                  | flight is cut                 | ``phy_reset_n`` low while held      |
++         +------------------+-------------------------------+-------------------------------------+
+|         | receive ring     | control engine, session       | eth_rx keeps writing; frames        |
+|         | (eth_rx)         | table, cache valid bit,       | waiting in the ring when the reset  |
+|         |                  | session counter               | starts are discarded uncounted;     |
+|         |                  |                               | every datagram after the release    |
+|         |                  |                               | is dropped for the quiet time and   |
+|         |                  |                               | counted in ``RX_DROPPED``           |
++         +------------------+-------------------------------+-------------------------------------+
+|         | configuration    | host side of the bridge       | an access in flight completes in    |
+|         | bridge (core)    |                               | the core and its answer is dropped; |
+|         |                  |                               | the next access is answered         |
+|         |                  |                               | RESOURCE_BUSY until that            |
+|         |                  |                               | acknowledge has returned            |
++         +------------------+-------------------------------+-------------------------------------+
+|         | event readout    | datagram builder,             | the core keeps filling the event    |
+|         | (core)           | ``readout_enable``; the read  | FIFO; no word is taken until        |
+|         |                  | pointers are kept             | ``readout_enable`` is set again,    |
+|         |                  |                               | and reading resumes at an event     |
+|         |                  |                               | boundary                            |
++         +------------------+-------------------------------+-------------------------------------+
+|         | flash, MDIO      | flash reader, MDIO master     | ``qspi_cs_n`` high while held; the  |
+|         |                  |                               | MAC and IP addresses are read again |
+|         |                  |                               | from the first cycle after release  |
++         +------------------+-------------------------------+-------------------------------------+
+|         | reference        | nothing                       | select, return delay and the        |
+|         | monitor, tx      |                               | reference registers are kept, so    |
+|         |                  |                               | PLL UL stays on its input           |
++---------+------------------+-------------------------------+-------------------------------------+
+| eth_rx  | RGMII receive    | MAC receive, a frame in       | after the release the MAC waits for |
+|         |                  | flight is dropped             | an idle line before it hunts a      |
+|         |                  |                               | frame                               |
++         +------------------+-------------------------------+-------------------------------------+
+|         | receive ring     | write position                | host sees no new and no partial     |
+|         | (host)           |                               | frame, because the commit pointer   |
+|         |                  |                               | is kept; the session is kept        |
++---------+------------------+-------------------------------+-------------------------------------+
+| tx      | reference pin    | decoder, local tick, event    | tick number counts from 0 and is    |
+|         |                  | count, confirmation           | unconfirmed until the next good     |
+|         |                  |                               | broadcast word                      |
++         +------------------+-------------------------------+-------------------------------------+
+|         | tick crossing    | marker, tick record and its   | no fresh record, so the core counts |
+|         | (core)           | serial bit                    | its own ticks and flags them; it    |
+|         |                  |                               | takes the numbers of the records    |
+|         |                  |                               | again from the first fresh one      |
++         +------------------+-------------------------------+-------------------------------------+
+|         | result crossing  | output buffers and tags       | core results keep being written; a  |
+|         | (core)           |                               | slot not written since the reset    |
+|         |                  |                               | leaves zero and flagged             |
++         +------------------+-------------------------------+-------------------------------------+
+|         | linker and       | serializers                   | lanes idle low while held           |
+|         | momentum pins    |                               |                                     |
++         +------------------+-------------------------------+-------------------------------------+
+|         | monitor (host)   | ``substitute_seen``; the      | monitor unaffected                  |
+|         |                  | reference edge count runs on  |                                     |
++---------+------------------+-------------------------------+-------------------------------------+
+| core    | tick crossing    | core tick count, local tick,  | the count waits up to two ticks for |
+|         | (tx)             | accept fields                 | a marker; the local tick is taken   |
+|         |                  |                               | from the first fresh record         |
++         +------------------+-------------------------------+-------------------------------------+
+|         | result crossing  | engines, reducers, flag delay | results captured while held go out  |
+|         | (tx)             | line (set)                    | zero and flagged; the 27 ticks      |
+|         |                  |                               | whose pipeline was cleared are      |
+|         |                  |                               | flagged                             |
++         +------------------+-------------------------------+-------------------------------------+
+|         | link buffers     | core side of the hit path     | receivers keep writing; every lane  |
+|         | (rx)             |                               | is masked and every link lost for   |
+|         |                  |                               | the first ticks after the release   |
++         +------------------+-------------------------------+-------------------------------------+
+|         | configuration    | counters of spaces 0x3 and    | every core access is answered       |
+|         | bridge (host)    | 0x4; masks, ``CORE_CONTROL``, | RESOURCE_BUSY and writes nothing;   |
+|         |                  | ``DAQ_MODE`` and SRAM         | ``LINK_LOSS_FLAGS`` takes no flags  |
+|         |                  | registers are kept            |                                     |
++         +------------------+-------------------------------+-------------------------------------+
+|         | event FIFO       | accept queue and copy; the    | the events of accepts still queued  |
+|         | (host)           | events in the FIFO are kept   | are lost, later events keep their   |
+|         |                  |                               | numbers                             |
++         +------------------+-------------------------------+-------------------------------------+
+|         | SRAM FIFOs and   | core side of the SRAM unit    | a running record or playback ends   |
+|         | command (sram)   |                               | with ``status_aborted``             |
++---------+------------------+-------------------------------+-------------------------------------+
+| rx l    | lanes of link l  | delay sweep, framing, lock,   | the link retrains (about 1,900      |
+|         |                  | ``LINK_CRC_ERRORS_l``,        | ticks)                              |
+|         |                  | ``LINK_LOCK_LOSSES_l``        |                                     |
++         +------------------+-------------------------------+-------------------------------------+
+|         | link buffer      | write count (Gray code        | the count stops, so the core        |
+|         | (core)           | restarts at 0)                | declares link l lost after two      |
+|         |                  |                               | ticks and masks and flags it until  |
+|         |                  |                               | the new lock report; the other      |
+|         |                  |                               | links are unaffected                |
++         +------------------+-------------------------------+-------------------------------------+
+|         | monitor (host)   | nothing, the edge counter     | link l stays live, so a substitute  |
+|         |                  | has no reset                  | on link l is kept                   |
++---------+------------------+-------------------------------+-------------------------------------+
+| sram    | SRAM FIFOs and   | SRAM controller, both FIFOs   | the run ends with                   |
+|         | command (core)   | and the command handshake     | ``status_aborted``; the registers   |
+|         |                  |                               | are kept and a new ``SRAM_CONTROL`` |
+|         |                  |                               | write starts a full run             |
++         +------------------+-------------------------------+-------------------------------------+
+|         | SRAM pins        | address and control registers | ``sram_ce_n`` and ``sram_oe_n``     |
+|         |                  |                               | high; ``sram_dq`` floats once the   |
+|         |                  |                               | last write has left                 |
++---------+------------------+-------------------------------+-------------------------------------+
 
 A core reset keeps the latency. The local tick is restored from the tick
 record at the first tick boundary after the reset, every stage restarts
@@ -291,6 +374,65 @@ empty, and the flag delay line starts fully set, so the 27 ticks whose
 pipeline was cleared leave flagged. A tx reset keeps the latency from the
 first good broadcast word after it, at most 64 ticks later, and every frame
 in between is flagged.
+
+In the current RTL, bit 8 of ``RESET`` reaches no domain, and the eth_rx
+domain is reset only together with the host domain (bit 7), so a host reset
+also drops a frame that is being received.
+
+4.3 Reset tests
+---------------
+
+Each domain is reset alone over ``RESET`` in mid-traffic by a board test of
+the top-level testbench, and the board reset by its pin. The reset is watched
+at its synchronizer, and each test puts an access on the domain's ports in
+the evaluation in which the reset ends, so it is taken in the first cycle
+after it. Every linker and momentum frame is compared with the model
+throughout, with the latency measured on every non-zero frame. The cases and
+their results in both images are listed below.
+
++--------------+-----------------------------------------------+---------------------------------+
+| Test         | Access after the release and checks           | Result                          |
++==============+===============================================+=================================+
+| reset_core   | mask write in the first core cycle, accepts   | pass                            |
+|              | in the two ticks after the reset rose, a core |                                 |
+|              | read queued behind the request (OK or         |                                 |
+|              | RESOURCE_BUSY), tracks on the masked wire     |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_tx     | accepts in the two ticks after the reset      | fails: frames 6 to 27 ticks     |
+|              | rose; frames free only while flagged, event   | after the release leave         |
+|              | numbers and accept ticks right or missing     | unflagged and differ from the   |
+|              |                                               | model, and the accepts are      |
+|              |                                               | numbered from 0 with local tick |
+|              |                                               | numbers                         |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_rx0 to | link frames arrive from the first rx cycle;   | pass (through the retrain with  |
+| reset_rx3    | link masked until it retrains, other links    | ``--long``, run in stereo only) |
+|              | valid and unflagged throughout                |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_sram   | record cut by the reset, a new record written | pass                            |
+|              | through the hook in the first core cycle,     |                                 |
+|              | every tick of it against the core's hits      |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_host   | 30 datagrams back to back behind the request, | pass                            |
+|              | accepts during the reset; every datagram      |                                 |
+|              | after the release dropped and counted,        |                                 |
+|              | ``flash_ok`` and a new session after the      |                                 |
+|              | quiet time, every event read out              |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_eth_rx | reset inside a long datagram, then a request  | fails: bit 8 of ``RESET``       |
+|              | whose preamble starts in the first eth_rx     | resets nothing                  |
+|              | cycle after a second reset                    |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+| reset_board  | datagram sent at the release (dropped in the  | pass                            |
+|              | quiet time), masks and monitor settings back  |                                 |
+|              | to reset values, frames against the model     |                                 |
+|              | after the links have trained                  |                                 |
++--------------+-----------------------------------------------+---------------------------------+
+
+The SRAM record started after the release reaches the SRAM at the next tick
+boundary, as every record does, so no SRAM cycle follows the release
+directly. The rx tests stop 300 ticks after the reset in CI, while the link
+is still training.
 
 5 Clock-Domain Crossings
 ========================
@@ -449,6 +591,31 @@ direction, a move of the local tick after the first lock, and a reload that
 arrives after local phase 16 while the decoder trails by 3 tx cycles or more
 (covered by the decoder unit test only).
 
+The top-level board tests ``outage_plus`` and ``outage_minus`` remove the
+reference in mid-traffic for 1,200 ticks (0.2 ms) in CI and for 6,000 ticks
+(1 ms) with ``--long``, with the oscillator period 100 ppm longer and shorter
+than that of the reference and links. PLL UL runs from link 0, link 0's clock
+stops for 40 ticks and link 1 takes over, the core is reset during the
+outage, and accepts fall before, during and after it. In both images every
+unflagged frame matched the model at 32 ticks, no lane of a running link was
+masked, the select reached link 0, link 1 and the reference again, and the
+events after the return carried their own numbers, with the seven accepts of
+the outage as gaps. The 1 ms form takes about 80 s per test, so CI runs the
+short one. It passed in stereo for both tests and was not run in axial. A
+1 s outage is not run at the top level.
+
+Three related tests fail. ``outage_events`` puts accepts into the first 64
+ticks after the line returns, and those decoded before the next good
+broadcast word carry numbers counted before the outage, so the host sees
+wrong numbers instead of gaps. ``outage_slip`` holds PLL UL unlocked and 2%
+slow for 50 ticks after it leaves the reference, so the local tick falls one
+behind, and finds it still one behind 64 ticks later, because the reload of
+Section 8 is not built. ``word_edges`` counts good broadcast words with the
+tx samples on the reference edges, where the PLL model puts them, and finds 1
+of 20 in 640 ticks, against 20 of 20 half a sample off the edges (the
+width bins are discussed below). Every other outage and reset test
+therefore runs with the PLL UL outputs moved by half a sample (2.083 ns).
+
 ``make -C tests/unit/shell lint`` runs Verilator with ``-Wall`` on the whole
 design for both images, with and without ``SIMULATION``, and ``synth`` runs
 ``synth_ecp5`` on both images with the shell kept as its own module. Both
@@ -462,7 +629,10 @@ repeated since.
 The sweep steps the phase but holds it during a run, and the edges carry no
 jitter. The width bins of the specification put the nominal widths 4, 6 and
 8 on the lower edge of their bins, so one sample of jitter that shortens a
-pulse turns a 1 into a 0, a T into a 1 and a W into a T. This is not tested.
+pulse turns a 1 into a 0, a T into a 1 and a W into a T. Jitter is not
+simulated, but with the samples on the edges the PLL model gives the same
+effect, and ``word_edges`` loses 19 of 20 words. The other top-level tests
+confirm the tick once and then need no further word, which hides it.
 Apart from the lock model of the outage test, the tests drive ideal clocks,
 so no PLL relock transient and no slip is simulated.
 

@@ -47,7 +47,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O3 --build-jobs $(JOBS) \
 
 RUN_FLAGS := --image $(IMAGE) --jobs $(JOBS) --tables $(TABLE_DIR)
 
-.PHONY: all build test long inject selftest stand-in coverage gate ports ports-inject clean
+.PHONY: all build test long inject selftest stand-in coverage gate ports ports-long ports-inject clean
 
 all: test
 
@@ -102,7 +102,9 @@ inject: build
 # Same bench top as the core tests, with the port test cases linked instead
 PORTS         := $(TB_BUILD)/ports/$(IMAGE)
 PORTS_BIN     := $(PORTS)/obj/Vtb_top
-PORT_INPUTS   := $(RTL) $(SIM_LIBS) $(BENCH) $(PORT_HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
+# tests_ports.cpp includes the outage and reset cases, which use its helpers
+PORT_PARTS    := $(addprefix $(ROOT)/tb/,tests_outage.cpp tests_resets.cpp)
+PORT_INPUTS   := $(RTL) $(SIM_LIBS) $(BENCH) $(PORT_HARNESS) $(PORT_PARTS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
                  $(wildcard $(ROOT)/rtl/gen/*) $(FILES)
 
 $(PORTS_BIN): $(PORT_INPUTS)
@@ -112,6 +114,9 @@ $(PORTS_BIN): $(PORT_INPUTS)
 
 ports: $(PORTS_BIN)
 	$(PORTS_BIN) $(RUN_FLAGS) --known-misses $(ROOT)/tb/known_misses.txt $(TESTS)
+
+ports-long: $(PORTS_BIN)
+	$(PORTS_BIN) $(RUN_FLAGS) --long --known-misses $(ROOT)/tb/known_misses.txt $(TESTS)
 
 # One bit flipped in an ID reply, a raw event word and an SRAM record word:
 # each of the three tests must fail.
@@ -195,8 +200,8 @@ $(NETLIST): $(GATE)/synth.json $(GATE_LIBS) $(ROOT)/tb/gate_params.py
 	TMPDIR=/tmp yosys -q -p 'read_json $<; delete t:$$scopeinfo; write_verilog -noattr $(GATE)/synth.v'
 	python3 $(ROOT)/tb/gate_params.py $(GATE)/synth.v $@ $(GATE_LIBS)
 
-# TB_GATE keeps the hierarchical hook, probes and quiet-time poke out of the
-# netlist build, and the peers stay on the pins.
+# TB_GATE keeps the hierarchical hook and probes out of the netlist build, and
+# the peers stay on the pins.
 $(GATE_BIN): $(NETLIST) $(GATE_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB)
 	mkdir -p $(GATE)/obj
 	verilator $(VERILATOR_FLAGS) -DTB_GATE --Mdir $(GATE)/obj \

@@ -49,7 +49,7 @@ std::string Bench::Result::summary() const {
     std::snprintf(text, sizeof text,
                   "linker ticks %llu (non-zero %llu, halves differ %llu, flagged %llu), "
                   "momentum ticks %llu, mismatches %llu, missing %llu, crc %llu, "
-                  "probe %llu, latency 32 in %llu of %llu%s",
+                  "probe %llu, latency 32 in %llu of %llu%s%s",
                   (unsigned long long)linker_ticks, (unsigned long long)nonzero_linker,
                   (unsigned long long)half_differ, (unsigned long long)flagged,
                   (unsigned long long)momentum_ticks, (unsigned long long)mismatches,
@@ -57,7 +57,8 @@ std::string Bench::Result::summary() const {
                   (unsigned long long)probe_errors,
                   (unsigned long long)(latency_seen - latency_wrong),
                   (unsigned long long)latency_seen,
-                  skipped ? (", skipped " + std::to_string(skipped)).c_str() : "");
+                  skipped ? (", skipped " + std::to_string(skipped)).c_str() : "",
+                  flagged_free ? (", flagged frames not compared " + std::to_string(flagged_free)).c_str() : "");
     return text;
 }
 
@@ -114,7 +115,8 @@ Bench::Bench(Device &device, const BenchSettings &settings)
             });
     }
 
-    oscillator_  = std::make_unique<SquareClock>(scheduler_, inputs_.osc_125, 8000.0 * (1 + 30e-6), 1500);
+    oscillator_  = std::make_unique<SquareClock>(scheduler_, inputs_.osc_125,
+                                                 8000.0 * (1 + settings.oscillator_ppm * 1e-6), 1500);
     rgmii_clock_ = std::make_unique<SquareClock>(scheduler_, inputs_.rgmii_rxc, 8000.0 * (1 - 20e-6), 3100);
 
     inputs_.board_reset_n = false;
@@ -205,6 +207,40 @@ void Bench::pulse_core_reset(int64_t tick, double fraction, int64_t length_cycle
     });
     at_tick(tick, fraction + double(length_cycles) * CORE_CYCLE_PS / TICK_PS,
             [this] { device_.force_core_reset(false); });
+}
+
+void Bench::core_reset_seen() {
+    int64_t tick   = current_tick();
+    reset_pending_ = true;
+    reset_tick_    = tick;
+    predict_without_reset(tick + 8);
+}
+
+// Every domain restarts and the links train again, so nothing is compared
+// until the settle time after the release has passed. The masks go with the
+// core configuration.
+void Bench::pulse_board_reset(int64_t tick, int64_t ticks) {
+    int64_t settled = tick + ticks + settings_.settle_ticks;
+    for (int lane = 0; lane < 12; lane++) lane_valid_[lane].set(tick - 5, settled, Expect::any);
+    for (int link = 0; link < 4; link++) link_lost_[link].set(tick - 5, settled, Expect::any);
+    unconfirmed_.set(tick - 5, settled, Expect::any);
+    table_access_.set(tick - 5, settled, Expect::any);
+    skip_compare(tick - 2, settled + tsf::linker_latency + 8);
+    free_probes(tick - 2, settled);
+    at_tick(tick, 0.37, [this, tick] {
+        inputs_.board_reset_n = false;
+        reset_pending_ = true;
+        reset_tick_    = tick;
+        model_->clear_wire_masks();
+        mask_words_.clear();
+    });
+    at_tick(tick + ticks, 0.37, [this] { inputs_.board_reset_n = true; });
+}
+
+bool Bench::probes_free(int64_t tick) const {
+    for (const auto &[first, last] : free_probes_)
+        if (tick >= first && tick <= last) return true;
+    return false;
 }
 
 // Frames already handed to the shell before the reset may still leave, so
@@ -300,6 +336,12 @@ void Bench::run_until(int64_t tick) {
         device_.eval(now);
         device_.get_outputs(outputs_);
         observe_outputs(now);
+        if (watch_core_reset_) {
+            bool held = device_.core_in_reset();
+            if (held && !core_held_) core_reset_seen();
+            core_held_ = held;
+        }
+        if (on_eval) on_eval(now);
 
         TickProbe probe;
         // The formatter update that completes a probe comes late in the core
@@ -362,7 +404,8 @@ bool Bench::resolve(const char *name, int index, int64_t sampled, Expect expect,
 
 void Bench::step_model(int64_t tick, const TickProbe *probe) {
     TickRecord &record = records_[tick];
-    if (record.have_probe) {
+    const bool free = probes_free(tick);
+    if (record.have_probe && !free) {
         result_.probe_errors++;
         error("two core ticks in reference tick " + std::to_string(tick));
         return;
@@ -377,7 +420,7 @@ void Bench::step_model(int64_t tick, const TickProbe *probe) {
         reset_pending_ = false;
         last_step_ = -1;
     }
-    if (last_step_ >= 0 && tick != last_step_ + 1) {
+    if (last_step_ >= 0 && tick != last_step_ + 1 && !free) {
         result_.probe_errors++;
         char text[128];
         std::snprintf(text, sizeof text, "core ticks skip from %lld to %lld",
@@ -423,7 +466,7 @@ void Bench::step_model(int64_t tick, const TickProbe *probe) {
     input.substitute_clock = substitute;
     input.table_access     = access || register_table_access_.at(tick) == Expect::high;
 
-    if (!unconfirmed && probe->local_tick != uint16_t(tick)) {
+    if (!unconfirmed && probe->local_tick != uint16_t(tick) && !free) {
         result_.probe_errors++;
         char text[128];
         std::snprintf(text, sizeof text, "reference tick %lld: core local tick %u",
@@ -502,6 +545,10 @@ void Bench::compare_tick(int64_t tick) {
     } else {
         for (int half = 0; half < 2; half++) {
             const auto &[frame, good] = record.linker[half];
+            if (settings_.flagged_free && good && frame.flag) {
+                result_.flagged_free++;
+                continue;
+            }
             if (!good) result_.crc_errors++;
             LinkerFrame want  = linker_frame_fields(Bits128{expected[half], 0});
             LinkerFrame other = linker_frame_fields(Bits128{alternative[half], 0});
@@ -519,7 +566,8 @@ void Bench::compare_tick(int64_t tick) {
             result_.nonzero_linker++;
             if (record.linker[0].first.occupancy != record.linker[1].first.occupancy)
                 result_.half_differ++;
-            if (!zero) measure_latency(tick, record);
+            bool flagged = record.linker[0].first.flag || record.linker[1].first.flag;
+            if (!zero && !(settings_.flagged_free && flagged)) measure_latency(tick, record);
         }
     }
 
@@ -554,6 +602,7 @@ void Bench::compare_tick(int64_t tick) {
             error(text);
             continue;
         }
+        if (settings_.flagged_free && momentum_frame_fields(frames[0]).flag) continue;
         if (frames[0] != want_bits && frames[0] != other_bits) {
             result_.mismatches++;
             std::snprintf(text, sizeof text, "tick %lld momentum %d: got %s, model %s%s",

@@ -55,6 +55,8 @@ struct BenchSettings {
     int64_t     reset_ticks     = 30;      // board reset held
     int64_t     settle_ticks    = 2300;    // lanes may train until then
     int         return_windows  = 0;       // monitor return delay, 0 keeps the reset value
+    double      oscillator_ppm  = 30.0;    // board oscillator against the master
+    bool        flagged_free    = false;   // frames that the design flags are not compared
     bool        inject_error    = false;   // corrupt one expected frame
     bool        self_step       = false;   // no core probes (netlist), step from the reference
     bool        model_probes    = false;   // model stage probes in every step record
@@ -77,6 +79,10 @@ public:
     void set_wire_mask(int superlayer, int wire, bool masked, bool after_reset = false);
     void pulse_core_reset(int64_t tick, double fraction, int64_t length_cycles);
     void predict_without_reset(int64_t through);
+    // core resets from any source, seen on the probe, restart the model
+    void watch_core_reset(bool on) { watch_core_reset_ = on; }
+    // board_reset_n low for the given ticks; expectations free until settled
+    void pulse_board_reset(int64_t tick, int64_t ticks);
 
     // expectations, in sampled ticks
     Timeline &lane_valid(int lane) { return lane_valid_[lane]; }
@@ -96,6 +102,8 @@ public:
     // checks from this reference tick on
     void check_from(int64_t tick) { check_from_ = tick; }
     void skip_compare(int64_t first, int64_t last) { skipped_.push_back({first, last}); }
+    // core ticks may repeat, skip or carry another number inside these ticks
+    void free_probes(int64_t first, int64_t last) { free_probes_.push_back({first, last}); }
     void run_until(int64_t tick);
     int64_t current_tick() const { return reference_->tick_of(double(now_)); }
 
@@ -104,6 +112,7 @@ public:
         uint64_t linker_ticks = 0, momentum_ticks = 0, mismatches = 0, probe_errors = 0;
         uint64_t missing = 0, crc_errors = 0, latency_seen = 0, latency_wrong = 0;
         uint64_t nonzero_linker = 0, half_differ = 0, flagged = 0, skipped = 0;
+        uint64_t flagged_free = 0;
         std::map<int, uint64_t> latency;
         std::vector<std::string> messages;
         bool ok() const;
@@ -133,6 +142,9 @@ public:
     // directed checks see every model step and every compared tick
     std::function<void(int64_t tick, const TickRecord &)> on_step;
     std::function<void(int64_t tick, const TickRecord &)> on_compare;
+    // called after every evaluation of the design
+    std::function<void(Time now)> on_eval;
+    Time now() const { return now_; }
 
     void fire(Time now, int tag) override;
 
@@ -144,6 +156,8 @@ private:
     void measure_latency(int64_t tick, const TickRecord &record);
     bool resolve(const char *name, int index, int64_t sampled, Expect expect, bool dut,
                  bool &value);
+    bool probes_free(int64_t tick) const;
+    void core_reset_seen();
 
     Device        &device_;
     BenchSettings  settings_;
@@ -165,6 +179,7 @@ private:
     Timeline table_access_;
     Timeline register_table_access_;
     std::vector<std::pair<int64_t, int64_t>> skipped_;
+    std::vector<std::pair<int64_t, int64_t>> free_probes_;
     std::vector<uint32_t> mask_words_;
     struct Flip {
         bool value     = false;
@@ -183,6 +198,8 @@ private:
     int64_t compared_to_ = 0;
     int64_t last_step_ = -1;
     bool    reset_pending_ = false;
+    bool    watch_core_reset_ = false;
+    bool    core_held_ = false;
     int64_t reset_tick_ = -1;
     bool    injected_ = false;
     int64_t first_all_valid_ = -1;

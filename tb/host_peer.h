@@ -37,6 +37,7 @@ public:
     // frame onto the receive line after the given idle bytes
     void send(const std::vector<uint8_t> &frame, int gap = 12);
     bool line_idle() const { return line_.empty(); }
+    size_t bytes_waiting() const { return line_.size(); }
 
     // frames sent by the board, in order
     std::deque<Received> frames;

@@ -7,4 +7,5 @@
 `define TB_CORE_CLOCK   dut.core_clk
 `define TB_HIT_PATH     dut.core.hit_path
 `define TB_MAIN_PLL     dut.clocks.main_pll
-`define TB_HOST_CONTROL dut.shell.host.control
+`define TB_RESETS       dut.shell.resets
+`define TB_CLOCKS       dut.clocks

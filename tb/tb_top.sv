@@ -62,10 +62,13 @@ module tb_top #(
   logic       sram_we_n, sram_adv_ld_n, sram_ce_n, sram_oe_n, sram_cke_n;
   logic [7:0] sram_bw_n;
 
+  // The quiet time of the control port after a reset is cut from over a
+  // second to 32 us, so the drop, its count and the first request after it
+  // are still seen. The netlist keeps the full time.
 `ifdef TB_GATE
   tsf_top dut (
 `else
-  tsf_top #(.IMAGE(IMAGE)) dut (
+  tsf_top #(.IMAGE(IMAGE), .QUIET_CYCLES(32'd4000)) dut (
 `endif
     .ref_in        (ref_in),
     .link_clk      (link_clk),
@@ -179,20 +182,6 @@ module tb_top #(
 
 `ifndef TB_GATE
   // ---------------------------------------------------------------------------
-  // Quiet time
-  // ---------------------------------------------------------------------------
-  // The control port drops every datagram for 2^27 host cycles after a reset,
-  // over a second of simulated time. The bench lets half of QUIET_CYCLES pass
-  // and then moves the down counter to the other half, so the drop, its count
-  // and the first request after it are still seen.
-  localparam logic [31:0] QUIET_CYCLES = 32'd4000;
-  localparam logic [31:0] QUIET_FULL   = 32'd134_217_728;
-
-  always @(negedge osc_125)
-    if (`TB_HOST_CONTROL.quiet_q && `TB_HOST_CONTROL.quiet_left_q == QUIET_FULL - 32'd1 - QUIET_CYCLES / 2)
-      `TB_HOST_CONTROL.quiet_left_q = QUIET_CYCLES / 2;
-
-  // ---------------------------------------------------------------------------
   // Configuration hook
   // ---------------------------------------------------------------------------
   always_comb begin
@@ -232,6 +221,41 @@ module tb_top #(
                          `TB_SHELL.substitute_seen_q, `TB_SHELL.tx_phase_locked,
                          `TB_SHELL.tx_tick_confirmed, `TB_SHELL.substitute_flag,
                          `TB_SHELL.ref_select};
+
+  // domain resets and the PLL UL input select, read by the board tests
+  export "DPI-C" function tb_domain_resets;
+  export "DPI-C" function tb_reference_select;
+  export "DPI-C" function tb_set_pll_unlock;
+
+  function int tb_domain_resets();
+    return {22'd0, `TB_RESETS.board_reset, `TB_RESETS.host_reset, `TB_RESETS.eth_rx_reset,
+            `TB_RESETS.tx_reset, `TB_RESETS.core_reset, `TB_RESETS.sram_reset, `TB_RESETS.rx_reset};
+  endfunction
+
+  function int tb_reference_select();
+    return {28'd0, `TB_CLOCKS.substitute_link, `TB_CLOCKS.ref_select};
+  endfunction
+
+  // good broadcast words recognized by the decoder
+  export "DPI-C" function tb_good_words;
+  int good_words = 0;
+
+  always @(posedge `TB_SHELL.tx_clock) if (`TB_SHELL.tx_word_good) good_words <= good_words + 1;
+
+  function int tb_good_words();
+    return good_words;
+  endfunction
+
+  // PLL UL lock held low, as during a relock with a frequency excursion
+  logic pll_unlock = 1'b0;
+
+  function void tb_set_pll_unlock(input int on);
+    pll_unlock = on != 0;
+  endfunction
+
+  always @(pll_unlock)
+    if (pll_unlock) force `TB_MAIN_PLL.LOCK = 1'b0;
+    else            release `TB_MAIN_PLL.LOCK;
 
   always_ff @(posedge core_clock) begin
     if (`TB_SHELL.tick_start) begin

@@ -28,6 +28,7 @@ namespace {
 
 // --inject flips one bit in a reply, an event and a record
 RunnerOptions options;
+bool long_mode = false;   // --long: full-length forms
 
 // -----------------------------------------------------------------------------
 // Register addresses
@@ -130,13 +131,14 @@ struct PortRun {
 // -----------------------------------------------------------------------------
 // Set-up
 // -----------------------------------------------------------------------------
-std::unique_ptr<PortRun> make_run(uint64_t seed) {
+std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure = nullptr) {
     auto run = std::make_unique<PortRun>();
     run->settings.config.image   = options.image;
     run->settings.seed           = seed;
     run->settings.accept_rate    = 0;
     run->settings.return_windows = 8;
     run->settings.model_probes   = true;
+    if (configure) configure(run->settings);
     run->device = std::make_unique<VerilatedDevice>();
     run->bench  = std::make_unique<Bench>(*run->device, run->settings);
     run->sizes  = run->bench->traffic().sizes();
@@ -1239,6 +1241,12 @@ bool test_resets() {
     return finish(r, "port_resets", "eth_rx, SRAM and host resets over RESET");
 }
 
+// -----------------------------------------------------------------------------
+// Reference outage, reference modes and per-domain resets
+// -----------------------------------------------------------------------------
+#include "tests_outage.cpp"
+#include "tests_resets.cpp"
+
 std::vector<TestEntry> all_tests() {
     return {
         {"port_host",       test_host_registers},
@@ -1248,9 +1256,32 @@ std::vector<TestEntry> all_tests() {
         {"port_daq_sparse", test_daq_sparse},
         {"port_sram",       test_sram},
         {"port_resets",     test_resets},
+        {"outage_plus",     [] { return test_outage("outage_plus", 100.0); }},
+        {"outage_minus",    [] { return test_outage("outage_minus", -100.0); }},
+        {"outage_events",   test_outage_events},
+        {"outage_slip",     test_outage_slip},
+        {"reference_modes", test_reference_modes},
+        {"word_edges",      test_word_edges},
+        {"daq_spacing",     test_daq_spacing},
+        {"reset_core",      test_reset_core},
+        {"reset_tx",        test_reset_tx},
+        {"reset_rx0",       [] { return test_reset_rx(0); }},
+        {"reset_rx1",       [] { return test_reset_rx(1); }},
+        {"reset_rx2",       [] { return test_reset_rx(2); }},
+        {"reset_rx3",       [] { return test_reset_rx(3); }},
+        {"reset_sram",      test_reset_sram},
+        {"reset_host",      test_reset_host},
+        {"reset_eth_rx",    test_reset_eth_rx},
+        {"reset_board",     test_reset_board},
     };
+}
+
+bool extra_option(int, char **argv, int &i) {
+    if (std::string(argv[i]) != "--long") return false;
+    long_mode = true;
+    return true;
 }
 
 }  // namespace
 
-int main(int argc, char **argv) { return run_tests(argc, argv, options, all_tests()); }
+int main(int argc, char **argv) { return run_tests(argc, argv, options, all_tests(), extra_option); }

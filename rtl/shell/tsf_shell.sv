@@ -7,7 +7,9 @@
 (* keep_hierarchy *)
 module tsf_shell
   import tsf_pkg::*;
-(
+#(
+  parameter logic [31:0] QUIET_CYCLES = 32'd134_217_728
+) (
   // clocks and PLLs
   input  logic                             board_reset_n,
   input  logic                             host_clock,
@@ -348,7 +350,8 @@ module tsf_shell
 
   // image_type passes two flops inside tsf_host before any logic
   tsf_host #(
-    .LINK_FLAGS (1'b1)
+    .QUIET_CYCLES (QUIET_CYCLES),
+    .LINK_FLAGS   (1'b1)
   ) host (
     .host_clock           (host_clock),
     .host_reset           (host_reset),

@@ -5,8 +5,10 @@
 module tsf_top
   import tsf_pkg::*;
 #(
-  parameter string IMAGE        = "stereo",
-  parameter int    EXTRA_GROUPS = 0
+  parameter string       IMAGE        = "stereo",
+  parameter int          EXTRA_GROUPS = 0,
+  // host cycles of the control port's quiet time after a reset
+  parameter logic [31:0] QUIET_CYCLES = 32'd134_217_728
 ) (
   input  logic        ref_in,
   input  logic [3:0]  link_clk,
@@ -239,7 +241,9 @@ module tsf_top
   logic                           daq_valid;
   logic                           daq_ready;
 
-  tsf_shell shell (
+  tsf_shell #(
+    .QUIET_CYCLES (QUIET_CYCLES)
+  ) shell (
     .board_reset_n    (board_reset_n_in),
     .host_clock       (host_clk),
     .eth_rx_clock     (eth_rx_clk),
