@@ -177,6 +177,13 @@ module tb_top #(
     return sram_a.errors + sram_b.errors;
   endfunction
 
+  export "DPI-C" function tb_sram_poke;
+
+  function void tb_sram_poke(input int part, input int address, input longint value);
+    if (part != 0) sram_b.memory[address] = value[35:0];
+    else           sram_a.memory[address] = value[35:0];
+  endfunction
+
 `ifndef TB_GATE
   // ---------------------------------------------------------------------------
   // Quiet time
@@ -207,6 +214,70 @@ module tb_top #(
 
   // PLL UL output phase against the reference pin, in ps
   always @(hook_pll_shift) `TB_MAIN_PLL.phase_shift = real'($signed(hook_pll_shift));
+
+  // ---------------------------------------------------------------------------
+  // Table back door
+  // ---------------------------------------------------------------------------
+  // A request names one word of one weight (kind 0) or calibration (kind 1)
+  // copy. The block RAM that holds it returns the old word and, for a write,
+  // stores the new one at the next evaluation, so the caller lets time pass
+  // before it reads the result.
+  localparam int WEIGHT_COPIES = tsf_pkg::weight_copies(IMAGE == "axial", 0);
+
+  int  table_serial = 0;
+  int  table_kind, table_copy, table_pattern, table_value, table_result;
+  bit  table_write;
+
+  export "DPI-C" function tb_table_request;
+  export "DPI-C" function tb_table_result;
+
+  function void tb_table_request(input int kind, input int copy, input int pattern, input int write,
+                                 input int value);
+    table_kind    = kind;
+    table_copy    = copy;
+    table_pattern = pattern;
+    table_write   = write != 0;
+    table_value   = value;
+    table_result  = -1;
+    table_serial  = table_serial + 1;
+  endfunction
+
+  function int tb_table_result();
+    return table_result;
+  endfunction
+
+  // weight blocks are 8K x 2, four words in each 9-bit half row
+  for (genvar copy = 0; copy < WEIGHT_COPIES; copy++) begin : weight_hook
+    for (genvar block = 0; block < 8; block++) begin : block_hook
+      always @(table_serial)
+        if (table_kind == 0 && table_copy == copy && table_pattern[15:13] == block) begin
+          automatic int word = table_pattern & 32'h1FFF;
+          automatic int base = (word / 4) * 9 + (word % 4) * 2;
+          table_result = 0;
+          for (int i = 0; i < 2; i++) begin
+            table_result[i] = `TB_TABLES.weight_gen[copy].tables.block_gen[block].block_ram.memory[base + i];
+            if (table_write)
+              `TB_TABLES.weight_gen[copy].tables.block_gen[block].block_ram.memory[base + i] = table_value[i];
+          end
+        end
+    end
+  end
+
+  // calibration blocks are 2K x 9
+  for (genvar copy = 0; copy < tsf_pkg::CALIBRATION_COPIES; copy++) begin : calibration_hook
+    for (genvar block = 0; block < 32; block++) begin : block_hook
+      always @(table_serial)
+        if (table_kind == 1 && table_copy == copy && table_pattern[15:11] == block) begin
+          automatic int base = (table_pattern & 32'h7FF) * 9;
+          table_result = 0;
+          for (int i = 0; i < 9; i++) begin
+            table_result[i] = `TB_TABLES.calibration_gen[copy].tables.block_gen[block].block_ram.memory[base + i];
+            if (table_write)
+              `TB_TABLES.calibration_gen[copy].tables.block_gen[block].block_ram.memory[base + i] = table_value[i];
+          end
+        end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Core probes

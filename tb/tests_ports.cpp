@@ -16,6 +16,7 @@
 #include "bench.h"
 #include "device_verilated.h"
 #include "host_peer.h"
+#include "ports.h"
 #include "runner.h"
 #include "svdpi.h"
 #include "verilated.h"
@@ -24,51 +25,10 @@
 
 using namespace tb;
 
-namespace {
+namespace ports {
 
 // --inject flips one bit in a reply, an event and a record
 RunnerOptions options;
-
-// -----------------------------------------------------------------------------
-// Register addresses
-// -----------------------------------------------------------------------------
-constexpr uint32_t SPACE_MASK = 0x0, SPACE_WEIGHT = 0x1, SPACE_CALIBRATION = 0x2;
-constexpr uint32_t SPACE_CONTROL = 0x3, SPACE_DAQ = 0x4, SPACE_SRAM = 0x5, SPACE_SHELL = 0x8;
-
-constexpr uint32_t address_of(uint32_t space, uint32_t word) { return (space << 20) | word; }
-
-enum ShellWord : uint32_t {
-    ID = 0x000, SHELL_STATUS = 0x001, SHELL_CONTROL = 0x002, RESET = 0x003, SESSION = 0x004,
-    MAC_HIGH = 0x008, MAC_LOW = 0x009, IP = 0x00A,
-    READOUT_MAC_HIGH = 0x010, READOUT_MAC_LOW = 0x011, READOUT_IP = 0x012, READOUT_PORT_WORD = 0x013,
-    RX_DROPPED = 0x018, STALE_REQUESTS = 0x019, BAD_REQUESTS = 0x01A, DATAGRAMS_SENT = 0x01B,
-    REFERENCE_CONTROL = 0x020, REFERENCE_STATUS = 0x021, REFERENCE_EVENTS = 0x022,
-};
-
-enum CoreWord : uint32_t {
-    CORE_STATUS = 0x000, CORE_CONTROL = 0x001, TABLE_IGNORED = 0x008, LINK_STATUS = 0x010,
-    LINK_CRC_ERRORS = 0x014, LINK_LOSSES = 0x018, LINK_LOCK_LOSSES = 0x01C,
-};
-
-enum DaqWord : uint32_t {
-    DAQ_MODE = 0x0, DAQ_EVENTS, DAQ_OVERRUNS, DAQ_DEADLINE, DAQ_QUEUE_FULL, DAQ_FIFO_FULL, DAQ_LOST,
-};
-
-enum SramWord : uint32_t {
-    SRAM_CONTROL = 0x000, SRAM_START = 0x001, SRAM_LENGTH = 0x002, SRAM_STATUS = 0x008,
-    SRAM_WORDS = 0x009, SRAM_TICKS = 0x00A, SRAM_OVERFLOWS = 0x00B, SRAM_UNDERFLOWS = 0x00C,
-};
-
-enum DaqMode : uint32_t { RAW = 0, BEST = 1, ONE_WORD = 2, TWO_WORD = 3 };
-
-// -----------------------------------------------------------------------------
-// Readout events
-// -----------------------------------------------------------------------------
-struct Datagram {
-    uint8_t  fragment = 0, fragments = 0;
-    uint32_t event = 0;
-    std::vector<uint64_t> words;
-};
 
 struct Event {
     uint32_t number = 0;
@@ -77,54 +37,6 @@ struct Event {
     uint32_t flags() const { return uint32_t(words[0] >> 28) & 0xFF; }
     uint32_t tick() const { return uint32_t(words[1]) & 0xFFFF; }
     uint32_t length() const { return uint32_t(words[1] >> 16) & 0xFFFF; }
-};
-
-// -----------------------------------------------------------------------------
-// One run: bench, peer and the host's own state
-// -----------------------------------------------------------------------------
-struct PortRun {
-    std::unique_ptr<VerilatedDevice> device;
-    BenchSettings          settings;
-    std::unique_ptr<Bench> bench;
-    tsf::Sizes             sizes;
-    int64_t                start = 0;       // first tick after the settle
-    int64_t                cursor = 0;      // reference tick the run has reached
-    int                    failures = 0;
-    std::vector<std::string> messages, notes;
-
-    std::map<uint64_t, uint32_t> sequence;  // per host MAC
-    std::map<uint64_t, uint32_t> session;
-    std::deque<Reply>      replies;
-    std::vector<Received>  arp;
-    std::vector<Datagram>  datagrams;
-    uint64_t               readout_bad = 0, other_frames = 0;
-
-    // core view per sampled tick, kept for the DAQ and SRAM checks
-    std::vector<uint8_t>                 counters;
-    std::map<int64_t, std::vector<uint8_t>> rows;
-    std::map<int64_t, uint16_t>          lane_valid;
-    std::map<int64_t, uint8_t>           link_lost;
-    std::map<int64_t, std::vector<uint16_t>> patterns;
-    std::set<std::pair<int64_t, int>>    best;        // (best tick, engine)
-    std::map<int64_t, LaneHits>          core_hits;   // masked hits per sampled tick
-    std::map<int64_t, std::array<uint64_t, 2>> linker;   // model frames per aligned tick
-    std::map<int64_t, std::array<tsf::LaneFrame, 4>> momentum;
-    std::map<int64_t, std::array<LinkerFrame, 2>> received;   // linker frames per local tick
-    bool masks[4][160] = {};
-
-    int64_t F() const { return settings.first_tick; }
-    void fail(const char *format, ...) {
-        char text[400];
-        va_list args;
-        va_start(args, format);
-        std::vsnprintf(text, sizeof text, format, args);
-        va_end(args);
-        failures++;
-        if (failures <= 40) messages.push_back(text);
-    }
-    void check(bool condition, const char *what) {
-        if (!condition) fail("%s", what);
-    }
 };
 
 // -----------------------------------------------------------------------------
@@ -668,7 +580,7 @@ bool test_host_registers() {
     note(r, "LINK_LOSSES after training %u %u %u %u", losses[0], losses[1], losses[2], losses[3]);
     expect_word(r, address_of(SPACE_CONTROL, CORE_CONTROL), ~0u, 0, "CORE_CONTROL");
     uint8_t missing = 0;
-    read_word(r, address_of(SPACE_CONTROL, 0x040), &missing);
+    read_word(r, address_of(SPACE_CONTROL, 0x030), &missing);
     expect_status(r, missing, BAD_ADDRESS, "READ of an unlisted core word");
     read_word(r, address_of(SPACE_WEIGHT, 0x1234), &missing);
     expect_status(r, missing, BAD_ADDRESS, "table read, not built");
@@ -1248,9 +1160,14 @@ std::vector<TestEntry> all_tests() {
         {"port_daq_sparse", test_daq_sparse},
         {"port_sram",       test_sram},
         {"port_resets",     test_resets},
+        {"port_table_crc",  test_table_crc},
+        {"port_sram_file",  test_sram_file},
+        {"port_record_full", test_record_full},
     };
 }
 
-}  // namespace
+}  // namespace ports
 
-int main(int argc, char **argv) { return run_tests(argc, argv, options, all_tests()); }
+int main(int argc, char **argv) {
+    return run_tests(argc, argv, ports::options, ports::all_tests(), ports::record_option);
+}
