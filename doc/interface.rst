@@ -256,9 +256,10 @@ reset and cleared by the first executed OPEN.
 4.3 Timing
 ----------
 
-A request of 256 words takes 1,110 byte times on the wire (8.9 us). A host
-time-out of 10 ms covers every request except CRC_START (Section 7.3), whose
-reply is sent when every copy has been read back.
+A request of 256 words takes 1,110 byte times on the wire (8.9 us). The
+longest request is ``CRC_START`` (Section 7.3), whose reply is sent after
+about 0.73 ms, when every table copy has been read back. A host time-out of
+10 ms covers every request.
 
 5 Readout Port
 ==============
@@ -394,18 +395,26 @@ Word    Name                   Type  Content
                                      count, wraps, cleared by core reset
 0x01C   LINK_LOCK_LOSSES_0..3  RO    lock losses reported by the receiver,
                                      16-bit count, wraps
+0x020   CRC_START              WP    reads back every weight and calibration
+                                     copy, in table access only (Section 7.3)
+0x021   CRC_STATUS             RO    0 valid, 11:8 weight copies,
+                                     15:12 calibration copies
 0x02C   LINK_LOSS_FLAGS        W1C   3:0 link lost, 27:16 lane without a
                                      valid entry, each set by any sampled
                                      tick that shows it and cleared by
                                      writing one, zero after host reset
+0x040   WEIGHT_CRC_0 to _4     RO    CRC-32 of weight copy c at word
+        (0x040 to 0x044)             0x040 + c, 5 copies stereo and later
+                                     change, 4 axial
+0x060   CALIBRATION_CRC_0..1   RO    CRC-32 of calibration copy c at word
+                                     0x060 + c
 ======  =====================  ====  ==========================================
 
 ``LINK_LOSS_FLAGS`` is kept by the host port from the link status of every
 sampled tick, so no tick between two reads is missed. Like every word of this
 space it answers RESOURCE_BUSY during a core reset, and it takes no flags
-while the core is in reset. Table readback and the CRC registers
-(``WEIGHT_CRC``, ``CALIBRATION_CRC``, ``CRC_START``) are not built, and their
-words answer BAD_ADDRESS.
+while the core is in reset. A CRC word of a copy that the image does not
+have (``WEIGHT_CRC_4`` in the axial image) answers BAD_ADDRESS.
 
 6.4 Resets
 ----------
@@ -434,8 +443,8 @@ Bit  Domain       Cleared
 Board reset (``board_reset_n``) clears every domain, the core registers
 (wire masks, ``CORE_CONTROL``, ``DAQ_MODE``, SRAM registers), the event FIFO,
 the reference registers and the session counter. Table contents in EBR are not
-cleared by any reset, and the CRC registers read zero until the next
-``CRC_START``.
+cleared by any reset. Board reset clears ``CRC_STATUS.valid``, so the CRC
+words read zero until a readback completes.
 
 7 Core Spaces
 =============
@@ -454,8 +463,9 @@ that needs all masks changed in one tick sets table access around the write.
 
 Both tables have one word per pattern, 65,536 words each. A weight word holds
 the 2-bit weight in bits 1:0, and a calibration word the 9-bit word in bits
-8:0 in the layout of the specification. A write goes to every copy. Table
-reads are not built and answer BAD_ADDRESS.
+8:0 in the layout of the specification. A write goes to every copy. The words
+cannot be read one by one, and a read of spaces 0x1 and 0x2 answers
+BAD_ADDRESS. The copies are checked through their CRCs (Section 7.3).
 
 7.3 Table access
 ----------------
@@ -465,7 +475,30 @@ write outside table access is executed with status IGNORED and counted in
 ``TABLE_IGNORED``. Table access starts and ends at a tick boundary. While it is
 set the lookups stop, every engine sees weight 0 and every tick is flagged.
 
-The readback and CRC-32 check of the copies (``CRC_START``) are not built.
+A write of ``CRC_START`` in table access reads back every weight and
+calibration copy from its own EBR and computes one CRC-32 per copy, so a word
+that differs in one copy changes the CRC of that copy only. The readback
+starts once table access has been sampled in two successive ticks and reads
+one word of every copy per core cycle. It takes 65,536 core cycles plus at
+most two ticks, about 0.73 ms. The reply to ``CRC_START`` is sent when every
+copy has been read, and the control engine executes no other request until
+then. A ``CRC_START`` outside table access is executed with status IGNORED,
+counted in ``TABLE_IGNORED`` and starts nothing.
+
+The CRC is the CRC-32 of IEEE 802.3: polynomial 0x04C11DB7 in reflected form,
+initial value 0xFFFFFFFF and final complement. The message is the table as a
+bit stream, every word in address order 0 to 65,535 and each word least
+significant bit first, 2 bits per weight word and 9 bits per calibration
+word. For example, the weight words 1, 0, 3, 0 form the bits of the byte
+0x31, whose CRC is 0x83DCEFB7. The host compares each copy's CRC with the
+CRC of the table file it wrote.
+
+``CRC_STATUS.valid`` is cleared when a readback starts and by board reset,
+and is set when a readback completes. The CRC words read zero while it is
+clear. A core reset stops a running readback, and the bridge answers the
+``CRC_START`` with RESOURCE_BUSY. If table access ends during a readback,
+which only the simulation port can cause, the readback stops and the reply
+is sent with ``valid`` clear.
 
 7.4 DAQ (space 0x4)
 -------------------
@@ -543,6 +576,8 @@ table write and lookups                    refused outside table access,
                                            inside it lookups see weight 0
 table access set or cleared                takes effect at a tick boundary,
                                            the tick is flagged
+CRC_START and a core reset                 the readback stops, RESOURCE_BUSY,
+                                           ``CRC_STATUS.valid`` stays clear
 mask write and running pipeline            each word at the next tick
                                            boundary, order of words free
 DAQ_MODE write and an event being copied   the event keeps the mode it

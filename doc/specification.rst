@@ -430,8 +430,45 @@ set, lookups stop and every tick is flagged. The weight W(S) is 0 when
 table access is set in local tick S + 6 or S + 7. A segment whose window
 closed at sampled tick S is dropped when table access is set in any of local
 ticks S + 8 to S + 11, the ticks in which its calibration word is read. Each
-copy is written with the same data, and its CRC-32 readback is available per
-copy. A write to a table outside table-access mode is ignored and counted.
+copy is written with the same data. A write to a table outside table-access
+mode is ignored and counted.
+
+Each copy is checked by a readback that computes its CRC-32 from its own EBR,
+so a word that differs in one copy changes that copy's CRC only. The readback
+is started by the host in table access. It waits until table access has been
+sampled in two successive ticks, by which time the last slot request has left
+the funnels, and then presents one address per core cycle, from 0 to 65,535,
+to port B of every copy at once. The address enters the port B funnel as one
+more OR input, which leaves the depth of the lookup path unchanged. Each copy
+folds the word that returns into its own CRC register. The readback ends
+8 cycles after the last address, when the last word has reached every CRC
+register, so it takes 65,536 core cycles plus the wait. The readback stops
+when table access ends before it is complete, in the cycle in which the access
+sample falls, before the first slot request of the next tick reaches a funnel.
+
+The readback of one copy is summarized below.
+
++--------------------------+---------------------------+---------------------------+
+| Item                     | Weight copy               | Calibration copy          |
++==========================+===========================+===========================+
+| Word read per cycle      | 2 bits, port B            | 9 bits, port B            |
++--------------------------+---------------------------+---------------------------+
+| Word taken from          | first return stage, 4     | merged raw word before    |
+|                          | edges after the address   | the decode, 5 edges after |
+|                          | register                  | the address register      |
++--------------------------+---------------------------+---------------------------+
+| CRC register             | 32 bits, complemented     | 32 bits, complemented     |
++--------------------------+---------------------------+---------------------------+
+
+The CRC is the CRC-32 of IEEE 802.3: polynomial 0x04C11DB7, applied in its
+reflected form 0xEDB88320 to a register that shifts right, initial value
+0xFFFFFFFF and final complement. The message is the table as a bit stream,
+every word in address order 0 to 65,535 and each word least significant bit
+first, 2 bits per weight word and 9 bits per calibration word. It is not cut
+into bytes, so the weight words 1, 0, 3, 0 give the CRC of the byte 0x31,
+0x83DCEFB7. The model computes the same value from a table file
+(``tsf::table_file_crc``). The registers and the host sequence are given in
+the interface document, Section 7.3.
 
 8 Supercell Reducer
 ===================

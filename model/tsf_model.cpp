@@ -244,6 +244,25 @@ bool read_table_file(const std::string& path, int digits, std::vector<uint16_t>*
     return true;
 }
 
+uint32_t table_crc(const std::vector<uint16_t>& words, int bits)
+{
+    uint32_t crc = 0xFFFFFFFFu;
+    for (uint16_t word : words)
+        for (int i = 0; i < bits; ++i) {
+            const uint32_t feedback = (crc ^ (static_cast<uint32_t>(word) >> i)) & 1u;
+            crc = (crc >> 1) ^ (feedback ? 0xEDB88320u : 0u);
+        }
+    return ~crc;
+}
+
+bool table_file_crc(const std::string& path, int digits, int bits, uint32_t* crc, std::string* error)
+{
+    std::vector<uint16_t> words;
+    if (!read_table_file(path, digits, &words, error)) return false;
+    *crc = table_crc(words, bits);
+    return true;
+}
+
 // -----------------------------------------------------------------------------
 // Model state
 // -----------------------------------------------------------------------------

@@ -138,6 +138,13 @@ uint16_t        encode_calibration(const CalibrationWord& word);
 bool read_table_file(const std::string& path, int digits, std::vector<uint16_t>* words,
                      std::string* error = nullptr);
 
+// CRC-32 of IEEE 802.3 over table words in address order, each word fed least
+// significant bit first, `bits` bits per word (2 weight, 9 calibration). This
+// is the value of WEIGHT_CRC_c and CALIBRATION_CRC_c after a readback.
+uint32_t table_crc(const std::vector<uint16_t>& words, int bits);
+bool     table_file_crc(const std::string& path, int digits, int bits, uint32_t* crc,
+                        std::string* error = nullptr);
+
 // -----------------------------------------------------------------------------
 // Tick input and output
 // -----------------------------------------------------------------------------

@@ -17,6 +17,11 @@ module tsf_calibration_tables
   input  pattern_t    write_pattern,
   input  logic [8:0]  write_word,
 
+  input  pattern_t    readback_address,
+  input  logic        readback_valid,
+  input  logic        readback_clear,
+  output logic [31:0] readback_crc,
+
   output logic [14:0] return_a,
   output logic [14:0] return_b
 );
@@ -34,8 +39,8 @@ module tsf_calibration_tables
   // Slot funnel
   // ---------------------------------------------------------------------------
   // A request is {weight, offset, pattern} and is zero outside its slot. The
-  // first stage merges each engine cluster, the second merges the clusters and
-  // the delayed table write.
+  // first stage merges each engine cluster, the second merges the clusters with
+  // the delayed table write on port A and the readback address on port B.
   logic [19:0]       partial_a [CLUSTERS];
   logic [19:0]       partial_b [CLUSTERS];
   logic              write_valid_held;
@@ -73,7 +78,7 @@ module tsf_calibration_tables
     write_word_held    <= write_word;
 
     {meta_a[2], address_a} <= merge_clusters(partial_a) | {4'd0, write_pattern_held};
-    {meta_b[2], address_b} <= merge_clusters(partial_b);
+    {meta_b[2], address_b} <= merge_clusters(partial_b) | {4'd0, readback_address};
     write_data <= write_word_held;
     for (int block = 0; block < BLOCKS; block++)
       write_enable[block] <= write_valid_held && write_pattern_held[15:11] == 5'(block);
@@ -265,5 +270,24 @@ module tsf_calibration_tables
 
   assign return_a = result_a[RETURN_STAGES - 1];
   assign return_b = result_b[RETURN_STAGES - 1];
+
+  // ---------------------------------------------------------------------------
+  // Readback CRC
+  // ---------------------------------------------------------------------------
+  // The raw word read back through port B reaches the merged word five edges
+  // after the address register. The register holds the complemented CRC, as
+  // in the weight copies.
+  logic [5:0] readback_stage;
+  logic       readback_first;
+
+  always_ff @(posedge clk) begin
+    readback_stage <= {readback_stage[4:0], readback_valid};
+    if (readback_clear)
+      readback_first <= 1'b1;
+    else if (readback_stage[5])
+      readback_first <= 1'b0;
+    if (readback_stage[5])
+      readback_crc <= ~table_crc(readback_first ? '1 : ~readback_crc, word_b, 9);
+  end
 
 endmodule

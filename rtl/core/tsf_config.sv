@@ -8,7 +8,8 @@ module tsf_config
   parameter bit  AXIAL        = 1'b0,
   parameter int  EXTRA_GROUPS = 0,
   localparam int WIRES        = SUPERLAYERS * LAYERS * wires_per_layer(AXIAL, EXTRA_GROUPS),
-  localparam int LANES        = LINKS * LANES_PER_LINK
+  localparam int LANES        = LINKS * LANES_PER_LINK,
+  localparam int COPIES       = weight_copies(AXIAL, EXTRA_GROUPS)
 ) (
   input  logic                           clk,
   input  logic                           reset,
@@ -28,6 +29,13 @@ module tsf_config
   // table access
   input  logic                           table_access_force,
   output logic                           table_access,
+
+  // table readback
+  output logic                           readback_start,
+  input  logic                           readback_done,
+  input  logic                           readback_complete,
+  input  logic [31:0]                    weight_crc [COPIES],
+  input  logic [31:0]                    calibration_crc [CALIBRATION_COPIES],
 
   // hit path
   input  logic [WIRES-1:0]               wire_mask,
@@ -89,10 +97,16 @@ module tsf_config
 
   logic table_space;
   logic table_refused;
+  logic crc_start;
+  logic crc_accepted;
+  logic crc_refused;
   logic clear_word;
 
   assign table_space   = space_q == CONFIG_SPACE_WEIGHT || space_q == CONFIG_SPACE_CALIBRATION;
   assign table_refused = access_q && write_q && table_space && !table_open_q;
+  assign crc_start     = access_q && write_q && space_q == CONFIG_SPACE_CONTROL && word_q == 16'h0020;
+  assign crc_accepted  = crc_start && table_open_q;
+  assign crc_refused   = crc_start && !table_open_q;
   assign clear_word    = access_q && write_q && data_q == 32'd0;
 
   // ===========================================================================
@@ -123,8 +137,34 @@ module tsf_config
       table_ignored_q <= '0;
     else if (clear_word && space_q == CONFIG_SPACE_CONTROL && word_q == 16'h0008)
       table_ignored_q <= '0;
-    else if (table_refused && table_ignored_q != '1)
+    else if ((table_refused || crc_refused) && table_ignored_q != '1)
       table_ignored_q <= table_ignored_q + 32'd1;
+  end
+
+  // ===========================================================================
+  // Table readback
+  // ===========================================================================
+  // An accepted CRC_START holds its answer until the segment array reports
+  // the end of the readback. The CRC words read zero while no readback has
+  // completed since the last start or board reset.
+  logic crc_waiting_q;
+  logic crc_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readback_start <= 1'b0;
+      crc_waiting_q  <= 1'b0;
+    end else begin
+      readback_start <= crc_accepted;
+      if (crc_accepted)       crc_waiting_q <= 1'b1;
+      else if (readback_done) crc_waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (board_reset)            crc_valid_q <= 1'b0;
+    else if (crc_accepted)      crc_valid_q <= 1'b0;
+    else if (readback_complete) crc_valid_q <= 1'b1;
   end
 
   // ===========================================================================
@@ -169,7 +209,7 @@ module tsf_config
           if (word_q[7:0] == 8'(w)) read_word = mask_words[w];
       end
 
-      // table readback is not built, so only writes are mapped
+      // table words are write-only
       CONFIG_SPACE_WEIGHT, CONFIG_SPACE_CALIBRATION:
         mapped = write_q;
 
@@ -184,6 +224,18 @@ module tsf_config
           [16'h0014:16'h0017]: read_word = {16'd0, crc_error_count[word_q[1:0]]};
           [16'h0018:16'h001B]: read_word = {16'd0, link_loss_count[word_q[1:0]]};
           [16'h001C:16'h001F]: read_word = {16'd0, lock_loss_count[word_q[1:0]]};
+          16'h0020: read_word = '0;
+          16'h0021: read_word = {16'd0, 4'(CALIBRATION_COPIES), 4'(COPIES), 7'd0, crc_valid_q};
+          [16'h0040:16'h005F]: begin
+            mapped = word_q[4:0] < 5'(COPIES);
+            for (int c = 0; c < COPIES; c++)
+              if (word_q[4:0] == 5'(c) && crc_valid_q) read_word = weight_crc[c];
+          end
+          [16'h0060:16'h007F]: begin
+            mapped = word_q[4:0] < 5'(CALIBRATION_COPIES);
+            for (int c = 0; c < CALIBRATION_COPIES; c++)
+              if (word_q[4:0] == 5'(c) && crc_valid_q) read_word = calibration_crc[c];
+          end
           default: mapped = 1'b0;
         endcase
       end
@@ -221,14 +273,14 @@ module tsf_config
     if (reset) begin
       config_done <= 1'b0;
     end else begin
-      config_done <= access_q;
+      config_done <= access_q && !crc_accepted || crc_waiting_q && readback_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!mapped)            config_status <= ANSWER_BAD_ADDRESS;
-    else if (table_refused) config_status <= ANSWER_IGNORED;
-    else                    config_status <= ANSWER_OK;
+    if (!mapped)                           config_status <= ANSWER_BAD_ADDRESS;
+    else if (table_refused || crc_refused) config_status <= ANSWER_IGNORED;
+    else                                   config_status <= ANSWER_OK;
     config_read_data <= mapped && !write_q ? read_word : 32'd0;
   end
 

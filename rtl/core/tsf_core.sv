@@ -8,6 +8,7 @@ module tsf_core
   parameter bit AXIAL        = 1'b0,
   parameter int EXTRA_GROUPS = 0,
   localparam int ENGINES     = engine_count(AXIAL, EXTRA_GROUPS),
+  localparam int COPIES      = weight_copies(AXIAL, EXTRA_GROUPS),
   localparam int WIRES       = SUPERLAYERS * LAYERS * wires_per_layer(AXIAL, EXTRA_GROUPS),
   localparam int LANES       = LINKS * LANES_PER_LINK
 ) (
@@ -130,26 +131,36 @@ module tsf_core
   logic [3:0]               aligned_position [ENGINES][2];
   logic [ENGINES-1:0]       emit;
   logic [ENGINES-1:0][1:0]  emit_offset;
+  logic                     readback_start;
+  logic                     readback_done;
+  logic                     readback_complete;
+  logic [31:0]              weight_crc [COPIES];
+  logic [31:0]              calibration_crc [CALIBRATION_COPIES];
 
   tsf_segment_array #(
     .AXIAL        (AXIAL),
     .EXTRA_GROUPS (EXTRA_GROUPS)
   ) segment_array (
-    .clk              (clk),
-    .reset            (reset),
-    .tick_start       (tick_start),
-    .tick_cycle       (tick_cycle),
-    .local_tick       (local_tick),
-    .pattern          (pattern),
-    .table_access     (table_access),
-    .config_write     (config_write),
-    .config_address   (config_address),
-    .config_data      (config_data),
-    .table_flag       (table_flag),
-    .aligned_weight   (aligned_weight),
-    .aligned_position (aligned_position),
-    .emit             (emit),
-    .emit_offset      (emit_offset)
+    .clk               (clk),
+    .reset             (reset),
+    .tick_start        (tick_start),
+    .tick_cycle        (tick_cycle),
+    .local_tick        (local_tick),
+    .pattern           (pattern),
+    .table_access      (table_access),
+    .config_write      (config_write),
+    .config_address    (config_address),
+    .config_data       (config_data),
+    .table_flag        (table_flag),
+    .readback_start    (readback_start),
+    .readback_done     (readback_done),
+    .readback_complete (readback_complete),
+    .weight_crc        (weight_crc),
+    .calibration_crc   (calibration_crc),
+    .aligned_weight    (aligned_weight),
+    .aligned_position  (aligned_position),
+    .emit              (emit),
+    .emit_offset       (emit_offset)
   );
 
   // ===========================================================================
@@ -350,6 +361,11 @@ module tsf_core
     .config_read_data   (config_read_data),
     .table_access_force (table_access_force),
     .table_access       (table_access),
+    .readback_start     (readback_start),
+    .readback_done      (readback_done),
+    .readback_complete  (readback_complete),
+    .weight_crc         (weight_crc),
+    .calibration_crc    (calibration_crc),
     .wire_mask          (wire_mask),
     .lane_valid         (lane_valid),
     .link_lost          (link_lost),

@@ -7,7 +7,8 @@ module tsf_segment_array
 #(
   parameter bit      AXIAL        = 1'b0,
   parameter int      EXTRA_GROUPS = 0,
-  localparam int     E            = engine_count(AXIAL, EXTRA_GROUPS)
+  localparam int     E            = engine_count(AXIAL, EXTRA_GROUPS),
+  localparam int     COPIES       = weight_copies(AXIAL, EXTRA_GROUPS)
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -23,6 +24,12 @@ module tsf_segment_array
   input  logic [31:0] config_data,
   output logic        table_flag,
 
+  input  logic        readback_start,
+  output logic        readback_done,
+  output logic        readback_complete,
+  output logic [31:0] weight_crc [COPIES],
+  output logic [31:0] calibration_crc [CALIBRATION_COPIES],
+
   output weight_t     aligned_weight [E][2],
   output logic [3:0]  aligned_position [E][2],
 
@@ -31,7 +38,7 @@ module tsf_segment_array
 );
 
   localparam int CYCLES              = CORE_CYCLES_PER_TICK;
-  localparam int CLUSTERS            = weight_copies(AXIAL, EXTRA_GROUPS);
+  localparam int CLUSTERS            = COPIES;
   localparam int SAMPLE_DELAY        = 2;
   localparam int WEIGHT_LATENCY      = 12;
   localparam int CALIBRATION_LATENCY = 12;
@@ -122,6 +129,58 @@ module tsf_segment_array
                                  && config_space_held == CONFIG_SPACE_CALIBRATION ? config_pattern_held : '0;
     weight_write_data         <= config_word_held[1:0];
     calibration_write_word    <= config_word_held;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table readback
+  // ---------------------------------------------------------------------------
+  // The readback waits until two successive ticks have sampled table access,
+  // so that the last slot request has left the funnels. It then presents one
+  // address per cycle to port B of every copy and ends once the last word has
+  // reached every CRC. When table access ends first, the address is withdrawn
+  // in the cycle that access_next falls, before the first slot request of the
+  // next tick can reach a funnel, and the readback ends incomplete.
+  localparam int READBACK_DRAIN = 8;
+
+  logic        readback_waiting, readback_running, readback_issue;
+  logic [16:0] readback_step;
+  logic        readback_valid, readback_clear;
+  pattern_t    readback_address;
+
+  assign readback_issue = readback_running && !readback_step[16] && access_next;
+
+  always_ff @(posedge clk) begin
+    readback_done     <= 1'b0;
+    readback_complete <= 1'b0;
+    readback_clear    <= 1'b0;
+    if (reset) begin
+      readback_waiting <= 1'b0;
+      readback_running <= 1'b0;
+    end else if ((readback_waiting || readback_running) && phase[1] && !table_access) begin
+      readback_waiting <= 1'b0;
+      readback_running <= 1'b0;
+      readback_done    <= 1'b1;
+    end else if (readback_start) begin
+      readback_waiting <= 1'b1;
+      readback_running <= 1'b0;
+    end else if (readback_waiting && access_history[1:0] == 2'b11 && access_next) begin
+      readback_waiting <= 1'b0;
+      readback_running <= 1'b1;
+      readback_clear   <= 1'b1;
+      readback_step    <= '0;
+    end else if (readback_running) begin
+      readback_step <= readback_step + 17'd1;
+      if (readback_step == 17'(65536 + READBACK_DRAIN)) begin
+        readback_running  <= 1'b0;
+        readback_done     <= 1'b1;
+        readback_complete <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    readback_valid   <= readback_issue;
+    readback_address <= readback_issue ? readback_step[15:0] : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -230,6 +289,10 @@ module tsf_segment_array
       .write_valid   (weight_write_valid),
       .write_pattern (weight_write_pattern),
       .write_weight  (weight_write_data),
+      .readback_address,
+      .readback_valid,
+      .readback_clear,
+      .readback_crc  (weight_crc[k]),
       .return_a,
       .return_b
     );
@@ -275,6 +338,10 @@ module tsf_segment_array
       .write_valid   (calibration_write_valid),
       .write_pattern (calibration_write_pattern),
       .write_word    (calibration_write_word),
+      .readback_address,
+      .readback_valid,
+      .readback_clear,
+      .readback_crc  (calibration_crc[q]),
       .return_a,
       .return_b
     );

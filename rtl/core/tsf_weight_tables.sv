@@ -8,17 +8,22 @@ module tsf_weight_tables
   parameter int SOURCES = 15,
   parameter int LATENCY = 14
 ) (
-  input  logic     clk,
+  input  logic        clk,
 
-  input  pattern_t request_a [SOURCES],
-  input  pattern_t request_b [SOURCES],
+  input  pattern_t    request_a [SOURCES],
+  input  pattern_t    request_b [SOURCES],
 
-  input  logic     write_valid,
-  input  pattern_t write_pattern,
-  input  weight_t  write_weight,
+  input  logic        write_valid,
+  input  pattern_t    write_pattern,
+  input  weight_t     write_weight,
 
-  output weight_t  return_a,
-  output weight_t  return_b
+  input  pattern_t    readback_address,
+  input  logic        readback_valid,
+  input  logic        readback_clear,
+  output logic [31:0] readback_crc,
+
+  output weight_t     return_a,
+  output weight_t     return_b
 );
 
   `include "weight_initval.svh"
@@ -34,8 +39,8 @@ module tsf_weight_tables
   // Slot funnel
   // ---------------------------------------------------------------------------
   // Requests arrive already zeroed outside their slot, so the funnel is an OR
-  // per address bit. A table write rides on port A in a cycle whose slots
-  // were all suppressed.
+  // per address bit. A table write rides on port A and a readback address on
+  // port B, both in cycles whose slots were all suppressed.
   pattern_t          address_a, address_b;
   logic [BLOCKS-1:0] write_enable;
   weight_t           write_data;
@@ -51,7 +56,7 @@ module tsf_weight_tables
 
   always_ff @(posedge clk) begin
     address_a  <= merge(request_a) | write_pattern;
-    address_b  <= merge(request_b);
+    address_b  <= merge(request_b) | readback_address;
     write_data <= write_weight;
     for (int block = 0; block < BLOCKS; block++)
       write_enable[block] <= write_valid && write_pattern[15:13] == 3'(block);
@@ -218,5 +223,25 @@ module tsf_weight_tables
 
   assign return_a = return_pipe_a[RETURN_STAGES - 1];
   assign return_b = return_pipe_b[RETURN_STAGES - 1];
+
+  // ---------------------------------------------------------------------------
+  // Readback CRC
+  // ---------------------------------------------------------------------------
+  // The word read back through port B reaches the first return stage four
+  // edges after the address register. The register holds the complemented
+  // CRC, the value read out, because the inversion then folds into the update
+  // LUTs, and the first word starts from all ones instead of a preset.
+  logic [4:0] readback_stage;
+  logic       readback_first;
+
+  always_ff @(posedge clk) begin
+    readback_stage <= {readback_stage[3:0], readback_valid};
+    if (readback_clear)
+      readback_first <= 1'b1;
+    else if (readback_stage[4])
+      readback_first <= 1'b0;
+    if (readback_stage[4])
+      readback_crc <= ~table_crc(readback_first ? '1 : ~readback_crc, 9'(return_pipe_b[0]), $bits(weight_t));
+  end
 
 endmodule

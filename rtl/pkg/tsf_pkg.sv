@@ -133,6 +133,20 @@ package tsf_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Table readback CRC-32 (IEEE 802.3, reflected)
+  // ---------------------------------------------------------------------------
+  localparam logic [31:0] TABLE_CRC_POLY = 32'hEDB88320;
+
+  // one table word of the given width, least significant bit first
+  function automatic logic [31:0] table_crc(input logic [31:0] crc, input logic [8:0] word, input int bits);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < bits; i++)
+      next = (next >> 1) ^ ({32{next[0] ^ word[i]}} & TABLE_CRC_POLY);
+    return next;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Segment words
   // ---------------------------------------------------------------------------
   typedef logic [15:0] pattern_t;

@@ -4,7 +4,11 @@
 
 #include "bench.h"
 
+#include <unistd.h>
+
 #include <cmath>
+#include <filesystem>
+#include <fstream>
 #include <random>
 
 using namespace bench;
@@ -162,6 +166,99 @@ TSF_TEST(crc6_errors)
         expect_true(!tsf::linker_frame_crc_ok(frame ^ (uint64_t{1} << bit)),
                     "single error at linker bit " + describe(bit));
     expect_true(!tsf::linker_frame_crc_ok(0), "all-zero linker frame rejected");
+}
+
+// -----------------------------------------------------------------------------
+// Table readback CRC-32
+// -----------------------------------------------------------------------------
+namespace {
+
+// byte-wise CRC-32 of IEEE 802.3, written apart from the bit-serial model
+uint32_t crc32_bytes(const std::vector<uint8_t>& bytes)
+{
+    uint32_t table[256];
+    for (uint32_t index = 0; index < 256; ++index) {
+        uint32_t value = index;
+        for (int step = 0; step < 8; ++step)
+            value = (value & 1u) ? (value >> 1) ^ 0xEDB88320u : value >> 1;
+        table[index] = value;
+    }
+    uint32_t crc = 0xFFFFFFFFu;
+    for (uint8_t byte : bytes)
+        crc = table[(crc ^ byte) & 0xFFu] ^ (crc >> 8);
+    return ~crc;
+}
+
+// words of `bits` bits joined least significant bit first, then cut in bytes
+std::vector<uint8_t> pack_words(const std::vector<uint16_t>& words, int bits)
+{
+    std::vector<uint8_t> bytes((words.size() * static_cast<size_t>(bits) + 7) / 8, 0);
+    size_t position = 0;
+    for (uint16_t word : words)
+        for (int i = 0; i < bits; ++i, ++position)
+            if ((word >> i) & 1)
+                bytes[position / 8] = static_cast<uint8_t>(bytes[position / 8] | (1u << (position % 8)));
+    return bytes;
+}
+
+std::vector<uint16_t> unpack_bytes(const std::string& text, int bits)
+{
+    std::vector<uint16_t> words(text.size() * 8 / static_cast<size_t>(bits), 0);
+    for (size_t position = 0; position < words.size() * static_cast<size_t>(bits); ++position)
+        if ((static_cast<uint8_t>(text[position / 8]) >> (position % 8)) & 1)
+            words[position / static_cast<size_t>(bits)] |=
+                static_cast<uint16_t>(1u << (position % static_cast<size_t>(bits)));
+    return words;
+}
+
+std::vector<uint16_t> random_table(int bits, unsigned seed)
+{
+    std::mt19937 random(seed);
+    std::vector<uint16_t> words(tsf::table_words);
+    for (uint16_t& word : words)
+        word = static_cast<uint16_t>(random() & ((1u << bits) - 1));
+    return words;
+}
+
+}  // namespace
+
+TSF_TEST(table_crc_known_vectors)
+{
+    // "1" is byte 0x31, bits 1,0,0,0,1,1,0,0 in the order fed
+    expect_equal(tsf::table_crc({0x31}, 8), 0x83DCEFB7u, "CRC-32 of \"1\"");
+    expect_equal(tsf::table_crc({1, 0, 3, 0}, 2), 0x83DCEFB7u, "\"1\" as four 2-bit words");
+    expect_equal(tsf::table_crc(unpack_bytes("123456789", 9), 9), 0xCBF43926u,
+                 "check value as eight 9-bit words");
+    expect_equal(tsf::table_crc({}, 9), 0x00000000u, "empty message");
+}
+
+TSF_TEST(table_crc_against_bytewise)
+{
+    const std::vector<uint16_t> weight = random_table(2, 3);
+    const std::vector<uint16_t> calibration = random_table(9, 4);
+    expect_equal(tsf::table_crc(weight, 2), crc32_bytes(pack_words(weight, 2)), "weight table");
+    expect_equal(tsf::table_crc(calibration, 9), crc32_bytes(pack_words(calibration, 9)), "calibration table");
+
+    std::vector<uint16_t> changed = weight;
+    changed[40000] ^= 2;
+    expect_true(tsf::table_crc(changed, 2) != tsf::table_crc(weight, 2), "one weight bit changes the CRC");
+}
+
+TSF_TEST(table_crc_from_file)
+{
+    const std::vector<uint16_t> words = random_table(9, 5);
+    const std::string path = (std::filesystem::temp_directory_path() /
+                               ("tsf_table_crc_" + std::to_string(::getpid()) + ".mem")).string();
+    {
+        std::ofstream out(path);
+        for (uint16_t word : words)
+            out << hex_of(word, 3) << '\n';
+    }
+    uint32_t crc = 0;
+    std::string error;
+    expect_true(tsf::table_file_crc(path, 3, 9, &crc, &error), "read " + error);
+    expect_equal(crc, tsf::table_crc(words, 9), "CRC of the file");
+    std::filesystem::remove(path);
 }
 
 // -----------------------------------------------------------------------------

@@ -15,7 +15,10 @@ RTL := $(ROOT)/sim/ecp5/dp16kd.sv \
        $(RTL_DIR)/tsf_calibration_tables.sv \
        $(RTL_DIR)/tsf_segment_array.sv \
        $(RTL_DIR)/tsf_reducer.sv \
-       $(RTL_DIR)/tsf_reducer_array.sv
+       $(RTL_DIR)/tsf_reducer_array.sv \
+       $(RTL_DIR)/tsf_config.sv
+
+MODEL := $(ROOT)/model/tsf_model.cpp $(ROOT)/model/tsf_model.h
 
 PACKAGE := $(ROOT)/rtl/pkg/tsf_pkg.sv
 
@@ -25,7 +28,7 @@ later_PARAMS  := -GAXIAL=0 -GEXTRA_GROUPS=2 -CFLAGS -DTB_AXIAL=0 -CFLAGS -DTB_EX
 
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --assert -Wall \
                    -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
-                   -CFLAGS -O1 -CFLAGS -I$(CURDIR)
+                   -CFLAGS -O1 -CFLAGS -I$(CURDIR) -CFLAGS -I$(ROOT)/model
 
 .PHONY: test build planted clean
 
@@ -43,7 +46,7 @@ test:
 	  cat $(BUILD)/$$config.log; \
 	done
 	@python3 test_ebr_init.py $(BUILD)/ebr > $(BUILD)/ebr.log 2>&1; echo "exit $$?" >> $(BUILD)/ebr.log; cat $(BUILD)/ebr.log
-	@python3 summary.py $(BUILD) stereo.log=6 axial.log=6 later.log=6 ebr.log=7
+	@python3 summary.py $(BUILD) stereo.log=7 axial.log=7 later.log=7 ebr.log=7
 
 planted:
 	@python3 planted.py $(BUILD)/../planted
@@ -57,9 +60,9 @@ $(TABLES)/weight_initval.svh: $(TABLES)/weight.mem $(TABLES)/calibration.mem $(R
 	python3 $(ROOT)/tools/ebr_init.py --weight $(TABLES)/weight.mem \
 	  --calibration $(TABLES)/calibration.mem --out $(TABLES)
 
-$(BUILD)/%/Vtb_core: $(RTL) $(PACKAGE) $(TABLES)/weight_initval.svh tb_core.sv tb_core.cpp reference.h
+$(BUILD)/%/Vtb_core: $(RTL) $(PACKAGE) $(MODEL) $(TABLES)/weight_initval.svh tb_core.sv tb_core.cpp reference.h
 	verilator $(VERILATOR_FLAGS) $($*_PARAMS) -Mdir $(BUILD)/$* -I$(TABLES) \
-	  $(PACKAGE) $(RTL) tb_core.sv tb_core.cpp --top-module tb_core -o Vtb_core
+	  $(PACKAGE) $(RTL) tb_core.sv tb_core.cpp $(ROOT)/model/tsf_model.cpp --top-module tb_core -o Vtb_core
 
 clean:
 	rm -rf $(BUILD)

@@ -37,6 +37,18 @@ FAULTS = [
      "record[i - 1] && !(raise && window[i - 1])", "record[i - 1]"),
     ("momentum_tie", "tsf_reducer.sv",
      "return high.weight > low.weight ? high : low;", "return high.weight >= low.weight ? high : low;"),
+    ("readback_weight_stage", "tsf_weight_tables.sv",
+     "9'(return_pipe_b[0])", "9'(return_pipe_b[1])"),
+    ("readback_calibration_width", "tsf_calibration_tables.sv",
+     "~readback_crc, word_b, 9)", "~readback_crc, word_b, 8)"),
+    ("readback_last_word", "tsf_segment_array.sv",
+     "!readback_step[16] && access_next", "readback_step < 17'd65535 && access_next"),
+    ("readback_not_cut", "tsf_segment_array.sv",
+     "phase[1] && !table_access) begin", "phase[1] && 1'b0) begin"),
+    ("readback_no_wait", "tsf_segment_array.sv",
+     "readback_waiting && access_history[1:0] == 2'b11 && access_next", "readback_waiting"),
+    ("crc_start_outside_access", "tsf_config.sv",
+     "assign crc_accepted  = crc_start && table_open_q;", "assign crc_accepted  = crc_start;"),
 ]
 
 

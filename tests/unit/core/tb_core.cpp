@@ -4,7 +4,9 @@
 
 #include <verilated.h>
 
+#include <algorithm>
 #include <cstdio>
+#include <deque>
 #include <functional>
 #include <memory>
 #include <random>
@@ -13,14 +15,101 @@
 
 #include "Vtb_core.h"
 #include "reference.h"
+#include "tsf_model.h"
 
 using namespace reference;
 
 namespace {
 
 struct Drive {
-  bool reset = false, table_access = false, config_write = false;
+  bool reset = false, table_access = false, config_write = false, config_read = false;
   uint32_t address = 0, data = 0;
+  bool door_flip = false, door_calibration = false;
+  int door_copy = 0, door_bit = 0;
+  uint32_t door_address = 0;
+};
+
+// Host side of the configuration bus, as the host bridge drives it: one
+// strobe, then address and data held until config_done.
+class Host {
+ public:
+  using Answer = std::function<void(int status, uint32_t data, long cycles)>;
+  using Action = std::function<void(Drive&)>;
+
+  void access(bool write, uint32_t address, uint32_t data, Answer answer) {
+    steps_.push_back({Step::ACCESS, write, address, data, 0, std::move(answer), nullptr});
+  }
+  void pause(long cycles) { steps_.push_back({Step::PAUSE, false, 0, 0, cycles, nullptr, nullptr}); }
+  void align(int cycle) { steps_.push_back({Step::ALIGN, false, 0, 0, cycle, nullptr, nullptr}); }
+  void act(Action action) { steps_.push_back({Step::ACT, false, 0, 0, 0, nullptr, std::move(action)}); }
+  void problem(const std::string& text) {
+    if (problems_.empty()) problems_ = text;
+  }
+
+  // table access through the force input for the given number of cycles
+  void force(long cycles) { act([this, cycles](Drive&) { force_left_ = cycles; }); }
+
+  void drive(const Vtb_core& top, int cycle, Drive& d) {
+    if (force_left_ > 0) force_left_--;
+    d.table_access = force_left_ > 0;
+    d.address = address_;
+    d.data = data_;
+    if (waiting_) {
+      waited_++;
+      if (!top.config_done) return;
+      waiting_ = false;
+      answers_++;
+      const Step step = steps_.front();
+      steps_.pop_front();
+      if (step.answer) step.answer(top.config_status, top.config_read_data, waited_);
+    }
+    while (!steps_.empty()) {
+      Step& step = steps_.front();
+      if (step.kind == Step::ACT) {
+        step.action(d);
+        steps_.pop_front();
+        continue;
+      }
+      if (step.kind == Step::PAUSE) {
+        if (step.cycles-- > 0) return;
+        steps_.pop_front();
+        continue;
+      }
+      if (step.kind == Step::ALIGN) {
+        if (cycle != step.cycles) return;
+        steps_.pop_front();
+        continue;
+      }
+      address_ = d.address = step.address;
+      data_ = d.data = step.data;
+      d.config_write = step.write;
+      d.config_read = !step.write;
+      waiting_ = true;
+      waited_ = 0;
+      return;
+    }
+  }
+
+  void note(const std::string& text) { notes_ += (notes_.empty() ? "" : ", ") + text; }
+  bool done() const { return steps_.empty() && !waiting_; }
+  const std::string& problems() const { return problems_; }
+  std::string summary() const { return std::to_string(answers_) + " answers checked; " + notes_; }
+
+ private:
+  struct Step {
+    enum Kind { ACCESS, PAUSE, ALIGN, ACT } kind;
+    bool write;
+    uint32_t address, data;
+    long cycles;
+    Answer answer;
+    Action action;
+  };
+  std::deque<Step> steps_;
+  bool waiting_ = false;
+  long waited_ = 0, force_left_ = 0;
+  uint32_t address_ = 0, data_ = 0;
+  long answers_ = 0;
+  std::string problems_, notes_;
 };
 
 struct Scenario {
@@ -29,6 +118,7 @@ struct Scenario {
   std::function<uint16_t(long sampled, int engine)> pattern;
   std::function<void(long tick, int cycle, Drive&)> control;
   std::function<std::string(const Engines&, const Reducers&)> expect;
+  std::shared_ptr<Host> host = nullptr;
 };
 
 // ---------------------------------------------------------------------------
@@ -97,15 +187,23 @@ class Bench {
       for (int cycle = 0; cycle < CYCLES; cycle++) {
         Drive drive;
         if (scenario.control) scenario.control(tick, cycle, drive);
+        if (scenario.host) scenario.host->drive(*top, cycle, drive);
         top->clk = 0;
         top->reset = drive.reset;
+        top->board_reset = tick < 2;
         top->tick_start = cycle == 0;
         top->tick_cycle = cycle;
         top->local_tick = tick & 0xFFFF;
-        top->table_access = drive.table_access;
+        top->table_access_force = drive.table_access;
         top->config_write = drive.config_write;
+        top->config_read = drive.config_read;
         top->config_address = drive.address;
         top->config_data = drive.data;
+        top->door_flip = drive.door_flip;
+        top->door_calibration = drive.door_calibration;
+        top->door_copy = drive.door_copy;
+        top->door_address = drive.door_address;
+        top->door_bit = drive.door_bit;
         for (int e = 0; e < E; e++) top->pattern[e] = pattern[e];
         top->eval();
 
@@ -118,7 +216,7 @@ class Bench {
         }
 
         reducers.edge(cycle, drive.reset, engines.output);
-        engines.edge(tick, cycle, drive.reset, drive.table_access, drive.config_write, drive.address,
+        engines.edge(tick, cycle, drive.reset, top->table_access, drive.config_write, drive.address,
                      drive.data, pattern);
         top->clk = 1;
         top->eval();
@@ -129,11 +227,15 @@ class Bench {
     std::string problem;
     if (mismatches) problem = std::to_string(mismatches) + " mismatches";
     if (context->errorCount()) problem += " " + std::to_string(context->errorCount()) + " RTL assertion errors";
+    if (problem.empty() && scenario.host && !scenario.host->problems().empty())
+      problem = scenario.host->problems();
+    if (problem.empty() && scenario.host && !scenario.host->done()) problem = "host requests left unfinished";
     if (problem.empty() && scenario.expect) problem = scenario.expect(engines, reducers);
     if (problem.empty() && AXIAL && reducers.momentum_words == 0) problem = "no momentum word";
     if (problem.empty() && scenario.name.find("half_ticks") != std::string::npos && (!split_even || !split_odd))
       problem = "no tick with a single occupied half (" + std::to_string(split_even) + " even, " +
                 std::to_string(split_odd) + " odd)";
+    if (scenario.host) std::printf("  %s: %s\n", scenario.name.c_str(), scenario.host->summary().c_str());
     std::printf("%s: %s (%ld applied, %ld dropped, %ld occupied half ticks, %ld split ticks, %ld momentum words)%s%s\n",
                 problem.empty() ? "PASS" : "FAIL", scenario.name.c_str(), engines.applied, engines.dropped,
                 reducers.occupied_halves, reducers.split_ticks, reducers.momentum_words,
@@ -191,6 +293,160 @@ std::vector<int> slot_edge_engines() {
       if (e < E && (list.empty() || list.back() != e)) list.push_back(e);
   }
   return list;
+}
+
+// ---------------------------------------------------------------------------
+// Table readback
+// ---------------------------------------------------------------------------
+// Host script of the readback scenario. Every copy's CRC is compared with the
+// model's CRC of the table that copy should hold.
+std::shared_ptr<Host> readback_script(const std::vector<int>& weight, const std::vector<int>& calibration) {
+  constexpr uint32_t CORE_STATUS = 0x30000, CORE_CONTROL = 0x30001, TABLE_IGNORED = 0x30008;
+  constexpr uint32_t CRC_START = 0x30020, CRC_STATUS = 0x30021, WEIGHT_CRC = 0x30040, CALIBRATION_CRC = 0x30060;
+  constexpr int OK = 0, BAD_ADDRESS = 1, IGNORED = 2;
+  constexpr int COPIES = (E + 29) / 30, CALIBRATION_COPIES = 2;
+  constexpr uint32_t COUNTS = (CALIBRATION_COPIES << 12) | (COPIES << 8);
+  constexpr long READBACK = 65536;
+
+  struct State {
+    std::vector<std::vector<uint16_t>> weight, calibration;
+    std::vector<uint32_t> baseline;
+  };
+  auto host = std::make_shared<Host>();
+  auto state = std::make_shared<State>();
+  Host* h = host.get();
+  state->weight.assign(COPIES, std::vector<uint16_t>(weight.begin(), weight.end()));
+  state->calibration.assign(CALIBRATION_COPIES, std::vector<uint16_t>(calibration.begin(), calibration.end()));
+
+  auto hex = [](uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08X", value);
+    return std::string(text);
+  };
+  auto expect = [h, hex](const std::string& what, int status, long data, long most_cycles = 10) {
+    return [h, hex, what, status, data, most_cycles](int got_status, uint32_t got_data, long cycles) {
+      if (got_status != status)
+        h->problem(what + ": status " + std::to_string(got_status) + ", expected " + std::to_string(status));
+      else if (data >= 0 && got_data != static_cast<uint32_t>(data))
+        h->problem(what + ": read " + hex(got_data) + ", expected " + hex(static_cast<uint32_t>(data)));
+      else if (cycles > most_cycles)
+        h->problem(what + ": answered after " + std::to_string(cycles) + " cycles");
+    };
+  };
+  auto crc_start = [h, expect]() {
+    h->access(true, CRC_START, 1, [h](int status, uint32_t, long cycles) {
+      h->note("CRC_START answered after " + std::to_string(cycles) + " cycles");
+      if (status != OK) h->problem("CRC_START: status " + std::to_string(status));
+      if (cycles < READBACK || cycles > READBACK + 2 * CYCLES + 40)
+        h->problem("CRC_START answered after " + std::to_string(cycles) + " cycles");
+    });
+    h->access(false, CRC_STATUS, 0, expect("CRC_STATUS after readback", OK, COUNTS | 1));
+  };
+  // every CRC word against the model; changed lists the copies that must
+  // differ from the baseline (weight copies, then calibration copies), and
+  // rebase makes this readback the new baseline
+  std::vector<int> every_copy;
+  for (int c = 0; c < COPIES + CALIBRATION_COPIES; c++) every_copy.push_back(c);
+  auto check_crcs = [h, state, hex](const std::string& when, std::vector<int> changed, bool rebase = false) {
+    for (int c = 0; c < COPIES + CALIBRATION_COPIES; c++) {
+      const bool is_weight = c < COPIES;
+      const int copy = is_weight ? c : c - COPIES;
+      const uint32_t address = is_weight ? WEIGHT_CRC + copy : CALIBRATION_CRC + copy;
+      const std::string name = when + (is_weight ? ": WEIGHT_CRC_" : ": CALIBRATION_CRC_") + std::to_string(copy);
+      const bool moved = std::find(changed.begin(), changed.end(), c) != changed.end();
+      h->access(false, address, 0, [h, state, hex, c, is_weight, copy, name, moved, rebase](int status, uint32_t data,
+                                                                                          long) {
+        const uint32_t want = is_weight ? tsf::table_crc(state->weight[copy], 2)
+                                        : tsf::table_crc(state->calibration[copy], 9);
+        if (status != OK) h->problem(name + ": status " + std::to_string(status));
+        else if (data != want) h->problem(name + " = " + hex(data) + ", model " + hex(want));
+        if (state->baseline.size() < static_cast<size_t>(COPIES + CALIBRATION_COPIES)) {
+          state->baseline.push_back(data);
+          return;
+        }
+        if ((data != state->baseline[c]) != moved) h->problem(name + (moved ? " did not change" : " changed"));
+        if (rebase) state->baseline[c] = data;
+      });
+    }
+  };
+  auto flip = [h, state](bool is_calibration, int copy, uint32_t address, int bit) {
+    h->act([=](Drive& d) {
+      d.door_flip = true;
+      d.door_calibration = is_calibration;
+      d.door_copy = copy;
+      d.door_address = address;
+      d.door_bit = bit;
+      auto& table = is_calibration ? state->calibration[copy] : state->weight[copy];
+      table[address] = static_cast<uint16_t>(table[address] ^ (1u << bit));
+    });
+    h->pause(1);
+  };
+  auto write_table = [h, state, expect](bool is_calibration, uint32_t address, uint16_t value) {
+    h->act([=](Drive&) {
+      for (auto& table : is_calibration ? state->calibration : state->weight) table[address] = value;
+    });
+    h->access(true, (is_calibration ? 0x20000u : 0x10000u) | address, value,
+              expect(std::string(is_calibration ? "calibration" : "weight") + " write", OK, 0));
+  };
+
+  // after reset: no readback yet, unlisted copies unmapped
+  h->pause(3 * CYCLES);
+  h->access(false, CRC_STATUS, 0, expect("CRC_STATUS after reset", OK, COUNTS));
+  h->access(false, WEIGHT_CRC, 0, expect("WEIGHT_CRC_0 after reset", OK, 0));
+  h->access(false, CALIBRATION_CRC + 1, 0, expect("CALIBRATION_CRC_1 after reset", OK, 0));
+  h->access(false, WEIGHT_CRC + COPIES, 0, expect("WEIGHT_CRC past the copies", BAD_ADDRESS, 0));
+  h->access(false, CALIBRATION_CRC + 2, 0, expect("CALIBRATION_CRC_2", BAD_ADDRESS, 0));
+
+  // outside table access
+  h->access(true, CRC_START, 1, expect("CRC_START outside table access", IGNORED, 0));
+  h->access(false, TABLE_IGNORED, 0, expect("TABLE_IGNORED", OK, 1));
+
+  // readback under the force input, started in mid-tick while slots run
+  h->align(2);
+  h->force(READBACK + 4 * CYCLES + 100);
+  h->pause(1);
+  crc_start();
+  check_crcs("initial", {}, true);
+
+  // table access ends during the readback (simulation force only)
+  h->force(3000);
+  h->pause(2 * CYCLES);
+  h->access(true, CRC_START, 1, expect("CRC_START cut short", OK, 0, 3100));
+  h->access(false, CRC_STATUS, 0, expect("CRC_STATUS after a cut readback", OK, COUNTS));
+  h->access(false, WEIGHT_CRC, 0, expect("WEIGHT_CRC_0 after a cut readback", OK, 0));
+
+  // full readbacks through CORE_CONTROL
+  h->access(true, CORE_CONTROL, 1, expect("CORE_CONTROL set", OK, 0));
+  h->pause(2 * CYCLES);
+  h->access(false, CORE_STATUS, 0, [h](int status, uint32_t data, long) {
+    if (status != OK || !(data & 2)) h->problem("table access not active");
+  });
+  const uint32_t weight_words[] = {0x0000, 0x1FFF, 0x2000, 0x8123, 0xFFFF};
+  const uint32_t calibration_words[] = {0x0000, 0x07FF, 0x0800, 0x9ABC, 0xFFFF};
+  for (uint32_t address : weight_words) write_table(false, address, static_cast<uint16_t>((weight[address] + 1) & 3));
+  for (uint32_t address : calibration_words)
+    write_table(true, address, static_cast<uint16_t>(calibration[address] ^ 0x155));
+  crc_start();
+  check_crcs("written", every_copy, true);
+
+  // one flipped weight bit in the last weight copy
+  flip(false, COPIES - 1, 0x4567, 1);
+  crc_start();
+  check_crcs("weight corrupted", {COPIES - 1});
+
+  // weight repaired, one flipped calibration bit in copy 1
+  flip(false, COPIES - 1, 0x4567, 1);
+  flip(true, 1, 0xC0DE, 4);
+  crc_start();
+  check_crcs("calibration corrupted", {COPIES + 1});
+
+  // a table write repairs every copy
+  write_table(true, 0xC0DE, static_cast<uint16_t>(calibration[0xC0DE]));
+  crc_start();
+  check_crcs("repaired", {});
+
+  h->access(true, CORE_CONTROL, 0, expect("CORE_CONTROL cleared", OK, 0));
+  return host;
 }
 
 }  // namespace
@@ -310,6 +566,18 @@ int main(int argc, char** argv) {
                  for (auto [from, to] : resets) d.reset = d.reset || (now >= from && now < to);
                },
                nullptr};
+    failed += !bench.run(s);
+  }
+
+  // table readback of every copy, with corrupted words, then lookups again
+  {
+    auto traffic = std::make_shared<Traffic>(pools, 53, 0.06, 0.03);
+    Scenario s{image + "/readback", 22600, [traffic](long S, int e) { return (*traffic)(S, e); },
+               [](long tick, int, Drive& d) { d.reset = tick < 2; },
+               [](const Engines& m, const Reducers&) -> std::string {
+                 return m.applied > 300 ? "" : "too little activity";
+               },
+               readback_script(weight, calibration)};
     failed += !bench.run(s);
   }
 
