@@ -99,7 +99,7 @@ module tsf_host_bridge
 
   // CRC_START is answered only after every table copy has been read back, so
   // it gets the long time-out (186 ms at 90 MHz).
-  localparam logic [19:0] CRC_START_ADDRESS = 20'h3002F;
+  localparam logic [19:0] CRC_START_ADDRESS = 20'h30020;
 
   // CDC: request toggle, host to core, two flops; write, address and data
   // are held from before the toggle until the acknowledge returns

@@ -132,7 +132,7 @@ struct Bench {
         uint32_t data = 0;
         int status = core.access(core.pending_write, core.pending_address, core.pending_data, data);
         // CRC_START, which the core model does not map, is answered OK
-        if (core.pending_write && core.pending_address == 0x3002F) status = 0;
+        if (core.pending_write && core.pending_address == 0x30020) status = 0;
         dut->config_done = 1;
         dut->config_status = status;
         dut->config_read_data = data;
@@ -907,7 +907,7 @@ static void test_bridge_timeout() {
   // CRC_START waits for an answer 300,000 core cycles late
   b.core.latency = 300000;
   start = b.core_cycles;
-  r = b.transact(HOST_A, a.make(WRITE, 0x30002F, 1, {1}), 1000000);
+  r = b.transact(HOST_A, a.make(WRITE, 0x300020, 1, {1}), 1000000);
   a.sequence++;
   waited = b.core_cycles - start;
   CHECK(r.valid && r.status == OK, "CRC_START gives %d", r.status);

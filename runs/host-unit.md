@@ -153,7 +153,7 @@ The interface document names `LINK_LOSS_FLAGS` but gives it no word, and word 0x
 
 The flags are set from two new `tsf_host` inputs in the core domain, `link_lost[3:0]` and `lane_valid[11:0]`, which must carry the core's `link_lost` and `lane_valid` (the per-tick registers of `tsf_hit_path`, as `tsf_config` receives them). They cross in two flops each and are kept only as sticky bits, so no coherent word is needed, and no bit is taken while the synchronized core reset is asserted. A host-domain reset clears the flags, and a core reset does not. The word is answered inside the host, never on the core bus, and like every core word it is refused with RESOURCE_BUSY during a core reset. The word is mapped only with the new parameter `LINK_FLAGS = 1`, and the new inputs default to no loss, so the shell builds and lints unchanged and the word still answers BAD_ADDRESS until the ports are connected and the parameter is set. With it set, the run 13 sources are 4,734 LUT4 (85 more) and 3,863 FF.
 
-`CRC_START`, `WEIGHT_CRC_0..4` and `CALIBRATION_CRC_0..1` cannot be built in the host, because the host never sees table words. The host side that they need is a bridge that waits for the core's answer to `CRC_START` (word 0x02F of space 0x3 in the first issue) until every copy has been read back. A read-back of all copies at once, one word per cycle, takes about 0.73 ms and fits the bridge time-out of 2^18 core cycles (2.9 ms), but reading the copies in turn (5.1 ms) or a byte-serial CRC (four cycles per word) would not. The bridge now gives a write to that word a time-out of 2^24 core cycles (186 ms) and keeps 2^18 for every other access. The read-back, the CRC-32 of each copy and the registers belong next to the tables in the core and answer over the existing configuration bus, so no new host port is needed for them.
+`CRC_START`, `WEIGHT_CRC_0..4` and `CALIBRATION_CRC_0..1` cannot be built in the host, because the host never sees table words. The host side that they need is a bridge that waits for the core's answer to `CRC_START` (word 0x02F of space 0x3 at the time; the interface now places it at 0x020) until every copy has been read back. A read-back of all copies at once, one word per cycle, takes about 0.73 ms and fits the bridge time-out of 2^18 core cycles (2.9 ms), but reading the copies in turn (5.1 ms) or a byte-serial CRC (four cycles per word) would not. The bridge now gives a write to that word a time-out of 2^24 core cycles (186 ms) and keeps 2^18 for every other access. The read-back, the CRC-32 of each copy and the registers belong next to the tables in the core and answer over the existing configuration bus, so no new host port is needed for them.
 
 ## 5 Open items
 
