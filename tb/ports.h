@@ -7,6 +7,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <set>
@@ -119,7 +120,7 @@ struct PortRun {
 // -----------------------------------------------------------------------------
 // Default arguments are given with the definitions, so callers in other
 // files pass every argument.
-std::unique_ptr<PortRun> make_run(uint64_t seed);
+std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure = nullptr);
 void     drain(PortRun &run);
 void     run_ticks(PortRun &run, int64_t ticks);
 void     run_to(PortRun &run, int64_t tick);

@@ -43,7 +43,7 @@ struct Event {
 // -----------------------------------------------------------------------------
 // Set-up
 // -----------------------------------------------------------------------------
-std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure = nullptr) {
+std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure) {
     auto run = std::make_unique<PortRun>();
     run->settings.config.image   = options.image;
     run->settings.seed           = seed;
