@@ -41,6 +41,10 @@ data give one value for the rising and the falling edge of every arc.
 +--------------------------------------------------+------------+------------+
 | Output register (OREG), CLK to output buffer     | 1.018      | 1.018      |
 +--------------------------------------------------+------------+------------+
+| Tristate register (TSREG), CLK to output buffer  | 0.763      | 0.763      |
++--------------------------------------------------+------------+------------+
+| LVCMOS 2.5 V output buffer, enable and disable   | 1.747      | 1.940      |
++--------------------------------------------------+------------+------------+
 | Slice flip-flop, CLK to Q                        | 0.328      | 0.395      |
 +--------------------------------------------------+------------+------------+
 
@@ -256,17 +260,17 @@ Assumed figures:
 5 SRAM
 ======
 
-Address, controls, write data and output enables leave from output and
-tristate registers in the IOLOGIC on sram_clock. Each part gets its own
-forwarded clock from an ODDRX1F that drives 0 and then 1, so the SRAM
-samples on the falling edge of sram_clock, half a cycle after the outputs
-change. Read data are captured by slice flip-flops on sram_capture_clock,
-CAPTURE_PHASE_STEPS = 2 VCO cycles of 1.30 ns (2.60 ns) after sram_clock,
-and retimed to sram_clock. With READ_LATENCY = 4, a read whose command leaves
-the IOLOGIC at sram_clock edge E1 is taken by the SRAM half a cycle later,
-its word leaves the SRAM after the next SRAM edge, and it is captured at
-E3 + 2.60 ns. PLL LL takes its input from PLL UL, so the 2% relock margin
-applies (130.6 MHz).
+Address, controls, write data, data drivers and read data all pass registers
+in the IOLOGIC on sram_clock (OREG, TSREG and IREG), so no fabric path lies
+between a pin and its register. Each part gets its own forwarded clock from
+an ODDRX1F that drives 0 and then 1, so the SRAM samples on the falling edge
+of sram_clock, half a cycle after the outputs change. Times are counted from
+the sram_clock edges at the IOLOGIC, and a command leaves its output register
+at edge E1. The SRAM takes it at its own clock edge 0.9 ns before E2 and
+drives the word of a read after its next edge. The input register takes the
+word at E4, so READ_LATENCY is 4 from ``sram_address`` to ``sram_read_data``.
+Write data leave at E3 and are taken at the SRAM edge just before E4. PLL LL
+takes its input from PLL UL, so the 2% relock margin applies (130.6 MHz).
 
 The write budget at the SRAM pins is given below.
 
@@ -279,24 +283,31 @@ The write budget at the SRAM pins is given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Signal to pin, OREG and output buffer            | 2.754 to 2.784                 | timing data    |
 +--------------------------------------------------+--------------------------------+----------------+
+| Driver on and off at the pin, TSREG and output   | 2.510 to 2.703                 | timing data    |
+| buffer                                           |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
 | Skew between a signal and its clock on the board | 0.1                            | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
 | SRAM setup / hold                                | 1.5 / 0.5                      | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
 | Setup margin at 128 / 130.6 MHz                  | 2.00 / 1.92                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Hold margin at 128 / 130.6 MHz                   | 3.55 / 3.47                    | derived        |
+| Hold margin of the controls at 128 / 130.6 MHz   | 3.55 / 3.47                    | derived        |
++--------------------------------------------------+--------------------------------+----------------+
+| Hold margin of the write data to the driver      | 3.31 / 3.23                    | derived        |
+| release at 128 / 130.6 MHz                       |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
 | Last flip-flop to IOLOGIC, net                   | 0.67 to 5.87 / 0.93 to 4.94    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
-The read budget at the capture flip-flops is given below, with times taken
-from E3 at 128 MHz.
+The read budget at the input register is given below, with times taken from
+E3 at 128 MHz / at 130.6 MHz.
 
 +--------------------------------------------------+--------------------------------+----------------+
 | Item                                             | Value (ns)                     | Source         |
 +==================================================+================================+================+
-| SRAM clock at its pin, after 0.5 ns of trace     | -0.93 to -0.90                 | timing data    |
+| SRAM clock at its pin, after 0.5 ns of trace     | -0.93 to -0.90 /               | timing data    |
+|                                                  | -0.85 to -0.82                 |                |
 +--------------------------------------------------+--------------------------------+----------------+
 | SRAM clock to output / output hold               | 3.2 / 1.0                      | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
@@ -304,45 +315,87 @@ from E3 at 128 MHz.
 +--------------------------------------------------+--------------------------------+----------------+
 | Input buffer                                     | 0.826 to 0.876                 | timing data    |
 +--------------------------------------------------+--------------------------------+----------------+
-| Pin to capture flip-flop, net                    | 1.28 to 5.45 / 0.90 to 3.90    | routed         |
+| Word stable at the input register                | 3.68 to 9.21 / 3.76 to 9.13    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Capture window at the flip-flops                 | 9.13 to 10.25 / 7.58 to 9.88   | derived        |
+| Capture edge E4                                  | 7.81 / 7.66                    | design         |
 +--------------------------------------------------+--------------------------------+----------------+
-| Capture edge                                     | 2.60                           | design         |
+| Input register setup / hold                      | 0.317 / 0.258                  | timing data    |
 +--------------------------------------------------+--------------------------------+----------------+
-| Setup margin                                     | -6.52 / -4.97                  | derived        |
+| Setup margin                                     | 3.82 / 3.58                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Capture flip-flop to retiming flip-flop, net     | 0.38 to 1.61 / 0.37 to 1.16    | routed         |
+| Hold margin                                      | 1.14 / 1.21                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 
-Margin: the write path has 1.92 ns of setup and 3.47 ns of hold margin at the
-2% relock margin. The read path fails. The capture edge comes 5.0 to 6.5 ns
-before the word arrives, so the present setting samples the bus before the
-SRAM drives the word. It would need the SRAM clock to output, both traces and
-the pin-to-flip-flop routing to add up to less than 3.1 ns. With
-READ_LATENCY = 4 no value of CAPTURE_PHASE_STEPS works, because an edge late
-enough leaves the retiming flip-flop too little of the cycle. With
-READ_LATENCY = 5 the window lies 1.31 to 2.44 ns (stereo) and -0.24 to
-2.06 ns (axial) after E4. One VCO step (1.30 ns) fits the axial image with
-1.54 ns of setup and 0.76 ns of hold margin, misses the stereo image by
-0.01 ns, and two steps miss it by 0.17 ns of hold. The largest term is the
-spread of the pin-to-flip-flop routing (3.0 to 4.2 ns), which the placer
-leaves free.
+The read tolerates an SRAM clock to output of up to 7.0 ns at 128 MHz and
+6.8 ns at 130.6 MHz, and an output hold down to 0 ns. Edge E3 comes 3.7 ns
+before the word arrives and E5 after it has gone, so the read latency has no
+other working value.
 
-An input register in the IOLOGIC on sram_clock itself, taken one cycle later
-(READ_LATENCY = 5), removes that spread and the skew between the two clock
-networks. With the same assumed figures it gives 3.82 ns of setup and
-1.14 ns of hold margin at 128 MHz, 3.58 and 1.21 ns at 130.6 MHz, and
-tolerates an SRAM clock to output of up to 7.0 ns. It has not been built or
-placed. The bus turnaround between a write and the following read is not
-budgeted here, and the skew between sram_clock at the IOLOGIC and
-sram_capture_clock at the slices is not in the timing data and is taken as
-zero.
+The bus turnaround is given below for a read issued at edge Er and a write at
+edge Ew. The SRAM drivers of a read are on from the SRAM clock edge before
+Er+2 to the turn-off after the edge before Er+3, and the FPGA drivers of a
+write are on from Ew+2 to Ew+3. Contention is checked where it first appears, at the FPGA pins for a
+write after a read and at the SRAM pins for a read after a write. A negative
+margin is an overlap of the two drivers.
+
++--------------------------------------------------+--------------------------------+----------------+
+| Item                                             | Value (ns)                     | Source         |
++==================================================+================================+================+
+| SRAM clock to output on / off (high impedance)   | 1.0 / 3.2                      | assumed        |
++--------------------------------------------------+--------------------------------+----------------+
+| SRAM drivers of a read off at the FPGA pins,     | 2.80 / 2.88                    | derived        |
+| after Er+3                                       |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+| Write in the next cycle, FPGA drivers on at      | -0.29 / -0.37                  | derived        |
+| Er+3 + 2.510                                     |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+| Write one cycle later, FPGA drivers on at        | 7.52 / 7.29                    | derived        |
+| Er+4 + 2.510                                     |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+| FPGA drivers of a write off at the SRAM pins,    | 3.20                           | derived        |
+| after Ew+3                                       |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+| Read in the next cycle, SRAM drivers on at       | -3.13 / -3.06                  | derived        |
+| Ew+3 + 0.07 / 0.15                               |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+| Read one cycle later, SRAM drivers on at         | 4.68 / 4.60                    | derived        |
+| Ew+4 + 0.07 / 0.15                               |                                |                |
++--------------------------------------------------+--------------------------------+----------------+
+
+Margin: the write path has 1.92 ns of setup and 3.23 ns of hold margin at the
+2% relock margin, and the read path 3.58 ns of setup and 1.21 ns of hold
+margin. The turnaround cannot be made free of contention at 128 MHz with
+these figures unless a command waits. A write in the cycle after a read turns
+the FPGA drivers on 0.29 ns (0.37 ns at 130.6 MHz) before the SRAM drivers
+are off at the FPGA pins, and a read in the cycle after a write turns the
+SRAM drivers on 3.1 ns too early. The controller therefore holds either
+command for one cycle (``write_ready`` and ``read_ready`` of
+``tsf_sram_zbt``), which leaves 7.29 ns and 4.60 ns. A part whose clock to
+high impedance is at most 2.90 ns (2.82 ns at 130.6 MHz) would need no
+bubble between a read and a write. A record only writes and a playback or a
+data port fetch only reads, so the bubbles cost no bandwidth during a run.
+
+The testbenches run the SRAM model with these figures. It delays the
+forwarded clock, the controls and the data drivers of the FPGA by their pin
+figures and the traces. It puts each word on the data pins as the input
+register sees it, stable only across the window above and random data
+outside it. It reports setup and hold at its own pins, write data taken from
+an undriven bus and any overlap of the two drive windows at either end of the
+traces. The minimum and maximum of every figure are applied where each is the
+worse, so the model checks the budget rather than a single corner. The SRAM
+unit test ``bus`` sends 20,000 random commands through a controller, the I/O
+ring and two parts, with reads and writes following each other in both
+orders. A READ_LATENCY of 3 or 5 and the removal of either bubble each fail
+it or the ``port`` test (``make -C tests/unit/sram planted``). The skew
+between the forwarded clocks and the data IOLOGIC is not in the timing data
+and is taken as zero. The path from the input registers to the controller is
+timed by nextpnr on sram_clock like any other fabric path.
 
 Assumed figures:
 
 * ZBT SRAM, pipelined, 512K by 36, rated for at least 130.6 MHz: clock to
-  output 3.2 ns, output hold 1.0 ns, setup 1.5 ns, hold 0.5 ns;
+  output 3.2 ns, output hold 1.0 ns, clock to output on 1.0 ns, clock to
+  high impedance 3.2 ns, setup 1.5 ns, hold 0.5 ns;
 * board traces of 0.5 ns for the clock and the signals of both parts, and
   0.1 ns of skew between a signal and its clock.
 
@@ -408,11 +461,13 @@ Assumed figures:
 
 Both interfaces run from slice flip-flops on the oscillator clock without
 IOLOGIC registers. MDC is the host clock divided by 64 (512 ns). MDIO leaves
-on the falling edge of MDC, and read data are sampled one host cycle before
-MDC falls, 248 ns after it rose. The flash is read in single-bit mode 0, with
-SCK at the host clock divided by 8 (64 ns). DQ0 leaves on the falling edge of
-SCK, DQ1 is sampled one host cycle before SCK falls, and DQ2 and DQ3 are held
-high. The pin times below combine the timing data and the routed nets.
+on the falling edge of MDC, and read data are sampled one host cycle (8 ns)
+before MDC rises. The bit taken there is the one the PHY presents after the
+previous rising edge, which is the bit a station sampling on the rising edge
+takes. The flash is read in single-bit mode 0, with SCK at the host clock
+divided by 8 (64 ns). DQ0 leaves on the falling edge of SCK, DQ1 is sampled
+one host cycle before SCK falls, and DQ2 and DQ3 are held high. The pin times
+below combine the timing data and the routed nets.
 
 The budget is given below.
 
@@ -427,8 +482,11 @@ The budget is given below.
 | MDIO read: PHY output change after MDC rises     | 0 to 300                       | IEEE 802.3,    |
 |                                                  |                                | Clause 22      |
 +--------------------------------------------------+--------------------------------+----------------+
-| MDIO read: sample after MDC rises at the PHY,    | 240.5                          | derived        |
-| less the return path                             |                                |                |
+| MDIO read: sample before the MDC flip-flop rises | 8                              | design         |
++--------------------------------------------------+--------------------------------+----------------+
+| MDIO read: MDC flip-flop to the PHY pin          | 3.13 to 4.50                   | derived        |
++--------------------------------------------------+--------------------------------+----------------+
+| MDIO read: PHY pin to the sample flip-flop       | 1.90 to 3.22                   | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 | DQ0 setup / hold at the flash, given             | 31.6 / 31.0                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
@@ -443,14 +501,14 @@ The budget is given below.
 | Flip-flop to pad and pad to flip-flop, net       | 0.77 to 1.89 / 1.13 to 2.04    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
-Margin: MDIO write 245 ns, QSPI write 26 ns, QSPI read 41 ns of setup and
-13 ns of hold. The MDIO read has none. Its sample falls 240.5 ns after the
-rising edge of MDC, inside the 0 to 300 ns in which the standard lets the PHY
-change its output. With a PHY faster than 240 ns the value taken in bit
-period i is the bit that the PHY presents for period i + 1, one bit later
-than a station that samples on the rising edge takes. No testbench drives
-MDIO from a PHY model, so the bit alignment of the read data has not been
-checked. The 2% relock margin does not apply.
+Margin: MDIO write 245 ns, MDIO read 196 ns of setup and 12.8 ns of hold,
+QSPI write 26 ns, QSPI read 41 ns of setup and 13 ns of hold. The earliest
+change of the PHY output, 0 ns after MDC rises at its pin, reaches the sample
+flip-flop 5.03 ns after MDC leaves its flip-flop, 13.03 ns after the sample.
+The latest, 300 ns after the previous rising edge, arrives 196 ns before it.
+The host unit test ``mdio_read`` reads a register from a PHY model that
+changes its output one host cycle and 296 ns after MDC rises, and the old
+sample point fails its first case. The 2% relock margin does not apply.
 
 Assumed figures:
 
@@ -472,15 +530,17 @@ The margins are summarized below.
 +------------------+----------------------------------------+--------------------------------+
 | Output links     | 827 ps at 244.8 MHz, far end trained   | SCLK-to-ECLK skew              |
 +------------------+----------------------------------------+--------------------------------+
-| SRAM write       | 1.92 ns setup, 3.47 ns hold            | board                          |
+| SRAM write       | 1.92 ns setup, 3.23 ns hold            | board                          |
 +------------------+----------------------------------------+--------------------------------+
-| SRAM read        | fails by 5.0 to 6.5 ns                 | capture phase and read latency |
+| SRAM read        | 3.58 ns setup, 1.21 ns hold            | board                          |
++------------------+----------------------------------------+--------------------------------+
+| SRAM turnaround  | one idle cycle each way, 4.60 ns       | SRAM turn-off                  |
 +------------------+----------------------------------------+--------------------------------+
 | RGMII transmit   | 0.37 ns either way                     | bank 0 clock skew              |
 +------------------+----------------------------------------+--------------------------------+
 | RGMII receive    | 0.55 + Ti setup, 0.65 - Ti hold        | RXC insertion delay Ti         |
 +------------------+----------------------------------------+--------------------------------+
-| MDIO             | 245 ns write, none on read             | PHY output delay               |
+| MDIO             | 245 ns write, 12.8 ns hold on read     | board                          |
 +------------------+----------------------------------------+--------------------------------+
 | QSPI             | 26 ns write, 13 ns read                | flash                          |
 +------------------+----------------------------------------+--------------------------------+

@@ -136,9 +136,9 @@ sites are checked after routing by ``flow/pins/clock_sites.py``.
      - left CLKDIV1, left CLKDIV0, right CLKDIV0, right CLKDIV1
      - rx_clk of links 0, 1, 2 and 3
    * - DCCA
-     - 10 of 56
+     - 9 of 56
      - primary clocks
-     - core, tx, sram, capture, host, eth_rx, rx 0 to 3
+     - core, tx, sram, host, eth_rx, rx 0 to 3
    * - DCSC
      - 0 of 2
      - 
@@ -149,8 +149,7 @@ architecture plan. The assignment follows the packing order of nextpnr, and the
 site check fails the run if it ever changes.
 
 The PLL settings are given in the table below. Every output divider counts the
-VCO, and the phase of the capture clock is two VCO cycles (2.60 ns, 120
-degrees) behind the SRAM clock.
+VCO.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +181,7 @@ degrees) behind the SRAM clock.
      - CLKOP, internal
      - 16
      - 768 MHz
-     - 128 (6), 128 at 120 degrees (6)
+     - 128 (6)
 
 The input of PLL UL is a LUT multiplexer between the reference pin, the
 substitute (the selected link's rx_clk divided by five in its own domain) and
@@ -908,27 +907,27 @@ names of ``tsf_top`` unchanged.
      - 4, 1
      - async
      - 
-   * - sram_clock, sram_capture_clock
+   * - sram_clock
      - in
-     - 1, 1
+     - 1
      - 
-     - 128 MHz and the capture clock from PLL LL
+     - 128 MHz from PLL LL
    * - sram_address, sram_write_n, sram_advance_n, sram_enable_n,
        sram_output_enable_n, sram_clock_enable_n, sram_byte_write_n
      - in
      - 19, 1 each, 8
      - sram_clock
      - one output register to the pins
-   * - sram_write_data, sram_drive
+   * - sram_write_data, sram_float
      - in
-     - 72, 1
+     - 72, 8
      - sram_clock
      - one output and tristate register to the pins
    * - sram_read_data
      - out
      - 72
      - sram_clock
-     - captured on the capture clock, then retimed
+     - one input register from the pins
 
 The table lists the ports of ``tsf_clocks``.
 
@@ -959,10 +958,10 @@ The table lists the ports of ``tsf_clocks``.
      - out
      - 1 each
      - 90, 120 and 240 MHz
-   * - sram_clk, sram_capture_clk, backup_clk
+   * - sram_clk, backup_clk
      - out
      - 1 each
-     - 128, 128 at 120 degrees and 24 MHz
+     - 128 and 24 MHz
    * - main_pll_locked, backup_pll_locked, sram_pll_locked
      - out
      - 1 each
@@ -981,14 +980,13 @@ the PHY must add the 2 ns skew in both directions (RGMII-ID, an assumed
 figure). The SRAM clocks are forwarded inverted, so address, controls and
 write data change half a cycle (3.9 ns) before the SRAM samples them.
 
-An IOLOGIC has one clock, so the SRAM data pins cannot hold an output
-register on the SRAM clock and an input register on the capture clock
-(nextpnr: ``IOLOGIC ... has conflicting clocks 'sram_clock' and
-'sram_capture_clock'``). Write data and tristate stay in the I/O registers,
-which keeps the bus turnaround aligned with the address. Read data is
-captured by fabric flip-flops, and their input delay is not bounded by
-nextpnr. The capture phase of two VCO cycles is an assumed figure and must be
-set from the routed input delay.
+Each SRAM data pin holds an output, a tristate and an input register in its
+IOLOGIC, all on the SRAM clock, because an IOLOGIC has one clock. The input
+register takes a read word at the first SRAM clock edge after it arrives
+(the document "I/O Timing Budgets", Section 5), so no fabric path and no
+second clock lie between the pins and the first register. The placement run
+packs the three registers of every data pin, so 104 IOLOGIC sites (72 data
+and 32 address and control pins) are in IREG_OREG mode.
 
 nextpnr packs an IDDRX1F only when it is the sole load of its pin, and the
 reference pin also feeds the PLL multiplexer. The two reference samples per
@@ -1048,8 +1046,8 @@ The table gives the figures of the last run (seed 1).
      - 329.27, 381.97, 329.82, 373.41
 
 The primitive models in ``sim/ecp5`` and the testbench ``io_clocks_tb``
-(``flow/pins/sim.sh``) check the PLL frequencies and lock, the capture clock
-phase, the bit order of all 12 receive and 5 transmit lanes, the reference
-sample count, 25 ps per DELAYF step and the relock of PLL UL on a link
-substitute and on the oscillator. The SRAM, RGMII, QSPI and MDIO paths are
-not exercised by the testbench.
+(``flow/pins/sim.sh``) check the PLL frequencies and lock, the SRAM input
+registers on sram_clock, the bit order of all 12 receive and 5 transmit lanes,
+the reference sample count, 25 ps per DELAYF step and the relock of PLL UL on
+a link substitute and on the oscillator. The SRAM outputs and the RGMII, QSPI
+and MDIO paths are not exercised by the testbench.

@@ -140,30 +140,58 @@ module tb_top #(
   assign mdio       = 1'b1;
 
   // ---------------------------------------------------------------------------
-  // Two 512K by 36 SRAMs side by side
+  // Two 512K by 36 SRAMs side by side, with the board delays
   // ---------------------------------------------------------------------------
-  zbt_sram sram_a (
-    .clk      (sram_clk[0]),
-    .cke_n    (sram_cke_n),
-    .ce_n     (sram_ce_n),
-    .adv_ld_n (sram_adv_ld_n),
-    .we_n     (sram_we_n),
-    .bw_n     (sram_bw_n[3:0]),
-    .oe_n     (sram_oe_n),
-    .address  (sram_addr),
-    .dq       (sram_dq[35:0])
+  // The netlist build has no tristate register names to probe, so its parts
+  // leave out the contention and floating-write checks.
+  wire [71:0] sram_fpga_drive;
+
+`ifdef TB_GATE
+  localparam bit SRAM_CHECK_DRIVE = 1'b0;
+  assign sram_fpga_drive = '0;
+`else
+  localparam bit SRAM_CHECK_DRIVE = 1'b1;
+  assign sram_fpga_drive = ~dut.io.float_pin;
+`endif
+
+  zbt_sram #(
+    .TRACE           (500),
+    .CLOCK_TO_OUTPUT (3200),
+    .OUTPUT_HOLD     (1000),
+    .TURN_ON         (1000),
+    .TURN_OFF        (3200),
+    .CHECK_DRIVE     (SRAM_CHECK_DRIVE)
+  ) sram_a (
+    .clk        (sram_clk[0]),
+    .cke_n      (sram_cke_n),
+    .ce_n       (sram_ce_n),
+    .adv_ld_n   (sram_adv_ld_n),
+    .we_n       (sram_we_n),
+    .bw_n       (sram_bw_n[3:0]),
+    .oe_n       (sram_oe_n),
+    .address    (sram_addr),
+    .dq         (sram_dq[35:0]),
+    .fpga_drive (sram_fpga_drive[35:0])
   );
 
-  zbt_sram sram_b (
-    .clk      (sram_clk[1]),
-    .cke_n    (sram_cke_n),
-    .ce_n     (sram_ce_n),
-    .adv_ld_n (sram_adv_ld_n),
-    .we_n     (sram_we_n),
-    .bw_n     (sram_bw_n[7:4]),
-    .oe_n     (sram_oe_n),
-    .address  (sram_addr),
-    .dq       (sram_dq[71:36])
+  zbt_sram #(
+    .TRACE           (500),
+    .CLOCK_TO_OUTPUT (3200),
+    .OUTPUT_HOLD     (1000),
+    .TURN_ON         (1000),
+    .TURN_OFF        (3200),
+    .CHECK_DRIVE     (SRAM_CHECK_DRIVE)
+  ) sram_b (
+    .clk        (sram_clk[1]),
+    .cke_n      (sram_cke_n),
+    .ce_n       (sram_ce_n),
+    .adv_ld_n   (sram_adv_ld_n),
+    .we_n       (sram_we_n),
+    .bw_n       (sram_bw_n[7:4]),
+    .oe_n       (sram_oe_n),
+    .address    (sram_addr),
+    .dq         (sram_dq[71:36]),
+    .fpga_drive (sram_fpga_drive[71:36])
   );
 
   export "DPI-C" function tb_sram_word;

@@ -89,7 +89,7 @@ margin=1.02
 freq('NET','clocks.core_clk',90*margin); freq('NET','clocks.tx_clk',120*margin); freq('NET','clocks.tx_edge_clk',240*margin)
 freq('NET','clocks.sram_reference',24*margin)
 grp('PLL UR and PLL LL')
-freq('NET','clocks.backup_clk',24); freq('NET','clocks.sram_clk',128*margin); freq('NET','clocks.sram_capture_clk',128*margin)
+freq('NET','clocks.backup_clk',24); freq('NET','clocks.sram_clk',128*margin)
 LV='LVDS'; DR=' DIFFRESISTOR=100'
 rule('Input links, LVDS 2.5 V, link 0 on C/D pairs')
 for l,bank in [(0,7),(1,6),(2,2),(3,2)]:

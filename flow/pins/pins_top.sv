@@ -51,7 +51,7 @@ module pins_top (
   logic [1:0]        rgmii_tx_control, rgmii_rx_control;
   logic              mdio_in, board_reset_n_in;
   logic [3:0]        qspi_dq_in;
-  logic              sram_clock, sram_capture_clock;
+  logic              sram_clock;
   logic [71:0]       sram_read_data;
   logic              main_pll_locked, backup_pll_locked, sram_pll_locked;
 
@@ -137,7 +137,6 @@ module pins_top (
     .tx_clk             (tx_clk),
     .tx_edge_clk        (tx_edge_clk),
     .sram_clk           (sram_clock),
-    .sram_capture_clk   (sram_capture_clock),
     .backup_clk         (backup_clk),
     .main_pll_locked    (main_pll_locked),
     .backup_pll_locked  (backup_pll_locked),
@@ -205,7 +204,6 @@ module pins_top (
     .qspi_dq_in           (qspi_dq_in),
     .board_reset_n_in     (board_reset_n_in),
     .sram_clock           (sram_clock),
-    .sram_capture_clock   (sram_capture_clock),
     .sram_address         (sram_address),
     .sram_write_n         (sram_address[0]),
     .sram_advance_n       (sram_address[1]),
@@ -214,7 +212,7 @@ module pins_top (
     .sram_clock_enable_n  (sram_address[4]),
     .sram_byte_write_n    (sram_address[12:5]),
     .sram_write_data      (sram_write_data),
-    .sram_drive           (sram_address[0]),
+    .sram_float           (sram_address[7:0]),
     .sram_read_data       (sram_read_data)
   );
 

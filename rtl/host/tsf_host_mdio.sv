@@ -39,7 +39,6 @@ module tsf_host_mdio (
       mdio_oe   <= 1'b0;
       read_data <= '0;
     end else begin
-      sample_q <= mdio_in;
       step_q   <= busy && divider_q == 6'd62;
       start_q  <= start && command[31:30] != 2'b00 && !busy;
       if (!busy) begin
@@ -56,6 +55,11 @@ module tsf_host_mdio (
       end else begin
         divider_q <= divider_q + 6'd1;
         if (divider_q == 6'd31) mdc <= 1'b1;
+
+        // The PHY may change MDIO up to 300 ns after MDC rises, so read data
+        // are taken one host cycle before the next rising edge.
+        if (divider_q == 6'd30) sample_q <= mdio_in;
+
         if (step_q) begin
           mdc         <= 1'b0;
           shift_q     <= {shift_q[62:0], 1'b1};

@@ -707,7 +707,7 @@ module tsf_sram
   logic [1:0]  sram_op;
   logic [19:0] sram_pointer;
   logic        space_ok;
-  logic        issue_write, issue_read, read_ready, read_valid;
+  logic        issue_write, issue_read, read_ready, write_ready, read_valid;
   logic [71:0] read_data;
   logic        sram_io, sram_loop;
   logic [18:0] sram_start;
@@ -804,7 +804,7 @@ module tsf_sram
   // SRAM side: transfers
   // ===========================================================================
   assign issue_write = sram_op == COMMAND_RECORD && (record_two || (record_one && !record_popped))
-                       && !sram_pointer[19]
+                       && write_ready && !sram_pointer[19]
                        && !bridge_sram;
   assign issue_read  = (sram_op == COMMAND_FETCH || (sram_op == COMMAND_PLAYBACK && space_ok))
                        && read_ready && !sram_pointer[19] && !bridge_sram;
@@ -829,6 +829,7 @@ module tsf_sram
     .command_write        (issue_write),
     .command_address      (sram_pointer[18:0]),
     .read_ready           (read_ready),
+    .write_ready          (write_ready),
     .write_data           (record_read_data),
     .read_valid           (read_valid),
     .read_data            (read_data),

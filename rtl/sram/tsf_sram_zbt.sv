@@ -14,6 +14,7 @@ module tsf_sram_zbt #(
   input  logic        command_write,
   input  logic [18:0] command_address,
   output logic        read_ready,
+  output logic        write_ready,
   input  logic [71:0] write_data,
   output logic        read_valid,
   output logic [71:0] read_data,
@@ -31,7 +32,7 @@ module tsf_sram_zbt #(
   input  logic [71:0] sram_read_data
 );
 
-  logic                  last_write;
+  logic                  last_write, last_read;
   /* verilator lint_off PROCASSINIT */
   logic [1:0]            write_stage = '0;
   logic [7:0]            float_replica = '1;
@@ -39,11 +40,13 @@ module tsf_sram_zbt #(
   logic [READ_LATENCY:0] read_stage;
   logic                  issue_read, issue_write;
 
-  // The I/O ring drives write data for a whole cycle centred on the SRAM
-  // clock edge, which overlaps the output enable of a read issued right
-  // after a write. Such a read waits one cycle.
+  // Bus turnaround. A read right after a write would turn the SRAM drivers
+  // on while the FPGA still drives the write data, and a write right after a
+  // read would turn the FPGA drivers on before the SRAM drivers are off at
+  // its pins. Either command waits one cycle.
   assign read_ready  = !last_write;
-  assign issue_write = command_valid && command_write;
+  assign write_ready = !last_read;
+  assign issue_write = command_valid && command_write && write_ready;
   assign issue_read  = command_valid && !command_write && read_ready;
 
   // ===========================================================================
@@ -58,6 +61,7 @@ module tsf_sram_zbt #(
       sram_output_enable_n <= 1'b1;
       sram_byte_write_n    <= '1;
       last_write           <= 1'b0;
+      last_read            <= 1'b0;
     end else begin
       sram_address         <= command_address;
       sram_write_n         <= !issue_write;
@@ -66,6 +70,7 @@ module tsf_sram_zbt #(
       sram_output_enable_n <= 1'b0;
       sram_byte_write_n    <= issue_write ? 8'h00 : 8'hFF;
       last_write           <= issue_write;
+      last_read            <= issue_read;
     end
   end
 

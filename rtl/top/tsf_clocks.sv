@@ -14,7 +14,6 @@ module tsf_clocks (
   output logic       tx_clk,
   output logic       tx_edge_clk,
   output logic       sram_clk,
-  output logic       sram_capture_clk,
   output logic       backup_clk,
   output logic       main_pll_locked,
   output logic       backup_pll_locked,
@@ -165,10 +164,7 @@ module tsf_clocks (
   // PLL LL: 24 MHz from PLL UL, VCO 768 MHz
   // ==========================================================================
 
-  // CLKOP 128 MHz SRAM clock and feedback, CLKOS the same clock delayed by
-  // CAPTURE_PHASE_STEPS VCO cycles (1.30 ns each) for read capture
-  localparam int CAPTURE_PHASE_STEPS = 2;
-
+  // CLKOP 128 MHz SRAM clock and feedback
   logic sram_feedback;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
@@ -181,11 +177,7 @@ module tsf_clocks (
     .CLKOP_ENABLE     ("ENABLED"),
     .CLKOP_DIV        (6),
     .CLKOP_CPHASE     (5),
-    .CLKOP_FPHASE     (0),
-    .CLKOS_ENABLE     ("ENABLED"),
-    .CLKOS_DIV        (6),
-    .CLKOS_CPHASE     (5 + CAPTURE_PHASE_STEPS),
-    .CLKOS_FPHASE     (0)
+    .CLKOP_FPHASE     (0)
   ) sram_pll (
     .CLKI         (sram_reference),
     .CLKFB        (sram_feedback),
@@ -198,11 +190,11 @@ module tsf_clocks (
     .PHASELOADREG (1'b0),
     .PLLWAKESYNC  (1'b0),
     .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b1),
+    .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (sram_clk),
-    .CLKOS        (sram_capture_clk),
+    .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (sram_pll_locked),

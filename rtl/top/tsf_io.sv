@@ -86,7 +86,6 @@ module tsf_io (
 
   // core: SRAM
   input  logic              sram_clock,
-  input  logic              sram_capture_clock,
   input  logic [18:0]       sram_address,
   input  logic              sram_write_n,
   input  logic              sram_advance_n,
@@ -352,11 +351,9 @@ module tsf_io (
     );
   end
 
-  // Data lines: write data and tristate sit in the output and tristate
-  // registers on the SRAM clock. An IOLOGIC has one clock, so the read data
-  // is captured on the shifted capture clock by fabric flip-flops and then
-  // moved to the SRAM clock.
-  logic [71:0] write_pin, float_pin, read_pin, read_capture;
+  // Data lines. Output, tristate and input register share the IOLOGIC of
+  // each pad, so all three run on the SRAM clock.
+  logic [71:0] write_pin, float_pin, read_pin;
 
   for (genvar i = 0; i < 72; i++) begin : g_sram_dq
     OFS1P3DX write_reg (
@@ -381,9 +378,14 @@ module tsf_io (
       .O (read_pin[i]),
       .B (sram_dq[i])
     );
-  end
 
-  always_ff @(posedge sram_capture_clock) read_capture <= read_pin;
-  always_ff @(posedge sram_clock) sram_read_data <= read_capture;
+    IFS1P3DX read_reg (
+      .SCLK (sram_clock),
+      .SP   (1'b1),
+      .CD   (1'b0),
+      .D    (read_pin[i]),
+      .Q    (sram_read_data[i])
+    );
+  end
 
 endmodule

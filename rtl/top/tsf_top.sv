@@ -61,7 +61,6 @@ module tsf_top
   logic                   tx_edge_clk;
   logic                   core_clk;
   logic                   sram_clock;
-  logic                   sram_capture_clock;
   logic [LINKS-1:0]       rx_clk;
   logic [11:0][3:0]       rx_nibble;
   logic [11:0]            rx_delay_loadn;
@@ -159,7 +158,6 @@ module tsf_top
     .qspi_dq_in           (qspi_dq_in),
     .board_reset_n_in     (board_reset_n_in),
     .sram_clock           (sram_clock),
-    .sram_capture_clock   (sram_capture_clock),
     .sram_address         (sram_address),
     .sram_write_n         (sram_write_n),
     .sram_advance_n       (sram_advance_n),
@@ -194,7 +192,6 @@ module tsf_top
     .tx_clk            (tx_clk),
     .tx_edge_clk       (tx_edge_clk),
     .sram_clk          (sram_clock),
-    .sram_capture_clk  (sram_capture_clock),
     .backup_clk        (backup_clk),
     .main_pll_locked   (main_pll_locked),
     .backup_pll_locked (backup_pll_locked),

@@ -38,7 +38,7 @@ module io_clocks_tb;
   logic [11:0][3:0]  rx_nibble;
   logic [11:0]       rx_delay_loadn = '1, rx_delay_move = '0, rx_delay_direction = '0;
   logic [11:0]       rx_delay_limit;
-  logic              tx_clk, tx_edge_clk, core_clk, sram_clock, sram_capture_clock, backup_clk;
+  logic              tx_clk, tx_edge_clk, core_clk, sram_clock, backup_clk;
   logic [3:0]        linker_nibble = '0;
   logic [3:0][3:0]   momentum_nibble = '0;
   logic [1:0]        ref_samples;
@@ -48,11 +48,15 @@ module io_clocks_tb;
   logic              mdio_in, board_reset_n_in;
   logic [3:0]        qspi_dq_in;
   logic [71:0]       sram_read_data;
+  logic [71:0]       sram_word = '0;
+  logic              sram_drive = 1'b0;
   logic              pll_reset = 1'b1;
   logic [1:0]        ref_select = 2'd0, substitute_link = 2'd0;
   logic              main_pll_locked, backup_pll_locked, sram_pll_locked;
 
   int errors = 0;
+
+  assign sram_dq = sram_drive ? sram_word : 'z;
 
   // ===========================================================================
   // Devices under test
@@ -60,8 +64,7 @@ module io_clocks_tb;
 
   tsf_clocks clocks (
     .pll_reset, .ref_clock, .osc_clk (host_clk), .rx_clk, .ref_select, .substitute_link,
-    .core_clk, .tx_clk, .tx_edge_clk, .sram_clk (sram_clock),
-    .sram_capture_clk (sram_capture_clock), .backup_clk,
+    .core_clk, .tx_clk, .tx_edge_clk, .sram_clk (sram_clock), .backup_clk,
     .main_pll_locked, .backup_pll_locked, .sram_pll_locked
   );
 
@@ -78,7 +81,7 @@ module io_clocks_tb;
     .mdc_out (1'b0), .mdio_out (1'b0), .mdio_oe (1'b0), .mdio_in, .phy_reset_n_out (1'b1),
     .qspi_sck_out (1'b0), .qspi_cs_n_out (1'b1), .qspi_dq_out ('0), .qspi_dq_oe ('0),
     .qspi_dq_in, .board_reset_n_in,
-    .sram_clock, .sram_capture_clock, .sram_address ('0), .sram_write_n (1'b1),
+    .sram_clock, .sram_address ('0), .sram_write_n (1'b1),
     .sram_advance_n (1'b1), .sram_enable_n (1'b1), .sram_output_enable_n (1'b1),
     .sram_clock_enable_n (1'b0), .sram_byte_write_n ('1), .sram_write_data ('0),
     .sram_float (8'hFF), .sram_read_data
@@ -267,7 +270,6 @@ module io_clocks_tb;
   realtime lane_edge, delayed_edge;
 
   initial begin
-    realtime sram_edge;
     int      ones, samples;
 
     #(20 * OSC_PERIOD);
@@ -283,10 +285,18 @@ module io_clocks_tb;
     measure(4, 24.0,  "backup_clk");
     for (int l = 0; l < 4; l++) measure(5 + l, 120.0, $sformatf("rx_clk[%0d]", l));
 
-    @(posedge sram_clock) sram_edge = $realtime;
-    @(posedge sram_capture_clock);
-    check($realtime - sram_edge > 2590.0 && $realtime - sram_edge < 2620.0,
-          $sformatf("capture clock %.0f ps after sram clock, expected 2604", $realtime - sram_edge));
+    // SRAM data pins into the input registers on sram_clock
+    sram_drive = 1'b1;
+    @(negedge sram_clock) sram_word = 72'hA5_0123_4567_89AB_CDEF;
+    @(posedge sram_clock) #100;
+    check(sram_read_data === sram_word, $sformatf("SRAM read data %h after the edge, driven %h",
+                                                  sram_read_data, sram_word));
+    @(negedge sram_clock) sram_word = ~sram_word;
+    #100;
+    check(sram_read_data === ~sram_word, "SRAM read data held until the next sram clock edge");
+    @(posedge sram_clock) #100;
+    check(sram_read_data === sram_word, "SRAM read data follow the pins at the next edge");
+    sram_drive = 1'b0;
 
     // reference oversampling: ten samples per cycle, ones follow the high time
     ones = 0;

@@ -35,6 +35,41 @@ static int failures = 0;
   std::printf("  check failed at line %d: %s: ", __LINE__, #condition); std::printf(__VA_ARGS__); std::printf("\n"); } } while (0)
 
 // =============================================================================
+// PHY management port
+// =============================================================================
+// Takes the frame on rising MDC and answers a read with the turnaround zero
+// and the data, each bit delay_cycles host cycles after the rising edge that
+// ends the bit before (IEEE 802.3 Clause 22 allows 0 to 300 ns).
+struct PhyModel {
+  uint16_t data = 0;
+  uint64_t delay_cycles = 0;
+  int rise = -1;
+  uint64_t frame = 0;
+  bool last_mdc = false, last_oe = false;
+  std::deque<std::pair<uint64_t, int>> pending;
+  int line = 1;
+
+  void update(uint64_t cycle, bool mdc, bool oe, bool out) {
+    if (oe && !last_oe) { rise = 0; frame = 0; }
+    if (mdc && !last_mdc && rise >= 0) {
+      if (rise < 46) frame = (frame << 1) | out;
+      bool read = rise >= 46 && ((frame >> 10) & 3) == 2;
+      int next = rise + 1;
+      if (read && next == 47) pending.push_back({cycle + delay_cycles, 0});
+      if (read && next >= 48 && next <= 63) pending.push_back({cycle + delay_cycles, (data >> (63 - next)) & 1});
+      if (read && next == 64) pending.push_back({cycle + delay_cycles, 1});
+      rise = next == 64 ? -1 : next;
+    }
+    while (!pending.empty() && pending.front().first <= cycle) {
+      line = pending.front().second;
+      pending.pop_front();
+    }
+    last_mdc = mdc;
+    last_oe = oe;
+  }
+};
+
+// =============================================================================
 // Bench
 // =============================================================================
 struct Bench {
@@ -51,6 +86,7 @@ struct Bench {
   std::deque<Received> frames;
   std::vector<Received> all_frames;
   FlashModel flash;
+  PhyModel phy;
   CoreModel core;
   std::deque<std::pair<uint64_t, bool>> daq_words;
   bool daq_transfer = false;
@@ -90,6 +126,8 @@ struct Bench {
       monitor_tx();
       flash.update(dut->qspi_cs_n_out, dut->qspi_sck_out, dut->qspi_dq_out & 1);
       dut->qspi_dq_in = flash.output << 1;
+      phy.update(host_cycles, dut->mdc_out, dut->mdio_oe, dut->mdio_out);
+      dut->mdio_in = dut->mdio_oe ? dut->mdio_out : phy.line;
       dut->eval();
     } else {
       dut->daq_valid = !daq_words.empty();
@@ -818,6 +856,24 @@ static void test_mdio() {
         "MDIO frame %d bits %016llx", count, (unsigned long long)bits);
 }
 
+// a read from a PHY that changes its output right after MDC rises and from
+// one that takes 296 ns
+static void test_mdio_read() {
+  for (uint64_t delay : {0, 37}) {
+    Bench b;
+    b.wait_ready();
+    Host a(b, HOST_A, 1);
+    CHECK(a.request(OPEN).status == OK, "OPEN");
+    b.phy.data = delay ? 0x4C72 : 0xB38D;
+    b.phy.delay_cycles = delay;
+    CHECK(a.request(WRITE, 0x80000C, 1, {0x80000000u | (1u << 25) | (2u << 20)}).status == OK, "MDIO start");
+    b.run(64 * 70);
+    uint32_t value = read_word(a, 0x80000C);
+    CHECK(value == b.phy.data, "MDIO read %08x from a PHY with %llu ns delay, expected %04x", value,
+          (unsigned long long)(delay * 8), b.phy.data);
+  }
+}
+
 // LINK_LOSS_FLAGS in the core control space, answered by the host port
 static void test_link_loss_flags() {
   const uint32_t FLAGS = 0x30002C;
@@ -946,6 +1002,7 @@ int main(int argc, char** argv) {
     {"host_reset_mid_traffic", test_host_reset_mid_traffic},
     {"readout", test_readout},
     {"mdio", test_mdio},
+    {"mdio_read", test_mdio_read},
     {"link_loss_flags", test_link_loss_flags},
     {"bridge_timeout", test_bridge_timeout},
   };

@@ -33,7 +33,7 @@ PARAMS_OF = case $(1) in stereo) echo "$(stereo_PARAMS)";; axial) echo "$(axial_
             extra2) echo "$(extra2_PARAMS)";; esac
 
 BUILDS := stereo axial extra2
-SHORT  := basic reset_core reset_sram mode_change port busy loop
+SHORT  := basic reset_core reset_sram mode_change port busy loop bus
 FILLS  := stereo:fill_io stereo:fill_in extra2:fill_io extra2:fill_in
 RUNS   := $(foreach b,$(BUILDS),$(addprefix $(b):,$(SHORT))) $(FILLS)
 
@@ -81,8 +81,13 @@ lint: $(PKG)
 #   restart: SRAM side never returns to the start address in a loop
 #   wrap:    core side keeps the residual across the loop wrap
 #   busy:    data port accesses taken during a run
+#   late:    read data taken one cycle late (board delays of the SRAM model)
+#   early:   read data taken one cycle early
+#   turn:    write issued right after a read (bus contention)
+#   return:  read issued right after a write (bus contention)
 PLANTS := bus:stereo:basic slice:stereo:basic residue:extra2:basic regmode:stereo:basic \
-          restart:stereo:loop wrap:extra2:loop busy:stereo:busy
+          restart:stereo:loop wrap:extra2:loop busy:stereo:busy late:stereo:bus early:stereo:port \
+          turn:stereo:bus return:stereo:bus
 
 planted: $(PKG)
 	@status=0; for plant in $(PLANTS); do \
@@ -96,6 +101,10 @@ planted: $(PKG)
 	    restart) sed -i 's/sram_pointer <= last_read \&\& wrap_next ?/sram_pointer <= 1'"'"'b0 \&\& wrap_next ?/' $$dir/rtl/tsf_sram.sv ;; \
 	    wrap)    sed -i 's/end else if (wrap_start) begin/end else if (1'"'"'b0) begin/' $$dir/rtl/tsf_sram.sv ;; \
 	    busy)    sed -i 's/assign port_busy    = state != RUN_IDLE/assign port_busy    = 1'"'"'b0/' $$dir/rtl/tsf_sram.sv ;; \
+	    late)    sed -i 's/parameter int READ_LATENCY = 4/parameter int READ_LATENCY = 5/' $$dir/rtl/tsf_sram_zbt.sv ;; \
+	    early)   sed -i 's/parameter int READ_LATENCY = 4,/parameter int READ_LATENCY = 3,/' $$dir/rtl/tsf_sram.sv ;; \
+	    turn)    sed -i 's/assign write_ready = !last_read;/assign write_ready = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
+	    return)  sed -i 's/assign read_ready  = !last_write;/assign read_ready  = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	  esac; \
 	  if diff -rq $$dir/rtl $(ROOT)/rtl/sram > /dev/null; then echo "planted $$name: sed found nothing"; status=1; continue; fi; \
 	  $(VERILATOR) $(VFLAGS) $$($(call PARAMS_OF,$$b)) -Mdir $$dir/obj \

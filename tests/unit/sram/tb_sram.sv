@@ -21,14 +21,10 @@ module tb_sram
   // ===========================================================================
   // Clocks and tick
   // ===========================================================================
-  logic clk = 0, sram_clock = 0, capture_clock = 0;
+  logic clk = 0, sram_clock = 0;
 
   initial forever #5556 clk = ~clk;
   initial forever #3906 sram_clock = ~sram_clock;
-  initial begin
-    #2604;
-    forever #3906 capture_clock = ~capture_clock;
-  end
 
   logic        reset = 1, sram_reset = 1, board_reset = 1;
   logic [3:0]  tick_cycle = 0;
@@ -186,47 +182,207 @@ module tb_sram
     .mdc_out (1'b0), .mdio_out (1'b0), .mdio_oe (1'b0), .mdio_in (), .phy_reset_n_out (1'b1),
     .qspi_sck_out (1'b0), .qspi_cs_n_out (1'b1), .qspi_dq_out ('0), .qspi_dq_oe ('0),
     .qspi_dq_in (), .board_reset_n_in (),
-    .sram_clock (sram_clock), .sram_capture_clock (capture_clock),
+    .sram_clock (sram_clock),
     .sram_address (sram_address), .sram_write_n (sram_write_n), .sram_advance_n (sram_advance_n),
     .sram_enable_n (sram_enable_n), .sram_output_enable_n (sram_output_enable_n),
     .sram_clock_enable_n (sram_clock_enable_n), .sram_byte_write_n (sram_byte_write_n),
     .sram_write_data (sram_write_data), .sram_float (sram_float), .sram_read_data (sram_read_data)
   );
 
+  // SRAM parts with the board delays of the read and write budgets
   for (genvar p = 0; p < 2; p++) begin : g_part
-    zbt_sram part (
-      .clk      (pin_clk[p]),
-      .cke_n    (pin_cke_n),
-      .ce_n     (pin_ce_n),
-      .adv_ld_n (pin_adv_ld_n),
-      .we_n     (pin_we_n),
-      .bw_n     (pin_bw_n[4 * p +: 4]),
-      .oe_n     (pin_oe_n),
-      .address  (pin_addr),
-      .dq       (pin_dq[36 * p +: 36])
+    zbt_sram #(
+      .TRACE           (500),
+      .CLOCK_TO_OUTPUT (3200),
+      .OUTPUT_HOLD     (1000),
+      .TURN_ON         (1000),
+      .TURN_OFF        (3200)
+    ) part (
+      .clk        (pin_clk[p]),
+      .cke_n      (pin_cke_n),
+      .ce_n       (pin_ce_n),
+      .adv_ld_n   (pin_adv_ld_n),
+      .we_n       (pin_we_n),
+      .bw_n       (pin_bw_n[4 * p +: 4]),
+      .oe_n       (pin_oe_n),
+      .address    (pin_addr),
+      .dq         (pin_dq[36 * p +: 36]),
+      .fpga_drive (~io.float_pin[36 * p +: 36])
     );
   end
 
-  // ===========================================================================
-  // Bus checks
-  // ===========================================================================
   int errors = 0;
 
-  logic contention, floating_write;
-  assign contention = (g_part[0].part.driving || g_part[1].part.driving) && !pin_oe_n
-                      && !io.float_pin[0];
-  assign floating_write = g_part[0].part.stage2_valid && g_part[0].part.stage2_write && io.float_pin[0];
+  // ===========================================================================
+  // Controller alone at the pins
+  // ===========================================================================
 
-  always @(posedge contention) begin
-    $display("ERROR %0t: SRAM and FPGA drive the data bus together", $time);
-    errors++;
+  // A second controller, I/O ring and pair of parts takes a random command
+  // stream, so that reads and writes follow each other in every order.
+  logic        bus_valid = 0, bus_write = 0, bus_cancel = 0;
+  logic [18:0] bus_address = 0;
+  logic [71:0] bus_write_data, bus_read_data;
+  logic        bus_read_ready, bus_write_ready, bus_read_valid;
+
+  logic [18:0] bus_sram_address;
+  logic        bus_sram_write_n, bus_sram_advance_n, bus_sram_enable_n, bus_sram_output_enable_n;
+  logic        bus_sram_clock_enable_n;
+  logic [7:0]  bus_sram_byte_write_n, bus_sram_float;
+  logic [71:0] bus_sram_write_data, bus_sram_read_data;
+
+  tsf_sram_zbt bus_controller (
+    .clock                (sram_clock),
+    .reset                (sram_reset),
+    .cancel               (bus_cancel),
+    .command_valid        (bus_valid),
+    .command_write        (bus_write),
+    .command_address      (bus_address),
+    .read_ready           (bus_read_ready),
+    .write_ready          (bus_write_ready),
+    .write_data           (bus_write_data),
+    .read_valid           (bus_read_valid),
+    .read_data            (bus_read_data),
+    .sram_address         (bus_sram_address),
+    .sram_write_n         (bus_sram_write_n),
+    .sram_advance_n       (bus_sram_advance_n),
+    .sram_enable_n        (bus_sram_enable_n),
+    .sram_output_enable_n (bus_sram_output_enable_n),
+    .sram_clock_enable_n  (bus_sram_clock_enable_n),
+    .sram_byte_write_n    (bus_sram_byte_write_n),
+    .sram_write_data      (bus_sram_write_data),
+    .sram_float           (bus_sram_float),
+    .sram_read_data       (bus_sram_read_data)
+  );
+
+  logic [1:0]  bus_pin_clk;
+  logic [18:0] bus_pin_addr;
+  wire  [71:0] bus_pin_dq;
+  logic        bus_pin_we_n, bus_pin_adv_ld_n, bus_pin_ce_n, bus_pin_oe_n, bus_pin_cke_n;
+  logic [7:0]  bus_pin_bw_n;
+
+  tsf_io bus_io (
+    .link_clk ('0), .link_lane ('0),
+    .linker_clk (), .linker_lane (), .momentum_clk (), .momentum_lane (),
+    .ref_in (1'b0), .osc_125 (1'b0),
+    .rgmii_txc (), .rgmii_tx_ctl (), .rgmii_txd (), .rgmii_rxc (1'b0), .rgmii_rx_ctl (1'b0),
+    .rgmii_rxd ('0), .mdc (), .mdio (), .phy_reset_n (),
+    .qspi_sck (), .qspi_cs_n (), .qspi_dq (), .board_reset_n (1'b1),
+    .sram_clk (bus_pin_clk), .sram_addr (bus_pin_addr), .sram_dq (bus_pin_dq), .sram_we_n (bus_pin_we_n),
+    .sram_adv_ld_n (bus_pin_adv_ld_n), .sram_ce_n (bus_pin_ce_n), .sram_oe_n (bus_pin_oe_n),
+    .sram_cke_n (bus_pin_cke_n), .sram_bw_n (bus_pin_bw_n),
+    .rx_clk (), .rx_nibble (), .rx_delay_loadn ('0), .rx_delay_move ('0),
+    .rx_delay_direction ('0), .rx_delay_limit (),
+    .tx_clk (1'b0), .tx_edge_clk (1'b0), .linker_nibble ('0), .momentum_nibble ('0),
+    .ref_samples (), .ref_clock (),
+    .host_clk (), .eth_rx_clk (), .rgmii_tx_data ('0), .rgmii_tx_control ('0),
+    .rgmii_rx_data (), .rgmii_rx_control (),
+    .mdc_out (1'b0), .mdio_out (1'b0), .mdio_oe (1'b0), .mdio_in (), .phy_reset_n_out (1'b1),
+    .qspi_sck_out (1'b0), .qspi_cs_n_out (1'b1), .qspi_dq_out ('0), .qspi_dq_oe ('0),
+    .qspi_dq_in (), .board_reset_n_in (),
+    .sram_clock (sram_clock),
+    .sram_address (bus_sram_address), .sram_write_n (bus_sram_write_n),
+    .sram_advance_n (bus_sram_advance_n), .sram_enable_n (bus_sram_enable_n),
+    .sram_output_enable_n (bus_sram_output_enable_n), .sram_clock_enable_n (bus_sram_clock_enable_n),
+    .sram_byte_write_n (bus_sram_byte_write_n), .sram_write_data (bus_sram_write_data),
+    .sram_float (bus_sram_float), .sram_read_data (bus_sram_read_data)
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_bus_part
+    zbt_sram #(
+      .TRACE           (500),
+      .CLOCK_TO_OUTPUT (3200),
+      .OUTPUT_HOLD     (1000),
+      .TURN_ON         (1000),
+      .TURN_OFF        (3200)
+    ) part (
+      .clk        (bus_pin_clk[p]),
+      .cke_n      (bus_pin_cke_n),
+      .ce_n       (bus_pin_ce_n),
+      .adv_ld_n   (bus_pin_adv_ld_n),
+      .we_n       (bus_pin_we_n),
+      .bw_n       (bus_pin_bw_n[4 * p +: 4]),
+      .oe_n       (bus_pin_oe_n),
+      .address    (bus_pin_addr),
+      .dq         (bus_pin_dq[36 * p +: 36]),
+      .fpga_drive (~bus_io.float_pin[36 * p +: 36])
+    );
   end
 
-  always @(posedge pin_clk[0])
-    if (floating_write && !pin_cke_n) begin
-      $display("ERROR %0t: SRAM takes write data from a floating bus", $time);
+  // write data two cycles behind the command, expected words in issue order
+  logic [71:0] bus_memory [64];
+  logic [71:0] bus_data_stage [2];
+  logic [71:0] bus_expected [$];
+  int          bus_reads = 0, bus_writes = 0, bus_checked = 0, bus_mismatches = 0;
+  int          bus_read_after_write = 0, bus_write_after_read = 0, bus_waits = 0;
+  bit          bus_last_read = 0, bus_last_write = 0, bus_taken = 0;
+
+  assign bus_write_data = bus_data_stage[1];
+
+  always @(posedge sram_clock) begin
+    logic [71:0] word;
+    logic        read_issued, write_issued;
+    read_issued  = !sram_reset && bus_valid && !bus_write && bus_read_ready;
+    write_issued = !sram_reset && bus_valid && bus_write && bus_write_ready;
+    word = {$urandom, $urandom, $urandom};
+    if (write_issued) bus_memory[bus_address[5:0]] = word;
+    if (read_issued) bus_expected.push_back(bus_memory[bus_address[5:0]]);
+    if (bus_valid && !sram_reset && !read_issued && !write_issued) bus_waits++;
+    if (write_issued && bus_last_read) bus_write_after_read++;
+    if (read_issued && bus_last_write) bus_read_after_write++;
+    bus_taken = read_issued || write_issued;
+    bus_reads  += int'(read_issued);
+    bus_writes += int'(write_issued);
+    bus_data_stage[0] <= write_issued ? word : 72'(~word);
+    bus_data_stage[1] <= bus_data_stage[0];
+    if (read_issued || write_issued) begin
+      bus_last_read  = read_issued;
+      bus_last_write = write_issued;
+    end
+
+    if (bus_read_valid) begin
+      if (bus_expected.size() == 0 || bus_read_data !== bus_expected[0]) begin
+        if (bus_mismatches < 5)
+          $display("ERROR %0t: bus read %h, expected %h", $time, bus_read_data,
+                   bus_expected.size() ? bus_expected[0] : 72'bx);
+        bus_mismatches++;
+      end
+      if (bus_expected.size() != 0) void'(bus_expected.pop_front());
+      bus_checked++;
+    end
+  end
+
+  // The command is held until taken, and the next one is drawn at random,
+  // every fourth one idle, on 64 words.
+  task automatic bus_test();
+    logic [71:0] word;
+    foreach (bus_memory[a]) begin
+      word = {$urandom, $urandom, $urandom};
+      bus_memory[a] = word;
+      {g_bus_part[1].part.memory[a], g_bus_part[0].part.memory[a]} = word;
+    end
+    repeat (20000) begin
+      @(negedge sram_clock);
+      if (!bus_valid || bus_taken) begin
+        bus_valid   <= $urandom_range(0, 3) != 0;
+        bus_write   <= $urandom_range(0, 1);
+        bus_address <= 19'($urandom_range(0, 63));
+      end
+    end
+    @(negedge sram_clock);
+    bus_valid <= 0;
+    repeat (20) @(posedge sram_clock);
+    if (bus_expected.size() != 0 || bus_checked != bus_reads) begin
+      $display("ERROR: %0d reads issued, %0d returned", bus_reads, bus_checked);
       errors++;
     end
+    if (bus_read_after_write == 0 || bus_write_after_read == 0) begin
+      $display("ERROR: no turnaround exercised");
+      errors++;
+    end
+    errors += bus_mismatches;
+    $display("bus: %0d reads, %0d writes, %0d reads after a write, %0d writes after a read, %0d waits, %0d mismatches",
+             bus_reads, bus_writes, bus_read_after_write, bus_write_after_read, bus_waits, bus_mismatches);
+  endtask
 
   // ===========================================================================
   // Reference stream
@@ -838,6 +994,7 @@ module tb_sram
       "port": port_test();
       "busy": busy_test();
       "loop": loop_test();
+      "bus": bus_test();
       "fill_io": fill(1, PACKED ? (MEMORY_WORDS * 72) / IO_BITS : MEMORY_WORDS / 13);
       "fill_in": fill(0, PACKED ? (MEMORY_WORDS * 72) / INPUT_FIELD : MEMORY_WORDS / 8);
       default: begin
@@ -846,8 +1003,9 @@ module tb_sram
       end
     endcase
 
-    $display("SRAM model errors %0d/%0d", g_part[0].part.errors, g_part[1].part.errors);
-    errors += g_part[0].part.errors + g_part[1].part.errors;
+    $display("SRAM model errors %0d/%0d, controller alone %0d/%0d", g_part[0].part.errors,
+             g_part[1].part.errors, g_bus_part[0].part.errors, g_bus_part[1].part.errors);
+    errors += g_part[0].part.errors + g_part[1].part.errors + g_bus_part[0].part.errors + g_bus_part[1].part.errors;
     if (errors == 0) $display("PASS %s", name);
     else             $display("FAIL %s: %0d errors", name, errors);
     $finish;

@@ -179,10 +179,10 @@ reason.
     one dropped as stale; doc/interface.rst does not say which rule holds.
     TABLE_IGNORED counts words, not requests, and LINK_LOSSES reads 1 per
     link after start-up, from training.
-14. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM capture
-    phase (bounded in flow/cdc_allowed.txt from the assumed 2.60 ns) and the
-    skew between the 120 MHz and 240 MHz clocks at the transmit gearboxes are
-    not timed by nextpnr. The DELAYF direction (0 adds delay) is assumed.
+14. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM part
+    and board figures (doc/io-timing.rst, Section 5) and the skew between the
+    120 MHz and 240 MHz clocks at the transmit gearboxes are not timed by
+    nextpnr. The DELAYF direction (0 adds delay) is assumed.
 15. **Frame arrival.** The specification gives no limit on how late a lane
     frame may reach the board. The design accepts 1.6 ticks and misses 1.9.
     A link whose lanes have all lost lock stops and retrains, which takes about
