@@ -1091,6 +1091,7 @@ module tsf_host_control
             reset_request[2]   <= write_value[1];
             reset_request[7:4] <= write_value[5:2];
             reset_request[8]   <= write_value[6];
+            reset_request[1]   <= write_value[8];
             if (write_value[7]) host_reset_pending_q <= 1'b1;
           end
           6'h0C: begin
