@@ -185,8 +185,9 @@ module tsf_daq_readout (
         STREAM:
           if (step && remaining_one)
             state <= FLUSH;
+        // credits include the buffered words, so none is left to pop
         FLUSH:
-          if (credits == 0 && !(read_valid && read_ready))
+          if (credits == 0)
             state <= IDLE;
         SKIP:
           if (remaining_one || remaining_zero)
@@ -203,15 +204,19 @@ module tsf_daq_readout (
   logic [BUFFER-1:0][36:0] buffer;
   logic [2:0] head, tail;
   logic       push, pop;
+  logic [3:0] occupancy_next;
+  logic       nonempty;
 
-  assign push = tag_valid_3 && !tag_header_3;
-  assign pop  = read_valid && read_ready;
+  assign push           = tag_valid_3 && !tag_header_3;
+  assign pop            = read_valid && read_ready;
+  assign occupancy_next = occupancy + 4'(push) - 4'(pop);
 
   always_ff @(posedge clock) begin
     if (reset || board_reset) begin
       head      <= '0;
       tail      <= '0;
       occupancy <= '0;
+      nonempty  <= 1'b0;
       credits   <= '0;
     end else begin
       credits <= credits + 4'(issue) - 4'(pop);
@@ -221,11 +226,13 @@ module tsf_daq_readout (
       end
       if (pop)
         head <= head + 3'd1;
-      occupancy <= occupancy + 4'(push) - 4'(pop);
+      occupancy <= occupancy_next;
+      nonempty  <= occupancy_next != 0;
     end
   end
 
-  assign read_valid = !reset && occupancy != 0;
+  // registered, so that the host's ready is the only logic ahead of a pop
+  assign read_valid = !reset && nonempty;
   assign read_data  = buffer[head][35:0];
   assign read_last  = buffer[head][36];
 
