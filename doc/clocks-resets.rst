@@ -69,7 +69,14 @@ Two tx cycles after a realign it compares the two phases, and it follows when
 the realign was the first since a tx reset or when the decoder phase differs
 from its own by more than 5 tx cycles either way. It then takes the decoder
 phase and, with it, the decoder tick number. Between follows the local tick
-lies up to 5 tx cycles from the decoder tick. In the top-level test
+lies up to 5 tx cycles from the decoder tick. The follow is decided one cycle
+after the realign and registered as a jump with its target phase, which the
+local phase takes in the next cycle. The output links keep their own copy of
+the local phase, stepped the same way and jumped by the same registered
+signals, because the local phase itself reached their shift registers over a
+long route in the placed stereo image. A reload from the link arrivals
+(specification, Section 11.2) uses the same jump and also sets the decoder
+tick. In the top-level test
 ``r5_phase`` (Section 7), which sweeps the PLL UL phase by one reference
 period, the linker frames moved from 79 ns to about 121 ns after the mark.
 
@@ -159,14 +166,17 @@ latency after these ports.
 2.4 Tick flag
 -------------
 
-The shell flags a local tick when its number is not confirmed by a good
-broadcast word since the last decode error or realign of the decoder tick,
-when the tick phase has never locked, while PLL UL runs from a substitute or
-is out of lock, and from a substitute until the next good broadcast word on
-the reference. The core counts the shell flag of local tick L against the
-sampled tick S = L - 4 whose buffer slot is read in that tick, merges it with
-the hit flag and the table flag of S, and delays the result to aligned ticks
-N + 27 and N + 21.
+The shell flags a local tick by the table of the specification, Section 11.2.
+On the reference a tick leaves unflagged when its number is confirmed by a
+good broadcast word since the last decode error or realign of the decoder
+tick, the tick phase has locked, the monitor reports no switch hold, no loss
+of lock and no missing reference, and no substitute has been used since the
+last good word. On a link substitute it leaves unflagged once the reload from
+the link arrivals is done. The records of the two ticks after any jump of the
+local phase are flagged as well (Section 8). The core counts the shell flag of
+local tick L against the sampled tick S = L - 4 whose buffer slot is read in
+that tick, merges it with the hit flag and the table flag of S, and delays the
+result to aligned ticks N + 27 and N + 21.
 
 3 Reference Monitor
 ===================
@@ -190,15 +200,19 @@ below.
 | link clock    | 245.76                | 235                  |
 +---------------+-----------------------+----------------------+
 
-The select drives ``ref_select`` and ``substitute_link`` of ``tsf_clocks``.
-On the reference, a window below threshold moves PLL UL to the next live link,
-or to the oscillator PLL when no link is live. On a link, the select stays
-only while that link is live and otherwise takes the next live link upwards
-from it. On the oscillator, the first live link is taken as soon as one
-appears. From a link or the oscillator the monitor returns to the reference
-after the programmed number of live windows (reset value 512). Every link
-clock counts as live for the first window after board reset, and the
-reference until it has been judged.
+The select drives ``ref_select`` and ``substitute_link`` of ``tsf_clocks``. In
+automatic mode, on the reference, a window below threshold moves PLL UL to a
+live link, or to the oscillator PLL when no link is live. The link is the
+lowest live one of the preferred mask of ``REFERENCE_CONTROL``, or the lowest
+live one when no preferred link is live. On a link, the select stays only
+while that link is live and otherwise chooses again. On the oscillator, a link
+is taken as soon as one is live. The mode of ``REFERENCE_CONTROL`` is copied
+into the monitor at each window end, and modes 1 to 3 hold the select on the
+reference, on a link or on the oscillator (document "Interface", Section 6.2).
+From a link or the oscillator the monitor returns to the reference after the
+programmed number of live windows (reset value 512). Every link clock counts
+as live for the first window after board reset, and the reference until it has
+been judged.
 
 The reference count runs on the tx clock, which stops while PLL UL is held in
 reset or has not yet locked, so a window before lock would always find the
@@ -216,8 +230,11 @@ reports it present.
 
 The select, the window counters and the return setting are cleared by board
 reset only. A host-domain reset leaves PLL UL on the input it runs from. The
-monitor keeps its substitute flag for 64 windows after every switch and while
-PLL UL reports no lock.
+monitor keeps its substitute flag for 64 windows after every switch, while
+PLL UL reports no lock and while the reference is missing. A second flag,
+``link_settled``, is high on a link substitute once the hold has run out with
+PLL UL locked, and arms the reload. Both flags leave the monitor from flops,
+because they cross into the tx domain.
 
 4 Resets
 ========
@@ -264,9 +281,10 @@ and what the neighbouring domains see.
 |         | request ends              | dropped                       |                                   |
 +---------+---------------------------+-------------------------------+-----------------------------------+
 | tx      | PLL UL ready, 4 tx cycles | decoder, tick number back to  | core: no fresh tick record, so it |
-|         | after the request ends    | 0 and unconfirmed, tick       | counts its own ticks and flags    |
-|         |                           | record, output buffers,       | them; output lanes idle low;      |
-|         |                           | serializers                   | monitor unaffected                |
+|         | after the request ends    | 0 and unconfirmed, link       | counts its own ticks and flags    |
+|         |                           | arrival offsets and reload,   | them; output lanes idle low;      |
+|         |                           | tick record, output buffers,  | monitor unaffected                |
+|         |                           | serializers                   |                                   |
 +---------+---------------------------+-------------------------------+-----------------------------------+
 | core    | PLL UL ready, 4 core      | hit path core side, engines,  | tx: results captured while held   |
 |         | cycles after the request  | tables' request logic,        | go out empty and flagged; rx:     |
@@ -318,7 +336,11 @@ on the routed delays.
 | ``image_axial``             | core    | tx,    | two flops                 | static                |
 |                             |         | host   |                           |                       |
 +-----------------------------+---------+--------+---------------------------+-----------------------+
-| substitute flag             | host    | tx     | two flops                 | level                 |
+| substitute flag,            | host    | tx     | two flops                 | level                 |
+| ``link_settled``            |         |        |                           |                       |
++-----------------------------+---------+--------+---------------------------+-----------------------+
+| link write counts           | rx      | tx     | Gray code, two flops      | skew below one rx     |
+| (``link_count_gray``)       |         |        |                           | cycle (8.3 ns)        |
 +-----------------------------+---------+--------+---------------------------+-----------------------+
 | edge counts                 | tx, rx  | host   | Gray code, two flops      | skew below one source |
 |                             |         |        |                           | cycle                 |
@@ -404,9 +426,10 @@ below.
 |                | give one repeat and one gap; a 40-tick outage keeps the |        |
 |                | tick count running                                      |        |
 +----------------+---------------------------------------------------------+--------+
-| output_links   | CRC-6 and CRC-8 against an independent model, bit order |        |
-|                | by hand-built stream, stereo idle frames, core held in  | pass   |
-|                | reset, tick number reload                               |        |
+| output_links   | CRC-6 and CRC-8 against an independent model, bit order | pass   |
+|                | by hand-built stream, stereo idle frames, core held in  |        |
+|                | reset, tick number reload, local phase moved forward by |        |
+|                | 7 and back by 4 tx cycles through the jump inputs       |        |
 +----------------+---------------------------------------------------------+--------+
 | shell          | power-up with the tx and core clocks stopped until PLL  | pass   |
 |                | UL locks, select kept on the reference throughout;      |        |
@@ -414,28 +437,58 @@ below.
 |                | substitute link stopped (to the next link and to the    |        |
 |                | oscillator), link restart, return after 20 windows, tx  |        |
 |                | and core resets alone, board reset, core tick length    |        |
-|                | and number against the tx tick; power-up without a      |        |
-|                | reference: PLL UL never locks, link 1 taken after 8,193 |        |
-|                | windows                                                 |        |
+|                | and number against the tx tick; automatic mode with     |        |
+|                | mask 0x8 (link 3 taken) and 0xC with link 3 stopped     |        |
+|                | (link 2, then link 0 when link 2 stops); mode 2 with    |        |
+|                | the reference live (link 1, flagged through the switch  |        |
+|                | hold, clear after the reload, link 0 when link 1        |        |
+|                | stops); mode 3 (oscillator, every tick flagged); mode 1 |        |
+|                | with the reference stopped (kept, reported missing,     |        |
+|                | every tick flagged); every mode write moved the select  |        |
+|                | within 2.05 us; power-up without a reference: PLL UL    |        |
+|                | never locks, link 1 taken after 8,193 windows           |        |
 +----------------+---------------------------------------------------------+--------+
 | outage         | reference removed for 1 ms and for 12 ms, host clock at | pass   |
-|                | +100 and at -100 ppm, every link live: link 0 taken     |        |
-|                | within two windows and kept; return to the reference    |        |
-|                | 513.0 to 513.9 windows after the line came back; every  |        |
-|                | tick flagged from the loss to the end of the 64-window  |        |
-|                | switch hold, flag clear 0.4 to 3.4 us after it; 13,330  |        |
-|                | to 79,334 local ticks per run checked against their     |        |
-|                | marks, none off; no core tick length or number error    |        |
+|                | +100 and at -100 ppm, every link live, tx and core off  |        |
+|                | their rate after every switch so that the local tick    |        |
+|                | slips by -20 (one tick), +48, +1.2, -48, -240 (12       |        |
+|                | ticks) and +3.6 tx cycles: link 0 taken within two      |        |
+|                | windows; reload done 0.10 to 0.21 us after the switch   |        |
+|                | hold, with one move for every slip beyond 2 tx cycles;  |        |
+|                | local tick on the link within 1.2 tx cycles of its      |        |
+|                | place before the loss; a core reset on the reloaded     |        |
+|                | link; return to the reference 513.0 to 513.8 windows    |        |
+|                | after the line came back; every tick flagged from the   |        |
+|                | loss to the reload and none after it on the link, every |        |
+|                | tick flagged again from the return to the next good     |        |
+|                | word (clear 1.8 to 4.9 us after the hold); no unflagged |        |
+|                | tick off its mark and no unflagged cut tick             |        |
 +----------------+---------------------------------------------------------+--------+
 
 The outage test (``make -C tests/unit/shell outage``) models a relock of PLL
-UL only as 20 us with the lock low after every switch, and the tx and core
-clocks stay ideal. The 1 s outage of the review case R3 is run as 12 ms,
-because no shell counter distinguishes the two once the 16-bit tick number
-has wrapped (every 10.9 ms). The shell test holds no core, no links and no
-model, so the checks of R3 on masked wires, model compare and a latency of 32
-ticks across the outage are not made, and neither is the oscillator
-substitute at +-100 ppm with every link lost.
+UL as 20 us with the lock low after every switch, and runs tx and core at a
+given offset from their rate for a given time after the switch. The link
+write counts are driven by the bench, one step per master tick at a fixed
+delay per link, and the tx and core clocks are otherwise ideal. The 1 s
+outage of the review case R3 is run as 12 ms, because no shell counter
+distinguishes the two once the 16-bit tick number has wrapped (every
+10.9 ms). The shell test holds no core, no links and no model, so the checks
+of R3 on masked wires, model compare and a latency of 32 ticks across the
+outage are not made, and neither is the oscillator substitute at +-100 ppm
+with every link lost. A tx reset during an outage, a retrain of a link during
+an outage and a drift of the link delay are not tested. The local tick of
+each test is taken to its nearest mark and may lie up to 9 tx cycles from
+7.5 tx cycles after it, so a slip shorter than that is seen only in the move
+count and the place after the reload.
+
+The output frames of the output links with their own copy of the local phase
+were compared, cycle by cycle, with those of the earlier sources, in which
+the output links read the decoder's phase, together with every decoder
+output, over 4 x 10^6 tx cycles each of a steady reference, a drift of plus
+and minus 3 x 10^-3 samples per cycle, line glitches and outages, and a line
+of random pulses (131,917 jumps of the local phase). No output differed. This
+comparison is not part of the committed tests, because it needs the earlier
+sources.
 
 The top-level testbench runs ``r5_phase`` and ``startup`` among its nine
 tests, and both passed in both images (9 passed, 0 failed per image). The
@@ -463,30 +516,48 @@ The sweep steps the phase but holds it during a run, and the edges carry no
 jitter. The width bins of the specification put the nominal widths 4, 6 and
 8 on the lower edge of their bins, so one sample of jitter that shortens a
 pulse turns a 1 into a 0, a T into a 1 and a W into a T. This is not tested.
-Apart from the lock model of the outage test, the tests drive ideal clocks,
-so no PLL relock transient and no slip is simulated.
+Apart from the lock and rate model of the outage test, the tests drive ideal
+clocks, so no PLL phase transient is simulated.
 
-``make -C tests/unit/shell planted`` plants nine faults in copies of the
-shell sources and fails unless each is caught. All nine were caught,
+``make -C tests/unit/shell planted`` plants sixteen faults in copies of the
+shell sources and fails unless each is caught. All sixteen were caught,
 including a tick number counted instead of taken from the mark at a realign
 (decoder), a local tick that follows every realign (decoder), a reference
-judged before PLL UL lock (shell) and a return after 8 windows (outage).
+judged before PLL UL lock (shell), a return after 8 windows (outage), a phase
+copy of the output links that ignores the jump (output_links), a mode or a
+mask that never reaches the monitor (shell), a reload taken as done without
+a move, a comparison that ignores whole ticks and no flag after a jump
+(outage).
 
 8 Tick Recovery on a Substitute
 ===============================
 
 A relock of PLL UL onto a substitute can slip the local tick against the
-links (row S1 of the document "Design Review of the Board Plan"). The rule is
-that the local tick number and phase are reloaded from link frame arrivals.
-While the reference is good, the arrival offset of each link, the difference
-between its newest written tick and the local tick together with the tx phase
-of the arrival, is measured and kept in registers that a core reset does not
-clear. On a substitute, once PLL UL is locked again, the local tick is
-reloaded from the arrivals of the substitute link minus its saved offset, and
-every tick is flagged until this is done.
+links (row S1 of the document "Design Review of the Board Plan"). The local
+tick is then reloaded from the arrivals of the link frames by the rule of the
+specification, Section 11.2, in ``tsf_tick_reload`` in the tx domain.
 
-This reload is not built. The shell flags every tick on a substitute and
-until the next good broadcast word on the reference, as the specification
-requires. A slip is then corrected when the reference returns: the decoder
-realigns to the first marks, the local tick follows it if the two are more
-than 5 tx cycles apart, and the tick number is set by that word.
+Each receiver's write count (``write_count_gray``, 8 bits, Gray code) leaves
+its flop in the receive domain and reaches the shell as ``link_count_gray``
+through ``tsf_hit_path``, ``tsf_core`` and ``tsf_top`` without logic. The
+shell synchronizes the four counts with two flops each, converts them to
+binary in a third, and takes an arrival when a count steps by one for the
+second time in a row. The arrival is seen a fixed number of tx cycles after
+the receiver updates its count, and the same delay applies when the offset
+is measured, so it cancels. A count sampled while it jumps, after a restart of
+its receiver, is never taken as an arrival.
+
+The comparison of an arrival with its offset takes three registered steps.
+A move is sent to the decoder as a strobe with the phase and number that the
+local tick must show two cycles later, five cycles after the arrival was
+seen, and the decoder sets its own tick and the local tick together through
+the jump of Section 2.1, so the output links follow it. Arrivals are ignored
+until the moved tick shows. The reload is armed by ``link_settled`` and
+cleared when it falls. The records of the two ticks after any jump of the
+local phase, a move or a follow, are flagged, because the core realigns its
+tick only at the next marker and the tick that is cut there could otherwise
+carry an unflagged record.
+
+In the outage test (Section 7) the reload was done 0.10 to 0.21 us after the
+switch hold ended, and the local tick sat within 1.2 tx cycles of its place
+before the loss for slips of 1.2 to 240 tx cycles.

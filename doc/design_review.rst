@@ -136,12 +136,14 @@ The cases of the second review are listed below.
        one behind, and every linker frame leaves at 33 ticks, unflagged,
        until the reference returns.
      - high
-     - Every tick on a substitute clock is flagged until the next good
-       broadcast word (Section 11.2). Reloading the tick from link arrivals is
-       not built.
+     - The arrival offset of every link is measured while the reference is
+       good, and on a link substitute the local tick is reloaded from the
+       arrivals after the switch hold. Ticks are flagged until the reload is
+       done (Section 11.2).
      - Reference removed with a relock excursion, flags checked.
-     - open: reload not built; the shell outage test checks the flags across
-       a 20 us loss of lock, but with ideal clocks, so no slip is simulated
+     - passed: shell outage test with relock excursions slipping 1 tick,
+       12 ticks, 2.4 ticks either way and 3.6 tx cycles, and one within the
+       reload tolerance; the top-level outage test is not written
    * - S2
      - A drifting link read as 100, 100, 102, 103 was declared lost while its
        receiver stayed locked, and without a new lock report it stayed masked.

@@ -349,8 +349,10 @@ Word    Name                  Type  Content
 0x01B   DATAGRAMS_SENT        RO    readout datagrams, counter
 0x020   REFERENCE_CONTROL     RW    1:0 mode (0 automatic, 1 reference,
                                     2 link substitute, 3 oscillator),
-                                    15:8 preferred substitute link mask,
-                                    31:16 return windows (reset 512)
+                                    15:8 preferred substitute link mask
+                                    (bit 8 + l for link l, 15:12 kept
+                                    but unused), 31:16 return windows
+                                    (reset 512)
 0x021   REFERENCE_STATUS      RO    1:0 selected source (0 reference,
                                     1 link, 2 oscillator), 3:2 substitute
                                     link, 4 reference missing,
@@ -363,6 +365,29 @@ Counters are 32 bits, saturate and are cleared by writing zero.
 ``REFERENCE_CONTROL``, ``REFERENCE_STATUS`` and ``REFERENCE_EVENTS`` are
 cleared by board reset only, never by a host-domain reset, so a host reset
 does not move the PLL input select.
+
+The modes of ``REFERENCE_CONTROL`` select the input of PLL UL as listed below.
+A link is chosen as the lowest live link of the preferred mask, or the lowest
+live link when no preferred link is live, and a mask of zero allows every
+link. A written mode is taken at the end of the current monitor window and
+moves the select at most 257 host cycles (2.06 us) after the write, so within
+two windows (4.1 us). Every change of the select starts the switch hold of the
+specification, Section 11.2, which also gives the tick flags of each input.
+
+====  ===============  ========================================================
+Mode  Name             Input of PLL UL
+====  ===============  ========================================================
+0     automatic        the reference while it is live, else a live link, else
+                       the oscillator; back to the reference after the return
+                       windows
+1     reference        the reference whatever its state; ``REFERENCE_STATUS``
+                       still reports it missing, and ticks are flagged while
+                       it is missing
+2     link substitute  a live link even while the reference is live, kept
+                       while it stays live; the oscillator when no link is
+                       live
+3     oscillator       the oscillator (PLL UR)
+====  ===============  ========================================================
 
 After board reset the reference reads as present (``REFERENCE_STATUS`` bit 4
 low, ``REFERENCE_EVENTS`` bit 0 not set) until the monitor has judged it. It

@@ -517,8 +517,8 @@ The tick flag of sampled tick S is set when, in local tick S + 4 where slot S
 is read, any lane entry that carries wired bits was masked or any link was
 lost (Section 2), the local tick number was not confirmed by a good
 broadcast word since the last decode error or realign of the decoder tick,
-PLL UL ran from a substitute, or table access was set in local tick S + 6 or
-S + 7.
+PLL UL ran from a substitute without a completed reload (Section 11.2), or
+table access was set in local tick S + 6 or S + 7.
 
 10 Latency
 ==========
@@ -589,12 +589,16 @@ when a window holds fewer than 45 of its nominal 49 edges. PLL UL then runs
 from a substitute, which is the 120 MHz clock of a live link divided by five,
 and only when every link clock is missing as well from the 24 MHz that PLL UR
 derives from the oscillator. A link clock is live while each window holds at
-least 235 of its nominal 245 edges at 120 MHz. A substitute is selected and
-kept only while it is live. When it stops, the next live link is taken, or the
-oscillator when none is left. The monitor returns to the reference after it
-has been live for a programmed number of windows (reset value 512, about
-1 ms). The select and the monitor settings are cleared by board reset only,
-never by a host-domain reset.
+least 235 of its nominal 245 edges at 120 MHz. The substitute is the lowest
+live link of the preferred link mask of ``REFERENCE_CONTROL``, or the lowest
+live link when no preferred link is live. It is kept only while it is live,
+and when it stops the choice is made again, or the oscillator is taken when
+no link is left. The monitor returns to the reference after it has been live
+for a programmed number of windows (reset value 512, about 1 ms). The mode
+field of ``REFERENCE_CONTROL`` can instead hold PLL UL on the reference, on a
+link or on the oscillator (document "Interface", Section 6.2). The select and
+the monitor settings are cleared by board reset only, never by a host-domain
+reset.
 
 The reference edges are counted on the tx clock, which runs only after PLL UL
 has locked. After board reset the reference therefore counts as live, and
@@ -608,13 +612,82 @@ The front ends run from the same master as the reference, so a link
 substitute keeps the tick rate exact. During a switch PLL UL may relock with a
 frequency excursion, which is assumed to stay within 2% for at most 100 us.
 Timing closure therefore keeps a 2% margin on every clock of PLL UL (core
-91.8 MHz, tx 122.4 MHz and 244.8 MHz edge). While PLL UL runs from a substitute,
-and until the next good broadcast word after the reference returns, every
-tick is flagged.
+91.8 MHz, tx 122.4 MHz and 244.8 MHz edge). Such a relock can slip the local
+tick by up to 2 us, or 12 ticks, against the links. The monitor holds every
+switch for 64 windows (131 us), and the tick is flagged until the hold has
+ended with PLL UL locked.
 
-A slip of the local tick during the relock is not corrected from the link
-frames in this release. The tick number is re-established by the first good
-broadcast word after the reference returns, and the ticks in between are
+On a link substitute the local tick is then reloaded from the arrival of the
+link frames. Each receiver reports the newest tick that it has completely
+written to its alignment buffer, and this write count moves once per tick at
+a fixed time after the frames of that tick have arrived. The tx domain
+synchronizes the four counts, and an *arrival* of link l is a step of its
+count by one that follows another step by one. At an arrival of tick S the
+local tick has the number N and the phase p, and the pair of the tick
+difference D = (N - S) modulo 256 and p is the arrival offset of the link.
+
+Offsets are measured and used by the rules below.
+
+- While PLL UL runs from the reference, the switch hold has ended and the
+  local tick number is confirmed by a good broadcast word, every arrival of
+  link l stores its offset (D(l), p(l)) and marks it valid.
+- After a switch to a link, once the hold has ended with PLL UL locked, each
+  arrival of a link with a valid offset is compared with that offset. The
+  first link to arrive is used, and links that arrive in the same tx cycle
+  are taken in index order. The error in tx cycles is
+  e = 20 (D - D(l)) + (p - p(l)), with D - D(l) taken as a signed byte.
+- When e lies within 2 tx cycles either way, the reload is done.
+- Otherwise the local tick and the decoder tick are moved together so that
+  the arrival falls exactly on its offset. The low byte of the new number is
+  S + D(l), and the high byte is that of the nearest number to the
+  current one, so a slip of up to 127 ticks either way is corrected. The next
+  arrival is compared again, and only an arrival within 2 tx cycles ends the
+  reload.
+- A move changes the length of the local tick in which it falls, as a follow
+  of Section 3.3 does, so the frames of that tick are cut and the core
+  restarts its tick with the flag set. The two local ticks after any move or
+  follow are flagged. A move also clears the confirmation of Section 3.2.
+- A tx reset clears every offset and the reload. A core reset, a reset of a
+  receive domain and a retrain of a link leave them, and an offset stays
+  valid until the link is measured again.
+
+The ticks of the tx domain are flagged as listed below. The flag travels to
+the core with the tick record, so the core flags the sampled tick read in
+that local tick (Section 9.3).
+
++--------------------------+-------------------------------------------------+
+| PLL UL input             | Tick flagged                                    |
++==========================+=================================================+
+| reference                | until the number is confirmed by a good         |
+|                          | broadcast word after the last decode error or   |
+|                          | realign, during a switch hold or loss of lock,  |
+|                          | and after any substitute until the next good    |
+|                          | word                                            |
++--------------------------+-------------------------------------------------+
+| reference, mode 1        | as above, and while the reference is missing    |
++--------------------------+-------------------------------------------------+
+| link                     | until the reload is done, from every switch,    |
+|                          | new hold or loss of lock, and for two ticks     |
+|                          | after a move or follow                          |
++--------------------------+-------------------------------------------------+
+| oscillator               | always                                          |
++--------------------------+-------------------------------------------------+
+
+A reload survives a core reset. The offsets, the reload and the local tick
+live in the tx domain and the write counts in the receive domains, none of
+which a core reset touches. The core takes the local tick number and its flag
+from the tick record at the first tick boundary after the reset
+(Section 11.3), so the reloaded number is kept. A tx reset on a substitute
+loses the offsets, and the ticks stay flagged until the reference returns.
+
+The reload puts the local tick within 2 tx cycles of the place it had against
+the links before the loss, plus one tx cycle of synchronizer uncertainty. It
+assumes that the frames of each link still arrive at the time, relative to
+the master, at which their offset was measured. A drift of the link delay
+during the outage is not seen, and the arrival of a link that retrains during
+the outage is not measured again. The oscillator substitute drifts
+against the master, so no reload is made on it. When the reference returns,
+its first marks can move the local tick by a follow of Section 3.3, which is
 flagged.
 
 11.3 Resets

@@ -31,6 +31,7 @@ rtl/shell/tsf_edge_count.sv
 rtl/shell/tsf_reference_edges.sv
 rtl/shell/tsf_reference_monitor.sv
 rtl/shell/tsf_accept_decoder.sv
+rtl/shell/tsf_tick_reload.sv
 rtl/shell/tsf_tick_crossing.sv
 rtl/shell/tsf_output_links.sv
 rtl/shell/tsf_shell_sim_port.sv

@@ -48,6 +48,7 @@ module tsf_core
   output logic [LANES-1:0]                 rx_delay_loadn,
   output logic [LANES-1:0]                 rx_delay_move,
   output logic [LANES-1:0]                 rx_delay_direction,
+  output logic [LINKS-1:0][7:0]            link_count_gray,
 
   // host domain: DAQ event words
   input  logic                             host_clock,
@@ -114,6 +115,7 @@ module tsf_core
     .crc_error_count    (crc_error_count),
     .lock_loss_count    (lock_loss_count),
     .link_loss_count    (link_loss_count),
+    .write_count_gray   (link_count_gray),
     .rx_clk             (rx_clk),
     .rx_reset           (rx_reset),
     .rx_nibble          (rx_nibble),

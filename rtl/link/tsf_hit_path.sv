@@ -36,6 +36,7 @@ module tsf_hit_path
   output logic [LINKS-1:0][15:0] crc_error_count,
   output logic [LINKS-1:0][15:0] lock_loss_count,
   output logic [LINKS-1:0][15:0] link_loss_count,
+  output logic [LINKS-1:0][7:0]  write_count_gray,
 
   // receive
   input  logic [LINKS-1:0]      rx_clk,
@@ -57,7 +58,6 @@ module tsf_hit_path
     logic        write_enable;
     logic [9:0]  write_address;
     logic [17:0] write_data;
-    logic [7:0]  write_count_gray;
     logic [15:0] crc_error_gray;
     logic [15:0] lock_loss_gray;
     logic        retrain_request;
@@ -75,7 +75,7 @@ module tsf_hit_path
       .write_enable     (write_enable),
       .write_address    (write_address),
       .write_data       (write_data),
-      .write_count_gray (write_count_gray),
+      .write_count_gray (write_count_gray[l]),
       .crc_error_gray   (crc_error_gray),
       .lock_loss_gray   (lock_loss_gray),
       .link_locked      ()
@@ -86,7 +86,7 @@ module tsf_hit_path
       .write_enable     (write_enable),
       .write_address    (write_address),
       .write_data       (write_data),
-      .write_count_gray (write_count_gray),
+      .write_count_gray (write_count_gray[l]),
       .lock_report      (lock_report),
       .crc_error_gray   (crc_error_gray),
       .lock_loss_gray   (lock_loss_gray),

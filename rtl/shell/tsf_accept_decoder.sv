@@ -12,7 +12,14 @@ module tsf_accept_decoder
   input  logic        reset,
   input  logic [1:0]  ref_samples,    // bit 1 is the earlier sample
 
+  // link reload, shown by the local tick two cycles after the strobe
+  input  logic        link_reload,
+  input  logic [4:0]  link_reload_phase,
+  input  logic [15:0] link_reload_number,
+
   output logic [4:0]  tick_phase,
+  output logic        tick_jump,
+  output logic [4:0]  tick_jump_phase,
   output logic [15:0] tick_number,
   output logic [15:0] next_tick_number,
   output logic        tick_confirmed,
@@ -309,6 +316,13 @@ module tsf_accept_decoder
 
   assign mark_next = reload_q ? reload_value_q : mark_tick_q + 16'd1;
 
+  // Target of a follow, the decoder phase one cycle after the next. A follow
+  // comes two cycles after a realign, and a mark is at least six samples
+  // long, so no realign falls between and the target is two plain steps on.
+  logic [4:0] phase_advanced_twice;
+
+  assign phase_advanced_twice = phase_advanced == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : phase_advanced + 5'd1;
+
   // A realign can jump over phase 0 or pass it twice, so the number is set
   // from the mark, not counted. Landing just before the mark's tick starts
   // leaves the reload to that start. Whether phase_d lands in the first half
@@ -321,6 +335,15 @@ module tsf_accept_decoder
   logic landing_early;
   assign landing_early = rise_age_q >= 5'(EARLY_AGE) && rise_age_q < 5'(EARLY_AGE + LINK_CYCLES_PER_TICK / 2);
 
+  // A link reload sets the decoder tick together with the local tick, which
+  // takes its numbers from here.
+  logic        link_jump_q;
+  logic [4:0]  target_q;
+  logic [15:0] jump_number_q;
+  logic [4:0]  target_after;
+
+  assign target_after = target_q == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : target_q + 5'd1;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       phase_q        <= '0;
@@ -330,11 +353,14 @@ module tsf_accept_decoder
       reload_value_q <= '0;
       confirmed_q    <= 1'b0;
     end else begin
-      phase_q <= phase_d;
+      phase_q <= link_jump_q ? target_q : phase_d;
 
       if (realign) locked_q <= 1'b1;
 
-      if (realign && !landing_early) begin
+      if (link_jump_q) begin
+        mark_tick_q <= jump_number_q;
+        reload_q    <= 1'b0;
+      end else if (realign && !landing_early) begin
         mark_tick_q <= mark_number_q - 16'd1;
       end else if (realign) begin
         mark_tick_q <= reload_q ? reload_value_q : mark_number_q;
@@ -350,7 +376,7 @@ module tsf_accept_decoder
         confirmed_q    <= 1'b1;
       end
 
-      if (any_error || (realign && locked_q)) confirmed_q <= 1'b0;
+      if (any_error || (realign && locked_q) || link_jump_q) confirmed_q <= 1'b0;
     end
   end
 
@@ -371,23 +397,29 @@ module tsf_accept_decoder
   logic [4:0]  local_phase_q;
   logic [15:0] local_next_q;
   logic        next_confirmed_q;
-  logic [4:0]  local_offset_q;
-  logic [1:0]  realigned_q;
-  logic [1:0]  first_lock_q;
+  logic        realigned_q;
+  logic        first_lock_q;
+  logic        jump_q;
 
+  logic [4:0]  local_offset;
   logic        follow;
   logic [4:0]  local_phase_d;
   logic        latch;
   logic        decoder_started;
 
-  // The offset is registered, so a follow comes two cycles after the realign,
-  // when the decoder advances normally.
-  assign follow = realigned_q[1] && (first_lock_q[1] || (local_offset_q > 5'(TOLERANCE)
-                                     && local_offset_q < 5'(LINK_CYCLES_PER_TICK - TOLERANCE)));
+  // A follow is decided one cycle after the realign and taken in the next,
+  // when the decoder advances normally. Deciding it a cycle ahead lets the
+  // jump leave from flops, so the output links can keep their own copy of
+  // the phase in step.
+  assign local_offset = phase_q >= local_phase_q
+                      ? phase_q - local_phase_q
+                      : phase_q + 5'(LINK_CYCLES_PER_TICK) - local_phase_q;
+  assign follow       = realigned_q && (first_lock_q || (local_offset > 5'(TOLERANCE)
+                                        && local_offset < 5'(LINK_CYCLES_PER_TICK - TOLERANCE)));
 
   always_comb begin
-    if (follow)
-      local_phase_d = phase_advanced;
+    if (jump_q)
+      local_phase_d = target_q;
     else
       local_phase_d = local_phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : local_phase_q + 5'd1;
   end
@@ -404,19 +436,30 @@ module tsf_accept_decoder
       tick_number      <= '0;
       local_next_q     <= 16'd1;
       next_confirmed_q <= 1'b0;
-      local_offset_q   <= '0;
-      realigned_q      <= '0;
-      first_lock_q     <= '0;
+      realigned_q      <= 1'b0;
+      first_lock_q     <= 1'b0;
+      jump_q           <= 1'b0;
+      link_jump_q      <= 1'b0;
+      target_q         <= '0;
+      jump_number_q    <= '0;
     end else begin
-      realigned_q    <= {realigned_q[0], realign};
-      first_lock_q   <= {first_lock_q[0], realign && !locked_q};
-      local_phase_q  <= local_phase_d;
-      local_offset_q <= phase_q >= local_phase_q
-                      ? phase_q - local_phase_q
-                      : phase_q + 5'(LINK_CYCLES_PER_TICK) - local_phase_q;
+      realigned_q   <= realign;
+      first_lock_q  <= realign && !locked_q;
+      jump_q        <= follow || link_reload;
+      link_jump_q   <= link_reload;
+      jump_number_q <= link_reload_number;
+      if (link_reload)
+        target_q <= link_reload_phase;
+      else if (link_jump_q)
+        target_q <= target_after;
+      else
+        target_q <= phase_advanced_twice;
 
-      if (follow)
-        tick_number <= phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? mark_next : mark_tick_q;
+      local_phase_q <= local_phase_d;
+
+      if (jump_q)
+        tick_number <= link_jump_q ? jump_number_q
+                     : phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? mark_next : mark_tick_q;
       else if (local_phase_q == 5'(LINK_CYCLES_PER_TICK - 1))
         tick_number <= local_next_q;
 
@@ -424,6 +467,7 @@ module tsf_accept_decoder
         local_next_q     <= decoder_started ? mark_tick_q : mark_next;
         next_confirmed_q <= confirmed_q;
       end
+      if (link_jump_q) local_next_q <= jump_number_q + 16'd1;
     end
   end
 
@@ -431,6 +475,8 @@ module tsf_accept_decoder
   // the last latch edge shows in phase 17 although its reload missed the
   // number, so the confirmation must also hold at the latch.
   assign tick_phase       = local_phase_q;
+  assign tick_jump        = jump_q;
+  assign tick_jump_phase  = target_q;
   assign next_tick_number = local_next_q;
   assign tick_confirmed   = confirmed_q && next_confirmed_q;
 

@@ -11,7 +11,8 @@ module tsf_output_links
 ) (
   input  logic                             clock,
   input  logic                             reset,
-  input  logic [4:0]                       tick_phase,
+  input  logic                             tick_jump,
+  input  logic [4:0]                       tick_jump_phase,
   input  logic [7:0]                       tick_number,
   input  logic [7:0]                       next_tick_number,
   input  logic                             core_held,
@@ -29,6 +30,20 @@ module tsf_output_links
   localparam int LINKER_SLOTS   = 8;
   localparam int LINKER_BODY    = LINKER_FRAME_BITS - 6;
   localparam int MOMENTUM_BODY  = FRAME_BITS - 8;
+
+  // ---------------------------------------------------------------------------
+  // Tick phase
+  // ---------------------------------------------------------------------------
+  // Own copy of the decoder's local phase, stepped the same way and jumped
+  // in the same cycle. The decoder phase reached the shift registers over a
+  // long route, and the copy is placed beside its loads.
+  logic [4:0] tick_phase;
+
+  always_ff @(posedge clock) begin
+    if (reset)          tick_phase <= '0;
+    else if (tick_jump) tick_phase <= tick_jump_phase;
+    else                tick_phase <= tick_phase == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : tick_phase + 5'd1;
+  end
 
   // ---------------------------------------------------------------------------
   // CRC matrices

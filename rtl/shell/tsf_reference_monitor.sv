@@ -25,17 +25,25 @@ module tsf_reference_monitor
   input  logic                                 settings_write,
   input  logic [15:0]                          settings_data,
   output logic [15:0]                          return_delay,
+  input  logic [1:0]                           mode,
+  input  logic [LINKS-1:0]                     link_preference,
 
   output logic [1:0]                           ref_select,
   output logic [1:0]                           substitute_link,
   output logic                                 reference_live,
   output logic [LINKS-1:0]                     link_live,
-  output logic                                 substitute_flag
+  output logic                                 substitute_flag,
+  output logic                                 link_settled
 );
 
   localparam logic [1:0] SELECT_REFERENCE  = 2'd0;
   localparam logic [1:0] SELECT_LINK       = 2'd1;
   localparam logic [1:0] SELECT_OSCILLATOR = 2'd2;
+
+  localparam logic [1:0] MODE_AUTOMATIC  = 2'd0;
+  localparam logic [1:0] MODE_REFERENCE  = 2'd1;
+  localparam logic [1:0] MODE_LINK       = 2'd2;
+  localparam logic [1:0] MODE_OSCILLATOR = 2'd3;
 
   function automatic logic [LINK_BITS-1:0] gray_to_binary(input logic [LINK_BITS-1:0] gray);
     logic [LINK_BITS-1:0] binary;
@@ -145,21 +153,39 @@ module tsf_reference_monitor
   assign returned = reference_live && live_windows_q >= return_delay;
 
   // ---------------------------------------------------------------------------
-  // Next live link, searched upwards from the one after the current
+  // Substitute choice
   // ---------------------------------------------------------------------------
-  logic [1:0] search_from;
-  logic       any_live;
-  logic [1:0] next_live;
-  logic [1:0] select_q;
-  logic [1:0] link_q;
+  // The lowest live link of the preferred mask, otherwise the lowest live
+  // link. An empty mask allows every link.
+  logic [LINKS-1:0] allowed;
+  logic [LINKS-1:0] preferred_live;
+  logic             any_live;
+  logic [1:0]       first_preferred;
+  logic [1:0]       first_live;
+  logic [1:0]       choice;
 
-  assign search_from = select_q == SELECT_LINK ? link_q + 2'd1 : 2'd0;
-  assign any_live    = |link_live;
+  assign allowed        = link_preference == '0 ? '1 : link_preference;
+  assign preferred_live = link_live & allowed;
+  assign any_live       = |link_live;
 
   always_comb begin
-    next_live = search_from;
-    for (int i = LINKS - 1; i >= 0; i--)
-      if (link_live[2'(search_from + 2'(i))]) next_live = 2'(search_from + 2'(i));
+    first_preferred = '0;
+    first_live      = '0;
+    for (int i = LINKS - 1; i >= 0; i--) begin
+      if (preferred_live[i]) first_preferred = 2'(i);
+      if (link_live[i])      first_live      = 2'(i);
+    end
+  end
+
+  assign choice = preferred_live != '0 ? first_preferred : first_live;
+
+  // The mode is taken at a window end, so a write never lands in the middle
+  // of a switch.
+  logic [1:0] mode_q;
+
+  always_ff @(posedge clock) begin
+    if (board_reset)     mode_q <= MODE_AUTOMATIC;
+    else if (window_end) mode_q <= mode;
   end
 
   // ---------------------------------------------------------------------------
@@ -167,32 +193,46 @@ module tsf_reference_monitor
   // ---------------------------------------------------------------------------
   // Cleared by board reset only. A host-domain reset must leave PLL UL on the
   // input it is running from.
+  logic [1:0] select_q;
+  logic [1:0] link_q;
   logic [1:0] select_d;
   logic [1:0] link_d;
 
   always_comb begin
     select_d = select_q;
     link_d   = link_q;
-    unique case (select_q)
-      SELECT_REFERENCE:
-        if (!reference_live) begin
+    unique case (mode_q)
+      MODE_REFERENCE:
+        select_d = SELECT_REFERENCE;
+      MODE_OSCILLATOR:
+        select_d = SELECT_OSCILLATOR;
+      MODE_LINK:
+        if (select_q != SELECT_LINK || !link_live[link_q]) begin
           select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
-          if (any_live) link_d = next_live;
-        end
-      SELECT_LINK:
-        if (returned)
-          select_d = SELECT_REFERENCE;
-        else if (!link_live[link_q]) begin
-          select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
-          if (any_live) link_d = next_live;
+          if (any_live) link_d = choice;
         end
       default:
-        if (returned)
-          select_d = SELECT_REFERENCE;
-        else if (any_live) begin
-          select_d = SELECT_LINK;
-          link_d   = next_live;
-        end
+        unique case (select_q)
+          SELECT_REFERENCE:
+            if (!reference_live) begin
+              select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
+              if (any_live) link_d = choice;
+            end
+          SELECT_LINK:
+            if (returned)
+              select_d = SELECT_REFERENCE;
+            else if (!link_live[link_q]) begin
+              select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
+              if (any_live) link_d = choice;
+            end
+          default:
+            if (returned)
+              select_d = SELECT_REFERENCE;
+            else if (any_live) begin
+              select_d = SELECT_LINK;
+              link_d   = choice;
+            end
+        endcase
     endcase
   end
 
@@ -215,8 +255,20 @@ module tsf_reference_monitor
     end
   end
 
+  // Both flags leave from flops, because they cross into the tx domain.
+  // A link substitute counts as settled once its switch hold has run out with
+  // PLL UL locked.
+  always_ff @(posedge clock) begin
+    if (board_reset) begin
+      substitute_flag <= 1'b1;
+      link_settled    <= 1'b0;
+    end else begin
+      substitute_flag <= select_q != SELECT_REFERENCE || hold_q != '0 || !lock_host || !reference_live;
+      link_settled    <= select_q == SELECT_LINK && hold_q == '0 && lock_host;
+    end
+  end
+
   assign ref_select      = select_q;
   assign substitute_link = link_q;
-  assign substitute_flag = select_q != SELECT_REFERENCE || hold_q != '0 || !lock_host;
 
 endmodule

@@ -12,6 +12,8 @@ module tsf_register_reference
   input  logic                  write,
   input  logic [1:0]            word,
   input  logic [31:0]           write_data,
+  input  logic                  hook_write,
+  input  logic [15:0]           hook_data,
   output logic [31:0]           control,
   output logic [31:0]           status,
   output logic [31:0]           events,
@@ -20,6 +22,8 @@ module tsf_register_reference
   output logic                  settings_write,
   output logic [15:0]           settings_data,
   input  logic [15:0]           return_delay,
+  output logic [1:0]            mode,
+  output logic [LINKS-1:0]      link_preference,
   input  logic [1:0]            ref_select,
   input  logic [1:0]            substitute_link,
   input  logic                  reference_live,
@@ -33,7 +37,7 @@ module tsf_register_reference
   // Control
   // ===========================================================================
   // The return delay lives in the monitor, so a settings write from any
-  // source reads back here.
+  // source reads back here. The simulation hook writes mode and mask only.
   logic [1:0] mode_q;
   logic [7:0] link_preference_q;
 
@@ -44,17 +48,22 @@ module tsf_register_reference
     end else if (write && word == WORD_CONTROL) begin
       mode_q            <= write_data[1:0];
       link_preference_q <= write_data[15:8];
+    end else if (hook_write) begin
+      mode_q            <= hook_data[1:0];
+      link_preference_q <= hook_data[15:8];
     end
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic reserved_unused;
-  assign reserved_unused = ^write_data[7:3];
+  assign reserved_unused = ^{write_data[7:3], hook_data[7:2]};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign settings_write = write && word == WORD_CONTROL;
-  assign settings_data  = write_data[31:16];
-  assign control        = {return_delay, link_preference_q, 6'd0, mode_q};
+  assign settings_write  = write && word == WORD_CONTROL;
+  assign settings_data   = write_data[31:16];
+  assign control         = {return_delay, link_preference_q, 6'd0, mode_q};
+  assign mode            = mode_q;
+  assign link_preference = link_preference_q[LINKS-1:0];
 
   // ===========================================================================
   // Status and events

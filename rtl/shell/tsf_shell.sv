@@ -90,7 +90,10 @@ module tsf_shell
 
   // core domain: link status of the sampled tick
   input  logic [LINKS-1:0]                 link_lost,
-  input  logic [LINKS*LANES_PER_LINK-1:0]  lane_valid
+  input  logic [LINKS*LANES_PER_LINK-1:0]  lane_valid,
+
+  // receive domains: newest completed write tick, Gray code
+  input  logic [LINKS-1:0][7:0]            link_count_gray
 );
 
   // ===========================================================================
@@ -152,6 +155,9 @@ module tsf_shell
   logic [15:0]             return_delay;
   logic                    reference_live;
   logic                    substitute_flag;
+  logic                    link_settled;
+  logic [1:0]              reference_mode;
+  logic [LINKS-1:0]        link_preference;
 
   tsf_reference_edges #(.BITS(8)) reference_edges (
     .clock       (tx_clock),
@@ -176,17 +182,22 @@ module tsf_shell
     .settings_write  (settings_write),
     .settings_data   (settings_data),
     .return_delay    (return_delay),
+    .mode            (reference_mode),
+    .link_preference (link_preference),
     .ref_select      (ref_select),
     .substitute_link (substitute_link),
     .reference_live  (reference_live),
     .link_live       (link_live),
-    .substitute_flag (substitute_flag)
+    .substitute_flag (substitute_flag),
+    .link_settled    (link_settled)
   );
 
   // ===========================================================================
   // Accept stream and local tick, tx domain
   // ===========================================================================
   logic [4:0]  tx_tick_phase;
+  logic        tx_tick_jump;
+  logic [4:0]  tx_tick_jump_phase;
   logic [15:0] tx_tick_number;
   logic [15:0] tx_next_tick_number;
   logic        tx_tick_confirmed;
@@ -200,31 +211,47 @@ module tsf_shell
   logic        tx_decode_error;
   logic        tx_word_good;
   logic        tx_word_error;
+  logic        tx_link_reload;
+  logic [4:0]  tx_link_reload_phase;
+  logic [15:0] tx_link_reload_number;
 
   tsf_accept_decoder decoder (
-    .clock            (tx_clock),
-    .reset            (tx_reset),
-    .ref_samples      (ref_samples),
-    .tick_phase       (tx_tick_phase),
-    .tick_number      (tx_tick_number),
-    .next_tick_number (tx_next_tick_number),
-    .tick_confirmed   (tx_tick_confirmed),
-    .phase_locked     (tx_phase_locked),
-    .accept           (tx_accept),
-    .accept_tick      (tx_accept_tick),
-    .accept_event     (tx_accept_event),
-    .command_valid    (tx_command_valid),
-    .command          (tx_command),
-    .argument         (tx_argument),
-    .decode_error     (tx_decode_error),
-    .word_good        (tx_word_good),
-    .word_error       (tx_word_error)
+    .clock              (tx_clock),
+    .reset              (tx_reset),
+    .ref_samples        (ref_samples),
+    .link_reload        (tx_link_reload),
+    .link_reload_phase  (tx_link_reload_phase),
+    .link_reload_number (tx_link_reload_number),
+    .tick_phase         (tx_tick_phase),
+    .tick_jump          (tx_tick_jump),
+    .tick_jump_phase    (tx_tick_jump_phase),
+    .tick_number        (tx_tick_number),
+    .next_tick_number   (tx_next_tick_number),
+    .tick_confirmed     (tx_tick_confirmed),
+    .phase_locked       (tx_phase_locked),
+    .accept             (tx_accept),
+    .accept_tick        (tx_accept_tick),
+    .accept_event       (tx_accept_event),
+    .command_valid      (tx_command_valid),
+    .command            (tx_command),
+    .argument           (tx_argument),
+    .decode_error       (tx_decode_error),
+    .word_good          (tx_word_good),
+    .word_error         (tx_word_error)
   );
 
-  // Ticks stay flagged after a substitute until the next good broadcast word
-  // on the reference, because the relock may have slipped the tick.
+  // ===========================================================================
+  // Tick flag and reload from link arrivals, tx domain
+  // ===========================================================================
+  // On the reference a tick is good once its number is confirmed, and after
+  // a substitute only from the next good broadcast word, because the relock
+  // may have slipped the tick. On a settled link substitute it is good once
+  // the link arrivals show the local tick on the offsets measured before.
   logic substitute_tx;
+  logic settled_tx;
   logic substitute_seen_q;
+  logic reference_good;
+  logic reload_done;
   logic tx_next_flag;
 
   // CDC: substitute flag, host to tx, two flops, level
@@ -234,13 +261,49 @@ module tsf_shell
     .out   (substitute_tx)
   );
 
+  // CDC: link substitute settled, host to tx, two flops, level
+  tsf_bit_sync #(.STAGES(2)) settled_sync (
+    .clock (tx_clock),
+    .in    (link_settled),
+    .out   (settled_tx)
+  );
+
   always_ff @(posedge tx_clock) begin
     if (tx_reset)          substitute_seen_q <= 1'b0;
     else if (substitute_tx) substitute_seen_q <= 1'b1;
     else if (tx_word_good)  substitute_seen_q <= 1'b0;
   end
 
-  assign tx_next_flag = !tx_tick_confirmed || !tx_phase_locked || substitute_tx || substitute_seen_q;
+  assign reference_good = tx_tick_confirmed && tx_phase_locked && !substitute_tx && !substitute_seen_q;
+
+  tsf_tick_reload arrivals (
+    .clock         (tx_clock),
+    .reset         (tx_reset),
+    .count_gray    (link_count_gray),
+    .measure       (reference_good),
+    .armed         (settled_tx),
+    .tick_phase    (tx_tick_phase),
+    .tick_number   (tx_tick_number),
+    .reload        (tx_link_reload),
+    .reload_phase  (tx_link_reload_phase),
+    .reload_number (tx_link_reload_number),
+    .done          (reload_done)
+  );
+
+  // A jump of the local phase cuts the tick it falls in, and the core only
+  // realigns at the next marker, so the records of the two ticks after a jump
+  // are flagged as well.
+  localparam int JUMP_HOLD = 2 * LINK_CYCLES_PER_TICK;
+
+  logic [$clog2(JUMP_HOLD+1)-1:0] jump_hold_q;
+
+  always_ff @(posedge tx_clock) begin
+    if (tx_reset)              jump_hold_q <= '0;
+    else if (tx_tick_jump)     jump_hold_q <= ($bits(jump_hold_q))'(JUMP_HOLD);
+    else if (jump_hold_q != '0) jump_hold_q <= jump_hold_q - 1'b1;
+  end
+
+  assign tx_next_flag = !(reference_good || (reload_done && tx_phase_locked)) || jump_hold_q != '0;
 
   // ===========================================================================
   // Tick crossing into the core
@@ -294,7 +357,8 @@ module tsf_shell
   tsf_output_links output_links (
     .clock            (tx_clock),
     .reset            (tx_reset),
-    .tick_phase       (tx_tick_phase),
+    .tick_jump        (tx_tick_jump),
+    .tick_jump_phase  (tx_tick_jump_phase),
     .tick_number      (tx_tick_number[7:0]),
     .next_tick_number (tx_next_tick_number[7:0]),
     .core_held        (core_held_tx),
@@ -318,6 +382,8 @@ module tsf_shell
   logic [31:0] reference_events;
   logic        host_settings_write;
   logic [15:0] host_settings_data;
+  logic        hook_control_write;
+  logic [15:0] hook_control_data;
 
   tsf_register_reference reference_registers (
     .clock           (host_clock),
@@ -325,12 +391,16 @@ module tsf_shell
     .write           (reference_write),
     .word            (reference_word),
     .write_data      (reference_write_data),
+    .hook_write      (hook_control_write),
+    .hook_data       (hook_control_data),
     .control         (reference_control),
     .status          (reference_status),
     .events          (reference_events),
     .settings_write  (host_settings_write),
     .settings_data   (host_settings_data),
     .return_delay    (return_delay),
+    .mode            (reference_mode),
+    .link_preference (link_preference),
     .ref_select      (ref_select),
     .substitute_link (substitute_link),
     .reference_live  (reference_live),
@@ -438,7 +508,9 @@ module tsf_shell
     .table_access   (hook_table_access),
     .reset_request  (hook_reset_request),
     .settings_write (hook_settings_write),
-    .settings_data  (hook_settings_data)
+    .settings_data  (hook_settings_data),
+    .control_write  (hook_control_write),
+    .control_data   (hook_control_data)
   );
 `else
   assign hook_config_write   = 1'b0;
@@ -448,6 +520,8 @@ module tsf_shell
   assign hook_reset_request  = '0;
   assign hook_settings_write = 1'b0;
   assign hook_settings_data  = '0;
+  assign hook_control_write  = 1'b0;
+  assign hook_control_data   = '0;
 `endif
 
   assign config_write   = host_config_write || hook_config_write;

@@ -18,7 +18,9 @@ module tsf_shell_sim_port (
 
   output logic [8:0]  reset_request,
   output logic        settings_write,
-  output logic [15:0] settings_data
+  output logic [15:0] settings_data,
+  output logic        control_write,
+  output logic [15:0] control_data
 );
 
   // core domain
@@ -31,6 +33,8 @@ module tsf_shell_sim_port (
   logic [8:0]  reset_pulse            /* verilator public_flat_rw @(posedge host_clock) */ = '0;
   logic        settings_write_request /* verilator public_flat_rw @(posedge host_clock) */ = 1'b0;
   logic [15:0] settings_data_request  /* verilator public_flat_rw @(posedge host_clock) */ = '0;
+  logic        control_write_request  /* verilator public_flat_rw @(posedge host_clock) */ = 1'b0;
+  logic [15:0] control_data_request   /* verilator public_flat_rw @(posedge host_clock) */ = '0;
   logic [31:0] identity_seen          /* verilator public_flat_rd */;
 
   always_ff @(posedge core_clock) begin
@@ -43,6 +47,8 @@ module tsf_shell_sim_port (
   assign reset_request  = reset_pulse;
   assign settings_write = settings_write_request && !host_reset;
   assign settings_data  = settings_data_request;
+  assign control_write  = control_write_request && !host_reset;
+  assign control_data   = control_data_request;
 
   always_ff @(posedge host_clock) identity_seen <= identity;
 

@@ -235,6 +235,7 @@ module tsf_top
   logic                           image_axial;
   logic [LINKS-1:0]               link_lost;
   logic [LINKS*LANES_PER_LINK-1:0] lane_valid;
+  logic [LINKS-1:0][7:0]          link_count_gray;
   logic [35:0]                    daq_word;
   logic                           daq_valid;
   logic                           daq_ready;
@@ -303,7 +304,8 @@ module tsf_top
     .momentum_flag    (momentum_flag),
     .image_axial      (image_axial),
     .link_lost        (link_lost),
-    .lane_valid       (lane_valid)
+    .lane_valid       (lane_valid),
+    .link_count_gray  (link_count_gray)
   );
 
   // ===========================================================================
@@ -344,6 +346,7 @@ module tsf_top
     .rx_delay_loadn       (rx_delay_loadn),
     .rx_delay_move        (rx_delay_move),
     .rx_delay_direction   (rx_delay_direction),
+    .link_count_gray      (link_count_gray),
     .host_clock           (host_clk),
     .host_reset           (host_reset),
     .host_board_reset     (host_board_reset),

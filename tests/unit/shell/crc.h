@@ -42,6 +42,7 @@ struct SentAccept {
 };
 
 struct Transmitter {
+  uint32_t first_tick;
   uint32_t tick;
   uint32_t events = 0;
   uint64_t word = 0;
@@ -55,8 +56,11 @@ struct Transmitter {
   std::vector<uint32_t> mark_ticks;
   long flip_tick = -1;           // tick whose accept bit is inverted on the line
 
-  Transmitter(uint32_t first_tick, double rate, uint64_t seed)
-      : tick(first_tick & 0xFFFF), accept_rate(rate), random(seed) {}
+  Transmitter(uint32_t first, double rate, uint64_t seed)
+      : first_tick(first & 0xFFFF), tick(first & 0xFFFF), accept_rate(rate), random(seed) {}
+
+  // number of the k-th tick sent
+  uint32_t tick_at(long k) const { return (uint32_t)((first_tick + k) & 0xFFFF); }
 
   void make_word() {
     uint64_t command = 0, argument = 0;

@@ -96,6 +96,7 @@ static Result simulate(const Run& run, Transmitter& tx) {
   top->clock = 0;
   top->reset = 1;
   top->ref_samples = 0;
+  top->link_reload = 0;
   top->eval();
 
   long last_start = -1;

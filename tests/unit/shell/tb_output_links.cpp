@@ -41,6 +41,8 @@ struct Scenario {
   long held_from = -1, held_to = -1;   // local ticks with the core in reset
   long jump_at = -1;                   // tick number reload
   int jump_by = 0;
+  long move_at = -1;                   // local phase moved in phase 5 of this tick
+  int move_by = 0;
 };
 
 static void run(const Scenario& s) {
@@ -65,8 +67,9 @@ static void run(const Scenario& s) {
   top->eval();
 
   CoreTick present{};
+  long local = 0;
+  bool moved = false;
   for (long cycle = 0; cycle < s.ticks * 20; cycle++) {
-    long local = cycle / 20;
     // core presents new data a few tx cycles after the tx tick starts
     if (phase == 4) {
       CoreTick c{};
@@ -89,7 +92,6 @@ static void run(const Scenario& s) {
     }
     top->momentum_flag = present.momentum_flag;
     top->core_held = present.held;
-    top->tick_phase = phase;
     top->tick_number = tick & 0xFF;
     top->next_tick_number = (tick + 1 + (local + 1 == s.jump_at ? s.jump_by : 0)) & 0xFF;
     if (cycle == 40) top->reset = 0;
@@ -102,7 +104,7 @@ static void run(const Scenario& s) {
       frames = {};
       nibble = 0;
     }
-    if (collecting) {
+    if (collecting && nibble < 20) {
       uint32_t l = top->linker_data & 0xF;
       int f = nibble / 10;
       frames.linker[f] = (frames.linker[f] << 4) | l;
@@ -115,7 +117,8 @@ static void run(const Scenario& s) {
     }
 
     // a whole tick collected: check it
-    if (collecting && nibble == 20 && local > 40) {
+    // the tick whose phase moved is cut and not checked
+    if (collecting && nibble == 20 && local > 40 && local != s.move_at) {
       uint32_t n = (collecting_tick - 32) & 0xFF;
       bool known = linker_source.count(n) && local > 36;
       for (int f = 0; f < 2; f++) {
@@ -143,8 +146,8 @@ static void run(const Scenario& s) {
       }
 
       uint32_t m = (collecting_tick - 24) & 0xFF;
-      const CoreTick& c = momentum_source[m];
       bool mknown = momentum_source.count(m) && local > 30;
+      const CoreTick& c = momentum_source[m];
       bool jumped = s.jump_at >= 0 && local >= s.jump_at && local < s.jump_at + 40;
       for (int lane = 0; lane < 4; lane++) {
         uint64_t high = frames.lane_high[lane];
@@ -170,14 +173,29 @@ static void run(const Scenario& s) {
       }
     }
 
+    // the frame builders keep their own phase and follow a jump
+    int next = (phase + 1) % 20;
+    if (local == s.move_at && phase == 5 && !moved) {
+      next = phase + 1 + s.move_by;
+      moved = true;
+      // a move over the capture phase loses the results of this tick
+      if (next > 12) {
+        linker_source.erase((tick - 27) & 0xFF);
+        momentum_source.erase((tick - 21) & 0xFF);
+      }
+    }
+    top->tick_jump = next != (phase + 1) % 20;
+    top->tick_jump_phase = next;
+
     top->clock = 1;
     top->eval();
     top->clock = 0;
     top->eval();
-    phase = (phase + 1) % 20;
+    phase = next;
     if (phase == 0) {
+      local++;
       tick = (tick + 1) & 0xFFFF;
-      if (local + 1 == s.jump_at) tick = (tick + s.jump_by) & 0xFFFF;
+      if (local == s.jump_at) tick = (tick + s.jump_by) & 0xFFFF;
     }
   }
   std::printf("  %ld linker and %ld momentum frames checked, %ld with data, %ld empty and flagged\n",
@@ -204,7 +222,7 @@ static void bit_order() {
   uint32_t tick = 100;
   for (long cycle = 0; cycle < 60 * 20; cycle++) {
     int phase = cycle % 20;
-    top->tick_phase = phase;
+    top->tick_jump = 0;
     top->tick_number = tick & 0xFF;
     top->next_tick_number = (tick + 1) & 0xFF;
     if (cycle == 40) top->reset = 0;
@@ -247,6 +265,14 @@ int main() {
   jump.jump_at = 150;
   jump.jump_by = 5;
   run(jump);
+  Scenario forward{"local phase moved forward by 7 in tick 120", true, 300};
+  forward.move_at = 120;
+  forward.move_by = 7;
+  run(forward);
+  Scenario back{"local phase moved back by 4 in tick 120", true, 300};
+  back.move_at = 120;
+  back.move_by = -4;
+  run(back);
   std::printf("output links: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
   return failures ? 1 : 0;
 }
