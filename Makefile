@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
 # because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model test \
+.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates test \
         test-checks model-tests queue-test constraints shell-placement clean
 
 all: test
@@ -163,6 +163,17 @@ bit: pnr
 # -----------------------------------------------------------------------------
 model:
 	$(MAKE) -C formal/murphi
+
+# -----------------------------------------------------------------------------
+# Full-length rate runs in Verilator, outside CI
+# -----------------------------------------------------------------------------
+RATE_EVENTS  ?= 200
+RECORD_TICKS ?= 0
+R5_TICKS     ?= 1000000
+
+rates: tables
+	$(MAKE) -C tb -j2 -k rates IMAGE=$(IMAGE) JOBS=$(JOBS) RATE_EVENTS=$(RATE_EVENTS) \
+	    RECORD_TICKS=$(RECORD_TICKS) R5_TICKS=$(R5_TICKS)
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -481,7 +481,8 @@ Word    Name                  Type  Content
                                     3 two-word), 13:8 accept latency D
 0x001   DAQ_EVENTS            RO    events committed, header-only included
 0x002   DAQ_OVERRUNS          RO    header-only events
-0x003   DAQ_DEADLINE          RO    overruns from the copy start deadline
+0x003   DAQ_DEADLINE          RO    overruns from the copy deadline, at the
+                                    start or by a row lost in the copy
 0x004   DAQ_QUEUE_FULL        RO    overruns from a full accept queue
 0x005   DAQ_FIFO_FULL         RO    overruns from a full event FIFO
 0x006   DAQ_LOST              RO    accepts that left no event at all

@@ -653,16 +653,82 @@ four cycles and read at up to ten words per cycle.
 
 A level-1 accept decoded in local tick A selects the 32 rows of sampled ticks
 A - D - 31 to A - D, where D is the accept latency register (0 to 63 ticks).
-The event is copied into the event FIFO at seven words per cycle, so a raw
+Row i of the event (i = 0 to 31) is sampled tick A - D - 31 + i.
+
+A raw event is copied into the event FIFO at seven words per cycle, so a raw
 event of 1,186 words with its header takes 170 cycles (11.3 ticks).
 
-The row of sampled tick S is overwritten in local tick S + 134, so the oldest
-row of an event is overwritten in local tick A - D + 103. A copy that starts
-by local tick A - D + 91 therefore finishes before that row is lost. Accepts
-wait in a queue of eight. A copy whose start would come later than its
-deadline, or that finds the queue or the FIFO full, is replaced by a header-only
-event with the overrun flag, and the drop is counted. Every event keeps its
-event number, so the host sees every accept once.
+A sparse event (best, one-word and two-word modes) is read one superlayer block
+per cycle. A block is the flag word and the counter words of one superlayer
+(9 / 8 words), and the blocks of a row are read in superlayer order. Where a
+superlayer has counters in the extra words (axial image and later change),
+one window of extra words is read before the blocks of each row. The blocks
+wait in a queue of 16 for the scanner, which takes one block per cycle and
+spends one more cycle on every body word. A block window is issued only while
+the queue has room for it, counted from the issue until the scanner takes
+the block. The copy times below were measured in the unit testbench from the
+accept to the commit of the event. A sparse time is the larger of two runs,
+one with 4% of the counters non-zero and one with every counter non-zero.
+
++----------------+----------------+----------------+----------------+
+| Build          | Raw            | One-word,      | Two-word,      |
+|                |                | largest body   | largest body   |
++================+================+================+================+
+| Stereo         | 184 cycles     | 281 cycles     | 417 cycles     |
++----------------+----------------+----------------+----------------+
+| Axial          | 165 cycles     | 283 cycles     | 402 cycles     |
++----------------+----------------+----------------+----------------+
+| Later change   | 193 cycles     | 307 cycles     | 450 cycles     |
++----------------+----------------+----------------+----------------+
+
+The row of sampled tick S is overwritten in local tick S + 134, so row i of an
+event is overwritten in local tick A - D + 103 + i, and its last window must be
+issued by the end of local tick A - D + 102 + i. A copy decided in local tick
+A - D + s issues its first window by the first cycle of the next tick.
+
+A raw copy that starts by local tick A - D + 91 therefore reads every row
+before it is lost. A sparse copy reads its blocks ahead of the scanner. Block j
+(j = 0 to 127) waits only for the scanner to have taken block j - 16, so with
+the first window issued in cycle t0 it is issued by cycle
+
+    t0 + max(k(j), j + c - 9 + W(j - 17))
+
+where k(j) is the number of windows issued before it in the copy, W(m) is the
+number of body words in blocks 0 to m - 1, c is 0 in the stereo image and 1
+where extra words are read, and the second term is dropped for j < 17. Every
+counter non-zero gives the largest bodies, placed as early as they can be
+(every engine in row 0 in one-word mode and in rows 0 and 1 in two-word mode),
+and so the latest row reads. The row closest to its overwrite, the cycle of
+its last window and the latest safe start are listed below.
+
++--------------+----------+-------+-----+-----------------+--------------+
+| Build        | Mode     | Body  | Row | Last window     | Latest start |
++==============+==========+=======+=====+=================+==============+
+| Stereo       | one-word | 136   | 5   | t0 + 150        | A - D + 96   |
++--------------+----------+-------+-----+-----------------+--------------+
+| Stereo       | two-word | 272   | 6   | t0 + 290        | A - D + 88   |
++--------------+----------+-------+-----+-----------------+--------------+
+| Axial        | one-word | 120   | 5   | t0 + 135        | A - D + 97   |
++--------------+----------+-------+-----+-----------------+--------------+
+| Axial        | two-word | 240   | 6   | t0 + 259        | A - D + 90   |
++--------------+----------+-------+-----+-----------------+--------------+
+| Later change | one-word | 144   | 5   | t0 + 159        | A - D + 96   |
++--------------+----------+-------+-----+-----------------+--------------+
+| Later change | two-word | 288   | 6   | t0 + 307        | A - D + 87   |
++--------------+----------+-------+-----+-----------------+--------------+
+
+The start deadline is local tick A - D + 91 for raw and one-word events and
+A - D + 87 for two-word and best events, in every build. A best event is read
+like a two-word event with one word per best flag. It is complete when it
+holds at most two words per engine, or at most 273 words in any order. A
+denser best event can lose a row during the copy.
+
+Accepts wait in a queue of eight. A copy whose start would come later than its
+deadline, or that finds the queue or the FIFO full, is replaced by a
+header-only event with the overrun flag, and the drop is counted. A copy that
+loses a row all the same is ended the same way, with the deadline and
+row-lost flags, and is counted as a deadline miss. A body is never cut short.
+Every event keeps its event number, so the host sees every accept once.
 
 The mode register selects the event body.
 
@@ -710,9 +776,27 @@ so its row is 1,392 bits or 39 words.
 The figures are the finite-FIFO loss of an M/D/1 queue with two 36-bit words
 packed in 9 bytes and at most 324 words per datagram. A full FIFO never stalls the pipeline.
 
-With the largest accept latency (D = 63) the copy deadline of Section 12.2
-drops about 1.9e-7 of the events at 10 kHz, more than the FIFO does. At
-D = 40 or less this drop falls below 1e-11.
+The copy deadline of Section 12.2 drops an event when the copies ahead of it
+hold it past its deadline. The copy engine is an M/D/1 queue with the copy
+time as its service and a wait limit of 91 - D or 87 - D ticks. The share of
+events dropped at 10 kHz is listed below for raw events and for sparse events
+that all have one body size.
+
++---------------------------+------------+-------+-----------+-----------+
+| Events                    | Copy       | Load  | D = 40    | D = 63    |
++===========================+============+=======+===========+===========+
+| Raw                       | 170 cycles | 0.019 | 1.4e-12   | 1.9e-7    |
++---------------------------+------------+-------+-----------+-----------+
+| Two-word, 50 words        | 195 cycles | 0.022 | 4.1e-10   | 8.1e-6    |
++---------------------------+------------+-------+-----------+-----------+
+| One-word, largest body    | 281 cycles | 0.031 | 2.2e-7    | 1.4e-4    |
++---------------------------+------------+-------+-----------+-----------+
+| Two-word, largest body    | 417 cycles | 0.046 | 1.4e-4    | 7.4e-3    |
++---------------------------+------------+-------+-----------+-----------+
+
+At the largest accept latency the deadline drops more raw events than the
+FIFO does. The largest sparse bodies of the stereo image need a non-zero
+pattern in every engine, and a body of W words takes about 145 + W cycles.
 
 13 Record and Playback
 ======================

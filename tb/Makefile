@@ -47,7 +47,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O3 --build-jobs $(JOBS) \
 
 RUN_FLAGS := --image $(IMAGE) --jobs $(JOBS) --tables $(TABLE_DIR)
 
-.PHONY: all build test long inject selftest stand-in coverage gate ports ports-inject clean
+.PHONY: all build test long inject selftest stand-in coverage gate ports ports-inject rates rates-ports rates-r5 clean
 
 all: test
 
@@ -123,6 +123,24 @@ ports-inject: $(PORTS_BIN)
 	        echo "ports-inject: $$test missed the flipped bit"; exit 1; \
 	    else echo "ports-inject: $$test reported the flipped bit"; grep -m 3 "  $$test:" $(PORTS)/inject-$$test.log; fi; \
 	done
+
+# -----------------------------------------------------------------------------
+# Full-length rate runs, outside CI
+# -----------------------------------------------------------------------------
+# Raw readout at 10 kHz and the record until the memory is full run on the port
+# bench, the reference phase sweep on the core bench. Run them side by side
+# with make -j2 -k.
+RATE_EVENTS  ?= 200
+RECORD_TICKS ?= 0
+R5_TICKS     ?= 1000000
+
+rates: rates-ports rates-r5
+
+rates-ports: $(PORTS_BIN)
+	$(PORTS_BIN) $(RUN_FLAGS) --rates --rate-events $(RATE_EVENTS) --record-ticks $(RECORD_TICKS)
+
+rates-r5: $(BIN)
+	$(BIN) $(RUN_FLAGS) --long --r5-ticks $(R5_TICKS) r5_phase
 
 # -----------------------------------------------------------------------------
 # Line coverage

@@ -31,6 +31,7 @@ struct Options : RunnerOptions {
     bool    stand_in_corrupt = false;
     bool    gate   = false;
     int64_t settle = 0;
+    int64_t r5_ticks = 0;        // sweep length of r5_phase, 0 for the default
 };
 
 Options options;
@@ -247,7 +248,7 @@ bool test_half_ticks() {
 // The PLL outputs slide by one reference period against the reference over
 // the traffic, so the marks cross every tx sample phase once.
 bool test_reference_phase() {
-    auto run = make_run(707, scaled(600, 1000000));
+    auto run = make_run(707, options.r5_ticks > 0 ? options.r5_ticks : scaled(600, 1000000));
     Bench &bench = *run->bench;
     int64_t first = run->traffic_start;
     int64_t ticks = run->end - run->traffic_start;
@@ -284,6 +285,8 @@ bool extra_option(int argc, char **argv, int &i) {
         options.long_mode = true;
     } else if (arg == "--settle" && i + 1 < argc) {
         options.settle = std::atoll(argv[++i]);
+    } else if (arg == "--r5-ticks" && i + 1 < argc) {
+        options.r5_ticks = std::atoll(argv[++i]);
     } else if (arg == "--gate") {
         options.gate = true;
     } else if (arg == "--stand-in") {

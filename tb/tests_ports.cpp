@@ -3,6 +3,7 @@
 // =============================================================================
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
@@ -28,6 +29,10 @@ namespace {
 
 // --inject flips one bit in a reply, an event and a record
 RunnerOptions options;
+
+// full-length runs, selected by --rates
+int64_t rate_events  = 200;   // accepts expected at 10 kHz
+int64_t record_ticks = 0;     // 0 records until the memory is full
 
 // -----------------------------------------------------------------------------
 // Register addresses
@@ -1239,6 +1244,215 @@ bool test_resets() {
     return finish(r, "port_resets", "eth_rx, SRAM and host resets over RESET");
 }
 
+// -----------------------------------------------------------------------------
+// Full-length rate runs
+// -----------------------------------------------------------------------------
+// Raw events at 10 kHz over the readout port: one accept draw per tick with
+// probability 1/600, D = 40, tracks and background over the whole run. Events
+// are checked as they arrive and the per-tick views are pruned behind them,
+// so the run length is not bounded by memory.
+bool test_rate_readout() {
+    auto run = make_run(888);
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const int latency = 40;
+    const int64_t ticks = rate_events * 600;
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    set_readout(r, true);
+    expect_status(r, write_words(r, address_of(SPACE_DAQ, DAQ_MODE), {uint32_t(latency << 8) | RAW}), OK, "DAQ_MODE");
+
+    tsf::GeneratorSettings generator;
+    generator.config = r.settings.config;
+    generator.seed = 888;
+    generator.events = int(ticks / 20) + 100;
+    generator.spacing = 20;
+    generator.tracks_per_event = 3;
+    generator.background = 0.002;
+    generator.drop = 0.05;
+    bench.traffic().add_run(generator, r.start - 100);
+
+    // accepts only from the start on, so the rows of every event are traffic
+    run_to(r, r.start);
+    ReferenceSource &reference = bench.reference();
+    uint64_t accepts_before = reference.accepts_sent();
+    uint32_t datagrams_before = read_word(r, address_of(SPACE_SHELL, DATAGRAMS_SENT));
+    const int64_t first = r.cursor;
+    uint32_t next_number = uint32_t(reference.accepts_before(first));
+    int64_t logged = first;
+    size_t next_datagram = r.datagrams.size();
+    std::map<uint32_t, int64_t> accept_tick;
+    std::map<uint32_t, std::vector<uint64_t>> partial;
+    std::map<uint32_t, int> fragments;
+    std::set<uint32_t> seen;
+    const int R = row_words(r.sizes);
+    uint64_t complete = 0, header_only = 0, wrong = 0, words = 0, datagrams = 0;
+    double link_bytes = 0;
+
+    auto check_event = [&](uint32_t number, const std::vector<uint64_t> &body) {
+        Event event;
+        event.number = number;
+        event.words = body;
+        seen.insert(number);
+        words += body.size();
+        auto found = accept_tick.find(number);
+        if (body.size() < 2 || found == accept_tick.end()) {
+            r.fail("event %u: %zu words, accept %s", number, body.size(), found == accept_tick.end() ? "unknown" : "known");
+            wrong++;
+            return;
+        }
+        if (event.length() == 0 && (event.flags() & 1)) {
+            header_only++;
+            check_header(r, event, RAW, number, found->second, true);
+            return;
+        }
+        bool ok = check_header(r, event, RAW, number, found->second, false) && event.length() == uint32_t(32 * R);
+        int64_t oldest = found->second - latency - 31;
+        for (int row = 0; ok && row < 32; row++) {
+            std::vector<uint64_t> want = expected_row(r, oldest + row);
+            for (int word = 0; ok && word < R; word++)
+                if (body[size_t(2 + R * row + word)] != want[size_t(word)]) {
+                    r.fail("event %u row %d word %d: %09llx, expected %09llx", number, row, word,
+                           (unsigned long long)body[size_t(2 + R * row + word)], (unsigned long long)want[size_t(word)]);
+                    ok = false;
+                }
+        }
+        (ok ? complete : wrong)++;
+    };
+
+    // wire bytes of a datagram: preamble, Ethernet, IPv4, UDP and readout
+    // headers (58), 4.5 bytes per word, FCS and gap (16)
+    auto collect = [&]() {
+        for (; logged <= r.cursor - 2; logged++)
+            if (reference.accept_of(logged)) accept_tick[next_number++] = logged;
+        for (; next_datagram < r.datagrams.size(); next_datagram++) {
+            const Datagram &datagram = r.datagrams[next_datagram];
+            datagrams++;
+            link_bytes += 74 + std::ceil(4.5 * double(datagram.words.size()));
+            int &seen_fragments = fragments[datagram.event];
+            if (datagram.fragment != seen_fragments || datagram.words.size() > 324)
+                r.fail("event %u: fragment %u of %u words after %d", datagram.event, datagram.fragment,
+                       unsigned(datagram.words.size()), seen_fragments);
+            seen_fragments++;
+            std::vector<uint64_t> &body = partial[datagram.event];
+            body.insert(body.end(), datagram.words.begin(), datagram.words.end());
+            if (datagram.fragment + 1 == datagram.fragments) {
+                check_event(datagram.event, body);
+                partial.erase(datagram.event);
+                fragments.erase(datagram.event);
+            }
+        }
+        r.datagrams.clear();
+        next_datagram = 0;
+        int64_t keep = r.cursor - 3000;
+        auto prune = [keep](auto &map) { map.erase(map.begin(), map.lower_bound(keep)); };
+        prune(r.rows);
+        prune(r.core_hits);
+        prune(r.lane_valid);
+        prune(r.link_lost);
+        prune(r.patterns);
+        prune(r.linker);
+        prune(r.momentum);
+        prune(r.received);
+        r.best.erase(r.best.begin(), r.best.lower_bound({keep, 0}));
+    };
+
+    reference.set_accept_rate(1.0 / 600.0);
+    auto begin = std::chrono::steady_clock::now();
+    while (r.cursor < first + ticks) {
+        run_ticks(r, std::min<int64_t>(2000, first + ticks - r.cursor));
+        collect();
+    }
+    reference.set_accept_rate(0);
+    const int64_t last = r.cursor;
+    run_ticks(r, 1500);
+    collect();
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+
+    uint64_t sent = reference.accepts_sent() - accepts_before;
+    uint64_t missing = sent - seen.size();
+    uint32_t committed = read_word(r, address_of(SPACE_DAQ, DAQ_EVENTS));
+    uint32_t overruns  = read_word(r, address_of(SPACE_DAQ, DAQ_OVERRUNS));
+    uint32_t lost      = read_word(r, address_of(SPACE_DAQ, DAQ_LOST));
+    uint32_t datagrams_sent = read_word(r, address_of(SPACE_SHELL, DATAGRAMS_SENT)) - datagrams_before;
+    double simulated = double(last - first) / 6e6;
+    note(r, "%llu accepts in %lld ticks (%.2f ms): %.0f Hz", (unsigned long long)sent, (long long)(last - first),
+         simulated * 1e3, double(sent) / simulated);
+    note(r, "received %zu events (%llu complete and exact, %llu header-only, %llu wrong), %llu missing",
+         seen.size(), (unsigned long long)complete, (unsigned long long)header_only, (unsigned long long)wrong,
+         (unsigned long long)missing);
+    note(r, "DAQ_EVENTS %u, DAQ_OVERRUNS %u, DAQ_LOST %u, DATAGRAMS_SENT %u, datagrams received %llu", committed,
+         overruns, lost, datagrams_sent, (unsigned long long)datagrams);
+    note(r, "event loss %llu of %llu; %.0f readout words, link load %.3f; %.0f ticks per second",
+         (unsigned long long)(header_only + missing), (unsigned long long)sent, double(words),
+         link_bytes * 8.0 / 1e9 / simulated, double(last - first + 1500) / seconds);
+    r.check(sent > 0 && wrong == 0 && partial.empty(), "events received whole and exact");
+    r.check(accept_tick.size() == sent, "accept log and accept count differ");
+    r.check(uint64_t(committed) + lost == sent, "every accept is an event or counted lost");
+    r.check(seen.size() == committed && missing == lost, "every committed event read out, gaps equal DAQ_LOST");
+    r.check(header_only == overruns, "header-only events equal DAQ_OVERRUNS");
+    r.check(datagrams == datagrams_sent, "every datagram sent was received");
+    r.check(r.readout_bad == 0, "malformed readout datagrams");
+    return finish(r, "rate_readout", "raw events at 10 kHz, D = 40");
+}
+
+// Record of input and output until the memory is full. Every wire is hit in
+// one tick of every eight, at a phase set by its index, so every input bit
+// of the record toggles twice in eight ticks. Tracks on top give non-zero
+// output words and break the period, so the record has one alignment.
+bool test_rate_record() {
+    auto run = make_run(899);
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const int64_t full = 524288 / 13;
+    const int64_t ticks = record_ticks > 0 ? std::min(record_ticks, full) : full;
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+
+    const tsf::Sizes &sizes = r.sizes;
+    for (int64_t tick = r.start; tick <= r.start + ticks + 200; tick++)
+        for (int s = 0; s < 4; s++)
+            for (int wire = 0; wire < sizes.wires_per_superlayer; wire++)
+                if ((tick + wire) % 8 == 0) bench.traffic().add_hit(tick, s, wire);
+    tsf::GeneratorSettings generator;
+    generator.config = r.settings.config;
+    generator.seed = 899;
+    generator.events = int((ticks + 200) / 12);
+    generator.spacing = 12;
+    generator.tracks_per_event = 4;
+    generator.background = 0.0;
+    bench.traffic().add_run(generator, r.start);
+
+    expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_START),
+                                 {0, record_ticks > 0 ? uint32_t(ticks) : 0u}), OK, "SRAM_START");
+    run_to(r, r.start + 10);
+    auto begin = std::chrono::steady_clock::now();
+    expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_CONTROL), {2}), OK, "record input and output");
+    int64_t recording = r.cursor;
+    run_to(r, recording + ticks + 40);
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    uint32_t status = read_word(r, address_of(SPACE_SRAM, SRAM_STATUS));
+    uint32_t recorded = read_word(r, address_of(SPACE_SRAM, SRAM_TICKS)) & 0xFFFFF;
+    uint32_t words = read_word(r, address_of(SPACE_SRAM, SRAM_WORDS)) & 0xFFFFF;
+    uint32_t overflows = read_word(r, address_of(SPACE_SRAM, SRAM_OVERFLOWS)) & 0xFFFF;
+    note(r, "%lld ticks recorded in %.1f s (%.0f ticks per second): SRAM_STATUS %02x, SRAM_TICKS %u, SRAM_WORDS %u, "
+            "SRAM_OVERFLOWS %u", (long long)ticks, seconds, double(ticks + 40) / seconds, status, recorded, words,
+         overflows);
+    r.check((status & 0x23) == 0, "record still running or ended by a reset");
+    if (record_ticks == 0) r.check((status & 0x10) != 0, "SRAM_STATUS does not show the memory full");
+    r.check(recorded == uint32_t(ticks) && words == uint32_t(13 * ticks) && overflows == 0,
+            "record ticks, words or overflows");
+    check_record(r, 0, ticks, true, "record at 13 words per tick");
+    return finish(r, "rate_record", "record of input and output, every wire toggling");
+}
+
+std::vector<TestEntry> rate_tests() {
+    return {
+        {"rate_readout", test_rate_readout},
+        {"rate_record",  test_rate_record},
+    };
+}
+
 std::vector<TestEntry> all_tests() {
     return {
         {"port_host",       test_host_registers},
@@ -1251,6 +1465,25 @@ std::vector<TestEntry> all_tests() {
     };
 }
 
+bool extra_option(int argc, char **argv, int &i) {
+    const std::string arg = argv[i];
+    if (arg == "--rates") {
+        return true;
+    } else if (arg == "--rate-events" && i + 1 < argc) {
+        rate_events = std::atoll(argv[++i]);
+        return true;
+    } else if (arg == "--record-ticks" && i + 1 < argc) {
+        record_ticks = std::atoll(argv[++i]);
+        return true;
+    }
+    return false;
+}
+
 }  // namespace
 
-int main(int argc, char **argv) { return run_tests(argc, argv, options, all_tests()); }
+// The rate runs are a list of their own, so the port tests of CI never reach them.
+int main(int argc, char **argv) {
+    bool rates = false;
+    for (int i = 1; i < argc; i++) rates = rates || std::string(argv[i]) == "--rates";
+    return run_tests(argc, argv, options, rates ? rate_tests() : all_tests(), extra_option);
+}

@@ -31,6 +31,7 @@ public:
     void add_run(const tsf::GeneratorSettings &settings, int64_t first_tick);
     void add_track(const PlacedTrack &track);
     void add_noise(int64_t first_tick, int64_t last_tick, double per_wire, uint64_t seed);
+    void add_hit(int64_t tick, int superlayer, int wire) { set_hit(tick, superlayer, wire); }
 
     LaneHits hits(int64_t sampled);
     int64_t  last_busy_tick() const { return last_busy_; }

@@ -69,6 +69,7 @@ module tsf_daq #(
   localparam int FLAG_BANK       = BANKS;
   localparam int RAMS            = BANKS + 1;
   localparam bit SPLIT           = ((EARLY - 1) % BANKS) < 5;
+  localparam int WINDOW          = (BLOCK > 7) ? BLOCK : 7;
 
   localparam int ROWS_PER_EVENT  = 32;
   localparam int RAW_BODY        = ROWS_PER_EVENT * ROW;
@@ -104,12 +105,17 @@ module tsf_daq #(
     return (early_index(position) < 0) ? position / BLOCK : early_slot(early_index(position));
   endfunction
 
+  // A window is seven words, or a whole superlayer block where it starts one.
+  function automatic int window_width(input int start);
+    return (start < 4 * BLOCK && start % BLOCK == 0) ? BLOCK : 7;
+  endfunction
+
   // per window start and bank: hit, next row, slot
   function automatic logic [RAMS*ROW*4-1:0] read_plan();
     logic [RAMS*ROW*4-1:0] plan;
     plan = '0;
     for (int start = 0; start < ROW; start++)
-      for (int offset = 0; offset < 7; offset++) begin
+      for (int offset = 0; offset < window_width(start); offset++) begin
         int position, bank;
         position = (start + offset) % ROW;
         bank     = position_bank(position);
@@ -119,11 +125,12 @@ module tsf_daq #(
   endfunction
 
   // per window start and offset: bank
-  function automatic logic [ROW*7*4-1:0] bank_plan();
-    logic [ROW*7*4-1:0] plan;
+  function automatic logic [ROW*WINDOW*4-1:0] bank_plan();
+    logic [ROW*WINDOW*4-1:0] plan;
+    plan = '0;
     for (int start = 0; start < ROW; start++)
-      for (int offset = 0; offset < 7; offset++)
-        plan[(start * 7 + offset) * 4 +: 4] = 4'(position_bank((start + offset) % ROW));
+      for (int offset = 0; offset < window_width(start); offset++)
+        plan[(start * WINDOW + offset) * 4 +: 4] = 4'(position_bank((start + offset) % ROW));
     return plan;
   endfunction
 
@@ -134,14 +141,14 @@ module tsf_daq #(
     return -1;
   endfunction
 
-  localparam logic [RAMS*ROW*4-1:0] READ_PLAN = read_plan();
-  localparam logic [ROW*7*4-1:0]    BANK_PLAN = bank_plan();
+  localparam logic [RAMS*ROW*4-1:0]      READ_PLAN = read_plan();
+  localparam logic [ROW*WINDOW*4-1:0]    BANK_PLAN = bank_plan();
 
 `ifndef SYNTHESIS
   initial begin
     for (int start = 0; start < ROW; start++)
-      for (int a = 0; a < 7; a++)
-        for (int b = a + 1; b < 7; b++)
+      for (int a = 0; a < window_width(start); a++)
+        for (int b = a + 1; b < window_width(start); b++)
           if (position_bank((start + a) % ROW) == position_bank((start + b) % ROW))
             $fatal(1, "tsf_daq: window at %0d reads bank %0d twice", start, position_bank((start + a) % ROW));
     for (int index = 0; index < EARLY; index++)
@@ -389,7 +396,11 @@ module tsf_daq #(
   localparam int FLAG_FIFO     = 3;
   localparam int FLAG_ROW_LOST = 4;
 
-  localparam logic [1:0] KIND_RAW = 2'd0, KIND_EXTRA = 2'd1, KIND_FIRST = 2'd2, KIND_SECOND = 2'd3;
+  localparam logic [1:0] KIND_RAW = 2'd0, KIND_EXTRA = 2'd1, KIND_BLOCK = 2'd2;
+
+  // latest start in ticks after A - D: raw and one-word, two-word and best
+  localparam int RAW_DEADLINE    = 91;
+  localparam int SPARSE_DEADLINE = 87;
 
   state_t      state;
   logic [23:0] copy_event;
@@ -431,7 +442,7 @@ module tsf_daq #(
     free_fourteen  <= free_cursor >= 15'd14;
     free_one       <= free_cursor >= 15'd1;
     free_two       <= free_cursor >= 15'd2;
-    start_deadline <= head_age > 16'd91;
+    start_deadline <= head_age > ((mode == MODE_TWO || mode == MODE_BEST) ? 16'(SPARSE_DEADLINE) : 16'(RAW_DEADLINE));
     start_early    <= head_age < 16'd12;
     start_room     <= free_committed >= 15'd9;
     start_lost     <= free_committed < 15'd2;
@@ -488,15 +499,27 @@ module tsf_daq #(
   // ---------------------------------------------------------------------------
   // Sparse read sequence and scanner state
   // ---------------------------------------------------------------------------
-  localparam logic [1:0] CHUNK_EMPTY = 2'd0, CHUNK_PENDING = 2'd1, CHUNK_FULL = 2'd2;
+  // Block windows run ahead of the scanner by up to sixteen blocks, held in
+  // distributed RAM. Rows are then read at the window rate, and the scanner's
+  // one word per cycle holds the reads back only when the queue is full.
+  localparam int BLOCKS_QUEUED = 16;
+  localparam int ENTRY         = GROUPS + SUPERLAYER_BITS;
 
-  logic [1:0]  sparse_step;
-  logic [1:0]  sparse_block;
-  logic        sparse_issued;
-  logic [1:0]  chunk_state;
-  logic [1:0]  chunk_block;
-  logic [4:0]  chunk_row;
-  logic [13:0][35:0]           chunk;
+  logic                        sparse_step;
+  logic [1:0]                  sparse_block;
+  logic                        sparse_issued;
+  logic [4:0]                  blocks_held;
+  logic [ENTRY-1:0]            block_memory [BLOCKS_QUEUED];
+  logic [3:0]                  block_head, block_tail;
+  logic [4:0]                  block_count;
+  logic                        block_push, block_pop;
+  logic [ENTRY-1:0]            block_entry;
+  logic [SUPERLAYER_BITS-1:0]  arriving_counters;
+  logic                        chunk_full;
+  logic [1:0]                  chunk_block, load_block;
+  logic [4:0]                  chunk_row, load_row;
+  logic [GROUPS-1:0]           chunk_flags;
+  logic [SUPERLAYER_BITS-1:0]  chunk_counters;
   logic [EXTRA-1:0][35:0]      extra;
   logic [GROUPS-1:0]           scan_candidates;
   logic [GROUPS-1:0][15:0]     scan_patterns;
@@ -508,7 +531,6 @@ module tsf_daq #(
   logic                        transfer, emit_word;
   logic [GROUPS-1:0][15:0]     chunk_patterns;
   logic [GROUPS-1:0]           chunk_candidates;
-  logic [SUPERLAYER_BITS-1:0]  chunk_counters;
   logic [1:0]                  limit;
   logic                        sparse_room;
 
@@ -535,26 +557,16 @@ module tsf_daq #(
   assign raw_room    = (advance != 0) ? free_fourteen : free_seven;
   assign issue_count = (remaining >= 11'd7) ? 3'd7 : 3'(remaining);
 
+  // A block window needs a free queue entry, counted from its issue until
+  // the scanner takes it. The extra window of a row needs none.
   always_comb begin
     issue_kind = KIND_RAW;
     issue      = 1'b0;
     if (state == RAW) begin
       issue = row_alive && raw_room;
     end else if (state == SPARSE && !sparse_issued) begin
-      case (sparse_step)
-        2'd0: begin
-          issue_kind = KIND_EXTRA;
-          issue      = row_alive && chunk_state == CHUNK_EMPTY;
-        end
-        2'd1: begin
-          issue_kind = KIND_FIRST;
-          issue      = row_alive && chunk_state == CHUNK_EMPTY;
-        end
-        default: begin
-          issue_kind = KIND_SECOND;
-          issue      = row_alive;
-        end
-      endcase
+      issue_kind = sparse_step ? KIND_BLOCK : KIND_EXTRA;
+      issue      = row_alive && !(sparse_step && blocks_held[4]);
     end
   end
 
@@ -585,14 +597,15 @@ module tsf_daq #(
 
   logic              stage_valid  [1:LAST];
   logic [1:0]        stage_kind   [1:LAST];
+  logic [1:0]        stage_block  [1:LAST];
   logic [6:0]        stage_write  [1:LAST];
   logic [6:0][10:0]  stage_row    [1:LAST];
-  logic [6:0][3:0]   offset_bank;
-  logic [6:0][3:0]   stage_select [2:3];
-  logic [6:0][RAMS-1:0] column_select;
+  logic [WINDOW-1:0][3:0]      offset_bank;
+  logic [WINDOW-1:0][3:0]      stage_select [2:3];
+  logic [WINDOW-1:0][RAMS-1:0] column_select;
   logic [6:0]        issue_write;
   logic [6:0][10:0]  issue_row;
-  logic [6:0][35:0]  column_data;
+  logic [WINDOW-1:0][35:0]     column_data;
 
   // window offset that lands in FIFO column c
   function automatic logic [2:0] column_offset(input logic [2:0] column, input logic [2:0] phase);
@@ -616,26 +629,29 @@ module tsf_daq #(
     end
 
     stage_kind[1]  <= issue_kind;
+    stage_block[1] <= sparse_block;
     stage_write[1] <= issue_write;
     stage_row[1]   <= issue_row;
-    for (int o = 0; o < 7; o++)
-      offset_bank[o] <= BANK_PLAN[(32'(position) * 7 + o) * 4 +: 4];
+    for (int o = 0; o < WINDOW; o++)
+      offset_bank[o] <= BANK_PLAN[(32'(position) * WINDOW + o) * 4 +: 4];
     for (int s = 2; s <= LAST; s++) begin
       stage_kind[s]  <= stage_kind[s - 1];
+      stage_block[s] <= stage_block[s - 1];
       stage_write[s] <= stage_write[s - 1];
       stage_row[s]   <= stage_row[s - 1];
     end
 
-    // rotate the window into FIFO columns, the phase is fixed for an event
-    for (int c = 0; c < 7; c++)
-      stage_select[2][c] <= offset_bank[column_offset(3'(c), column_phase)];
+    // Rotate the window into FIFO columns, the phase is fixed for an event.
+    // Columns past the seventh carry only block windows, which use phase 0.
+    for (int c = 0; c < WINDOW; c++)
+      stage_select[2][c] <= (c < 7) ? offset_bank[column_offset(3'(c), column_phase)] : offset_bank[c];
     stage_select[3] <= stage_select[2];
-    for (int c = 0; c < 7; c++)
+    for (int c = 0; c < WINDOW; c++)
       for (int bank = 0; bank < RAMS; bank++)
         column_select[c][bank] <= stage_select[3][c] == 4'(bank);
 
     // one-hot AND-OR crossbar from registered selects
-    for (int c = 0; c < 7; c++) begin
+    for (int c = 0; c < WINDOW; c++) begin
       logic [35:0] word;
       word = '0;
       for (int bank = 0; bank < RAMS; bank++)
@@ -651,20 +667,67 @@ module tsf_daq #(
   end
 
   // ---------------------------------------------------------------------------
-  // Chunk and scan registers
+  // Block queue
   // ---------------------------------------------------------------------------
+  // An arriving block takes the leftover counters of its superlayer from the
+  // extra words, which the row's extra window brought in just before.
   always_comb begin
-    chunk_counters = '0;
+    arriving_counters = '0;
     for (int j = 0; j < CORE; j++)
-      chunk_counters[36 * j +: 36] = chunk[1 + j];
+      arriving_counters[36 * j +: 36] = column_data[1 + j];
     for (int b = 0; b < LEFTOVER; b++)
-      case (chunk_block)
-        2'd0:    chunk_counters[36 * CORE + b] = extra[(LEFTOVER * 0 + b) / 36][(LEFTOVER * 0 + b) % 36];
-        2'd1:    chunk_counters[36 * CORE + b] = extra[(LEFTOVER * 1 + b) / 36][(LEFTOVER * 1 + b) % 36];
-        2'd2:    chunk_counters[36 * CORE + b] = extra[(LEFTOVER * 2 + b) / 36][(LEFTOVER * 2 + b) % 36];
-        default: chunk_counters[36 * CORE + b] = extra[(LEFTOVER * 3 + b) / 36][(LEFTOVER * 3 + b) % 36];
+      case (stage_block[LAST])
+        2'd0:    arriving_counters[36 * CORE + b] = extra[(LEFTOVER * 0 + b) / 36][(LEFTOVER * 0 + b) % 36];
+        2'd1:    arriving_counters[36 * CORE + b] = extra[(LEFTOVER * 1 + b) / 36][(LEFTOVER * 1 + b) % 36];
+        2'd2:    arriving_counters[36 * CORE + b] = extra[(LEFTOVER * 2 + b) / 36][(LEFTOVER * 2 + b) % 36];
+        default: arriving_counters[36 * CORE + b] = extra[(LEFTOVER * 3 + b) / 36][(LEFTOVER * 3 + b) % 36];
       endcase
   end
+
+  assign block_push  = state == SPARSE && stage_valid[LAST] && stage_kind[LAST] == KIND_BLOCK;
+  assign block_pop   = state == SPARSE && block_count != 0 && (!chunk_full || transfer);
+  assign block_entry = block_memory[block_head];
+
+  always_ff @(posedge clock) begin
+    if (block_push)
+      block_memory[block_tail] <= {column_data[0][GROUPS-1:0], arriving_counters};
+    if (state == SPARSE && stage_valid[LAST] && stage_kind[LAST] == KIND_EXTRA)
+      for (int x = 0; x < EXTRA; x++)
+        extra[x] <= column_data[x];
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || state == IDLE) begin
+      block_head  <= '0;
+      block_tail  <= '0;
+      block_count <= '0;
+      blocks_held <= '0;
+      load_block  <= '0;
+      load_row    <= '0;
+    end else begin
+      if (block_push)
+        block_tail <= block_tail + 4'd1;
+      if (block_pop) begin
+        block_head <= block_head + 4'd1;
+        load_block <= load_block + 2'd1;
+        if (load_block == 2'd3)
+          load_row <= load_row + 5'd1;
+      end
+      block_count <= block_count + 5'(block_push) - 5'(block_pop);
+      blocks_held <= blocks_held + 5'(issue && issue_kind == KIND_BLOCK) - 5'(block_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chunk and scan registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock)
+    if (block_pop) begin
+      chunk_flags    <= block_entry[SUPERLAYER_BITS +: GROUPS];
+      chunk_counters <= block_entry[SUPERLAYER_BITS-1:0];
+      chunk_block    <= load_block;
+      chunk_row      <= load_row;
+    end
 
   // pivot group cells, layer and offset from the pivot wire
   function automatic int cell_wire(input int group, input int member);
@@ -687,27 +750,16 @@ module tsf_daq #(
       for (int member = 0; member < 8; member++)
         chunk_patterns[g][2 * member +: 2] = chunk_counters[2 * cell_wire(g, member) +: 2];
       if (copy_mode == MODE_BEST)
-        chunk_candidates[g] = chunk[0][g];
+        chunk_candidates[g] = chunk_flags[g];
       else
         chunk_candidates[g] = chunk_patterns[g] != 0 && found[0][g] < limit;
     end
 
   assign scan_lowest = scan_candidates & (~scan_candidates + GROUPS'(1));
-  assign transfer    = state == SPARSE && chunk_state == CHUNK_FULL && scan_candidates == 0;
+  assign transfer    = state == SPARSE && chunk_full && scan_candidates == 0;
   assign emit_word   = state == SPARSE && scan_candidates != 0 && !abort;
 
   always_ff @(posedge clock) begin
-    if (stage_valid[LAST]) begin
-      if (stage_kind[LAST] == KIND_EXTRA)
-        for (int x = 0; x < EXTRA; x++)
-          extra[x] <= column_data[x];
-      if (stage_kind[LAST] == KIND_FIRST)
-        for (int c = 0; c < 7; c++)
-          chunk[c] <= column_data[c];
-      if (stage_kind[LAST] == KIND_SECOND)
-        for (int c = 0; c < 7; c++)
-          chunk[7 + c] <= column_data[c];
-    end
     if (transfer) begin
       scan_patterns <= chunk_patterns;
       scan_row      <= chunk_row;
@@ -777,7 +829,7 @@ module tsf_daq #(
     if (reset) begin
       state           <= IDLE;
       scan_candidates <= '0;
-      chunk_state     <= CHUNK_EMPTY;
+      chunk_full      <= 1'b0;
       emit_valid      <= 1'b0;
     end else begin
       emit_valid <= emit_word;
@@ -806,9 +858,10 @@ module tsf_daq #(
           row_index       <= '0;
           position        <= '0;
           remaining       <= 11'(RAW_BODY);
-          sparse_step     <= (LEFTOVER > 0) ? 2'd0 : 2'd1;
+          sparse_step     <= LEFTOVER == 0;
           sparse_block    <= '0;
           sparse_issued   <= 1'b0;
+          chunk_full      <= 1'b0;
           found           <= '0;
           found_scan      <= '0;
           if (overrun_start) begin
@@ -830,6 +883,7 @@ module tsf_daq #(
         RAW: begin
           if (abort) begin
             copy_flags[FLAG_OVERRUN]  <= 1'b1;
+            copy_flags[FLAG_DEADLINE] <= !row_alive;
             copy_flags[FLAG_ROW_LOST] <= !row_alive;
             copy_flags[FLAG_FIFO]     <= row_alive;
             state <= DRAIN;
@@ -839,15 +893,15 @@ module tsf_daq #(
             cursor_count  <= cursor_count + 15'(issue_count);
             body_length   <= body_length + 16'(issue_count);
             remaining     <= remaining - 11'(issue_count);
-            if (32'(cursor_column) + 32'(issue_count) >= 7) begin
+            if (4'(cursor_column) + 4'(issue_count) >= 4'd7) begin
               cursor_column   <= 3'(cursor_column + issue_count - 3'd7);
               cursor_row      <= cursor_row + 11'd1;
               cursor_row_next <= cursor_row_next + 11'd1;
             end else begin
               cursor_column <= cursor_column + issue_count;
             end
-            if (32'(position) + 7 >= ROW) begin
-              position  <= 6'(32'(position) + 7 - ROW);
+            if (position >= 6'(ROW - 7)) begin
+              position  <= position - 6'(ROW - 7);
               row_tick  <= row_tick + 16'd1;
             end else begin
               position  <= position + 6'd7;
@@ -861,52 +915,44 @@ module tsf_daq #(
         // pipeline, and DRAIN waits for it.
         SPARSE: begin
           if (issue) begin
-            case (sparse_step)
-              2'd0: begin
-                sparse_step <= 2'd1;
-                position    <= '0;
+            if (!sparse_step) begin
+              sparse_step <= 1'b1;
+              position    <= '0;
+            end else if (sparse_block != 2'd3) begin
+              sparse_block <= sparse_block + 2'd1;
+              position     <= position + 6'(BLOCK);
+            end else begin
+              sparse_block <= '0;
+              sparse_step  <= LEFTOVER == 0;
+              position     <= (LEFTOVER > 0) ? 6'(4 * BLOCK) : '0;
+              if (row_index == 5'(ROWS_PER_EVENT - 1)) begin
+                sparse_issued <= 1'b1;
+              end else begin
+                row_index <= row_index + 5'd1;
+                row_tick  <= row_tick + 16'd1;
               end
-              2'd1: begin
-                sparse_step <= 2'd2;
-                position    <= position + 6'd7;
-                chunk_state <= CHUNK_PENDING;
-                chunk_block <= sparse_block;
-                chunk_row   <= row_index;
-              end
-              default: begin
-                sparse_block <= sparse_block + 2'd1;
-                sparse_step  <= 2'd1;
-                position     <= 6'(32'(position) + BLOCK - 7);
-                if (sparse_block == 2'd3) begin
-                  sparse_step <= (LEFTOVER > 0) ? 2'd0 : 2'd1;
-                  position    <= (LEFTOVER > 0) ? 6'(4 * BLOCK) : '0;
-                  if (row_index == 5'(ROWS_PER_EVENT - 1)) begin
-                    sparse_issued <= 1'b1;
-                  end else begin
-                    row_index <= row_index + 5'd1;
-                    row_tick  <= row_tick + 16'd1;
-                  end
-                end
-              end
-            endcase
+            end
           end
 
+          // A lost row is a missed deadline, whatever the start check saw.
           if (abort) begin
             copy_flags[FLAG_OVERRUN]  <= 1'b1;
+            copy_flags[FLAG_DEADLINE] <= scan_candidates == 0 || sparse_room;
             copy_flags[FLAG_ROW_LOST] <= scan_candidates == 0 || sparse_room;
             copy_flags[FLAG_FIFO]     <= scan_candidates != 0 && !sparse_room;
             scan_candidates <= '0;
-            chunk_state     <= CHUNK_EMPTY;
+            chunk_full      <= 1'b0;
             state           <= DRAIN;
           end else begin
-            if (stage_valid[LAST] && stage_kind[LAST] == KIND_SECOND)
-              chunk_state <= CHUNK_FULL;
+            if (block_pop)
+              chunk_full <= 1'b1;
+            else if (transfer)
+              chunk_full <= 1'b0;
 
             // Blocks are scanned in a fixed order, so the found counts of
             // the other three blocks rotate through a queue.
             if (transfer) begin
               scan_candidates <= chunk_candidates;
-              chunk_state     <= CHUNK_EMPTY;
               found_scan      <= found[0];
               found[0]        <= found[1];
               found[1]        <= found[2];
@@ -924,7 +970,7 @@ module tsf_daq #(
               body_length     <= body_length + 16'd1;
             end
 
-            if (sparse_issued && chunk_state == CHUNK_EMPTY && scan_candidates == 0 && !pipeline_busy)
+            if (sparse_issued && !chunk_full && block_count == 0 && scan_candidates == 0 && !pipeline_busy)
               state <= DRAIN;
           end
         end

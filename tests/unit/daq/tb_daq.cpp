@@ -2,6 +2,8 @@
 // tb_daq.cpp : tsf_daq unit testbench against a row-level reference
 // =============================================================================
 
+#include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstring>
@@ -315,12 +317,13 @@ struct Bench {
 
   void set_mode(int mode, int latency) { write_config(0x40000, uint32_t(mode) | (uint32_t(latency) << 8)); }
 
-  // accept decoded in the current local tick
-  void accept(int mode, int latency) {
+  // accept decoded in the current local tick, or stamped older by delay ticks
+  void accept(int mode, int latency, int delay = 0) {
+    uint32_t tick = (local_tick - uint32_t(delay)) & 0xFFFF;
     dut->accept = 1;
-    dut->accept_tick = local_tick & 0xFFFF;
+    dut->accept_tick = tick;
     dut->event_number = event_number & 0xFFFFFF;
-    accepts[event_number] = Accept{local_tick & 0xFFFF, event_number, latency, mode};
+    accepts[event_number] = Accept{tick, event_number, latency, mode};
     event_number++;
     core_cycles(1);
   }
@@ -626,6 +629,129 @@ static void test_raw_copy_time() {
   result("raw_copy_time", counted && worst <= limit && s.complete == 3 && s.wrong == 0, describe(s) + text);
 }
 
+// Every counter non-zero gives the largest one- and two-word bodies, all in
+// the first rows. Accepts stamped at the deadline are decided three cycles
+// after they arrive, so those of cycles 0 to 11 start in the deadline tick and
+// must be complete, the last in its final cycle. Later ones are refused.
+static void test_sparse_deadline(int mode, const char* name) {
+  const int deadline = (mode == 2) ? 91 : 87;
+  const int latency = 63;
+  Bench b;
+  b.stim.seed = 91 + mode;
+  b.stim.occupancy_percent = 100;
+  b.emit_percent = mode == 1 ? 2 : 0;
+  b.start();
+  b.set_mode(mode, latency);
+  b.ticks(5);
+  for (int cycle = 0; cycle < 15; cycle++) {
+    b.to_cycle(cycle);
+    b.accept(mode, latency, deadline - latency);
+    b.ticks(60);
+  }
+  b.to_cycle(0);
+  b.accept(mode, latency, deadline - latency + 1);
+  b.drain();
+  Summary s = check_events(b, b.events);
+  bool order = b.events.size() == 16;
+  for (size_t i = 0; order && i < b.events.size(); i++) {
+    int flags = int((b.events[i].words[0] >> 28) & 0xFF);
+    order = (b.events[i].words[0] & 0xFFFFFF) == i && flags == ((i >= 12) ? 0x03 : 0x00);
+  }
+  bool ok = s.wrong == 0 && s.complete == 12 && s.overrun == 4 && order && b.dut->deadline_misses == 4;
+  size_t largest = 0;
+  for (auto& e : b.events) largest = std::max(largest, e.words.size() - 2);
+  char text[100];
+  snprintf(text, sizeof text, " deadline %d ticks after A - D, largest body %zu words", deadline, largest);
+  result(name, ok, describe(s) + text);
+}
+
+// Best flags far past the bound of the specification: the copy loses a row
+// and must leave as a header-only event with the deadline and row-lost flags.
+static void test_sparse_row_lost() {
+  const int latency = 63;
+  Bench b;
+  b.stim.seed = 97;
+  b.stim.occupancy_percent = 100;
+  b.emit_percent = 60;
+  b.start();
+  b.set_mode(1, latency);
+  b.ticks(5);
+  b.to_cycle(0);
+  b.accept(1, latency, 87 - latency);
+  b.ticks(120);
+  b.set_mode(3, latency);
+  b.to_cycle(0);
+  b.accept(3, latency);
+  b.drain();
+  Summary s = check_events(b, b.events);
+  bool ok = s.wrong == 0 && s.complete == 1 && s.overrun == 1 && s.flags[0x13] == 1 && b.events.size() == 2 &&
+            b.dut->deadline_misses == 1 && b.dut->overruns == 1;
+  char text[40];
+  snprintf(text, sizeof text, " first event flags %02x", b.events.empty() ? 0u : unsigned((b.events[0].words[0] >> 28) & 0xFF));
+  result("sparse_row_lost", ok, describe(s) + text);
+}
+
+// Poisson accepts at 10 kHz (mean 600 ticks apart) in the sparse modes
+static void test_sparse_rate() {
+  const int latency = 40, count = 60;
+  Bench b;
+  b.stim.seed = 111;
+  b.stim.occupancy_percent = 4;
+  b.emit_percent = 3;
+  b.start();
+  uint64_t state = 7;
+  for (int i = 0; i < count; i++) {
+    int mode = 1 + i % 3;
+    b.set_mode(mode, latency);
+    b.accept(mode, latency);
+    state = mix(state);
+    double uniform = (double(state >> 11) + 0.5) / 9007199254740992.0;
+    b.core_cycles(int(-std::log(uniform) * 600.0 * 15.0));
+  }
+  b.drain();
+  Summary s = check_events(b, b.events);
+  bool ok = s.complete == count && s.wrong == 0 && s.overrun == 0 && int(b.dut->events_written) == count &&
+            b.protocol_errors == 0;
+  result("sparse_rate", ok, describe(s) + " accepts " + std::to_string(count));
+}
+
+// Accept to commit of sparse events, typical and fully occupied rows
+static void test_sparse_copy_time() {
+  std::string text;
+  bool ok = true;
+  for (int occupancy : {4, 100})
+    for (int mode : {2, 3}) {
+      Bench b;
+      b.stim.seed = 101 + mode;
+      b.stim.occupancy_percent = occupancy;
+      b.start();
+      b.set_mode(mode, 40);
+      b.ticks(5);
+      int worst = 0;
+      for (int i = 0; i < 3; i++) {
+        b.to_cycle((5 * i + 2) % 15);
+        uint32_t before = b.dut->events_written;
+        b.accept(mode, 40);
+        int cycles = 1;
+        while (b.dut->events_written == before && cycles < 3000) {
+          b.core_cycles(1);
+          cycles++;
+        }
+        ok = ok && b.dut->events_written == before + 1;
+        if (cycles > worst) worst = cycles;
+        b.ticks(60);
+      }
+      b.drain();
+      Summary s = check_events(b, b.events);
+      ok = ok && s.complete == 3 && s.wrong == 0;
+      char part[80];
+      snprintf(part, sizeof part, " %s %d%%: %d cycles (%.1f ticks)", mode == 2 ? "one" : "two", occupancy, worst,
+               worst / 15.0);
+      text += part;
+    }
+  result("sparse_copy_time", ok, text);
+}
+
 static void test_counter_clear() {
   Bench b;
   b.start();
@@ -655,6 +781,12 @@ int main(int argc, char** argv) {
   test_host_reset();
   test_counter_clear();
   test_raw_copy_time();
+  test_sparse_deadline(2, "sparse_deadline_one");
+  test_sparse_deadline(3, "sparse_deadline_two");
+  test_sparse_deadline(1, "sparse_deadline_best");
+  test_sparse_copy_time();
+  test_sparse_row_lost();
+  test_sparse_rate();
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

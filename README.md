@@ -57,6 +57,7 @@ Other targets are listed below.
 | `make model` | the Murphi models of the host protocol (needs the Debian package rumur, outside CI) |
 | `make -C model efficiency` | the occupancy efficiency study |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
+| `make rates IMAGE=stereo` | full-length rate runs in Verilator: raw readout at 10 kHz (`RATE_EVENTS`, default 200), record until the SRAM is full (`RECORD_TICKS`, 0 for full) and R5 over `R5_TICKS` ticks (default 10^6), outside CI (runs/rates.md) |
 | `make -C tb coverage` | line coverage of the top-level and board tests |
 | `make -C tests/icarus test` | the four-state run after reset in Icarus (fails, known issue 5) |
 | `make -C tests/queue full` | the full event FIFO queue simulation |
@@ -79,7 +80,7 @@ The targets of the requirements are listed below with their state.
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met for the segment pipeline, links, shell, host port with LINK_LOSS_FLAGS, DAQ and SRAM unit; table CRC readback, SRAM loop playback, the host SRAM data port and tick reload from link arrivals are not built | doc/interface.rst, known issue 7 |
-| Bit-exact model, tick by tick against both images | met: 9 of 9 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop); board tests 6 of 7, port_daq_sparse fails | runs/tb-top.md |
+| Bit-exact model, tick by tick against both images | met: 9 of 9 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop); board tests 7 of 7 in both images on a working tree based on ea8d401 | runs/tb-top.md, runs/daq-unit.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
 | Latency exactly 32 ticks, across resets and link drops | met in simulation for core reset, link drop, relock and the reference phase sweep; not run across a reference outage at the top level | runs/tb-top.md, known issue 8 |
@@ -137,11 +138,14 @@ reason.
    readout, 128 formatter counter bits) were not traced. The reference
    samples got start values after that run, which was not repeated. The run
    is not part of CI.
-6. **port_daq_sparse fails** (tb/known_misses.txt). A sparse event started
-   within its deadline loses rows during the copy and leaves as header-only
-   with flags 0x11 and no DEADLINE, QUEUE or FIFO count. The deadline
-   argument of the specification covers the 11.3-tick raw copy only, and a
-   sparse copy takes more than about 50 ticks.
+6. **Slow sparse copies at large D.** A sparse copy reads rows at the raw
+   rate but spends a cycle on every body word, so the largest two-word body
+   (every engine non-zero) takes 417 cycles and needs the earlier start
+   deadline A - D + 87. If every event had that body, the deadline would drop
+   7.4e-3 of two-word events at D = 63 and 1.4e-4 at D = 40 (specification,
+   Section 12.3). A best event above 273 words can lose a row during the copy;
+   it leaves header-only with the deadline and row-lost flags and is counted
+   (runs/daq-unit.md, Section 7).
 7. **Not built.** Table CRC-32 readback (its words answer BAD_ADDRESS), SRAM
    loop playback and the host SRAM data port (a playback file can only be made
    by recording), and the tick reload from link arrivals (second review,
@@ -160,18 +164,24 @@ reason.
    specified. Not tested at the top level: a sweep in the other direction and
    a move of the local tick after the first lock.
 10. **Units above their plan figures.** Host port 4,705 LUTs (plan about
-   3,000), DAQ 7,232 LUT4 (3,500), link receivers 4,744 (3,600), SRAM unit
-   2,159 (1,500). In the later-change build the SRAM core side reached only
+   3,000), DAQ 7,232 LUT4 (3,500) before its sparse queue, which added 455
+   LUT4 and 81 DPR16X4 out of context and brought the whole images to 43,861 /
+   44,398 LUTs (runs/daq-unit.md, Section 7), link receivers 4,744
+   (3,600), SRAM unit 2,159 (1,500). The DAQ takes 38 / 37 EBR against the 20
+   of the requirements, as the architecture derives for the buffer and the
+   event FIFO. In the later-change build the SRAM core side reached only
    85.7 MHz out of context. The host port misses the 166.7 MHz out-of-context
    aim on one of three seeds (165.4 MHz, block RAM clock-to-output plus
    routing).
 11. **Later-change record capacity.** Input alone fits 62,086 whole ticks in
     two 512K x 36 parts, below the 65,000 of the requirements
     (specification, Section 13).
-12. **Verification gaps.** The full-length Verilator runs (R5 at 10^6 ticks,
-    raw mode at 10 kHz), the DAQ deadline loss at D = 63 after its rework,
-    the board tests on more than one seed and in the later-change build, MDIO,
-    lease expiry and loop playback are not run. Coverage was measured on a
+12. **Verification gaps.** The full-length runs of `make rates` (raw readout
+    at 10 kHz, record until full, R5 at 10^6 ticks) were run on the stereo
+    image only, and R5 does not read the decoded accepts back
+    (runs/rates.md). The DAQ deadline loss at D = 63, the board tests on more
+    than one seed and in the later-change build, MDIO, lease expiry and loop
+    playback are not run. Coverage was measured on a
     working-tree snapshot of 13:45 and not repeated on the final commit.
 13. **Interface details found by the board tests.** After a request that is
     not executed (BAD_REQUEST, NOT_OWNER, BUSY) the board keeps its last

@@ -213,3 +213,88 @@ kept with the counter.
   16-bit tick wrap inside an event, accept tick values with D < 12 waiting
   for rows, the deadline loss rate at D = 63 under Poisson accepts, and the
   CDC bounds on routed delays.
+
+## 7 Sparse Copy Rework
+
+The board test `port_daq_sparse` failed in both images. The third accept of
+each sparse mode, 40 ticks after the second at D = 24, left as a header-only
+event with flags 0x11 (overrun, row lost) and no deadline, queue or FIFO
+count:
+
+```
+port_daq_sparse: event 2: flags 11, 0 body words, accept in tick 2468
+port_daq_sparse: burst of 26: events 35, overruns 17 (deadline 0, queue 0, FIFO 14), lost 0
+```
+
+The cause was in the sparse read sequence. Each superlayer block was read as
+two seven-word windows into the chunk register, and the next block was issued
+only after the scanner had taken the chunk, so every block paid the five-stage
+read latency again. A row took about 35 cycles and an event 71 to 83 ticks,
+against the 11.3 ticks of the raw copy on which the start deadline of
+A - D + 91 rests. A copy that started near its deadline reached rows that had
+already been overwritten and was cut to a header-only event, and that cause
+was counted as an overrun only.
+
+The fix reads a whole block in one window of 9 / 8 words (two more crossbar
+columns, BLOCK in place of seven words at the block starts of the read plan)
+and lets the reads run ahead of the scanner through a 16-block queue in
+distributed RAM (81 / 72 DPR16X4). The extra words of a row are read once per
+row before its blocks and merged into each block as it enters the queue. The
+scanner is unchanged and spends one cycle per block and one per body word.
+The start deadline is now A - D + 91 for raw and one-word events and
+A - D + 87 for two-word and best events, derived for the largest bodies in
+the specification (Section 12.2). A copy that loses a row all the same carries
+the deadline flag with the row-lost flag and is counted in `DAQ_DEADLINE`, so
+the overrun causes always add up. The raw path is unchanged apart from two
+constant compares that replaced 32-bit sums.
+
+The unit testbench gained six tests in each build. `sparse_deadline_one`,
+`_two` and `_best` stamp accepts at the deadline with every counter non-zero
+(the largest bodies) in all 15 cycles of the tick: the twelve decided inside
+the deadline tick must be complete and exact, the rest refused with flags
+0x03. `sparse_row_lost` sends a best event far above the bound and expects
+flags 0x13 and one deadline count. `sparse_rate` sends 60 Poisson accepts at
+10 kHz through the three sparse modes, all complete. `sparse_copy_time`
+reports the accept-to-commit time. Built against the sources before the
+rework (stereo), the new testbench gave 13 passed and 5 failed: the three
+deadline tests with no complete event, `sparse_row_lost` with flags 0x11 and
+no deadline count, and `sparse_rate` with 3 of 60 events cut at D = 40.
+
+The deadlines were checked by raising them in copies of the sources. With the
+two-word limit at 89 the later-change build lost rows at the deadline, and at
+90 the stereo build did too; at 88 the later-change build failed in the late
+tick cycles. These edges match the latest starts that the specification
+derives for the stereo image (88) and the later change (87). The axial edge
+(90) was not probed.
+
+The results are listed below (`make -C tests/unit/daq test`, 18 tests per
+build; `make ooc UNIT=tsf_daq`, stereo, seed 1, 120 MHz target).
+
+| Quantity | Before | After |
+|---|---|---|
+| Unit tests | 36 passed | 54 passed |
+| port_daq_sparse, stereo and axial | fail (listed miss) | pass |
+| Sparse copy, stereo, largest one-word / two-word body | 1,142 / 1,250 cycles (76.1 / 83.3 ticks) | 281 / 417 cycles (18.7 / 27.8 ticks) |
+| LUT4 / CCU2C / DPR16X4 (synthesis) | 7,842 / 388 / 11 | 8,297 / 406 / 92 |
+| FF | 5,153 | 5,276 |
+| DP16KD | 38 | 38 |
+| Fmax clock / host_clock | 145.5 / 196.9 MHz | 130.1 / 157.9 MHz |
+
+Whole-image synthesis (`make synth`) gave 37,393 / 38,112 LUT4, 2,878 /
+2,805 CCU2C and 178 / 169 DPR16X4 (stereo / axial), which is 43,861 / 44,398
+LUTs in the count of the README against 43,179 / 43,841 before and the 45,200
+of the requirements, with 154 / 145 EBR as before.
+
+The host side is unchanged, and its figure moved with the placement (187.4
+MHz in the first run after the change). The worst core path after the change
+runs from `remaining` to `cursor_count` in the raw sequencer (7.68 ns, 4.70 ns
+of routing). Only seed 1 was run. The DAQ still uses 38 / 37 block RAMs
+against the 20 of the requirements, as the plan derives, and the queue adds
+none.
+
+Open points: a sparse copy with the largest bodies is slow (27.8 ticks), so at
+D = 63 the deadline drops up to 7.4e-3 of two-word events if every event had
+that body (specification, Section 12.3). A best event above 273 words can
+still lose a row, flagged and counted. A change of `DAQ_MODE` in the cycle of
+a start decision uses the deadline of the old mode. The queue and scanner
+were not simulated on the synthesized netlist.

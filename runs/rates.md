@@ -1,0 +1,102 @@
+# Full-Length Rate Runs
+
+## 1 Runs
+
+The runs show the stated rates of the DAQ readout, the SRAM record and the
+accept-stream decoder in Verilator, at the board pins and against the C++
+model. They were made on the stereo image from a working tree based on
+ea8d401, with the sparse copy rework of the DAQ (runs/daq-unit.md, Section 7)
+and the rate tests uncommitted, using
+
+```
+make rates IMAGE=stereo RATE_EVENTS=1000 JOBS=2
+```
+
+which runs `make -C tb -j2 -k rates`. The port bench binary runs `rate_readout`
+and `rate_record` side by side (`--rates`), and the core bench binary runs
+`r5_phase` with `--long --r5-ticks 1000000`. The runs are outside CI, and the
+port tests of CI do not reach them.
+
+| Test | Stimulus | Checks |
+|---|---|---|
+| rate_readout | raw mode, D = 40, one accept draw per tick with probability 1/600 for `RATE_EVENTS` x 600 ticks, three tracks every 20 ticks, background 0.002, 5% of hits dropped | every event read over RGMII by the host peer, every row word against the bench's view of the core, event numbers without gaps, `DAQ_EVENTS`, `DAQ_OVERRUNS`, `DAQ_LOST`, `DATAGRAMS_SENT` |
+| rate_record | record of input and output from word 0 with `SRAM_LENGTH` 0; every wire hit in one tick of eight at a phase set by its index, four tracks every 12 ticks | `SRAM_STATUS` full, `SRAM_TICKS`, `SRAM_WORDS`, `SRAM_OVERFLOWS`, every record bit against the core's hits and the model's linker and momentum words |
+| r5_phase | PLL UL shifted by one reference period over `R5_TICKS` ticks, traffic throughout | every linker and momentum frame against the model, latency of every occupied frame |
+
+The accept stream carries at most one accept per tick, so the accepts are a
+Bernoulli draw per tick, the discrete form of Poisson accepts at 10 kHz. Every
+wire of rate_record changes state twice in every eight ticks. A hit in every
+tick would have made the input of every tick equal and the alignment of the
+record ambiguous.
+
+## 2 Results
+
+The results are listed below.
+
+| Test | Simulated | Wall time | Result |
+|---|---|---|---|
+| rate_readout | 600,000 ticks (100 ms) | 41 min (243 ticks/s) | pass: 1,033 accepts (10.33 kHz), 1,033 events received complete and exact, none lost |
+| rate_record | 40,329 ticks recorded | 214 s for the record (189 ticks/s) | pass: memory full, 524,277 words, no overflow, every record exact |
+| r5_phase | 1,000,025 linker ticks after a settle of 7,800 (1,007,868 in all) | 72.6 min (231 ticks/s) | pass: no mismatch, no missing frame, no CRC error, latency 32 in all 272,932 occupied frames |
+
+The report lines of the port bench are:
+
+```
+rate_readout: 1033 accepts in 600000 ticks (100.00 ms): 10330 Hz
+rate_readout: received 1033 events (1033 complete and exact, 0 header-only, 0 wrong), 0 missing
+rate_readout: DAQ_EVENTS 1033, DAQ_OVERRUNS 0, DAQ_LOST 0, DATAGRAMS_SENT 4132, datagrams received 4132
+rate_readout: event loss 0 of 1033; 1225138 readout words, link load 0.466; 243 ticks per second
+rate_record: 40329 ticks recorded in 214.1 s (189 ticks per second): SRAM_STATUS 10, SRAM_TICKS 40329, SRAM_WORDS 524277, SRAM_OVERFLOWS 0
+rate_record: record at 13 words per tick: linker words of aligned tick S -22 (7925 non-zero), momentum words of S 0 (49 offsets)
+```
+
+The core bench reported:
+
+```
+r5_phase: linker frames start 79.2 to 204.2 ns after the reference mark
+r5_phase: linker latency 32 ticks in 272932 frames
+r5_phase  PASS  linker ticks 1000025 (non-zero 276038, halves differ 192991, flagged 473), momentum ticks 1000025,
+          mismatches 0, missing 0, crc 0, probe 0, latency 32 in 272932 of 272932; PLL UL phase swept by one
+          reference period (1007868 ticks in 4357.1 s)
+```
+
+The whole `make rates` took 79 min 56 s on the shared machine. The tick speed
+was measured first with `R5_TICKS=5000` (12,868 ticks in 51.0 s, 252 ticks/s),
+which put 10^6 ticks at about 70 minutes, so the full length was run.
+
+The readout sustained 10.33 kHz with a link load of 0.466, which is the 0.45
+of the specification (Section 12.3) scaled by the accept rate. No event was
+lost, dropped as header-only or cut. The loss that the specification
+predicts for the stereo image (4.6e-8 from the FIFO, 1.4e-12 from the copy
+deadline at D = 40) cannot show in 1,033 events, so the run bounds the loss
+only at about 3e-3 (three events, 95% confidence). The record filled the
+memory at 13 words per tick with the core and SRAM clocks of the bench and no
+dropped tick. The stereo momentum words are zero, so they match at every
+offset.
+
+R5 kept every frame equal to the model and the latency at 32 ticks while the
+PLL outputs slid by one reference period against the reference over 10^6
+ticks. The 473 flagged ticks are those that the test allows to be
+unconfirmed after a realignment of the decoder. The test compares tick
+numbers only through the frames and their latency. It does not read the
+decoded accepts back, although the reference carries accepts at 10 kHz
+throughout.
+
+## 3 Checks of the Checks
+
+The two port tests were run with `--inject`, which flips one bit of the first
+readout datagram and one bit of record 20. Both failed (`rate_readout: event 0
+row 0 word 0: c00000001, expected c00000000`, `rate_record: the 200 records
+match the core's hits at 0 sampled-tick offsets`), and both pass without it.
+
+## 4 Not Run
+
+- The axial image and the later-change build.
+- A check of the decoded accepts in r5_phase (event numbers or DAQ events).
+- Playback of a full-occupancy file, and the overflow and underflow assertions
+  of review case R1 beyond the `SRAM_OVERFLOWS` count.
+- The sparse modes at 10 kHz at the board pins (the DAQ unit test
+  `sparse_rate` covers 60 accepts).
+- A readout long enough to measure a loss near 1e-7, which would take about
+  10^10 ticks. The queue simulation of runs/queue.md stands for that figure.
+- Any seed other than the ones in the tests.
