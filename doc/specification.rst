@@ -634,6 +634,39 @@ domain at the first tick boundary after the reset ends, and every pipeline
 stage restarts empty. The linker and momentum frames of the ticks whose
 pipeline was cleared carry zero occupancy with the flag set.
 
+11.3.1 Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some data registers of the core domain have no reset, because no output
+depends on their value after a core reset. Control state, valid bits, the
+tick flag path and the counters that the host reads keep their reset. The
+arguments rely on a core reset lasting at least four core cycles, which its
+synchronizer provides (document "Clocks and Resets", Section 4.1). The
+registers and the reason for each are listed in the table.
+
++-----------------+-----------------+----------------------------------------------+
+| Unit            | Registers       | Reason                                       |
++=================+=================+==============================================+
+| Hit formatter   | ``pattern``     | Loaded at every tick update and in every     |
+|                 |                 | cycle of a core reset, so the patterns take  |
+|                 |                 | the cleared counters by the end of the third |
+|                 |                 | cycle of the reset.                          |
++-----------------+-----------------+----------------------------------------------+
+| Hit formatter   | ``record_hits`` | Loaded at every tick update and in every     |
+|                 |                 | cycle of a core reset. During the reset its  |
+|                 |                 | input is zero, because the alignment buffer  |
+|                 |                 | reader clears its lane-valid bits and the    |
+|                 |                 | SRAM run returns to idle, which ends         |
+|                 |                 | playback. The register is therefore clear by |
+|                 |                 | the end of the second cycle of the reset.    |
++-----------------+-----------------+----------------------------------------------+
+| Alignment       | ``read_tick``   | Loaded at every tick boundary. The tag       |
+| buffer reader   |                 | compare counts only while the read is        |
+|                 |                 | enabled and the link is healthy, and after a |
+|                 |                 | core reset both are first set at a tick      |
+|                 |                 | boundary, together with the new read tick.   |
++-----------------+-----------------+----------------------------------------------+
+
 12 DAQ
 ======
 

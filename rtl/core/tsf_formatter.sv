@@ -79,11 +79,10 @@ module tsf_formatter
     assign link_hit = hits[SOURCE] && lane_ok[SOURCE / HIT_BITS];
     assign hit      = (playback_on ? playback_hits[w] : link_hit) && !mask[w];
 
-    // record copy of the counter input, held through the next tick
-    always_ff @(posedge clk) begin
-      if (reset[COPY])       record_hits[w] <= 1'b0;
-      else if (update[COPY]) record_hits[w] <= hit;
-    end
+    // Record copy of the counter input, held through the next tick. It has
+    // no reset and loads the zero input during a core reset instead.
+    always_ff @(posedge clk)
+      if (update[COPY] || reset[COPY]) record_hits[w] <= hit;
 
     // 0 -> hit, 1 -> 2 -> 3, 3 -> hit
     always_ff @(posedge clk) begin
@@ -100,6 +99,8 @@ module tsf_formatter
   // ---------------------------------------------------------------------------
   // Patterns
   // ---------------------------------------------------------------------------
+  // The patterns have no reset. They also load in every cycle of a core
+  // reset, so they take the cleared counters from its second cycle on.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     localparam int COPY = e * COPIES / ENGINES;
 
@@ -109,10 +110,8 @@ module tsf_formatter
       assign gathered[2 * c +: 2] = counter[WIRE_MAP_CELL[MAP][8 * e + c]];
     end
 
-    always_ff @(posedge clk) begin
-      if (reset[COPY])       pattern[e] <= '0;
-      else if (update[COPY]) pattern[e] <= gathered;
-    end
+    always_ff @(posedge clk)
+      if (update[COPY] || reset[COPY]) pattern[e] <= gathered;
   end
 
 endmodule

@@ -223,7 +223,6 @@ module tsf_link_buffer
       if (tick_cycle == 4'(word + 3)) hits[18 * word +: 18] <= read_data;
 
     if (reset) begin
-      read_tick   <= '0;
       read_enable <= 1'b0;
       in_window   <= 1'b0;
       lane_ok     <= '0;
