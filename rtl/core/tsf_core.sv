@@ -74,7 +74,11 @@ module tsf_core
   input  logic [71:0]                      sram_read_data
 );
 
-  assign image_axial = AXIAL;
+  // The image type leaves the core from a register set by board reset. As a
+  // constant it would be folded into the shell's LUTs, which then differ
+  // between the images.
+  always_ff @(posedge clk)
+    if (config_reset) image_axial <= AXIAL;
 
   // ===========================================================================
   // Hit path
