@@ -419,12 +419,9 @@ their results in both images are listed below.
 |              | read queued behind the request (OK or         |                                 |
 |              | RESOURCE_BUSY), tracks on the masked wire     |                                 |
 +--------------+-----------------------------------------------+---------------------------------+
-| reset_tx     | accepts in the two ticks after the reset      | fails: frames 6 to 27 ticks     |
-|              | rose; frames free only while flagged, event   | after the release leave         |
-|              | numbers and accept ticks right or missing     | unflagged and differ from the   |
-|              |                                               | model, and the accepts are      |
-|              |                                               | numbered from 0 with local tick |
-|              |                                               | numbers                         |
+| reset_tx     | accepts in the two ticks after the reset      | pass                            |
+|              | rose; frames free only while flagged, event   |                                 |
+|              | numbers and accept ticks right or missing     |                                 |
 +--------------+-----------------------------------------------+---------------------------------+
 | reset_rx0 to | link frames arrive from the first rx cycle;   | pass (through the retrain with  |
 | reset_rx3    | link masked until it retrains, other links    | ``--long``, run in stereo only) |
@@ -668,13 +665,14 @@ the outage as gaps. The 1 ms form takes about 80 s per test, so CI runs the
 short one. It passed in stereo for both tests and was not run in axial. A
 1 s outage is not run at the top level.
 
-Three related tests fail. ``outage_events`` puts accepts into the first 64
-ticks after the line returns, and those decoded before the next good
-broadcast word carry numbers counted before the outage, so the host sees
-wrong numbers instead of gaps. ``outage_slip`` holds PLL UL unlocked and 2%
-slow for 50 ticks after it leaves the reference, so the local tick falls one
-behind, and finds it still one behind 64 ticks later, because the reload of
-Section 8 is not built. ``word_edges`` counts good broadcast words with the
+``outage_events`` puts accepts into the first 64 ticks after the line
+returns. Those decoded before the next good broadcast word are dropped, so
+they show as gaps. ``outage_slip`` holds PLL UL unlocked and 2% slow for 50
+ticks after it leaves the reference, so the local tick falls one behind, and
+checks every core tick number from 64 ticks after the end of the switch hold
+to the return of the reference. The reload from link arrivals waits for the
+end of the hold (131 us), so the outage of this test is 1,600 ticks. Both
+pass in stereo and axial. ``word_edges`` fails. It counts good broadcast words with the
 tx samples on the reference edges, where the PLL model puts them, and finds 1
 of 20 in 640 ticks, against 20 of 20 half a sample off the edges (the
 width bins are discussed below). Every other outage and reset test

@@ -185,6 +185,11 @@ lost or extra accept bit shows as a gap or a repeat in the DAQ event numbers
 after the next word. Until the first good word the local tick count
 free-runs from zero and every tick is flagged.
 
+Accepts decoded after a tx reset or a decode error, and before the next good
+word, are dropped and leave gaps in the DAQ event numbers. Accept bits can be
+lost while the line is in error, so their count is only known again from the
+word.
+
 3.3 Local tick
 --------------
 
@@ -556,6 +561,10 @@ lost (Section 2), the local tick number was not confirmed by a good
 broadcast word since the last decode error or realign of the decoder tick,
 PLL UL ran from a substitute without a completed reload (Section 11.2), or
 table access was set in local tick S + 6 or S + 7.
+
+After a tx reset every linker and momentum frame is sent with the flag set
+until the local tick number is confirmed by a good broadcast word, because
+the frames read in that time still carry samples taken before the reset.
 
 10 Latency
 ==========

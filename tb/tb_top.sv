@@ -352,9 +352,16 @@ module tb_top #(
     pll_unlock = on != 0;
   endfunction
 
+  // A released variable keeps the forced value until its next assignment,
+  // and the model sets its lock only once per lock-in, so the release puts
+  // back the lock that the model holds by its own count.
   always @(pll_unlock)
-    if (pll_unlock) force `TB_MAIN_PLL.LOCK = 1'b0;
-    else            release `TB_MAIN_PLL.LOCK;
+    if (pll_unlock) begin
+      force `TB_MAIN_PLL.LOCK = 1'b0;
+    end else begin
+      release `TB_MAIN_PLL.LOCK;
+      `TB_MAIN_PLL.LOCK = `TB_MAIN_PLL.stable_count >= `TB_MAIN_PLL.LOCK_CYCLES;
+    end
 
   always_ff @(posedge core_clock) begin
     if (`TB_SHELL.tick_start) begin

@@ -216,8 +216,9 @@ bool test_outage_events() {
 
 // Second review, case S1. PLL UL relocks onto the link substitute with its
 // lock low and its outputs 2% slow for 50 ticks, so the local tick falls one
-// tick behind. The tick is then reloaded from the link arrivals, and from
-// 64 ticks after the relock every core tick must carry its true number.
+// tick behind. The reload from the link arrivals waits for the end of the
+// switch hold, and from 64 ticks after that every core tick must carry its
+// true number. The outage outlasts the hold.
 bool test_outage_slip() {
     auto run = make_centred_run(931, [](BenchSettings &settings) {
         settings.flagged_free = true;
@@ -230,7 +231,7 @@ bool test_outage_slip() {
     expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(0, 0, 8)}), OK,
                   "REFERENCE_CONTROL");
 
-    const int64_t loss = r.start + 100, outage = long_mode ? 6000 : 700, back = loss + outage;
+    const int64_t loss = r.start + 100, outage = long_mode ? 6000 : 1600, back = loss + outage;
     const int64_t excursion = 50, reload_limit = 64;
     const int64_t clear = back + 10 * int64_t(WINDOW_TICKS) + SWITCH_HOLD_TICKS + 2 * WORD_TICKS + 8;
     const int64_t end = clear + tsf::linker_latency + 200;
@@ -252,15 +253,16 @@ bool test_outage_slip() {
             bench.at_tick(switched + 1 + k / 20, double(k % 20) / 20.0, [device, shift] { device->set_pll_shift(shift); });
         }
         bench.at_tick(switched + excursion + 1, 0.5, [] { tb_set_pll_unlock(0); });
-        bench.free_probes(switched - 2, switched + excursion + reload_limit);
-        bench.skip_compare(switched - 2, switched + excursion + reload_limit + tsf::linker_latency + 8);
+        const int64_t reloaded = switched + SWITCH_HOLD_TICKS + reload_limit;
+        bench.free_probes(switched - 2, reloaded);
+        bench.skip_compare(switched - 2, reloaded + tsf::linker_latency + 8);
     };
 
     int64_t checked = 0, wrong = 0, first_wrong = -1;
     auto view = bench.on_step;
     bench.on_step = [&, view](int64_t tick, const Bench::TickRecord &record) {
         view(tick, record);
-        if (switched < 0 || tick < switched + excursion + reload_limit || tick >= back) return;
+        if (switched < 0 || tick < switched + SWITCH_HOLD_TICKS + reload_limit || tick >= back) return;
         checked++;
         if (record.probe.local_tick != uint16_t(tick)) {
             if (wrong++ == 0) first_wrong = tick;
@@ -274,12 +276,12 @@ bool test_outage_slip() {
 
     note(r, "PLL UL left the reference in tick %lld of the run, lock held low and outputs 2%% slow for %lld ticks",
          (long long)(switched - r.F()), (long long)excursion);
-    note(r, "%lld core ticks on the substitute checked from %lld ticks after the relock, %lld with a wrong number",
+    note(r, "%lld core ticks on the substitute checked from %lld ticks after the switch hold, %lld with a wrong number",
          (long long)checked, (long long)reload_limit, (long long)wrong);
     if (wrong)
         r.fail("core tick %lld of the run carries a wrong number; the tick was not reloaded from the links",
                (long long)(first_wrong - r.F()));
-    r.check(checked > outage / 2, "too few substitute ticks checked");
+    r.check(checked > outage / 3, "too few substitute ticks checked");
     return finish(r, "outage_slip", "relock with a 2% excursion on the substitute");
 }
 

@@ -171,6 +171,7 @@ module tsf_accept_decoder
   logic [5:0]  word_accepts_q;
   logic        word_done_q;
   logic [23:0] event_count_q;
+  logic        event_known_q;
 
   logic is_mark;
   logic sequence_error;
@@ -205,6 +206,7 @@ module tsf_accept_decoder
       word_accepts_q <= '0;
       word_done_q    <= 1'b0;
       event_count_q  <= '0;
+      event_known_q  <= 1'b0;
       accept         <= 1'b0;
       accept_tick    <= '0;
       accept_event   <= '0;
@@ -232,7 +234,7 @@ module tsf_accept_decoder
           slot_q <= slot_q + 2'd1;
           if (slot_q == 2'd1) begin
             if (symbol_q == SYMBOL_ONE) begin
-              accept         <= 1'b1;
+              accept         <= event_known_q;
               accept_tick    <= mark_tick_q;
               accept_event   <= event_count_q;
               event_count_q  <= event_count_q + 24'd1;
@@ -251,7 +253,14 @@ module tsf_accept_decoder
         word_active_q <= 1'b0;
       end
 
-      if (good_word) event_count_q <= word_q[47:24] + 24'(word_accepts_q);
+      // Accepts are dropped from a decode error to the next good word,
+      // because accept bits may have been lost in between and the count is
+      // only restored from the word.
+      if (any_error) event_known_q <= 1'b0;
+      if (good_word) begin
+        event_count_q <= word_q[47:24] + 24'(word_accepts_q);
+        event_known_q <= 1'b1;
+      end
     end
   end
 

@@ -16,6 +16,7 @@ module tsf_output_links
   input  logic [7:0]                       tick_number,
   input  logic [7:0]                       next_tick_number,
   input  logic                             core_held,
+  input  logic                             restart_flag,
   input  logic                             image_axial,
 
   input  logic [1:0][SUPERCELLS-1:0]       linker_occupancy,
@@ -171,6 +172,7 @@ module tsf_output_links
   logic [7:0]      momentum_expect_q;
   logic            linker_present_q;
   logic            momentum_present_q;
+  logic            restart_q;
 
   always_ff @(posedge clock) begin
     if (read) begin
@@ -185,7 +187,9 @@ module tsf_output_links
       momentum_expect_q  <= '0;
       linker_present_q   <= 1'b0;
       momentum_present_q <= 1'b0;
+      restart_q          <= 1'b1;
     end else if (read) begin
+      restart_q          <= restart_flag;
       linker_expect_q    <= linker_read_tick;
       momentum_expect_q  <= momentum_read_tick;
       linker_present_q   <= linker_filled_q[linker_read_tick[2:0]];
@@ -211,7 +215,7 @@ module tsf_output_links
       logic [LINKER_BODY-1:0] body;
       body = {linker_match ? linker_read_q.occupancy[half] : {SUPERCELLS{1'b0}},
               1'(half),
-              linker_match ? linker_read_q.flag : 1'b1};
+              linker_match ? linker_read_q.flag || restart_q : 1'b1};
       linker_frame[half] = {body, linker_check(body)};
     end
 
@@ -219,7 +223,7 @@ module tsf_output_links
       logic [HIT_BITS-1:0] words;
       logic [7:0]          tick;
       words = momentum_match && image_axial ? momentum_read_q.words[8*lane +: 8] : '0;
-      tick  = {momentum_match ? momentum_read_q.flag : 1'b1, momentum_expect_q[6:0]};
+      tick  = {momentum_match ? momentum_read_q.flag || restart_q : 1'b1, momentum_expect_q[6:0]};
       momentum_body[lane] = {words, tick};
     end
   end

@@ -356,6 +356,16 @@ module tsf_shell
     .out   (image_axial_tx)
   );
 
+  // Frames read after a tx reset still carry samples taken before it, whose
+  // flags do not show the restart, so every frame is flagged until the tick
+  // number is confirmed again.
+  logic restart_flag_q;
+
+  always_ff @(posedge tx_clock) begin
+    if (tx_reset)               restart_flag_q <= 1'b1;
+    else if (tx_tick_confirmed) restart_flag_q <= 1'b0;
+  end
+
   tsf_output_links output_links (
     .clock            (tx_clock),
     .reset            (tx_reset),
@@ -364,6 +374,7 @@ module tsf_shell
     .tick_number      (tx_tick_number[7:0]),
     .next_tick_number (tx_next_tick_number[7:0]),
     .core_held        (core_held_tx),
+    .restart_flag     (restart_flag_q),
     .image_axial      (image_axial_tx),
     .linker_occupancy (linker_occupancy),
     .linker_flag      (linker_flag),

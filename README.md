@@ -144,10 +144,10 @@ reason.
    sparse copy takes more than about 50 ticks.
 7. **Not built.** Table CRC-32 readback (its words answer BAD_ADDRESS), SRAM
    loop playback and the host SRAM data port (a playback file can only be made
-   by recording), and the tick reload from link arrivals (second review,
-   case 1: ticks on a substitute clock are flagged until the next good
-   broadcast word). The REFERENCE_CONTROL mode and preferred-link mask are
-   stored and read back but do not reach the reference monitor.
+   by recording). reference_modes fails (tb/known_misses.txt): a switch of
+   the PLL UL input moves the local tick and cuts the output frames of that
+   tick, so frames of a few ticks leave with bad CRC or unflagged, and with
+   mode 2 already on link 0 a new preferred mask leaves PLL UL on link 0.
 8. **Reference outage at the top level.** The R3 outage test runs in the
    shell unit bench only (1 ms and 12 ms at +-100 ppm, ideal clocks, relock
    modelled as 20 us without lock). The top-level test with model compare and
