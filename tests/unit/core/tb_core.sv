@@ -99,7 +99,10 @@ module tb_core
     .sram_words         (20'd0),
     .sram_ticks         (20'd0),
     .sram_overflows     (16'd0),
-    .sram_underflows    (16'd0)
+    .sram_underflows    (16'd0),
+    .sram_port_done     (1'b0),
+    .sram_port_refused  (1'b0),
+    .sram_port_data     (32'd0)
   );
 
   // ---------------------------------------------------------------------------
