@@ -210,3 +210,80 @@ drive only I/O gearboxes, which nextpnr does not time, and the I/O timing of
 the RGMII, SRAM and link pins is assumed (README, known issues). The shell
 comparison of `make full` was not reached, because the axial locked runs
 failed.
+
+## 7 Shell lock by packed cluster (commit bebfb48)
+
+The cause of Section 4 was shown with the packed netlists of both images
+(`nextpnr-ecp5 --pack-only --write`) and scripts/shell_clusters.py, which
+joins every flip-flop to the LUT that keeps its DI, and every carry, LUT5
+and RAM cell to its neighbours, and compares the clusters of the shell
+cells. On commit 573c243 it reported:
+
+```
+shell_clusters: build/exp-pack/packed-stereo.json: 14147 shell cells, 2 clusters shared with core cells
+  shared: <core> + shell.decoder.locked_q_TRELLIS_FF_Q
+  shared: <core> + shell.resets.g_rx[0].rx_sync.chain_TRELLIS_FF_Q
+shell_clusters: build/exp-pack/packed-axial.json: 14147 shell cells, 2 clusters shared with core cells
+  shared: <core> + shell.resets.host_sync.chain_TRELLIS_FF_Q_2
+  shared: <core> + shell.tick_crossing.record_q_TRELLIS_FF_Q
+shell_clusters: 25 shell cells in different clusters between the images
+  shell.decoder.argument_LUT4_B: ... + tick_crossing.argument_q_TRELLIS_FF_Q_2 | ... + tick_crossing.record_q_TRELLIS_FF_Q_12
+```
+
+nextpnr's ECP5 packer places a flip-flop in the slot of the comb cell that
+drives its DI and takes the flip-flops in the order of its cell table. Seven
+decoder LUTs drive two tick_crossing flip-flops each, and which of the two
+got the slot differed between the images, which is the unroutable net of
+Section 4. Flip-flops with a constant on DI were clustered with the
+packer's own constant cell, a different one per image, which is what the
+locked stereo runs tripped over in the refinement placer.
+
+scripts/shell_pairs.py now rewrites each shell netlist after synthesis so
+that every shell flip-flop fed from a LUT, carry or RAM output that feeds
+other flip-flops gets a copy of its LUT (or a pass LUT), and every one fed
+from a constant or straight from a module input gets a LUT of its own (95
+flip-flops in tsf_shell, 2 in tsf_io). The I/O ring and the PLLs (tsf_io,
+tsf_clocks) are synthesized out of context with the shell and locked with
+it. After the change both images pack every shell cell alike:
+
+```
+shell_clusters: build/stereo/packed.json: 14600 shell cells, 0 clusters shared with core cells
+shell_clusters: build/axial/packed.json: 14600 shell cells, 0 clusters shared with core cells
+shell_clusters: 0 shell cells in different clusters between the images
+shell_clusters: PASS
+```
+
+The placement was taken from stereo seed 1 placed without routing, and four
+locked runs followed (`make pnr-<image>-<seed>`, static placer, router1,
+beside up to eight testbench builds, load 15 to 20 on 15 cores). No
+assertion or routing failure occurred. Figures in MHz:
+
+| Run | core | tx | sram | host | eth_rx | rx0-3 | Router1 | Result |
+|---|---|---|---|---|---|---|---|---|
+| stereo 1 | 104.06 | 130.14 | 149.45 | 102.60 | 184.06 | 145.3-157.7 | 2,368 s | host missed |
+| stereo 2 | 105.01 | 128.63 | 150.78 | 105.10 | 184.30 | 137.4-156.4 | 2,819 s | host missed |
+| axial 2 | 97.21 | 130.91 | 149.21 | 109.37 | 184.30 | 137.6-151.7 | 4,487 s | host missed |
+| axial 1 | | | | | | | over 5,000 s | still routing |
+
+Hold was met in all three finished runs. The tx and sram misses of
+Section 5 are gone. The host clock missed on one path in the DAQ reader
+(occupancy, read_valid, the host's ready, pop, the FLUSH exit, four LUT
+levels over 7.7 ns of routing), which commit b7b3fd9 cut by registering
+read_valid and ending FLUSH on the credit count alone.
+
+scripts/shell_compare.py on stereo seed 2 and axial seed 2 found the 14,600
+shell cells on the same sites with the same types, and two differing
+parameters:
+
+```
+shell_compare: shell.host.image_sync.stage_TRELLIS_FF_Q_DI_pass: parameter INITVAL 0000000000000000 != 1111111111111111
+shell_compare: shell.image_sync.stage_TRELLIS_FF_Q_DI_pass: parameter INITVAL 0000000000000000 != 1111111111111111
+shell_compare: FAIL, 2 differences over 14600 / 14600 shell cells
+```
+
+The image type entered the shell as a constant, which nextpnr folded into
+the LUT in front of its synchronizer. Commit 1ddb315 sets it in a core
+register at board reset. The routed delays of the 291 I/O cell nets present
+in both images differed by up to 1.47 ns (a link delay-control net from the
+core); the shell's own I/O registers sit in the IOLOGIC, whose placement
+follows the pins.
