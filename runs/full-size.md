@@ -263,9 +263,10 @@ assertion or routing failure occurred. Figures in MHz:
 | stereo 1 | 104.06 | 130.14 | 149.45 | 102.60 | 184.06 | 145.3-157.7 | 2,368 s | host missed |
 | stereo 2 | 105.01 | 128.63 | 150.78 | 105.10 | 184.30 | 137.4-156.4 | 2,819 s | host missed |
 | axial 2 | 97.21 | 130.91 | 149.21 | 109.37 | 184.30 | 137.6-151.7 | 4,487 s | host missed |
-| axial 1 | | | | | | | over 5,000 s | still routing |
+| axial 1 | | | | | | | over 6,355 s | time-out, 35,063 arcs left |
 
-Hold was met in all three finished runs. The tx and sram misses of
+Axial seed 1 hit the 7,200 s time-out of `make pnr` with 35,063 arcs still
+unrouted. Hold was met in all three finished runs. The tx and sram misses of
 Section 5 are gone. The host clock missed on one path in the DAQ reader
 (occupancy, read_valid, the host's ready, pop, the FLUSH exit, four LUT
 levels over 7.7 ns of routing), which commit b7b3fd9 cut by registering
