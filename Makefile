@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
 # because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model test \
+.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model four-state test \
         test-checks model-tests queue-test constraints shell-placement clean
 
 all: test
@@ -163,6 +163,14 @@ bit: pnr
 # -----------------------------------------------------------------------------
 model:
 	$(MAKE) -C formal/murphi
+
+# -----------------------------------------------------------------------------
+# Four-state run after reset, a release check outside CI
+# -----------------------------------------------------------------------------
+# Both images and the planted reset fault take about ten minutes in Icarus,
+# too long for the CI run.
+four-state: tables
+	$(MAKE) -C tests/icarus test
 
 # -----------------------------------------------------------------------------
 # Constraints

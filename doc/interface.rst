@@ -89,7 +89,7 @@ Each host keeps one 32-bit sequence number for all its requests. It increments
 the number by one for every new request, including OPEN, and never restarts it
 at a new session. A host has at most one request outstanding. It repeats the
 request with the same sequence number when no reply arrives within its
-time-out, and moves to the next number only after a reply.
+time-out, and moves to the next number only after a reply, whatever its status.
 
 The board keeps the session table and a reply cache of one entry. The session
 table holds the owner address, the session number, the sequence number of the
@@ -113,7 +113,8 @@ Step  Condition                                  Action
       source address
 3     OPEN, board owned by another address       reply BUSY, not executed
 4     session is the owner's and sequence is     execute
-      last + 1 (modulo 2^32)
+      new, 1 to 2^31 - 1 past the last
+      executed one (modulo 2^32)
 5     session is the owner's, any other          dropped without reply,
       sequence                                   counted in ``STALE_REQUESTS``
 6     any other request                          reply NOT_OWNER, not executed
@@ -123,6 +124,15 @@ An executed request writes the session table and the reply cache. Replies of
 steps 3 and 6 are computed without state and are never cached. QUERY needs no
 session. It is answered at once with the ID register and the ownership state,
 and is neither executed nor cached.
+
+A request answered BAD_REQUEST, BUSY or NOT_OWNER is not executed and leaves
+the last executed sequence number as it was. The host still moves to its next
+number, so its next request in the session arrives 2 or more past the last
+executed number, and step 4 executes it. A late copy of the request that was
+not executed changes nothing either. BAD_REQUEST follows from the datagram
+alone, a request answered NOT_OWNER names a session that is not given out
+again within the datagram lifetime, and a late copy of a refused OPEN is the
+delayed OPEN of Section 3.3. A host can skip up to 2^31 - 2 numbers in a row.
 
 A host that receives NOT_OWNER for a request it had sent before does not know
 whether that request was executed (the board can have executed it and then
@@ -174,7 +184,10 @@ The replay rule is correct when no datagram lives in the network longer than
 board takes at most one request per minimum frame (84 byte times, 672 ns), so
 fewer than 1.49 M requests and fewer than 1.49 M session numbers can be issued
 within the lifetime of one datagram. The 32-bit numbers exceed this by a
-factor of more than 2,000. The quiet time is longer than the lifetime.
+factor of more than 2,000. A copy of an executed request therefore lies fewer
+than 1.49 M numbers behind the last executed one, which puts it in the stale
+half of step 4, and skipped numbers count among the requests of this bound.
+The quiet time is longer than the lifetime.
 
 4 Control Messages
 ==================
@@ -383,15 +396,17 @@ Word    Name                   Type  Content
                                      1 table access active,
                                      2 record running, 3 playback running
 0x001   CORE_CONTROL           RW    0 table_access
-0x008   TABLE_IGNORED          RO    table writes outside table access,
+0x008   TABLE_IGNORED          RO    table words written outside table
+                                     access (a write of n words adds n),
                                      32-bit counter, cleared by writing zero
 0x010   LINK_STATUS_0 to _3    RO    2:0 lane entries valid, 8 link lost,
         (0x010 to 0x013)             both for the sampled tick of the
                                      current patterns
 0x014   LINK_CRC_ERRORS_0..3   RO    lane frames with CRC error, 16-bit
                                      count from the receiver, wraps
-0x018   LINK_LOSSES_0..3       RO    loss declarations of the core, 16-bit
-                                     count, wraps, cleared by core reset
+0x018   LINK_LOSSES_0..3       RO    losses of a link in service, declared
+                                     by the core, 16-bit count, wraps,
+                                     cleared by core reset
 0x01C   LINK_LOCK_LOSSES_0..3  RO    lock losses reported by the receiver,
                                      16-bit count, wraps
 0x02C   LINK_LOSS_FLAGS        W1C   3:0 link lost, 27:16 lane without a
@@ -399,6 +414,12 @@ Word    Name                   Type  Content
                                      tick that shows it and cleared by
                                      writing one, zero after host reset
 ======  =====================  ====  ==========================================
+
+A link is in service from the tick at which the core takes it (Section 2.4
+of the specification) until the core declares it lost, and only that
+declaration counts in ``LINK_LOSSES``. The stalls of the training after a
+board or core reset and of a retrain that has not locked yet request a
+retrain again without counting, so every link reads zero after start-up.
 
 ``LINK_LOSS_FLAGS`` is kept by the host port from the link status of every
 sampled tick, so no tick between two reads is missed. Like every word of this
@@ -461,9 +482,10 @@ reads are not built and answer BAD_ADDRESS.
 ----------------
 
 Tables are written only while ``CORE_CONTROL.table_access`` is set. A table
-write outside table access is executed with status IGNORED and counted in
-``TABLE_IGNORED``. Table access starts and ends at a tick boundary. While it is
-set the lookups stop, every engine sees weight 0 and every tick is flagged.
+write outside table access is executed with status IGNORED, and each of its
+words is counted in ``TABLE_IGNORED``. Table access starts and ends at a tick
+boundary. While it is set the lookups stop, every engine sees weight 0 and
+every tick is flagged.
 
 The readback and CRC-32 check of the copies (``CRC_START``) are not built.
 
@@ -573,19 +595,32 @@ and retry at any time, the board can be reset, and the lease can expire at
 any time. A datagram is removed by the network when the board has taken two
 later datagrams, which stands in for the lifetime of Section 3.5. Sequence
 numbers are 2 bits wide and session numbers count modulo 3, so both wrap in
-the model.
+the model. As in step 4, the board executes a request of the owner whose
+number lies less than half the number space past the last executed one, which
+is 1 number of 4 here.
+
+A second run lets each host send one malformed request between two executed
+ones. The request is taken by the board and answered BAD_REQUEST in one step,
+which ages the other datagrams once, and the host moves to its next number.
+This run counts sequence numbers modulo 5 with a window of 2, because a
+skipped number wraps a 2-bit count within the lifetime, and it leaves out
+lease expiry to stay within five minutes. Lease expiry is covered by the first
+run, without malformed requests.
 
 The model checks that a request inside a session executes at most once and
 only while it is its host's outstanding request, that a host's requests
 execute in order, that every OK reply belongs to an executed request and
 carries the data of that execution, that every reply a host waits for has the
-operation and session it expects, and that no state is reached from which
-nothing can move. A reply the host does not expect, a request without a
-session, or a BUSY or NOT_OWNER reply where the rules cannot produce one is an
-error. The nominal model explores 12,326,110 states without error.
+operation and session it expects, that the board never drops a host's
+outstanding request as stale, and that no state is reached from which nothing
+can move. A reply the host does not expect, a request without a session, or a
+BUSY or NOT_OWNER reply where the rules cannot produce one is an error. The
+nominal model explores 12,326,110 states and the run with malformed requests
+15,647,515 states, both without error.
 
 The rules of Sections 3.1 to 3.4 come out of this model. Each design switch
-below was flipped alone, and each gives the failure shown.
+below was flipped alone, the last two in the run with malformed requests, and
+each gives the failure shown.
 
 ===========================  =================================================
 Switch                       Failure found
@@ -595,13 +630,21 @@ later datagrams              the host after the sequence number has wrapped,
                              as the reply to a WRITE
 cache key without source     the OPEN of the second host hits the cached OPEN
 address                      of the first and receives its session
-no quiet time after reset    a WRITE sent before the reset executes a second
-                             time in a new session of equal number
+no quiet time after reset    an OPEN sent before the reset executes again and
+                             opens a session of equal number, whose last
+                             executed number is older than the host's, so
+                             the host's next WRITE is dropped as stale
 sequence restarted at OPEN   a host's next OPEN carries the number of its
                              previous OPEN and receives that OPEN's reply
 no re-open by the owner      a delayed OPEN opens an unused session for its
                              own host, which gets BUSY until its sequence
                              number wraps onto the cached OPEN
+window of one number         after a BAD_REQUEST the host's next WRITE is 2
+(last + 1 only)              past the last executed number and is dropped as
+                             stale, as is every retry of it
+window reaching the number   a retried copy of the previous WRITE is 4 past
+before the last (4 of 5)     the last executed number modulo 5 and executes
+                             a second time
 ===========================  =================================================
 
 Two more switches were run. A cache key without the session number and no
@@ -692,7 +735,10 @@ lease at any time      a re-open in the execute stage completes after the
 The message model was cut down to run within five minutes: two network slots
 (three exceed 80 M states), session numbers modulo 3, and no liveness check
 (the liveness pass of rumur did not finish in ten minutes). It has one
-register, word writes only, and no QUERY, READ or malformed requests. The
+register, word writes only, and no QUERY or READ. Malformed requests are
+checked in a run without lease expiry and with one malformed request between
+two executed ones. With lease expiry that run passed 41 M states in ten
+minutes without finishing. The
 pipeline model has one-bit data and no block transfers, and takes the lease
 and reset as single events. Neither model covers the readout port, the MAC,
 the core configuration bus or the table, mask and SRAM cases of Section 8,
@@ -728,6 +774,12 @@ ctl_lease_at_arrival            OPEN of a second host stepped one cycle at a
 ctl_sequence_wrap               sequence numbers crossing 0xFFFFFFFF to 0,
                                 old datagrams with sequence last - 1 and
                                 last - 2^31 replayed, dropped and counted
+ctl_sequence_skip               a READ of zero words answered BAD_REQUEST and
+                                a WRITE of another session answered
+                                NOT_OWNER, each followed by a WRITE with the
+                                next number, which executes; a request
+                                2^31 past the last executed number dropped,
+                                one 2^31 - 1 past it executed
 ctl_two_hosts_same_sequence     two hosts with equal sequence numbers, the
                                 second OPEN gets BUSY, never the stored reply
                                 of the first

@@ -129,6 +129,51 @@ tick boundary after the receiver reports a new lock through a request and
 acknowledge handshake and the count advances again. A jump of the count alone
 never clears the loss, and no host action is needed for recovery.
 
+2.5 Arrival limit
+-----------------
+
+A lane frame of sampled tick S is used in every tick when it starts at the
+board pins no later than 250 ns (1.5 ticks) after the rising edge of the mark
+of tick S, wherever the local tick lies within its range of Section 3.4. The
+front ends must meet this limit. A frame that starts after the read limit
+derived below misses its slot, so the 64 wires of its lane are masked and the
+tick is flagged (Section 2.3). The link is not declared lost, because its
+write count still advances.
+
+The read limit follows from the receive path and from the read of slot S in
+local tick S + 4. The path is listed below for the local tick at mark + 6 tx
+cycles, where the core tick starts 11 core cycles (122.2 ns) after the mark.
+Times count from the mark of tick S, and A is the start of the lane frame.
+
++--------------------------------------------------+------------+--------------+
+| Step                                             | Cycles     | Time         |
++==================================================+============+==============+
+| Last bit of the frame at the pins                | 80 bits    | A + 166.7 ns |
++--------------------------------------------------+------------+--------------+
+| Gearbox, bit alignment and CRC, frame complete   | 4 receive  | A + 200.0 ns |
++--------------------------------------------------+------------+--------------+
+| Snapshot of the link tick (``START_PHASE`` + 1)  | 11 receive | A + 291.7 ns |
++--------------------------------------------------+------------+--------------+
+| Slot written, write count updated                | 17 receive | A + 433.3 ns |
+| (``COUNT_UPDATE`` + 1)                           |            |              |
++--------------------------------------------------+------------+--------------+
+| Read decision, registered at the start of core   |            | 788.9 ns     |
+| tick S + 4 (4 ticks and 11 core cycles)          |            |              |
++--------------------------------------------------+------------+--------------+
+| Latest update seen by the decision: first        | 3 core     | 755.6 ns     |
+| synchronizer stage, second stage and binary      |            |              |
+| count register ahead of it                       |            |              |
++--------------------------------------------------+------------+--------------+
+
+The write count must be updated by 755.6 ns, so A may reach 755.6 - 433.3 =
+322.2 ns. The read limit is therefore 322 ns + o, where o is the offset of
+the local tick from mark + 6 tx cycles, because the core tick moves with the
+local tick. The offset stays within 58.3 ns either way (Section 3.4), which
+leaves 263.9 ns. One core cycle (11.1 ns) is kept for the phase between the
+reference edges and the PLL UL outputs and for jitter, which gives 252.8 ns,
+and the limit is set at 250 ns. A lane clock or data skew within the link
+counts against the latest lane of the link.
+
 3 Reference and Accept Stream
 =============================
 
@@ -223,6 +268,28 @@ number of the next local tick is fixed. When the decoder trails the local
 tick by 3 tx cycles or more, the word can arrive later, and the next local
 tick then keeps the counted number and is flagged. The reloaded number is
 used from the tick after.
+
+3.4 Local tick offset
+---------------------
+
+The local tick keeps its phase while its start lies within 5 tx cycles (one
+reference period, 41.7 ns) of the decoder tick. The decoder tick starts within
+one tx cycle of mark + 6, measured in whole tx cycles, so the local tick
+starts less than 7 tx cycles (58.3 ns) before or after mark + 6 of its mark.
+
+A drift of the reference against the PLL UL outputs of up to 5 tx cycles from
+the position at which the local tick was set never moves the local tick, and
+the latency stays 32 ticks. A slow drift of 6 tx cycles (50 ns) or more always
+moves it, and between the two the move depends on where the mark edge falls
+within its tx cycle. A move takes the decoder phase once, cuts the output
+frames of the tick in which it falls and flags that tick, as described in
+Section 3.3. The latency is 32 ticks before and after the move. The read
+limit of the lane frames moves with the local tick (Section 2.5).
+
+The two linker frames of a local tick start 3.5 and 13.5 tx cycles (29.2 and
+112.5 ns) after the local tick start. With the offsets above they leave
+between 20.9 and 220.8 ns after the mark of their tick, and the receiving
+board must accept frames anywhere in that range.
 
 4 Wire Geometry and Pivot Groups
 ================================

@@ -30,7 +30,7 @@ BENCH     := $(ROOT)/tb/tb_top.sv $(ROOT)/sim/sram/zbt_sram.sv
 
 COMMON       := $(addprefix $(ROOT)/tb/,frames.cpp sources.cpp sinks.cpp traffic.cpp bench.cpp runner.cpp)
 PEERS        := $(addprefix $(ROOT)/tb/,device_verilated.cpp host_peer.cpp)
-HARNESS      := $(COMMON) $(PEERS) $(ROOT)/tb/device_model.cpp $(ROOT)/tb/tests.cpp
+HARNESS      := $(COMMON) $(PEERS) $(ROOT)/tb/device_model.cpp $(ROOT)/tb/tests.cpp $(ROOT)/tb/tests_limits.cpp
 PORT_HARNESS := $(COMMON) $(PEERS) $(ROOT)/tb/tests_ports.cpp
 HEADERS      := $(wildcard $(ROOT)/tb/*.h $(ROOT)/tb/*.svh) $(ROOT)/sim/host/host_models.h
 MODEL_LIB    := $(ROOT)/build/model/libtsf_model.a

@@ -17,11 +17,6 @@ static constexpr Time NEVER = std::numeric_limits<Time>::max();
 static constexpr double CORE_CYCLE_PS = TICK_PS / 15.0;
 static constexpr size_t MESSAGE_LIMIT = 40;
 
-// Frames belong to the local tick in which they start. The local tick begins
-// six tx cycles after the reference mark, and the second linker frame starts
-// only a few ns before the next mark, so ticks are counted from here.
-static constexpr double LOCAL_TICK_OFFSET_PS = 6 * TICK_PS / 20.0;
-
 // -----------------------------------------------------------------------------
 // Timeline
 // -----------------------------------------------------------------------------
@@ -132,7 +127,7 @@ Bench::Bench(Device &device, const BenchSettings &settings)
 
     // output deserializers
     auto linker_emit = [this](const Bits128 &bits, Time start, bool good) {
-        int64_t tick = reference_->tick_of(double(start) - LOCAL_TICK_OFFSET_PS);
+        int64_t tick = reference_->tick_of(double(start) - settings_.frame_tick_offset_ps);
         double offset = double(start) - reference_->tick_edge(tick);
         frame_offset_min_ = std::min(frame_offset_min_, offset);
         frame_offset_max_ = std::max(frame_offset_max_, offset);
@@ -153,7 +148,7 @@ Bench::Bench(Device &device, const BenchSettings &settings)
             [](const Bits128 &bits) { return lane_frame_good(bits) || lane_frame_idle(bits); },
             nullptr,
             [this, lane](const Bits128 &bits, Time start, bool good) {
-                int64_t tick = reference_->tick_of(double(start) - LOCAL_TICK_OFFSET_PS);
+                int64_t tick = reference_->tick_of(double(start) - settings_.frame_tick_offset_ps);
                 records_[tick].momentum[lane].push_back(bits);
                 records_[tick].momentum_good[lane].push_back(good);
             });

@@ -58,6 +58,10 @@ struct BenchSettings {
     bool        inject_error    = false;   // corrupt one expected frame
     bool        self_step       = false;   // no core probes (netlist), step from the reference
     bool        model_probes    = false;   // model stage probes in every step record
+    // Output frames belong to the local tick in which they start, and the
+    // local tick begins six tx cycles after the reference mark. A run that
+    // moves the local tick against the mark moves this boundary with it.
+    double      frame_tick_offset_ps = 6 * TICK_PS / 20.0;
 };
 
 // -----------------------------------------------------------------------------

@@ -18,40 +18,16 @@
 #include "device_verilated.h"
 #endif
 #include "runner.h"
+#include "tests.h"
 #include "tsf_tracks.h"
 
-using namespace tb;
-
-namespace {
-
-struct Options : RunnerOptions {
-    bool    long_mode = false;
-    bool    stand_in  = false;   // model-backed device instead of tsf_top
-    int     stand_in_latency_error = 0;
-    bool    stand_in_corrupt = false;
-    bool    gate   = false;
-    int64_t settle = 0;
-};
+namespace tb {
 
 Options options;
-
-// A retrain sweeps 32 delay positions; the runs show about 1,900 ticks.
-constexpr int64_t RELOCK_TICKS = 2400;
 
 // -----------------------------------------------------------------------------
 // Common set-up
 // -----------------------------------------------------------------------------
-struct Run {
-    std::unique_ptr<Device> device;
-    BenchSettings   settings;
-    std::unique_ptr<Bench> bench;
-    int64_t traffic_start = 0;
-    int64_t end = 0;
-    std::vector<std::string> notes;
-
-    int64_t F() const { return settings.first_tick; }
-};
-
 int64_t scaled(int64_t short_ticks, int64_t long_ticks) {
     return options.long_mode ? long_ticks : short_ticks;
 }
@@ -79,8 +55,8 @@ tsf::GeneratorSettings traffic_settings(const Run &run, int64_t ticks, uint64_t 
     return generator;
 }
 
-std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generated = true,
-                              bool reset_return_delay = false) {
+std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generated, bool reset_return_delay,
+                              const std::function<void(BenchSettings &)> &adjust) {
     auto run = std::make_unique<Run>();
     run->settings.config.image = options.image;
     run->settings.seed         = seed;
@@ -92,6 +68,7 @@ std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generat
     if (options.long_mode || options.gate) run->settings.settle_ticks = 7800;
     else if (!reset_return_delay)          run->settings.return_windows = 8;
     if (options.settle > 0) run->settings.settle_ticks = options.settle;
+    if (adjust) adjust(run->settings);
     ModelDevice *stand_in = nullptr;
     if (options.stand_in) {
         run->settings.settle_ticks = 900;
@@ -157,6 +134,15 @@ bool finish(Run &run, const std::string &name, std::function<bool(Bench &)> chec
     std::fflush(stdout);
     return ok;
 }
+
+}  // namespace tb
+
+using namespace tb;
+
+namespace {
+
+// A retrain sweeps 32 delay positions; the runs show about 1,900 ticks.
+constexpr int64_t RELOCK_TICKS = 2400;
 
 // -----------------------------------------------------------------------------
 // Tests
@@ -262,7 +248,7 @@ bool test_reference_phase() {
 }
 
 std::vector<TestEntry> all_tests() {
-    return {
+    std::vector<TestEntry> tests = {
         {"traffic",    test_traffic},
         {"startup",    test_startup},
         {"r2_stop40",  [] { return test_stop(40, "r2_stop40"); }},
@@ -273,6 +259,8 @@ std::vector<TestEntry> all_tests() {
         {"core_reset", test_core_reset},
         {"link_drop",  test_link_drop},
     };
+    for (const TestEntry &test : limit_tests()) tests.push_back(test);
+    return tests;
 }
 
 // -----------------------------------------------------------------------------
@@ -284,6 +272,10 @@ bool extra_option(int argc, char **argv, int &i) {
         options.long_mode = true;
     } else if (arg == "--settle" && i + 1 < argc) {
         options.settle = std::atoll(argv[++i]);
+    } else if (arg == "--arrival" && i + 1 < argc) {
+        options.arrival = std::atof(argv[++i]);
+    } else if (arg == "--local-shift" && i + 1 < argc) {
+        options.local_shift = std::atof(argv[++i]);
     } else if (arg == "--gate") {
         options.gate = true;
     } else if (arg == "--stand-in") {

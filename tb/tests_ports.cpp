@@ -245,8 +245,8 @@ void run_to(PortRun &run, int64_t tick) {
 }
 
 // Request with the host's next sequence number; an empty reply when none came.
-// A host moves to its next sequence number only after an executed request,
-// because the board's session table keeps the last executed one.
+// The host moves to its next sequence number after every reply, executed or
+// not, as the interface asks of it.
 Reply exchange(PortRun &run, Request request, const Endpoint &from = HOST_A, int64_t limit = 3000,
                bool fresh = true) {
     if (fresh) request.sequence = run.sequence[from.mac] + 1;
@@ -261,9 +261,7 @@ Reply exchange(PortRun &run, Request request, const Endpoint &from = HOST_A, int
             if (reply.operation != request.operation || reply.sequence != request.sequence)
                 run.fail("reply op %u seq %u to request op %u seq %u", reply.operation, reply.sequence,
                          request.operation, request.sequence);
-            bool executed = reply.status == OK || reply.status == BAD_ADDRESS || reply.status == IGNORED ||
-                            reply.status == RESOURCE_BUSY;
-            if (fresh && executed && request.operation != QUERY) run.sequence[from.mac] = request.sequence;
+            if (fresh && request.operation != QUERY) run.sequence[from.mac] = request.sequence;
             return reply;
         }
     }
@@ -623,6 +621,17 @@ bool test_host_registers() {
     Reply short_write = exchange(r, make(WRITE, address_of(SPACE_SHELL, READOUT_IP), 2, {1}));
     r.check(short_write.valid && short_write.status == BAD_REQUEST, "WRITE with missing data gives BAD_REQUEST");
     expect_word(r, address_of(SPACE_SHELL, BAD_REQUESTS), ~0u, 3, "BAD_REQUESTS");
+
+    // the request after a BAD_REQUEST carries its sequence + 1 and executes
+    uint32_t before_skip = r.sequence[HOST_A.mac];
+    Reply skipped = exchange(r, make(READ, address_of(SPACE_SHELL, ID), 0));
+    r.check(skipped.valid && skipped.status == BAD_REQUEST && skipped.sequence == before_skip + 1,
+            "malformed READ gives BAD_REQUEST");
+    Reply after_skip = exchange(r, make(READ, address_of(SPACE_SHELL, ID), 1));
+    r.check(after_skip.valid && after_skip.status == OK && after_skip.sequence == before_skip + 2 &&
+                after_skip.data.size() == 1 && after_skip.data[0] == (0x54530100u | (axial ? 1u : 0u)),
+            "READ with the sequence after a BAD_REQUEST executes");
+    expect_word(r, address_of(SPACE_SHELL, STALE_REQUESTS), ~0u, 1, "STALE_REQUESTS after the skipped number");
     uint8_t unmapped = 0;
     read_word(r, address_of(0x9, 0), &unmapped);
     expect_status(r, unmapped, BAD_ADDRESS, "READ of space 0x9");
@@ -658,7 +667,7 @@ bool test_host_registers() {
         expect_word(r, address_of(SPACE_CONTROL, LINK_STATUS + link), 0x107, 0x7, "LINK_STATUS");
     uint32_t core_status = read_word(r, address_of(SPACE_CONTROL, CORE_STATUS));
     r.check((core_status & 0xF) == 0x1, "CORE_STATUS: tick flag clear, no table access, no record or playback");
-    // losses declared while the links trained stay counted, and none follow
+    // the training after board reset counts no loss, and none follow
     uint32_t losses[4];
     for (uint32_t link = 0; link < 4; link++) {
         read_word(r, address_of(SPACE_CONTROL, LINK_CRC_ERRORS + link));
@@ -666,6 +675,8 @@ bool test_host_registers() {
         losses[link] = read_word(r, address_of(SPACE_CONTROL, LINK_LOSSES + link));
     }
     note(r, "LINK_LOSSES after training %u %u %u %u", losses[0], losses[1], losses[2], losses[3]);
+    for (uint32_t link = 0; link < 4; link++)
+        if (losses[link] != 0) r.fail("LINK_LOSSES_%u reads %u after training, expected 0", link, losses[link]);
     expect_word(r, address_of(SPACE_CONTROL, CORE_CONTROL), ~0u, 0, "CORE_CONTROL");
     uint8_t missing = 0;
     read_word(r, address_of(SPACE_CONTROL, 0x040), &missing);

@@ -8,6 +8,10 @@ const
   SEQ_MOD:   4;
   SESS_MOD:  3;
 
+  -- A host may skip this many sequence numbers between two executed
+  -- requests, as it does for requests answered BAD_REQUEST.
+  HOST_SKIPS: 0;
+
   -- A datagram is dropped by the network once the board has taken this many
   -- later datagrams. This stands in for the maximum datagram lifetime.
   MAX_AGE:   2;
@@ -20,6 +24,7 @@ const
   HOST_WIDE_SEQ:     true;   -- host sequence runs on across sessions
   LEASE_EXPIRY:      true;   -- an idle session is released by the board
   OWNER_REOPENS:     true;   -- an OPEN from the owning host replaces its session
+  SEQ_WINDOW:        (SEQ_MOD - 1) / 2;   -- new owner sequence numbers past the last executed
 
 type
   Host:    scalarset(HOSTS);
@@ -28,6 +33,7 @@ type
   Session: 0..SESS_MOD-1;
   Age:     0..MAX_AGE-1;
   Bit:     0..1;
+  Skips:   0..HOST_SKIPS;
 
   Op:      enum { OPEN, WRITE, CLOSE };
   Status:  enum { OK, BUSY, NOT_OWNER };
@@ -49,6 +55,7 @@ type
     phase:    Phase;
     seq:      Seq;
     session:  Session;
+    skipped:  Skips;     -- numbers skipped since the last OK reply
     executed: boolean;   -- ghost: current request executed by the board
     result:   Bit;       -- ghost: reply data of that execution
   end;
@@ -151,6 +158,7 @@ begin
   hosts[h].phase := IDLE;
   undefine hosts[h].session;
   undefine hosts[h].result;
+  hosts[h].skipped  := 0;
   hosts[h].executed := false;
 end;
 
@@ -289,10 +297,14 @@ begin
     end;
 
   elsif owned & owner = network[s].host & owner_session = network[s].session then
-    if network[s].seq = (last_seq + 1) % SEQ_MOD then
+    if (network[s].seq + SEQ_MOD - last_seq) % SEQ_MOD >= 1
+       & (network[s].seq + SEQ_MOD - last_seq) % SEQ_MOD <= SEQ_WINDOW then
       Execute(s);
     else
       -- stale copy of an older request of the owner, dropped without reply
+      if Current(s) then
+        error "current request dropped as stale";
+      end;
       ClearSlot(s);
     end;
 
@@ -326,6 +338,7 @@ begin
   switch network[s].status
     case OK:
       assert hosts[h].executed "OK for a request never executed";
+      hosts[h].skipped := 0;
       switch hosts[h].phase
         case OPENING:
           hosts[h].session := network[s].session;
@@ -412,6 +425,19 @@ ruleset h: Host; s: Slot do
     if !network[s].full then
       SendRequest(h, s);
     end;
+  end;
+
+  -- A malformed request changes no board state, and its BAD_REQUEST reply
+  -- matters only to its waiting host, so the request, the board taking it and
+  -- the reply are one step. The board takes just that one datagram, which
+  -- ages every other datagram once, the least aging that lets the host move on.
+  rule "host sends a malformed request"
+    hosts[h].phase = READY & hosts[h].skipped < HOST_SKIPS & !network[s].full
+  ==>
+  begin
+    hosts[h].seq     := (hosts[h].seq + 1) % SEQ_MOD;
+    hosts[h].skipped := hosts[h].skipped + 1;
+    AgeNetwork(s);
   end;
 
   rule "host retries"

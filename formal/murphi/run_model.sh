@@ -3,7 +3,8 @@
 # run_model.sh : generate, compile and run one rumur verifier
 # =============================================================================
 # usage: run_model.sh MODEL NAME SWITCH EXPECT
-#   SWITCH  "CONSTANT=VALUE" to override in a copy of MODEL.m, or "-"
+#   SWITCH  "CONSTANT=VALUE" to override in a copy of MODEL.m, several
+#           separated by commas, or "-"
 #   EXPECT  "pass", or the error text the run must stop on
 
 set -u
@@ -17,15 +18,16 @@ threads=${THREADS:-2}
 limit=${TIMEOUT:-300}
 mkdir -p "$build"
 
-# Model copy with one constant changed
+# Model copy with the constants changed
 source="$build/$name.m"
-if [ "$switch" = "-" ]; then
-  cp "$model.m" "$source"
-else
-  constant=${switch%%=*}
-  value=${switch#*=}
-  grep -q "^  $constant: " "$model.m" || { echo "FAIL $name: no constant $constant"; exit 1; }
-  sed "s/^\(  $constant: *\)[^;]*;/\1$value;/" "$model.m" > "$source"
+cp "$model.m" "$source"
+if [ "$switch" != "-" ]; then
+  for pair in $(echo "$switch" | tr ',' ' '); do
+    constant=${pair%%=*}
+    value=${pair#*=}
+    grep -q "^  $constant: " "$source" || { echo "FAIL $name: no constant $constant"; exit 1; }
+    sed -i "s/^\(  $constant: *\)[^;]*;/\1$value;/" "$source"
+  done
 fi
 
 rumur --threads "$threads" --deadlock-detection stuttering \

@@ -362,7 +362,10 @@ module tsf_daq #(
   logic [10:0] committed_row;
   logic [2:0]  committed_column;
   logic [14:0] committed_count;
-  logic [15:0] event_count, event_count_gray;
+  logic [15:0] event_count;
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] event_count_gray = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock) begin
     read_sync_0 <= read_count_gray;

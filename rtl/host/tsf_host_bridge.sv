@@ -91,7 +91,11 @@ module tsf_host_bridge
   // ===========================================================================
   // Core side
   // ===========================================================================
-  (* async_reg = "true" *) logic [1:0] request_sync;
+  // The core clock starts after the host side has left reset, so the
+  // synchronizer starts at the toggle's own start value.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] request_sync = '0;
+  /* verilator lint_on PROCASSINIT */
   logic                         busy_q;
   logic [LONG_TIMEOUT_BITS-1:0] timer_q;
   logic                         expired_q;

@@ -519,7 +519,6 @@ module tsf_host_control
   // registered in every cycle. The table compares miss the end-stage write of
   // the cycle they are made in, so the same compares against the end-stage
   // entry are registered beside them and selected in the next cycle.
-  logic [31:0] sequence_before_q;
   logic        table_key_q, table_session_q, table_owner_q, table_owner_session_q, table_next_q;
   logic        end_key_q, end_session_q, end_owner_q, end_new_session_q, end_next_q;
   logic        forward_q, forward_open_q;
@@ -527,16 +526,23 @@ module tsf_host_control
 
   assign end_executes = end_valid_q && end_q.class_code == CLASS_EXECUTE;
 
-  always_ff @(posedge clock) begin
-    sequence_before_q <= sequence_q - 32'd1;
+  // A sequence number is new when it is 1 to 2^31 - 1 past the last executed
+  // one, modulo 2^32, so a host may skip the numbers of requests that were
+  // answered without execution.
+  function automatic logic sequence_after(input logic [31:0] sequence_number, input logic [31:0] last);
+    logic [31:0] distance;
+    distance = sequence_number - last;
+    return distance != '0 && !distance[31];
+  endfunction
 
+  always_ff @(posedge clock) begin
     // tables
     table_key_q           <= cache_ip_q == source_ip_q && cache_port_q == source_port_q
                           && cache_operation_q == operation_q[2:0] && cache_sequence_q == sequence_q;
     table_session_q       <= cache_session_q == session_q;
     table_owner_q         <= owner_ip_q == source_ip_q && owner_port_q == source_port_q;
     table_owner_session_q <= owner_session_q == session_q;
-    table_next_q          <= last_sequence_q == sequence_before_q;
+    table_next_q          <= sequence_after(sequence_q, last_sequence_q);
 
     // end-stage entry
     end_owner_q       <= end_q.ip == source_ip_q && end_q.port == source_port_q;
@@ -544,7 +550,7 @@ module tsf_host_control
                       && end_q.operation == operation_q[2:0] && end_q.sequence_number == sequence_q;
     end_session_q     <= end_q.session == session_q;
     end_new_session_q <= next_session_q == session_q;
-    end_next_q        <= end_q.sequence_number == sequence_before_q;
+    end_next_q        <= sequence_after(sequence_q, end_q.sequence_number);
 
     forward_q      <= end_executes;
     forward_open_q <= end_executes && end_q.operation == OP_OPEN;

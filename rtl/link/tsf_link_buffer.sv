@@ -108,7 +108,9 @@ module tsf_link_buffer
   logic        report_sync;
   logic [15:0] crc_sync;
   logic [15:0] loss_sync;
-  logic [7:0]  write_count;
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]  write_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   tsf_link_sync #(.WIDTH(41)) core_sync (
     .clk      (clk),
@@ -132,9 +134,14 @@ module tsf_link_buffer
     LINK_CONFIRM
   } link_state_t;
 
+  // The count sample is taken at every boundary, in the core reset as well,
+  // and an unknown first sample would leave the loss logic unknown for good
+  // in a four-state run, so it starts at zero like the count.
   link_state_t state;
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]  count_last = '0;
+  /* verilator lint_on PROCASSINIT */
   logic        boundary;
-  logic [7:0]  count_last;
   logic        advanced;
   logic        stalled;
   logic        confirm_armed;
@@ -163,15 +170,15 @@ module tsf_link_buffer
           confirm_armed <= 1'b0;
         end
       default:
-        // the first boundary only takes a fresh count sample
+        // The first boundary only takes a fresh count sample. A stall here
+        // belongs to training or to a retrain that has not taken yet, so it
+        // requests again without counting a loss.
         if (boundary) begin
           confirm_armed <= 1'b1;
-          if (confirm_armed && advanced) begin
+          if (confirm_armed && advanced)
             state <= LINK_HEALTHY;
-          end else if (!advanced && stalled) begin
-            state           <= LINK_REQUEST;
-            link_loss_count <= link_loss_count + 1'b1;
-          end
+          else if (!advanced && stalled)
+            state <= LINK_REQUEST;
         end
     endcase
 

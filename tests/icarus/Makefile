@@ -72,7 +72,7 @@ run: $(OUT)/four_state.vvp
 	@grep -q "^FOUR-STATE PASS" $(OUT)/run.log && echo "FOUR-STATE PASS ($(IMAGE))" \
 	    || { echo "FOUR-STATE FAIL ($(IMAGE))"; exit 1; }
 
-# core-domain reset undriven (forced to X): the run must fail with more unknowns
+# core-domain reset undriven (forced to X): the run must fail
 $(OUT)/planted.vvp: $(OUT)/netlist.v $(OUT)/reset_registers.vh $(MODELS) $(CURDIR)/tb_four_state.v
 	$(IVERILOG) -DRUN_US=$(RUN_US) -DPLANT_UNDRIVEN_RESET -I$(OUT) -s tb_four_state -o $@ \
 	    $(CURDIR)/tb_four_state.v $(OUT)/netlist.v $(MODELS) > $(OUT)/iverilog_planted.log 2>&1 \
@@ -80,12 +80,10 @@ $(OUT)/planted.vvp: $(OUT)/netlist.v $(OUT)/reset_registers.vh $(MODELS) $(CURDI
 
 planted: $(OUT)/planted.vvp
 	cd $(OUT) && vvp -n planted.vvp > planted.log 2>&1; tail -8 $(OUT)/planted.log
-	@clean=$$(sed -n 's/^four-state: \([0-9]*\) of.*/\1/p' $(OUT)/run.log 2>/dev/null); \
-	planted=$$(sed -n 's/^four-state: \([0-9]*\) of.*/\1/p' $(OUT)/planted.log); \
-	if grep -q "^FOUR-STATE PASS" $(OUT)/planted.log || [ -z "$$planted" ] || \
-	   { [ -n "$$clean" ] && [ "$$planted" -le "$$clean" ]; }; then \
-	    echo "planted: undriven core reset not caught ($$planted unknown, $${clean:-no} in the clean run)"; exit 1; \
-	else echo "planted: undriven core reset caught ($$planted unknown, $${clean:-no clean run} in the clean run)"; fi
+	@planted=$$(sed -n 's/^four-state: \([0-9]*\) of.*/\1/p' $(OUT)/planted.log); \
+	if grep -q "^FOUR-STATE PASS" $(OUT)/planted.log || [ -z "$$planted" ] || [ "$$planted" -eq 0 ]; then \
+	    echo "planted: undriven core reset not caught"; exit 1; \
+	else echo "planted: undriven core reset caught ($$planted reset registers unknown)"; fi
 
 # The RTL straight into Icarus, kept to show what this Icarus version lacks.
 direct:

@@ -22,6 +22,7 @@ RESET_CELLS = {
     "$dffsr": "CLR", "$dffsre": "CLR",
 }
 RESET_NAME = re.compile(r"reset|rst", re.IGNORECASE)
+CHECK_WIDTH = 1024   # width of the value input of check_bits in tb_four_state.v
 
 
 def main(argv=None):
@@ -63,10 +64,16 @@ def main(argv=None):
         if not any(bits):
             continue
         escaped = "\\" + name + " "
-        if all(bits):
+        offset = net.get("offset", 0)
+        if all(bits) and len(bits) <= CHECK_WIDTH:
             lines.append(f'    check_bits(dut.{escaped}, {len(bits)}, "{name}");')
+        elif all(bits):
+            # the check task takes CHECK_WIDTH bits, so wide nets go in slices
+            for low in range(0, len(bits), CHECK_WIDTH):
+                high = min(low + CHECK_WIDTH, len(bits)) - 1
+                select = f"{low + offset}:{high + offset}" if net.get("upto") else f"{high + offset}:{low + offset}"
+                lines.append(f'    check_bits(dut.{escaped}[{select}], {high - low + 1}, "{name}[{select}]");')
         else:
-            offset = net.get("offset", 0)
             for index, flag in enumerate(bits):
                 if flag:
                     lines.append(f'    check_bits(dut.{escaped}[{index + offset}], 1, "{name}[{index + offset}]");')

@@ -129,15 +129,87 @@ module tb_four_state;
   end
 
   // ---------------------------------------------------------------------------
-  // Reset sequence and check
+  // Output monitor
+  // ---------------------------------------------------------------------------
+  // Control outputs are every clock, strobe and enable pin, the serial output
+  // lanes, which carry no valid signal of their own, and the tristate enables
+  // of the bidirectional pins. Each must be 0 or 1 from WATCH_US after the
+  // release of board_reset_n to the end of the run. The data buses count only
+  // while their qualifier is active: rgmii_txd while rgmii_tx_ctl is high,
+  // sram_addr on an SRAM clock edge with sram_ce_n low, and each sram_dq bit
+  // while the board drives it. MDIO and the QSPI data lines have pull-ups, so
+  // the pin itself shows an unknown drive or enable.
+`ifndef RUN_US
+  `define RUN_US 40
+`endif
+`ifndef WATCH_US
+  `define WATCH_US 10
+`endif
+
+  reg     watching = 1'b0;
+  integer control_unknown = 0, data_unknown = 0;
+
+  task output_event(input is_control, input [8*40-1:0] name);
+    begin
+      if (is_control) control_unknown = control_unknown + 1;
+      else            data_unknown    = data_unknown + 1;
+      if (control_unknown + data_unknown <= 40)
+        $display("  unknown %0s: %0s at %0.3f us", is_control ? "control output" : "data output", name,
+                 $realtime / 1.0e6);
+    end
+  endtask
+
+  // output enables inside the I/O ring (an SRAM data bit floats while high)
+  wire        mdio_drive = dut.\io.mdio_oe ;
+  wire [3:0]  qspi_drive = dut.\io.qspi_dq_oe ;
+  wire [71:0] sram_float = dut.\io.float_pin ;
+
+`define WATCH_CONTROL(pin, name) always @(pin or watching) if (watching && ^(pin) === 1'bx) output_event(1'b1, name);
+
+  `WATCH_CONTROL(linker_clk,                "linker_clk")
+  `WATCH_CONTROL(linker_lane,               "linker_lane")
+  `WATCH_CONTROL(momentum_clk,              "momentum_clk")
+  `WATCH_CONTROL(momentum_lane,             "momentum_lane")
+  `WATCH_CONTROL(rgmii_txc,                 "rgmii_txc")
+  `WATCH_CONTROL(rgmii_tx_ctl,              "rgmii_tx_ctl")
+  `WATCH_CONTROL(mdc,                       "mdc")
+  `WATCH_CONTROL(mdio,                      "mdio")
+  `WATCH_CONTROL(mdio_drive,                "MDIO output enable")
+  `WATCH_CONTROL(phy_reset_n,               "phy_reset_n")
+  `WATCH_CONTROL(qspi_sck,                  "qspi_sck")
+  `WATCH_CONTROL(qspi_cs_n,                 "qspi_cs_n")
+  `WATCH_CONTROL(qspi_dq,                   "qspi_dq")
+  `WATCH_CONTROL(qspi_drive,                "QSPI output enables")
+  `WATCH_CONTROL(sram_clk,                  "sram_clk")
+  `WATCH_CONTROL(sram_we_n,                 "sram_we_n")
+  `WATCH_CONTROL(sram_adv_ld_n,             "sram_adv_ld_n")
+  `WATCH_CONTROL(sram_ce_n,                 "sram_ce_n")
+  `WATCH_CONTROL(sram_oe_n,                 "sram_oe_n")
+  `WATCH_CONTROL(sram_cke_n,                "sram_cke_n")
+  `WATCH_CONTROL(sram_bw_n,                 "sram_bw_n")
+  `WATCH_CONTROL(sram_float,                "SRAM data output enables")
+
+  always @(rgmii_txc)
+    if (watching && rgmii_tx_ctl === 1'b1 && ^rgmii_txd === 1'bx) output_event(1'b0, "rgmii_txd");
+
+  always @(posedge sram_clk[0])
+    if (watching && sram_ce_n === 1'b0 && ^sram_addr === 1'bx) output_event(1'b0, "sram_addr");
+
+  genvar dq;
+  generate
+    for (dq = 0; dq < 72; dq = dq + 1) begin : g_dq
+      always @(sram_dq[dq] or sram_float[dq] or watching)
+        if (watching && sram_float[dq] === 1'b0 && sram_dq[dq] !== 1'b0 && sram_dq[dq] !== 1'b1)
+          output_event(1'b0, "sram_dq while driven");
+    end
+  endgenerate
+
+  // ---------------------------------------------------------------------------
+  // Reset sequence and register check
   // ---------------------------------------------------------------------------
   // RUN_US counts from the release of board_reset_n. Every domain reset is
   // released within about 10 us of it (PLL lock, 256 host cycles, the
   // synchronizers); the rest lets the shell, the links and the pipeline run.
-`ifndef RUN_US
-  `define RUN_US 40
-`endif
-
   integer unknown = 0, checked = 0;
 
   task check_bits(input [1023:0] value, input integer width, input [8*96-1:0] name);
@@ -149,7 +221,7 @@ module tb_four_state;
       checked = checked + 1;
       if (found != 0) begin
         unknown = unknown + 1;
-        if (unknown <= 40) $display("  unknown: %0s (%0d of %0d bits)", name, found, width);
+        if (unknown <= 400) $display("  unknown: %0s (%0d of %0d bits)", name, found, width);
       end
     end
   endtask
@@ -157,42 +229,23 @@ module tb_four_state;
   initial begin
     #(2_000_000);
     board_reset_n = 1'b1;
-    #(`RUN_US * 1_000_000);
-
-    // output pins
-    check_bits(linker_clk,    1,  "pin linker_clk");
-    check_bits(linker_lane,   1,  "pin linker_lane");
-    check_bits(momentum_clk,  1,  "pin momentum_clk");
-    check_bits(momentum_lane, 4,  "pin momentum_lane");
-    check_bits(rgmii_txc,     1,  "pin rgmii_txc");
-    check_bits(rgmii_tx_ctl,  1,  "pin rgmii_tx_ctl");
-    check_bits(rgmii_txd,     4,  "pin rgmii_txd");
-    check_bits(mdc,           1,  "pin mdc");
-    check_bits(mdio,          1,  "pin mdio");
-    check_bits(phy_reset_n,   1,  "pin phy_reset_n");
-    check_bits(qspi_sck,      1,  "pin qspi_sck");
-    check_bits(qspi_cs_n,     1,  "pin qspi_cs_n");
-    check_bits(qspi_dq,       4,  "pin qspi_dq");
-    check_bits(sram_clk,      2,  "pin sram_clk");
-    check_bits(sram_addr,     19, "pin sram_addr");
-    check_bits(sram_we_n,     1,  "pin sram_we_n");
-    check_bits(sram_adv_ld_n, 1,  "pin sram_adv_ld_n");
-    check_bits(sram_ce_n,     1,  "pin sram_ce_n");
-    check_bits(sram_oe_n,     1,  "pin sram_oe_n");
-    check_bits(sram_cke_n,    1,  "pin sram_cke_n");
-    check_bits(sram_bw_n,     8,  "pin sram_bw_n");
+    #(`WATCH_US * 1_000_000);
+    watching = 1'b1;
+    #((`RUN_US - `WATCH_US) * 1_000_000);
 
     // registers with a reset, generated from the netlist
 `include "reset_registers.vh"
 
     if (checked < 100) begin
-      $display("four-state: only %0d items checked", checked);
+      $display("four-state: only %0d registers checked", checked);
       $display("FOUR-STATE FAIL");
-    end else if (unknown != 0) begin
-      $display("four-state: %0d of %0d pins and reset registers unknown %0d us after reset", unknown, checked, `RUN_US);
+    end else if (unknown != 0 || control_unknown != 0 || data_unknown != 0) begin
+      $display("four-state: %0d of %0d reset registers unknown %0d us after reset, %0d control and %0d data output events unknown from %0d us on",
+               unknown, checked, `RUN_US, control_unknown, data_unknown, `WATCH_US);
       $display("FOUR-STATE FAIL");
     end else begin
-      $display("four-state: %0d pins and reset registers known %0d us after reset", checked, `RUN_US);
+      $display("four-state: %0d reset registers known %0d us after reset, every control output known from %0d us on",
+               checked, `RUN_US, `WATCH_US);
       $display("FOUR-STATE PASS");
     end
     $finish;

@@ -468,12 +468,14 @@ static void reset_then_retry(bool board) {
   CHECK(!b.wait_frame(2000), "request inside the quiet time answered");
   b.run(QUIET);
   b.frames.clear();
+  // a request of the session before the reset finds the board free
+  Reply late = b.transact(HOST_A, write_again);
+  CHECK(late.status == NOT_OWNER, "old WRITE after reset: status %d", late.status);
   Reply o = b.transact(HOST_A, open);
   CHECK(o.status == OK && o.session == 1 && (o.state & 2) == 0, "OPEN after reset: status %d session %u state %02x",
         o.status, o.session, o.state);
   a.session = o.session;
   a.sequence = 301;
-  CHECK(b.silent(HOST_A, write_again), "old WRITE after reset answered");
   CHECK(b.core.write_count[1] == 1, "old WRITE executed again");
   CHECK(read_word(a, 0x800018) >= 1, "quiet-time drop counted");
 }
@@ -576,6 +578,32 @@ static void test_sequence_wrap() {
   CHECK(b.silent(HOST_A, far), "replay of last - 2^31 answered");
   CHECK(read_word(a, 0x800012) == 3, "stale request executed");
   CHECK(read_word(a, 0x800019) == 2, "STALE_REQUESTS");
+}
+
+// numbers used by requests that were not executed are skipped by the host
+static void test_sequence_skip() {
+  Bench b;
+  b.wait_ready();
+  Host a(b, HOST_A, 40);
+  CHECK(a.request(OPEN).status == OK, "OPEN");
+  CHECK(a.request(WRITE, 0x800012, 1, {1}).status == OK, "WRITE at 41");
+  CHECK(a.request(READ, 0x800012, 0).status == BAD_REQUEST, "READ of zero words at 42");
+  Reply next = a.request(WRITE, 0x800012, 1, {2});
+  CHECK(next.status == OK && next.sequence == 43, "WRITE at 43 after BAD_REQUEST: status %d", next.status);
+  Request foreign = a.make(WRITE, 0x800012, 1, {3});
+  foreign.session = a.session + 7;
+  CHECK(b.transact(HOST_A, foreign).status == NOT_OWNER, "WRITE of another session at 44");
+  a.sequence++;
+  CHECK(a.request(WRITE, 0x800012, 1, {4}).status == OK, "WRITE at 45 after NOT_OWNER");
+  Request half = a.make(WRITE, 0x800012, 1, {5});
+  half.sequence = 45 + 0x80000000u;
+  CHECK(b.silent(HOST_A, half), "request 2^31 past the last executed answered");
+  Request edge = a.make(WRITE, 0x800012, 1, {6});
+  edge.sequence = 45 + 0x7FFFFFFFu;
+  CHECK(b.transact(HOST_A, edge).status == OK, "request 2^31 - 1 past the last executed");
+  a.sequence = edge.sequence + 1;
+  CHECK(read_word(a, 0x800012) == 6, "register after the skips");
+  CHECK(read_word(a, 0x800019) == 1, "STALE_REQUESTS");
 }
 
 static void test_two_hosts_same_sequence() {
@@ -936,6 +964,7 @@ int main(int argc, char** argv) {
     {"ctl_lease_during_request", test_lease_during_request},
     {"ctl_lease_at_arrival", test_lease_at_arrival},
     {"ctl_sequence_wrap", test_sequence_wrap},
+    {"ctl_sequence_skip", test_sequence_skip},
     {"ctl_two_hosts_same_sequence", test_two_hosts_same_sequence},
     {"ctl_replay_across_reset", test_replay_across_reset},
     {"ctl_replay_old_session", test_replay_old_session},

@@ -1,0 +1,224 @@
+// =============================================================================
+// tests_limits.cpp : lane frame arrival and local tick offset limits
+// =============================================================================
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "tests.h"
+
+namespace tb {
+
+namespace {
+
+constexpr double TX_CYCLE_PS = TICK_PS / 20.0;
+
+// Limits of the specification, Sections 2.5 and 3.4. Arrival is the start of
+// a lane frame after the rising edge of the mark of its sampled tick. The read
+// limit holds with the local tick at mark + 6 tx cycles and moves with it.
+constexpr double ARRIVAL_LIMIT_PS = 250e3;
+constexpr double READ_LIMIT_PS    = 322e3;
+constexpr double CORE_CYCLE_PS    = TICK_PS / 15.0;
+constexpr double OFFSET_KEPT_PS   = 5 * TX_CYCLE_PS;
+constexpr double OFFSET_MOVED_PS  = 6 * TX_CYCLE_PS;
+
+// At a move of a whole number of reference samples the bench's reference
+// edges fall within a picosecond of a sample instant, and the width decode
+// becomes a race. The moves therefore stop half a nanosecond off that grid.
+constexpr double GRID_CLEARANCE_PS = 500;
+
+// The lane clocks start at the link delay, and the bench adds a lane skew of
+// up to 0.9 bit, so the delay is set that far ahead of the limit.
+constexpr double LANE_SKEW_PS = 0.9 * BIT_PS;
+
+// The local tick is moved after the lanes have trained, and the checks start
+// once it has reached its offset.
+constexpr int64_t TRAINED   = 2150;
+constexpr int64_t RAMP      = 400;
+constexpr int64_t SETTLE    = TRAINED + RAMP + 150;
+
+// Frames are counted from 1.5 tx cycles after the mark, which keeps both
+// linker frames of a local tick in that tick for local offsets from -6 to 0
+// tx cycles against mark + 6.
+constexpr double EARLY_FRAME_OFFSET_PS = 1.5 * TX_CYCLE_PS;
+
+struct Offsets {
+    std::map<int64_t, double>   core_start;   // core tick start after its mark, ps
+    std::map<int64_t, uint16_t> lane_valid;   // per sampled tick
+};
+
+void watch(Run &run, const std::shared_ptr<Offsets> &offsets) {
+    Bench *bench = run.bench.get();
+    bench->on_step = [bench, offsets](int64_t tick, const Bench::TickRecord &record) {
+        double offset = double(record.probe.start) - bench->reference().tick_edge(tick);
+        offsets->core_start[tick] = offset;
+        offsets->lane_valid[tick - tsf::buffer_read_delay] = record.probe.lane_valid;
+    };
+}
+
+// PLL UL outputs moved against the reference by shift_ps, linearly over the
+// ramp, which moves the local tick against the marks by the same amount.
+void ramp_pll(Run &run, int64_t first, int64_t last, double shift_ps) {
+    Device *device = run.device.get();
+    for (int64_t tick = first; tick <= last; tick++) {
+        int32_t shift = int32_t(std::llround(shift_ps * double(tick - first) / double(last - first)));
+        run.bench->at_tick(tick, 0.5, [device, shift] { device->set_pll_shift(shift); });
+    }
+
+    // every realign of the decoder may clear the confirmation until the next word
+    run.bench->unconfirmed().set(first, last + 70, Expect::any);
+}
+
+std::string offset_note(const Offsets &offsets, int64_t first, int64_t last) {
+    double low = 1e18, high = -1e18;
+    for (const auto &[tick, offset] : offsets.core_start)
+        if (tick >= first && tick <= last) {
+            low  = std::min(low, offset);
+            high = std::max(high, offset);
+        }
+    char text[120];
+    std::snprintf(text, sizeof text, "core tick starts %.1f to %.1f ns after the mark", low / 1000.0,
+                  high / 1000.0);
+    return text;
+}
+
+// -----------------------------------------------------------------------------
+// Frames at the arrival limit, local tick at its earliest kept offset
+// -----------------------------------------------------------------------------
+bool arrival_run(const char *name, double arrival_ps, int late_link) {
+    double shift = options.local_shift != 0 ? options.local_shift : -(OFFSET_KEPT_PS - GRID_CLEARANCE_PS);
+    auto run = make_run(1201, scaled(500, 5000), true, false, [&](BenchSettings &settings) {
+        settings.settle_ticks         = SETTLE;
+        settings.frame_tick_offset_ps = EARLY_FRAME_OFFSET_PS;
+        for (int link = 0; link < 4; link++) {
+            settings.wander_ps[link]  = 0;
+            settings.link_delay[link] = (late_link < 0 || link == late_link ? arrival_ps - LANE_SKEW_PS
+                                                                             : 170e3) / TICK_PS;
+        }
+    });
+    auto offsets = std::make_shared<Offsets>();
+    watch(*run, offsets);
+    Bench &bench = *run->bench;
+    ramp_pll(*run, run->F() + TRAINED, run->F() + TRAINED + RAMP, shift);
+
+    // A late link stays in, its lanes masked and every tick flagged. Its read
+    // limit passes the frames during the move, where its lanes may flicker.
+    if (late_link >= 0)
+        for (int k = 0; k < 3; k++) {
+            bench.lane_valid(3 * late_link + k).set(run->F() + TRAINED, bench.settle_tick() - 1, Expect::any);
+            bench.lane_valid(3 * late_link + k).set(bench.settle_tick(), run->end, Expect::low);
+        }
+
+    char text[160];
+    std::snprintf(text, sizeof text, "lane frames %.1f ns after the mark%s, local tick moved %.1f ns", arrival_ps / 1000.0,
+                  late_link >= 0 ? (" on link " + std::to_string(late_link)).c_str() : "", shift / 1000.0);
+    auto check = [&, offsets](Bench &) {
+        int64_t first = bench.settle_tick(), last = run->end - 40;
+        run->notes.push_back(offset_note(*offsets, first, last));
+        int missed = 0, used = 0;
+        for (const auto &[sampled, valid] : offsets->lane_valid) {
+            if (sampled < first || sampled > last) continue;
+            for (int lane = 0; lane < 12; lane++) ((valid >> lane) & 1 ? used : missed)++;
+        }
+        run->notes.push_back("lane entries used " + std::to_string(used) + ", missed " + std::to_string(missed));
+        return used > 0;
+    };
+    return finish(*run, name, check, text);
+}
+
+bool test_arrival_limit() {
+    return arrival_run("arrival_limit", options.arrival != 0 ? options.arrival * 1000.0 : ARRIVAL_LIMIT_PS, -1);
+}
+
+// one core cycle past the read limit of the local tick that arrival_run sets
+bool test_arrival_late() {
+    double late = READ_LIMIT_PS - (OFFSET_KEPT_PS - GRID_CLEARANCE_PS) + CORE_CYCLE_PS;
+    return arrival_run("arrival_late", late, 2);
+}
+
+// -----------------------------------------------------------------------------
+// Local tick moved past its kept offset
+// -----------------------------------------------------------------------------
+// The reference phase drifts until the local tick lies more than 6 tx cycles
+// from mark + 6. The local tick then takes the decoder phase once,
+// which cuts the output frames of that tick and flags it, and the latency is
+// 32 ticks before and after.
+bool test_offset_moved() {
+    auto run = make_run(1301, scaled(900, 5000), true, false, [](BenchSettings &settings) {
+        settings.frame_tick_offset_ps = EARLY_FRAME_OFFSET_PS;
+    });
+    auto offsets = std::make_shared<Offsets>();
+    watch(*run, offsets);
+    Bench &bench = *run->bench;
+    int64_t first = run->traffic_start + 100, last = first + 600;
+    double shift = -(OFFSET_MOVED_PS + TX_CYCLE_PS + GRID_CLEARANCE_PS);
+    ramp_pll(*run, first, last, shift);
+
+    // The move falls where the drift passes 5 to 6 tx cycles, so the frames of
+    // that stretch are left out of the compare and checked here.
+    int64_t move_first = first + int64_t(double(last - first) * OFFSET_KEPT_PS / -shift) - 4;
+    int64_t move_last  = first + int64_t(double(last - first) * OFFSET_MOVED_PS / -shift) + 4 + tsf::linker_latency;
+    bench.skip_compare(move_first, move_last);
+    for (int lane = 0; lane < 12; lane++)
+        bench.lane_valid(lane).set(move_first - tsf::linker_latency - 4, move_last, Expect::any);
+    for (int link = 0; link < 4; link++)
+        bench.link_lost(link).set(move_first - tsf::linker_latency - 4, move_last, Expect::any);
+
+    // frames of the skipped stretch, seen as they are compared
+    auto stretch = std::make_shared<std::array<int, 2>>();   // flagged, cut or missing
+    bench.on_compare = [stretch, move_first, move_last](int64_t tick, const Bench::TickRecord &record) {
+        if (tick < move_first || tick > move_last) return;
+        if (record.linker.size() != 2) (*stretch)[1]++;
+        for (const auto &[frame, good] : record.linker) {
+            if (!good) (*stretch)[1]++;
+            else if (frame.flag) (*stretch)[0]++;
+        }
+    };
+
+    auto check = [&, offsets, stretch](Bench &b) {
+        bool ok = true;
+        run->notes.push_back("before the ramp: " + offset_note(*offsets, first - 50, first));
+        run->notes.push_back("end of the ramp: " + offset_note(*offsets, last - 20, last));
+        run->notes.push_back("after the ramp: " + offset_note(*offsets, last + 50, run->end - 40));
+
+        // Without a move the core tick would end the ramp a whole shift early.
+        // After the move it sits on the decoder tick, which trails the marks by
+        // less than two tx cycles between realigns.
+        double before = offsets->core_start.count(first) ? offsets->core_start[first] : 0;
+        double after  = offsets->core_start.count(last + 50) ? offsets->core_start[last + 50] : -1e9;
+        if (after < before - 2 * TX_CYCLE_PS || after > before + TX_CYCLE_PS) {
+            b.error("the local tick did not move back to the marks");
+            ok = false;
+        }
+
+        // flagged or cut frames in the skipped stretch
+        int flagged = (*stretch)[0], cut = (*stretch)[1];
+        run->notes.push_back("move stretch: " + std::to_string(flagged) + " flagged and " +
+                             std::to_string(cut) + " cut or missing linker frames");
+        if (flagged + cut == 0) {
+            b.error("no flagged or cut frame where the local tick moved");
+            ok = false;
+        }
+        return ok;
+    };
+    char text[120];
+    std::snprintf(text, sizeof text, "PLL UL moved %.1f ns against the reference", shift / 1000.0);
+    return finish(*run, "offset_moved", check, text);
+}
+
+}  // namespace
+
+std::vector<TestEntry> limit_tests() {
+    return {
+        {"arrival_limit", test_arrival_limit},
+        {"arrival_late",  test_arrival_late},
+        {"offset_moved",  test_offset_moved},
+    };
+}
+
+}  // namespace tb

@@ -58,7 +58,7 @@ Other targets are listed below.
 | `make -C model efficiency` | the occupancy efficiency study |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
 | `make -C tb coverage` | line coverage of the top-level and board tests |
-| `make -C tests/icarus test` | the four-state run after reset in Icarus (fails, known issue 5) |
+| `make four-state` | the four-state run after reset in Icarus, both images and a planted reset fault (release check outside CI, about ten minutes; `make -C tests/icarus test`) |
 | `make -C tests/queue full` | the full event FIFO queue simulation |
 
 Build outputs go to `build/`, which is meant to be a link to a folder outside
@@ -79,7 +79,7 @@ The targets of the requirements are listed below with their state.
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met for the segment pipeline, links, shell, host port with LINK_LOSS_FLAGS, DAQ and SRAM unit; table CRC readback, SRAM loop playback, the host SRAM data port and tick reload from link arrivals are not built | doc/interface.rst, known issue 7 |
-| Bit-exact model, tick by tick against both images | met: 9 of 9 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop); board tests 6 of 7, port_daq_sparse fails | runs/tb-top.md |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop, frame arrival at and past its limit, local tick move); board tests 6 of 7, port_daq_sparse fails | runs/tb-top.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
 | Latency exactly 32 ticks, across resets and link drops | met in simulation for core reset, link drop, relock and the reference phase sweep; not run across a reference outage at the top level | runs/tb-top.md, known issue 8 |
@@ -89,12 +89,12 @@ The targets of the requirements are listed below with their state.
 | One shell placement for both images | open: the shell netlist is shared and its placement committed (flow/shell_placement.txt, 14,147 cells), but the locked axial runs fail in routing and locked stereo seeds 2 to 4 abort in nextpnr | runs/full-size.md, Section 4, known issue 1 |
 | Clock crossings listed and bounded in the routed delays | met on the routed axial image (907 endpoints) and on stereo seed 4 (651 endpoints) | flow/cdc_allowed.txt, runs/full-size.md |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
-| Host protocol model-checked | met: both Murphi models pass, each counterexample caught | runs/model-check.md |
+| Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
 | SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md |
 | Line coverage 90% | met: 95.1% over both images (stereo 94.5%) with the board tests, measured on a working tree of 13:45 before the final commits | runs/tb-top.md |
 | Smoke test on the synthesized netlist | passed for stereo (6ede63d) and axial (9b53ed7) | runs/tb-top.md |
-| Four-state (Icarus) run after reset | fails: 79 / 78 registers or pins unknown 40 us after board reset | runs/tb-top.md, known issue 5 |
+| Four-state (Icarus) run after reset | met: no control output unknown from 10 us after board reset to 40 us, and 1,904 / 1,801 reset registers known at 40 us, stereo / axial; release check outside CI | runs/tb-top.md, Section 8 |
 
 ## Known issues
 
@@ -129,14 +129,17 @@ reason.
 4. **Sync resets in LUTs.** The reset floor that lets the images legalize
    (runs/full-size.md, Section 2) costs about 5,000 LUT4 over mapping every
    sync reset to LSR. The images stay below the 45,200 LUTs of the plan.
-5. **Four-state run fails.** In Icarus, 79 (stereo) and 78 (axial) registers
-   or pins are unknown 40 us after board reset. The request and acknowledge
-   synchronizers of the host bridge have no start value, which leaves the
-   configuration strobes and the SRAM control pins unknown in the
-   yosys-written netlist, and 34 further registers (link buffers, DAQ
-   readout, 128 formatter counter bits) were not traced. The reference
-   samples got start values after that run, which was not repeated. The run
-   is not part of CI.
+5. **Reference edges on a sample instant.** In the top-level bench a move
+   of the PLL UL outputs by 41,667 ps (one reference period, rounded up)
+   left every later tick flagged as unconfirmed, while 41,660 ps did not
+   (runs/tb-top.md, Section 9). The likely cause, not confirmed in the run,
+   is that the bench's reference edges then fall on the 240 Msample/s
+   sample instants to within a picosecond, and the decoder's width
+   thresholds sit at the nominal widths (4 samples is the lowest width read
+   as a one, 6 as T, 8 as W), so a pulse taken one sample short changes its
+   symbol. The limit tests stop their moves 0.5 ns off that grid. A sample
+   phase set off the reference edges, or thresholds centred between the
+   nominal widths, would remove the case; neither was made.
 6. **port_daq_sparse fails** (tb/known_misses.txt). A sparse event started
    within its deadline loses rows during the copy and leaves as header-only
    with flags 0x11 and no DEADLINE, QUEUE or FIFO count. The deadline
@@ -154,11 +157,13 @@ reason.
    latency across an outage is not written. The 8,192-window wait for a
    reference that never lets PLL UL lock assumes a 15 ms lock-in time that was
    not checked against a datasheet.
-9. **Local tick offset.** The local tick can now sit up to 5 tx cycles from
-   mark + 6 (specification, Section 3.3). In r5_phase the linker frames
-   leave 79 to 204 ns after the mark; the limit of the receiving board is not
-   specified. Not tested at the top level: a sweep in the other direction and
-   a move of the local tick after the first lock.
+9. **Local tick offset.** The offset of the local tick from mark + 6 and
+   the resulting linker frame times are specified (specification, Section
+   3.4). The top-level tests move the local tick 5 tx cycles early and keep
+   it (arrival_limit), and 7 tx cycles early, where it moves once
+   (offset_moved). r5_phase moves it late by one reference period. A move in
+   the late direction is not tested, and the linker frames of the moved tick
+   are checked for flags and cuts only, not against the model.
 10. **Units above their plan figures.** Host port 4,705 LUTs (plan about
    3,000), DAQ 7,232 LUT4 (3,500), link receivers 4,744 (3,600), SRAM unit
    2,159 (1,500). In the later-change build the SRAM core side reached only
@@ -171,23 +176,17 @@ reason.
 12. **Verification gaps.** The full-length Verilator runs (R5 at 10^6 ticks,
     raw mode at 10 kHz), the DAQ deadline loss at D = 63 after its rework,
     the board tests on more than one seed and in the later-change build, MDIO,
-    lease expiry and loop playback are not run. Coverage was measured on a
+    lease expiry and loop playback are not run. The message model checks
+    malformed requests only without lease expiry. Coverage was measured on a
     working-tree snapshot of 13:45 and not repeated on the final commit.
-13. **Interface details found by the board tests.** After a request that is
-    not executed (BAD_REQUEST, NOT_OWNER, BUSY) the board keeps its last
-    sequence number, so a host that increments on every request has its next
-    one dropped as stale; doc/interface.rst does not say which rule holds.
-    TABLE_IGNORED counts words, not requests, and LINK_LOSSES reads 1 per
-    link after start-up, from training.
-14. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM capture
+13. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM capture
     phase (bounded in flow/cdc_allowed.txt from the assumed 2.60 ns) and the
     skew between the 120 MHz and 240 MHz clocks at the transmit gearboxes are
     not timed by nextpnr. The DELAYF direction (0 adds delay) is assumed.
-15. **Frame arrival.** The specification gives no limit on how late a lane
-    frame may reach the board. The design accepts 1.6 ticks and misses 1.9.
-    A link whose lanes have all lost lock stops and retrains, which takes about
-    1,900 ticks although its clock never stopped.
-16. **Model.** The drop of a segment whose calibration read overlaps table
+14. **Link retrain on a data drop.** A link whose lanes have all lost lock
+    stops and retrains, which takes about 1,900 ticks although its clock
+    never stopped.
+15. **Model.** The drop of a segment whose calibration read overlaps table
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).

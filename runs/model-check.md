@@ -16,9 +16,9 @@ are in the interface document, Sections 3 and 9.
 | Compiler  | gcc 12.4.0, `-std=c11 -O2 -mcx16 -lpthread`              |
 | Options   | `--threads 2 --deadlock-detection stuttering`, one thread for counterexamples |
 | Limit     | 300 s per verifier run (`timeout`), a time-out fails     |
-| Command   | `make -C formal/murphi` (4 min 25 s wall, two cores)     |
+| Command   | `make -C formal/murphi` (8 min 25 s wall, two cores, Section 6) |
 
-The command runs both nominal models and then every counterexample. A
+The command runs the three nominal runs and then every counterexample. A
 nominal run passes only on exit 0 with "No error found" and a state count. A
 counterexample run passes only when the verifier stops on its documented error
 text. Unused fields of messages, stages and cache entries are undefined, so
@@ -30,7 +30,8 @@ The nominal results are listed below.
 
 | Run        | Model             | States     | Rules fired | State size | Time  | Result         |
 |------------|-------------------|-----------:|------------:|-----------:|------:|----------------|
-| m1_nominal | control_messages  | 12,326,110 | 71,054,254  | 88 bits    | 175 s | no error found |
+| m1_nominal | control_messages  | 12,326,110 | 71,054,254  | 90 bits    | 171 s | no error found |
+| m1_skips   | control_messages  | 15,647,515 | 84,820,920  | 92 bits    | 221 s | no error found |
 | m2_nominal | control_pipeline  |    108,943 |    693,153  | 164 bits   | 2 s   | no error found |
 
 The counterexample runs are listed below. Each flips one design switch of its
@@ -41,9 +42,11 @@ interface document, Section 10, asks of the shell testbench.
 |-------------------------|-------------------------|--------:|-----------------------------------------|-----------------------------|
 | m1_sequence_wrap        | MAX_AGE=3               | 127,952 | reply to another operation              | ctl_sequence_wrap           |
 | m1_key_without_host     | KEY_HAS_HOST=false      |      44 | OK for a request never executed         | ctl_two_hosts_same_sequence |
-| m1_reset_without_quiet  | QUIET_AFTER_RESET=false |   9,568 | request executed twice                  | ctl_replay_across_reset     |
+| m1_reset_without_quiet  | QUIET_AFTER_RESET=false |   9,525 | current request dropped as stale        | ctl_replay_across_reset     |
 | m1_sequence_per_session | HOST_WIDE_SEQ=false     |   1,977 | OK for a request never executed         | ctl_open_same_sequence      |
 | m1_owner_cannot_reopen  | OWNER_REOPENS=false     | 138,941 | OK for a request never executed         | ctl_orphan_session_reopen   |
+| m1_window_of_one        | skip run, SEQ_WINDOW=1  |     204 | current request dropped as stale        | ctl_sequence_skip           |
+| m1_window_too_wide      | skip run, SEQ_WINDOW=4  |   2,716 | stale request executed                  | ctl_sequence_wrap           |
 | m2_no_execute_stall     | STALL_EXECUTE=false     |   4,456 | reply session differs from atomic board | ctl_duplicate_back_to_back  |
 | m2_no_end_stall         | STALL_END=false         |   4,391 | reply session differs from atomic board | ctl_duplicate_back_to_back  |
 | m2_no_match_bypass      | BYPASS_MATCH=false      |   4,030 | reply status differs from atomic board  | ctl_duplicate_back_to_back  |
@@ -100,10 +103,12 @@ because rumur's liveness pass proved about 45,000 constraints per second with
 19.7 M left after the 170 s search. Liveness is therefore unchecked, and the
 lease and re-open rules are argued in the interface document only.
 
-Neither model covers READ, QUERY, block transfers, malformed requests, the
-readout port, the MAC, the core configuration bus or the table, mask and SRAM
-collisions. The nominal message model uses 175 s of the 300 s limit on this
-machine, so a slower machine can time out, which `make` reports as a failure.
+Neither model covers READ, QUERY, block transfers, the readout port, the MAC,
+the core configuration bus or the table, mask and SRAM collisions. Malformed
+requests are covered by the skip run of Section 6 only, without lease expiry.
+The nominal message model uses 171 s and the skip run 204 to 235 s of the
+300 s limit on this machine, so a slower machine can time out, which `make`
+reports as a failure.
 
 ## 5 Check of the Runner
 
@@ -116,3 +121,41 @@ machine, so a slower machine can time out, which `make` reports as a failure.
 | nominal pipeline, expected "request executed twice" | `FAIL bad_expect: expected "request executed twice", exit 0` |
 | unknown switch `NO_SUCH=1`                        | `FAIL bad_switch: no constant NO_SUCH`                    |
 | `PATH` without rumur                              | `FAIL bad_tool: rumur`                                    |
+
+## 6 Sequence Window
+
+The board used to execute an owner's request only at the last executed
+sequence number + 1. A request answered BAD_REQUEST, BUSY or NOT_OWNER leaves
+that number alone, so a host that moves to its next number after every reply,
+as the interface asks, had its next request dropped as stale (the board tests
+of runs/tb-top.md, Section 5). The rule is now a window: a number 1 to
+2^31 - 1 past the last executed one, modulo 2^32, executes, and the rest of
+the number space is stale (interface document, Section 3.2).
+
+The message model got the same window, `SEQ_WINDOW = (SEQ_MOD - 1) / 2`, which
+is 1 in the nominal space of 4 and leaves that run at 12,326,110 states (the
+state grew from 88 to 90 bits by the skip count of each host). It also got a check that the board never drops a host's outstanding
+request as stale, and a rule by which a host sends a malformed request. That
+request is taken by the board and answered in one step, which ages every other
+datagram once. The skip run (`HOST_SKIPS=1,SEQ_MOD=5,LEASE_EXPIRY=false`)
+lets each host send one malformed request between two executed ones.
+
+The first attempts, listed below, decided the configuration.
+
+| Attempt                                                   | Result                                                         |
+|-----------------------------------------------------------|----------------------------------------------------------------|
+| malformed request as its own datagram, modulo 5, lease on  | 47.4 M states in 600 s with 2 threads, not finished            |
+| skip as a host step without a datagram, modulo 5           | "OK for a request never executed": the skipped numbers wrap the count while the board ages nothing, which no real host can do |
+| one-step malformed request, modulo 5, lease on             | 41.3 M states in 600 s, not finished                           |
+| one-step malformed request, modulo 4, window 2             | "OK for a request never executed": the skip wraps a 2-bit count onto a cached OPEN within the lifetime |
+| one-step malformed request, modulo 5, window 2, lease off  | 15,647,515 states, no error (the committed skip run)           |
+| the same with window 3 of 5                               | no error within 300 s on one thread, not finished             |
+
+With the new check, `m1_reset_without_quiet` now stops earlier: the OPEN sent
+before the reset opens a session of equal number, whose last executed number
+lies behind the host's, and the host's next WRITE is dropped as stale. Its
+expected text changed accordingly. The other counterexamples give the errors
+and state counts of Section 2 as before. `run_model.sh` now takes several
+switches separated by commas, and an unknown one among them fails the run
+(`SEQ_MOD=5,NO_SUCH=1` gave `FAIL bad_pair: no constant NO_SUCH`).
+

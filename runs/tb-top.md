@@ -24,7 +24,7 @@ The long runs (`make -C tb long`) keep the monitor's reset value and settle at 7
 
 | Target | Action |
 |---|---|
-| `make -C tb test IMAGE=stereo` (or `axial`) | build tsf_top, run the eight tests, end with `N passed, N failed` |
+| `make -C tb test IMAGE=stereo` (or `axial`) | build tsf_top, run the top-level tests (twelve with those of Section 9), end with `N passed, N failed` |
 | `make -C tb long IMAGE=...` | the same tests at full length (traffic 20,000 ticks, R5 10^6 ticks) |
 | `make -C tb inject IMAGE=...` | traffic with one corrupted expected frame, which must fail |
 | `make -C tb ports IMAGE=...` | run the seven port tests of Section 5 on the same bench top |
@@ -223,32 +223,79 @@ Icarus 13.0 (`iverilog -g2012`) cannot parse the RTL. `make -C tests/icarus dire
 
 The shared models sim/ecp5/dp16kd.sv and ehxplll.sv use unpacked array parameters as well. The run therefore simulates Verilog written by yosys. tests/icarus/netlist.tcl elaborates tsf_top with read_slang and the settings of flow/read_rtl.tcl, runs only `proc`, `flatten`, `opt_clean`, `memory_collect` and `bwmuxmap`, and writes the design with `write_verilog`. Registers keep their names and initial values, and no logic is optimized. The I/O primitives use their sim/ecp5 models, and tests/icarus holds Icarus versions of DP16KD (ecp5_ebr.v) and EHXPLLL (ecp5_pll.v). tb/gate_params.py drops the 623 cell parameters that the models do not declare.
 
-tb_four_state.v holds board_reset_n low for 2 us and runs 40 us after its release, with the oscillator, the PHY clock, four 240 MHz link clocks with idle lanes, a 24 MHz reference carrying tick marks but no valid broadcast word, the two SRAM models and board pull-ups on MDIO and the QSPI lines. Every domain reset is released about 5 us after board reset. It then checks every output pin for X or Z, and every register whose flip-flop yosys gives a reset, set or load from a net named reset or rst (tests/icarus/reset_registers.py). Registers without any reset are not checked. The counts and results are listed below (`make -C tests/icarus test`, about 4 min per run).
+tb_four_state.v holds board_reset_n low for 2 us and runs 40 us after its release, with the oscillator, the PHY clock, four 240 MHz link clocks with idle lanes, a 24 MHz reference carrying tick marks but no valid broadcast word, the two SRAM models and board pull-ups on MDIO and the QSPI lines. Every domain reset is released about 5 us after board reset.
 
-| Run | Registers checked | Pins and registers unknown | Result |
-|---|---|---|---|
-| stereo | 2,797 flip-flops in 1,896 checks, 21 pin groups | 79 of 1,917 | FOUR-STATE FAIL |
-| axial | 2,877 flip-flops in 1,794 checks, 21 pin groups | 78 of 1,815 | FOUR-STATE FAIL |
-| stereo, core reset synchronizer forced to X (planted) | as stereo | 1,273 of 1,917 | FAIL, caught |
+The check has two parts. From 10 us after the release of board_reset_n to the end of the run, a monitor fails the run on any X or Z of a control output. Control outputs are every clock, strobe and enable pin (rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n, qspi_sck, qspi_cs_n, sram_clk, sram_we_n, sram_adv_ld_n, sram_ce_n, sram_oe_n, sram_cke_n, sram_bw_n), the serial output lanes with their clocks (linker and momentum), which carry no valid signal of their own, and the tristate enables of the bidirectional pins inside the I/O ring (MDIO, QSPI data and the 72 SRAM data bits). MDIO and the QSPI data lines have pull-ups, so the pins themselves are watched as well. Data buses count only while their qualifier is active: rgmii_txd while rgmii_tx_ctl is high, sram_addr at an SRAM clock edge with sram_ce_n low, and each sram_dq bit while the board drives it. At 40 us every register whose flip-flop yosys gives a reset, set or load from a net named reset or rst must be known (tests/icarus/reset_registers.py). Registers without any reset are not checked.
 
-A rerun at 14:40 UTC on commit 47078e8 with the uncommitted rtl/host changes gave 79 of 1,919 (stereo) and 78 of 1,817 (axial) unknown. The planted target fails unless the planted run shows more unknowns than the clean one. Leaving board_reset_n undriven instead is not a useful plant: the run then gave as many unknowns as the clean one, because every reset synchronizer starts in reset from its initial value and an asynchronous-reset flip-flop takes its else branch on an X hold. The board thus starts from its power-up values without the pin.
+The traced causes and the registers that now have a start value are listed below. Each start value is the register's value in reset, or for a synchronizer the value of its source in reset, and an ECP5 flip-flop takes it at power-up from its init attribute.
 
-Note that yosys turns `if` and `case` into multiplexers, so an X select gives X where the RTL would take the else branch. The run is therefore more pessimistic than a four-state simulation of the RTL, and part of what it reports would not show there. The causes traced in a debug run outside the repository, which deposited start values in the registers named, are given below.
-
-| Cause | Effect | In RTL semantics |
+| Register (file) | Start value | Cause in the netlist run |
 |---|---|---|
-| `ref_rise`, `ref_fall`, `ref_samples` in tsf_io.sv have no initial value, and the never-reset edge counters of tsf_reference_edges.sv add that X and keep it | `reference_live`, `ref_select` and `substitute_link` unknown from about 9 us on, so the PLL UL input multiplexer selects X | the same, the counters add the X |
-| `request_sync` and `acknowledge_sync` in tsf_host_bridge.sv have no initial value | the acknowledge toggle goes X in the core reset, `config_write` and `config_read` stay X, and with them `TABLE_IGNORED`, the DAQ counters and the SRAM command path | not seen, the `if` is not taken |
-| not traced | 34 registers left unknown with both start values set, none of them a pin: link buffer state, loss flag and count, receiver request, the DAQ readout side, 128 formatter counter bits | not known |
+| `request_sync` (rtl/host/tsf_host_bridge.sv) | 0 | the core side samples the host's request toggle from its first clock, and the X stages made the acknowledge toggle X in the core reset, so `config_write`, `config_read`, `TABLE_IGNORED`, the DAQ counters, the SRAM command path and the SRAM pins stayed X |
+| `event_count_gray` (rtl/daq/tsf_daq.sv) | 0 | the readout side in the host domain leaves reset before the core clock runs and synchronized the X count, so `idle_seen` and the readout state machine locked up in X (row, column, count, events_read, remaining, tags, `fifo.read_enable`) |
+| `write_count`, `count_last` (rtl/link/tsf_link_buffer.sv) | 0 | the count sample is taken at every tick boundary, also in the core reset, and the first one met the crossed count while it was still X, so `stalled` went X, and the link state went X for good through the retrain handshake (state, `link_lost`, `link_loss_count`, the receiver's request and lock report, the input of `LINK_LOSS_FLAGS`, DAQ extra bits 1,156 to 1,159) |
 
-The SRAM address, write, chip-enable and byte-write pins are among the unknowns of the clean run, and they are known once both start values are set. The requirement (no unknown control output after reset) is therefore not shown, and the run stays a failing check.
+The set is the smallest found in stereo runs that took candidates away. With `write_count` and the stages of tsf_link_sync.sv set but neither `state` nor `count_last`, the link registers stayed X, and with `state` set alone as well. With `count_last` set they were known, also without start values on the synchronizer stages. Without a start value on `acknowledge_sync` of the host bridge the run passed, so that synchronizer keeps none.
 
+The 128 formatter counter bits were not an RTL cause. The `check_bits` task of the bench takes 1,024 bits, and `core.hit_path.formatter.counter` has 1,152, so bits 1,024 to 1,151 read as X. reset_registers.py now splits wider nets into slices of 1,024 bits.
 
-## 9 Not Run or Not Checked
+The results of `make four-state` (`make -C tests/icarus test`) on the working tree of 21:05 UTC, and again after the time format of the monitor's messages changed at 21:55, are listed below. The target took 8 min 5 s and 9 min 46 s at a load of 15 to 22 on 15 cores, about 3 min per image and 2 min for the plant. In the plant the monitor also reported linker_lane, sram_we_n and sram_ce_n unknown at 12 us.
+
+| Run | Before | After |
+|---|---|---|
+| stereo | 70 of 1,924 registers or pins unknown, sram_addr, sram_we_n, sram_ce_n and sram_bw_n among them, FAIL | 1,904 reset registers known, no control output event from 10 us on, PASS |
+| axial | not rerun (78 of 1,817 in the earlier record on commit 47078e8) | 1,801 reset registers known, no control output event from 10 us on, PASS |
+| stereo, core reset synchronizer forced to X (planted) | 1,273 unknown, caught | 1,261 reset registers unknown, caught |
+
+```
+four-state: 1904 reset registers known 40 us after reset, every control output known from 10 us on
+FOUR-STATE PASS (stereo)
+four-state: 1801 reset registers known 40 us after reset, every control output known from 10 us on
+FOUR-STATE PASS (axial)
+planted: undriven core reset caught (1261 reset registers unknown)
+```
+
+One start value was also removed by hand once (`request_sync` of the host bridge) and the stereo run failed with 28 reset registers unknown and four control outputs unknown from 12 us on (sram_we_n, sram_ce_n, sram_bw_n and the SRAM data output enables). The start value was put back before the runs above.
+
+The run takes 8 to 11 minutes for both images and the plant, so it is a release check (`make four-state`) and not part of `make test`.
+
+Note that yosys turns `if` and `case` into multiplexers, so an X select gives X where the RTL would take the else branch. The run is therefore more pessimistic than a four-state simulation of the RTL. Every cause above came through such a multiplexer, and in hardware each register powers up to a defined value, so the start values change no behaviour of the board after reset.
+
+## 9 Arrival and Local Tick Limits, Interface Rules
+
+The specification now gives the latest lane frame arrival (Section 2.5) and the local tick offset (Section 3.4). The read limit was first measured with tb/tests_limits.cpp on the stereo image, all four links at one arrival, no wander and the local tick at mark + 6 (`Vtb_top --arrival A --local-shift -1 arrival_limit`). Arrival is the start of the latest lane frame after the rising edge of its mark, and the lanes of a link start up to 0.8 bit apart. Each run gave all or nothing, so the limit does not wander over a run. The receive path of the specification sums to 322.2 ns.
+
+| Arrival (ns) | 266.7 | 283.3 | 300.0 | 316.7 | 321.0 | 322.0 | 323.0 | 324.5 | 326.0 | 333.3 | 350.0 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Lane entries used | all | all | all | all | all | none | none | none | none | none | none |
+
+The miss at 1.9 ticks (316.7 ns) of Section 4 came from an earlier state of the RTL and the bench. On this tree 316.7 ns is used, and the cause of the difference was not traced. With the PLL UL outputs moved 41.2 ns early the core tick starts 81.1 ns after the mark instead of 122.2 ns, and the read limit moves with it (Section 2.5 of the specification).
+
+The three tests below are part of `make -C tb test`. The local tick is moved by a ramp of the PLL UL output phase over 400 ticks after training, 0.5 ns short of 5 tx cycles. At exactly one reference period (41,667 ps) every later tick stayed unconfirmed, while 41,660 and 41,500 ps recovered at the next broadcast word (README, known issue 5).
+
+| Test | Stimulus | Check | Stereo | Axial |
+|---|---|---|---|---|
+| arrival_limit | every lane at 250 ns, local tick 41.2 ns early | every lane entry used, 0 mismatches, latency 32 | pass, 6,348 entries used, latency 32 in 127 of 127 frames | pass, 6,348 used, 122 of 122 |
+| arrival_late | link 2 one core cycle past the read limit of that local tick (291.9 ns), others at 170 ns | link 2 masked and every tick flagged from the settle tick on, 0 mismatches | pass, 1,587 entries missed, 526 of 526 ticks flagged | pass, same counts |
+| offset_moved | PLL UL ramped 58.8 ns early during traffic | the local tick moves once, frames of that stretch flagged or cut, latency 32 before and after | pass, core tick 122.2 ns after the mark before and 107.8 ns after, 4 flagged and 6 cut frames, 196 of 196 at 32 | pass, same offsets and frames, 206 of 206 at 32 |
+
+Both tests were seen to fail on bad input. arrival_late with the local tick left at mark + 6 (`--local-shift -1`) used every lane of link 2 and failed with 1,689 probe errors. offset_moved with its ramp cut to 41.2 ns failed with "the local tick did not move back to the marks" and "no flagged or cut frame where the local tick moved". The 9 earlier tests pass unchanged in both images, and `make -C tb test` ends with `12 passed, 0 failed` (stereo 1 min 3 s on 3 jobs after the build, axial 4 min 18 s with the build).
+
+The board tests settle the interface rules of Section 5. The host of tb/tests_ports.cpp now moves to its next sequence number after every reply, as the interface asks, and port_host sends a READ of zero words (BAD_REQUEST) and then a READ with the next number, which executes. `LINK_LOSSES` counts only the losses of a link in service, so it reads 0 on every link after start-up, and `TABLE_IGNORED` counts words, as the interface now says. `make -C tb ports` ends with `6 passed, 0 failed` and the known miss port_daq_sparse in both images.
+
+```
+  port_host: LINK_LOSSES after training 0 0 0 0
+port_host        PASS  linker ticks 805 (non-zero 80, ...), latency 32 in 80 of 80; 0 port check failures
+arrival_limit    PASS  ... lane frames 250.0 ns after the mark, local tick moved -41.2 ns
+offset_moved     PASS  ... latency 32 in 196 of 196, skipped 126; PLL UL moved -58.8 ns against the reference
+```
+
+## 10 Not Run or Not Checked
 
 - The long runs (`make -C tb long`) were not made. R5 at 10^6 ticks takes about an hour at the measured speed.
 - The MDIO pins stay idle, and the host lease expiry (10 s) and loop playback are not exercised. The table CRC readback is not built.
 - The port tests ran on the snapshot of Section 6 only, with one seed each, and not in the later-change build. They are not in `make test`.
-- The Icarus run checks registers with a reset only, and its netlist is X-pessimistic (Section 8).
+- The Icarus run checks registers with a reset only, and its netlist is X-pessimistic (Section 8). It is a release check and not part of `make test`.
+- The limit tests were run on one seed each and move the local tick early only. The late direction rests on r5_phase.
 - The stereo results above were taken before the axial flag fix, which does not change the stereo image.
 - `make -C tests/unit/core test`, run into a private build directory, gives 23 passed, 2 failed: `axial/reset` (606 mismatches) and `stereo_later/reset` (672 mismatches), in the aligned weights right after a core reset. The only change made here in rtl/core is the arrival check of Section 4, which is simulation code and drives no data, so these failures come from the present state of the core units and were not examined further.
