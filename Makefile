@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
 # because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates test \
+.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state test \
         test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
 
 all: test
@@ -188,6 +188,14 @@ R5_TICKS     ?= 1000000
 rates: tables
 	$(MAKE) -C tb -j2 -k rates IMAGE=$(IMAGE) JOBS=$(JOBS) RATE_EVENTS=$(RATE_EVENTS) \
 	    RECORD_TICKS=$(RECORD_TICKS) R5_TICKS=$(R5_TICKS)
+
+# -----------------------------------------------------------------------------
+# Four-state run after reset, a release check outside CI
+# -----------------------------------------------------------------------------
+# Both images and the planted reset fault take about ten minutes in Icarus,
+# too long for the CI run.
+four-state: tables
+	$(MAKE) -C tests/icarus test
 
 # -----------------------------------------------------------------------------
 # Constraints
