@@ -51,10 +51,12 @@ The findings of the first review are listed below.
        when every link is lost (Section 11.2).
      - Reference removed for 1 ms and 1 s with the oscillator at +100 and
        -100 ppm.
-     - open: shell outage test passed with ideal clocks (1 ms, and 12 ms for
-       1 s, every local tick on its mark, every tick flagged, return after
-       513 to 514 windows); the top-level test with model compare and
-       latency is not written
+     - passed: top-level outage tests ``outage_plus`` and ``outage_minus``
+       in both images (0.2 ms in CI, 1 ms in the long form, stereo), with
+       the oscillator at +100 and -100 ppm, the substitute's link stopped
+       and a core reset during the outage, every unflagged frame at 32
+       ticks and equal to the model; shell outage test with ideal clocks
+       (1 ms, and 12 ms for 1 s); the 1 s case is not run at the top level
    * - R4
      - With 608 stereo hits, 14 words per tick hold 37,449 ticks and 9 words
        hold 58,254, both below the requirement.
@@ -72,9 +74,11 @@ The findings of the first review are listed below.
        decoder only at the first lock or beyond one reference period of
        drift (Section 3.3).
      - Reference phase swept over a full period against the PLL outputs.
-     - passed: decoder unit test (10^6 ticks, drift of one period both ways)
-       and top-level testbench at 600 ticks in one direction, both images;
-       the 10^6-tick top-level run is not made
+     - passed: decoder unit test (10^6 ticks, drift of one period both ways),
+       top-level testbench at 600 ticks in one direction, both images, and
+       the 10^6-tick top-level run of ``make rates`` (stereo, 0 mismatches);
+       ``word_edges`` fails with the samples on the reference edges
+       (README, known issues)
    * - R6
      - The engine in the last weight slot gets its result in cycle 2 of the next
        tick, and a calibration request that just misses its slot waits 47
@@ -98,7 +102,10 @@ The findings of the first review are listed below.
      - The broadcast word carries the event number (Section 3.2).
      - Reference removed for 1 ms with accepts scheduled, and one accept-bit
        error.
-     - passed: decoder unit test; the outage case is not run
+     - passed: decoder unit test, and the top-level outage tests with
+       seven accepts lost, which the host sees as gaps; ``outage_events``
+       checks that accepts before the first good word after a return
+       leave as gaps
    * - R9
      - A host-domain reset clears the reference monitor, which selects the dead
        reference and leaves PLL UL without input.
@@ -114,7 +121,8 @@ The findings of the first review are listed below.
      - 28 EBR (Section 12.3).
      - Queue simulation with exact datagram sizes and Poisson accepts, and a
        full-length run at 10 kHz in raw mode.
-     - passed: queue simulation; the 10 kHz Verilator run is not done
+     - passed: queue simulation, and the 10 kHz raw readout of
+       ``make rates`` (stereo, 1,033 events, none lost)
 
 3 Second Review
 ===============
@@ -143,7 +151,8 @@ The cases of the second review are listed below.
      - Reference removed with a relock excursion, flags checked.
      - passed: shell outage test with relock excursions slipping 1 tick,
        12 ticks, 2.4 ticks either way and 3.6 tx cycles, and one within the
-       reload tolerance; the top-level outage test is not written
+       reload tolerance; top-level ``outage_slip`` (2% slow for 50 ticks,
+       741 ticks after the switch hold checked, none wrong), both images
    * - S2
      - A drifting link read as 100, 100, 102, 103 was declared lost while its
        receiver stayed locked, and without a new lock report it stayed masked.
