@@ -290,12 +290,49 @@ arrival_limit    PASS  ... lane frames 250.0 ns after the mark, local tick moved
 offset_moved     PASS  ... latency 32 in 196 of 196, skipped 126; PLL UL moved -58.8 ns against the reference
 ```
 
-## 10 Not Run or Not Checked
+## 10 Merged Tree (commit 90e22d5)
 
-- The long runs (`make -C tb long`) were not made. R5 at 10^6 ticks takes about an hour at the measured speed.
-- The MDIO pins stay idle, and the host lease expiry (10 s) and loop playback are not exercised. The table CRC readback is not built.
-- The port tests ran on the snapshot of Section 6 only, with one seed each, and not in the later-change build. They are not in `make test`.
-- The Icarus run checks registers with a reset only, and its netlist is X-pessimistic (Section 8). It is a release check and not part of `make test`.
-- The limit tests were run on one seed each and move the local tick early only. The late direction rests on r5_phase.
-- The stereo results above were taken before the axial flag fix, which does not change the stereo image.
-- `make -C tests/unit/core test`, run into a private build directory, gives 23 passed, 2 failed: `axial/reset` (606 mismatches) and `stereo_later/reset` (672 mismatches), in the aligned weights right after a core reset. The only change made here in rtl/core is the arrival check of Section 4, which is simulation code and drives no data, so these failures come from the present state of the core units and were not examined further.
+The clean-clone CI run of commit 90e22d5 (`.ci/run`, `make -j 6 test
+JOBS=4`) gave the counts below, run beside eight place-and-route runs.
+
+| Step | Stereo | Axial |
+|---|---|---|
+| `make -C tb test` (top level against the model) | 12 passed, 0 failed | 12 passed, 0 failed |
+| `make -C tb ports` (pin-level board tests) | 24 passed, 0 failed, 3 known misses | 24 passed, 0 failed, 3 known misses |
+| core unit bench | 28 passed, 0 failed (stereo, axial, later change) | |
+
+The board tests now include the table checksum readback (port_table_crc),
+the SRAM data port with single and loop playback (port_sram_file), a record
+at 13 words per tick read back through the port (port_record_full), the
+reference outages at +100 and -100 ppm with a core reset and a stopped
+substitute (outage_plus, outage_minus), accepts across a return
+(outage_events), a relock 2% slow for 50 ticks on a substitute with the
+tick reload (outage_slip), and a reset of each domain alone in mid-traffic
+with an access in the first cycle after it (reset_core, reset_tx,
+reset_rx0 to reset_rx3, reset_sram, reset_host, reset_eth_rx,
+reset_board). The three known misses are reference_modes, word_edges and
+daq_spacing (README, known issues). The tests of the checksum, SRAM port and
+record were written from the interface while the RTL was built separately,
+and passed at the first merge. outage_slip first checked the tick 64 ticks
+after the relock; the specification arms the reload only after the
+64-window switch hold, so the check now starts 64 ticks after the hold,
+and a bench fault that left the PLL model's lock forced low was found on
+the way. With the hold-based check and the bench fault fixed, 0 of 741
+ticks are wrong.
+
+The core unit bench failure noted in an earlier version of this record (23
+of 25) was not seen again; the core bench gives 28 of 28 on this tree.
+
+## 11 Not Run or Not Checked
+
+- The long forms (`make -C tb long`, `make -C tb ports-long`) were run on
+  the stereo image only, on working trees before the final merges: the 1 ms
+  outages and the four rx resets with their full retrain passed.
+- The rate runs (runs/rates.md) ran on the stereo image of a working tree
+  before the final merges.
+- The board tests ran on one seed each and not in the later-change build.
+  The host lease expiry (10 s) is not exercised at the top level.
+- The Icarus run checks registers with a reset only, and its netlist is
+  X-pessimistic (Section 8).
+- The limit tests move the local tick early only. The late direction rests
+  on r5_phase.
