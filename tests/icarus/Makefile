@@ -23,7 +23,7 @@ endif
 FILES    := $(ROOT)/flow/files.f
 RTL      := $(addprefix $(ROOT)/,$(shell grep -v '^+' $(FILES)))
 CELLS    := $(addprefix $(ROOT)/sim/ecp5/,bb.sv clkdivf.sv delayf.sv eclksyncb.sv iddrx1f.sv iddrx2f.sv \
-                                          oddrx1f.sv oddrx2f.sv ofs1p3dx.sv)
+                                          ifs1p3dx.sv oddrx1f.sv oddrx2f.sv ofs1p3dx.sv)
 MODELS   := $(CELLS) $(CURDIR)/ecp5_ebr.v $(CURDIR)/ecp5_pll.v $(ROOT)/sim/sram/zbt_sram.sv
 TABLES   := $(ROOT)/build/tables/weight_initval.svh $(ROOT)/build/tables/calibration_initval.svh
 IVERILOG := iverilog -g2012 -Wno-timescale
