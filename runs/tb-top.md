@@ -320,6 +320,20 @@ and a bench fault that left the PLL model's lock forced low was found on
 the way. With the hold-based check and the bench fault fixed, 0 of 741
 ticks are wrong.
 
+`make -C tb coverage` on the same tree (top-level and board tests of both
+images, 78 data files) covers 3,387 of 3,539 RTL lines, 95.7% against the
+90% target:
+
+```
+rtl/core/                                           510 /    521    97.9 %
+rtl/daq/                                            557 /    606    91.9 %
+rtl/host/                                           961 /    998    96.3 %
+rtl/link/                                           319 /    319   100.0 %
+rtl/shell/                                          640 /    663    96.5 %
+rtl/sram/                                           384 /    416    92.3 %
+RTL total                                          3387 /   3539    95.7 %  (target 90 %)
+```
+
 The core unit bench failure noted in an earlier version of this record (23
 of 25) was not seen again; the core bench gives 28 of 28 on this tree.
 
