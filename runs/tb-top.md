@@ -334,6 +334,13 @@ rtl/sram/                                           384 /    416    92.3 %
 RTL total                                          3387 /   3539    95.7 %  (target 90 %)
 ```
 
+The smoke test on the synthesized stereo netlist of the same tree
+(`make -C tb gate IMAGE=stereo`) passed traffic against the model:
+
+```
+traffic          PASS  linker ticks 226 (non-zero 39, halves differ 24, flagged 0), momentum ticks 226, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 39 of 39 (8068 ticks in 77.6 s)
+```
+
 The core unit bench failure noted in an earlier version of this record (23
 of 25) was not seen again; the core bench gives 28 of 28 on this tree.
 
