@@ -76,9 +76,16 @@ module tsf_core
 
   // The image type leaves the core from a register set by board reset. As a
   // constant it would be folded into the shell's LUTs, which then differ
-  // between the images.
+  // between the images. The start value is the other image's, so that
+  // synthesis cannot take the register for a constant either.
+  /* verilator lint_off PROCASSINIT */
+  logic image_axial_q = !AXIAL;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk)
-    if (config_reset) image_axial <= AXIAL;
+    if (config_reset) image_axial_q <= AXIAL;
+
+  assign image_axial = image_axial_q;
 
   // ===========================================================================
   // Hit path
