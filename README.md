@@ -16,6 +16,8 @@ The design is described in these documents:
 | doc/interface.rst | host protocol, register map, outcome of colliding requests |
 | doc/clocks-resets.rst | clock domains, crossings, per-domain resets |
 | doc/pinout.rst | bank plan, pin list, clock resources |
+| doc/io-timing.rst | timing budget of every external interface, assumed figures marked |
+| doc/floorplan.rst | shell region, algorithm region, block RAM rows of the table copies |
 | doc/design_review.rst | review cases of the plan and the test that covers each |
 
 The tree is laid out as follows.
@@ -40,26 +42,31 @@ make test
 ```
 
 It lints the RTL with Verilator, runs the model unit tests, the unit
-testbenches and the queue check, runs the short top-level testbench and the
-pin-level board tests of both images against the C++ model, synthesizes and
-packs both images, checks the constraints and runs the planted-bug check of
-tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
-ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
+testbenches, the queue check and the shell-lock script tests, runs the
+short top-level testbench and the pin-level board tests of both images
+against the C++ model, synthesizes and packs both images, compares the
+packed clusters of the shell in both images, checks the constraints and
+runs the planted-bug check of tests/mutation/table.csv. It needs yosys with
+read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on the PATH and g++
+and Python 3.
 
 Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make full` | both images at full size: synthesis, place and route with the shell locked to flow/shell_placement.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the shell comparison and a summary (outside CI, one to two hours on 8 cores) |
+| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side and a summary (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
+| `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
 | `make shell-placement` | rewrite flow/shell_placement.txt from the stereo run of the committed seed |
 | `make ooc UNIT=tsf_segment_array` | one unit out of context at 120 MHz |
+| `make four-state` | the four-state run after reset in Icarus, both images and a planted reset fault (release check, about ten minutes) |
+| `make rates IMAGE=stereo` | full-length rate runs in Verilator: raw readout at 10 kHz (`RATE_EVENTS`, default 200), record until the SRAM is full (`RECORD_TICKS`, 0 for full) and R5 over `R5_TICKS` ticks (default 10^6) (runs/rates.md) |
 | `make model` | the Murphi models of the host protocol (needs the Debian package rumur, outside CI) |
 | `make -C model efficiency` | the occupancy efficiency study |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
-| `make rates IMAGE=stereo` | full-length rate runs in Verilator: raw readout at 10 kHz (`RATE_EVENTS`, default 200), record until the SRAM is full (`RECORD_TICKS`, 0 for full) and R5 over `R5_TICKS` ticks (default 10^6), outside CI (runs/rates.md) |
+| `make -C tb ports-long IMAGE=stereo` | the 1 ms reference outages and the long forms of the board tests |
 | `make -C tb coverage` | line coverage of the top-level and board tests |
-| `make -C tests/icarus test` | the four-state run after reset in Icarus (fails, known issue 5) |
+| `make -C tb gate IMAGE=stereo` | the smoke test on the synthesized netlist |
 | `make -C tests/queue full` | the full event FIFO queue simulation |
 
 Build outputs go to `build/`, which is meant to be a link to a folder outside
@@ -67,137 +74,121 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Synthesis and place-and-route figures come from commit 573c243 (the RTL of
-every later commit is the same), run with `make full` and by hand as named
-in runs/full-size.md. Testbench figures come from the commits named in
-runs/tb-top.md, and the clean-clone CI run of commit 6ede63d passed every
-step of `make test` in 21 min 17 s, at low priority beside eight
-place-and-route runs. The run records in runs/ hold the commands and report
-lines.
+Synthesis, packing, test and coverage figures come from commit 90e22d5 (the
+merged tree) and place-and-route figures from `make full` on commit d1d099b
+(the RTL of 90e22d5 with its shell placement), as named in
+runs/full-size.md, Section 8. Commit e89b2f2 changes one core register,
+the image type, for the shell comparison (same section). The clean-clone CI
+run of commit 90e22d5 passed all 17 steps of `make test` in 23 minutes
+beside eight place-and-route runs, and that of e89b2f2 in 20 minutes beside
+four. The run records in runs/ hold the commands and report lines.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
-| Whole function in RTL, both images | met for the segment pipeline, links, shell, host port with LINK_LOSS_FLAGS, DAQ and SRAM unit; table CRC readback, SRAM loop playback, the host SRAM data port and tick reload from link arrivals are not built | doc/interface.rst, known issue 7 |
-| Bit-exact model, tick by tick against both images | met: 9 of 9 top-level tests in both images (traffic, start-up, R2 at 40 and 600 ticks, R5, R6, R7, core reset, link drop); board tests 7 of 7 in both images on a working tree based on ea8d401 | runs/tb-top.md, runs/daq-unit.md |
+| Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 24 of 27 board tests in both images; reference_modes, word_edges and daq_spacing fail (known issues 4 to 6) | runs/tb-top.md, Section 10 |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
-| Latency exactly 32 ticks, across resets and link drops | met in simulation for core reset, link drop, relock and the reference phase sweep; not run across a reference outage at the top level | runs/tb-top.md, known issue 8 |
-| Resources, stereo / axial | 43,179 / 43,841 LUTs (36,995 / 37,867 LUT4 + 2 x 2,898 / 2,793 CCU2C + 4 x 97 DPR16X4) against 45,200, 45,066 / 46,101 FF, 154 / 145 EBR, no multipliers | synthesis of 573c243 |
-| Place and route at full size, both images | met for axial on the final RTL (seed 1, every clock met); stereo on the final RTL routed on seed 4 (core, host and eth_rx met, tx 115.4, sram 125.1 and rx0 118.5 MHz missed), and on commit d225460 it met every clock on seed 1 | runs/full-size.md, Sections 3 and 5 |
-| Every clock met, hold too, four seeds | open: axial seed 1 meets every clock with no hold violation; axial seed 3 too (tx 122.61 against 122.41 MHz); stereo seed 4 misses three clocks (known issue 2); the other four runs were stopped unfinished | runs/full-size.md, Section 5 |
-| One shell placement for both images | open: the shell netlist is shared and its placement committed (flow/shell_placement.txt, 14,147 cells), but the locked axial runs fail in routing and locked stereo seeds 2 to 4 abort in nextpnr | runs/full-size.md, Section 4, known issue 1 |
-| Clock crossings listed and bounded in the routed delays | met on the routed axial image (907 endpoints) and on stereo seed 4 (651 endpoints) | flow/cdc_allowed.txt, runs/full-size.md |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images | runs/tb-top.md, Section 10 |
+| Resources, stereo / axial | 44,070 / 44,497 LUTs (37,202 / 37,891 LUT4 + 2 x 3,078 / 2,965 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr counts 44,426 / 44,835 LUT4 and 46,189 / 46,867 FF; 154 / 145 EBR, no multipliers | synthesis and packing of 90e22d5 |
+| Place and route at full size, both images | axial routes on all four seeds of the final RTL (router1 2,222 to 3,275 s); no stereo run of the final RTL had finished routing after an hour when this was written; the stereo runs of the lock-validation commit bebfb48 routed in 2,368 and 2,819 s | runs/full-size.md, Sections 7 and 8 |
+| Every clock met, hold too, four seeds | not met: every axial seed misses tx (110.9 to 116.8 MHz against 122.4) and host (117.3 to 117.9 against 125), seed 4 also rx3 (119.33 against 120); core, sram and eth_rx met; no hold violation in any finished run (known issue 1) | runs/full-size.md, Section 8 |
+| One shell placement for both images | met in packing and placement: both images pack all 15,419 shell cells into the same clusters (`make shell-clusters`, in CI) and the lock places them on the same sites; on the final RTL (90e22d5) two image-type LUTs still differed in INITVAL, fixed in e89b2f2, after which the locked placements of both images match cell for cell in type, parameters and site (15,419 cells, placed without routing; a moved cell fails the check) | runs/full-size.md, Sections 7 and 8 |
+| Clock crossings listed and bounded in the routed delays | met on the four routed axial runs of the final RTL (909 endpoints each) and on the bebfb48 runs | flow/cdc_allowed.txt, runs/full-size.md |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 8); the SRAM read is now taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
-| Host protocol model-checked | met: both Murphi models pass, each counterexample caught | runs/model-check.md |
+| Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
-| SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md |
-| Line coverage 90% | met: 95.1% over both images (stereo 94.5%) with the board tests, measured on a working tree of 13:45 before the final commits | runs/tb-top.md |
-| Smoke test on the synthesized netlist | passed for stereo (6ede63d) and axial (9b53ed7) | runs/tb-top.md |
-| Four-state (Icarus) run after reset | fails: 79 / 78 registers or pins unknown 40 us after board reset | runs/tb-top.md, known issue 5 |
+| Full-length rates | raw readout at 10 kHz: 1,033 of 1,033 events received, 0 lost, link load 0.466; record until full: 40,329 ticks, 0 overflows; R5 over 10^6 ticks: 0 mismatches (stereo, working tree before the final merges) | runs/rates.md |
+| SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md, runs/rates.md |
+| Line coverage 90% | met: 95.7% of RTL lines (3,387 of 3,539) over both images with the board tests, on 90e22d5 | runs/tb-top.md, Section 10 |
+| Smoke test on the synthesized netlist | passed for both images on 90e22d5 (traffic against the model) | runs/tb-top.md, Section 10 |
+| Four-state (Icarus) run after reset | met on 711d3f0: every control output known from 10 us after board reset, 1,803 / 1,716 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/tb-top.md, Sections 8 and 10 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Shell lock.** Both images are locked to the committed shell placement
-   by `make full`. The axial runs fail in routing on every seed on one shell
-   net (`shell.decoder.argument_LUT4_B_Z[2]`), and stereo seeds 2 to 4 abort
-   in nextpnr's annealing refinement (`Assertion failure: slot == nullptr`).
-   The likely cause is that nextpnr's packer pairs a shell LUT with one of
-   the flip-flops it feeds in an order that differs between images, so the
-   committed sites do not fit the axial packing (runs/full-size.md,
-   Section 4). A shell netlist without LUTs that feed several flip-flops, or
-   a placement keyed on packed clusters, is the next step. Until then
-   `make full` fails, the shell comparison is not reached, and the reported
-   place-and-route figures come from runs without the lock.
-2. **Timing on four seeds.** On the final RTL without the lock, axial seeds
-   1 and 3 meet every clock, axial seed 3 with 0.2 MHz of margin on tx.
-   Stereo seed 4 misses tx (115.4 MHz, decoder local phase into the momentum
-   shift register, 7.2 of 8.7 ns routing), sram (125.1 MHz, record FIFO EBR
-   clock-to-output plus 3.9 ns of routing to the write-data register) and
-   rx0 (118.5 MHz). Stereo seeds 1 and 2 and axial seeds 2 and 4 were stopped
-   unfinished when the session's time ran out (runs/full-size.md,
-   Section 5). Registering the EBR output of the record FIFO and a local copy
-   of the tick phase at the output links are the next fixes; neither was
+1. **Timing and routing time on four seeds.** **Timing and routing time on four seeds.** On the final RTL every axial
+   seed misses the tx clock (110.9 to 116.8 MHz against 122.4) on the linker
+   frame path of the output links, where the restart flag added for the tx
+   reset sits in the shift-register load (nine LUT levels), and the host
+   clock (117.3 to 117.9 MHz against 125) on the host's ready into the
+   core's DAQ reader; axial seed 4 also misses rx3 by 0.7 MHz. No stereo run
+   of the final RTL had finished routing after an hour of router1 when this
+   was written; the lock-validation runs of bebfb48 routed stereo in 40 to 47
+   minutes with only the host clock missed. A registered restart flag on the
+   frame word and a registered host ready with one word of slack are the
+   next fixes; neither was made. An axial run of bebfb48 hit the two-hour
+   time-out (runs/full-size.md, Sections 7 and 8).
+2. **Floorplan not enforced.** doc/floorplan.rst describes the regions and
+   block RAM rows of the committed-seed placement; the placement of the core
+   is left to the placer (CORE_REGION is empty), and no region keeps room
+   for the eight engines of the later change. The later-change build was not
+   placed and routed against the locked shell.
+3. **Sync resets in LUTs.** RESET_FLOOR stays 512. Dropping the needless
+   resets of the formatter patterns, record hits and link read tick saved
+   1,775 / 1,551 LUT4 (stereo / axial); a floor of 64 would save a further
+   1,700 / 1,500 by synthesis but changes the shell netlist and was not
+   placed.
+4. **reference_modes fails** (tb/known_misses.txt). A switch of the PLL UL
+   input moves the local tick and cuts the output frames of that tick, so
+   the frames of a few ticks leave with a bad CRC or unflagged, against the
+   test's expectation that every frame across the switch is either right or
+   flagged. The specification (Section 11.2) allows a cut frame; the test
+   and the specification disagree and neither was changed. With mode 2
+   already on link 0, a preferred mask naming other live links leaves PLL UL
+   on link 0, which matches the rule that a live substitute is kept.
+5. **word_edges fails.** With the tx samples on the reference edges (the
+   phase of the PLL model) the pulse widths measure on the lower edge of
+   their width bins and 19 of 20 broadcast words fail; a move of PLL UL by
+   exactly one reference period leaves every later tick unconfirmed. The
+   other tests keep the sample phase half a sample off the edges. Sample
+   thresholds centred between the nominal widths would remove the case; not
    made.
-3. **Long routing.** Router1 took 46 to 55 minutes per run with up to ten
-   runs side by side, and the stereo runs of seed 1 had not finished after
-   85 to 100 minutes. Router2 stalls at about 12,700 overused wires on these
-   netlists. `make full` therefore takes one to two hours on 8 cores.
-4. **Sync resets in LUTs.** The reset floor that lets the images legalize
-   (runs/full-size.md, Section 2) costs about 5,000 LUT4 over mapping every
-   sync reset to LSR. The images stay below the 45,200 LUTs of the plan.
-5. **Four-state run fails.** In Icarus, 79 (stereo) and 78 (axial) registers
-   or pins are unknown 40 us after board reset. The request and acknowledge
-   synchronizers of the host bridge have no start value, which leaves the
-   configuration strobes and the SRAM control pins unknown in the
-   yosys-written netlist, and 34 further registers (link buffers, DAQ
-   readout, 128 formatter counter bits) were not traced. The reference
-   samples got start values after that run, which was not repeated. The run
-   is not part of CI.
-6. **Slow sparse copies at large D.** A sparse copy reads rows at the raw
-   rate but spends a cycle on every body word, so the largest two-word body
-   (every engine non-zero) takes 417 cycles and needs the earlier start
-   deadline A - D + 87. If every event had that body, the deadline would drop
-   7.4e-3 of two-word events at D = 63 and 1.4e-4 at D = 40 (specification,
-   Section 12.3). A best event above 273 words can lose a row during the copy;
-   it leaves header-only with the deadline and row-lost flags and is counted
-   (runs/daq-unit.md, Section 7).
-7. **Not built.** Table CRC-32 readback (its words answer BAD_ADDRESS), SRAM
-   loop playback and the host SRAM data port (a playback file can only be made
-   by recording). reference_modes fails (tb/known_misses.txt): a switch of
-   the PLL UL input moves the local tick and cuts the output frames of that
-   tick, so frames of a few ticks leave with bad CRC or unflagged, and with
-   mode 2 already on link 0 a new preferred mask leaves PLL UL on link 0.
-8. **Reference outage at the top level.** The R3 outage test runs in the
-   shell unit bench only (1 ms and 12 ms at +-100 ppm, ideal clocks, relock
-   modelled as 20 us without lock). The top-level test with model compare and
-   latency across an outage is not written. The 8,192-window wait for a
-   reference that never lets PLL UL lock assumes a 15 ms lock-in time that was
-   not checked against a datasheet.
-9. **Local tick offset.** The local tick can now sit up to 5 tx cycles from
-   mark + 6 (specification, Section 3.3). In r5_phase the linker frames
-   leave 79 to 204 ns after the mark; the limit of the receiving board is not
-   specified. Not tested at the top level: a sweep in the other direction and
-   a move of the local tick after the first lock.
-10. **Units above their plan figures.** Host port 4,705 LUTs (plan about
-   3,000), DAQ 7,232 LUT4 (3,500) before its sparse queue, which added 455
-   LUT4 and 81 DPR16X4 out of context and brought the whole images to 43,861 /
-   44,398 LUTs (runs/daq-unit.md, Section 7), link receivers 4,744
-   (3,600), SRAM unit 2,159 (1,500). The DAQ takes 38 / 37 EBR against the 20
-   of the requirements, as the architecture derives for the buffer and the
-   event FIFO. In the later-change build the SRAM core side reached only
-   85.7 MHz out of context. The host port misses the 166.7 MHz out-of-context
-   aim on one of three seeds (165.4 MHz, block RAM clock-to-output plus
-   routing).
-11. **Later-change record capacity.** Input alone fits 62,086 whole ticks in
-    two 512K x 36 parts, below the 65,000 of the requirements
+6. **daq_spacing fails.** One-word events 2 to 80 ticks apart make the
+   event FIFO reader read a row while the copy writes the next event into
+   it (a port collision in the block RAM model, 4 in stereo and 6 in axial).
+   Every event still arrived with its number.
+7. **Sparse DAQ at large accept latency.** If every event had the largest
+   two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
+   and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was
+   not built. A best event above 273 words can lose a row, which is flagged
+   and counted. The DAQ uses 38 / 37 block RAMs against the 20 of the
+   requirements' table, as the architecture plan derives.
+8. **I/O figures assumed.** Every board and far-end figure of
+   doc/io-timing.rst is assumed, the DELAYF direction is not confirmed by
+   device documentation, the RGMII receive hold holds only if the RXC
+   insertion delay is below 0.65 ns (not in the timing data), the skew
+   between the 120 MHz and 240 MHz clocks at the transmit gearboxes has no
+   figure, and the SRAM needs an idle cycle between a read and a following
+   write with the assumed 3.2 ns output turn-off.
+9. **Tick reload limits.** The reload acts only after the 64-window switch
+   hold (about 789 ticks), flags every tick until then, and is not tested
+   with a link that retrains during an outage, a tx reset during an outage
+   or the oscillator with every link lost. A dropped accept after a single
+   decode error costs up to 64 ticks of accepts, which leave as gaps.
+10. **Units above their plan figures.** Host port, DAQ, link receivers and
+    SRAM unit are above the LUT figures of the requirements' table; the
+    images stay below 45,200 LUTs (Status).
+11. **Later-change record capacity.** Input alone fits 62,086 whole ticks
+    in two 512K x 36 parts, below the 65,000 of the requirements
     (specification, Section 13).
-12. **Verification gaps.** The full-length runs of `make rates` (raw readout
-    at 10 kHz, record until full, R5 at 10^6 ticks) were run on the stereo
-    image only, and R5 does not read the decoded accepts back
-    (runs/rates.md). The DAQ deadline loss at D = 63, the board tests on more
-    than one seed and in the later-change build, MDIO, lease expiry and loop
-    playback are not run. Coverage was measured on a
-    working-tree snapshot of 13:45 and not repeated on the final commit.
-13. **Interface details found by the board tests.** After a request that is
-    not executed (BAD_REQUEST, NOT_OWNER, BUSY) the board keeps its last
-    sequence number, so a host that increments on every request has its next
-    one dropped as stale; doc/interface.rst does not say which rule holds.
-    TABLE_IGNORED counts words, not requests, and LINK_LOSSES reads 1 per
-    link after start-up, from training.
-14. **I/O timing is assumed, not analysed.** The RGMII skew, the SRAM part
-    and board figures (doc/io-timing.rst, Section 5) and the skew between the
-    120 MHz and 240 MHz clocks at the transmit gearboxes are not timed by
-    nextpnr. The DELAYF direction (0 adds delay) is assumed.
-15. **Frame arrival.** The specification gives no limit on how late a lane
-    frame may reach the board. The design accepts 1.6 ticks and misses 1.9.
-    A link whose lanes have all lost lock stops and retrains, which takes about
-    1,900 ticks although its clock never stopped.
-16. **Model.** The drop of a segment whose calibration read overlaps table
+12. **Verification gaps.** The rate runs (runs/rates.md) ran on the stereo
+    image of a working tree before the final merges; the board tests ran on
+    one seed and not in the later-change build; lease expiry at the top level
+    and a 1 s reference outage are not run; the message model checks
+    malformed requests only without lease expiry. Frames around a local tick
+    move are checked for flags and cuts, not against the model.
+13. **Link retrain on a data drop.** A link whose lanes have all lost lock
+    stops and retrains, which takes about 1,900 ticks although its clock
+    never stopped.
+14. **Model.** The drop of a segment whose calibration read overlaps table
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).
+15. **Release 1.0 not made.** The sign-off list is not met (known issue 1), so no release was
+    tagged, and `make full` was not run from a clean checkout.

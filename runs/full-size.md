@@ -288,3 +288,77 @@ register at board reset. The routed delays of the 291 I/O cell nets present
 in both images differed by up to 1.47 ns (a link delay-control net from the
 core); the shell's own I/O registers sit in the IOLOGIC, whose placement
 follows the pins.
+
+## 8 Final runs (commit d1d099b, RTL of 90e22d5)
+
+`make full JOBS=8` ran on the merged tree after the reference modes, tick
+reload, checksum readback, SRAM data port, sparse DAQ, four-state and reset
+changes, with the shell placement regenerated from stereo seed 1 (15,419
+cells). Both images packed every shell cell alike (`shell_clusters: PASS`).
+The eight runs shared the machine with the clean-clone CI run and the
+coverage, four-state and netlist builds (load 17 to 20 on 15 cores).
+Figures in MHz, targets core 91.8, tx 122.4, sram 130.6, host and eth_rx
+125, rx 120:
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 | hold | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| axial 1 | 100.97 | 110.90 | 162.42 | 117.38 | 162.58 | 125.3 / 130.2 / 138.3 / 133.4 | 0 | 3,275 s |
+| axial 2 | 101.55 | 113.12 | 173.04 | 117.32 | 164.31 | 124.4 / 132.1 / 134.5 / 124.8 | 0 | 2,312 s |
+| axial 3 | 93.13 | 115.65 | 170.56 | 117.90 | 162.58 | 126.5 / 131.2 / 133.6 / 128.5 | 0 | 2,667 s |
+| axial 4 | 102.43 | 116.84 | 175.81 | 117.92 | 168.55 | 129.0 / 133.3 / 138.8 / 119.33 | 0 | 2,222 s |
+| stereo 1 to 4 | | | | | | | | still routing at 3,600 s with 50,203 to 73,949 arcs left |
+
+The misses have three causes, read from the critical paths of the reports:
+
+- tx: the linker frame path of the output links now runs from the read
+  register through the frame-present logic and the restart flag added for
+  the tx reset into the linker shift register, nine LUT levels with 6.8 of
+  8.8 ns in routing (axial seed 2). The restart flag should be applied to a
+  registered frame word instead of in the shift-register load.
+- host: the host's `daq_ready` is decoded from the event RAM count (a carry
+  chain) and enters the core's DAQ reader, where it gates the pop, the next
+  occupancy and the registered valid flag, 8.5 ns with 6.2 ns routing. A
+  registered ready with one word of slack in the event RAM would cut it.
+- rx3 on axial seed 4 (119.33 MHz) is a single seed.
+
+No run reported a hold violation. The crossing check first failed on one
+endpoint per run (the playback FIFO's read pointer, which synthesis named
+after an adder of the SRAM port logic although every bit is a flip-flop);
+with the row of commit 8571cb0 listing it by its sink pin, the
+crossing check passes on every finished run.
+
+Every axial seed misses tx (110.9 to 116.8 MHz) and host (117.3 to 117.9
+MHz), so no seed of this commit meets every clock. The stereo runs converge
+more slowly than the earlier locked ones (Section 7): each still had 50,000
+to 74,000 arcs to route after an hour of router1, and this record was
+written before they ended, so no stereo figure of this commit is given.
+
+The shell comparison was made between axial seed 1 (routed) and the stereo
+image placed on seed 1 with the lock and without routing, since no stereo
+run had finished. All 15,419 shell cells sat on the same sites with the
+same types, and two parameters differed, the same image-type pass LUTs as
+in Section 7: the register of commit 1ddb315 had no start value, and yosys
+took a register that only ever loads the image constant for that constant.
+Commit e89b2f2 gives it the other image's start value, which keeps it a
+register; the comparison after that change is given below.
+
+After e89b2f2 both images were synthesized again and placed on seed 1 with
+the lock and without routing (`--pre-place flow/shell_lock.py --no-route`),
+and the comparison passed:
+
+```
+shell_lock: 15419 shell cells locked, core region none
+shell_compare: PASS, 15419 shell cells identical in type, parameters and BEL
+```
+
+With one shell flip-flop moved in a copy of the axial netlist it failed:
+
+```
+shell_compare: shell.host.control.session_q_TRELLIS_FF_Q_13: bel X67/Y13/SLICED.FF0 != X67/Y13/SLICED.FF1
+shell_compare: FAIL, 1 differences over 15419 / 15419 shell cells
+```
+
+These are placed netlists. The routed comparison of `make full` and the
+timing of e89b2f2 were not run; the core change moves no shell cell, and
+the routed delays of the shell nets depend on the routing of each image
+(up to 1.47 ns apart on the I/O cell nets in Section 7).

@@ -341,6 +341,24 @@ The smoke test on the synthesized stereo netlist of the same tree
 traffic          PASS  linker ticks 226 (non-zero 39, halves differ 24, flagged 0), momentum ticks 226, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 39 of 39 (8068 ticks in 77.6 s)
 ```
 
+The axial netlist passed the same test:
+
+```
+traffic          PASS  linker ticks 226 (non-zero 46, halves differ 34, flagged 0), momentum ticks 226, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 46 of 46 (8068 ticks in 89.3 s)
+```
+
+`make four-state` on the same RTL (with the input register model of the
+SRAM read path added to the Icarus cell list in 711d3f0) passed in both
+images and caught its planted fault:
+
+```
+four-state: 1803 reset registers known 40 us after reset, every control output known from 10 us on
+FOUR-STATE PASS (stereo)
+four-state: 1716 reset registers known 40 us after reset, every control output known from 10 us on
+FOUR-STATE PASS (axial)
+planted: undriven core reset caught (1138 reset registers unknown)
+```
+
 The core unit bench failure noted in an earlier version of this record (23
 of 25) was not seen again; the core bench gives 28 of 28 on this tree.
 
