@@ -308,7 +308,7 @@ Figures in MHz, targets core 91.8, tx 122.4, sram 130.6, host and eth_rx
 | axial 4 | 102.43 | 116.84 | 175.81 | 117.92 | 168.55 | 129.0 / 133.3 / 138.8 / 119.33 | 0 | 2,222 s |
 | stereo 1 to 4 | | | | | | | | still routing at 3,600 s with 50,203 to 73,949 arcs left |
 
-The misses have three causes, read from the critical paths of the reports:
+The misses, read from the critical paths of the reports, are listed below.
 
 - tx: the linker frame path of the output links now runs from the read
   register through the frame-present logic and the restart flag added for
@@ -319,7 +319,8 @@ The misses have three causes, read from the critical paths of the reports:
   chain) and enters the core's DAQ reader, where it gates the pop, the next
   occupancy and the registered valid flag, 8.5 ns with 6.2 ns routing. A
   registered ready with one word of slack in the event RAM would cut it.
-- rx3 on axial seed 4 (119.33 MHz) is a single seed.
+- rx3 misses by 0.7 MHz on axial seed 4 only (119.33 MHz); its path was
+  not read.
 
 No run reported a hold violation. The crossing check first failed on one
 endpoint per run (the playback FIFO's read pointer, which synthesis named
