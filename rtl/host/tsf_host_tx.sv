@@ -66,8 +66,18 @@ module tsf_host_tx
   logic [35:0] event_data;
   logic [35:0] event_word_q;
 
+  // The ready is registered with one word of slack, because it gates the
+  // core's DAQ reader: a count of at most 510 words before this cycle leaves
+  // room for the word that may be written in it and the one in the next.
+  logic daq_ready_q;
+
   assign event_count = event_write_q - event_read_q;
-  assign daq_ready   = !reset && readout_enable && !event_count[9];
+  assign daq_ready   = daq_ready_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) daq_ready_q <= 1'b0;
+    else       daq_ready_q <= readout_enable && event_count < 10'd511;
+  end
 
   always_ff @(posedge clock) begin
     if (daq_valid && daq_ready) event_ram[event_write_q[8:0]] <= daq_word;
