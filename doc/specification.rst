@@ -995,6 +995,13 @@ so its row is 1,392 bits or 39 words.
 The figures are the finite-FIFO loss of an M/D/1 queue with two 36-bit words
 packed in 9 bytes and at most 324 words per datagram. A full FIFO never stalls the pipeline.
 
+The FIFO is seven block RAM columns wide, and position p lies in column p mod 7
+of row p div 7. The host side reads a word only after the event count that
+covers it has crossed from the core, and each read enables only the column
+that holds the word. The copy can be writing the next event into the other
+columns of the same row, and a read that enabled the whole row would then be a
+port collision.
+
 The copy deadline of Section 12.2 drops an event when the copies ahead of it
 hold it past its deadline. The copy engine is an M/D/1 queue with the copy
 time as its service and a wait limit of 91 - D or 87 - D ticks. The share of

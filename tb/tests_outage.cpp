@@ -143,8 +143,7 @@ bool test_outage(const char *name, double oscillator_ppm) {
     bench.stop_link_clock(0, stop, 40, LINK_RELOCK_TICKS);
     bench.pulse_core_reset(core_reset, 0.3, 2);
 
-    // accepts before, during and well after the outage, far enough apart that
-    // the event FIFO does not collide (test daq_spacing)
+    // accepts before, during and well after the outage
     std::vector<int64_t> accepts = {loss - 300, loss - 140};
     for (int k = 1; k < 8; k++) accepts.push_back(loss + k * outage / 8 + 3);
     for (int64_t tick : {back + WORD_TICKS + 10, back + back_delay / 2, clear + 20})
@@ -199,7 +198,6 @@ bool test_outage_events() {
                            Time(std::llround(bench.reference().tick_edge(back) + 0.6 * TICK_PS)));
     bench.unconfirmed().set(loss - 6, clear, Expect::any);
 
-    // sparse events this close can collide in the event FIFO (daq_spacing)
     std::vector<int64_t> accepts = {loss - 50, loss + 40, loss + 200};
     for (int64_t tick = back + 1; tick < back + WORD_TICKS; tick += 16) accepts.push_back(tick);
     accepts.push_back(clear + 20);

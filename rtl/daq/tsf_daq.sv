@@ -1033,7 +1033,7 @@ module tsf_daq #(
       fifo_data[c]  = own ? broadcast_data : column_data[c];
     end
 
-  logic                  host_read_enable;
+  logic [6:0]            host_read_enable;
   logic [10:0]           host_read_row;
   logic [6:0][1:0][35:0] host_read_data;
 

@@ -4,8 +4,9 @@
 
 // Column c holds FIFO positions 7 * row + c. Each column is two EBR wide
 // (bits 17:0 and 35:18) and two deep (row bit 10 picks the pair). Both
-// ports enable only the pair that row bit 10 selects, because a read of
-// the other pair at the row being written is a port collision.
+// ports enable only the EBR that hold the word they access, because a read
+// of any other word at the row being written is a port collision. The read
+// port therefore takes one enable per column.
 // CDC: core to host, event words through the EBR ports; the host reads a word
 //      only after the Gray event count that covers it has crossed, at least
 //      two host cycles after the core write.
@@ -16,7 +17,7 @@ module tsf_daq_fifo (
   input  logic [6:0][35:0]      write_data,
 
   input  logic                  read_clock,
-  input  logic                  read_enable,
+  input  logic [6:0]            read_enable,
   input  logic [10:0]           read_row,
   output logic [6:0][1:0][35:0] read_data
 );
@@ -29,7 +30,7 @@ module tsf_daq_fifo (
 
         assign data_in  = write_data[column][18*half +: 18];
         assign enable_a = write_enable[column] && write_row[column][10] == 1'(depth);
-        assign enable_b = read_enable && read_row[10] == 1'(depth);
+        assign enable_b = read_enable[column] && read_row[10] == 1'(depth);
         assign read_data[column][depth][18*half +: 18] = data_out;
 
         DP16KD #(

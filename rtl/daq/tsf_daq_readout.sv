@@ -12,7 +12,7 @@ module tsf_daq_readout (
   input  logic [15:0]           event_count_gray,
   output logic [14:0]           read_count_gray,
 
-  output logic                  fifo_read_enable,
+  output logic [6:0]            fifo_read_enable,
   output logic [10:0]           fifo_read_row,
   input  logic [6:0][1:0][35:0] fifo_read_data,
 
@@ -86,11 +86,22 @@ module tsf_daq_readout (
   assign issue        = state == STREAM && credits < 4'(BUFFER);
   assign step         = issue || (state == SKIP && !remaining_zero);
 
+  // Only the column of the word read is enabled, because the copy can be
+  // writing the next event into the other columns of this row.
+  logic [6:0] read_column;
+  logic       read_issued;
+
+  always_comb
+    for (int c = 0; c < 7; c++)
+      read_column[c] = (issue && column == 3'(c)) || (issue_header && header_column == 3'(c));
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      fifo_read_enable <= 1'b0;
+      fifo_read_enable <= '0;
+      read_issued      <= 1'b0;
     end else begin
-      fifo_read_enable <= issue || issue_header;
+      fifo_read_enable <= read_column;
+      read_issued      <= issue || issue_header;
     end
     fifo_read_row <= issue_header ? header_row : row;
   end
@@ -140,7 +151,7 @@ module tsf_daq_readout (
       tag_valid_2 <= 1'b0;
       tag_valid_3 <= 1'b0;
     end else begin
-      tag_valid_1 <= fifo_read_enable;
+      tag_valid_1 <= read_issued;
       tag_valid_2 <= tag_valid_1;
       tag_valid_3 <= tag_valid_2;
     end

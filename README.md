@@ -149,10 +149,16 @@ reason.
    other tests keep the sample phase half a sample off the edges. Sample
    thresholds centred between the nominal widths would remove the case; not
    made.
-6. **daq_spacing fails.** One-word events 2 to 80 ticks apart make the
-   event FIFO reader read a row while the copy writes the next event into
-   it (a port collision in the block RAM model, 4 in stereo and 6 in axial).
-   Every event still arrived with its number.
+6. **daq_spacing fails.** The test assembles the events 150 ticks after its
+   last accept. Its last accepts come 2 to 19 ticks apart, while each
+   one-word event of about 75 words takes about 15 ticks to copy
+   (specification, Section 12.2) and 20 ticks to send at 1 Gb/s, so the last
+   3 events in stereo and 2 in axial have not left the board when the test
+   looks. With the test run for 400 ticks instead, every event arrived with
+   its number in both images, one of them header-only from the copy deadline
+   in stereo. The test was not changed. The FIFO reader now enables only the
+   block RAM column of the word it reads, which removes the port collision
+   with the copy that the test first reported.
 7. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was

@@ -298,3 +298,61 @@ that body (specification, Section 12.3). A best event above 273 words can
 still lose a row, flagged and counted. A change of `DAQ_MODE` in the cycle of
 a start decision uses the deadline of the old mode. The queue and scanner
 were not simulated on the synthesized netlist.
+
+## 8 Event FIFO Read Enables
+
+The board test `daq_spacing` was listed as failing because the event FIFO
+reader read a row while the copy wrote the next one-word event into it. The
+reader registered one read enable for every column, so each read of a word
+enabled the EBR of all seven columns at that row. The copy writes the next
+event from the committed position on, which is often in the same row, and the
+EBR returns undefined data for a word that the other port writes in the same
+cycle. `WRITEMODE` only sets what the writing port itself reads back, and port
+B never writes, so no write mode defines the case. The reader discarded the
+other columns, so no event was wrong, but the design relied on an undefined
+read.
+
+The reader now registers a one-hot enable per column (`fifo_read_enable`,
+7 bits), and each EBR pair enables port B only for the column and depth of the
+word read. A word is read only after the event count that covers it has
+crossed from the core, so an enabled word is never being written. The tags
+take their valid bit from a separate flop (`read_issued`). No comparison and no
+logic between the EBR outputs and the word register was added.
+
+On the commit before the change, `daq_spacing` no longer showed a collision
+message in either image, and it failed on its last events instead:
+
+```
+daq_spacing: no event for accept 76 of tick 5578
+daq_spacing: no event for accept 77 of tick 5582
+daq_spacing: no event for accept 78 of tick 5585
+daq_spacing: 76 events, 76 right, 0 wrong, 3 gaps
+```
+
+A scratch copy of the test that polled the datagrams showed 76 events complete
+150 ticks after the last accept and all 79 by 200 ticks, with one header-only
+event from the copy deadline (`DAQ_OVERRUNS` 1, `DAQ_DEADLINE` 1). Events left
+about 21 ticks apart at the end of the burst, the 1 Gb/s rate for about 75
+words. Run for 400 ticks, the test passed in both images with and without the
+change. A monitor in a scratch copy of `tsf_daq.sv` counted reads of a row
+that a column was writing, sampled at both clock edges.
+
+| Quantity | Before | After |
+|---|---|---|
+| `daq_spacing`, stereo / axial | fail, 3 / 2 events missing | fail, 3 / 2 events missing |
+| `daq_spacing` run for 400 ticks, stereo / axial | pass / pass | pass / pass |
+| Enabled reads of a word being written, stereo (host edges, core edges) | 1, 0 | 0, 0 |
+| Reads of a row being written, stereo (host edges, core edges) | 1, 0 | 1, 0 |
+| `make -C tests/unit/daq test` | not run | 54 passed, 0 failed |
+| `make -C tb ports`, stereo / axial | not run | 24 passed, 0 failed, 3 known misses each |
+| LUT4 / CCU2C / FF, stereo (synthesis) | 7,678 / 406 / 5,278 | 7,699 / 405 / 5,285 |
+| DP16KD | 38 | 38 |
+| Fmax clock / host_clock (120 / 166 MHz targets, seed 1) | 130.94 / 181.52 MHz | 144.34 / 173.88 MHz |
+
+The out-of-context figures come from the commands of `ooc.sh` on the stereo
+build only. The worst host path is the same in both runs, from an EBR output
+through the column and depth multiplexer into `arrived_word` (5.51 ns before,
+5.75 ns after). The axial monitor counted no row meeting in either version.
+The test itself was not changed, and it stays a known miss because its
+150-tick wait is shorter than the drain of its own burst. `make lint` passed
+on both images.
