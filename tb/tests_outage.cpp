@@ -414,7 +414,10 @@ bool test_word_edges() {
 // -----------------------------------------------------------------------------
 // One-word events with readout on, each accept one tick closer to the last
 // than the one before, from 80 down to 2 ticks. The EBR model stops on a port
-// collision, which the silicon answers with undefined read data.
+// collision, which the silicon answers with undefined read data. The last
+// accepts come faster than one-word events of about 75 words leave at 1 Gb/s
+// (about 20 ticks each), so the events are assembled 400 ticks after the
+// last accept, when the readout has drained.
 bool test_daq_spacing() {
     auto run = make_centred_run(961);
     PortRun &r = *run;
@@ -427,7 +430,7 @@ bool test_daq_spacing() {
         r.bench->reference().force_accept(tick);
         tick += spacing;
     }
-    run_to(r, tick + 150);
+    run_to(r, tick + 400);
     std::vector<Event> events = assemble(r);
     NumberCheck numbers = check_event_numbers(r, events, {{r.F(), r.cursor}});
     note(r, "%zu events, %zu right, %zu wrong, %zu gaps", numbers.events, numbers.right, numbers.wrong, numbers.gaps);
