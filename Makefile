@@ -85,6 +85,7 @@ synth: shell | $(IMAGE_DIR)
 	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" SHELL_DIR=$(SHELL_DIR) SYNTH_OPTS="$(SYNTH_OPTS)" \
 	RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=$(EXTRA_GROUPS) OUTPUT=$(IMAGE_DIR)/synth.json \
 	$(STAMP) --stamp $(IMAGE_DIR)/synth.stamp --list $(FILES) --inputs $(FLOW_SCRIPTS) $(SHELL_NETLISTS) $(TABLES) \
+	    $(addprefix --env ,TOP SHELL_MODULES SYNTH_OPTS RESET_FLOOR IMAGE EXTRA_GROUPS) \
 	    --tool yosys --output $(IMAGE_DIR)/synth.json -- \
 	    sh -c 'yosys -c flow/synth.tcl -l $(IMAGE_DIR)/synth.log > /dev/null'
 	$(PYTHON) scripts/shell_cells.py --count $(IMAGE_DIR)/synth.json $(SHELL_PREFIXES)
@@ -93,9 +94,13 @@ synth: shell | $(IMAGE_DIR)
 # Pack, place and route
 # -----------------------------------------------------------------------------
 # The shell is locked to its committed BELs once flow/shell_placement.txt
-# exists. Until then the images are placed freely and shell_compare fails.
-LOCK_ARGS = $(if $(wildcard $(PLACEMENT)),--pre-place flow/shell_lock.py)
-export SHELL_PLACEMENT := $(PLACEMENT)
+# exists, and the calibration block RAMs take their floorplan sites in every
+# run. Until a placement exists the images are placed freely and
+# shell_compare fails.
+FLOORPLAN := flow/floorplan.txt
+LOCK_ARGS := --pre-place flow/shell_lock.py
+export SHELL_PLACEMENT := $(wildcard $(PLACEMENT))
+export FLOORPLAN
 export CORE_REGION
 
 pack: synth
@@ -115,7 +120,8 @@ shell-clusters: $(addprefix pack-,$(IMAGES))
 # and the target fails if either does.
 pnr: synth
 	-$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
-	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(wildcard $(PLACEMENT)) \
+	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(FLOORPLAN) $(SHELL_PLACEMENT) \
+	    $(addprefix --env ,SHELL_PLACEMENT CORE_REGION) \
 	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
 	    $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	        $(LOCK_ARGS) --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
@@ -148,9 +154,13 @@ synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$*
 
 # placement of the shell taken from the committed-seed stereo run
-shell-placement:
+# The stereo image is placed without the lock and without routing, on the
+# committed seed and with the floorplan.
+shell-placement: synth
+	SHELL_PLACEMENT= $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
+	    $(LOCK_ARGS) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json -l $(IMAGE_DIR)/place-free-$(SEED).log -q
 	$(PYTHON) scripts/shell_placement.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
-	    $(BUILD)/stereo/routed-$(SEED).json $(PLACEMENT)
+	    $(IMAGE_DIR)/placed-free-$(SEED).json $(PLACEMENT)
 
 # -----------------------------------------------------------------------------
 # Out of context

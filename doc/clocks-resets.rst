@@ -152,7 +152,10 @@ N = L + 1 - 24 are read with the next tick number. A slot that was never
 written since a tx reset, whose tag differs from N, or that was written while
 the core was in reset gives a frame with zero data and the flag set and a
 correct CRC. A reload of the tick number can therefore never send a frame a
-tick early or late.
+tick early or late. The frames are built from the read slots in tx phase 18
+and registered, and the shift registers load them on the edge that ends phase
+19. A jump of the local phase clears the registered match, so a load that
+follows a jump with no phase 18 in between sends the flagged empty frame.
 
 At the shell's ports nibble k of a tick's 80 bits is presented in tx phase k,
 first bit in bit 3. The linker lane carries the frames of half ticks 2N and

@@ -10,9 +10,11 @@ import subprocess
 import sys
 
 
-def digest(paths, command, tools):
+def digest(paths, command, tools, variables):
     hasher = hashlib.sha256()
     hasher.update(command.encode())
+    for name in sorted(set(variables)):
+        hasher.update(f"{name}={os.environ.get(name, '')}\0".encode())
     for tool in tools:
         try:
             version = subprocess.run([tool, "--version"], capture_output=True, text=True, timeout=60)
@@ -35,6 +37,7 @@ def main():
     parser.add_argument("--list", action="append", default=[], help="file list whose entries are inputs")
     parser.add_argument("--tool", action="append", default=[])
     parser.add_argument("--output", action="append", default=[])
+    parser.add_argument("--env", action="append", default=[], help="environment variable the command reads")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -56,7 +59,7 @@ def main():
                             inputs.extend(os.path.join(directory, name)
                                           for name in sorted(os.listdir(directory)))
 
-    key = digest(inputs, " ".join(command), args.tool)
+    key = digest(inputs, " ".join(command), args.tool, args.env)
     outputs_present = all(os.path.exists(path) for path in args.output)
     if outputs_present and os.path.exists(args.stamp) and open(args.stamp).read().strip() == key:
         print(f"stamp: {args.stamp} up to date")
