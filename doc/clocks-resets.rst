@@ -579,7 +579,9 @@ below.
 | output_links   | CRC-6 and CRC-8 against an independent model, bit order | pass   |
 |                | by hand-built stream, stereo idle frames, core held in  |        |
 |                | reset, tick number reload, local phase moved forward by |        |
-|                | 7 and back by 4 tx cycles through the jump inputs       |        |
+|                | 7 and back by 4 tx cycles through the jump inputs,      |        |
+|                | moved from phase 5 onto phases 16 to 19 (empty flagged  |        |
+|                | frames after 17 to 19) and from phases 17 and 18 onto 0 |        |
 +----------------+---------------------------------------------------------+--------+
 | shell          | power-up with the tx and core clocks stopped until PLL  | pass   |
 |                | UL locks, select kept on the reference throughout;      |        |
@@ -698,15 +700,15 @@ confirm the tick once and then need no further word, which hides it.
 Apart from the lock and rate model of the outage tests, the tests drive
 ideal clocks, so no PLL phase transient is simulated.
 
-``make -C tests/unit/shell planted`` plants sixteen faults in copies of the
-shell sources and fails unless each is caught. All sixteen were caught,
+``make -C tests/unit/shell planted`` plants seventeen faults in copies of the
+shell sources and fails unless each is caught. All seventeen were caught,
 including a tick number counted instead of taken from the mark at a realign
 (decoder), a local tick that follows every realign (decoder), a reference
 judged before PLL UL lock (shell), a return after 8 windows (outage), a phase
-copy of the output links that ignores the jump (output_links), a mode or a
-mask that never reaches the monitor (shell), a reload taken as done without
-a move, a comparison that ignores whole ticks and no flag after a jump
-(outage).
+copy of the output links that ignores the jump, a linker read used after a
+move past phase 16 (output_links), a mode or a mask that never reaches the
+monitor (shell), a reload taken as done without a move, a comparison that
+ignores whole ticks and no flag after a jump (outage).
 
 8 Tick Recovery on a Substitute
 ===============================

@@ -633,6 +633,42 @@ After a tx reset every linker and momentum frame is sent with the flag set
 until the local tick number is confirmed by a good broadcast word, because
 the frames read in that time still carry samples taken before the reset.
 
+9.4 Frames at a move of the local tick
+--------------------------------------
+
+The frames sent in a local tick are read from the tick-indexed buffer in tx
+phase 17 of the tick before, with the next tick number that the decoder
+latches up to phase 16, and are loaded into the serializers at the end of
+phase 19. A move of the local tick (Sections 3.3 and 11.2) changes the length
+of the tick in which it falls. The table gives its effect on the lanes.
+
++-----------------------------+-----------------------------------------------+
+| Move                        | Lanes                                         |
++=============================+===============================================+
+| forward, within the tick    | the frames in flight lose their last bits     |
++-----------------------------+-----------------------------------------------+
+| forward over phase 19       | the load is skipped, and zeros follow the     |
+|                             | frames in flight until the next load          |
++-----------------------------+-----------------------------------------------+
+| backward                    | zeros follow the frames in flight until the   |
+|                             | next load                                     |
++-----------------------------+-----------------------------------------------+
+
+Every frame that leaves whole carries the data of its tick or no data with
+the flag set. The frames loaded at the end of the tick of a move carry data
+only when phase 16 has passed since the move, and are otherwise sent empty
+with the flag set, with a momentum tick field that can repeat that of the
+tick before. A read made earlier would use the slot of the tick before, or a
+next tick number that was not latched, and the tag of that slot still
+matches.
+
+The frame boundary moves with the local tick, because Section 3.4 places the
+frames against the local tick start, so the receiving board must find the
+boundary again from the CRC. A window that spans the cut is not a frame of
+the board. On random data it passes the CRC-6 of the linker link with a
+probability of 1/64 and the CRC-8 of a momentum lane with 1/256, and the
+board does not prevent this.
+
 10 Latency
 ==========
 
@@ -706,12 +742,14 @@ least 235 of its nominal 245 edges at 120 MHz. The substitute is the lowest
 live link of the preferred link mask of ``REFERENCE_CONTROL``, or the lowest
 live link when no preferred link is live. It is kept only while it is live,
 and when it stops the choice is made again, or the oscillator is taken when
-no link is left. The monitor returns to the reference after it has been live
-for a programmed number of windows (reset value 512, about 1 ms). The mode
-field of ``REFERENCE_CONTROL`` can instead hold PLL UL on the reference, on a
-link or on the oscillator (document "Interface", Section 6.2). The select and
-the monitor settings are cleared by board reset only, never by a host-domain
-reset.
+no link is left. A new mask leaves PLL UL on a live substitute and is used at
+the next choice, because every change of the select relocks PLL UL and flags
+the ticks until the reload is done. The monitor returns to the reference
+after it has been live for a programmed number of windows (reset value 512,
+about 1 ms). The mode field of ``REFERENCE_CONTROL`` can instead hold PLL UL
+on the reference, on a link or on the oscillator (document "Interface",
+Section 6.2). The select and the monitor settings are cleared by board reset
+only, never by a host-domain reset.
 
 The reference edges are counted on the tx clock, which runs only after PLL UL
 has locked. After board reset the reference therefore counts as live, and
@@ -757,9 +795,10 @@ Offsets are measured and used by the rules below.
   arrival is compared again, and only an arrival within 2 tx cycles ends the
   reload.
 - A move changes the length of the local tick in which it falls, as a follow
-  of Section 3.3 does, so the frames of that tick are cut and the core
-  restarts its tick with the flag set. The two local ticks after any move or
-  follow are flagged. A move also clears the confirmation of Section 3.2.
+  of Section 3.3 does, so the frames of that tick are cut (Section 9.4) and
+  the core restarts its tick with the flag set. The two local ticks after any
+  move or follow are flagged. A move also clears the confirmation of
+  Section 3.2.
 - A tx reset clears every offset and the reload. A core reset, a reset of a
   receive domain and a retrain of a link leave them, and an offset stays
   valid until the link is measured again.

@@ -597,12 +597,15 @@ void Bench::compare_tick(int64_t tick) {
             error(text);
             continue;
         }
-        if (settings_.flagged_free && momentum_frame_fields(frames[0]).flag) continue;
-        if (frames[0] != want_bits && frames[0] != other_bits) {
+        // only a frame with a good CRC is excused by its flag, as on the linker link
+        bool good = record.momentum_good[lane][0];
+        if (!good) result_.crc_errors++;
+        if (good && settings_.flagged_free && momentum_frame_fields(frames[0]).flag) continue;
+        if ((frames[0] != want_bits && frames[0] != other_bits) || !good) {
             result_.mismatches++;
-            std::snprintf(text, sizeof text, "tick %lld momentum %d: got %s, model %s%s",
+            std::snprintf(text, sizeof text, "tick %lld momentum %d: got %s%s, model %s%s",
                           (long long)tick, lane, to_string(momentum_frame_fields(frames[0])).c_str(),
-                          to_string(momentum_frame_fields(want_bits)).c_str(),
+                          good ? "" : " (bad CRC)", to_string(momentum_frame_fields(want_bits)).c_str(),
                           momentum_zero ? " (empty pipeline)" : "");
             error(text);
         }

@@ -324,11 +324,13 @@ bool test_reference_modes() {
         note(r, "%s: select %u link %u, REFERENCE_STATUS %03x", what, input.select, input.link, status & 0xFFF);
     };
 
-    // links and oscillator with the reference live
+    // links and oscillator with the reference live; a new mask leaves a
+    // live substitute and is used at the next choice
     set_mode(2, 0x0, SELECT_LINK, 0, "mode 2, mask 0");
-    set_mode(2, 0x4, SELECT_LINK, 2, "mode 2, mask link 2");
-    set_mode(2, 0xA, SELECT_LINK, 1, "mode 2, mask links 1 and 3");
+    set_mode(2, 0x4, SELECT_LINK, 0, "mode 2, mask link 2, live link 0 kept");
     set_mode(3, 0x0, SELECT_OSCILLATOR, 0, "mode 3");
+    set_mode(2, 0xA, SELECT_LINK, 1, "mode 2 from the oscillator, mask links 1 and 3");
+    set_mode(2, 0x4, SELECT_LINK, 1, "mode 2, mask link 2, live link 1 kept");
     set_mode(1, 0x0, SELECT_REFERENCE, 0, "mode 1, reference live");
     set_mode(0, 0x0, SELECT_REFERENCE, 0, "mode 0, reference live");
 

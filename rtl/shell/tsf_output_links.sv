@@ -200,33 +200,77 @@ module tsf_output_links
   // ---------------------------------------------------------------------------
   // Frames
   // ---------------------------------------------------------------------------
-  logic                                    linker_match;
-  logic                                    momentum_match;
-  logic [1:0][LINKER_FRAME_BITS-1:0]       linker_frame;
-  logic [MOMENTUM_LANES-1:0][MOMENTUM_BODY-1:0] momentum_body;
+  // The frames are built one cycle after the read and registered at
+  // FRAME_PHASE, so that the shift-register load at the last phase is a
+  // two-way choice between a registered frame and the constant empty frame.
+  // The linker CRC is affine in the body, so the CRC of the full body is
+  // registered beside the match, and the empty frame's CRC is a constant.
+  // A tick jump clears the match, so a load that follows a jump without a
+  // frame stage in between sends the flagged empty frame.
+  localparam int FRAME_PHASE = READ_PHASE + 1;
 
-  assign linker_match   = linker_present_q && !linker_read_q.held
-                       && linker_read_q.tag == linker_expect_q;
-  assign momentum_match = momentum_present_q && !momentum_read_q.held
-                       && momentum_read_q.tag == momentum_expect_q;
+  initial
+    if (FRAME_PHASE >= LINK_CYCLES_PER_TICK - 1)
+      $fatal(1, "tsf_output_links: no frame stage between read phase %0d and the load", READ_PHASE);
+
+  // After a jump onto the read or frame phase, the read registers hold the
+  // read of the tick before, or one made with a next tick number that the
+  // decoder had not latched (it latches up to READ_PHASE - 1), and their tag
+  // still matches. A read is therefore used only when the phase before it
+  // has passed since the last jump.
+  logic read_armed_q;
+
+  always_ff @(posedge clock) begin
+    if (reset || tick_jump)                   read_armed_q <= 1'b0;
+    else if (tick_phase == 5'(READ_PHASE - 1)) read_armed_q <= 1'b1;
+  end
+
+  logic                                          linker_match_q;
+  logic                                          momentum_match_q;
+  logic [1:0][LINKER_FRAME_BITS-1:0]             linker_full_q;
+  logic [1:0][LINKER_FRAME_BITS-1:0]             linker_frame;
+  logic [1:0][LINKER_FRAME_BITS-1:0]             linker_empty;
+  logic [MOMENTUM_LANES-1:0][MOMENTUM_BODY-1:0]  momentum_full_q;
+  logic [MOMENTUM_LANES-1:0][MOMENTUM_BODY-1:0]  momentum_empty;
+  logic [MOMENTUM_LANES-1:0][MOMENTUM_BODY-1:0]  momentum_body;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       logic [LINKER_BODY-1:0] body;
-      body = {linker_match ? linker_read_q.occupancy[half] : {SUPERCELLS{1'b0}},
-              1'(half),
-              linker_match ? linker_read_q.flag || restart_q : 1'b1};
-      linker_frame[half] = {body, linker_check(body)};
+      body = {{SUPERCELLS{1'b0}}, 1'(half), 1'b1};
+      linker_empty[half] = {body, linker_check(body)};
     end
+    for (int lane = 0; lane < MOMENTUM_LANES; lane++)
+      momentum_empty[lane] = {{HIT_BITS{1'b0}}, 1'b1, momentum_expect_q[6:0]};
+  end
 
-    for (int lane = 0; lane < MOMENTUM_LANES; lane++) begin
-      logic [HIT_BITS-1:0] words;
-      logic [7:0]          tick;
-      words = momentum_match && image_axial ? momentum_read_q.words[8*lane +: 8] : '0;
-      tick  = {momentum_match ? momentum_read_q.flag || restart_q : 1'b1, momentum_expect_q[6:0]};
-      momentum_body[lane] = {words, tick};
+  always_ff @(posedge clock) begin
+    if (reset || tick_jump) begin
+      linker_match_q   <= 1'b0;
+      momentum_match_q <= 1'b0;
+    end else if (tick_phase == 5'(FRAME_PHASE)) begin
+      linker_match_q   <= read_armed_q && linker_present_q && !linker_read_q.held
+                       && linker_read_q.tag == linker_expect_q;
+      momentum_match_q <= read_armed_q && momentum_present_q && !momentum_read_q.held
+                       && momentum_read_q.tag == momentum_expect_q;
     end
   end
+
+  always_ff @(posedge clock) begin
+    if (tick_phase == 5'(FRAME_PHASE)) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [LINKER_BODY-1:0] body;
+        body = {linker_read_q.occupancy[half], 1'(half), linker_read_q.flag || restart_q};
+        linker_full_q[half] <= {body, linker_check(body)};
+      end
+      for (int lane = 0; lane < MOMENTUM_LANES; lane++)
+        momentum_full_q[lane] <= {image_axial ? momentum_read_q.words[8*lane +: 8] : {HIT_BITS{1'b0}},
+                                  momentum_read_q.flag || restart_q, momentum_expect_q[6:0]};
+    end
+  end
+
+  assign linker_frame  = linker_match_q   ? linker_full_q   : linker_empty;
+  assign momentum_body = momentum_match_q ? momentum_full_q : momentum_empty;
 
   // ---------------------------------------------------------------------------
   // Serializers, four bits per tx cycle, first bit in bit 3

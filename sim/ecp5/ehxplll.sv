@@ -40,6 +40,11 @@ module EHXPLLL #(
   // and the feedback output is realigned to CLKI every few input edges.
   // Dynamic phase, ENCLK and the analog loop are not modelled, odd dividers
   // give a 50 % duty cycle, and the outputs hold their rate when CLKI stops.
+  //
+  // A realign slews the phase of every output together at SLEW_RATE instead
+  // of stepping it, because a VCO cannot step. A step of more than half a
+  // period of the fastest output would move each output on its own next
+  // edge, and a 4:1 gearbox clocked from two outputs would slip two bits.
 
   localparam int    DIV    [4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
   localparam int    CPHASE [4] = '{CLKOP_CPHASE, CLKOS_CPHASE, CLKOS2_CPHASE, CLKOS3_CPHASE};
@@ -65,6 +70,8 @@ module EHXPLLL #(
   realtime input_period = 0;
   realtime vco_period   = 0;
   realtime anchor       = 0;
+  realtime slew_start   = 0;
+  real     slew_error   = 0.0;
   realtime run_start    = 0;
   int      stable_count = 0;
   int      locked_edges = 0;
@@ -88,6 +95,39 @@ module EHXPLLL #(
   endfunction
 
   localparam int ALIGN_EDGES = align_edges();
+
+  // relock excursion assumed for PLL UL, as a fraction of the period
+  localparam real SLEW_RATE = 0.02;
+
+  // part of the last phase correction not yet slewed in
+  function automatic real slew_left(input realtime now);
+    automatic real left = (slew_error < 0 ? -slew_error : slew_error) - SLEW_RATE * (now - slew_start);
+    if (left <= 0) return 0.0;
+    return slew_error < 0 ? -left : left;
+  endfunction
+
+  // Aligns the feedback output to the CLKI edge at now with the nearest of
+  // its edges. The outputs keep their phase at now and slew the error out.
+  function automatic void realign(input realtime now, input realtime new_vco_period);
+    if (!running || ALIGN_EDGES == 0) begin
+      vco_period = new_vco_period;
+      anchor     = now;
+      slew_error = 0.0;
+    end else begin
+      automatic realtime common = ALIGN_EDGES * vco_period * CLKFB_DIV * DIV[FB] / CLKI_DIV;
+      automatic realtime base   = anchor + slew_left(now);
+      automatic realtime near   = base + $floor((now - base) / common + 0.5) * common;
+      automatic realtime fb_period;
+      automatic real     error;
+      vco_period = new_vco_period;
+      fb_period  = vco_period * DIV[FB];
+      error      = near - now;
+      error      = error - $floor(error / fb_period + 0.5) * fb_period;
+      anchor     = near - error;
+      slew_error = error;
+      slew_start = now;
+    end
+  endfunction
 
   initial begin
     LOCK    = 1'b0;
@@ -116,8 +156,7 @@ module EHXPLLL #(
       // The period is averaged over the whole stable run, because the input
       // edges come on a 1 ps grid and one period alone is off by up to 24 ppm.
       if (stable_count == LOCK_CYCLES) begin
-        vco_period   = ($realtime - run_start) / (LOCK_CYCLES + 1) * CLKI_DIV / (CLKFB_DIV * DIV[FB]);
-        anchor       = $realtime;
+        realign($realtime, ($realtime - run_start) / (LOCK_CYCLES + 1) * CLKI_DIV / (CLKFB_DIV * DIV[FB]));
         locked_edges = 0;
         running      = 1;
         LOCK         = 1'b1;
@@ -125,7 +164,7 @@ module EHXPLLL #(
         // Outputs follow the phase of CLKI as a locked loop does, so a
         // wandering or switched input never leaves a frequency error behind.
         locked_edges = locked_edges + 1;
-        if (locked_edges % ALIGN_EDGES == 0) anchor = $realtime;
+        if (locked_edges % ALIGN_EDGES == 0) realign($realtime, vco_period);
       end
     end
     INTLOCK = LOCK;
@@ -160,8 +199,8 @@ module EHXPLLL #(
         automatic realtime half   = vco_period * DIV[i] / 2.0;
         automatic realtime offset = ((CPHASE[i] - (DIV[i] - 1)) - (CPHASE[FB] - (DIV[FB] - 1)) +
                            (FPHASE[i] - FPHASE[FB]) / 8.0) * vco_period;
-        automatic realtime base   = anchor + offset + phase_shift;
-        automatic longint  n      = longint'($floor(($realtime - base) / half + 0.01)) + 1;
+        automatic realtime base   = anchor + slew_left($realtime) + offset + phase_shift;
+        automatic longint  n      = longint'($floor(($realtime - base) / half + 0.5)) + 1;
         automatic realtime next   = base + n * half;
 
         #((next > $realtime) ? next - $realtime : 0.0);

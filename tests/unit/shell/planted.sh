@@ -43,6 +43,7 @@ plant judge_unlocked   tsf_reference_monitor.sv "(lock_window_q && lock_host)"  
 plant early_return     tsf_reference_monitor.sv "live_windows_q >= return_delay"     "live_windows_q >= 16'd8"         outage
 plant confirm_late     tsf_accept_decoder.sv    "confirmed_q && next_confirmed_q"    "confirmed_q"                     decoder
 plant copy_no_jump     tsf_output_links.sv      "else if (tick_jump) tick_phase"      "else if (1'b0) tick_phase"       output_links
+plant read_unarmed     tsf_output_links.sv      "read_armed_q && linker_present_q"    "linker_present_q"                output_links
 plant mode_ignored     tsf_reference_monitor.sv "else if (window_end) mode_q <= mode" "else if (1'b0) mode_q <= mode"   shell
 plant mask_ignored     tsf_reference_monitor.sv "assign choice = preferred_live != '0 ? first_preferred : first_live" "assign choice = first_live" shell
 plant move_unchecked   tsf_tick_reload.sv       "if (check_q && in_place_q) begin"    "if (check_q) begin"              outage

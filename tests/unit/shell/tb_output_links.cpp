@@ -35,18 +35,19 @@ struct Frames {
 };
 
 struct Scenario {
-  const char* name;
+  std::string name;
   bool axial;
   long ticks;
   long held_from = -1, held_to = -1;   // local ticks with the core in reset
   long jump_at = -1;                   // tick number reload
   int jump_by = 0;
-  long move_at = -1;                   // local phase moved in phase 5 of this tick
+  long move_at = -1;                   // local phase moved in move_phase of this tick
   int move_by = 0;
+  int move_phase = 5;
 };
 
 static void run(const Scenario& s) {
-  std::printf("%s\n", s.name);
+  std::printf("%s\n", s.name.c_str());
   auto context = std::make_unique<VerilatedContext>();
   auto top = std::make_unique<Vtsf_output_links>(context.get());
   std::mt19937_64 random(42);
@@ -69,6 +70,8 @@ static void run(const Scenario& s) {
   CoreTick present{};
   long local = 0;
   bool moved = false;
+  long frameless = -1;   // tick without frames after a move over the load phase
+  long emptied = -1;     // tick whose frames were loaded without a read
   for (long cycle = 0; cycle < s.ticks * 20; cycle++) {
     // core presents new data a few tx cycles after the tx tick starts
     if (phase == 4) {
@@ -118,7 +121,7 @@ static void run(const Scenario& s) {
 
     // a whole tick collected: check it
     // the tick whose phase moved is cut and not checked
-    if (collecting && nibble == 20 && local > 40 && local != s.move_at) {
+    if (collecting && nibble == 20 && local > 40 && local != s.move_at && local != frameless) {
       uint32_t n = (collecting_tick - 32) & 0xFF;
       bool known = linker_source.count(n) && local > 36;
       for (int f = 0; f < 2; f++) {
@@ -129,7 +132,10 @@ static void run(const Scenario& s) {
         check(half == f, "linker half bit");
         const CoreTick& c = linker_source[n];
         bool jumped = s.jump_at >= 0 && local >= s.jump_at && local < s.jump_at + 40;
-        if (known && !c.held && !jumped) {
+        if (local == emptied) {
+          check(occupancy == 0 && flag == 1, "linker frame after a move past phase 16 not empty and flagged");
+          flagged_empty++;
+        } else if (known && !c.held && !jumped) {
           check(occupancy == c.occupancy[f] && flag == c.linker_flag,
                 "linker frame " + std::to_string(f) + " of tick " + std::to_string(collecting_tick));
           data_frames++;
@@ -158,13 +164,19 @@ static void run(const Scenario& s) {
         uint64_t lo = (high << 8) | tickfield;
         uint64_t hi = high >> 56;
         good = crc8(hi, lo, 72);
-        check((tickfield & 0x7F) == (m & 0x7F), "momentum tick field of lane " + std::to_string(lane));
+        // an empty frame loaded without a read keeps the tick field of the last read
+        if (local == emptied)
+          check(((tickfield & 0x7F) == (m & 0x7F) || (tickfield & 0x7F) == ((m - 1) & 0x7F)) &&
+                    (tickfield >> 7) && high == 0,
+                "momentum frame after a move past phase 16 not empty and flagged, lane " + std::to_string(lane));
+        else
+          check((tickfield & 0x7F) == (m & 0x7F), "momentum tick field of lane " + std::to_string(lane));
         if (s.axial) check(crc == good, "momentum CRC lane " + std::to_string(lane));
         else {
           check(crc == (uint8_t)~good, "stereo idle CRC not inverted, lane " + std::to_string(lane));
           check(high == 0, "stereo idle frame carries words");
         }
-        if (s.axial && mknown && !c.held && !jumped) {
+        if (s.axial && mknown && !c.held && !jumped && local != emptied) {
           uint64_t want = 0;
           for (int k = 7; k >= 0; k--) want = (want << 8) | c.words[8 * lane + k];
           check(high == want && (tickfield >> 7) == c.momentum_flag, "momentum words lane " + std::to_string(lane));
@@ -175,11 +187,16 @@ static void run(const Scenario& s) {
 
     // the frame builders keep their own phase and follow a jump
     int next = (phase + 1) % 20;
-    if (local == s.move_at && phase == 5 && !moved) {
-      next = phase + 1 + s.move_by;
+    if (local == s.move_at && phase == s.move_phase && !moved) {
+      next = (phase + 1 + s.move_by + 20) % 20;
       moved = true;
+      // Moves over phase 19 skip the load, and moves past phase 16 leave no
+      // read with a latched tick number.
+      int ahead = phase + 1 + s.move_by;
+      if (s.move_by > 0 && ahead > 19) frameless = local + 1;
+      else if (s.move_by > 0 && phase < 16 && ahead > 16) emptied = local + 1;
       // a move over the capture phase loses the results of this tick
-      if (next > 12) {
+      if (phase < 12 && next > 12) {
         linker_source.erase((tick - 27) & 0xFF);
         momentum_source.erase((tick - 21) & 0xFF);
       }
@@ -273,6 +290,19 @@ int main() {
   back.move_at = 120;
   back.move_by = -4;
   run(back);
+  for (int target : {16, 17, 18, 19}) {
+    Scenario onto{"local phase moved from 5 onto " + std::to_string(target) + " in tick 120", true, 300};
+    onto.move_at = 120;
+    onto.move_by = target - 6;
+    run(onto);
+  }
+  for (int from : {17, 18}) {
+    Scenario out{"local phase moved from " + std::to_string(from) + " onto 0 in tick 120", true, 300};
+    out.move_at = 120;
+    out.move_phase = from;
+    out.move_by = 19 - from;
+    run(out);
+  }
   std::printf("output links: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
   return failures ? 1 : 0;
 }

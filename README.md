@@ -88,7 +88,7 @@ The targets of the requirements are listed below with their state.
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 24 of 27 board tests in both images; reference_modes, word_edges and daq_spacing fail (known issues 4 to 6) | runs/tb-top.md, Section 10 |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 25 of 27 board tests in both images after the reference-mode fixes; word_edges and daq_spacing fail (known issues 4 and 5) | runs/tb-top.md, Sections 10 and 11 |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images | runs/tb-top.md, Section 10 |
@@ -97,7 +97,7 @@ The targets of the requirements are listed below with their state.
 | Every clock met, hold too, four seeds | not met: every axial seed misses tx (110.9 to 116.8 MHz against 122.4) and host (117.3 to 117.9 against 125), seed 4 also rx3 (119.33 against 120); core, sram and eth_rx met; no hold violation in any finished run (known issue 1) | runs/full-size.md, Section 8 |
 | One shell placement for both images | met in packing and placement: both images pack all 15,419 shell cells into the same clusters (`make shell-clusters`, in CI) and the lock places them on the same sites; on the final RTL (90e22d5) two image-type LUTs still differed in INITVAL, fixed in e89b2f2, after which the locked placements of both images match cell for cell in type, parameters and site (15,419 cells, placed without routing; a moved cell fails the check) | runs/full-size.md, Sections 7 and 8 |
 | Clock crossings listed and bounded in the routed delays | met on the four routed axial runs of the final RTL (909 endpoints each) and on the bebfb48 runs | flow/cdc_allowed.txt, runs/full-size.md |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 8); the SRAM read is now taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 7); the SRAM read is now taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
@@ -134,61 +134,57 @@ reason.
    1,775 / 1,551 LUT4 (stereo / axial); a floor of 64 would save a further
    1,700 / 1,500 by synthesis but changes the shell netlist and was not
    placed.
-4. **reference_modes fails** (tb/known_misses.txt). A switch of the PLL UL
-   input moves the local tick and cuts the output frames of that tick, so
-   the frames of a few ticks leave with a bad CRC or unflagged, against the
-   test's expectation that every frame across the switch is either right or
-   flagged. The specification (Section 11.2) allows a cut frame; the test
-   and the specification disagree and neither was changed. With mode 2
-   already on link 0, a preferred mask naming other live links leaves PLL UL
-   on link 0, which matches the rule that a live substitute is kept.
-5. **word_edges fails.** With the tx samples on the reference edges (the
+4. **word_edges fails.** With the tx samples on the reference edges (the
    phase of the PLL model) the pulse widths measure on the lower edge of
    their width bins and 19 of 20 broadcast words fail; a move of PLL UL by
    exactly one reference period leaves every later tick unconfirmed. The
    other tests keep the sample phase half a sample off the edges. Sample
    thresholds centred between the nominal widths would remove the case; not
    made.
-6. **daq_spacing fails.** One-word events 2 to 80 ticks apart make the
+5. **daq_spacing fails.** One-word events 2 to 80 ticks apart make the
    event FIFO reader read a row while the copy writes the next event into
    it (a port collision in the block RAM model, 4 in stereo and 6 in axial).
    Every event still arrived with its number.
-7. **Sparse DAQ at large accept latency.** If every event had the largest
+6. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was
    not built. A best event above 273 words can lose a row, which is flagged
    and counted. The DAQ uses 38 / 37 block RAMs against the 20 of the
    requirements' table, as the architecture plan derives.
-8. **I/O figures assumed.** Every board and far-end figure of
+7. **I/O figures assumed.** Every board and far-end figure of
    doc/io-timing.rst is assumed, the DELAYF direction is not confirmed by
    device documentation, the RGMII receive hold holds only if the RXC
    insertion delay is below 0.65 ns (not in the timing data), the skew
    between the 120 MHz and 240 MHz clocks at the transmit gearboxes has no
    figure, and the SRAM needs an idle cycle between a read and a following
    write with the assumed 3.2 ns output turn-off.
-9. **Tick reload limits.** The reload acts only after the 64-window switch
+8. **Tick reload limits.** The reload acts only after the 64-window switch
    hold (about 789 ticks), flags every tick until then, and is not tested
    with a link that retrains during an outage, a tx reset during an outage
    or the oscillator with every link lost. A dropped accept after a single
    decode error costs up to 64 ticks of accepts, which leave as gaps.
-10. **Units above their plan figures.** Host port, DAQ, link receivers and
+9. **Units above their plan figures.** Host port, DAQ, link receivers and
     SRAM unit are above the LUT figures of the requirements' table; the
     images stay below 45,200 LUTs (Status).
-11. **Later-change record capacity.** Input alone fits 62,086 whole ticks
+10. **Later-change record capacity.** Input alone fits 62,086 whole ticks
     in two 512K x 36 parts, below the 65,000 of the requirements
     (specification, Section 13).
-12. **Verification gaps.** The rate runs (runs/rates.md) ran on the stereo
+11. **Verification gaps.** The rate runs (runs/rates.md) ran on the stereo
     image of a working tree before the final merges; the board tests ran on
     one seed and not in the later-change build; lease expiry at the top level
     and a 1 s reference outage are not run; the message model checks
     malformed requests only without lease expiry. Frames around a local tick
-    move are checked for flags and cuts, not against the model.
-13. **Link retrain on a data drop.** A link whose lanes have all lost lock
+    move are checked for flags and cuts, not against the model. The PLL
+    model aligns its feedback output to the nearest of its edges, not through
+    the divide-by-five feedback, so a switch of the PLL UL input moves the
+    local tick by at most half a tx cycle, and only outage_slip makes the
+    reload move it.
+12. **Link retrain on a data drop.** A link whose lanes have all lost lock
     stops and retrains, which takes about 1,900 ticks although its clock
     never stopped.
-14. **Model.** The drop of a segment whose calibration read overlaps table
+13. **Model.** The drop of a segment whose calibration read overlaps table
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).
-15. **Release 1.0 not made.** The sign-off list is not met (known issue 1), so no release was
+14. **Release 1.0 not made.** The sign-off list is not met (known issue 1), so no release was
     tagged, and `make full` was not run from a clean checkout.
