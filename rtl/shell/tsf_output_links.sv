@@ -213,6 +213,18 @@ module tsf_output_links
     if (FRAME_PHASE >= LINK_CYCLES_PER_TICK - 1)
       $fatal(1, "tsf_output_links: no frame stage between read phase %0d and the load", READ_PHASE);
 
+  // After a jump onto the read or frame phase, the read registers hold the
+  // read of the tick before, or one made with a next tick number that the
+  // decoder had not latched (it latches up to READ_PHASE - 1), and their tag
+  // still matches. A read is therefore used only when the phase before it
+  // has passed since the last jump.
+  logic read_armed_q;
+
+  always_ff @(posedge clock) begin
+    if (reset || tick_jump)                   read_armed_q <= 1'b0;
+    else if (tick_phase == 5'(READ_PHASE - 1)) read_armed_q <= 1'b1;
+  end
+
   logic                                          linker_match_q;
   logic                                          momentum_match_q;
   logic [1:0][LINKER_FRAME_BITS-1:0]             linker_full_q;
@@ -233,17 +245,14 @@ module tsf_output_links
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || tick_jump) begin
       linker_match_q   <= 1'b0;
       momentum_match_q <= 1'b0;
     end else if (tick_phase == 5'(FRAME_PHASE)) begin
-      linker_match_q   <= linker_present_q && !linker_read_q.held
+      linker_match_q   <= read_armed_q && linker_present_q && !linker_read_q.held
                        && linker_read_q.tag == linker_expect_q;
-      momentum_match_q <= momentum_present_q && !momentum_read_q.held
+      momentum_match_q <= read_armed_q && momentum_present_q && !momentum_read_q.held
                        && momentum_read_q.tag == momentum_expect_q;
-    end else if (tick_jump) begin
-      linker_match_q   <= 1'b0;
-      momentum_match_q <= 1'b0;
     end
   end
 
