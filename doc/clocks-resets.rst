@@ -568,7 +568,9 @@ below.
 | decoder        | reference phase stepped over one period in 40 steps of  | pass   |
 |                | 0.25 samples, 25,000 ticks each (10^6 ticks): every     |        |
 |                | accept, event number, tick number and command exact,    |        |
-|                | local tick start fixed 6 tx cycles after the mark;      |        |
+|                | local tick start fixed 6 tx cycles after the mark; the  |        |
+|                | same 40 phases, 2,500 ticks each, with every edge moved |        |
+|                | at random by up to 0.5 samples: the same checks;        |        |
 |                | edges drifting by +10 and by -10 samples (one reference |        |
 |                | period) over 3,000 ticks each: every local tick 20 tx   |        |
 |                | cycles with consecutive numbers through the realigns,   |        |
@@ -672,11 +674,12 @@ ticks after it leaves the reference, so the local tick falls one behind, and
 checks every core tick number from 64 ticks after the end of the switch hold
 to the return of the reference. The reload from link arrivals waits for the
 end of the hold (131 us), so the outage of this test is 1,600 ticks. Both
-pass in stereo and axial. ``word_edges`` fails. It counts good broadcast words with the
-tx samples on the reference edges, where the PLL model puts them, and finds 1
-of 20 in 640 ticks, against 20 of 20 half a sample off the edges (the
-width bins are discussed below). Every other outage and reset test
-therefore runs with the PLL UL outputs moved by half a sample (2.083 ns).
+pass in stereo and axial. ``word_edges`` counts good broadcast words with the
+tx samples on the reference edges, where the PLL model puts them, and again
+half a sample off the edges. It finds 20 of 20 in 640 ticks at both phases in
+stereo and axial, against 1 of 20 on the edges before the correction of the
+width count (specification, Section 3.1). Every other outage and reset test
+runs with the PLL UL outputs moved by half a sample (2.083 ns).
 
 ``make -C tests/unit/shell lint`` runs Verilator with ``-Wall`` on the whole
 design for both images, with and without ``SIMULATION``, and ``synth`` runs
@@ -688,25 +691,34 @@ failed on warnings in other units. These lint and synthesis results were
 taken before the local tick of Section 2.1 was added and have not been
 repeated since.
 
-The sweep steps the phase but holds it during a run, and the edges carry no
-jitter. The width bins of the specification put the nominal widths 4, 6 and
-8 on the lower edge of their bins, so one sample of jitter that shortens a
-pulse turns a 1 into a 0, a T into a 1 and a W into a T. Jitter is not
-simulated, but with the samples on the edges the PLL model gives the same
-effect, and ``word_edges`` loses 19 of 20 words. The other top-level tests
-confirm the tick once and then need no further word, which hides it.
+The first decoder sweep holds the phase during a run, and its edges carry no
+jitter. The second moves every edge at random, so that an edge near a sample
+boundary is seen on either sample, as the PLL model of the top level also
+gives with the samples on the reference edges. A high phase whose rising
+edge is seen a sample late can then read a sample short, which the bins of the
+specification do not take. Before the width count was corrected, the decoder
+failed at 30 of the 40 phases of the second sweep, and ``word_edges`` lost 19
+of 20 words. The other top-level tests confirm the tick once and then need no
+further word, which hid it. The correction holds for 64 reference cycles
+after the last rising edge seen late. With the edges moved by up to 0.3,
+0.28 and 0.26 samples instead of 0.5, 4, 9 and 10 of the 40 phases failed.
+Every failing phase lay 0.25 samples after a sample, where a rising edge is
+seen on the earlier sample only once in 12 to 52 cycles and can stay on the
+later one for longer than the hold (Section 3.1 of the specification gives
+the reason for the limit).
 Apart from the lock and rate model of the outage tests, the tests drive
 ideal clocks, so no PLL phase transient is simulated.
 
-``make -C tests/unit/shell planted`` plants sixteen faults in copies of the
-shell sources and fails unless each is caught. All sixteen were caught,
+``make -C tests/unit/shell planted`` plants eighteen faults in copies of the
+shell sources and fails unless each is caught. All eighteen were caught,
 including a tick number counted instead of taken from the mark at a realign
-(decoder), a local tick that follows every realign (decoder), a reference
-judged before PLL UL lock (shell), a return after 8 windows (outage), a phase
-copy of the output links that ignores the jump (output_links), a mode or a
-mask that never reaches the monitor (shell), a reload taken as done without
-a move, a comparison that ignores whole ticks and no flag after a jump
-(outage).
+(decoder), a local tick that follows every realign (decoder), a width count
+that ignores a rising edge seen late and a late-edge correction that never
+lapses (decoder), a reference judged before PLL UL lock (shell), a return
+after 8 windows (outage), a phase copy of the output links that ignores the
+jump (output_links), a mode or a mask that never reaches the monitor
+(shell), a reload taken as done without a move, a comparison that ignores
+whole ticks and no flag after a jump (outage).
 
 8 Tick Recovery on a Substitute
 ===============================

@@ -74,11 +74,11 @@ The findings of the first review are listed below.
        decoder only at the first lock or beyond one reference period of
        drift (Section 3.3).
      - Reference phase swept over a full period against the PLL outputs.
-     - passed: decoder unit test (10^6 ticks, drift of one period both ways),
-       top-level testbench at 600 ticks in one direction, both images, and
-       the 10^6-tick top-level run of ``make rates`` (stereo, 0 mismatches);
-       ``word_edges`` fails with the samples on the reference edges
-       (README, known issues)
+     - passed: decoder unit test (10^6 ticks, drift of one period both ways,
+       edges moved at random by up to 0.5 samples), top-level testbench at
+       600 ticks in one direction, both images, and the 10^6-tick top-level
+       run of ``make rates`` (stereo, 0 mismatches); ``word_edges`` with the
+       samples on the reference edges and half a sample off, both images
    * - R6
      - The engine in the last weight slot gets its result in cycle 2 of the next
        tick, and a calibration request that just misses its slot waits 47

@@ -183,10 +183,11 @@ counts against the latest lane of the link.
 The 24 MHz reference carries one symbol per reference cycle in the width of its
 high phase, so its rising edges stay regular for PLL UL. The decoder samples
 the pin at 240 Msample/s (ten samples per reference cycle) on the tx clock and
-classifies each high phase by its width in samples.
+classifies each high phase by its width in samples, counted as described
+below.
 
 +----------------+--------+-------------------------------+
-| High samples   | Symbol | Meaning                       |
+| Width          | Symbol | Meaning                       |
 +================+========+===============================+
 | 1 to 3         | 0      | data zero                     |
 +----------------+--------+-------------------------------+
@@ -201,6 +202,20 @@ The transmitter sends widths of 2, 4, 6 and 8 samples (about 8.3, 16.7, 25 and
 33.3 ns). A tick is four reference cycles: a T or W symbol, the accept bit,
 and two bits of the broadcast word. W marks ticks whose number is a multiple of
 32. Any other symbol sequence, or a missing rising edge, is a decode error.
+
+The width is the number of high samples. An edge that lies on a sample
+boundary can be seen on either of the two samples, and a high phase whose
+rising edge is seen on the later one can read a sample short. Because the
+rising edges are regular, the decoder takes a rising edge that comes 11
+samples after the one before as seen late. That high phase and the next 63
+whose rising edges follow 10 samples apart are counted from the sample before
+their rising edge, and a rising edge at any other spacing ends the correction.
+A nominal width W then reads W or W + 1 at any sampling phase, which is the
+range that the bins of the table are set on. The correction is limited to 64
+high phases because a stale one would read an edge that has since drifted off
+the boundary two samples long, which can turn a data one into a T. A rising
+edge that is seen on the later sample for more than 64 reference cycles in a
+row is therefore counted from its own sample again.
 
 3.2 Broadcast word
 ------------------

@@ -74,9 +74,8 @@ NumberCheck check_event_numbers(PortRun &r, const std::vector<Event> &events,
     return check;
 }
 
-// The PLL model puts the tx samples on the reference edges, where a high
-// phase measures on the lower edge of its width bin and most broadcast words
-// fail (test word_edges). These runs move the PLL outputs by half a sample.
+// The PLL model puts the tx samples on the reference edges. These runs move
+// the PLL outputs by half a sample, and test word_edges covers both phases.
 constexpr int32_t SAMPLE_CENTRE_PS = 2083;
 
 std::unique_ptr<PortRun> make_centred_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure = nullptr) {

@@ -65,6 +65,8 @@ module tsf_accept_decoder
   logic       level_q;
   logic [3:0] high_count_q;
   logic [4:0] since_rise_q;
+  logic       late_q;
+  logic [5:0] late_left_q;
   logic        edge_seen_q;
   logic [4:0]  rise_phase_q;
   logic [15:0] rise_tick_q;
@@ -73,15 +75,27 @@ module tsf_accept_decoder
   logic       level_d;
   logic [3:0] high_count_d;
   logic [4:0] since_rise_d;
+  logic       late_rise_d;
+  logic       on_grid_d;
   logic       rise_d;
   logic       early_rise_d;
   logic       pulse_end_d;
   logic [3:0] pulse_width_d;
 
+  // A rising edge on a sample boundary can be seen a sample late, which reads
+  // its high phase a sample short. An edge 11 samples after the last is taken
+  // as late, and its width and those of the next LATE_HOLD - 1 edges 10
+  // samples apart count from the sample before. The hold lapses, because a
+  // stale one reads a drifted edge two samples long and can turn a one into a
+  // mark.
+  localparam int LATE_HOLD = 64;
+
   always_comb begin
     level_d       = level_q;
     high_count_d  = high_count_q;
     since_rise_d  = since_rise_q;
+    late_rise_d   = 1'b0;
+    on_grid_d     = 1'b0;
     rise_d        = 1'b0;
     early_rise_d  = 1'b0;
     pulse_end_d   = 1'b0;
@@ -91,6 +105,8 @@ module tsf_accept_decoder
       if (samples_q[i] && !level_d) begin
         rise_d = 1'b1;
         if (edge_seen_q && since_rise_d < 5'(PERIOD - 2)) early_rise_d = 1'b1;
+        late_rise_d  = since_rise_d == 5'(PERIOD);
+        on_grid_d    = since_rise_d == 5'(PERIOD - 1);
         since_rise_d = '0;
         high_count_d = 4'd1;
       end else begin
@@ -117,6 +133,8 @@ module tsf_accept_decoder
       level_q      <= 1'b0;
       high_count_q <= '0;
       since_rise_q <= '1;
+      late_q       <= 1'b0;
+      late_left_q  <= '0;
       edge_seen_q  <= 1'b0;
       rise_phase_q <= '0;
       rise_tick_q  <= '0;
@@ -126,6 +144,15 @@ module tsf_accept_decoder
       level_q      <= level_d;
       high_count_q <= high_count_d;
       since_rise_q <= since_rise_d;
+      if (rise_d && late_rise_d) begin
+        late_q      <= 1'b1;
+        late_left_q <= 6'(LATE_HOLD - 1);
+      end else if (rise_d && on_grid_d && late_left_q != '0) begin
+        late_left_q <= late_left_q - 6'd1;
+      end else if (rise_d) begin
+        late_q      <= 1'b0;
+        late_left_q <= '0;
+      end
       if (rise_d)              edge_seen_q <= 1'b1;
       else if (missing_edge_d) edge_seen_q <= 1'b0;
       if (rise_d) begin
@@ -144,6 +171,11 @@ module tsf_accept_decoder
   symbol_t symbol_q;
   logic    line_error_q;
 
+  // A high phase of one sample can end before late_q has taken its own rise,
+  // and reads as a zero either way.
+  logic [3:0] width_d;
+  assign width_d = pulse_width_d + 4'(late_q);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       symbol_valid_q <= 1'b0;
@@ -152,10 +184,10 @@ module tsf_accept_decoder
     end else begin
       symbol_valid_q <= pulse_end_d && pulse_width_d < 4'(PERIOD);
       line_error_q   <= early_rise_d || stuck_high_d || missing_edge_d;
-      if (pulse_width_d >= 4'd8)      symbol_q <= SYMBOL_WORD;
-      else if (pulse_width_d >= 4'd6) symbol_q <= SYMBOL_TICK;
-      else if (pulse_width_d >= 4'd4) symbol_q <= SYMBOL_ONE;
-      else                            symbol_q <= SYMBOL_ZERO;
+      if (width_d >= 4'd8)      symbol_q <= SYMBOL_WORD;
+      else if (width_d >= 4'd6) symbol_q <= SYMBOL_TICK;
+      else if (width_d >= 4'd4) symbol_q <= SYMBOL_ONE;
+      else                      symbol_q <= SYMBOL_ZERO;
     end
   end
 

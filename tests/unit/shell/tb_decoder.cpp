@@ -58,6 +58,7 @@ struct Run {
   long slip_start = -1;         // reference cycle where the line is held low
   long slip_hold = 0;           // reference cycles held low
   double slip_delay = 0;        // samples the line runs late after the hold
+  double edge_jitter = 0;       // each edge moved at random within this many samples
 };
 
 static int failures = 0;
@@ -79,18 +80,30 @@ static Result simulate(const Run& run, Transmitter& tx) {
   auto phase_at = [&](double n) { return run.phase + run.drift * n / (2.0 * cycles); };
   double hold_begin = 10.0 * run.slip_start;
   double hold_end = hold_begin + 10.0 * run.slip_hold;
+  // edge 0 is the rise and edge 1 the fall of reference cycle k
+  auto jitter = [&](long k, int edge) -> double {
+    if (run.edge_jitter == 0) return 0;
+    uint64_t h = (uint64_t)k * 0x9E3779B97F4A7C15ull ^ (run.seed << 1 | (uint64_t)edge);
+    h ^= h >> 31;
+    h *= 0xBF58476D1CE4E5B9ull;
+    h ^= h >> 29;
+    return run.edge_jitter * ((double)(h & 0xFFFFFF) / 8388608.0 - 1.0);
+  };
+  auto in_pulse = [&](long k, double t) -> bool {
+    if (k < 0 || t < 10.0 * k + jitter(k, 0)) return false;
+    int width = tx.width(k);
+    if (run.outage_start >= 0 && k >= run.outage_start && k < run.outage_start + run.outage_length)
+      return false;
+    return t < 10.0 * k + width + jitter(k, 1);
+  };
   auto level = [&](long n) -> int {
     double t = n - phase_at(n);
     if (run.slip_start >= 0 && t >= hold_begin) {
       if (t < hold_end) return 0;
       t -= run.slip_delay;
     }
-    if (t < 0) return 0;
     long k = (long)std::floor(t / 10.0);
-    int width = tx.width(k);
-    if (run.outage_start >= 0 && k >= run.outage_start && k < run.outage_start + run.outage_length)
-      return 0;
-    return (t - 10.0 * k) < width ? 1 : 0;
+    return in_pulse(k, t) || in_pulse(k + 1, t) ? 1 : 0;
   };
 
   top->clock = 0;
@@ -254,21 +267,28 @@ static std::vector<Decoded> decoded_from(const Result& r, uint32_t first) {
 // ---------------------------------------------------------------------------
 // Phase sweep
 // ---------------------------------------------------------------------------
-static void sweep(long total_ticks, int phases) {
+// With jitter every edge moves at random, so that the edges near a sample
+// boundary land on either side of it.
+static void sweep(long total_ticks, int phases, double jitter = 0) {
   long ticks = total_ticks / phases;
   long accepts = 0, commands = 0;
-  std::printf("phase sweep: %d phases over one reference period, %ld ticks each\n", phases, ticks);
+  if (jitter == 0)
+    std::printf("phase sweep: %d phases over one reference period, %ld ticks each\n", phases, ticks);
+  else
+    std::printf("phase sweep with edge jitter: %d phases, edges moved by up to %.2f samples, %ld ticks each\n",
+                phases, jitter, ticks);
   for (int p = 0; p < phases; p++) {
     Run run;
     run.phase = 10.0 * p / phases;
     run.ticks = ticks;
     run.seed = 100 + p;
+    run.edge_jitter = jitter;
     Transmitter tx(0x1230 + 97 * p, run.accept_rate, run.seed);
     Result r = simulate(run, tx);
     int before = failures;
 
     char label[64];
-    std::snprintf(label, sizeof label, "phase %.3f samples", run.phase);
+    std::snprintf(label, sizeof label, "phase %.3f samples%s", run.phase, jitter != 0 ? " with jitter" : "");
     check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
     check(r.errors_after_lock == 0, label, "decode errors after lock: " + std::to_string(r.errors_after_lock));
     check(r.tick_mismatches == 0, label, "tick number or mark mismatches: " + std::to_string(r.tick_mismatches));
@@ -495,6 +515,7 @@ int main(int argc, char** argv) {
     if (!std::strcmp(argv[i], "--phases") && i + 1 < argc) phases = std::atoi(argv[++i]);
   }
   sweep(total, phases);
+  sweep(100000, 40, 0.5);
   drift(10.0, 3000);
   drift(-10.0, 3000);
   bit_error(true);

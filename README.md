@@ -88,7 +88,7 @@ The targets of the requirements are listed below with their state.
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 24 of 27 board tests in both images; reference_modes, word_edges and daq_spacing fail (known issues 4 to 6) | runs/tb-top.md, Section 10 |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 25 of 27 board tests in both images; reference_modes and daq_spacing fail (known issues 4 and 6) | runs/tb-top.md, Section 10; runs/reference-edges.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images | runs/tb-top.md, Section 10 |
@@ -142,13 +142,16 @@ reason.
    and the specification disagree and neither was changed. With mode 2
    already on link 0, a preferred mask naming other live links leaves PLL UL
    on link 0, which matches the rule that a live substitute is kept.
-5. **word_edges fails.** With the tx samples on the reference edges (the
-   phase of the PLL model) the pulse widths measure on the lower edge of
-   their width bins and 19 of 20 broadcast words fail; a move of PLL UL by
-   exactly one reference period leaves every later tick unconfirmed. The
-   other tests keep the sample phase half a sample off the edges. Sample
-   thresholds centred between the nominal widths would remove the case; not
-   made.
+5. **Late rising edges.** A rising edge of the reference seen one sample
+   late is corrected for at most 64 reference cycles (specification,
+   Section 3.1), so a rising edge that stays on its later sample for longer
+   is counted from that sample again, and a falling edge seen early then
+   reads its high phase one sample short. In runs of the decoder unit test
+   with every edge moved at random by up to 0.3, 0.28 and 0.26 samples, 4,
+   9 and 10 of 40 sampling phases failed with decode errors or lost accepts
+   or commands in 2,500 ticks each, and with up to 0.35, 0.4 and 0.5
+   samples none did (runs/reference-edges.md). The jitter of the board's
+   edges is not known.
 6. **daq_spacing fails.** One-word events 2 to 80 ticks apart make the
    event FIFO reader read a row while the copy writes the next event into
    it (a port collision in the block RAM model, 4 in stereo and 6 in axial).

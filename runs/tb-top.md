@@ -271,7 +271,7 @@ The specification now gives the latest lane frame arrival (Section 2.5) and the 
 
 The miss at 1.9 ticks (316.7 ns) of Section 4 came from an earlier state of the RTL and the bench. On this tree 316.7 ns is used, and the cause of the difference was not traced. With the PLL UL outputs moved 41.2 ns early the core tick starts 81.1 ns after the mark instead of 122.2 ns, and the read limit moves with it (Section 2.5 of the specification).
 
-The three tests below are part of `make -C tb test`. The local tick is moved by a ramp of the PLL UL output phase over 400 ticks after training, 0.5 ns short of 5 tx cycles. At exactly one reference period (41,667 ps) every later tick stayed unconfirmed, while 41,660 and 41,500 ps recovered at the next broadcast word (README, known issue 5).
+The three tests below are part of `make -C tb test`. The local tick is moved by a ramp of the PLL UL output phase over 400 ticks after training, 0.5 ns short of 5 tx cycles. At exactly one reference period (41,667 ps) every later tick stayed unconfirmed, while 41,660 and 41,500 ps recovered at the next broadcast word. The decoder has since been corrected for this case (runs/reference-edges.md).
 
 | Test | Stimulus | Check | Stereo | Axial |
 |---|---|---|---|---|
