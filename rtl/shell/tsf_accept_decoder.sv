@@ -320,7 +320,7 @@ module tsf_accept_decoder
     return offset <= 1 || offset == LINK_CYCLES_PER_TICK - 1;
   endfunction
 
-  logic [4:0]  mark_offset_q;
+  logic [4:0]  mark_step_q;
   logic        mark_in_place_q;
   logic [15:0] mark_number_q;
   logic [4:0]  rise_offset;
@@ -333,24 +333,31 @@ module tsf_accept_decoder
   // came so late that the count had already passed the boundary.
   always_ff @(posedge clock) begin
     if (reset) begin
-      mark_offset_q   <= 5'(RESET_OFFSET);
+      mark_step_q     <= 5'((LINK_CYCLES_PER_TICK + 1 - RESET_OFFSET) % LINK_CYCLES_PER_TICK);
       mark_in_place_q <= in_place(RESET_OFFSET);
       mark_number_q   <= '0;
     end else begin
-      mark_offset_q   <= rise_offset;
+      mark_step_q     <= rise_offset <= 5'd1 ? 5'd1 - rise_offset : 5'(LINK_CYCLES_PER_TICK + 1) - rise_offset;
       mark_in_place_q <= in_place(int'(rise_offset));
       mark_number_q   <= rise_tick_q + 16'(rise_phase_q >= 5'(MARK_PHASE - LINK_CYCLES_PER_TICK / 2));
     end
   end
+
+  // The realigned phase is the next phase less the mark offset. The step,
+  // one less the offset modulo a tick, is registered with the symbol, so the
+  // tick path holds one addition and its wrapped twin side by side.
+  logic [5:0] phase_sum;
+  logic [4:0] phase_wrapped;
+
+  assign phase_sum     = {1'b0, phase_q} + {1'b0, mark_step_q};
+  assign phase_wrapped = phase_q + mark_step_q - 5'(LINK_CYCLES_PER_TICK);
 
   always_comb begin
     realign = symbol_valid_q && is_mark && !(locked_q && mark_in_place_q);
 
     phase_advanced = phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : phase_q + 5'd1;
     if (realign)
-      phase_d = phase_advanced >= mark_offset_q
-              ? phase_advanced - mark_offset_q
-              : phase_advanced + 5'(LINK_CYCLES_PER_TICK) - mark_offset_q;
+      phase_d = phase_sum >= 6'(LINK_CYCLES_PER_TICK) ? phase_wrapped : phase_sum[4:0];
     else
       phase_d = phase_advanced;
   end

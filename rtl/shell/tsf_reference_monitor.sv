@@ -118,19 +118,21 @@ module tsf_reference_monitor
     localparam int MINIMUM = s == LINKS ? REFERENCE_MINIMUM : LINK_MINIMUM;
     localparam int WRAP    = s == LINKS ? REFERENCE_BITS : LINK_BITS;
 
-    logic [LINK_BITS-1:0] count;
+    logic [LINK_BITS-1:0] count_q;
     logic [LINK_BITS-1:0] last_q;
     logic [LINK_BITS-1:0] edges;
 
-    assign count = gray_to_binary(gray_host[s]);
-    assign edges = (count - last_q) & LINK_BITS'((1 << WRAP) - 1);
+    // decoded into a flop, a cycle behind the synchronizer
+    always_ff @(posedge clock) count_q <= gray_to_binary(gray_host[s]);
+
+    assign edges = (count_q - last_q) & LINK_BITS'((1 << WRAP) - 1);
 
     always_ff @(posedge clock) begin
       if (board_reset) begin
-        last_q    <= count;
+        last_q    <= count_q;
         live_q[s] <= 1'b1;
       end else if (window_end) begin
-        last_q    <= count;
+        last_q    <= count_q;
         live_q[s] <= (s == LINKS && !judged_q) || edges >= LINK_BITS'(MINIMUM);
       end
     end
@@ -179,14 +181,35 @@ module tsf_reference_monitor
 
   assign choice = preferred_live != '0 ? first_preferred : first_live;
 
+  // The selection reads the live flags, choice, return and mode from flops
+  // of one cycle, so it acts one cycle after the window end that changed
+  // them.
+  logic [LINKS:0]   live_seen_q;
+  logic [LINKS-1:0] link_seen;
+  logic [1:0]       choice_q;
+  logic             any_live_q;
+  logic             returned_q;
+
+  always_ff @(posedge clock) begin
+    live_seen_q <= live_q;
+    choice_q    <= choice;
+    any_live_q  <= any_live;
+    returned_q  <= returned;
+  end
+
+  assign link_seen = live_seen_q[LINKS-1:0];
+
   // The mode is taken at a window end, so a write never lands in the middle
   // of a switch.
   logic [1:0] mode_q;
+  logic [1:0] mode_seen_q;
 
   always_ff @(posedge clock) begin
     if (board_reset)     mode_q <= MODE_AUTOMATIC;
     else if (window_end) mode_q <= mode;
   end
+
+  always_ff @(posedge clock) mode_seen_q <= mode_q;
 
   // ---------------------------------------------------------------------------
   // Selection
@@ -201,36 +224,36 @@ module tsf_reference_monitor
   always_comb begin
     select_d = select_q;
     link_d   = link_q;
-    unique case (mode_q)
+    unique case (mode_seen_q)
       MODE_REFERENCE:
         select_d = SELECT_REFERENCE;
       MODE_OSCILLATOR:
         select_d = SELECT_OSCILLATOR;
       MODE_LINK:
-        if (select_q != SELECT_LINK || !link_live[link_q]) begin
-          select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
-          if (any_live) link_d = choice;
+        if (select_q != SELECT_LINK || !link_seen[link_q]) begin
+          select_d = any_live_q ? SELECT_LINK : SELECT_OSCILLATOR;
+          if (any_live_q) link_d = choice_q;
         end
       default:
         unique case (select_q)
           SELECT_REFERENCE:
-            if (!reference_live) begin
-              select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
-              if (any_live) link_d = choice;
+            if (!live_seen_q[LINKS]) begin
+              select_d = any_live_q ? SELECT_LINK : SELECT_OSCILLATOR;
+              if (any_live_q) link_d = choice_q;
             end
           SELECT_LINK:
-            if (returned)
+            if (returned_q)
               select_d = SELECT_REFERENCE;
-            else if (!link_live[link_q]) begin
-              select_d = any_live ? SELECT_LINK : SELECT_OSCILLATOR;
-              if (any_live) link_d = choice;
+            else if (!link_seen[link_q]) begin
+              select_d = any_live_q ? SELECT_LINK : SELECT_OSCILLATOR;
+              if (any_live_q) link_d = choice_q;
             end
           default:
-            if (returned)
+            if (returned_q)
               select_d = SELECT_REFERENCE;
-            else if (any_live) begin
+            else if (any_live_q) begin
               select_d = SELECT_LINK;
-              link_d   = choice;
+              link_d   = choice_q;
             end
         endcase
     endcase

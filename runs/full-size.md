@@ -363,3 +363,78 @@ These are placed netlists. The routed comparison of `make full` and the
 timing of e89b2f2 were not run; the core change moves no shell cell, and
 the routed delays of the shell nets depend on the routing of each image
 (up to 1.47 ns apart on the I/O cell nets in Section 7).
+
+## 9 Timing fixes and the block RAM floorplan (commits 89b8158 to the release candidate)
+
+Commit 89b8158 built the linker and momentum frames one cycle after the
+read and registered the host's DAQ ready with one word of slack (Section 8).
+Its stereo image, placed on seed 1 without the lock and without routing,
+gave the shell placement for four locked runs (`make pnr-<image>-<seed>`,
+static placer, router1, four runs beside up to six testbench builds):
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 | hold | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| stereo 1 | 95.84 | 128.78 | 157.55 | 118.72 | 180.70 | 141.3 / 123.7 / 135.1 / 125.6 | 0 | 3,689 s |
+| stereo 2 | 100.98 | 127.28 | 158.60 | 120.67 | 180.47 | 129.3 / 129.1 / 145.3 / 132.6 | 0 | 3,650 s |
+| axial 1 | 102.38 | 121.07 | 167.08 | 117.76 | 178.38 | 145.1 / 128.8 / 158.0 / 148.7 | 0 | 3,294 s |
+| axial 2 | 102.92 | 126.07 | 140.92 | 120.61 | 179.63 | 132.8 / 134.4 / 144.7 / 136.0 | 0 | 2,027 s |
+
+Both stereo runs routed within the time-out, and the tx path of Section 8
+met on three of four runs. Three new worst paths appeared behind the fixed
+ones, all in the shell:
+
+- host, stereo 1 and axial 1: the reference monitor's Gray-coded edge count
+  decoded to binary, subtracted from the last count and compared with the
+  minimum in one cycle into the live flag (16 to 17 logic levels, 8.4 ns).
+  The decoded count is now a flop.
+- host, stereo 2 and axial 2: the live flags through the substitute choice
+  (preferred mask, lowest live link) into the selection and the switch hold
+  (8 LUT levels, 6.45 of 8.29 ns routing). The selection now reads the live
+  flags, the choice, the return and the mode from flops of one cycle, and
+  acts one cycle after the window end that changed them.
+- tx, axial 1: the decoder's realign, the next phase less the mark offset
+  modulo a tick, as an increment, a comparison and a subtraction in series
+  into the phase register (three carry chains, 8.26 ns). The step (one less
+  the offset) is now registered with the symbol, and the realigned phase is
+  one addition with its wrapped twin beside it.
+
+The crossing check failed on two endpoints in every run: the image-type
+register of the core (commit e89b2f2) enters the host and tx synchronizers
+of the shell, which flow/cdc_allowed.txt did not list. Both are listed now.
+
+### Congestion and the block RAM floorplan
+
+On the locked stereo placement of the final RTL of Section 8 (90e22d5),
+router1 had 132,151 of 220,105 arcs left after 1,263 s and 122,046 after
+1,566 s, and router2 on the same placement stalled at 25,260 overused wires
+after seven iterations; both were stopped. `scripts/congestion.py` showed a
+red band along block RAM row 46. Of the wire demand crossing that row
+between X 40 and 100, 41% came from nets driven by the calibration block
+RAMs: each calibration copy had its 32 blocks spread from X 22 to X 120 over
+four rows, and each block's 18 read bits ran to registers near the middle of
+the chip (median 16 tiles, 9,292 tiles in all for copy 0). On the placement
+of 89b8158 the calibration copies had moved to row 22, and the event FIFO's
+28 blocks were spread over the same row (X 35 to 120).
+
+flow/floorplan.txt now fixes the sites of these block RAMs, and the
+pre-place hook applies it in every run: each calibration copy takes 16
+consecutive sites of rows 46 and 70 at the left (copy 0, engine clusters 0,
+2 and 4) or right edge (copy 1, clusters 1 and 3), and the event FIFO 14
+sites of rows 22 and 46 in the middle, with the two halves of each column
+side by side. The weight copies and the other block RAMs are left to the
+placer. Stereo seed 1 placed without the lock:
+
+| Placement | Wire length | Tile demand p99 / max | Hottest 8 x 8 window |
+|---|---|---|---|
+| no floorplan (89b8158) | 443,271 | 137.0 / 195.8 | 135.8 |
+| calibration only, from X 17 and X 78 in rows 46 and 70 | 417,909 | 143.2 / 231.5 | 126.8 (event FIFO along row 22) |
+| calibration at the edges, event FIFO in the middle | 402,537 | 124.1 / 169.2 | 123.5 (formatter and event FIFO) |
+
+The last arrangement is the committed one. The formatter's crossbar remains
+the hottest structure. A floorplan line that runs past the end of its row
+stops the run before placement:
+
+```
+RuntimeError: floorplan-past-end.txt: core.segment_array.calibration_gen[0].tables.block_gen[16..31].block_ram runs past the end of row Y70
+ERROR: Error occurred while executing Python script /work/main/flow/shell_lock.py
+```
