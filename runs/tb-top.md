@@ -362,7 +362,87 @@ planted: undriven core reset caught (1138 reset registers unknown)
 The core unit bench failure noted in an earlier version of this record (23
 of 25) was not seen again; the core bench gives 28 of 28 on this tree.
 
-## 11 Not Run or Not Checked
+## 11 Reference Modes and the PLL Relock Model
+
+reference_modes failed in both images with frames of bad CRC, missing
+frames and momentum frames taken as unflagged, and with the PLL UL input left
+on link 0 after two mask writes in mode 2. A stereo run with the select
+changes, the local tick jumps and the realigns of the PLL model printed
+showed that the local tick did not move in the test: its only jump was the
+first lock. The bad frames came 0.7 us after two of the seven switches, from
+link 0 to the oscillator (ticks 2,541 to 2,547 of the run) and from the
+oscillator back to the reference (tick 2,615), where the model relocked and
+stepped its outputs by +2,611 and -2,577 ps. The other relocks stepped by
+803 ps or less and gave no error.
+
+The model in sim/ecp5/ehxplll.sv moved each output to the new phase at that
+output's next edge. A step above half a period of the 240 MHz edge clock
+(2,083 ps) gave the edge clock one edge more or less than the 120 MHz clock
+of the same gearbox, and the output lanes slipped two bits. The bench's frame
+hunters then saw bad CRCs and hunted again. The momentum check did not look
+at the CRC, so it took the windows across the slip as frames and counted
+those with bit 15 clear as unflagged mismatches. A VCO cannot step its phase,
+and all outputs of PLL UL come from the one VCO, so the model now slews every
+correction at 2% of the period, the relock excursion that the specification
+assumes, and all outputs move together. The model still aligns the feedback
+output to the nearest of its edges, so a relock moves the local tick by at
+most half a tx cycle. The momentum check now excuses a flagged frame only
+when its CRC is good, as the linker check does.
+
+The mask writes expected PLL UL to leave a live link 0 for link 2 and for
+link 1. The monitor keeps a live substitute, as the interface (Section 6.2,
+mode 2) and the specification (Section 11.2) state, and the specification
+now gives the reason: every change of the select relocks PLL UL and flags
+the ticks until the reload is done. The test now expects the live link to be
+kept after a mask write in mode 2 and checks the mask at the next choice
+(mode 2 written on the oscillator with links 1 and 3 preferred takes link
+1). The later steps of the test, which take link 2 in mode 0 on a reference
+loss and leave a stopped preferred link in mode 2, are unchanged.
+
+While the jumps were traced, the frame stage of the output links was found
+to use a stale read after a local tick move that lands on phase 17 or 18. On
+18 the read of the tick before was still registered with a matching tag, and
+on 17 a follow reads, as the decoder is written, with a next tick number
+that the decoder latches only up to phase 16. Either sent the frames of a tick again, unflagged, one tick
+late. The frame stage now uses a read only when phase 16 has passed since the
+last jump, and sends the flagged empty frame otherwise (specification,
+Section 9.4). The output-link unit test gained moves from phase 5 onto
+phases 16 to 19 and from phases 17 and 18 onto phase 0. On the sources
+before the fix it fails the moves onto 17 and 18, and the planted fault
+`read_unarmed` removes the new condition and is caught.
+
+The results are listed below (`make -C tb ports IMAGE=... TESTS=reference_modes`).
+
+| Run | Mismatches | Missing | CRC | Port check failures | Result |
+|---|---|---|---|---|---|
+| stereo, before | 28 | 32 | 8 | 2 | fail |
+| stereo, model slewed, test unchanged | 0 | 0 | 0 | 2 | fail |
+| stereo, after | 0 | 0 | 0 | 0 | pass |
+| axial, after | 0 | 0 | 0 | 0 | pass |
+
+```
+reference_modes  PASS  linker ticks 1202 (non-zero 317, halves differ 228, flagged 1173), momentum ticks 1202, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 7 of 7, flagged frames not compared 2346; 0 port check failures; REFERENCE_CONTROL modes and preferred links (3545 ticks, last 0.3 s)
+reference_modes: mode 2, mask link 2, live link 0 kept: select 1 link 0, REFERENCE_STATUS f01
+reference_modes: mode 2 from the oscillator, mask links 1 and 3: select 1 link 1, REFERENCE_STATUS f05
+```
+
+The full benches ran on the same tree, with `make -C tests/unit/shell test`
+and `planted` beside them:
+
+| Step | Stereo | Axial |
+|---|---|---|
+| `make -C tb ports` | 25 passed, 0 failed, 2 known misses (word_edges, daq_spacing) | 25 passed, 0 failed, 2 known misses (word_edges, daq_spacing) |
+| `make -C tb test` | 12 passed, 0 failed | 12 passed, 0 failed |
+| `make -C tests/unit/shell test` | 4 passed, 0 failed | |
+| `make -C tests/unit/shell planted` | 17 caught, 0 missed | |
+| `make lint` | passed | passed |
+
+The axial run of reference_modes before the fixes was not repeated here. No
+board test checks the frames around a local tick move against the model,
+and the Icarus PLL model of the four-state run (tests/icarus/ecp5_pll.v) has
+no realign and was not changed.
+
+## 12 Not Run or Not Checked
 
 - The long forms (`make -C tb long`, `make -C tb ports-long`) were run on
   the stereo image only, on working trees before the final merges: the 1 ms
