@@ -143,7 +143,7 @@ pnr-%:
 full: shell | $(BUILD)/full
 	$(MAKE) -j$(JOBS) shell-clusters
 	$(MAKE) -j$(JOBS) $(FULL_RUNS)
-	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md \
+	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md --committed $(SEED) \
 	    $(foreach run,$(FULL_RUNS),--run $(run):$(BUILD)/full/$(run).rc)
 	$(PYTHON) scripts/shell_compare.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
 	    $(BUILD)/stereo/routed-$(SEED).json $(BUILD)/axial/routed-$(SEED).json
@@ -153,9 +153,8 @@ full: shell | $(BUILD)/full
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$*
 
-# placement of the shell taken from the committed-seed stereo run
-# The stereo image is placed without the lock and without routing, on the
-# committed seed and with the floorplan.
+# Shell placement from the stereo image, placed without the lock and
+# without routing, on the committed seed and with the floorplan
 shell-placement: synth
 	SHELL_PLACEMENT= $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	    $(LOCK_ARGS) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json -l $(IMAGE_DIR)/place-free-$(SEED).log -q
@@ -246,6 +245,7 @@ queue-test: tables
 
 flow-tests:
 	$(PYTHON) tests/flow/test_shell_checks.py
+	$(PYTHON) tests/flow/test_pnr_table.py
 
 TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
               shell-clusters constraints

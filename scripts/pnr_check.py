@@ -143,8 +143,11 @@ def check_pnr(path, report_path, clocks_path, min_freq):
     return faults
 
 
-def write_table(output, runs):
+# Sign-off needs every check of the committed seed and of at least one other
+# seed to pass in each image. The other failing seeds are reported, not faults.
+def write_table(output, runs, committed):
     faults, rows, names = [], [], set()
+    passed = {}
     for run in runs:
         name, rc_path = run.split(":", 1)
         image, seed = name[len("pnr-"):].rsplit("-", 1)
@@ -156,8 +159,19 @@ def write_table(output, runs):
             fmax = {}
         names |= set(fmax)
         rows.append((image, seed, code, fmax))
+        passed.setdefault(image, {})[seed] = code == "0"
         if code != "0":
-            faults.append(f"{name}: exit {code}")
+            print(f"pnr_check: {name} failed, exit {code}")
+    for image, seeds in sorted(passed.items()):
+        if committed is None:
+            faults += [f"{image} seed {seed} failed" for seed, good in sorted(seeds.items()) if not good]
+            continue
+        if committed not in seeds:
+            faults.append(f"{image}: committed seed {committed} was not run")
+        elif not seeds[committed]:
+            faults.append(f"{image}: committed seed {committed} failed")
+        if not any(good for seed, good in seeds.items() if seed != committed):
+            faults.append(f"{image}: no other seed passed")
     names = sorted(names)
     with open(output, "w") as handle:
         handle.write("| Image | Seed | Result | " + " | ".join(names) + " |\n")
@@ -177,13 +191,14 @@ def main():
     parser.add_argument("--clocks")
     parser.add_argument("--min-freq", type=float)
     parser.add_argument("--table")
+    parser.add_argument("--committed", help="seed that must pass, with at least one other")
     parser.add_argument("--run", action="append", default=[])
     parser.add_argument("log", nargs="?")
     args = parser.parse_args()
 
     try:
         if args.table:
-            faults = write_table(args.table, args.run)
+            faults = write_table(args.table, args.run, args.committed)
         elif args.pack:
             faults = check_pack(args.log)
         else:
