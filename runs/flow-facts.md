@@ -90,3 +90,21 @@ A row whose line was renamed (`WIDTH` to `DATA_WIDTH`, ratio 0.91) or moved with
 ## 6 Not Run
 
 The full design did not elaborate. rtl/pkg/tsf_pkg.sv uses `SLOTS_PER_COPY` before its declaration, and `weight_initval.svh` and `calibration_initval.svh` are not present. So `make lint`, `make synth`, `make pack`, `make constraints`, `make full`, `make ooc` and `make bit` were not run on it and fail at present. The hold and crossing behaviour of the real clock network (PLL, ECLKSYNCB, CLKDIVF) was not examined. The committed LPF constrains the core, tx and edge clocks at 90, 120 and 240 MHz, while flow/clocks.txt carries the specification's 2% relock margin (91.8, 122.4 and 244.8 MHz). The constraints check reports this as three faults.
+
+## 7 Derived Clock Constraints
+
+Every place-and-route run prints four warnings of this form:
+
+```
+Warning:     Overriding derived constraint of 91.8 MHz on net core_clk with user-specified constraint of 90.0 MHz.
+```
+
+The PLL outputs carry both an LPF constraint (91.8 MHz on
+`clocks.core_clk`, with the 2% relock margin) and the frequency that nextpnr
+derives from the PLL settings and the 24.0 MHz input (90.0 MHz). The routed
+reports of the runs of runs/full-size.md, Section 9 time the clock at the
+LPF figure (`'$glbnet$core_clk': ... (PASS at 91.80 MHz)`), and tx at
+122.41 MHz. The warning therefore names the LPF figure first and the
+derived one second, and the LPF figure is the one in force. The edge clock
+and the SRAM reference have no register endpoints in the reports, so their
+figures could not be read there. The nextpnr source was not read.
