@@ -220,6 +220,7 @@ widest structure left in the middle of the algorithm region.
 The later change adds eight engines (about 1,300 LUTs) and keeps the shell
 netlist and the two calibration copies, so the committed shell placement
 and the block RAM floorplan apply to it unchanged. The stereo image uses
-47,387 of 83,640 comb cells and 154 of 208 block RAMs after packing. No
+47,513 of 83,640 comb cells and 154 of 208 block RAMs on the committed seed
+of the release runs (runs/full-size.md, Section 10). No
 region is reserved for the new engines, and the later-change image has not
 been placed and routed against the locked shell.

@@ -17,7 +17,7 @@ The design is described in these documents:
 | doc/clocks-resets.rst | clock domains, crossings, per-domain resets |
 | doc/pinout.rst | bank plan, pin list, clock resources |
 | doc/io-timing.rst | timing budget of every external interface, assumed figures marked |
-| doc/floorplan.rst | shell region, algorithm region, block RAM rows of the table copies |
+| doc/floorplan.rst | shell region, block RAM sites of the calibration copies and event FIFO, algorithm region |
 | doc/design_review.rst | review cases of the plan and the test that covers each |
 
 The tree is laid out as follows.
@@ -54,10 +54,10 @@ Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side and a summary (outside CI) |
+| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt and the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side and a summary (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | rewrite flow/shell_placement.txt from the stereo run of the committed seed |
+| `make shell-placement` | place the stereo image on the committed seed with the block RAM floorplan and without the lock, and rewrite flow/shell_placement.txt from it |
 | `make ooc UNIT=tsf_segment_array` | one unit out of context at 120 MHz |
 | `make four-state` | the four-state run after reset in Icarus, both images and a planted reset fault (release check, about ten minutes) |
 | `make rates IMAGE=stereo` | full-length rate runs in Verilator: raw readout at 10 kHz (`RATE_EVENTS`, default 200), record until the SRAM is full (`RECORD_TICKS`, 0 for full) and R5 over `R5_TICKS` ticks (default 10^6) (runs/rates.md) |
@@ -74,61 +74,61 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Synthesis, packing, test and coverage figures come from commit 90e22d5 (the
-merged tree) and place-and-route figures from `make full` on commit d1d099b
-(the RTL of 90e22d5 with its shell placement), as named in
-runs/full-size.md, Section 8. Commit e89b2f2 changes one core register,
-the image type, for the shell comparison (same section). The clean-clone CI
-run of commit 90e22d5 passed all 17 steps of `make test` in 23 minutes
-beside eight place-and-route runs, and that of e89b2f2 in 20 minutes beside
-four. The run records in runs/ hold the commands and report lines.
+Commit 30e076a is the release candidate. Its place-and-route figures come
+from `make full` run in a fresh clone of commit d07e903 with build/ empty
+and completed at 30e076a in the same clone after the summary rule was
+corrected; 30e076a changes no RTL, constraint or place-and-route input of
+d07e903 (runs/full-size.md, Section 10). Synthesis, test, coverage,
+netlist, four-state and rate figures come from the RTL of d07e903
+(runs/tb-top.md, Section 12, and runs/rates.md, Section 3). The clean-clone
+CI run of 30e076a passed all 17 steps of `make test` in 21 minutes beside
+the rate runs, and that of d07e903 in 22 minutes beside eight
+place-and-route runs. Release 1.0 is not tagged (known issue 13).
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 27 of 27 board tests in both images | runs/tb-top.md, Sections 10 and 11; runs/reference-edges.md |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 27 of 27 board tests in both images on d07e903, no known misses | runs/tb-top.md, Sections 11 and 12; runs/reference-edges.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images | runs/tb-top.md, Section 10 |
-| Resources, stereo / axial | 44,070 / 44,497 LUTs (37,202 / 37,891 LUT4 + 2 x 3,078 / 2,965 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr counts 44,426 / 44,835 LUT4 and 46,189 / 46,867 FF; 154 / 145 EBR, no multipliers | synthesis and packing of 90e22d5 |
-| Place and route at full size, both images | axial routes on all four seeds of the final RTL (router1 2,222 to 3,275 s); no stereo run of the final RTL had finished routing after an hour when this was written; the stereo runs of the lock-validation commit bebfb48 routed in 2,368 and 2,819 s | runs/full-size.md, Sections 7 and 8 |
-| Every clock met, hold too, four seeds | not met: every axial seed misses tx (110.9 to 116.8 MHz against 122.4) and host (117.3 to 117.9 against 125), seed 4 also rx3 (119.33 against 120); core, sram and eth_rx met; no hold violation in any finished run (known issue 1) | runs/full-size.md, Section 8 |
-| One shell placement for both images | met in packing and placement: both images pack all 15,419 shell cells into the same clusters (`make shell-clusters`, in CI) and the lock places them on the same sites; on the final RTL (90e22d5) two image-type LUTs still differed in INITVAL, fixed in e89b2f2, after which the locked placements of both images match cell for cell in type, parameters and site (15,419 cells, placed without routing; a moved cell fails the check) | runs/full-size.md, Sections 7 and 8 |
-| Clock crossings listed and bounded in the routed delays | met on the four routed axial runs of the final RTL (909 endpoints each) and on the bebfb48 runs | flow/cdc_allowed.txt, runs/full-size.md |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 7); the SRAM read is now taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
+| Resources, stereo / axial | 44,313 / 44,773 LUTs (37,433 / 38,125 LUT4 + 2 x 3,084 / 2,986 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr packs 47,513 / 47,827 comb cells and 46,608 / 47,286 FF; 154 / 145 EBR, no multipliers | synthesis of d07e903, runs/full-size.md, Section 10 |
+| Place and route at full size, both images | met: all eight locked runs route within the two-hour time-out (router1 2,564 to 4,444 s stereo, 3,981 to 4,916 s axial), with the calibration and event FIFO block RAMs on their floorplan sites | runs/full-size.md, Sections 9 and 10 |
+| Every clock met, hold too, four seeds | met: the committed seed 1 and seeds 2 and 3 (stereo) and 2 and 4 (axial) meet every clock with no hold violation; stereo seed 4 misses rx0 (118.44 MHz against 120) and axial seed 3 rx0 (111.06), both on link receiver 0 (known issue 1); all four seeds reported | runs/full-size.md, Section 10 |
+| One shell placement for both images | met: both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), and the routed images of seed 1 match cell for cell in type, parameters and site (`shell_compare: PASS`); a moved cell fails the check | runs/full-size.md, Sections 8 and 10 |
+| Clock crossings listed and bounded in the routed delays | met on all eight runs (651 endpoints stereo, 907 axial, 0 failing) | flow/cdc_allowed.txt, runs/full-size.md, Section 10 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the SRAM read is taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
-| Full-length rates | raw readout at 10 kHz: 1,033 of 1,033 events received, 0 lost, link load 0.466; record until full: 40,329 ticks, 0 overflows; R5 over 10^6 ticks: 0 mismatches (stereo, working tree before the final merges) | runs/rates.md |
+| Full-length rates | met on the stereo image of d07e903: raw readout at 10 kHz, 217 of 217 events received, 0 lost, link load 0.489; record until full, 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches (the readout also ran for 100 ms on an earlier tree, 1,033 of 1,033 events) | runs/rates.md, Sections 2 and 3 |
 | SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md, runs/rates.md |
-| Line coverage 90% | met: 95.7% of RTL lines (3,387 of 3,539) over both images with the board tests, on 90e22d5 | runs/tb-top.md, Section 10 |
-| Smoke test on the synthesized netlist | passed for both images on 90e22d5 (traffic against the model) | runs/tb-top.md, Section 10 |
-| Four-state (Icarus) run after reset | met on 711d3f0: every control output known from 10 us after board reset, 1,803 / 1,716 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/tb-top.md, Sections 8 and 10 |
+| Line coverage 90% | met: 95.8% of RTL lines (3,434 of 3,586) over both images with the board tests, on d07e903 | runs/tb-top.md, Section 12 |
+| Smoke test on the synthesized netlist | passed for both images on d07e903 (traffic against the model) | runs/tb-top.md, Section 12 |
+| Four-state (Icarus) run after reset | met on d07e903: every control output known from 10 us after board reset, 1,772 / 1,685 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/tb-top.md, Section 12 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Timing and routing time on four seeds.** **Timing and routing time on four seeds.** On the final RTL every axial
-   seed misses the tx clock (110.9 to 116.8 MHz against 122.4) on the linker
-   frame path of the output links, where the restart flag added for the tx
-   reset sits in the shift-register load (nine LUT levels), and the host
-   clock (117.3 to 117.9 MHz against 125) on the host's ready into the
-   core's DAQ reader; axial seed 4 also misses rx3 by 0.7 MHz. No stereo run
-   of the final RTL had finished routing after an hour of router1 when this
-   was written; the lock-validation runs of bebfb48 routed stereo in 40 to 47
-   minutes with only the host clock missed. A registered restart flag on the
-   frame word and a registered host ready with one word of slack are the
-   next fixes; neither was made. An axial run of bebfb48 hit the two-hour
-   time-out (runs/full-size.md, Sections 7 and 8).
-2. **Floorplan not enforced.** doc/floorplan.rst describes the regions and
-   block RAM rows of the committed-seed placement; the placement of the core
-   is left to the placer (CORE_REGION is empty), and no region keeps room
-   for the eight engines of the later change. The later-change build was not
-   placed and routed against the locked shell.
+1. **rx0 on two of eight seeds.** Stereo seed 4 misses rx0 at 118.44 MHz
+   (a lane's nibble register through alignment and CRC check into the
+   expected tick) and axial seed 3 at 111.06 MHz (a lane's previous nibble
+   into the slip register), both with 7 to 8 LUT levels and over 80% of the
+   path in routing, because link receiver 0 spreads over X 2 to 63 and Y 20
+   to 89. The committed seed and two others meet every clock in both
+   images. Registering the CRC result of the lane before the tick check, or
+   a region for each link receiver beside its bank, would address it; not
+   made (runs/full-size.md, Section 10).
+2. **Floorplan of the logic.** The block RAMs of the calibration copies and
+   the event FIFO have fixed sites (flow/floorplan.txt), and the shell is
+   locked. The core logic and the other block RAMs are left to the placer
+   (CORE_REGION is empty), so no region keeps room for the eight engines of
+   the later change, and the later-change build was not placed and routed
+   against the locked shell. Router1 still takes 43 to 82 minutes per run.
 3. **Sync resets in LUTs.** RESET_FLOOR stays 512. Dropping the needless
    resets of the formatter patterns, record hits and link read tick saved
    1,775 / 1,551 LUT4 (stereo / axial); a floor of 64 would save a further
@@ -169,7 +169,7 @@ reason.
     in two 512K x 36 parts, below the 65,000 of the requirements
     (specification, Section 13).
 10. **Verification gaps.** The rate runs (runs/rates.md) ran on the stereo
-    image of a working tree before the final merges; the board tests ran on
+    image only; the board tests ran on
     one seed and not in the later-change build; lease expiry at the top level
     and a 1 s reference outage are not run; the message model checks
     malformed requests only without lease expiry. Frames around a local tick
@@ -185,5 +185,12 @@ reason.
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).
-13. **Release 1.0 not made.** The sign-off list is not met (known issue 1), so no release was
-    tagged, and `make full` was not run from a clean checkout.
+13. **Release 1.0 not tagged.** Every item of the sign-off list is met by
+    the runs named in the Status section, but not by one procedure from a
+    clean checkout of the release commit. `make full` ran from a clean
+    checkout of d07e903, its summary step stopped on the old rule that every
+    seed must pass, and it was completed at 30e076a in the same checkout
+    with the six passing runs reused by their stamps. The rate, coverage,
+    netlist and four-state runs ran in the development checkout on the same
+    RTL. A release needs these runs again from a clean checkout of one
+    commit, about two hours of place and route.

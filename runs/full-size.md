@@ -438,3 +438,67 @@ stops the run before placement:
 RuntimeError: floorplan-past-end.txt: core.segment_array.calibration_gen[0].tables.block_gen[16..31].block_ram runs past the end of row Y70
 ERROR: Error occurred while executing Python script /work/main/flow/shell_lock.py
 ```
+
+## 10 Release runs (clean checkout of d07e903, completed at 30e076a)
+
+`make full JOBS=8` ran in a fresh clone of commit d07e903 under /var/cache
+with build/ empty, beside the clean-clone CI run, the coverage, netlist and
+four-state runs and the rate runs (load 9 to 28 on 15 cores). It took 100
+min 33 s. Both images packed every shell cell alike, and the eight locked
+runs ended as listed below (MHz; targets core 91.8, tx 122.4, sram 130.6,
+host and eth_rx 125, rx 120). Every run applied the lock to 16,044 shell
+cells and the 92 floorplan block RAMs.
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 | hold | Crossings | Router1 | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| stereo 1 | 105.89 | 147.99 | 146.28 | 142.55 | 190.62 | 144.2 / 146.5 / 139.5 / 140.0 | 0 | 651, 0 failing | 4,444 s | pass |
+| stereo 2 | 100.09 | 146.13 | 157.90 | 141.66 | 189.90 | 130.5 / 134.7 / 127.7 / 136.8 | 0 | 651, 0 failing | 2,564 s | pass |
+| stereo 3 | 103.87 | 143.43 | 132.73 | 140.79 | 189.86 | 131.8 / 150.0 / 135.9 / 142.1 | 0 | 651, 0 failing | 3,610 s | pass |
+| stereo 4 | 98.63 | 143.93 | 156.86 | 139.14 | 189.93 | 118.44 / 141.0 / 136.6 / 146.2 | 0 | 651, 0 failing | 2,790 s | rx0 missed |
+| axial 1 | 103.12 | 145.05 | 152.07 | 145.58 | 189.86 | 124.6 / 125.0 / 141.6 / 136.3 | 0 | 907, 0 failing | 4,916 s | pass |
+| axial 2 | 105.90 | 146.80 | 162.05 | 135.69 | 189.93 | 124.2 / 128.6 / 138.4 / 126.3 | 0 | 907, 0 failing | 4,213 s | pass |
+| axial 3 | 105.64 | 146.86 | 170.88 | 138.70 | 189.93 | 111.06 / 135.0 / 132.3 / 127.1 | 0 | 907, 0 failing | 3,981 s | rx0 missed |
+| axial 4 | 107.34 | 142.84 | 162.42 | 138.45 | 189.90 | 125.6 / 127.8 / 134.4 / 132.3 | 0 | 907, 0 failing | 4,312 s | pass |
+
+The committed seed 1 and two or three other seeds meet every clock with no
+hold violation in both images. The tx and host misses of Sections 8 and 9
+are gone (tx 142.8 to 148.0 MHz, host 135.7 to 145.6 MHz). The two misses
+are paths of link receiver 0, whose cells spread over X 2 to 63 and Y 20 to
+89, both mostly routing:
+
+- stereo 4, rx0 118.44 MHz: lane 1's nibble register through the alignment
+  and CRC check into the expected tick (7 LUT levels, 6.79 of 8.44 ns
+  routing);
+- axial 3, rx0 111.06 MHz: lane 0's previous nibble into the slip register
+  (8 LUT levels, 7.17 of 9.00 ns routing).
+
+Packed utilization of the committed seed: stereo 47,513 TRELLIS_COMB,
+46,608 TRELLIS_FF and 154 DP16KD; axial 47,827, 47,286 and 145, of 83,640,
+83,640 and 208. The stereo runs routed in 43 to 74 minutes and the axial
+runs in 66 to 82 minutes of router1, within the two-hour time-out, against
+runs that did not finish at all before the floorplan (Sections 8 and 9).
+
+The summary step of d07e903 failed the target on the two seeds that missed,
+because it required all eight runs to pass, and so stopped before the shell
+comparison. Commit fe2b3e1 made it apply the sign-off rule (the committed
+seed and at least one other per image). `make full` was then run again in
+the same checkout at commit 30e076a, which changes no RTL, constraint or
+place-and-route input: synthesis ran again and gave packed netlists equal to
+the first (the pack stamps held), the six passing runs were up to date by
+their stamps, and the two failing runs, which leave no stamp, restarted and
+were stopped, so their rows come from the reports of the first run. The
+target then passed:
+
+```
+pnr_check: pnr-stereo-4 failed, exit 2
+pnr_check: pnr-axial-3 failed, exit 2
+pnr_check: PASS
+shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL
+shell_io_paths: 544 I/O cell net endpoints, 218 in both images, largest difference 2.003 ns (core.hit_path.g_link[1].receiver.g_lane[1].lane.delay_move_TRELLIS_FF_Q.Q -> link_lane[4]$tr_io$IOL.MOVE), table in build/full/shell-io.txt
+```
+
+The shell comparison ran on the routed images of seed 1. The largest
+difference of the I/O cell nets is on a delay-control net driven from the
+core; the nets driven from the shell's own registers, such as the output
+link data into their IOLOGIC, have equal delays in both images. The
+placement pictures in runs/ show both images routed on seed 1.

@@ -100,3 +100,23 @@ match the core's hits at 0 sampled-tick offsets`), and both pass without it.
 - A readout long enough to measure a loss near 1e-7, which would take about
   10^10 ticks. The queue simulation of runs/queue.md stands for that figure.
 - Any seed other than the ones in the tests.
+
+## 3 Release RTL (commit d07e903)
+
+`make rates IMAGE=stereo JOBS=2` ran again on the RTL of commit d07e903,
+with the default of 200 accept draws of 600 ticks, beside the release
+place-and-route runs. It took 113 min 42 s.
+
+| Test | Simulated | Result |
+|---|---|---|
+| rate_readout | 120,000 ticks (20 ms) | pass: 217 accepts (10.85 kHz), 217 events received complete and exact, none lost, link load 0.489 |
+| rate_record | 40,329 ticks recorded in 343.8 s | pass: memory full, 524,277 words, no overflow, every record exact |
+| r5_phase | 1,000,025 linker ticks (1,007,868 in all) in 6,164 s | pass: no mismatch, no missing frame, no CRC error, latency 32 in all 272,932 occupied frames |
+
+```
+rate_readout: event loss 0 of 217; 257362 readout words, link load 0.489; 153 ticks per second
+rate_record: 40329 ticks recorded in 343.8 s (117 ticks per second): SRAM_STATUS 10, SRAM_TICKS 40329, SRAM_WORDS 524277, SRAM_OVERFLOWS 0
+r5_phase: linker latency 32 ticks in 272932 frames
+```
+
+The readout run is shorter than that of Section 2 (20 ms against 100 ms).

@@ -442,13 +442,58 @@ board test checks the frames around a local tick move against the model,
 and the Icarus PLL model of the four-state run (tests/icarus/ecp5_pll.v) has
 no realign and was not changed.
 
-## 12 Not Run or Not Checked
+## 12 Tree of the Timing Fixes (commit d07e903)
+
+The RTL of commit d07e903 holds the registered output frames and host
+ready, the event FIFO column read enable, the reference-mode fixes, the
+decoder's late-edge correction and the registered monitor and realign
+paths. No test is listed as a known miss any more. The benches gave the
+counts below on that RTL.
+
+| Step | Stereo | Axial |
+|---|---|---|
+| `make -C tb test` (top level against the model) | 12 passed, 0 failed | 12 passed, 0 failed |
+| `make -C tb ports` (pin-level board tests) | 27 passed, 0 failed | 27 passed, 0 failed |
+| `make -C tests/unit/shell test planted` | 4 passed, 0 failed; 19 faults caught, 0 missed | |
+| host and DAQ unit benches | 26 passed and 54 passed, 0 failed | |
+
+`make -C tb coverage` (78 data files, both images with the board tests)
+covers 3,434 of 3,586 RTL lines, 95.8% against the 90% target:
+
+```
+rtl/core/                                           511 /    522    97.9 %
+rtl/daq/                                            562 /    611    92.0 %
+rtl/host/                                           964 /   1001    96.3 %
+rtl/link/                                           319 /    319   100.0 %
+rtl/shell/                                          678 /    701    96.7 %
+rtl/sram/                                           384 /    416    92.3 %
+rtl/top/                                             16 /     16   100.0 %
+RTL total                                          3434 /   3586    95.8 %  (target 90 %)
+```
+
+The smoke test on the synthesized stereo netlist passed:
+
+```
+traffic          PASS  linker ticks 226 (non-zero 39, halves differ 24, flagged 0), momentum ticks 226, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 39 of 39 (8068 ticks in 118.5 s)
+```
+
+The axial netlist passed the same test:
+
+```
+traffic          PASS  linker ticks 226 (non-zero 46, halves differ 34, flagged 0), momentum ticks 226, mismatches 0, missing 0, crc 0, probe 0, latency 32 in 46 of 46 (8068 ticks in 72.0 s)
+```
+
+`make four-state` took 8 min 53 s and passed in both images, with every
+control output known from 10 us after board reset and 1,772 (stereo) and
+1,685 (axial) reset registers known at 40 us. The planted undriven core
+reset was caught with 1,139 reset registers unknown.
+
+## 13 Not Run or Not Checked
 
 - The long forms (`make -C tb long`, `make -C tb ports-long`) were run on
   the stereo image only, on working trees before the final merges: the 1 ms
   outages and the four rx resets with their full retrain passed.
-- The rate runs (runs/rates.md) ran on the stereo image of a working tree
-  before the final merges.
+- The rate runs (runs/rates.md) ran on the stereo image only.
 - The board tests ran on one seed each and not in the later-change build.
   The host lease expiry (10 s) is not exercised at the top level.
 - The Icarus run checks registers with a reset only, and its netlist is
