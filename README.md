@@ -82,7 +82,7 @@ d07e903 (runs/full-size.md, Section 10). Synthesis, test, coverage,
 netlist, four-state and rate figures come from the RTL of d07e903
 (runs/tb-top.md, Section 12, and runs/rates.md, Section 3). The clean-clone
 CI run of 30e076a passed all 17 steps of `make test` in 21 minutes beside
-the rate runs, and that of d07e903 in 22 minutes beside eight
+the rate runs, that of f713bb8, which adds the records, in 20 minutes, and that of d07e903 in 22 minutes beside eight
 place-and-route runs. Release 1.0 is not tagged (known issue 13).
 
 The targets of the requirements are listed below with their state.
