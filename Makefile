@@ -94,8 +94,8 @@ synth: shell | $(IMAGE_DIR)
 # Pack, place and route
 # -----------------------------------------------------------------------------
 # The shell is locked to its committed BELs once flow/shell_placement.txt
-# exists, and the calibration block RAMs take their floorplan sites in every
-# run. Until a placement exists the images are placed freely and
+# exists, and the block RAMs of flow/floorplan.txt (calibration copies and
+# event FIFO) take their sites in every run. Until a placement exists the images are placed freely and
 # shell_compare fails.
 FLOORPLAN := flow/floorplan.txt
 LOCK_ARGS := --pre-place flow/shell_lock.py
