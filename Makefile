@@ -31,10 +31,10 @@ endif
 
 export TMPDIR := /tmp
 
-# Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%) stay off this list,
-# because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state test \
-        test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
+# Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%, rates-%, release-%)
+# stay off this list, because make skips pattern rules for phony targets.
+.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate \
+        release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
 
 all: test
 
@@ -99,6 +99,7 @@ synth: shell | $(IMAGE_DIR)
 # shell_compare fails.
 FLOORPLAN := flow/floorplan.txt
 LOCK_ARGS := --pre-place flow/shell_lock.py
+PLACE     := $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) $(LOCK_ARGS)
 export SHELL_PLACEMENT := $(wildcard $(PLACEMENT))
 export FLOORPLAN
 export CORE_REGION
@@ -123,8 +124,7 @@ pnr: synth
 	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(FLOORPLAN) $(SHELL_PLACEMENT) \
 	    $(addprefix --env ,SHELL_PLACEMENT CORE_REGION) \
 	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
-	    $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	        $(LOCK_ARGS) --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
+	    $(PLACE) --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
 	        --write $(IMAGE_DIR)/routed-$(SEED).json --textcfg $(IMAGE_DIR)/tsf-$(SEED).config \
 	        -l $(IMAGE_DIR)/pnr-$(SEED).log -q
 	$(PYTHON) scripts/pnr_check.py --clocks flow/clocks.txt \
@@ -133,7 +133,8 @@ pnr: synth
 	    > $(IMAGE_DIR)/cdc-$(SEED).txt; crossings=$$?; tail -n 2 $(IMAGE_DIR)/cdc-$(SEED).txt; \
 	test $$timing -eq 0 -a $$crossings -eq 0
 
-# every image on every seed, then the shell comparison and a side-by-side table
+# every image on every seed, then the shell comparison, a side-by-side table
+# and the bitstreams of the committed seed
 FULL_RUNS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),pnr-$(image)-$(seed)))
 
 pnr-%:
@@ -149,6 +150,9 @@ full: shell | $(BUILD)/full
 	    $(BUILD)/stereo/routed-$(SEED).json $(BUILD)/axial/routed-$(SEED).json
 	$(PYTHON) scripts/shell_io_paths.py --names stereo axial --output $(BUILD)/full/shell-io.txt \
 	    $(foreach image,$(IMAGES),$(BUILD)/$(image)/routed-$(SEED).json $(BUILD)/$(image)/report-$(SEED).json)
+	for image in $(IMAGES); do \
+	    ecppack --compress $(BUILD)/$$image/tsf-$(SEED).config $(BUILD)/$$image/tsf-$(SEED).bit || exit 1; \
+	done
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$*
@@ -156,8 +160,8 @@ synth-%:
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on the committed seed and with the floorplan
 shell-placement: synth
-	SHELL_PLACEMENT= $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
-	    $(LOCK_ARGS) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json -l $(IMAGE_DIR)/place-free-$(SEED).log -q
+	SHELL_PLACEMENT= $(PLACE) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json \
+	    -l $(IMAGE_DIR)/place-free-$(SEED).log -q
 	$(PYTHON) scripts/shell_placement.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
 	    $(IMAGE_DIR)/placed-free-$(SEED).json $(PLACEMENT)
 
@@ -205,6 +209,51 @@ rates: tables
 # too long for the CI run.
 four-state: tables
 	$(MAKE) -C tests/icarus test
+
+# -----------------------------------------------------------------------------
+# Line coverage and netlist smoke runs, release checks outside CI
+# -----------------------------------------------------------------------------
+coverage: tables
+	$(MAKE) -C tb coverage JOBS=$(JOBS)
+
+# Both images share the smoke run's shell netlists, so they run one after the other.
+gate: tables
+	$(MAKE) -C tb gate IMAGE=stereo JOBS=$(JOBS)
+	$(MAKE) -C tb gate IMAGE=axial JOBS=$(JOBS)
+
+rates-%:
+	$(MAKE) --no-print-directory rates IMAGE=$*
+
+# -----------------------------------------------------------------------------
+# Release: every sign-off run from one clean checkout
+# -----------------------------------------------------------------------------
+# The steps run side by side after both images are synthesized, each into its
+# own log, and the summary fails on any step that failed. A release starts
+# from an empty build folder and a checkout without local changes.
+RELEASE_DIR   := $(BUILD)/release
+RELEASE_STEPS := full rates-stereo rates-axial coverage gate four-state
+RELEASE_JOBS_full     := 8
+RELEASE_JOBS_coverage := 3
+
+release:
+	@test -z "$$(git status --porcelain)" || { echo "release: the checkout has local changes"; exit 1; }
+	@test -z "$$(ls -A $(BUILD) 2>/dev/null)" || { echo "release: $(BUILD) is not empty"; exit 1; }
+	mkdir -p $(RELEASE_DIR)
+	git rev-parse HEAD > $(RELEASE_DIR)/commit
+	$(MAKE) synth-stereo synth-axial
+	$(MAKE) -j$(words $(RELEASE_STEPS)) $(addprefix release-,$(RELEASE_STEPS))
+	for step in $(RELEASE_STEPS); do \
+	    rc=missing seconds=0; read rc seconds < $(RELEASE_DIR)/$$step.rc || true; \
+	    result=$$(test "$$rc" = 0 && echo pass || echo FAIL); \
+	    printf '%-14s %-5s %4d min\n' $$step $$result $$((seconds / 60)); \
+	done > $(RELEASE_DIR)/summary.txt
+	@echo "release of $$(cat $(RELEASE_DIR)/commit)"; cat $(RELEASE_DIR)/summary.txt
+	@! grep -q FAIL $(RELEASE_DIR)/summary.txt
+
+release-%:
+	-start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* JOBS=$(or $(RELEASE_JOBS_$*),2) > $(RELEASE_DIR)/$*.out 2>&1; \
+	echo "$$? $$(($$(date +%s) - start))" > $(RELEASE_DIR)/$*.rc
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -1,5 +1,5 @@
 # =============================================================================
-# shell_lock.py : nextpnr pre-place hook, shell BELs and table block RAM sites
+# shell_lock.py : nextpnr pre-place hook, shell BELs and block RAM sites
 # =============================================================================
 
 import os
@@ -34,7 +34,7 @@ for bel in ctx.getBels():
 for row in rows.values():
     row.sort()
 
-# table block RAMs, each range on consecutive sites of one row
+# floorplanned block RAMs, each range on consecutive sites of one row
 block_sites = {}
 ranges = re.compile(r"(.*)\[(\d+)\.\.(\d+)\](.*)")
 for line in open(floorplan_path):
@@ -81,7 +81,7 @@ def packer_key(name):
     return None
 
 
-# lock shell and table block RAMs, fence core if a region is set
+# lock shell and floorplanned block RAMs, fence core if a region is set
 if core_region:
     ctx.createRectangularRegion("core", *core_region)
 locked = set()
@@ -112,4 +112,4 @@ clashes = sorted(key for key in locked if placement[key] in taken)
 if clashes:
     raise RuntimeError(f"shell cell {clashes[0]} sits on floorplanned site {placement[clashes[0]]}")
 print(f"shell_lock: {len(locked)} shell cells locked, {floorplanned} of {len(block_sites)} "
-      f"table block RAMs on floorplan sites, core region {core_region or 'none'}")
+      f"block RAMs on floorplan sites, core region {core_region or 'none'}")
