@@ -54,7 +54,8 @@ Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt and the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side and a summary (outside CI) |
+| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs and the four-state run side by side, each logged in build/release/, with a pass or fail summary (outside CI, about two hours on 15 cores) |
+| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt and the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
 | `make shell-placement` | place the stereo image on the committed seed with the block RAM floorplan and without the lock, and rewrite flow/shell_placement.txt from it |
@@ -65,8 +66,8 @@ Other targets are listed below.
 | `make -C model efficiency` | the occupancy efficiency study |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
 | `make -C tb ports-long IMAGE=stereo` | the 1 ms reference outages and the long forms of the board tests |
-| `make -C tb coverage` | line coverage of the top-level and board tests |
-| `make -C tb gate IMAGE=stereo` | the smoke test on the synthesized netlist |
+| `make coverage` | line coverage of the top-level and board tests of both images |
+| `make gate` | the smoke test on the synthesized netlist of both images |
 | `make -C tests/queue full` | the full event FIFO queue simulation |
 
 Build outputs go to `build/`, which is meant to be a link to a folder outside
