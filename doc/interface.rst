@@ -22,6 +22,83 @@ The rules of the control port were model-checked in Murphi before the RTL was
 written (Section 9). Where two requests can meet on one address or resource,
 Section 8 gives the outcome.
 
+1.1 Board ports
+---------------
+
+Both images have the ports of ``tsf_top`` listed below. The last column names
+the section that defines the frame or signal format, in the specification
+(Track Segment Finder Board Specification) or in this document. The balls and
+banks are given in the pinout document (Track Segment Finder Board: Pinout,
+Section 4).
+
+==============  ==========  =====  =====  =========  ==========================
+Port            Group       Dir    Width  Clock      Format
+==============  ==========  =====  =====  =========  ==========================
+link_clk        input       in     4      rx l       forwarded 240 MHz clock of
+                links                                link l, specification 2.1
+                                                     Lane frame
+link_lane       input       in     12     rx l       lane 3l + k of link l,
+                links                                specification 2.1 Lane
+                                                     frame
+ref_in          reference   in     1      ref        24 MHz reference, PLL UL
+                                                     input, sampled on tx,
+                                                     specification 3.1 Coding
+linker_clk      linker      out    1      tx         forwarded 240 MHz clock,
+                link                                 specification 9.1 Linker
+                                                     link
+linker_lane     linker      out    1      tx         specification 9.1 Linker
+                link                                 link
+momentum_clk    momentum    out    1      tx         forwarded 240 MHz clock,
+                link                                 specification 9.2
+                                                     Momentum link
+momentum_lane   momentum    out    4      tx         specification 9.2
+                link                                 Momentum link
+osc_125         clock       in     1      host       125 MHz, host clock and
+                                                     PLL UR input,
+                                                     specification 11.1 Clock
+                                                     domains
+rgmii_txc       Ethernet    out    1      host       Section 2, RGMII with the
+                                                     clock delay in the PHY
+rgmii_tx_ctl    Ethernet    out    1      host       Section 2
+rgmii_txd       Ethernet    out    4      host       Section 2
+rgmii_rxc       Ethernet    in     1      eth_rx     Section 2
+rgmii_rx_ctl    Ethernet    in     1      eth_rx     Section 2
+rgmii_rxd       Ethernet    in     4      eth_rx     Section 2
+mdc             PHY         out    1      host       ``MDIO`` register,
+                management                           Section 6.2
+mdio            PHY         inout  1      host       ``MDIO`` register,
+                management                           Section 6.2
+phy_reset_n     PHY         out    1      host       low while the host domain
+                management                           is in reset
+qspi_sck        flash       out    1      host       Section 2.1
+qspi_cs_n       flash       out    1      host       Section 2.1
+qspi_dq         flash       inout  4      host       Section 2.1, bit 0 out,
+                                                     bit 1 in, bits 3:2 held
+                                                     high
+board_reset_n   reset       in     1      async      low resets the board,
+                                                     Clocks and Resets 4.1
+                                                     Generation
+sram_clk        SRAM        out    2      sram       one per part, inverted,
+                                                     specification 13 Record
+                                                     and Playback
+sram_addr       SRAM        out    19     sram       specification 13
+sram_dq         SRAM        inout  72     sram       specification 13
+sram_we_n       SRAM        out    1      sram       specification 13
+sram_adv_ld_n   SRAM        out    1      sram       specification 13
+sram_ce_n       SRAM        out    1      sram       specification 13
+sram_oe_n       SRAM        out    1      sram       specification 13
+sram_cke_n      SRAM        out    1      sram       low at all times
+sram_bw_n       SRAM        out    8      sram       specification 13
+==============  ==========  =====  =====  =========  ==========================
+
+The level of each pin during a reset is given in the document "Clocks and
+Resets", Section 6. After a board or host-domain reset the board reads its
+addresses from the flash and answers no frame until the read is complete
+(Section 2.1). The ``mdio`` pin is released and ``mdc`` is low until the
+first write of ``MDIO``. After a tx reset every linker and momentum frame
+carries the tick flag until the local tick number is confirmed by a good
+broadcast word (specification, Section 9.3).
+
 2 Network Layer
 ===============
 
@@ -30,10 +107,10 @@ Section 8 gives the outcome.
 
 The board reads its MAC and IPv4 address from the user QSPI flash after every
 board reset and every host-domain reset, with the READ command (0x03) at
-15.625 MHz (host clock divided by 8). Until the read is complete the MAC
-drops every received frame. The record at flash address 0x000000 is given
-below. A record with a wrong magic or CRC is replaced by the fallback
-addresses, and ``SHELL_STATUS.flash_ok`` is cleared.
+15.625 MHz (host clock divided by 8). Until the read is complete every
+received frame is dropped and counted in ``RX_DROPPED``. The record at flash
+address 0x000000 is given below. A record with a wrong magic or CRC is
+replaced by the fallback addresses, and ``SHELL_STATUS.flash_ok`` is cleared.
 
 The flash record has the following layout.
 
@@ -70,8 +147,10 @@ Control       6340    requests from the host, replies to the host
 Readout       6341    source port of event datagrams
 ============  ======  ===============================================
 
-The board checks the UDP checksum of requests when it is not zero and sends
-readout datagrams with checksum zero.
+The board checks the UDP checksum of every datagram to its IPv4 address when
+the checksum is not zero. A datagram with a wrong checksum or UDP length is
+dropped and counted in ``RX_DROPPED``, and a datagram to another port is
+dropped without count. Readout datagrams are sent with checksum zero.
 
 3 Control Port
 ==============
@@ -169,8 +248,9 @@ Board reset and host-domain reset clear the session table, the cache valid
 bit and the session counter, and reload the addresses from flash. After either
 reset the control port drops every datagram for the quiet time of 2^27 host
 cycles (1.07 s), and counts them in ``RX_DROPPED``. A request sent before the
-reset therefore never executes after it. Board reset also clears every core
-register and table (Section 7), a host-domain reset clears none of them.
+reset therefore never executes after it. Board reset also returns every core
+register to its reset value (Section 6.4), and a host-domain reset clears no
+core register. Table contents in EBR are cleared by no reset.
 
 A request in the pipeline when the reset starts may or may not have been
 executed, and its reply may be lost. The host finds the reset from the NOT_OWNER
@@ -208,7 +288,7 @@ Offset  Bytes  Field       Content
 8       4      sequence    host sequence number, ignored for QUERY
 12      4      address     word address, bits 31:24 zero
 16      2      count       words to read or write, 1 to 256, 0 otherwise
-18      2      reserved    zero
+18      2      reserved    zero, not checked by the board
 20      4n     data        write data, n = count, absent otherwise
 ======  =====  ==========  ===================================================
 
@@ -226,15 +306,17 @@ Code  Operation   Action
 0x06  WRITE_PORT  write count words to one address
 ====  ==========  ============================================================
 
-A request with a wrong magic, version, operation, length or count is answered
-with BAD_REQUEST and is not executed or cached.
+A request with a wrong magic, version, operation, length or count, or with
+any of address bits 31:24 set, is answered with BAD_REQUEST and is not
+executed or cached.
 
 4.2 Reply
 ---------
 
 A reply has the same header. The board copies magic, version, operation,
 session, sequence, address and count from the request and fills the status.
-The reply to OPEN carries the new session number in the session field.
+The operation byte is returned with bits 7:3 zero. The reply to OPEN carries
+the new session number in the session field.
 
 ======  =====  ==========  ===================================================
 Offset  Bytes  Field       Content
@@ -258,13 +340,40 @@ Code  Status             Meaning
 0x04  BAD_ADDRESS        executed, an address is not mapped, writes up to
                          that word took place
 0x05  IGNORED            executed, a table write outside table-access mode
-0x06  RESOURCE_BUSY      executed, SRAM port access while record or
-                         playback runs
+0x06  RESOURCE_BUSY      executed, a word was refused because its resource
+                         was in use or in reset
 ====  =================  ==================================================
+
+A request goes on after a word answered IGNORED or RESOURCE_BUSY, and its
+status is that of the first such word. A word answered BAD_ADDRESS ends the
+request, and BAD_ADDRESS is then returned whatever came before it.
+
+A word is refused with RESOURCE_BUSY in the cases listed below.
+
+=======  ==================================  ==================================
+Section  Words                               Condition
+=======  ==================================  ==================================
+6.3      every word of spaces 0x0 to 0x5,    the core domain is in reset
+         ``LINK_LOSS_FLAGS`` included
+7.3      an access in flight in the core,    a core reset starts before it is
+         a ``CRC_START`` readback among      answered
+         them
+7.5      ``SRAM_ADDRESS``, ``SRAM_DATA``     a record or playback runs, from
+                                             its ``SRAM_CONTROL`` write to its
+                                             end, or the SRAM domain or the
+                                             crossing to it is in reset
+7.5      a store or fetch of ``SRAM_DATA``   a SRAM reset cuts it
+8        every word of spaces 0x0 to 0x5     the bridge still waits for the
+         except ``LINK_LOSS_FLAGS``          core to answer an access that a
+                                             host-domain reset cut
+=======  ==================================  ==================================
+
+A refused word changes nothing, except that a write cut by a core reset, or
+a store cut by a SRAM reset, may or may not have taken place before the cut.
 
 A duplicate is answered with the stored reply, so a repeated READ returns the
 data of the first execution, not fresh data. ``reset_seen`` is set by every
-reset and cleared by the first executed OPEN.
+board and host-domain reset and cleared by the first executed OPEN.
 
 4.3 Timing
 ----------
@@ -329,15 +438,18 @@ Space  Content              Domain        Reset
 =====  ===================  ============  ====================================
 
 An access to any other space, or to an unlisted word, returns BAD_ADDRESS.
-Reads of unlisted bits return zero. A write to a read-only word of the core
-spaces is answered OK and changes nothing, except where a counter is cleared
-by writing zero. The 32-bit counters of the core spaces saturate.
+So does a core access that the core does not answer within 2^18 core cycles
+(2.9 ms), or within 2^24 core cycles (186 ms) for ``CRC_START``.
+Reads of unlisted bits return zero. A write to a read-only word of the shell
+or the core spaces is answered OK and changes nothing, except where a counter
+is cleared by writing zero. The 32-bit counters of the core spaces saturate.
 
 6.2 Shell registers (space 0x8)
 -------------------------------
 
 The shell registers are listed below. RO is read-only, RW read-write, W1C
-cleared by writing one, WP a write that starts an action and reads zero.
+cleared by writing one, WP a write that starts an action, with the read value
+given in the table.
 
 ======  ====================  ====  ==========================================
 Word    Name                  Type  Content
@@ -348,11 +460,17 @@ Word    Name                  Type  Content
                                     3 PLL UL locked, 4 PLL LL locked,
                                     5 PLL UR locked
 0x002   SHELL_CONTROL         RW    0 readout_enable
-0x003   RESET                 WP    one bit per domain, see Section 6.4
+0x003   RESET                 WP    one bit per domain, see Section 6.4,
+                                    reads zero
 0x004   SESSION               RO    current session number, 0 when free
 0x008   MAC_HIGH              RO    MAC octets 1 and 2 in bits 15:0
 0x009   MAC_LOW               RO    MAC octets 3 to 6
 0x00A   IP                    RO    IPv4 address
+0x00C   MDIO                  WP    write: 31:30 operation (1 write,
+                                    2 read), 29:25 PHY address,
+                                    24:20 PHY register, 15:0 write data;
+                                    read: 31 busy, 15:0 data of the
+                                    last read frame
 0x010   READOUT_MAC_HIGH      RW    destination MAC octets 1 and 2
 0x011   READOUT_MAC_LOW       RW    destination MAC octets 3 to 6
 0x012   READOUT_IP            RW    destination IPv4 address
@@ -372,8 +490,20 @@ Word    Name                  Type  Content
                                     link, 4 reference missing,
                                     11:8 link clocks live
 0x022   REFERENCE_EVENTS      W1C   0 reference lost since clear,
-                                    1 substitute used, 2 oscillator used
+                                    1 substitute used, 2 oscillator used,
+                                    a bit whose condition still holds
+                                    stays set through a write of one
 ======  ====================  ====  ==========================================
+
+A write of ``MDIO`` with operation 1 or 2 sends one IEEE 802.3 clause 22
+management frame (32-bit preamble) on ``mdc`` and ``mdio``, with MDC at the
+host clock divided by 64 (1.95 MHz). Busy is set within three host cycles of
+the write and stays set for the 64 MDC cycles of the frame (4,096 host
+cycles, 32.8 us). A write with operation 0 sends nothing, and operation 3 is
+sent with the code 11 and handled as a read. A write while busy is set is
+answered OK and ignored, so the host reads busy clear before each write. The
+read data shift in during a read frame and are valid once busy is clear. A
+host-domain reset stops a frame and clears busy and the read data.
 
 Counters are 32 bits, saturate and are cleared by writing zero.
 ``REFERENCE_CONTROL``, ``REFERENCE_STATUS`` and ``REFERENCE_EVENTS`` are
@@ -383,9 +513,12 @@ does not move the PLL input select.
 The modes of ``REFERENCE_CONTROL`` select the input of PLL UL as listed below.
 A link is chosen as the lowest live link of the preferred mask, or the lowest
 live link when no preferred link is live, and a mask of zero allows every
-link. A written mode is taken at the end of the current monitor window and
-moves the select at most 257 host cycles (2.06 us) after the write, so within
-two windows (4.1 us). Every change of the select starts the switch hold of the
+link. The link mask and the return windows take effect in the cycle after
+the write. Only the mode waits. It is taken at the end of the current monitor
+window of 256 host cycles (2.048 us), and a select change that the new mode
+calls for is made at most 258 host cycles (2.07 us) after the mode reads back
+in ``REFERENCE_CONTROL``. Of two mode writes within one window only the later
+one is taken. Every change of the select starts the switch hold of the
 specification, Section 11.2, which also gives the tick flags of each input.
 
 ====  ===============  ========================================================
@@ -403,11 +536,12 @@ Mode  Name             Input of PLL UL
 3     oscillator       the oscillator (PLL UR)
 ====  ===============  ========================================================
 
-After board reset the reference reads as present (``REFERENCE_STATUS`` bit 4
-low, ``REFERENCE_EVENTS`` bit 0 not set) until the monitor has judged it. It
-is judged from the window after the first 2.048 us window in which PLL UL
-stayed locked throughout, or after 8,192 windows (16.8 ms) when PLL UL does
-not lock (specification, Section 11.2).
+After board reset every link reads live (``REFERENCE_STATUS`` bits 11:8 set)
+until the end of the first window. The reference reads as present
+(``REFERENCE_STATUS`` bit 4 low, ``REFERENCE_EVENTS`` bit 0 not set) until the
+monitor has judged it. It is judged from the window after the first window in
+which PLL UL stayed locked throughout, or after 8,192 windows (16.8 ms) when
+PLL UL does not lock (specification, Section 11.2).
 
 6.3 Core control registers (space 0x3)
 --------------------------------------
@@ -442,7 +576,8 @@ Word    Name                   Type  Content
 0x02C   LINK_LOSS_FLAGS        W1C   3:0 link lost, 27:16 lane without a
                                      valid entry, each set by any sampled
                                      tick that shows it and cleared by
-                                     writing one, zero after host reset
+                                     writing one unless the current tick
+                                     still shows it, zero after host reset
 0x040   WEIGHT_CRC_0 to _4     RO    CRC-32 of weight copy c at word
         (0x040 to 0x044)             0x040 + c, 5 copies stereo and later
                                      change, 4 axial
@@ -684,12 +819,20 @@ SRAM_CONTROL record against playback       one mode field, a new mode stops
                                            the running one at the next tick
                                            boundary and starts at the one
                                            after
-core access during a core reset            RESOURCE_BUSY from the bridge,
-                                           nothing is written
+core access during a core reset            RESOURCE_BUSY, nothing is written
 SRAM data port access and a running        RESOURCE_BUSY, the run goes on
 record or playback                         and the port does nothing
-REFERENCE_CONTROL write during a switch    the monitor finishes the switch in
-                                           progress, then applies the mode
+REFERENCE_CONTROL mode write and the       the mode held at the next window
+monitor                                    end is taken, also during a switch
+                                           hold, and a select change it
+                                           causes starts a new hold
+write of one to ``REFERENCE_EVENTS`` or    a bit whose condition still holds
+``LINK_LOSS_FLAGS`` while its condition    stays set
+holds
+MDIO write while a frame is sent           answered OK and ignored, the
+                                           frame in progress goes on
+core access after a host-domain reset      RESOURCE_BUSY until the core has
+that cut one in flight                     answered the cut access
 readout destination write while events     takes effect at the next datagram
 are sent                                   boundary, an event may be split
                                            between two destinations
