@@ -399,10 +399,6 @@ pipeline was cleared leave flagged. A tx reset keeps the latency from the
 first good broadcast word after it, at most 64 ticks later, and every frame
 in between is flagged.
 
-In the current RTL, bit 8 of ``RESET`` reaches no domain, and the eth_rx
-domain is reset only together with the host domain (bit 7), so a host reset
-also drops a frame that is being received.
-
 4.3 Reset tests
 ---------------
 
@@ -412,7 +408,9 @@ at its synchronizer, and each test puts an access on the domain's ports in
 the evaluation in which the reset ends, so it is taken in the first cycle
 after it. Every linker and momentum frame is compared with the model
 throughout, with the latency measured on every non-zero frame. The cases and
-their results in both images are listed below.
+their results in both images are listed below. They come from the board
+tests on the tree of commit d07e903, which gave 27 passed, 0 failed per
+image (run record "Top-Level Testbench on tsf_top", Section 12).
 
 +--------------+-----------------------------------------------+---------------------------------+
 | Test         | Access after the release and checks           | Result                          |
@@ -440,8 +438,8 @@ their results in both images are listed below.
 |              | ``flash_ok`` and a new session after the      |                                 |
 |              | quiet time, every event read out              |                                 |
 +--------------+-----------------------------------------------+---------------------------------+
-| reset_eth_rx | reset inside a long datagram, then a request  | fails: bit 8 of ``RESET``       |
-|              | whose preamble starts in the first eth_rx     | resets nothing                  |
+| reset_eth_rx | reset inside a long datagram, then a request  | pass                            |
+|              | whose preamble starts in the first eth_rx     |                                 |
 |              | cycle after a second reset                    |                                 |
 +--------------+-----------------------------------------------+---------------------------------+
 | reset_board  | datagram sent at the release (dropped in the  | pass                            |
@@ -458,66 +456,157 @@ is still training.
 5 Clock-Domain Crossings
 ========================
 
-Every crossing of the shell is listed below. nextpnr takes no multicycle or
-maximum-delay constraint, so the bounds in the last column are to be checked
-on the routed delays.
+Every clock-domain crossing of the design is listed below, grouped by
+method. The bounds are those of ``flow/cdc_allowed.txt``, where a level or a
+reset release is bounded by one cycle of its capture clock (10.8 ns on core,
+8.1 ns on tx, 8.3 ns on rx, 7.6 ns on sram and 8.0 ns on host and eth_rx).
+nextpnr takes no multicycle or maximum-delay constraint, so
+``scripts/cdc_report.py`` reads the routed arrival at every crossing
+endpoint from the timing report of each place-and-route run. The run fails
+on an endpoint that no line of the file matches or whose arrival exceeds its
+bound. The release runs found 651 crossing endpoints in stereo and 907 in
+axial on every seed, none failing (record "Full-Size Place and Route",
+Section 10). The crossings of the last group have no launching clock or no
+timing path, so the report does not see them.
 
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| Signal                      | From    | To     | Method                    | Bound                 |
-+=============================+=========+========+===========================+=======================+
-| reference pin samples       | pin     | tx     | fabric flops on both tx   | sampling, no bound    |
-|                             |         |        | edges in the I/O ring     |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| tick marker                 | tx      | core   | two flops                 | one core cycle        |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| tick record (33 bits and    | tx      | core   | held 20 tx cycles,        | 4 tx cycles (33 ns)   |
-| accept fields)              |         |        | sampled at core tick start|                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| linker and momentum results | core    | tx     | held a core tick, sampled | 7 tx cycles (58 ns)   |
-| with flags                  |         |        | in tx phase 12            |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| core reset                  | core    | tx     | two flops                 | level                 |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| ``image_axial``             | core    | tx,    | two flops                 | static                |
-|                             |         | host   |                           |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| substitute flag,            | host    | tx     | two flops                 | level                 |
-| ``link_settled``            |         |        |                           |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| link write counts           | rx      | tx     | Gray code, two flops      | skew below one rx     |
-| (``link_count_gray``)       |         |        |                           | cycle (8.3 ns)        |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| edge counts                 | tx, rx  | host   | Gray code, two flops      | skew below one source |
-|                             |         |        |                           | cycle                 |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| PLL UL and LL lock          | PLLs    | host   | two flops                 | level                 |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| domain resets               | host    | all    | asynchronous assert, four | none                  |
-|                             |         |        | flops to release          |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| ``core_board_reset``        | host    | core   | asynchronous assert, four | none                  |
-|                             |         |        | flops to release          |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| configuration request       | host    | core   | toggle, two flops, words  | held until the        |
-| (``tsf_host_bridge``)       |         |        | held until acknowledge    | acknowledge returns   |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| configuration answer        | core    | host   | toggle, two flops, words  | held until the next   |
-|                             |         |        | held until next request   | request               |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| receive frame ring          | eth_rx  | host   | commit pointer word sync, | one host cycle        |
-|                             |         |        | byte read after commit    |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| DAQ event count, FIFO read  | core,   | host,  | Gray code, two flops; EBR | one host cycle (8 ns) |
-| count, event words          | host    | core   | word read after commit    |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| SRAM FIFO pointers and      | core,   | sram,  | 10-bit Gray code, two     | 7.8 ns                |
-| command toggle              | sram    | core   | flops; toggle handshake   |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
-| SRAM command words (mode,   | core    | sram   | held from before the      | 7.8 ns                |
-| start address, layout,      |         |        | request toggle until the  |                       |
-| loop flag and length)       |         |        | acknowledge, the run words|                       |
-|                             |         |        | for the whole run         |                       |
-+-----------------------------+---------+--------+---------------------------+-----------------------+
++--------------------------------------+--------+--------+--------------------------------+------------+
+| Signal                               | From   | To     | Method                         | Bound (ns) |
++======================================+========+========+================================+============+
+| Tick and results, held words                                                                         |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| tick marker                          | tx     | core   | two flops                      | 10.8       |
+| (``tick_crossing.marker_q``)         |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| tick record (number, flag, accept    | tx     | core   | held 20 tx cycles, sampled at  | 33.0       |
+| fields, command)                     |        |        | the core tick start, at least  |            |
+|                                      |        |        | 4 tx cycles after it changes   |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| linker and momentum results with     | core   | tx     | held a core tick, sampled in   | 58.0       |
+| flags (``output_links``)             |        |        | tx phase 12, at least 7 tx     |            |
+|                                      |        |        | cycles after they change       |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| Levels through two flops                                                                             |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| core reset (``core_held_sync``)      | core   | tx     | two flops                      | 8.1        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| core reset                           | core   | host   | two flops                      | 8.0        |
+| (``host.bridge.core_reset_sync``)    |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| link status for ``LINK_LOSS_FLAGS``  | core   | host   | two flops, levels held a tick  | 8.0        |
+| (``host.link_sync``)                 |        |        | or more                        |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| substitute flag, ``link_settled``    | host   | tx     | two flops                      | 8.1        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| ``retrain_request`` of link l        | core   | rx l   | two flops, held until the lock | 8.3        |
+|                                      |        |        | report                         |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| ``image_axial`` (``image_sync``)     | core   | tx     | two flops, static              | 8.1        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| ``image_axial``                      | core   | host   | two flops, static              | 8.0        |
+| (``host.image_sync``)                |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| Reset releases, asynchronous assert, release bounded by one capture cycle                            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| ``core_board_reset`` (from           | host   | core   | four flops to release          | 10.8       |
+| ``pll_reset``)                       |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| core reset (``core_hold_q``)         | host   | core   | four flops to release          | 10.8       |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| tx reset (``tx_hold_q``)             | host   | tx     | four flops to release          | 8.1        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| eth_rx reset (``eth_rx_hold_q``)     | host   | eth_rx | four flops to release          | 8.0        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| sram reset (``sram_hold_q``)         | host   | sram   | four flops to release          | 7.6        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| rx l reset (``rx_hold_q[l]``)        | host   | rx l   | four flops to release          | 8.3        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM bridge reset                    | core   | sram   | four flops to release, FIFO    | 7.6        |
+| (``sram.bridge_hold``)               |        |        | pointers and command state of  |            |
+|                                      |        |        | both sides                     |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM bridge reset                    | sram   | core   | as above                       | 10.8       |
+| (``sram.bridge_hold``)               |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| Gray-coded counts through two flops, bound on the bit skew                                           |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| reference edge count                 | tx     | host   | free-running, no reset         | 8.1        |
+| (``reference_gray``)                 |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| link edge counts (``link_gray``)     | rx     | host   | free-running, no reset         | 8.3        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| write, CRC-error and lock-loss       | rx l   | core   | 8, 16 and 16 bits              | 8.3        |
+| counts of link l                     |        |        |                                |            |
+| (``write_count_gray``,               |        |        |                                |            |
+| ``link_count_gray``,                 |        |        |                                |            |
+| ``crc_error_gray``,                  |        |        |                                |            |
+| ``lock_loss_gray``)                  |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| link write counts for the tick       | rx     | tx     | 8 bits                         | 8.3        |
+| reload (``link_count_gray``,         |        |        |                                |            |
+| ``arrivals.count_sync``)             |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| DAQ event count                      | core   | host   | 16 bits                        | 8.0        |
+| (``daq.event_count_gray``)           |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| DAQ FIFO read count                  | host   | core   | 15 bits                        | 8.0        |
+| (``daq.read_count_gray``)            |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| record FIFO write pointer, playback  | core   | sram   | 10 bits                        | 7.8        |
+| FIFO read pointer                    |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| playback FIFO write pointer, record  | sram   | core   | 10 bits                        | 7.8        |
+| FIFO read pointer                    |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| Handshakes and held words                                                                            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| ``lock_report`` of link l            | rx l   | core   | two flops, four-phase          | 10.8       |
+|                                      |        |        | handshake with                 |            |
+|                                      |        |        | ``retrain_request``            |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| configuration request toggle,        | host   | core   | toggle through two flops,      | 10.8       |
+| address, data, write, read and long  |        |        | words held until the           |            |
+| flags                                |        |        | acknowledge                    |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| configuration acknowledge toggle,    | core   | host   | toggle through two flops,      | 8.0        |
+| read data, status                    |        |        | words held until the next      |            |
+|                                      |        |        | request                        |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| receive ring commit pointer, free    | eth_rx | host   | word with request toggle       | 8.0        |
+| acknowledge, drop toggle             |        |        | through two flops; drop toggle |            |
+|                                      |        |        | with edge detect               |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| receive ring free pointer, commit    | host   | eth_rx | word with request toggle       | 8.0        |
+| acknowledge                          |        |        | through two flops              |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM command request toggle          | core   | sram   | two flops                      | 7.8        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM command acknowledge toggle      | sram   | core   | two flops                      | 7.8        |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM command words (mode, start      | core   | sram   | held from before the request   | 7.8        |
+| address)                             |        |        | toggle until the acknowledge   |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM run words (layout, loop flag,   | core   | sram   | held for the whole run         | 7.8        |
+| loop length, loop start address)     |        |        |                                |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| No clocked launch or no timing path, not seen by the report                                          |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| reference pin samples                | pin    | tx     | fabric flops on both tx edges  | none       |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| PLL UL, UR and LL lock               | PLLs   | host   | two flops, level               | none       |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| link alignment buffer (DP16KD)       | rx     | core   | slot read only after the write | none       |
+|                                      |        |        | count shows it complete        |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| receive ring bytes                   | eth_rx | host   | byte read only after the       | none       |
+|                                      |        |        | commit                         |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| event FIFO words (EBR)               | core   | host   | word read only after the event | none       |
+|                                      |        |        | count has crossed              |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| SRAM FIFO storage (DP16KD)           | core,  | sram,  | word read only after its write | none       |
+|                                      | sram   | core   | pointer has crossed            |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+
 
 The SRAM data port moves its words through the two SRAM FIFOs and starts each
 access with the command toggle, so it adds no crossing of its own.
@@ -647,8 +736,10 @@ of random pulses (131,917 jumps of the local phase). No output differed. This
 comparison is not part of the committed tests, because it needs the earlier
 sources.
 
-The top-level testbench runs ``r5_phase`` and ``startup`` among its nine
-tests, and both passed in both images (9 passed, 0 failed per image). The
+The top-level testbench runs ``r5_phase`` and ``startup`` among its twelve
+tests, and both passed in both images on the tree of commit d07e903 (12
+passed, 0 failed per image, run record "Top-Level Testbench on tsf_top",
+Section 12). The
 ``r5_phase`` test sweeps the phase of PLL UL by one reference period in one
 direction over 600 ticks of traffic and compares every output frame with the
 model. The ``startup`` test keeps the monitor's reset return delay of 512

@@ -7,12 +7,14 @@ Track Segment Finder Board: Pinout
 
 Both images use one pinout on the LFE5U-85F, speed grade 8, in the CABGA554
 package. The 24 LVDS pairs (16 link inputs, 7 link outputs and the reference)
-sit on the left and right banks at 2.5 V. The SRAM bus fills the lower side
-banks and bank 4, Ethernet and the oscillator sit in bank 0, and the QSPI flash
-and the board reset in bank 1 at 3.3 V. All board I/O cells, gearboxes and edge
-clocks are in ``tsf_io``, and the PLLs and the reference multiplexer are in
-``tsf_clocks``. The constraint file is written by ``flow/pins/make_lpf.py``,
-which also checks every site against the Trellis package database.
+sit on the left and right banks at 2.5 V. The SRAM bus takes the lower side
+banks 6 and 3, bank 4 on the bottom edge and 9 pins of bank 2 (the byte
+writes of part A and address bits 18:14). Ethernet and the oscillator sit in
+bank 0, and the QSPI flash and the board reset in bank 1 at 3.3 V. All board
+I/O cells, gearboxes and edge clocks are in ``tsf_io``, and the PLLs and the
+reference multiplexer are in ``tsf_clocks``. The constraint file is written
+by ``flow/pins/make_lpf.py``, which also checks every site against the
+Trellis package database.
 
 2 Banks
 =======
@@ -97,20 +99,23 @@ configuration bank 8 (13 I/Os), 27 in all. The external figure is kept as the
 requirement, and the pinout places 14 SRAM pins on the bottom and 92 on the
 lower side banks and bank 2.
 
-Bank 3 was planned for link 3. It holds no link because nextpnr 0.11.1 hands
-out the edge clocks of a bank in packing order, starting at ECLK0, and places
-each CLKDIVF at the index of the edge clock it divides. A bank with a single
-link therefore always takes ECLK0, and links in banks 2 and 3 would both need
-CLKDIV0 of the right side (the first run failed with ``failed to route bank 2
-ECLK0 to X126/Y46/CLKDIV0.CLKI``). With links 2 and 3 both in bank 2 the two
-links get ECLK0 and ECLK1 and each finds its own divider. Every link still
+Bank 3 holds no link because nextpnr 0.11.1 hands out the edge clocks of a
+bank in packing order, starting at ECLK0, and places each CLKDIVF at the
+index of the edge clock it divides. A bank with a single link therefore
+always takes ECLK0, and links in banks 2 and 3 would both need CLKDIV0 of the
+right side (a pin run with link 3 in bank 3 failed with ``failed to route
+bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI``). With links 2 and 3 both in bank 2
+the two links get ECLK0 and ECLK1 and each finds its own divider. Every link still
 keeps its lanes in the bank of its forwarded clock.
 
 3 Clock Resources
 =================
 
-The table lists the clock resources of the pin and clock placement run. The
-sites are checked after routing by ``flow/pins/clock_sites.py``.
+The table lists the clock resources of the pin and clock placement run
+(Section 7). The release images use the same resources on the same sites
+(``pnr-1.log`` and ``routed-1.json`` of the runs in the record "Full-Size
+Place and Route", Section 10). In the pin run the PLL, edge clock and
+divider sites are checked after routing by ``flow/pins/clock_sites.py``.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +149,11 @@ sites are checked after routing by ``flow/pins/clock_sites.py``.
      - 
      - not used, see below
 
-Link 0 takes ECLK1 of bank 7 and the transmit side ECLK0, the reverse of the
-architecture plan. The assignment follows the packing order of nextpnr, and the
-site check fails the run if it ever changes.
+Bank 7 carries two edge clocks. The transmit edge clock takes ECLK0, so link
+0 takes ECLK1 and the left CLKDIV1. Link 1 takes ECLK0 of bank 6 and the left
+CLKDIV0, and links 2 and 3 take ECLK0 and ECLK1 of bank 2 with the right
+CLKDIV0 and CLKDIV1. nextpnr chooses these indices in packing order, so the
+site check fails the run if the assignment ever changes.
 
 The PLL settings are given in the table below. Every output divider counts the
 VCO.
@@ -195,8 +202,15 @@ monitor decision, and PLL UL relocks after every switch in any case.
 4 Pin List
 ==========
 
-The table lists every port bit with its ball, bank and special function. It is
-the output of ``flow/pins/make_lpf.py --rst``.
+The table lists every port bit with its ball, bank, I/O standard, LPF
+attributes and special function. It is the output of
+``flow/pins/make_lpf.py --rst``, which writes ``constraints/tsf.lpf`` from
+the same data. An LVDS port is listed by the true pin of its pair (PIO A
+or C), and the complement is the paired PIO (B or D). The 17 LVDS inputs
+are terminated on the die (``DIFFRESISTOR=100``). The RGMII transmit pins
+and every SRAM pin, 112 in all, have a fast slew rate (``SLEWRATE=FAST``).
+MDIO, the four flash data pins and the board reset carry a pull-up
+(``PULLMODE=UP``).
 
 .. list-table::
    :header-rows: 1
@@ -204,618 +218,926 @@ the output of ``flow/pins/make_lpf.py --rst``.
    * - Port
      - Ball
      - Bank
+     - I/O standard
+     - Attributes
      - Function
    * - phy_reset_n
      - A5
      - 0
+     - LVCMOS25
+     - 
      - 
    * - mdc
      - A8
      - 0
+     - LVCMOS25
+     - 
      - 
    * - mdio
      - A9
      - 0
+     - LVCMOS25
+     - PULLMODE=UP
      - 
    * - rgmii_txd[2]
      - B8
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_txd[3]
      - C8
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_txd[0]
      - E8
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_txd[1]
      - D8
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_txc
      - D9
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_tx_ctl
      - C9
      - 0
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - rgmii_rxd[3]
      - E10
      - 0
+     - LVCMOS25
+     - 
      - 
    * - rgmii_rxd[1]
      - C10
      - 0
+     - LVCMOS25
+     - 
      - 
    * - rgmii_rxd[2]
      - B10
      - 0
+     - LVCMOS25
+     - 
      - 
    * - rgmii_rx_ctl
      - A10
      - 0
+     - LVCMOS25
+     - 
      - 
    * - rgmii_rxd[0]
      - A11
      - 0
+     - LVCMOS25
+     - 
      - 
    * - rgmii_rxc
      - E11
      - 0
+     - LVCMOS25
+     - 
      - PCLKT0_1
    * - osc_125
      - A12
      - 0
+     - LVCMOS25
+     - 
      - PCLKT0_0
    * - qspi_sck
      - B13
      - 1
+     - LVCMOS33
+     - 
      - 
    * - qspi_cs_n
      - B14
      - 1
+     - LVCMOS33
+     - 
      - 
    * - qspi_dq[0]
      - A14
      - 1
+     - LVCMOS33
+     - PULLMODE=UP
      - 
    * - qspi_dq[1]
      - A15
      - 1
+     - LVCMOS33
+     - PULLMODE=UP
      - 
    * - qspi_dq[2]
      - D16
      - 1
+     - LVCMOS33
+     - PULLMODE=UP
      - 
    * - qspi_dq[3]
      - E16
      - 1
+     - LVCMOS33
+     - PULLMODE=UP
      - 
    * - board_reset_n
      - B16
      - 1
+     - LVCMOS33
+     - PULLMODE=UP
      - 
    * - sram_bw_n[0]
      - C25
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - URC_GPLL0T_IN
    * - sram_bw_n[1]
      - C26
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - URC_GPLL0C_IN
    * - sram_bw_n[2]
      - C23
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_bw_n[3]
      - C24
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[14]
      - D23
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[15]
      - D24
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[16]
      - B26
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[17]
      - B24
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[18]
      - D25
      - 2
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - link_lane[8]
      - E23
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - link_lane[11]
      - F22
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - link_lane[10]
      - J21
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - link_lane[7]
      - H23
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - link_lane[9]
      - K22
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - GR_PCLK2_1
    * - link_lane[6]
      - M21
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - GR_PCLK2_0
    * - link_clk[3]
      - K23
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - PCLKT2_1
    * - link_clk[2]
      - N21
      - 2
+     - LVDS
+     - DIFFRESISTOR=100
      - PCLKT2_0
    * - sram_dq[36]
      - H24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - PCLKT3_1
    * - sram_dq[37]
      - J24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - PCLKC3_1
    * - sram_dq[38]
      - H25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - PCLKT3_0
    * - sram_dq[39]
      - H26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - PCLKC3_0
    * - sram_dq[40]
      - K25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - GR_PCLK3_0
    * - sram_dq[41]
      - J26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[42]
      - K24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - GR_PCLK3_1
    * - sram_dq[43]
      - L24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[44]
      - L25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[45]
      - M26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[46]
      - K26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[47]
      - L26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[48]
      - N26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[49]
      - N24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[50]
      - M24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[51]
      - P23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[52]
      - P22
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[53]
      - P21
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[54]
      - N23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[55]
      - R23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[56]
      - T22
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[57]
      - R21
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[58]
      - T23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_clk[1]
      - V23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[59]
      - U22
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[60]
      - U21
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[61]
      - U23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[62]
      - W23
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[63]
      - V21
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[64]
      - W22
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[65]
      - W21
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[66]
      - T24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[67]
      - U24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[68]
      - R24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[69]
      - P24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[70]
      - P25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[71]
      - P26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_we_n
      - T25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_adv_ld_n
      - R26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_ce_n
      - V26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_oe_n
      - U25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_cke_n
      - U26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_bw_n[4]
      - T26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_bw_n[5]
      - V24
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_bw_n[6]
      - W26
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_bw_n[7]
      - W25
      - 3
+     - LVCMOS25
+     - SLEWRATE=FAST
      - LRC_GPLL0T_IN
    * - sram_addr[0]
      - AA22
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[1]
      - AA23
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[2]
      - AB24
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[3]
      - AA24
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[4]
      - AB25
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[5]
      - AA25
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[6]
      - AE25
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[7]
      - AD25
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[8]
      - AF25
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[9]
      - AE26
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[10]
      - AD26
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[11]
      - AC26
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[12]
      - AB26
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_addr[13]
      - AA26
      - 4
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - link_clk[1]
      - H3
      - 6
+     - LVDS
+     - DIFFRESISTOR=100
      - PCLKT6_1
    * - link_lane[3]
      - H2
      - 6
+     - LVDS
+     - DIFFRESISTOR=100
      - PCLKT6_0
    * - link_lane[4]
      - K2
      - 6
+     - LVDS
+     - DIFFRESISTOR=100
      - GR_PCLK6_0
    * - link_lane[5]
      - K3
      - 6
+     - LVDS
+     - DIFFRESISTOR=100
      - GR_PCLK6_1
    * - sram_dq[0]
      - L2
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[1]
      - M1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[2]
      - K1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[3]
      - L1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[4]
      - N1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[5]
      - N3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[6]
      - M3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[7]
      - P4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[8]
      - P5
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[9]
      - P6
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[10]
      - N4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[11]
      - R4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[12]
      - T5
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[13]
      - R6
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[14]
      - T4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_clk[0]
      - V4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[15]
      - U5
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[16]
      - U6
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[17]
      - U4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[18]
      - W4
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[19]
      - V6
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[20]
      - W5
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[21]
      - W6
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[22]
      - T3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[23]
      - U3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[24]
      - R3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[25]
      - P3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[26]
      - P2
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[27]
      - P1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[28]
      - T2
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[29]
      - R1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[30]
      - V1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[31]
      - U2
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[32]
      - U1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[33]
      - T1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[34]
      - V3
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - sram_dq[35]
      - W1
      - 6
+     - LVCMOS25
+     - SLEWRATE=FAST
      - 
    * - ref_in
      - C2
      - 7
+     - LVDS
+     - DIFFRESISTOR=100
      - ULC_GPLL0T_IN
    * - linker_lane
      - D4
      - 7
+     - LVDS
+     - 
      - 
    * - linker_clk
      - D2
      - 7
+     - LVDS
+     - 
      - 
    * - momentum_lane[0]
      - F2
      - 7
+     - LVDS
+     - 
      - 
    * - link_lane[2]
      - E4
      - 7
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - momentum_lane[1]
      - F5
      - 7
+     - LVDS
+     - 
      - 
    * - momentum_clk
      - J6
      - 7
+     - LVDS
+     - 
      - 
    * - link_lane[1]
      - H4
      - 7
+     - LVDS
+     - DIFFRESISTOR=100
      - 
    * - momentum_lane[2]
      - K5
      - 7
+     - LVDS
+     - 
      - GR_PCLK7_1
    * - link_lane[0]
      - M6
      - 7
+     - LVDS
+     - DIFFRESISTOR=100
      - GR_PCLK7_0
    * - momentum_lane[3]
      - K4
      - 7
+     - LVDS
+     - 
      - PCLKT7_1
    * - link_clk[0]
      - N6
      - 7
+     - LVDS
+     - DIFFRESISTOR=100
      - PCLKT7_0
 
 5 Core-Side Ports
@@ -984,9 +1306,8 @@ Each SRAM data pin holds an output, a tristate and an input register in its
 IOLOGIC, all on the SRAM clock, because an IOLOGIC has one clock. The input
 register takes a read word at the first SRAM clock edge after it arrives
 (the document "I/O Timing Budgets", Section 5), so no fabric path and no
-second clock lie between the pins and the first register. The placement run
-packs the three registers of every data pin, so 104 IOLOGIC sites (72 data
-and 32 address and control pins) are in IREG_OREG mode.
+second clock lie between the pins and the first register. Each address and
+control pin carries an output register only.
 
 nextpnr packs an IDDRX1F only when it is the sole load of its pin, and the
 reference pin also feeds the PLL multiplexer. The two reference samples per
@@ -997,28 +1318,39 @@ tx cycle are therefore taken by fabric flip-flops on both edges of tx_clk.
 
 ``flow/pins/run.sh`` synthesizes ``flow/pins/pins_top.sv`` (both modules
 with a few registers per domain) and runs nextpnr-ecp5 with the committed
-LPF and without ``--lpf-allow-unconstrained``, then ecppack. The run on seed 1
-shows the following:
+LPF and without ``--lpf-allow-unconstrained``, then ecppack. The run on seed
+1 of the release sources (run record "Pin and clock placement run", section
+"Rerun on the release tree") shows the following:
 
 * every port is placed on its site with its I/O standard, and every clock
-  constraint is met (section 8);
-* LVDS inputs on the C/D pairs of bank 7 pack with DELAYF and IDDRX2F;
-* the seven LVDS outputs on A/B pairs of bank 7 pack with ODDRX2F on a
-  PLL-made 120 MHz SCLK and a 240 MHz ECLK through ECLKSYNCB, so the ODDRX1F
-  fallback is not needed;
-* four CLKDIVF serve the four links, and the clock sites match section 3;
+  constraint is met (Section 8);
+* the 12 link lanes pack with DELAYF and IDDRX2F (12 IOLOGIC in IDDRXN
+  mode);
+* the seven LVDS outputs on the A/B pairs of bank 7 pack with ODDRX2F on a
+  PLL-made SCLK and an ECLK through ECLKSYNCB (7 in ODDRXN mode), so the
+  ODDRX1F fallback is not needed;
+* 104 I/O register sites are in IREG_OREG mode: the 72 SRAM data pins use
+  the output, tristate and input registers, and the 32 address and control
+  pins the output register only;
+* four CLKDIVF serve the four links, the 12 clock sites match Section 3, and
+  9 of 56 DCCA drive the primary clocks;
 * a fabric clock reaches the PLL UL input, and PLL UL feeds PLL LL;
 * the bitstream packs.
 
-The run does not prove the phase of the tx SCLK against the tx ECLK at the
-gearboxes. nextpnr gives clock networks zero delay (0.000 ns on both the CLK
-and the ECLK pin of every transmit IOLOGIC), so the skew between the primary
-clock and the edge clock is not analysed. It also does not time I/O paths.
+The register modes were read from the routed configuration, and the release
+images show the same counts. The run does not prove the phase of the tx
+SCLK against the tx ECLK at the gearboxes. nextpnr gives clock networks zero
+delay (0.000 ns on both the CLK and the ECLK pin of every transmit IOLOGIC),
+so the skew between the primary clock and the edge clock is not analysed. It
+also does not time I/O paths.
 
 8 Results
 =========
 
-The table gives the figures of the last run (seed 1).
+The table gives the figures of the pin run on seed 1. The targets are those
+of ``constraints/tsf.lpf``, in which PLL UL and PLL LL carry a 2% margin. The
+routed figures of the whole images are in the record "Full-Size Place and
+Route", Section 10.
 
 .. list-table::
    :header-rows: 1
@@ -1027,27 +1359,29 @@ The table gives the figures of the last run (seed 1).
      - Target (MHz)
      - Achieved (MHz)
    * - sram_clk
-     - 128
-     - 174.03
+     - 130.6
+     - 160.38
    * - tx_clk
-     - 120
-     - 413.91
+     - 122.4
+     - 423.37
    * - eth_rx (rgmii_rxc)
      - 125
-     - 406.83
+     - 415.97
    * - core_clk
-     - 90
-     - 502.26
+     - 91.8
+     - 465.98
    * - host (osc_125)
      - 125
-     - 190.01
+     - 197.28
    * - rx_clk 0 to 3
      - 120
-     - 329.27, 381.97, 329.82, 373.41
+     - 333.67, 394.79, 332.01, 384.62
 
 The primitive models in ``sim/ecp5`` and the testbench ``io_clocks_tb``
-(``flow/pins/sim.sh``) check the PLL frequencies and lock, the SRAM input
-registers on sram_clock, the bit order of all 12 receive and 5 transmit lanes,
-the reference sample count, 25 ps per DELAYF step and the relock of PLL UL on
-a link substitute and on the oscillator. The SRAM outputs and the RGMII, QSPI
-and MDIO paths are not exercised by the testbench.
+(``flow/pins/sim.sh``) check the PLL frequencies and lock, the SRAM read
+word through the input registers on sram_clock, the bit order of all 12
+receive and 5 transmit lanes, the reference sample count, 25 ps per DELAYF
+step and the relock of PLL UL on a link substitute and on the oscillator.
+Its last recorded run (0 errors) predates the SRAM input registers, and the
+SRAM read check has no recorded run. The SRAM outputs and the RGMII, QSPI and
+MDIO paths are not exercised by the testbench.

@@ -66,8 +66,10 @@ for k,s in A.items():
     A[k]=(s,m['bank'],'R%dC%d%s'%(r,c,p),m.get('function',''))
 
 out=[]; w=out.append
+standard={}
 def pin(name, iotype, extra=''):
     s=A[name][0]; q='"%s"'%name
+    standard[name]=(iotype, extra.strip())
     w('LOCATE COMP %-20s SITE %s;' % (q, '"%s"'%s))
     w('IOBUF  PORT %-20s IO_TYPE=%s%s;' % (q, iotype, extra))
 def rule(t):
@@ -135,6 +137,7 @@ grp('data of part B, bank 3')
 for i in range(36,72): pin('sram_dq[%d]'%i,'LVCMOS25',F)
 if '--rst' in sys.argv:
     for k in sorted(A, key=lambda n: (A[n][1], A[n][2])):
-        print('   * - %s\n     - %s\n     - %d\n     - %s' % (k, A[k][0], A[k][1], A[k][3] or ''))
+        print('   * - %s\n     - %s\n     - %d\n     - %s\n     - %s\n     - %s' %
+              (k, A[k][0], A[k][1], standard[k][0], standard[k][1], A[k][3] or ''))
 else:
     open(os.path.join(ROOT, 'constraints', 'tsf.lpf'), 'w').write('\n'.join(out) + '\n')

@@ -153,7 +153,7 @@ module tsf_io (
   // Transmit links
   // ==========================================================================
 
-  // The 240 MHz PLL output takes the second edge clock of bank 7. The
+  // The 240 MHz PLL output takes the first edge clock of bank 7. The
   // 120 MHz SCLK comes straight from the same PLL because all four CLKDIVF
   // serve the receivers.
   logic tx_eclk;

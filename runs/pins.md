@@ -61,3 +61,59 @@ Only seed 1 was run. The phase of the tx SCLK against the tx ECLK is not analyse
 (nextpnr gives both clock nets zero delay). I/O timing, the SRAM read capture phase
 and the RGMII skews are assumed figures. The testbench does not exercise SRAM,
 RGMII, QSPI or MDIO.
+
+## Rerun on the release tree (commit cbe4ed6)
+
+The first run above predates the SRAM input registers in the IOLOGIC, the
+2% PLL margin of the clock constraints and the final LPF. `flow/pins/run.sh`
+was run again, unchanged, on commit cbe4ed6, whose `rtl/top`, `flow/pins`,
+`sim/ecp5` and `constraints` equal those of the release tree d07e903.
+nextpnr routed seed 1 and ended with `4 warnings, 0 errors`, ecppack wrote
+the bitstream, and the whole script took 22 s.
+
+```
+Info: 	          TRELLIS_IO:     153/    365    41%
+Info: 	                DCCA:       9/     56    16%
+Info: 	             EHXPLLL:       3/      4    75%
+Info: 	             IOLOGIC:     111/    224    49%
+Info: 	            SIOLOGIC:      25/    141    17%
+Info: 	             CLKDIVF:       4/      4   100%
+Info: 	           ECLKSYNCB:       5/     10    50%
+Info: 	                DCSC:       0/      2     0%
+Info: Max frequency for clock                  '$glbnet$tx_clk': 423.37 MHz (PASS at 122.41 MHz)
+Info: Max frequency for clock              '$glbnet$sram_clock': 160.38 MHz (PASS at 130.62 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 415.97 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$core_clk': 465.98 MHz (PASS at 91.80 MHz)
+Info: Max frequency for clock               '$glbnet$rx_clk[3]': 384.62 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock               '$glbnet$rx_clk[2]': 332.01 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock               '$glbnet$rx_clk[1]': 394.79 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock   '$glbnet$osc_125$TRELLIS_IO_IN': 197.28 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock               '$glbnet$rx_clk[0]': 333.67 MHz (PASS at 120.00 MHz)
+clock sites: 12 of 12 as expected
+```
+
+The I/O register modes were counted in the routed configuration
+(`build/pins/pins.config`). The same counts appear in `tsf-1.config` of both
+release images (runs/full-size.md, Section 10).
+
+| IOLOGIC setting | Sites | Pins |
+|---|---|---|
+| `MODE IREG_OREG` | 104 | SRAM data, address and controls |
+| `OUTREG.OUTREGMODE` | 104 | the same |
+| `TSREG.OUTREGMODE` | 72 | SRAM data |
+| `FF.INREGMODE` | 72 | SRAM data |
+| `MODE IDDRXN` | 12 | link lanes |
+| `MODE ODDRXN` | 7 | output lanes and forwarded clocks |
+| `MODE IDDRX1_ODDRX1` | 13 | RGMII (5 in, 6 out), SRAM clocks |
+
+The four warnings are `Overriding derived constraint of 244.9 MHz on net
+tx_edge_clk with user-specified constraint of 240.0 MHz` and the same for
+tx_clk (122.4 and 120.0), core_clk (91.8 and 90.0) and
+clocks.sram_reference (24.5 and 24.0). The source of the lower figures was
+not traced. The final report checks tx_clk, core_clk and sram_clock at
+122.41, 91.80 and 130.62 MHz, the LPF figures. The release runs log the same
+four warnings (`pnr-1.log` of both images).
+
+`flow/pins/sim.sh` was not run again, because it is a Verilator build. Its
+SRAM read check, added with the IOLOGIC input registers, has no recorded
+run. I/O timing is still not analysed by nextpnr.
