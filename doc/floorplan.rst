@@ -30,11 +30,15 @@ the shell netlists so that no shell flip-flop shares a slot with a LUT
 whose choice depends on the image, and ``make shell-clusters`` compares the
 packed clusters of both images before any placement.
 
-The figures below come from the stereo image of commit d07e903 placed on
-seed 1 by ``make shell-placement`` (the run the committed placement was
-taken from), read by ``scripts/floorplan_report.py`` and
-``scripts/congestion.py``. Each region is the range that holds 90% of a
-unit's cells.
+The figures of Sections 2, 4 and 5 come from the release runs, seed 1 of
+both images built from the tree of commit d07e903 with the shell locked and
+the block RAM floorplan applied (the run record "Full-Size Place and Route",
+Section 10). ``scripts/floorplan_report.py`` and ``scripts/congestion.py``
+read them from the routed netlists of that run (``routed-1.json`` of each
+image). Each region is the range that holds 90% of a unit's cells. In the
+same run the shell comparison of the two routed images passed
+(``shell_compare: PASS, 16044 shell cells identical in type, parameters and
+BEL``).
 
 2 Shell Region
 ==============
@@ -80,10 +84,13 @@ link bank, and the input-link gearboxes follow their banks on both sides.
 
 Each calibration copy holds 32 blocks whose read words are merged in four
 groups of eight, and the event FIFO 28 blocks that the DAQ reader reads a
-column at a time. Placed freely, each of these units spread its blocks over
-a whole row, and their read data crossed 60 to 110 tiles to the merge
-logic, which made the block RAM rows the hottest wires of the device
-(runs/full-size.md, Section 9). The committed sites are listed below.
+column at a time. Placed freely, these blocks spread along whole rows. On the
+locked stereo placement of commit 90e22d5 each calibration copy spread its
+blocks from X 22 to X 120 over four rows, and 41% of the wire demand that
+crossed row 46 between X 40 and X 100 came from their read data. On the
+placement of commit 89b8158 the event FIFO spread over row 22 from X 35 to
+X 120 (the run record "Full-Size Place and Route", Section 9). The committed
+sites are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +129,10 @@ block RAM that is not in the design or a shell cell on a floorplan site.
 4 Algorithm Region and Table Copies
 ===================================
 
-The core units of the same placement are listed below.
+The core takes the sites that the locked shell and the block RAM floorplan
+leave free, including free sites in the shell band, which the DAQ and the
+link receivers reach into. The core units of the stereo image are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -134,93 +144,241 @@ The core units of the same placement are listed below.
      - Block RAM (row: count)
    * - segment engines (136)
      - 28,101
-     - 14 to 121
-     - 39 to 87
+     - 17 to 119
+     - 39 to 92
      - none
    * - calibration copy 0
      - 2,608
-     - 6 to 54
-     - 37 to 86
+     - 10 to 59
+     - 39 to 87
      - 46: 16, 70: 16
    * - calibration copy 1
      - 2,447
-     - 59 to 119
-     - 41 to 86
+     - 50 to 118
+     - 41 to 85
      - 46: 16, 70: 16
    * - weight copy 0
      - 238
-     - 32 to 58
-     - 40 to 85
-     - 22: 2, 46: 4, 70: 2
+     - 36 to 48
+     - 29 to 61
+     - 22: 1, 46: 4, 70: 2, 82: 1
    * - weight copy 1
      - 238
-     - 54 to 90
-     - 78 to 87
-     - 82: 8
+     - 44 to 101
+     - 26 to 62
+     - 22: 4, 46: 1, 70: 3
    * - weight copy 2
      - 240
-     - 41 to 58
-     - 76 to 91
-     - 82: 8
+     - 41 to 60
+     - 55 to 80
+     - 70: 5, 82: 3
    * - weight copy 3
      - 239
-     - 54 to 103
-     - 33 to 86
-     - 22: 2, 46: 1, 70: 5
+     - 44 to 112
+     - 55 to 83
+     - 70: 3, 82: 5
    * - weight copy 4
      - 263
-     - 28 to 58
-     - 68 to 87
-     - 70: 7, 82: 1
+     - 28 to 66
+     - 55 to 81
+     - 70: 4, 82: 4
    * - formatter
      - 6,344
-     - 52 to 90
-     - 38 to 75
+     - 51 to 96
+     - 38 to 73
      - none
    * - reducers
      - 2,506
-     - 8 to 123
-     - 35 to 85
+     - 16 to 123
+     - 41 to 93
      - none
-   * - link receivers 0 to 3
-     - 2,798 to 2,801 each
-     - left side 2 to 63, right side 63 to 123
-     - 18 to 91
-     - 1 each
+   * - link receiver 0
+     - 2,798
+     - 2 to 62
+     - 13 to 50
+     - 22: 1
+   * - link receiver 1
+     - 2,799
+     - 2 to 61
+     - 42 to 67
+     - 70: 1
+   * - link receiver 2
+     - 2,799
+     - 58 to 123
+     - 24 to 50
+     - 22: 1
+   * - link receiver 3
+     - 2,801
+     - 60 to 124
+     - 16 to 49
+     - 22: 1
    * - DAQ
      - 13,916
-     - 55 to 99
-     - 4 to 74
+     - 55 to 101
+     - 4 to 61
      - 22: 23, 46: 15
    * - SRAM record and playback
      - 4,999
-     - 63 to 90
-     - 47 to 92
+     - 62 to 106
+     - 48 to 85
      - 70: 2, 82: 2
+   * - other core logic
+     - 2,869
+     - 47 to 94
+     - 38 to 72
+     - none
 
-The weight copies have eight blocks each and are left to the placer, which
-keeps copies 1, 2 and 4 in one or two rows. Copies 0 and 3 are split over
-three rows.
+The core units of the axial image are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - X
+     - Y
+     - Block RAM (row: count)
+   * - segment engines (120)
+     - 27,671
+     - 6 to 112
+     - 29 to 86
+     - none
+   * - calibration copy 0
+     - 2,634
+     - 9 to 60
+     - 41 to 83
+     - 46: 16, 70: 16
+   * - calibration copy 1
+     - 2,708
+     - 81 to 117
+     - 33 to 78
+     - 46: 16, 70: 16
+   * - weight copy 0
+     - 246
+     - 40 to 77
+     - 68 to 86
+     - 70: 6, 82: 2
+   * - weight copy 1
+     - 238
+     - 74 to 110
+     - 66 to 87
+     - 70: 3, 82: 5
+   * - weight copy 2
+     - 238
+     - 22 to 77
+     - 36 to 80
+     - 22: 2, 46: 4, 70: 2
+   * - weight copy 3
+     - 256
+     - 73 to 122
+     - 40 to 81
+     - 22: 2, 46: 2, 70: 3, 82: 1
+   * - formatter
+     - 5,632
+     - 50 to 89
+     - 38 to 72
+     - none
+   * - reducers
+     - 6,074
+     - 4 to 93
+     - 16 to 89
+     - none
+   * - link receiver 0
+     - 2,782
+     - 2 to 80
+     - 9 to 84
+     - 22: 1
+   * - link receiver 1
+     - 2,778
+     - 4 to 84
+     - 60 to 93
+     - 82: 1
+   * - link receiver 2
+     - 2,762
+     - 83 to 124
+     - 17 to 83
+     - 22: 1
+   * - link receiver 3
+     - 2,794
+     - 83 to 123
+     - 16 to 80
+     - 22: 1
+   * - DAQ
+     - 13,113
+     - 58 to 106
+     - 3 to 67
+     - 22: 23, 46: 14
+   * - SRAM record and playback
+     - 5,716
+     - 55 to 83
+     - 49 to 90
+     - 70: 2, 82: 2
+   * - other core logic
+     - 1,650
+     - 55 to 87
+     - 37 to 77
+     - none
+
+The weight copies have eight blocks each and are left to the placer. In the
+stereo image copies 2, 3 and 4 stay in rows 70 and 82, copy 1 takes three
+rows and copy 0 all four. In the axial image copies 0 and 1 stay in rows 70
+and 82, copy 2 takes three rows and copy 3 all four. The link receivers
+have no region of their own, and receiver 0 of the axial image spreads over
+X 2 to 80 and Y 9 to 84. Receiver 0 holds the rx0 paths that miss 120 MHz on
+two of the other seeds (the README, known issue 1).
 
 5 Congestion
 ============
 
 ``scripts/congestion.py`` spreads each net's half-perimeter over its
-bounding box (the RUDY estimate). On this placement the median tile
-carries 51.6 wire spans, the 99th percentile 122.6 and the hottest tile
-183.3, against 53.5, 137.0 and 195.8 without the block RAM floorplan. The
-hottest 8 by 8 window (X 68 to 75, Y 40 to 47) averages 128.3, of which
-the formatter contributes 39.1 and the event FIFO 32.4. The formatter's
-crossbar from the four link buffers to the 136 engine patterns is the
-widest structure left in the middle of the algorithm region.
+bounding box (the RUDY estimate). The figures of the seed-1 placements are
+listed below in wire spans per tile, with the units that load the hottest
+8 by 8 window most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Median
+     - 99th percentile
+     - Maximum
+     - Hottest window
+     - Mean
+     - Largest shares
+   * - stereo
+     - 51.5
+     - 123.4
+     - 193.8
+     - X 68 to 75, Y 40 to 47
+     - 140.3
+     - event FIFO 33.30, formatter 28.05
+   * - axial
+     - 53.0
+     - 128.6
+     - 191.1
+     - X 64 to 71, Y 40 to 47
+     - 131.5
+     - formatter 40.55, event FIFO 32.29
+
+The block RAM floorplan was chosen on the stereo image of commit 89b8158,
+placed on seed 1 without the shell lock (the run record "Full-Size Place and
+Route", Section 9). There the 99th percentile and the maximum were 137.0 and
+195.8 without the floorplan, with a hottest window of 135.8, and 124.1 and
+169.2 with the committed arrangement, with a hottest window of 123.5. Those
+placements are of another tree and unlocked, so they compare the two
+arrangements with each other and not with the release placements above. The
+formatter's crossbar from the four link buffers to the engine patterns and
+the event FIFO beside it remain the widest structures in the middle of the
+algorithm region.
 
 6 Later Change
 ==============
 
 The later change adds eight engines (about 1,300 LUTs) and keeps the shell
 netlist and the two calibration copies, so the committed shell placement
-and the block RAM floorplan apply to it unchanged. The stereo image uses
-47,513 of 83,640 comb cells and 154 of 208 block RAMs on the committed seed
-of the release runs (runs/full-size.md, Section 10). No
-region is reserved for the new engines, and the later-change image has not
-been placed and routed against the locked shell.
+and the block RAM floorplan apply to it unchanged. On seed 1 of the release
+runs the stereo image uses 47,513 of 83,640 comb cells and 154 of 208 block
+RAMs, which leaves 36,127 comb cells and 54 block RAMs free (the run record
+"Full-Size Place and Route", Section 10). No region is reserved for the new
+engines, and the later-change image has not been placed and routed against
+the locked shell (the README, known issue 2).

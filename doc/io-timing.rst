@@ -8,14 +8,22 @@ I/O Timing Budgets
 Every external interface of the board has one timing budget below. Device
 figures come from the Trellis timing data of the LFE5U-85F, speed grade 8.
 Routed figures are the net delays that ``scripts/io_budget.py`` reads from
-the routed images of the final RTL without the shell lock, stereo seed 4 and
-axial seed 1 (the run record "Full-Size Place and Route", Section 5), given
-as stereo / axial where they differ. Board and far-end figures are assumed
-and are marked so in the source column. nextpnr gives every clock network
-zero delay and does not time a path that starts or ends at a pin, so clock
-insertion delays, the skew between two clock networks and the pin paths
-themselves never appear in the routed figures. A budget that depends on one
-of them says so.
+the routed images of seed 1 in the release runs, both images built from the
+tree of commit d07e903 with the shell locked and the block RAM floorplan
+applied (the run record "Full-Size Place and Route", Section 10). They are
+given as stereo / axial where the images differ and once where they agree.
+The shell cells sit on the same sites in both images, but their routing is
+not locked. Of the 50 I/O cell nets that run between shell cells, 14 differ
+between the images by up to 0.22 ns in the run's table of I/O cell nets
+(``shell_io_paths``), all on the output link and RGMII transmit paths. A
+figure marked arrival belongs to a path that passes a LUT before its
+flip-flop, and it is counted from the launching clock edge, or from the pad
+for an input, rather than being a net delay. Board and far-end figures are
+assumed and are marked so in the source column. nextpnr gives every clock
+network zero delay and does not time a path that starts or ends at a pin, so
+clock insertion delays, the skew between two clock networks and the pin
+paths themselves never appear in the routed figures. A budget that depends
+on one of them says so.
 
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.
@@ -100,15 +108,24 @@ The budget per unit interval is given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Total                                            | 1,232                          |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| IDDRX2F to first receive flip-flop, net          | 742 to 2,185 / 826 to 1,996    | routed         |
+| IDDRX2F to first receive flip-flop, net          | 771 to 1,819 / 783 to 3,193    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
-| Last flip-flop to DELAYF controls, net           | 752 to 2,353 / 723 to 2,368    | routed         |
+| Last flip-flop to DELAYF controls, net           | 669 to 1,896 / 796 to 2,927    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
 Margin: 851 ps of the 2,083 ps unit interval, 425 ps on each side of the
 trained sampling point. The 2% relock margin does not apply, because the
-forwarded clocks do not come from PLL UL. The fabric paths behind the
-IOLOGIC are timed by nextpnr at 120 MHz with at least 5.8 ns of slack.
+forwarded clocks do not come from PLL UL.
+
+The nets on both sides of the IOLOGIC are timed by nextpnr at 120 MHz. From
+an IDDRX2F output (0.353 ns clock to output) to its first flip-flop they
+leave at least 4.79 ns of slack on seed 1 (8.333 - 0.353 - 3.193 ns, link 1
+of the axial image). The receive logic behind them has far less. On seed 1
+the four rx clocks reach 139.5 to 146.5 MHz in the stereo image and 124.6
+to 141.6 MHz in the axial image, where rx0 leaves 0.31 ns. On two of the
+six other seeds rx0 misses 120 MHz (stereo seed 4 at 118.44 MHz, axial seed
+3 at 111.06 MHz) on paths inside link receiver 0, as the known issues of
+the README record.
 
 A good step has passed 1,280 bits, so the edges found are those of the eye
 at a bit error ratio near 10^-3, and the jitter terms above stand for the
@@ -158,11 +175,13 @@ that move the edges against the samples are given below.
 +==================================================+================================+================+
 | Sample period Ts at 120 MHz / at 122.4 MHz       | 4.167 / 4.085                  | specification  |
 +--------------------------------------------------+--------------------------------+----------------+
-| Pin to rising-edge sampler, net                  | 2.980 / 2.792                  | routed         |
+| Pin to rising-edge sampler, arrival              | 1.685 to 1.712 /               | routed         |
+|                                                  | 1.800 to 1.827                 |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| Pin to falling-edge sampler, net                 | 2.616 / 2.991                  | routed         |
+| Pin to falling-edge sampler, arrival             | 1.849 to 1.876 /               | routed         |
+|                                                  | 2.048 to 2.075                 |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| Skew between the two samplers                    | 0.364 / 0.199                  | routed         |
+| Skew between the two samplers, largest           | 0.191 / 0.275                  | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 | LVDS input buffer, rise against fall             | 0                              | timing data    |
 +--------------------------------------------------+--------------------------------+----------------+
@@ -170,24 +189,25 @@ that move the edges against the samples are given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Pulse-width error of the reference at the pin    | 0.5                            | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Sum of the edge errors                           | 1.06 / 0.90                    |                |
+| Sum of the edge errors                           | 0.89 / 0.98                    |                |
 +--------------------------------------------------+--------------------------------+----------------+
 | Phase p of the edges after a sample              | 0 to Ts                        | not derivable  |
 +--------------------------------------------------+--------------------------------+----------------+
-| Falling-edge sample to its retiming flip-flop,   | 0.52 / 0.51                    | routed         |
+| Falling-edge sample to its retiming flip-flop,   | 0.52                           | routed         |
 | net                                              |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
 
-Margin: a lengthened pulse has at least Ts - 1.06 = 3.1 ns. A shortened 1, T
-or W pulse has p - 1.06 ns, and a shortened 0 has Ts + p - 1.06 ns. The phase
-p is set by the static phase of PLL UL, which runs on internal feedback, by
-the pin path and by the clock tree. None of them is in the timing data, so
-the budget cannot be closed, and in the worst case (p below 1.06 ns) it has
-no margin, as the document "Clocks and Resets", Section 7, states for the
-bins. At the 2% relock margin a nominal width moves by 0.08 samples, and the
-ticks of a relock are flagged (the specification, Section 11.2). The
-falling-edge sample settles for 3.17 ns at 122.4 MHz before it is retimed,
-the rising-edge sample for a whole cycle.
+Margin: a lengthened pulse has at least Ts - 0.98 ns, 3.1 ns at 122.4 MHz.
+A shortened 1, T or W pulse has p - 0.98 ns (p - 0.89 ns in the stereo
+image), and a shortened 0 has Ts + p - 0.98 ns. The phase p is set by the
+static phase of PLL UL, which runs on internal feedback, by the pin path and
+by the clock tree. None of them is in the timing data, so the budget cannot
+be closed, and in the worst case (p below 0.98 ns) it has no margin, as the
+document "Clocks and Resets", Section 7, states for the bins. At the 2%
+relock margin a nominal width moves by 0.08 samples, and the ticks of a
+relock are flagged (the specification, Section 11.2). The falling-edge
+sample settles for 3.17 ns at 122.4 MHz before it is retimed, the
+rising-edge sample for a whole cycle.
 
 Assumed figures:
 
@@ -231,12 +251,13 @@ The budget per unit interval at the far end is given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Total                                            | 1,216                          |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| Last flip-flop to gearbox TXDATA, net            | 713 to 4,031 / 2,092 to 3,487  | routed         |
+| Last flip-flop to gearbox TXDATA, net            | 750 to 3,782 / 674 to 3,789    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
 Margin: 867 ps at 240 MHz and 827 ps at the 2% relock margin (244.8 MHz),
 provided that the far end trains. The TXDATA paths are timed by nextpnr at
-122.4 MHz and leave 3.65 / 4.20 ns of slack.
+122.4 MHz and leave 3.90 / 3.89 ns of slack on seed 1 (8.170 ns less 0.395 ns
+clock to output, the longest net and 0.092 ns of setup).
 
 The transfer inside the gearbox from the 120 MHz SCLK to the 240 MHz edge
 clock has no figure. The timing data model it as a zero setup and hold of
@@ -297,7 +318,7 @@ The write budget at the SRAM pins is given below.
 | Hold margin of the write data to the driver      | 3.31 / 3.23                    | derived        |
 | release at 128 / 130.6 MHz                       |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| Last flip-flop to IOLOGIC, net                   | 0.67 to 5.87 / 0.93 to 4.94    | routed         |
+| Last flip-flop to IOLOGIC, net                   | 0.93 to 5.80 / 0.73 to 6.08    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
 The read budget at the input register is given below, with times taken from
@@ -324,6 +345,8 @@ E3 at 128 MHz / at 130.6 MHz.
 | Setup margin                                     | 3.82 / 3.58                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 | Hold margin                                      | 1.14 / 1.21                    | derived        |
++--------------------------------------------------+--------------------------------+----------------+
+| Input register to first flip-flop, net           | 0.91 to 3.81 / 1.12 to 4.74    | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 
 The read tolerates an SRAM clock to output of up to 7.0 ns at 128 MHz and
@@ -388,8 +411,9 @@ ring and two parts, with reads and writes following each other in both
 orders. A READ_LATENCY of 3 or 5 and the removal of either bubble each fail
 it or the ``port`` test (``make -C tests/unit/sram planted``). The skew
 between the forwarded clocks and the data IOLOGIC is not in the timing data
-and is taken as zero. The path from the input registers to the controller is
-timed by nextpnr on sram_clock like any other fabric path.
+and is taken as zero. The nets between the IOLOGIC and the controller are
+timed by nextpnr on sram_clock like any other fabric path, and sram_clock
+reaches 146.28 / 152.07 MHz on seed 1 against 130.6 MHz.
 
 Assumed figures:
 
@@ -406,9 +430,9 @@ Transmit data and control leave through ODDRX1F on the oscillator clock, and
 TXC comes from an ODDRX1F that drives 1 and then 0, so the clock leaves edge
 aligned with the data. Receive data enter through IDDRX1F on rgmii_rxc, which
 reaches the IOLOGIC from a PCLK pin over a primary clock. The PHY adds the
-2 ns clock delay in both directions (the document "Clocks and Resets",
-Section 6), and the board adds none. Every register sits in the IOLOGIC, so
-the fabric path between pin and register is nil.
+2 ns clock delay in both directions (the pinout document, Section 6), and
+the board adds none. Every register sits in the IOLOGIC, so the fabric path
+between pin and register is nil.
 
 The budget of both directions is given below.
 
@@ -424,7 +448,7 @@ The budget of both directions is given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Transmit: skew the PHY accepts                   | 0.5 either way                 | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Transmit: last flip-flop to ODDRX1F, net         | 0.73 to 2.37 / 0.86 to 1.74    | routed         |
+| Transmit: last flip-flop to ODDRX1F, net         | 1.21 to 1.50                   | routed         |
 +--------------------------------------------------+--------------------------------+----------------+
 | Receive: data valid before / after RXC at the    | 1.0 / 1.0                      | assumed        |
 | pins                                             |                                |                |
@@ -438,7 +462,8 @@ The budget of both directions is given below.
 | Receive: RXC insertion delay Ti, PCLK pin to     | -                              | not derivable  |
 | bank 0 IOLOGIC                                   |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
-| Receive: IDDRX1F to first flip-flop, net         | 1.38 to 1.65 / 1.54 to 1.81    | routed         |
+| Receive: IDDRX1F through a LUT to first          | 1.35 to 2.24                   | routed         |
+| flip-flop, arrival                               |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
 
 Margin: transmit 0.37 ns either way. Receive 0.55 + Ti ns of setup and
@@ -447,7 +472,9 @@ receive clock stays below 0.65 ns. That delay is not in the timing data, so
 the receive margin cannot be derived, and if the delay is larger the data
 inputs need a delay of their own. The 2% relock margin does not apply,
 because both clocks come from the oscillator and the PHY. The clock networks
-of the six transmit IOLOGIC are taken as skew-free.
+of the six transmit IOLOGIC are taken as skew-free. The fabric paths on both
+sides are timed by nextpnr at 125 MHz, and on seed 1 the host and eth_rx
+clocks reach 142.55 / 145.58 MHz and 190.62 / 189.86 MHz.
 
 Assumed figures:
 
@@ -467,7 +494,8 @@ previous rising edge, which is the bit a station sampling on the rising edge
 takes. The flash is read in single-bit mode 0, with SCK at the host clock
 divided by 8 (64 ns). DQ0 leaves on the falling edge of SCK, DQ1 is sampled
 one host cycle before SCK falls, and DQ2 and DQ3 are held high. The pin times
-below combine the timing data and the routed nets.
+below combine the timing data, the routed nets and the assumed traces. The
+routed figures of these pins are the same in both images.
 
 The budget is given below.
 
@@ -477,35 +505,38 @@ The budget is given below.
 | MDIO setup / hold at the PHY, required           | 10 / 10                        | IEEE 802.3,    |
 |                                                  |                                | Clause 22      |
 +--------------------------------------------------+--------------------------------+----------------+
-| MDIO setup / hold at the PHY, given              | 255.9 / 255.4                  | derived        |
+| MDIO setup / hold at the PHY, given              | 255.4 / 256.2                  | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 | MDIO read: PHY output change after MDC rises     | 0 to 300                       | IEEE 802.3,    |
 |                                                  |                                | Clause 22      |
 +--------------------------------------------------+--------------------------------+----------------+
 | MDIO read: sample before the MDC flip-flop rises | 8                              | design         |
 +--------------------------------------------------+--------------------------------+----------------+
-| MDIO read: MDC flip-flop to the PHY pin          | 3.13 to 4.50                   | derived        |
+| MDIO read: MDC flip-flop to the PHY pin          | 3.10 to 3.20                   | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
-| MDIO read: PHY pin to the sample flip-flop       | 1.90 to 3.22                   | derived        |
+| MDIO read: PHY pin to the sample flip-flop       | 2.01 to 2.08                   | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
-| DQ0 setup / hold at the flash, given             | 31.6 / 31.0                    | derived        |
+| DQ0 setup / hold at the flash, given             | 31.3 / 31.6                    | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 | Flash setup / hold                               | 5 / 5                          | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
 | Flash clock to output / output hold              | 8 / 0                          | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
-| DQ1 at its flip-flop after SCK falls             | 15.4                           | derived        |
+| DQ1 at its flip-flop after SCK falls             | 13.9                           | derived        |
 +--------------------------------------------------+--------------------------------+----------------+
 | DQ1 sample after SCK falls                       | 56                             | design         |
 +--------------------------------------------------+--------------------------------+----------------+
-| Flip-flop to pad and pad to flip-flop, net       | 0.77 to 1.89 / 1.13 to 2.04    | routed         |
+| Flip-flop to pad, net (MDC, MDIO, SCK, DQ0)      | 0.74 to 1.19                   | routed         |
++--------------------------------------------------+--------------------------------+----------------+
+| Pad through a LUT to the sample flip-flop,       | 0.88 to 0.98                   | routed         |
+| arrival (MDIO, DQ1)                              |                                |                |
 +--------------------------------------------------+--------------------------------+----------------+
 
-Margin: MDIO write 245 ns, MDIO read 196 ns of setup and 12.8 ns of hold,
-QSPI write 26 ns, QSPI read 41 ns of setup and 13 ns of hold. The earliest
+Margin: MDIO write 245 ns, MDIO read 199 ns of setup and 12.9 ns of hold,
+QSPI write 26 ns, QSPI read 42 ns of setup and 13 ns of hold. The earliest
 change of the PHY output, 0 ns after MDC rises at its pin, reaches the sample
-flip-flop 5.03 ns after MDC leaves its flip-flop, 13.03 ns after the sample.
-The latest, 300 ns after the previous rising edge, arrives 196 ns before it.
+flip-flop 5.11 ns after MDC leaves its flip-flop, 13.11 ns after the sample.
+The latest, 300 ns after the previous rising edge, arrives 199 ns before it.
 The host unit test ``mdio_read`` reads a register from a PHY model that
 changes its output one host cycle and 296 ns after MDC rises, and the old
 sample point fails its first case. The 2% relock margin does not apply.
@@ -540,13 +571,17 @@ The margins are summarized below.
 +------------------+----------------------------------------+--------------------------------+
 | RGMII receive    | 0.55 + Ti setup, 0.65 - Ti hold        | RXC insertion delay Ti         |
 +------------------+----------------------------------------+--------------------------------+
-| MDIO             | 245 ns write, 12.8 ns hold on read     | board                          |
+| MDIO             | 245 ns write, 12.9 ns hold on read     | board                          |
 +------------------+----------------------------------------+--------------------------------+
 | QSPI             | 26 ns write, 13 ns read                | flash                          |
 +------------------+----------------------------------------+--------------------------------+
 
 ``python3 scripts/io_budget.py ROUTED REPORT`` prints the routed figures of
 every interface from a routed netlist and its nextpnr report, with the
-report's name and file time. It fails when a port belongs to no interface,
-or when a pad direction in use has neither a routed path nor I/O logic, as
-after a report section was lost.
+report's name and file time. Where an input reaches its first flip-flop
+through a LUT, as the RGMII receive data and the MDIO and DQ1 inputs do, it
+gives the arrival at that flip-flop. It fails when a port belongs to no
+interface, or when a pad direction in use has neither a routed path nor I/O
+logic, as after a report section was lost. The figures above were taken by
+running it on ``routed-1.json`` and ``report-1.json`` of both images of the
+release runs, and it passed on both.

@@ -89,21 +89,21 @@ def constant(cell):
 
 
 def registers_behind(cells, sinks, start_bits):
-    """First registers reached from a pad output through at most a few LUTs."""
-    found, frontier, seen = set(), list(start_bits), set()
+    """First registers reached through at most a few LUTs, with the cells that feed them."""
+    found, frontier, seen = {}, [(bit, None) for bit in start_bits], set()
     for _ in range(LOGIC_DEPTH):
         following = []
-        for bit in frontier:
+        for bit, feeder in frontier:
             for name, pin in sinks.get(bit, []):
                 cell = cells[name]
                 if cell["type"] in REGISTERS:
-                    found.add(name)
+                    found.setdefault(name, set()).add(feeder)
                 elif cell["type"] not in (PAD,) + IO_LOGIC + CLOCK_SINKS and name not in seen:
                     seen.add(name)
                     directions = cell.get("port_directions", {})
                     for out_pin, bits in cell["connections"].items():
                         if directions.get(out_pin) == "output":
-                            following.extend(bits)
+                            following.extend((out_bit, name) for out_bit in bits)
         frontier = following
     return found
 
@@ -221,7 +221,7 @@ def collect(routed, report, timing):
 
     # pad inputs that reach their first register through logic
     sinks = sinks_of_nets(cells)
-    reached = {row[0] for row in rows}
+    reached = {row[0] for row in rows if row[1] == "in"}
     for pad, port in pads.items():
         if port in reached:
             continue
@@ -234,6 +234,20 @@ def collect(routed, report, timing):
             for driver, low, high, launch, capture in entering.get(register, []):
                 if launch == "<async>":
                     rows.append((port, "in", "pad O, arrival", register, low, high, launch, capture))
+
+    # input registers in I/O logic that reach the fabric through a LUT
+    reached = {row[0] for row in rows if row[1] in ("in", "clock")}
+    for name, kind in sorted(types.items()):
+        if kind not in IO_LOGIC or owner[name] in reached:
+            continue
+        directions = cells[name].get("port_directions", {})
+        start = [bit for pin, bits in cells[name]["connections"].items()
+                 if directions.get(pin) == "output" and pin.startswith(("RXDATA", "INFF")) for bit in bits]
+        where = f"{io_logic(cells[name], 'RXDATA')} through logic, arrival"
+        for register, feeders in sorted(registers_behind(cells, sinks, start).items()):
+            for driver, low, high, launch, capture in entering.get(register, []):
+                if driver in feeders and launch != "<async>":
+                    rows.append((owner[name], "in", where, register, low, high, launch, capture))
 
     # pads whose output side is held at a constant level
     driven = {row[0] for row in rows if row[1] == "out"}
