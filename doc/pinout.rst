@@ -1382,6 +1382,7 @@ The primitive models in ``sim/ecp5`` and the testbench ``io_clocks_tb``
 word through the input registers on sram_clock, the bit order of all 12
 receive and 5 transmit lanes, the reference sample count, 25 ps per DELAYF
 step and the relock of PLL UL on a link substitute and on the oscillator.
-Its last recorded run (0 errors) predates the SRAM input registers, and the
-SRAM read check has no recorded run. The SRAM outputs and the RGMII, QSPI and
-MDIO paths are not exercised by the testbench.
+Its run on the release tree ended with 35 checks passed and 0 errors, the
+SRAM read checks among them (runs/pins.md, "Rerun on the release tree").
+The SRAM outputs and the RGMII, QSPI and MDIO paths are not exercised by
+the testbench.

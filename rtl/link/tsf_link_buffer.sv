@@ -102,7 +102,7 @@ module tsf_link_buffer
   // Crossings into the core
   // ---------------------------------------------------------------------------
   // CDC: rx -> core : write_count_gray, 8-bit Gray code, two-stage synchronizer, bit skew below 8.3 ns
-  // CDC: rx -> core : lock_report level, two-stage synchronizer, four-phase handshake, max delay 11.1 ns
+  // CDC: rx -> core : lock_report level, two-stage synchronizer, four-phase handshake, max delay 10.8 ns
   // CDC: rx -> core : crc_error_gray and lock_loss_gray, 16-bit Gray codes, two-stage synchronizer, bit skew below 8.3 ns
   logic [7:0]  count_sync;
   logic        report_sync;

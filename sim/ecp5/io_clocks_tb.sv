@@ -340,6 +340,9 @@ module io_clocks_tb;
     wait (!main_pll_locked);
     wait (main_pll_locked);
     check(1'b1, $sformatf("PLL UL relocked on link 2 at %.2f us", $realtime / 1.0e6));
+    // The model slews the relock's phase error out at 2%, which takes up to
+    // 0.21 us, so the measurement starts after 1 us.
+    #1us;
     // the link half period rounds to 2083 ps, so the links run at 240.04 MHz
     measure(1, 120.019, "tx_clk on the link substitute");
 

@@ -114,6 +114,24 @@ not traced. The final report checks tx_clk, core_clk and sram_clock at
 122.41, 91.80 and 130.62 MHz, the LPF figures. The release runs log the same
 four warnings (`pnr-1.log` of both images).
 
-`flow/pins/sim.sh` was not run again, because it is a Verilator build. Its
-SRAM read check, added with the IOLOGIC input registers, has no recorded
-run. I/O timing is still not analysed by nextpnr.
+`flow/pins/sim.sh` was run on the same tree. Its first run failed one check,
+`FAIL tx_clk on the link substitute at 120.185 MHz, expected 120.019`,
+because the PLL model now slews the phase error of a relock out at 2% (the
+change of the reference-mode tests, runs/tb-top.md, Section 11) and the
+measurement started at lock. The testbench now waits 1 us after the relock
+before it measures (the only change to the tree of this section). The run
+then passed every check, the three SRAM read
+checks through the IOLOGIC input registers among them:
+
+```
+pass sram_clk at 127.999 MHz, expected 128.000
+pass SRAM read data a50123456789abcdef after the edge, driven a50123456789abcdef
+pass SRAM read data held until the next sram clock edge
+pass SRAM read data follow the pins at the next edge
+pass PLL UL relocked on link 2 at 44.00 us
+pass tx_clk on the link substitute at 120.019 MHz, expected 120.019
+pass tx_clk on the oscillator at 120.000 MHz, expected 120.000
+0 errors
+```
+
+I/O timing is still not analysed by nextpnr.
