@@ -499,6 +499,10 @@ shell_io_paths: 544 I/O cell net endpoints, 218 in both images, largest differen
 
 The shell comparison ran on the routed images of seed 1. The largest
 difference of the I/O cell nets is on a delay-control net driven from the
-core; the nets driven from the shell's own registers, such as the output
-link data into their IOLOGIC, have equal delays in both images. The
-placement pictures in runs/ show both images routed on seed 1.
+core. Of the 38 I/O cell nets driven from the shell's own registers, 24
+have equal delays in both images and 14 differ by up to 0.224 ns (RGMII
+transmit control and output link data into their IOLOGIC), because the
+placement is locked and the routing is not. An earlier form of this
+paragraph said that all of them were equal, which build/full/shell-io.txt
+does not show. The placement pictures in runs/ show both images routed on
+seed 1.
