@@ -75,40 +75,38 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Commit 30e076a is the release candidate. Its place-and-route figures come
-from `make full` run in a fresh clone of commit d07e903 with build/ empty
-and completed at 30e076a in the same clone after the summary rule was
-corrected; 30e076a changes no RTL, constraint or place-and-route input of
-d07e903 (runs/full-size.md, Section 10). Synthesis, test, coverage,
-netlist, four-state and rate figures come from the RTL of d07e903
-(runs/tb-top.md, Section 12, and runs/rates.md, Section 3). The clean-clone
-CI run of 30e076a passed all 17 steps of `make test` in 21 minutes beside
-the rate runs, that of f713bb8, which adds the records, in 20 minutes, and that of d07e903 in 22 minutes beside eight
-place-and-route runs. Release 1.0 is not tagged (known issue 13).
+Release 1.0 is commit 48fa740, tagged v1.0. `make release` ran in a fresh
+clone of it with build/ empty and passed every step in 2 h 14 min: `make
+full` of both images on four seeds with the locked shell, the full-length
+rate runs of both images, line coverage, the netlist smoke runs and the
+four-state run. Every figure of the table below comes from that run
+(runs/release.md) unless its row names another. Later commits add run
+records and report scripts and change nothing that goes into the images.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 27 of 27 board tests in both images on d07e903, no known misses | runs/tb-top.md, Sections 11 and 12; runs/reference-edges.md |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 27 of 27 board tests in both images in the release run, no known misses | runs/release.md, Section 4; runs/tb-top.md, Section 11; runs/reference-edges.md |
 | Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
-| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images | runs/tb-top.md, Section 10 |
-| Resources, stereo / axial | 44,313 / 44,773 LUTs (37,433 / 38,125 LUT4 + 2 x 3,084 / 2,986 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr packs 47,513 / 47,827 comb cells and 46,608 / 47,286 FF; 154 / 145 EBR, no multipliers | synthesis of d07e903, runs/full-size.md, Section 10 |
-| Place and route at full size, both images | met: all eight locked runs route within the two-hour time-out (router1 2,564 to 4,444 s stereo, 3,981 to 4,916 s axial), with the calibration and event FIFO block RAMs on their floorplan sites | runs/full-size.md, Sections 9 and 10 |
-| Every clock met, hold too, four seeds | met: the committed seed 1 and seeds 2 and 3 (stereo) and 2 and 4 (axial) meet every clock with no hold violation; stereo seed 4 misses rx0 (118.44 MHz against 120) and axial seed 3 rx0 (111.06), both on link receiver 0 (known issue 1); all four seeds reported | runs/full-size.md, Section 10 |
-| One shell placement for both images | met: both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), and the routed images of seed 1 match cell for cell in type, parameters and site (`shell_compare: PASS`); a moved cell fails the check | runs/full-size.md, Sections 8 and 10 |
-| Clock crossings listed and bounded in the routed delays | met on all eight runs (651 endpoints stereo, 907 axial, 0 failing) | flow/cdc_allowed.txt, runs/full-size.md, Section 10 |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images, and these tests passed again in the release run | runs/tb-top.md, Section 10; runs/release.md, Section 4 |
+| Resources, stereo / axial | 44,313 / 44,773 LUTs (37,433 / 38,125 LUT4 + 2 x 3,084 / 2,986 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr packs 47,513 / 47,827 comb cells and 46,608 / 47,286 FF; 154 / 145 EBR, no multipliers | runs/release.md, Section 2 |
+| Place and route at full size, both images | met: all eight locked runs route within the two-hour time-out (router1 2,597 to 4,371 s stereo, 4,017 to 4,813 s axial), with the calibration and event FIFO block RAMs on their floorplan sites | runs/release.md, Section 2; runs/full-size.md, Section 9 |
+| Every clock met, hold too, four seeds | met: the committed seed 1 and seeds 2 and 3 (stereo) and 2 and 4 (axial) meet every clock with no hold violation; stereo seed 4 misses rx0 (118.44 MHz against 120) and axial seed 3 rx0 (111.06), both on link receiver 0 (known issue 1); all four seeds reported with the worst path of each | runs/release.md, Section 2 |
+| One shell placement for both images | met: both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), and the routed images of seed 1 match cell for cell in type, parameters and site (`shell_compare: PASS`); a moved cell fails the check | runs/release.md, Section 2; runs/full-size.md, Section 8 |
+| Clock crossings listed and bounded in the routed delays | met on all eight runs (651 endpoints stereo, 907 axial, 0 failing) | flow/cdc_allowed.txt, runs/release.md, Section 2 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the SRAM read is taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
+| Bitstreams pack | met: `ecppack` of seed 1 gives 1,515,488 bytes stereo and 1,498,209 bytes axial, with no allow-fail or allow-unconstrained option in any run | runs/release.md, Sections 2 and 5 |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
-| Full-length rates | met on the stereo image of d07e903: raw readout at 10 kHz, 217 of 217 events received, 0 lost, link load 0.489; record until full, 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches (the readout also ran for 100 ms on an earlier tree, 1,033 of 1,033 events) | runs/rates.md, Sections 2 and 3 |
+| Full-length rates | met in both images: raw readout at 10 kHz, 217 of 217 events received, 0 lost, link load 0.489 stereo and 0.439 axial; record until full, 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches (the stereo readout also ran for 100 ms on an earlier tree, 1,033 of 1,033 events) | runs/release.md, Section 3; runs/rates.md, Section 2 |
 | SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md, runs/rates.md |
-| Line coverage 90% | met: 95.8% of RTL lines (3,434 of 3,586) over both images with the board tests, on d07e903 | runs/tb-top.md, Section 12 |
-| Smoke test on the synthesized netlist | passed for both images on d07e903 (traffic against the model) | runs/tb-top.md, Section 12 |
-| Four-state (Icarus) run after reset | met on d07e903: every control output known from 10 us after board reset, 1,772 / 1,685 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/tb-top.md, Section 12 |
+| Line coverage 90% | met: 95.8% of RTL lines (3,434 of 3,586) over both images with the board tests | runs/release.md, Section 4 |
+| Smoke test on the synthesized netlist | met: passed for both images (traffic against the model) | runs/release.md, Section 4 |
+| Four-state (Icarus) run after reset | met: every control output known from 10 us after board reset, 1,772 / 1,685 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/release.md, Section 4 |
 
 ## Known issues
 
@@ -123,7 +121,9 @@ reason.
    to 89. The committed seed and two others meet every clock in both
    images. Registering the CRC result of the lane before the tick check, or
    a region for each link receiver beside its bank, would address it; not
-   made (runs/full-size.md, Section 10).
+   made. In the axial image receiver 0 limits every seed, on the passing
+   seeds by a two-level path from a status queue into its error counter
+   with 7.2 to 7.3 ns of routing (runs/release.md, Section 2).
 2. **Floorplan of the logic.** The block RAMs of the calibration copies and
    the event FIFO have fixed sites (flow/floorplan.txt), and the shell is
    locked. The core logic and the other block RAMs are left to the placer
@@ -165,20 +165,19 @@ reason.
    decode error costs up to 64 ticks of accepts, which leave as gaps.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
     SRAM unit are above the LUT figures of the requirements' table; the
-    images stay below 45,200 LUTs (Status).
+    images stay below 45,200 LUTs (target table).
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
     in two 512K x 36 parts, below the 65,000 of the requirements
     (specification, Section 13).
-10. **Verification gaps.** The rate runs (runs/rates.md) ran on the stereo
-    image only; the board tests ran on
-    one seed and not in the later-change build; lease expiry at the top level
-    and a 1 s reference outage are not run; the message model checks
-    malformed requests only without lease expiry. Frames around a local tick
-    move are checked for flags and cuts, not against the model. The PLL
-    model aligns its feedback output to the nearest of its edges, not through
-    the divide-by-five feedback, so a switch of the PLL UL input moves the
-    local tick by at most half a tx cycle, and only outage_slip makes the
-    reload move it.
+10. **Verification gaps.** The board tests ran on one seed and not in the
+    later-change build, and the rate runs not in the later-change build;
+    lease expiry at the top level and a 1 s reference outage are not run;
+    the message model checks malformed requests only without lease expiry.
+    Frames around a local tick move are checked for flags and cuts, not
+    against the model. The PLL model aligns its feedback output to the
+    nearest of its edges, not through the divide-by-five feedback, so a
+    switch of the PLL UL input moves the local tick by at most half a tx
+    cycle, and only outage_slip makes the reload move it.
 11. **Link retrain on a data drop.** A link whose lanes have all lost lock
     stops and retrains, which takes about 1,900 ticks although its clock
     never stopped.
@@ -186,12 +185,3 @@ reason.
     access has no model unit test of its own. With background hits of 0.002
     per wire and tick the clean efficiency is 0.979, because the table
     generator does not train on background (no target applies).
-13. **Release 1.0 not tagged.** Every item of the sign-off list is met by
-    the runs named in the Status section, but not by one procedure from a
-    clean checkout of the release commit. `make full` ran from a clean
-    checkout of d07e903, its summary step stopped on the old rule that every
-    seed must pass, and it was completed at 30e076a in the same checkout
-    with the six passing runs reused by their stamps. The rate, coverage,
-    netlist and four-state runs ran in the development checkout on the same
-    RTL. A release needs these runs again from a clean checkout of one
-    commit, about two hours of place and route.
