@@ -128,8 +128,13 @@ reason.
    the event FIFO have fixed sites (flow/floorplan.txt), and the shell is
    locked. The core logic and the other block RAMs are left to the placer
    (CORE_REGION is empty), so no region keeps room for the eight engines of
-   the later change, and the later-change build was not placed and routed
-   against the locked shell. Router1 still takes 43 to 82 minutes per run.
+   the later change. The later-change build (46,125 LUTs) was placed and
+   routed against the locked shell on commit 48fa740, four seeds side by
+   side with nothing else running: seeds 1, 3 and 4 hit the two-hour
+   time-out in router1 with 48,629, 34,567 and 82,341 arcs left, and seed 2
+   routed in 6,127 s but missed core_clk (82.54 against 91.8 MHz) and
+   rx_clk[0], [2] and [3] (107.6 to 115.8 MHz). So the later change does
+   not close without a logic floorplan. Router1 still takes 43 to 82 minutes per run.
 3. **Sync resets in LUTs.** RESET_FLOOR stays 512. Dropping the needless
    resets of the formatter patterns, record hits and link read tick saved
    1,775 / 1,551 LUT4 (stereo / axial); a floor of 64 would save a further
