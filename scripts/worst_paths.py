@@ -13,13 +13,11 @@ import json
 import re
 import sys
 
+from pnr_check import clock_name
+
 
 class ReportError(Exception):
     pass
-
-
-def clock_name(name):
-    return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
 
 
 def path_clock(edge):
