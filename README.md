@@ -75,7 +75,8 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 48fa740, tagged v1.0. `make release` ran in a fresh
+Release 1.0 is commit 48fa740. Releases are named by commit, not by tag.
+`make release` ran in a fresh
 clone of it with build/ empty and passed every step in 2 h 14 min: `make
 full` of both images on four seeds with the locked shell, the full-length
 rate runs of both images, line coverage, the netlist smoke runs and the

@@ -1,6 +1,6 @@
 # Release 1.0
 
-Release 1.0 is commit 48fa740 (tag v1.0). It was built by `make release`
+Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
 HOME unset, on 15 cores. The run started at 09:19 and ended at 11:33 on
 2026-12-22 (2 h 14 min) and passed every step. Every figure below comes
