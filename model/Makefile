@@ -22,7 +22,7 @@ HEADERS  := $(wildcard $(REPO)/model/*.h)
 PROGRAMS := $(BUILD)/tsf_model $(BUILD)/tsf_efficiency $(BUILD)/tsf_selfcheck \
             $(BUILD)/track_generator $(BUILD)/table_generator
 
-.PHONY: all lib tables test efficiency clean
+.PHONY: all lib tables test efficiency efficiency-later clean
 
 all: $(LIBRARY) $(PROGRAMS)
 
@@ -76,6 +76,19 @@ efficiency: all $(CHECK_TABLES)/weight.mem
 	$(EFFICIENCY) --image axial --drop 0.05 --target 0.95
 	$(EFFICIENCY) --image stereo --extra-groups 2 --target 0.98
 	$(EFFICIENCY) --image stereo --extra-groups 2 --drop 0.05 --target 0.95
+
+# later change, 36 groups per stereo superlayer, 1,000,000 tracks per row.
+# The tables are the same as above, because the generator trains one pivot
+# group in a strip of its own and takes no board geometry.
+LATER = $(BUILD)/tsf_efficiency --weight $(CHECK_TABLES)/weight.mem \
+        --calibration $(CHECK_TABLES)/calibration.mem --tracks 1000000 \
+        --image stereo --extra-groups 2 --by-supercell 1
+efficiency-later: all $(CHECK_TABLES)/weight.mem
+	sha256sum $(CHECK_TABLES)/weight.mem $(CHECK_TABLES)/calibration.mem
+	$(LATER) --seed 10 --target 0.98
+	$(LATER) --seed 11 --drop 0.05 --target 0.95
+	$(LATER) --seed 12 --background 0.002
+	$(LATER) --seed 13 --dead 0.01
 
 clean:
 	rm -rf $(BUILD)

@@ -5,6 +5,7 @@
 #include "tsf_model.h"
 #include "tsf_tracks.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -19,7 +20,7 @@ static int usage()
                  "usage: tsf_efficiency --weight FILE --calibration FILE [--image stereo|axial]\n"
                  "       [--extra-groups N] [--tracks N] [--seed N] [--drop P] [--background R]\n"
                  "       [--dead F] [--angle DEG] [--spacing TICKS] [--window HALF_TICKS] [--target E]\n"
-                 "       [--dump MISSES]\n");
+                 "       [--dump MISSES] [--by-supercell 1]\n");
     return 2;
 }
 
@@ -31,6 +32,7 @@ int main(int argc, char** argv)
     int window = 0;
     double target = -1;
     int dump = 0;
+    bool by_supercell = false;
     for (int i = 1; i < argc; ++i) {
         const std::string arg = argv[i];
         if (i + 1 >= argc) return usage();
@@ -54,6 +56,7 @@ int main(int argc, char** argv)
         else if (arg == "--window") window = static_cast<int>(number);
         else if (arg == "--target") target = number;
         else if (arg == "--dump") dump = static_cast<int>(number);
+        else if (arg == "--by-supercell") by_supercell = number != 0;
         else return usage();
     }
     std::string error;
@@ -104,17 +107,21 @@ int main(int argc, char** argv)
     const int windows = 5;
     std::vector<long> found(windows, 0);
     long counted = 0;
+    std::vector<long> supercell_found(supercells_per_layer, 0), supercell_counted(supercells_per_layer, 0);
     for (const TruthTrack& t : run.truth()) {
         const int bit = t.superlayer * supercells_per_layer + t.supercell;
         const int64_t limit = 2 * run.ticks() - 2 * linker_latency;
         if (t.event_half_tick + windows >= limit) continue;
         ++counted;
+        ++supercell_counted[static_cast<size_t>(t.supercell)];
         for (int w = 0; w < windows; ++w) {
             bool hit = false;
             for (int64_t h = t.event_half_tick - w; h <= t.event_half_tick + w; ++h)
                 if (h >= 0 && ((occupancy[static_cast<size_t>(h)] >> bit) & 1)) hit = true;
-            if (hit) ++found[static_cast<size_t>(w)];
-            else if (w == window && dump > 0) {
+            if (hit) {
+                ++found[static_cast<size_t>(w)];
+                if (w == window) ++supercell_found[static_cast<size_t>(t.supercell)];
+            } else if (w == window && dump > 0) {
                 --dump;
                 std::printf("miss: event %d superlayer %d group %d supercell %d half tick %lld "
                             "time %.3f position %.3f slope %.3f\n", t.event, t.superlayer, t.group,
@@ -148,6 +155,23 @@ int main(int argc, char** argv)
         std::printf("window +-%d half ticks: %ld of %ld, efficiency %.5f +- %.5f%s\n", w,
                     found[static_cast<size_t>(w)], counted, p, std::sqrt(p * (1 - p) / counted),
                     w == window ? "  (right occupancy)" : "");
+    }
+
+    // right occupancy by supercell, all superlayers together
+    if (by_supercell) {
+        const int groups = run.sizes().groups_per_superlayer;
+        for (int s = 0; s < supercells_per_layer; ++s) {
+            int first = groups, last = -1;
+            for (int g = 0; g < groups; ++g) {
+                if (supercell_of_group(g, groups) != s) continue;
+                first = std::min(first, g);
+                last = std::max(last, g);
+            }
+            const long n = supercell_counted[static_cast<size_t>(s)];
+            const double p = n ? static_cast<double>(supercell_found[static_cast<size_t>(s)]) / n : 0.0;
+            std::printf("supercell %d, groups %d to %d: %ld of %ld, efficiency %.5f +- %.5f\n", s, first, last,
+                        supercell_found[static_cast<size_t>(s)], n, p, n ? std::sqrt(p * (1 - p) / n) : 0.0);
+        }
     }
     std::printf("ghost supercells per event %.4f, linker frames with bad CRC or half bit %ld\n",
                 static_cast<double>(ghost_bits) / settings.events, bad_crc);

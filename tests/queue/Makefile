@@ -22,6 +22,7 @@ $(SIM): queue_sim.cpp | $(BUILD)
 
 test: $(SIM)
 	$(PYTHON) queue_check.py --sim $(SIM)
+	$(MAKE) --no-print-directory plant
 
 # direct runs at the real sizes, about ten minutes on two cores, outside CI
 full: $(SIM)
@@ -31,7 +32,7 @@ full: $(SIM)
 plant: $(SIM)
 	@$(PYTHON) queue_check.py --sim $(SIM) --scale 0.5 > $(BUILD)/plant_none.log; \
 	grep '^FAIL' $(BUILD)/plant_none.log > $(BUILD)/plant_none.fail; \
-	for name in overhead capacity; do \
+	for name in overhead capacity datagram; do \
 	    $(PYTHON) queue_check.py --sim $(SIM) --scale 0.5 --plant $$name > $(BUILD)/plant_$$name.log; \
 	    grep '^FAIL' $(BUILD)/plant_$$name.log > $(BUILD)/plant_$$name.fail; \
 	    if cmp -s $(BUILD)/plant_none.fail $(BUILD)/plant_$$name.fail; then \

@@ -31,7 +31,8 @@ COPY_WORDS_PER_CYCLE = 7
 PLANTS = set()
 
 
-def datagrams(words, datagram_words=DATAGRAM_WORDS):
+def datagrams(words):
+    datagram_words = DATAGRAM_WORDS + 2 if "datagram" in PLANTS else DATAGRAM_WORDS
     count = -(-words // datagram_words)
     return [datagram_words] * (count - 1) + [words - datagram_words * (count - 1)]
 
@@ -191,6 +192,35 @@ def check_framing(checks):
                   f"{FIFO_WORDS / plain:.2f} events, 12.1 specified")
 
 
+def rtl_frame_bytes(count):
+    """Ethernet frame without FCS by the byte rule of the readout transmitter."""
+    udp = 8 + 8 + 9 * (count // 2) + (5 if count % 2 else 0)
+    return max(14 + 20 + udp, 60)
+
+
+def rtl_wire_bytes(words):
+    return sum(8 + rtl_frame_bytes(count) + 4 + 12 for count in datagrams(words))
+
+
+def check_event_framing(checks, binary):
+    # A later-change event is 32 rows of 39 words and two header words.
+    checks.expect(datagrams(ROWS_PER_EVENT * 39 + HEADER_WORDS) == [324, 324, 324, 278],
+                  "later-change datagrams", f"{datagrams(ROWS_PER_EVENT * 39 + HEADER_WORDS)} words, "
+                  "324, 324, 324 and 278 expected")
+    for rows in (37, 33, 41, 39):
+        words = ROWS_PER_EVENT * rows + HEADER_WORDS
+        largest = rtl_frame_bytes(max(datagrams(words))) + 4
+        checks.expect(wire_bytes(words) == rtl_wire_bytes(words) and largest <= 1518,
+                      f"wire bytes against the transmitter rule, {rows}-word rows",
+                      f"{float(wire_bytes(words)):.0f} bytes, transmitter rule {rtl_wire_bytes(words)}, "
+                      f"largest frame {largest} bytes")
+        fields = simulate(binary, rows=rows, accepts=1000, seed=1)
+        expected = (words, len(datagrams(words)), round(float(wire_bytes(words))))
+        seen = (int(fields["words"]), int(fields["datagrams"]), round(float(fields["wire_bytes"])))
+        checks.expect(seen == expected, f"simulator event framing, {rows}-word rows",
+                      f"words, datagrams, wire bytes {seen}, analytic {expected}")
+
+
 def check_methods(checks, table):
     for rows, figures in table.items():
         relative = abs(figures["tail"] - figures["tail_benes"]) / figures["tail"]
@@ -214,6 +244,7 @@ def check_points():
         ("FIFO 8,192 words, 10 kHz", dict(capacity=8192, rate=10000), 20_000_000),
         ("FIFO 14,336 words, 17 kHz", dict(capacity=14336, rate=17000), 20_000_000),
         ("FIFO 6,144 words, 10 kHz, tick accepts", dict(capacity=6144, rate=10000, arrivals="tick"), 2_000_000),
+        ("FIFO 8,192 words, 10 kHz, 39-word rows", dict(capacity=8192, rate=10000, rows=39), 20_000_000),
     ], capacity_offset
 
 
@@ -222,7 +253,8 @@ def run_points(checks, binary, scale, seed, results):
     jobs = []
     with ThreadPoolExecutor(max_workers=2) as pool:
         for index, (name, options, accepts) in enumerate(points):
-            run = dict(rows=37, accepts=int(accepts * scale), seed=seed + index, **options)
+            run = dict(rows=37, accepts=int(accepts * scale), seed=seed + index)
+            run.update(options)
             run["capacity"] = run["capacity"] + offset
             jobs.append((name, options, pool.submit(simulate, binary, **run)))
         copy_run = dict(rows=37, accepts=int(10_000_000 * scale), seed=seed + 99, rate=50000,
@@ -230,7 +262,7 @@ def run_points(checks, binary, scale, seed, results):
         copy_job = pool.submit(simulate, binary, **copy_run)
         for name, options, job in jobs:
             fields = job.result()
-            expected = fifo_figures(37, options["rate"], options["capacity"])["loss"]
+            expected = fifo_figures(options.get("rows", 37), options["rate"], options["capacity"])["loss"]
             loss, error = float(fields["loss"]), float(fields["error"])
             checks.expect(agree(loss, error, expected), "simulation against analytic, " + name,
                           f"simulated {loss:.3e} +- {error:.1e} ({fields['fifo_lost']} of {fields['accepts']}), "
@@ -292,7 +324,7 @@ def main():
     parser.add_argument("--full", action="store_true", help="full-length direct runs, outside CI")
     parser.add_argument("--scale", type=float, default=1.0, help="accepts per check point, relative")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--plant", action="append", default=[], choices=["overhead", "capacity"])
+    parser.add_argument("--plant", action="append", default=[], choices=["overhead", "capacity", "datagram"])
     args = parser.parse_args()
     PLANTS.update(args.plant)
 
@@ -304,6 +336,7 @@ def main():
     check_methods(checks, table)
     check_specification(checks, table)
     try:
+        check_event_framing(checks, args.sim)
         run_points(checks, args.sim, args.scale, args.seed, results)
         if args.full:
             run_full(checks, args.sim, args.seed, results)

@@ -5,27 +5,31 @@
 The run checks the event FIFO of the specification, Section 12.3, against the
 loss figures given there. The FIFO holds 14,336 words of 36 bits and is drained
 by the readout link at 1 Gb/s. Accepts arrive at 10 kHz, each raw event is
-32 rows, and the copy into the FIFO moves seven words per 90 MHz cycle. The run
-was made with `make -C tests/queue full` (two processes, 9 min 44 s). CI runs
-`make -C tests/queue test`, which does the analytic part and the measurable
-check points in about 5 s.
+32 rows, and the copy into the FIFO moves seven words per 90 MHz cycle. The
+figures below come from `make -C tests/queue full` on commit 102f885 with the
+framing checks and the 39-word check point of Section 3 (two processes,
+4 min 6 s, and 4 min 22 s with the same figures in a second run). CI runs
+`make -C tests/queue test`, which does the analytic part, the framing checks
+and the measurable check points, then the planted faults of Section 7, in
+about 10 s.
 
-The specification does not give the packing of 36-bit words into datagrams or
-the bytes of the event header, so the run assumes the following.
+The datagram format is that of the interface document, Section 5, and the byte
+rule is that of the readout transmitter (`tsf_host_tx`). The rest of the model
+is assumed, as listed below.
 
-| Item                        | Assumption                                            |
-|-----------------------------|-------------------------------------------------------|
-| Word packing                | two words in 9 bytes, as the 5,328-byte event implies |
-| Event header                | the two header words of Section 12.2, 9 bytes         |
-| Datagram payload            | at most 326 words (1,467 bytes), whole word pairs     |
-| Overhead per datagram       | 66 bytes (8 + 14 + 20 + 8 + 4 + 12)                   |
-| Word leaves the FIFO        | when its last byte is on the wire                     |
-| Admission                   | at copy start, when the whole event fits              |
-| Header-only event           | 2 words, one padded 84-byte frame                     |
+| Item                        | Value                                                      |
+|-----------------------------|------------------------------------------------------------|
+| Word packing                | two words in 9 bytes (interface document, Section 5)       |
+| Event header                | the two header words of the specification, Section 12.2    |
+| Datagram payload            | at most 324 words (1,458 bytes) after the 8-byte readout header |
+| Overhead per datagram       | 74 bytes (8 + 14 + 20 + 8 + 8 + 4 + 12)                    |
+| Word leaves the FIFO        | when its last byte is on the wire (assumed)                |
+| Admission                   | at copy start, when the whole event fits (assumed)         |
+| Header-only event           | 2 words, one padded 84-byte frame                          |
 
-Without the header words the stereo event is 5,592 bytes on the wire and
-44.736 us of link time, which the CI check compares with the 5,592 bytes and
-44.7 us of the specification.
+A raw stereo event of 1,186 words is 5,633 bytes on the wire and 45.064 us of
+link time, which the CI check compares with the 5,633 bytes and 45.1 us of the
+specification.
 
 ## 2 Method
 
@@ -49,38 +53,59 @@ tick as the accept stream carries them.
 
 ## 3 Results
 
-The analytic figures for the three builds and the 39-word row are listed
+The framing of every row size is checked three ways: the analytic byte count,
+the byte rule of the readout transmitter (UDP length 16 + 9n/2 for n words,
+frame padded to 60 bytes) and the event the simulator builds. The three agree
+for every row size, and the largest frame is 1,512 bytes, inside the Ethernet
+limit of 1,518. The later-change event of 39-word rows is 1,250 words in four
+datagrams of 324, 324, 324 and 278 words.
+
+The analytic figures for the three builds and the 41-word row are listed
 below. Rows of 39 words are what the later-change row contents give
-(1,216 counter bits, 144 best flags and 32 status bits make 1,392 bits).
+(1,216 counter bits, 144 best flags and 32 status bits make 1,392 bits), and
+the DAQ parameters of the later-change build give the same 39 words.
 
 | Rows | Event words | Datagrams | Wire bytes | Link time (us) | Load   | Limit (events) | M/D/1 tail | Loss, finite FIFO |
 |------|-------------|-----------|------------|----------------|--------|----------------|------------|-------------------|
-| 37   | 1,186       | 4         | 5,601      | 44.808         | 0.4481 | 11.086         | 7.566e-08  | 4.176e-08         |
-| 33   | 1,058       | 4         | 5,025      | 40.200         | 0.4020 | 12.551         | 9.792e-10  | 5.856e-10         |
-| 41   | 1,314       | 5         | 6,243      | 49.944         | 0.4994 | 9.907          | 2.547e-06  | 1.275e-06         |
-| 39   | 1,250       | 4         | 5,889      | 47.112         | 0.4711 | 10.462         | 4.485e-07  | 2.372e-07         |
+| 37   | 1,186       | 4         | 5,633      | 45.064         | 0.4506 | 11.086         | 8.414e-08  | 4.622e-08         |
+| 33   | 1,058       | 4         | 5,057      | 40.456         | 0.4046 | 12.550         | 1.116e-09  | 6.643e-10         |
+| 41   | 1,314       | 5         | 6,283      | 50.264         | 0.5026 | 9.906          | 2.842e-06  | 1.413e-06         |
+| 39   | 1,250       | 4         | 5,921      | 47.368         | 0.4737 | 10.461         | 4.944e-07  | 2.602e-07         |
 
 The direct simulations are compared with the analytic loss in the next table.
-The first five rows are the measurable check points that CI also runs. The
-other rows are full-length runs at the real sizes.
+The first six rows are the measurable check points that CI also runs. The
+other rows are full-length runs at the real sizes, all with the FIFO of
+14,336 words at 10 kHz.
 
-| Run                                         | Accepts       | Lost  | Simulated loss       | Analytic loss |
-|---------------------------------------------|---------------|-------|----------------------|---------------|
-| FIFO 6,144 words, 10 kHz                    | 2,000,000     | 1,658 | 8.29e-04 +- 2.6e-05  | 8.43e-04      |
-| FIFO 8,192 words, 10 kHz                    | 20,000,000    | 1,424 | 7.12e-05 +- 2.0e-06  | 7.16e-05      |
-| FIFO 14,336 words, 17 kHz                   | 20,000,000    | 12,566| 6.28e-04 +- 1.1e-05  | 6.18e-04      |
-| FIFO 6,144 words, 10 kHz, tick accepts      | 2,000,000     | 1,639 | 8.20e-04 +- 2.4e-05  | 8.43e-04      |
-| Copy deadline, 50 kHz, D = 63               | 10,000,000    | 365   | 3.65e-05 +- 1.8e-06  | 3.48e-05      |
-| Stereo, 37-word rows                        | 2,000,000,000 | 96    | 4.80e-08 +- 5.8e-09  | 4.18e-08      |
-| Later change, 41-word rows                  | 1,000,000,000 | 1,265 | 1.265e-06 +- 5.2e-08 | 1.275e-06     |
-| Later change, 39-word rows                  | 1,000,000,000 | 209   | 2.09e-07 +- 1.9e-08  | 2.37e-07      |
-| Axial, 33-word rows                         | 1,000,000,000 | 3     | 3.0e-09 +- 2.2e-09   | 5.9e-10       |
-| Stereo, 37-word rows, tick accepts          | 1,000,000,000 | 20    | 2.0e-08 +- 6.5e-09   | 4.18e-08      |
-| Stereo, D = 63, tick accepts                | 1,000,000,000 | 43    | 4.3e-08 +- 7.8e-09   | 4.18e-08      |
-| Copy deadline, 10 kHz, D = 63, tick accepts | 1,000,000,000 | 98    | 9.8e-08 +- 9.1e-09   | 1.88e-07      |
+| Run                                         | Accepts       | Lost   | Simulated loss       | Analytic loss |
+|---------------------------------------------|---------------|--------|----------------------|---------------|
+| FIFO 6,144 words, 10 kHz                    | 2,000,000     | 1,720  | 8.60e-04 +- 2.8e-05  | 8.74e-04      |
+| FIFO 8,192 words, 10 kHz                    | 20,000,000    | 1,512  | 7.56e-05 +- 2.0e-06  | 7.55e-05      |
+| FIFO 14,336 words, 17 kHz                   | 20,000,000    | 13,867 | 6.93e-04 +- 1.2e-05  | 6.84e-04      |
+| FIFO 6,144 words, 10 kHz, tick accepts      | 2,000,000     | 1,712  | 8.56e-04 +- 2.4e-05  | 8.74e-04      |
+| FIFO 8,192 words, 10 kHz, 39-word rows      | 20,000,000    | 3,876  | 1.938e-04 +- 3.8e-06 | 1.920e-04     |
+| Copy deadline, 50 kHz, D = 63               | 10,000,000    | 365    | 3.65e-05 +- 1.8e-06  | 3.48e-05      |
+| Stereo, 37-word rows                        | 2,000,000,000 | 108    | 5.4e-08 +- 6.3e-09   | 4.62e-08      |
+| Later change, 41-word rows                  | 1,000,000,000 | 1,410  | 1.41e-06 +- 5.4e-08  | 1.413e-06     |
+| Later change, 39-word rows                  | 1,000,000,000 | 226    | 2.26e-07 +- 2.1e-08  | 2.60e-07      |
+| Axial, 33-word rows                         | 1,000,000,000 | 3      | 3.0e-09 +- 2.2e-09   | 6.6e-10       |
+| Stereo, 37-word rows, tick accepts          | 1,000,000,000 | 21     | 2.1e-08 +- 6.6e-09   | 4.62e-08      |
+| Stereo, D = 63                              | 1,000,000,000 | 52     | 5.2e-08 +- 8.6e-09   | 4.62e-08      |
+| Copy deadline, 10 kHz, D = 63               | 1,000,000,000 | 209    | 2.09e-07 +- 1.4e-08  | 1.88e-07      |
+
+The lines of the later-change rows are:
+
+```
+PASS later-change datagrams: [324, 324, 324, 278] words, 324, 324, 324 and 278 expected
+PASS wire bytes against the transmitter rule, 39-word rows: 5921 bytes, transmitter rule 5921, largest frame 1512 bytes
+PASS simulator event framing, 39-word rows: words, datagrams, wire bytes (1250, 4, 5921), analytic (1250, 4, 5921)
+PASS specified loss, 39-word rows: finite-FIFO loss 2.602e-07 against 2.6e-07 specified (factor 1.5 allowed)
+PASS simulation against analytic, FIFO 8,192 words, 10 kHz, 39-word rows: simulated 1.938e-04 +- 3.8e-06 (3876 of 20000000), analytic 1.920e-04
+PASS direct simulation, later change, 39-word rows: simulated 2.260e-07 +- 2.1e-08 (226 of 1000000000), analytic 2.602e-07
+```
 
 The three axial losses are within the Poisson spread of the analytic mean of
-0.59 (probability 0.022 of three or more), so the axial figure rests on the
+0.66 (probability 0.029 of three or more), so the axial figure rests on the
 analytic method alone.
 
 ## 4 Comparison with the Specification
@@ -89,47 +114,66 @@ The figures of Section 12.3 set against this run are listed below.
 
 | Build          | Specified | M/D/1 tail (analytic) | Finite FIFO (analytic) | Finite FIFO (direct)   |
 |----------------|-----------|-----------------------|------------------------|------------------------|
-| Stereo, 37     | 7.5e-8    | 7.57e-8               | 4.18e-8                | 4.8e-8 +- 0.6e-8       |
-| Later, 41      | 5e-7      | 2.55e-6               | 1.28e-6                | 1.27e-6 +- 0.05e-6     |
-| Later, 39      |           | 4.48e-7               | 2.37e-7                | 2.1e-7 +- 0.2e-7       |
-| Axial, 33      |           | 9.8e-10               | 5.9e-10                | 3 events in 1e9        |
+| Stereo, 37     | 4.6e-8    | 8.41e-8               | 4.62e-8                | 5.4e-8 +- 0.6e-8       |
+| Axial, 33      | 6.6e-10   | 1.12e-9               | 6.64e-10               | 3 events in 1e9        |
+| Later, 39      | 2.6e-7    | 4.94e-7               | 2.60e-7                | 2.26e-7 +- 0.21e-7     |
+| Later, 41      |           | 2.84e-6               | 1.41e-6                | 1.41e-6 +- 0.05e-6     |
 
-The stereo figure of 7.5e-8 is the tail of the unlimited queue. The finite
-FIFO refuses an event in 4.2e-8 of accepts, so the specified figure is on the
-safe side by the factor 1 - rho.
-
-The later-change figure of 5e-7 does not hold for 41-word rows. A 41-word event
-is 1,314 words and needs a fifth datagram, and the loss is 1.3e-6 (tail
-2.5e-6). The figure fits 39-word rows (tail 4.5e-7), which is also what the row
-contents of Section 12.1 give and what the 11.5 events of the plan imply. The
-check `specified loss, 41-word rows` fails for this reason and stays in until
-the specification states one row size.
+The specified figures are the finite-FIFO loss. The direct run of the later
+change is 1.6 standard errors below the analytic figure, and the stereo run
+1.2 above it. A 41-word event needs a fifth datagram and loses five times as
+many events, so the figure of the later change holds only for the 39-word row
+that the DAQ builds.
 
 ## 5 Copy Deadline
 
 The copy engine is a second queue, with a service of 170 cycles (1.89 us) and
 a wait limit of 91 - D ticks. With Poisson accepts at 10 kHz the analytic
 refusal is 2.4e-21 at D = 0, 1.4e-12 at D = 40 and 1.9e-7 at D = 63, so at the
-largest accept latency the deadline, not the FIFO, sets the stereo loss. With
-tick accepts the direct run gives 9.8e-8 +- 0.9e-8 at D = 63. The check
-`copy deadline, 10 kHz, D = 63` fails because it compares that tick-accept run
-with the Poisson analytic figure, which allows several accepts within one
-tick. The check is wrong rather than the design, and needs either Poisson
-accepts in that run or a discrete-time analytic figure.
+largest accept latency the deadline, not the FIFO, sets the stereo loss. The
+direct run at D = 63 gives 2.09e-7 +- 0.14e-7 against 1.88e-7.
 
-## 6 Failures and Open Points
+## 6 Earlier Framing
 
-The full run ended with `20 passed, 2 failed`, the two failures being the
-41-word comparison of Section 4 and the deadline check of Section 5. The
-stereo run with tick accepts gave 2.0e-8 against 4.2e-8, about 3 standard
-errors low, while the second tick-accept run at D = 63 gave 4.3e-8. The cause
-of the low value was not established. The tick and Poisson check points at
-6,144 words agree within their errors.
+The first full run used 326 words per datagram and 66 bytes of overhead,
+without the 8-byte readout header that the interface document later defined.
+The header adds 32 bytes to a four-datagram event and raises every loss, as the
+table below shows for the two stereo row sizes.
 
-The planted faults were caught. Removing the inter-frame gap from the overhead
-makes four checks fail (wire bytes, link time, 41-word figure, 17 kHz point),
-and feeding the simulator a FIFO one event larger than the analytic one makes
-the four simulation check points fail (`make -C tests/queue plant`).
+| Rows | Framing                         | Wire bytes | Loss, finite FIFO | Direct, 1e9 or 2e9 accepts |
+|------|---------------------------------|------------|-------------------|----------------------------|
+| 37   | 326 words, no readout header    | 5,601      | 4.18e-8           | 4.8e-8 +- 0.6e-8           |
+| 37   | 324 words, 8-byte header        | 5,633      | 4.62e-8           | 5.4e-8 +- 0.6e-8           |
+| 39   | 326 words, no readout header    | 5,889      | 2.37e-7           | 2.09e-7 +- 0.19e-7         |
+| 39   | 324 words, 8-byte header        | 5,921      | 2.60e-7           | 2.26e-7 +- 0.21e-7         |
 
-Not covered: modes other than raw, the rows written while a copy reads them,
-back-pressure from the MAC, and a FIFO read side slower than the link.
+That run ended with two failed checks: the 41-word rows against the 5e-7 that
+the specification then gave for the later change, and the deadline run with
+tick accepts against the Poisson figure. The specification now gives the
+later-change figure for 39-word rows, the D = 63 run uses Poisson accepts, and
+every check of the present run passed (`33 passed, 0 failed`).
+
+## 7 Planted Faults and Open Points
+
+The planted faults were caught (`make -C tests/queue plant`, at half the
+accepts of the check points, and part of the CI target). Removing the inter-frame gap from the overhead makes 11 checks
+fail, among them the wire bytes against the transmitter rule and the simulator
+framing of every row size. Feeding the simulator a FIFO one event larger than
+the analytic one makes the five simulation check points fail, the 39-word
+point included. A datagram of 326 words fails the later-change datagram sizes
+and the frame limit of every row size (1,521 bytes).
+
+The stereo run with tick accepts gave 2.1e-8 against 4.6e-8, about 3.8
+standard errors low, while the Poisson run at D = 63 gave 5.2e-8. Tick accepts
+are not Poisson, so the analytic figure is not exact for them, but the cause of
+the low value was not established. The tick and Poisson check points at 6,144
+words agree within their errors.
+
+The simulation takes a word as free when its last byte is on the wire. The
+readout transmitter takes a whole datagram from the event FIFO into its own
+512-word buffer before it sends, so under backlog the FIFO frees words earlier
+than in the model, which is on the safe side. The first datagram after an idle
+link starts later than in the model, by the time that buffer takes to fill,
+which was not modelled. Not covered: modes other than raw, the rows
+written while a copy reads them, back-pressure from the MAC, and a full-length
+readout run in the later-change build, which has not been made.
