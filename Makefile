@@ -34,7 +34,8 @@ export TMPDIR := /tmp
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%, rates-%, release-%)
 # stay off this list, because make skips pattern rules for phony targets.
 .PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate \
-        release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
+        release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean \
+        shell-hash shell-digests
 
 all: test
 
@@ -80,6 +81,22 @@ shell: tables | $(SHELL_DIR)
 	        OUTPUT=$(SHELL_DIR)/$$module-mapped.json yosys -c flow/synth_unit.tcl -l $(SHELL_DIR)/$$module.log > /dev/null && \
 	        $(PYTHON) scripts/shell_pairs.py $(SHELL_DIR)/$$module-mapped.json $(SHELL_DIR)/$$module.json || exit 1; \
 	    done'
+
+# The shell netlists must stay those of release 1.0 byte for byte.
+SHELL_RELEASE := 48fa740
+SHELL_DIGESTS := flow/shell_netlist.sha256
+
+shell-hash: shell
+	$(PYTHON) scripts/shell_digest.py --check $(SHELL_DIGESTS) $(SHELL_NETLISTS)
+
+# reference digests, synthesized from an export of the release sources
+shell-digests: | $(BUILD)/shell-release
+	rm -rf $(BUILD)/shell-release/*
+	git archive -o $(BUILD)/shell-release/source.tar $(SHELL_RELEASE)
+	tar -xf $(BUILD)/shell-release/source.tar -C $(BUILD)/shell-release
+	$(MAKE) -C $(BUILD)/shell-release shell BUILD=build SHELL_DIR=build/shell
+	$(PYTHON) scripts/shell_digest.py --write $(SHELL_DIGESTS) --source $(SHELL_RELEASE) \
+	    $(addprefix $(BUILD)/shell-release/build/shell/,$(addsuffix .json,$(SHELL_MODULES)))
 
 synth: shell | $(IMAGE_DIR)
 	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" SHELL_DIR=$(SHELL_DIR) SYNTH_OPTS="$(SYNTH_OPTS)" \
@@ -141,7 +158,7 @@ pnr-%:
 	-$(MAKE) --no-print-directory pnr IMAGE=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
 	    > $(BUILD)/full/pnr-$*.out 2>&1; echo $$? > $(BUILD)/full/pnr-$*.rc
 
-full: shell | $(BUILD)/full
+full: shell-hash | $(BUILD)/full
 	$(MAKE) -j$(JOBS) shell-clusters
 	$(MAKE) -j$(JOBS) $(FULL_RUNS)
 	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md --committed $(SEED) \
@@ -292,14 +309,15 @@ unit-%: tables
 queue-test: tables
 	$(MAKE) -C tests/queue test
 
-flow-tests:
+flow-tests: tables
 	$(PYTHON) tests/flow/test_shell_checks.py
 	$(PYTHON) tests/flow/test_pnr_table.py
 	$(PYTHON) tests/flow/test_io_budget.py
 	$(PYTHON) tests/flow/test_worst_paths.py
+	$(PYTHON) tests/flow/test_shell_digest.py
 
 TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
-              shell-clusters constraints
+              shell-clusters constraints shell-hash
 
 test-checks: $(TEST_STEPS)
 
@@ -317,6 +335,6 @@ $(SHELL_DIR) $(BUILD)/full:
 	mkdir -p $@
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(IMAGES) shell full ooc mutation)
+	rm -rf $(addprefix $(BUILD)/,$(IMAGES) shell shell-release full ooc mutation)
 
 .PRECIOUS: $(BUILD)/%

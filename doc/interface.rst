@@ -1056,3 +1056,120 @@ The quiet time and the lease are testbench parameters of the shell, so these
 cases run in microseconds. Each case also runs with the host-domain reset in
 place of board reset, and with an access in the first cycle after the reset
 ends.
+
+11 Shell Boundary
+=================
+
+The shell (``tsf_shell``, ``tsf_io`` and ``tsf_clocks``) is the netlist of
+release 1.0 in every build, so every signal between the shell and the core
+keeps the width that release gives it. A build can only change what the core
+puts on these signals.
+
+11.1 Signals
+------------
+
+The signals between the shell modules and ``tsf_core`` in ``tsf_top`` are
+listed below, 50 signals of 846 bits in all. The direction is seen from the
+core, and l is the link. Signals between the three shell modules and the
+board ports of Section 1.1 do not reach the core and are left out.
+
+====================  ==========  ========  ===  =========  ======================
+Signal                Shell       Width     Dir  Clock      Use
+====================  ==========  ========  ===  =========  ======================
+core_clk              tsf_clocks  1         in   clock      core clock, PLL UL
+sram_clock            tsf_clocks  1         in   clock      SRAM clock, PLL LL
+host_clk              tsf_io      1         in   clock      host clock, osc_125
+rx_clk                tsf_io      4         in   clock      link l clock, CLKDIVF
+host_reset            tsf_shell   1         in   host       domain reset
+host_board_reset      tsf_shell   1         in   host       board reset
+core_reset            tsf_shell   1         in   core       domain reset
+core_board_reset      tsf_shell   1         in   core       board reset
+rx_reset              tsf_shell   4         in   rx l       domain reset of link l
+sram_reset            tsf_shell   1         in   sram       domain reset
+tick_start            tsf_shell   1         in   core       tick schedule
+tick_cycle            tsf_shell   4         in   core       tick schedule
+local_tick            tsf_shell   16        in   core       tick schedule
+tick_flag             tsf_shell   1         in   core       tick schedule
+accept                tsf_shell   1         in   core       accept stream
+accept_tick           tsf_shell   16        in   core       accept stream
+accept_event          tsf_shell   24        in   core       accept stream
+config_write          tsf_shell   1         in   core       configuration bus
+config_read           tsf_shell   1         in   core       configuration bus
+config_address        tsf_shell   20        in   core       space 19:16, word 15:0
+config_data           tsf_shell   32        in   core       configuration bus
+config_done           tsf_shell   1         out  core       configuration bus
+config_status         tsf_shell   2         out  core       configuration bus
+config_read_data      tsf_shell   32        out  core       configuration bus
+table_access_force    tsf_shell   1         in   core       simulation port only
+linker_occupancy      tsf_shell   2 x 32    out  core       linker frame pair
+linker_flag           tsf_shell   1         out  core       linker frame pair
+momentum_word         tsf_shell   32 x 8    out  core       momentum frames
+momentum_flag         tsf_shell   1         out  core       momentum frames
+image_axial           tsf_shell   1         out  static     ``ID`` bit 0
+link_lost             tsf_shell   4         out  core       ``LINK_LOSS_FLAGS``
+lane_valid            tsf_shell   12        out  core       ``LINK_LOSS_FLAGS``
+link_count_gray       tsf_shell   4 x 8     out  rx l       tick reload
+daq_word              tsf_shell   36        out  host       event words
+daq_valid             tsf_shell   1         out  host       event words
+daq_ready             tsf_shell   1         in   host       event words
+rx_nibble             tsf_io      12 x 4    in   rx l       lane nibbles
+rx_delay_loadn        tsf_io      12        out  rx l       DELAYF control
+rx_delay_move         tsf_io      12        out  rx l       DELAYF control
+rx_delay_direction    tsf_io      12        out  rx l       DELAYF control
+sram_address          tsf_io      19        out  sram       SRAM word address
+sram_write_n          tsf_io      1         out  sram       SRAM control
+sram_advance_n        tsf_io      1         out  sram       SRAM control
+sram_enable_n         tsf_io      1         out  sram       SRAM control
+sram_output_enable_n  tsf_io      1         out  sram       SRAM control
+sram_clock_enable_n   tsf_io      1         out  sram       SRAM control
+sram_byte_write_n     tsf_io      8         out  sram       SRAM byte writes
+sram_write_data       tsf_io      72        out  sram       SRAM word
+sram_float            tsf_io      8         out  sram       data pin tristate
+sram_read_data        tsf_io      72        in   sram       SRAM word
+====================  ==========  ========  ===  =========  ======================
+
+Five shell outputs of 30 bits have no load in the core: ``command_valid``,
+``command`` (8) and ``argument`` (8) of the broadcast word, ``rx_delay_limit``
+(12) and ``backup_clk``.
+
+11.2 Widths that depend on the build
+------------------------------------
+
+The quantities that change between builds are listed below with the capacity
+of the release-1.0 shell and the need of each build. Stereo 136 is
+``EXTRA_GROUPS=0`` and stereo 144 is ``EXTRA_GROUPS=2``.
+
+======================  ===================  ===================  ==========  ==========  ==========
+Quantity                Signal               Release-1.0 shell    Stereo 136  Stereo 144  Axial
+======================  ===================  ===================  ==========  ==========  ==========
+Mask words (space 0x0)  config_address       65,536 per space,    18          19          16
+                        15:0,                256 per request,
+                        config_read_data     32 bits each
+DAQ row                 daq_word             36-bit words         37 words    39 words    33 words
+Raw event body          daq_word, length     65,535 words in up   1,184       1,248       1,056
+                        field 31:16          to 255 datagrams     words, 4    words, 4    words, 4
+                                                                  datagrams   datagrams   datagrams
+Two-word body, largest  daq_word, length     65,535 words         272 words   288 words   240 words
+                        field 31:16
+Record per tick         sram_write_data      72-bit words,        13 words    928 bits,   13 words
+                                             21.3 SRAM cycles     (936 bits)  12.9 words
+                                             per tick
+Playback per tick       sram_read_data       72-bit words         8 or 13     8 or 9,     8 or 13
+                                                                  words       12 or 13
+                                                                              words
+SRAM data port word     sram_address,        524,288 words of     72 bits     72 bits     72 bits
+                        config_data          72 bits, three
+                                             32-bit accesses
+Hit bits per link       rx_nibble            3 lanes of 64        144         152         128
+Image type in ``ID``    image_axial          1 bit, ``ID`` 1:0    0           a third     1
+                                             reads 0 or 1                     value,
+                                                                              reads 0
+======================  ===================  ===================  ==========  ==========  ==========
+
+Every width is carried except the image type. The shell takes the image type
+as the one bit ``image_axial`` and returns it in ``ID`` bits 1:0 with bit 1
+held at zero, so ``ID`` reads 0 in both stereo builds and cannot tell the
+later change from the 136-engine build. A register of the core must give the
+build instead. Only spaces 0x0 to 0x5 reach the core (Section 6.1), so such a
+register must sit in one of them. The interface version in ``ID`` bits 15:8
+is also fixed in the shell and stays 1.

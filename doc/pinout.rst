@@ -1380,9 +1380,13 @@ Route", Section 10.
 The primitive models in ``sim/ecp5`` and the testbench ``io_clocks_tb``
 (``flow/pins/sim.sh``) check the PLL frequencies and lock, the SRAM read
 word through the input registers on sram_clock, the bit order of all 12
-receive and 5 transmit lanes, the reference sample count, 25 ps per DELAYF
-step and the relock of PLL UL on a link substitute and on the oscillator.
-Its run on the release tree ended with 35 checks passed and 0 errors, the
-SRAM read checks among them (runs/pins.md, "Rerun on the release tree").
-The SRAM outputs and the RGMII, QSPI and MDIO paths are not exercised by
-the testbench.
+receive lanes and of the 5 transmit data lanes, the reference sample count,
+25 ps per DELAYF step and the relock of PLL UL on a link substitute and on
+the oscillator. The 7 LVDS outputs are these 5 data lanes (``linker_lane``
+and ``momentum_lane[3:0]``) and the 2 forwarded clocks. Every transmit lane
+is sampled a quarter bit after each edge of ``linker_clk``, so the linker
+clock is exercised as the sampling clock, while ``momentum_clk`` is not
+checked. The testbench run on the release tree ended with 35 checks passed
+and 0 errors, the SRAM read checks among them (run record "Pin and clock
+placement run", section "Rerun on the release tree"). The SRAM outputs and
+the RGMII, QSPI and MDIO paths are not exercised by the testbench.

@@ -40,6 +40,13 @@ The sizes of the three builds are given below.
 | Supercells                    | 32      | 32     | 32                  |
 +-------------------------------+---------+--------+---------------------+
 
+The shell is the release-1.0 netlist in all three builds. Every signal
+between shell and core keeps its release-1.0 width, and the 19 mask words,
+39-word DAQ rows and 928-bit records of the later change fit in those widths
+(Track Segment Finder Board Interface, Section 11). The image type is the
+exception. The shell takes it as one bit, so the ``ID`` register reads 0 in
+both stereo builds, and the build must be read from a core register.
+
 Ticks are counted in two frames. The *sampled tick* S is the tick number that a
 front end stamps into a lane frame, which is the tick in which it sampled the
 hits. The *local tick* L is the board's own tick count, decoded from the

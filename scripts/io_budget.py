@@ -10,6 +10,7 @@ import os
 import re
 import sys
 
+from pnr_check import clock_name
 from shell_cells import NetlistError, load_top
 
 INTERFACES = (
@@ -163,10 +164,6 @@ def load_report(path):
             return json.load(handle)["detailed_net_timings"]
     except (OSError, ValueError, KeyError) as error:
         raise NetlistError(f"{path}: no detailed net timings: {error}")
-
-
-def clock_name(event):
-    return event.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
 
 def interface_of(port):

@@ -24,8 +24,11 @@ class CheckError(Exception):
     pass
 
 
+# Takes a clock net (fmax keys) or a timing event ("posedge <net>"), so the
+# global-buffer prefix may follow the edge word.
 def clock_name(name):
-    return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", name))
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
+    return re.sub(r"^((?:posedge|negedge) )?\$glbnet\$", r"\1", name)
 
 
 def read_log(path):

@@ -143,7 +143,10 @@ def main():
         through = any(row[:3] == ["rgmii", "in", "rgmii_rx_ctl"] and "through logic" in " ".join(row)
                       for row in rows)
         driven = any(row[:5] == ["mdio_qspi", "out", "mdc", "pad", "I"] for row in rows)
-        expect("budget: one port of every interface", code, output, True, through and driven)
+        named = all(any(line.endswith(clocks) for line in output.splitlines())
+                    for clocks in ("<async> -> posedge tx_clk", "posedge rgmii_rxc -> posedge rgmii_rxc",
+                                   "posedge osc_125 -> <async>"))
+        expect("budget: one port of every interface", code, output, True, through and driven and named)
 
         # receive path lost from the report
         lost = {"detailed_net_timings": [net for net in report["detailed_net_timings"]

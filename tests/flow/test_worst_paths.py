@@ -146,6 +146,14 @@ DETOUR_STEPS = [
 ]
 
 
+# shorter than the same-clock path of every clock
+SHORT_STEPS = [
+    ("clk-to-q", 0.3, "short.launch_q", "short.launch_q"),
+    ("routing", 0.2, "short.launch_q", "short.capture_q"),
+    ("setup", 0.05, "short.capture_q", "short.capture_q"),
+]
+
+
 def with_paths(report, extra):
     """Puts the extra paths ahead of the same-clock ones."""
     return {**report, "critical_paths": extra + report["critical_paths"]}
@@ -199,9 +207,15 @@ def main():
         shown = HEADER in stdout.splitlines() and rows(stdout) == wanted
         expect(label, code, stdout, stderr, 0, shown)
 
+    # A refused run prints one line of error and no part of the table.
     def refused(label, arguments):
         code, stdout, stderr = run(*arguments)
-        expect(label, code, stdout, stderr, 2, stderr.startswith("worst_paths:"))
+        shown = stdout == "" and len(stderr.splitlines()) == 1 and stderr.startswith("worst_paths:")
+        expect(label, code, stdout, stderr, 2, shown)
+
+    def refused_report(label, report):
+        name = f"{len(checked)}.json"
+        refused(label, ["--run", f"stereo:{stereo_report}", "--run", f"bad:{write(folder, name, report)}"])
 
     with tempfile.TemporaryDirectory() as folder:
         stereo_report = write(folder, "stereo.json", stereo())
@@ -254,6 +268,53 @@ def main():
         bare = stereo()
         bare["critical_paths"][1]["to"] = CORE
         refused("worst: clock without an edge", ["--run", f"stereo:{write(folder, 'bare.json', bare)}"])
+
+        # several same-clock paths of one clock, the longest tabled
+        shorter_last = stereo()
+        shorter_last["critical_paths"] += [critical(posedge(CORE), posedge(CORE), SHORT_STEPS),
+                                           critical(f"negedge {LINK}", f"negedge {LINK}", SHORT_STEPS)]
+        table("worst: longest path kept, shorter ones read after it",
+              ["--run", f"stereo:{write(folder, 'shorter_last.json', shorter_last)}"], STEREO_ROWS)
+        shorter_first = with_paths(stereo(), [critical(posedge(SRAM), posedge(SRAM), SHORT_STEPS),
+                                              critical(posedge(RGMII), posedge(RGMII), SHORT_STEPS)])
+        table("worst: longest path kept, shorter ones read before it",
+              ["--run", f"stereo:{write(folder, 'shorter_first.json', shorter_first)}"], STEREO_ROWS)
+
+        # empty sections
+        refused_report("worst: fmax section empty", {**stereo(), "fmax": {}})
+        refused_report("worst: critical_paths section empty", {**stereo(), "critical_paths": []})
+        refused_report("worst: fmax and critical_paths sections empty", {"fmax": {}, "critical_paths": []})
+
+        # keys missing at every level, each after a good run
+        for key in ("achieved", "constraint"):
+            report = stereo()
+            del report["fmax"][CORE][key]
+            refused_report(f"worst: fmax entry without '{key}'", report)
+        for key in ("from", "to", "path"):
+            report = stereo()
+            del report["critical_paths"][1][key]
+            refused_report(f"worst: critical path without '{key}'", report)
+        for key in ("type", "delay", "from", "to"):
+            report = stereo()
+            del report["critical_paths"][1]["path"][0 if key == "from" else -1][key]
+            refused_report(f"worst: path step without '{key}'", report)
+        report = stereo()
+        del report["critical_paths"][1]["path"][0]["from"]["cell"]
+        refused_report("worst: path step without a start cell", report)
+        report = stereo()
+        report["critical_paths"].append(critical(posedge(CORE), "<async>", DETOUR_STEPS))
+        del report["critical_paths"][-1]["path"][3]["delay"]
+        refused_report("worst: skipped async path without 'delay'", report)
+
+        # sections and figures of the wrong kind
+        refused_report("worst: report not an object", [stereo()])
+        refused_report("worst: fmax section a list", {**stereo(), "fmax": [stereo()["fmax"]]})
+        report = stereo()
+        report["fmax"][CORE]["achieved"] = "93.46"
+        refused_report("worst: figure not a number", report)
+        report = stereo()
+        report["fmax"][CORE]["constraint"] = 0
+        refused_report("worst: zero target frequency", report)
 
         # command line
         refused("worst: run without a report", ["--run", "stereo"])
