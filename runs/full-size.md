@@ -506,3 +506,70 @@ placement is locked and the routing is not. An earlier form of this
 paragraph said that all of them were equal, which build/full/shell-io.txt
 does not show. The placement pictures in runs/ show both images routed on
 seed 1.
+
+## 11 Later-change runs against the locked shell (commit 48fa740)
+
+The later-change build (`EXTRA_GROUPS=2`, 144 engines) of commit 48fa740
+was synthesized (46,125 LUTs: 39,189 LUT4, 2 x 3,104 CCU2C, 4 x 182
+DPR16X4; 48,403 FF, 154 EBR) and placed and routed with the release-1.0
+shell locked and the block RAM floorplan, on the four seeds of `make full`,
+side by side with nothing else running. Seeds 1, 3 and 4 hit the two-hour
+time-out in router1 with 48,629, 34,567 and 82,341 arcs left. Seed 2 routed
+in 6,127 s and missed four clocks. The reports of that run were lost with
+its machine, so which paths limited it was not recorded there.
+
+Seeds 1 and 2 were run again on commit 102f885, whose image inputs equal
+those of 48fa740 (later commits change only run records, report scripts and
+tests), beside the unit runs of other work (load 5 to 22 on 15 cores).
+Seed 2 gave the same figures to the hundredth of a MHz, and seed 1, which
+had timed out, routed in 4,137 s. The router's wall time depends on the
+machine and its load, so the time-out is not a property of the seed.
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 | hold | Crossings | Router1 |
+|---|---|---|---|---|---|---|---|---|---|
+| seed 1, 102f885 | 79.22 | 146.03 | 138.18 | 134.64 | 189.86 | 117.65 / 103.15 / 116.25 / 110.96 | 0 | 651, 1 failing | 4,137 s |
+| seed 2, 48fa740 | 82.54 | | | | | 114.97 / pass / 107.63 / 115.83 | | | 6,127 s |
+| seed 2, 102f885 | 82.54 | 146.35 | 140.90 | 140.96 | 189.97 | 114.97 / 125.60 / 107.63 / 115.83 | 0 | 651, 1 failing | 2,542 s |
+
+The worst path of each failing clock, from `scripts/worst_paths.py`:
+
+| Run | Clock | MHz | LUT levels | Routing / path ns | From | To |
+|---|---|---|---|---|---|---|
+| seed 1 | core_clk | 79.22 | 16 | 9.06 / 12.62 | shell.tick_crossing.cycle_q | core.sram.file_end (carry chain) |
+| seed 2 | core_clk | 82.54 | 16 | 8.53 / 12.12 | shell.tick_crossing.cycle_q | core.sram.file_end (carry chain) |
+| seed 1 | rx_clk[1] | 103.15 | 12 | 7.14 / 9.70 | receiver.link_tick | receiver.scrub_delay |
+| seed 1 | rx_clk[3] | 110.96 | 12 | 6.46 / 9.01 | receiver.pending_tick | receiver.scrub_slot |
+| seed 2 | rx_clk[2] | 107.63 | 12 | 6.74 / 9.29 | receiver.link_tick | receiver.scrub_delay |
+| seed 2 | rx_clk[0] | 114.97 | 12 | 6.14 / 8.70 | receiver.pending_tick | receiver.scrub_delay |
+| seed 2 | rx_clk[3] | 115.83 | 11 | 6.26 / 8.63 | lane 2 region_length | lane 2 best_length |
+
+Both core_clk paths start at the tick strobe of the shell's tick crossing,
+run 2.5 ns across the device into the SRAM unit and then through its run
+mode, the residual word count (two carry chains) and the end-of-file
+comparison (a third carry chain), all in one core cycle:
+
+```
+clk-to-q  0.40 shell.tick_crossing.cycle_q_TRELLIS_FF_Q
+routing   2.49 -> core.daq.write_select_LUT4_Z_D_LUT4_Z
+routing   0.56 core.sram.run_mode_LUT4_D_Z_LUT4_Z -> core.sram.tick_active_LUT4_B
+logic     0.35 core.sram.residual_..._CCU2C_S0_CIN_CCU2
+routing   0.64 -> core.sram.file_end_LUT4_A_C_CCU2C_COUT_CIN_...
+```
+
+The rx paths are the link receiver's tick match (a five-LUT comparison of
+the received tick against the expected one) into the lock decision and the
+scrub counters, twelve levels with about 70% of the delay in routing. The
+receiver spreads across the device without a region, as in Section 10.
+
+Both runs also fail the crossing check on one endpoint that
+flow/cdc_allowed.txt does not list: the record FIFO's Gray write pointer
+reaches its first synchronizer stage in the SRAM clock from a LUT
+(`core.sram.record_write_LUT4_D_Z[0] -> record_fifo.write_pointer_sync.first`),
+not from a register, so the crossing can glitch. Rows 35, 76, 79 and 80 of
+flow/cdc_allowed.txt match no crossing in this build.
+
+So three causes stand against closing the later change: the core_clk path
+in the SRAM unit (its logic, not the placement), the link receivers' tick
+match (logic depth with spread placement), and the unregistered Gray
+pointer. Congestion is not the cause that seed 2 shows: it routed in 42
+minutes here.
