@@ -99,11 +99,28 @@ module tsf_sram
   localparam logic [8:0][3:0] PLAY_NEXT_IO    = residual_after(IO_BITS);
   localparam logic [8:0][3:0] PLAY_NEXT_IN    = residual_after(INPUT_FIELD);
 
+  // per residual byte count b: bytes held back after writing one record
+  function automatic logic [8:0][3:0] residual_kept(input int bits);
+    for (int b = 0; b < 9; b++) residual_kept[b] = 4'((b + bits / 8) % 9);
+  endfunction
+
+  localparam logic [8:0][3:0] RECORD_NEXT_IO  = residual_kept(IO_BITS);
+  localparam logic [8:0][3:0] RECORD_NEXT_IN  = residual_kept(INPUT_FIELD);
+
   typedef logic [8:0][7:0] word_t;
 
   function automatic word_t rotate_up(input word_t value, input logic [3:0] bytes);
     word_t result;
     for (int i = 0; i < 9; i++) result[i] = value[(i + 9 - int'(bytes)) % 9];
+    return result;
+  endfunction
+
+  // the same with a one-hot byte count, as an AND-OR of the nine rotations
+  function automatic word_t rotate_select(input word_t value, input logic [8:0] select);
+    word_t result;
+    result = '0;
+    for (int b = 0; b < 9; b++)
+      for (int i = 0; i < 9; i++) result[i] |= value[(i + 9 - b) % 9] & {8{select[b]}};
     return result;
   endfunction
 
@@ -149,17 +166,19 @@ module tsf_sram
   logic        record_write, record_pop;
   logic [71:0] record_write_data, record_read_data;
   logic [9:0]  record_free;
+  logic        record_empty;
   logic        record_two, record_one, record_popped;
   logic        port_push;
   logic [71:0] port_write_word;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  tsf_sram_fifo #(.READ_REGISTER(1'b1)) record_fifo (
+  tsf_sram_fifo record_fifo (
     .write_clock    (clk),
     .write_reset    (bridge_core),
     .write_enable   (record_write || port_push),
     .write_data     (port_push ? port_write_word : record_write_data),
     .write_free     (record_free),
+    .write_empty    (record_empty),
     .read_clock     (sram_clock),
     .read_reset     (bridge_sram),
     .read_enable    (record_pop),
@@ -173,12 +192,13 @@ module tsf_sram
   logic [71:0] playback_push_data, playback_read_data;
   logic [9:0]  playback_free, playback_available;
 
-  tsf_sram_fifo #(.READ_REGISTER(1'b0)) playback_fifo (
+  tsf_sram_fifo playback_fifo (
     .write_clock    (sram_clock),
     .write_reset    (bridge_sram),
     .write_enable   (playback_push),
     .write_data     (playback_push_data),
     .write_free     (playback_free),
+    .write_empty    (),
     .read_clock     (clk),
     .read_reset     (bridge_core),
     .read_enable    (playback_pop),
@@ -199,10 +219,15 @@ module tsf_sram
   logic [18:0] control_start;
   logic [19:0] control_length;
   logic [19:0] control_play_end;
+  logic [19:0] control_length_next;
   logic        sram_space;
   logic        consume_pending;
 
   assign sram_space = config_write && config_address[CONFIG_ADDRESS_BITS-1 -: 4] == CONFIG_SPACE_SRAM;
+
+  assign control_length_next = board_reset ? '0
+                             : !reset && sram_space && config_address[15:0] == 16'h0002 ? config_data[19:0]
+                             : control_length;
 
   // The registers are configuration and survive a core reset. The run they
   // started does not, so a core reset drops the pending start.
@@ -253,10 +278,10 @@ module tsf_sram
   logic [1:0]  run_mode;
   logic        run_record, run_io, run_loop;
   logic        priming;
-  logic [19:0] capacity, words, ticks;
+  logic [19:0] capacity, room, words, ticks;
   logic [19:0] loop_length, file_ticks;
   logic        file_end, loop_wrap, run_end, pass_started, wrap_start;
-  logic [3:0]  residual;
+  logic [3:0]  residual, start_residual, follow_residual, follow_words, stay_words;
   word_t       held;
   logic [1:0]  stop_count;
 
@@ -265,14 +290,18 @@ module tsf_sram
   logic [18:0] command_start;
 
   logic        tick_active, assembly_ready;
-  logic        flush_word, play_read;
+  logic        flush_word, play_read, play_go, play_counted;
+  logic [1:0]  play_reads;
   logic [3:0]  slices, last_bytes, tick_words, wrap_words;
+  logic [4:0]  tick_need;
   logic        capacity_left, space_left, space_play, space_wrap, length_done;
+  logic        end_seen, full_seen, wrap_seen, space_seen;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_SEND,
     PORT_WAIT,
+    PORT_LOAD,
     PORT_TAKE
   } port_state_t;
 
@@ -283,23 +312,36 @@ module tsf_sram
   assign run_record = run_mode != MODE_PLAYBACK;
   assign slices     = run_io ? 4'(SLICES_IO) : 4'(SLICES_IN);
   assign last_bytes = run_io ? 4'(LAST_IO_BYTES) : 4'(LAST_IN_BYTES);
-  assign tick_words = run_record ? (run_io ? RECORD_WORDS_IO[residual] : RECORD_WORDS_IN[residual])
-                                 : (run_io ? PLAY_READS_IO[residual] : PLAY_READS_IN[residual]);
 
-  assign capacity_left = words + 20'(tick_words) <= capacity;
-  assign length_done   = control_length != '0 && ticks == control_length;
+  // Playback reads the first word of a tick in the boundary cycle, so the
+  // tick decision is registered one cycle ahead, from the words, room and
+  // length that the boundary cycle will hold. Only the FIFO fill levels are
+  // one cycle old, less the word that this cycle writes. A tick takes at
+  // most 14 words, so only the low bits of the room need a compare.
+  assign tick_need     = 5'(tick_words) + 5'(record_write || play_counted);
+  assign capacity_left = room[19:4] != '0 || 5'(room[3:0]) >= tick_need;
+  assign length_done   = control_length_next != '0 && ticks == control_length_next;
 
   // A loop pass ends after the file length or at the last record that fits.
   // The next tick then restarts at residual 0, which drops the padding of
   // the last word of the file. The residual is cleared at the end of tick
   // cycle 1, which is early enough because the first read of a tick does
-  // not depend on it.
+  // not depend on it and unpacking starts in cycle 2.
   assign loop_wrap  = run_loop && pass_started && (file_end || !capacity_left);
-  assign run_end    = control_pending || (!run_loop && length_done) || (!capacity_left && !loop_wrap);
   assign wrap_words = run_io ? PLAY_READS_IO[0] : PLAY_READS_IN[0];
   assign space_play = playback_available >= 10'(tick_words);
   assign space_wrap = playback_available >= 10'(wrap_words);
-  assign space_left = run_record ? record_free >= 10'd16 : loop_wrap ? space_wrap : space_play;
+  assign space_left = run_record ? record_free >= 10'd16 + 10'(record_write) : loop_wrap ? space_wrap : space_play;
+
+  always_ff @(posedge clk) begin
+    end_seen   <= (!run_loop && length_done) || (!capacity_left && !loop_wrap);
+    full_seen  <= !capacity_left && !length_done;
+    wrap_seen  <= loop_wrap;
+    space_seen <= space_left;
+  end
+
+  assign run_end = control_pending || end_seen;
+  assign play_go = state == RUN_ACTIVE && !run_record && !priming && !run_end && space_seen && !bridge_core;
 
   always_ff @(posedge clk) file_end <= loop_length != '0 && file_ticks == loop_length;
 
@@ -322,6 +364,7 @@ module tsf_sram
       loop_length       <= '0;
       priming           <= 1'b0;
       capacity          <= '0;
+      room              <= '0;
       words             <= '0;
       ticks             <= '0;
       file_ticks        <= '0;
@@ -356,6 +399,7 @@ module tsf_sram
             run_loop          <= control_mode == MODE_PLAYBACK && control_loop;
             loop_length       <= control_length != '0 ? control_length : control_play_end;
             capacity          <= 20'(MEMORY_WORDS) - 20'(control_start);
+            room              <= 20'(MEMORY_WORDS) - 20'(control_start);
             words             <= '0;
             ticks             <= '0;
             file_ticks        <= '0;
@@ -384,7 +428,7 @@ module tsf_sram
         RUN_ACTIVE: begin
           if (tick_start) begin
             if (run_end) begin
-              status_full <= run_record && !capacity_left && !control_pending && !length_done;
+              status_full <= run_record && full_seen && !control_pending;
               if (run_record) begin
                 state      <= RUN_DRAIN;
                 flush_word <= residual != '0;
@@ -394,26 +438,27 @@ module tsf_sram
             end else if (priming) begin
               priming <= 1'b0;
             end else begin
-              if (loop_wrap) begin
+              if (wrap_seen) begin
+                room         <= capacity;
                 words        <= '0;
                 file_ticks   <= '0;
                 pass_started <= 1'b0;
                 wrap_start   <= 1'b1;
               end
-              if (!space_left) begin
+              if (!space_seen) begin
                 if (run_record) status_overflows  <= status_overflows  + {15'd0, ~&status_overflows};
                 else            status_underflows <= status_underflows + {15'd0, ~&status_underflows};
               end else begin
                 tick_active <= 1'b1;
                 ticks       <= ticks + 20'd1;
-                file_ticks  <= loop_wrap ? 20'd1 : file_ticks + 20'd1;
+                file_ticks  <= wrap_seen ? 20'd1 : file_ticks + 20'd1;
               end
             end
           end
         end
 
         RUN_DRAIN: begin
-          if (record_free == 10'd512 && !record_write && !flush_word)
+          if (record_empty && !record_write && !flush_word)
             state <= RUN_STOP;
         end
 
@@ -433,9 +478,11 @@ module tsf_sram
         default: state <= RUN_IDLE;
       endcase
 
-      if (record_write || play_read)
+      if (record_write || play_counted) begin
+        room  <= room - 20'd1;
         words <= words + 20'd1;
-      if (play_read)
+      end
+      if (play_counted)
         pass_started <= 1'b1;
 
       // A reset of the other side ends the run. The request toggle restarts
@@ -456,15 +503,19 @@ module tsf_sram
   // ===========================================================================
 
   // Slice j of a tick is handled in tick cycle j + 1 when recording. When
-  // playing, its word is read in cycle j + 1 and unpacked in cycle j + 2.
+  // playing, its word is read in cycle j and leaves the EBR output register
+  // in cycle j + 2, where it is unpacked.
   localparam int VECTOR_WORDS = SLICES_IO;
 
   logic [VECTOR_WORDS*WORD-1:0] record_vector;
   logic [3:0]                   record_slice, play_slice;
   logic                         record_step, play_step, play_had_read;
-  logic                         record_last, play_last;
-  word_t                        slice_word, rotate_in, rotated, merged;
+  logic                         record_last, read_last, play_last;
+  word_t                        slice_word, record_rotated, record_merged, play_rotated, play_merged;
+  logic [3:0]                   select_residual;
+  logic [8:0]                   rotate_record, rotate_play, merge_held;
   logic [3:0]                   step_bytes;
+  logic                         last_fits, record_emit;
 
   assign record_vector = (VECTOR_WORDS*WORD)'({OUTPUT_FIELD'({record_momentum, record_linker}),
                                               INPUT_FIELD'(record_hits)});
@@ -472,11 +523,13 @@ module tsf_sram
   assign record_slice = tick_cycle - 4'd1;
   assign play_slice   = tick_cycle - 4'd2;
   assign record_last  = record_slice == slices - 4'd1;
+  assign read_last    = tick_cycle == slices - 4'd1;
   assign play_last    = play_slice == slices - 4'd1;
 
+  // slice 0 is read in the boundary cycle, before tick_active rises
   assign record_step  = tick_active && run_record && tick_cycle >= 4'd1 && record_slice < slices;
-  assign play_read    = tick_active && !run_record && tick_cycle >= 4'd1 && record_slice < slices
-                        && (!record_last || residual < last_bytes);
+  assign play_read    = (tick_start && play_go)
+                        || (tick_active && !run_record && tick_cycle < slices && (!read_last || residual < last_bytes));
   assign play_step    = tick_active && !run_record && tick_cycle >= 4'd2 && play_slice < slices;
   assign playback_pop = play_read || port_pop;
 
@@ -489,14 +542,63 @@ module tsf_sram
       if (tick_cycle == 4'(j)) slice_word <= record_vector[WORD * j +: WORD];
   end
 
-  assign rotate_in = run_record ? slice_word : playback_read_data;
-  assign rotated   = rotate_up(rotate_in, residual);
-  assign merged    = merge_low(held, rotated, residual);
+  // byte selects of the rotation and the merge
+  // The residual holds still from the first slice of a tick to its last, so
+  // the selects are decoded a cycle ahead. A loop wrap clears the residual
+  // at the end of cycle 1, just before the first playback slice. Unpacked
+  // builds keep residual 0, and the selects say so to let synthesis drop the
+  // rotation.
+  assign select_residual = wrap_start ? '0 : residual;
 
-  always_ff @(posedge clk) play_had_read <= play_read;
+  always_ff @(posedge clk)
+    for (int b = 0; b < 9; b++) begin
+      rotate_record[b] <= (PACKED || b == 0) && run_record && select_residual == 4'(b);
+      rotate_play[b]   <= (PACKED || b == 0) && !run_record && select_residual == 4'(b);
+      merge_held[b]    <= PACKED && 4'(b) < select_residual;
+    end
+
+  // The two sources are rotated apart to keep the record slice off the
+  // path from the EBR output register.
+  assign record_rotated = rotate_select(slice_word, rotate_record);
+  assign play_rotated   = rotate_select(playback_read_data, rotate_play);
+
+  for (genvar i = 0; i < 9; i++) begin : g_merge
+    assign record_merged[i] = merge_held[i] ? held[i] : record_rotated[i];
+    assign play_merged[i]   = merge_held[i] ? held[i] : play_rotated[i];
+  end
+
+  // Words are counted one cycle after the read, in step with the tick, so a
+  // run cut inside a tick counts only the words of its cycles.
+  always_ff @(posedge clk) play_reads <= {play_reads[0], play_read};
+
+  assign play_counted  = play_reads[0] && tick_active;
+  assign play_had_read = play_reads[1];
+
+  // words of the next tick
+  // Every tick moves the residual by a fixed step, so the residual of the
+  // next tick follows from the one at the first slice of this tick. A tick
+  // that does not run keeps its residual. The counts are registered in
+  // steps and settle by cycle 6.
+  always_ff @(posedge clk) begin
+    if ((record_step && record_slice == 4'd0) || (play_step && play_slice == 4'd0))
+      start_residual <= residual;
+    follow_residual <= run_record ? (run_io ? RECORD_NEXT_IO[start_residual] : RECORD_NEXT_IN[start_residual])
+                                  : (run_io ? PLAY_NEXT_IO[start_residual] : PLAY_NEXT_IN[start_residual]);
+    follow_words    <= run_record ? (run_io ? RECORD_WORDS_IO[follow_residual] : RECORD_WORDS_IN[follow_residual])
+                                  : (run_io ? PLAY_READS_IO[follow_residual] : PLAY_READS_IN[follow_residual]);
+    stay_words      <= run_record ? (run_io ? RECORD_WORDS_IO[residual] : RECORD_WORDS_IN[residual])
+                                  : (run_io ? PLAY_READS_IO[residual] : PLAY_READS_IN[residual]);
+    tick_words      <= tick_active ? follow_words : stay_words;
+  end
 
   // bytes the record still owes after this slice
   assign step_bytes = (record_step ? record_last : play_last) ? last_bytes : 4'd9;
+
+  // Only the last slice of a record can leave a word open, and the residual
+  // holds still until that slice, so its check is registered a cycle early.
+  always_ff @(posedge clk) last_fits <= {1'b0, residual} + {1'b0, last_bytes} >= 5'd9;
+
+  assign record_emit = !record_last || last_fits;
 
   always_ff @(posedge clk) begin
     record_write <= 1'b0;
@@ -504,13 +606,13 @@ module tsf_sram
       residual <= '0;
     end else if (record_step) begin
       // record: emit a word once nine bytes are together
-      if ({1'b0, residual} + {1'b0, step_bytes} >= 5'd9) begin
+      if (record_emit) begin
         record_write      <= 1'b1;
-        record_write_data <= merged;
-        held              <= rotated;
+        record_write_data <= record_merged;
+        held              <= record_rotated;
         if (PACKED) residual <= residual + step_bytes - 4'd9;
       end else begin
-        held <= merged;
+        held <= record_merged;
         if (PACKED) residual <= residual + step_bytes;
       end
     end else if (flush_word) begin
@@ -521,9 +623,9 @@ module tsf_sram
       residual <= '0;
     end else if (play_step) begin
       if (!play_last) begin
-        held <= rotated;
+        held <= play_rotated;
       end else if (play_had_read) begin
-        held <= run_io ? rotate_up(rotated, 4'(9 - LAST_IO_BYTES)) : rotate_up(rotated, 4'(9 - LAST_IN_BYTES));
+        held <= run_io ? rotate_up(play_rotated, 4'(9 - LAST_IO_BYTES)) : rotate_up(play_rotated, 4'(9 - LAST_IN_BYTES));
         if (PACKED) residual <= residual + 4'd9 - last_bytes;
       end else begin
         held <= run_io ? shift_down(held, 4'(LAST_IO_BYTES)) : shift_down(held, 4'(LAST_IN_BYTES));
@@ -542,7 +644,7 @@ module tsf_sram
   word_t                     play_word;
 
   // the last slice may be served from the held bytes alone
-  assign play_word = (play_last && !play_had_read) ? held : merged;
+  assign play_word = (play_last && !play_had_read) ? held : play_merged;
 
   for (genvar j = 0; j < SLICES_IN; j++) begin : g_assembly
     always_ff @(posedge clk)
@@ -673,8 +775,8 @@ module tsf_sram
             port_done    <= 1'b1;
             port_refused <= 1'b1;
           end else if (port_pop) begin
-            port_state <= PORT_TAKE;
-          end else if (acknowledged && !port_fetch && record_free == 10'd512) begin
+            port_state <= PORT_LOAD;
+          end else if (acknowledged && !port_fetch && record_empty) begin
             port_state   <= PORT_IDLE;
             port_done    <= 1'b1;
             port_refused <= 1'b0;
@@ -682,6 +784,9 @@ module tsf_sram
             port_address <= port_address + 19'd1;
           end
         end
+
+        // the fetched word reaches the EBR output register
+        PORT_LOAD: port_state <= PORT_TAKE;
 
         default: begin
           port_state     <= PORT_IDLE;
@@ -707,7 +812,7 @@ module tsf_sram
   logic [1:0]  sram_op;
   logic [19:0] sram_pointer;
   logic        space_ok;
-  logic        issue_write, issue_read, read_ready, write_ready, read_valid;
+  logic        issue_write, issue_read, write_wanted, read_wanted, read_ready, write_ready, read_valid;
   logic [71:0] read_data;
   logic        sram_io, sram_loop;
   logic [18:0] sram_start;
@@ -737,9 +842,9 @@ module tsf_sram
         sram_op             <= command_op;
         sram_pointer        <= {1'b0, command_start};
       end else begin
-        if (issue_write || issue_read)
+        if (write_wanted || read_wanted)
           sram_pointer <= last_read && wrap_next ? {1'b0, sram_start} : sram_pointer + 20'd1;
-        if (issue_read && sram_op == COMMAND_FETCH)
+        if (read_wanted && sram_op == COMMAND_FETCH)
           sram_op <= COMMAND_IDLE;
       end
     end
@@ -772,7 +877,7 @@ module tsf_sram
       last_read     <= 1'b0;
       sram_residual <= '0;
       record_count  <= '0;
-    end else if (issue_read) begin
+    end else if (read_wanted) begin
       if (first_read) begin
         first_read    <= 1'b0;
         reads_left    <= record_reads - 4'd1;
@@ -803,11 +908,15 @@ module tsf_sram
   // ===========================================================================
   // SRAM side: transfers
   // ===========================================================================
-  assign issue_write = sram_op == COMMAND_RECORD && (record_two || (record_one && !record_popped))
-                       && write_ready && !sram_pointer[19]
-                       && !bridge_sram;
-  assign issue_read  = (sram_op == COMMAND_FETCH || (sram_op == COMMAND_PLAYBACK && space_ok))
-                       && read_ready && !sram_pointer[19] && !bridge_sram;
+  // The registers of this side give the bridge reset priority over a
+  // transfer, so they step on the wanted transfer and keep the reset off
+  // that path. Only the controller and the FIFO see the gated issue.
+  assign write_wanted = sram_op == COMMAND_RECORD && (record_two || (record_one && !record_popped))
+                        && write_ready && !sram_pointer[19];
+  assign read_wanted  = (sram_op == COMMAND_FETCH || (sram_op == COMMAND_PLAYBACK && space_ok))
+                        && read_ready && !sram_pointer[19];
+  assign issue_write  = write_wanted && !bridge_sram;
+  assign issue_read   = read_wanted && !bridge_sram;
   assign record_pop  = issue_write;
 
   always_ff @(posedge sram_clock) record_popped <= record_pop;

@@ -2,15 +2,14 @@
 // tsf_sram_fifo.sv : 512 by 72 clock-crossing FIFO in two EBR
 // =============================================================================
 
-module tsf_sram_fifo #(
-  parameter bit READ_REGISTER = 1'b0
-) (
+module tsf_sram_fifo (
   // write side
   input  logic        write_clock,
   input  logic        write_reset,
   input  logic        write_enable,
   input  logic [71:0] write_data,
   output logic [9:0]  write_free,
+  output logic        write_empty,
 
   // read side
   input  logic        read_clock,
@@ -64,7 +63,8 @@ module tsf_sram_fifo #(
   // flag paths. Free space and fill level only lag by that cycle.
   always_ff @(posedge write_clock) read_pointer_seen <= from_gray(read_gray_synced);
 
-  assign write_free = 10'(DEPTH) - (write_pointer - read_pointer_seen);
+  assign write_free  = 10'(DEPTH) - (write_pointer - read_pointer_seen);
+  assign write_empty = write_pointer == read_pointer_seen;
 
   // ===========================================================================
   // Read side
@@ -104,10 +104,10 @@ module tsf_sram_fifo #(
   // Each EBR runs as a 512 by 36 pseudo dual port: port A writes through
   // DIA (low half) and DIB (high half), port B reads onto DOA and DOB.
   // ADA3..ADA0 are the byte enables in this mode.
-  // The output register is enabled on both ports, because nextpnr times DOA
-  // with REGMODE_A even in this mode. REGMODE_A at NOREG would leave the low
-  // half unregistered in timing (4.1 ns clock to output), and likely in the
-  // device too.
+  // Read data come from the output register, two read-clock cycles after
+  // read_enable, because without it the EBR has 4.26 ns clock to output.
+  // The register is enabled on both ports, because nextpnr times DOA with
+  // REGMODE_A even in this mode, and likely the device does too.
   // CDC: core -> sram and sram -> core : FIFO storage in DP16KD, a word is read only after its write pointer has crossed, no timing path
   logic [8:0] write_address, read_address;
 
@@ -126,8 +126,8 @@ module tsf_sram_fifo #(
     DP16KD #(
       .DATA_WIDTH_A (36),
       .DATA_WIDTH_B (36),
-      .REGMODE_A    (READ_REGISTER ? "OUTREG" : "NOREG"),
-      .REGMODE_B    (READ_REGISTER ? "OUTREG" : "NOREG"),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
       .RESETMODE    ("SYNC"),
       .CSDECODE_A   ("0b000"),
       .CSDECODE_B   ("0b000"),

@@ -33,7 +33,7 @@ PARAMS_OF = case $(1) in stereo) echo "$(stereo_PARAMS)";; axial) echo "$(axial_
             extra2) echo "$(extra2_PARAMS)";; esac
 
 BUILDS := stereo axial extra2
-SHORT  := basic reset_core reset_sram mode_change port busy loop bus
+SHORT  := basic reset_core reset_sram mode_change port busy loop length bus
 FILLS  := stereo:fill_io stereo:fill_in extra2:fill_io extra2:fill_in
 RUNS   := $(foreach b,$(BUILDS),$(addprefix $(b):,$(SHORT))) $(FILLS)
 
@@ -77,7 +77,7 @@ lint: $(PKG)
 #   bus:     write data and drive one cycle early (pin timing checks)
 #   slice:   record slices taken one cycle late (memory compare)
 #   residue: packing keeps the merged word after an emit (packed builds)
-#   regmode: record FIFO low half without its output register
+#   regmode: FIFO low halves without the output register
 #   restart: SRAM side never returns to the start address in a loop
 #   wrap:    core side keeps the residual across the loop wrap
 #   busy:    data port accesses taken during a run
@@ -85,9 +85,11 @@ lint: $(PKG)
 #   early:   read data taken one cycle early
 #   turn:    write issued right after a read (bus contention)
 #   return:  read issued right after a write (bus contention)
+#   ahead:   tick decision from the residual before the last slice
+#   bypass:  tick decision misses a length written just before the boundary
 PLANTS := bus:stereo:basic slice:stereo:basic residue:extra2:basic regmode:stereo:basic \
           restart:stereo:loop wrap:extra2:loop busy:stereo:busy late:stereo:bus early:stereo:port \
-          turn:stereo:bus return:stereo:bus
+          turn:stereo:bus return:stereo:bus ahead:extra2:loop bypass:stereo:length
 
 planted: $(PKG)
 	@status=0; for plant in $(PLANTS); do \
@@ -96,8 +98,8 @@ planted: $(PKG)
 	  case $$name in \
 	    bus)     sed -i 's/float_replica <= {8{!write_stage\[1\]}};/float_replica <= {8{!write_stage[0]}};/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    slice)   sed -i "s/assign record_slice = tick_cycle - 4'd1;/assign record_slice = tick_cycle - 4'd0;/" $$dir/rtl/tsf_sram.sv ;; \
-	    residue) sed -i 's/        held              <= rotated;/        held              <= merged;/' $$dir/rtl/tsf_sram.sv ;; \
-	    regmode) sed -i 's/REGMODE_A    (READ_REGISTER ? "OUTREG" : "NOREG")/REGMODE_A    ("NOREG")/' $$dir/rtl/tsf_sram_fifo.sv ;; \
+	    residue) sed -i 's/        held              <= record_rotated;/        held              <= record_merged;/' $$dir/rtl/tsf_sram.sv ;; \
+	    regmode) sed -i 's/REGMODE_A    ("OUTREG")/REGMODE_A    ("NOREG")/' $$dir/rtl/tsf_sram_fifo.sv ;; \
 	    restart) sed -i 's/sram_pointer <= last_read \&\& wrap_next ?/sram_pointer <= 1'"'"'b0 \&\& wrap_next ?/' $$dir/rtl/tsf_sram.sv ;; \
 	    wrap)    sed -i 's/end else if (wrap_start) begin/end else if (1'"'"'b0) begin/' $$dir/rtl/tsf_sram.sv ;; \
 	    busy)    sed -i 's/assign port_busy    = state != RUN_IDLE/assign port_busy    = 1'"'"'b0/' $$dir/rtl/tsf_sram.sv ;; \
@@ -105,6 +107,8 @@ planted: $(PKG)
 	    early)   sed -i 's/parameter int READ_LATENCY = 4,/parameter int READ_LATENCY = 3,/' $$dir/rtl/tsf_sram.sv ;; \
 	    turn)    sed -i 's/assign write_ready = !last_read;/assign write_ready = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    return)  sed -i 's/assign read_ready  = !last_write;/assign read_ready  = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
+	    ahead)   sed -i 's/tick_words      <= tick_active ? follow_words : stay_words;/tick_words      <= stay_words;/' $$dir/rtl/tsf_sram.sv ;; \
+	    bypass)  sed -i 's/control_length_next != .0 && ticks == control_length_next;/control_length != '"'"'0 \&\& ticks == control_length;/' $$dir/rtl/tsf_sram.sv ;; \
 	  esac; \
 	  if diff -rq $$dir/rtl $(ROOT)/rtl/sram > /dev/null; then echo "planted $$name: sed found nothing"; status=1; continue; fi; \
 	  $(VERILATOR) $(VFLAGS) $$($(call PARAMS_OF,$$b)) -Mdir $$dir/obj \

@@ -459,6 +459,20 @@ module tb_sram
     end
   end
 
+  // core-side ports, one line per cycle, for comparing two versions of the unit
+  int trace_file = 0;
+
+  initial begin
+    string trace_name;
+    if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+  end
+
+  always @(posedge clk)
+    if (trace_file != 0)
+      $fdisplay(trace_file, "%0d %0d %b %b %h %h %b %b %h %h %h %h %b %b %h", tick_number, tick_cycle, playback_on,
+                playback_valid, playback_hits, status_mode, status_full, status_aborted, status_words, status_ticks,
+                status_overflows, status_underflows, port_done, port_refused, port_read_data);
+
   // ===========================================================================
   // Tasks
   // ===========================================================================
@@ -954,6 +968,44 @@ module tb_sram
              file_ticks, address, expected.size(), length, play_end, played.size(), played.size() / file_ticks);
   endtask
 
+  // SRAM_LENGTH written during a playback in the last two cycles of a tick
+  // and in the boundary cycle: the run ends at the first boundary that sees
+  // the written count
+  logic [3:0] length_write_cycle;
+
+  always @(posedge clk)
+    if (config_write && config_address == {CONFIG_SPACE_SRAM, 16'h0002}) length_write_cycle = tick_cycle;
+
+  task automatic length_test();
+    int          ticks [$];
+    int          write_cycles [3] = '{13, 14, 0};
+    int          target;
+    for (int t = 0; t < 200; t++) ticks.push_back(3 * t + 2);
+    expect_records(ticks, 1);
+    memory_load(4000);
+    foreach (write_cycles[k]) begin
+      played.delete();
+      start(3, 1, 4000, 0);
+      repeat ((40 + 7 * k) * 15) @(posedge clk);
+      do @(negedge clk); while (tick_cycle != 4'(write_cycles[k]));
+      target = int'(status_ticks) + int'(write_cycles[k] == 0);
+      config_write   <= 1'b1;
+      config_address <= {CONFIG_SPACE_SRAM, 16'h0002};
+      config_data    <= 32'(target);
+      @(negedge clk);
+      config_write   <= 1'b0;
+      wait_idle(200);
+      if (length_write_cycle != 4'(write_cycles[k]) || status_ticks != 20'(target)) begin
+        $display("ERROR: length %0d written in tick cycle %0d, %0d ticks played", target, length_write_cycle,
+                 status_ticks);
+        errors++;
+      end
+      errors += compare_played(ticks, target, 1);
+      $display("length: %0d written in tick cycle %0d, %0d ticks played", target, length_write_cycle,
+               played.size());
+    end
+  endtask
+
   task automatic loop_test();
     int bits_io, bits_in, words_io, words_in;
     bits_io  = PACKED ? IO_BITS : 936;
@@ -966,6 +1018,9 @@ module tb_sram
     // no length: the loop ends at the last record that fits, 5 here
     loop_case(1, MEMORY_WORDS - words_io - 3, 5, 3, 0, 0, 4);
     loop_case(0, MEMORY_WORDS - words_in - 3, 5, 3, 0, 0, 4);
+    // nine records end on the top word, and in packed builds the last one
+    // reads one word less than the others
+    loop_case(1, MEMORY_WORDS - 9 * bits_io / 72, 9, 0, 0, 0, 3);
   endtask
 
   initial begin
@@ -994,6 +1049,7 @@ module tb_sram
       "port": port_test();
       "busy": busy_test();
       "loop": loop_test();
+      "length": length_test();
       "bus": bus_test();
       "fill_io": fill(1, PACKED ? (MEMORY_WORDS * 72) / IO_BITS : MEMORY_WORDS / 13);
       "fill_in": fill(0, PACKED ? (MEMORY_WORDS * 72) / INPUT_FIELD : MEMORY_WORDS / 8);
@@ -1003,6 +1059,7 @@ module tb_sram
       end
     endcase
 
+    if (trace_file != 0) $fclose(trace_file);
     $display("SRAM model errors %0d/%0d, controller alone %0d/%0d", g_part[0].part.errors,
              g_part[1].part.errors, g_bus_part[0].part.errors, g_bus_part[1].part.errors);
     errors += g_part[0].part.errors + g_part[1].part.errors + g_bus_part[0].part.errors + g_bus_part[1].part.errors;

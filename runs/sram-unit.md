@@ -2,7 +2,7 @@
 
 ## 1 Design
 
-`tsf_sram` records the formatter input and the output frames of every tick into two 512K by 36 ZBT SRAMs side by side. It also plays recorded hits back in place of the links. The core side runs on `clk` (90 MHz, 15 cycles per tick) and the SRAM side on `sram_clock` (128 MHz). Two clock-crossing FIFOs of 512 by 72 bits connect the two sides. Each FIFO is two DP16KD in the 512 by 36 pseudo dual port mode, so it moves one 72-bit word per cycle on either side. The record FIFO reads through the EBR output register and the playback FIFO reads without it.
+`tsf_sram` records the formatter input and the output frames of every tick into two 512K by 36 ZBT SRAMs side by side. It also plays recorded hits back in place of the links. The core side runs on `clk` (90 MHz, 15 cycles per tick) and the SRAM side on `sram_clock` (128 MHz). Two clock-crossing FIFOs of 512 by 72 bits connect the two sides. Each FIFO is two DP16KD in the 512 by 36 pseudo dual port mode, so it moves one 72-bit word per cycle on either side. Both FIFOs read through the EBR output register (Section 9).
 
 The SRAM side holds a pipelined ZBT controller (`tsf_sram_zbt`). It drives the core-side SRAM signals of `tsf_io`. Every command loads its own address, write data follow two cycles behind their command, and read data return `READ_LATENCY` + 2 cycles after the command (parameter, 4 for the I/O ring as built). Reads, writes, write after read and write after write go back to back. A read right after a write waits one cycle, because `tsf_io` drives write data for a whole cycle centred on the SRAM clock edge, which overlaps the output enable of a read issued in the next cycle (Section 7). Record and playback never mix, so the idle cycle only occurs at a mode change.
 
@@ -148,12 +148,94 @@ The SRAM side first reached 119 MHz, limited by the Gray decoder and the 10-bit 
 
 The following points failed or were not checked.
 
-- The later-change build misses 120 MHz on `clk` (85.7 MHz). The path runs from the playback EBR output without its register (4.1 ns clock to output) through the byte rotation and merge into the assembly register. The fix is the EBR output register with reads moved one cycle earlier, which needs the playback tick decision one cycle before the tick boundary. It is not done.
-- The unit uses 2,159 LUTs in the stereo build and 3,488 in the later-change build, against a budget of about 1,500. The 13-to-1 slice multiplexer, the two 576-bit (608-bit) playback registers and the byte rotator dominate. No area reduction was attempted.
-- `sim/ecp5/dp16kd.sv` stops on a data width of 36. The FIFOs use the 512 by 36 pseudo dual port mode (write on port A with DIA and DIB, read on port B onto DOA and DOB, byte enables on ADA3..ADA0), which is the mapping yosys itself produces for a 512 by 72 memory. The unit tests use their own model of that mode (`tests/unit/sram/dp16kd_pdp36.sv`). The shared model needs this mode before the top-level testbench can run the unit.
+- The later-change build missed 120 MHz on `clk` (85.7 MHz), because the playback EBR was read without its output register. Section 9 gives the fix and its results.
+- The unit uses 2,159 LUTs in the stereo build and 3,488 in the later-change build, against a budget of about 1,500 (2,864 and 4,211 after Section 9). The 13-to-1 slice multiplexer, the two 576-bit (608-bit) playback registers and the byte rotators dominate. No area reduction was attempted.
+- The FIFOs use the 512 by 36 pseudo dual port mode (write on port A with DIA and DIB, read on port B onto DOA and DOB, byte enables on ADA3..ADA0), which is the mapping yosys itself produces for a 512 by 72 memory. `sim/ecp5/dp16kd.sv` models this mode with the output register of both halves under REGMODE_B and OCEB. The unit tests use their own model (`tests/unit/sram/dp16kd_pdp36.sv`), which registers each half under the register mode and output enable of its own port, as nextpnr times it. Both FIFOs set the two ports alike, so the two models agree for this unit.
 - The Interface document places the SRAM registers in space 0x3 (words 0x030 to 0x035), with a loop-playback bit and a data port for host loading. The unit uses space 0x5 and the offsets of Section 4. Loop playback and the data port (SRAM_ADDRESS, SRAM_DATA) are not built, so files are loaded only by recording or, in the testbench, straight into the model.
 - Read latency 4 (address at `sram_address` to data at `sram_read_data`) holds for `tsf_io` with a 2.6 ns capture phase and zero-delay models. Board delays, the SRAM clock-to-output and the capture window were not analysed, and the OOC runs contain no I/O placement.
 - Write data from `tsf_io` overlap a read issued in the next cycle by about half a cycle less the SRAM output-enable time. The controller inserts one idle cycle there. A falling-edge tristate register in the I/O ring would remove it.
 - The specification's 62,087 input-only ticks of the later-change build is one more than fits (Section 2).
 - The ZBT controller was tested only through the record and playback traffic of `tsf_sram`, which never mixes reads and writes. A direct test of back-to-back read and write sequences was not written.
 - Only seed 1 was run for the out-of-context timing.
+
+## 9 Playback Output Register
+
+This section records commit 102f885 plus the change described here. Every figure of it was taken in that tree, with `tests/unit/sram/ooc.sh` for timing.
+
+### 9.1 Cause
+
+At 102f885 the later-change build reached 85.6 MHz on `clk` against 120 MHz (seed 1). The playback FIFO read its EBR without the output register, so its word left the EBR 4.26 ns after the clock and then passed the byte rotation and merge into `held`. The report gave the following lines.
+
+```
+Info:   clk-to-q  4.26  4.26 Source playback_fifo.g_ebr[1].ram.DOB3
+Info:      setup  0.00 11.69 Source held_TRELLIS_FF_Q_51.DI
+Info: 6.06 ns logic, 5.62 ns routing
+ERROR: Max frequency for clock        'clk': 85.58 MHz (FAIL at 120.00 MHz)
+```
+
+In the pseudo dual port mode nextpnr times the write port (ADA, DIA, DIB, CEA) on CLKA and the read port (ADB, CEB, OCEB) and both outputs (DOA, DOB) on CLKB. The playback FIFO writes on `sram_clock` and reads on `clk`, so its write side is timed against 128 MHz x 4/3 = 170.7 MHz and its read side and output register against 90 MHz x 4/3 = 120 MHz. These are the targets that `ooc_clocks.py` already sets, and they were kept.
+
+### 9.2 Fix
+
+Both FIFOs now read through the EBR output register (REGMODE_A and REGMODE_B at "OUTREG"), so a word leaves the EBR two read-clock cycles after its read. Playback reads slice j of a tick in tick cycle j instead of j + 1, and the word reaches the unpacking in cycle j + 2 as before. Slice 0 is read in the boundary cycle itself, so the tick decision (end of run, loop wrap, words in the FIFO) is registered in the cycle before the boundary, from the words, room and length that the boundary cycle will hold. A SRAM_LENGTH write in that cycle is taken straight from the configuration bus. The record decision was moved to the same registers. A data-port fetch waits one more cycle for its word to pass the register.
+
+Moving the read uncovered control paths of 8 to 10 ns in the later-change build. They were shortened in turn, each after a run had shown it:
+
+- A room register (capacity less words) replaces the 20-bit add and compare at the boundary. A tick takes at most 14 words, so only the low four bits are compared.
+- The words of the next tick are registered in steps from the residual at the first slice of the tick, because every tick moves the residual by a fixed step.
+- The byte rotation uses one-hot selects decoded a cycle ahead, as the residual holds still from the first slice to the last. Record and playback words are rotated apart. The compact rotation had mapped its index arithmetic to a carry chain in front of the byte multiplexers.
+- The emit check of the last record slice is registered a cycle early.
+- The record FIFO has an empty flag (pointer compare), which replaces `record_free == 512` in the data port and drain logic.
+- On the SRAM side the pointer and the loop counters step on the wanted transfer. The bridge reset has priority in those registers, so its term is no longer on that path.
+
+The behaviour at the ports of the unit stays as specified, with two differences in cycle timing. The fill levels of both FIFOs are sampled one cycle before the boundary, less the word that the unit writes in that cycle. A word that crosses in that last cycle therefore counts only for the following tick, which matters only when a tick is short of words. No test case reaches that margin. A fetch of SRAM_DATA is answered one core cycle later, and the longest answer in the unit testbench grew from 15 to 16 cycles.
+
+### 9.3 Results
+
+The out-of-context results before and after the change are given below (seed 1, LUT counts LUT4 + 2 x CCU2C, targets 120 MHz on `clk` and 170.7 MHz on `sram_clock`).
+
+| Build | Tree | LUT | FF | EBR | clk Fmax | sram_clock Fmax |
+|---|---|---|---|---|---|---|
+| Stereo 136 | 102f885 | 2,638 | 2,389 | 4 | 120.6 MHz | 209.7 MHz |
+| Stereo 136 | 102f885 + change | 2,864 | 2,441 | 4 | 132.4 MHz | 216.5 MHz |
+| Axial | 102f885 | 2,514 | 2,261 | 4 | 126.0 MHz | 209.6 MHz |
+| Axial | 102f885 + change | 2,728 | 2,313 | 4 | 138.8 MHz | 200.7 MHz |
+| Stereo 144 (later change) | 102f885 | 3,525 | 2,478 | 4 | 85.6 MHz (missed) | 195.0 MHz |
+| Stereo 144 (later change) | 102f885 + change | 4,211 | 2,562 | 4 | 132.5 MHz | 199.0 MHz |
+
+Seeds 2 and 3 of the changed tree met both clocks in all builds, as listed below.
+
+| Build | Seed 2 clk / sram_clock | Seed 3 clk / sram_clock |
+|---|---|---|
+| Stereo 136 | 135.1 / 194.2 MHz | 128.0 / 204.6 MHz |
+| Axial | 122.5 / 206.4 MHz | 134.0 / 210.7 MHz |
+| Stereo 144 | 127.7 / 182.4 MHz | 134.4 / 208.4 MHz |
+
+After the change the limiting `clk` paths of seed 1 are control paths of 7.2 to 7.6 ns, of which 4.3 to 5.9 ns are routing. nextpnr times the registered EBR output at 0.72 ns clock to output. The later-change build gained 686 LUTs, mostly in the two rotators and the doubled merge.
+
+`make -C tests/unit/sram test` passed all 31 runs in the three builds. It has one new case, `length`, which writes SRAM_LENGTH during a playback in tick cycles 13, 14 and 0 and requires the run to end after the written count. The loop case has a new file of nine records that ends on the top word, where in the packed build the last record reads one word less than the others. `make -C tests/unit/sram planted` caught all 13 faults, among them two new ones: the next-tick words taken from the residual before the last slice (`ahead`, extra2 loop) and the length bypass removed (`bypass`, stereo length). The `regmode` fault now removes the register from the low half of both FIFOs.
+
+The testbench was also built against the RTL of 102f885 and both were run with `+trace=FILE`, which writes every core-side output port in every core cycle. The traces were identical for basic, reset_core, reset_sram, mode_change, loop, length and bus in all three builds and for the four fill runs. The port and busy traces differed from the first fetch on, as expected, and gave the same answers and tick states in the same order.
+
+`make board-stereo` and `make board-axial` passed their 27 cases each, including port_sram, port_sram_file, port_record_full and reset_sram, with the shared `sim/ecp5/dp16kd.sv`. That model already registers both halves of the 512 by 36 mode under REGMODE_B, so it was not changed, and the core and link unit tests were not rerun.
+
+The commands were as follows.
+
+```
+make -C tests/unit/sram test
+make -C tests/unit/sram planted
+tests/unit/sram/ooc.sh
+SEED=2 tests/unit/sram/ooc.sh
+SEED=3 tests/unit/sram/ooc.sh
+make board-stereo
+make board-axial
+```
+
+### 9.4 Not Run
+
+The following was not run or not checked.
+
+- No whole-image place and route was run, so the change was not timed in context with the shell placement.
+- The sampling of the FIFO fill levels one cycle early was not exercised at its margin. No test case makes a tick short of words.
+- `make -C tests/unit/sram lint` stops on nine UNUSEDSIGNAL warnings in `sim/ecp5/dp16kd.sv`, at 102f885 and after the change alike. With the same flags the unit RTL gives no warning in any of the three builds.
+- The trace comparison used a copy of 102f885 in a scratch folder and is not part of `make test`.
