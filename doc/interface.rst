@@ -770,7 +770,7 @@ Part  Bits       Access
 A ``WRITE_PORT`` or ``READ_PORT`` request of 3n words to ``SRAM_DATA`` moves n
 words, so a request of 255 words moves 85. The answer to a store (write of
 part 2) or a fetch (read of part 0) is held until the SRAM controller has
-done the access, which took at most 15 core cycles in the unit testbench.
+done the access, which took at most 16 core cycles in the unit testbench.
 Every other access is answered like a core register. ``SRAM_ADDRESS`` and the
 part counter are cleared by board reset. The held and fetched words are not
 cleared.
