@@ -297,6 +297,7 @@ flow-tests:
 	$(PYTHON) tests/flow/test_pnr_table.py
 	$(PYTHON) tests/flow/test_io_budget.py
 	$(PYTHON) tests/flow/test_worst_paths.py
+	$(PYTHON) tests/flow/test_cdc_report.py
 
 TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
               shell-clusters constraints

@@ -464,9 +464,12 @@ nextpnr takes no multicycle or maximum-delay constraint, so
 ``scripts/cdc_report.py`` reads the routed arrival at every crossing
 endpoint from the timing report of each place-and-route run. The run fails
 on an endpoint that no line of the file matches or whose arrival exceeds its
-bound. The release runs found 651 crossing endpoints in stereo and 907 in
-axial on every seed, none failing (record "Full-Size Place and Route",
-Section 10). The crossings of the last group have no launching clock or no
+bound, and on a line that matches fewer endpoints than the minimum it gives.
+The write count of each link is bounded at 2.0 ns into its first flop
+instead, the figure that the arrival limit of the specification (Section 2.5)
+allows for this step. The release runs found 651 crossing endpoints in stereo
+and 907 in axial on every seed, none failing (record "Full-Size Place and
+Route", Section 10), before this bound existed. The crossings of the last group have no launching clock or no
 timing path, so the report does not see them.
 
 +--------------------------------------+--------+--------+--------------------------------+------------+
@@ -534,11 +537,14 @@ timing path, so the report does not see them.
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | link edge counts (``link_gray``)     | rx     | host   | free-running, no reset         | 8.3        |
 +--------------------------------------+--------+--------+--------------------------------+------------+
-| write, CRC-error and lock-loss       | rx l   | core   | 8, 16 and 16 bits              | 8.3        |
-| counts of link l                     |        |        |                                |            |
-| (``write_count_gray``,               |        |        |                                |            |
-| ``link_count_gray``,                 |        |        |                                |            |
-| ``crc_error_gray``,                  |        |        |                                |            |
+| write count of link l                | rx l   | core   | 8 bits, first flop             | 2.0        |
+| (``write_count_gray``,               |        |        | ``buffer.count_first`` beside  |            |
+| ``link_count_gray``)                 |        |        | the receiver, bound from the   |            |
+|                                      |        |        | arrival limit, all 32          |            |
+|                                      |        |        | endpoints required             |            |
++--------------------------------------+--------+--------+--------------------------------+------------+
+| CRC-error and lock-loss counts of    | rx l   | core   | 16 and 16 bits                 | 8.3        |
+| link l (``crc_error_gray``,          |        |        |                                |            |
 | ``lock_loss_gray``)                  |        |        |                                |            |
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | link write counts for the tick       | rx     | tx     | 8 bits                         | 8.3        |

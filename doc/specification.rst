@@ -150,12 +150,15 @@ Times count from the mark of tick S, and A is the start of the lane frame.
 +==================================================+============+==============+
 | Last bit of the frame at the pins                | 80 bits    | A + 166.7 ns |
 +--------------------------------------------------+------------+--------------+
-| Gearbox, bit alignment and CRC, frame complete   | 4 receive  | A + 200.0 ns |
+| Gearbox, bit alignment and CRC, frame complete   | 5 receive  | A + 208.3 ns |
 +--------------------------------------------------+------------+--------------+
-| Snapshot of the link tick (``START_PHASE`` + 1)  | 11 receive | A + 291.7 ns |
+| Snapshot of the link tick (``START_PHASE`` + 1)  | 11 receive | A + 300.0 ns |
 +--------------------------------------------------+------------+--------------+
-| Slot written, write count updated                | 17 receive | A + 433.3 ns |
+| Slot written, write count updated                | 16 receive | A + 433.3 ns |
 | (``COUNT_UPDATE`` + 1)                           |            |              |
++--------------------------------------------------+------------+--------------+
+| Write count at the first synchronizer stage      | 2.0 ns     | A + 435.3 ns |
+| (``count_first``), bound of the crossing check   |            |              |
 +--------------------------------------------------+------------+--------------+
 | Read decision, registered at the start of core   |            | 788.9 ns     |
 | tick S + 4 (4 ticks and 11 core cycles)          |            |              |
@@ -165,14 +168,20 @@ Times count from the mark of tick S, and A is the start of the lane frame.
 | count register ahead of it                       |            |              |
 +--------------------------------------------------+------------+--------------+
 
-The write count must be updated by 755.6 ns, so A may reach 755.6 - 433.3 =
-322.2 ns. The read limit is therefore 322 ns + o, where o is the offset of
-the local tick from mark + 6 tx cycles, because the core tick moves with the
-local tick. The offset stays within 58.3 ns either way (Section 3.4), which
-leaves 263.9 ns. One core cycle (11.1 ns) is kept for the phase between the
-reference edges and the PLL UL outputs and for jitter, which gives 252.8 ns,
-and the limit is set at 250 ns. A lane clock or data skew within the link
-counts against the latest lane of the link.
+The write count must reach the first synchronizer stage by 755.6 ns, so A
+may reach 755.6 - 435.3 = 320.3 ns. The read limit is therefore 320 ns + o,
+where o is the offset of the local tick from mark + 6 tx cycles, because the
+core tick moves with the local tick. The offset stays within 58.3 ns either
+way (Section 3.4), which leaves 262.0 ns. One core cycle (11.1 ns) is kept for
+the phase between the reference edges and the PLL UL outputs and for jitter,
+which gives 250.9 ns, and the limit is set at 250 ns. A lane clock or data
+skew within the link counts against the latest lane of the link.
+
+The 2.0 ns from the write count register to the first synchronizer stage
+covers its clock-to-output delay and routing. The first stage of each link is
+an instance of its own (``count_first``), so that the floorplan can place it
+beside the link's receiver, and its routed arrival is checked against 2.0 ns
+in every place-and-route run (document "Clocks and Resets", Section 5).
 
 3 Reference and Accept Stream
 =============================

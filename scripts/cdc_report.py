@@ -31,11 +31,14 @@ def read_allowed(path):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
-        if len(fields) != 4:
-            raise ReportError(f"{path}:{number}: expected launch, capture, net and max_ns")
+        if len(fields) not in (4, 5):
+            raise ReportError(f"{path}:{number}: expected launch, capture, net, max_ns and optional min_endpoints")
         try:
+            minimum = int(fields[4]) if len(fields) == 5 else 0
+            if len(fields) == 5 and minimum < 1:
+                raise ValueError(f"min_endpoints {fields[4]} below 1")
             allowed.append({"launch": re.compile(fields[0]), "capture": re.compile(fields[1]), "net": re.compile(fields[2]),
-                            "bound": float(fields[3]), "line": number, "used": 0})
+                            "bound": float(fields[3]), "minimum": minimum, "line": number, "used": 0})
         except (re.error, ValueError) as error:
             raise ReportError(f"{path}:{number}: {error}")
     return allowed
@@ -103,11 +106,18 @@ def main():
         print(f"{crossing['launch']:<24} {crossing['capture']:<24} {crossing['max']:7.3f}  "
               f"{crossing['net']} -> {crossing['sink']}  {verdict}")
 
+    # A row with a minimum endpoint count must keep its crossings, so that a
+    # renamed cell cannot move them to a looser row unseen.
+    short = []
     for rule in allowed:
-        if not rule["used"]:
+        if rule["used"] < rule["minimum"]:
+            print(f"cdc_report: {args.allowed}:{rule['line']} matched {rule['used']} crossing endpoints, "
+                  f"at least {rule['minimum']} required  SHORT")
+            short.append(rule)
+        elif not rule["used"]:
             print(f"cdc_report: note, {args.allowed}:{rule['line']} matched no crossing")
-    print(f"cdc_report: {len(found)} crossing endpoints, {len(faults)} failing")
-    if faults:
+    print(f"cdc_report: {len(found)} crossing endpoints, {len(faults)} failing, {len(short)} rows short")
+    if faults or short:
         print("cdc_report: FAIL")
         return 1
     print("cdc_report: PASS")

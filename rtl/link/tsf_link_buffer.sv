@@ -101,9 +101,10 @@ module tsf_link_buffer
   // ---------------------------------------------------------------------------
   // Crossings into the core
   // ---------------------------------------------------------------------------
-  // CDC: rx -> core : write_count_gray, 8-bit Gray code, two-stage synchronizer, bit skew below 8.3 ns
+  // CDC: rx -> core : write_count_gray, 8-bit Gray code, two-stage synchronizer, max delay 2.0 ns to the first stage
   // CDC: rx -> core : lock_report level, two-stage synchronizer, four-phase handshake, max delay 10.8 ns
   // CDC: rx -> core : crc_error_gray and lock_loss_gray, 16-bit Gray codes, two-stage synchronizer, bit skew below 8.3 ns
+  logic [7:0]  count_stage;
   logic [7:0]  count_sync;
   logic        report_sync;
   logic [15:0] crc_sync;
@@ -112,10 +113,25 @@ module tsf_link_buffer
   logic [7:0]  write_count = '0;
   /* verilator lint_on PROCASSINIT */
 
-  tsf_link_sync #(.WIDTH(41)) core_sync (
+  // The first stage of the write count is an instance of its own, so that the
+  // floorplan can place it beside its receiver by name. The arrival limit
+  // leaves 2.8 ns from the count register to this stage.
+  tsf_link_sync #(.WIDTH(8), .STAGES(1)) count_first (
     .clk      (clk),
-    .async_in ({write_count_gray, lock_report, crc_error_gray, lock_loss_gray}),
-    .sync_out ({count_sync, report_sync, crc_sync, loss_sync})
+    .async_in (write_count_gray),
+    .sync_out (count_stage)
+  );
+
+  tsf_link_sync #(.WIDTH(8), .STAGES(1)) count_second (
+    .clk      (clk),
+    .async_in (count_stage),
+    .sync_out (count_sync)
+  );
+
+  tsf_link_sync #(.WIDTH(33)) core_sync (
+    .clk      (clk),
+    .async_in ({lock_report, crc_error_gray, lock_loss_gray}),
+    .sync_out ({report_sync, crc_sync, loss_sync})
   );
 
   always_ff @(posedge clk) begin
@@ -150,6 +166,9 @@ module tsf_link_buffer
   assign boundary = tick_cycle == 4'(CORE_CYCLES_PER_TICK - 1);
   assign advanced = write_count != count_last;
 
+  // The retrain request crosses to the receiver, so it is a register of its
+  // own, set and cleared with the state. A decode of the state could glitch
+  // high on the step from LINK_CONFIRM to LINK_HEALTHY.
   always_ff @(posedge clk) begin
     if (boundary) begin
       count_last <= write_count;
@@ -160,10 +179,14 @@ module tsf_link_buffer
       LINK_HEALTHY:
         if (boundary && !advanced && stalled) begin
           state           <= LINK_REQUEST;
+          retrain_request <= 1'b1;
           link_loss_count <= link_loss_count + 1'b1;
         end
       LINK_REQUEST:
-        if (report_sync) state <= LINK_RELEASE;
+        if (report_sync) begin
+          state           <= LINK_RELEASE;
+          retrain_request <= 1'b0;
+        end
       LINK_RELEASE:
         if (!report_sync) begin
           state         <= LINK_CONFIRM;
@@ -175,22 +198,23 @@ module tsf_link_buffer
         // requests again without counting a loss.
         if (boundary) begin
           confirm_armed <= 1'b1;
-          if (confirm_armed && advanced)
+          if (confirm_armed && advanced) begin
             state <= LINK_HEALTHY;
-          else if (!advanced && stalled)
-            state <= LINK_REQUEST;
+          end else if (!advanced && stalled) begin
+            state           <= LINK_REQUEST;
+            retrain_request <= 1'b1;
+          end
         end
     endcase
 
     if (reset) begin
       state           <= LINK_CONFIRM;
+      retrain_request <= 1'b0;
       confirm_armed   <= 1'b0;
       stalled         <= 1'b0;
       link_loss_count <= '0;
     end
   end
-
-  assign retrain_request = state == LINK_REQUEST;
 
   // ---------------------------------------------------------------------------
   // Reader

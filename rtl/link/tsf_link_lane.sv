@@ -56,30 +56,42 @@ module tsf_link_lane
   // Bit alignment
   // ---------------------------------------------------------------------------
   logic [3:0] nibble_q;
+  logic [3:0] current;
   logic [3:0] previous;
   logic [1:0] slip;
-  logic [7:0] window;
   logic [3:0] aligned;
+  logic [3:0] aligned_next;
 
+  function automatic logic [3:0] align(input logic [1:0] offset, input logic [7:0] window);
+    case (offset)
+      2'd0:    return window[7:4];
+      2'd1:    return window[6:3];
+      2'd2:    return window[5:2];
+      default: return window[4:1];
+    endcase
+  endfunction
+
+  // current delays the lane by one receive cycle, so that the look-ahead
+  // nibble comes from a flip-flop. COUNT_UPDATE of the receiver takes the
+  // cycle back.
   always_ff @(posedge clk) begin
     nibble_q <= nibble;
-    previous <= nibble_q;
+    current  <= nibble_q;
+    previous <= current;
   end
 
-  assign window = {previous, nibble_q};
-
-  always_comb begin
-    case (slip)
-      2'd0:    aligned = window[7:4];
-      2'd1:    aligned = window[6:3];
-      2'd2:    aligned = window[5:2];
-      default: aligned = window[4:1];
-    endcase
-  end
+  // aligned_next is the next cycle's nibble unless the slip moves
+  assign aligned      = align(slip, {previous, current});
+  assign aligned_next = align(slip, {current, nibble_q});
 
   // ---------------------------------------------------------------------------
   // Frame assembly and CRC
   // ---------------------------------------------------------------------------
+  // The frame decisions take registered inputs only. frame_end, the CRC check
+  // and the tick check are formed one cycle ahead, in the cycle of nibble 18,
+  // when the CRC of nibbles 0 to 17 is in crc. The residue after the two CRC
+  // nibbles is zero exactly when they equal it, and the slip changes only at
+  // the frame end, so aligned_next is nibble 19.
   logic        hold;
   logic [4:0]  index;
   logic [7:0]  crc;
@@ -89,9 +101,11 @@ module tsf_link_lane
   logic        consecutive;
   logic [7:0]  expected_tick;
 
-  assign frame_end   = !hold && index == 5'd19;
-  assign crc_good    = crc_nibble(crc, aligned) == 8'h00;
-  assign consecutive = data[7:0] == expected_tick;
+  always_ff @(posedge clk) begin
+    frame_end   <= !reset && !hold && index == 5'd18;
+    crc_good    <= {aligned, aligned_next} == crc;
+    consecutive <= data[7:0] == expected_tick;
+  end
 
   // ---------------------------------------------------------------------------
   // Lock
@@ -216,16 +230,30 @@ module tsf_link_lane
   assign best_span = (TAP_BITS+STEP_BITS+1)'(best_length - 1'b1) * (TAP_BITS+STEP_BITS+1)'(SWEEP_STEP);
 
   logic frame_crc_good;
+  logic run_full;
+  logic run_long;
+  logic dwell_last;
+  logic region_longer;
+  logic last_tap;
   logic tap_good;
   logic tap_bad;
 
   always_ff @(posedge clk) if (frame_end) frame_crc_good <= crc_good;
 
+  // Comparisons for the dwell decisions, one cycle old. Their inputs change
+  // only at a frame or outside the dwell, and frames are 20 cycles apart.
+  always_ff @(posedge clk) begin
+    run_full      <= run == RUN_BITS'(GOOD_RUN - 1);
+    run_long      <= run >= RUN_BITS'(LOCK_COUNT);
+    dwell_last    <= dwell == DWELL_BITS'(DWELL_FRAMES - 1);
+    region_longer <= region_length >= best_length;
+    last_tap      <= tap == TAP_BITS'(LAST_TAP);
+  end
+
   // A bad frame after four good ones marks the tap bad at once, so the edge
   // of the eye is not taken for open when the framer keeps its lock.
-  assign tap_good = frame_crc_good && run == RUN_BITS'(GOOD_RUN - 1);
-  assign tap_bad  = (!frame_crc_good && run >= RUN_BITS'(LOCK_COUNT))
-                 || dwell == DWELL_BITS'(DWELL_FRAMES - 1);
+  assign tap_good = frame_crc_good && run_full;
+  assign tap_bad  = (!frame_crc_good && run_long) || dwell_last;
 
   always_ff @(posedge clk) begin
     unlock     <= 1'b0;
@@ -259,7 +287,7 @@ module tsf_link_lane
           if (tap_good) begin
             region_length <= region_length + 1'b1;
             if (region_length == 0) region_start <= tap;
-            if (region_length + 1'b1 > best_length) begin
+            if (region_longer) begin
               best_length <= region_length + 1'b1;
               best_start  <= region_length == 0 ? tap : region_start;
             end
@@ -267,7 +295,7 @@ module tsf_link_lane
             region_length <= '0;
           end
           if (tap_good || tap_bad)
-            train_state <= tap == TAP_BITS'(LAST_TAP) ? TRAIN_CHOOSE : TRAIN_STEP;
+            train_state <= last_tap ? TRAIN_CHOOSE : TRAIN_STEP;
           step_count <= '0;
         end
       end

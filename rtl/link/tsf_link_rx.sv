@@ -33,8 +33,8 @@ module tsf_link_rx
 
   localparam int LANES        = LANES_PER_LINK;
   localparam int ENTRY_WORDS  = 13;
-  localparam int SNAPSHOT     = 0;
-  localparam int COUNT_UPDATE = 16;
+  localparam int LAST_PHASE   = LINK_CYCLES_PER_TICK - 1;
+  localparam int COUNT_UPDATE = 15;
   localparam int START_PHASE  = 10;
   localparam int MISMATCH_MAX = 4;
 
@@ -108,8 +108,12 @@ module tsf_link_rx
   logic [4:0]             phase;
   logic [7:0]             link_tick;
   logic                   snapshot;
+  logic                   stop;
 
-  assign snapshot = running && phase == 5'(SNAPSHOT);
+  // The snapshot is taken in phase 0, and its flag is registered a cycle
+  // ahead.
+  always_ff @(posedge clk)
+    snapshot <= running && phase == 5'(LAST_PHASE) && !reset && !retrain;
 
   // Every snapshot consumes the pending frames, so a lane that stops
   // delivering never offers an old frame again when the tick number wraps.
@@ -133,8 +137,8 @@ module tsf_link_rx
   logic [LANES-1:0]        snap_valid;
   logic [LANES-1:0][7:0]   snap_tag;
   logic [197:0]            snap_hits;
+  logic                    writing;
   logic [1:0]              mismatch;
-  logic                    stop;
   logic                    start;
   logic [7:0]              start_tick;
   logic                    reportable;
@@ -163,11 +167,16 @@ module tsf_link_rx
     end
   end
 
+  // Entry words are written in phases 1 to 13, which writing marks a cycle
+  // ahead. A start enters the pass at phase 10.
+  always_ff @(posedge clk)
+    writing <= !reset && !retrain && (running ? !stop && phase < 5'(ENTRY_WORDS) : start);
+
   always_ff @(posedge clk) begin
     write_enable <= 1'b0;
 
     if (running) begin
-      phase <= phase == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : phase + 1'b1;
+      phase <= phase == 5'(LAST_PHASE) ? 5'd0 : phase + 1'b1;
 
       if (snapshot) begin
         written    <= 1'b1;
@@ -178,7 +187,7 @@ module tsf_link_rx
         else if (pending_valid != '0) mismatch <= mismatch + 1'b1;
       end
 
-      if (phase >= 5'd1 && phase <= 5'(ENTRY_WORDS)) begin
+      if (writing) begin
         write_enable  <= 1'b1;
         write_address <= {link_tick[5:0], 4'(phase - 1'b1)};
         case (phase)
@@ -257,22 +266,34 @@ module tsf_link_rx
   // Status counters
   // ---------------------------------------------------------------------------
   // Events are queued per lane and counted one per cycle, so each Gray
-  // count changes by at most one step per receive clock.
+  // count changes by at most one step per receive clock. The queue flags are
+  // registered beside the queues, so each counter enable is one flip-flop.
   logic [LANES-1:0] crc_queue;
   logic [LANES-1:0] loss_queue;
+  logic [LANES-1:0] crc_queue_next;
+  logic [LANES-1:0] loss_queue_next;
+  logic             crc_queued;
+  logic             loss_queued;
   logic [15:0]      crc_errors;
   logic [15:0]      lock_losses;
 
+  assign crc_queue_next  = (crc_queue & (crc_queue - 1'b1)) | crc_error;
+  assign loss_queue_next = (loss_queue & (loss_queue - 1'b1)) | lock_lost;
+
   always_ff @(posedge clk) begin
-    crc_queue  <= (crc_queue & (crc_queue - 1'b1)) | crc_error;
-    loss_queue <= (loss_queue & (loss_queue - 1'b1)) | lock_lost;
-    if (crc_queue != '0)  crc_errors  <= crc_errors + 1'b1;
-    if (loss_queue != '0) lock_losses <= lock_losses + 1'b1;
+    crc_queue   <= crc_queue_next;
+    loss_queue  <= loss_queue_next;
+    crc_queued  <= crc_queue_next != '0;
+    loss_queued <= loss_queue_next != '0;
+    if (crc_queued)  crc_errors  <= crc_errors + 1'b1;
+    if (loss_queued) lock_losses <= lock_losses + 1'b1;
     crc_error_gray <= crc_errors ^ (crc_errors >> 1);
     lock_loss_gray <= lock_losses ^ (lock_losses >> 1);
     if (reset) begin
       crc_queue   <= '0;
       loss_queue  <= '0;
+      crc_queued  <= 1'b0;
+      loss_queued <= 1'b0;
       crc_errors  <= '0;
       lock_losses <= '0;
     end
