@@ -418,6 +418,7 @@ module tsf_daq #(
   logic [4:0]  row_index;
   logic [5:0]  position;
   logic [10:0] remaining;
+  logic        remaining_large;
   logic [2:0]  column_phase;
 
   // ---------------------------------------------------------------------------
@@ -531,7 +532,7 @@ module tsf_daq #(
   logic [2:0][GROUPS-1:0][1:0] found;
   logic [GROUPS-1:0][1:0]      found_scan;
   logic [GROUPS-1:0]           scan_lowest;
-  logic                        transfer, emit_word;
+  logic                        transfer, scan_step, emit_word;
   logic [GROUPS-1:0][15:0]     chunk_patterns;
   logic [GROUPS-1:0]           chunk_candidates;
   logic [1:0]                  limit;
@@ -558,7 +559,9 @@ module tsf_daq #(
   logic       pipeline_busy;
 
   assign raw_room    = (advance != 0) ? free_fourteen : free_seven;
-  assign issue_count = (remaining >= 11'd7) ? 3'd7 : 3'(remaining);
+  // remaining_large is remaining >= 7, registered one step ahead, so the
+  // compare stays out of the cursor adders.
+  assign issue_count = remaining_large ? 3'd7 : 3'(remaining);
 
   // A block window needs a free queue entry, counted from its issue until
   // the scanner takes it. The extra window of a row needs none.
@@ -699,8 +702,10 @@ module tsf_daq #(
         extra[x] <= column_data[x];
   end
 
+  // A core reset puts the copy in IDLE, which clears the queue from the
+  // second cycle of the reset on, so the queue needs no reset of its own.
   always_ff @(posedge clock) begin
-    if (reset || state == IDLE) begin
+    if (state == IDLE) begin
       block_head  <= '0;
       block_tail  <= '0;
       block_count <= '0;
@@ -760,7 +765,8 @@ module tsf_daq #(
 
   assign scan_lowest = scan_candidates & (~scan_candidates + GROUPS'(1));
   assign transfer    = state == SPARSE && chunk_full && scan_candidates == 0;
-  assign emit_word   = state == SPARSE && scan_candidates != 0 && !abort;
+  assign scan_step   = state == SPARSE && scan_candidates != 0;
+  assign emit_word   = scan_step && !abort;
 
   always_ff @(posedge clock) begin
     if (transfer) begin
@@ -861,10 +867,12 @@ module tsf_daq #(
           row_index       <= '0;
           position        <= '0;
           remaining       <= 11'(RAW_BODY);
+          remaining_large <= RAW_BODY >= 7;
           sparse_step     <= LEFTOVER == 0;
           sparse_block    <= '0;
           sparse_issued   <= 1'b0;
           chunk_full      <= 1'b0;
+          scan_candidates <= '0;
           found           <= '0;
           found_scan      <= '0;
           if (overrun_start) begin
@@ -892,10 +900,11 @@ module tsf_daq #(
             state <= DRAIN;
           end
           if (issue) begin
-            advance       <= issue_count;
-            cursor_count  <= cursor_count + 15'(issue_count);
-            body_length   <= body_length + 16'(issue_count);
-            remaining     <= remaining - 11'(issue_count);
+            advance         <= issue_count;
+            cursor_count    <= cursor_count + 15'(issue_count);
+            body_length     <= body_length + 16'(issue_count);
+            remaining       <= remaining - 11'(issue_count);
+            remaining_large <= remaining >= 11'd14;
             if (4'(cursor_column) + 4'(issue_count) >= 4'd7) begin
               cursor_column   <= 3'(cursor_column + issue_count - 3'd7);
               cursor_row      <= cursor_row + 11'd1;
@@ -937,44 +946,47 @@ module tsf_daq #(
             end
           end
 
+          // The scan still steps in the cycle of an abort, and only the
+          // word's emit_valid is held back. DRAIN restores the cursor and
+          // length and IDLE clears the rest, so the abort stays out of the
+          // enables of the scan registers.
+          if (block_pop)
+            chunk_full <= 1'b1;
+          else if (transfer)
+            chunk_full <= 1'b0;
+
+          // Blocks are scanned in a fixed order, so the found counts of
+          // the other three blocks rotate through a queue.
+          if (transfer) begin
+            scan_candidates <= chunk_candidates;
+            found_scan      <= found[0];
+            found[0]        <= found[1];
+            found[1]        <= found[2];
+            found[2]        <= found_scan;
+          end else if (scan_step) begin
+            scan_candidates <= scan_candidates & ~scan_lowest;
+            for (int g = 0; g < GROUPS; g++)
+              if (scan_lowest[g])
+                found_scan[g] <= found_scan[g] + 2'd1;
+          end
+
+          if (scan_step) begin
+            cursor_count    <= cursor_count + 15'd1;
+            cursor_column   <= (cursor_column == 3'd6) ? 3'd0 : cursor_column + 3'd1;
+            cursor_row      <= (cursor_column == 3'd6) ? cursor_row + 11'd1 : cursor_row;
+            cursor_row_next <= (cursor_column == 3'd6) ? cursor_row_next + 11'd1 : cursor_row_next;
+            body_length     <= body_length + 16'd1;
+          end
+
           // A lost row is a missed deadline, whatever the start check saw.
           if (abort) begin
             copy_flags[FLAG_OVERRUN]  <= 1'b1;
             copy_flags[FLAG_DEADLINE] <= scan_candidates == 0 || sparse_room;
             copy_flags[FLAG_ROW_LOST] <= scan_candidates == 0 || sparse_room;
             copy_flags[FLAG_FIFO]     <= scan_candidates != 0 && !sparse_room;
-            scan_candidates <= '0;
-            chunk_full      <= 1'b0;
-            state           <= DRAIN;
-          end else begin
-            if (block_pop)
-              chunk_full <= 1'b1;
-            else if (transfer)
-              chunk_full <= 1'b0;
-
-            // Blocks are scanned in a fixed order, so the found counts of
-            // the other three blocks rotate through a queue.
-            if (transfer) begin
-              scan_candidates <= chunk_candidates;
-              found_scan      <= found[0];
-              found[0]        <= found[1];
-              found[1]        <= found[2];
-              found[2]        <= found_scan;
-            end else if (emit_word) begin
-              scan_candidates <= scan_candidates & ~scan_lowest;
-              for (int g = 0; g < GROUPS; g++)
-                if (scan_lowest[g])
-                  found_scan[g] <= found_scan[g] + 2'd1;
-              advance         <= 3'd1;
-              cursor_count    <= cursor_count + 15'd1;
-              cursor_column   <= (cursor_column == 3'd6) ? 3'd0 : cursor_column + 3'd1;
-              cursor_row      <= (cursor_column == 3'd6) ? cursor_row + 11'd1 : cursor_row;
-              cursor_row_next <= (cursor_column == 3'd6) ? cursor_row_next + 11'd1 : cursor_row_next;
-              body_length     <= body_length + 16'd1;
-            end
-
-            if (sparse_issued && !chunk_full && block_count == 0 && scan_candidates == 0 && !pipeline_busy)
-              state <= DRAIN;
+            state                     <= DRAIN;
+          end else if (sparse_issued && !chunk_full && block_count == 0 && scan_candidates == 0 && !pipeline_busy) begin
+            state <= DRAIN;
           end
         end
 

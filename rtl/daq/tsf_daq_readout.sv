@@ -60,7 +60,8 @@ module tsf_daq_readout (
   typedef enum logic [2:0] {IDLE, LENGTH, STREAM, FLUSH, SKIP} state_t;
   state_t state;
 
-  logic        issue, issue_header, step;
+  logic        issue, issue_header, step, step_ahead;
+  logic        push, pop;
   logic        header_arrived;
   logic [15:0] header_length;
   logic [35:0] arrived_word;
@@ -116,7 +117,7 @@ module tsf_daq_readout (
       remaining_zero <= 1'b1;
       remaining_one  <= 1'b0;
     end else if (!reset) begin
-      if (step) begin
+      if (step_ahead) begin
         column         <= (column == 3'd6) ? 3'd0 : column + 3'd1;
         row            <= (column == 3'd6) ? row + 11'd1 : row;
         count          <= count + 15'd1;
@@ -127,8 +128,8 @@ module tsf_daq_readout (
           events_read <= events_read + 16'd1;
       end else if (state == LENGTH && header_arrived) begin
         remaining      <= header_length;
-        remaining_zero <= header_length == 16'd0;
-        remaining_one  <= header_length == 16'd1;
+        remaining_zero <= arrived_word[31:16] == 16'hFFFE;
+        remaining_one  <= arrived_word[31:16] == 16'hFFFF;
       end
     end
   end
@@ -172,6 +173,8 @@ module tsf_daq_readout (
   end
 
   assign header_arrived = tag_valid_3 && tag_header_3;
+  // The flags of a loaded length compare the body length before the two
+  // header words are added, so that no adder lies ahead of them.
   assign header_length  = arrived_word[31:16] + 16'd2;
 
   // ---------------------------------------------------------------------------
@@ -209,12 +212,43 @@ module tsf_daq_readout (
     end
   end
 
+  // step_ahead is the step of the next cycle, formed from the next STREAM
+  // and SKIP states, credits and zero flag, so that the pointer enables start
+  // at a register.
+  logic       stream_next, skip_next;
+  logic [3:0] credits_next;
+  logic       remaining_zero_next;
+
+  assign stream_next  = !reset && !board_reset
+                        && ((state == LENGTH && header_arrived) || (state == STREAM && !(step && remaining_one)));
+  assign skip_next    = !reset && !board_reset
+                        && ((state == IDLE && !remaining_zero) || (state == SKIP && !remaining_one && !remaining_zero));
+  assign credits_next = (reset || board_reset) ? 4'd0 : credits + 4'(issue) - 4'(pop);
+
+  always_comb begin
+    remaining_zero_next = remaining_zero;
+    if (board_reset)
+      remaining_zero_next = 1'b1;
+    else if (!reset && step)
+      remaining_zero_next = remaining_one;
+    else if (!reset && state == LENGTH && header_arrived)
+      remaining_zero_next = arrived_word[31:16] == 16'hFFFE;
+  end
+
+  always_ff @(posedge clock)
+    step_ahead <= (stream_next && credits_next < 4'(BUFFER)) || (skip_next && !remaining_zero_next);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!board_reset && !reset)
+      assert (step_ahead == step) else $error("tsf_daq_readout: step_ahead %b, step %b", step_ahead, step);
+`endif
+
   // ---------------------------------------------------------------------------
   // Output buffer
   // ---------------------------------------------------------------------------
   logic [BUFFER-1:0][36:0] buffer;
   logic [2:0] head, tail;
-  logic       push, pop;
   logic [3:0] occupancy_next;
   logic       nonempty;
 
@@ -230,7 +264,7 @@ module tsf_daq_readout (
       nonempty  <= 1'b0;
       credits   <= '0;
     end else begin
-      credits <= credits + 4'(issue) - 4'(pop);
+      credits <= credits_next;
       if (push) begin
         buffer[tail] <= {tag_last_3, arrived_word};
         tail         <= tail + 3'd1;
