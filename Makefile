@@ -33,7 +33,7 @@ export TMPDIR := /tmp
 
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%, rates-%, release-%)
 # stay off this list, because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate \
+.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate efficiency \
         release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean \
         shell-hash shell-digests
 
@@ -238,6 +238,12 @@ gate: tables
 	$(MAKE) -C tb gate IMAGE=stereo JOBS=$(JOBS)
 	$(MAKE) -C tb gate IMAGE=axial JOBS=$(JOBS)
 
+# efficiency study of both images and of the later change, and the full
+# event FIFO queue simulation
+efficiency: tables
+	$(MAKE) -C model efficiency efficiency-later
+	$(MAKE) -C tests/queue full
+
 rates-%:
 	$(MAKE) --no-print-directory rates IMAGE=$*
 
@@ -248,7 +254,7 @@ rates-%:
 # own log, and the summary fails on any step that failed. A release starts
 # from an empty build folder and a checkout without local changes.
 RELEASE_DIR   := $(BUILD)/release
-RELEASE_STEPS := full rates-stereo rates-axial coverage gate four-state
+RELEASE_STEPS := full rates-stereo rates-axial coverage gate four-state efficiency
 RELEASE_JOBS_full     := 8
 RELEASE_JOBS_coverage := 3
 
