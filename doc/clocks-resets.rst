@@ -721,8 +721,9 @@ distinguishes the two once the 16-bit tick number has wrapped (every
 10.9 ms). The shell test holds no core, no links and no model, so the checks
 of R3 on masked wires, model compare and a latency of 32 ticks across the
 outage are not made, and neither is the oscillator substitute at +-100 ppm
-with every link lost. A tx reset during an outage, a retrain of a link during
-an outage and a drift of the link delay are not tested. The local tick of
+with every link lost. The shell test has no tx reset and no link retrain
+during an outage, which the top-level tests below cover, and a drift of the
+link delay is not tested anywhere. The local tick of
 each test is taken to its nearest mark and may lie up to 9 tx cycles from
 7.5 tx cycles after it, so a slip shorter than that is seen only in the move
 count and the place after the reload.
@@ -759,9 +760,30 @@ outage, and accepts fall before, during and after it. In both images every
 unflagged frame matched the model at 32 ticks, no lane of a running link was
 masked, the select reached link 0, link 1 and the reference again, and the
 events after the return carried their own numbers, with the seven accepts of
-the outage as gaps. The 1 ms form takes about 80 s per test, so CI runs the
-short one. It passed in stereo for both tests and was not run in axial. A
-1 s outage is not run at the top level.
+the outage as gaps. The 1 ms form takes about 45 s per test, so CI runs the
+short one, and it passed in both images.
+
+Four more board tests take the reload to its limits (run record "Reference
+Outage Limits"). ``outage_osc_plus`` and ``outage_osc_minus`` stop every link
+after the reload on link 0, so PLL UL walks down the links to the oscillator,
+and restart them, so the tick is reloaded once a link has retrained.
+``outage_retrain`` retrains link 0 during the outage while the other links are
+down, with PLL UL 2% slow for 50 ticks after the switch, so the reload must
+move the tick by one from link 0's offset alone. ``outage_tx_reset`` resets
+the tx domain on the reloaded link. Each checks the shell flag of every core
+tick against the table of the specification, Section 11.2, every unflagged
+frame against the model and the latency after the return. The short forms run
+in CI and the long forms, with 1 ms on the oscillator, with ``--long``. All
+passed in both images.
+
+A 1 s outage takes 4.6 hours or more at the top level and is not run there.
+It runs on a bench of the shell with the link receivers, alignment buffers and
+formatter, with the model in place of the segment pipeline (``make -C
+tests/unit/shell links-outage``, about 20 minutes per run, outside CI). It
+checks the tick number of every unflagged core tick against the master, the
+formatter input of every unflagged tick against the frames sent, and every
+output frame against the model, and it passed at +100 and -100 ppm in both
+images.
 
 ``outage_events`` puts accepts into the first 64 ticks after the line
 returns. Those decoded before the next good broadcast word are dropped, so

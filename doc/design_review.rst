@@ -52,11 +52,14 @@ The findings of the first review are listed below.
      - Reference removed for 1 ms and 1 s with the oscillator at +100 and
        -100 ppm.
      - passed: top-level outage tests ``outage_plus`` and ``outage_minus``
-       in both images (0.2 ms in CI, 1 ms in the long form, stereo), with
+       in both images (0.2 ms in CI, 1 ms in the long form), with
        the oscillator at +100 and -100 ppm, the substitute's link stopped
        and a core reset during the outage, every unflagged frame at 32
-       ticks and equal to the model; shell outage test with ideal clocks
-       (1 ms, and 12 ms for 1 s); the 1 s case is not run at the top level
+       ticks and equal to the model; every link lost (oscillator), a link
+       retrain and a tx reset during the outage, both images; shell outage
+       test with ideal clocks (1 ms, and 12 ms for 1 s); 1 s on the shell
+       with the link receivers and the model, both images, +100 and
+       -100 ppm; the 1 s case is not run at the top level
    * - R4
      - With 608 stereo hits, 14 words per tick hold 37,449 ticks and 9 words
        hold 58,254, both below the requirement.

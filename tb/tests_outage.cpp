@@ -437,3 +437,570 @@ bool test_daq_spacing() {
     note(r, "%zu events, %zu right, %zu wrong, %zu gaps", numbers.events, numbers.right, numbers.wrong, numbers.gaps);
     return finish(r, "daq_spacing", "one-word events from 80 down to 2 ticks apart");
 }
+
+// -----------------------------------------------------------------------------
+// Outage limits: oscillator, retrain and tx reset
+// -----------------------------------------------------------------------------
+// Each core tick with its shell flag, number, link state and PLL UL input
+struct CoreTick {
+    int64_t  tick       = 0;      // reference tick of the core tick start
+    bool     flag       = false;  // shell tick flag
+    uint16_t number     = 0;
+    uint16_t lane_valid = 0;
+    uint8_t  link_lost  = 0;
+    PllInput input;
+    double   phase_ps   = 0;      // core tick start after its mark
+};
+
+// Good frames without the flag in one compared tick, and cut frames
+struct FrameTick {
+    int64_t tick      = 0;
+    int     unflagged = 0;
+    int     aliases   = 0;
+    bool    cut       = false;
+};
+
+struct OutageWatch {
+    std::vector<CoreTick>  ticks;
+    std::vector<FrameTick> frames;
+    std::vector<int64_t>   moves;       // core ticks off the one before
+    std::vector<double>    steps_ps;    // and their step against the mark
+    std::vector<std::pair<int64_t, int64_t>> cut_allowed;
+    int64_t excused = 0;                // cut ticks left out of the compare
+    int64_t aliases = 0;                // momentum windows off the frame boundary
+};
+
+// A relock of PLL UL steps the core tick start by at most half a tx cycle,
+// and drift by one core cycle (11.1 ns), so a larger step is a move.
+constexpr double MOVE_PS = 13000;
+
+// Frames cut by a move of the local tick are excused only inside the windows
+// of the test and next to a flagged core tick, because every move restarts
+// the core tick with the flag set. The ticks from two before to twelve after
+// a move are not compared at all: a window across the cut can pass the CRC,
+// and the hunters of the bench need up to eight frames to find the new
+// boundary.
+//
+// The momentum hunter of the bench takes a window as a frame when either CRC
+// coding fits. After a move of the frame boundary it can lock on a window
+// that is not a frame of the board: in the stereo image the inverted CRC-8
+// of an idle frame also fits 12 bits late, in runs of up to 15 frames, and
+// in the axial image a body of zeros fits the inverted coding 4 bits late.
+// Such a window is taken as a cut, because the board never sends it: stereo
+// frames carry the inverted CRC and no words, axial frames the true CRC.
+void watch_outage(PortRun &r, OutageWatch &watch) {
+    Bench &bench = *r.bench;
+    const bool axial = r.settings.config.image == tsf::Image::axial;
+    auto step_view = bench.on_step;
+    bench.on_step = [&bench, &watch, step_view](int64_t tick, const Bench::TickRecord &record) {
+        step_view(tick, record);
+        CoreTick core;
+        core.tick       = tick;
+        core.flag       = record.probe.unconfirmed;
+        core.number     = record.probe.local_tick;
+        core.lane_valid = record.probe.lane_valid;
+        core.link_lost  = record.probe.link_lost;
+        core.input      = pll_input();
+        core.phase_ps   = double(record.probe.start) - bench.reference().tick_edge(tick);
+        if (!watch.ticks.empty()) {
+            const CoreTick &last = watch.ticks.back();
+            if (tick != last.tick + 1 || std::abs(core.phase_ps - last.phase_ps) > MOVE_PS) {
+                watch.moves.push_back(tick);
+                watch.steps_ps.push_back(core.phase_ps - last.phase_ps + double(tick - last.tick - 1) * TICK_PS);
+                bool allowed = false;
+                for (const auto &[first, last_allowed] : watch.cut_allowed)
+                    allowed = allowed || (tick >= first && tick <= last_allowed);
+                if (allowed) bench.skip_compare(tick - 2, tick + 12);
+            }
+        }
+        watch.ticks.push_back(core);
+    };
+
+    auto compare_view = bench.on_compare;
+    bench.on_compare = [&bench, &watch, compare_view, axial](int64_t tick, const Bench::TickRecord &record) {
+        compare_view(tick, record);
+        FrameTick frame;
+        frame.tick = tick;
+        frame.cut  = record.linker.size() != 2 || (!record.stepped && !record.reset_zero && !record.has_alternative);
+        for (const auto &[fields, good] : record.linker) {
+            if (!good) frame.cut = true;
+            else if (!fields.flag) frame.unflagged++;
+        }
+        for (int lane = 0; lane < 4; lane++) {
+            if (record.momentum[lane].size() != 1) frame.cut = true;
+            for (size_t k = 0; k < record.momentum[lane].size(); k++) {
+                const Bits128 &bits = record.momentum[lane][k];
+                bool alias = axial ? !lane_frame_good(bits) : lane_frame_good(bits) || lane_frame_hits(bits) != 0;
+                if (!record.momentum_good[lane][k] || alias) frame.cut = true;
+                else if (!momentum_frame_fields(bits).flag) frame.unflagged++;
+                if (record.momentum_good[lane][k] && alias) frame.aliases++;
+            }
+        }
+        watch.frames.push_back(frame);
+        if (!frame.cut) return;
+        bool allowed = false;
+        for (const auto &[first, last] : watch.cut_allowed) allowed = allowed || (tick >= first && tick <= last);
+        bool flagged = false;
+        for (auto it = watch.ticks.rbegin(); it != watch.ticks.rend() && it->tick >= tick - 4; ++it)
+            flagged = flagged || (it->flag && it->tick <= tick + 2);
+        if (allowed && flagged) {
+            bench.skip_compare(tick, tick);
+            watch.excused++;
+            watch.aliases += frame.aliases;
+        }
+    };
+}
+
+// First core tick from `from` on with the given PLL UL input; -1 if none
+int64_t first_select(const OutageWatch &watch, int64_t from, uint32_t select) {
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick >= from && core.input.select == select) return core.tick;
+    return -1;
+}
+
+// The shell flag must hold one value over [first, last].
+void expect_flag(PortRun &r, const OutageWatch &watch, int64_t first, int64_t last, bool value, const char *what) {
+    int64_t seen = 0, wrong = 0, first_wrong = -1;
+    for (const CoreTick &core : watch.ticks) {
+        if (core.tick < first || core.tick > last) continue;
+        seen++;
+        if (core.flag != value && wrong++ == 0) first_wrong = core.tick;
+    }
+    note(r, "%s: ticks %lld to %lld, %lld core ticks, %lld %s", what, (long long)(first - r.F()),
+         (long long)(last - r.F()), (long long)seen, (long long)wrong, value ? "unflagged" : "flagged");
+    if (seen == 0) r.fail("%s: no core tick in ticks %lld to %lld", what, (long long)(first - r.F()), (long long)(last - r.F()));
+    if (wrong)
+        r.fail("%s: %lld of %lld core ticks %s, first in tick %lld", what, (long long)wrong, (long long)seen,
+               value ? "unflagged" : "flagged", (long long)(first_wrong - r.F()));
+}
+
+// The flag falls at most once over [first, last] and is low at its end.
+// Returns the first unflagged tick of the window.
+int64_t expect_one_fall(PortRun &r, const OutageWatch &watch, int64_t first, int64_t last, const char *what) {
+    int64_t fall = -1, rises = 0;
+    bool low = false;
+    for (const CoreTick &core : watch.ticks) {
+        if (core.tick < first || core.tick > last) continue;
+        if (!core.flag && !low) fall = core.tick;
+        if (core.flag && low) rises++;
+        low = !core.flag;
+    }
+    if (fall < 0 || !low) r.fail("%s: flag not low by tick %lld", what, (long long)(last - r.F()));
+    if (rises) r.fail("%s: flag rose %lld times after it had fallen", what, (long long)rises);
+    return fall;
+}
+
+// Good frames without the flag over [first, last]
+int64_t unflagged_frames(const OutageWatch &watch, int64_t first, int64_t last) {
+    int64_t count = 0;
+    for (const FrameTick &frame : watch.frames)
+        if (frame.tick >= first && frame.tick <= last) count += frame.unflagged;
+    return count;
+}
+
+// Checks of every run: an unflagged core tick carries its true number, and
+// each move of the core tick comes with a flagged core tick.
+void check_core_ticks(PortRun &r, const OutageWatch &watch) {
+    int64_t wrong = 0, first_wrong = -1;
+    for (const CoreTick &core : watch.ticks)
+        if (!core.flag && core.number != uint16_t(core.tick) && wrong++ == 0) first_wrong = core.tick;
+    if (wrong)
+        r.fail("%lld unflagged core ticks carry a wrong number, first in tick %lld", (long long)wrong,
+               (long long)(first_wrong - r.F()));
+    int64_t bare = 0;
+    for (int64_t move : watch.moves) {
+        bool flagged = false;
+        for (const CoreTick &core : watch.ticks)
+            flagged = flagged || (core.flag && core.tick >= move - 1 && core.tick <= move + 2);
+        if (!flagged && bare++ < 4) r.fail("core tick moved in tick %lld with no flagged tick", (long long)(move - r.F()));
+    }
+    std::string at;
+    for (size_t k = 0; k < watch.moves.size() && k < 8; k++) {
+        char step[48];
+        std::snprintf(step, sizeof step, " %lld (%+.1f ns)", (long long)(watch.moves[k] - r.F()), watch.steps_ps[k] / 1000.0);
+        at += step;
+    }
+    note(r, "%zu irregular core tick starts (tick and step against the mark:%s%s), %lld ticks with cut frames left "
+         "out of the compare, %lld momentum windows off the frame boundary among them", watch.moves.size(), at.c_str(),
+         watch.moves.size() > 8 ? " ..." : "", (long long)watch.excused, (long long)watch.aliases);
+}
+
+// Latency samples of the bench taken after a given point
+struct LatencyMark {
+    uint64_t seen = 0, wrong = 0;
+};
+
+LatencyMark latency_mark(PortRun &r) { return {r.bench->result().latency_seen, r.bench->result().latency_wrong}; }
+
+void expect_latency_after(PortRun &r, const LatencyMark &mark, const char *when) {
+    uint64_t seen  = r.bench->result().latency_seen - mark.seen;
+    uint64_t wrong = r.bench->result().latency_wrong - mark.wrong;
+    note(r, "latency 32 in %llu of %llu frames %s", (unsigned long long)(seen - wrong), (unsigned long long)seen, when);
+    if (seen < 20) r.fail("only %llu frames measured for latency %s", (unsigned long long)seen, when);
+}
+
+// Return of the line: the monitor goes back after its delay, holds the switch
+// for 64 windows, and the next good word clears the flag.
+void expect_return(PortRun &r, const OutageWatch &watch, int64_t back, int64_t end, int64_t *returned) {
+    int64_t to_reference = first_select(watch, back, SELECT_REFERENCE);
+    *returned = to_reference;
+    if (to_reference < 0) {
+        r.fail("PLL UL never returned to the reference");
+        return;
+    }
+    note(r, "PLL UL back on the reference in tick %lld, %lld ticks after the line", (long long)(to_reference - r.F()),
+         (long long)(to_reference - back));
+    expect_flag(r, watch, to_reference + 3, to_reference + SWITCH_HOLD_TICKS - 3, true, "switch hold on the return");
+    expect_flag(r, watch, to_reference + SWITCH_HOLD_TICKS + 2 * WORD_TICKS + 8, end, false, "reference after the hold");
+}
+
+void stop_reference(Bench &bench, int64_t loss, int64_t back) {
+    bench.reference().stop(Time(std::llround(bench.reference().tick_edge(loss) + 0.6 * TICK_PS)),
+                           Time(std::llround(bench.reference().tick_edge(back) + 0.6 * TICK_PS)));
+}
+
+// -----------------------------------------------------------------------------
+// Every link lost: the oscillator substitute
+// -----------------------------------------------------------------------------
+// The tick is reloaded on link 0, then the links stop one after another, so
+// PLL UL walks down the live links to the oscillator. Every tick on the
+// oscillator is flagged. The links come back together, PLL UL takes link 0, and the
+// tick is reloaded from the first arrival after the links have retrained and
+// the switch hold has ended. The long form stays 1 ms on the oscillator, so
+// that at 100 ppm the local tick drifts 12 tx cycles and the reload must
+// move it.
+bool test_outage_oscillator(const char *name, double oscillator_ppm) {
+    auto run = make_centred_run(oscillator_ppm > 0 ? 1401 : 1411, [oscillator_ppm](BenchSettings &settings) {
+        settings.oscillator_ppm = oscillator_ppm;
+        settings.flagged_free   = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const uint32_t windows = long_mode ? 512 : 32;
+    const int64_t alone = long_mode ? 6000 : 200;   // ticks with every link stopped
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(0, 0, windows)}),
+                  OK, "REFERENCE_CONTROL");
+
+    const int64_t loss = r.start + 150, first_stop = loss + SWITCH_HOLD_TICKS + 150;
+    const int64_t last_stop = first_stop + 60, restart = last_stop + alone;
+    const int64_t back = restart + LINK_RELOCK_TICKS + 300;
+    const int64_t return_ticks = int64_t(windows * WINDOW_TICKS) + 2 * int64_t(WINDOW_TICKS);
+    const int64_t clear = back + return_ticks + SWITCH_HOLD_TICKS + 2 * WORD_TICKS + 8;
+    const int64_t end = clear + tsf::linker_latency + 250;
+    add_traffic(r, 1402, r.start, end - r.start);
+    stop_reference(bench, loss, back);
+
+    OutageWatch watch;
+    watch_outage(r, watch);
+    for (int link = 0; link < 4; link++) {
+        int64_t stop = first_stop + 20 * link;
+        bench.stop_link_clock(link, stop, restart - stop, LINK_RELOCK_TICKS);
+        // on the oscillator the tick drifts, so slot tags may match or not
+        if (long_mode)
+            for (int k = 0; k < 3; k++)
+                bench.lane_valid(3 * link + k).set(restart + 2, restart + LINK_RELOCK_TICKS, Expect::any);
+    }
+    bench.unconfirmed().set(loss - 6, clear, Expect::any);
+    bench.free_probes(loss - 2, back + 40);
+    watch.cut_allowed = {{loss, end}};
+
+    run_to(r, clear);
+    LatencyMark mark = latency_mark(r);
+    run_to(r, end);
+
+    // select walk
+    int64_t on_link = first_select(watch, loss, SELECT_LINK);
+    int64_t on_oscillator = first_select(watch, loss, SELECT_OSCILLATOR);
+    int64_t relinked = on_oscillator < 0 ? -1 : first_select(watch, on_oscillator, SELECT_LINK);
+    std::string walk;
+    uint32_t last_select = 0, last_link = 0;
+    for (const CoreTick &core : watch.ticks) {
+        if (core.tick < loss || (core.input.select == last_select && core.input.link == last_link)) continue;
+        last_select = core.input.select;
+        last_link   = core.input.link;
+        char step[48];
+        std::snprintf(step, sizeof step, " %s%s@%lld",
+                      last_select == SELECT_LINK ? "link" : last_select == SELECT_OSCILLATOR ? "oscillator" : "reference",
+                      last_select == SELECT_LINK ? std::to_string(last_link).c_str() : "",
+                      (long long)(core.tick - r.F()));
+        walk += step;
+    }
+    note(r, "PLL UL input:%s", walk.c_str());
+    if (on_link < 0 || on_oscillator < 0 || relinked < 0) {
+        r.fail("PLL UL did not go to a link, the oscillator and a link again");
+        return finish(r, name, "every link lost in an outage");
+    }
+    r.check(on_oscillator > last_stop && on_oscillator <= last_stop + 3 * int64_t(WINDOW_TICKS),
+            "oscillator taken within three windows of the last link stop");
+    r.check(relinked > restart && relinked <= restart + 3 * int64_t(WINDOW_TICKS),
+            "a link taken within three windows of the restart");
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick == relinked + 2 && core.input.link != 0) r.fail("link %u taken after the restart, link 0 expected", core.input.link);
+
+    // the core takes a retrained link back
+    int64_t retrained = -1;
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick > restart + 4 && core.link_lost != 0xF) {
+            retrained = core.tick;
+            break;
+        }
+    if (retrained < 0) {
+        r.fail("no link retrained after the restart");
+        return finish(r, name, "every link lost in an outage");
+    }
+    note(r, "first link back in the core %lld ticks after the restart", (long long)(retrained - restart));
+
+    // flags: reloaded on link 0, then every tick from the first stop through
+    // the oscillator and the hold after it, and one fall at the next reload
+    int64_t oscillator_ticks = 0;
+    for (const CoreTick &core : watch.ticks)
+        if (core.input.select == SELECT_OSCILLATOR) oscillator_ticks++;
+    note(r, "%lld core ticks on the oscillator at %+.0f ppm", (long long)oscillator_ticks, oscillator_ppm);
+    expect_flag(r, watch, on_link + 3, on_link + SWITCH_HOLD_TICKS - 3, true, "switch hold on link 0");
+    int64_t first_reload = expect_one_fall(r, watch, on_link + SWITCH_HOLD_TICKS - 3, on_link + SWITCH_HOLD_TICKS + 12,
+                                           "reload on link 0 before the stops");
+    note(r, "first reload in tick %lld, %lld ticks after the hold", (long long)(first_reload - r.F()),
+         (long long)(first_reload - on_link - SWITCH_HOLD_TICKS));
+    expect_flag(r, watch, on_link + SWITCH_HOLD_TICKS + 12, first_stop - 1, false, "link 0 before the stops");
+    expect_flag(r, watch, first_stop + 3, relinked + SWITCH_HOLD_TICKS - 3, true, "substitutes, oscillator and hold");
+    const int64_t reload_by = std::max(relinked + SWITCH_HOLD_TICKS, retrained) + 12;
+    int64_t reloaded = expect_one_fall(r, watch, relinked + SWITCH_HOLD_TICKS - 3, reload_by, "reload after the restart");
+    note(r, "reload done in tick %lld, %lld ticks after the hold", (long long)(reloaded - r.F()),
+         (long long)(reloaded - relinked - SWITCH_HOLD_TICKS));
+    expect_flag(r, watch, reload_by, back - 3, false, "link 0 after the reload");
+    expect_flag(r, watch, back + 10, first_select(watch, back, SELECT_REFERENCE) - 1, false, "line back, still on link 0");
+    int64_t returned = -1;
+    expect_return(r, watch, back, end, &returned);
+
+    int64_t checked = unflagged_frames(watch, reload_by, back);
+    note(r, "%lld unflagged frames compared on link 0 after the reload", (long long)checked);
+    r.check(checked > 0, "no unflagged frame compared on link 0 after the reload");
+    check_core_ticks(r, watch);
+    expect_latency_after(r, mark, "after the return");
+    return finish(r, name, long_mode ? "every link lost, 1 ms on the oscillator" : "every link lost in an outage");
+}
+
+// -----------------------------------------------------------------------------
+// Link retrain during an outage
+// -----------------------------------------------------------------------------
+// PLL UL leaves the reference for link 0 with its lock low and its outputs 2%
+// slow for 50 ticks, so the local tick falls one tick behind. Link 0 loses
+// its data and retrains while its clock runs on, and links 1 to 3 lose theirs
+// before the switch hold ends and stay down until link 0 has retrained. The
+// reload must then come from link 0 alone, on the offset measured before
+// its retrain, and put the tick back. Links 1 to 3 retrain in turn.
+bool test_outage_retrain() {
+    auto run = make_centred_run(1421, [](BenchSettings &settings) {
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    Device *device = r.device.get();
+    const uint32_t windows = long_mode ? 512 : 32;
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(0, 0, windows)}),
+                  OK, "REFERENCE_CONTROL");
+
+    const int64_t loss = r.start + 150, excursion = 50;
+    const int64_t own_drop = loss + 40, others_drop = loss + 300, others_back = loss + 2600;
+    const int64_t back = long_mode ? loss + 6000 : others_back + 300;
+    const int64_t return_ticks = int64_t(windows * WINDOW_TICKS) + 2 * int64_t(WINDOW_TICKS);
+    const int64_t clear = back + return_ticks + SWITCH_HOLD_TICKS + 2 * WORD_TICKS + 8;
+    const int64_t end = std::max(clear, others_back + LINK_RELOCK_TICKS + 100) + tsf::linker_latency + 250;
+    add_traffic(r, 1422, r.start, end - r.start);
+    stop_reference(bench, loss, back);
+
+    OutageWatch watch;
+    watch_outage(r, watch);
+    bench.drop_link_data(0, own_drop, 20, LINK_RELOCK_TICKS);
+    for (int link = 1; link < 4; link++) bench.drop_link_data(link, others_drop, others_back - others_drop, LINK_RELOCK_TICKS);
+    // the slipped tick reads slots of the wrong tick until the reload
+    for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(loss - 6, own_drop + 20 + LINK_RELOCK_TICKS, Expect::any);
+    bench.unconfirmed().set(loss - 6, clear, Expect::any);
+    bench.free_probes(loss - 2, back + 40);
+    watch.cut_allowed = {{loss, end}};
+
+    // the excursion starts when the select leaves the reference
+    int64_t switched = -1;
+    bench.on_eval = [&](Time) {
+        if (switched >= 0 || pll_input().select == SELECT_REFERENCE) return;
+        switched = bench.current_tick();
+        tb_set_pll_unlock(1);
+        for (int64_t k = 1; k <= excursion * 20; k++) {
+            int32_t shift = SAMPLE_CENTRE_PS + int32_t(std::llround(0.001 * TICK_PS * double(k)));
+            bench.at_tick(switched + 1 + k / 20, double(k % 20) / 20.0, [device, shift] { device->set_pll_shift(shift); });
+        }
+        bench.at_tick(switched + excursion + 1, 0.5, [] { tb_set_pll_unlock(0); });
+        // frames of the ticks before the loss leave unflagged on the sliding tick
+        bench.skip_compare(switched - 2, switched + excursion + tsf::linker_latency + 8);
+    };
+    run_to(r, loss + 20);
+    if (switched < 0) r.fail("PLL UL never left the reference");
+    bench.on_eval = nullptr;
+    run_to(r, clear);
+    LatencyMark mark = latency_mark(r);
+    run_to(r, end);
+
+    // link 0 back in the core after its retrain
+    int64_t retrained = -1;
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick > own_drop + 100 && !(core.link_lost & 1) && ((core.lane_valid & 7) != 0)) {
+            retrained = core.tick;
+            break;
+        }
+    int64_t on_link = first_select(watch, loss, SELECT_LINK);
+    if (retrained < 0 || on_link < 0 || switched < 0) {
+        r.fail("PLL UL not on link 0, or link 0 not back after its retrain");
+        return finish(r, "outage_retrain", "link retrain during an outage");
+    }
+    note(r, "PLL UL on link 0 in tick %lld, slipped by the excursion; link 0 back in the core in tick %lld, "
+         "%lld ticks after its data returned", (long long)(on_link - r.F()), (long long)(retrained - r.F()),
+         (long long)(retrained - own_drop - 20));
+    r.check(retrained < others_back, "link 0 retrained after links 1 to 3 came back");
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick > on_link + 2 && core.tick < back && (core.input.select != SELECT_LINK || core.input.link != 0)) {
+            r.fail("PLL UL left link 0 in tick %lld of the outage", (long long)(core.tick - r.F()));
+            break;
+        }
+
+    // flags: every tick until link 0 arrives again, none after the reload
+    expect_flag(r, watch, on_link + 3, retrained - 20, true, "hold and wait for a link arrival");
+    int64_t reloaded = expect_one_fall(r, watch, retrained - 20, retrained + 12, "reload from link 0 alone");
+    note(r, "reload done in tick %lld, %lld ticks from link 0 back in the core", (long long)(reloaded - r.F()),
+         (long long)(reloaded - retrained));
+    int64_t behind = 0, waited = 0;
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick >= on_link + excursion + 10 && core.tick < reloaded - 5) {
+            waited++;
+            if (core.number == uint16_t(core.tick - 1)) behind++;
+        }
+    note(r, "%lld of %lld core ticks one behind between the excursion and the reload", (long long)behind,
+         (long long)waited);
+    r.check(waited > 0 && behind == waited, "the excursion did not leave the local tick one behind");
+    expect_flag(r, watch, retrained + 12, back - 3, false, "link 0 after the reload");
+    expect_flag(r, watch, back + 10, first_select(watch, back, SELECT_REFERENCE) - 1, false, "line back, still on link 0");
+    int64_t returned = -1;
+    expect_return(r, watch, back, end, &returned);
+
+    // numbers on link 0 alone, every frame flagged while links 1 to 3 are down
+    int64_t numbered = 0;
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick >= retrained + 12 && core.tick < back && !core.flag && core.number == uint16_t(core.tick)) numbered++;
+    note(r, "%lld core ticks with their true number on link 0 before the line returned", (long long)numbered);
+    r.check(numbered > 100, "too few core ticks checked on link 0 after the reload");
+    int64_t unflagged = unflagged_frames(watch, retrained + tsf::linker_latency, others_back);
+    r.check(unflagged == 0, "unflagged frames while links 1 to 3 were down");
+    if (long_mode) {
+        int64_t checked = unflagged_frames(watch, others_back + LINK_RELOCK_TICKS, back);
+        note(r, "%lld unflagged frames compared on link 0 after every link retrained", (long long)checked);
+        r.check(checked > 0, "no unflagged frame compared on link 0 after the retrains");
+    }
+    check_core_ticks(r, watch);
+    expect_latency_after(r, mark, "after the return");
+    return finish(r, "outage_retrain", long_mode ? "retrains in a 1 ms outage, reload from link 0 alone"
+                                                 : "link retrain during an outage, reload from link 0 alone");
+}
+
+// -----------------------------------------------------------------------------
+// tx reset during an outage
+// -----------------------------------------------------------------------------
+// RESET request bit and tb_domain_resets() bit of the tx domain
+constexpr uint32_t TX_RESET_REQUEST = 1u << 1;
+constexpr int      TX_RESET_PROBE   = 6;
+
+// The tick has been reloaded on link 0 when the tx domain is reset over the
+// host port. The reset clears the offsets, so no reload follows: every tick
+// and every frame stays flagged until the line has returned, PLL UL is back
+// on the reference after its hold and a good word has come. The local tick
+// restarts at the phase of the release and takes the marks' phase at the
+// first realign after the line returns.
+bool test_outage_tx_reset() {
+    auto run = make_centred_run(1431, [](BenchSettings &settings) {
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const uint32_t windows = long_mode ? 512 : 32;
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(0, 0, windows)}),
+                  OK, "REFERENCE_CONTROL");
+
+    const int64_t loss = r.start + 150, reset_at = loss + SWITCH_HOLD_TICKS + 200;
+    const int64_t back = long_mode ? loss + 6000 : reset_at + 400;
+    const int64_t return_ticks = int64_t(windows * WINDOW_TICKS) + 2 * int64_t(WINDOW_TICKS);
+    const int64_t clear = back + return_ticks + SWITCH_HOLD_TICKS + 2 * WORD_TICKS + 8;
+    const int64_t end = clear + tsf::linker_latency + 250;
+    add_traffic(r, 1432, r.start, end - r.start);
+    stop_reference(bench, loss, back);
+
+    OutageWatch watch;
+    watch_outage(r, watch);
+    // the restarted tick counts from 0, so slot tags fail until the next good word
+    for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(reset_at - 6, back + 2 * WORD_TICKS + 16, Expect::any);
+    bench.unconfirmed().set(loss - 6, clear, Expect::any);
+    bench.free_probes(loss - 2, back + 2 * WORD_TICKS + 16);
+    watch.cut_allowed = {{reset_at - 4, back + 2 * WORD_TICKS + 16}};
+
+    // tx reset over RESET, seen at its synchronizer
+    run_to(r, reset_at);
+    int64_t rose = -1, released = -1;
+    bench.on_eval = [&](Time) {
+        bool held = (tb_domain_resets() >> TX_RESET_PROBE) & 1;
+        if (held && rose < 0) {
+            // the serializers idle low while held, which cuts the frames in flight
+            rose = bench.current_tick();
+            bench.skip_compare(rose - 3, rose + 8);
+        }
+        if (!held && rose >= 0 && released < 0) released = bench.current_tick();
+    };
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, RESET), {TX_RESET_REQUEST}), OK, "tx reset");
+    run_ticks(r, 4);
+    bench.on_eval = nullptr;
+    if (rose < 0 || released < 0) {
+        r.fail("tx reset not seen");
+        return finish(r, "outage_tx_reset", "tx reset during an outage");
+    }
+    note(r, "tx reset released in tick %lld, %lld ticks before the line returned", (long long)(released - r.F()),
+         (long long)(back - released));
+
+    run_to(r, clear);
+    LatencyMark mark = latency_mark(r);
+    run_to(r, end);
+
+    int64_t on_link = first_select(watch, loss, SELECT_LINK);
+    if (on_link < 0) {
+        r.fail("PLL UL never left the reference");
+        return finish(r, "outage_tx_reset", "tx reset during an outage");
+    }
+    for (const CoreTick &core : watch.ticks)
+        if (core.tick > on_link + 2 && core.tick < back && (core.input.select != SELECT_LINK || core.input.link != 0)) {
+            r.fail("PLL UL left link 0 in tick %lld of the outage", (long long)(core.tick - r.F()));
+            break;
+        }
+
+    // flags: reloaded before the reset, flagged from it until the return is done
+    expect_flag(r, watch, on_link + 3, on_link + SWITCH_HOLD_TICKS - 3, true, "switch hold on link 0");
+    int64_t reloaded = expect_one_fall(r, watch, on_link + SWITCH_HOLD_TICKS - 3, on_link + SWITCH_HOLD_TICKS + 12,
+                                       "reload on link 0");
+    note(r, "reload done in tick %lld, %lld ticks after the hold", (long long)(reloaded - r.F()),
+         (long long)(reloaded - on_link - SWITCH_HOLD_TICKS));
+    expect_flag(r, watch, on_link + SWITCH_HOLD_TICKS + 12, rose - 1, false, "link 0 after the reload");
+    int64_t to_reference = first_select(watch, back, SELECT_REFERENCE);
+    expect_flag(r, watch, released + 2, (to_reference < 0 ? back : to_reference) + SWITCH_HOLD_TICKS - 3, true,
+                "from the tx reset through the return");
+    int64_t returned = -1;
+    expect_return(r, watch, back, end, &returned);
+
+    // every frame flagged from the reset until the hold on the reference ended
+    int64_t last_flagged = (to_reference < 0 ? back : to_reference) + SWITCH_HOLD_TICKS - 3;
+    int64_t unflagged = unflagged_frames(watch, released + 1, last_flagged);
+    note(r, "%lld good frames without the flag between the tx reset and the end of the hold", (long long)unflagged);
+    r.check(unflagged == 0, "frames left unflagged after the tx reset, before the return was done");
+    check_core_ticks(r, watch);
+    expect_latency_after(r, mark, "after the return");
+    return finish(r, "outage_tx_reset", "tx reset on link 0 during an outage");
+}

@@ -63,6 +63,50 @@ shell: $(SHELL_BIN)
 outage: $(SHELL_BIN)
 	$(SHELL_BIN) --outage
 
+# Reference outage of 1 s (6,000,000 ticks) on the shell with the link
+# receivers and formatter, the model standing in for the segment pipeline, at
+# +100 and -100 ppm in both images. About 20 minutes per run, outside CI.
+LINKS_RTL     := $(RTL)/link/tsf_link_lane.sv $(RTL)/link/tsf_link_sync.sv $(RTL)/link/tsf_link_buffer.sv \
+                 $(RTL)/link/tsf_link_rx.sv $(RTL)/link/tsf_hit_path.sv $(RTL)/core/tsf_formatter.sv \
+                 $(ROOT)/sim/ecp5/dp16kd.sv
+MODEL_LIB     := $(ROOT)/build/model/libtsf_model.a
+OUTAGE_TICKS  ?= 6000000
+LINKS_IMAGES  ?= stereo axial
+LINKS_PPM     ?= +100 -100
+axial_AXIAL   := 1
+stereo_AXIAL  := 0
+
+.PHONY: links-outage links-outage-inject tables-and-model
+
+# BUILD and RTL of this makefile must not reach the top-level one
+tables-and-model:
+	$(MAKE) -C $(ROOT) tables BUILD=build RTL=rtl
+
+$(BUILD)/links_%/Vtb_shell_links: $(PKG) $(HOST) $(wildcard $(RTL)/shell/*.sv) $(LINKS_RTL) tb_shell_links.sv \
+                                  tb_links_outage.cpp crc.h $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h) \
+                                  | tables-and-model
+	$(VERILATOR) --cc --exe --build -j $(JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DSIMULATION \
+	  --top-module tb_shell_links -GAXIAL=$($*_AXIAL) -Mdir $(BUILD)/links_$* -I$(RTL)/gen \
+	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR) -I$(ROOT)/model" -LDFLAGS "$(MODEL_LIB)" \
+	  $(PKG) $(HOST) $(wildcard $(RTL)/shell/*.sv) $(LINKS_RTL) tb_shell_links.sv tb_links_outage.cpp \
+	  > $(BUILD)/links_$*.verilator.log 2>&1 || { tail -30 $(BUILD)/links_$*.verilator.log; exit 1; }
+
+links-outage: $(foreach image,$(LINKS_IMAGES),$(BUILD)/links_$(image)/Vtb_shell_links)
+	@status=0; for image in $(LINKS_IMAGES); do for ppm in $(LINKS_PPM); do \
+	  $(BUILD)/links_$$image/Vtb_shell_links --image $$image --root $(ROOT) --ppm $$ppm \
+	    --outage-ticks $(OUTAGE_TICKS) > $(BUILD)/links_$$image$$ppm.log 2>&1 || status=1; \
+	  grep -v "ms into the outage" $(BUILD)/links_$$image$$ppm.log; \
+	done; done; exit $$status
+
+# one expected linker frame corrupted: the run must fail on that frame
+links-outage-inject: $(BUILD)/links_stereo/Vtb_shell_links
+	@if $(BUILD)/links_stereo/Vtb_shell_links --image stereo --root $(ROOT) --outage-ticks 20000 --inject \
+	    > $(BUILD)/links_inject.log 2>&1; then \
+	  echo "links-outage-inject: corrupted frame not caught"; exit 1; \
+	elif grep -q "linker frames" $(BUILD)/links_inject.log; then \
+	  echo "links-outage-inject: corrupted frame caught"; grep -m 1 "linker frames" $(BUILD)/links_inject.log; \
+	else echo "links-outage-inject: run failed for another reason"; tail -5 $(BUILD)/links_inject.log; exit 1; fi
+
 # whole design, both images, with and without the simulation hook
 SIM_MODELS := $(filter-out %_tb.sv,$(wildcard $(ROOT)/sim/ecp5/*.sv))
 DESIGN     := $(HOST) $(wildcard $(ROOT)/rtl/link/*.sv $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/daq/*.sv \
