@@ -5,7 +5,7 @@
 include flow/settings.mk
 
 IMAGE        ?= stereo
-EXTRA_GROUPS ?= 0
+EXTRA_GROUPS ?= $(call extra_groups,$(IMAGE))
 UNIT         ?=
 JOBS         ?= 4
 
@@ -15,7 +15,13 @@ BUILD    := build
 IMAGES   := stereo axial
 STAMP    := $(PYTHON) scripts/stamp.py
 
-IMAGE_DIR  := $(BUILD)/$(IMAGE)
+# A build name is an image, or stereo-136 for the stereo image without the
+# later change. Targets over both images pass each its own EXTRA_GROUPS.
+extra_groups = $(if $(filter stereo,$(1)),$(STEREO_EXTRA_GROUPS),0)
+image_of     = $(firstword $(subst -, ,$(1)))
+build_name   = $(1)$(if $(filter stereo-0,$(1)-$(2)),-136)
+
+IMAGE_DIR  := $(BUILD)/$(call build_name,$(IMAGE),$(EXTRA_GROUPS))
 SHELL_DIR  ?= $(BUILD)/shell
 SHELL_NETLISTS := $(addprefix $(SHELL_DIR)/,$(addsuffix .json,$(SHELL_MODULES)))
 SIM_LIBS   := $(filter-out %_tb.sv,$(sort $(wildcard sim/ecp5/*.sv sim/ecp5/*.v)))
@@ -60,12 +66,14 @@ tables: | $(BUILD)/tables
 files-check: tables
 	$(PYTHON) scripts/files_check.py $(FILES) rtl
 
+LINT_BUILDS := axial stereo stereo-136
+
 lint: files-check
 	@test -n "$(SIM_LIBS)" || { echo "lint: no ECP5 primitive models in sim/ecp5"; exit 1; }
-	for image in $(IMAGES); do \
+	$(foreach build,$(LINT_BUILDS),\
 	    verilator --lint-only -Wall --timescale 1ps/1ps flow/lint.vlt -f $(FILES) $(addprefix -v ,$(SIM_LIBS)) \
-	        --top-module $(TOP) -GIMAGE='"'$$image'"' -GEXTRA_GROUPS=$(EXTRA_GROUPS) || exit 1; \
-	done
+	        --top-module $(TOP) -GIMAGE='"$(call image_of,$(build))"' \
+	        -GEXTRA_GROUPS=$(call extra_groups,$(build)) || exit 1;)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -139,6 +147,7 @@ FULL_RUNS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),pnr
 
 pnr-%:
 	-$(MAKE) --no-print-directory pnr IMAGE=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
+	    EXTRA_GROUPS=$(call extra_groups,$(word 1,$(subst -, ,$*))) \
 	    > $(BUILD)/full/pnr-$*.out 2>&1; echo $$? > $(BUILD)/full/pnr-$*.rc
 
 full: shell | $(BUILD)/full
@@ -155,7 +164,7 @@ full: shell | $(BUILD)/full
 	done
 
 synth-%:
-	$(MAKE) --no-print-directory synth IMAGE=$*
+	$(MAKE) --no-print-directory synth IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
 
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on the committed seed and with the floorplan
@@ -199,7 +208,7 @@ RECORD_TICKS ?= 0
 R5_TICKS     ?= 1000000
 
 rates: tables
-	$(MAKE) -C tb -j2 -k rates IMAGE=$(IMAGE) JOBS=$(JOBS) RATE_EVENTS=$(RATE_EVENTS) \
+	$(MAKE) -C tb -j2 -k rates IMAGE=$(IMAGE) EXTRA_GROUPS=$(EXTRA_GROUPS) JOBS=$(JOBS) RATE_EVENTS=$(RATE_EVENTS) \
 	    RECORD_TICKS=$(RECORD_TICKS) R5_TICKS=$(R5_TICKS)
 
 # -----------------------------------------------------------------------------
@@ -218,11 +227,11 @@ coverage: tables
 
 # Both images share the smoke run's shell netlists, so they run one after the other.
 gate: tables
-	$(MAKE) -C tb gate IMAGE=stereo JOBS=$(JOBS)
-	$(MAKE) -C tb gate IMAGE=axial JOBS=$(JOBS)
+	$(MAKE) -C tb gate IMAGE=stereo EXTRA_GROUPS=$(call extra_groups,stereo) JOBS=$(JOBS)
+	$(MAKE) -C tb gate IMAGE=axial EXTRA_GROUPS=0 JOBS=$(JOBS)
 
 rates-%:
-	$(MAKE) --no-print-directory rates IMAGE=$*
+	$(MAKE) --no-print-directory rates IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
 
 # -----------------------------------------------------------------------------
 # Release: every sign-off run from one clean checkout
@@ -259,7 +268,7 @@ release-%:
 # Constraints
 # -----------------------------------------------------------------------------
 ports-%: tables | $(BUILD)/%
-	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" IMAGE=$* EXTRA_GROUPS=$(EXTRA_GROUPS) \
+	FILES=$(FILES) TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*) \
 	OUTPUT=$(BUILD)/$*/ports.json yosys -q -l $(BUILD)/$*/ports.log -c flow/ports.tcl > /dev/null
 
 constraints: $(addprefix ports-,$(IMAGES))
@@ -273,16 +282,17 @@ model-tests: tables
 	@test -f tests/model/Makefile || { echo "model-tests: tests/model/Makefile is missing"; exit 1; }
 	$(MAKE) -C tests/model test
 
+# tb-stereo-136 runs the short tests of the 136-engine stereo build
 tb-%: tables
 	@test -f tb/Makefile || { echo "tb: tb/Makefile is missing"; exit 1; }
-	$(MAKE) -C tb test IMAGE=$*
+	$(MAKE) -C tb test IMAGE=$(call image_of,$*) EXTRA_GROUPS=$(call extra_groups,$*)
 
 # pin-level tests of the host port, DAQ, SRAM and resets
 board-%: tables
-	$(MAKE) -C tb ports IMAGE=$*
+	$(MAKE) -C tb ports IMAGE=$(call image_of,$*) EXTRA_GROUPS=$(call extra_groups,$*)
 
 pack-%: shell
-	$(MAKE) --no-print-directory pack IMAGE=$*
+	$(MAKE) --no-print-directory pack IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
 
 UNITS := core link shell host daq sram
 
@@ -298,8 +308,8 @@ flow-tests:
 	$(PYTHON) tests/flow/test_io_budget.py
 	$(PYTHON) tests/flow/test_worst_paths.py
 
-TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
-              shell-clusters constraints
+TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES) stereo-136) \
+              $(addprefix board-,$(IMAGES)) shell-clusters constraints
 
 test-checks: $(TEST_STEPS)
 
@@ -317,6 +327,6 @@ $(SHELL_DIR) $(BUILD)/full:
 	mkdir -p $@
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(IMAGES) shell full ooc mutation)
+	rm -rf $(addprefix $(BUILD)/,$(IMAGES) stereo-136 shell full ooc mutation)
 
 .PRECIOUS: $(BUILD)/%

@@ -556,6 +556,9 @@ Word    Name                   Type  Content
                                      1 table access active,
                                      2 record running, 3 playback running
 0x001   CORE_CONTROL           RW    0 table_access
+0x002   CORE_BUILD             RO    7:0 pivot groups per superlayer,
+                                     15:8 segment engines, 19:16 extra
+                                     groups, 24 axial image
 0x008   TABLE_IGNORED          RO    table words written outside table
                                      access (a write of n words adds n),
                                      32-bit counter, cleared by writing zero
@@ -584,6 +587,18 @@ Word    Name                   Type  Content
 0x060   CALIBRATION_CRC_0..1   RO    CRC-32 of calibration copy c at word
                                      0x060 + c
 ======  =====================  ====  ==========================================
+
+The image type bits of the shell's ``ID`` register read 0 in both stereo
+builds, so ``CORE_BUILD`` is the word that tells the three builds apart. Its
+values are listed below.
+
+===========================  ===========  ======  =======  =============
+Build                        CORE_BUILD   Groups  Engines  Extra groups
+===========================  ===========  ======  =======  =============
+Stereo, later change         0x0002_9024  36      144      2
+Stereo, 136 engines          0x0000_8822  34      136      0
+Axial                        0x0100_781E  30      120      0
+===========================  ===========  ======  =======  =============
 
 A link is in service from the tick at which the core takes it (Section 2.4
 of the specification) until the core declares it lost, and only that

@@ -19,6 +19,10 @@ SHELL_PREFIXES := shell. io. clocks.
 SYNTH_OPTS     := -nowidelut
 RESET_FLOOR    := 512
 
+# Later change: two more pivot groups per stereo superlayer (144 engines).
+# The axial image never takes them.
+STEREO_EXTRA_GROUPS := 2
+
 # -----------------------------------------------------------------------------
 # Place and route
 # -----------------------------------------------------------------------------

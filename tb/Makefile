@@ -2,17 +2,29 @@
 # Makefile : top-level Verilator testbench
 # =============================================================================
 
-IMAGE ?= stereo
-JOBS  ?= 4
-TESTS ?=
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/flow/settings.mk
 
-ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TB_BUILD ?= $(ROOT)/build/tb
-BUILD    := $(TB_BUILD)/$(IMAGE)
+# The 136-engine stereo build has folders of its own (stereo-136), so that it
+# never shares objects with the 144-engine build.
+extra_groups = $(if $(filter stereo,$(1)),$(STEREO_EXTRA_GROUPS),0)
+build_name   = $(1)$(if $(filter stereo-0,$(1)-$(2)),-136)
+
+IMAGE        ?= stereo
+EXTRA_GROUPS ?= $(call extra_groups,$(IMAGE))
+JOBS         ?= 4
+TESTS        ?=
 
 ifeq ($(filter $(IMAGE),stereo axial),)
 $(error IMAGE must be stereo or axial)
 endif
+ifeq ($(filter $(IMAGE)-$(EXTRA_GROUPS),stereo-0 stereo-2 axial-0),)
+$(error EXTRA_GROUPS must be 0, or 2 in the stereo image)
+endif
+
+NAME     := $(call build_name,$(IMAGE),$(EXTRA_GROUPS))
+TB_BUILD ?= $(ROOT)/build/tb
+BUILD    := $(TB_BUILD)/$(NAME)
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -38,14 +50,14 @@ MODEL_LIB    := $(ROOT)/build/model/libtsf_model.a
 CXXFLAGS := -O2 -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb -I$(ROOT)/sim/host
 
 VERILATOR_FLAGS := --cc --exe --build --timing -O3 --build-jobs $(JOBS) \
-                   --top-module tb_top -GIMAGE='"$(IMAGE)"' -DSIMULATION \
+                   --top-module tb_top -GIMAGE='"$(IMAGE)"' -GEXTRA_GROUPS=$(EXTRA_GROUPS) -DSIMULATION \
                    --timescale 1ps/1ps \
                    -I$(ROOT)/rtl/gen -I$(ROOT)/tb -I$(ROOT)/rtl/pkg -I$(TABLE_DIR) \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -CFLAGS "$(CXXFLAGS)" -LDFLAGS "$(MODEL_LIB)" \
                    --output-groups 32 --output-split-cfuncs 2000 --MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 
-RUN_FLAGS := --image $(IMAGE) --jobs $(JOBS) --tables $(TABLE_DIR)
+RUN_FLAGS := --image $(IMAGE) --extra-groups $(EXTRA_GROUPS) --jobs $(JOBS) --tables $(TABLE_DIR)
 
 .PHONY: all build test long inject selftest stand-in coverage gate ports ports-long ports-inject rates rates-ports \
         rates-r5 clean
@@ -101,7 +113,7 @@ inject: build
 # Port tests: host port, DAQ and SRAM at the board pins
 # -----------------------------------------------------------------------------
 # Same bench top as the core tests, with the port test cases linked instead
-PORTS         := $(TB_BUILD)/ports/$(IMAGE)
+PORTS         := $(TB_BUILD)/ports/$(NAME)
 PORTS_BIN     := $(PORTS)/obj/Vtb_top
 # tests_ports.cpp includes the outage and reset cases, which use its helpers
 PORT_PARTS    := $(addprefix $(ROOT)/tb/,tests_outage.cpp tests_resets.cpp)
@@ -151,7 +163,7 @@ rates-r5: $(BIN)
 # -----------------------------------------------------------------------------
 # Line coverage
 # -----------------------------------------------------------------------------
-COVERAGE     := $(TB_BUILD)/coverage/$(IMAGE)
+COVERAGE     := $(TB_BUILD)/coverage/$(NAME)
 COVERAGE_BIN := $(COVERAGE)/obj/Vtb_top
 
 $(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB) $(TABLES) \
@@ -161,7 +173,7 @@ $(COVERAGE_BIN): $(RTL) $(SIM_LIBS) $(BENCH) $(HARNESS) $(HEADERS) $(MODEL_LIB) 
 	    $(SIM_LIBS) $(RTL) $(BENCH) $(HARNESS) \
 	    > $(COVERAGE)/verilator.log 2>&1 || { tail -40 $(COVERAGE)/verilator.log; exit 1; }
 
-PORTS_COVERAGE     := $(TB_BUILD)/coverage/ports-$(IMAGE)
+PORTS_COVERAGE     := $(TB_BUILD)/coverage/ports-$(NAME)
 PORTS_COVERAGE_BIN := $(PORTS_COVERAGE)/obj/Vtb_top
 
 $(PORTS_COVERAGE_BIN): $(PORT_INPUTS)
@@ -170,22 +182,26 @@ $(PORTS_COVERAGE_BIN): $(PORT_INPUTS)
 	    $(SIM_LIBS) $(RTL) $(BENCH) $(PORT_HARNESS) \
 	    > $(PORTS_COVERAGE)/verilator.log 2>&1 || { tail -40 $(PORTS_COVERAGE)/verilator.log; exit 1; }
 
-# Both images run the CI tests and the port tests; the report counts RTL
-# lines only (rtl/). PORT_TESTS=no leaves the port tests out.
+# Both images run the CI tests and the port tests, the stereo image in its
+# STEREO_EXTRA_GROUPS build. The report counts RTL lines only (rtl/).
+# PORT_TESTS=no leaves the port tests out.
 PORT_TESTS ?= yes
-COVERAGE_IMAGES := stereo axial $(if $(filter yes,$(PORT_TESTS)),ports-stereo ports-axial)
+COVERAGE_STEREO := $(call build_name,stereo,$(call extra_groups,stereo))
+COVERAGE_IMAGES := $(COVERAGE_STEREO) axial $(if $(filter yes,$(PORT_TESTS)),ports-$(COVERAGE_STEREO) ports-axial)
+COVERAGE_ARGS    = --image $(firstword $(subst -, ,$(1))) --extra-groups $(call extra_groups,$(1))
 
 coverage:
-	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/stereo/obj/Vtb_top IMAGE=stereo
-	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/axial/obj/Vtb_top IMAGE=axial
-	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory $(TB_BUILD)/coverage/ports-stereo/obj/Vtb_top IMAGE=stereo)
-	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory $(TB_BUILD)/coverage/ports-axial/obj/Vtb_top IMAGE=axial)
+	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/$(COVERAGE_STEREO)/obj/Vtb_top IMAGE=stereo \
+	    EXTRA_GROUPS=$(call extra_groups,stereo)
+	$(MAKE) --no-print-directory $(TB_BUILD)/coverage/axial/obj/Vtb_top IMAGE=axial EXTRA_GROUPS=0
+	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory \
+	    $(TB_BUILD)/coverage/ports-$(COVERAGE_STEREO)/obj/Vtb_top IMAGE=stereo EXTRA_GROUPS=$(call extra_groups,stereo))
+	$(if $(filter yes,$(PORT_TESTS)),$(MAKE) --no-print-directory \
+	    $(TB_BUILD)/coverage/ports-axial/obj/Vtb_top IMAGE=axial EXTRA_GROUPS=0)
 	rm -f $(TB_BUILD)/coverage/*/coverage-*.dat
-	for build in $(COVERAGE_IMAGES); do \
-	    image=$${build#ports-}; \
-	    ( cd $(TB_BUILD)/coverage/$$build && ./obj/Vtb_top --image $$image --jobs $(JOBS) \
-	        --tables $(TABLE_DIR) --coverage-prefix coverage- $(TESTS) ) || true; \
-	done
+	$(foreach build,$(COVERAGE_IMAGES),\
+	    ( cd $(TB_BUILD)/coverage/$(build) && ./obj/Vtb_top $(call COVERAGE_ARGS,$(build:ports-%=%)) \
+	        --jobs $(JOBS) --tables $(TABLE_DIR) --coverage-prefix coverage- $(TESTS) ) || true;)
 	python3 $(ROOT)/tb/coverage_report.py --root $(ROOT) --out $(TB_BUILD)/coverage/report \
 	    --target 90 $(addsuffix /coverage-*.dat,$(addprefix $(TB_BUILD)/coverage/,$(COVERAGE_IMAGES)))
 
@@ -194,15 +210,13 @@ coverage:
 # -----------------------------------------------------------------------------
 # The flow's own synthesis scripts write a private netlist, so the smoke run
 # never touches the flow's outputs in build/<image>.
-include $(ROOT)/flow/settings.mk
-
 GATE_SHELL := $(TB_BUILD)/gate/shell
-GATE       := $(TB_BUILD)/gate/$(IMAGE)
+GATE       := $(TB_BUILD)/gate/$(NAME)
 GATE_BIN   := $(GATE)/obj/Vtb_top
 NETLIST    := $(GATE)/tsf_top.v
 GATE_LIBS  := $(SIM_LIBS) $(sort $(wildcard $(ROOT)/sim/ecp5/gate/*.sv))
 SYNTH_ENV  := TMPDIR=/tmp FILES=flow/files.f TOP=$(TOP) SHELL_MODULES="$(SHELL_MODULES)" SHELL_DIR=$(GATE_SHELL) \
-              SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=0
+              SYNTH_OPTS="$(SYNTH_OPTS)" RESET_FLOOR=$(RESET_FLOOR) IMAGE=$(IMAGE) EXTRA_GROUPS=$(EXTRA_GROUPS)
 
 .PHONY: gate-shell
 gate-shell:

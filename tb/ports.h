@@ -43,7 +43,7 @@ enum ShellWord : uint32_t {
 };
 
 enum CoreWord : uint32_t {
-    CORE_STATUS = 0x000, CORE_CONTROL = 0x001, TABLE_IGNORED = 0x008, LINK_STATUS = 0x010,
+    CORE_STATUS = 0x000, CORE_CONTROL = 0x001, CORE_BUILD = 0x002, TABLE_IGNORED = 0x008, LINK_STATUS = 0x010,
     LINK_CRC_ERRORS = 0x014, LINK_LOSSES = 0x018, LINK_LOCK_LOSSES = 0x01C,
 };
 
@@ -57,6 +57,37 @@ enum SramWord : uint32_t {
 };
 
 enum DaqMode : uint32_t { RAW = 0, BEST = 1, ONE_WORD = 2, TWO_WORD = 3 };
+
+// -----------------------------------------------------------------------------
+// Record layout
+// -----------------------------------------------------------------------------
+// Up to 576 hits a record keeps whole words (8 input, 5 output). A wider
+// input packs every record across word boundaries, with no padding.
+constexpr int     MEMORY_WORDS = 524288;
+constexpr int     OUTPUT_BITS  = 320;    // linker pair and momentum words
+
+struct RecordLayout {
+    bool packed     = false;
+    int  input_bits = 576;              // hit field, wires and zero padding
+    int  linker     = 576;              // first bit of the linker pair
+    int  momentum   = 640;              // first bit of the momentum words
+    int  both_bits  = 936;              // record of input and output
+    int  bits(bool outputs) const { return outputs ? both_bits : input_bits; }
+    // memory words of a run that starts at bit 0 of its first word
+    int64_t words(int64_t ticks, bool outputs) const { return (ticks * bits(outputs) + 71) / 72; }
+    // whole records in the memory from word 0
+    int64_t capacity(bool outputs) const { return int64_t(MEMORY_WORDS) * 72 / bits(outputs); }
+};
+
+inline RecordLayout record_layout(const tsf::Sizes &sizes) {
+    RecordLayout layout;
+    layout.packed     = sizes.wires > 576;
+    layout.input_bits = layout.packed ? sizes.wires : 576;
+    layout.linker     = layout.input_bits;
+    layout.momentum   = layout.input_bits + 64;
+    layout.both_bits  = layout.packed ? layout.input_bits + OUTPUT_BITS : 13 * 72;
+    return layout;
+}
 
 // -----------------------------------------------------------------------------
 // Readout events
@@ -75,6 +106,7 @@ struct PortRun {
     BenchSettings          settings;
     std::unique_ptr<Bench> bench;
     tsf::Sizes             sizes;
+    RecordLayout           layout;
     int64_t                start = 0;       // first tick after the settle
     int64_t                cursor = 0;      // reference tick the run has reached
     int                    failures = 0;

@@ -72,6 +72,8 @@ int run_tests(int argc, char **argv, RunnerOptions &options, const std::vector<T
                 return 2;
             }
             options.image = image == "axial" ? tsf::Image::axial : tsf::Image::stereo;
+        } else if (arg == "--extra-groups" && i + 1 < argc) {
+            options.extra_groups = std::atoi(argv[++i]);
         } else if (arg == "--coverage-prefix" && i + 1 < argc) {
             options.coverage_prefix = argv[++i];
         } else if (arg == "--tables" && i + 1 < argc) {
@@ -93,6 +95,13 @@ int run_tests(int argc, char **argv, RunnerOptions &options, const std::vector<T
         } else {
             selected.push_back(arg);
         }
+    }
+
+    std::string config_error;
+    if (!tsf::config_valid(options.config(), &config_error)) {
+        std::fprintf(stderr, "%s\n", config_error.c_str());
+        std::printf("0 passed, 1 failed\n");
+        return 2;
     }
 
     // -------------------------------------------------------------------------

@@ -18,10 +18,18 @@ struct TestEntry {
 
 struct RunnerOptions {
     tsf::Image  image  = tsf::Image::stereo;
+    int         extra_groups = 0;
     int         jobs   = 2;
     bool        inject = false;
     std::string coverage_prefix;
     std::string tables = "build/tables";
+
+    tsf::Config config() const {
+        tsf::Config config;
+        config.image        = image;
+        config.extra_groups = extra_groups;
+        return config;
+    }
 };
 
 // Takes one option of a single binary at argv[index], moving index past any

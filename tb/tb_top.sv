@@ -5,7 +5,8 @@
 `include "tb_paths.svh"
 
 module tb_top #(
-  parameter string IMAGE = "stereo"
+  parameter string IMAGE        = "stereo",
+  parameter int    EXTRA_GROUPS = 0
 ) (
   // board pins
   input  logic        ref_in,
@@ -68,7 +69,7 @@ module tb_top #(
 `ifdef TB_GATE
   tsf_top dut (
 `else
-  tsf_top #(.IMAGE(IMAGE), .QUIET_CYCLES(32'd4000)) dut (
+  tsf_top #(.IMAGE(IMAGE), .EXTRA_GROUPS(EXTRA_GROUPS), .QUIET_CYCLES(32'd4000)) dut (
 `endif
     .ref_in        (ref_in),
     .link_clk      (link_clk),
@@ -239,7 +240,7 @@ module tb_top #(
   // copy. The block RAM that holds it returns the old word and, for a write,
   // stores the new one at the next evaluation, so the caller lets time pass
   // before it reads the result.
-  localparam int WEIGHT_COPIES = tsf_pkg::weight_copies(IMAGE == "axial", 0);
+  localparam int WEIGHT_COPIES = tsf_pkg::weight_copies(IMAGE == "axial", EXTRA_GROUPS);
 
   int  table_serial = 0;
   int  table_kind, table_copy, table_pattern, table_value, table_result;

@@ -58,7 +58,7 @@ tsf::GeneratorSettings traffic_settings(const Run &run, int64_t ticks, uint64_t 
 std::unique_ptr<Run> make_run(uint64_t seed, int64_t traffic_ticks, bool generated, bool reset_return_delay,
                               const std::function<void(BenchSettings &)> &adjust) {
     auto run = std::make_unique<Run>();
-    run->settings.config.image = options.image;
+    run->settings.config       = options.config();
     run->settings.seed         = seed;
     run->settings.inject_error = options.inject;
     run->settings.self_step    = options.gate;
@@ -194,8 +194,11 @@ bool test_last_slots() {
     auto run = make_run(505, scaled(400, 4000), false);
     Bench &bench = *run->bench;
     const tsf::Sizes &sizes = bench.traffic().sizes();
+    // last weight slot of copies 0 to 3 and last calibration slot of ticks 0
+    // and 1, then the last two engines, which hold the last used weight slots
+    // of copy 4 and calibration slots of tick 2
     std::vector<int> engines = {28, 29, 58, 59, 88, 89, 118, 119};
-    if (options.image == tsf::Image::stereo) { engines.push_back(134); engines.push_back(135); }
+    if (sizes.engines > 120) { engines.push_back(sizes.engines - 2); engines.push_back(sizes.engines - 1); }
     int64_t span = scaled(400, 4000) - 40;
     tsf::Random random(77);
     int placed = 0;

@@ -50,7 +50,7 @@ struct Event {
 // -----------------------------------------------------------------------------
 std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure) {
     auto run = std::make_unique<PortRun>();
-    run->settings.config.image   = options.image;
+    run->settings.config         = options.config();
     run->settings.seed           = seed;
     run->settings.accept_rate    = 0;
     run->settings.return_windows = 8;
@@ -59,6 +59,7 @@ std::unique_ptr<PortRun> make_run(uint64_t seed, const std::function<void(BenchS
     run->device = std::make_unique<VerilatedDevice>();
     run->bench  = std::make_unique<Bench>(*run->device, run->settings);
     run->sizes  = run->bench->traffic().sizes();
+    run->layout = record_layout(run->sizes);
     run->counters.assign(size_t(run->sizes.wires), 0);
     std::string error;
     tsf::Model &model = run->bench->model();
@@ -289,43 +290,54 @@ void set_readout(PortRun &run, bool enable) {
 // -----------------------------------------------------------------------------
 // Raw row of one sampled tick, as laid out by the DAQ
 // -----------------------------------------------------------------------------
-int row_words(const tsf::Sizes &sizes) {
-    int core = (2 * 4 * sizes.wires_per_layer) / 36;   // whole words per superlayer
-    return 4 * (1 + core) + 1;
+// Each superlayer has a flag word and its whole counter words. The counter
+// bits left over, then the status bits that the flag words have no room for,
+// fill the extra words at the end (one word, three after the later change).
+struct RowPlan {
+    int core, leftover, spare, in_flags, extra, words;
+};
+
+RowPlan row_plan(const tsf::Sizes &sizes) {
+    RowPlan plan;
+    int bits      = 2 * sizes.wires_per_superlayer;
+    plan.core     = bits / 36;
+    plan.leftover = bits - 36 * plan.core;
+    plan.spare    = 36 - sizes.groups_per_superlayer;
+    plan.in_flags = std::min(4 * plan.spare, 32);
+    plan.extra    = (4 * plan.leftover + 32 - plan.in_flags + 35) / 36;
+    plan.words    = 4 * (1 + plan.core) + plan.extra;
+    return plan;
 }
+
+int row_words(const tsf::Sizes &sizes) { return row_plan(sizes).words; }
 
 std::vector<uint64_t> expected_row(PortRun &run, int64_t sampled) {
     const tsf::Sizes &sizes = run.sizes;
-    int G      = sizes.groups_per_superlayer;
-    int core   = (2 * sizes.wires_per_superlayer) / 36;
-    int spare  = 36 - G;
-    int held   = 2 * core * 18;                        // counter bits in core words
-    std::vector<uint64_t> row(size_t(row_words(sizes)), 0);
+    const RowPlan plan = row_plan(sizes);
+    const int G = sizes.groups_per_superlayer;
+    std::vector<uint64_t> row(size_t(plan.words), 0);
+    auto set = [&row](int bit, bool value) {
+        if (value) row[size_t(bit / 36)] |= uint64_t(1) << (bit % 36);
+    };
     const std::vector<uint8_t> &counters = run.rows[sampled];
     uint32_t status = (uint32_t(uint16_t(sampled)) << 16) | (uint32_t(run.link_lost[sampled]) << 12) |
                       run.lane_valid[sampled];
-    int extra_bit = 0;
-    size_t extra = size_t(4 * (1 + core));
+    const int extra = 36 * 4 * (1 + plan.core);
     for (int s = 0; s < 4; s++) {
-        size_t flag = size_t(s * (1 + core));
-        for (int g = 0; g < G; g++)
-            if (run.best.count({sampled, s * G + g})) row[flag] |= uint64_t(1) << g;
-        for (int j = 0; j < spare; j++)
-            if ((status >> (spare * s + j)) & 1) row[flag] |= uint64_t(1) << (G + j);
+        const int flag = 36 * (1 + plan.core) * s;
+        for (int g = 0; g < G; g++) set(flag + g, run.best.count({sampled, s * G + g}) > 0);
+        for (int j = 0; j < plan.spare && plan.spare * s + j < plan.in_flags; j++)
+            set(flag + G + j, (status >> (plan.spare * s + j)) & 1);
         for (int wire = 0; wire < sizes.wires_per_superlayer; wire++) {
-            uint64_t value = counters[size_t(s * sizes.wires_per_superlayer + wire)];
-            int bit = 2 * wire;
-            if (bit < held) {
-                row[flag + 1 + size_t(bit / 36)] |= value << (bit % 36);
-            } else {
-                row[extra] |= value << extra_bit;
-                extra_bit += 2;
+            uint8_t value = counters[size_t(s * sizes.wires_per_superlayer + wire)];
+            for (int b = 0; b < 2; b++) {
+                int bit = 2 * wire + b;
+                if (bit < 36 * plan.core) set(flag + 36 + bit, (value >> b) & 1);
+                else set(extra + plan.leftover * s + bit - 36 * plan.core, (value >> b) & 1);
             }
         }
     }
-    for (int j = 4 * spare; j < 32; j++)
-        if ((status >> j) & 1) row[extra] |= uint64_t(1) << extra_bit++;
-        else extra_bit++;
+    for (int j = plan.in_flags; j < 32; j++) set(extra + 4 * plan.leftover + j - plan.in_flags, (status >> j) & 1);
     return row;
 }
 
@@ -597,6 +609,15 @@ bool test_host_registers() {
     for (uint32_t link = 0; link < 4; link++)
         if (losses[link] != 0) r.fail("LINK_LOSSES_%u reads %u after training, expected 0", link, losses[link]);
     expect_word(r, address_of(SPACE_CONTROL, CORE_CONTROL), ~0u, 0, "CORE_CONTROL");
+
+    // the core's build word tells the three builds apart, the shell's ID cannot
+    const uint32_t build = (axial ? 1u << 24 : 0u) | (uint32_t(options.extra_groups) << 16) |
+                           (uint32_t(r.sizes.engines) << 8) | uint32_t(r.sizes.groups_per_superlayer);
+    uint32_t build_read = read_word(r, address_of(SPACE_CONTROL, CORE_BUILD));
+    if (build_read != build) r.fail("CORE_BUILD reads %08x, expected %08x", build_read, build);
+    note(r, "CORE_BUILD reads %08x", build_read);
+    expect_status(r, write_words(r, address_of(SPACE_CONTROL, CORE_BUILD), {0}), OK, "CORE_BUILD write");
+    expect_word(r, address_of(SPACE_CONTROL, CORE_BUILD), ~0u, build, "CORE_BUILD after a write");
     uint8_t missing = 0;
     read_word(r, address_of(SPACE_CONTROL, 0x030), &missing);
     expect_status(r, missing, BAD_ADDRESS, "READ of an unlisted core word");
@@ -778,9 +799,14 @@ bool test_daq_raw() {
     for (int64_t tick : accepts) bench.reference().force_accept(tick);
     run_to(r, accepts.back() + 320);
 
+    // An event of 39-word rows takes about 290 ticks on the link, so the
+    // last one can still be leaving.
+    int R = row_words(r.sizes);
+    size_t fragments = (size_t(32 * R + 2) + 323) / 324;
+    while (r.datagrams.size() < fragments * accepts.size() && r.cursor < accepts.back() + 1000) run_ticks(r, 10);
+
     std::vector<Event> events = assemble(r);
     r.check(events.size() == accepts.size(), "one event per accept");
-    int R = row_words(r.sizes);
     int rows_checked = 0;
     for (size_t i = 0; i < events.size() && i < accepts.size(); i++) {
         const Event &event = events[i];
@@ -927,33 +953,49 @@ bool test_daq_sparse() {
 // -----------------------------------------------------------------------------
 // SRAM
 // -----------------------------------------------------------------------------
-bool record_bit(uint32_t start, int64_t record, int words, int bit) {
-    int64_t position = int64_t(start) * 72 + record * words * 72 + bit;
-    int address = int(position / 72), offset = int(position % 72);
+bool memory_bit(int64_t position) {
+    int address = int((position / 72) % MEMORY_WORDS), offset = int(position % 72);
     int part = offset / 36;
     return (uint64_t(tb_sram_word(part, address)) >> (offset % 36)) & 1;
+}
+
+bool record_bit(uint32_t start, int64_t record, int bits, int bit) {
+    return memory_bit(int64_t(start) * 72 + record * bits + bit);
 }
 
 // Memory of a run against the core's hits and the model's outputs. The tick
 // offsets are those that make every record of the run match, and exactly one
 // offset may do so.
 void check_record(PortRun &r, uint32_t start, int64_t ticks, bool outputs, const char *name) {
-    int words = outputs ? 13 : 8;
+    const RecordLayout &layout = r.layout;
+    const int record_bits = layout.bits(outputs);
     const tsf::Sizes &sizes = r.sizes;
     std::vector<std::vector<uint64_t>> memory(static_cast<size_t>(ticks));
     for (int64_t record = 0; record < ticks; record++) {
         std::vector<uint64_t> &bits = memory[size_t(record)];
-        bits.assign(size_t(words * 72 / 64 + 2), 0);
-        for (int bit = 0; bit < words * 72; bit++)
-            if (record_bit(start, record, words, bit)) bits[size_t(bit / 64)] |= uint64_t(1) << (bit % 64);
+        bits.assign(size_t(record_bits / 64 + 2), 0);
+        for (int bit = 0; bit < record_bits; bit++)
+            if (record_bit(start, record, record_bits, bit)) bits[size_t(bit / 64)] |= uint64_t(1) << (bit % 64);
     }
     if (options.inject && ticks > 20) memory[20][1] ^= 1;
     auto bit_of = [&](int64_t record, int bit) { return (memory[size_t(record)][size_t(bit / 64)] >> (bit % 64)) & 1; };
     auto field = [&](int64_t record, int from, int bits) {
         uint64_t value = 0;
-        for (int bit = 0; bit < bits; bit++) value |= bit_of(record, 576 + from + bit) << bit;
+        for (int bit = 0; bit < bits; bit++) value |= bit_of(record, layout.linker + from + bit) << bit;
         return value;
     };
+
+    // padding: above the last wire, after the momentum words, and in a
+    // packed run the rest of its last word
+    int64_t padding = 0;
+    for (int64_t record = 0; record < ticks; record++) {
+        for (int bit = sizes.wires; bit < layout.input_bits; bit++) padding += bit_of(record, bit);
+        if (outputs)
+            for (int bit = layout.momentum + 256; bit < record_bits; bit++) padding += bit_of(record, bit);
+    }
+    const int64_t end = int64_t(start) * 72 + ticks * record_bits;
+    for (int64_t position = end; position < (end + 71) / 72 * 72; position++) padding += memory_bit(position);
+    if (padding) r.fail("%s: %lld padding bits set", name, (long long)padding);
     auto hits_match = [&](int64_t record, int64_t sampled) {
         auto found = r.core_hits.find(sampled);
         if (found == r.core_hits.end()) return false;
@@ -962,15 +1004,13 @@ void check_record(PortRun &r, uint32_t start, int64_t ticks, bool outputs, const
                 bool want = (found->second[size_t(3 * s + wire / 64)] >> (wire % 64)) & 1;
                 if (bit_of(record, s * sizes.wires_per_superlayer + wire) != want) return false;
             }
-        for (int bit = sizes.wires; bit < 576; bit++)
-            if (bit_of(record, bit)) return false;
         return true;
     };
 
     int64_t first = 0, matches = 0, hit_ticks = 0;
     for (int64_t record = 0; record < ticks; record++) {
         bool any = false;
-        for (int bit = 0; bit < 576 && !any; bit++) any = bit_of(record, bit);
+        for (int bit = 0; bit < sizes.wires && !any; bit++) any = bit_of(record, bit);
         hit_ticks += any;
     }
     for (int64_t sampled = r.start - 100; sampled < r.cursor; sampled++) {
@@ -1067,7 +1107,7 @@ bool test_sram() {
     run_to(r, recording + ticks + 40);
     expect_word(r, address_of(SPACE_SRAM, SRAM_STATUS), 0x33, 0, "SRAM_STATUS after the record");
     expect_word(r, address_of(SPACE_SRAM, SRAM_TICKS), 0xFFFFF, uint32_t(ticks), "SRAM_TICKS");
-    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, uint32_t(13 * ticks), "SRAM_WORDS");
+    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, uint32_t(r.layout.words(ticks, true)), "SRAM_WORDS");
     expect_word(r, address_of(SPACE_SRAM, SRAM_OVERFLOWS), 0xFFFF, 0, "SRAM_OVERFLOWS");
     expect_word(r, address_of(SPACE_SRAM, SRAM_CONTROL), 7, 2, "SRAM_CONTROL read back");
     check_record(r, start, ticks, true, "record input and output");
@@ -1121,7 +1161,8 @@ bool test_sram() {
     bench.traffic().add_run(generator, r.cursor + 10);
     expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_CONTROL), {1}), OK, "record input");
     run_ticks(r, 170);
-    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, 8 * 120, "SRAM_WORDS, input only");
+    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, uint32_t(r.layout.words(120, false)),
+                "SRAM_WORDS, input only");
     check_record(r, 0x40000, 120, false, "record input");
     expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_CONTROL), {0}), OK, "SRAM off");
     run_ticks(r, 40);
@@ -1327,15 +1368,18 @@ bool test_rate_readout() {
     return finish(r, "rate_readout", "raw events at 10 kHz, D = 40");
 }
 
-// Record of input and output until the memory is full. Every wire is hit in
-// one tick of every eight, at a phase set by its index, so every input bit
-// of the record toggles twice in eight ticks. Tracks on top give non-zero
-// output words and break the period, so the record has one alignment.
-bool test_rate_record() {
-    auto run = make_run(899);
+// Record until the memory is full, of input and output or of input alone.
+// Every wire is hit in one tick of every eight, at a phase set by its index,
+// so every input bit of the record toggles twice in eight ticks. Tracks on
+// top give non-zero output words and break the period, so the record has one
+// alignment.
+bool test_rate_record(bool outputs) {
+    const char *name = outputs ? "rate_record" : "rate_record_input";
+    auto run = make_run(outputs ? 899 : 898);
     PortRun &r = *run;
     Bench &bench = *r.bench;
-    const int64_t full = 524288 / 13;
+    const RecordLayout &layout = r.layout;
+    const int64_t full = layout.capacity(outputs);
     const int64_t ticks = record_ticks > 0 ? std::min(record_ticks, full) : full;
     run_to(r, r.F() + 400);
     r.check(open_session(r).status == OK, "OPEN");
@@ -1347,7 +1391,7 @@ bool test_rate_record() {
                 if ((tick + wire) % 8 == 0) bench.traffic().add_hit(tick, s, wire);
     tsf::GeneratorSettings generator;
     generator.config = r.settings.config;
-    generator.seed = 899;
+    generator.seed = outputs ? 899 : 898;
     generator.events = int((ticks + 200) / 12);
     generator.spacing = 12;
     generator.tracks_per_event = 4;
@@ -1358,7 +1402,8 @@ bool test_rate_record() {
                                  {0, record_ticks > 0 ? uint32_t(ticks) : 0u}), OK, "SRAM_START");
     run_to(r, r.start + 10);
     auto begin = std::chrono::steady_clock::now();
-    expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_CONTROL), {2}), OK, "record input and output");
+    expect_status(r, write_words(r, address_of(SPACE_SRAM, SRAM_CONTROL), {outputs ? 2u : 1u}), OK,
+                  outputs ? "record input and output" : "record input");
     int64_t recording = r.cursor;
     run_to(r, recording + ticks + 40);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
@@ -1371,16 +1416,20 @@ bool test_rate_record() {
          overflows);
     r.check((status & 0x23) == 0, "record still running or ended by a reset");
     if (record_ticks == 0) r.check((status & 0x10) != 0, "SRAM_STATUS does not show the memory full");
-    r.check(recorded == uint32_t(ticks) && words == uint32_t(13 * ticks) && overflows == 0,
+    r.check(recorded == uint32_t(ticks) && words == uint32_t(layout.words(ticks, outputs)) && overflows == 0,
             "record ticks, words or overflows");
-    check_record(r, 0, ticks, true, "record at 13 words per tick");
-    return finish(r, "rate_record", "record of input and output, every wire toggling");
+    char what[80];
+    std::snprintf(what, sizeof what, "record at %d bits per tick", layout.bits(outputs));
+    check_record(r, 0, ticks, outputs, what);
+    return finish(r, name, outputs ? "record of input and output, every wire toggling"
+                                   : "record of input alone, every wire toggling");
 }
 
 std::vector<TestEntry> rate_tests() {
     return {
-        {"rate_readout", test_rate_readout},
-        {"rate_record",  test_rate_record},
+        {"rate_readout",      test_rate_readout},
+        {"rate_record",       [] { return test_rate_record(true); }},
+        {"rate_record_input", [] { return test_rate_record(false); }},
     };
 }
 

@@ -155,12 +155,12 @@ void poke_memory_word(uint32_t address, const Word72 &word) {
     tb_sram_poke(1, int(address), (long long)((word.low >> 36) | (uint64_t(word.high) << 28)));
 }
 
-// Records of `words` memory words each, read as bit vectors
+// Records of `bits` bits each from bit 0 of the first word, read as bit vectors
 struct RecordBits {
-    int words = 0;
+    int bits = 0;
     std::vector<Word72> data;
     bool bit(int64_t record, int index) const {
-        int64_t position = record * words * 72 + index;
+        int64_t position = record * bits + index;
         return data[size_t(position / 72)].bit(int(position % 72));
     }
     uint64_t field(int64_t record, int from, int bits) const {
@@ -171,13 +171,13 @@ struct RecordBits {
 };
 
 // Playback file of a hit map per tick: wire bits first, the rest zero.
-std::vector<Word72> file_words(const std::vector<LaneHits> &ticks, const tsf::Sizes &sizes, int words) {
-    std::vector<Word72> file(ticks.size() * size_t(words));
+std::vector<Word72> file_words(const std::vector<LaneHits> &ticks, const tsf::Sizes &sizes, int bits) {
+    std::vector<Word72> file((ticks.size() * size_t(bits) + 71) / 72);
     for (size_t record = 0; record < ticks.size(); record++)
         for (int s = 0; s < 4; s++)
             for (int wire = 0; wire < sizes.wires_per_superlayer; wire++) {
                 if (!((ticks[record][size_t(3 * s + wire / 64)] >> (wire % 64)) & 1)) continue;
-                int64_t position = int64_t(record) * words * 72 + s * sizes.wires_per_superlayer + wire;
+                int64_t position = int64_t(record) * bits + s * sizes.wires_per_superlayer + wire;
                 file[size_t(position / 72)].set(int(position % 72));
             }
     return file;
@@ -391,6 +391,7 @@ void check_playback(PortRun &r, const PinFrames &pins, const std::function<LaneH
 void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<int64_t> &indices,
                        const PinFrames &pins, const char *what) {
     const tsf::Sizes &sizes = r.sizes;
+    const RecordLayout &layout = r.layout;
     Traffic &traffic = r.bench->traffic();
     auto input_matches = [&](int64_t record, int64_t sampled) {
         LaneHits hits = traffic.hits(sampled);
@@ -399,10 +400,16 @@ void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<
                 if (records.bit(record, s * sizes.wires_per_superlayer + wire) !=
                     bool((hits[size_t(3 * s + wire / 64)] >> (wire % 64)) & 1))
                     return false;
-        for (int bit = sizes.wires; bit < 576; bit++)
-            if (records.bit(record, bit)) return false;
         return true;
     };
+
+    // padding above the last wire and after the momentum words
+    int64_t padding = 0;
+    for (int64_t record : indices) {
+        for (int bit = sizes.wires; bit < layout.input_bits; bit++) padding += records.bit(record, bit);
+        for (int bit = layout.momentum + 256; bit < records.bits; bit++) padding += records.bit(record, bit);
+    }
+    if (padding) r.fail("%s: %lld padding bits set in the records", what, (long long)padding);
 
     // input
     int64_t first = 0, matches = 0;
@@ -429,8 +436,8 @@ void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<
         for (int64_t record : indices) {
             auto found = pins.linker.find(first + record + delta);
             all = found != pins.linker.end() && found->second[0].second && found->second[1].second &&
-                  records.field(record, 576, 32) == found->second[0].first.occupancy &&
-                  records.field(record, 608, 32) == found->second[1].first.occupancy;
+                  records.field(record, layout.linker, 32) == found->second[0].first.occupancy &&
+                  records.field(record, layout.linker + 32, 32) == found->second[1].first.occupancy;
             if (!all) break;
         }
         if (all) {
@@ -438,7 +445,7 @@ void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<
             linker_matches++;
         }
     }
-    for (int64_t record : indices) nonzero += records.field(record, 576, 64) != 0;
+    for (int64_t record : indices) nonzero += records.field(record, layout.linker, 64) != 0;
     if (linker_matches != 1 || nonzero == 0)
         r.fail("%s: linker words match the pins at %lld offsets (%lld of %zu records non-zero)", what,
                (long long)linker_matches, (long long)nonzero, indices.size());
@@ -452,7 +459,7 @@ void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<
             auto found = pins.momentum.find(first + record + delta);
             all = found != pins.momentum.end();
             for (int cell = 0; all && cell < 32; cell++)
-                all = records.field(record, 640 + 8 * cell, 8) ==
+                all = records.field(record, layout.momentum + 8 * cell, 8) ==
                       ((momentum_hits(found->second[size_t(cell / 8)]) >> (8 * (cell % 8))) & 0xFF);
             if (!all) break;
         }
@@ -462,7 +469,8 @@ void check_record_bits(PortRun &r, const RecordBits &records, const std::vector<
         }
     }
     for (int64_t record : indices)
-        for (int part = 0; part < 4; part++) momentum_nonzero += records.field(record, 640 + 64 * part, 64) != 0;
+        for (int part = 0; part < 4; part++)
+            momentum_nonzero += records.field(record, layout.momentum + 64 * part, 64) != 0;
     if (axial ? momentum_matches != 1 : momentum_nonzero != 0)
         r.fail("%s: momentum words match the pins at %lld offsets (%lld non-zero 64-bit groups)", what,
                (long long)momentum_matches, (long long)momentum_nonzero);
@@ -544,7 +552,7 @@ bool test_table_crc() {
     auto run = make_run(911);
     PortRun &r = *run;
     tsf::Model &model = r.bench->model();
-    const int weight_copies = options.image == tsf::Image::axial ? 4 : 5;
+    const int weight_copies = (r.sizes.engines + 29) / 30;   // 30 weight slots per copy
     run_to(r, r.F() + 400);
     r.check(open_session(r, HOST_A).status == OK, "OPEN");
     r.check(crc_check_value(), "reference CRC-32 misses the check value 0xCBF43926 of \"123456789\"");
@@ -705,7 +713,7 @@ bool test_sram_file() {
     auto pins = capture_pins(r);
     const int64_t ticks = long_form ? 400 : 96;
     const uint32_t start = 0x3000;
-    const int words = 8;
+    const int bits = r.layout.bits(false);
     run_to(r, r.F() + 400);
     r.check(open_session(r, HOST_A).status == OK, "OPEN");
 
@@ -724,8 +732,8 @@ bool test_sram_file() {
     source.add_noise(ticks, ticks + 1, 0.5, 923);
     std::vector<LaneHits> hits;
     for (int64_t tick = 0; tick < ticks + 2; tick++) hits.push_back(source.hits(tick));
-    std::vector<Word72> file = file_words(hits, r.sizes, words);
-    const size_t file_words_count = size_t(ticks) * words;
+    std::vector<Word72> file = file_words(hits, r.sizes, bits);
+    const size_t file_words_count = size_t(r.layout.words(ticks, false));
 
     // load and read back
     int64_t load_from = r.cursor;
@@ -827,7 +835,9 @@ bool test_record_full() {
     auto pins = capture_pins(r);
     const int64_t ticks = 1000;
     const uint32_t start = 0x10000;
-    const int words = 13;
+    const RecordLayout &layout = r.layout;
+    const int bits = layout.bits(true);
+    const int64_t words = layout.words(ticks, true);
     run_to(r, r.F() + 400);
     r.check(open_session(r, HOST_A).status == OK, "OPEN");
 
@@ -867,13 +877,13 @@ bool test_record_full() {
     run_to(r, recording + ticks + 40);
     expect_word(r, address_of(SPACE_SRAM, SRAM_STATUS), 0x33, 0, "SRAM_STATUS after the record");
     expect_word(r, address_of(SPACE_SRAM, SRAM_TICKS), 0xFFFFF, uint32_t(ticks), "SRAM_TICKS");
-    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, uint32_t(words * ticks), "SRAM_WORDS");
+    expect_word(r, address_of(SPACE_SRAM, SRAM_WORDS), 0xFFFFF, uint32_t(words), "SRAM_WORDS");
     expect_word(r, address_of(SPACE_SRAM, SRAM_OVERFLOWS), 0xFFFF, 0, "SRAM_OVERFLOWS");
 
     // the memory model: against the core and model, then the links and pins
     check_record(r, start, ticks, true, "memory model");
-    RecordBits memory{words, {}};
-    for (uint32_t i = 0; i < uint32_t(words * ticks); i++) memory.data.push_back(memory_word(start + i));
+    RecordBits memory{bits, {}};
+    for (uint32_t i = 0; i < uint32_t(words); i++) memory.data.push_back(memory_word(start + i));
     std::vector<int64_t> every(static_cast<size_t>(ticks));
     for (int64_t record = 0; record < ticks; record++) every[size_t(record)] = record;
     check_record_bits(r, memory, every, *pins, "memory model");
@@ -885,44 +895,50 @@ bool test_record_full() {
         for (int64_t record = 1; record < ticks; record++) toggles += memory.bit(record, bit) != memory.bit(record - 1, bit);
         if (least < 0 || toggles < least) least = toggles;
     }
-    for (int bit = 576; bit < words * 72; bit++)
+    for (int bit = layout.linker; bit < layout.linker + OUTPUT_BITS; bit++)
         for (int64_t record = 1; record < ticks; record++)
             if (memory.bit(record, bit) != memory.bit(record - 1, bit)) {
                 output_bits++;
                 break;
             }
-    note(r, "%d of %lld blocks full; every wire toggles at least %d times; %d of %d output bits toggle", full_blocks,
-         (long long)((last - first + 7) / 8), least, output_bits, words * 72 - 576);
+    int64_t tail = 0;
+    for (int64_t position = ticks * bits; position < words * 72; position++)
+        tail += memory.data[size_t(position / 72)].bit(int(position % 72));
+    if (tail) r.fail("%lld bits set in the last word after the last record", (long long)tail);
+    note(r, "%d of %lld blocks full; every wire toggles at least %d times; %d of %d output bits toggle; "
+            "%d bits per record in %lld words", full_blocks, (long long)((last - first + 7) / 8), least, output_bits,
+         OUTPUT_BITS, bits, (long long)words);
     r.check(least >= 20, "a wire toggles fewer than 20 times in the record");
 
     // read back through SRAM_DATA: the first, a middle and the last 50 ticks,
     // or every tick in the long form
     std::vector<std::pair<int64_t, int64_t>> windows = {{0, 50}, {ticks / 2 - 25, ticks / 2 + 25}, {ticks - 50, ticks}};
     if (long_form) windows = {{0, ticks}};
-    RecordBits port{words, std::vector<Word72>(memory.data.size())};
+    RecordBits port{bits, std::vector<Word72>(memory.data.size())};
     std::vector<int64_t> read;
     int64_t read_from = r.cursor;
     bool complete = true;
     for (const auto &[from, to] : windows) {
-        uint32_t address = start + uint32_t(from * words);
-        size_t count = size_t((to - from) * words);
+        int64_t first_word = from * bits / 72, end_word = (to * bits + 71) / 72;
+        uint32_t address = start + uint32_t(first_word);
+        size_t count = size_t(end_word - first_word);
         std::vector<Word72> got = port_read(r, address, count, "record read back");
         if (options.inject && !got.empty()) got[0].low ^= 1;
-        compare_words(r, got, std::vector<Word72>(memory.data.begin() + long(from * words),
-                                                  memory.data.begin() + long(to * words)),
+        compare_words(r, got, std::vector<Word72>(memory.data.begin() + long(first_word),
+                                                  memory.data.begin() + long(end_word)),
                       address, "record read back against the memory model");
         if (got.size() != count) {
             complete = false;
             break;
         }
-        std::copy(got.begin(), got.end(), port.data.begin() + long(from * words));
+        std::copy(got.begin(), got.end(), port.data.begin() + long(first_word));
         for (int64_t record = from; record < to; record++) read.push_back(record);
     }
     if (complete) {
         note(r, "%zu records read through SRAM_DATA in %lld ticks", read.size(), (long long)(r.cursor - read_from));
         check_record_bits(r, port, read, *pins, "read back");
     }
-    return finish(r, "port_record_full", "13 words per tick, every wire toggling, read through SRAM_DATA");
+    return finish(r, "port_record_full", std::to_string(bits) + " bits per tick, every wire toggling, read through SRAM_DATA");
 }
 
 }  // namespace ports

@@ -72,6 +72,13 @@ module tsf_config
   localparam int MASK_WORDS = (WIRES + 31) / 32;
   localparam int MASK_BITS  = 32 * MASK_WORDS;
 
+  // The shell's ID register tells only the image, so the core names its own
+  // build: the axial image, the extra groups, the engines and the groups per
+  // superlayer.
+  localparam logic [31:0] CORE_BUILD = {7'd0, AXIAL, 4'd0, 4'(EXTRA_GROUPS),
+                                        8'(engine_count(AXIAL, EXTRA_GROUPS)),
+                                        8'(groups_per_superlayer(AXIAL, EXTRA_GROUPS))};
+
   // ===========================================================================
   // Access register
   // ===========================================================================
@@ -229,6 +236,7 @@ module tsf_config
           16'h0000: read_word = {28'd0, sram_mode == 2'd3, sram_mode == 2'd1 || sram_mode == 2'd2,
                                  table_access, !tick_flag};
           16'h0001: read_word = {31'd0, control_q};
+          16'h0002: read_word = CORE_BUILD;
           16'h0008: read_word = table_ignored_q;
           [16'h0010:16'h0013]:
             read_word = {23'd0, link_lost[word_q[1:0]], 5'd0, lane_valid[3 * word_q[1:0] +: 3]};

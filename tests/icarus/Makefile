@@ -2,16 +2,24 @@
 # Makefile : four-state run of tsf_top in Icarus
 # =============================================================================
 
-IMAGE  ?= stereo
-RUN_US ?= 40
-
 ROOT   := $(abspath ../..)
-BUILD  ?= $(ROOT)/build/icarus
-OUT    := $(BUILD)/$(IMAGE)
+include $(ROOT)/flow/settings.mk
+
+extra_groups = $(if $(filter stereo,$(1)),$(STEREO_EXTRA_GROUPS),0)
+
+IMAGE        ?= stereo
+EXTRA_GROUPS ?= $(call extra_groups,$(IMAGE))
+RUN_US       ?= 40
 
 ifeq ($(filter $(IMAGE),stereo axial),)
 $(error IMAGE must be stereo or axial)
 endif
+ifeq ($(filter $(IMAGE)-$(EXTRA_GROUPS),stereo-0 stereo-2 axial-0),)
+$(error EXTRA_GROUPS must be 0, or 2 in the stereo image)
+endif
+
+BUILD  ?= $(ROOT)/build/icarus
+OUT    := $(BUILD)/$(IMAGE)$(if $(filter stereo-0,$(IMAGE)-$(EXTRA_GROUPS)),-136)
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -35,9 +43,9 @@ IVERILOG := iverilog -g2012 -Wno-timescale
 # -----------------------------------------------------------------------------
 test:
 	@status=0; \
-	$(MAKE) --no-print-directory run IMAGE=stereo || status=1; \
-	$(MAKE) --no-print-directory run IMAGE=axial || status=1; \
-	$(MAKE) --no-print-directory planted IMAGE=stereo || status=1; \
+	$(MAKE) --no-print-directory run IMAGE=stereo EXTRA_GROUPS=$(call extra_groups,stereo) || status=1; \
+	$(MAKE) --no-print-directory run IMAGE=axial EXTRA_GROUPS=0 || status=1; \
+	$(MAKE) --no-print-directory planted IMAGE=stereo EXTRA_GROUPS=$(call extra_groups,stereo) || status=1; \
 	exit $$status
 
 $(TABLES):
@@ -48,7 +56,7 @@ $(TABLES):
 # -----------------------------------------------------------------------------
 $(OUT)/tsf_top.v $(OUT)/tsf_top.json &: $(RTL) $(FILES) $(TABLES) $(CURDIR)/netlist.tcl $(ROOT)/flow/read_rtl.tcl
 	mkdir -p $(OUT)
-	cd $(ROOT) && TMPDIR=/tmp IMAGE=$(IMAGE) OUTPUT=$(OUT)/tsf_top \
+	cd $(ROOT) && TMPDIR=/tmp IMAGE=$(IMAGE) EXTRA_GROUPS=$(EXTRA_GROUPS) OUTPUT=$(OUT)/tsf_top \
 	    yosys -q -c tests/icarus/netlist.tcl -l $(OUT)/yosys.log > /dev/null
 
 # yosys writes every parameter of the cell library onto each primitive, and

@@ -5,11 +5,12 @@
 yosys -import
 
 set image  $::env(IMAGE)
+set extra  $::env(EXTRA_GROUPS)
 set output $::env(OUTPUT)
 
 # elaborate as synthesis does, primitives left as cells
 source flow/read_rtl.tcl
-read_slang {*}$rtl_libraries -f flow/files.f --top tsf_top -G IMAGE=\"$image\" -G EXTRA_GROUPS=0
+read_slang {*}$rtl_libraries -f flow/files.f --top tsf_top -G IMAGE=\"$image\" -G EXTRA_GROUPS=$extra
 hierarchy -top tsf_top
 
 # Processes and memories only, no logic optimization, so every register keeps
