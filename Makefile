@@ -34,7 +34,7 @@ export TMPDIR := /tmp
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%, rates-%, release-%)
 # stay off this list, because make skips pattern rules for phony targets.
 .PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate \
-        release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean
+        release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters region-fill clean
 
 all: test
 
@@ -94,15 +94,16 @@ synth: shell | $(IMAGE_DIR)
 # Pack, place and route
 # -----------------------------------------------------------------------------
 # The shell is locked to its committed BELs once flow/shell_placement.txt
-# exists, and the block RAMs of flow/floorplan.txt (calibration copies and
-# event FIFO) take their sites in every run. Until a placement exists the images are placed freely and
-# shell_compare fails.
+# exists, the block RAMs of flow/floorplan.txt take their sites and the core
+# cells the held regions of flow/core_regions.txt in every run, and
+# flow/pre_route.py stops a run whose shell or regions moved. Until a
+# placement exists the images are placed freely and shell_compare fails.
 FLOORPLAN := flow/floorplan.txt
 LOCK_ARGS := --pre-place flow/shell_lock.py
 PLACE     := $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) $(LOCK_ARGS)
 export SHELL_PLACEMENT := $(wildcard $(PLACEMENT))
 export FLOORPLAN
-export CORE_REGION
+export REGIONS HELD_REGIONS
 
 pack: synth
 	$(STAMP) --stamp $(IMAGE_DIR)/pack.stamp --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk \
@@ -122,9 +123,10 @@ shell-clusters: $(addprefix pack-,$(IMAGES))
 pnr: synth
 	-$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
 	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(FLOORPLAN) $(SHELL_PLACEMENT) \
-	    $(addprefix --env ,SHELL_PLACEMENT CORE_REGION) \
+	        $(REGIONS) flow/pre_route.py scripts/core_regions.py scripts/placement_check.py \
+	    $(addprefix --env ,SHELL_PLACEMENT REGIONS HELD_REGIONS) \
 	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
-	    $(PLACE) --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
+	    $(PLACE) --pre-route flow/pre_route.py --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
 	        --write $(IMAGE_DIR)/routed-$(SEED).json --textcfg $(IMAGE_DIR)/tsf-$(SEED).config \
 	        -l $(IMAGE_DIR)/pnr-$(SEED).log -q
 	$(PYTHON) scripts/pnr_check.py --clocks flow/clocks.txt \
@@ -143,6 +145,7 @@ pnr-%:
 
 full: shell | $(BUILD)/full
 	$(MAKE) -j$(JOBS) shell-clusters
+	$(MAKE) region-fill
 	$(MAKE) -j$(JOBS) $(FULL_RUNS)
 	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md --committed $(SEED) \
 	    $(foreach run,$(FULL_RUNS),--run $(run):$(BUILD)/full/$(run).rc)
@@ -156,6 +159,12 @@ full: shell | $(BUILD)/full
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$*
+
+# fill of every core region in both packed images, before any placement
+region-fill: $(addprefix pack-,$(IMAGES))
+	$(PYTHON) scripts/region_fill.py --regions $(REGIONS) --placement $(PLACEMENT) --floorplan $(FLOORPLAN) \
+	    --limit $(REGION_FILL) --held "$(HELD_REGIONS)" --nextpnr "nextpnr-ecp5 $(DEVICE) --package $(PACKAGE)" \
+	    $(foreach image,$(IMAGES),$(image)=$(BUILD)/$(image)/packed.json)
 
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on the committed seed and with the floorplan
@@ -297,6 +306,7 @@ flow-tests:
 	$(PYTHON) tests/flow/test_pnr_table.py
 	$(PYTHON) tests/flow/test_io_budget.py
 	$(PYTHON) tests/flow/test_worst_paths.py
+	$(PYTHON) tests/flow/test_region_checks.py
 
 TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES)) $(addprefix board-,$(IMAGES)) \
               shell-clusters constraints

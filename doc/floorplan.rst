@@ -6,7 +6,7 @@ Track Segment Finder Board: Floorplan
 ========
 
 The LFE5U-85F has a grid of 126 by 95 tiles with its block RAM in four rows
-of 52 sites (tile rows Y 22, 46, 70 and 82, columns X 4 to 120). Two
+of 52 sites (tile rows Y 22, 46, 70 and 82, columns X 4 to 120). Three
 placement constraints are applied by ``flow/shell_lock.py`` before the
 placer runs, in every place-and-route run of both images.
 
@@ -15,17 +15,21 @@ placer runs, in every place-and-route run of both images.
   links, has one placement for both images. It is kept in
   ``flow/shell_placement.txt`` (16,044 cells), so every shell cell sits on
   the same site in both images.
-* The block RAMs of the two calibration copies and of the event FIFO take
-  fixed sites from ``flow/floorplan.txt``.
+* The block RAMs of the calibration copies, the weight copies and the event
+  FIFO take fixed sites from ``flow/floorplan.txt``.
+* Every core logic cell is held in one of the core regions of
+  ``flow/core_regions.txt`` (Section 6), which never contain a shell BEL.
 
-The rest of the core is placed by nextpnr's static placer in the sites left
-free. No logic region is set (``CORE_REGION`` in ``flow/settings.mk`` is
-empty).
+Before routing, ``flow/pre_route.py`` checks every shell cell and every
+floorplanned block RAM against its committed BEL and user lock strength, and
+every core cell against its region, and stops the run on any difference.
+Sections 2 to 5 describe the release 1.0 placements, in which the core logic
+was placed freely.
 
 The committed shell placement is written by ``make shell-placement``, which
 places the stereo image on the committed seed with the block RAM floorplan
-and without the lock. A shell placement holds only where both images pack
-every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
+and without the lock or the core regions. A shell placement holds only
+where both images pack every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
 the shell netlists so that no shell flip-flop shares a slot with a LUT
 whose choice depends on the image, and ``make shell-clusters`` compares the
 packed clusters of both images before any placement.
@@ -100,7 +104,7 @@ sites are listed below.
      - Sites
    * - calibration copy 0, blocks 0 to 15
      - 46
-     - X 4 to 37
+     - X 13 to 46
    * - calibration copy 0, blocks 16 to 31
      - 70
      - X 4 to 37
@@ -110,6 +114,15 @@ sites are listed below.
    * - calibration copy 1, blocks 16 to 31
      - 70
      - X 87 to 120
+   * - weight copies 0 and 2
+     - 82
+     - X 4 to 19, X 22 to 37
+   * - weight copy 4 (stereo image only)
+     - 70
+     - X 40 to 55
+   * - weight copies 1 and 3
+     - 82
+     - X 87 to 102, X 105 to 120
    * - event FIFO, depth 0, columns 0 to 6, both halves side by side
      - 22
      - X 49 to 80
@@ -119,12 +132,17 @@ sites are listed below.
 
 Calibration copy 0 serves engine clusters 0, 2 and 4 and copy 1 clusters 1
 and 3, so the engines of the even clusters gather in the left half and
-those of the odd clusters in the right half. The event FIFO sits between
-the formatter, which writes it, and the host port, which reads it. Each
-range takes consecutive sites of one row from its first column, or every
-second site for the FIFO halves. The hook stops the run on a line it
-cannot read, a range past the end of its row, two blocks on one site, a
-block RAM that is not in the design or a shell cell on a floorplan site.
+those of the odd clusters in the right half. Weight copy k serves cluster
+k and sits in the engine region of that cluster. Row 46 of calibration
+copy 0 starts at X 13, so that the sites X 4 to 10 hold the buffers of
+links 0 and 1. The event FIFO sits between the formatter, which writes it,
+and the host port, which reads it. Each range takes consecutive sites of
+one row from its first column, or every second site for the FIFO halves,
+and a range marked with an image name exists in that image only. The hook
+stops the run on a line it cannot read, a range past the end of its row,
+two blocks on one site, an unmarked block RAM that is not in the design, a
+marked range that is only partly present or a shell cell on a floorplan
+site.
 
 4 Algorithm Region and Table Copies
 ===================================
@@ -371,14 +389,278 @@ formatter's crossbar from the four link buffers to the engine patterns and
 the event FIFO beside it remain the widest structures in the middle of the
 algorithm region.
 
-6 Later Change
+6 Core Regions
 ==============
 
-The later change adds eight engines (about 1,300 LUTs) and keeps the shell
-netlist and the two calibration copies, so the committed shell placement
-and the block RAM floorplan apply to it unchanged. On seed 1 of the release
-runs the stereo image uses 47,513 of 83,640 comb cells and 154 of 208 block
-RAMs, which leaves 36,127 comb cells and 54 block RAMs free (the run record
-"Full-Size Place and Route", Section 10). No region is reserved for the new
-engines, and the later-change image has not been placed and routed against
-the locked shell (the README, known issue 2).
+The core is held in eight regions. Each link has a region beside the bank
+whose edge clock its forwarded clock drives, with its lane gearbox fabric,
+word alignment, CRC, status counters, the write side of its buffer and the
+first stage of its core-side synchronizer (``core_sync.stage1``). The
+engines of calibration copy 0 (engine e with floor((e mod 60) / 30) = 0,
+that is clusters 0, 2 and 4) take the left region with both their table
+copies, and those of copy 1 (clusters 1 and 3) the right region. The
+reducers lie between the engine regions and reach up to the shell band,
+toward the output-link bank. The formatter, the read side of the link
+buffers, the DAQ, the SRAM unit and every core cell that no other line
+names share the last region, which also takes every tile that no other
+region names. One floorplan serves both images, and the flow holds only the
+link regions of it (Section 6.3). The regions are listed
+below, with the tile rectangles of ``flow/core_regions.txt`` (corners
+included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Tiles (X, Y)
+   * - link0
+     - link 0 (bank 7, edge clock ECLK1)
+     - 2 to 26, 29 to 45; block RAM sites X 4 and 6 of row 46
+   * - link1
+     - link 1 (bank 6, ECLK0)
+     - 2 to 26, 47 to 57; block RAM sites X 8 and 10 of row 46
+   * - link2
+     - link 2 (bank 2, ECLK0)
+     - 103 to 113, 16 to 45
+   * - link3
+     - link 3 (bank 2, ECLK1)
+     - 114 to 124, 16 to 45
+   * - left
+     - engines of clusters 0, 2 and 4, weight copies 0, 2 and 4, calibration
+       copy 0
+     - 27 to 56, 41 to 57; 2 to 56, 59 to 93; row 46 from X 11 to 26
+   * - right
+     - engines of clusters 1 and 3, weight copies 1 and 3, calibration
+       copy 1
+     - 82 to 124, 46 to 93
+   * - reducers
+     - supercell reducers
+     - 57 to 69, 41 to 93
+   * - formatter
+     - formatter, link buffer read side, DAQ, SRAM unit, other core cells
+     - 40 to 102, 2 to 40; 70 to 102, 41 to 45; 70 to 81, 46 to 93; every
+       tile of no other region
+
+The map below is printed by ``scripts/region_fill.py --map`` with every
+region held. Each character stands for two by two tiles, the digits for the
+link regions, ``L``, ``R``, ``E`` and ``F`` for the left, right, reducer and
+formatter regions and ``.`` for the tiles that the formatter region takes as
+the remainder. Lower case letters and ``:`` mark tiles where the shell holds
+most BELs, that is the shell band of Section 2.
+
+::
+
+     2 ...................FfFFffFFFFffFFFFFFFFFFFFFFFFFFFF...........
+     4 ............:..:.::FFFFFfFFFFfFFFFFFFFFFFFFFFFFFFFF...........
+     6 ...........:.....:.fFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF...........
+     8 ............:::::::FffffFffFFFFFFFFFFFFFFFFFFFFFFFF...........
+    10 ......::...::::::..fffffFFfFFFFFFFFFFFFFFFFFFFFFFFF...........
+    12 ........:.:::.:::::fffFffFffFFFFFFFFFFFFFFFFFFFFFff...........
+    14 ......:....::::::::FfffFFffFFFFFFFFFFFFFFFFFFFFFFFF...........
+    16 .....:.....::::::::FfffFffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    18 ....:.:....:::::.::FffffffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    20 ......::...::::::::fffffffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    22 ::..:::::.::::::.::FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    24 ::::::.:::.::::::::FFffffFFFFFFFfFFFFFFFFFFFFFFFFFF22222333333
+    26 ::.::::.....::::.:.FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    28 ::::.::....:..::::.fffffffFFFFfFfFfFFFFFFFFFFFFFFFF22222333333
+    30 0000000000000......FffffFFFfFFffffFFFFFFFFFFFFFFFFF22222333333
+    32 0000000000000.:.:..ffFFFFFFffFffffffFFFFFFFFFFFFFFF22222333333
+    34 0000000000000:::..:fffFFFFFFFfffffFFFFFFFFFFFFFFFFF22222333333
+    36 0000000000000:.:.::fffFFFFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    38 0000000000000......FFFFFFFFFFFFFFFfFFFFFFFFFFFFFFFF22222333333
+    40 0000000000000......FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
+    42 0000000000000LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF22222333333
+    44 0000000000000LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF22222333333
+    46 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    48 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    50 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    52 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    54 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    56 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    58 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    60 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    62 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    64 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    66 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    68 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    70 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    72 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    74 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    76 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    78 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    80 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    82 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    84 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    86 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    88 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    90 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    92 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+
+A region holds the LUT BELs of its tiles that no locked shell cell takes.
+The eight flip-flops of a tile share one clock and one LSR net, so a tile
+that holds a shell flip-flop gives none of its flip-flops to a region, and a
+tile that holds any shell cell gives no distributed RAM. A floorplanned block
+RAM site belongs to the region of its block only. No region therefore holds a
+shell BEL, which the static legaliser needs: it rips up any cell outside a
+cluster that sits on a BEL it wants, whatever that cell's lock strength.
+
+Cells are given to regions by the cell lines of ``flow/core_regions.txt``,
+first match first. A name that Yosys derived through an input port (a LUT of
+the DAQ named after the engine output it reads) does not count, a packer
+cluster takes the region of its flip-flops, and the remaining cells take the
+region of the cells they share nets with. In the stereo image 66,281 core
+cells are placed by name, 5,541 by cluster, 10,192 by neighbours and 32 by the
+last line.
+
+6.1 Fill
+--------
+
+The fill of a region is the larger of its LUT fill and its flip-flop fill,
+each the number of cells over the region's BELs of that kind, and
+``make region-fill`` fails above 70% (``REGION_FILL`` in
+``flow/settings.mk``). The device leaves 74,234 LUT BELs and 70,760
+flip-flop BELs to the core, against 40,027 LUTs and 41,773 flip-flops of the
+stereo core and 38,421 and 40,904 of the axial core, so the regions cover
+every free BEL and most of them are close to the limit. The check also fails
+when an engine lies in another region than its calibration or weight copy,
+when a region lacks block RAM sites, when a floorplanned block RAM is
+missing and when a cell line matches no cell.
+
+The fills below come from ``make region-fill EXTRA_GROUPS=2`` on the packed
+netlists of the later-change stereo image (144 engines) and the axial image,
+built from commit 102f885 with this floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Stereo
+     - Axial
+     - Engines, stereo / axial
+   * - link0
+     - 62.8%
+     - 63.1%
+     -
+   * - link1
+     - 62.1%
+     - 62.3%
+     -
+   * - link2
+     - 55.8%
+     - 55.4%
+     -
+   * - link3
+     - 55.3%
+     - 56.0%
+     -
+   * - left
+     - 68.9%
+     - 57.0%
+     - 84 / 60
+   * - right
+     - 61.2%
+     - 68.8%
+     - 60 / 60
+   * - reducers
+     - 29.1%
+     - 62.6%
+     -
+   * - formatter
+     - 68.9%
+     - 59.1%
+     -
+
+6.2 Placement
+-------------
+
+nextpnr's static placer holds regions made in the pre-place hook: its strict
+legaliser and its refinement keep every cell in its region. Its global
+placement does not see the regions, so the legaliser moves every cell that
+the solver left outside. The table compares seed 1 of both images placed
+without regions, with the four link regions alone (every other core cell in
+one remainder region) and with the floorplan above (the run record "Core
+Floorplan", Section 4). Wire lengths are the placer's, and the clock figures
+are its estimates in MHz before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Regions
+     - Wire after legaliser (move)
+     - Final wire
+     - core
+     - rx0
+     - rx1
+   * - stereo
+     - none
+     - 475,073 (86,688)
+     - 434,487
+     - 66.6
+     - 119.9
+     - 127.7
+   * - stereo
+     - links
+     - 513,565 (110,774)
+     - 464,855
+     - 62.2
+     - 125.1
+     - 140.0
+   * - stereo
+     - all
+     - 955,765 (507,084)
+     - 704,880
+     - 33.9
+     - 128.8
+     - 137.6
+   * - axial
+     - none
+     - 471,114 (72,432)
+     - 434,037
+     - 81.7
+     - 86.2
+     - 109.5
+   * - axial
+     - links
+     - 482,746 (79,034)
+     - 441,695
+     - 75.6
+     - 158.8
+     - 146.8
+   * - axial
+     - all
+     - 693,996 (233,981)
+     - 578,824
+     - 56.9
+     - 148.4
+     - 165.3
+
+Every placement of the table kept all 16,044 shell cells on their committed
+BELs at user strength and every core cell inside its region. The link
+regions shorten the rx0 and rx1 paths for 2% to 7% more wire. The full
+floorplan costs 31% more wire in the axial image and 52% in the stereo image
+than the link regions alone, because the engine, formatter and reducer
+regions cut across the positions the solver chooses. A first version with
+the SRAM unit in the scattered remainder tiles did not legalise in either
+image (``Unable to find legal placement for all cells``), and HeAP, which
+held that version, placed the design 48% longer than the static placer
+even without regions. Section 6.3 gives the routed runs.
+
+6.3 Regions held
+----------------
+
+``HELD_REGIONS`` in ``flow/settings.mk`` names the regions that the hook
+applies, and an empty setting applies all of them. The flow holds the link
+regions only (``link0 link1 link2 link3``), because with all regions seed 1
+of the axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of
+router1, while with the link regions alone it routed in 2,558 s and met
+every clock (core 101.46 MHz, rx0 152.04 MHz, the run record "Core
+Floorplan", Section 7). The engine, reducer and formatter regions then give
+their tiles and cells to the formatter region, which holds every core cell
+outside the links and every tile outside the link regions, so that still no
+core cell can take a shell BEL. The fill check, the hook and the pre-route
+check read the same setting. With the link regions alone the formatter
+region is filled to 60.0% in the stereo image and 58.6% in the axial image,
+and the link fills are those of Section 6.1.

@@ -26,7 +26,12 @@ PLACER       := static
 SEED         := 1
 OTHER_SEEDS  := 2 3 4
 PNR_TIMEOUT  := 7200
-CORE_REGION  :=
+REGIONS      := flow/core_regions.txt
+# Only the link regions are held: with the engine, reducer and formatter
+# regions as well the placement took 31% (axial) and 52% (stereo) more wire
+# and the axial image did not route (run record "Core Floorplan").
+HELD_REGIONS := link0 link1 link2 link3
+REGION_FILL  := 0.70
 
 # -----------------------------------------------------------------------------
 # Out of context
