@@ -41,7 +41,7 @@ export TMPDIR := /tmp
 # stay off this list, because make skips pattern rules for phony targets.
 .PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate efficiency \
         release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean \
-        shell-hash shell-digests
+        shell-hash shell-digests region-fill
 
 all: test
 
@@ -119,15 +119,16 @@ synth: shell | $(IMAGE_DIR)
 # Pack, place and route
 # -----------------------------------------------------------------------------
 # The shell is locked to its committed BELs once flow/shell_placement.txt
-# exists, and the block RAMs of flow/floorplan.txt (calibration copies and
-# event FIFO) take their sites in every run. Until a placement exists the images are placed freely and
-# shell_compare fails.
+# exists, the block RAMs of flow/floorplan.txt take their sites and the core
+# cells the held regions of flow/core_regions.txt in every run, and
+# flow/pre_route.py stops a run whose shell or regions moved. Until a
+# placement exists the images are placed freely and shell_compare fails.
 FLOORPLAN := flow/floorplan.txt
 LOCK_ARGS := --pre-place flow/shell_lock.py
 PLACE     := $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) $(LOCK_ARGS)
 export SHELL_PLACEMENT := $(wildcard $(PLACEMENT))
 export FLOORPLAN
-export CORE_REGION
+export REGIONS HELD_REGIONS
 
 pack: synth
 	$(STAMP) --stamp $(IMAGE_DIR)/pack.stamp --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk \
@@ -147,9 +148,10 @@ shell-clusters: $(addprefix pack-,$(IMAGES))
 pnr: synth
 	-$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
 	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(FLOORPLAN) $(SHELL_PLACEMENT) \
-	    $(addprefix --env ,SHELL_PLACEMENT CORE_REGION) \
+	        $(REGIONS) flow/pre_route.py scripts/core_regions.py scripts/placement_check.py \
+	    $(addprefix --env ,SHELL_PLACEMENT REGIONS HELD_REGIONS) \
 	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
-	    $(PLACE) --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
+	    $(PLACE) --pre-route flow/pre_route.py --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
 	        --write $(IMAGE_DIR)/routed-$(SEED).json --textcfg $(IMAGE_DIR)/tsf-$(SEED).config \
 	        -l $(IMAGE_DIR)/pnr-$(SEED).log -q
 	$(PYTHON) scripts/pnr_check.py --clocks flow/clocks.txt \
@@ -169,6 +171,7 @@ pnr-%:
 
 full: shell-hash | $(BUILD)/full
 	$(MAKE) -j$(JOBS) shell-clusters
+	$(MAKE) region-fill
 	$(MAKE) -j$(JOBS) $(FULL_RUNS)
 	$(PYTHON) scripts/pnr_check.py --table $(BUILD)/full/summary.md --committed $(SEED) \
 	    $(foreach run,$(FULL_RUNS),--run $(run):$(BUILD)/full/$(run).rc)
@@ -182,6 +185,12 @@ full: shell-hash | $(BUILD)/full
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
+
+# fill of every core region in both packed images, before any placement
+region-fill: $(addprefix pack-,$(IMAGES))
+	$(PYTHON) scripts/region_fill.py --regions $(REGIONS) --placement $(PLACEMENT) --floorplan $(FLOORPLAN) \
+	    --limit $(REGION_FILL) --held "$(HELD_REGIONS)" --nextpnr "nextpnr-ecp5 $(DEVICE) --package $(PACKAGE)" \
+	    $(foreach image,$(IMAGES),$(image)=$(BUILD)/$(image)/packed.json)
 
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on the committed seed and with the floorplan
@@ -332,6 +341,7 @@ flow-tests: tables
 	$(PYTHON) tests/flow/test_worst_paths.py
 	$(PYTHON) tests/flow/test_shell_digest.py
 	$(PYTHON) tests/flow/test_cdc_report.py
+	$(PYTHON) tests/flow/test_region_checks.py
 
 TEST_STEPS := lint model-tests queue-test flow-tests $(addprefix unit-,$(UNITS)) $(addprefix tb-,$(IMAGES) stereo-136) \
               $(addprefix board-,$(IMAGES)) shell-clusters constraints shell-hash
