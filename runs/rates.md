@@ -101,7 +101,7 @@ match the core's hits at 0 sampled-tick offsets`), and both pass without it.
   10^10 ticks. The queue simulation of runs/queue.md stands for that figure.
 - Any seed other than the ones in the tests.
 
-## 3 Release RTL (commit d07e903)
+## 5 Release RTL (commit d07e903)
 
 `make rates IMAGE=stereo JOBS=2` ran again on the RTL of commit d07e903,
 with the default of 200 accept draws of 600 ticks, beside the release
@@ -120,3 +120,25 @@ r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
 The readout run is shorter than that of Section 2 (20 ms against 100 ms).
+
+## 6 Later-Change Build, 144 Engines (commit 3b4a8f3)
+
+`make rates IMAGE=stereo JOBS=1` ran on the tree of commit 3b4a8f3, the
+first on which the stereo image is the 144-engine build by default (the RTL
+of 102f885 with the core build register), beside unit and place-and-route
+runs of other work. It took 62 min. Rows of the DAQ are 39 words, and
+records are packed at 928 bits per tick (608 bits with input alone).
+
+| Test | Simulated | Result |
+|---|---|---|
+| rate_readout | 120,000 ticks (20 ms) | pass: 217 accepts (10.85 kHz), 217 events received complete and exact, none lost, 868 datagrams, 271,250 readout words, link load 0.514 |
+| rate_record | 40,677 ticks | pass: memory full, 524,282 words, no overflow, every record checked |
+| rate_record_input | 62,086 ticks | pass: memory full, 524,282 words, no overflow |
+| r5_phase | 1,000,025 linker ticks in 3,505 s | pass: no mismatch, latency 32 in all 273,720 occupied frames |
+
+The input-only record holds 62,086 ticks, below the 65,000 of the
+requirements, as the specification derives for 608-bit records in two
+512K x 36 parts (known issue). The RTL of the SRAM unit, the link receivers
+and the DAQ changed after this run (runs/sram-unit.md, Section 9;
+runs/link-unit.md; runs/ooc-core.md), so these rates were not measured on
+the final RTL, and the axial rate runs did not run on this tree.

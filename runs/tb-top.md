@@ -488,14 +488,57 @@ control output known from 10 us after board reset and 1,772 (stereo) and
 1,685 (axial) reset registers known at 40 us. The planted undriven core
 reset was caught with 1,139 reset registers unknown.
 
-## 13 Not Run or Not Checked
+## 13 Later-Change Build and Outage Limits (commits 3b4a8f3 and 0c878fc)
+
+From commit 3b4a8f3 on, `IMAGE=stereo` builds 144 engines (EXTRA_GROUPS
+2) in every target, and the 136-engine build is `stereo-136`. The bench top
+and the harness take the extra groups (`--extra-groups`), records follow the
+packed layout of the specification (928 bits per tick, 608 with input
+alone), DAQ rows are 39 words, and r6_slots takes the last two engines of
+the build (142 and 143). The results below were taken on that tree.
+
+| Build | Top-level tests | Board tests |
+|---|---|---|
+| stereo, 144 engines | 12 of 12 | 27 of 27 |
+| axial | 12 of 12 | 27 of 27 |
+| stereo, 136 engines | 12 of 12 | 27 of 27 (outside CI) |
+
+Latency was 32 ticks in every measured frame. In the 144-engine build
+port_record_full checked 1,000 records of 928 bits bit for bit (12,889
+words), port_daq_raw compared 128 rows of 39 words, port_table_crc read
+back every weight and calibration copy, and port_host read CORE_BUILD
+(0x0002_9024). A 144-engine board binary run with `--extra-groups 0` fails
+port_host on CORE_BUILD and 132 frames, and `ports-inject` and `inject`
+report their planted faults. `make test` from an empty build folder took
+12 min 6 s with the 136-engine top-level tests included.
+
+The release checks ran on the same tree: `make coverage` gave 96.2% of RTL
+lines (3,449 of 3,587) over the axial and 144-engine builds with the packed
+record lines of the SRAM unit hit, `make gate` passed traffic in both images
+(latency 32 in 42 of 42 and 46 of 46 frames), and `make four-state` passed
+in both images with 1,684 (stereo 144) and 1,685 (axial) reset registers
+known and the planted fault caught.
+
+Commit 0c878fc adds four port-bench tests of the tick reload at its limits,
+each in both images: outage_osc_plus and outage_osc_minus stop every link
+clock in turn, so that PLL UL falls back to the oscillator; outage_retrain
+retrains link 0 during a slipped outage; outage_tx_reset resets the tx
+domain after the reload. All pass in the short and long forms, with the
+flag checked on every tick, every unflagged frame against the model and
+latency 32 after the return (runs/outage-limits.md). The board tests then
+number 31 in each image. The 1 s outage of design review R3 ran on a bench
+of the real shell and hit path with the model as the core, because at the
+top level it would take 4.6 h or more (runs/outage-limits.md).
+
+## 14 Not Run or Not Checked
 
 - The long forms (`make -C tb long`, `make -C tb ports-long`) were run on
   the stereo image only, on working trees before the final merges: the 1 ms
   outages and the four rx resets with their full retrain passed.
-- The rate runs (runs/rates.md) ran on the stereo image only.
-- The board tests ran on one seed each and not in the later-change build.
-  The host lease expiry (10 s) is not exercised at the top level.
+- The rate runs of the later-change build (runs/rates.md, Section 6) ran on
+  the stereo image only.
+- The board tests ran on one seed each. The tests of Section 13 ran before
+  the SRAM, link and DAQ changes of the final tree. The host lease expiry (10 s) is not exercised at the top level.
 - The Icarus run checks registers with a reset only, and its netlist is
   X-pessimistic (Section 8).
 - The limit tests move the local tick early only. The late direction rests
