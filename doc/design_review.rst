@@ -189,3 +189,73 @@ The cases of the second review are listed below.
        header-only event when the deadline is missed (Section 12.2).
      - DAQ test with accepts 10 ticks apart at the largest accept latency.
      - passed: DAQ unit test
+
+4 Review of the Later Change
+============================
+
+The plan for the later change (144 stereo engines around the release-1.0
+shell, with a core floorplan) was reviewed in the same way. Its cases are
+listed below. The states of L1 and L5 name the full-size runs of the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - L1
+     - A reducer region sized for the stereo build at 70% fill has about
+       3,600 sites, and the axial reducers need about 6,100 cells, so every
+       axial seed fails to legalise.
+     - high
+     - One floorplan sized for the larger image in each region, with the
+       fills of both images checked from the packed netlists before
+       placement (floorplan, Section 6).
+     - ``make region-fill`` in ``make full``, and four seeds of both images
+       placed and routed with the regions.
+     - fill check passes in both images (reducers 29.1% stereo, 62.6%
+       axial); full-size runs as the README states
+   * - L2
+     - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
+       engines all go to copy 0: 84 engines on the left and 60 on the right.
+     - medium
+     - Engine regions sized from the slot formula.
+     - The fill report lists the engines of each side in both images.
+     - passed: ``make region-fill`` gives 84 / 60 stereo and 60 / 60 axial
+   * - L3
+     - A core RESET_FLOOR of 64 raised the legaliser's move from 66,250 to
+       278,976 and the wire estimate from 442,696 to 641,949, because each
+       tile has one LSR net.
+     - medium
+     - RESET_FLOOR stays 512. Needless resets are removed in the RTL, and
+       reset groups that fell below the floor are taken from one replica.
+     - LUT, legaliser and wire figures before and after.
+     - LUT figures in runs/ooc-core.md (later change 46,125 to 45,475 LUTs
+       by these changes); no floor below 512 was measured with the regions
+   * - L4
+     - The static legaliser rips up a locked shell cell that is not in a
+       cluster, so a core LUT crowded into a region can take a shell LUT's
+       BEL, and the shell comparison fails only after routing.
+     - medium
+     - Regions made of BELs that leave out every shell BEL, and a check of
+       every shell cell's BEL and lock strength before routing.
+     - ``flow/pre_route.py`` in every run, seen to fail on a planted move.
+     - passed: planted move stopped before routing (runs/core-floorplan.md,
+       Section 5); ``tests/flow/test_region_checks.py`` in CI
+   * - L5
+     - The arrival limit leaves about 2.8 ns for the Gray write count of a
+       link buffer to reach the first synchronizer stage. With the write side
+       at the bank edge and the formatter in the middle, about 5 ns of
+       routing makes every frame near the 250 ns limit miss its read.
+     - medium
+     - The first stage (``count_first``) is its own instance in the link
+       region, and the crossing is bounded at 2 ns in flow/cdc_allowed.txt.
+     - The crossing check on every seed, and the top-level test at the
+       arrival limit in the 144-engine build.
+     - arrival_limit passed in the 144-engine build (runs/tb-top.md,
+       Section 13); routed bound as the README states
