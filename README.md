@@ -2,11 +2,15 @@
 
 Firmware of the drift-chamber track segment finder board for the level-1
 trigger. One SystemVerilog source tree builds two images for the LFE5U-85F,
-speed grade 8, CABGA554: the stereo image (136 segment engines, 576 wires) and
-the axial image (120 engines, 512 wires, momentum output). The top-level
-parameter `IMAGE` selects the image and `EXTRA_GROUPS=2` builds the later
-change (144 stereo engines). The shell has no image parameter, is synthesized
-once and is merged into both images.
+speed grade 8, CABGA554: the stereo image and the axial image (120 engines,
+512 wires, momentum output). The stereo image is the later-change build of
+the requirements, with two more pivot groups per superlayer: 144 segment
+engines and 608 wires. Release 1.0 shipped the 136-engine stereo build (576
+wires), which stays a parameter value (`EXTRA_GROUPS=0`, build name
+`stereo-136`) that is linted and run through the short top-level tests. The
+top-level parameter `IMAGE` selects the image and `EXTRA_GROUPS` the stereo
+build. The shell has no image parameter, is synthesized once and is merged
+into both images, and its netlist is that of release 1.0.
 
 The design is described in these documents:
 
@@ -41,29 +45,35 @@ The test command, which CI runs through `.ci/run`, is
 make test
 ```
 
-It lints the RTL with Verilator, runs the model unit tests, the unit
-testbenches, the queue check and the shell-lock script tests, runs the
-short top-level testbench and the pin-level board tests of both images
-against the C++ model, synthesizes and packs both images, compares the
-packed clusters of the shell in both images, checks the constraints and
-runs the planted-bug check of tests/mutation/table.csv. It needs yosys with
-read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on the PATH and g++
-and Python 3.
+It lints the RTL of the three builds with Verilator, runs the model unit
+tests, the unit testbenches, the queue check and the flow script tests (shell
+lock, timing table, I/O budget, worst paths, shell digest, crossing report
+and region checks), runs the short top-level testbench of the axial, 144-engine
+and 136-engine builds and the pin-level board tests of both images against the
+C++ model, synthesizes and packs both images, compares the packed clusters of
+the shell in both images, checks the shell netlists against the digests of
+release 1.0, checks the constraints and runs the planted-bug check of
+tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
+ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
 
 Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs and the four-state run side by side, each logged in build/release/, with a pass or fail summary (outside CI, about two hours on 15 cores) |
-| `make full` | both images at full size: synthesis, the shell cluster check, place and route with the shell locked to flow/shell_placement.txt and the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
+| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about two hours on 15 cores) |
+| `make full` | both images at full size: synthesis, the shell digest, shell cluster and region fill checks, place and route with the shell locked to flow/shell_placement.txt, the link regions of flow/core_regions.txt held, the shell and region check before routing, the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
+| `make region-fill` | pack both images and check the fill of every core region of flow/core_regions.txt against 70%, with the engines of each side |
+| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of release 1.0 (`make shell-digests` writes them from commit 48fa740) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
 | `make shell-placement` | place the stereo image on the committed seed with the block RAM floorplan and without the lock, and rewrite flow/shell_placement.txt from it |
-| `make ooc UNIT=tsf_segment_array` | one unit out of context at 120 MHz |
-| `make four-state` | the four-state run after reset in Icarus, both images and a planted reset fault (release check, about ten minutes) |
+| `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
+| `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
+| `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
 | `make rates IMAGE=stereo` | full-length rate runs in Verilator: raw readout at 10 kHz (`RATE_EVENTS`, default 200), record until the SRAM is full (`RECORD_TICKS`, 0 for full) and R5 over `R5_TICKS` ticks (default 10^6) (runs/rates.md) |
 | `make model` | the Murphi models of the host protocol (needs the Debian package rumur, outside CI) |
-| `make -C model efficiency` | the occupancy efficiency study |
+| `make efficiency` | the occupancy efficiency study of both images and of the 144-engine build (`make -C model efficiency efficiency-later`) and the full event FIFO queue simulation, about ten minutes |
+| `make -C tests/unit/shell links-outage` | the 1 s reference outages at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core, about 20 minutes per run |
 | `make -C tb long IMAGE=stereo` | full-length top-level runs |
 | `make -C tb ports-long IMAGE=stereo` | the 1 ms reference outages and the long forms of the board tests |
 | `make coverage` | line coverage of the top-level and board tests of both images |
