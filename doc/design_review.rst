@@ -218,15 +218,18 @@ README.
        placement (floorplan, Section 6).
      - ``make region-fill`` in ``make full``, and four seeds of both images
        placed and routed with the regions.
-     - fill check passes in both images (reducers 29.1% stereo, 62.6%
-       axial); full-size runs as the README states
+     - fill check with every region passes in both images (reducers 28.9%
+       stereo, 62.0% axial, left 69.0% and 57.0%); only the link regions
+       are held in the runs (floorplan, Section 6); full-size runs as the
+       README states
    * - L2
      - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
        engines all go to copy 0: 84 engines on the left and 60 on the right.
      - medium
      - Engine regions sized from the slot formula.
      - The fill report lists the engines of each side in both images.
-     - passed: ``make region-fill`` gives 84 / 60 stereo and 60 / 60 axial
+     - passed: the fill report with every region gives 84 / 60 engines
+       stereo and 60 / 60 axial
    * - L3
      - A core RESET_FLOOR of 64 raised the legaliser's move from 66,250 to
        278,976 and the wire estimate from 442,696 to 641,949, because each
