@@ -25,6 +25,15 @@ clock insertion delays, the skew between two clock networks and the pin
 paths themselves never appear in the routed figures. A budget that depends
 on one of them says so.
 
+The 144-engine stereo image keeps the shell of release 1.0. Its netlists
+are equal byte for byte (``make shell-hash``) and its cells, the I/O cells
+among them, are locked to the same sites, so the device figures, the pin
+paths and every budget whose launch and capture cells are shell cells carry
+over unchanged. The routed figures of nets that a core cell drives into an
+I/O cell (the delay controls of the link inputs, for example) are those of
+the release-1.0 images and can move with the routing of the final images, as the shell's own nets can by up to the 0.22 ns above,
+because routing is not locked.
+
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.
 
