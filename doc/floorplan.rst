@@ -395,7 +395,7 @@ algorithm region.
 The core is held in eight regions. Each link has a region beside the bank
 whose edge clock its forwarded clock drives, with its lane gearbox fabric,
 word alignment, CRC, status counters, the write side of its buffer and the
-first stage of its core-side synchronizer (``core_sync.stage1``). The
+first stage of its write-count synchronizer (``buffer.count_first``). The
 engines of calibration copy 0 (engine e with floor((e mod 60) / 30) = 0,
 that is clusters 0, 2 and 4) take the left region with both their table
 copies, and those of copy 1 (clusters 1 and 3) the right region. The
@@ -528,9 +528,9 @@ when an engine lies in another region than its calibration or weight copy,
 when a region lacks block RAM sites, when a floorplanned block RAM is
 missing and when a cell line matches no cell.
 
-The fills below come from ``make region-fill EXTRA_GROUPS=2`` on the packed
-netlists of the later-change stereo image (144 engines) and the axial image,
-built from commit 102f885 with this floorplan.
+The fills below come from ``scripts/region_fill.py`` with every region held,
+on the packed netlists of the 144-engine stereo image and the axial image of
+commit 44b1d05 (the ``make full`` run of that commit).
 
 .. list-table::
    :header-rows: 1
@@ -540,36 +540,36 @@ built from commit 102f885 with this floorplan.
      - Axial
      - Engines, stereo / axial
    * - link0
-     - 62.8%
-     - 63.1%
+     - 64.1%
+     - 64.5%
      -
    * - link1
-     - 62.1%
-     - 62.3%
+     - 63.2%
+     - 63.3%
      -
    * - link2
-     - 55.8%
-     - 55.4%
+     - 56.5%
+     - 56.5%
      -
    * - link3
-     - 55.3%
-     - 56.0%
+     - 56.3%
+     - 56.8%
      -
    * - left
-     - 68.9%
+     - 69.0%
      - 57.0%
      - 84 / 60
    * - right
-     - 61.2%
-     - 68.8%
+     - 61.1%
+     - 68.5%
      - 60 / 60
    * - reducers
-     - 29.1%
-     - 62.6%
+     - 28.9%
+     - 62.0%
      -
    * - formatter
-     - 68.9%
-     - 59.1%
+     - 69.9%
+     - 58.8%
      -
 
 6.2 Placement
@@ -662,5 +662,5 @@ their tiles and cells to the formatter region, which holds every core cell
 outside the links and every tile outside the link regions, so that still no
 core cell can take a shell BEL. The fill check, the hook and the pre-route
 check read the same setting. With the link regions alone the formatter
-region is filled to 60.0% in the stereo image and 58.6% in the axial image,
-and the link fills are those of Section 6.1.
+region is filled to 60.4% in the stereo image and 58.9% in the axial image
+(commit 44b1d05), and the link fills are those of Section 6.1.
