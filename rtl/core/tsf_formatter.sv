@@ -85,11 +85,11 @@ module tsf_formatter
       if (update[COPY] || reset[COPY]) record_hits[w] <= hit;
 
     // 0 -> hit, 1 -> 2 -> 3, 3 -> hit
-    // Every counter takes its reset from copy 0. Split over the eight copies,
-    // each reset would drive fewer flip-flops than RESET_FLOOR of the flow,
-    // and synthesis would then build it into the counter LUTs.
+    // Each counter takes the reset of its own copy, which synthesis builds
+    // into the counter LUTs. One shared reset net saved about 500 LUTs but
+    // raised the placer's legalisation move by 61% in the 144-engine image.
     always_ff @(posedge clk) begin
-      if (reset[0])
+      if (reset[COPY])
         counter[w] <= '0;
       else if (update[COPY])
         counter[w] <= (counter[w] == 2'd1 || counter[w] == 2'd2)
