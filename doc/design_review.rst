@@ -235,11 +235,12 @@ README.
        278,976 and the wire estimate from 442,696 to 641,949, because each
        tile has one LSR net.
      - medium
-     - RESET_FLOOR stays 512. Needless resets are removed in the RTL, and
-       reset groups that fell below the floor are taken from one replica.
+     - RESET_FLOOR stays 512. Needless resets are removed in the RTL.
      - LUT, legaliser and wire figures before and after.
-     - LUT figures in runs/ooc-core.md (later change 46,125 to 45,475 LUTs
-       by these changes); no floor below 512 was measured with the regions
+     - measured: taking the formatter counters' reset from one replica saved
+       about 500 LUTs but raised the legalisation move from 134,673 to
+       216,884, so it was withdrawn (runs/ooc-core.md, Section 5); no floor
+       below 512 was measured with the regions
    * - L4
      - The static legaliser rips up a locked shell cell that is not in a
        cluster, so a core LUT crowded into a region can take a shell LUT's

@@ -129,6 +129,15 @@ still the mask write decode. The replicas of the update and of the pattern
 and record-hit enables are unchanged. The fan-out of the single reset net is
 timed in these runs but has not been seen in a whole-image placement.
 
+The change was withdrawn in commit 353031e after a whole-image placement.
+The 144-engine image of commit 44b1d05, placed with the link regions on seed
+1, needed a legalisation move of 216,884 (HPWL 627,918 after legalisation,
+539,808 after refinement). The same tree with only the per-copy counter reset
+restored needed 134,673 (544,239 and 479,061). The single reset net put the
+counters on one LSR net, so they no longer pack freely with the other
+flip-flops of their tiles, the mechanism of design review L3. The per-copy
+reset costs the 500 to 580 LUTs of this section again.
+
 ## 6 Resets
 
 The registers with a reset in rtl/core (without tsf_config.sv) and rtl/daq were
