@@ -519,6 +519,15 @@ record lines of the SRAM unit hit, `make gate` passed traffic in both images
 in both images with 1,684 (stereo 144) and 1,685 (axial) reset registers
 known and the planted fault caught.
 
+The same checks ran again on the tree after the SRAM, link and DAQ changes.
+On commit f43667c, whose RTL differs from the final one only in the reset
+of the formatter counters (withdrawn in 353031e), `make coverage` gave
+96.2% of RTL lines (3,523 of 3,662) with every test passing, and `make
+gate` passed traffic in both images (latency 32 in 42 of 42 and 46 of 46
+frames). On commit af65347 `make four-state` passed in both images with
+1,697 (stereo 144) and 1,698 (axial) reset registers known and the planted
+fault caught with 1,056 unknown.
+
 Commit 0c878fc adds four port-bench tests of the tick reload at its limits,
 each in both images: outage_osc_plus and outage_osc_minus stop every link
 clock in turn, so that PLL UL falls back to the oscillator; outage_retrain
