@@ -85,72 +85,66 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 48fa740. Releases are named by commit, not by tag.
-`make release` ran in a fresh
-clone of it with build/ empty and passed every step in 2 h 14 min: `make
-full` of both images on four seeds with the locked shell, the full-length
-rate runs of both images, line coverage, the netlist smoke runs and the
-four-state run. Every figure of the table below comes from that run
-(runs/release.md) unless its row names another. Later commits add run
-records and report scripts and change nothing that goes into the images.
+Release 1.0 is commit 48fa740, with the 136-engine stereo image and the
+axial image. Releases are named by commit, not by tag. `make release` ran in
+a fresh clone of it with build/ empty and passed every step in 2 h 14 min,
+and runs/release.md keeps its record.
+
+Release 2.0, with the 144-engine stereo image and the axial image closed
+again around the release-1.0 shell, is not made: `make release` has not run
+on the current tree. The table below gives the state of main for those two
+images, and each figure names the run and the commit it comes from. The CI
+tests ran on commit 6c78cd9 in a clean clone (19 of 19 steps, 12 min 31 s).
+The interfaces whose figures come from release 1.0 are unchanged, because
+the shell netlist and placement are those of release 1.0.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
-| Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals | doc/specification.rst, doc/interface.rst |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests and 27 of 27 board tests in both images in the release run, no known misses | runs/release.md, Section 4; runs/tb-top.md, Section 11; runs/reference-edges.md |
-| Efficiency, clean tracks, at least 98% | met: 0.99949 +- 0.00005 stereo, 0.99928 +- 0.00006 axial | runs/efficiency.md |
-| Efficiency, 5% of hits dropped, at least 95% | met: 0.98086 +- 0.00031 stereo, 0.98070 +- 0.00031 axial | runs/efficiency.md |
-| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm with a core reset and a stopped substitute, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, and a reset of every domain alone in mid-traffic, in both images, and these tests passed again in the release run | runs/tb-top.md, Section 10; runs/release.md, Section 4 |
-| Resources, stereo / axial | 44,313 / 44,773 LUTs (37,433 / 38,125 LUT4 + 2 x 3,084 / 2,986 CCU2C + 4 x 178 / 169 DPR16X4) against 45,200; nextpnr packs 47,513 / 47,827 comb cells and 46,608 / 47,286 FF; 154 / 145 EBR, no multipliers | runs/release.md, Section 2 |
-| Place and route at full size, both images | met: all eight locked runs route within the two-hour time-out (router1 2,597 to 4,371 s stereo, 4,017 to 4,813 s axial), with the calibration and event FIFO block RAMs on their floorplan sites | runs/release.md, Section 2; runs/full-size.md, Section 9 |
-| Every clock met, hold too, four seeds | met: the committed seed 1 and seeds 2 and 3 (stereo) and 2 and 4 (axial) meet every clock with no hold violation; stereo seed 4 misses rx0 (118.44 MHz against 120) and axial seed 3 rx0 (111.06), both on link receiver 0 (known issue 1); all four seeds reported with the worst path of each | runs/release.md, Section 2 |
-| One shell placement for both images | met: both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), and the routed images of seed 1 match cell for cell in type, parameters and site (`shell_compare: PASS`); a moved cell fails the check | runs/release.md, Section 2; runs/full-size.md, Section 8 |
-| Clock crossings listed and bounded in the routed delays | met on all eight runs (651 endpoints stereo, 907 axial, 0 failing) | flow/cdc_allowed.txt, runs/release.md, Section 2 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the SRAM read is taken in the IOLOGIC (3.82 ns setup, 1.14 ns hold at 128 MHz with the assumed part) | doc/io-timing.rst |
-| Bitstreams pack | met: `ecppack` of seed 1 gives 1,515,488 bytes stereo and 1,498,209 bytes axial, with no allow-fail or allow-unconstrained option in any run | runs/release.md, Sections 2 and 5 |
-| Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed | runs/pins.md |
+| Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; the shell netlists equal those of release 1.0 byte for byte (`make shell-hash`, in CI) and flow/shell_placement.txt is unchanged; closure as in the place-and-route rows | doc/interface.rst, Section 11; runs/shell-digest.md |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on 6c78cd9), no known misses | runs/tb-top.md, Section 13 |
+| Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
+| Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on 6c78cd9); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
+| Resources, stereo 144 / axial | 47,044 / 45,042 LUTs (40,078 / 38,394 LUT4 + 2 x 3,119 / 2,986 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 353031e); the axial image is below 45,200, and the 144-engine image is 564 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | build/<image>/synth.log of `make full` |
+| Place and route at full size, both images | open: `make full` of commit 353031e (both images, four seeds, the release-1.0 shell locked and the link regions held) was running when this README was written; the later-change runs of 48fa740 and 102f885 without regions are in runs/full-size.md, Section 11 | runs/full-size.md, Sections 11 and 12 |
+| Every clock met, hold too, four seeds | open: no full-size result of the final RTL yet; without regions the later change missed core_clk (79.22 and 82.54 MHz against 91.8) on the SRAM unit's end-of-file compare, which is now registered (runs/sram-unit.md, Section 9) | runs/full-size.md, Section 11 |
+| One shell placement for both images, shell unchanged | both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), and flow/pre_route.py checks every shell cell's BEL and lock strength before routing; the cell-for-cell comparison of the routed images is open with the full-size runs | runs/shell-digest.md; runs/core-floorplan.md, Section 5 |
+| Clock crossings listed and bounded in the routed delays | open with the full-size runs; the write-count crossing of each link is bounded at 2.0 ns | flow/cdc_allowed.txt |
+| Bitstreams pack | open with the full-size runs | |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged | doc/io-timing.rst |
+| Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
-| Event FIFO loss | 4.6e-8 stereo, 6.6e-10 axial, 2.6e-7 later change | runs/queue.md |
-| Full-length rates | met in both images: raw readout at 10 kHz, 217 of 217 events received, 0 lost, link load 0.489 stereo and 0.439 axial; record until full, 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches (the stereo readout also ran for 100 ms on an earlier tree, 1,033 of 1,033 events) | runs/release.md, Section 3; runs/rates.md, Section 2 |
-| SRAM capacity | 40,329 / 65,536 ticks; later change 40,677 / 62,086, below the 65,000 of the requirements | runs/sram-unit.md, runs/rates.md |
-| Line coverage 90% | met: 95.8% of RTL lines (3,434 of 3,586) over both images with the board tests | runs/release.md, Section 4 |
-| Smoke test on the synthesized netlist | met: passed for both images (traffic against the model) | runs/release.md, Section 4 |
-| Four-state (Icarus) run after reset | met: every control output known from 10 us after board reset, 1,772 / 1,685 reset registers known at 40 us; planted undriven reset caught; release check outside CI | runs/release.md, Section 4 |
+| Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
+| Full-length rates | met in the 144-engine build on 3b4a8f3: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514; record until full, 40,677 packed ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches; axial as in release 1.0 (217 of 217, link load 0.439); not run on the final RTL (known issue 10) | runs/rates.md, Section 6; runs/release.md, Section 3 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 | runs/rates.md, Section 6; runs/sram-unit.md |
+| Line coverage 90% | met on f43667c: 96.2% of RTL lines (3,523 of 3,662) over the axial and 144-engine builds with the board tests, the packed record lines counted | runs/tb-top.md, Section 13 |
+| Smoke test on the synthesized netlist | met on f43667c: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/tb-top.md, Section 13 |
+| Four-state (Icarus) run after reset | met on af65347: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/tb-top.md, Section 13 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **rx0 on two of eight seeds.** Stereo seed 4 misses rx0 at 118.44 MHz
-   (a lane's nibble register through alignment and CRC check into the
-   expected tick) and axial seed 3 at 111.06 MHz (a lane's previous nibble
-   into the slip register), both with 7 to 8 LUT levels and over 80% of the
-   path in routing, because link receiver 0 spreads over X 2 to 63 and Y 20
-   to 89. The committed seed and two others meet every clock in both
-   images. Registering the CRC result of the lane before the tick check, or
-   a region for each link receiver beside its bank, would address it; not
-   made. In the axial image receiver 0 limits every seed, on the passing
-   seeds by a two-level path from a status queue into its error counter
-   with 7.2 to 7.3 ns of routing (runs/release.md, Section 2).
-2. **Floorplan of the logic.** The block RAMs of the calibration copies and
-   the event FIFO have fixed sites (flow/floorplan.txt), and the shell is
-   locked. The core logic and the other block RAMs are left to the placer
-   (CORE_REGION is empty), so no region keeps room for the eight engines of
-   the later change. The later-change build (46,125 LUTs) was placed and
-   routed against the locked shell on commit 48fa740, four seeds side by
-   side with nothing else running: seeds 1, 3 and 4 hit the two-hour
-   time-out in router1 with 48,629, 34,567 and 82,341 arcs left, and seed 2
-   routed in 6,127 s but missed core_clk (82.54 against 91.8 MHz) and
-   rx_clk[0], [2] and [3] (107.6 to 115.8 MHz). So the later change does
-   not close without a logic floorplan. Router1 still takes 43 to 82 minutes per run.
-3. **Sync resets in LUTs.** RESET_FLOOR stays 512. Dropping the needless
-   resets of the formatter patterns, record hits and link read tick saved
-   1,775 / 1,551 LUT4 (stereo / axial); a floor of 64 would save a further
-   1,700 / 1,500 by synthesis but changes the shell netlist and was not
-   placed.
+1. **Full-size closure of the final images.** `make full` of the final
+   RTL was not finished when this list was written (runs/full-size.md,
+   Section 12).
+2. **Floorplan of the logic.** Only the four link regions are held. With
+   the engine, reducer and formatter regions of the floorplan held as well,
+   the placement took 31% (axial) and 52% (stereo) more wire and the axial
+   image did not route (runs/core-floorplan.md), so those regions are
+   defined and checked for fill but not applied. Links 2 and 3 stay near
+   100 MHz in the placer's estimate with or without their regions.
+3. **Sync resets in LUTs.** RESET_FLOOR stays 512 for shell and core. The
+   DAQ block queue lost a reset that its idle state makes redundant. Taking
+   the formatter counters' reset from one replica saved about 500 LUTs but
+   raised the legalisation move by 61% and was withdrawn
+   (runs/ooc-core.md, Section 5). A lower core floor was not measured with
+   the regions, because on an earlier tree a floor of 64 raised the
+   legaliser's move fourfold (design review L3).
 4. **Late rising edges.** A rising edge of the reference seen one sample
    late is corrected for at most 64 reference cycles (specification,
    Section 3.1), so a rising edge that stays on its later sample for longer
@@ -175,29 +169,50 @@ reason.
    figure, and the SRAM needs an idle cycle between a read and a following
    write with the assumed 3.2 ns output turn-off.
 7. **Tick reload limits.** The reload acts only after the 64-window switch
-   hold (about 789 ticks), flags every tick until then, and is not tested
-   with a link that retrains during an outage, a tx reset during an outage
-   or the oscillator with every link lost. A dropped accept after a single
-   decode error costs up to 64 ticks of accepts, which leave as gaps.
+   hold (about 789 ticks) and flags every tick until then. A dropped accept
+   after a single decode error costs up to 64 ticks of accepts, which leave
+   as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
-    SRAM unit are above the LUT figures of the requirements' table; the
-    images stay below 45,200 LUTs (target table).
+   SRAM unit are above the LUT figures of the requirements' table. The axial
+   image stays below 45,200 LUTs (45,042), and the 144-engine image (47,044)
+   is 564 LUTs above the table's figure with eight more engines (46,480),
+   mostly because the SRAM unit's playback fix added 686 LUTs
+   (runs/sram-unit.md, Section 9).
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
-    in two 512K x 36 parts, below the 65,000 of the requirements
-    (specification, Section 13).
-10. **Verification gaps.** The board tests ran on one seed and not in the
-    later-change build, and the rate runs not in the later-change build;
-    lease expiry at the top level and a 1 s reference outage are not run;
-    the message model checks malformed requests only without lease expiry.
-    Frames around a local tick move are checked for flags and cuts, not
-    against the model. The PLL model aligns its feedback output to the
+   in two 512K x 36 parts, below the 65,000 of the requirements
+   (specification, Section 13), as rate_record_input measures.
+10. **Verification gaps.** The rate runs of the 144-engine build ran on
+    commit 3b4a8f3, before the SRAM, link and DAQ changes, and the axial
+    rate runs date from release 1.0. Coverage and the netlist smoke runs
+    ran on f43667c, one reset line before the final RTL. The board tests ran on one seed. Lease expiry at
+    the top level is not run, and the 1 s reference outage ran on the shell
+    and hit path with the model as the core, not at the top level (4.6 h or
+    more). The message model checks malformed requests only without lease
+    expiry. Frames around a local tick move are checked for flags and cuts,
+    not against the model. The PLL model aligns its feedback output to the
     nearest of its edges, not through the divide-by-five feedback, so a
     switch of the PLL UL input moves the local tick by at most half a tx
-    cycle, and only outage_slip makes the reload move it.
+    cycle, and only outage_slip makes the reload move it. The momentum frame
+    hunter of the bench accepts either CRC coding, so after a frame boundary
+    moves it can lock on windows that are not frames, which the outage
+    tests count as cut frames (runs/outage-limits.md).
 11. **Link retrain on a data drop.** A link whose lanes have all lost lock
     stops and retrains, which takes about 1,900 ticks although its clock
     never stopped.
 12. **Model.** The drop of a segment whose calibration read overlaps table
     access has no model unit test of its own. With background hits of 0.002
-    per wire and tick the clean efficiency is 0.979, because the table
-    generator does not train on background (no target applies).
+    per wire and tick the clean efficiency is 0.979 (0.97926 with 36
+    groups), because the table generator does not train on background (no
+    target applies).
+13. **ID register.** The release-1.0 shell takes one image bit from the
+    core and ties the second bit of the image type to zero, so the ID
+    register reads the same in both stereo builds. The core's read-only
+    CORE_BUILD register (space 0x3, word 0x002) tells stereo 144, stereo 136
+    and axial apart instead (doc/interface.rst). The shell was not changed.
+14. **Shell digest and the synthesis tool.** flow/shell_netlist.sha256
+    holds the digests of the release-1.0 shell as this yosys build writes
+    them. Another yosys build writes other bytes and fails `make
+    shell-hash` until `make shell-digests` is run again, which rebuilds the
+    digests from the sources of 48fa740.
+15. **Release 2.0 not made.** `make release` was not run on the current
+    tree, so no release record exists for the 144-engine image.
