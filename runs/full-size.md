@@ -573,3 +573,44 @@ in the SRAM unit (its logic, not the placement), the link receivers' tick
 match (logic depth with spread placement), and the unregistered Gray
 pointer. Congestion is not the cause that seed 2 shows: it routed in 42
 minutes here.
+
+## 12 Later change with the link regions (commits 44b1d05 and 353031e)
+
+The final RTL adds to 102f885 the SRAM playback read through the block RAM
+output register and a registered end-of-file compare (runs/sram-unit.md,
+Section 9), the link receivers' registered checks and the write-count
+first stage `count_first` (runs/link-unit.md), the DAQ timing fixes
+(runs/ooc-core.md) and the core build register. `make full` places both
+images with the release-1.0 shell locked, the block RAMs of
+flow/floorplan.txt on their sites and the four link regions of
+flow/core_regions.txt held, and flow/pre_route.py checks every shell cell
+and core region before routing (runs/core-floorplan.md).
+
+`make full JOBS=8` of commit 44b1d05 ran in a fresh clone under
+/var/cache. Its placements showed a legalisation move about 60% above that
+of the 102f885 runs, and the stereo routes ran slowly, so the runs were
+stopped at about 1,000 s of router1. A placement of the same tree with one
+line changed back (the formatter counters' reset from their own copy rather
+than from copy 0) located the cause:
+
+| Placement, stereo 144, seed 1 | Legalisation move | HPWL after legalisation | Final wire | core estimate |
+|---|---|---|---|---|
+| 102f885, no regions (Section 11) | 86,688 | 475,073 | 434,487 | 66.6 MHz |
+| fa516b8, no regions | 134,764 | 534,067 | 484,757 | 70.4 MHz |
+| 44b1d05, link regions | 216,884 | 627,918 | 539,808 | 74.6 MHz |
+| 44b1d05 with the per-copy counter reset, link regions | 134,673 | 544,239 | 479,061 | 71.7 MHz |
+
+With one reset net for every counter the reset stayed above RESET_FLOOR and
+about 1,250 formatter flip-flops took that LSR net, so they no longer
+packed freely with the other flip-flops of their tiles. Commit 353031e
+withdraws the change (about 500 LUTs back in each image). The other
+changes of fa516b8 still raise the move and the wire against 102f885, by
+the registers that the link and SRAM fixes add.
+
+`make full JOBS=8` of commit 353031e then ran in the same clone. Every run
+locked 16,044 shell cells and passed the pre-route check. Placement:
+
+| Run | Legalisation move | Final wire | core estimate |
+|---|---|---|---|
+| stereo 1 to 4 | 125,338 to 134,673 | 473,277 to 479,061 | 66.8 to 72.7 MHz |
+| axial 1 to 4 | 81,159 to 85,329 | 444,125 to 449,164 | 69.0 to 72.1 MHz |
