@@ -657,7 +657,9 @@ regions only (``link0 link1 link2 link3``), because with all regions seed 1
 of the axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of
 router1, while with the link regions alone it routed in 2,558 s and met
 every clock (core 101.46 MHz, rx0 152.04 MHz, the run record "Core
-Floorplan", Section 7). The engine, reducer and formatter regions then give
+Floorplan", Section 7). Seed 1 of the stereo image did not route with the
+link regions either: 96,290 of 229,386 arcs were left after 5,425 s of
+router1. The engine, reducer and formatter regions then give
 their tiles and cells to the formatter region, which holds every core cell
 outside the links and every tile outside the link regions, so that still no
 core cell can take a shell BEL. The fill check, the hook and the pre-route

@@ -159,6 +159,16 @@ The table compares router1 on the two runs.
 | all | 2,205 s, stopped by hand | 211,288 of 221,302 | not routed; 53,000 iterations, the last thousand taking 75 to 432 s |
 | links | 2,558 s | 0 of 221,493 | routed |
 
+Seed 1 of the stereo image was then run through the flow with the link
+regions held (`make pnr IMAGE=stereo SEED=1 EXTRA_GROUPS=2`). It placed as
+the link-only placement of Section 4 (513,565 after the legaliser, 464,855
+final), passed the pre-route check (16,044 shell cells, 132 block RAMs,
+82,046 of 82,046 core cells inside their regions) and started router1 on
+229,386 arcs. After 5,425 s of router1 96,290 arcs were left (117,850 at
+3,504 s, 101,786 at 5,082 s), so the run could not finish inside the
+two-hour time-out, and it was stopped by hand; `pnr_check` then failed on
+the missing `Routing complete.`.
+
 The routed link-only run meets every clock with no hold violation
 (`pnr_check: PASS`, `cdc_report: 907 crossing endpoints, 0 failing`), and
 its shell matches the committed placement (`shell_compare: PASS` against
@@ -176,16 +186,17 @@ itself and `placement_check: PASS` against flow/shell_placement.txt).
 | host (osc_125) | 125 | 138.87 |
 | eth_rx (rgmii_rxc) | 125 | 189.93 |
 
-Router1 took 2,558 s against 4,017 to 4,813 s for the axial release runs
-(runs/release.md, Section 2). One seed of one image is not a closure
-result. Because the full floorplan did not route, flow/settings.mk holds
+Router1 took 2,558 s on the axial image against 4,017 to 4,813 s for the
+axial release runs (runs/release.md, Section 2). The stereo image of the
+later change still does not route on seed 1 with the link regions, as it
+did not without them on three of four seeds of the release-1.0 tree. Because the full floorplan did not route, flow/settings.mk holds
 only the link regions (`HELD_REGIONS := link0 link1 link2 link3`), and the
 other regions stay defined and checked in flow/core_regions.txt.
 
 ## 8 Not run
 
-The stereo image was not routed with the link regions when this record was
-written, and no seed other than 1 was run. The four-seed `make full` with
+No seed other than 1 was run, and the stereo image was not routed with the
+full floorplan. The four-seed `make full` with
 the regions was not run. The first synchronizer stage of each link is
 constrained through `core_sync.stage1` of the existing `tsf_link_buffer`; a
 separate first-stage instance needs its own cell line, and the fill check
