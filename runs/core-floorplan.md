@@ -188,16 +188,16 @@ itself and `placement_check: PASS` against flow/shell_placement.txt).
 
 Router1 took 2,558 s on the axial image against 4,017 to 4,813 s for the
 axial release runs (runs/release.md, Section 2). The stereo image of the
-later change still does not route on seed 1 with the link regions, as it
-did not without them on three of four seeds of the release-1.0 tree. Because the full floorplan did not route, flow/settings.mk holds
+later change did not route on seed 1 with the link regions within the
+time-out on this tree (runs/full-size.md, Section 12, has the runs of the
+final RTL). Because the full floorplan did not route, flow/settings.mk holds
 only the link regions (`HELD_REGIONS := link0 link1 link2 link3`), and the
 other regions stay defined and checked in flow/core_regions.txt.
 
 ## 8 Not run
 
-No seed other than 1 was run, and the stereo image was not routed with the
-full floorplan. The four-seed `make full` with
-the regions was not run. The first synchronizer stage of each link is
-constrained through `core_sync.stage1` of the existing `tsf_link_buffer`; a
-separate first-stage instance needs its own cell line, and the fill check
-fails on the old line once the name is gone.
+No seed other than 1 was run here, and the stereo image was not routed with
+the full floorplan. The four-seed runs with the link regions are those of
+`make full` in runs/full-size.md, Section 12. Since commit 82113dd the first
+synchronizer stage of each link is the instance `buffer.count_first`, which
+flow/core_regions.txt now names.
