@@ -151,7 +151,7 @@ The following points failed or were not checked.
 - The later-change build missed 120 MHz on `clk` (85.7 MHz), because the playback EBR was read without its output register. Section 9 gives the fix and its results.
 - The unit uses 2,159 LUTs in the stereo build and 3,488 in the later-change build, against a budget of about 1,500 (2,864 and 4,211 after Section 9). The 13-to-1 slice multiplexer, the two 576-bit (608-bit) playback registers and the byte rotators dominate. No area reduction was attempted.
 - The FIFOs use the 512 by 36 pseudo dual port mode (write on port A with DIA and DIB, read on port B onto DOA and DOB, byte enables on ADA3..ADA0), which is the mapping yosys itself produces for a 512 by 72 memory. `sim/ecp5/dp16kd.sv` models this mode with the output register of both halves under REGMODE_B and OCEB. The unit tests use their own model (`tests/unit/sram/dp16kd_pdp36.sv`), which registers each half under the register mode and output enable of its own port, as nextpnr times it. Both FIFOs set the two ports alike, so the two models agree for this unit.
-- The Interface document places the SRAM registers in space 0x3 (words 0x030 to 0x035), with a loop-playback bit and a data port for host loading. The unit uses space 0x5 and the offsets of Section 4. Loop playback and the data port (SRAM_ADDRESS, SRAM_DATA) are not built, so files are loaded only by recording or, in the testbench, straight into the model.
+- When this record was first written, the Interface document placed the SRAM registers in space 0x3 and the unit had neither loop playback nor the data port. Both were built later, and the Interface document now gives space 0x5 with SRAM_ADDRESS and SRAM_DATA (Section 7.5 there).
 - Read latency 4 (address at `sram_address` to data at `sram_read_data`) holds for `tsf_io` with a 2.6 ns capture phase and zero-delay models. Board delays, the SRAM clock-to-output and the capture window were not analysed, and the OOC runs contain no I/O placement.
 - Write data from `tsf_io` overlap a read issued in the next cycle by about half a cycle less the SRAM output-enable time. The controller inserts one idle cycle there. A falling-edge tristate register in the I/O ring would remove it.
 - The specification's 62,087 input-only ticks of the later-change build is one more than fits (Section 2).
