@@ -614,3 +614,28 @@ locked 16,044 shell cells and passed the pre-route check. Placement:
 |---|---|---|---|
 | stereo 1 to 4 | 125,338 to 134,673 | 473,277 to 479,061 | 66.8 to 72.7 MHz |
 | axial 1 to 4 | 81,159 to 85,329 | 444,125 to 449,164 | 69.0 to 72.1 MHz |
+
+Routed results (MHz; targets core 91.8, tx 122.4, sram 130.6, host and
+eth_rx 125, rx 120):
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 | hold | Crossings | Router1 | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| axial 1 | 88.01 | 145.16 | 160.93 | 144.30 | 189.83 | 155.98 / 150.08 / 129.85 / 134.54 | 0 | 907, 0 failing | 3,639 s | core_clk missed |
+| axial 2 | 91.85 | 145.86 | 161.92 | 142.65 | 189.90 | 149.48 / 141.64 / 147.21 / 140.11 | 0 | 907, 0 failing | 3,512 s | pass |
+| axial 3 | 93.20 | 144.53 | 160.36 | 138.85 | 189.83 | 138.10 / 152.63 / 132.78 / 128.57 | 0 | 907, 1 failing | 3,694 s | crossing over its bound by 21 ps |
+
+With the link regions every rx clock of the axial image meets with 8 to 37
+MHz to spare, against 111.06 MHz for rx0 on a release-1.0 seed, and router1
+takes 3,500 to 3,700 s beside seven other runs. The worst core_clk path of
+every axial seed starts at the shell's core reset register and ends in the
+SRAM unit's record state (`full_seen`, `end_seen`), seven or eight LUT
+levels with 9.1 to 9.5 ns of the 10.7 to 11.4 ns in routing: the reset
+reaches the SRAM unit's logic across the device. A local reset register in
+the SRAM unit would cut that path, at the cost of a one-cycle later reset
+that the reset tests must then show to be harmless; it was not made.
+
+The failing crossing of axial seed 3 is the SRAM unit's bridge hold into
+the SRAM clock's reset of the record pointer (`core.sram.bridge_hold ->
+record_popped...LSR`), 7.621 ns against its 7.60 ns bound. The write count
+of every link reaches its first synchronizer stage (`count_first`) within
+1.38 to 1.45 ns on the axial seeds, inside the 2.0 ns bound.
