@@ -639,3 +639,23 @@ the SRAM clock's reset of the record pointer (`core.sram.bridge_hold ->
 record_popped...LSR`), 7.621 ns against its 7.60 ns bound. The write count
 of every link reaches its first synchronizer stage (`count_first`) within
 1.38 to 1.45 ns on the axial seeds, inside the 2.0 ns bound.
+
+The stereo runs route slowly. To see where, `scripts/congestion.py`
+(RUDY demand per tile) was run on the routed stereo seed 2 of 102f885
+(Section 11, no regions) and on a placement of the final RTL on seed 1
+with the link regions (the same netlist and options as `make full`,
+`--no-route`):
+
+| Placement | Median demand | 99th percentile | Maximum | Hottest window | Its largest loads |
+|---|---|---|---|---|---|
+| 102f885, seed 2, no regions | 54.2 | 129.6 | 171.2 | X68-75 Y40-47, 129.9 | formatter 40.0, event FIFO 33.6, each link 2.6 to 2.9 |
+| final RTL, seed 1, link regions | 57.9 | 132.9 | 177.4 | X68-75 Y44-51, 127.9 | formatter 25.6, event FIFO 21.6, link 3 5.3, calibration copy 1 4.9 |
+
+The hot spot stays where the formatter meets the event FIFO sites, as in
+release 1.0. What the regions add is the nets of links 2 and 3, whose
+buffers now sit in their regions at the right edge (X 103 to 124), so
+their hit words cross the device to the formatter through that window
+(5.3 and 6.5 per tile in the two hottest windows, against 2.6 without
+regions). Moving the buffers' read side and memory out of the link regions,
+or the formatter and event FIFO apart, is the next fix for the stereo
+image; neither was made.
