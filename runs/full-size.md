@@ -623,10 +623,11 @@ eth_rx 125, rx 120):
 | axial 1 | 88.01 | 145.16 | 160.93 | 144.30 | 189.83 | 155.98 / 150.08 / 129.85 / 134.54 | 0 | 907, 0 failing | 3,639 s | core_clk missed |
 | axial 2 | 91.85 | 145.86 | 161.92 | 142.65 | 189.90 | 149.48 / 141.64 / 147.21 / 140.11 | 0 | 907, 0 failing | 3,512 s | pass |
 | axial 3 | 93.20 | 144.53 | 160.36 | 138.85 | 189.83 | 138.10 / 152.63 / 132.78 / 128.57 | 0 | 907, 1 failing | 3,694 s | crossing over its bound by 21 ps |
+| axial 4 | 93.63 | 146.82 | 160.85 | 135.67 | 190.62 | 143.51 / 170.77 / 137.34 / 125.39 | 0 | 907, 0 failing | 4,942 s | pass |
 
 With the link regions every rx clock of the axial image meets with 8 to 37
 MHz to spare, against 111.06 MHz for rx0 on a release-1.0 seed, and router1
-takes 3,500 to 3,700 s beside seven other runs. The worst core_clk path of
+takes 3,500 to 4,900 s beside seven other runs. The worst core_clk path of
 every axial seed starts at the shell's core reset register and ends in the
 SRAM unit's record state (`full_seen`, `end_seen`), seven or eight LUT
 levels with 9.1 to 9.5 ns of the 10.7 to 11.4 ns in routing: the reset
@@ -638,7 +639,12 @@ The failing crossing of axial seed 3 is the SRAM unit's bridge hold into
 the SRAM clock's reset of the record pointer (`core.sram.bridge_hold ->
 record_popped...LSR`), 7.621 ns against its 7.60 ns bound. The write count
 of every link reaches its first synchronizer stage (`count_first`) within
-1.38 to 1.45 ns on the axial seeds, inside the 2.0 ns bound.
+1.38 to 1.45 ns on the axial seeds, inside the 2.0 ns bound. Rows 38, 80,
+83, 84 and 85 of flow/cdc_allowed.txt match no crossing in any axial seed:
+rows 80 and 83 to 85 name SRAM FIFO pointers by a net name or a sink that
+the axial netlist gives other names (both forms are listed, as the file now
+says), and row 38, the bridge hold from the SRAM clock into the core, has no
+endpoint in the axial netlist; it was not examined further.
 
 The stereo runs route slowly. To see where, `scripts/congestion.py`
 (RUDY demand per tile) was run on the routed stereo seed 2 of 102f885
