@@ -142,3 +142,26 @@ requirements, as the specification derives for 608-bit records in two
 and the DAQ changed after this run (runs/sram-unit.md, Section 9;
 runs/link-unit.md; runs/ooc-core.md), so these rates were not measured on
 the final RTL, and the axial rate runs did not run on this tree.
+
+## 7 Final RTL, Both Images (commit af65347)
+
+`make rates IMAGE=stereo JOBS=1` and `make rates IMAGE=axial JOBS=1` ran
+side by side on commit af65347, whose RTL is that of the full-size runs of
+353031e, beside those eight place-and-route runs. Each took about 70 min.
+
+| Test | Stereo, 144 engines | Axial |
+|---|---|---|
+| rate_readout, 217 accepts in 120,000 ticks (10.85 kHz) | pass: 217 of 217 events complete and exact, DAQ_LOST 0, 868 datagrams, 271,250 words, link load 0.514 | pass: 217 of 217, DAQ_LOST 0, 868 datagrams, 229,586 words, link load 0.439 |
+| rate_record, input and output until full | pass: 40,677 ticks, 524,282 words, no overflow | pass: 40,329 ticks, 524,277 words, no overflow |
+| rate_record_input, input until full | pass: 62,086 ticks, 524,282 words, no overflow | pass: 65,536 ticks, 524,288 words, no overflow |
+| r5_phase, 1,000,025 linker ticks | pass: no mismatch, latency 32 in all 273,720 occupied frames | pass: no mismatch, latency 32 in all 272,663 occupied frames |
+
+```
+rate_readout: event loss 0 of 217; 271250 readout words, link load 0.514; 316 ticks per second
+rate_record: 40677 ticks recorded in 201.6 s (202 ticks per second): SRAM_STATUS 10, SRAM_TICKS 40677, SRAM_WORDS 524282, SRAM_OVERFLOWS 0
+rate_record_input: 62086 ticks recorded in 367.4 s (169 ticks per second): SRAM_STATUS 10, SRAM_TICKS 62086, SRAM_WORDS 524282, SRAM_OVERFLOWS 0
+r5_phase: linker latency 32 ticks in 273720 frames
+```
+
+The input-only record of the 144-engine build stops at 62,086 ticks, below
+the 65,000 of the requirements, as the specification derives.
