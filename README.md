@@ -110,17 +110,17 @@ The targets of the requirements are listed below with their state.
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on bb1ee22); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 47,044 / 45,042 LUTs (40,078 / 38,394 LUT4 + 2 x 3,119 / 2,986 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 353031e); the axial image is below 45,200, and the 144-engine image is 564 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | build/<image>/synth.log of `make full` |
-| Place and route at full size, both images | open: `make full` of commit 353031e (both images, four seeds, the release-1.0 shell locked and the link regions held) was running when this README was written; the later-change runs of 48fa740 and 102f885 without regions are in runs/full-size.md, Section 11 | runs/full-size.md, Sections 11 and 12 |
-| Every clock met, hold too, four seeds | open: no full-size result of the final RTL yet; without regions the later change missed core_clk (79.22 and 82.54 MHz against 91.8) on the SRAM unit's end-of-file compare, which is now registered (runs/sram-unit.md, Section 9) | runs/full-size.md, Section 11 |
-| One shell placement for both images, shell unchanged | both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), and flow/pre_route.py checks every shell cell's BEL and lock strength before routing; the cell-for-cell comparison of the routed images is open with the full-size runs | runs/shell-digest.md; runs/core-floorplan.md, Section 5 |
-| Clock crossings listed and bounded in the routed delays | open with the full-size runs; the write-count crossing of each link is bounded at 2.0 ns | flow/cdc_allowed.txt |
-| Bitstreams pack | open with the full-size runs | |
+| Place and route at full size, both images | not met for the 144-engine image: in `make full` of commit 353031e (four seeds per image, the release-1.0 shell locked, the link regions held, pre-route check passed in every run) the four axial runs routed in 3,512 to 4,942 s of router1, and the four stereo runs had 28,000 to 126,000 arcs left after 5,300 s (known issue 1) | runs/full-size.md, Section 12 |
+| Every clock met, hold too, four seeds | axial: seeds 2 and 4 meet every clock with no hold violation and every crossing bound, the committed seed 1 misses core_clk (88.01 MHz against 91.8, the core reset into the SRAM unit) and seed 3 one crossing bound by 21 ps; every rx clock meets on all four seeds (125.4 to 170.8 MHz); stereo 144: not routed (known issue 1) | runs/full-size.md, Section 12 |
+| One shell placement for both images, shell unchanged | both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength before routing in all eight runs; the cell-for-cell comparison of the routed images needs a routed stereo image and is open | runs/shell-digest.md; runs/core-floorplan.md, Section 5; runs/full-size.md, Section 12 |
+| Clock crossings listed and bounded in the routed delays | axial: 907 endpoints on every seed, 0 failing on seeds 1, 2 and 4, one 21 ps over its bound on seed 3; the write count of each link reaches its first stage within 1.38 to 1.45 ns against 2.0 ns; stereo open | flow/cdc_allowed.txt; runs/full-size.md, Section 12 |
+| Bitstreams pack | open: `make full` packs the committed seed of both images, and the stereo image did not route | |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged | doc/io-timing.rst |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in the 144-engine build on 3b4a8f3: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514; record until full, 40,677 packed ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches; axial as in release 1.0 (217 of 217, link load 0.439); not run on the final RTL (known issue 10) | runs/rates.md, Section 6; runs/release.md, Section 3 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 | runs/rates.md, Section 6; runs/sram-unit.md |
+| Full-length rates | met in both final images on af65347: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/rates.md, Section 7 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 | runs/rates.md, Section 7 |
 | Line coverage 90% | met on f43667c: 96.2% of RTL lines (3,523 of 3,662) over the axial and 144-engine builds with the board tests, the packed record lines counted | runs/tb-top.md, Section 13 |
 | Smoke test on the synthesized netlist | met on f43667c: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/tb-top.md, Section 13 |
 | Four-state (Icarus) run after reset | met on af65347: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/tb-top.md, Section 13 |
@@ -130,15 +130,24 @@ The targets of the requirements are listed below with their state.
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Full-size closure of the final images.** `make full` of the final
-   RTL was not finished when this list was written (runs/full-size.md,
-   Section 12).
+1. **The 144-engine image does not route, and axial seed 1 misses
+   core_clk.** In `make full` of commit 353031e with the link regions the
+   four stereo runs had 28,000 to 126,000 arcs left after 5,300 s of
+   router1. The wire demand peaks where the formatter meets the event FIFO
+   sites, as in release 1.0, and the link regions add the hit words of
+   links 2 and 3, which now cross from the right edge through that window.
+   Moving the link buffers' read side out of the link regions, or the
+   formatter and event FIFO apart, is the next step and was not made. In
+   the axial image the committed seed 1 misses core_clk at 88.01 MHz on
+   the core reset into the SRAM unit (9.5 of 11.4 ns routing), which a
+   local reset register in the SRAM unit would cut, and seed 3 misses the
+   SRAM bridge hold crossing by 21 ps; seeds 2 and 4 meet everything
+   (runs/full-size.md, Section 12).
 2. **Floorplan of the logic.** Only the four link regions are held. With
    the engine, reducer and formatter regions of the floorplan held as well,
    the placement took 31% (axial) and 52% (stereo) more wire and the axial
    image did not route (runs/core-floorplan.md), so those regions are
-   defined and checked for fill but not applied. Links 2 and 3 stay near
-   100 MHz in the placer's estimate with or without their regions.
+   defined and checked for fill but not applied.
 3. **Sync resets in LUTs.** RESET_FLOOR stays 512 for shell and core. The
    DAQ block queue lost a reset that its idle state makes redundant. Taking
    the formatter counters' reset from one replica saved about 500 LUTs but
@@ -182,10 +191,8 @@ reason.
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
    in two 512K x 36 parts, below the 65,000 of the requirements
    (specification, Section 13), as rate_record_input measures.
-10. **Verification gaps.** The rate runs of the 144-engine build ran on
-    commit 3b4a8f3, before the SRAM, link and DAQ changes, and the axial
-    rate runs date from release 1.0. Coverage and the netlist smoke runs
-    ran on f43667c, one reset line before the final RTL. The board tests ran on one seed. Lease expiry at
+10. **Verification gaps.** Coverage and the netlist smoke runs ran on
+    f43667c, one reset line before the final RTL. The board tests ran on one seed. Lease expiry at
     the top level is not run, and the 1 s reference outage ran on the shell
     and hit path with the model as the core, not at the top level (4.6 h or
     more). The message model checks malformed requests only without lease
