@@ -544,8 +544,8 @@ top level it would take 4.6 h or more (runs/outage-limits.md).
 - The long forms (`make -C tb long`, `make -C tb ports-long`) were run on
   the stereo image only, on working trees before the final merges: the 1 ms
   outages and the four rx resets with their full retrain passed.
-- The rate runs of the later-change build (runs/rates.md, Section 6) ran on
-  the stereo image only.
+- The rate runs of the final RTL (runs/rates.md, Section 7) ran in both
+  images on af65347.
 - The board tests ran on one seed each. The tests of Section 13 ran before
   the SRAM, link and DAQ changes of the final tree. The host lease expiry (10 s) is not exercised at the top level.
 - The Icarus run checks registers with a reset only, and its netlist is
