@@ -504,8 +504,8 @@ have equal delays in both images and 14 differ by up to 0.224 ns (RGMII
 transmit control and output link data into their IOLOGIC), because the
 placement is locked and the routing is not. An earlier form of this
 paragraph said that all of them were equal, which build/full/shell-io.txt
-does not show. The placement pictures in runs/ show both images routed on
-seed 1.
+does not show. The placement pictures in runs/ showed both images routed on
+seed 1 until Section 12 replaced them.
 
 ## 11 Later-change runs against the locked shell (commit 48fa740)
 
@@ -665,3 +665,9 @@ their hit words cross the device to the formatter through that window
 regions). Moving the buffers' read side and memory out of the link regions,
 or the formatter and event FIFO apart, is the next fix for the stereo
 image; neither was made.
+
+The placement pictures in runs/ (`scripts/placement_picture.py`) show the
+final RTL on seed 1: runs/placement-axial.png the routed axial image of
+`make full` and runs/placement-stereo.png the stereo placement of the
+congestion table above. Link receivers are blue, beside banks 7 and 6 on
+the left and bank 2 at the top right.
