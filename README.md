@@ -110,11 +110,11 @@ The targets of the requirements are listed below with their state.
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on bb1ee22); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 47,044 / 45,042 LUTs (40,078 / 38,394 LUT4 + 2 x 3,119 / 2,986 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 353031e); the axial image is below 45,200, and the 144-engine image is 564 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | build/<image>/synth.log of `make full` |
-| Place and route at full size, both images | not met for the 144-engine image: in `make full` of commit 353031e (four seeds per image, the release-1.0 shell locked, the link regions held, pre-route check passed in every run) the four axial runs routed in 3,512 to 4,942 s of router1, and the four stereo runs had 28,000 to 126,000 arcs left after 5,300 s (known issue 1) | runs/full-size.md, Section 12 |
+| Place and route at full size, both images | not met for the 144-engine image: in `make full` of commit 353031e (four seeds per image, the release-1.0 shell locked, the link regions held, pre-route check passed in every run) the four axial runs routed in 3,512 to 4,942 s of router1, and the four stereo runs hit the two-hour time-out in router1 with 10,474 to 126,131 arcs left (known issue 1) | runs/full-size.md, Section 12 |
 | Every clock met, hold too, four seeds | axial: seeds 2 and 4 meet every clock with no hold violation and every crossing bound, the committed seed 1 misses core_clk (88.01 MHz against 91.8, the core reset into the SRAM unit) and seed 3 one crossing bound by 21 ps; every rx clock meets on all four seeds (125.4 to 170.8 MHz); stereo 144: not routed (known issue 1) | runs/full-size.md, Section 12 |
 | One shell placement for both images, shell unchanged | both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength before routing in all eight runs; the cell-for-cell comparison of the routed images needs a routed stereo image and is open | runs/shell-digest.md; runs/core-floorplan.md, Section 5; runs/full-size.md, Section 12 |
 | Clock crossings listed and bounded in the routed delays | axial: 907 endpoints on every seed, 0 failing on seeds 1, 2 and 4, one 21 ps over its bound on seed 3; the write count of each link reaches its first stage within 1.38 to 1.45 ns against 2.0 ns; stereo open | flow/cdc_allowed.txt; runs/full-size.md, Section 12 |
-| Bitstreams pack | open: `make full` packs the committed seed of both images, and the stereo image did not route | |
+| Bitstreams pack | not met: `make full` of 353031e failed its sign-off summary before `ecppack`, because no stereo seed routed and the axial committed seed missed core_clk | runs/full-size.md, Section 12 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged | doc/io-timing.rst |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
@@ -132,10 +132,14 @@ reason.
 
 1. **The 144-engine image does not route, and axial seed 1 misses
    core_clk.** In `make full` of commit 353031e with the link regions the
-   four stereo runs had 28,000 to 126,000 arcs left after 5,300 s of
-   router1. The wire demand peaks where the formatter meets the event FIFO
-   sites, as in release 1.0, and the link regions add the hit words of
-   links 2 and 3, which now cross from the right edge through that window.
+   four stereo runs hit the two-hour time-out in router1 with 10,474 to
+   126,131 arcs left, where the 102f885 runs without regions routed seeds 1
+   and 2 (and missed core_clk). The final RTL places with about 10% more
+   wire than 102f885, with or without the link regions, which follows the
+   registers that the SRAM and link fixes add. The wire demand peaks where
+   the formatter meets the event FIFO sites, as in release 1.0, and the link
+   regions add the hit words of links 2 and 3, which now cross from the
+   right edge through that window.
    Moving the link buffers' read side out of the link regions, or the
    formatter and event FIFO apart, is the next step and was not made. In
    the axial image the committed seed 1 misses core_clk at 88.01 MHz on

@@ -624,6 +624,27 @@ eth_rx 125, rx 120):
 | axial 2 | 91.85 | 145.86 | 161.92 | 142.65 | 189.90 | 149.48 / 141.64 / 147.21 / 140.11 | 0 | 907, 0 failing | 3,512 s | pass |
 | axial 3 | 93.20 | 144.53 | 160.36 | 138.85 | 189.83 | 138.10 / 152.63 / 132.78 / 128.57 | 0 | 907, 1 failing | 3,694 s | crossing over its bound by 21 ps |
 | axial 4 | 93.63 | 146.82 | 160.85 | 135.67 | 190.62 | 143.51 / 170.77 / 137.34 / 125.39 | 0 | 907, 0 failing | 4,942 s | pass |
+| stereo 1 | | | | | | | | | 6,739 s, 10,474 arcs left | time-out |
+| stereo 2 | | | | | | | | | 6,784 s, 55,870 arcs left | time-out |
+| stereo 3 | | | | | | | | | 6,660 s, 30,049 arcs left | time-out |
+| stereo 4 | | | | | | | | | 6,636 s, 126,131 arcs left | time-out |
+
+`make full` ended after 7,442 s with the sign-off summary failing (committed
+seed 1 of both images, and no stereo seed routed), so the shell comparison
+and the bitstreams did not run:
+
+```
+pnr_check: FAIL axial: committed seed 1 failed
+pnr_check: FAIL stereo: committed seed 1 failed
+pnr_check: FAIL stereo: no other seed passed
+```
+
+Every stereo run hit the two-hour time-out in router1, seed 1 with 10,474
+arcs left, where the 102f885 runs without regions routed seeds 1 and 2 in
+4,137 and 2,542 s (Section 11). The stereo placements need 9% more wire
+than those of 102f885, as the placement of fa516b8 without regions already
+did (484,757 against 434,487), and the link regions put the link 2 and 3
+nets through the hottest window (below).
 
 With the link regions every rx clock of the axial image meets with 8 to 37
 MHz to spare, against 111.06 MHz for rx0 on a release-1.0 seed, and router1
