@@ -94,9 +94,8 @@ Release 2.0, with the 144-engine stereo image and the axial image closed
 again around the release-1.0 shell, is not made: `make release` has not run
 on the current tree. The table below gives the state of main for those two
 images, and each figure names the run and the commit it comes from. The CI
-tests ran on commit bb1ee22 in a clean clone (19 of 19 steps, 17 min 31 s
-beside the full-size runs).
-The interfaces whose figures come from release 1.0 are unchanged, because
+tests ran on commit cf7518d in a clean clone (19 of 19 steps, 14 min 24
+s). The interfaces whose figures come from release 1.0 are unchanged, because
 the shell netlist and placement are those of release 1.0.
 
 The targets of the requirements are listed below with their state.
@@ -105,10 +104,10 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; the shell netlists equal those of release 1.0 byte for byte (`make shell-hash`, in CI) and flow/shell_placement.txt is unchanged; closure as in the place-and-route rows | doc/interface.rst, Section 11; runs/shell-digest.md |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on bb1ee22), no known misses | runs/tb-top.md, Section 13 |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on cf7518d), no known misses | runs/tb-top.md, Section 13 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
-| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on bb1ee22); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on cf7518d); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 47,044 / 45,042 LUTs (40,078 / 38,394 LUT4 + 2 x 3,119 / 2,986 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 353031e); the axial image is below 45,200, and the 144-engine image is 564 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | build/<image>/synth.log of `make full` |
 | Place and route at full size, both images | not met for the 144-engine image: in `make full` of commit 353031e (four seeds per image, the release-1.0 shell locked, the link regions held, pre-route check passed in every run) the four axial runs routed in 3,512 to 4,942 s of router1, and the four stereo runs hit the two-hour time-out in router1 with 10,474 to 126,131 arcs left (known issue 1) | runs/full-size.md, Section 12 |
 | Every clock met, hold too, four seeds | axial: seeds 2 and 4 meet every clock with no hold violation and every crossing bound, the committed seed 1 misses core_clk (88.01 MHz against 91.8, the core reset into the SRAM unit) and seed 3 one crossing bound by 21 ps; every rx clock meets on all four seeds (125.4 to 170.8 MHz); stereo 144: not routed (known issue 1) | runs/full-size.md, Section 12 |
