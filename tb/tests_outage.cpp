@@ -78,6 +78,17 @@ NumberCheck check_event_numbers(PortRun &r, const std::vector<Event> &events,
 // the PLL outputs by half a sample, and test word_edges covers both phases.
 constexpr int32_t SAMPLE_CENTRE_PS = 2083;
 
+// PLL relock 2% slow for the excursion, in small steps, so that every PLL
+// output stretches its periods alike
+void relock_excursion(Bench &bench, Device *device, int64_t switched, int64_t excursion) {
+    tb_set_pll_unlock(1);
+    for (int64_t k = 1; k <= excursion * 20; k++) {
+        int32_t shift = SAMPLE_CENTRE_PS + int32_t(std::llround(0.001 * TICK_PS * double(k)));
+        bench.at_tick(switched + 1 + k / 20, double(k % 20) / 20.0, [device, shift] { device->set_pll_shift(shift); });
+    }
+    bench.at_tick(switched + excursion + 1, 0.5, [] { tb_set_pll_unlock(0); });
+}
+
 std::unique_ptr<PortRun> make_centred_run(uint64_t seed, const std::function<void(BenchSettings &)> &configure = nullptr) {
     auto run = make_run(seed, configure);
     run->device->set_pll_shift(SAMPLE_CENTRE_PS);
@@ -243,13 +254,7 @@ bool test_outage_slip() {
     bench.on_eval = [&](Time) {
         if (switched >= 0 || pll_input().select == SELECT_REFERENCE) return;
         switched = bench.current_tick();
-        tb_set_pll_unlock(1);
-        // small steps, so that every PLL output stretches its periods alike
-        for (int64_t k = 1; k <= excursion * 20; k++) {
-            int32_t shift = SAMPLE_CENTRE_PS + int32_t(std::llround(0.001 * TICK_PS * double(k)));
-            bench.at_tick(switched + 1 + k / 20, double(k % 20) / 20.0, [device, shift] { device->set_pll_shift(shift); });
-        }
-        bench.at_tick(switched + excursion + 1, 0.5, [] { tb_set_pll_unlock(0); });
+        relock_excursion(bench, device, switched, excursion);
         const int64_t reloaded = switched + SWITCH_HOLD_TICKS + reload_limit;
         bench.free_probes(switched - 2, reloaded);
         bench.skip_compare(switched - 2, reloaded + tsf::linker_latency + 8);
@@ -828,12 +833,7 @@ bool test_outage_retrain() {
     bench.on_eval = [&](Time) {
         if (switched >= 0 || pll_input().select == SELECT_REFERENCE) return;
         switched = bench.current_tick();
-        tb_set_pll_unlock(1);
-        for (int64_t k = 1; k <= excursion * 20; k++) {
-            int32_t shift = SAMPLE_CENTRE_PS + int32_t(std::llround(0.001 * TICK_PS * double(k)));
-            bench.at_tick(switched + 1 + k / 20, double(k % 20) / 20.0, [device, shift] { device->set_pll_shift(shift); });
-        }
-        bench.at_tick(switched + excursion + 1, 0.5, [] { tb_set_pll_unlock(0); });
+        relock_excursion(bench, device, switched, excursion);
         // frames of the ticks before the loss leave unflagged on the sliding tick
         bench.skip_compare(switched - 2, switched + excursion + tsf::linker_latency + 8);
     };
