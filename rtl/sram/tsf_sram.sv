@@ -152,9 +152,15 @@ module tsf_sram
   // A reset of either domain, or a flush at the end of a run, clears the
   // FIFO pointers and the command state on both sides at once, so neither
   // side sees a half-reset FIFO.
-  logic flush, bridge_hold, bridge_core, bridge_sram;
+  // The core reset takes a register of this unit first: it comes from the
+  // shell across the device, and the hold must reach both domains' release
+  // chains within its bound. The bridge then enters and leaves the reset one
+  // cycle after the run logic, which clears its own state in the reset.
+  logic reset_q, flush, bridge_hold, bridge_core, bridge_sram;
 
-  assign bridge_hold = reset || sram_reset || flush;
+  always_ff @(posedge clk) reset_q <= reset;
+
+  assign bridge_hold = reset_q || sram_reset || flush;
 
   // CDC: core and sram -> both : bridge_hold, asynchronous assert, four-stage synchronous release in each domain, no timing path
   tsf_sram_reset core_bridge (.clock (clk),        .hold (bridge_hold), .reset (bridge_core));
@@ -219,15 +225,10 @@ module tsf_sram
   logic [18:0] control_start;
   logic [19:0] control_length;
   logic [19:0] control_play_end;
-  logic [19:0] control_length_next;
   logic        sram_space;
   logic        consume_pending;
 
   assign sram_space = config_write && config_address[CONFIG_ADDRESS_BITS-1 -: 4] == CONFIG_SPACE_SRAM;
-
-  assign control_length_next = board_reset ? '0
-                             : !reset && sram_space && config_address[15:0] == 16'h0002 ? config_data[19:0]
-                             : control_length;
 
   // The registers are configuration and survive a core reset. The run they
   // started does not, so a core reset drops the pending start.
@@ -295,6 +296,7 @@ module tsf_sram
   logic [3:0]  slices, last_bytes, tick_words, wrap_words;
   logic [4:0]  tick_need;
   logic        capacity_left, space_left, space_play, space_wrap, length_done;
+  logic        length_write, length_done_held, length_done_written;
   logic        end_seen, full_seen, wrap_seen, space_seen;
 
   typedef enum logic [2:0] {
@@ -320,7 +322,14 @@ module tsf_sram
   // most 14 words, so only the low bits of the room need a compare.
   assign tick_need     = 5'(tick_words) + 5'(record_write || play_counted);
   assign capacity_left = room[19:4] != '0 || 5'(room[3:0]) >= tick_need;
-  assign length_done   = control_length_next != '0 && ticks == control_length_next;
+  // The length of this cycle counts a length written in this cycle. Both
+  // candidates are compared with the tick count ahead of the choice, so the
+  // core reset and the strobe, which come from across the device, meet only
+  // the last step of the decision.
+  assign length_write        = !reset && sram_space && config_address[15:0] == 16'h0002;
+  assign length_done_held    = control_length != '0 && ticks == control_length;
+  assign length_done_written = config_data[19:0] != '0 && ticks == config_data[19:0];
+  assign length_done         = !board_reset && (length_write ? length_done_written : length_done_held);
 
   // A loop pass ends after the file length or at the last record that fits.
   // The next tick then restarts at residual 0, which drops the padding of
