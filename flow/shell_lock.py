@@ -62,9 +62,12 @@ print(f"shell_lock: {len(keys)} shell cells locked, {len(block_sites)} block RAM
 # core regions
 # Every core logic cell is fenced, the fallback region included, because
 # the static legaliser rips up any cell outside a cluster whatever its
-# strength, and a region never holds a shell BEL. The regions are cut
-# around the committed shell, so a run that makes a new shell placement
-# goes without them.
+# strength, and a region never holds a shell BEL. The fallback (remainder)
+# region also holds the BELs of the other regions, which fence only their
+# own cells: kept to themselves, the link regions' unused BELs raised the
+# legaliser's move by half and the wire by 5%. The regions are cut around
+# the committed shell, so a run that makes a new shell placement goes
+# without them.
 if regions_path and not placement:
     print("shell_lock: no committed shell placement, core regions not applied")
 elif regions_path:
@@ -77,8 +80,7 @@ elif regions_path:
         ctx.createRectangularRegion(region, 1, 1, 0, 0)
         sizes[region] = 0
     for name, kind in bel_types.items():
-        region = membership.region(name, kind)
-        if region is not None:
+        for region in membership.regions(name, kind):
             ctx.addBelToRegion(region, bel_ids[name])
             sizes[region] += 1
     for name, region in assignment.items():

@@ -423,11 +423,26 @@ class Membership:
             return self.site_region[bel]
         return self.floorplan.region_of_tile(*tile)
 
+    def regions(self, bel, kind):
+        """Regions that may take a cell on the BEL.
+
+        A region fences its own cells and shares its BELs with the remainder
+        region, which so takes every core BEL but the floorplanned block RAM
+        sites of other regions. A fenced region that kept its BELs to itself
+        would leave their unused part to no cell.
+        """
+        own = self.region(bel, kind)
+        if own is None:
+            return ()
+        remainder = self.floorplan.remainder
+        if own == remainder or remainder is None or (kind == "DP16KD" and bel in self.site_region):
+            return (own,)
+        return (own, remainder)
+
     def region_bels(self, bels):
         """Region to type to BEL names, from (name, type) pairs of the device."""
         result = collections.defaultdict(lambda: collections.defaultdict(list))
         for bel, kind in bels:
-            region = self.region(bel, kind)
-            if region is not None:
+            for region in self.regions(bel, kind):
                 result[region][kind].append(bel)
         return result

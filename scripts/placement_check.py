@@ -50,7 +50,7 @@ def check(cells, placed, prefixes, placement, sites, floorplan):
         for name, region in sorted(assignment.items()):
             bel, _ = placed.get(name, (None, None))
             where = membership.region(bel, cells[name][0]) if bel else None
-            if where != region:
+            if not bel or region not in membership.regions(bel, cells[name][0]):
                 outside += 1
                 faults.append(f"core cell {name} on {bel} ({where or 'no region'}), region {region}")
         regions = f", {len(assignment) - outside} of {len(assignment)} core cells inside their regions"

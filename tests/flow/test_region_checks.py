@@ -116,14 +116,26 @@ def main():
         }
         expect("placement: every cell in place", placed("base.json", base), True)
 
+        # the remainder region shares the BELs of the other regions
+        shared = copy.deepcopy(base)
+        shared["core.z"]["attributes"]["NEXTPNR_BEL"] = "X11/Y10/SLICEA.K0"
+        expect("placement: fallback cell on a BEL of another region", placed("shared.json", shared), True)
+
         planted = copy.deepcopy(base)
-        planted["core.z"]["attributes"]["NEXTPNR_BEL"] = "X11/Y10/SLICEA.K0"
-        expect("placement: fallback cell planted in another region", placed("out.json", planted), False, "core cell core.z")
+        planted["core.a.x"]["attributes"]["NEXTPNR_BEL"] = "X20/Y20/SLICEA.K1"
+        expect("placement: region cell planted outside its region", placed("out.json", planted), False,
+               "core cell core.a.x")
         expect("placement: same, regions not checked", placed("out.json", planted, False), True)
         held = ["--placement", placement, "--floorplan", floorplan, "--bels", device, "--regions", regions,
                 "--held", "rest"]
         expect("placement: same, only the remainder region held",
                run("placement_check.py", *held, write("out.json", netlist(planted))), True)
+
+        planted = copy.deepcopy(base)
+        planted["core.spare[0].memory"] = cell("DP16KD", "X12/Y22/EBR0")
+        planted["core.ram[0].memory"]["attributes"]["NEXTPNR_BEL"] = "X14/Y22/EBR1"
+        expect("placement: fallback block RAM on another region's site", placed("site.json", planted), False,
+               "core cell core.spare[0].memory")
 
         planted = copy.deepcopy(base)
         planted["core.a.y"]["attributes"]["NEXTPNR_BEL"] = "X10/Y10/SLICEA.FF1"
