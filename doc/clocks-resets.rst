@@ -525,7 +525,10 @@ timing path, so the report does not see them.
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | SRAM bridge reset                    | core   | sram   | four flops to release, FIFO    | 7.6        |
 | (``sram.bridge_hold``)               |        |        | pointers and command state of  |            |
-|                                      |        |        | both sides                     |            |
+|                                      |        |        | both sides; the core reset     |            |
+|                                      |        |        | enters from a register of the  |            |
+|                                      |        |        | SRAM unit, one cycle after the |            |
+|                                      |        |        | unit's run logic               |            |
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | SRAM bridge reset                    | sram   | core   | as above                       | 10.8       |
 | (``sram.bridge_hold``)               |        |        |                                |            |

@@ -108,7 +108,7 @@ planted: $(PKG)
 	    turn)    sed -i 's/assign write_ready = !last_read;/assign write_ready = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    return)  sed -i 's/assign read_ready  = !last_write;/assign read_ready  = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    ahead)   sed -i 's/tick_words      <= tick_active ? follow_words : stay_words;/tick_words      <= stay_words;/' $$dir/rtl/tsf_sram.sv ;; \
-	    bypass)  sed -i 's/control_length_next != .0 && ticks == control_length_next;/control_length != '"'"'0 \&\& ticks == control_length;/' $$dir/rtl/tsf_sram.sv ;; \
+	    bypass)  sed -i 's/(length_write ? length_done_written : length_done_held);/length_done_held;/' $$dir/rtl/tsf_sram.sv ;; \
 	  esac; \
 	  if diff -rq $$dir/rtl $(ROOT)/rtl/sram > /dev/null; then echo "planted $$name: sed found nothing"; status=1; continue; fi; \
 	  $(VERILATOR) $(VFLAGS) $$($(call PARAMS_OF,$$b)) -Mdir $$dir/obj \
