@@ -34,7 +34,7 @@ REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter
 # regions as well the placement took 31% (axial) and 52% (stereo) more wire
 # and the axial image did not route (run record "Core Floorplan").
-HELD_REGIONS := link0 link1 link2 link3
+HELD_REGIONS := links01 links23
 REGION_FILL  := 0.70
 
 # -----------------------------------------------------------------------------
