@@ -392,10 +392,12 @@ algorithm region.
 6 Core Regions
 ==============
 
-The core is held in eight regions. Each link has a region beside the bank
-whose edge clock its forwarded clock drives, with its lane gearbox fabric,
-word alignment, CRC, status counters, the write side of its buffer and the
-first stage of its write-count synchronizer (``buffer.count_first``). The
+The core is held in seven regions. Each side of the device has a link
+region beside the banks whose edge clocks the forwarded clocks drive: links
+0 and 1 (banks 7 and 6) on the left and links 2 and 3 (both bank 2) on the
+right. A link region holds the lane gearbox fabric, word alignment, CRC,
+status counters, the buffer memory and its write side, and the first stage
+of the write-count synchronizer (``buffer.count_first``) of its links. The
 engines of calibration copy 0 (engine e with floor((e mod 60) / 30) = 0,
 that is clusters 0, 2 and 4) take the left region with both their table
 copies, and those of copy 1 (clusters 1 and 3) the right region. The
@@ -404,9 +406,15 @@ toward the output-link bank. The formatter, the read side of the link
 buffers, the DAQ, the SRAM unit and every core cell that no other line
 names share the last region, which also takes every tile that no other
 region names. One floorplan serves both images, and the flow holds only the
-link regions of it (Section 6.3). The regions are listed
-below, with the tile rectangles of ``flow/core_regions.txt`` (corners
-included).
+link regions of it (Section 6.3).
+
+A region fences its own cells: they may take only the BELs of its tiles.
+It does not keep the LUT BELs of its tiles to itself. The remainder region
+holds every core LUT BEL, those of the other regions included, so the LUTs
+that the link cells leave free stay open to the rest of the core. The
+flip-flop, distributed RAM and block RAM BELs of a region stay its own
+(Section 6.4). The regions are listed below,
+with the tile rectangles of ``flow/core_regions.txt`` (corners included).
 
 .. list-table::
    :header-rows: 1
@@ -414,18 +422,12 @@ included).
    * - Region
      - Contents
      - Tiles (X, Y)
-   * - link0
-     - link 0 (bank 7, edge clock ECLK1)
-     - 2 to 26, 29 to 45; block RAM sites X 4 and 6 of row 46
-   * - link1
-     - link 1 (bank 6, ECLK0)
-     - 2 to 26, 47 to 57; block RAM sites X 8 and 10 of row 46
-   * - link2
-     - link 2 (bank 2, ECLK0)
-     - 103 to 113, 16 to 45
-   * - link3
-     - link 3 (bank 2, ECLK1)
-     - 114 to 124, 16 to 45
+   * - links01
+     - links 0 and 1 (bank 7, edge clock ECLK1; bank 6, ECLK0)
+     - 2 to 26, 29 to 45; 2 to 10 in row 46; 2 to 26, 47 to 57
+   * - links23
+     - links 2 and 3 (bank 2, ECLK0 and ECLK1)
+     - 103 to 124, 16 to 45
    * - left
      - engines of clusters 0, 2 and 4, weight copies 0, 2 and 4, calibration
        copy 0

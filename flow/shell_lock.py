@@ -63,9 +63,10 @@ print(f"shell_lock: {len(keys)} shell cells locked, {len(block_sites)} block RAM
 # Every core logic cell is fenced, the fallback region included, because
 # the static legaliser rips up any cell outside a cluster whatever its
 # strength, and a region never holds a shell BEL. The fallback (remainder)
-# region also holds the BELs of the other regions, which fence only their
-# own cells: kept to themselves, the link regions' unused BELs raised the
-# legaliser's move by half and the wire by 5%. The regions are cut around
+# region also holds the LUT BELs of the other regions, which fence their own
+# cells: kept to themselves, the link regions' unused BELs raised the
+# legaliser's move by half and the wire by 5% (scripts/core_regions.py gives
+# why the flip-flops stay with their region). The regions are cut around
 # the committed shell, so a run that makes a new shell placement goes
 # without them.
 if regions_path and not placement:

@@ -426,16 +426,18 @@ class Membership:
     def regions(self, bel, kind):
         """Regions that may take a cell on the BEL.
 
-        A region fences its own cells and shares its BELs with the remainder
-        region, which so takes every core BEL but the floorplanned block RAM
-        sites of other regions. A fenced region that kept its BELs to itself
-        would leave their unused part to no cell.
+        A region fences its own cells and shares its LUT BELs with the
+        remainder region, so the LUTs that its cells leave free stay open to
+        the rest of the core. Its flip-flops, distributed RAM and block RAM
+        sites stay its own: the flip-flops of a tile share one clock and LSR
+        net, and with shared flip-flop BELs the legaliser left first-stage
+        synchronizer flip-flops outside their region.
         """
         own = self.region(bel, kind)
         if own is None:
             return ()
         remainder = self.floorplan.remainder
-        if own == remainder or remainder is None or (kind == "DP16KD" and bel in self.site_region):
+        if own == remainder or remainder is None or kind != "TRELLIS_COMB":
             return (own,)
         return (own, remainder)
 

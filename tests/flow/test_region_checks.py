@@ -119,7 +119,12 @@ def main():
         # the remainder region shares the BELs of the other regions
         shared = copy.deepcopy(base)
         shared["core.z"]["attributes"]["NEXTPNR_BEL"] = "X11/Y10/SLICEA.K0"
-        expect("placement: fallback cell on a BEL of another region", placed("shared.json", shared), True)
+        expect("placement: fallback LUT on a LUT BEL of another region", placed("shared.json", shared), True)
+
+        planted = copy.deepcopy(base)
+        planted["core.z2"] = flop("X11/Y10/SLICEA.FF1", 51, 52)
+        expect("placement: fallback flop on a flop BEL of another region", placed("flop.json", planted), False,
+               "core cell core.z2")
 
         planted = copy.deepcopy(base)
         planted["core.a.x"]["attributes"]["NEXTPNR_BEL"] = "X20/Y20/SLICEA.K1"
