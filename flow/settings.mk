@@ -29,7 +29,10 @@ STEREO_EXTRA_GROUPS := 2
 PLACER       := static
 SEED         := 1
 OTHER_SEEDS  := 2 3 4
-PNR_TIMEOUT  := 7200
+# Wall time of one nextpnr run. The stereo runs of the final RTL need more
+# than two hours of router1 beside seven other runs (run record "Full-Size
+# Place and Route", Section 13).
+PNR_TIMEOUT  := 10800
 REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter
 # regions as well the placement took 31% (axial) and 52% (stereo) more wire
