@@ -68,8 +68,10 @@ def netlist(cells):
 
 def main():
     faults = []
+    checked = []
 
     def expect(label, result, wanted, reason=""):
+        checked.append(label)
         code, output = result
         state = "ok" if (code == 0) == wanted and reason in output else "WRONG"
         print(f"{label:<58} {'pass' if code == 0 else 'fail'} ({state})")
@@ -189,7 +191,7 @@ def main():
                    "--limit", "0.70", "--bels", device, f"axial={os.path.join(folder, 'none.json')}")
         expect("fill: netlist missing", code, False, "cannot read")
 
-    total = 16
+    total = len(checked)
     print(f"region checks: {total - len(faults)} of {total} as expected")
     return 1 if faults else 0
 
