@@ -692,3 +692,117 @@ final RTL on seed 1: runs/placement-axial.png the routed axial image of
 `make full` and runs/placement-stereo.png the stereo placement of the
 congestion table above. Link receivers are blue, beside banks 7 and 6 on
 the left and bank 2 at the top right.
+
+## 13 Routability and the SRAM reset path (commits 6f0c772 to e5914ce)
+
+The runs of this section were made by hand with the `make pnr` target of
+the tree named in each row, in clones under /var/cache, with up to seven
+runs side by side on 15 cores. Two netlists were used: that of 353031e
+(`make full` of Section 12), and that of 6f0c772, which differs only in the
+SRAM unit (below). Runs marked stopped were ended by hand once their trend
+was clear, to free the machine for the release run; a stopped run gives no
+timing figure.
+
+### 13.1 SRAM unit: the core reset and the length strobe
+
+The worst core_clk path of every axial seed of Section 12 ran from the
+shell's core reset register through the configuration strobe gating
+(`!reset && sram_space && ...`) into the file-length look-ahead, a 20-bit
+compare and the record state (`full_seen`), with 9.1 to 9.5 ns of routing.
+Commit 6f0c772 compares both length candidates (the held length and a
+length written in this cycle) with the tick count first and lets the reset
+and the strobe choose between the two results in the last LUT. The
+behaviour is unchanged: the SRAM unit tests pass 31 of 31 in the three
+builds, including `length`, which writes the length in tick cycles 13, 14
+and 0, and the planted faults are caught 13 of 13 (the length bypass fault
+now removes the written candidate). A first version that registered the
+reset and every configuration input of the unit failed `length` in all
+three builds, because the length written in tick cycle 14 then reached the
+unit after the tick boundary; it was not kept.
+
+The bridge hold (`reset || sram_reset || flush`), whose crossing into the
+SRAM clock was 21 ps over its 7.6 ns bound on axial seed 3 of Section 12,
+now takes the core reset from a register of the unit (`reset_q`), one
+cycle after the run logic. Synthesis of 6f0c772: stereo 144 40,346 LUT4,
+3,136 CCU2C, 48,653 FF (353031e: 40,078, 3,119, 48,653); axial 38,500 LUT4,
+3,001 CCU2C, 47,752 FF (38,394, 2,986, 47,752). The LUTs that the
+comparison adds were not broken down further.
+
+Axial seed 1 of this netlist (run H below) routed in 1,844 s of router1 and
+met every clock with no hold violation and all 907 crossing endpoints
+inside their bounds:
+
+| Run | core | tx | sram | host | eth_rx | rx0 / rx1 / rx2 / rx3 |
+|---|---|---|---|---|---|---|
+| axial seed 1, 353031e netlist, run A | 88.51 | 143.74 | 156.96 | 141.28 | 189.93 | 160.28 / 148.48 / 140.47 / 123.75 |
+| axial seed 1, 6f0c772 netlist, run H | 102.42 | 145.16 | 162.21 | 133.80 | 189.83 | 153.16 / 163.59 / 150.90 / 139.96 |
+
+The core_clk path of run H is the configuration responder's read mux
+(`word_q` to `config_read_data`, 8 levels, 7.93 of 9.76 ns routing).
+
+### 13.2 Placements of the stereo image
+
+Each row is stereo seed 1 unless stated. The move is the legaliser's
+(HPWL after minus before), the wire the placer's final figure.
+
+| Run | Netlist | Regions and floorplan | Legaliser move | Final wire | Router1 |
+|---|---|---|---|---|---|
+| Section 12 | 353031e | link regions exclusive (as committed then) | 134,673 | 479,061 | time-out at 6,739 s, 10,474 arcs left |
+| A | 353031e | as above, buffer memories left to the placer | 145,802 | 483,062 | 50,676 arcs left at 3,096 s, stopped |
+| C | 353031e | as A, event FIFO depth 1 moved to row 22 | 139,077 | 483,671 | 98,519 arcs left at 1,516 s, stopped |
+| E1 | 353031e | weight-copy sites removed, placement only | 129,666 | 471,199 | not routed |
+| E2 | 353031e | weight copies on central sites, placement only | 138,748 | 473,785 | not routed |
+| B | 353031e | no regions | 74,547 | 439,824 | held between 25,000 and 28,000 arcs from 2,839 s to 3,705 s, stopped |
+| G | 353031e | link regions sharing every BEL with the remainder, placement only | 88,681 | 455,122 | not routed |
+| H | 6f0c772 | as G, seeds 1 and 2 | 86,243 / 82,107 | 453,129 / 455,454 | held near 29,000 and 33,600 arcs from 3,550 s to 3,920 s, stopped |
+| I | 6f0c772 | shared BELs, DAQ counter banks on row 22, seeds 1 and 2 | 85,702 / 88,605 | 449,891 / 452,022 | pre-route check failed (4 and 2 cells) |
+| K | e55b1d9 | shared BELs, one link region per side | | 451,375 | pre-route check failed (4 cells) |
+| J | e55b1d9 | as K, SRAM unit held in X 40 to 102, Y 78 to 93, seeds 1 and 2 | | | strict legaliser still running after 20 min, stopped |
+| L | af27ea6 | one link region per side sharing its LUT BELs, seeds 1 and 2 | 125,098 / 125,872 | 472,217 / 477,765 | pre-route check passed, stopped at 230 s to free the machine |
+| L, axial | af27ea6 | as above, axial seed 1 | 112,557 | 465,273 | pre-route check passed, stopped |
+
+Three findings follow. Held exclusively, the four link regions gave
+19,389 BELs to about 10,300 link cells, and the rest of the core packed
+tighter around them: the same netlist and seed placed with 479,061 of wire
+that way, with 455,122 when the remainder region shares the link regions'
+BELs (G), and with 439,824 without any region or fence (B). B also lacks
+the fence that keeps core cells off the tiles of shell flip-flops, so the
+difference between B and G is not the regions' alone; a run with the
+remainder region only was not made. The weight-copy sites and the buffer
+memories are not the cause (E1, E2, A).
+
+Sharing the flip-flop BELs lets first-stage synchronizer flip-flops leave
+their region: in runs I and K the pre-route check found four (or two)
+`count_first` flip-flops of link 3 on link 2's tiles or on formatter tiles
+next to the region, and stopped the run. The flip-flops of a tile share one
+clock and one LSR net, so the remainder's core_clk flip-flops compete for
+the few link tiles without receiver flip-flops; why the static legaliser
+then left the cells outside their region was not traced. Commit af27ea6
+shares only the LUT BELs, which keeps part of the gain (472k to 478k
+against 479k to 483k) and passed the pre-route check in all three runs
+made with it.
+
+No placement tried routes the stereo image quickly. Even without regions
+(B) and with the least wire (H) router1 stayed at 25,000 to 34,000 arcs for
+several hundred seconds, which is congestion that rip-up cannot clear, not
+a long tail. The demand map of placement G (`scripts/congestion.py`, units
+summed to their first level) puts the hottest windows where the hit-path
+formatter, the SRAM unit and the DAQ counter banks meet:
+
+| Window | Mean demand | Hit path | SRAM unit | DAQ | Engines |
+|---|---|---|---|---|---|
+| X72-79 Y68-75 | 129.6 | 44.2 | 43.2 | 22.3 | 13.6 |
+| X68-75 Y68-75 | 127.5 | 41.2 | 49.9 | 16.1 | 13.8 |
+| X72-79 Y64-71 | 125.5 | 49.3 | 27.7 | 28.7 | 11.3 |
+
+The SRAM unit exchanges the 608-bit hit vector with the formatter both
+ways (record and playback), the DAQ takes 1,216 counter bits from it, and
+only the 144-engine build packs records across word boundaries, with the
+two rotators that the playback fix of Section 12 doubled. A region that
+moves the SRAM unit away (J) did not legalise in time. Narrowing the
+formatter's interfaces to the SRAM unit to one 72-bit word per cycle would
+address the cause; it is an RTL change that was not made.
+
+For the release run the wall time of one nextpnr run was raised from two
+to three hours (`PNR_TIMEOUT`), because no stereo run of the final RTL
+finished router1 within two hours beside seven others.

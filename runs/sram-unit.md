@@ -239,3 +239,23 @@ The following was not run or not checked.
 - The sampling of the FIFO fill levels one cycle early was not exercised at its margin. No test case makes a tick short of words.
 - `make -C tests/unit/sram lint` stops on nine UNUSEDSIGNAL warnings in `sim/ecp5/dp16kd.sv`, at 102f885 and after the change alike. With the same flags the unit RTL gives no warning in any of the three builds.
 - The trace comparison used a copy of 102f885 in a scratch folder and is not part of `make test`.
+
+## 10 Core Reset and Length Strobe
+
+### 10.1 Cause
+
+In the full-size runs of commit 353031e (run record "Full-Size Place and Route", Section 12) the worst core_clk path of every axial seed started at the shell's core reset register and ended in the record state (`full_seen`, `end_seen`), seven or eight LUT levels with 9.1 to 9.5 ns of routing in 10.7 to 11.4 ns. The path ran through the strobe gating of the length register (`!reset && sram_space && config_address == 2`), the look-ahead mux `control_length_next` and the 20-bit compare with the tick count. On axial seed 3 the bridge hold, an OR of the core reset, the SRAM reset and the flush, reached the SRAM clock's release chain 21 ps over its 7.6 ns bound, again on the route of the core reset across the device.
+
+### 10.2 Fix
+
+Commit 6f0c772 compares both candidates with the tick count ahead of the choice: `length_done_held` for the held length and `length_done_written` for a length written in this cycle. The strobe, gated by the reset, then picks one of the two results, so the reset and the strobe meet only the last LUT. The function is that of the look-ahead it replaces. The bridge hold takes the core reset from a register of the unit (`reset_q`), so the hold asserts and releases one cycle after the run logic, which clears its own state in the reset. The FIFOs are still reset on both sides together.
+
+A first version registered the reset, the board reset and every configuration input of the unit together. It failed the `length` case in all three builds: a length written in tick cycle 14 reached the unit after the tick boundary, and the playback ran on to the end of the memory. It was not kept.
+
+### 10.3 Results
+
+`make -C tests/unit/sram test` passed 31 of 31 runs and `make -C tests/unit/sram planted` caught 13 of 13 faults, with the `bypass` fault now removing the written candidate. Axial seed 1 of the new netlist, placed and routed with the release-1.0 shell locked (run record "Full-Size Place and Route", Section 13, run H), met core_clk at 102.42 MHz, where the same seed of 353031e reached 88.51 MHz, and all 907 crossing endpoints were inside their bounds. The stereo synthesis has 268 more LUT4 and 17 more CCU2C than that of 353031e, the axial 106 and 15; which cells make up the difference was not traced.
+
+### 10.4 Not Run
+
+The out-of-context runs of `tests/unit/sram/ooc.sh` were not repeated for this change, and the trace comparison of Section 9 was not made.
