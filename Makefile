@@ -39,7 +39,7 @@ export TMPDIR := /tmp
 
 # Pattern targets (tb-%, board-%, pack-%, ports-%, synth-%, pnr-%, rates-%, release-%)
 # stay off this list, because make skips pattern rules for phony targets.
-.PHONY: all tables lint files-check shell synth pack pnr full ooc bit model rates four-state coverage gate efficiency \
+.PHONY: all tables lint files-check shell synth pack pnr full cdc-classes ooc bit model rates four-state coverage gate efficiency \
         release test test-checks model-tests queue-test flow-tests constraints shell-placement shell-clusters clean \
         shell-hash shell-digests region-fill
 
@@ -182,6 +182,11 @@ full: shell-hash | $(BUILD)/full
 	for image in $(IMAGES); do \
 	    ecppack --compress $(BUILD)/$$image/tsf-$(SEED).config $(BUILD)/$$image/tsf-$(SEED).bit || exit 1; \
 	done
+
+# worst routed arrival of every crossing row over the routed runs of make full
+cdc-classes:
+	$(PYTHON) scripts/cdc_classes.py --allowed flow/cdc_allowed.txt \
+	    $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),--run $(image)-$(seed):$(BUILD)/$(image)/report-$(seed).json))
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)

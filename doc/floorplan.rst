@@ -445,60 +445,60 @@ with the tile rectangles of ``flow/core_regions.txt`` (corners included).
        tile of no other region
 
 The map below is printed by ``scripts/region_fill.py --map`` with every
-region held. Each character stands for two by two tiles, the digits for the
-link regions, ``L``, ``R``, ``E`` and ``F`` for the left, right, reducer and
-formatter regions and ``.`` for the tiles that the formatter region takes as
-the remainder. Lower case letters and ``:`` mark tiles where the shell holds
-most BELs, that is the shell band of Section 2.
+region held. Each character stands for two by two tiles, ``1`` and ``3`` for
+the link regions links01 and links23, ``L``, ``R``, ``E`` and ``F`` for the
+left, right, reducer and formatter regions and ``.`` for the tiles that the
+formatter region takes as the remainder. Lower case letters and ``:`` mark
+tiles where the shell holds most BELs, that is the shell band of Section 2.
 
 ::
 
-     2 ...................FfFFffFFFFffFFFFFFFFFFFFFFFFFFFF...........
-     4 ............:..:.::FFFFFfFFFFfFFFFFFFFFFFFFFFFFFFFF...........
-     6 ...........:.....:.fFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF...........
-     8 ............:::::::FffffFffFFFFFFFFFFFFFFFFFFFFFFFF...........
-    10 ......::...::::::..fffffFFfFFFFFFFFFFFFFFFFFFFFFFFF...........
-    12 ........:.:::.:::::fffFffFffFFFFFFFFFFFFFFFFFFFFFff...........
-    14 ......:....::::::::FfffFFffFFFFFFFFFFFFFFFFFFFFFFFF...........
-    16 .....:.....::::::::FfffFffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    18 ....:.:....:::::.::FffffffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    20 ......::...::::::::fffffffFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    22 ::..:::::.::::::.::FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    24 ::::::.:::.::::::::FFffffFFFFFFFfFFFFFFFFFFFFFFFFFF22222333333
-    26 ::.::::.....::::.:.FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    28 ::::.::....:..::::.fffffffFFFFfFfFfFFFFFFFFFFFFFFFF22222333333
-    30 0000000000000......FffffFFFfFFffffFFFFFFFFFFFFFFFFF22222333333
-    32 0000000000000.:.:..ffFFFFFFffFffffffFFFFFFFFFFFFFFF22222333333
-    34 0000000000000:::..:fffFFFFFFFfffffFFFFFFFFFFFFFFFFF22222333333
-    36 0000000000000:.:.::fffFFFFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    38 0000000000000......FFFFFFFFFFFFFFFfFFFFFFFFFFFFFFFF22222333333
-    40 0000000000000......FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF22222333333
-    42 0000000000000LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF22222333333
-    44 0000000000000LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF22222333333
-    46 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    48 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    50 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    52 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    54 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    56 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    58 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    60 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    62 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    64 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    66 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    68 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    70 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    72 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    74 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    76 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    78 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    80 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    82 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    84 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    86 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    88 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    90 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
-    92 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+    2 ...................FfFFffFFFFffFFFFFFFFFFFFFFFFFFFF...........
+    4 ............:..:.::FFFFFfFFFFfFFFFFFFFFFFFFFFFFFFFF...........
+    6 ...........:.....:.fFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF...........
+    8 ............:::::::FffffFffFFFFFFFFFFFFFFFFFFFFFFFF...........
+   10 ......::...::::::..fffffFFfFFFFFFFFFFFFFFFFFFFFFFFF...........
+   12 ........:.:::.:::::fffFffFffFFFFFFFFFFFFFFFFFFFFFff...........
+   14 ......:....::::::::FfffFFffFFFFFFFFFFFFFFFFFFFFFFFF...........
+   16 .....:.....::::::::FfffFffFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   18 ....:.:....:::::.::FffffffFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   20 ......::...::::::::fffffffFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   22 ::..:::::.::::::.::FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   24 ::::::.:::.::::::::FFffffFFFFFFFfFFFFFFFFFFFFFFFFFF33333333333
+   26 ::.::::.....::::.:.FfffffFFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   28 ::::.::....:..::::.fffffffFFFFfFfFfFFFFFFFFFFFFFFFF33333333333
+   30 1111111111111......FffffFFFfFFffffFFFFFFFFFFFFFFFFF33333333333
+   32 1111111111111.:.:..ffFFFFFFffFffffffFFFFFFFFFFFFFFF33333333333
+   34 1111111111111:::..:fffFFFFFFFfffffFFFFFFFFFFFFFFFFF33333333333
+   36 1111111111111:.:.::fffFFFFFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   38 1111111111111......FFFFFFFFFFFFFFFfFFFFFFFFFFFFFFFF33333333333
+   40 1111111111111......FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF33333333333
+   42 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF33333333333
+   44 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFFFFFFFFFFFF33333333333
+   46 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   48 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   50 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   52 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   54 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   56 1111111111111LLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   58 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   60 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   62 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   64 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   66 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   68 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   70 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   72 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   74 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   76 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   78 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   80 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   82 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   84 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   86 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   88 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   90 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
+   92 LLLLLLLLLLLLLLLLLLLLLLLLLLLLEEEEEEFFFFFFRRRRRRRRRRRRRRRRRRRRRR
 
 A region holds the LUT BELs of its tiles that no locked shell cell takes.
 The eight flip-flops of a tile share one clock and one LSR net, so a tile
@@ -523,16 +523,15 @@ The fill of a region is the larger of its LUT fill and its flip-flop fill,
 each the number of cells over the region's BELs of that kind, and
 ``make region-fill`` fails above 70% (``REGION_FILL`` in
 ``flow/settings.mk``). The device leaves 74,234 LUT BELs and 70,760
-flip-flop BELs to the core, against 40,027 LUTs and 41,773 flip-flops of the
-stereo core and 38,421 and 40,904 of the axial core, so the regions cover
+flip-flop BELs to the core, against 41,232 LUTs and 42,023 flip-flops of the
+stereo core and 38,842 and 41,122 of the axial core, so the regions cover
 every free BEL and most of them are close to the limit. The check also fails
 when an engine lies in another region than its calibration or weight copy,
 when a region lacks block RAM sites, when a floorplanned block RAM is
 missing and when a cell line matches no cell.
 
 The fills below come from ``scripts/region_fill.py`` with every region held,
-on the packed netlists of the 144-engine stereo image and the axial image of
-commit 44b1d05 (the ``make full`` run of that commit).
+on the packed netlists of both images of the release run of commit 69a1d0f.
 
 .. list-table::
    :header-rows: 1
@@ -541,37 +540,29 @@ commit 44b1d05 (the ``make full`` run of that commit).
      - Stereo
      - Axial
      - Engines, stereo / axial
-   * - link0
-     - 64.1%
-     - 64.5%
+   * - links01
+     - 63.6%
+     - 63.9%
      -
-   * - link1
-     - 63.2%
-     - 63.3%
-     -
-   * - link2
-     - 56.5%
-     - 56.5%
-     -
-   * - link3
-     - 56.3%
-     - 56.8%
+   * - links23
+     - 57.0%
+     - 56.4%
      -
    * - left
-     - 69.0%
-     - 57.0%
+     - 68.7%
+     - 56.9%
      - 84 / 60
    * - right
-     - 61.1%
-     - 68.5%
+     - 61.6%
+     - 68.8%
      - 60 / 60
    * - reducers
-     - 28.9%
-     - 62.0%
+     - 29.2%
+     - 62.5%
      -
    * - formatter
-     - 69.9%
-     - 58.8%
+     - 61.0%
+     - 54.6%
      -
 
 6.2 Placement
@@ -655,16 +646,34 @@ even without regions. Section 6.3 gives the routed runs.
 
 ``HELD_REGIONS`` in ``flow/settings.mk`` names the regions that the hook
 applies, and an empty setting applies all of them. The flow holds the link
-regions only (``link0 link1 link2 link3``), because with all regions seed 1
-of the axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of
-router1, while with the link regions alone it routed in 2,558 s and met
-every clock (core 101.46 MHz, rx0 152.04 MHz, the run record "Core
-Floorplan", Section 7). Seed 1 of the stereo image did not route with the
-link regions either: 96,290 of 229,386 arcs were left after 5,425 s of
-router1. The engine, reducer and formatter regions then give
-their tiles and cells to the formatter region, which holds every core cell
-outside the links and every tile outside the link regions, so that still no
-core cell can take a shell BEL. The fill check, the hook and the pre-route
-check read the same setting. With the link regions alone the formatter
-region is filled to 60.4% in the stereo image and 58.9% in the axial image
-(commit 44b1d05), and the link fills are those of Section 6.1.
+regions only (``links01 links23``), because with all regions seed 1 of the
+axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of router1,
+while with the link regions alone it routed in 2,558 s and met every clock
+(core 101.46 MHz, rx0 152.04 MHz, the run record "Core Floorplan", Section
+7). Those runs had one region per link; the two regions per side replaced
+them after the runs of Section 6.4. The engine, reducer and formatter
+regions then give their tiles and cells to the formatter region, which
+holds every core cell outside the links and every tile outside the link
+regions, so that still no core cell can take a shell BEL. The fill check,
+the hook and the pre-route check read the same setting. With the link
+regions alone the formatter region is filled to 60.4% in the stereo image
+and 58.9% in the axial image (release run of commit 69a1d0f), and the link
+fills are those of Section 6.1.
+
+6.4 Shared LUT BELs
+-------------------
+
+Held exclusively, the link regions gave 19,389 BELs to about 10,300 link
+cells, and the rest of the core packed tighter around them. On stereo seed
+1 of the final RTL the legaliser then moved cells by 134,673 and the final
+wire was 479,061, against 88,681 and 455,122 when the remainder region also
+holds the link regions' BELs (the run record "Full-Size Place and Route",
+Section 13). With every BEL shared, however, three of five stereo placements
+left two or four ``count_first`` flip-flops of link 3 outside their region,
+on link 2's tiles or on formatter tiles next to the region, and the
+pre-route check stopped them. The link regions therefore share only their
+LUT BELs: the three placements made so passed the check, with 472,217 and
+477,765 of stereo wire. The flip-flops, distributed RAM and block RAM sites
+of a region stay its own. One of the failing placements had put link 3's
+flip-flops on link 2's tiles, so one region per side replaced the region
+per link, and no two fenced regions touch.

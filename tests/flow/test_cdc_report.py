@@ -11,6 +11,7 @@ import tempfile
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CDC = os.path.join(ROOT, "scripts", "cdc_report.py")
+CLASSES = os.path.join(ROOT, "scripts", "cdc_classes.py")
 
 RX = "$glbnet$rx_clk[{}]"
 CORE = "$glbnet$core_clk"
@@ -102,6 +103,31 @@ def main():
     case("six fields rejected", ALLOWED.replace("2.0     32", "2.0     32  extra"), report(), 1,
          "expected launch, capture, net, max_ns and optional min_endpoints")
     case("report without net timings fails", ALLOWED, {"fmax": {}}, 1, "no detailed_net_timings")
+
+    # the class summary over two runs
+    def classes(label, runs, wanted_code, wanted_text):
+        with tempfile.TemporaryDirectory() as folder:
+            allowed_path = write(folder, "allowed.txt", ALLOWED)
+            options = []
+            for index, content in enumerate(runs):
+                options += ["--run", f"run{index}:{write(folder, f'report{index}.json', content)}"]
+            result = subprocess.run([sys.executable, CLASSES, "--allowed", allowed_path, *options],
+                                    capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        ok = result.returncode == wanted_code and wanted_text in output
+        checked.append(label)
+        print(f"{label:<58} exit {result.returncode} ({'ok' if ok else 'WRONG'})")
+        if not ok:
+            for line in output.splitlines()[-8:]:
+                print(f"    {line}")
+            faults.append(label)
+
+    classes("classes: worst first stage over two runs", [report(), report(delay=1.7)], 0,
+            "| 32 / 1.600 | 32 / 1.700 | 1.700 | 0.300 |")
+    classes("classes: a late stage in one run fails", [report(), report(late=(0, 1))], 1,
+            "1 rows over their bound")
+    classes("classes: unlisted crossing fails", [report(rename=(1, 4))], 1, "matches no row")
+    classes("classes: report without net timings fails", [{"fmax": {}}], 1, "no detailed_net_timings")
 
     print(f"test_cdc_report: {len(checked) - len(faults)} passed, {len(faults)} failed")
     return 1 if faults else 0

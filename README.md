@@ -63,6 +63,7 @@ Other targets are listed below.
 | `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about two hours on 15 cores) |
 | `make full` | both images at full size: synthesis, the shell digest, shell cluster and region fill checks, place and route with the shell locked to flow/shell_placement.txt, the link regions of flow/core_regions.txt held, the shell and region check before routing, the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
+| `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound |
 | `make region-fill` | pack both images and check the fill of every core region of flow/core_regions.txt against 70%, with the engines of each side |
 | `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of release 1.0 (`make shell-digests` writes them from commit 48fa740) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
