@@ -218,10 +218,11 @@ README.
        placement (floorplan, Section 6).
      - ``make region-fill`` in ``make full``, and four seeds of both images
        placed and routed with the regions.
-     - fill check with every region passes in both images (reducers 28.9%
-       stereo, 62.0% axial, left 69.0% and 57.0%); only the link regions
-       are held in the runs (floorplan, Section 6); full-size runs as the
-       README states
+     - fill check with every region passes in both images (reducers 29.2%
+       stereo, 62.5% axial, left 68.7% and 56.9%, release run of 69a1d0f);
+       only the two link regions are held in the runs (floorplan, Section
+       6); six of the eight release runs routed and met every clock, and
+       the committed stereo seed did not finish routing (README)
    * - L2
      - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
        engines all go to copy 0: 84 engines on the left and 60 on the right.
@@ -262,4 +263,5 @@ README.
      - The crossing check on every seed, and the top-level test at the
        arrival limit in the 144-engine build.
      - arrival_limit passed in the 144-engine build (runs/tb-top.md,
-       Section 13); routed bound as the README states
+       Section 13); routed arrival 1.585 to 1.646 ns against 2.0 ns on the
+       six routed seeds of the release run of 69a1d0f

@@ -32,7 +32,11 @@ paths and every budget whose launch and capture cells are shell cells carry
 over unchanged. The routed figures of nets that a core cell drives into an
 I/O cell (the delay controls of the link inputs, for example) are those of
 the release-1.0 images and can move with the routing of the final images, as the shell's own nets can by up to the 0.22 ns above,
-because routing is not locked.
+because routing is not locked. In the release run of commit 69a1d0f (the
+run record "Releases", Section 2.4) every routed figure of stereo seed 4 and
+axial seed 1 stays within the largest release-1.0 figure of its budget but
+the MDIO output net, 1.197 ns against 1.19 ns, and 20 of the 50 nets
+between shell cells differ between those two images by up to 0.305 ns.
 
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.

@@ -188,10 +188,11 @@ The 2.0 ns from the write count register to the first synchronizer stage
 covers its clock-to-output delay and routing. The first stage of each link is
 an instance of its own (``count_first``), so that the floorplan can place it
 beside the link's receiver, and its routed arrival is checked against 2.0 ns
-in every place-and-route run (document "Clocks and Resets", Section 5). With
-the link regions the routed arrival was 1.38 to 1.45 ns on the four axial
-seeds of the full-size runs of commit 353031e; the 144-engine image did not
-route in those runs.
+in every place-and-route run (document "Clocks and Resets", Section 5). In
+the release run of commit 69a1d0f, with one link region per side, the worst
+routed arrival of the 32 first stages was 1.601 to 1.646 ns on the three
+routed seeds of the 144-engine image and 1.585 to 1.645 ns on the three
+routed axial seeds.
 
 3 Reference and Accept Stream
 =============================

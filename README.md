@@ -60,7 +60,7 @@ Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about two hours on 15 cores) |
+| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about three hours on 15 cores) |
 | `make full` | both images at full size: synthesis, the shell digest, shell cluster and region fill checks, place and route with the shell locked to flow/shell_placement.txt, the link regions of flow/core_regions.txt held, the shell and region check before routing, the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed |
 | `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound |
@@ -92,12 +92,16 @@ a fresh clone of it with build/ empty and passed every step in 2 h 14 min,
 and runs/release.md keeps its record.
 
 Release 2.0, with the 144-engine stereo image and the axial image closed
-again around the release-1.0 shell, is not made: `make release` has not run
-on the current tree. The table below gives the state of main for those two
-images, and each figure names the run and the commit it comes from. The CI
-tests ran on commit cf7518d in a clean clone (19 of 19 steps, 14 min 24
-s). The interfaces whose figures come from release 1.0 are unchanged, because
-the shell netlist and placement are those of release 1.0.
+again around the release-1.0 shell, is not made. `make release` ran on
+commit 69a1d0f in a fresh clone with build/ empty (04:49 to 07:57 on
+2026-12-23, runs/release.md): every step passed but `full`, whose committed
+stereo seed 1 reached the three-hour limit of its nextpnr run in router1;
+stereo seeds 2, 3 and 4 and axial seeds 1, 2 and 3 met every clock. The
+table below gives the state for those two images, and each figure names the
+run and the commit it comes from; the figures of that run apply to main,
+whose later commits change run records, documents, a report script and its
+test, and comments of flow/cdc_allowed.txt. The CI tests ran on commit
+0741837 in a clean clone (19 of 19 steps).
 
 The targets of the requirements are listed below with their state.
 
@@ -105,53 +109,57 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; the shell netlists equal those of release 1.0 byte for byte (`make shell-hash`, in CI) and flow/shell_placement.txt is unchanged; closure as in the place-and-route rows | doc/interface.rst, Section 11; runs/shell-digest.md |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on cf7518d), no known misses | runs/tb-top.md, Section 13 |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on 0741837 and the coverage step of the release run), no known misses | runs/tb-top.md, Section 13; runs/release.md, Section 2.5 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
-| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on cf7518d); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 47,044 / 45,042 LUTs (40,078 / 38,394 LUT4 + 2 x 3,119 / 2,986 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 353031e); the axial image is below 45,200, and the 144-engine image is 564 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | build/<image>/synth.log of `make full` |
-| Place and route at full size, both images | not met for the 144-engine image: in `make full` of commit 353031e (four seeds per image, the release-1.0 shell locked, the link regions held, pre-route check passed in every run) the four axial runs routed in 3,512 to 4,942 s of router1, and the four stereo runs hit the two-hour time-out in router1 with 10,474 to 126,131 arcs left (known issue 1) | runs/full-size.md, Section 12 |
-| Every clock met, hold too, four seeds | axial: seeds 2 and 4 meet every clock with no hold violation and every crossing bound, the committed seed 1 misses core_clk (88.01 MHz against 91.8, the core reset into the SRAM unit) and seed 3 one crossing bound by 21 ps; every rx clock meets on all four seeds (125.4 to 170.8 MHz); stereo 144: not routed (known issue 1) | runs/full-size.md, Section 12 |
-| One shell placement for both images, shell unchanged | both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength before routing in all eight runs; the cell-for-cell comparison of the routed images needs a routed stereo image and is open | runs/shell-digest.md; runs/core-floorplan.md, Section 5; runs/full-size.md, Section 12 |
-| Clock crossings listed and bounded in the routed delays | axial: 907 endpoints on every seed, 0 failing on seeds 1, 2 and 4, one 21 ps over its bound on seed 3; the write count of each link reaches its first stage within 1.38 to 1.45 ns against 2.0 ns; stereo open | flow/cdc_allowed.txt; runs/full-size.md, Section 12 |
-| Bitstreams pack | not met: `make full` of 353031e failed its sign-off summary before `ecppack`, because no stereo seed routed and the axial committed seed missed core_clk | runs/full-size.md, Section 12 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged | doc/io-timing.rst |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on 0741837); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
+| Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 69a1d0f in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 2.2 |
+| Place and route at full size, both images | axial met; 144-engine image met on three of four seeds: in the release run of 69a1d0f (four seeds per image, the release-1.0 shell locked, the two link regions held, pre-route check passed in all eight runs) stereo seeds 2, 3 and 4 routed in 6,792 to 9,491 s of router1 and axial seeds 1, 2 and 3 in 3,306 to 6,913 s; stereo seed 1 (committed) and axial seed 4 reached the three-hour limit with 12,256 and 37,335 arcs left (known issue 1) | runs/release.md, Section 2.2 |
+| Every clock met, hold too, four seeds | axial met: seeds 1 (committed), 2 and 3 meet every clock with no hold violation (core_clk 99.5 to 102.4 MHz against 91.8, every rx clock 141.8 MHz or more); stereo 144 not met: seeds 2, 3 and 4 meet every clock with no hold violation (core_clk 92.3, 95.3 and 96.3 MHz), the committed seed 1 did not route (known issue 1) | runs/release.md, Section 2.2 |
+| One shell placement for both images, shell unchanged | the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on stereo seed 4 against axial seed 1, run by hand because `make full` stopped at its sign-off | runs/release.md, Sections 2.2 and 2.4 |
+| Clock crossings listed and bounded in the routed delays | met on every routed seed: 651 stereo and 907 axial endpoints, 0 failing; the worst arrival of every row is listed, and the write count of each link reaches its first stage within 1.585 to 1.646 ns against 2.0 ns | flow/cdc_allowed.txt; runs/release.md, Section 2.3 |
+| Bitstreams pack | packed by hand with `ecppack --compress` from stereo seed 4 (1,573,017 bytes) and axial seed 1 (1,512,284 bytes) of the release run; `make full` did not reach its `ecppack` step | runs/release.md, Section 2.4 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged, and every routed I/O figure of the release run stays within the largest of release 1.0 but one MDIO net, 7 ps longer in a 245 ns budget | doc/io-timing.rst; runs/release.md, Section 2.4 |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both final images on af65347: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/rates.md, Section 7 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 | runs/rates.md, Section 7 |
-| Line coverage 90% | met on f43667c: 96.2% of RTL lines (3,523 of 3,662) over the axial and 144-engine builds with the board tests, the packed record lines counted | runs/tb-top.md, Section 13 |
-| Smoke test on the synthesized netlist | met on f43667c: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/tb-top.md, Section 13 |
-| Four-state (Icarus) run after reset | met on af65347: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/tb-top.md, Section 13 |
+| Full-length rates | met in both images in the release run of 69a1d0f: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 2.5 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 69a1d0f) | runs/release.md, Section 2.5 |
+| Line coverage 90% | met in the release run of 69a1d0f: 96.2% of RTL lines (3,521 of 3,660) over the axial and 144-engine builds with the board tests | runs/release.md, Section 2.5 |
+| Smoke test on the synthesized netlist | met in the release run of 69a1d0f: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 2.5 |
+| Four-state (Icarus) run after reset | met in the release run of 69a1d0f: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/release.md, Section 2.5 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **The 144-engine image does not route, and axial seed 1 misses
-   core_clk.** In `make full` of commit 353031e with the link regions the
-   four stereo runs hit the two-hour time-out in router1 with 10,474 to
-   126,131 arcs left, where the 102f885 runs without regions routed seeds 1
-   and 2 (and missed core_clk). The final RTL places with about 10% more
-   wire than 102f885, with or without the link regions, which follows the
-   registers that the SRAM and link fixes add. The wire demand peaks where
-   the formatter meets the event FIFO sites, as in release 1.0, and the link
-   regions add the hit words of links 2 and 3, which now cross from the
-   right edge through that window.
-   Moving the link buffers' read side out of the link regions, or the
-   formatter and event FIFO apart, is the next step and was not made. In
-   the axial image the committed seed 1 misses core_clk at 88.01 MHz on
-   the core reset into the SRAM unit (9.5 of 11.4 ns routing), which a
-   local reset register in the SRAM unit would cut, and seed 3 misses the
-   SRAM bridge hold crossing by 21 ps; seeds 2 and 4 meet everything
-   (runs/full-size.md, Section 12).
-2. **Floorplan of the logic.** Only the four link regions are held. With
-   the engine, reducer and formatter regions of the floorplan held as well,
-   the placement took 31% (axial) and 52% (stereo) more wire and the axial
-   image did not route (runs/core-floorplan.md), so those regions are
-   defined and checked for fill but not applied.
+1. **The committed stereo seed does not route; release 2.0 not made.** In
+   the release run of commit 69a1d0f stereo seed 1 reached the three-hour
+   limit of its nextpnr run in router1 with 12,256 arcs left, and axial
+   seed 4 with 37,335; both had held near those counts for more than
+   1,500 s. Stereo seeds 2, 3 and 4 routed in 6,792 to 9,491 s and met
+   every clock, so the image closes on three of four seeds but not on the
+   committed one, and the sign-off of `make full` failed. No placement
+   tried routes the stereo image in about an hour, as the plan aims: the
+   congestion lies where the hit-path formatter, the SRAM unit and the DAQ
+   counter banks meet, which exchange the 608-bit hit vector and 1,216
+   counter bits, and only the 144-engine build packs records across SRAM
+   words with the doubled rotators. Narrowing the formatter's interface to
+   the SRAM unit to one word per cycle would address the cause; it is an
+   RTL change that was not made. A region that moves the SRAM unit away did
+   not legalise in 20 minutes. The time-out was raised from two to three
+   hours for the release run (runs/full-size.md, Section 13;
+   runs/release.md, Section 2.2).
+2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
+   links 2 and 3) are held, and they share their LUT BELs with the rest of
+   the core; with every BEL shared the legaliser left `count_first`
+   flip-flops outside their region in three of five stereo placements, for
+   a reason that was not traced. With the engine, reducer and formatter
+   regions of the floorplan held as well, the placement took 31% (axial)
+   and 52% (stereo) more wire and the axial image did not route
+   (runs/core-floorplan.md), so those regions are defined and checked for
+   fill but not applied (doc/floorplan.rst, Section 6).
 3. **Sync resets in LUTs.** RESET_FLOOR stays 512 for shell and core. The
    DAQ block queue lost a reset that its idle state makes redundant. Taking
    the formatter counters' reset from one replica saved about 500 LUTs but
@@ -188,15 +196,15 @@ reason.
    as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
    SRAM unit are above the LUT figures of the requirements' table. The axial
-   image stays below 45,200 LUTs (45,042), and the 144-engine image (47,044)
-   is 564 LUTs above the table's figure with eight more engines (46,480),
+   image stays below 45,200 LUTs (45,178), and the 144-engine image (47,346)
+   is 866 LUTs above the table's figure with eight more engines (46,480),
    mostly because the SRAM unit's playback fix added 686 LUTs
-   (runs/sram-unit.md, Section 9).
+   (runs/sram-unit.md, Section 9) and its length and reset fix about 300
+   more (Section 10), which were not broken down further.
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
    in two 512K x 36 parts, below the 65,000 of the requirements
    (specification, Section 13), as rate_record_input measures.
-10. **Verification gaps.** Coverage and the netlist smoke runs ran on
-    f43667c, one reset line before the final RTL. The board tests ran on one seed. Lease expiry at
+10. **Verification gaps.** The board tests ran on one seed. Lease expiry at
     the top level is not run, and the 1 s reference outage ran on the shell
     and hit path with the model as the core, not at the top level (4.6 h or
     more). The message model checks malformed requests only without lease
@@ -226,5 +234,8 @@ reason.
     them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again, which rebuilds the
     digests from the sources of 48fa740.
-15. **Release 2.0 not made.** `make release` was not run on the current
-    tree, so no release record exists for the 144-engine image.
+15. **Unused crossing rows.** Rows 86 and 90 of flow/cdc_allowed.txt match
+    no crossing in either image of the release run and row 89 none in the
+    axial image. They name SRAM FIFO pointers by the net or sink names that
+    synthesis gives them in other builds and stay so that a renamed
+    pointer remains bounded (runs/release.md, Section 2.3).

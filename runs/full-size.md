@@ -687,11 +687,8 @@ regions). Moving the buffers' read side and memory out of the link regions,
 or the formatter and event FIFO apart, is the next fix for the stereo
 image; neither was made.
 
-The placement pictures in runs/ (`scripts/placement_picture.py`) show the
-final RTL on seed 1: runs/placement-axial.png the routed axial image of
-`make full` and runs/placement-stereo.png the stereo placement of the
-congestion table above. Link receivers are blue, beside banks 7 and 6 on
-the left and bank 2 at the top right.
+The placement pictures of this section were replaced by those of the
+release run (Section 14).
 
 ## 13 Routability and the SRAM reset path (commits 6f0c772 to e5914ce)
 
@@ -806,3 +803,19 @@ address the cause; it is an RTL change that was not made.
 For the release run the wall time of one nextpnr run was raised from two
 to three hours (`PNR_TIMEOUT`), because no stereo run of the final RTL
 finished router1 within two hours beside seven others.
+
+## 14 Release run (commit 69a1d0f)
+
+The release run of commit 69a1d0f placed and routed both images on four
+seeds with the two link regions sharing their LUT BELs and the three-hour
+limit. Stereo seeds 2, 3 and 4 and axial seeds 1, 2 and 3 routed and met
+every clock with no hold violation and every crossing bound; stereo seed 1
+and axial seed 4 reached the limit in router1 with 12,256 and 37,335 arcs
+left. The run record "Releases", Section 2, gives the tables.
+
+The placement pictures in runs/ (`scripts/placement_picture.py`) show the
+routed images of that run: runs/placement-axial.png axial seed 1 and
+runs/placement-stereo.png stereo seed 4, because the committed stereo seed
+did not route. Link receivers are blue, beside banks 7 and 6 on the left
+and bank 2 at the top right; the formatter (light blue) and the SRAM unit
+(red) share the middle of the lower half.

@@ -1,4 +1,252 @@
-# Release 1.0
+# Releases
+
+Releases are named by commit. Release 1.0 is commit 48fa740. Release 2.0,
+with the 144-engine stereo image and the axial image around the shell of
+release 1.0, is not made: its `make release` run on commit 69a1d0f failed
+because the committed stereo seed did not finish routing. The record of
+that run comes first, and that of release 1.0 follows unchanged.
+
+## Release 2.0 run (commit 69a1d0f)
+
+Release 2.0 is not made. `make release` ran on commit 69a1d0f in a fresh
+clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
+04:49 to 07:57 on 2026-12-23 (3 h 8 min). Every step passed except `full`,
+whose sign-off failed because the committed stereo seed 1 reached the
+three-hour limit of its nextpnr run in router1. Every figure of this
+section comes from that run unless a line says otherwise.
+
+### 2.1 Steps
+
+```
+release of 69a1d0fc1891a1772f60232b98a195c2f3bb5dc9
+full           FAIL   180 min
+rates-stereo   pass    77 min
+rates-axial    pass    77 min
+coverage       pass    35 min
+gate           pass    33 min
+four-state     pass    10 min
+efficiency     pass    11 min
+```
+
+| Sign-off item | Step | Result |
+|---|---|---|
+| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 2.2) |
+| no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 2.3) |
+| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 2.4) |
+| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 2.4) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.5) |
+| 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
+| smoke test on the synthesized netlist | gate | traffic passed in both images |
+| no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 2.4 |
+
+### 2.2 Place and route
+
+`make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
+shell locked to flow/shell_placement.txt, the block RAM floorplan and the
+two link regions of flow/core_regions.txt held, side by side with the other
+six steps. Every run logged
+`shell_lock: 16044 shell cells locked` and passed the pre-route check of
+every shell cell's BEL and lock strength and of every core cell's region
+(`80188 of 80188` axial and `83501 of 83501` stereo core cells inside their
+regions). `make region-fill` passed with links01 at 63.6% / 63.9%, links23
+at 57.0% / 56.4% and the formatter region at 60.4% / 58.9% (stereo /
+axial). The summary table of the step (MHz achieved / target):
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| stereo | 1 | fail (2) | - | - | - | - | - | - | - | - | - |
+| stereo | 2 | pass | 92.3 / 91.8 | 141.1 / 125.0 | 190.6 / 125.0 | 148.5 / 120.0 | 158.2 / 120.0 | 152.4 / 120.0 | 136.1 / 120.0 | 155.0 / 130.6 | 148.8 / 122.4 |
+| stereo | 3 | pass | 95.3 / 91.8 | 138.1 / 125.0 | 189.9 / 125.0 | 151.0 / 120.0 | 162.9 / 120.0 | 142.5 / 120.0 | 143.8 / 120.0 | 162.4 / 130.6 | 141.4 / 122.4 |
+| stereo | 4 | pass | 96.3 / 91.8 | 142.4 / 125.0 | 189.8 / 125.0 | 154.9 / 120.0 | 168.5 / 120.0 | 150.2 / 120.0 | 144.0 / 120.0 | 174.6 / 130.6 | 148.8 / 122.4 |
+| axial | 1 | pass | 101.9 / 91.8 | 136.9 / 125.0 | 189.9 / 125.0 | 151.4 / 120.0 | 174.2 / 120.0 | 148.8 / 120.0 | 144.1 / 120.0 | 158.5 / 130.6 | 149.1 / 122.4 |
+| axial | 2 | pass | 102.4 / 91.8 | 140.9 / 125.0 | 189.9 / 125.0 | 146.6 / 120.0 | 159.6 / 120.0 | 148.1 / 120.0 | 141.8 / 120.0 | 157.9 / 130.6 | 145.3 / 122.4 |
+| axial | 3 | pass | 99.5 / 91.8 | 142.5 / 125.0 | 189.8 / 125.0 | 152.3 / 120.0 | 164.7 / 120.0 | 148.0 / 120.0 | 144.6 / 120.0 | 144.0 / 130.6 | 146.4 / 122.4 |
+| axial | 4 | fail (2) | - | - | - | - | - | - | - | - | - |
+
+Every routed run reported `hold violations 0` and `cdc_report: PASS`. The
+step then stopped on the sign-off rule:
+
+```
+pnr_check: pnr-stereo-1 failed, exit 2
+pnr_check: pnr-axial-4 failed, exit 2
+pnr_check: FAIL stereo: committed seed 1 failed
+```
+
+Stereo seed 1 and axial seed 4 were ended by the three-hour limit
+(`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
+10,098 s with 37,335 arcs left. Both had held near those counts for more
+than 1,500 s, which is congestion that rip-up did not clear. Router1 took
+8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913 and
+4,225 s on axial seeds 1, 2 and 3. The congestion lies where the hit-path
+formatter, the SRAM unit and the DAQ counter banks meet (run record
+"Full-Size Place and Route", Section 13).
+
+The worst path of the clock with the least margin in each routed run
+(`scripts/worst_paths.py --limiting`):
+
+| Run | Clock | MHz | Target | Levels | Routing / path ns | Start | End |
+|---|---|---|---|---|---|---|---|
+| stereo 2 | core_clk | 92.27 | 91.80 | 8 | 9.00 / 10.84 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q | core.sram.stay_words_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q_1 |
+| stereo 3 | core_clk | 95.28 | 91.80 | 8 | 8.66 / 10.50 | core.config_responder.word_q_TRELLIS_FF_Q_6 | core.config_responder.config_read_data_TRELLIS_FF_Q_6 |
+| stereo 4 | core_clk | 96.31 | 91.80 | 11 | 7.99 / 10.38 | core.config_responder.word_q_TRELLIS_FF_Q | core.config_responder.config_read_data_TRELLIS_FF_Q_24 |
+| axial 1 | osc_125 | 136.87 | 125.00 | 15 | 5.28 / 7.31 | shell.host.control.sequence_q_TRELLIS_FF_Q_2 | shell.host.control.end_key_q_TRELLIS_FF_Q |
+| axial 2 | core_clk | 102.36 | 91.80 | 8 | 7.93 / 9.77 | core.config_responder.word_q_TRELLIS_FF_Q_6 | core.config_responder.config_read_data_TRELLIS_FF_Q_22 |
+| axial 3 | core_clk | 99.51 | 91.80 | 8 | 8.21 / 10.05 | shell.host.bridge.config_data_TRELLIS_FF_Q_3 | core.sram.end_seen_TRELLIS_FF_Q |
+
+The core_clk paths are the configuration responder's read mux (7.9 to 8.7
+ns of routing), the tick strobe into the SRAM unit's word counts (stereo
+seed 2, 9.0 ns of routing) and the configuration data into the SRAM unit's
+end state (axial seed 3). The core reset no longer limits any seed, and no
+rx clock is below 136.1 MHz.
+
+Packed utilization (stereo seed 4 / axial seed 1): TRELLIS_COMB 50,638 /
+48,248 of 83,640, TRELLIS_FF 48,405 / 47,504 of 83,640, DP16KD 154 / 145 of
+208, TRELLIS_IO 153 / 153 of 365, EHXPLLL 3 / 3 of 4, MULT18X18D 0.
+Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182 TRELLIS_DPR16X4 and 48,653
+FF (47,346 LUTs counted as 2 per CCU2C and 4 per DPR16X4); axial 38,500,
+3,001, 169 and 47,752 (45,178 LUTs).
+
+### 2.3 Crossings
+
+scripts/cdc_classes.py, committed after the run and changing nothing in
+it, gives each row of flow/cdc_allowed.txt with its endpoints and worst
+routed arrival per run. It was run by hand over the six routed runs
+(`make cdc-classes` takes all eight and fails on a missing report), with
+the file as committed after the run, whose line numbers the rows give.
+Rows 40 and 41 are the SRAM bridge hold, which the report gives a core_clk
+launch in the axial image and an sram_clock launch in the stereo image.
+Rows 86 and 90 match nothing in either image and row 89 only in the stereo
+image: they name SRAM FIFO pointers and the command words by the net or the
+sink name that synthesis gives them in other builds, as the file states, and
+were kept so that a netlist change that moves a pointer to the other name
+stays bounded.
+
+| Row | Launch | Capture | Bound ns | stereo-2 | stereo-3 | stereo-4 | axial-1 | axial-2 | axial-3 | Worst ns | Margin ns |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 17 | `tx_clk` | `core_clk` | 10.8 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1.376 | 9.424 |
+| 18 | `tx_clk` | `core_clk` | 33.0 | 2 / 6.351 | 2 / 6.316 | 2 / 5.883 | 2 / 5.664 | 2 / 5.451 | 2 / 6.085 | 6.351 | 26.649 |
+| 22 | `core_clk` | `tx_clk` | 58.0 | 66 / 2.949 | 66 / 2.511 | 66 / 2.488 | 322 / 4.275 | 322 / 4.149 | 322 / 4.281 | 4.281 | 53.719 |
+| 25 | `core_clk` | `tx_clk` | 8.1 | 1 / 1.632 | 1 / 1.509 | 1 / 1.509 | 1 / 1.632 | 1 / 1.632 | 1 / 1.632 | 1.632 | 6.468 |
+| 26 | `core_clk` | `osc_125` | 8.0 | 1 / 2.300 | 1 / 2.302 | 1 / 2.302 | 1 / 2.300 | 1 / 2.302 | 1 / 2.456 | 2.456 | 5.544 |
+| 27 | `osc_125` | `tx_clk` | 8.1 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 0.914 | 7.186 |
+| 28 | `core_clk` | `rx_clk\[\d\]` | 8.3 | 4 / 1.167 | 4 / 1.109 | 4 / 1.122 | 4 / 1.152 | 4 / 1.011 | 4 / 1.007 | 1.167 | 7.133 |
+| 31 | `osc_125` | `core_clk` | 10.8 | 4 / 1.066 | 4 / 1.096 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 1.096 | 9.704 |
+| 32 | `osc_125` | `core_clk` | 10.8 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 0.900 | 9.900 |
+| 33 | `osc_125` | `tx_clk` | 8.1 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 0.855 | 7.245 |
+| 34 | `osc_125` | `rgmii_rxc` | 8.0 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 0.855 | 7.145 |
+| 35 | `osc_125` | `sram_clock` | 7.6 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 0.856 | 6.744 |
+| 36 | `osc_125` | `rx_clk\[\d\]` | 8.3 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 1.118 | 7.182 |
+| 40 | `core_clk` | `sram_clock` | 7.6 | - | - | - | 8 / 4.101 | 8 / 4.029 | 8 / 4.061 | 4.101 | 3.499 |
+| 41 | `sram_clock` | `core_clk` | 10.8 | 8 / 4.513 | 8 / 3.998 | 8 / 4.042 | - | - | - | 4.513 | 6.287 |
+| 44 | `core_clk` | `osc_125` | 8.0 | 1 / 1.444 | 1 / 1.249 | 1 / 1.249 | 1 / 1.247 | 1 / 1.421 | 1 / 1.073 | 1.444 | 6.556 |
+| 45 | `core_clk` | `tx_clk` | 8.1 | 1 / 1.476 | 1 / 1.425 | 1 / 1.465 | 1 / 1.250 | 1 / 1.622 | 1 / 1.267 | 1.622 | 6.478 |
+| 48 | `tx_clk` | `osc_125` | 8.1 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 0.941 | 7.159 |
+| 49 | `rx_clk\[\d\]` | `osc_125` | 8.3 | 40 / 1.126 | 40 / 1.126 | 40 / 1.130 | 40 / 1.130 | 40 / 1.130 | 40 / 1.130 | 1.130 | 7.170 |
+| 54 | `rx_clk\[\d\]` | `core_clk` | 2.0 | 32 / 1.646 | 32 / 1.601 | 32 / 1.610 | 32 / 1.588 | 32 / 1.645 | 32 / 1.585 | 1.646 | 0.354 |
+| 57 | `rx_clk\[\d\]` | `core_clk` | 8.3 | 128 / 1.468 | 128 / 1.864 | 128 / 2.160 | 128 / 1.692 | 128 / 1.636 | 128 / 1.669 | 2.160 | 6.140 |
+| 58 | `rx_clk\[\d\]` | `core_clk` | 10.8 | 4 / 1.437 | 4 / 1.582 | 4 / 1.437 | 4 / 1.230 | 4 / 1.961 | 4 / 1.407 | 1.961 | 8.839 |
+| 62 | `rx_clk\[\d\]` | `tx_clk` | 8.3 | 32 / 2.200 | 32 / 2.204 | 32 / 2.204 | 32 / 2.312 | 32 / 2.208 | 32 / 2.102 | 2.312 | 5.988 |
+| 66 | `osc_125` | `core_clk` | 10.8 | 58 / 6.883 | 58 / 6.321 | 58 / 6.128 | 58 / 6.630 | 58 / 6.331 | 58 / 6.250 | 6.883 | 3.917 |
+| 67 | `core_clk` | `osc_125` | 8.0 | 65 / 2.042 | 65 / 1.946 | 65 / 2.212 | 65 / 2.233 | 65 / 1.999 | 65 / 2.039 | 2.233 | 5.767 |
+| 70 | `rgmii_rxc` | `osc_125` | 8.0 | 16 / 1.115 | 16 / 1.136 | 16 / 1.115 | 16 / 1.115 | 16 / 1.136 | 16 / 1.115 | 1.136 | 6.864 |
+| 71 | `osc_125` | `rgmii_rxc` | 8.0 | 15 / 1.189 | 15 / 1.184 | 15 / 1.170 | 15 / 1.184 | 15 / 1.184 | 15 / 1.170 | 1.189 | 6.811 |
+| 75 | `core_clk` | `osc_125` | 8.0 | 16 / 2.580 | 16 / 2.474 | 16 / 2.537 | 16 / 2.427 | 16 / 2.409 | 16 / 2.241 | 2.580 | 5.420 |
+| 78 | `core_clk` | `osc_125` | 8.0 | 16 / 1.162 | 16 / 0.971 | 16 / 1.130 | 16 / 1.138 | 16 / 1.151 | 16 / 1.173 | 1.173 | 6.827 |
+| 79 | `osc_125` | `core_clk` | 8.0 | 15 / 1.131 | 15 / 1.156 | 15 / 1.433 | 15 / 1.430 | 15 / 0.915 | 15 / 1.122 | 1.433 | 6.567 |
+| 86 | `core_clk` | `sram_clock` | 7.8 | - | - | - | - | - | - | - | - |
+| 87 | `core_clk` | `sram_clock` | 7.8 | 20 / 1.192 | 20 / 1.380 | 20 / 1.229 | 20 / 1.355 | 20 / 1.369 | 20 / 1.127 | 1.380 | 6.420 |
+| 88 | `sram_clock` | `core_clk` | 7.8 | 20 / 1.527 | 20 / 1.323 | 20 / 1.312 | 21 / 1.174 | 21 / 1.516 | 21 / 1.420 | 1.527 | 6.273 |
+| 89 | `sram_clock` | `core_clk` | 7.8 | 1 / 1.097 | 1 / 0.914 | 1 / 0.764 | - | - | - | 1.097 | 6.703 |
+| 90 | `core_clk` | `sram_clock` | 7.8 | - | - | - | - | - | - | - | - |
+| 91 | `core_clk` | `sram_clock` | 7.8 | 1 / 1.309 | 1 / 1.008 | 1 / 1.127 | 1 / 1.331 | 1 / 0.912 | 1 / 0.908 | 1.331 | 6.469 |
+| 95 | `core_clk` | `sram_clock` | 7.8 | 41 / 1.843 | 41 / 1.852 | 41 / 1.840 | 41 / 2.007 | 41 / 1.808 | 41 / 1.846 | 2.007 | 5.793 |
+
+```
+cdc_classes: 37 rows, 6 runs, cells give endpoints / worst arrival in ns; 0 crossings unlisted, 0 rows over their bound
+cdc_classes: PASS
+```
+
+The write count of each link reaches its first synchronizer stage
+(`count_first`, row 54) within 1.585 to 1.646 ns against the 2.0 ns bound
+on every routed seed, the figure that the specification's arrival table now
+gives.
+
+### 2.4 Shell comparison, I/O paths and bitstreams
+
+Because `make full` stopped at its sign-off, the shell comparison, the I/O
+path table and `ecppack` were run by hand on the routed outputs of this
+run, with stereo seed 4 in place of the committed seed:
+
+```
+python3 scripts/shell_compare.py --prefix shell. --prefix io. --prefix clocks. \
+    build/stereo/routed-4.json build/axial/routed-1.json
+shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL
+python3 scripts/shell_io_paths.py --names stereo-4 axial-1 ...
+shell_io_paths: 446 I/O cell net endpoints, 316 in both images, largest difference 2.717 ns
+    (core.sram.controller.sram_write_data_TRELLIS_FF_Q_7.Q -> io.g_sram_dq[8].dq_pad$IOL.TXDATA0)
+ecppack --compress: stereo seed 4 1,573,017 bytes, axial seed 1 1,512,284 bytes
+```
+
+Of the 50 I/O cell nets that run between shell cells, 30 have equal routed
+delays in the two images and 20 differ by up to 0.305 ns (release 1.0: 14
+of 50, up to 0.224 ns), because the shell's placement is locked and its
+routing is not. The routed figures of doc/io-timing.rst come from the
+release-1.0 images; `scripts/io_budget.py` on stereo seed 4 and axial seed
+1 of this run gives, against them (ns, stereo / axial):
+
+| Path | Release 1.0 | This run |
+|---|---|---|
+| IDDRX2F to first receive flip-flop | 0.771 to 1.819 / 0.783 to 3.193 | 0.709 to 1.751 / 0.758 to 1.948 |
+| Last flip-flop to DELAYF controls | 0.669 to 1.896 / 0.796 to 2.927 | 0.837 to 1.622 / 0.720 to 1.804 |
+| Last flip-flop to transmit gearbox TXDATA | 0.750 to 3.782 / 0.674 to 3.789 | 0.750 to 3.696 / 0.750 to 3.785 |
+| SRAM: last flip-flop to IOLOGIC | 0.93 to 5.80 / 0.73 to 6.08 | 0.945 to 5.232 / 0.693 to 5.817 |
+| SRAM: input register to first flip-flop | 0.91 to 3.81 / 1.12 to 4.74 | 0.817 to 4.383 / 1.115 to 3.310 |
+| RGMII transmit, last flip-flop to ODDRX1F | 1.21 to 1.50 | 1.213 to 1.503 / 1.213 to 1.499 |
+| RGMII receive, IDDRX1F through a LUT, arrival | 1.35 to 2.24 | 1.354 to 2.243 / 1.354 to 2.243 |
+| MDC, MDIO, SCK, DQ0: flip-flop to pad | 0.74 to 1.19 | 0.739 to 1.197 / 0.739 to 1.186 |
+| MDIO and DQ1: pad through a LUT, arrival | 0.88 to 0.98 | 0.879 to 0.977 / 0.879 to 0.977 |
+
+Every largest figure stays within the largest of release 1.0 in either
+image, which is the figure the budgets use, except the MDIO output net of
+stereo seed 4 at 1.197 ns against 1.19 ns, 7 ps longer, in a budget of 245
+ns. The SRAM input net of stereo seed 4 (4.383 ns) exceeds the stereo
+figure of release 1.0 (3.81 ns) and stays below its axial figure (4.74 ns).
+
+### 2.5 Rates and tests
+
+| Test | stereo 144 | axial |
+|---|---|---|
+| rate_readout, raw events at 10 kHz, D = 40 | 217 of 217 events complete and exact, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.514 | 217 of 217, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.439 |
+| rate_record until the SRAM is full, input and output | 40,677 ticks, 524,282 words, 0 overflows | 40,329 ticks, 524,277 words, 0 overflows |
+| rate_record_input, input alone | 62,086 ticks, 0 overflows | 65,536 ticks, 0 overflows |
+| r5_phase, PLL UL phase swept by one reference period | 1,007,868 ticks, 0 mismatches, latency 32 in 273,720 of 273,720 frames | 1,007,868 ticks, 0 mismatches, latency 32 in 272,663 of 272,663 frames |
+
+The coverage step ran the 12 top-level tests and the 31 board tests of each
+image with line coverage, all passing, and gave
+`RTL total 3521 / 3660 96.2 %  (target 90 %)`. The gate step passed the
+traffic test on both synthesized netlists (latency 32 in 42 of 42 and 46 of
+46 frames). The four-state step reported 1,697 (stereo) and 1,698 (axial)
+reset registers known 40 us after reset and every control output known from
+10 us on, and caught the planted undriven core reset with 1,056 registers
+unknown. The efficiency step passed all targets, with 0.99936 +- 0.00003
+(10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
+of hits dropped.
+
+### 2.6 Not run or not met
+
+- Stereo seed 1, the committed seed, and axial seed 4 did not finish
+  routing within three hours (Section 2.2), so the sign-off of `make full`
+  failed and release 2.0 is not made.
+- The shell comparison, the I/O path table and the bitstreams come from
+  stereo seed 4, not from the committed seed, and were run by hand.
+- The I/O budgets rest on assumed board and far-end figures. No hardware
+  was available, so nothing ran on a board.
+- The Murphi models and the long testbench targets are not part of `make
+  release` and did not run on this commit.
+
+## Release 1.0
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -11,7 +259,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-## 1 Steps
+### 1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -42,7 +290,7 @@ The sign-off items of the requirements map onto the steps as shown below.
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
 | each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 4) |
 
-## 2 Place and route
+### 2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -113,7 +361,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-## 3 Full-length rates
+### 3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -129,7 +377,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-## 4 Tests, netlist and four-state runs
+### 4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -148,7 +396,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-## 5 Reproducibility
+### 5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -168,7 +416,7 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-## 6 Not run or not met
+### 6 Not run or not met
 
 - Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
