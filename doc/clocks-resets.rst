@@ -469,7 +469,10 @@ The write count of each link is bounded at 2.0 ns into its first flop
 instead, the figure that the arrival limit of the specification (Section 2.5)
 allows for this step. The release runs found 651 crossing endpoints in stereo
 and 907 in axial on every seed, none failing (record "Full-Size Place and
-Route", Section 10), before this bound existed. The crossings of the last group have no launching clock or no
+Route", Section 10), before this bound existed. The release-2.0 run of
+commit 69a1d0f found the same counts on its six routed seeds, none failing,
+with the first stages at 1.585 to 1.646 ns (record "Releases", Section
+2.3). The crossings of the last group have no launching clock or no
 timing path, so the report does not see them.
 
 +--------------------------------------+--------+--------+--------------------------------+------------+

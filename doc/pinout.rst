@@ -114,7 +114,11 @@ keeps its lanes in the bank of its forwarded clock.
 The table lists the clock resources of the pin and clock placement run
 (Section 7). The release images use the same resources on the same sites
 (``pnr-1.log`` and ``routed-1.json`` of the runs in the record "Full-Size
-Place and Route", Section 10). In the pin run the PLL, edge clock and
+Place and Route", Section 10). Release 2.0 keeps this pinout:
+``constraints/tsf.lpf`` and the shell are those of release 1.0 (commit
+48fa740), and the constraints place 5 transmit data lanes (``linker_lane``,
+``momentum_lane[0..3]``) and 2 forwarded transmit clocks, as Section 8
+counts them. In the pin run the PLL, edge clock and
 divider sites are checked after routing by ``flow/pins/clock_sites.py``.
 
 .. list-table::
