@@ -14,18 +14,12 @@ cdc_report.py. A row that matches nothing in a run shows a dash there.
 """
 
 import argparse
+import collections
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cdc_report import ReportError, crossings, read_allowed  # noqa: E402
-
-
-def match(allowed, crossing):
-    return next((rule for rule in allowed
-                 if rule["launch"].fullmatch(crossing["launch"]) and rule["capture"].fullmatch(crossing["capture"])
-                 and (rule["net"].fullmatch(crossing["net"]) or rule["net"].fullmatch(crossing["sink"]))),
-                None)
+from cdc_report import ReportError, crossings, read_allowed, rule_for  # noqa: E402
 
 
 def main():
@@ -46,21 +40,17 @@ def main():
         print(f"cdc_classes: FAIL {error}")
         return 1
 
-    worst = {(rule["line"], name): None for rule in allowed for name, _ in runs}
-    count = {(rule["line"], name): 0 for rule in allowed for name, _ in runs}
+    arrivals = collections.defaultdict(list)
     unlisted = 0
     for name, found in runs:
         for crossing in found:
-            rule = match(allowed, crossing)
+            rule = rule_for(allowed, crossing)
             if rule is None:
                 unlisted += 1
                 print(f"cdc_classes: {name}: {crossing['net']} -> {crossing['sink']} "
                       f"({crossing['launch']} to {crossing['capture']}) matches no row")
                 continue
-            key = (rule["line"], name)
-            count[key] += 1
-            if worst[key] is None or crossing["max"] > worst[key]:
-                worst[key] = crossing["max"]
+            arrivals[(rule["line"], name)].append(crossing["max"])
 
     names = [name for name, _ in runs]
     print("| Row | Launch | Capture | Bound ns | " + " | ".join(names) + " | Worst ns | Margin ns |")
@@ -70,12 +60,12 @@ def main():
         cells = []
         values = []
         for name in names:
-            key = (rule["line"], name)
-            if worst[key] is None:
+            found = arrivals.get((rule["line"], name))
+            if not found:
                 cells.append("-")
             else:
-                cells.append(f"{count[key]} / {worst[key]:.3f}")
-                values.append(worst[key])
+                cells.append(f"{len(found)} / {max(found):.3f}")
+                values.append(max(found))
         top = max(values) if values else None
         if top is not None and top > rule["bound"]:
             over += 1

@@ -74,6 +74,14 @@ def crossings(report_path):
     return found
 
 
+def rule_for(allowed, crossing):
+    """First row of the allowed list that matches the crossing, or None."""
+    return next((rule for rule in allowed
+                 if rule["launch"].fullmatch(crossing["launch"]) and rule["capture"].fullmatch(crossing["capture"])
+                 and (rule["net"].fullmatch(crossing["net"]) or rule["net"].fullmatch(crossing["sink"]))),
+                None)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--allowed", required=True)
@@ -90,10 +98,7 @@ def main():
     faults = []
     print(f"{'launch':<24} {'capture':<24} {'max ns':>7}  net -> sink")
     for crossing in sorted(found, key=lambda entry: (entry["launch"], entry["capture"], entry["net"])):
-        rule = next((rule for rule in allowed
-                     if rule["launch"].fullmatch(crossing["launch"]) and rule["capture"].fullmatch(crossing["capture"])
-                     and (rule["net"].fullmatch(crossing["net"]) or rule["net"].fullmatch(crossing["sink"]))),
-                    None)
+        rule = rule_for(allowed, crossing)
         verdict = "ok"
         if rule is None:
             verdict = "NOT LISTED"

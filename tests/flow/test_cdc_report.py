@@ -75,11 +75,7 @@ def main():
     faults = []
     checked = []
 
-    def case(label, allowed, content, wanted_code, wanted_text):
-        with tempfile.TemporaryDirectory() as folder:
-            allowed_path = write(folder, "allowed.txt", allowed)
-            report_path = write(folder, "report.json", content)
-            code, output = run(allowed_path, report_path)
+    def judge(label, code, output, wanted_code, wanted_text):
         ok = code == wanted_code and wanted_text in output
         checked.append(label)
         print(f"{label:<58} exit {code} ({'ok' if ok else 'WRONG'})")
@@ -87,6 +83,13 @@ def main():
             for line in output.splitlines()[-8:]:
                 print(f"    {line}")
             faults.append(label)
+
+    def case(label, allowed, content, wanted_code, wanted_text):
+        with tempfile.TemporaryDirectory() as folder:
+            allowed_path = write(folder, "allowed.txt", allowed)
+            report_path = write(folder, "report.json", content)
+            code, output = run(allowed_path, report_path)
+        judge(label, code, output, wanted_code, wanted_text)
 
     case("all first stages within 2 ns", ALLOWED, report(), 0,
          "cdc_report: 33 crossing endpoints, 0 failing, 0 rows short")
@@ -113,14 +116,7 @@ def main():
                 options += ["--run", f"run{index}:{write(folder, f'report{index}.json', content)}"]
             result = subprocess.run([sys.executable, CLASSES, "--allowed", allowed_path, *options],
                                     capture_output=True, text=True)
-        output = result.stdout + result.stderr
-        ok = result.returncode == wanted_code and wanted_text in output
-        checked.append(label)
-        print(f"{label:<58} exit {result.returncode} ({'ok' if ok else 'WRONG'})")
-        if not ok:
-            for line in output.splitlines()[-8:]:
-                print(f"    {line}")
-            faults.append(label)
+        judge(label, result.returncode, result.stdout + result.stderr, wanted_code, wanted_text)
 
     classes("classes: worst first stage over two runs", [report(), report(delay=1.7)], 0,
             "| 32 / 1.600 | 32 / 1.700 | 1.700 | 0.300 |")

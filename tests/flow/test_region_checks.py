@@ -118,7 +118,7 @@ def main():
         }
         expect("placement: every cell in place", placed("base.json", base), True)
 
-        # the remainder region shares the BELs of the other regions
+        # the remainder region shares the LUT BELs of the other regions, not their flip-flops
         shared = copy.deepcopy(base)
         shared["core.z"]["attributes"]["NEXTPNR_BEL"] = "X11/Y10/SLICEA.K0"
         expect("placement: fallback LUT on a LUT BEL of another region", placed("shared.json", shared), True)
