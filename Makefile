@@ -125,7 +125,7 @@ synth: shell | $(IMAGE_DIR)
 # placement exists the images are placed freely and shell_compare fails.
 FLOORPLAN := flow/floorplan.txt
 LOCK_ARGS := --pre-place flow/shell_lock.py
-PLACE     := $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) $(LOCK_ARGS)
+PLACE      = $(NEXTPNR) --json $(IMAGE_DIR)/synth.json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) $(LOCK_ARGS)
 export SHELL_PLACEMENT := $(wildcard $(PLACEMENT))
 export FLOORPLAN
 export REGIONS HELD_REGIONS
@@ -198,7 +198,8 @@ region-fill: $(addprefix pack-,$(IMAGES))
 	    $(foreach image,$(IMAGES),$(image)=$(BUILD)/$(image)/packed.json)
 
 # Shell placement from the stereo image, placed without the lock and
-# without routing, on the committed seed and with the floorplan
+# without routing, on SHELL_SEED (the seed of the frozen placement) and with the floorplan
+shell-placement: SEED := $(SHELL_SEED)
 shell-placement: synth
 	SHELL_PLACEMENT= $(PLACE) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json \
 	    -l $(IMAGE_DIR)/place-free-$(SEED).log -q
