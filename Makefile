@@ -162,7 +162,10 @@ pnr: synth
 
 # every image on every seed, then the shell comparison, a side-by-side table
 # and the bitstreams of the committed seed
-FULL_RUNS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),pnr-$(image)-$(seed)))
+FULL_PAIRS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),$(image)-$(seed)))
+FULL_RUNS  := $(addprefix pnr-,$(FULL_PAIRS))
+# the report of an image-seed pair
+full_report = $(BUILD)/$(word 1,$(subst -, ,$(1)))/report-$(word 2,$(subst -, ,$(1))).json
 
 pnr-%:
 	-$(MAKE) --no-print-directory pnr IMAGE=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
@@ -186,7 +189,7 @@ full: shell-hash | $(BUILD)/full
 # worst routed arrival of every crossing row over the routed runs of make full
 cdc-classes:
 	$(PYTHON) scripts/cdc_classes.py --allowed flow/cdc_allowed.txt \
-	    $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),--run $(image)-$(seed):$(BUILD)/$(image)/report-$(seed).json))
+	    $(foreach pair,$(FULL_PAIRS),--run $(pair):$(call full_report,$(pair)))
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
@@ -198,13 +201,17 @@ region-fill: $(addprefix pack-,$(IMAGES))
 	    $(foreach image,$(IMAGES),$(image)=$(BUILD)/$(image)/packed.json)
 
 # Shell placement from the stereo image, placed without the lock and
-# without routing, on SHELL_SEED (the seed of the frozen placement) and with the floorplan
+# without routing, on SHELL_SEED and with the block RAM floorplan. The
+# committed flow/shell_placement.txt is frozen at release 1.0 (this target
+# wrote it from the 136-engine image on d07e903); on the present tree it writes
+# build/stereo/shell_placement.txt, which replaces the committed file only
+# for a new shell.
 shell-placement: SEED := $(SHELL_SEED)
 shell-placement: synth
 	SHELL_PLACEMENT= $(PLACE) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json \
 	    -l $(IMAGE_DIR)/place-free-$(SEED).log -q
 	$(PYTHON) scripts/shell_placement.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
-	    $(IMAGE_DIR)/placed-free-$(SEED).json $(PLACEMENT)
+	    $(IMAGE_DIR)/placed-free-$(SEED).json $(IMAGE_DIR)/shell_placement.txt
 
 # -----------------------------------------------------------------------------
 # Out of context

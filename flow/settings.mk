@@ -27,11 +27,11 @@ STEREO_EXTRA_GROUPS := 2
 # Place and route
 # -----------------------------------------------------------------------------
 PLACER       := static
-# Committed seed: its bitstreams ship, and shell_compare runs on it. Seed 3
-# is the one of the four that met every clock in both images with the most
-# core_clk margin in the release-2.0 run of 69a1d0f (stereo 95.3, axial
-# 99.5 MHz against 91.8); seed 1 did not route in the stereo image there
-# (run record "Release Runs", Section 2.2).
+# Committed seed: its bitstreams ship, and shell_compare runs on it. In the
+# release-2.0 run of 69a1d0f seeds 2 and 3 met every clock in both images,
+# seed 3 with the larger core_clk margin (stereo 95.3, axial 99.5 MHz
+# against 91.8), and seed 1 did not route in the stereo image (run record
+# "Releases", Section 2.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement of release 1.0 was written on this seed
@@ -39,14 +39,15 @@ OTHER_SEEDS  := 1 2 4
 SHELL_SEED   := 1
 # Wall time of one nextpnr run. The stereo runs of the final RTL need more
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
-# release-2.0 run of 69a1d0f ended 600 s short of a three-hour limit (run
-# records "Full-Size Place and Route", Section 13, and "Release Runs",
+# release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
+# (run records "Full-Size Place and Route", Section 13, and "Releases",
 # Section 2.2).
 PNR_TIMEOUT  := 12600
 REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter
 # regions as well the placement took 31% (axial) and 52% (stereo) more wire
-# and the axial image did not route (run record "Core Floorplan").
+# and the axial image did not route (run record
+# "Core Floorplan: Regions Against the Locked Shell").
 HELD_REGIONS := links01 links23
 REGION_FILL  := 0.70
 
