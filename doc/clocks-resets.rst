@@ -211,7 +211,8 @@ live one when no preferred link is live. On a link, the select stays only
 while that link is live and otherwise chooses again. On the oscillator, a link
 is taken as soon as one is live. The mode of ``REFERENCE_CONTROL`` is copied
 into the monitor at each window end, and modes 1 to 3 hold the select on the
-reference, on a link or on the oscillator (document "Interface", Section 6.2).
+reference, on a link or on the oscillator (document "Track Segment Finder
+Board Interface", Section 6.2).
 From a link or the oscillator the monitor returns to the reference after the
 programmed number of live windows (reset value 512). Every link clock counts
 as live for the first window after board reset, and the reference until it has
@@ -408,9 +409,9 @@ at its synchronizer, and each test puts an access on the domain's ports in
 the evaluation in which the reset ends, so it is taken in the first cycle
 after it. Every linker and momentum frame is compared with the model
 throughout, with the latency measured on every non-zero frame. The cases and
-their results in both images are listed below. They come from the board
-tests on the tree of commit d07e903, which gave 27 passed, 0 failed per
-image (run record "Top-Level Testbench on tsf_top", Section 12).
+their results in both images are listed below. They come from the release
+run of commit 6890205, in which all 31 board tests passed in the 144-engine
+stereo image and in the axial image (run record "Releases", Section 1.5).
 
 +--------------+-----------------------------------------------+---------------------------------+
 | Test         | Access after the release and checks           | Result                          |
@@ -425,8 +426,8 @@ image (run record "Top-Level Testbench on tsf_top", Section 12).
 |              | numbers and accept ticks right or missing     |                                 |
 +--------------+-----------------------------------------------+---------------------------------+
 | reset_rx0 to | link frames arrive from the first rx cycle;   | pass (through the retrain with  |
-| reset_rx3    | link masked until it retrains, other links    | ``--long``, run in stereo only) |
-|              | valid and unflagged throughout                |                                 |
+| reset_rx3    | link masked until it retrains, other links    | ``--long`` in stereo only, on   |
+|              | valid and unflagged throughout                | an earlier tree)                |
 +--------------+-----------------------------------------------+---------------------------------+
 | reset_sram   | record cut by the reset, a new record written | pass                            |
 |              | through the hook in the first core cycle,     |                                 |
@@ -467,13 +468,14 @@ on an endpoint that no line of the file matches or whose arrival exceeds its
 bound, and on a line that matches fewer endpoints than the minimum it gives.
 The write count of each link is bounded at 2.0 ns into its first flop
 instead, the figure that the arrival limit of the specification (Section 2.5)
-allows for this step. The release runs found 651 crossing endpoints in stereo
-and 907 in axial on every seed, none failing (record "Full-Size Place and
-Route", Section 10), before this bound existed. The release-2.0 run of
-commit 69a1d0f found the same counts on its six routed seeds, none failing,
-with the first stages at 1.585 to 1.646 ns (record "Releases", Section
-2.3). The crossings of the last group have no launching clock or no
-timing path, so the report does not see them.
+allows for this step. The release runs of commit d07e903, whose inputs
+release 1.0 keeps, found 651 crossing endpoints in stereo and 907 in axial on
+every seed, none failing (record "Full-Size Place and Route", Section 10),
+before this bound existed. The release-2.0 run of commit 6890205 found the
+same counts on all eight seeds, none failing, with the first stages at
+1.412 to 1.646 ns (record "Releases", Section 1.3). The crossings of the last
+group have no launching clock or no timing path, so the report does not see
+them.
 
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | Signal                               | From   | To     | Method                         | Bound (ns) |
@@ -663,8 +665,9 @@ off.
 ==============
 
 The unit tests in ``tests/unit/shell`` run with ``make -C tests/unit/shell
-test``. Their results on the current sources (4 passed, 0 failed) are listed
-below.
+test``. Their results are listed below. They come from commit d07e903
+(4 passed, 0 failed, run record "Top-Level Testbench on tsf_top",
+Section 12), whose shell sources release 1.0 and release 2.0 keep.
 
 +----------------+---------------------------------------------------------+--------+
 | Test           | Content                                                 | Result |
@@ -750,15 +753,20 @@ comparison is not part of the committed tests, because it needs the earlier
 sources.
 
 The top-level testbench runs ``r5_phase`` and ``startup`` among its twelve
-tests, and both passed in both images on the tree of commit d07e903 (12
-passed, 0 failed per image, run record "Top-Level Testbench on tsf_top",
-Section 12). The
+tests. All twelve passed in the 144-engine stereo image and the axial image
+in the release run of commit 6890205 (run record "Releases", Section 1.5),
+and in the 136-engine build on commit 3b4a8f3 (run record "Top-Level
+Testbench on tsf_top", Section 13). The
 ``r5_phase`` test sweeps the phase of PLL UL by one reference period in one
 direction over 600 ticks of traffic and compares every output frame with the
 model. The ``startup`` test keeps the monitor's reset return delay of 512
 windows, so PLL UL must start on the reference for the ticks to leave
-unflagged. The long run of ``r5_phase`` at 10^6 ticks was not made. The
-following cases are not tested at the top level: a sweep in the other
+unflagged. The long run of ``r5_phase`` over 1,007,868 ticks is one of the
+rate runs (``make rates``, part of ``make release``). It passed in both
+images in the release run of commit 6890205, with 0 mismatches and latency
+32 in 273,720 of 273,720 stereo and 272,663 of 272,663 axial frames, and in
+release 1.0 (run record "Releases", Sections 1.5 and 3.3).
+The following cases are not tested at the top level: a sweep in the other
 direction, a move of the local tick after the first lock, and a reload that
 arrives after local phase 16 while the decoder trails by 3 tx cycles or more
 (covered by the decoder unit test only).

@@ -67,7 +67,9 @@ The findings of the first review are listed below.
      - Records packed across word boundaries (40,677 ticks). Input alone is
        limited to 62,087 ticks, carried as a known issue.
      - Record until full in the later-change image, both modes.
-     - passed: SRAM unit test, 40,677 and 62,086 ticks; 65,000 not reachable
+     - passed: SRAM unit test, 40,677 and 62,086 ticks, and the same in
+       the full-length rate runs of the release run of 6890205 (run record
+       "Releases", Section 1.5); 65,000 not reachable
    * - R5
      - A decoder clocked by the reference sees only its own edges and cannot
        measure the pulse width of the accept stream.
@@ -80,7 +82,8 @@ The findings of the first review are listed below.
      - passed: decoder unit test (10^6 ticks, drift of one period both ways,
        edges moved at random by up to 0.5 samples), top-level testbench at
        600 ticks in one direction, both images, and the 10^6-tick top-level
-       run of ``make rates`` (stereo, 0 mismatches); ``word_edges`` with the
+       run of ``make rates`` (both images, 0 mismatches, release run of
+       6890205, run record "Releases", Section 1.5); ``word_edges`` with the
        samples on the reference edges and half a sample off, both images
    * - R6
      - The engine in the last weight slot gets its result in cycle 2 of the next
@@ -125,7 +128,9 @@ The findings of the first review are listed below.
      - Queue simulation with exact datagram sizes and Poisson accepts, and a
        full-length run at 10 kHz in raw mode.
      - passed: queue simulation, and the 10 kHz raw readout of
-       ``make rates`` (stereo, 1,033 events, none lost)
+       ``make rates`` (stereo, 1,033 events, none lost; 217 of 217 in both
+       images in the release run of 6890205, run record "Releases",
+       Section 1.5)
 
 3 Second Review
 ===============
@@ -195,8 +200,8 @@ The cases of the second review are listed below.
 
 The plan for the later change (144 stereo engines around the release-1.0
 shell, with a core floorplan) was reviewed in the same way. Its cases are
-listed below. The states of L1 and L5 name the full-size runs of the
-README.
+listed below. The states of L1 and L5 name the release run of commit
+6890205.
 
 .. list-table::
    :header-rows: 1
@@ -215,14 +220,18 @@ README.
      - high
      - One floorplan sized for the larger image in each region, with the
        fills of both images checked from the packed netlists before
-       placement (floorplan, Section 6).
+       placement (document "Track Segment Finder Board: Floorplan",
+       Section 6).
      - ``make region-fill`` in ``make full``, and four seeds of both images
        placed and routed with the regions.
      - fill check with every region passes in both images (reducers 29.2%
-       stereo, 62.5% axial, left 68.7% and 56.9%, release run of 69a1d0f);
-       only the two link regions are held in the runs (floorplan, Section
-       6); six of the eight release runs routed and met every clock, and
-       the committed stereo seed did not finish routing (README)
+       stereo, 62.5% axial, left 68.7% and 56.9%, packed netlists of the release
+       run of 6890205);
+       only the two link regions are held in the runs (document "Track
+       Segment Finder Board: Floorplan", Section 6); all eight runs of the
+       release run of 6890205 routed and met every clock with hold (run
+       record "Releases", Section 1.2); in the earlier run of 69a1d0f two
+       of them did not finish routing within three hours (Section 2.2)
    * - L2
      - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
        engines all go to copy 0: 84 engines on the left and 60 on the right.
@@ -240,8 +249,9 @@ README.
      - LUT, legaliser and wire figures before and after.
      - measured: taking the formatter counters' reset from one replica saved
        about 500 LUTs but raised the legalisation move from 134,673 to
-       216,884, so it was withdrawn (runs/ooc-core.md, Section 5); no floor
-       below 512 was measured with the regions
+       216,884, so it was withdrawn (run record "Out-of-Context Runs of the
+       Core Units, Later Change", Section 5); no floor below 512 was
+       measured with the regions
    * - L4
      - The static legaliser rips up a locked shell cell that is not in a
        cluster, so a core LUT crowded into a region can take a shell LUT's
@@ -250,8 +260,9 @@ README.
      - Regions made of BELs that leave out every shell BEL, and a check of
        every shell cell's BEL and lock strength before routing.
      - ``flow/pre_route.py`` in every run, seen to fail on a planted move.
-     - passed: planted move stopped before routing (runs/core-floorplan.md,
-       Section 5); ``tests/flow/test_region_checks.py`` in CI
+     - passed: planted move stopped before routing (run record "Core
+       Floorplan: Regions Against the Locked Shell", Section 5);
+       ``tests/flow/test_region_checks.py`` in CI
    * - L5
      - The arrival limit leaves about 2.8 ns for the Gray write count of a
        link buffer to reach the first synchronizer stage. With the write side
@@ -262,6 +273,7 @@ README.
        region, and the crossing is bounded at 2 ns in flow/cdc_allowed.txt.
      - The crossing check on every seed, and the top-level test at the
        arrival limit in the 144-engine build.
-     - arrival_limit passed in the 144-engine build (runs/tb-top.md,
-       Section 13); routed arrival 1.585 to 1.646 ns against 2.0 ns on the
-       six routed seeds of the release run of 69a1d0f
+     - arrival_limit passed in the 144-engine build (run record "Top-Level
+       Testbench on tsf_top", Section 13); routed arrival 1.412 to 1.646 ns
+       against 2.0 ns on all eight seeds of the release run of 6890205
+       (run record "Releases", Section 1.3)

@@ -26,10 +26,14 @@ every core cell against its region, and stops the run on any difference.
 Sections 2 to 5 describe the release 1.0 placements, in which the core logic
 was placed freely.
 
-The committed shell placement is written by ``make shell-placement``, which
-places the stereo image on the committed seed with the block RAM floorplan
-and without the lock or the core regions. A shell placement holds only
-where both images pack every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
+The committed shell placement was written by ``make shell-placement`` on
+commit d07e903, the last change of the file before release 1.0, which
+placed the 136-engine stereo image on seed 1 (``SHELL_SEED``) with the block
+RAM floorplan of that tree and without the lock or the core regions. The
+file is frozen at release 1.0; on the present tree the target
+writes ``build/stereo/shell_placement.txt`` and leaves the committed file
+alone. A shell placement holds only where both images pack every shell
+cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
 the shell netlists so that no shell flip-flop shares a slot with a LUT
 whose choice depends on the image, and ``make shell-clusters`` compares the
 packed clusters of both images before any placement.
@@ -337,13 +341,17 @@ The core units of the axial image are listed below.
      - 37 to 77
      - none
 
-The weight copies have eight blocks each and are left to the placer. In the
-stereo image copies 2, 3 and 4 stay in rows 70 and 82, copy 1 takes three
-rows and copy 0 all four. In the axial image copies 0 and 1 stay in rows 70
-and 82, copy 2 takes three rows and copy 3 all four. The link receivers
-have no region of their own, and receiver 0 of the axial image spreads over
-X 2 to 80 and Y 9 to 84. Receiver 0 holds the rx0 paths that miss 120 MHz on
-two of the other seeds (the README, known issue 1).
+The weight copies have eight blocks each and were left to the placer in
+these release-1.0 runs; Section 3 now gives them their sites. In the stereo
+image copies 2, 3 and 4 stayed in rows 70 and 82, copy 1 took three rows and
+copy 0 all four. In the axial image copies 0 and 1 stayed in rows 70 and 82,
+copy 2 took three rows and copy 3 all four. The link receivers had no region
+of their own then, and receiver 0 of the axial image spread over X 2 to 80
+and Y 9 to 84. Receiver 0 held the rx0 paths that missed 120 MHz on two of
+the other seeds of release 1.0 (the run record "Releases", Section 3.2);
+the link regions of Section 6 replaced that spread, and no rx clock of the
+release-2.0 run of 6890205 is below 131.8 MHz (the run record "Releases",
+Section 1.2).
 
 5 Congestion
 ============
@@ -392,7 +400,7 @@ algorithm region.
 6 Core Regions
 ==============
 
-The core is held in seven regions. Each side of the device has a link
+The core is held in six regions. Each side of the device has a link
 region beside the banks whose edge clocks the forwarded clocks drive: links
 0 and 1 (banks 7 and 6) on the left and links 2 and 3 (both bank 2) on the
 right. A link region holds the lane gearbox fabric, word alignment, CRC,
@@ -530,8 +538,10 @@ when an engine lies in another region than its calibration or weight copy,
 when a region lacks block RAM sites, when a floorplanned block RAM is
 missing and when a cell line matches no cell.
 
-The fills below come from ``scripts/region_fill.py`` with every region held,
-on the packed netlists of both images of the release run of commit 69a1d0f.
+The fills below come from ``scripts/region_fill.py`` with every region held
+(``--held ""``, run by hand), on the packed netlists of both images of the
+release-2.0 runs of commits 69a1d0f and 6890205, whose netlists are the same.
+``make region-fill`` checks the regions that the flow holds (Section 6.3).
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +584,7 @@ placement does not see the regions, so the legaliser moves every cell that
 the solver left outside. The table compares seed 1 of both images placed
 without regions, with the four link regions alone (every other core cell in
 one remainder region) and with the floorplan above (the run record "Core
-Floorplan", Section 4). Wire lengths are the placer's, and the clock figures
+Floorplan: Regions Against the Locked Shell", Section 4). Wire lengths are the placer's, and the clock figures
 are its estimates in MHz before routing.
 
 .. list-table::
@@ -649,16 +659,16 @@ applies, and an empty setting applies all of them. The flow holds the link
 regions only (``links01 links23``), because with all regions seed 1 of the
 axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of router1,
 while with the link regions alone it routed in 2,558 s and met every clock
-(core 101.46 MHz, rx0 152.04 MHz, the run record "Core Floorplan", Section
-7). Those runs had one region per link; the two regions per side replaced
+(core 101.46 MHz, rx0 152.04 MHz, the run record "Core Floorplan: Regions
+Against the Locked Shell", Section 7). Those runs had one region per link; the two regions per side replaced
 them after the runs of Section 6.4. The engine, reducer and formatter
 regions then give their tiles and cells to the formatter region, which
 holds every core cell outside the links and every tile outside the link
 regions, so that still no core cell can take a shell BEL. The fill check,
 the hook and the pre-route check read the same setting. With the link
 regions alone the formatter region is filled to 60.4% in the stereo image
-and 58.9% in the axial image (release run of commit 69a1d0f), and the link
-fills are those of Section 6.1.
+and 58.9% in the axial image (release runs of commits 69a1d0f and
+6890205), and the link fills are those of Section 6.1.
 
 6.4 Shared LUT BELs
 -------------------

@@ -407,10 +407,32 @@ Offset  Bytes  Field       Content
                            with four zero bits
 ======  =====  ==========  ===================================================
 
-A raw stereo event of 2 header words and 1,184 row words fills 4 datagrams of
-5,337 payload bytes and 32 header bytes. With 66 bytes of Ethernet, IPv4 and
-UDP framing per datagram it takes 5,633 bytes on the wire, 45.1 us at
-1 Gb/s, and 10 kHz of accepts load the link to 0.45.
+A raw event is 2 header words and 32 rows (specification, Section 12.2), and
+it fills 4 datagrams in every build. Its words take 4.5 bytes each, and every
+datagram adds its 8-byte header and 66 bytes of Ethernet, IPv4 and UDP
+framing, 296 bytes per event. The stereo event of 39-word rows is
+2 + 32 x 39 = 1,250 words in datagrams of 324, 324, 324 and 278 words, or
+5,625 payload bytes. It takes 5,921 bytes on the wire, 47.4 us at 1 Gb/s, and
+10 kHz of accepts load the link to 0.474. The figures of the three builds are
+listed below.
+
+===================  =========  ===========  ==========  =========  =======  ========
+Build                Row words  Event words  Wire bytes  Link time  Derived  Measured
+                                                         (us)       load     load
+===================  =========  ===========  ==========  =========  =======  ========
+Stereo, 144 engines  39         1,250        5,921       47.4       0.474    0.514
+Axial                33         1,058        5,057       40.5       0.405    0.439
+Stereo, 136 engines  37         1,186        5,633       45.1       0.451    0.489
+===================  =========  ===========  ==========  =========  =======  ========
+
+The measured loads are those of the full-length test ``rate_readout`` in the
+release run of commit 6890205 (run record "Releases", Section 1.5) and, for
+the 136-engine image, in release 1.0 (the same record, release 1.0,
+Section 3). The test counts 74 bytes per datagram beside the packed words,
+the framing used above, so framing adds no difference. The measured loads
+are higher because the test drew 217 accepts in 120,000 ticks (10.85 kHz)
+against the 200 of 10 kHz. Scaled by 217 / 200 the derived loads give 0.514,
+0.439 and 0.489, equal to the measured ones in the third decimal.
 
 6 Shell Registers
 =================
@@ -649,7 +671,8 @@ words read zero until a readback completes.
 --------------------------
 
 Word w holds mask bits 32w to 32w + 31 of the wire order of the wire table,
-18 words in the stereo image (16 axial, 19 after the later change). A set bit
+19 words for the 608 wires of the stereo image (16 for 512 axial, 18 for 576
+in the 136-engine build). A set bit
 masks its wire. Each word takes effect at the first tick boundary after its
 write. A block write of all words can therefore straddle a tick, and the host
 that needs all masks changed in one tick sets table access around the write.

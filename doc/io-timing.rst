@@ -13,7 +13,7 @@ tree of commit d07e903 with the shell locked and the block RAM floorplan
 applied (the run record "Full-Size Place and Route", Section 10). They are
 given as stereo / axial where the images differ and once where they agree.
 The shell cells sit on the same sites in both images, but their routing is
-not locked. Of the 50 I/O cell nets that run between shell cells, 14 differ
+not locked. Of the 38 I/O cell nets that run between shell cells, 14 differ
 between the images by up to 0.22 ns in the run's table of I/O cell nets
 (``shell_io_paths``), all on the output link and RGMII transmit paths. A
 figure marked arrival belongs to a path that passes a LUT before its
@@ -31,12 +31,16 @@ among them, are locked to the same sites, so the device figures, the pin
 paths and every budget whose launch and capture cells are shell cells carry
 over unchanged. The routed figures of nets that a core cell drives into an
 I/O cell (the delay controls of the link inputs, for example) are those of
-the release-1.0 images and can move with the routing of the final images, as the shell's own nets can by up to the 0.22 ns above,
-because routing is not locked. In the release run of commit 69a1d0f (the
-run record "Releases", Section 2.4) every routed figure of stereo seed 4 and
-axial seed 1 stays within the largest release-1.0 figure of its budget but
-the MDIO output net, 1.197 ns against 1.19 ns, and 20 of the 50 nets
-between shell cells differ between those two images by up to 0.305 ns.
+the release-1.0 images and can move with the routing of the final images,
+as the shell's own nets can, because routing is not locked. On the
+committed seed 3 of the release-2.0 run of commit 6890205 (the run record
+"Releases", Section 1.4) every routed figure of both images stays within
+the largest release-1.0 figure of its budget, the axial RGMII transmit net
+(1.503 ns) equal to the 1.50 ns given below, and 17 of the 38 nets between
+shell cells differ between the two images, by up to 0.650 ns on one
+momentum-lane TXDATA net (2.075 ns stereo, 1.425 ns axial), within the
+3.79 ns that the transmit budget takes. The figures below therefore stay
+those of release 1.0.
 
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.
@@ -133,12 +137,16 @@ forwarded clocks do not come from PLL UL.
 The nets on both sides of the IOLOGIC are timed by nextpnr at 120 MHz. From
 an IDDRX2F output (0.353 ns clock to output) to its first flip-flop they
 leave at least 4.79 ns of slack on seed 1 (8.333 - 0.353 - 3.193 ns, link 1
-of the axial image). The receive logic behind them has far less. On seed 1
-the four rx clocks reach 139.5 to 146.5 MHz in the stereo image and 124.6
-to 141.6 MHz in the axial image, where rx0 leaves 0.31 ns. On two of the
-six other seeds rx0 misses 120 MHz (stereo seed 4 at 118.44 MHz, axial seed
-3 at 111.06 MHz) on paths inside link receiver 0, as the known issues of
-the README record.
+of the axial image). The receive logic behind them has far less. In the
+release-1.0 runs the four rx clocks reached 139.5 to 146.5 MHz on seed 1 of
+the stereo image and 124.6 to 141.6 MHz on seed 1 of the axial image, where
+rx0 left 0.31 ns, and on two of the six other seeds rx0 missed 120 MHz
+(stereo seed 4 at 118.44 MHz, axial seed 3 at 111.06 MHz) on paths inside
+link receiver 0, whose cells were spread over the device. In release 2.0
+each receiver is held in a link region beside its bank, and the rx clocks
+reach 131.8 to 174.2 MHz on all eight seeds of the release run of 6890205,
+142.5 to 164.7 MHz on the committed seed 3 of both images (the run record
+"Releases", Section 1.2).
 
 A good step has passed 1,280 bits, so the edges found are those of the eye
 at a bit error ratio near 10^-3, and the jitter terms above stand for the
@@ -597,4 +605,5 @@ gives the arrival at that flip-flop. It fails when a port belongs to no
 interface, or when a pad direction in use has neither a routed path nor I/O
 logic, as after a report section was lost. The figures above were taken by
 running it on ``routed-1.json`` and ``report-1.json`` of both images of the
-release runs, and it passed on both.
+release-1.0 runs, and it passed on both; on ``routed-3.json`` and
+``report-3.json`` of the release-2.0 run it passed on both images too.

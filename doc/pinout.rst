@@ -112,14 +112,19 @@ keeps its lanes in the bank of its forwarded clock.
 =================
 
 The table lists the clock resources of the pin and clock placement run
-(Section 7). The release images use the same resources on the same sites
-(``pnr-1.log`` and ``routed-1.json`` of the runs in the record "Full-Size
-Place and Route", Section 10). Release 2.0 keeps this pinout:
-``constraints/tsf.lpf`` and the shell are those of release 1.0 (commit
-48fa740), and the constraints place 5 transmit data lanes (``linker_lane``,
-``momentum_lane[0..3]``) and 2 forwarded transmit clocks, as Section 8
-counts them. In the pin run the PLL, edge clock and
-divider sites are checked after routing by ``flow/pins/clock_sites.py``.
+(Section 7). The release-1.0 images use the same resources on the same sites
+(``pnr-1.log`` and ``routed-1.json`` of the release runs of commit d07e903,
+run record "Full-Size Place and Route", Section 10). That check was made for
+release 1.0 only. Release 2.0 keeps this pinout: ``constraints/tsf.lpf`` and
+the shell are those of release 1.0 (commit 48fa740), and the constraints
+place 5 transmit data lanes (``linker_lane``, ``momentum_lane[0..3]``) and
+2 forwarded transmit clocks, as Section 8 counts them. The 3 PLLs, 5 edge
+clock syncs and 4 dividers are cells of the committed shell placement, whose
+sites every run of the release-2.0 run of commit 6890205 matched before
+routing (run record "Releases", Section 1.2), which is why the sites carry
+over. The clock resources were not read again from the routed release-2.0
+images. In the pin run the PLL, edge clock and divider sites are checked
+after routing by ``flow/pins/clock_sites.py``.
 
 .. list-table::
    :header-rows: 1
@@ -1323,8 +1328,9 @@ tx cycle are therefore taken by fabric flip-flops on both edges of tx_clk.
 ``flow/pins/run.sh`` synthesizes ``flow/pins/pins_top.sv`` (both modules
 with a few registers per domain) and runs nextpnr-ecp5 with the committed
 LPF and without ``--lpf-allow-unconstrained``, then ecppack. The run on seed
-1 of the release sources (run record "Pin and clock placement run", section
-"Rerun on the release tree") shows the following:
+1 of the release-1.0 pin sources (commit cbe4ed6, run record "Pin and clock
+placement run", section "Rerun on the release tree"), which release 2.0 keeps
+unchanged, shows the following:
 
 * every port is placed on its site with its I/O standard, and every clock
   constraint is met (Section 8);
@@ -1341,20 +1347,23 @@ LPF and without ``--lpf-allow-unconstrained``, then ecppack. The run on seed
 * a fabric clock reaches the PLL UL input, and PLL UL feeds PLL LL;
 * the bitstream packs.
 
-The register modes were read from the routed configuration, and the release
-images show the same counts. The run does not prove the phase of the tx
-SCLK against the tx ECLK at the gearboxes. nextpnr gives clock networks zero
-delay (0.000 ns on both the CLK and the ECLK pin of every transmit IOLOGIC),
-so the skew between the primary clock and the edge clock is not analysed. It
-also does not time I/O paths.
+The register modes were read from the routed configuration of the pin run.
+The same counts were found in ``tsf-1.config`` of both release-1.0 images
+(the same record and section). They were not counted again in the routed
+images of release 2.0, which keep the pinout and the shell. The run does not
+prove the phase of the tx SCLK against the tx ECLK at the gearboxes. nextpnr
+gives clock networks zero delay (0.000 ns on both the CLK and the ECLK pin
+of every transmit IOLOGIC), so the skew between the primary clock and the
+edge clock is not analysed. It also does not time I/O paths.
 
 8 Results
 =========
 
 The table gives the figures of the pin run on seed 1. The targets are those
 of ``constraints/tsf.lpf``, in which PLL UL and PLL LL carry a 2% margin. The
-routed figures of the whole images are in the record "Full-Size Place and
-Route", Section 10.
+routed figures of the whole release-1.0 images are in the run record
+"Full-Size Place and Route", Section 10, and those of release 2.0 (commit
+6890205) in the run record "Releases", Section 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1390,7 +1399,7 @@ the oscillator. The 7 LVDS outputs are these 5 data lanes (``linker_lane``
 and ``momentum_lane[3:0]``) and the 2 forwarded clocks. Every transmit lane
 is sampled a quarter bit after each edge of ``linker_clk``, so the linker
 clock is exercised as the sampling clock, while ``momentum_clk`` is not
-checked. The testbench run on the release tree ended with 35 checks passed
+checked. The testbench run on the release-1.0 tree ended with 35 checks passed
 and 0 errors, the SRAM read checks among them (run record "Pin and clock
 placement run", section "Rerun on the release tree"). The SRAM outputs and
 the RGMII, QSPI and MDIO paths are not exercised by the testbench.

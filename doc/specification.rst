@@ -11,7 +11,9 @@ image, fine positions to the momentum discriminator. One source tree builds two
 images for the LFE5U-85F, speed grade 8, in the CABGA554 package. The image is
 chosen by the top-level parameter ``IMAGE`` (``stereo`` or ``axial``), and the
 later change adds two pivot groups per stereo superlayer through
-``EXTRA_GROUPS = 2``.
+``EXTRA_GROUPS = 2``. From release 2.0 on, the stereo image is the
+later-change build, and the 136-engine build (``EXTRA_GROUPS = 0``) is kept
+for lint and the short top-level tests.
 
 The segment pipeline runs in the core domain at 90 MHz. One detector tick lasts
 15 core cycles (6 MHz). Every stage of the pipeline updates once per tick and
@@ -189,10 +191,10 @@ covers its clock-to-output delay and routing. The first stage of each link is
 an instance of its own (``count_first``), so that the floorplan can place it
 beside the link's receiver, and its routed arrival is checked against 2.0 ns
 in every place-and-route run (document "Clocks and Resets", Section 5). In
-the release run of commit 69a1d0f, with one link region per side, the worst
-routed arrival of the 32 first stages was 1.601 to 1.646 ns on the three
-routed seeds of the 144-engine image and 1.585 to 1.645 ns on the three
-routed axial seeds.
+the release-2.0 run of commit 6890205, with one link region per side, the
+worst routed arrival of the 32 first stages was 1.412 to 1.646 ns on the
+four seeds of the 144-engine image and 1.585 to 1.645 ns on the four axial
+seeds (run record "Releases", Section 1.3).
 
 3 Reference and Accept Stream
 =============================
@@ -782,8 +784,8 @@ the next choice, because every change of the select relocks PLL UL and flags
 the ticks until the reload is done. The monitor returns to the reference
 after it has been live for a programmed number of windows (reset value 512,
 about 1 ms). The mode field of ``REFERENCE_CONTROL`` can instead hold PLL UL
-on the reference, on a link or on the oscillator (document "Interface",
-Section 6.2). The select and the monitor settings are cleared by board reset
+on the reference, on a link or on the oscillator (document "Track Segment
+Finder Board Interface", Section 6.2). The select and the monitor settings are cleared by board reset
 only, never by a host-domain reset.
 
 The reference edges are counted on the tx clock, which runs only after PLL UL
@@ -949,7 +951,9 @@ A - D - 31 to A - D, where D is the accept latency register (0 to 63 ticks).
 Row i of the event (i = 0 to 31) is sampled tick A - D - 31 + i.
 
 A raw event is copied into the event FIFO at seven words per cycle, so a raw
-event of 1,186 words with its header takes 170 cycles (11.3 ticks).
+event of 1,186 words with its header takes 170 cycles (11.3 ticks). The
+later-change event of 1,250 words takes 179 cycles and the axial event of
+1,058 words 152 cycles.
 
 A sparse event (best, one-word and two-word modes) is read one superlayer block
 per cycle. A block is the flag word and the counter words of one superlayer
@@ -1047,24 +1051,24 @@ body length in words (31:16).
 ---------------------------
 
 The event FIFO is 28 EBR (14,336 words) and is read out by the shell over
-UDP. The rows of a raw event are 5,328 bytes. With its two header words and
-four datagrams, each with 66 bytes of Ethernet, IPv4 and UDP framing and the
-8-byte readout header, the event takes 5,633 bytes on the wire, or 45.1 us of
-a 1 Gb/s link. At 10 kHz the
-link load is 0.45. With Poisson accepts the FIFO behaves as an M/D/1 queue and
-holds 12.1 raw events. The probability that an event finds it full is given
-below for the three row sizes. The later change adds 32 wires and 8 engines,
-so its row is 1,392 bits or 39 words.
+UDP. The later change adds 32 wires and 8 engines, so its row is 1,392 bits
+or 39 words. The rows of a raw stereo event are 5,328 bytes. With its two
+header words and four datagrams, each with 66 bytes of Ethernet, IPv4 and UDP
+framing and the 8-byte readout header, the event takes 5,633 bytes on the
+wire, or 45.1 us of a 1 Gb/s link. At 10 kHz the link load is 0.45. With
+Poisson accepts the FIFO behaves as an M/D/1 queue and holds 12.1 raw events.
+The same figures for the three row sizes and the probability that an event
+finds the FIFO full are given below.
 
-+-----------------------+------------+------------------+
-| Build                 | Row words  | Event loss       |
-+=======================+============+==================+
-| Stereo                | 37         | 4.6e-8           |
-+-----------------------+------------+------------------+
-| Axial                 | 33         | 6.6e-10          |
-+-----------------------+------------+------------------+
-| Stereo, later change  | 39         | 2.6e-7           |
-+-----------------------+------------+------------------+
++-----------------------+-----------+-------------+------------+-----------+------------+
+| Build                 | Row words | Event words | Wire bytes | Link load | Event loss |
++=======================+===========+=============+============+===========+============+
+| Stereo                | 37        | 1,186       | 5,633      | 0.45      | 4.6e-8     |
++-----------------------+-----------+-------------+------------+-----------+------------+
+| Axial                 | 33        | 1,058       | 5,057      | 0.40      | 6.6e-10    |
++-----------------------+-----------+-------------+------------+-----------+------------+
+| Stereo, later change  | 39        | 1,250       | 5,921      | 0.47      | 2.6e-7     |
++-----------------------+-----------+-------------+------------+-----------+------------+
 
 The figures are the finite-FIFO loss of an M/D/1 queue with two 36-bit words
 packed in 9 bytes and at most 324 words per datagram. A full FIFO never stalls the pipeline.
@@ -1168,7 +1172,8 @@ The requirements place the SRAM's roughly 105 pins on the bottom edge. In the
 CABGA554 package the bottom edge holds bank 8, the configuration bank
 (13 I/Os), and bank 4 (14 I/Os), 27 in all, so the pins cannot all sit there.
 The external figure of 106 SRAM pins is kept, and the bus is spread over
-banks 6, 3, 4 and 2 as given in the pinout document.
+banks 6, 3, 4 and 2 as given in the pinout document (Track Segment Finder
+Board: Pinout, Section 2).
 
 15 Track Model and Efficiency
 =============================
@@ -1391,8 +1396,9 @@ against the track. It is reported per event as ghost supercells.
 
 The study runs ``tsf_efficiency``, which generates the tracks, feeds their
 frames through the lane-entry helper and the model, and checks every track
-against its truth. It uses 200,000 tracks per image and condition, four per
-event and 16 ticks apart, so one event never disturbs the next. The requirements
+against its truth. It uses 200,000 tracks per build and condition, and
+1,000,000 per condition for the later-change build, four per event and
+16 ticks apart, so one event never disturbs the next. The requirements
 ask for at least 98% right occupancy with clean tracks and 95% with 5% of the
 hits dropped. The binomial standard error sqrt(p (1 - p) / n) is given with
 each figure. The run record holds the figures.
@@ -1415,6 +1421,9 @@ The make targets of ``model/Makefile`` are listed below. Programs are built in
 |                             | and exits non-zero on a failure                 |
 +-----------------------------+-------------------------------------------------+
 | ``make -C model efficiency``| efficiency study of all three builds            |
++-----------------------------+-------------------------------------------------+
+| ``make -C model             | later-change study, 1,000,000 tracks per row,   |
+| efficiency-later``          | clean, 5% dropped, background and dead wires    |
 +-----------------------------+-------------------------------------------------+
 
 The self-check and the study use a private copy of the tables in

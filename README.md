@@ -21,7 +21,7 @@ The design is described in these documents:
 | doc/clocks-resets.rst | clock domains, crossings, per-domain resets |
 | doc/pinout.rst | bank plan, pin list, clock resources |
 | doc/io-timing.rst | timing budget of every external interface, assumed figures marked |
-| doc/floorplan.rst | shell region, block RAM sites of the calibration copies and event FIFO, algorithm region |
+| doc/floorplan.rst | shell region, block RAM sites of the calibration and weight copies and the event FIFO, core regions and their fill |
 | doc/design_review.rst | review cases of the plan and the test that covers each |
 
 The tree is laid out as follows.
@@ -60,14 +60,14 @@ Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about three hours on 15 cores) |
-| `make full` | both images at full size: synthesis, the shell digest, shell cluster and region fill checks, place and route with the shell locked to flow/shell_placement.txt, the link regions of flow/core_regions.txt held, the shell and region check before routing, the block RAMs of flow/floorplan.txt on the committed seed and three others, the timing, hold and crossing checks of every run, the cell-for-cell shell comparison, the routed delays of every I/O cell net side by side a summary and the bitstreams of the committed seed (outside CI) |
-| `make pnr IMAGE=stereo SEED=1` | one image, one seed |
-| `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound |
-| `make region-fill` | pack both images and check the fill of every core region of flow/core_regions.txt against 70%, with the engines of each side |
+| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about three and a half hours on 15 cores, bounded by the nextpnr time limit) |
+| `make full` | both images at full size, outside CI: synthesis, the shell digest and the shell cluster and region fill checks; place and route on the committed seed and three others, with the shell locked to flow/shell_placement.txt, the block RAMs of flow/floorplan.txt and the link regions of flow/core_regions.txt held; the shell and region check before routing and the timing, hold and crossing checks of every run; the sign-off rule over the summary table; then, on the committed seed, the cell-for-cell shell comparison, the routed delays of every I/O cell net of both images side by side and the bitstreams |
+| `make pnr IMAGE=stereo SEED=1` | one image, one seed (the committed seed, 3, without `SEED`) |
+| `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound; fails when a run has no report |
+| `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
 | `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of release 1.0 (`make shell-digests` writes them from commit 48fa740) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | place the stereo image on the committed seed with the block RAM floorplan and without the lock, and rewrite flow/shell_placement.txt from it |
+| `make shell-placement` | place the stereo image on seed 1 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it; the committed flow/shell_placement.txt is frozen at release 1.0 and is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
 | `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
 | `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
@@ -91,17 +91,21 @@ axial image. Releases are named by commit, not by tag. `make release` ran in
 a fresh clone of it with build/ empty and passed every step in 2 h 14 min,
 and runs/release.md keeps its record.
 
-Release 2.0, with the 144-engine stereo image and the axial image closed
-again around the release-1.0 shell, is not made. `make release` ran on
-commit 69a1d0f in a fresh clone with build/ empty (04:49 to 07:57 on
-2026-12-23, runs/release.md): every step passed but `full`, whose committed
-stereo seed 1 reached the three-hour limit of its nextpnr run in router1;
-stereo seeds 2, 3 and 4 and axial seeds 1, 2 and 3 met every clock. The
-table below gives the state for those two images, and each figure names the
-run and the commit it comes from; the figures of that run apply to main,
-whose later commits change run records, documents, a report script and its
-test, and comments of flow/cdc_allowed.txt. The CI tests ran on commit
-0741837 in a clean clone (19 of 19 steps).
+Release 2.0 is commit 6890205, with the 144-engine stereo image and the
+axial image closed again around the release-1.0 shell. `make release` ran
+in a fresh clone of it with build/ empty (08:59 to 12:11 on 2026-12-23)
+and passed every step: all four seeds of both images meet every clock with
+no hold violation and every crossing bound, and the shell of both images
+compares equal cell for cell (runs/release.md, Section 1). The committed
+seed is 3; it was chosen from an earlier release run of commit 69a1d0f, in
+which stereo seed 1, then the committed seed, reached the three-hour limit
+of its nextpnr run in router1 (runs/release.md, Section 2). The table below
+gives the state for the two release images, and each figure names the run
+and the commit it comes from. The figures of the release run apply to
+main, whose later commits change run records, documents, comments, the
+`shell-placement` target's output file and the Makefile's list of
+`cdc-classes` runs. The CI tests ran on the final commit of main in a clean
+clone (19 of 19 steps).
 
 The targets of the requirements are listed below with their state.
 
@@ -109,48 +113,48 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; the shell netlists equal those of release 1.0 byte for byte (`make shell-hash`, in CI) and flow/shell_placement.txt is unchanged; closure as in the place-and-route rows | doc/interface.rst, Section 11; runs/shell-digest.md |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds and 31 of 31 board tests in the 144-engine and axial images (CI on 0741837 and the coverage step of the release run), no known misses | runs/tb-top.md, Section 13; runs/release.md, Section 2.5 |
+| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds (CI) and 31 of 31 board tests in the 144-engine and axial images (CI and the coverage step of the release run of 6890205), no known misses | runs/tb-top.md, Section 13; runs/release.md, Section 1.5 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on 0741837); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 69a1d0f in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 2.2 |
-| Place and route at full size, both images | axial met; 144-engine image met on three of four seeds: in the release run of 69a1d0f (four seeds per image, the release-1.0 shell locked, the two link regions held, pre-route check passed in all eight runs) stereo seeds 2, 3 and 4 routed in 6,792 to 9,491 s of router1 and axial seeds 1, 2 and 3 in 3,306 to 6,913 s; stereo seed 1 (committed) and axial seed 4 reached the three-hour limit with 12,256 and 37,335 arcs left (known issue 1) | runs/release.md, Section 2.2 |
-| Every clock met, hold too, four seeds | axial met: seeds 1 (committed), 2 and 3 meet every clock with no hold violation (core_clk 99.5 to 102.4 MHz against 91.8, every rx clock 141.8 MHz or more); stereo 144 not met: seeds 2, 3 and 4 meet every clock with no hold violation (core_clk 92.3, 95.3 and 96.3 MHz), the committed seed 1 did not route (known issue 1) | runs/release.md, Section 2.2 |
-| One shell placement for both images, shell unchanged | the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on stereo seed 4 against axial seed 1, run by hand because `make full` stopped at its sign-off | runs/release.md, Sections 2.2 and 2.4 |
-| Clock crossings listed and bounded in the routed delays | met on every routed seed: 651 stereo and 907 axial endpoints, 0 failing; the worst arrival of every row is listed, and the write count of each link reaches its first stage within 1.585 to 1.646 ns against 2.0 ns | flow/cdc_allowed.txt; runs/release.md, Section 2.3 |
-| Bitstreams pack | packed by hand with `ecppack --compress` from stereo seed 4 (1,573,017 bytes) and axial seed 1 (1,512,284 bytes) of the release run; `make full` did not reach its `ecppack` step | runs/release.md, Section 2.4 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged, and every routed I/O figure of the release run stays within the largest of release 1.0 but one MDIO net, 7 ps longer in a 245 ns budget | doc/io-timing.rst; runs/release.md, Section 2.4 |
+| Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
+| Place and route at full size, both images | met: in the release run of 6890205 all eight runs (four seeds per image, the release-1.0 shell locked, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,796 to 10,441 s of router1 on the stereo seeds and 2,275 to 9,383 s on the axial seeds; the plan's aim of about one hour of router1 is met by two axial seeds only (known issue 1) | runs/release.md, Section 1.2 |
+| Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.5 MHz (axial) against 91.8, other seeds 92.2 to 102.4 MHz, every rx clock 131.8 MHz or more (release run of 6890205) | runs/release.md, Section 1.2 |
+| One shell placement for both images, shell unchanged | met: the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images in `make full` (release run of 6890205) | runs/release.md, Sections 1.2 and 1.4 |
+| Clock crossings listed and bounded in the routed delays | met on every seed: 651 stereo and 907 axial endpoints, 0 failing; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.412 to 1.646 ns against 2.0 ns (release run of 6890205) | flow/cdc_allowed.txt; runs/release.md, Section 1.3 |
+| Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,573,952 bytes and axial 1,509,992 bytes (release run of 6890205) | runs/release.md, Sections 1.4 and 1.6 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged, and every routed I/O figure of seed 3 of the release run of 6890205 stays within the largest of release 1.0 | doc/io-timing.rst; runs/release.md, Section 1.4 |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of 69a1d0f: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 2.5 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 69a1d0f) | runs/release.md, Section 2.5 |
-| Line coverage 90% | met in the release run of 69a1d0f: 96.2% of RTL lines (3,521 of 3,660) over the axial and 144-engine builds with the board tests | runs/release.md, Section 2.5 |
-| Smoke test on the synthesized netlist | met in the release run of 69a1d0f: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 2.5 |
-| Four-state (Icarus) run after reset | met in the release run of 69a1d0f: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/release.md, Section 2.5 |
+| Full-length rates | met in both images in the release run of 6890205: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.5 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 6890205) | runs/release.md, Section 1.5 |
+| Line coverage 90% | met in the release run of 6890205: 96.2% of RTL lines (3,521 of 3,660) over the axial and 144-engine builds with the board tests | runs/release.md, Section 1.5 |
+| Smoke test on the synthesized netlist | met in the release run of 6890205: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.5 |
+| Four-state (Icarus) run after reset | met in the release run of 6890205: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/release.md, Section 1.5 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **The committed stereo seed does not route; release 2.0 not made.** In
-   the release run of commit 69a1d0f stereo seed 1 reached the three-hour
-   limit of its nextpnr run in router1 with 12,256 arcs left, and axial
-   seed 4 with 37,335; both had held near those counts for more than
-   1,500 s. Stereo seeds 2, 3 and 4 routed in 6,792 to 9,491 s and met
-   every clock, so the image closes on three of four seeds but not on the
-   committed one, and the sign-off of `make full` failed. No placement
-   tried routes the stereo image in about an hour, as the plan aims: the
-   congestion lies where the hit-path formatter, the SRAM unit and the DAQ
-   counter banks meet, which exchange the 608-bit hit vector and 1,216
-   counter bits, and only the 144-engine build packs records across SRAM
-   words with the doubled rotators. Narrowing the formatter's interface to
-   the SRAM unit to one word per cycle would address the cause; it is an
-   RTL change that was not made. A region that moves the SRAM unit away did
-   not legalise in 20 minutes. The time-out was raised from two to three
-   hours for the release run (runs/full-size.md, Section 13;
-   runs/release.md, Section 2.2).
+1. **Router time and seed margin.** Router1 takes 1.3 to 2.9 hours on the
+   stereo seeds and 0.6 to 2.6 hours on the axial seeds in the release run
+   of 6890205, against the plan's aim of about one hour per run, so eight
+   runs side by side need the 12,600 s limit of `PNR_TIMEOUT`: stereo seed
+   1 routed after 11,105 s of wall time and would have been stopped by the
+   three-hour limit of the earlier release run of 69a1d0f, which it was,
+   together with axial seed 4 (runs/release.md, Sections 1.2 and 2.2). The
+   committed seed 3 was picked from that earlier run. The congestion lies
+   where the hit-path formatter, the SRAM unit and the DAQ counter banks
+   meet, which exchange the 608-bit hit vector and 1,216 counter bits, and
+   only the 144-engine build packs records across SRAM words with the
+   doubled rotators. Narrowing the formatter's interface to the SRAM unit
+   to one word per cycle would address the cause; it is an RTL change that
+   was not made. A region that moves the SRAM unit away did not legalise in
+   20 minutes (runs/full-size.md, Section 13). Stereo seeds 1 and 2 meet
+   core_clk by 0.4 and 0.5 MHz, on the configuration responder's read mux
+   and the tick strobe into the SRAM unit's word counts.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
@@ -238,4 +242,4 @@ reason.
     no crossing in either image of the release run and row 89 none in the
     axial image. They name SRAM FIFO pointers by the net or sink names that
     synthesis gives them in other builds and stay so that a renamed
-    pointer remains bounded (runs/release.md, Section 2.3).
+    pointer remains bounded (runs/release.md, Section 1.3).

@@ -1,14 +1,310 @@
 # Releases
 
-Releases are named by commit. Release 1.0 is commit 48fa740. Release 2.0,
-with the 144-engine stereo image and the axial image around the shell of
-release 1.0, is not made: its `make release` run on commit 69a1d0f failed
-because the committed stereo seed did not finish routing. The record of
-that run comes first, and that of release 1.0 follows unchanged.
+Releases are named by commit. Release 2.0 is commit 6890205, with the
+144-engine stereo image and the axial image around the shell of release
+1.0; Section 1 gives its `make release` run. Section 2 keeps the earlier
+release-2.0 run of commit 69a1d0f, which failed, and Section 3 the record
+of release 1.0 (commit 48fa740), unchanged but for its section numbers.
 
-## Release 2.0 run (commit 69a1d0f)
+## 1 Release 2.0 (commit 6890205)
 
-Release 2.0 is not made. `make release` ran on commit 69a1d0f in a fresh
+Release 2.0 is commit 6890205. `make release` ran on it in a fresh clone
+under /var/cache, with build/ empty and HOME unset, on 15 cores, from 08:59
+to 12:11 on 2026-12-23 (3 h 11 min), and passed every step. Every figure
+of this section comes from that run unless a line says otherwise.
+
+Commit 6890205 differs from 69a1d0f (Section 2) in the flow settings and
+the Makefile only: the committed seed is 3 (seeds 1, 2 and 4 are the
+others), the time limit of a nextpnr run is 12,600 s instead of 10,800 s,
+and `make shell-placement` keeps seed 1 (`SHELL_SEED`). The committed seed
+was chosen from the run of Section 2, in which seeds 2 and 3 met every
+clock in both images and seed 1 did not route in the stereo image; seed 3
+gave the larger core_clk margin. The synthesized netlists of both images
+are byte-identical to those of that run, and so are the routed
+configurations of the six runs that routed in both (Section 1.6). Seed 1 of
+the stereo image and seed 4 of the axial image, which reached the
+three-hour limit there, routed here within the longer limit and met every
+clock.
+
+### 1.1 Steps
+
+```
+release of 68902051080a3d81567d6ecf0e704c15be4ac054
+full           pass   186 min
+rates-stereo   pass    59 min
+rates-axial    pass    58 min
+coverage       pass    27 min
+gate           pass    25 min
+four-state     pass     8 min
+efficiency     pass    11 min
+```
+
+| Sign-off item | Step | Result |
+|---|---|---|
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 1.2) |
+| no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
+| every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 1.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 1.4) |
+| the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,573,952 bytes, axial 1,509,992 bytes |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.5) |
+| 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
+| smoke test on the synthesized netlist | gate | traffic passed in both images |
+| no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.4 |
+
+### 1.2 Place and route
+
+`make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
+with the shell locked to flow/shell_placement.txt, the block RAM floorplan
+and the two link regions of flow/core_regions.txt held, side by side with
+the other six steps. Every run logged `shell_lock: 16044 shell cells
+locked` with 132 (stereo) or 124 (axial) block RAMs on floorplan sites, and
+passed the pre-route check of every shell cell's BEL and lock strength and
+of every core cell's region (`83501 of 83501` stereo and `80188 of 80188`
+axial core cells inside their regions). `make region-fill` passed with
+links01 at 63.6% / 63.9%, links23 at 57.0% / 56.4% and the formatter region
+at 60.4% / 58.9% (stereo / axial). The summary table of the step (MHz
+achieved / target), committed seed first:
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| stereo | 3 | pass | 95.3 / 91.8 | 138.1 / 125.0 | 189.9 / 125.0 | 151.0 / 120.0 | 162.9 / 120.0 | 142.5 / 120.0 | 143.8 / 120.0 | 162.4 / 130.6 | 141.4 / 122.4 |
+| stereo | 1 | pass | 92.2 / 91.8 | 139.6 / 125.0 | 189.9 / 125.0 | 157.8 / 120.0 | 172.3 / 120.0 | 136.2 / 120.0 | 144.6 / 120.0 | 167.3 / 130.6 | 145.0 / 122.4 |
+| stereo | 2 | pass | 92.3 / 91.8 | 141.1 / 125.0 | 190.6 / 125.0 | 148.5 / 120.0 | 158.2 / 120.0 | 152.4 / 120.0 | 136.1 / 120.0 | 155.0 / 130.6 | 148.8 / 122.4 |
+| stereo | 4 | pass | 96.3 / 91.8 | 142.4 / 125.0 | 189.8 / 125.0 | 154.9 / 120.0 | 168.5 / 120.0 | 150.2 / 120.0 | 144.0 / 120.0 | 174.6 / 130.6 | 148.8 / 122.4 |
+| axial | 3 | pass | 99.5 / 91.8 | 142.5 / 125.0 | 189.8 / 125.0 | 152.3 / 120.0 | 164.7 / 120.0 | 148.0 / 120.0 | 144.6 / 120.0 | 144.0 / 130.6 | 146.4 / 122.4 |
+| axial | 1 | pass | 101.9 / 91.8 | 136.9 / 125.0 | 189.9 / 125.0 | 151.4 / 120.0 | 174.2 / 120.0 | 148.8 / 120.0 | 144.1 / 120.0 | 158.5 / 130.6 | 149.1 / 122.4 |
+| axial | 2 | pass | 102.4 / 91.8 | 140.9 / 125.0 | 189.9 / 125.0 | 146.6 / 120.0 | 159.6 / 120.0 | 148.1 / 120.0 | 141.8 / 120.0 | 157.9 / 130.6 | 145.3 / 122.4 |
+| axial | 4 | pass | 100.6 / 91.8 | 136.8 / 125.0 | 190.6 / 125.0 | 156.2 / 120.0 | 165.7 / 120.0 | 141.5 / 120.0 | 131.8 / 120.0 | 139.4 / 130.6 | 145.1 / 122.4 |
+
+Every run reported `hold violations 0` and `cdc_report: PASS`, and the
+sign-off rule passed (`pnr_check: PASS` over the table with `--committed
+3`). The targets are those of flow/clocks.txt, with the 2% relock margin on
+the clocks that PLL UL drives.
+
+Router1 time and wall time of each nextpnr run (placement, router1,
+router2 and the reports), all started at 09:06:
+
+| Run | Router1 s | Wall s |
+|---|---|---|
+| stereo 3 | 7,509 | 8,164 |
+| stereo 1 | 10,441 | 11,105 |
+| stereo 2 | 6,706 | 7,409 |
+| stereo 4 | 4,796 | 5,440 |
+| axial 3 | 2,866 | 3,540 |
+| axial 1 | 2,275 | 2,877 |
+| axial 2 | 4,722 | 5,343 |
+| axial 4 | 9,383 | 10,003 |
+
+The router followed the same course as in Section 2, iteration by
+iteration, about 26% faster, because this time the other steps loaded the
+machine less. Stereo seed 1 would again have reached a 10,800 s limit. The
+plan's aim of about one hour of router1 per run is met by axial seeds 1 and
+3 only; the stereo runs take 1.3 to 2.9 hours, because of the congestion
+where the hit-path formatter, the SRAM unit and the DAQ counter banks meet
+(run record "Full-Size Place and Route", Section 13).
+
+The worst path of the clock with the least margin in each run
+(`scripts/worst_paths.py --limiting`):
+
+| Run | Clock | MHz | Target | Levels | Routing / path ns | Start | End |
+|---|---|---|---|---|---|---|---|
+| stereo 3 | core_clk | 95.28 | 91.80 | 8 | 8.66 / 10.50 | core.config_responder.word_q_TRELLIS_FF_Q_6 | core.config_responder.config_read_data_TRELLIS_FF_Q_6 |
+| stereo 1 | core_clk | 92.24 | 91.80 | 11 | 8.45 / 10.84 | core.config_responder.word_q_TRELLIS_FF_Q | core.config_responder.config_read_data_TRELLIS_FF_Q_8 |
+| stereo 2 | core_clk | 92.27 | 91.80 | 8 | 9.00 / 10.84 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q | core.sram.stay_words_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q_1 |
+| stereo 4 | core_clk | 96.31 | 91.80 | 11 | 7.99 / 10.38 | core.config_responder.word_q_TRELLIS_FF_Q | core.config_responder.config_read_data_TRELLIS_FF_Q_24 |
+| axial 3 | core_clk | 99.51 | 91.80 | 8 | 8.21 / 10.05 | shell.host.bridge.config_data_TRELLIS_FF_Q_3 | core.sram.end_seen_TRELLIS_FF_Q |
+| axial 1 | osc_125 | 136.87 | 125.00 | 15 | 5.28 / 7.31 | shell.host.control.sequence_q_TRELLIS_FF_Q_2 | shell.host.control.end_key_q_TRELLIS_FF_Q |
+| axial 2 | core_clk | 102.36 | 91.80 | 8 | 7.93 / 9.77 | core.config_responder.word_q_TRELLIS_FF_Q_6 | core.config_responder.config_read_data_TRELLIS_FF_Q_22 |
+| axial 4 | sram_clock | 139.41 | 130.62 | 5 | 5.88 / 7.17 | core.sram.sram_pointer_TRELLIS_FF_Q | core.sram.sram_pointer_TRELLIS_FF_Q_18 |
+
+Four of the eight are the configuration responder's read mux, with 7.9 to
+8.7 ns of routing; stereo seeds 1 and 2 leave 0.4 and 0.5 MHz of core_clk
+margin. No rx clock is below 131.8 MHz.
+
+Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 50,638 / 48,248
+of 83,640, TRELLIS_FF 48,405 / 47,504 of 83,640, TRELLIS_RAMW 182 / 169,
+DP16KD 154 / 145 of 208, TRELLIS_IO 153 / 153 of 365, EHXPLLL 3 / 3 of 4,
+MULT18X18D 0. Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182
+TRELLIS_DPR16X4 and 48,653 FF (47,346 LUTs counted as 2 per CCU2C and 4 per
+DPR16X4); axial 38,500, 3,001, 169 and 47,752 (45,178 LUTs).
+
+### 1.3 Crossings
+
+`make cdc-classes` ran on the outputs of the release run after it ended
+and passed over all eight runs. It gives each row of flow/cdc_allowed.txt
+with its endpoints and worst routed arrival per run (cells: endpoints /
+worst arrival in ns). Rows 40 and 41 are the SRAM bridge hold, which the
+report gives a core_clk launch in the axial image and an sram_clock launch
+in the stereo image. Rows 86 and 90 match nothing in either image and row
+89 only in the stereo image: they name SRAM FIFO pointers and the command
+words by the net or sink name that synthesis gives them in other builds, as
+the file states, and stay so that a netlist change that moves a pointer to
+the other name stays bounded.
+
+| Row | Launch | Capture | Bound ns | stereo-3 | stereo-1 | stereo-2 | stereo-4 | axial-3 | axial-1 | axial-2 | axial-4 | Worst ns | Margin ns |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 17 | `tx_clk` | `core_clk` | 10.8 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1 / 1.376 | 1.376 | 9.424 |
+| 18 | `tx_clk` | `core_clk` | 33.0 | 2 / 6.316 | 2 / 6.222 | 2 / 6.351 | 2 / 5.883 | 2 / 6.085 | 2 / 5.664 | 2 / 5.451 | 2 / 6.102 | 6.351 | 26.649 |
+| 22 | `core_clk` | `tx_clk` | 58.0 | 66 / 2.511 | 66 / 2.545 | 66 / 2.949 | 66 / 2.488 | 322 / 4.281 | 322 / 4.275 | 322 / 4.149 | 322 / 4.016 | 4.281 | 53.719 |
+| 25 | `core_clk` | `tx_clk` | 8.1 | 1 / 1.509 | 1 / 1.632 | 1 / 1.632 | 1 / 1.509 | 1 / 1.632 | 1 / 1.632 | 1 / 1.632 | 1 / 1.632 | 1.632 | 6.468 |
+| 26 | `core_clk` | `osc_125` | 8.0 | 1 / 2.302 | 1 / 2.463 | 1 / 2.300 | 1 / 2.302 | 1 / 2.456 | 1 / 2.300 | 1 / 2.302 | 1 / 2.303 | 2.463 | 5.537 |
+| 27 | `osc_125` | `tx_clk` | 8.1 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 2 / 0.914 | 0.914 | 7.186 |
+| 28 | `core_clk` | `rx_clk\[\d\]` | 8.3 | 4 / 1.109 | 4 / 1.114 | 4 / 1.167 | 4 / 1.122 | 4 / 1.007 | 4 / 1.152 | 4 / 1.011 | 4 / 1.178 | 1.178 | 7.122 |
+| 31 | `osc_125` | `core_clk` | 10.8 | 4 / 1.096 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 4 / 1.066 | 1.096 | 9.704 |
+| 32 | `osc_125` | `core_clk` | 10.8 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 4 / 0.900 | 0.900 | 9.900 |
+| 33 | `osc_125` | `tx_clk` | 8.1 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 0.855 | 7.245 |
+| 34 | `osc_125` | `rgmii_rxc` | 8.0 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 4 / 0.855 | 0.855 | 7.145 |
+| 35 | `osc_125` | `sram_clock` | 7.6 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 4 / 0.856 | 0.856 | 6.744 |
+| 36 | `osc_125` | `rx_clk\[\d\]` | 8.3 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 16 / 1.118 | 1.118 | 7.182 |
+| 40 | `core_clk` | `sram_clock` | 7.6 | - | - | - | - | 8 / 4.061 | 8 / 4.101 | 8 / 4.029 | 8 / 4.224 | 4.224 | 3.376 |
+| 41 | `sram_clock` | `core_clk` | 10.8 | 8 / 3.998 | 8 / 4.286 | 8 / 4.513 | 8 / 4.042 | - | - | - | - | 4.513 | 6.287 |
+| 44 | `core_clk` | `osc_125` | 8.0 | 1 / 1.249 | 1 / 1.412 | 1 / 1.444 | 1 / 1.249 | 1 / 1.073 | 1 / 1.247 | 1 / 1.421 | 1 / 1.421 | 1.444 | 6.556 |
+| 45 | `core_clk` | `tx_clk` | 8.1 | 1 / 1.425 | 1 / 1.250 | 1 / 1.476 | 1 / 1.465 | 1 / 1.267 | 1 / 1.250 | 1 / 1.622 | 1 / 1.622 | 1.622 | 6.478 |
+| 48 | `tx_clk` | `osc_125` | 8.1 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 8 / 0.941 | 0.941 | 7.159 |
+| 49 | `rx_clk\[\d\]` | `osc_125` | 8.3 | 40 / 1.126 | 40 / 1.126 | 40 / 1.126 | 40 / 1.130 | 40 / 1.130 | 40 / 1.130 | 40 / 1.130 | 40 / 1.130 | 1.130 | 7.170 |
+| 54 | `rx_clk\[\d\]` | `core_clk` | 2.0 | 32 / 1.601 | 32 / 1.412 | 32 / 1.646 | 32 / 1.610 | 32 / 1.585 | 32 / 1.588 | 32 / 1.645 | 32 / 1.604 | 1.646 | 0.354 |
+| 57 | `rx_clk\[\d\]` | `core_clk` | 8.3 | 128 / 1.864 | 128 / 1.833 | 128 / 1.468 | 128 / 2.160 | 128 / 1.669 | 128 / 1.692 | 128 / 1.636 | 128 / 1.640 | 2.160 | 6.140 |
+| 58 | `rx_clk\[\d\]` | `core_clk` | 10.8 | 4 / 1.582 | 4 / 1.431 | 4 / 1.437 | 4 / 1.437 | 4 / 1.407 | 4 / 1.230 | 4 / 1.961 | 4 / 1.688 | 1.961 | 8.839 |
+| 62 | `rx_clk\[\d\]` | `tx_clk` | 8.3 | 32 / 2.204 | 32 / 2.208 | 32 / 2.200 | 32 / 2.204 | 32 / 2.102 | 32 / 2.312 | 32 / 2.208 | 32 / 2.056 | 2.312 | 5.988 |
+| 66 | `osc_125` | `core_clk` | 10.8 | 58 / 6.321 | 58 / 6.296 | 58 / 6.883 | 58 / 6.128 | 58 / 6.250 | 58 / 6.630 | 58 / 6.331 | 58 / 6.583 | 6.883 | 3.917 |
+| 67 | `core_clk` | `osc_125` | 8.0 | 65 / 1.946 | 65 / 2.079 | 65 / 2.042 | 65 / 2.212 | 65 / 2.039 | 65 / 2.233 | 65 / 1.999 | 65 / 1.957 | 2.233 | 5.767 |
+| 70 | `rgmii_rxc` | `osc_125` | 8.0 | 16 / 1.136 | 16 / 1.115 | 16 / 1.115 | 16 / 1.115 | 16 / 1.115 | 16 / 1.115 | 16 / 1.136 | 16 / 1.115 | 1.136 | 6.864 |
+| 71 | `osc_125` | `rgmii_rxc` | 8.0 | 15 / 1.184 | 15 / 1.189 | 15 / 1.189 | 15 / 1.170 | 15 / 1.170 | 15 / 1.184 | 15 / 1.184 | 15 / 1.184 | 1.189 | 6.811 |
+| 75 | `core_clk` | `osc_125` | 8.0 | 16 / 2.474 | 16 / 2.263 | 16 / 2.580 | 16 / 2.537 | 16 / 2.241 | 16 / 2.427 | 16 / 2.409 | 16 / 2.349 | 2.580 | 5.420 |
+| 78 | `core_clk` | `osc_125` | 8.0 | 16 / 0.971 | 16 / 1.122 | 16 / 1.162 | 16 / 1.130 | 16 / 1.173 | 16 / 1.138 | 16 / 1.151 | 16 / 1.149 | 1.173 | 6.827 |
+| 79 | `osc_125` | `core_clk` | 8.0 | 15 / 1.156 | 15 / 1.146 | 15 / 1.131 | 15 / 1.433 | 15 / 1.122 | 15 / 1.430 | 15 / 0.915 | 15 / 1.131 | 1.433 | 6.567 |
+| 86 | `core_clk` | `sram_clock` | 7.8 | - | - | - | - | - | - | - | - | - | - |
+| 87 | `core_clk` | `sram_clock` | 7.8 | 20 / 1.380 | 20 / 1.383 | 20 / 1.192 | 20 / 1.229 | 20 / 1.127 | 20 / 1.355 | 20 / 1.369 | 20 / 1.380 | 1.383 | 6.417 |
+| 88 | `sram_clock` | `core_clk` | 7.8 | 20 / 1.323 | 20 / 1.381 | 20 / 1.527 | 20 / 1.312 | 21 / 1.420 | 21 / 1.174 | 21 / 1.516 | 21 / 1.388 | 1.527 | 6.273 |
+| 89 | `sram_clock` | `core_clk` | 7.8 | 1 / 0.914 | 1 / 1.129 | 1 / 1.097 | 1 / 0.764 | - | - | - | - | 1.129 | 6.671 |
+| 90 | `core_clk` | `sram_clock` | 7.8 | - | - | - | - | - | - | - | - | - | - |
+| 91 | `core_clk` | `sram_clock` | 7.8 | 1 / 1.008 | 1 / 0.927 | 1 / 1.309 | 1 / 1.127 | 1 / 0.908 | 1 / 1.331 | 1 / 0.912 | 1 / 1.156 | 1.331 | 6.469 |
+| 95 | `core_clk` | `sram_clock` | 7.8 | 41 / 1.852 | 41 / 2.124 | 41 / 1.843 | 41 / 1.840 | 41 / 1.846 | 41 / 2.007 | 41 / 1.808 | 41 / 2.011 | 2.124 | 5.676 |
+
+```
+cdc_classes: 37 rows, 8 runs, cells give endpoints / worst arrival in ns; 0 crossings unlisted, 0 rows over their bound
+cdc_classes: PASS
+```
+
+The write count of each link reaches its first synchronizer stage
+(`count_first`, row 54) within 1.412 to 1.646 ns against the 2.0 ns bound
+on every seed, the figure that the specification's arrival table gives.
+The row with the least margin is row 54 (0.354 ns), then the SRAM bridge
+hold (row 40, 3.376 ns) and the reference-monitor bus into the core (row
+66, 3.917 ns).
+
+### 1.4 Shell comparison, I/O paths and bitstreams
+
+`make full` ended with these steps on the committed seed 3:
+
+```
+shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL
+shell_io_paths: 446 I/O cell net endpoints, 316 in both images, largest difference 3.091 ns
+    (core.sram.controller.sram_write_data_TRELLIS_FF_Q_6.Q -> io.g_sram_dq[7].dq_pad$IOL.TXDATA0)
+ecppack --compress build/stereo/tsf-3.config build/stereo/tsf-3.bit   (1,573,952 bytes)
+ecppack --compress build/axial/tsf-3.config build/axial/tsf-3.bit     (1,509,992 bytes)
+```
+
+Of the 38 I/O cell nets of the table whose driver and sink are both shell
+cells, 21 have equal routed delays in the two images and 17 differ, by up
+to 0.650 ns on one momentum-lane TXDATA net (2.075 ns stereo, 1.425 ns
+axial), because the shell's placement is locked and its routing is not
+(release 1.0: 14 of 38, up to 0.224 ns). The largest differences of the
+table are nets driven from the core, such as the SRAM write data, whose
+drivers sit elsewhere in each image.
+
+The routed figures of doc/io-timing.rst come from the release-1.0 images.
+`scripts/io_budget.py` on seed 3 of both images of this run (run by hand on
+the run's outputs, passing on both) gives, against them (ns, stereo /
+axial):
+
+| Path | Release 1.0 | This run, seed 3 |
+|---|---|---|
+| IDDRX2F to first receive flip-flop | 0.771 to 1.819 / 0.783 to 3.193 | 0.778 to 1.957 / 0.771 to 2.045 |
+| Last flip-flop to DELAYF controls | 0.669 to 1.896 / 0.796 to 2.927 | 0.622 to 1.858 / 0.720 to 1.829 |
+| Last flip-flop to transmit gearbox TXDATA | 0.750 to 3.782 / 0.674 to 3.789 | 0.674 to 3.782 / 0.674 to 3.785 |
+| SRAM: last flip-flop to IOLOGIC | 0.93 to 5.80 / 0.73 to 6.08 | 0.948 to 5.664 / 0.540 to 5.629 |
+| SRAM: input register to first flip-flop | 0.91 to 3.81 / 1.12 to 4.74 | 1.145 to 4.485 / 0.620 to 3.459 |
+| RGMII transmit, last flip-flop to ODDRX1F | 1.21 to 1.50 | 1.227 to 1.499 / 1.227 to 1.503 |
+| RGMII receive, IDDRX1F through a LUT, arrival | 1.35 to 2.24 | 1.354 to 2.243 / 1.354 to 2.243 |
+| MDC, MDIO, SCK, DQ0: flip-flop to pad | 0.74 to 1.19 | 0.739 to 1.186 / 0.739 to 1.186 |
+| MDIO and DQ1: pad through a LUT, arrival | 0.88 to 0.98 | 0.879 to 0.977 / 0.879 to 0.977 |
+
+Every largest figure stays within the largest of release 1.0 in either
+image, which is the figure each budget uses; the RGMII transmit net of the
+axial image (1.503 ns) equals the release-1.0 figure as that figure is
+given, to two decimals. The SRAM input net of the stereo image (4.485 ns)
+exceeds the stereo figure of release 1.0 (3.81 ns) and stays below its
+axial figure (4.74 ns).
+
+The placement pictures runs/placement-stereo.png and
+runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per
+tile) show the routed seed-3 images of this run. Link receivers are blue,
+beside banks 7 and 6 on the left and bank 2 at the top right; the host port
+is orange and the DAQ violet along the top, the formatter (light blue) and
+the SRAM unit (red) share the middle of the lower half, and the engines and
+tables (green) fill the rest.
+
+### 1.5 Rates and tests
+
+| Test | stereo 144 | axial |
+|---|---|---|
+| rate_readout, raw events at 10 kHz, D = 40 | 217 of 217 events complete and exact, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.514 | 217 of 217, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.439 |
+| rate_record until the SRAM is full, input and output | 40,677 ticks, 524,282 words, 0 overflows | 40,329 ticks, 524,277 words, 0 overflows |
+| rate_record_input, input alone | 62,086 ticks, 0 overflows | 65,536 ticks, 0 overflows |
+| r5_phase, PLL UL phase swept by one reference period | 1,007,868 ticks, 0 mismatches, latency 32 in 273,720 of 273,720 frames | 1,007,868 ticks, 0 mismatches, latency 32 in 272,663 of 272,663 frames |
+
+The coverage step ran the 12 top-level tests and the 31 board tests of each
+image with line coverage, all passing, and gave
+`RTL total 3521 / 3660 96.2 %  (target 90 %)`. The gate step passed the
+traffic test on both synthesized netlists (latency 32 in 42 of 42 and 46 of
+46 frames). The four-state step reported 1,697 (stereo) and 1,698 (axial)
+reset registers known 40 us after reset and every control output known from
+10 us on, and caught the planted undriven core reset with 1,056 registers
+unknown. The efficiency step passed all its checks, with 0.99936 +- 0.00003
+(10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
+of hits dropped. Every figure of this section equals that of the run of
+Section 2.
+
+### 1.6 Reproducibility
+
+The outputs of this run have the SHA-256 sums below. The synthesized
+netlists and the configurations of stereo seeds 2, 3 and 4 and axial seeds
+1, 2 and 3 equal those of the run of Section 2, which wrote no
+configuration for stereo seed 1 and axial seed 4.
+
+| File | SHA-256 |
+|---|---|
+| stereo/synth.json | eb1b9dd2369a10d1b5da88c373c7df8116354dd4d4b6d290eee32e23af85c583 |
+| axial/synth.json | 33a66b14834d5bc560f5a13e5cf3a5de721ad7524667e1d01845a0ae76a958ae |
+| stereo/tsf-3.config | e32821c33a5dc83bfc66445df5eb728bb098d9909e08623cf66c0d857ebaefe0 |
+| stereo/tsf-1.config | 55b0b78f9abaf336887066af8076d32eccc657ba6c6ee1a4a916af359248d840 |
+| stereo/tsf-2.config | 6903745108be783a26e203c5a7625014d6736488152bba4466c6d25cbdbc6b34 |
+| stereo/tsf-4.config | 9a03862ec23aceb2ad29f299fb56871c83e22bb7b84120b924a85ef4eef4d365 |
+| axial/tsf-3.config | 2620f7677e1d953e9d8cec9e312687543a3f42a2a289b18ead0a3fa8504e7cbd |
+| axial/tsf-1.config | 959d01e8b390768883b53016e8532da86a054938020d414772303c133395384d |
+| axial/tsf-2.config | 9654803f49e95c3bc0924bfd91c9b3b24fbd0f4db0072d65fc99b8facf804764 |
+| axial/tsf-4.config | 25c3b3d11d5406788e7e93a5aff4dfb2769b8f3ddb1582cc8f72bed6a3d4465a |
+| stereo/tsf-3.bit | ca5cd12f74fb8287f339eeb163b2ab5ea2ac914e77a0583910f981b12514fb68 |
+| axial/tsf-3.bit | 2624cd64c03285dec1849c46c2d4163c3a43086b12c3af08af7e90f385f6572d |
+
+### 1.7 Not run or not met
+
+- Router1 of the stereo runs takes 1.3 to 2.9 hours and of axial seeds 2
+  and 4 1.3 and 2.6 hours, against the plan's aim of about one hour per
+  run (Section 1.2).
+- Stereo seeds 1 and 2 meet core_clk with 0.4 and 0.5 MHz of margin over
+  the relocked target.
+- The I/O budgets rest on assumed board and far-end figures. No hardware
+  was available, so nothing ran on a board.
+- The Murphi models and the long testbench targets are not part of `make
+  release` and did not run on this commit.
+
+## 2 Earlier release-2.0 run (commit 69a1d0f)
+
+This run did not make release 2.0. `make release` ran on commit 69a1d0f in a fresh
 clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
 04:49 to 07:57 on 2026-12-23 (3 h 8 min). Every step passed except `full`,
 whose sign-off failed because the committed stereo seed 1 reached the
@@ -77,9 +373,11 @@ pnr_check: FAIL stereo: committed seed 1 failed
 Stereo seed 1 and axial seed 4 were ended by the three-hour limit
 (`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
 10,098 s with 37,335 arcs left. Both had held near those counts for more
-than 1,500 s, which is congestion that rip-up did not clear. Router1 took
-8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913 and
-4,225 s on axial seeds 1, 2 and 3. The congestion lies where the hit-path
+than 1,500 s, which is congestion that rip-up did not clear within the
+limit; with 12,600 s both routed on the same netlist (Section 1.2). Router1
+took 8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913
+and 4,225 s on axial seeds 1, 2 and 3. The runs started at 04:57, and
+stereo seed 3 ended after 10,186 s of wall time, 614 s short of the limit. The congestion lies where the hit-path
 formatter, the SRAM unit and the DAQ counter banks meet (run record
 "Full-Size Place and Route", Section 13).
 
@@ -189,11 +487,13 @@ shell_io_paths: 446 I/O cell net endpoints, 316 in both images, largest differen
 ecppack --compress: stereo seed 4 1,573,017 bytes, axial seed 1 1,512,284 bytes
 ```
 
-Of the 50 I/O cell nets that run between shell cells, 30 have equal routed
-delays in the two images and 20 differ by up to 0.305 ns (release 1.0: 14
-of 50, up to 0.224 ns), because the shell's placement is locked and its
-routing is not. The routed figures of doc/io-timing.rst come from the
-release-1.0 images; `scripts/io_budget.py` on stereo seed 4 and axial seed
+Of the 38 I/O cell nets whose driver and sink are both shell cells, 18
+have equal routed delays in the two images and 20 differ by up to 0.305 ns
+(release 1.0: 14 of 38, up to 0.224 ns), because the shell's placement is
+locked and its routing is not. (An earlier form of this record gave 50 nets
+and 30 equal; a count of the table by driver and sink gives 38 and 18.)
+
+The routed figures of doc/io-timing.rst come from the release-1.0 images; `scripts/io_budget.py` on stereo seed 4 and axial seed
 1 of this run gives, against them (ns, stereo / axial):
 
 | Path | Release 1.0 | This run |
@@ -236,7 +536,7 @@ of hits dropped.
 
 ### 2.6 Not run or not met
 
-- Stereo seed 1, the committed seed, and axial seed 4 did not finish
+- Stereo seed 1, then the committed seed, and axial seed 4 did not finish
   routing within three hours (Section 2.2), so the sign-off of `make full`
   failed and release 2.0 is not made.
 - The shell comparison, the I/O path table and the bitstreams come from
@@ -246,7 +546,7 @@ of hits dropped.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## Release 1.0
+## 3 Release 1.0 (commit 48fa740)
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -259,7 +559,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-### 1 Steps
+### 3.1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -278,19 +578,19 @@ The sign-off items of the requirements map onto the steps as shown below.
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 3.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither `--timing-allow-fail` nor `--ignore-loops`, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images, constraints check in CI |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial crossing endpoints, 0 failing, on all eight runs |
 | one shell placement, compared cell for cell | full | `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` |
 | the bitstream packs | full | stereo 1,515,488 bytes, axial 1,498,209 bytes (seed 1) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.3) |
 | 90% line coverage | coverage | 95.8% (3,434 of 3,586 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 4) |
+| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 3.4) |
 
-### 2 Place and route
+### 3.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -340,7 +640,7 @@ after the release and changes nothing in it.
 Every limiting path is more than 70% routing. In the axial image link
 receiver 0 limits every seed, three times on a two-level path from a
 status queue into its error counter, so the receiver's cells are spread
-wide (known issue 1 of the README).
+wide (known issue 1 of the README of release 1.0).
 
 Router1 took 4,371, 2,597, 3,568 and 2,897 s on the stereo seeds and
 4,813, 4,130, 4,017 and 4,212 s on the axial seeds, all within the
@@ -361,7 +661,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-### 3 Full-length rates
+### 3.3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -377,7 +677,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-### 4 Tests, netlist and four-state runs
+### 3.4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -396,7 +696,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-### 5 Reproducibility
+### 3.5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -416,13 +716,13 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-### 6 Not run or not met
+### 3.6 Not run or not met
 
-- Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1).
+- Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1 of the README of release 1.0).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
   Its runs against the locked shell are in runs/full-size.md, Section 11.
 - The I/O budgets rest on assumed board and far-end figures (known
-  issue 6). No hardware was available, so nothing ran on a board.
+  issue 6 of the README). No hardware was available, so nothing ran on a board.
 - The Murphi models (`make model`) and the long testbench targets
   (`make -C tb long`, `ports-long`) are not part of `make release` and
   did not run on this commit.
