@@ -116,7 +116,7 @@ The targets of the requirements are listed below with their state.
 | Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds (CI) and 31 of 31 board tests in the 144-engine and axial images (CI and the coverage step of the release run of 6890205), no known misses | runs/tb-top.md, Section 13; runs/release.md, Section 1.5 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
-| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI on 0741837); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
+| Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
 | Place and route at full size, both images | met: in the release run of 6890205 all eight runs (four seeds per image, the release-1.0 shell locked, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,796 to 10,441 s of router1 on the stereo seeds and 2,275 to 9,383 s on the axial seeds; the plan's aim of about one hour of router1 is met by two axial seeds only (known issue 1) | runs/release.md, Section 1.2 |
 | Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.5 MHz (axial) against 91.8, other seeds 92.2 to 102.4 MHz, every rx clock 131.8 MHz or more (release run of 6890205) | runs/release.md, Section 1.2 |
@@ -124,6 +124,9 @@ The targets of the requirements are listed below with their state.
 | Clock crossings listed and bounded in the routed delays | met on every seed: 651 stereo and 907 axial endpoints, 0 failing; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.412 to 1.646 ns against 2.0 ns (release run of 6890205) | flow/cdc_allowed.txt; runs/release.md, Section 1.3 |
 | Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,573,952 bytes and axial 1,509,992 bytes (release run of 6890205) | runs/release.md, Sections 1.4 and 1.6 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged, and every routed I/O figure of seed 3 of the release run of 6890205 stays within the largest of release 1.0 | doc/io-timing.rst; runs/release.md, Section 1.4 |
+| Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in 10 min 49 s on commit 1082f24 | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 1082f24) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
