@@ -19,6 +19,8 @@ STAMP    := $(PYTHON) scripts/stamp.py
 # later change. Targets over both images pass each its own EXTRA_GROUPS.
 extra_groups = $(if $(filter stereo,$(1)),$(STEREO_EXTRA_GROUPS),0)
 image_of     = $(firstword $(subst -, ,$(1)))
+# the seed of an image-seed pair such as stereo-3
+seed_of      = $(word 2,$(subst -, ,$(1)))
 build_name   = $(1)$(if $(filter stereo-0,$(1)-$(2)),-136)
 
 IMAGE_DIR  := $(BUILD)/$(call build_name,$(IMAGE),$(EXTRA_GROUPS))
@@ -165,11 +167,11 @@ pnr: synth
 FULL_PAIRS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),$(image)-$(seed)))
 FULL_RUNS  := $(addprefix pnr-,$(FULL_PAIRS))
 # the report of an image-seed pair
-full_report = $(BUILD)/$(word 1,$(subst -, ,$(1)))/report-$(word 2,$(subst -, ,$(1))).json
+full_report = $(BUILD)/$(call image_of,$(1))/report-$(call seed_of,$(1)).json
 
 pnr-%:
-	-$(MAKE) --no-print-directory pnr IMAGE=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) \
-	    EXTRA_GROUPS=$(call extra_groups,$(word 1,$(subst -, ,$*))) \
+	-$(MAKE) --no-print-directory pnr IMAGE=$(call image_of,$*) SEED=$(call seed_of,$*) \
+	    EXTRA_GROUPS=$(call extra_groups,$(call image_of,$*)) \
 	    > $(BUILD)/full/pnr-$*.out 2>&1; echo $$? > $(BUILD)/full/pnr-$*.rc
 
 full: shell-hash | $(BUILD)/full

@@ -584,8 +584,9 @@ placement does not see the regions, so the legaliser moves every cell that
 the solver left outside. The table compares seed 1 of both images placed
 without regions, with the four link regions alone (every other core cell in
 one remainder region) and with the floorplan above (the run record "Core
-Floorplan: Regions Against the Locked Shell", Section 4). Wire lengths are the placer's, and the clock figures
-are its estimates in MHz before routing.
+Floorplan: Regions Against the Locked Shell", Section 4). Wire lengths are
+the placer's, and the clock figures are its estimates in MHz before
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +661,8 @@ regions only (``links01 links23``), because with all regions seed 1 of the
 axial image left 211,288 of 221,302 arcs unrouted after 2,205 s of router1,
 while with the link regions alone it routed in 2,558 s and met every clock
 (core 101.46 MHz, rx0 152.04 MHz, the run record "Core Floorplan: Regions
-Against the Locked Shell", Section 7). Those runs had one region per link; the two regions per side replaced
-them after the runs of Section 6.4. The engine, reducer and formatter
+Against the Locked Shell", Section 7). Those runs had one region per link;
+the two regions per side replaced them after the runs of Section 6.4. The engine, reducer and formatter
 regions then give their tiles and cells to the formatter region, which
 holds every core cell outside the links and every tile outside the link
 regions, so that still no core cell can take a shell BEL. The fill check,
