@@ -119,7 +119,10 @@ of the next tick, the accept of the current tick with its event number, and
 the last broadcast command. It is loaded on the edge that ends tx phase 17 and
 is held for 20 tx cycles, so it is sampled without synchronizer when the core
 tick starts, at least four tx cycles after it changed. A serial bit in the
-record keeps a record that was not renewed from being used twice.
+record keeps a record that was not renewed from being used twice. The record
+has no reset and loads only on that edge. During a tx reset the edge is kept
+by a copy of the local phase that runs on through the reset, and the records
+loaded there are marked invalid.
 
 The core counts 15 cycles per tick. A marker seen in core cycle 13, 14 or 0
 leaves the count alone. A marker seen in any other cycle restarts the tick in
@@ -140,7 +143,10 @@ that lands one cycle off.
 
 The core holds ``linker_occupancy`` and ``linker_flag`` of aligned tick N
 through local tick N + 27, and ``momentum_word`` and ``momentum_flag`` through
-N + 21. Their registers load on the edge that ends core cycle 14. The tx
+N + 21. Their registers load on the edge that ends core cycle 14 and have no
+reset. The load keeps its own count of core cycles, which a core reset leaves
+running in step with the tx tick, and loads zero data with the flag set from
+a core reset to the next core tick start. The tx
 domain samples them on the edge that ends tx phase 12 of the same local
 tick, at least 7 tx cycles after they change and at least 10 before they
 change again. Each
@@ -608,8 +614,9 @@ them.
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | PLL UL, UR and LL lock               | PLLs   | host   | two flops, level               | none       |
 +--------------------------------------+--------+--------+--------------------------------+------------+
-| link alignment buffer (DP16KD)       | rx     | core   | slot read only after the write | none       |
-|                                      |        |        | count shows it complete        |            |
+| link alignment buffer (DP16KD)       | rx     | core   | slot used only when the write  | none       |
+|                                      |        |        | count taken on the read of its |            |
+|                                      |        |        | first word shows it complete   |            |
 +--------------------------------------+--------+--------+--------------------------------+------------+
 | receive ring bytes                   | eth_rx | host   | byte read only after the       | none       |
 |                                      |        |        | commit                         |            |
@@ -683,7 +690,11 @@ Section 12), whose shell sources release 1.0 and release 2.0 keep.
 |                | cycles with consecutive numbers through the realigns,   |        |
 |                | every accept exact; one extra and one lost accept bit   |        |
 |                | give one repeat and one gap; a 40-tick outage keeps the |        |
-|                | tick count running                                      |        |
+|                | tick count running; a T in place of a word bit ends the |        |
+|                | word, the count runs on flagged to the next word; edges |        |
+|                | on the sample boundary, seen on either sample, with a   |        |
+|                | missing rising edge (16 runs, the next word confirms)   |        |
+|                | and with rising edges late for hundreds of cycles       |        |
 +----------------+---------------------------------------------------------+--------+
 | output_links   | CRC-6 and CRC-8 against an independent model, bit order | pass   |
 |                | by hand-built stream, stereo idle frames, core held in  |        |
@@ -832,32 +843,33 @@ repeated since.
 The first decoder sweep holds the phase during a run, and its edges carry no
 jitter. The second moves every edge at random, so that an edge near a sample
 boundary is seen on either sample, as the PLL model of the top level also
-gives with the samples on the reference edges. A high phase whose rising
-edge is seen a sample late can then read a sample short, which the bins of the
+gives with the samples on the reference edges. A high phase whose rising edge
+is seen a sample late can then read a sample short, which the bins of the
 specification do not take. Before the width count was corrected, the decoder
 failed at 30 of the 40 phases of the second sweep, and ``word_edges`` lost 19
 of 20 words. The other top-level tests confirm the tick once and then need no
-further word, which hid it. The correction holds for 64 reference cycles
-after the last rising edge seen late. With the edges moved by up to 0.3,
-0.28 and 0.26 samples instead of 0.5, 4, 9 and 10 of the 40 phases failed.
-Every failing phase lay 0.25 samples after a sample, where a rising edge is
-seen on the earlier sample only once in 12 to 52 cycles and can stay on the
-later one for longer than the hold (Section 3.1 of the specification gives
-the reason for the limit).
-Apart from the lock and rate model of the outage tests, the tests drive
-ideal clocks, so no PLL phase transient is simulated.
+further word, which hid it. The edge grid of Section 3.1 of the specification
+keeps the correction while either edge of a high phase is seen on the earlier
+sample at least once in 63 high phases. With the edges moved by up to 0.3,
+0.28, 0.26, 0.2 and 0.1 samples instead of 0.5, 0, 1, 10, 0 and 0 of the 40
+phases failed, every failing phase 0.25 samples after a sample, where an edge
+is seen on the earlier sample only once in about 50 cycles. These shorter
+moves are not part of the committed test. Apart from the lock and rate model
+of the outage tests, the tests drive ideal clocks, so no PLL phase transient
+is simulated.
 
-``make -C tests/unit/shell planted`` plants nineteen faults in copies of the
-shell sources and fails unless each is caught. All nineteen were caught,
+``make -C tests/unit/shell planted`` plants twenty-one faults in copies of the
+shell sources and fails unless each is caught. All twenty-one were caught,
 including a tick number counted instead of taken from the mark at a realign
 (decoder), a local tick that follows every realign (decoder), a width count
-that ignores a rising edge seen late and a late-edge correction that never
-lapses (decoder), a reference judged before PLL UL lock (shell), a return
-after 8 windows (outage), a phase copy of the output links that ignores the
-jump, a linker read used after a move past phase 16 (output_links), a mode
-or a mask that never reaches the monitor (shell), a reload taken as done
-without a move, a comparison that ignores whole ticks and no flag after a
-jump (outage).
+that ignores a rising edge seen late, an edge grid that never moves to the
+later sample, an edge grid dropped at a missing edge and a broadcast word that
+runs on through a sequence error (decoder), a reference judged before PLL UL
+lock (shell), a return after 8 windows (outage), a phase copy of the output
+links that ignores the jump, a linker read used after a move past phase 16
+(output_links), a mode or a mask that never reaches the monitor (shell), a
+reload taken as done without a move, a comparison that ignores whole ticks and
+no flag after a jump (outage).
 
 8 Tick Recovery on a Substitute
 ===============================

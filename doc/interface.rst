@@ -670,12 +670,12 @@ words read zero until a readback completes.
 7.1 Wire masks (space 0x0)
 --------------------------
 
-Word w holds mask bits 32w to 32w + 31 of the wire order of the wire table,
-19 words for the 608 wires of the stereo image (16 for 512 axial, 18 for 576
-in the 136-engine build). A set bit
-masks its wire. Each word takes effect at the first tick boundary after its
-write. A block write of all words can therefore straddle a tick, and the host
-that needs all masks changed in one tick sets table access around the write.
+Bit b of word w is the mask bit of board wire 32w + b (specification,
+Section 4). The space has 19 words for the 608 wires of the stereo image (16
+for 512 axial, 18 for 576 in the 136-engine build). A set bit masks its wire.
+Each word takes effect at the first tick boundary after its write. A block
+write of all words can therefore straddle a tick, and the host that needs all
+masks changed in one tick sets table access around the write.
 
 7.2 Tables (spaces 0x1 and 0x2)
 -------------------------------

@@ -98,7 +98,9 @@ spans 20 receive cycles. Training, framing and lock follow these rules:
 - The frame boundary is found by CRC hunting. One candidate bit offset is
   tested per frame, and the offset moves by one bit after every failed frame.
 - A lane is locked after 4 consecutive frames with good CRC and consecutive
-  tick numbers. It loses lock after 4 consecutive bad frames, and then hunts
+  tick numbers. A frame with good CRC whose tick number does not follow
+  keeps the offset and restarts the count of four as its first frame. A
+  locked lane loses lock after 4 consecutive bad frames, and then hunts
   again.
 - A link is locked while at least one of its lanes is locked.
 
@@ -150,9 +152,14 @@ tick is flagged (Section 2.3). The link is not declared lost, because its
 write count still advances.
 
 The read limit follows from the receive path and from the read of slot S in
-local tick S + 4. The path is listed below for the local tick at mark + 6 tx
-cycles, where the core tick starts 11 core cycles (122.2 ns) after the mark.
-Times count from the mark of tick S, and A is the start of the lane frame.
+local tick S + 4. The core reads the first word of the slot on the edge that
+ends core cycle 0, and the first synchronizer stage takes the write count on
+that same edge. The slot is used only when that count shows it complete. The
+path is listed below for the earliest core tick: the local tick 58.3 ns
+before mark + 6 tx cycles (Section 3.4) and the core tick at the low end of
+its offset, 30.5 ns after the local tick (document "Clocks and Resets",
+Section 2.2). Times count from the mark of tick S, and A is the start of the
+lane frame.
 
 +--------------------------------------------------+------------+--------------+
 | Step                                             | Cycles     | Time         |
@@ -169,22 +176,40 @@ Times count from the mark of tick S, and A is the start of the lane frame.
 | Write count at the first synchronizer stage      | 2.0 ns     | A + 435.3 ns |
 | (``count_first``), bound of the crossing check   |            |              |
 +--------------------------------------------------+------------+--------------+
-| Read decision, registered at the start of core   |            | 788.9 ns     |
-| tick S + 4 (4 ticks and 11 core cycles)          |            |              |
+| Start of local tick S + 4                        | 4 ticks    | 658.3 ns     |
 +--------------------------------------------------+------------+--------------+
-| Latest update seen by the decision: first        | 3 core     | 755.6 ns     |
-| synchronizer stage, second stage and binary      |            |              |
-| count register ahead of it                       |            |              |
+| Start of core tick S + 4                         | 30.5 ns    | 688.9 ns     |
++--------------------------------------------------+------------+--------------+
+| First word of slot S read, write count taken by  | 1 core     | 700.0 ns     |
+| the first stage                                  |            |              |
++--------------------------------------------------+------------+--------------+
+| Count through the second stage and the binary    | 2 core     | 722.2 ns     |
+| count register                                   |            |              |
++--------------------------------------------------+------------+--------------+
+| Slot complete and not overwritten (``in_window``)| 1 core     | 733.3 ns     |
++--------------------------------------------------+------------+--------------+
+| Lanes of slot S decided (``lane_ok``)            | 1 core     | 744.4 ns     |
++--------------------------------------------------+------------+--------------+
+| Last word of slot S registered                   | 9 core     | 844.4 ns     |
++--------------------------------------------------+------------+--------------+
+| Counters updated, end of core tick S + 4         | 1 core     | 855.6 ns     |
 +--------------------------------------------------+------------+--------------+
 
-The write count must reach the first synchronizer stage by 755.6 ns, so A
-may reach 755.6 - 435.3 = 320.3 ns. The read limit is therefore 320 ns + o,
-where o is the offset of the local tick from mark + 6 tx cycles, because the
-core tick moves with the local tick. The offset stays within 58.3 ns either
-way (Section 3.4), which leaves 262.0 ns. One core cycle (11.1 ns) is kept for
-the phase between the reference edges and the PLL UL outputs and for jitter,
-which gives 250.9 ns, and the limit is set at 250 ns. A lane clock or data
-skew within the link counts against the latest lane of the link.
+The write count must reach the first synchronizer stage by 700.0 ns, so A
+may reach 700.0 - 435.3 = 264.7 ns. One core cycle (11.1 ns) is kept for the
+phase between the reference edges and the PLL UL outputs and for jitter,
+which gives 253.6 ns, and the limit is set at 250 ns. A lane clock or data
+skew within the link counts against the latest lane of the link. In general
+the read limit is 292.5 ns + o + d, where o is the offset of the local tick
+from mark + 6 tx cycles and d, at least 30.5 ns, is the start of the core
+tick after the local tick, because the core tick moves with the local tick.
+With the local tick at mark + 6 tx cycles it is at least 323.0 ns.
+
+A count taken on the read of the first word changed after the last word of
+the slot was written, so no word of a used slot is read before it is
+written. The lanes are decided in core cycle 4, and the formatter takes them
+with the hits at the end of core cycle 14, so the decision adds no stage to
+the pipeline.
 
 The 2.0 ns from the write count register to the first synchronizer stage
 covers its clock-to-output delay and routing. The first stage of each link is
@@ -228,16 +253,23 @@ and two bits of the broadcast word. W marks ticks whose number is a multiple of
 The width is the number of high samples. An edge that lies on a sample
 boundary can be seen on either of the two samples, and a high phase whose
 rising edge is seen on the later one can read a sample short. Because the
-rising edges are regular, the decoder takes a rising edge that comes 11
-samples after the one before as seen late. That high phase and the next 63
-whose rising edges follow 10 samples apart are counted from the sample before
-their rising edge, and a rising edge at any other spacing ends the correction.
-A nominal width W then reads W or W + 1 at any sampling phase, which is the
-range that the bins of the table are set on. The correction is limited to 64
-high phases because a stale one would read an edge that has since drifted off
-the boundary two samples long, which can turn a data one into a T. A rising
-edge that is seen on the later sample for more than 64 reference cycles in a
-row is therefore counted from its own sample again.
+rising edges are regular, the decoder keeps the earliest sample that they are
+seen on, modulo one reference period, as the edge grid. A high phase whose
+rising edge is seen one sample after the grid is counted from the sample
+before it. A nominal width W then reads W or W + 1 at any sampling phase,
+which is the range that the bins of the table are set on.
+
+The grid is kept through missing edges and every other decode error. It moves
+to a rising edge seen one sample before it or two samples after it, which a
+drift or a step of the reference phase gives. A rising edge at any other
+place sets a new grid only when the line was lost before it or the rising
+edge before it was also off the grid, so a single glitch leaves the grid in
+place. An edge that drifts later crosses the next sample boundary with its
+falling edge first, which a grid left one sample behind would read as W + 2.
+The grid therefore moves to the later sample after 63 high phases in a row
+in which both edges were seen on the later sample. An edge that sits on a
+boundary keeps its grid while one of its edges is seen on the earlier sample
+at least once in 63 high phases.
 
 3.2 Broadcast word
 ------------------
@@ -261,11 +293,13 @@ significant bit first.
 +--------+--------------+--------------------------------------------------+
 
 A word with good CRC sets the tick number of the decoder, which the local
-tick takes over (Section 3.3). The event number of an accept is the word's
-event field plus the accepts already seen since the word's first tick, so a
-lost or extra accept bit shows as a gap or a repeat in the DAQ event numbers
-after the next word. Until the first good word the local tick count
-free-runs from zero and every tick is flagged.
+tick takes over (Section 3.3), and confirms it. A decode error ends the word
+in progress, so only a word that starts after the error confirms the tick.
+The event number of an accept is the word's event field plus the accepts
+already seen since the word's first tick, so a lost or extra accept bit shows
+as a gap or a repeat in the DAQ event numbers after the next word. Until the
+first good word the local tick count free-runs from zero and every tick is
+flagged.
 
 Accepts decoded after a tx reset or a decode error, and before the next good
 word, are dropped and leave gaps in the DAQ event numbers. Accept bits can be
@@ -371,10 +405,11 @@ supercell floor(8g / G) of its superlayer, and its cell index within the
 supercell counts from zero at the lowest group of that supercell. Supercell
 j of superlayer s is occupancy bit 8s + j.
 
-The wire table (``tools/wire_table.py``) lists every wire with its superlayer,
-layer, cell, link, lane and bit, and generates the wire map of the formatter
-and the geometry of the model. Generated files carry a banner that names the
-generator.
+Board wire w = s * 4W + layer * W + cell of superlayer s is bit w of the
+wire masks and of the record hits. The wire table (``tools/wire_table.py``)
+lists every wire with its superlayer, layer, cell, link, lane and bit, and
+generates the wire map of the formatter and the geometry of the model.
+Generated files carry a banner that names the generator.
 
 5 Hit Formatter
 ===============
@@ -502,7 +537,9 @@ tick S + 21.
 Every table is split in two. The weight table is 65,536 words of 2 bits in
 8 EBR and is read every tick. The calibration table is 65,536 words of 9 bits
 in 32 EBR and is read only for best patterns. Every copy is true dual port, so
-a copy serves two reads per core cycle and 30 per tick.
+a copy serves two reads per core cycle and 30 per tick. At configuration every
+copy holds the tables of Section 15.4, which the bitstream carries as EBR
+initial values.
 
 The copies and slots are listed below.
 
@@ -935,13 +972,67 @@ registers and the reason for each are listed in the table.
 12.1 Cyclic buffer
 ------------------
 
-The cyclic buffer stores one row per sampled tick, written in local tick
-S + 6. A row holds the two-bit counter of every wire (1,152 / 1,024 bits), the
-best-pattern flag of every engine (136 / 120 bits, set for the best tick of an
-emitted segment), the 12 lane-valid and 4 link-lost bits and the 16-bit tick
-number. The row is 37 / 33 words of 36 bits. The buffer is 10 / 9 EBR in
-parallel, each holding four words of each of 128 rows, so a row is written in
-four cycles and read at up to ten words per cycle.
+The cyclic buffer stores one row per sampled tick. A row holds the two-bit
+counter of every wire (1,152 / 1,024 bits), the best-pattern flag of every
+engine (136 / 120 bits, set for the best tick of an emitted segment), the
+12 lane-valid and 4 link-lost bits and the 16-bit tick number. The row is
+37 / 33 words of 36 bits. The row of sampled tick S is written in local tick
+S + 6, except for its flag words, which are written in local tick S + 11 when
+the best flags of S are complete. The buffer is 10 / 9 EBR in parallel, each
+holding four words of each of 128 rows, so a row is written in four cycles and
+read at up to ten words per cycle.
+
+A row holds one block per superlayer s, followed by the extra words. Block s
+starts at word s * B and holds a flag word and B - 1 counter words, where B is
+9 in both stereo builds and 8 in the axial image. Each counter takes two
+adjacent bits with its bit 0 in the lower one, and i = layer * W + cell is
+the wire index within the superlayer of Section 2.1. The 32 status bits hold
+the lane-valid bit of lane 3l + k in bit 3l + k, the link-lost bit of link l
+in bit 12 + l and the 16-bit number of the sampled tick in bits 31:16. They
+fill the spare bits of the flag words in order, and the rest go to the extra
+words. The table gives the word and bits of every field, and bits that it
+does not list read zero.
+
++--------------+-----------+--------------+-----------------------------------+
+| Build        | Word      | Bits         | Content                           |
++==============+===========+==============+===================================+
+| Every build  | s * B     | G - 1:0      | best flag of engine s * G + g in  |
+|              |           |              | bit g                             |
++--------------+-----------+--------------+-----------------------------------+
+| Every build  | s * B + 1 | 2m + 1:2m    | counter of wire i = 18j + m of    |
+|              | + j       |              | superlayer s, j = 0 to B - 2,     |
+|              |           |              | m = 0 to 17                       |
++--------------+-----------+--------------+-----------------------------------+
+| Stereo, both | 9s        | 35:34        | status bits 2s + 1:2s             |
++--------------+-----------+--------------+-----------------------------------+
+| Stereo       | 36        | 23:0         | status bits 31:8                  |
++--------------+-----------+--------------+-----------------------------------+
+| Axial        | 8s        | 35:30        | status bits 6s + 5:6s             |
++--------------+-----------+--------------+-----------------------------------+
+| Axial        | 32        | 4s + 3:4s    | counters of wires i = 126 and 127 |
+|              |           |              | of superlayer s                   |
++--------------+-----------+--------------+-----------------------------------+
+| Axial        | 32        | 23:16        | status bits 31:24                 |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 36        | 16s + 15:16s | counters of wires i = 144 to 151  |
+|              |           |              | of superlayer s = 0 and 1         |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 36        | 35:32        | counters of wires i = 144 and 145 |
+|              |           |              | of superlayer 2                   |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 37        | 11:0         | counters of wires i = 146 to 151  |
+|              |           |              | of superlayer 2                   |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 37        | 27:12        | counters of wires i = 144 to 151  |
+|              |           |              | of superlayer 3                   |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 37        | 35:28        | status bits 7:0                   |
++--------------+-----------+--------------+-----------------------------------+
+| Later change | 38        | 23:0         | status bits 31:8                  |
++--------------+-----------+--------------+-----------------------------------+
+
+A row has no header of its own. In a raw event, word k of row i is event
+word 2 + R * i + k, where R is the row length in words (Section 12.2).
 
 12.2 Events
 -----------
@@ -1155,6 +1246,10 @@ host through the SRAM data port plays exactly like a recorded one.
 | Next record       | on the next word                | at the next bit, zeros pad the    |
 |                   |                                 | last word of a run                |
 +-------------------+---------------------------------+-----------------------------------+
+
+The record of sampled tick S holds its hits after the masks of Section 5.1,
+the occupancy of the linker frame pair sent in local tick S + 10 and the
+momentum words sent in local tick S + 8.
 
 Input-only runs leave out the linker, momentum and padding fields. Loop
 playback plays the first record again after the last one of the file, in the

@@ -106,7 +106,10 @@ Bench::Bench(Device &device, const BenchSettings &settings)
             scheduler_, inputs_, link, profile, skew, settings.first_tick,
             [this](int index, int64_t tick, Bits128 *frames) {
                 LaneHits hits = traffic_.hits(tick);
-                for (int k = 0; k < 3; k++) frames[k] = lane_frame(hits[3 * index + k], uint8_t(tick));
+                for (int k = 0; k < 3; k++) {
+                    frames[k] = lane_frame(hits[3 * index + k], uint8_t(tick));
+                    if (corrupt_crc_.count({3 * index + k, tick})) frames[k].set(0, !frames[k].bit(0));
+                }
             });
     }
 
@@ -134,6 +137,7 @@ Bench::Bench(Device &device, const BenchSettings &settings)
         frame_offset_min_ = std::min(frame_offset_min_, offset);
         frame_offset_max_ = std::max(frame_offset_max_, offset);
         records_[tick].linker.push_back({linker_frame_fields(bits), good});
+        if (on_linker) on_linker(tick, offset);
     };
     linker_hunter_.emplace_back(
         LINKER_FRAME_BITS, [](const Bits128 &bits) { return linker_frame_good(bits); },
@@ -341,7 +345,7 @@ void Bench::run_until(int64_t tick) {
         TickProbe probe;
         // The formatter update that completes a probe comes late in the core
         // tick, often after the next reference mark, so the tick start is used.
-        if (device_.tick_probe(probe)) step_model(reference_->tick_of(double(probe.start)), &probe);
+        if (device_.tick_probe(probe)) step_model(reference_->tick_of(double(probe.start) - settings_.core_tick_offset_ps), &probe);
 
         while (compared_to_ == 0 || reference_->tick_edge(compared_to_ + 3) < double(now)) {
             if (compared_to_ == 0) {
@@ -456,7 +460,7 @@ void Bench::step_model(int64_t tick, const TickProbe *probe) {
     resolve("unconfirmed", 0, sampled, unconfirmed_.at(sampled), probe->unconfirmed, unconfirmed);
     input.tick_unconfirmed = unconfirmed;
     bool substitute, access;
-    resolve("substitute", 0, sampled, Expect::low, probe->substitute, substitute);
+    resolve("substitute", 0, sampled, substitute_.at(sampled), probe->substitute, substitute);
     resolve("table_access", 0, tick, table_access_.at(tick), probe->table_access, access);
     input.substitute_clock = substitute;
     input.table_access     = access || register_table_access_.at(tick) == Expect::high;

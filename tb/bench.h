@@ -8,6 +8,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -64,6 +65,9 @@ struct BenchSettings {
     // local tick begins six tx cycles after the reference mark. A run that
     // moves the local tick against the mark moves this boundary with it.
     double      frame_tick_offset_ps = 6 * TICK_PS / 20.0;
+    // A core tick belongs to the reference tick in which it starts, less this
+    // offset, for runs that put the local tick late against its mark.
+    double      core_tick_offset_ps = 0;
 };
 
 // -----------------------------------------------------------------------------
@@ -92,6 +96,7 @@ public:
     Timeline &lane_valid(int lane) { return lane_valid_[lane]; }
     Timeline &link_lost(int link) { return link_lost_[link]; }
     Timeline &unconfirmed() { return unconfirmed_; }
+    Timeline &substitute() { return substitute_; }
     Timeline &table_access() { return table_access_; }
     // table access set through CORE_CONTROL, which the shell probe does not see
     Timeline &register_table_access() { return register_table_access_; }
@@ -102,6 +107,8 @@ public:
     // link faults with their expected masks
     void stop_link_clock(int link, int64_t tick, int64_t ticks, int64_t relock_ticks);
     void drop_link_data(int link, int64_t tick, int64_t ticks, int64_t relock_ticks);
+    // one CRC bit of the frame of a sampled tick flipped on a lane
+    void corrupt_lane_crc(int lane, int64_t tick) { corrupt_crc_.insert({lane, tick}); }
 
     // checks from this reference tick on
     void check_from(int64_t tick) { check_from_ = tick; }
@@ -146,6 +153,8 @@ public:
     // directed checks see every model step and every compared tick
     std::function<void(int64_t tick, const TickRecord &)> on_step;
     std::function<void(int64_t tick, const TickRecord &)> on_compare;
+    // start of every linker frame after the mark of its tick, ps
+    std::function<void(int64_t tick, double offset)> on_linker;
     // called after every evaluation of the design
     std::function<void(Time now)> on_eval;
     Time now() const { return now_; }
@@ -180,10 +189,12 @@ private:
     Timeline lane_valid_[12];
     Timeline link_lost_[4];
     Timeline unconfirmed_;
+    Timeline substitute_;
     Timeline table_access_;
     Timeline register_table_access_;
     std::vector<std::pair<int64_t, int64_t>> skipped_;
     std::vector<std::pair<int64_t, int64_t>> free_probes_;
+    std::set<std::pair<int, int64_t>> corrupt_crc_;
     std::vector<uint32_t> mask_words_;
     struct Flip {
         bool value     = false;

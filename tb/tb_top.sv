@@ -220,12 +220,21 @@ module tb_top #(
   // ---------------------------------------------------------------------------
   // Configuration hook
   // ---------------------------------------------------------------------------
+  // tx reset request, set by the board tests
+  bit tx_reset_hook = 1'b0;
+
+  export "DPI-C" function tb_request_tx_reset;
+
+  function void tb_request_tx_reset(input int on);
+    tx_reset_hook = on != 0;
+  endfunction
+
   always_comb begin
     `TB_SIM_PORT.config_write_request   = hook_config_write;
     `TB_SIM_PORT.config_address_request = hook_config_address;
     `TB_SIM_PORT.config_data_request    = hook_config_data;
     `TB_SIM_PORT.table_access_request   = hook_table_access;
-    `TB_SIM_PORT.reset_pulse            = {5'b0, hook_core_reset, 3'b0};
+    `TB_SIM_PORT.reset_pulse            = {5'b0, hook_core_reset, tx_reset_hook, 2'b0};
     `TB_SIM_PORT.settings_write_request = hook_settings_write;
     `TB_SIM_PORT.settings_data_request  = hook_settings_data;
   end
@@ -364,6 +373,104 @@ module tb_top #(
       `TB_MAIN_PLL.LOCK = `TB_MAIN_PLL.stable_count >= `TB_MAIN_PLL.LOCK_CYCLES;
     end
 
+  // ---------------------------------------------------------------------------
+  // Crossing windows
+  // ---------------------------------------------------------------------------
+  // Held crossing data may change only while the far side cannot be sampling
+  // it (Clocks and Resets, Sections 2.2 and 2.3). The core results are
+  // sampled on the tx edge that ends phase 12, at least 7 tx cycles after
+  // they change and at least 10 before they change again. The tick record is
+  // sampled on the core edge that starts a core tick, which must lie at least
+  // 4 tx cycles from any change of the record. A side in reset samples
+  // nothing. The source registers drive the watched nets directly.
+  localparam realtime TX_CYCLE_PS = 1.0e6 / 120.0;
+  localparam realtime SLACK_PS    = 10.0;
+
+  // kinds: 0 result change after a capture, 1 capture after a result change,
+  // 2 record change after a core sample, 3 core sample after a record change;
+  // cause 0 is a change on an edge of the source domain in reset, 1 any other
+  bit      crossing_watch = 1'b0;
+  int      crossing_count [4][2];
+  int      crossing_first [4][2][4];
+  realtime result_changed = -1.0e12, result_sampled = -1.0e12;
+  realtime record_changed = -1.0e12, record_sampled = -1.0e12;
+  int      result_cause = 1, record_cause = 1;
+  int      core_reset_cycles = 0, tx_reset_phases = 0;
+  bit      core_reset_last = 1'b0, tx_reset_last = 1'b0;
+
+  function void crossing_violation(input int kind, input int cause, input realtime distance);
+    if (!crossing_watch) return;
+    if (crossing_count[kind][cause] == 0) begin
+      crossing_first[kind][cause][0] = int'(distance);
+      crossing_first[kind][cause][1] = int'(`TB_SHELL.tx_tick_phase);
+      crossing_first[kind][cause][2] = int'(`TB_SHELL.tick_cycle);
+      crossing_first[kind][cause][3] = int'(`TB_SHELL.tx_tick_number);
+    end
+    crossing_count[kind][cause]++;
+  endfunction
+
+  always @(`TB_CORE.linker_occupancy or `TB_CORE.linker_flag or `TB_CORE.momentum_word or `TB_CORE.momentum_flag) begin
+    result_changed = $realtime;
+    result_cause   = `TB_SHELL.core_reset ? 0 : 1;
+    if (result_changed - result_sampled < 10 * TX_CYCLE_PS - SLACK_PS)
+      crossing_violation(0, result_cause, result_changed - result_sampled);
+  end
+
+  always @(posedge `TB_SHELL.tx_clock)
+    if (`TB_SHELL.output_links.capture && !`TB_SHELL.tx_reset) begin
+      result_sampled = $realtime;
+      if (result_sampled - result_changed < 7 * TX_CYCLE_PS - SLACK_PS)
+        crossing_violation(1, result_cause, result_sampled - result_changed);
+    end
+
+  always @(`TB_SHELL.tick_crossing.record_q) begin
+    record_changed = $realtime;
+    record_cause   = `TB_SHELL.tx_reset ? 0 : 1;
+    if (record_changed - record_sampled < 4 * TX_CYCLE_PS - SLACK_PS)
+      crossing_violation(2, record_cause, record_changed - record_sampled);
+  end
+
+  always @(posedge core_clock)
+    if (`TB_SHELL.tick_crossing.start_d && !`TB_SHELL.core_reset) begin
+      record_sampled = $realtime;
+      if (record_sampled - record_changed < 4 * TX_CYCLE_PS - SLACK_PS)
+        crossing_violation(3, record_cause, record_sampled - record_changed);
+    end
+
+  // cycle of the tick that ends on the first edge of each reset
+  always @(posedge core_clock) begin
+    if (`TB_SHELL.core_reset && !core_reset_last) core_reset_cycles |= 1 << `TB_SHELL.tick_cycle;
+    core_reset_last = `TB_SHELL.core_reset;
+  end
+
+  always @(posedge `TB_SHELL.tx_clock) begin
+    if (`TB_SHELL.tx_reset && !tx_reset_last) tx_reset_phases |= 1 << `TB_SHELL.tx_tick_phase;
+    tx_reset_last = `TB_SHELL.tx_reset;
+  end
+
+  export "DPI-C" function tb_crossing_watch;
+  export "DPI-C" function tb_crossing_count;
+  export "DPI-C" function tb_crossing_first;
+  export "DPI-C" function tb_reset_cycles;
+
+  function void tb_crossing_watch(input int on);
+    crossing_watch = on != 0;
+  endfunction
+
+  function int tb_crossing_count(input int kind, input int cause);
+    return crossing_count[kind][cause];
+  endfunction
+
+  // distance in ps, tx phase, core cycle and tx tick number of the first violation
+  function int tb_crossing_first(input int kind, input int cause, input int field);
+    return crossing_first[kind][cause][field];
+  endfunction
+
+  // mask of the core cycles (domain 0) or tx phases (domain 1) hit by a reset
+  function int tb_reset_cycles(input int domain);
+    return domain != 0 ? tx_reset_phases : core_reset_cycles;
+  endfunction
+
   always_ff @(posedge core_clock) begin
     if (`TB_SHELL.tick_start) begin
       probe_tick_count   <= probe_tick_count + 32'd1;
@@ -377,6 +484,7 @@ module tb_top #(
       probe_link_lost    <= `TB_HIT_PATH.lost;
     end
   end
+
 `else
   // The netlist has no hierarchy to probe, so the bench steps the model from
   // the reference and the hook stays unconnected.

@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <functional>
+#include <map>
 #include <memory>
 #include <stdexcept>
 #include <string>
@@ -173,6 +174,121 @@ bool test_link_drop() {
     return finish(*run, "link_drop", nullptr, "link 1 lanes idle for 50 ticks");
 }
 
+// -----------------------------------------------------------------------------
+// Lane lock, specification Section 2.2
+// -----------------------------------------------------------------------------
+// Flags of the linker frames, by the sampled tick whose flag they carry:
+// 1 flagged, 0 clear, - frames missing or with a bad CRC.
+std::shared_ptr<std::map<int64_t, char>> watch_flags(Bench &bench) {
+    auto flags = std::make_shared<std::map<int64_t, char>>();
+    bench.on_compare = [flags](int64_t tick, const Bench::TickRecord &record) {
+        char flag = '-';
+        if (record.linker.size() == 2 && record.linker[0].second && record.linker[1].second)
+            flag = record.linker[0].first.flag || record.linker[1].first.flag ? '1' : '0';
+        (*flags)[tick - tsf::linker_latency] = flag;
+    };
+    return flags;
+}
+
+std::string flags_of(const std::map<int64_t, char> &flags, int64_t first, int64_t last) {
+    std::string text;
+    for (int64_t tick = first; tick <= last; tick++) {
+        auto found = flags.find(tick);
+        text += found == flags.end() ? '?' : found->second;
+    }
+    return text;
+}
+
+struct LockCase {
+    const char      *label;
+    int              lane;    // lane 1 of a link is wired in both images
+    int64_t          start;   // sampled tick S, after the start of the traffic
+    std::vector<int> bad;     // frames with one CRC bit flipped, from S
+};
+
+// Every frame of a locked lane is good except a few with a bad CRC, never four
+// in a row, so the lock holds and only the bad frames are lost. The flags of
+// sampled ticks S - 1 to S + 9 are expected set exactly at the bad frames.
+bool test_lane_lock_hold() {
+    const std::vector<LockCase> cases = {
+        {"case A, S to S + 2 bad", 1, 100, {0, 1, 2}},
+        {"case B, S, S + 1 and S + 3 bad", 7, 200, {0, 1, 3}},
+    };
+    auto run = make_run(808, scaled(400, 4000));
+    Bench &bench = *run->bench;
+    auto flags = watch_flags(bench);
+    for (const LockCase &lock : cases)
+        for (int offset : lock.bad) {
+            int64_t sampled = run->traffic_start + lock.start + offset;
+            bench.corrupt_lane_crc(lock.lane, sampled);
+            bench.lane_valid(lock.lane).set(sampled, sampled, Expect::low);
+        }
+
+    auto check = [&, flags](Bench &b) {
+        bool ok = true;
+        for (const LockCase &lock : cases) {
+            int64_t s = run->traffic_start + lock.start;
+            std::string expected(11, '0');
+            for (int offset : lock.bad) expected[1 + offset] = '1';
+            std::string seen = flags_of(*flags, s - 1, s + 9);
+            run->notes.push_back(std::string(lock.label) + " on lane " + std::to_string(lock.lane) +
+                                 ": flags of S - 1 to S + 9 " + seen + ", expected " + expected);
+            for (int i = 0; i < 11; i++) {
+                if (seen[i] == expected[i]) continue;
+                char text[240];
+                std::snprintf(text, sizeof text,
+                              "lane lock (Section 2.2), %s on lane %d: sampled tick S%+d (%lld) flag %c, "
+                              "expected %c; the lock holds until 4 consecutive bad frames",
+                              lock.label, lock.lane, i - 1, (long long)(s - 1 + i), seen[i], expected[i]);
+                b.error(text);
+                run->notes.push_back(text);
+                ok = false;
+            }
+        }
+        return ok;
+    };
+    return finish(*run, "lane_lock_hold", check, "bad frames never four in a row");
+}
+
+// Four consecutive bad frames lose the lock. The lane hunts again, one bit
+// offset per frame over at most 80 offsets, and locks after four good frames,
+// so its flags run from S up to a relock no earlier than S + 7.
+bool test_lane_lock_loss() {
+    constexpr int     LANE     = 4;
+    constexpr int64_t START    = 100;
+    constexpr int64_t HUNT     = 80 + 4;
+    constexpr int64_t MARGIN   = 12;
+    auto run = make_run(809, scaled(400, 4000));
+    Bench &bench = *run->bench;
+    auto flags = watch_flags(bench);
+    int64_t s = run->traffic_start + START;
+    for (int offset = 0; offset < 4; offset++) bench.corrupt_lane_crc(LANE, s + offset);
+    bench.lane_valid(LANE).set(s, s + 6, Expect::low);
+    bench.lane_valid(LANE).set(s + 7, s + 3 + HUNT + MARGIN, Expect::either);
+
+    auto check = [&, flags](Bench &b) {
+        int64_t last = s + 3 + HUNT + MARGIN + 20;
+        std::string seen = flags_of(*flags, s - 1, last);
+        size_t relock = seen.find('0', 8);
+        bool ok = seen[0] == '0' && seen.compare(1, 7, "1111111") == 0 && relock != std::string::npos &&
+                  seen.find_first_not_of('1', 1) == relock && seen.find_first_not_of('0', relock) == std::string::npos;
+        ok = ok && int64_t(relock) - 1 <= 3 + HUNT + MARGIN;
+        run->notes.push_back("flags of S - 1 to S + " + std::to_string(last - s) + " " + seen);
+        if (!ok) {
+            std::string failure = "lane lock (Section 2.2), four bad frames from sampled tick " + std::to_string(s) +
+                                  " on lane " + std::to_string(LANE) +
+                                  ": expected the flag from S to a relock at S + 7 to S + " +
+                                  std::to_string(3 + HUNT + MARGIN) + ", then clear";
+            b.error(failure);
+            run->notes.push_back(failure);
+            return false;
+        }
+        run->notes.push_back("lane " + std::to_string(LANE) + " locked again at S + " + std::to_string(relock - 1));
+        return true;
+    };
+    return finish(*run, "lane_lock_loss", check, "four bad frames in a row");
+}
+
 bool test_core_reset() {
     auto run = make_run(404, scaled(600, 6000));
     Bench &bench = *run->bench;
@@ -261,6 +377,8 @@ std::vector<TestEntry> all_tests() {
         {"r7_halves",  test_half_ticks},
         {"core_reset", test_core_reset},
         {"link_drop",  test_link_drop},
+        {"lane_lock_hold", test_lane_lock_hold},
+        {"lane_lock_loss", test_lane_lock_loss},
     };
     for (const TestEntry &test : limit_tests()) tests.push_back(test);
     return tests;

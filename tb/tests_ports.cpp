@@ -1466,6 +1466,8 @@ std::vector<TestEntry> all_tests() {
         {"reset_host",       test_reset_host},
         {"reset_eth_rx",     test_reset_eth_rx},
         {"reset_board",      test_reset_board},
+        {"reset_crossing_core", test_reset_crossing_core},
+        {"reset_crossing_tx",   test_reset_crossing_tx},
     };
 }
 

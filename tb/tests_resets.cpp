@@ -493,3 +493,144 @@ bool test_reset_board() {
          (unsigned long long)bench.result().linker_ticks);
     return finish(r, "reset_board", "board reset in mid-traffic");
 }
+
+// -----------------------------------------------------------------------------
+// Crossing windows under a reset of one side
+// -----------------------------------------------------------------------------
+// A reset of one side may change the data it holds for the other side only
+// while that side cannot be sampling it. The resets are requested at points
+// spread over the tick, so that their first edges fall in every cycle of it,
+// and the bench top counts every change of held data inside a sampling window.
+constexpr int CROSSING_RESETS = 30;
+
+// Changes on an edge of the source domain in reset, and other changes, which
+// a reset can also move against the far side's sampling. Kinds outside the
+// masks are reported as notes.
+void report_crossings(PortRun &r, uint32_t kinds_in_reset, uint32_t kinds_after) {
+    static const char *const rules[4] = {
+        "Clocks and Resets, Section 2.3: core results changed %.1f ns after their capture in tx phase 12 "
+        "(at least 10 tx cycles)",
+        "Clocks and Resets, Section 2.3: core results captured in tx phase 12 %.1f ns after they changed "
+        "(at least 7 tx cycles)",
+        "Clocks and Resets, Section 2.2: tick record changed %.1f ns after the core sampled it (at least 4 tx cycles)",
+        "Clocks and Resets, Section 2.2: tick record sampled by the core %.1f ns after it changed "
+        "(at least 4 tx cycles)",
+    };
+    static const char *const causes[2] = {"a change in reset", "a change after the reset"};
+    for (int cause = 0; cause < 2; cause++) {
+        for (int kind = 0; kind < 4; kind++) {
+            int count = tb_crossing_count(kind, cause);
+            if (count == 0) continue;
+            char rule[200], text[400];
+            std::snprintf(rule, sizeof rule, rules[kind], tb_crossing_first(kind, cause, 0) / 1000.0);
+            std::snprintf(text, sizeof text, "%s, %s, first in local tick %d at tx phase %d and core cycle %d, "
+                          "%d times in all", rule, causes[cause], tb_crossing_first(kind, cause, 3),
+                          tb_crossing_first(kind, cause, 1), tb_crossing_first(kind, cause, 2), count);
+            if (((cause ? kinds_after : kinds_in_reset) >> kind) & 1) r.fail("%s", text);
+            else note(r, "not judged: %s", text);
+        }
+    }
+}
+
+void expect_reset_cycles(PortRun &r, int domain, uint32_t all, const char *what) {
+    uint32_t hit = uint32_t(tb_reset_cycles(domain));
+    note(r, "first reset edges in %s %05x of %05x", what, hit, all);
+    r.check((hit & all) == all, "a cycle of the tick was never hit by the first edge of a reset");
+}
+
+// Core resets every 40 ticks, each after unflagged ticks, so that it clears
+// flags and occupancy. The frames sent from 7 to 30 ticks after a reset
+// carry ticks whose pipeline it cleared, and must leave empty and flagged.
+// The model restart around a reset is not exact to the tick when the
+// request falls late in one, so flagged frames and the core ticks next to
+// each reset are free, and the cleared frames are checked here instead.
+bool test_reset_crossing_core() {
+    auto run = make_centred_run(1021, [](BenchSettings &settings) {
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const int64_t spacing = 40;
+    const int64_t first = r.start + 60, last = first + spacing * (CROSSING_RESETS - 1);
+    add_traffic(r, 1022, r.start, last + 120 - r.start);
+    Device *device = r.device.get();
+    bench.watch_core_reset(true);
+    std::vector<int64_t> reset_ticks;
+    for (int i = 0; i < CROSSING_RESETS; i++) {
+        int64_t tick = first + spacing * i;
+        double fraction = (i + 0.5) / CROSSING_RESETS;
+        bench.at_tick(tick, fraction, [device] { device->force_core_reset(true); });
+        bench.at_tick(tick, fraction + 0.1, [device] { device->force_core_reset(false); });
+        for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(tick - 5, tick + 1, Expect::any);
+        for (int link = 0; link < 4; link++) bench.link_lost(link).set(tick - 5, tick + 1, Expect::any);
+        bench.unconfirmed().set(tick - 5, tick + 1, Expect::any);
+        bench.free_probes(tick - 1, tick + 4);
+        reset_ticks.push_back(tick);
+    }
+
+    run_to(r, first - 2);
+    tb_crossing_watch(1);
+    run_to(r, last + 40);
+    tb_crossing_watch(0);
+    expect_reset_cycles(r, 0, 0x7FFF, "core cycles");
+    report_crossings(r, 0xF, 0xF);
+
+    int64_t checked = 0, wrong = 0;
+    for (int64_t reset : reset_ticks) {
+        for (int64_t tick = reset + 7; tick <= reset + 30; tick++) {
+            auto found = r.received.find(tick);
+            if (found == r.received.end()) {
+                r.fail("Specification, Section 11.3: no linker frames in local tick %lld after the core reset in "
+                       "tick %lld", (long long)(tick - r.F()), (long long)(reset - r.F()));
+                continue;
+            }
+            for (const LinkerFrame &frame : found->second) {
+                checked++;
+                if ((frame.occupancy != 0 || !frame.flag) && wrong++ == 0)
+                    r.fail("Specification, Section 11.3: linker frame of local tick %lld, cleared by the core reset "
+                           "in tick %lld, left with occupancy %08x and flag %d", (long long)(tick - r.F()),
+                           (long long)(reset - r.F()), frame.occupancy, frame.flag);
+            }
+        }
+    }
+    note(r, "%lld linker frames of cleared ticks checked, %lld not empty and flagged", (long long)checked,
+         (long long)wrong);
+    run_to(r, last + 100);
+    return finish(r, "reset_crossing_core", "core resets over every core cycle of the tick");
+}
+
+// tx resets every 10 ticks. The tick number restarts at each, so every frame
+// is flagged and free until a good word has come after the last one. After
+// each release the local tick restarts at its own phase until it follows the
+// marks, so changes after the reset are reported, not judged.
+bool test_reset_crossing_tx() {
+    auto run = make_centred_run(1031, [](BenchSettings &settings) {
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    const int64_t spacing = 10;
+    const int64_t first = r.start + 60, last = first + spacing * (CROSSING_RESETS - 1);
+    const int64_t free_end = last + 25 + WORD_TICKS + 8;
+    add_traffic(r, 1032, r.start, free_end + 150 - r.start);
+    for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(first - 6, free_end, Expect::any);
+    for (int link = 0; link < 4; link++) bench.link_lost(link).set(first - 6, free_end, Expect::any);
+    bench.unconfirmed().set(first - 6, free_end, Expect::any);
+    bench.free_probes(first - 2, free_end);
+    // the serializers idle low while held, which cuts the frames in flight
+    bench.skip_compare(first - 3, last + 8);
+    for (int i = 0; i < CROSSING_RESETS; i++) {
+        double fraction = (i + 0.5) / CROSSING_RESETS;
+        bench.at_tick(first + spacing * i, fraction, [] { tb_request_tx_reset(1); });
+        bench.at_tick(first + spacing * i, fraction + 0.06, [] { tb_request_tx_reset(0); });
+    }
+
+    run_to(r, first - 2);
+    tb_crossing_watch(1);
+    run_to(r, last + 40);
+    tb_crossing_watch(0);
+    expect_reset_cycles(r, 1, 0xFFFFF, "tx phases");
+    report_crossings(r, 0xF, 0x0);
+    run_to(r, free_end + 100);
+    return finish(r, "reset_crossing_tx", "tx resets over every tx phase of the tick");
+}

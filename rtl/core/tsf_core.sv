@@ -177,6 +177,32 @@ module tsf_core
   );
 
   // ===========================================================================
+  // Result load
+  // ===========================================================================
+  // The results cross to the tx domain without a synchronizer, so they change
+  // only on the edge that ends core cycle 14, never on a reset edge. The tick
+  // count of the shell is cleared by a core reset, so the load keeps its own
+  // count, which runs on through the reset in step with the tx tick because
+  // both clocks come from PLL UL. From the reset to the next tick start the
+  // results load empty and flagged.
+  logic [3:0] result_cycle_q;
+  logic       result_load_q;
+  logic       result_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (config_reset)    result_cycle_q <= '0;
+    else if (tick_start) result_cycle_q <= 4'd1;
+    else                 result_cycle_q <= result_cycle_q == 4'(CORE_CYCLES_PER_TICK - 1) ? 4'd0 : result_cycle_q + 4'd1;
+  end
+
+  always_ff @(posedge clk) result_load_q <= result_cycle_q == 4'(CORE_CYCLES_PER_TICK - 2);
+
+  always_ff @(posedge clk) begin
+    if (reset)           result_clear_q <= 1'b1;
+    else if (tick_start) result_clear_q <= 1'b0;
+  end
+
+  // ===========================================================================
   // Supercell reducers
   // ===========================================================================
   momentum_word_t reduced_momentum [SUPERCELLS];
@@ -190,6 +216,8 @@ module tsf_core
     .tick_start       (tick_start),
     .tick_cycle       (tick_cycle),
     .local_tick       (local_tick),
+    .result_cycle     (result_cycle_q),
+    .result_clear     (result_clear_q),
     .aligned_weight   (aligned_weight),
     .aligned_position (aligned_position),
     .linker_occupancy (linker_occupancy),
@@ -232,14 +260,17 @@ module tsf_core
       hits_history_q  <= '1;
       shell_history_q <= '1;
       flag_history_q  <= '1;
-      linker_flag     <= 1'b1;
-      momentum_flag   <= 1'b1;
     end else if (sample) begin
       hits_history_q  <= {hits_history_q[HITS_AGE-1:0], tick_flag_hits};
       shell_history_q <= {shell_history_q[SHELL_AGE-1:0], tick_flag};
       flag_history_q  <= {flag_history_q[DEPTH-2:0], sampled_flag};
-      linker_flag     <= flag_history_q[LINKER_AGE];
-      momentum_flag   <= flag_history_q[MOMENTUM_AGE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load_q) begin
+      linker_flag   <= result_clear_q || flag_history_q[LINKER_AGE];
+      momentum_flag <= result_clear_q || flag_history_q[MOMENTUM_AGE];
     end
   end
 

@@ -14,6 +14,7 @@ module tsf_reducer
   input  logic           step_even,
   input  logic           step_odd,
   input  logic           tick_end,
+  input  logic           clear,
 
   input  weight_t        weight [CELLS][2],
   input  logic [3:0]     position [CELLS][2],
@@ -80,7 +81,6 @@ module tsf_reducer
       window            <= '0;
       occupancy_even    <= 1'b0;
       occupancy_pending <= '0;
-      occupancy         <= '0;
     end else begin
       if (step_even || step_odd) begin
         record <= record_next;
@@ -90,9 +90,12 @@ module tsf_reducer
         occupancy_even <= record_next[11];
       if (step_even)
         occupancy_pending <= {record_next[11], occupancy_even};
-      if (tick_end)
-        occupancy <= occupancy_pending;
     end
+
+  // The output crosses to the tx domain, so it loads only at the tick end,
+  // also in a core reset.
+  always_ff @(posedge clk)
+    if (tick_end) occupancy <= clear ? 2'b00 : occupancy_pending;
 
   always_ff @(posedge clk)
     if ((step_even || step_odd) && (raise || start))
@@ -151,10 +154,7 @@ module tsf_reducer
     end
 
     always_ff @(posedge clk)
-      if (reset)
-        momentum <= '0;
-      else if (tick_end)
-        momentum <= best.weight == 2'd0 ? '0 : momentum_word_t'(best);
+      if (tick_end) momentum <= clear || best.weight == 2'd0 ? '0 : momentum_word_t'(best);
   end else begin : idle_gen
     logic unused_position;
 

@@ -14,6 +14,8 @@ module tsf_reducer_array
   input  logic           tick_start,
   input  logic [3:0]     tick_cycle,
   input  logic [15:0]    local_tick,
+  input  logic [3:0]     result_cycle,
+  input  logic           result_clear,
 
   input  weight_t        aligned_weight [E][2],
   input  logic [3:0]     aligned_position [E][2],
@@ -37,16 +39,19 @@ module tsf_reducer_array
   // ---------------------------------------------------------------------------
   // The aligned inputs change at the tick edge. The largest weights are
   // registered in cycle 0, the even half steps in cycle 1, the odd half in
-  // cycle 2, and the outputs load in cycle 14. One copy per superlayer.
+  // cycle 2, and the outputs load in cycle 14 of the result count, which a
+  // core reset leaves running. One copy per superlayer.
   logic step_even [SUPERLAYERS];
   logic step_odd [SUPERLAYERS];
   logic tick_end [SUPERLAYERS];
+  logic clear [SUPERLAYERS];
 
   for (genvar s = 0; s < SUPERLAYERS; s++) begin : strobe_gen
     always_ff @(posedge clk) begin
       step_even[s] <= tick_cycle == 4'd0;
       step_odd[s]  <= tick_cycle == 4'd1;
-      tick_end[s]  <= tick_cycle == 4'(CORE_CYCLES_PER_TICK - 2);
+      tick_end[s]  <= result_cycle == 4'(CORE_CYCLES_PER_TICK - 2);
+      clear[s]     <= result_clear;
     end
   end
 
@@ -76,6 +81,7 @@ module tsf_reducer_array
         .step_even (step_even[s]),
         .step_odd  (step_odd[s]),
         .tick_end  (tick_end[s]),
+        .clear     (clear[s]),
         .weight,
         .position,
         .occupancy,

@@ -115,7 +115,7 @@ module tsf_link_buffer
 
   // The first stage of the write count is an instance of its own, so that the
   // floorplan can place it beside its receiver by name. The arrival limit
-  // leaves 2.8 ns from the count register to this stage.
+  // leaves 2.0 ns from the count register to this stage.
   tsf_link_sync #(.WIDTH(8), .STAGES(1)) count_first (
     .clk      (clk),
     .async_in (write_count_gray),
@@ -219,33 +219,41 @@ module tsf_link_buffer
   // ---------------------------------------------------------------------------
   // Reader
   // ---------------------------------------------------------------------------
+  // The slot is decided on the count that the first stage takes on the edge
+  // that reads its first word (end of cycle 0). A count that shows the slot
+  // complete there was written after the slot's last word. The decision
+  // passes the synchronizer and sets lane_ok in cycle 4.
+  localparam int COUNT_CYCLE  = 3;
+  localparam int DECIDE_CYCLE = 4;
+
   logic [7:0]   read_tick;
-  logic [7:0]   next_read_tick;
   logic         in_window;
   logic [15:0]  tags;
+  logic [10:0]  lane_entry;
   logic [197:0] hits;
 
-  assign read_address   = {read_tick[5:0], tick_cycle};
-  assign next_read_tick = local_tick[7:0] - 8'(BUFFER_READ_DELAY - 1);
+  assign read_address = {read_tick[5:0], tick_cycle};
 
   // A lost link is not read at all: the receiver may be clearing its slots,
   // and a read that meets a write to the same word returns undefined data.
   always_ff @(posedge clk) begin
     if (boundary) begin
-      read_tick   <= next_read_tick;
+      read_tick   <= local_tick[7:0] - 8'(BUFFER_READ_DELAY - 1);
       read_enable <= (state == LINK_HEALTHY && !(!advanced && stalled))
                   || (state == LINK_CONFIRM && confirm_armed && advanced);
-      // slot complete and not yet overwritten
-      in_window   <= (write_count - next_read_tick) < 8'(1 << WINDOW_BITS);
     end
 
     if (tick_cycle == 4'd1) tags <= read_data[15:0];
+    if (tick_cycle == 4'd2) lane_entry <= read_data[10:0];
 
-    if (tick_cycle == 4'd2) begin
+    // slot complete and not yet overwritten
+    if (tick_cycle == 4'(COUNT_CYCLE)) in_window <= (write_count - read_tick) < 8'(1 << WINDOW_BITS);
+
+    if (tick_cycle == 4'(DECIDE_CYCLE)) begin
       link_lost <= state != LINK_HEALTHY;
       for (int k = 0; k < LANES_PER_LINK; k++) begin
-        lane_ok[k] <= read_data[8 + k]
-                   && (k == 2 ? read_data[7:0] : tags[8 * k +: 8]) == read_tick
+        lane_ok[k] <= lane_entry[8 + k]
+                   && (k == 2 ? lane_entry[7:0] : tags[8 * k +: 8]) == read_tick
                    && in_window && read_enable && state == LINK_HEALTHY;
       end
     end

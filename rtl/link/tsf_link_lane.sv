@@ -172,7 +172,10 @@ module tsf_link_lane
       bad_count     <= bad_next;
       crc_error     <= trained && framer_locked && !crc_good;
       lock_lost     <= trained && lost_now;
-      if (crc_good) expected_tick <= data[7:0] + 1'b1;
+      // In lock the count steps on every frame, so a bad frame never
+      // moves the number that the next good frame is checked against.
+      if (framer_locked)  expected_tick <= expected_tick + 1'b1;
+      else if (crc_good) expected_tick <= data[7:0] + 1'b1;
       if (slip_now) begin
         slip <= slip + 1'b1;
         hold <= slip == 2'd3;

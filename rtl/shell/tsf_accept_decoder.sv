@@ -66,7 +66,9 @@ module tsf_accept_decoder
   logic [3:0] high_count_q;
   logic [4:0] since_rise_q;
   logic       late_q;
-  logic [5:0] late_left_q;
+  logic [3:0] grid_q;
+  logic       grid_lost_q;
+  logic [5:0] late_run_q;
   logic        edge_seen_q;
   logic [4:0]  rise_phase_q;
   logic [15:0] rise_tick_q;
@@ -75,40 +77,29 @@ module tsf_accept_decoder
   logic       level_d;
   logic [3:0] high_count_d;
   logic [4:0] since_rise_d;
-  logic       late_rise_d;
-  logic       on_grid_d;
   logic       rise_d;
+  logic       rise_second_d;
   logic       early_rise_d;
   logic       pulse_end_d;
   logic [3:0] pulse_width_d;
-
-  // A rising edge on a sample boundary can be seen a sample late, which reads
-  // its high phase a sample short. An edge 11 samples after the last is taken
-  // as late, and its width and those of the next LATE_HOLD - 1 edges 10
-  // samples apart count from the sample before. The hold lapses, because a
-  // stale one reads a drifted edge two samples long and can turn a one into a
-  // mark.
-  localparam int LATE_HOLD = 64;
 
   always_comb begin
     level_d       = level_q;
     high_count_d  = high_count_q;
     since_rise_d  = since_rise_q;
-    late_rise_d   = 1'b0;
-    on_grid_d     = 1'b0;
     rise_d        = 1'b0;
+    rise_second_d = 1'b0;
     early_rise_d  = 1'b0;
     pulse_end_d   = 1'b0;
     pulse_width_d = '0;
 
     for (int i = 1; i >= 0; i--) begin
       if (samples_q[i] && !level_d) begin
-        rise_d = 1'b1;
+        rise_d        = 1'b1;
+        rise_second_d = i == 0;
         if (edge_seen_q && since_rise_d < 5'(PERIOD - 2)) early_rise_d = 1'b1;
-        late_rise_d  = since_rise_d == 5'(PERIOD);
-        on_grid_d    = since_rise_d == 5'(PERIOD - 1);
-        since_rise_d = '0;
-        high_count_d = 4'd1;
+        since_rise_d  = '0;
+        high_count_d  = 4'd1;
       end else begin
         if (since_rise_d != '1) since_rise_d = since_rise_d + 5'd1;
         if (samples_q[i] && high_count_d != '1) high_count_d = high_count_d + 4'd1;
@@ -127,6 +118,40 @@ module tsf_accept_decoder
   assign stuck_high_d   = level_d && high_count_q < 4'(PERIOD) && high_count_d >= 4'(PERIOD);
   assign missing_edge_d = since_rise_q < 5'(MISSING_AFTER) && since_rise_d >= 5'(MISSING_AFTER);
 
+  // Edge grid
+  // A rising edge on a sample boundary can be seen a sample late, which reads
+  // its high phase a sample short. grid_q is the offset of the word's earlier
+  // sample from the earliest sample that the rising edges are seen on, modulo
+  // one reference period, and an edge at offset 1 counts from the sample
+  // before. The grid moves to an edge at offset 9 or 2, which a drift or a
+  // step of the phase gives. An edge at any other offset sets the grid to
+  // itself only after a lost line or a second edge off the grid, so a glitch
+  // leaves the grid in place.
+  //
+  // An edge drifting later passes the next boundary with its falling edge
+  // first, which the grid would read W + 2. The grid therefore moves to the
+  // later sample after 63 high phases in a row with both edges seen late.
+  // An edge on the boundary shows an early rising or falling edge long
+  // before that.
+  logic [3:0] rise_offset_d;
+  logic       grid_late_d;
+  logic       grid_lapse_d;
+  logic       grid_moved_d;
+  logic       grid_off_d;
+  logic [3:0] grid_d;
+
+  assign rise_offset_d  = !rise_second_d ? grid_q : grid_q == 4'(PERIOD - 1) ? 4'd0 : grid_q + 4'd1;
+  assign grid_late_d    = rise_offset_d == 4'd1 && late_run_q != '1;
+  assign grid_lapse_d   = rise_offset_d == 4'd1 && late_run_q == '1;
+  assign grid_moved_d   = (rise_offset_d == 4'(PERIOD - 1) || rise_offset_d == 4'd2) && !early_rise_d && !grid_lost_q;
+  assign grid_off_d     = rise_offset_d != 4'd0 && rise_offset_d != 4'd1 && !grid_moved_d;
+
+  always_comb begin
+    grid_d = grid_q >= 4'(PERIOD - 2) ? grid_q - 4'(PERIOD - 2) : grid_q + 4'd2;
+    if (rise_d && (grid_moved_d || grid_lapse_d || (grid_off_d && grid_lost_q)))
+      grid_d = rise_second_d ? 4'd1 : 4'd2;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       samples_q    <= '0;
@@ -134,7 +159,9 @@ module tsf_accept_decoder
       high_count_q <= '0;
       since_rise_q <= '1;
       late_q       <= 1'b0;
-      late_left_q  <= '0;
+      grid_q       <= '0;
+      grid_lost_q  <= 1'b1;
+      late_run_q   <= '0;
       edge_seen_q  <= 1'b0;
       rise_phase_q <= '0;
       rise_tick_q  <= '0;
@@ -144,15 +171,18 @@ module tsf_accept_decoder
       level_q      <= level_d;
       high_count_q <= high_count_d;
       since_rise_q <= since_rise_d;
-      if (rise_d && late_rise_d) begin
-        late_q      <= 1'b1;
-        late_left_q <= 6'(LATE_HOLD - 1);
-      end else if (rise_d && on_grid_d && late_left_q != '0) begin
-        late_left_q <= late_left_q - 6'd1;
-      end else if (rise_d) begin
-        late_q      <= 1'b0;
-        late_left_q <= '0;
+      grid_q       <= grid_d;
+      if (rise_d) begin
+        late_q      <= grid_late_d;
+        grid_lost_q <= grid_off_d && !grid_lost_q;
       end
+      if (missing_edge_d) grid_lost_q <= 1'b1;
+      if (rise_d && !grid_late_d)
+        late_run_q <= '0;
+      else if (pulse_end_d && late_q && !pulse_width_d[0])
+        late_run_q <= late_run_q + 6'd1;
+      else if (pulse_end_d && late_q)
+        late_run_q <= '0;
       if (rise_d)              edge_seen_q <= 1'b1;
       else if (missing_edge_d) edge_seen_q <= 1'b0;
       if (rise_d) begin
@@ -280,10 +310,14 @@ module tsf_accept_decoder
         end
       end
 
+      // A word running at a decode error is ended, misplaced marks included,
+      // so that only a word started after the error can load the tick. A
+      // sequence error never comes with the last bit, a line error can.
       if (line_error_q) begin
-        framed_q      <= 1'b0;
-        word_active_q <= 1'b0;
+        framed_q    <= 1'b0;
+        word_done_q <= 1'b0;
       end
+      if (any_error) word_active_q <= 1'b0;
 
       // Accepts are dropped from a decode error to the next good word,
       // because accept bits may have been lost in between and the count is

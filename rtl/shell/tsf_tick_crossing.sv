@@ -53,7 +53,6 @@ module tsf_tick_crossing
   // tx side
   // ---------------------------------------------------------------------------
   logic        marker_q;
-  record_t     record_q;
   logic        accept_pending_q;
   logic [15:0] accept_tick_q;
   logic [23:0] accept_event_q;
@@ -67,7 +66,6 @@ module tsf_tick_crossing
   always_ff @(posedge tx_clock) begin
     if (tx_reset) begin
       marker_q          <= 1'b0;
-      record_q          <= '0;
       accept_pending_q  <= 1'b0;
       accept_tick_q     <= '0;
       accept_event_q    <= '0;
@@ -89,21 +87,46 @@ module tsf_tick_crossing
       end
 
       if (publish) begin
-        record_q.valid         <= 1'b1;
-        record_q.serial      <= !record_q.serial;
-        record_q.number        <= tx_next_tick_number;
-        record_q.flag          <= tx_next_flag;
-        record_q.accept        <= accept_pending_q || tx_accept;
-        record_q.accept_tick   <= tx_accept ? tx_accept_tick : accept_tick_q;
-        record_q.accept_event  <= tx_accept ? tx_accept_event : accept_event_q;
-        record_q.command_valid <= command_pending_q || tx_command_valid;
-        record_q.command       <= tx_command_valid ? tx_command : command_q;
-        record_q.argument      <= tx_command_valid ? tx_argument : argument_q;
-        accept_pending_q       <= 1'b0;
-        command_pending_q      <= 1'b0;
+        accept_pending_q  <= 1'b0;
+        command_pending_q <= 1'b0;
       end
     end
   end
+
+  // The core samples the record without a synchronizer, so a tx reset must
+  // not clear it on an arbitrary edge. The record has no reset and loads only
+  // on its publish edge. During a tx reset the local phase is cleared, so the
+  // publish edge is kept by a copy of the phase that runs on through the
+  // reset, and the records loaded there are invalid.
+  /* verilator lint_off PROCASSINIT */
+  record_t    record_q       = '0;
+  logic [4:0] record_phase_q = '0;
+  /* verilator lint_on PROCASSINIT */
+  record_t    record_d;
+  logic       record_load;
+
+  always_ff @(posedge tx_clock) begin
+    if (tx_reset) record_phase_q <= record_phase_q == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : record_phase_q + 5'd1;
+    else          record_phase_q <= tx_tick_phase == 5'(LINK_CYCLES_PER_TICK - 1) ? 5'd0 : tx_tick_phase + 5'd1;
+  end
+
+  assign record_load = tx_reset ? record_phase_q == 5'(PUBLISH_PHASE - 1) : publish;
+
+  always_comb begin
+    record_d.valid         = !tx_reset;
+    record_d.serial        = !record_q.serial;
+    record_d.number        = tx_next_tick_number;
+    record_d.flag          = tx_next_flag;
+    record_d.accept        = accept_pending_q || tx_accept;
+    record_d.accept_tick   = tx_accept ? tx_accept_tick : accept_tick_q;
+    record_d.accept_event  = tx_accept ? tx_accept_event : accept_event_q;
+    record_d.command_valid = command_pending_q || tx_command_valid;
+    record_d.command       = tx_command_valid ? tx_command : command_q;
+    record_d.argument      = tx_command_valid ? tx_argument : argument_q;
+  end
+
+  always_ff @(posedge tx_clock)
+    if (record_load) record_q <= record_d;
 
   // ---------------------------------------------------------------------------
   // core side
@@ -120,9 +143,12 @@ module tsf_tick_crossing
     .out   (marker_core)
   );
 
+  // The first tick start after a core reset takes any valid record, because
+  // the serial of the record it last took is lost in the reset.
   logic       serial_q;
+  logic       primed_q;
   logic       fresh;
-  assign fresh = record_q.valid && record_q.serial != serial_q;
+  assign fresh = record_q.valid && (!primed_q || record_q.serial != serial_q);
 
   logic       marker_rise;
   logic [3:0] cycle_q;
@@ -161,6 +187,7 @@ module tsf_tick_crossing
     if (core_reset) begin
       marker_last_q <= 1'b1;
       serial_q      <= 1'b0;
+      primed_q      <= 1'b0;
       running_q     <= 1'b0;
       wait_q        <= '0;
       start_q       <= 1'b0;
@@ -189,6 +216,7 @@ module tsf_tick_crossing
         local_tick  <= fresh ? record_q.number : local_tick + 16'd1;
         tick_flag   <= record_q.flag || !fresh || !aligned_q || realign;
         serial_q    <= record_q.serial;
+        primed_q    <= 1'b1;
         if (fresh) begin
           accept        <= record_q.accept;
           accept_tick   <= record_q.accept_tick;

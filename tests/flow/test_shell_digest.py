@@ -106,7 +106,7 @@ def main():
                             for module in MODULES]
         code, output = run("--check", good, *changed_netlists)
         expect("digest: one netlist with one more cell", code, output, False,
-               "FAIL tsf_io.json: netlist differs from release 1.0" in output and output.count(" same") == 2)
+               "FAIL tsf_io.json: netlist differs from the reference" in output and output.count(" same") == 2)
         other_tool = write(changed, "tsf_shell.json", netlist("tsf_shell", creator="Yosys 0.70"))
         code, output = run("--check", good, other_tool, *netlists[1:])
         expect("digest: netlist from another yosys build", code, output, False,
@@ -141,7 +141,7 @@ def main():
         # one changed line of a shell source, synthesized with the flow
         code, output = planted_run(folder)
         lines = output.splitlines()
-        caught = ("shell_digest: FAIL tsf_shell.json: netlist differs from release 1.0" in lines
+        caught = ("shell_digest: FAIL tsf_shell.json: netlist differs from the reference" in lines
                   and any(line.startswith("shell_digest: tsf_io.json") and line.endswith(" same") for line in lines)
                   and any(line.startswith("shell_digest: tsf_clocks.json") and line.endswith(" same")
                           for line in lines))

@@ -274,12 +274,21 @@ class Reducers {
       word_pipe_[0][j] = word[j];
     }
 
+    // The outputs load only at the tick end, empty from a reset to the next
+    // tick start, through a registered copy of the clear.
+    const bool clear = clear_copy_;
+    clear_copy_ = clear_;
+    clear_ = reset || (clear_ && cycle != 0);
+    if (cycle == 14) {
+      occupancy[0] = clear ? 0 : pending_[0];
+      occupancy[1] = clear ? 0 : pending_[1];
+      for (int j = 0; j < SUPERCELLS; j++) momentum[j] = AXIAL && !clear ? settled[j] : 0;
+    }
+
     if (reset) {
       for (auto& s : cells_) s = Cell{};
       even_ = 0;
       pending_[0] = pending_[1] = 0;
-      occupancy[0] = occupancy[1] = 0;
-      for (auto& m : momentum) m = 0;
       return;
     }
     if (cycle == 1) {
@@ -296,14 +305,10 @@ class Reducers {
       even_ = even;
     }
     if (cycle == 14) {
-      occupancy[0] = pending_[0];
-      occupancy[1] = pending_[1];
       occupied_halves += __builtin_popcount(occupancy[0]) + __builtin_popcount(occupancy[1]);
       if (occupancy[0] != occupancy[1]) split_ticks++;
-      for (int j = 0; j < SUPERCELLS; j++) {
-        momentum[j] = AXIAL ? settled[j] : 0;
+      for (int j = 0; j < SUPERCELLS; j++)
         if (momentum[j]) momentum_words++;
-      }
     }
   }
 
@@ -321,6 +326,7 @@ class Reducers {
   Largest largest_[SUPERCELLS];
   uint8_t word_pipe_[3][SUPERCELLS] = {};
   uint32_t even_ = 0, pending_[2] = {0, 0};
+  bool clear_ = true, clear_copy_ = true;
 
   static int engine_of(int supercell, int member) {
     return (supercell / 8) * G + first_group(supercell % 8) + member;

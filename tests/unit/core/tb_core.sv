@@ -53,6 +53,17 @@ module tb_core
     .EXTRA_GROUPS (EXTRA_GROUPS)
   ) segments (.*);
 
+  // result count and clear as tsf_core makes them
+  logic [3:0] result_cycle;
+  logic       result_clear;
+
+  assign result_cycle = tick_cycle;
+
+  always_ff @(posedge clk) begin
+    if (reset)           result_clear <= 1'b1;
+    else if (tick_start) result_clear <= 1'b0;
+  end
+
   tsf_reducer_array #(
     .AXIAL        (AXIAL),
     .EXTRA_GROUPS (EXTRA_GROUPS)

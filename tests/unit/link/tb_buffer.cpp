@@ -2,6 +2,7 @@
 // tb_buffer.cpp : alignment buffer reader and link loss testbench
 // =============================================================================
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstring>
@@ -36,7 +37,9 @@ struct Bench {
   uint64_t next_rx   = 7;
   int      cycle     = 0;        // core cycle within the tick
   uint16_t tick      = 0;        // local tick
+  uint64_t tick_time = 0;        // falling edge that began cycle 0 of the tick
   std::vector<std::function<void()>> rx_writes;
+  std::vector<std::pair<uint64_t, std::function<void()>>> timed;
 
   Bench() {
     top.clk = 0;
@@ -61,6 +64,13 @@ struct Bench {
     uint64_t end = next_core + 2 * CORE_HALF;
     while (true) {
       uint64_t edge = std::min(next_core, next_rx);
+      if (!timed.empty() && timed.front().first < std::min(edge, end)) {
+        now = timed.front().first;
+        timed.front().second();
+        timed.erase(timed.begin());
+        top.eval();
+        continue;
+      }
       if (edge >= end) break;
       now = edge;
       if (edge == next_rx) {
@@ -77,7 +87,7 @@ struct Bench {
         top.clk = !top.clk;
         if (!top.clk) {
           // after the falling edge: advance to the next cycle's inputs
-          if (++cycle == 15) { cycle = 0; tick++; }
+          if (++cycle == 15) { cycle = 0; tick++; tick_time = edge; }
           drive_core();
         }
         next_core += CORE_HALF;
@@ -109,6 +119,12 @@ struct Bench {
 
   void set_count(uint8_t value) {
     rx_writes.push_back([this, value] { top.write_count_gray = gray(value); });
+  }
+
+  // count change at a given time, off the rx edges
+  void set_count_at(uint64_t time, uint8_t value) {
+    auto place = std::find_if(timed.begin(), timed.end(), [time](const auto& e) { return e.first > time; });
+    timed.insert(place, {time, [this, value] { top.write_count_gray = gray(value); }});
   }
 };
 
@@ -236,6 +252,68 @@ void test_entry_checks() {
          "used " + std::to_string(used));
 }
 
+// ---------------------------------------------------------------------------
+// Read limit against the mark
+// ---------------------------------------------------------------------------
+// Times of the specification, Sections 2.5 and 3.4, in bench units
+// (1/7200 us). The mark of tick S is placed so that local tick S starts
+// `offset` after mark + 6 tx cycles and core tick S starts at the earliest
+// point after it. The write count of S then reaches the first stage at the
+// end of the receive path of a frame that starts `arrival` after that mark.
+constexpr int64_t TX_CYCLE         = 60;
+constexpr int64_t CORE_TICK        = 1200;
+constexpr int64_t MARK_TO_LOCAL    = 6 * TX_CYCLE;
+constexpr int64_t CORE_AFTER_LOCAL = TX_CYCLE + 2 * 2 * CORE_HALF;   // 30.6 ns
+constexpr int64_t RECEIVE_PATH     = 3120;                           // 433.3 ns
+constexpr int64_t COUNT_ROUTE      = 15;                             // 2.0 ns, rounded up
+constexpr int64_t OFFSET_EDGE      = 7 * TX_CYCLE - 1;               // 58.2 ns
+constexpr int64_t ARRIVAL_LIMIT    = 1800;                           // 250 ns
+
+double nanoseconds(int64_t units) { return double(units) / 7.2; }
+
+// Lanes used over 12 ticks, with the count of every slot placed as above.
+void read_limit_case(const std::string& name, int64_t offset, int64_t arrival, bool expect_used) {
+  Bench bench;
+  bench.run_ticks(2);
+  bench.top.reset = 0;
+
+  // count of S after the start of core tick S + 4
+  int64_t count_after = arrival + RECEIVE_PATH + COUNT_ROUTE
+                      - (MARK_TO_LOCAL + offset + CORE_AFTER_LOCAL) - 4 * CORE_TICK;
+
+  int used = 0, masked = 0, lost = 0;
+  for (int i = 0; i < 24; i++) {
+    // entry of S = L - 2 written early in local tick L, count of S = L - 3
+    // placed against the start of core tick L + 1
+    uint64_t next_core_tick = bench.tick_time + 2 * CORE_HALF * 14 + CORE_HALF;
+    bench.write_entry(uint8_t(bench.tick - 2));
+    bench.set_count_at(uint64_t(int64_t(next_core_tick) + count_after), uint8_t(bench.tick - 3));
+    for (int c = 0; c < 15; c++) bench.core_cycle();
+
+    // the lanes of slot L - 4, read in the tick just ended
+    if (i >= 12) {
+      (bench.top.lane_ok == 7 ? used : masked)++;
+      lost += bench.top.link_lost;
+    }
+  }
+  bool ok = lost == 0 && (expect_used ? masked == 0 : used == 0);
+  char detail[160];
+  std::snprintf(detail, sizeof detail,
+                "frame %.1f ns after the mark, local tick %+.1f ns from mark + 6, count %+.1f ns from "
+                "the core tick start: %d used, %d masked, %d lost",
+                nanoseconds(arrival), nanoseconds(offset), nanoseconds(count_after), used, masked, lost);
+  report(name, ok, detail);
+}
+
+void test_read_limit() {
+  read_limit_case("read_limit_250ns_local_tick_early", -OFFSET_EDGE, ARRIVAL_LIMIT, true);
+  read_limit_case("read_limit_250ns_local_tick_late", OFFSET_EDGE, ARRIVAL_LIMIT, true);
+
+  // a count that misses the read of the slot's first word never marks it complete
+  int64_t past_first_read = ARRIVAL_LIMIT + 108;
+  read_limit_case("read_limit_count_after_first_word_masked", -OFFSET_EDGE, past_first_read, false);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -243,6 +321,7 @@ int main(int argc, char** argv) {
   test_case2_not_a_loss();
   test_stall_declares_loss_and_handshake();
   test_entry_checks();
+  test_read_limit();
   std::printf("tb_buffer: %d passed, %d failed\n", passes, failures);
   return failures ? 1 : 0;
 }

@@ -17,30 +17,48 @@ PKG        := $(BUILD)/pkg/tsf_pkg.sv
 VFLAGS := --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal -Wno-UNUSEDPARAM \
           -CFLAGS "-O2 -I$(CURDIR)"
 
-TESTS := decoder output_links shell outage
+DECODER_CASES := decoder_misplaced_mark decoder_word_errors decoder_missing_edge_phase0 decoder_phase0_jitter \
+                 decoder_phase0_edge_runs
+TESTS := decoder $(DECODER_CASES) output_links shell outage
 
-.PHONY: test lint synth planted clean $(TESTS)
+.PHONY: test lint synth planted clean $(filter-out $(DECODER_CASES),$(TESTS))
 
+# A case listed in known_misses.txt must fail: it is reported as a known
+# miss, and the run fails once it passes.
 test:
 	@rm -f $(BUILD)/results; mkdir -p $(BUILD)
 	@for t in $(TESTS); do \
+	  known=$$(grep -c "^$$t " known_misses.txt); \
 	  if $(MAKE) --no-print-directory $$t > $(BUILD)/$$t.log 2>&1; then \
-	    echo "PASS $$t" | tee -a $(BUILD)/results; \
+	    if [ $$known -eq 0 ]; then echo "PASS $$t" | tee -a $(BUILD)/results; \
+	    else echo "FAIL $$t passes but is listed in known_misses.txt" | tee -a $(BUILD)/results; fi; \
+	  elif [ $$known -ne 0 ]; then \
+	    echo "KNOWN MISS $$t (log in $(BUILD)/$$t.log)" | tee -a $(BUILD)/results; \
 	  else \
 	    echo "FAIL $$t (log in $(BUILD)/$$t.log)" | tee -a $(BUILD)/results; tail -20 $(BUILD)/$$t.log; \
 	  fi; \
 	done
 	@passed=$$(grep -c '^PASS' $(BUILD)/results); failed=$$(grep -c '^FAIL' $(BUILD)/results); \
-	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	  known=$$(grep -c '^KNOWN MISS' $(BUILD)/results); \
+	  echo "$$passed passed, $$failed failed, $$known known misses"; test $$failed -eq 0
 
 $(PKG): $(PKG_SOURCE)
 	@mkdir -p $(dir $@)
 	sed 's/logic \[1:0\] cell;/logic [1:0] cell_index;/' $< > $@
 
-decoder: $(PKG)
+DECODER_BIN := $(BUILD)/decoder/Vtsf_accept_decoder
+
+$(DECODER_BIN): $(PKG) $(RTL)/shell/tsf_accept_decoder.sv tb_decoder.cpp crc.h
 	$(VERILATOR) $(VFLAGS) --top-module tsf_accept_decoder -Mdir $(BUILD)/decoder \
 	  $(PKG) $(RTL)/shell/tsf_accept_decoder.sv tb_decoder.cpp
-	$(BUILD)/decoder/Vtsf_accept_decoder $(DECODER_ARGS)
+
+decoder: $(DECODER_BIN)
+	$(DECODER_BIN) $(DECODER_ARGS)
+
+# decode errors inside a word and reference edges on the sample boundary,
+# each case on its own so that the list shows which rule broke
+decoder_%: $(DECODER_BIN)
+	$(DECODER_BIN) --only $*
 
 output_links: $(PKG)
 	$(VERILATOR) $(VFLAGS) --top-module tsf_output_links -Mdir $(BUILD)/output_links \

@@ -55,6 +55,8 @@ struct Transmitter {
   std::vector<long> mark_cycles; // reference cycle of each tick's mark
   std::vector<uint32_t> mark_ticks;
   long flip_tick = -1;           // tick whose accept bit is inverted on the line
+  bool send_commands = true;
+  std::vector<uint32_t> forced_accepts;  // ticks that always carry an accept
 
   Transmitter(uint32_t first, double rate, uint64_t seed)
       : first_tick(first & 0xFFFF), tick(first & 0xFFFF), accept_rate(rate), random(seed) {}
@@ -64,7 +66,7 @@ struct Transmitter {
 
   void make_word() {
     uint64_t command = 0, argument = 0;
-    if (random() % 4 == 0) {
+    if (random() % 4 == 0 && send_commands) {
       command = 1 + random() % 255;
       argument = random() % 256;
       commands.push_back({(uint8_t)command, (uint8_t)argument});
@@ -78,6 +80,7 @@ struct Transmitter {
     int position = tick % 32;
     if (position == 0) make_word();
     bool accept = std::uniform_real_distribution<double>(0, 1)(random) < accept_rate;
+    for (uint32_t forced : forced_accepts) accept = accept || forced == tick;
     if (accept) accepts.push_back({tick, events & 0xFFFFFF});
     bool line_accept = accept;
     if ((long)tick == flip_tick) line_accept = !accept;

@@ -34,7 +34,9 @@ plant() {
 mkdir -p "$OUT"
 plant word_as_tick     tsf_accept_decoder.sv    "width_d >= 4'd8"                     "width_d >= 4'd9"                 decoder
 plant late_ignored     tsf_accept_decoder.sv    "pulse_width_d + 4'(late_q)"          "pulse_width_d"                   decoder
-plant late_held        tsf_accept_decoder.sv    "rise_d \&\& on_grid_d \&\& late_left_q != '0" "rise_d \&\& on_grid_d"  decoder
+plant late_held        tsf_accept_decoder.sv    "late_run_q + 6'd1"                   "late_run_q"                      decoder
+plant break_forgets    tsf_accept_decoder.sv    "(grid_off_d \&\& grid_lost_q)"       "grid_lost_q"                     decoder
+plant word_runs_on     tsf_accept_decoder.sv    "if (any_error) word_active_q"        "if (line_error_q) word_active_q" decoder
 plant dead_substitute  tsf_reference_monitor.sv "else if (!link_seen\[link_q\])"      "else if (1'b0)"                  shell
 plant host_clears_pll  tsf_shell.sv             ".board_reset     (board_reset),"     ".board_reset     (host_reset),"  shell
 plant half_bit         tsf_output_links.sv      "1'(half),"                           "1'(1 - half),"                   output_links

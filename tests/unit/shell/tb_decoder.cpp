@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <functional>
 #include <map>
 #include <memory>
 #include <string>
@@ -20,8 +21,28 @@ struct Decoded {
   uint32_t event;
 };
 
+// record loaded in phase 17, against the tick of the mark nearest its start
+struct Record {
+  long cycle;
+  uint32_t tick;
+  uint32_t number;
+  bool flagged;
+};
+
+// good word or decode error, with the mark nearest the last tick start
+struct Pulse {
+  long cycle;
+  bool placed;
+  uint32_t tick;
+};
+
 struct Result {
   std::vector<Decoded> accepts;
+  std::vector<Record> records;
+  std::vector<Pulse> good_words;
+  std::vector<Pulse> decode_errors;
+  std::vector<uint32_t> miscounted_ticks;  // local ticks on their mark whose number is another
+  long jumps_after_lock = 0;
   std::vector<std::pair<uint8_t, uint8_t>> commands;
   long errors_after_lock = 0;
   long tick_mismatches = 0;
@@ -59,6 +80,8 @@ struct Run {
   long slip_hold = 0;           // reference cycles held low
   double slip_delay = 0;        // samples the line runs late after the hold
   double edge_jitter = 0;       // each edge moved at random within this many samples
+  std::map<long, int> widths;   // reference cycles sent with another width, 0 for no rising edge
+  std::function<double(long, int)> edge_shift;  // per-edge offset in samples, in place of the jitter
 };
 
 static int failures = 0;
@@ -71,6 +94,22 @@ static void check(bool ok, const char* what, const std::string& detail) {
   }
 }
 
+// edge 0 is the rise and edge 1 the fall of reference cycle k
+static uint64_t edge_hash(uint64_t seed, long k, int edge) {
+  uint64_t h = (uint64_t)k * 0x9E3779B97F4A7C15ull ^ (seed << 1 | (uint64_t)edge);
+  h ^= h >> 31;
+  h *= 0xBF58476D1CE4E5B9ull;
+  h ^= h >> 29;
+  return h;
+}
+
+static std::vector<uint32_t> placed_ticks(const std::vector<Pulse>& pulses) {
+  std::vector<uint32_t> ticks;
+  for (const Pulse& pulse : pulses)
+    if (pulse.placed) ticks.push_back(pulse.tick);
+  return ticks;
+}
+
 static Result simulate(const Run& run, Transmitter& tx) {
   Result result;
   auto context = std::make_unique<VerilatedContext>();
@@ -80,18 +119,17 @@ static Result simulate(const Run& run, Transmitter& tx) {
   auto phase_at = [&](double n) { return run.phase + run.drift * n / (2.0 * cycles); };
   double hold_begin = 10.0 * run.slip_start;
   double hold_end = hold_begin + 10.0 * run.slip_hold;
-  // edge 0 is the rise and edge 1 the fall of reference cycle k
   auto jitter = [&](long k, int edge) -> double {
+    if (run.edge_shift) return run.edge_shift(k, edge);
     if (run.edge_jitter == 0) return 0;
-    uint64_t h = (uint64_t)k * 0x9E3779B97F4A7C15ull ^ (run.seed << 1 | (uint64_t)edge);
-    h ^= h >> 31;
-    h *= 0xBF58476D1CE4E5B9ull;
-    h ^= h >> 29;
-    return run.edge_jitter * ((double)(h & 0xFFFFFF) / 8388608.0 - 1.0);
+    return run.edge_jitter * ((double)(edge_hash(run.seed, k, edge) & 0xFFFFFF) / 8388608.0 - 1.0);
   };
   auto in_pulse = [&](long k, double t) -> bool {
     if (k < 0 || t < 10.0 * k + jitter(k, 0)) return false;
     int width = tx.width(k);
+    auto forced = run.widths.find(k);
+    if (forced != run.widths.end()) width = forced->second;
+    if (width == 0) return false;
     if (run.outage_start >= 0 && k >= run.outage_start && k < run.outage_start + run.outage_length)
       return false;
     return t < 10.0 * k + width + jitter(k, 1);
@@ -119,6 +157,8 @@ static Result simulate(const Run& run, Transmitter& tx) {
   bool record_pending = false;
   uint32_t record_number = 0;
   bool record_flag = false;
+  uint32_t current_tick = 0;
+  bool current_known = false;
 
   for (long c = 0; c < cycles; c++) {
     if (c == 8) top->reset = 0;
@@ -138,7 +178,48 @@ static Result simulate(const Run& run, Transmitter& tx) {
       marks_seen++;
     }
 
+    // The tick crossing loads the record of the next tick in phase 17. Its
+    // number must be the one of the mark nearest that tick's start, or the
+    // record must be flagged.
+    if (top->tick_phase == 17) {
+      record_pending = true;
+      record_number = top->next_tick_number;
+      record_flag = !top->tick_confirmed || !top->phase_locked;
+    }
+    if (top->tick_phase == 0) {
+      int nearest = -1;
+      for (int d = -3; d <= 17; d++) {
+        auto it = mark_input_cycle.find(c - d);
+        if (it != mark_input_cycle.end() && (nearest < 0 || std::abs(d - 7) < std::abs(nearest - 7))) {
+          nearest = d;
+          current_tick = it->second;
+        }
+      }
+      current_known = nearest >= 0;
+      if (record_pending && current_known) {
+        result.records.push_back({c, current_tick, record_number, record_flag});
+        result.records_checked++;
+        if (run.slip_start >= 0 && c * 2 < hold_begin + run.phase) result.nearest_before_slip = nearest;
+        if (run.slip_start >= 0 && c * 2 > hold_end + run.slip_delay + run.phase) result.nearest_after_slip = nearest;
+        if (record_number != current_tick) {
+          result.wrong_records++;
+          result.last_wrong_cycle = c;
+          if (run.slip_start >= 0 && c * 2 > hold_begin + run.phase) result.wrong_after_slip++;
+          if (record_flag) {
+            result.wrong_flagged++;
+          } else {
+            result.wrong_unflagged++;
+            if (result.wrong_unflagged < 4)
+              std::printf("  unflagged record at cycle %ld: number %u, true tick %u\n", c, record_number, current_tick);
+          }
+        }
+      }
+      record_pending = false;
+    }
+
     if (top->accept) result.accepts.push_back({top->accept_tick, top->accept_event});
+    if (top->word_good) result.good_words.push_back({c, current_known, current_tick});
+    if (top->decode_error) result.decode_errors.push_back({c, current_known, current_tick});
     if (top->word_good) {
       if ((int)top->tick_phase > result.latest_word_phase) result.latest_word_phase = top->tick_phase;
       if ((int)top->tick_phase < result.earliest_word_phase) result.earliest_word_phase = top->tick_phase;
@@ -148,49 +229,12 @@ static Result simulate(const Run& run, Transmitter& tx) {
         c * 2 > hold_end + run.slip_delay + run.phase)
       result.slip_word_phase = top->tick_phase;
 
-    // The tick crossing loads the record of the next tick in phase 17. Its
-    // number must be the one of the mark nearest that tick's start, or the
-    // record must be flagged.
-    if (top->tick_phase == 17) {
-      record_pending = true;
-      record_number = top->next_tick_number;
-      record_flag = !top->tick_confirmed || !top->phase_locked;
-    }
-    if (top->tick_phase == 0 && record_pending) {
-      record_pending = false;
-      int nearest = -1;
-      uint32_t true_tick = 0;
-      for (int d = -3; d <= 17; d++) {
-        auto it = mark_input_cycle.find(c - d);
-        if (it != mark_input_cycle.end() && (nearest < 0 || std::abs(d - 7) < std::abs(nearest - 7))) {
-          nearest = d;
-          true_tick = it->second;
-        }
-      }
-      if (nearest >= 0) {
-        result.records_checked++;
-        if (run.slip_start >= 0 && c * 2 < hold_begin + run.phase) result.nearest_before_slip = nearest;
-        if (run.slip_start >= 0 && c * 2 > hold_end + run.slip_delay + run.phase) result.nearest_after_slip = nearest;
-        if (record_number != true_tick) {
-          result.wrong_records++;
-          result.last_wrong_cycle = c;
-          if (run.slip_start >= 0 && c * 2 > hold_begin + run.phase) result.wrong_after_slip++;
-          if (record_flag) {
-            result.wrong_flagged++;
-          } else {
-            result.wrong_unflagged++;
-            if (result.wrong_unflagged < 4)
-              std::printf("  unflagged record at cycle %ld: number %u, true tick %u\n", c, record_number, true_tick);
-          }
-        }
-      }
-    }
-
     if (top->tick_confirmed && !confirmed_once) {
       confirmed_once = true;
       result.first_confirmed_cycle = c;
     }
     if (confirmed_once && top->decode_error) result.errors_after_lock++;
+    if (confirmed_once && top->tick_jump) result.jumps_after_lock++;
 
     if (top->tick_phase == 0) {
       if (confirmed_once && !result.checking) {
@@ -218,6 +262,7 @@ static Result simulate(const Run& run, Transmitter& tx) {
         }
         if (found < 0 || tick != top->tick_number) {
           result.tick_mismatches++;
+          if (found >= 0) result.miscounted_ticks.push_back(tick);
           if (result.tick_mismatches < 4 && run.slip_start < 0)
             std::printf("  tick start at cycle %ld: decoder %u, mark %s %u\n", c, top->tick_number,
                         found < 0 ? "missing" : "tick", tick);
@@ -507,12 +552,492 @@ static void slip(int trail_cycles, int phases) {
   }
 }
 
+// ---------------------------------------------------------------------------
+// Decode error inside a broadcast word
+// ---------------------------------------------------------------------------
+// Reference phase 2,931 ps. Reference cycle 3 of tick 31505, tick 17 of the
+// word of tick 31488, is sent as a T of 6 samples. The words carry event 0
+// and no command. The word running at the error must not load the tick
+// number, which goes on by counting, and the ticks stay flagged until the
+// word of tick 31520 confirms them.
+static void misplaced_mark() {
+  const uint32_t first = 31488 - 32 * 8, error_tick = 31505, next_word = 31520;
+  const long symbol_cycle = 4 * (long)(error_tick - first) + 3;
+  Run run;
+  run.phase = 2931.0 / (1e6 / 240.0);
+  run.ticks = next_word + 96 - first;
+  run.accept_rate = 0;
+  run.seed = 31;
+  run.widths[symbol_cycle] = TICK;
+  Transmitter tx(first, run.accept_rate, run.seed);
+  tx.send_commands = false;
+  Result r = simulate(run, tx);
+  const char* label = "misplaced mark";
+  std::printf("T in reference cycle 3 of tick %u, word of tick %u, phase 2931 ps\n", error_tick, error_tick & ~31u);
+
+  long error_cycle = (long)((10.0 * symbol_cycle + run.phase) / 2);
+  long word_end = 20 * (long)(next_word + 31 - first);
+  long early_words = 0, next_words = 0;
+  for (const Pulse& word : r.good_words) {
+    if (word.cycle >= error_cycle && word.cycle < word_end) early_words++;
+    if (word.cycle >= word_end && word.cycle < word_end + 20) next_words++;
+  }
+  long errors = 0;
+  for (const Pulse& error : r.decode_errors) errors += error.cycle >= error_cycle;
+
+  long wrong = 0, wrong_unflagged = 0, unflagged_early = 0, flagged_late = 0, after = 0;
+  uint32_t first_clean = 0;
+  bool clean_seen = false;
+  for (auto& rec : r.records) {
+    if (rec.cycle < error_cycle + 10) continue;
+    after++;
+    if (rec.number != rec.tick) {
+      wrong++;
+      if (!rec.flagged) wrong_unflagged++;
+      if (wrong < 4)
+        std::printf("  record at cycle %ld: number %u, true tick %u%s\n", rec.cycle, rec.number, rec.tick,
+                    rec.flagged ? ", flagged" : "");
+    }
+    if (!rec.flagged && rec.cycle < word_end) unflagged_early++;
+    if (rec.flagged && rec.cycle > word_end + 40) flagged_late++;
+    if (!rec.flagged && !clean_seen) {
+      clean_seen = true;
+      first_clean = rec.number;
+    }
+  }
+  check(errors >= 1, label, "no decode error reported");
+  check(early_words == 0, label, "good word before the word of tick " + std::to_string(next_word) + " ended: " +
+                                     std::to_string(early_words));
+  check(next_words == 1, label, "word of tick " + std::to_string(next_word) + " not good");
+  check(wrong == 0, label, "records with a wrong number after the error: " + std::to_string(wrong) + " (" +
+                               std::to_string(wrong_unflagged) + " unflagged)");
+  check(unflagged_early == 0, label, "records unflagged before the next word: " + std::to_string(unflagged_early));
+  check(clean_seen && flagged_late == 0, label, "records still flagged after the next word");
+  check(r.tick_mismatches == 0, label, "tick number or mark mismatches: " + std::to_string(r.tick_mismatches));
+  check(r.length_errors == 0, label, "ticks not 20 cycles long: " + std::to_string(r.length_errors));
+  std::printf("  %ld decode error pulse(s), %ld good word(s) before tick %u ended, %ld records checked after the"
+              " error, %ld wrong, first clean tick %u\n",
+              errors, early_words, next_word + 31, after, wrong, first_clean);
+}
+
+// One reference cycle of a word is sent as another symbol. The word running
+// at the error must not be used, even when its bits as read pass the CRC. The
+// number goes on by counting, and the ticks stay flagged until a word that
+// starts after the error confirms the number.
+enum class Fault { tick_mark, word_mark, no_edge, long_high };
+
+struct WordFault {
+  const char* name;
+  Fault fault;
+  int position;   // tick within the word
+  int cycle;      // reference cycle within the tick, 0 for the mark
+};
+
+static int fault_width(Fault fault) {
+  switch (fault) {
+    case Fault::tick_mark: return TICK;
+    case Fault::word_mark: return WORD;
+    case Fault::no_edge:   return 0;
+    case Fault::long_high: return 12;
+  }
+  return 0;
+}
+
+static std::vector<std::string> word_fault_run(const WordFault& fault, uint32_t word_tick, uint32_t events,
+                                               double phase) {
+  Run run;
+  run.phase = phase;
+  run.accept_rate = 0;
+  uint32_t first = word_tick - 40;
+  uint32_t error_tick = word_tick + fault.position;
+  uint32_t next_word = word_tick + 32;
+  run.ticks = 40 + 32 + 32 + 36;
+  run.widths[4L * (error_tick - first) + fault.cycle] = fault_width(fault.fault);
+  Transmitter tx(first, 0, 5);
+  tx.events = events;
+  tx.send_commands = false;
+  Result r = simulate(run, tx);
+  std::vector<uint32_t> error_ticks = placed_ticks(r.decode_errors);
+  std::vector<uint32_t> good_word_ticks = placed_ticks(r.good_words);
+
+  std::vector<std::string> problems;
+  char text[200];
+  auto add = [&](const char* format, auto... values) {
+    std::snprintf(text, sizeof text, format, values...);
+    problems.push_back(text);
+  };
+  bool seen = false;
+  for (uint32_t tick : error_ticks) seen = seen || (tick >= error_tick && tick <= error_tick + 1);
+  if (!seen) add("Section 3.1: no decode error for the symbol in tick %u", error_tick);
+  for (uint32_t tick : good_word_ticks)
+    if (tick >= error_tick && tick < next_word + 31)
+      add("Section 3.2: good word taken in tick %u, from the word running at the decode error in tick %u", tick,
+          error_tick);
+  bool confirmed = false;
+  for (uint32_t tick : good_word_ticks) confirmed = confirmed || (tick >= next_word + 31 && tick <= next_word + 32);
+  if (!confirmed) add("Section 3.2: the word of tick %u, the first after the decode error, was not taken", next_word);
+  // A mark half a tick off moves the local tick, which then takes its number
+  // from the mark, so the count is checked only where the local tick stayed.
+  if (r.jumps_after_lock == 0)
+    for (uint32_t tick : r.miscounted_ticks)
+      add("Section 3.3: local tick %u does not carry its counted number", tick);
+  for (const Record& record : r.records) {
+    if (record.number != record.tick && !record.flagged)
+      add("Sections 3.2 and 9.3: tick %u sent unflagged with number %u", record.tick, record.number);
+    else if (!record.flagged && record.tick >= error_tick + 2 && record.tick <= next_word + 31)
+      add("Section 9.3: tick %u unflagged between the decode error in tick %u and the word of tick %u", record.tick,
+          error_tick, next_word);
+    if (record.tick == next_word + 33 && record.flagged)
+      add("Section 3.2: tick %u still flagged after the word of tick %u", record.tick, next_word);
+  }
+  return problems;
+}
+
+// one line per rule, with its first tick and the number of ticks that broke it
+static void report(const char* label, const std::vector<std::string>& problems) {
+  std::vector<std::pair<std::string, int>> rules;
+  std::vector<std::string> firsts;
+  for (const std::string& problem : problems) {
+    std::string rule = problem.substr(0, problem.find(':'));
+    std::string kind = rule + problem.substr(problem.find(':'), 12);
+    auto it = std::find_if(rules.begin(), rules.end(), [&](auto& r) { return r.first == kind; });
+    if (it != rules.end()) {
+      it->second++;
+    } else {
+      rules.push_back({kind, 1});
+      firsts.push_back(problem);
+    }
+  }
+  for (size_t i = 0; i < rules.size(); i++)
+    check(false, label, firsts[i] + (rules[i].second > 1 ? " (and " + std::to_string(rules[i].second - 1) +
+                                                                 " more ticks)" : ""));
+}
+
+static void misplaced_mark_rules() {
+  // tick 31505 is tick 17 of the word of tick 31488, and the words carry event
+  // 0 and no command; the reference edge lies 2,931 ps after a sample
+  const WordFault fault = {"tick mark in place of a word bit", Fault::tick_mark, 17, 3};
+  const double phase = 2931.0 / 4166.667;
+  std::printf("decoder_misplaced_mark: T of 6 samples in reference cycle 3 of tick 31505, phase %.4f samples\n",
+              phase);
+  std::vector<std::string> problems = word_fault_run(fault, 31488, 0, phase);
+  report("decoder_misplaced_mark", problems);
+  if (problems.empty()) std::printf("  word of tick 31488 dropped, number counted, ticks flagged to the next word\n");
+}
+
+// Every fault at several places in the word, each in words of many tick
+// numbers. Mostly zero words with the low byte of the tick clear pass the CRC
+// when read shifted more often than others.
+static void word_faults(int contents) {
+  const WordFault faults[] = {
+      {"T for a word bit",      Fault::tick_mark, 1, 3},
+      {"T for a word bit",      Fault::tick_mark, 9, 2},
+      {"T for a word bit",      Fault::tick_mark, 30, 3},
+      {"T for an accept bit",   Fault::tick_mark, 5, 1},
+      {"T for an accept bit",   Fault::tick_mark, 22, 1},
+      {"W for a word bit",      Fault::word_mark, 12, 2},
+      {"W for a word bit",      Fault::word_mark, 26, 3},
+      {"W for an accept bit",   Fault::word_mark, 19, 1},
+      {"W for a T",             Fault::word_mark, 3, 0},
+      {"W for a T",             Fault::word_mark, 20, 0},
+      {"no rising edge",        Fault::no_edge, 14, 2},
+      {"no rising edge",        Fault::no_edge, 7, 1},
+      {"high for 12 samples",   Fault::long_high, 24, 1},
+  };
+  const double phase = 2931.0 / 4166.667;
+  std::printf("decoder_word_errors: %zu faults inside a word, %d word tick numbers each\n",
+              sizeof faults / sizeof faults[0], contents);
+  int faults_failed = 0;
+  for (const WordFault& fault : faults) {
+    int bad = 0;
+    std::vector<std::string> first;
+    uint32_t first_word = 0;
+    for (int content = 0; content < contents; content++) {
+      uint32_t word_tick = 256u * uint32_t(content + 1);
+      std::vector<std::string> problems = word_fault_run(fault, word_tick, 0, phase);
+      if (!problems.empty() && bad++ == 0) {
+        first = problems;
+        first_word = word_tick;
+      }
+    }
+    char label[120];
+    std::snprintf(label, sizeof label, "decoder_word_errors, %s in cycle %d of tick %d of the word", fault.name,
+                  fault.cycle, fault.position);
+    if (bad) {
+      faults_failed++;
+      std::printf("  %s: %d of %d words failed, first the word of tick %u\n", label, bad, contents, first_word);
+      report(label, first);
+    }
+  }
+  std::printf("  %d of %zu faults broke a rule in some word\n", faults_failed, sizeof faults / sizeof faults[0]);
+}
+
+// ---------------------------------------------------------------------------
+// Reference edges on the sample boundary
+// ---------------------------------------------------------------------------
+// At phase 0 every edge is seen on either of two samples. Each edge is moved
+// by far less than a sample to one side, which picks the sample.
+static double edge_side(uint64_t seed, long k, int edge) {
+  return (edge_hash(seed, k, edge) >> 7) & 1 ? 0.01 : -0.01;
+}
+
+// shares of rising and falling edges seen on the later sample, chosen per edge
+static std::function<double(long, int)> late_shares(uint64_t seed, double rises, double falls) {
+  return [=](long k, int edge) {
+    uint64_t h = ((uint64_t)k * 2 + (uint64_t)edge) * 0xD6E8FEB86659FD93ull ^ (seed * 0x9E3779B97F4A7C15ull);
+    h ^= h >> 32;
+    h *= 0xD6E8FEB86659FD93ull;
+    h ^= h >> 32;
+    return (double)(h & 0xFFFFFF) / 16777216.0 < (edge == 0 ? rises : falls) ? 1e-3 : -1e-3;
+  };
+}
+
+// Reference phase 0 ps, each edge seen on either sample. The rising edge of
+// the accept bit of tick W + 31, the last tick of the word of tick W, is
+// missing. The next word must confirm the tick, so the first clean local
+// tick is W + 64 (sampled tick W + 60), and every accept from it on is exact.
+static void boundary_missing_rise(double late_rises, double late_falls, int runs) {
+  std::printf("edges on the sample boundary, %.0f%% of rising and %.0f%% of falling edges seen late, rising edge"
+              " of the accept bit of tick W + 31 missing, %d runs\n",
+              100 * late_rises, 100 * late_falls, runs);
+  for (int i = 0; i < runs; i++) {
+    const uint32_t word = 0x1240 + 0x100 * i, first = word - 32 * 6;
+    Run run;
+    run.phase = 0;
+    run.ticks = 32 * 10;
+    run.seed = 300 + i + (late_rises < 0.6 ? 50 : 0);
+    run.edge_shift = late_shares(run.seed, late_rises, late_falls);
+    run.outage_start = 4 * (long)(word + 31 - first) + 1;
+    run.outage_length = 1;
+    Transmitter tx(first, run.accept_rate, run.seed);
+    Result r = simulate(run, tx);
+    int before = failures;
+    char label[64];
+    std::snprintf(label, sizeof label, "boundary run %d", i);
+
+    long break_cycle = 5 * run.outage_start;
+    long errors_before = 0, errors_after = 0;
+    for (const Pulse& error : r.decode_errors) {
+      if (error.cycle < break_cycle && error.cycle > r.first_confirmed_cycle) errors_before++;
+      if (error.cycle > break_cycle + 20) errors_after++;
+    }
+    long wrong = 0, unflagged_before = 0, checked_before = 0;
+    uint32_t first_clean = 0;
+    bool clean_seen = false;
+    for (auto& rec : r.records) {
+      if (rec.cycle < r.first_confirmed_cycle) continue;
+      if (rec.number != rec.tick) wrong++;
+      if (rec.cycle > 20 * (long)(word - 64 - first) && rec.cycle < break_cycle) {
+        checked_before++;
+        unflagged_before += !rec.flagged;
+      }
+      if (rec.cycle > break_cycle + 10 && !rec.flagged && !clean_seen) {
+        clean_seen = true;
+        first_clean = rec.number;
+      }
+    }
+    check(checked_before > 80 && unflagged_before == checked_before, label, "ticks flagged before the break");
+    check(errors_before == 0 && errors_after == 0, label, "decode errors away from the break: " +
+                                                             std::to_string(errors_before) + " before, " +
+                                                             std::to_string(errors_after) + " after");
+    check(clean_seen && first_clean == word + 64, label, "first clean tick after the break " +
+                                                            std::to_string(first_clean) + ", expected W + 64 = " +
+                                                            std::to_string(word + 64));
+    check(wrong == 0, label, "records with a wrong number: " + std::to_string(wrong));
+
+    auto got = decoded_from(r, word + 64);
+    std::vector<SentAccept> want;
+    for (auto& a : tx.accepts)
+      if (((a.tick - (word + 64)) & 0xFFFF) < 0x8000) want.push_back(a);
+    while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
+    bool same = got.size() == want.size();
+    for (size_t k = 0; same && k < got.size(); k++)
+      same = got[k].tick == want[k].tick && got[k].event == want[k].event;
+    check(same, label, "accepts from W + 64 differ: decoded " + std::to_string(got.size()) + ", sent " +
+                           std::to_string(want.size()));
+    std::printf("  run %d, W = %u: first clean tick W + %d (sampled W + %d), %zu accepts from it%s\n", i, word,
+                clean_seen ? (int)(first_clean - word) : -1, clean_seen ? (int)(first_clean - word) - 4 : -1,
+                got.size(), failures != before ? "  FAILED" : "");
+  }
+}
+
+// Rising edges stay on their later sample for hundreds of reference cycles
+// while the falling edges are seen on either sample. The correction must
+// hold for any number of cycles.
+static void boundary_late_rises(double late_rises, long ticks) {
+  Run run;
+  run.phase = 0;
+  run.ticks = ticks;
+  run.seed = 77;
+  run.edge_shift = late_shares(run.seed, late_rises, 0.5);
+  Transmitter tx(0x3300, run.accept_rate, run.seed);
+  Result r = simulate(run, tx);
+  char label[64];
+  std::snprintf(label, sizeof label, "boundary, %.1f%% late rises", 100 * late_rises);
+  std::printf("edges on the sample boundary, %.1f%% of rising edges seen late, %ld ticks\n", 100 * late_rises, ticks);
+  check(r.first_confirmed_cycle >= 0, label, "no good word");
+  check(r.errors_after_lock == 0, label, "decode errors after lock: " + std::to_string(r.errors_after_lock));
+  check(r.unconfirmed_after_lock == 0, label, "unconfirmed ticks after lock: " + std::to_string(r.unconfirmed_after_lock));
+  check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
+  auto got = decoded_from(r, r.first_checked_tick);
+  std::vector<SentAccept> want;
+  for (auto& a : tx.accepts)
+    if (((a.tick - r.first_checked_tick) & 0xFFFF) < 0x8000) want.push_back(a);
+  while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
+  bool same = got.size() == want.size();
+  for (size_t i = 0; same && i < got.size(); i++)
+    same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+  check(same, label, "accepts differ: decoded " + std::to_string(got.size()) + ", sent " + std::to_string(want.size()));
+  std::printf("  %zu accepts, %ld confirmed ticks, %ld decode error pulse(s) after lock\n", got.size(),
+              r.confirmed_ticks, r.errors_after_lock);
+}
+
+// every accept decoded is one that was sent, and none sent from `from` on is lost
+static void check_accepts(const char* label, const Transmitter& tx, const Result& r, uint32_t from, uint32_t to) {
+  int wrong = 0, lost = 0;
+  for (const Decoded& got : r.accepts) {
+    bool sent = false;
+    for (const SentAccept& a : tx.accepts) sent = sent || (a.tick == got.tick && a.event == got.event);
+    if (!sent && wrong++ == 0)
+      check(false, label, "Section 3.2: accept of tick " + std::to_string(got.tick) + " decoded with event " +
+                              std::to_string(got.event) + ", which was not sent");
+  }
+  for (const SentAccept& a : tx.accepts) {
+    if (a.tick < from || a.tick > to) continue;
+    bool decoded = false;
+    for (const Decoded& got : r.accepts) decoded = decoded || (a.tick == got.tick && a.event == got.event);
+    if (!decoded && lost++ == 0)
+      check(false, label, "Section 3.1: accept of tick " + std::to_string(a.tick) + " (event " +
+                              std::to_string(a.event) + ") lost without a decode error");
+  }
+  if (wrong > 1) std::printf("  %d accepts decoded that were not sent\n", wrong);
+  if (lost > 1) std::printf("  %d accepts lost\n", lost);
+}
+
+// The accept bit of the last tick of a word is sent without its rising edge.
+// The rising edges of the next three ticks are seen on the later sample, and
+// the falling edges of their ones on the earlier sample, which reads a one
+// three samples long unless the decoder still knows that the rising edges
+// are late.
+static void missing_edge_phase0() {
+  const uint32_t word = 0x5200;
+  const uint32_t first = word - 64;
+  const uint32_t next_word = word + 32;
+  std::printf("decoder_missing_edge_phase0: phase 0, no rising edge in reference cycle 1 of tick %u\n", word + 31);
+  Run run;
+  run.phase = 0;
+  run.ticks = 64 + 32 + 32 + 64;
+  run.seed = 31;
+  Transmitter tx(first, 0.2, run.seed);
+  tx.forced_accepts = {next_word, next_word + 1, next_word + 2};
+  const long gap = 4L * (word + 31 - first) + 1;
+  run.widths[gap] = 0;
+  run.edge_shift = [&](long k, int edge) {
+    if (k > gap && k <= gap + 12) return edge == 0 || tx.width(k) != ONE ? 0.01 : -0.01;
+    return edge_side(run.seed, k, edge);
+  };
+  Result r = simulate(run, tx);
+  const char* label = "decoder_missing_edge_phase0";
+
+  bool gap_seen = false;
+  for (uint32_t tick : placed_ticks(r.decode_errors)) {
+    if (tick == word + 31 || tick == word + 32) gap_seen = true;
+    else check(false, label, "Section 3.1: decode error in tick " + std::to_string(tick) + ", a symbol misread");
+  }
+  check(gap_seen, label, "Section 3.1: the missing rising edge in tick " + std::to_string(word + 31) +
+                             " gave no decode error");
+  bool taken = false;
+  for (uint32_t tick : placed_ticks(r.good_words)) taken = taken || tick == next_word + 31 || tick == next_word + 32;
+  check(taken, label, "Section 3.2: the word of tick " + std::to_string(next_word) + " was not taken");
+  int flagged_after = 0;
+  uint32_t first_flagged = 0;
+  for (const Record& record : r.records) {
+    if (record.number != record.tick && !record.flagged)
+      check(false, label, "Sections 3.2 and 9.3: tick " + std::to_string(record.tick) + " sent unflagged with number " +
+                              std::to_string(record.number));
+    if (record.tick >= next_word + 32 && record.flagged && flagged_after++ == 0) first_flagged = record.tick;
+  }
+  if (flagged_after)
+    check(false, label, "Section 9.3: tick " + std::to_string(first_flagged) + " flagged after the word of tick " +
+                            std::to_string(next_word) + " (" + std::to_string(flagged_after) + " ticks)");
+  for (uint32_t tick : r.miscounted_ticks)
+    check(false, label, "Section 3.3: local tick " + std::to_string(tick) + " does not carry its counted number");
+  check_accepts(label, tx, r, next_word + 32, first + run.ticks - 8);
+  std::printf("  %zu records, %d flagged from tick %u on, %zu accepts decoded\n", r.records.size(), flagged_after,
+              next_word + 32, r.accepts.size());
+}
+
+// Many words at phase 0 with every edge on a random side. In the second run
+// the rising edges stay on one side for runs of 1 to 150 reference cycles,
+// longer than any fixed hold of a late edge.
+static void phase0_jitter(bool runs, long words) {
+  Run run;
+  run.phase = 0;
+  run.ticks = 32 * words;
+  run.seed = runs ? 41 : 42;
+  std::vector<bool> late;
+  if (runs) {
+    std::mt19937_64 random(run.seed);
+    bool side = false;
+    while ((long)late.size() < 4 * run.ticks + 400) {
+      long length = 1 + (long)(random() % 150);
+      for (long i = 0; i < length; i++) late.push_back(side);
+      side = !side;
+    }
+  }
+  run.edge_shift = [&](long k, int edge) {
+    if (runs && edge == 0) return late[k] ? 0.01 : -0.01;
+    return edge_side(run.seed, k, edge);
+  };
+  Transmitter tx(0x6100, 0.2, run.seed);
+  Result r = simulate(run, tx);
+  const char* label = runs ? "decoder_phase0_edge_runs" : "decoder_phase0_jitter";
+  std::printf("%s: phase 0, %ld words, rising edges %s\n", label, words,
+              runs ? "on one side for runs of 1 to 150 cycles" : "on a random side");
+  check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
+  std::vector<uint32_t> error_ticks = placed_ticks(r.decode_errors);
+  if (!error_ticks.empty())
+    check(false, label, "Section 3.1: decode error in tick " + std::to_string(error_ticks.front()) + " (" +
+                            std::to_string(error_ticks.size()) + " in all), a symbol misread");
+  if (!r.miscounted_ticks.empty())
+    check(false, label, "Section 3.3: local tick " + std::to_string(r.miscounted_ticks.front()) +
+                            " does not carry its counted number");
+  uint32_t first_flagged = 0;
+  long flagged = 0;
+  for (const Record& record : r.records) {
+    if (record.number != record.tick && !record.flagged)
+      check(false, label, "Sections 3.2 and 9.3: tick " + std::to_string(record.tick) + " sent unflagged with number " +
+                              std::to_string(record.number));
+    if (r.first_confirmed_cycle >= 0 && record.tick > r.first_checked_tick + 1 && record.flagged && flagged++ == 0)
+      first_flagged = record.tick;
+  }
+  if (flagged)
+    check(false, label, "Section 9.3: tick " + std::to_string(first_flagged) + " flagged after the first good word (" +
+                            std::to_string(flagged) + " ticks)");
+  check_accepts(label, tx, r, r.first_checked_tick + 1, tx.first_tick + run.ticks - 8);
+  std::printf("  %zu records, %zu good words, %zu accepts decoded\n", r.records.size(), placed_ticks(r.good_words).size(),
+              r.accepts.size());
+}
+
 int main(int argc, char** argv) {
   long total = 1000000;
   int phases = 40;
+  std::string only;
   for (int i = 1; i < argc; i++) {
     if (!std::strcmp(argv[i], "--ticks") && i + 1 < argc) total = std::atol(argv[++i]);
     if (!std::strcmp(argv[i], "--phases") && i + 1 < argc) phases = std::atoi(argv[++i]);
+    if (!std::strcmp(argv[i], "--only") && i + 1 < argc) only = argv[++i];
+  }
+  if (!only.empty()) {
+    if (only == "misplaced_mark") misplaced_mark_rules();
+    else if (only == "word_errors") word_faults(160);
+    else if (only == "missing_edge_phase0") missing_edge_phase0();
+    else if (only == "phase0_jitter") phase0_jitter(false, 200);
+    else if (only == "phase0_edge_runs") phase0_jitter(true, 200);
+    else std::printf("decoder: unknown case %s\n", only.c_str()), failures++;
+    std::printf("decoder %s: %s (%d failure%s)\n", only.c_str(), failures ? "FAIL" : "PASS", failures,
+                failures == 1 ? "" : "s");
+    return failures ? 1 : 0;
   }
   sweep(total, phases);
   sweep(100000, 40, 0.5);
@@ -522,6 +1047,10 @@ int main(int argc, char** argv) {
   bit_error(false);
   outage();
   for (int trail = 3; trail <= 5; trail++) slip(trail, 8);
+  misplaced_mark();
+  boundary_missing_rise(0.9, 0.5, 8);
+  boundary_missing_rise(0.5, 0.5, 8);
+  boundary_late_rises(0.995, 3000);
   std::printf("decoder: %s (%d failure%s)\n", failures ? "FAIL" : "PASS", failures, failures == 1 ? "" : "s");
   return failures ? 1 : 0;
 }

@@ -174,16 +174,23 @@ reason.
    (runs/ooc-core.md, Section 5). A lower core floor was not measured with
    the regions, because on an earlier tree a floor of 64 raised the
    legaliser's move fourfold (design review L3).
-4. **Late rising edges.** A rising edge of the reference seen one sample
-   late is corrected for at most 64 reference cycles (specification,
-   Section 3.1), so a rising edge that stays on its later sample for longer
-   is counted from that sample again, and a falling edge seen early then
-   reads its high phase one sample short. In runs of the decoder unit test
-   with every edge moved at random by up to 0.3, 0.28 and 0.26 samples, 4,
-   9 and 10 of 40 sampling phases failed with decode errors or lost accepts
-   or commands in 2,500 ticks each, and with up to 0.35, 0.4 and 0.5
-   samples none did (runs/reference-edges.md). The jitter of the board's
-   edges is not known.
+4. **Late rising edges.** The edge grid of the decoder (specification,
+   Section 3.1) moves to the later sample after 63 high phases in a row in
+   which both edges were seen late. An edge just after a sample boundary
+   that is seen early less than once in 63 high phases can lose its grid
+   that way, and a falling edge seen early then reads its high phase a sample
+   short until a rising edge is seen early again. An edge that drifts by a
+   whole sample crosses each boundary with its falling edge first, and an
+   edge drifting earlier reads that high phase W - 1. The decoder unit test
+   drifts by +10 and -10 samples without jitter and passes, which does not
+   show that no crossing misreads. In runs of the phase sweep with every
+   edge moved at random by up to 0.3, 0.28, 0.26, 0.2 and 0.1 samples (40
+   phases, 2,500 ticks each), 0, 1, 10, 0 and 0 phases failed with decode
+   errors or lost accepts, every failing phase 0.25 samples after a sample.
+   A hold of 255 high phases failed only one of these phases but lost a
+   realign in the arrival-limit tests of the top-level testbench, whose PLL
+   ramp moves the edges by a sample in about 160 reference cycles. The
+   jitter of the board's edges is not known.
 5. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was
