@@ -92,8 +92,8 @@ shell: tables | $(SHELL_DIR)
 	        $(PYTHON) scripts/shell_pairs.py $(SHELL_DIR)/$$module-mapped.json $(SHELL_DIR)/$$module.json || exit 1; \
 	    done'
 
-# The shell netlists must stay those of release 1.0 byte for byte.
-SHELL_RELEASE := 48fa740
+# The shell netlists must stay those of commit ef920c8 byte for byte.
+SHELL_RELEASE := ef920c8
 SHELL_DIGESTS := flow/shell_netlist.sha256
 
 shell-hash: shell
@@ -146,28 +146,33 @@ shell-clusters: $(addprefix pack-,$(IMAGES))
 	    $(foreach image,$(IMAGES),$(BUILD)/$(image)/packed.json)
 
 # A failing nextpnr run still writes its log and report, so both checks run
-# and the target fails if either does.
+# and the target fails if either does. The crossing check needs the SDF of
+# this run: a routed netlist read back into nextpnr 0.11.1 gives the second
+# LUT of a carry pair the delays of the first.
 pnr: synth
 	-$(STAMP) --stamp $(IMAGE_DIR)/pnr-$(SEED).stamp \
 	    --inputs $(IMAGE_DIR)/synth.json $(LPF) flow/settings.mk flow/shell_lock.py $(FLOORPLAN) $(SHELL_PLACEMENT) \
 	        $(REGIONS) flow/pre_route.py scripts/core_regions.py scripts/placement_check.py \
 	    $(addprefix --env ,SHELL_PLACEMENT REGIONS HELD_REGIONS) \
-	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json -- \
+	    --tool nextpnr-ecp5 --output $(IMAGE_DIR)/report-$(SEED).json --output $(IMAGE_DIR)/routed-$(SEED).sdf -- \
 	    $(PLACE) --pre-route flow/pre_route.py --report $(IMAGE_DIR)/report-$(SEED).json --detailed-timing-report \
-	        --write $(IMAGE_DIR)/routed-$(SEED).json --textcfg $(IMAGE_DIR)/tsf-$(SEED).config \
-	        -l $(IMAGE_DIR)/pnr-$(SEED).log -q
+	        --write $(IMAGE_DIR)/routed-$(SEED).json --sdf $(IMAGE_DIR)/routed-$(SEED).sdf \
+	        --textcfg $(IMAGE_DIR)/tsf-$(SEED).config -l $(IMAGE_DIR)/pnr-$(SEED).log -q
 	$(PYTHON) scripts/pnr_check.py --clocks flow/clocks.txt \
 	    --report $(IMAGE_DIR)/report-$(SEED).json $(IMAGE_DIR)/pnr-$(SEED).log; timing=$$?; \
-	$(PYTHON) scripts/cdc_report.py --allowed flow/cdc_allowed.txt $(IMAGE_DIR)/report-$(SEED).json \
-	    > $(IMAGE_DIR)/cdc-$(SEED).txt; crossings=$$?; tail -n 2 $(IMAGE_DIR)/cdc-$(SEED).txt; \
+	$(PYTHON) scripts/cdc_report.py --allowed flow/cdc_allowed.txt --clocks flow/clocks.txt \
+	    --image $(notdir $(IMAGE_DIR)) --routed $(IMAGE_DIR)/routed-$(SEED).json --sdf $(IMAGE_DIR)/routed-$(SEED).sdf \
+	    $(IMAGE_DIR)/report-$(SEED).json > $(IMAGE_DIR)/cdc-$(SEED).txt; crossings=$$?; \
+	tail -n 2 $(IMAGE_DIR)/cdc-$(SEED).txt; \
 	test $$timing -eq 0 -a $$crossings -eq 0
 
 # every image on every seed, then the shell comparison, a side-by-side table
 # and the bitstreams of the committed seed
 FULL_PAIRS := $(foreach image,$(IMAGES),$(foreach seed,$(SEED) $(OTHER_SEEDS),$(image)-$(seed)))
 FULL_RUNS  := $(addprefix pnr-,$(FULL_PAIRS))
-# the report of an image-seed pair
+# the report, routed netlist and SDF of an image-seed pair
 full_report = $(BUILD)/$(call image_of,$(1))/report-$(call seed_of,$(1)).json
+full_routed = $(BUILD)/$(call image_of,$(1))/routed-$(call seed_of,$(1))
 
 pnr-%:
 	-$(MAKE) --no-print-directory pnr IMAGE=$(call image_of,$*) SEED=$(call seed_of,$*) \
@@ -190,8 +195,8 @@ full: shell-hash | $(BUILD)/full
 
 # worst routed arrival of every crossing row over the routed runs of make full
 cdc-classes:
-	$(PYTHON) scripts/cdc_classes.py --allowed flow/cdc_allowed.txt \
-	    $(foreach pair,$(FULL_PAIRS),--run $(pair):$(call full_report,$(pair)))
+	$(PYTHON) scripts/cdc_classes.py --allowed flow/cdc_allowed.txt --clocks flow/clocks.txt \
+	    $(foreach pair,$(FULL_PAIRS),--run $(pair):$(call full_report,$(pair)):$(call full_routed,$(pair)).json:$(call full_routed,$(pair)).sdf)
 
 synth-%:
 	$(MAKE) --no-print-directory synth IMAGE=$* EXTRA_GROUPS=$(call extra_groups,$*)
@@ -204,10 +209,10 @@ region-fill: $(addprefix pack-,$(IMAGES))
 
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on SHELL_SEED and with the block RAM floorplan. The
-# committed flow/shell_placement.txt is frozen at release 1.0 (this target
-# wrote it from the 136-engine image on d07e903); on the present tree it writes
-# build/stereo/shell_placement.txt, which replaces the committed file only
-# for a new shell.
+# committed flow/shell_placement.txt was written by this target from the
+# 144-engine image of commit ef920c8 and is frozen with the shell netlists;
+# the target writes build/stereo/shell_placement.txt, which replaces the
+# committed file only for a new shell.
 shell-placement: SEED := $(SHELL_SEED)
 shell-placement: synth
 	SHELL_PLACEMENT= $(PLACE) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json \

@@ -464,169 +464,191 @@ is still training.
 ========================
 
 Every clock-domain crossing of the design is listed below, grouped by
-method. The bounds are those of ``flow/cdc_allowed.txt``, where a level or a
-reset release is bounded by one cycle of its capture clock (10.8 ns on core,
-8.1 ns on tx, 8.3 ns on rx, 7.6 ns on sram and 8.0 ns on host and eth_rx).
-nextpnr takes no multicycle or maximum-delay constraint, so
-``scripts/cdc_report.py`` reads the routed arrival at every crossing
-endpoint from the timing report of each place-and-route run. The run fails
-on an endpoint that no line of the file matches or whose arrival exceeds its
-bound, and on a line that matches fewer endpoints than the minimum it gives.
-The write count of each link is bounded at 2.0 ns into its first flop
-instead, the figure that the arrival limit of the specification (Section 2.5)
-allows for this step. The release runs of commit d07e903, whose inputs
-release 1.0 keeps, found 651 crossing endpoints in stereo and 907 in axial on
-every seed, none failing (record "Full-Size Place and Route", Section 10),
-before this bound existed. The release-2.0 run of commit 6890205 found the
-same counts on all eight seeds, none failing, with the first stages at
-1.412 to 1.646 ns (record "Releases", Section 1.3). The crossings of the last
-group have no launching clock or no timing path, so the report does not see
-them.
+method, with the bound on its routed arrival and the number of capture
+register bits that the RTL gives it. The rows of ``flow/cdc_allowed.txt``
+hold the same classes. A bound is a whole number of periods of the clocks
+constrained in ``flow/clocks.txt``, less a skew allowance of 0.50 ns between
+two global clock networks, which is assumed because nextpnr gives every
+clock network zero delay. A level, a reset release or a held word is bounded
+by one capture cycle and a Gray-coded count or a toggle by one source cycle.
+The tick record and the results are bounded by the 4 and 7 tx cycles that
+the schedule of Section 2 leaves between a change and its sample. The write
+count of each link is bounded at 2.0 ns into its first flop instead, the
+figure that the arrival limit of the specification (Section 2.5) allows for
+this step.
 
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| Signal                               | From   | To     | Method                         | Bound (ns) |
-+======================================+========+========+================================+============+
-| Tick and results, held words                                                                         |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| tick marker                          | tx     | core   | two flops                      | 10.8       |
-| (``tick_crossing.marker_q``)         |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| tick record (number, flag, accept    | tx     | core   | held 20 tx cycles, sampled at  | 33.0       |
-| fields, command)                     |        |        | the core tick start, at least  |            |
-|                                      |        |        | 4 tx cycles after it changes   |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| linker and momentum results with     | core   | tx     | held a core tick, sampled in   | 58.0       |
-| flags (``output_links``)             |        |        | tx phase 12, at least 7 tx     |            |
-|                                      |        |        | cycles after they change       |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| Levels through two flops                                                                             |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| core reset (``core_held_sync``)      | core   | tx     | two flops                      | 8.1        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| core reset                           | core   | host   | two flops                      | 8.0        |
-| (``host.bridge.core_reset_sync``)    |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| link status for ``LINK_LOSS_FLAGS``  | core   | host   | two flops, levels held a tick  | 8.0        |
-| (``host.link_sync``)                 |        |        | or more                        |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| substitute flag, ``link_settled``    | host   | tx     | two flops                      | 8.1        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| ``retrain_request`` of link l        | core   | rx l   | two flops, held until the lock | 8.3        |
-|                                      |        |        | report                         |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| ``image_axial`` (``image_sync``)     | core   | tx     | two flops, static              | 8.1        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| ``image_axial``                      | core   | host   | two flops, static              | 8.0        |
-| (``host.image_sync``)                |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| Reset releases, asynchronous assert, release bounded by one capture cycle                            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| ``core_board_reset`` (from           | host   | core   | four flops to release          | 10.8       |
-| ``pll_reset``)                       |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| core reset (``core_hold_q``)         | host   | core   | four flops to release          | 10.8       |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| tx reset (``tx_hold_q``)             | host   | tx     | four flops to release          | 8.1        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| eth_rx reset (``eth_rx_hold_q``)     | host   | eth_rx | four flops to release          | 8.0        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| sram reset (``sram_hold_q``)         | host   | sram   | four flops to release          | 7.6        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| rx l reset (``rx_hold_q[l]``)        | host   | rx l   | four flops to release          | 8.3        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM bridge reset                    | core   | sram   | four flops to release, FIFO    | 7.6        |
-| (``sram.bridge_hold``)               |        |        | pointers and command state of  |            |
-|                                      |        |        | both sides; the core reset     |            |
-|                                      |        |        | enters from a register of the  |            |
-|                                      |        |        | SRAM unit, one cycle after the |            |
-|                                      |        |        | unit's run logic               |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM bridge reset                    | sram   | core   | as above                       | 10.8       |
-| (``sram.bridge_hold``)               |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| Gray-coded counts through two flops, bound on the bit skew                                           |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| reference edge count                 | tx     | host   | free-running, no reset         | 8.1        |
-| (``reference_gray``)                 |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| link edge counts (``link_gray``)     | rx     | host   | free-running, no reset         | 8.3        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| write count of link l                | rx l   | core   | 8 bits, first flop             | 2.0        |
-| (``write_count_gray``,               |        |        | ``buffer.count_first`` beside  |            |
-| ``link_count_gray``)                 |        |        | the receiver, bound from the   |            |
-|                                      |        |        | arrival limit, all 32          |            |
-|                                      |        |        | endpoints required             |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| CRC-error and lock-loss counts of    | rx l   | core   | 16 and 16 bits                 | 8.3        |
-| link l (``crc_error_gray``,          |        |        |                                |            |
-| ``lock_loss_gray``)                  |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| link write counts for the tick       | rx     | tx     | 8 bits                         | 8.3        |
-| reload (``link_count_gray``,         |        |        |                                |            |
-| ``arrivals.count_sync``)             |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| DAQ event count                      | core   | host   | 16 bits                        | 8.0        |
-| (``daq.event_count_gray``)           |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| DAQ FIFO read count                  | host   | core   | 15 bits                        | 8.0        |
-| (``daq.read_count_gray``)            |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| record FIFO write pointer, playback  | core   | sram   | 10 bits                        | 7.8        |
-| FIFO read pointer                    |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| playback FIFO write pointer, record  | sram   | core   | 10 bits                        | 7.8        |
-| FIFO read pointer                    |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| Handshakes and held words                                                                            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| ``lock_report`` of link l            | rx l   | core   | two flops, four-phase          | 10.8       |
-|                                      |        |        | handshake with                 |            |
-|                                      |        |        | ``retrain_request``            |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| configuration request toggle,        | host   | core   | toggle through two flops,      | 10.8       |
-| address, data, write, read and long  |        |        | words held until the           |            |
-| flags                                |        |        | acknowledge                    |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| configuration acknowledge toggle,    | core   | host   | toggle through two flops,      | 8.0        |
-| read data, status                    |        |        | words held until the next      |            |
-|                                      |        |        | request                        |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| receive ring commit pointer, free    | eth_rx | host   | word with request toggle       | 8.0        |
-| acknowledge, drop toggle             |        |        | through two flops; drop toggle |            |
-|                                      |        |        | with edge detect               |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| receive ring free pointer, commit    | host   | eth_rx | word with request toggle       | 8.0        |
-| acknowledge                          |        |        | through two flops              |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM command request toggle          | core   | sram   | two flops                      | 7.8        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM command acknowledge toggle      | sram   | core   | two flops                      | 7.8        |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM command words (mode, start      | core   | sram   | held from before the request   | 7.8        |
-| address)                             |        |        | toggle until the acknowledge   |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM run words (layout, loop flag,   | core   | sram   | held for the whole run         | 7.8        |
-| loop length, loop start address)     |        |        |                                |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| No clocked launch or no timing path, not seen by the report                                          |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| reference pin samples                | pin    | tx     | fabric flops on both tx edges  | none       |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| PLL UL, UR and LL lock               | PLLs   | host   | two flops, level               | none       |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| link alignment buffer (DP16KD)       | rx     | core   | slot used only when the write  | none       |
-|                                      |        |        | count taken on the read of its |            |
-|                                      |        |        | first word shows it complete   |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| receive ring bytes                   | eth_rx | host   | byte read only after the       | none       |
-|                                      |        |        | commit                         |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| event FIFO words (EBR)               | core   | host   | word read only after the event | none       |
-|                                      |        |        | count has crossed              |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
-| SRAM FIFO storage (DP16KD)           | core,  | sram,  | word read only after its write | none       |
-|                                      | sram   | core   | pointer has crossed            |            |
-+--------------------------------------+--------+--------+--------------------------------+------------+
+nextpnr takes no multicycle or maximum-delay constraint, so
+``scripts/cdc_report.py`` checks every place-and-route run from the routed
+netlist, the SDF file and the timing report that nextpnr writes. For each
+register input it walks the combinational cone back to the launching
+registers, so a crossing that passes a LUT with inputs of the capture domain
+(an enable, a multiplexer with the register's own value, a synchronous reset
+in the LUT) is found as well as one into a flop. The arrival from each
+launching domain is the longest sum of clock-to-output, cell and routed net
+delays of the SDF file plus the setup time of the capture pin. The check
+fails on a crossing that no row matches, on an arrival above its bound, on an
+arrival that cannot be computed, on a row that matches fewer capture
+registers than its count, and when the computed arrivals of any endpoint or
+the worst path of any clock pair differ from those of the timing report.
+nextpnr 0.11.1 reports only the worst path of each clock pair, so the report
+alone cannot bound every crossing. A LUT RAM has no timing arc from its write
+clock to its read data, so a crossing through LUT RAM contents has no arrival
+and fails the check. No such crossing exists in either image: the result
+slots of the output links are written and read in the tx domain.
+
+The register counts are those of the RTL. A LUT RAM bit counts once, at its
+write data pin. The SDF file must be written by the routing run itself,
+because nextpnr 0.11.1 gives the second LUT of a carry pair the carry delays
+of the first when it reloads a routed netlist, and the check then fails on
+the comparison with the timing report.
+
+The crossings are listed below.
+
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| Signal                                 | From    | To      | Method                         | Bound    | Bound ns | Registers  |
++========================================+=========+=========+================================+==========+==========+============+
+| Tick and results, held words                                                                                                   |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| tick marker                            | tx      | core    | two flops                      | 1 core   | 10.39    | 1          |
+| (``tick_crossing.marker_q``)           |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| tick record (number, flag, accept      | tx      | core    | held 20 tx cycles, sampled at  | 4 tx     | 32.18    | 76         |
+| fields, command) into ``local_tick``,  |         |         | the core tick start, at least  |          |          |            |
+| ``tick_flag``, the serial bit and the  |         |         | 4 tx cycles after it changes,  |          |          |            |
+| accept and command registers           |         |         | through LUTs that also take    |          |          |            |
+|                                        |         |         | core inputs                    |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| linker and momentum results with flags | core    | tx      | held a core tick, sampled in   | 7 tx     | 56.69    | 66 stereo, |
+| (``output_links``), into the LUT RAM   |         |         | tx phase 12, at least 7 tx     |          |          | 322 axial  |
+| slots                                  |         |         | cycles after they change       |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| Levels through two flops, bound of one capture cycle                                                                           |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| core reset (``core_held_sync``)        | core    | tx      | two flops                      | 1 tx     | 7.67     | 1          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| core reset                             | core    | host    | two flops                      | 1 host   | 7.50     | 1          |
+| (``host.bridge.core_reset_sync``)      |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| link status for ``LINK_LOSS_FLAGS``    | core    | host    | two flops, levels held a tick  | 1 host   | 7.50     | 16         |
+| (``host.link_sync``)                   |         |         | or more                        |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| substitute flag, ``link_settled``      | host    | tx      | two flops                      | 1 tx     | 7.67     | 2          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| ``retrain_request`` of link l          | core    | rx l    | two flops, held until the lock | 1 rx     | 7.83     | 4          |
+|                                        |         |         | report                         |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| ``image_axial`` (``image_sync``)       | core    | tx      | two flops, static              | 1 tx     | 7.67     | 1          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| ``image_axial`` (``host.image_sync``)  | core    | host    | two flops, static, the second  | 1 host   | 7.50     | 1          |
+|                                        |         |         | bit is a constant              |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| Reset releases, asynchronous assert, bound of one capture cycle                                                                |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| ``core_board_reset`` (from             | host    | core    | four flops to release          | 1 core   | 10.39    | 4          |
+| ``pll_reset``)                         |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| core reset (``core_hold_q``)           | host    | core    | four flops to release          | 1 core   | 10.39    | 4          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| tx reset (``tx_hold_q``)               | host    | tx      | four flops to release          | 1 tx     | 7.67     | 4          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| eth_rx reset (``eth_rx_hold_q``)       | host    | eth_rx  | four flops to release          | 1 eth_rx | 7.50     | 4          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| sram reset (``sram_hold_q``)           | host    | sram    | four flops to release          | 1 sram   | 7.16     | 4          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| rx l reset (``rx_hold_q[l]``)          | host    | rx l    | four flops to release          | 1 rx     | 7.83     | 16         |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| SRAM bridge reset                      | core    | sram    | four flops to release, FIFO    | 1 sram   | 7.16     | 4          |
+| (``sram.bridge_hold``)                 |         |         | pointers and command state of  |          |          |            |
+|                                        |         |         | both sides; the core reset     |          |          |            |
+|                                        |         |         | enters from a register of the  |          |          |            |
+|                                        |         |         | SRAM unit, one cycle after the |          |          |            |
+|                                        |         |         | unit's run logic               |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| SRAM bridge reset                      | sram    | core    | as above                       | 1 core   | 10.39    | 4          |
+| (``sram.bridge_hold``)                 |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| Gray-coded counts and toggles through two flops, bound of one source cycle                                                     |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| reference edge count                   | tx      | host    | free-running, no reset         | 1 tx     | 7.67     | 8          |
+| (``reference_gray``)                   |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| link edge counts (``link_gray``)       | rx      | host    | free-running, no reset, 10     | 1 rx     | 7.83     | 40         |
+|                                        |         |         | bits per link                  |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| write count of link l                  | rx l    | core    | 8 bits, first flop             | 2.0 ns   | 2.00     | 32         |
+| (``write_count_gray``,                 |         |         | ``buffer.count_first`` beside  |          |          |            |
+| ``link_count_gray``)                   |         |         | the receiver, bound from the   |          |          |            |
+|                                        |         |         | arrival limit                  |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| CRC-error and lock-loss counts of link | rx l    | core    | 16 and 16 bits                 | 1 rx     | 7.83     | 128        |
+| l (``crc_error_gray``,                 |         |         |                                |          |          |            |
+| ``lock_loss_gray``)                    |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| link write counts for the tick reload  | rx      | tx      | 8 bits per link                | 1 rx     | 7.83     | 32         |
+| (``link_count_gray``,                  |         |         |                                |          |          |            |
+| ``arrivals.count_sync``)               |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| DAQ event count                        | core    | host    | 16 bits                        | 1 core   | 10.39    | 16         |
+| (``daq.event_count_gray``)             |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| DAQ FIFO read count                    | host    | core    | 15 bits                        | 1 host   | 7.50     | 15         |
+| (``daq.read_count_gray``)              |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| record FIFO write pointer, playback    | core    | sram    | 10, 10 and 1 bits              | 1 core   | 10.39    | 21         |
+| FIFO read pointer, SRAM command        |         |         |                                |          |          |            |
+| request toggle                         |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| playback FIFO write pointer, record    | sram    | core    | 10, 10 and 1 bits              | 1 sram   | 7.16     | 21         |
+| FIFO read pointer, SRAM command        |         |         |                                |          |          |            |
+| acknowledge toggle                     |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| Handshakes and held words, bound of one capture cycle                                                                          |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| ``lock_report`` of link l              | rx l    | core    | two flops, four-phase          | 1 core   | 10.39    | 4          |
+|                                        |         |         | handshake with                 |          |          |            |
+|                                        |         |         | ``retrain_request``            |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| configuration request toggle, address, | host    | core    | toggle through two flops,      | 1 core   | 10.39    | 56         |
+| data, write, read and long flags       |         |         | words held until the           |          |          |            |
+|                                        |         |         | acknowledge                    |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| configuration acknowledge toggle, read | core    | host    | toggle through two flops,      | 1 host   | 7.50     | 35         |
+| data, status                           |         |         | words held until the next      |          |          |            |
+|                                        |         |         | request                        |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| receive ring commit pointer, free      | eth_rx  | host    | word of 13 bits with request   | 1 host   | 7.50     | 16         |
+| acknowledge, drop toggle               |         |         | toggle through two flops; drop |          |          |            |
+|                                        |         |         | toggle with edge detect        |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| receive ring free pointer, commit      | host    | eth_rx  | word of 13 bits with request   | 1 eth_rx | 7.50     | 15         |
+| acknowledge                            |         |         | toggle through two flops       |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| SRAM command words (mode, start        | core    | sram    | held from before the request   | 1 sram   | 7.16     | 21         |
+| address), loaded through the pointer   |         |         | toggle until the acknowledge   |          |          |            |
+| mux                                    |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| SRAM run words (layout, loop flag,     | core    | sram    | held for the whole run         | 1 sram   | 7.16     | 41         |
+| loop length, loop start address)       |         |         |                                |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| No clocked launch or no timing path, not seen by the check                                                                     |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| reference pin samples                  | pin     | tx      | fabric flops on both tx edges  | none     |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| PLL UL, UR and LL lock                 | PLLs    | host    | two flops, level               | none     |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| link alignment buffer (DP16KD)         | rx      | core    | slot used only when the write  | none     |          |            |
+|                                        |         |         | count taken on the read of its |          |          |            |
+|                                        |         |         | first word shows it complete   |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| receive ring bytes                     | eth_rx  | host    | byte read only after the       | none     |          |            |
+|                                        |         |         | commit                         |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| event FIFO words (EBR)                 | core    | host    | word read only after the event | none     |          |            |
+|                                        |         |         | count has crossed              |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
+| SRAM FIFO storage (DP16KD)             | core,   | sram,   | word read only after its write | none     |          |            |
+|                                        | sram    | core    | pointer has crossed            |          |          |            |
++----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
 
 
 The SRAM data port moves its words through the two SRAM FIFOs and starts each

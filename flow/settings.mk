@@ -34,7 +34,7 @@ PLACER       := static
 # "Releases", Section 2.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
-# The frozen shell placement of release 1.0 was written on this seed
+# The frozen shell placement was written on this seed
 # (make shell-placement).
 SHELL_SEED   := 1
 # Wall time of one nextpnr run. The stereo runs of the final RTL need more
