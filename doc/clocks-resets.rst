@@ -418,6 +418,11 @@ throughout, with the latency measured on every non-zero frame. The cases and
 their results in both images are listed below. They come from the release
 run of commit 6890205, in which all 31 board tests passed in the 144-engine
 stereo image and in the axial image (run record "Releases", Section 1.5).
+The board tests reset_crossing_core and reset_crossing_tx, added after that
+run, reset the core 30 times and tx 30 times at every cycle of the tick and
+check that the results and the tick record never change within the windows
+of Sections 2.2 and 2.3 and that the linker frames of the cleared ticks
+leave empty and flagged.
 
 +--------------+-----------------------------------------------+---------------------------------+
 | Test         | Access after the release and checks           | Result                          |

@@ -703,6 +703,11 @@ broadcast word since the last decode error or realign of the decoder tick,
 PLL UL ran from a substitute without a completed reload (Section 11.2), or
 table access was set in local tick S + 6 or S + 7.
 
+When a good word changes the local tick number, a frame whose entry the
+output links took from the core before the change leaves empty with the flag
+set, because its tag no longer matches, unless the new number lies within -7
+to +4 of the old one (modulo 256).
+
 After a tx reset every linker and momentum frame is sent with the flag set
 until the local tick number is confirmed by a good broadcast word, because
 the frames read in that time still carry samples taken before the reset.

@@ -10,7 +10,8 @@ wires), which stays a parameter value (`EXTRA_GROUPS=0`, build name
 `stereo-136`) that is linted and run through the short top-level tests. The
 top-level parameter `IMAGE` selects the image and `EXTRA_GROUPS` the stereo
 build. The shell has no image parameter, is synthesized once and is merged
-into both images, and its netlist is that of release 1.0.
+into both images, and its netlists must equal the digests of
+flow/shell_netlist.sha256, taken from commit ef920c8.
 
 The design is described in these documents:
 
@@ -52,7 +53,7 @@ and region checks), runs the short top-level testbench of the axial, 144-engine
 and 136-engine builds and the pin-level board tests of both images against the
 C++ model, synthesizes and packs both images, compares the packed clusters of
 the shell in both images, checks the shell netlists against the digests of
-release 1.0, checks the constraints and runs the planted-bug check of
+ef920c8, checks the constraints and runs the planted-bug check of
 tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
 ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
 
@@ -65,9 +66,9 @@ Other targets are listed below.
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed (the committed seed, 3, without `SEED`) |
 | `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound; fails when a run has no report |
 | `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
-| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of release 1.0 (`make shell-digests` writes them from commit 48fa740) |
+| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit ef920c8 (`make shell-digests` writes them from that commit) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | place the stereo image on seed 1 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it; the committed flow/shell_placement.txt is frozen at release 1.0 and is not rewritten |
+| `make shell-placement` | place the stereo image on seed 1 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it; the committed flow/shell_placement.txt, written this way from commit ef920c8, is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
 | `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
 | `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
@@ -101,29 +102,38 @@ seed is 3; it was chosen from an earlier release run of commit 69a1d0f, in
 which stereo seed 1, then the committed seed, reached the three-hour limit
 of its nextpnr run in router1 (runs/release.md, Section 2). The table below
 gives the state for the two release images, and each figure names the run
-and the commit it comes from. The figures of the release run apply to
-main, whose later commits change run records, documents, comments, the
-`shell-placement` target's output file and the Makefile's list of
-`cdc-classes` runs. The CI tests ran on the final commit of main in a clean
-clone (19 of 19 steps).
+and the commit it comes from.
+
+Main differs from release 2.0 in its RTL. Commit ef920c8 repairs the lane
+lock count, the arrival window of the link buffer, the accept decoder's
+word framing and pulse widths, and the reset of the crossing-held results
+and tick record (specification, Sections 2.2, 2.5 and 3.1 to 3.3; Clocks
+and Resets, Sections 2.2 and 2.3). The shell changed with these repairs,
+so f1569d6 takes new shell digests and a new shell placement, and the
+crossing check judges every path from the routed netlist and the SDF file
+with bounds taken from the clock periods. **The repaired design has not
+been placed and routed at full size** (known issue 16): the place-and-route,
+timing, crossing, shell comparison, bitstream, rate, coverage, netlist and
+four-state rows below give the figures of release 2.0, whose RTL, shell
+and shell placement differ from main. The rows that name CI hold for main.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; the shell netlists equal those of release 1.0 byte for byte (`make shell-hash`, in CI) and flow/shell_placement.txt is unchanged; closure as in the place-and-route rows | doc/interface.rst, Section 11; runs/shell-digest.md |
-| Bit-exact model, tick by tick against both images | met: 12 of 12 top-level tests in the 144-engine, axial and 136-engine builds (CI) and 31 of 31 board tests in the 144-engine and axial images (CI and the coverage step of the release run of 6890205), no known misses | runs/tb-top.md, Section 13; runs/release.md, Section 1.5 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; release 2.0 closed both images around the unchanged release-1.0 shell; main carries a repaired shell (digests and placement of ef920c8) that was not laid out | doc/interface.rst, Section 11; runs/shell-digest.md |
+| Bit-exact model, tick by tick against both images | met: 17 of 17 top-level tests in the 144-engine, axial and 136-engine builds and 33 of 33 board tests in the 144-engine and axial images (CI on main); one unit case of the accept decoder is a known miss (known issue 4) | runs/tb-top.md, Section 13; runs/release.md, Section 1.5 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
 | Place and route at full size, both images | met: in the release run of 6890205 all eight runs (four seeds per image, the release-1.0 shell locked, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,796 to 10,441 s of router1 on the stereo seeds and 2,275 to 9,383 s on the axial seeds; the plan's aim of about one hour of router1 is met by two axial seeds only (known issue 1) | runs/release.md, Section 1.2 |
 | Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.5 MHz (axial) against 91.8, other seeds 92.2 to 102.4 MHz, every rx clock 131.8 MHz or more (release run of 6890205) | runs/release.md, Section 1.2 |
-| One shell placement for both images, shell unchanged | met: the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images in `make full` (release run of 6890205) | runs/release.md, Sections 1.2 and 1.4 |
-| Clock crossings listed and bounded in the routed delays | met on every seed: 651 stereo and 907 axial endpoints, 0 failing; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.412 to 1.646 ns against 2.0 ns (release run of 6890205) | flow/cdc_allowed.txt; runs/release.md, Section 1.3 |
+| One shell placement for both images, shell unchanged | main: the shell netlists equal the digests of ef920c8 (`make shell-hash`, in CI) and both images pack all shell cells into the same clusters (`make shell-clusters`, in CI); the placement of flow/shell_placement.txt (16,109 cells) was not used in a routed run. Release 2.0: the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images in `make full` (release run of 6890205) | runs/release.md, Sections 1.2 and 1.4 |
+| Clock crossings listed and bounded in the routed delays | main: the per-path check listed 970 endpoints, every row at its RTL register count, 0 failing, on one axial seed-3 run of a62c7d5 with an SDF file regenerated from its routed netlist (known issue 16). Release 2.0, with the net-based check that missed crossings through logic: 651 stereo and 907 axial endpoints, 0 failing; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.412 to 1.646 ns against 2.0 ns (release run of 6890205) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.3 |
 | Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,573,952 bytes and axial 1,509,992 bytes (release run of 6890205) | runs/release.md, Sections 1.4 and 1.6 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the budgets of release 1.0 stand because the shell and its I/O cells are unchanged, and every routed I/O figure of seed 3 of the release run of 6890205 stays within the largest of release 1.0 | doc/io-timing.rst; runs/release.md, Section 1.4 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the I/O and clock netlists of main equal those of release 1.0, but the I/O routing of the new shell placement was not measured (known issue 16); in release 2.0 every routed I/O figure of seed 3 of the release run of 6890205 stays within the largest of release 1.0 | doc/io-timing.rst; runs/release.md, Section 1.4 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
 | CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in 10 min 49 s on commit 1082f24 | `.ci/run` |
 | Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 1082f24) | tests/mutation/table.csv |
@@ -190,7 +200,17 @@ reason.
    A hold of 255 high phases failed only one of these phases but lost a
    realign in the arrival-limit tests of the top-level testbench, whose PLL
    ramp moves the edges by a sample in about 160 reference cycles. The
-   jitter of the board's edges is not known.
+   jitter of the board's edges is not known. The unit case
+   decoder_phase0_edge_runs fails and is listed in
+   tests/unit/shell/known_misses.txt: after reset the decoder takes the
+   first rising edge it sees as the grid, and when that edge was seen on
+   the later sample, widths read W - 1 until a rising edge is seen early
+   (5 decode errors, all before the first good word, so no frame or accept
+   leaves wrong). A change that moves the grid on a one-sample high phase
+   passed that case and the other decoder cases in a scratch build, but it
+   shortens the window without closing it and was not taken into the
+   shell. The case decoder_phase0_jitter passes on the unrepaired decoder
+   as well, so it does not tell the two apart.
 5. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was
@@ -238,18 +258,53 @@ reason.
     per wire and tick the clean efficiency is 0.979 (0.97926 with 36
     groups), because the table generator does not train on background (no
     target applies).
-13. **ID register.** The release-1.0 shell takes one image bit from the
-    core and ties the second bit of the image type to zero, so the ID
-    register reads the same in both stereo builds. The core's read-only
-    CORE_BUILD register (space 0x3, word 0x002) tells stereo 144, stereo 136
-    and axial apart instead (doc/interface.rst). The shell was not changed.
+13. **ID register.** The shell takes one image bit from the core and ties
+    the second bit of the image type to zero, so the ID register reads the
+    same in both stereo builds. The core's read-only CORE_BUILD register
+    (space 0x3, word 0x002) tells stereo 144, stereo 136 and axial apart
+    instead (doc/interface.rst).
 14. **Shell digest and the synthesis tool.** flow/shell_netlist.sha256
-    holds the digests of the release-1.0 shell as this yosys build writes
-    them. Another yosys build writes other bytes and fails `make
-    shell-hash` until `make shell-digests` is run again, which rebuilds the
-    digests from the sources of 48fa740.
-15. **Unused crossing rows.** Rows 86 and 90 of flow/cdc_allowed.txt match
-    no crossing in either image of the release run and row 89 none in the
-    axial image. They name SRAM FIFO pointers by the net or sink names that
-    synthesis gives them in other builds and stay so that a renamed
-    pointer remains bounded (runs/release.md, Section 1.3).
+    holds the digests of the shell of commit ef920c8 as this yosys build
+    writes them. Another yosys build writes other bytes and fails `make
+    shell-hash` until `make shell-digests` is run again.
+15. **Crossing check at full size.** The per-path check of
+    scripts/cdc_report.py ran on one routed image only (axial, seed 3, RTL
+    of a62c7d5), with an SDF file written by reading the routed netlist
+    back into nextpnr. That file gave wrong delays for the second LUT of
+    every carry pair, which the check caught (4,281 mismatches against the
+    timing report); with those delays corrected outside the tree it passed.
+    `make pnr` now writes the SDF file in the routing run, which has not
+    been run end to end. The stereo builds were checked on packed netlists
+    only (every row at its register count). The skew allowance of 0.50 ns
+    is assumed, and paths launched from pins are not treated as crossings
+    (runs/crossing-check.md).
+16. **Repaired design not laid out.** The repairs of ef920c8 change the
+    shell, the link buffer and the core results, and no full-size place
+    and route, release run, rate run, coverage, netlist smoke or four-state
+    run was made of main. Release 2.0 (6890205) remains the last design
+    with those results. The next release needs `make release` of main,
+    about three and a half hours.
+17. **Crossings after a move of the local tick.** The results and the tick
+    record now change only on their own edge of the tick, also in a reset,
+    but a follow or reload of the local tick moves the tx edges until the
+    core realigns at the next marker, so held data can be sampled near its
+    change in those ticks. The testbench monitors leave the two ticks
+    after a move out. An rx reset restarts the Gray write count and the
+    CRC-error and lock-loss counts on an arbitrary edge, so a counter read
+    back in that tick can be torn. The crossings of the SRAM FIFO pointers
+    and command words, the DAQ counts and the receive ring were not
+    reviewed for the same reset hazard.
+18. **Tick number change at a good word.** The output links tag each entry
+    with the number in force when they take it from the core and compare
+    the tag when they read it. By a reading of the RTL, not by a test, when
+    a good word moves the number by -7 to +4 (modulo 256), entries taken
+    before the change still match: at +1
+    four frames leave a tick early, at -1 one frame is sent twice and one
+    not at all (specification, Section 9.3).
+19. **Arrival limit at the top level.** The top-level tests arrival_*
+    place frames at 250 ns with the local tick at either end of its range
+    and pass on the repaired and the unrepaired link buffer alike, because
+    the bench's core tick starts 44 to 72 ns after the local tick, later
+    than the 30.5 to 41.6 ns of Clocks and Resets, Section 2.2. Only the
+    unit case read_limit_250ns_local_tick_early fails on the unrepaired
+    buffer. The cause of the bench's offset was not traced.

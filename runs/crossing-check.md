@@ -1,0 +1,66 @@
+# Crossing Check per Path
+
+## 1 Cause and fix
+
+The earlier scripts/cdc_report.py took one launch clock per net, the single
+`event` of the net in nextpnr's `detailed_net_timings`, and dropped every
+endpoint whose launch clock equalled its capture clock. nextpnr 0.11.1 keeps
+only the first entry's launch in that field, so a crossing that reaches its
+register through a LUT with inputs of the capture domain (an enable, a
+multiplexer with the register's own value, a synchronous reset in the LUT)
+was listed under the capture clock and never bounded. The 76 core registers
+that take the tick record are such endpoints; rows 17 and 18 of the old
+flow/cdc_allowed.txt matched 1 and 2 of them.
+
+The check now walks the combinational cone of every register input back to
+its launching registers in the routed netlist, takes the arrival from the SDF
+file of the run plus the setup time of the capture pin, and requires that
+every computed arrival and the worst path of every clock pair agree with the
+timing report. Every row of flow/cdc_allowed.txt carries its RTL register
+count, and its bound is given in periods of flow/clocks.txt less a skew
+allowance of 0.50 ns (Clocks and Resets, Section 5).
+
+## 2 Runs
+
+Two-clock case (tests/cases/cdc_through_logic, in `make flow-tests`): a
+two-output EHXPLLL (tx 120 MHz, core 90 MHz), 16 bits into flops and 16
+through `local_tick <= fresh ? record : local_tick + 1`. The new check lists
+all 32 endpoints and the serial toggle; the old one listed 17. The tx to core
+worst arrival, 1.641 ns into `local_tick`, equals nextpnr's worst path.
+
+Full size: `make pnr IMAGE=axial SEED=3` of commit a62c7d5 (the RTL of
+release 2.0), 09:25 to 10:39 on 2026-12-24, beside other work. Timing passed
+with no hold violation, core_clk 99.51 MHz. That run predates the `--sdf`
+option of the pnr target, so its SDF file was written by reading the routed
+netlist back into nextpnr.
+
+| Check on the same report | Endpoints | Failing | Result |
+|---|---|---|---|
+| old, net-based | 907 (868 distinct) | 0 | PASS |
+| new, SDF read back | 970 | 0 | FAIL, 4,281 report mismatches |
+| new, carry delays of the read-back SDF corrected | 970 | 0 | PASS, every row at its count |
+
+The read-back SDF gives wrong delays to the second LUT of every carry pair
+(the same on the two-clock case), which the comparison with the timing report
+caught. The correction was made by a script outside the tree. The new check
+finds every endpoint of the old one and 102 more, 74 of them tx to core.
+
+Worst arrivals of the rows the old check could not see, from the corrected
+run:
+
+| Row | Crossing | Registers | Worst ns | Bound ns |
+|---|---|---|---|---|
+| 30 | tick record, tx to core | 76 (76 through logic) | 3.362 | 32.180 (4 tx) |
+| 34 | results, core to tx | 322 (322 through logic) | 4.281 | 56.690 (7 tx) |
+| 61 | SRAM request, core to sram | 4 (4 through logic) | 3.063 | 7.157 |
+| 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 4.572 | 10.393 |
+| 71 | write count of each link, first stage | 32 | 1.585 | 2.000 |
+
+## 3 Not run or not checked
+
+- `make pnr` with the SDF file written by the routing run itself; no routed
+  run of the stereo builds with the new check (their row counts were checked
+  on packed netlists only, by a script outside the tree).
+- `make cdc-classes` over the eight runs of `make full`.
+- The skew allowance of 0.50 ns is assumed; paths launched from pins are not
+  crossings to the check.
