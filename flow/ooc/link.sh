@@ -29,12 +29,15 @@ python3 flow/ooc/link_depth.py --top link_ooc "$build/link.json" \
 status=0
 nextpnr-ecp5 --85k --speed 8 --package CABGA554 --out-of-context \
   --json "$build/link.json" --pre-pack flow/ooc/link_clocks.py --seed "$seed" \
-  --report "$build/report.json" --detailed-timing-report --log "$build/nextpnr.log" -q || status=$?
+  --report "$build/report.json" --detailed-timing-report --log "$build/nextpnr.log" \
+  --write "$build/routed.json" --sdf "$build/routed.sdf" -q || status=$?
 
 python3 scripts/pnr_check.py --report "$build/report.json" "$build/nextpnr.log" || status=1
 python3 scripts/worst_paths.py --run "link:$build/report.json" || status=1
 
 # Crossings, with the write count into its first stage
-python3 scripts/cdc_report.py --allowed flow/ooc/link_cdc.txt "$build/report.json" > "$build/cdc.txt" || status=1
+printf 'ROUTED  clk     %s\nROUTED  rx_clk  %s\n' "$CORE_MHZ" "$RX_MHZ" > "$build/clocks.txt"
+python3 scripts/cdc_report.py --allowed flow/ooc/link_cdc.txt --clocks "$build/clocks.txt" \
+  --routed "$build/routed.json" --sdf "$build/routed.sdf" "$build/report.json" > "$build/cdc.txt" || status=1
 grep -E "count_first|cdc_report:" "$build/cdc.txt"
 exit $status

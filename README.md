@@ -127,7 +127,7 @@ The targets of the requirements are listed below with their state.
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
+| Resources, stereo 144 / axial | main (synthesis of ef920c8 on 2026-12-24): 47,603 / 45,639 LUTs (40,479 / 38,877 LUT4 + 2 x 3,198 / 3,043 CCU2C + 4 x 182 / 169 DPR16X4), 48,715 / 47,814 FF, 154 / 145 EBR; the axial image is 439 LUTs above 45,200 (known issue 8). Release 2.0: 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
 | Place and route at full size, both images | met: in the release run of 6890205 all eight runs (four seeds per image, the release-1.0 shell locked, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,796 to 10,441 s of router1 on the stereo seeds and 2,275 to 9,383 s on the axial seeds; the plan's aim of about one hour of router1 is met by two axial seeds only (known issue 1) | runs/release.md, Section 1.2 |
 | Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.5 MHz (axial) against 91.8, other seeds 92.2 to 102.4 MHz, every rx clock 131.8 MHz or more (release run of 6890205) | runs/release.md, Section 1.2 |
 | One shell placement for both images, shell unchanged | main: the shell netlists equal the digests of ef920c8 (`make shell-hash`, in CI) and both images pack all shell cells into the same clusters (`make shell-clusters`, in CI); the placement of flow/shell_placement.txt (16,109 cells) was not used in a routed run. Release 2.0: the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images in `make full` (release run of 6890205) | runs/release.md, Sections 1.2 and 1.4 |
@@ -229,9 +229,13 @@ reason.
    after a single decode error costs up to 64 ticks of accepts, which leave
    as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
-   SRAM unit are above the LUT figures of the requirements' table. The axial
-   image stays below 45,200 LUTs (45,178), and the 144-engine image (47,346)
-   is 866 LUTs above the table's figure with eight more engines (46,480),
+   SRAM unit are above the LUT figures of the requirements' table. The
+   repairs of ef920c8 added 257 LUTs to the 144-engine image and 461 to the
+   axial image, which is now 439 above 45,200 (45,639); where they went was
+   measured; the axial-only part (about 200) is thought to lie in the
+   momentum results, whose clear moved from the core reset into the load.
+   In release 2.0 the axial image was 45,178 LUTs, and the 144-engine image
+   (47,346) 866 LUTs above the table's figure with eight more engines (46,480),
    mostly because the SRAM unit's playback fix added 686 LUTs
    (runs/sram-unit.md, Section 9) and its length and reset fix about 300
    more (Section 10), which were not broken down further.
@@ -274,7 +278,9 @@ reason.
     every carry pair, which the check caught (4,281 mismatches against the
     timing report); with those delays corrected outside the tree it passed.
     `make pnr` now writes the SDF file in the routing run, which has not
-    been run end to end. The stereo builds were checked on packed netlists
+    been run end to end at full size; the link out of context
+    (`flow/ooc/link.sh`) ran the check that way and passed with 0
+    mismatches. The stereo builds were checked on packed netlists
     only (every row at its register count). The skew allowance of 0.50 ns
     is assumed, and paths launched from pins are not treated as crossings
     (runs/crossing-check.md).

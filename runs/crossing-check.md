@@ -56,10 +56,26 @@ run:
 | 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 4.572 | 10.393 |
 | 71 | write count of each link, first stage | 32 | 1.585 | 2.000 |
 
+Link out of context: `flow/ooc/link.sh` of commit ef920c8 with this check
+(one link, receive clock 160 MHz and core clock 120 MHz, a third above each,
+seed 1), with the SDF file written by the routing run itself. Timing passed
+at clk 186.64 MHz and rx_clk 173.16 MHz with no hold violation, and the
+check passed with 42 endpoints, every row at its count and 0 mismatches
+against the timing report:
+
+```
+ row        bound      ns registers minimum worst ns  launch -> capture
+  12         2 ns   2.000         8       8    1.209  rx_clk -> clk
+  15    1 capture   7.833         1       1    0.914  rx_clk -> clk
+  18     1 launch   5.750        32      32    1.111  rx_clk -> clk
+  21    1 capture   5.750         1       1    0.937  clk -> rx_clk
+cdc_report: 42 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+```
+
 ## 3 Not run or not checked
 
-- `make pnr` with the SDF file written by the routing run itself; no routed
-  run of the stereo builds with the new check (their row counts were checked
+- `make pnr` with the SDF file written by the routing run itself (only the
+  link out of context ran that way); no routed run of the stereo builds with the new check (their row counts were checked
   on packed netlists only, by a script outside the tree).
 - `make cdc-classes` over the eight runs of `make full`.
 - The skew allowance of 0.50 ns is assumed; paths launched from pins are not
