@@ -21,6 +21,8 @@ import json
 import re
 import sys
 
+import pnr_check
+
 EVENT = re.compile(r"^(?P<edge>posedge|negedge) (?P<clock>\S+)$")
 ASYNC = "<async>"
 SLACK_PS = 2
@@ -49,23 +51,11 @@ def clock_of(event, where):
 
 def read_clocks(path):
     """Period in ns of every routed clock of flow/clocks.txt."""
-    periods = {}
     try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise ReportError(f"{path}: {error}")
-    for number, line in enumerate(lines, 1):
-        fields = line.split("#", 1)[0].split()
-        if not fields:
-            continue
-        if len(fields) != 3 or fields[0] not in ("PORT", "NET", "ROUTED"):
-            raise ReportError(f"{path}:{number}: expected kind, name and MHz")
-        try:
-            frequency = float(fields[2])
-        except ValueError:
-            raise ReportError(f"{path}:{number}: frequency '{fields[2]}' is not a number")
-        if fields[0] == "ROUTED":
-            periods[fields[1]] = 1000.0 / frequency
+        clocks = pnr_check.read_clocks(path)
+    except pnr_check.CheckError as error:
+        raise ReportError(str(error))
+    periods = {name: 1000.0 / mhz for name, (kind, mhz) in clocks.items() if kind == "ROUTED"}
     if not periods:
         raise ReportError(f"{path}: no ROUTED clock")
     return periods

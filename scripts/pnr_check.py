@@ -94,14 +94,22 @@ def read_report(path):
 
 
 def read_clocks(path):
+    """Kind and MHz of every clock of flow/clocks.txt."""
     clocks = {}
-    for number, line in enumerate(open(path), 1):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"{path}: {error}")
+    for number, line in enumerate(lines, 1):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
         if len(fields) != 3 or fields[0] not in ("PORT", "NET", "ROUTED"):
             raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
-        clocks[fields[1]] = (fields[0], float(fields[2]))
+        try:
+            clocks[fields[1]] = (fields[0], float(fields[2]))
+        except ValueError:
+            raise CheckError(f"{path}:{number}: frequency '{fields[2]}' is not a number")
     return clocks
 
 
