@@ -196,6 +196,58 @@ void drift_pll(Run &run, int64_t first, int64_t last, double from_ps, double to_
     }
 }
 
+// earliest linker frame of every tick, in ps after its mark
+std::shared_ptr<std::map<int64_t, double>> watch_first_frames(Bench &bench) {
+    auto first_frame = std::make_shared<std::map<int64_t, double>>();
+    bench.on_linker = [first_frame](int64_t tick, double offset) {
+        auto found = first_frame->find(tick);
+        if (found == first_frame->end() || offset < found->second) (*first_frame)[tick] = offset;
+    };
+    return first_frame;
+}
+
+// where the local tick lies against mark + 6, from the first linker frames
+struct LocalRange {
+    double low = 1e18, high = -1e18;
+    std::string note;
+};
+
+LocalRange local_tick_range(const std::map<int64_t, double> &first_frame, int64_t first, int64_t last) {
+    LocalRange range;
+    for (const auto &[tick, offset] : first_frame)
+        if (tick >= first && tick <= last) {
+            range.low  = std::min(range.low, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
+            range.high = std::max(range.high, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
+        }
+    char text[160];
+    std::snprintf(text, sizeof text, "local tick %+.1f to %+.1f ns from mark + 6, from the linker frames",
+                  range.low / 1000.0, range.high / 1000.0);
+    range.note = text;
+    return range;
+}
+
+// lane entries of one link used and missed over sampled ticks first to last
+struct LaneUse {
+    int used = 0, missed = 0;
+    int64_t first_missed = -1;
+    std::string note;
+};
+
+LaneUse lane_use(const Offsets &offsets, int link, int64_t first, int64_t last) {
+    LaneUse lanes;
+    for (const auto &[sampled, valid] : offsets.lane_valid) {
+        if (sampled < first || sampled > last) continue;
+        for (int k = 0; k < 3; k++) {
+            bool lane_used = (valid >> (3 * link + k)) & 1;
+            (lane_used ? lanes.used : lanes.missed)++;
+            if (!lane_used && lanes.first_missed < 0) lanes.first_missed = sampled;
+        }
+    }
+    lanes.note = "link " + std::to_string(link) + " lane entries used " + std::to_string(lanes.used) + ", missed " +
+                 std::to_string(lanes.missed);
+    return lanes;
+}
+
 bool arrival_range_end(RangeEnd end) {
     constexpr int LATE_LINK = 2;
     const double arrival_ps = options.arrival != 0 ? options.arrival * 1000.0 : ARRIVAL_LIMIT_PS;
@@ -223,11 +275,7 @@ bool arrival_range_end(RangeEnd end) {
 
     auto offsets = std::make_shared<Offsets>();
     watch(*run, offsets);
-    auto first_frame = std::make_shared<std::map<int64_t, double>>();
-    bench.on_linker = [first_frame](int64_t tick, double offset) {
-        auto found = first_frame->find(tick);
-        if (found == first_frame->end() || offset < found->second) (*first_frame)[tick] = offset;
-    };
+    auto first_frame = watch_first_frames(bench);
 
     char text[200];
     std::snprintf(text, sizeof text, "link %d frames %.1f ns after the mark, local tick %+.1f ns from mark + 6",
@@ -235,44 +283,24 @@ bool arrival_range_end(RangeEnd end) {
     auto check = [&, offsets, first_frame](Bench &b) {
         int64_t first = bench.settle_tick(), last = run->end - 40;
         run->notes.push_back(offset_note(*offsets, first, last));
-
-        // where the local tick lies, from the first linker frame of each tick
-        double low = 1e18, high = -1e18;
-        for (const auto &[tick, offset] : *first_frame)
-            if (tick >= first && tick <= last) {
-                low  = std::min(low, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
-                high = std::max(high, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
-            }
-        char range[160];
-        std::snprintf(range, sizeof range, "local tick %+.1f to %+.1f ns from mark + 6, from the linker frames",
-                      low / 1000.0, high / 1000.0);
-        run->notes.push_back(range);
+        LocalRange range = local_tick_range(*first_frame, first, last);
+        run->notes.push_back(range.note);
         bool ok = true;
-        if (low < end.end_ps - OFFSET_TOLERANCE_PS || high > end.end_ps + OFFSET_TOLERANCE_PS) {
-            std::string failure = std::string("set-up: ") + range + ", not at the end of its range, " + text;
+        if (range.low < end.end_ps - OFFSET_TOLERANCE_PS || range.high > end.end_ps + OFFSET_TOLERANCE_PS) {
+            std::string failure = "set-up: " + range.note + ", not at the end of its range, " + text;
             b.error(failure);
             run->notes.push_back(failure);
             ok = false;
         }
 
-        int missed = 0, used = 0;
-        int64_t first_missed = -1;
-        for (const auto &[sampled, valid] : offsets->lane_valid) {
-            if (sampled < first || sampled > last) continue;
-            for (int k = 0; k < 3; k++) {
-                bool lane_used = (valid >> (3 * LATE_LINK + k)) & 1;
-                (lane_used ? used : missed)++;
-                if (!lane_used && first_missed < 0) first_missed = sampled;
-            }
-        }
-        run->notes.push_back("link " + std::to_string(LATE_LINK) + " lane entries used " + std::to_string(used) +
-                             ", missed " + std::to_string(missed));
-        if (missed > 0 || used == 0) {
+        LaneUse lanes = lane_use(*offsets, LATE_LINK, first, last);
+        run->notes.push_back(lanes.note);
+        if (lanes.missed > 0 || lanes.used == 0) {
             char failure[300];
             std::snprintf(failure, sizeof failure,
                           "arrival limit (Section 2.5): %d of %d lane entries of link %d missed from sampled tick "
                           "%lld on, %s",
-                          missed, missed + used, LATE_LINK, (long long)first_missed, text);
+                          lanes.missed, lanes.missed + lanes.used, LATE_LINK, (long long)lanes.first_missed, text);
             b.error(failure);
             run->notes.push_back(failure);
             ok = false;
@@ -349,11 +377,7 @@ bool test_arrival_outage() {
 
     auto offsets = std::make_shared<Offsets>();
     watch(*run, offsets);
-    auto first_frame = std::make_shared<std::map<int64_t, double>>();
-    bench.on_linker = [first_frame](int64_t tick, double offset) {
-        auto found = first_frame->find(tick);
-        if (found == first_frame->end() || offset < found->second) (*first_frame)[tick] = offset;
-    };
+    auto first_frame = watch_first_frames(bench);
 
     char text[200];
     std::snprintf(text, sizeof text, "link %d frames %.1f ns after the mark, reference %.1f ns late after an outage",
@@ -361,29 +385,10 @@ bool test_arrival_outage() {
     auto check = [&, offsets, first_frame](Bench &b) {
         int64_t first = bench.settle_tick(), last = run->end - 40;
         run->notes.push_back(offset_note(*offsets, first, last));
-        double low = 1e18, high = -1e18;
-        for (const auto &[tick, offset] : *first_frame)
-            if (tick >= first && tick <= last) {
-                low  = std::min(low, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
-                high = std::max(high, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
-            }
-        char range[160];
-        std::snprintf(range, sizeof range, "local tick %+.1f to %+.1f ns from mark + 6, from the linker frames",
-                      low / 1000.0, high / 1000.0);
-        run->notes.push_back(range);
-        int missed = 0, used = 0;
-        int64_t first_missed = -1;
-        for (const auto &[sampled, valid] : offsets->lane_valid) {
-            if (sampled < first || sampled > last) continue;
-            for (int k = 0; k < 3; k++) {
-                bool lane_used = (valid >> (3 * LATE_LINK + k)) & 1;
-                (lane_used ? used : missed)++;
-                if (!lane_used && first_missed < 0) first_missed = sampled;
-            }
-        }
-        run->notes.push_back("link " + std::to_string(LATE_LINK) + " lane entries used " + std::to_string(used) +
-                             ", missed " + std::to_string(missed));
-        return missed == 0 && used > 0;
+        run->notes.push_back(local_tick_range(*first_frame, first, last).note);
+        LaneUse lanes = lane_use(*offsets, LATE_LINK, first, last);
+        run->notes.push_back(lanes.note);
+        return lanes.missed == 0 && lanes.used > 0;
     };
     return finish(*run, "arrival_outage", check, text);
 }

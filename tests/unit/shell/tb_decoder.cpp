@@ -284,21 +284,6 @@ static Result simulate(const Run& run, Transmitter& tx) {
   return result;
 }
 
-// expected accepts from the first checked tick on
-static std::vector<SentAccept> sent_from(const Transmitter& tx, uint32_t first, long last_cycle_tick) {
-  std::vector<SentAccept> out;
-  bool on = false;
-  for (auto& a : tx.accepts) {
-    if (a.tick == first) on = true;
-    if ((long)out.size() > last_cycle_tick) break;
-    if (on || ((a.tick - first) & 0xFFFF) < 0x8000) {
-      on = true;
-      out.push_back(a);
-    }
-  }
-  return out;
-}
-
 static std::vector<Decoded> decoded_from(const Result& r, uint32_t first) {
   std::vector<Decoded> out;
   bool on = false;
@@ -307,6 +292,23 @@ static std::vector<Decoded> decoded_from(const Result& r, uint32_t first) {
     if (on) out.push_back(a);
   }
   return out;
+}
+
+// accepts sent from tick first on; those of the last few ticks may still be
+// in flight and are left out while fewer were decoded
+static std::vector<SentAccept> sent_from(const Transmitter& tx, uint32_t first, size_t decoded) {
+  std::vector<SentAccept> want;
+  for (auto& a : tx.accepts)
+    if (((a.tick - first) & 0xFFFF) < 0x8000) want.push_back(a);
+  while (!want.empty() && want.size() > decoded && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
+  return want;
+}
+
+static bool same_accepts(const std::vector<Decoded>& got, const std::vector<SentAccept>& want) {
+  bool same = got.size() == want.size();
+  for (size_t i = 0; same && i < got.size(); i++)
+    same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+  return same;
 }
 
 // ---------------------------------------------------------------------------
@@ -348,14 +350,8 @@ static void sweep(long total_ticks, int phases, double jitter = 0) {
     word_phase_max = std::max(word_phase_max, r.latest_word_phase);
 
     auto got = decoded_from(r, r.first_checked_tick);
-    std::vector<SentAccept> want;
-    for (auto& a : tx.accepts)
-      if (((a.tick - r.first_checked_tick) & 0xFFFF) < 0x8000) want.push_back(a);
-    // accepts of the last few ticks may still be in flight
-    while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
-    bool same = got.size() == want.size();
-    for (size_t i = 0; same && i < got.size(); i++)
-      same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+    auto want = sent_from(tx, r.first_checked_tick, got.size());
+    bool same = same_accepts(got, want);
     if (!same) {
       for (size_t i = 0; i < std::max(got.size(), want.size()); i++) {
         bool a = i < got.size(), b = i < want.size();
@@ -415,13 +411,8 @@ static void drift(double samples, long ticks) {
   check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
 
   auto got = decoded_from(r, r.first_checked_tick);
-  std::vector<SentAccept> want;
-  for (auto& a : tx.accepts)
-    if (((a.tick - r.first_checked_tick) & 0xFFFF) < 0x8000) want.push_back(a);
-  while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
-  bool same = got.size() == want.size();
-  for (size_t i = 0; same && i < got.size(); i++)
-    same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+  auto want = sent_from(tx, r.first_checked_tick, got.size());
+  bool same = same_accepts(got, want);
   check(same, label, "accepts differ: decoded " + std::to_string(got.size()) + ", sent " + std::to_string(want.size()));
   std::printf("  %zu accepts, mark offset moved %ld times, %ld confirmed ticks\n", got.size(), r.offset_changes,
               r.confirmed_ticks);
@@ -846,13 +837,8 @@ static void boundary_missing_rise(double late_rises, double late_falls, int runs
     check(wrong == 0, label, "records with a wrong number: " + std::to_string(wrong));
 
     auto got = decoded_from(r, word + 64);
-    std::vector<SentAccept> want;
-    for (auto& a : tx.accepts)
-      if (((a.tick - (word + 64)) & 0xFFFF) < 0x8000) want.push_back(a);
-    while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
-    bool same = got.size() == want.size();
-    for (size_t k = 0; same && k < got.size(); k++)
-      same = got[k].tick == want[k].tick && got[k].event == want[k].event;
+    auto want = sent_from(tx, word + 64, got.size());
+    bool same = same_accepts(got, want);
     check(same, label, "accepts from W + 64 differ: decoded " + std::to_string(got.size()) + ", sent " +
                            std::to_string(want.size()));
     std::printf("  run %d, W = %u: first clean tick W + %d (sampled W + %d), %zu accepts from it%s\n", i, word,
@@ -880,13 +866,8 @@ static void boundary_late_rises(double late_rises, long ticks) {
   check(r.unconfirmed_after_lock == 0, label, "unconfirmed ticks after lock: " + std::to_string(r.unconfirmed_after_lock));
   check(r.wrong_unflagged == 0, label, "unflagged records with a wrong number: " + std::to_string(r.wrong_unflagged));
   auto got = decoded_from(r, r.first_checked_tick);
-  std::vector<SentAccept> want;
-  for (auto& a : tx.accepts)
-    if (((a.tick - r.first_checked_tick) & 0xFFFF) < 0x8000) want.push_back(a);
-  while (!want.empty() && want.size() > got.size() && ((tx.tick - want.back().tick) & 0xFFFF) < 8) want.pop_back();
-  bool same = got.size() == want.size();
-  for (size_t i = 0; same && i < got.size(); i++)
-    same = got[i].tick == want[i].tick && got[i].event == want[i].event;
+  auto want = sent_from(tx, r.first_checked_tick, got.size());
+  bool same = same_accepts(got, want);
   check(same, label, "accepts differ: decoded " + std::to_string(got.size()) + ", sent " + std::to_string(want.size()));
   std::printf("  %zu accepts, %ld confirmed ticks, %ld decode error pulse(s) after lock\n", got.size(),
               r.confirmed_ticks, r.errors_after_lock);
