@@ -210,14 +210,16 @@ region-fill: $(addprefix pack-,$(IMAGES))
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on SHELL_SEED and with the block RAM floorplan. The
 # committed flow/shell_placement.txt was written by this target from the
-# 144-engine image of commit ef920c8 and is frozen with the shell netlists;
-# the target writes build/stereo/shell_placement.txt, which replaces the
-# committed file only for a new shell.
+# 144-engine image of the shell of commit ef920c8 and is frozen with the
+# shell netlists; the target writes build/stereo/shell_placement.txt, which
+# replaces the committed file only for a new shell, and writes nothing when
+# a shell clock's estimate falls short (scripts/shell_placement.py).
 shell-placement: SEED := $(SHELL_SEED)
 shell-placement: synth
 	SHELL_PLACEMENT= $(PLACE) --no-route --write $(IMAGE_DIR)/placed-free-$(SEED).json \
 	    -l $(IMAGE_DIR)/place-free-$(SEED).log -q
 	$(PYTHON) scripts/shell_placement.py $(addprefix --prefix ,$(SHELL_PREFIXES)) \
+	    --log $(IMAGE_DIR)/place-free-$(SEED).log $(addprefix --clock ,$(SHELL_CLOCKS)) \
 	    $(IMAGE_DIR)/placed-free-$(SEED).json $(IMAGE_DIR)/shell_placement.txt
 
 # -----------------------------------------------------------------------------

@@ -34,9 +34,15 @@ PLACER       := static
 # "Releases", Section 2.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
-# The frozen shell placement was written on this seed
-# (make shell-placement).
-SHELL_SEED   := 1
+# The frozen shell placement was written on this seed (make
+# shell-placement). Seeds 1, 2, 5 and 6 left the monitor's window counter
+# far from the monitor, with the osc_125 estimate at 79 to 84 MHz; seeds 7,
+# 8 and 9 gave 112 to 113 MHz, and seed 7 alone kept tx_clk above its target
+# on the estimate (run record "Releases", Section 1.2).
+SHELL_SEED   := 7
+# Clocks whose registers lie mostly in the shell, screened on the placer's
+# estimate before a shell placement is written
+SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # Wall time of one nextpnr run. The stereo runs of the final RTL need more
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit

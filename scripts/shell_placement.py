@@ -1,29 +1,76 @@
 #!/usr/bin/env python3
 # =============================================================================
-# shell_placement.py : write committed shell BELs from a routed image
+# shell_placement.py : write committed shell BELs from a placed image
 # =============================================================================
 
 import argparse
 import sys
 
+from pnr_check import FMAX, CheckError, clock_name, read_log
 from shell_cells import NetlistError, shell_cells
+
+
+# The shell's BELs are frozen for every later run, so a shell cluster placed
+# far from the logic it drives costs every image. The placer's estimate of
+# the shell clocks screens for that: it must reach seven eighths of each
+# target, since routed runs usually come out a seventh or more above it. The
+# estimate bounds nothing (routed clocks have come out at 0.93 to 1.44 times
+# it), so the routed runs of the images remain the check.
+ESTIMATE_SHARE = 7 / 8
+
+
+def placement_estimate(path, clocks):
+    lines = read_log(path)
+    if not lines or lines[-1].strip() != "Info: Program finished normally.":
+        raise CheckError(f"{path}: placement did not finish normally")
+    estimate = {}
+    for line in lines:
+        if "Max frequency for clock" in line:
+            match = FMAX.match(line)
+            if not match:
+                raise CheckError(f"{path}: cannot parse '{line}'")
+            estimate[clock_name(match.group("clock"))] = (float(match.group("achieved")),
+                                                          float(match.group("target")))
+    faults = []
+    for clock in clocks:
+        if clock not in estimate:
+            raise CheckError(f"{path}: no estimate for clock {clock}")
+        achieved, target = estimate[clock]
+        floor = target * ESTIMATE_SHARE
+        verdict = "PASS" if achieved >= floor else "FAIL"
+        print(f"shell_placement: {clock:<12} estimate {achieved:7.2f} MHz  target {target:7.2f} MHz  "
+              f"floor {floor:7.2f} MHz  {verdict}")
+        if verdict == "FAIL":
+            faults.append(clock)
+    return faults
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--prefix", action="append", required=True)
-    parser.add_argument("routed")
+    parser.add_argument("--log", required=True, help="log of the placement run")
+    parser.add_argument("--clock", action="append", required=True, help="shell clock judged on the estimate")
+    parser.add_argument("placed")
     parser.add_argument("output")
     args = parser.parse_args()
 
     try:
-        cells = shell_cells(args.routed, args.prefix)
+        slow = placement_estimate(args.log, args.clock)
+    except CheckError as error:
+        print(f"shell_placement: FAIL {error}")
+        return 1
+    if slow:
+        print(f"shell_placement: FAIL, estimate below the floor for {' '.join(slow)}, nothing written")
+        return 1
+
+    try:
+        cells = shell_cells(args.placed, args.prefix)
     except NetlistError as error:
-        print(f"shell_placement: {error}")
+        print(f"shell_placement: FAIL {error}")
         return 1
     unplaced = [key for key, cell in cells.items() if not cell["bel"]]
     if not cells or unplaced:
-        print(f"shell_placement: {len(cells)} shell cells, {len(unplaced)} unplaced")
+        print(f"shell_placement: FAIL, {len(cells)} shell cells, {len(unplaced)} unplaced")
         return 1
 
     with open(args.output, "w") as handle:
@@ -31,7 +78,7 @@ def main():
         handle.write(f"# prefixes {' '.join(args.prefix)}\n")
         for key in sorted(cells):
             handle.write(f"{key:<72} {cells[key]['bel']}\n")
-    print(f"shell_placement: {len(cells)} cells written to {args.output}")
+    print(f"shell_placement: PASS, {len(cells)} cells written to {args.output}")
     return 0
 
 

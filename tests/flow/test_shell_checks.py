@@ -105,7 +105,31 @@ def main():
         same_inputs = all(c["connections"]["A"] == [2] and c["connections"]["B"] == [3] for c in copies)
         expect("pairs: every flop gets its own driver", 0 if unique and len(copies) == 2 and same_inputs else 1, True)
 
-    print(f"shell checks: {6 - len(faults)} of 6 as expected")
+        # shell placement screen on the placer's estimate
+        def placement_log(name, osc_mhz, finished=True):
+            lines = [f"Info: Max frequency for clock '$glbnet$tx_clk': 124.33 MHz (PASS at 122.41 MHz)",
+                     f"Info: Max frequency for clock   '$glbnet$osc_125$TRELLIS_IO_IN': {osc_mhz:.2f} MHz "
+                     f"({'PASS' if osc_mhz >= 125 else 'FAIL'} at 125.00 MHz)"]
+            if finished:
+                lines.append("Info: Program finished normally.")
+            path = os.path.join(folder, name)
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            return path
+
+        placed = write(folder, "placed.json", netlist(base))
+        clocks = ["--clock", "osc_125", "--clock", "tx_clk"]
+        output = os.path.join(folder, "shell_placement.txt")
+        expect("placement: shell clocks above seven eighths", run("shell_placement.py", *prefixes, *clocks,
+               "--log", placement_log("near.log", 112.73), placed, output)[0], True)
+        expect("placement: stray cluster, osc_125 at 79 MHz", run("shell_placement.py", *prefixes, *clocks,
+               "--log", placement_log("stray.log", 79.15), placed, output)[0], False)
+        expect("placement: shell clock missing from the log", run("shell_placement.py", *prefixes, *clocks,
+               "--clock", "rgmii_rxc", "--log", placement_log("short.log", 112.73), placed, output)[0], False)
+        expect("placement: run did not finish", run("shell_placement.py", *prefixes, *clocks,
+               "--log", placement_log("cut.log", 112.73, finished=False), placed, output)[0], False)
+
+    print(f"shell checks: {10 - len(faults)} of 10 as expected")
     return 1 if faults else 0
 
 
