@@ -130,13 +130,60 @@ the next cycle and flags it. After a core reset the count waits up to 30 core
 cycles for the first marker and then free-runs, so the core never sees a
 short first tick.
 
-The fixed offset is set by the PLL output phase and the placement. Core tick
-L starts on the third core edge after the marker of tx tick L rises, which is
-22.2 to 33.3 ns after the start of tx phase 1, or 30.5 to 41.6 ns after tx
-tick L begins. In the unit testbench it starts 26.4 ns after the marker. The
-offset holds for as long as PLL UL stays locked and the local tick does not
-follow the decoder, because the hysteresis keeps the count through a marker
-that lands one cycle off.
+A realign starts core tick L on the third core edge after the marker of tx
+tick L rises, which is 22.2 to 33.3 ns after the start of tx phase 1, or 30.5
+to 41.6 ns after tx tick L begins. The tx and core clocks come from one
+720 MHz VCO, so their rising edges coincide every 33.3 ns (four tx cycles,
+three core cycles), and the core edges take one of four positions against
+the local tick, 2.8 ns apart. A realign therefore gives 33.3, 36.1, 38.9 or
+41.7 ns. The 30.5 ns end is reached only when a core edge that coincides with
+the tx edge of the marker already takes the new level, which needs the core
+clock to arrive later than the marker's clock-to-output delay.
+
+The hysteresis keeps the count through a marker that lands one core cycle
+off, so the count can also stay one core cycle late or early against the
+realign position. This follows a jump of the local phase. A jump that lands
+in phases 1 to 9 raises the marker of the cut tick on the edge that ends the
+landing phase, late against the new tick, and the core can realign on that
+marker. A jump can also shift the later markers against the count by less
+than a core cycle. The offsets of the three count positions are listed
+below.
+
++----------------+-----------------------+-----------------+---------------------------------+
+| Count          | Core edge after the   | Start after tx  | Reached by                      |
+|                | marker                | tick L begins   |                                 |
++================+=======================+=================+=================================+
+| realign        | third                 | 30.5 to 41.6 ns | a core reset, or a marker seen  |
+|                |                       |                 | outside core cycles 13, 14, 0   |
++----------------+-----------------------+-----------------+---------------------------------+
+| one cycle late | fourth                | 41.7 to 52.8 ns | a jump that moves the local     |
+|                |                       |                 | tick earlier (marker seen in    |
+|                |                       |                 | core cycle 13)                  |
++----------------+-----------------------+-----------------+---------------------------------+
+| one cycle      | second                | 19.4 to 30.5 ns | a jump that moves the local     |
+| early          |                       |                 | tick 1 or 2 tx cycles later     |
+|                |                       |                 | (marker seen in core cycle 0)   |
++----------------+-----------------------+-----------------+---------------------------------+
+
+Core tick L thus starts 19.4 to 52.8 ns after tx tick L begins. The 19.4 ns
+end needs a core edge that takes the marker on a coincident edge, and
+without one the early end is 22.2 ns. A follow of the decoder moves the local
+tick by 6 tx cycles or more, so the early position is reached only through
+the first lock after a tx reset or a reload from the link arrivals, which can
+move the local tick by any amount. The offset then holds until the next
+realign.
+
+In the top-level testbench a core edge coincides with the start of tx phase
+0 after the first lock, where a realign gives 33.3 ns. The first lock moves
+the local tick 5 tx cycles earlier and lands in phase 1, and the core tick
+then starts 44.4 ns after the local tick until a core reset brings it to
+33.3 ns. A tx reset that restarts the local tick 2 tx cycles ahead of the
+decoder tick gives 22.2 ns. In the unit testbench the core tick starts
+26.4 ns after the marker.
+
+At the early end the core samples the tick record 36.1 ns (4.3 tx cycles)
+after the record changed, and at the late end 97.2 ns before it changes
+again.
 
 2.3 Crossing back to tx
 -----------------------
@@ -148,8 +195,9 @@ reset. The load keeps its own count of core cycles, which a core reset leaves
 running in step with the tx tick, and loads zero data with the flag set from
 a core reset to the next core tick start. The tx
 domain samples them on the edge that ends tx phase 12 of the same local
-tick, at least 7 tx cycles after they change and at least 10 before they
-change again. Each
+tick. Over the core tick offsets of Section 2.2 (19.4 to 52.8 ns) this is at
+least 55.6 ns (6.7 tx cycles) after they change and at least 77.8 ns (9.3 tx
+cycles) before they change again. Each
 entry is written into a buffer slot addressed by N and tagged with its low
 eight bits (eight linker slots, four momentum slots, in LUT RAM).
 
@@ -476,8 +524,9 @@ constrained in ``flow/clocks.txt``, less a skew allowance of 0.50 ns between
 two global clock networks, which is assumed because nextpnr gives every
 clock network zero delay. A level, a reset release or a held word is bounded
 by one capture cycle and a Gray-coded count or a toggle by one source cycle.
-The tick record and the results are bounded by the 4 and 7 tx cycles that
-the schedule of Section 2 leaves between a change and its sample. The write
+The tick record and the results are bounded by 4 and 6 tx cycles, the whole
+cycles within the 4.3 and 6.7 that the schedule of Section 2 leaves between a
+change and its sample. The write
 count of each link is bounded at 2.0 ns into its first flop instead, the
 figure that the arrival limit of the specification (Section 2.5) allows for
 this step.
@@ -523,8 +572,8 @@ The crossings are listed below.
 | accept and command registers           |         |         | through LUTs that also take    |          |          |            |
 |                                        |         |         | core inputs                    |          |          |            |
 +----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
-| linker and momentum results with flags | core    | tx      | held a core tick, sampled in   | 7 tx     | 56.69    | 66 stereo, |
-| (``output_links``), into the LUT RAM   |         |         | tx phase 12, at least 7 tx     |          |          | 322 axial  |
+| linker and momentum results with flags | core    | tx      | held a core tick, sampled in   | 6 tx     | 48.52    | 66 stereo, |
+| (``output_links``), into the LUT RAM   |         |         | tx phase 12, at least 6.7 tx   |          |          | 322 axial  |
 | slots                                  |         |         | cycles after they change       |          |          |            |
 +----------------------------------------+---------+---------+--------------------------------+----------+----------+------------+
 | Levels through two flops, bound of one capture cycle                                                                           |

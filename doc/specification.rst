@@ -156,8 +156,8 @@ local tick S + 4. The core reads the first word of the slot on the edge that
 ends core cycle 0, and the first synchronizer stage takes the write count on
 that same edge. The slot is used only when that count shows it complete. The
 path is listed below for the earliest core tick: the local tick 58.3 ns
-before mark + 6 tx cycles (Section 3.4) and the core tick at the low end of
-its offset, 30.5 ns after the local tick (document "Clocks and Resets",
+before mark + 8 tx cycles (Section 3.4) and the core tick at the low end of
+its offset, 19.4 ns after the local tick (document "Clocks and Resets",
 Section 2.2). Times count from the mark of tick S, and A is the start of the
 lane frame.
 
@@ -176,34 +176,34 @@ lane frame.
 | Write count at the first synchronizer stage      | 2.0 ns     | A + 435.3 ns |
 | (``count_first``), bound of the crossing check   |            |              |
 +--------------------------------------------------+------------+--------------+
-| Start of local tick S + 4                        | 4 ticks    | 658.3 ns     |
+| Start of local tick S + 4                        | 4 ticks    | 675.0 ns     |
 +--------------------------------------------------+------------+--------------+
-| Start of core tick S + 4                         | 30.5 ns    | 688.9 ns     |
+| Start of core tick S + 4                         | 19.4 ns    | 694.4 ns     |
 +--------------------------------------------------+------------+--------------+
-| First word of slot S read, write count taken by  | 1 core     | 700.0 ns     |
+| First word of slot S read, write count taken by  | 1 core     | 705.6 ns     |
 | the first stage                                  |            |              |
 +--------------------------------------------------+------------+--------------+
-| Count through the second stage and the binary    | 2 core     | 722.2 ns     |
+| Count through the second stage and the binary    | 2 core     | 727.8 ns     |
 | count register                                   |            |              |
 +--------------------------------------------------+------------+--------------+
-| Slot complete and not overwritten (``in_window``)| 1 core     | 733.3 ns     |
+| Slot complete and not overwritten (``in_window``)| 1 core     | 738.9 ns     |
 +--------------------------------------------------+------------+--------------+
-| Lanes of slot S decided (``lane_ok``)            | 1 core     | 744.4 ns     |
+| Lanes of slot S decided (``lane_ok``)            | 1 core     | 750.0 ns     |
 +--------------------------------------------------+------------+--------------+
-| Last word of slot S registered                   | 9 core     | 844.4 ns     |
+| Last word of slot S registered                   | 9 core     | 850.0 ns     |
 +--------------------------------------------------+------------+--------------+
-| Counters updated, end of core tick S + 4         | 1 core     | 855.6 ns     |
+| Counters updated, end of core tick S + 4         | 1 core     | 861.1 ns     |
 +--------------------------------------------------+------------+--------------+
 
-The write count must reach the first synchronizer stage by 700.0 ns, so A
-may reach 700.0 - 435.3 = 264.7 ns. One core cycle (11.1 ns) is kept for the
+The write count must reach the first synchronizer stage by 705.6 ns, so A
+may reach 705.6 - 435.3 = 270.3 ns. One core cycle (11.1 ns) is kept for the
 phase between the reference edges and the PLL UL outputs and for jitter,
-which gives 253.6 ns, and the limit is set at 250 ns. A lane clock or data
+which gives 259.1 ns, and the limit is set at 250 ns. A lane clock or data
 skew within the link counts against the latest lane of the link. In general
-the read limit is 292.5 ns + o + d, where o is the offset of the local tick
-from mark + 6 tx cycles and d, at least 30.5 ns, is the start of the core
+the read limit is 309.2 ns + o + d, where o is the offset of the local tick
+from mark + 8 tx cycles and d, at least 19.4 ns, is the start of the core
 tick after the local tick, because the core tick moves with the local tick.
-With the local tick at mark + 6 tx cycles it is at least 323.0 ns.
+With the local tick at mark + 8 tx cycles it is at least 328.6 ns.
 
 A count taken on the read of the first word changed after the last word of
 the slot was written, so no word of a used slot is read before it is
@@ -310,8 +310,8 @@ word.
 --------------
 
 The decoder keeps a tick of its own, the decoder tick, which follows the
-marks. A decoder tick starts 6 tx cycles after the rising edge of its T or W
-symbol. A mark that arrives within one tx cycle of that position leaves the
+marks. A decoder tick starts 6 tx cycles after the decoder takes the rising
+edge of its T or W symbol, which is 8 tx cycles after the edge at the pin. A mark that arrives within one tx cycle of that position leaves the
 decoder tick alone, so that a reference edge sitting on a sample boundary
 cannot move it. A mark further off realigns the decoder tick, sets its number
 from the mark instead of counting it, and clears the confirmation of
@@ -327,8 +327,8 @@ its own count otherwise, so a realign of the decoder tick neither cuts an
 output frame nor gives the core a short tick. Each local tick carries the
 number of the decoder tick whose start lies nearest to its own start.
 
-At the first lock the local tick starts 6 tx cycles after its mark, as the
-decoder tick does. Later realigns can leave it up to 5 tx cycles from the
+At the first lock the local tick starts 8 tx cycles after its mark at the
+pin, as the decoder tick does. Later realigns can leave it up to 5 tx cycles from the
 decoder tick, which itself stays within one tx cycle of its mark, so the
 local tick is not fixed against the mark. It moves again only when realigns
 have taken the decoder tick more than 5 tx cycles away from it, which needs a
@@ -350,8 +350,9 @@ used from the tick after.
 
 The local tick keeps its phase while its start lies within 5 tx cycles (one
 reference period, 41.7 ns) of the decoder tick. The decoder tick starts within
-one tx cycle of mark + 6, measured in whole tx cycles, so the local tick
-starts less than 7 tx cycles (58.3 ns) before or after mark + 6 of its mark.
+one tx cycle of mark + 8, measured in whole tx cycles at the pin, so the local
+tick starts less than 7 tx cycles (58.3 ns) before or after mark + 8 of its
+mark.
 
 A drift of the reference against the PLL UL outputs of up to 5 tx cycles from
 the position at which the local tick was set never moves the local tick, and
@@ -362,8 +363,8 @@ frames of the tick in which it falls and flags that tick, as described in
 Section 3.3. The latency is 32 ticks before and after the move. The read
 limit of the lane frames moves with the local tick (Section 2.5).
 
-The two linker frames of a local tick start 3.5 and 13.5 tx cycles (29.2 and
-112.5 ns) after the local tick start. With the offsets above they leave
+The two linker frames of a local tick start at the pins 1.5 and 11.5 tx
+cycles (12.5 and 95.8 ns) after the local tick start. With the offsets above they leave
 between 20.9 and 220.8 ns after the mark of their tick, and the receiving
 board must accept frames anywhere in that range.
 

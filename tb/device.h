@@ -47,6 +47,8 @@ public:
     virtual void set_monitor_settings(bool write, uint16_t data) { (void)write; (void)data; }
     // phase of the PLL UL outputs against the reference, ps
     virtual void set_pll_shift(int32_t ps) { (void)ps; }
+    // tx reset request, host domain, held while asserted
+    virtual void request_tx_reset(bool on) { (void)on; }
 
     virtual std::string name() const = 0;
 };

@@ -26,6 +26,7 @@ VerilatedDevice::VerilatedDevice() {
     top_->hook_settings_write = 0;
     top_->hook_settings_data  = 0;
     top_->hook_pll_shift      = 0;
+    top_->hook_tx_reset       = 0;
 }
 
 std::string VerilatedDevice::coverage_file;
@@ -134,6 +135,8 @@ void VerilatedDevice::set_monitor_settings(bool write, uint16_t data) {
 }
 
 void VerilatedDevice::set_pll_shift(int32_t ps) { top_->hook_pll_shift = uint32_t(ps); }
+
+void VerilatedDevice::request_tx_reset(bool on) { top_->hook_tx_reset = on; }
 
 void VerilatedDevice::force_core_reset(bool asserted) { top_->hook_core_reset = asserted; }
 

@@ -32,6 +32,7 @@ public:
     void set_table_access(bool on) override;
     void set_monitor_settings(bool write, uint16_t data) override;
     void set_pll_shift(int32_t ps) override;
+    void request_tx_reset(bool on) override;
     uint64_t writes_done() const { return writes_done_; }
     std::string name() const override { return "tsf_top"; }
 

@@ -29,6 +29,7 @@ module tb_top #(
   input  logic        hook_settings_write,
   input  logic [15:0] hook_settings_data,
   input  logic [31:0] hook_pll_shift,
+  input  logic        hook_tx_reset,
 
   // core probes
   output logic        probe_core_clock,
@@ -234,7 +235,7 @@ module tb_top #(
     `TB_SIM_PORT.config_address_request = hook_config_address;
     `TB_SIM_PORT.config_data_request    = hook_config_data;
     `TB_SIM_PORT.table_access_request   = hook_table_access;
-    `TB_SIM_PORT.reset_pulse            = {5'b0, hook_core_reset, tx_reset_hook, 2'b0};
+    `TB_SIM_PORT.reset_pulse            = {5'b0, hook_core_reset, tx_reset_hook || hook_tx_reset, 2'b0};
     `TB_SIM_PORT.settings_write_request = hook_settings_write;
     `TB_SIM_PORT.settings_data_request  = hook_settings_data;
   end
@@ -504,7 +505,7 @@ module tb_top #(
   logic hook_unused;
   assign hook_unused = ^{hook_config_write, hook_config_address, hook_config_data,
                          hook_table_access, hook_core_reset, hook_settings_write,
-                         hook_settings_data, hook_pll_shift};
+                         hook_settings_data, hook_pll_shift, hook_tx_reset};
   /* verilator lint_on UNUSEDSIGNAL */
 `endif
 

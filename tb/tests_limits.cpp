@@ -20,10 +20,11 @@ constexpr double TX_CYCLE_PS = TICK_PS / 20.0;
 
 // Limits of the specification, Sections 2.5 and 3.4. Arrival is the start of
 // a lane frame after the rising edge of the mark of its sampled tick. The read
-// limit is that of this bench with the local tick at mark + 6 tx cycles, and
-// it moves with the local tick. It lies above the 323.0 ns of Section 2.5,
-// because the bench's core tick starts about 61 ns after the local tick and
-// its receive path is shorter than the worst case.
+// limit is that of this bench with the local tick at mark + 8 tx cycles, and
+// it moves with the local tick. It lies above the 328.6 ns of Section 2.5,
+// because after its first lock the bench's core count is kept one core cycle
+// late (Clocks and Resets, Section 2.2) and its receive path is shorter than
+// the worst case.
 constexpr double ARRIVAL_LIMIT_PS = 250e3;
 constexpr double READ_LIMIT_PS    = 366e3;
 constexpr double CORE_CYCLE_PS    = TICK_PS / 15.0;
@@ -47,7 +48,7 @@ constexpr int64_t SETTLE    = TRAINED + RAMP + 150;
 
 // Frames are counted from 1.5 tx cycles after the mark, which keeps both
 // linker frames of a local tick in that tick for local offsets from -6 to 0
-// tx cycles against mark + 6.
+// tx cycles against mark + 8.
 constexpr double EARLY_FRAME_OFFSET_PS = 1.5 * TX_CYCLE_PS;
 
 struct Offsets {
@@ -57,8 +58,9 @@ struct Offsets {
 
 void watch(Run &run, const std::shared_ptr<Offsets> &offsets) {
     Bench *bench = run.bench.get();
+    // The probe is taken on the edge that ends core cycle 0.
     bench->on_step = [bench, offsets](int64_t tick, const Bench::TickRecord &record) {
-        double offset = double(record.probe.start) - bench->reference().tick_edge(tick);
+        double offset = double(record.probe.start) - CORE_CYCLE_PS - bench->reference().tick_edge(tick);
         offsets->core_start[tick] = offset;
         offsets->lane_valid[tick - tsf::buffer_read_delay] = record.probe.lane_valid;
     };
@@ -154,14 +156,16 @@ bool test_arrival_late() {
 // decoder's hysteresis, by up to one tx cycle early and up to two late, where
 // the sample that sees the mark adds up to one. The local tick ends just
 // inside its range of Section 3.4, which the decoder sampling bounds at 6 tx
-// cycles before mark + 6 and 7 tx cycles after it.
+// cycles before mark + 8 and 7 tx cycles after it.
 //
-// At the bench's zero shift the marks fall on a sample instant and the local
-// tick starts at mark + 6, so a shift moves the local tick against mark + 6
-// by the same amount. Both ends keep half a nanosecond off the sample grid.
-constexpr double FRAME_AFTER_LOCAL_PS = 3.5 * TX_CYCLE_PS;
-constexpr double MARK_TO_LOCAL_PS     = 6 * TX_CYCLE_PS;
+// At the bench's zero shift the marks fall on a sample instant, tx phase 0
+// starts at mark + 8 and the first linker frame 1.5 tx cycles after it. A
+// shift moves the local tick against mark + 8 by the same amount. Both ends
+// keep half a nanosecond off the sample grid.
+constexpr double FRAME_AFTER_LOCAL_PS = 1.5 * TX_CYCLE_PS;
+constexpr double MARK_TO_LOCAL_PS     = 8 * TX_CYCLE_PS;
 constexpr int64_t STEP_TICK           = TRAINED;
+constexpr int64_t TX_RESET_TICK       = TRAINED - 200;
 constexpr int64_t DRIFT_FIRST         = STEP_TICK + 40;
 constexpr int64_t DRIFT_LAST          = DRIFT_FIRST + 300;
 constexpr int64_t EDGE_SETTLE         = DRIFT_LAST + 150;
@@ -169,10 +173,12 @@ constexpr double  OFFSET_TOLERANCE_PS = 1000;
 
 struct RangeEnd {
     const char *name;
-    double      step_ps;    // local tick against mark + 6 after the step
+    double      step_ps;    // local tick against mark + 8 after the step
     double      end_ps;     // and after the drift
     double      frame_boundary_ps;
     double      core_boundary_ps;
+    double      tx_reset_at   = -1;     // tx reset requested at this part of a tick, none if negative
+    double      core_start_ps = 1e9;    // latest core tick start after the mark
 };
 
 // PLL UL outputs stepped from 0 to shift_ps over most of one tick, which the
@@ -206,7 +212,7 @@ std::shared_ptr<std::map<int64_t, double>> watch_first_frames(Bench &bench) {
     return first_frame;
 }
 
-// where the local tick lies against mark + 6, from the first linker frames
+// where the local tick lies against mark + 8, from the first linker frames
 struct LocalRange {
     double low = 1e18, high = -1e18;
     std::string note;
@@ -220,7 +226,7 @@ LocalRange local_tick_range(const std::map<int64_t, double> &first_frame, int64_
             range.high = std::max(range.high, offset - FRAME_AFTER_LOCAL_PS - MARK_TO_LOCAL_PS);
         }
     char text[160];
-    std::snprintf(text, sizeof text, "local tick %+.1f to %+.1f ns from mark + 6, from the linker frames",
+    std::snprintf(text, sizeof text, "local tick %+.1f to %+.1f ns from mark + 8, from the linker frames",
                   range.low / 1000.0, range.high / 1000.0);
     range.note = text;
     return range;
@@ -263,22 +269,30 @@ bool arrival_range_end(RangeEnd end) {
     });
     Bench &bench = *run->bench;
     int64_t step = run->F() + STEP_TICK;
+    int64_t tx_reset = run->F() + TX_RESET_TICK;
+    if (end.tx_reset_at >= 0) {
+        Device *device = run->device.get();
+        bench.at_tick(tx_reset, end.tx_reset_at, [device] { device->request_tx_reset(true); });
+        bench.at_tick(tx_reset, end.tx_reset_at + 0.06, [device] { device->request_tx_reset(false); });
+        bench.free_probes(tx_reset - 2, tx_reset + 40);
+    }
+    int64_t disturbed = end.tx_reset_at >= 0 ? tx_reset : step;
     step_pll(*run, step, 0, end.step_ps);
     drift_pll(*run, run->F() + DRIFT_FIRST, run->F() + DRIFT_LAST, end.step_ps, end.end_ps);
 
     // The step cuts the tick in which it falls, and the decoder takes the
     // marks again from the next good word.
     bench.free_probes(step - 2, step + 4);
-    bench.unconfirmed().set(step - 8, run->F() + DRIFT_LAST + 70, Expect::any);
-    for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(step - 8, bench.settle_tick() - 1, Expect::any);
-    for (int link = 0; link < 4; link++) bench.link_lost(link).set(step - 8, bench.settle_tick() - 1, Expect::any);
+    bench.unconfirmed().set(disturbed - 8, run->F() + DRIFT_LAST + 70, Expect::any);
+    for (int lane = 0; lane < 12; lane++) bench.lane_valid(lane).set(disturbed - 8, bench.settle_tick() - 1, Expect::any);
+    for (int link = 0; link < 4; link++) bench.link_lost(link).set(disturbed - 8, bench.settle_tick() - 1, Expect::any);
 
     auto offsets = std::make_shared<Offsets>();
     watch(*run, offsets);
     auto first_frame = watch_first_frames(bench);
 
     char text[200];
-    std::snprintf(text, sizeof text, "link %d frames %.1f ns after the mark, local tick %+.1f ns from mark + 6",
+    std::snprintf(text, sizeof text, "link %d frames %.1f ns after the mark, local tick %+.1f ns from mark + 8",
                   LATE_LINK, arrival_ps / 1000.0, end.end_ps / 1000.0);
     auto check = [&, offsets, first_frame](Bench &b) {
         int64_t first = bench.settle_tick(), last = run->end - 40;
@@ -288,6 +302,17 @@ bool arrival_range_end(RangeEnd end) {
         bool ok = true;
         if (range.low < end.end_ps - OFFSET_TOLERANCE_PS || range.high > end.end_ps + OFFSET_TOLERANCE_PS) {
             std::string failure = "set-up: " + range.note + ", not at the end of its range, " + text;
+            b.error(failure);
+            run->notes.push_back(failure);
+            ok = false;
+        }
+        double core_latest = -1e18;
+        for (const auto &[tick, offset] : offsets->core_start)
+            if (tick >= first && tick <= last) core_latest = std::max(core_latest, offset);
+        if (core_latest > end.core_start_ps) {
+            char failure[200];
+            std::snprintf(failure, sizeof failure, "set-up: core tick starts up to %.1f ns after the mark, not by %.1f ns",
+                          core_latest / 1000.0, end.core_start_ps / 1000.0);
             b.error(failure);
             run->notes.push_back(failure);
             ok = false;
@@ -315,8 +340,25 @@ bool test_arrival_early_end() {
                               -(6 * TX_CYCLE_PS - GRID_CLEARANCE_PS), EARLY_FRAME_OFFSET_PS, 0});
 }
 
-// Frames start up to 13.5 + 7 tx cycles after the mark, and the core tick up
-// to 60 ns later than at mark + 6, so both are counted from later boundaries.
+// The core count as well at the early end of its offset (Clocks and Resets,
+// Section 2.2). A tx reset restarts the local tick two tx cycles ahead of the
+// decoder tick, the core realigns on its markers, and the first lock then
+// moves the local tick two tx cycles later while the count keeps its place.
+// The core tick then starts on the second core edge after the marker, 22.2 ns
+// after the local tick in this bench, where a realign gives 33.3 ns. Of
+// requests every 0.04 tick over a whole tick, those at 0.24 and 0.28 give
+// this state. With the local tick at its early end a realigned core tick
+// starts 50.5 ns after the mark, so the set-up check fails on any other.
+bool test_arrival_early_core() {
+    RangeEnd end{"arrival_early_core", -(5 * TX_CYCLE_PS - GRID_CLEARANCE_PS),
+                 -(6 * TX_CYCLE_PS - GRID_CLEARANCE_PS), EARLY_FRAME_OFFSET_PS, 0};
+    end.tx_reset_at   = 0.24;
+    end.core_start_ps = 45e3;
+    return arrival_range_end(end);
+}
+
+// Frames start up to 8 + 11.5 + 7 tx cycles after the mark, and the core tick up
+// to 60 ns later than at mark + 8, so both are counted from later boundaries.
 bool test_arrival_late_end() {
     return arrival_range_end({"arrival_late_end", 5 * TX_CYCLE_PS + GRID_CLEARANCE_PS,
                               6 * TX_CYCLE_PS + GRID_CLEARANCE_PS, 11.5 * TX_CYCLE_PS, 60e3});
@@ -329,7 +371,7 @@ bool test_arrival_late_end() {
 // the local tick is reloaded from the link arrivals. The reference returns 5
 // tx cycles late, which realigns the decoder tick while the local tick keeps
 // its place, and then drifts one tx cycle later, within the decoder's
-// hysteresis. The local tick then starts nearly 6 tx cycles before mark + 6.
+// hysteresis. The local tick then starts nearly 6 tx cycles before mark + 8.
 constexpr int64_t OUTAGE_FIRST  = 2200;
 constexpr int64_t OUTAGE_TICKS  = 700;
 constexpr int64_t RETURN_DRIFT  = 100;
@@ -397,7 +439,7 @@ bool test_arrival_outage() {
 // Local tick moved past its kept offset
 // -----------------------------------------------------------------------------
 // The reference phase drifts until the local tick lies more than 6 tx cycles
-// from mark + 6. The local tick then takes the decoder phase once,
+// from mark + 8. The local tick then takes the decoder phase once,
 // which cuts the output frames of that tick and flags it, and the latency is
 // 32 ticks before and after.
 bool test_offset_moved() {
@@ -470,6 +512,7 @@ std::vector<TestEntry> limit_tests() {
         {"arrival_limit", test_arrival_limit},
         {"arrival_late",  test_arrival_late},
         {"arrival_early_end", test_arrival_early_end},
+        {"arrival_early_core", test_arrival_early_core},
         {"arrival_late_end",  test_arrival_late_end},
         {"arrival_outage",    test_arrival_outage},
         {"offset_moved",  test_offset_moved},

@@ -256,10 +256,12 @@ void test_entry_checks() {
 // Read limit against the mark
 // ---------------------------------------------------------------------------
 // Times of the specification, Sections 2.5 and 3.4, in bench units
-// (1/7200 us). The mark of tick S is placed so that local tick S starts
-// `offset` after mark + 6 tx cycles and core tick S starts at the earliest
-// point after it. The write count of S then reaches the first stage at the
-// end of the receive path of a frame that starts `arrival` after that mark.
+// (1/7200 us). The mark of tick S is placed so that core tick S starts
+// `offset` after mark + 6 tx cycles and 30.6 ns, 5.5 ns before the earliest
+// start of Section 2.5 (mark + 8 tx cycles and 19.4 ns), so the cases are
+// that much stricter. The write count of S then reaches the first stage at
+// the end of the receive path of a frame that starts `arrival` after that
+// mark.
 constexpr int64_t TX_CYCLE         = 60;
 constexpr int64_t CORE_TICK        = 1200;
 constexpr int64_t MARK_TO_LOCAL    = 6 * TX_CYCLE;

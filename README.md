@@ -232,7 +232,7 @@ reason.
    SRAM unit are above the LUT figures of the requirements' table. The
    repairs of ef920c8 added 257 LUTs to the 144-engine image and 461 to the
    axial image, which is now 439 above 45,200 (45,639); where they went was
-   measured; the axial-only part (about 200) is thought to lie in the
+   not measured, and the axial-only part (about 200) is thought to lie in the
    momentum results, whose clear moved from the core reset into the load.
    In release 2.0 the axial image was 45,178 LUTs, and the 144-engine image
    (47,346) 866 LUTs above the table's figure with eight more engines (46,480),
@@ -307,10 +307,17 @@ reason.
     before the change still match: at +1
     four frames leave a tick early, at -1 one frame is sent twice and one
     not at all (specification, Section 9.3).
-19. **Arrival limit at the top level.** The top-level tests arrival_*
-    place frames at 250 ns with the local tick at either end of its range
-    and pass on the repaired and the unrepaired link buffer alike, because
-    the bench's core tick starts 44 to 72 ns after the local tick, later
-    than the 30.5 to 41.6 ns of Clocks and Resets, Section 2.2. Only the
-    unit case read_limit_250ns_local_tick_early fails on the unrepaired
-    buffer. The cause of the bench's offset was not traced.
+19. **Core tick offset after a jump.** The hysteresis of the tick crossing
+    can keep the core count one core cycle early or late after a jump of the
+    local phase, so the core tick starts 19.4 to 52.8 ns after the local tick
+    (Clocks and Resets, Section 2.2), not only at the 30.5 to 41.6 ns of a
+    realign. The range comes from a cycle model of the crossing over every
+    jump and the four edge relations of the VCO, and two of its states were
+    reached in simulation. At 19.4 ns the read limit of the specification,
+    Section 2.5, is 270.3 ns at the early end of the local tick, and the
+    results and the tick record are sampled 6.7 and 4.3 tx cycles after they
+    change. The top-level testbench reaches 22.2 ns only through a tx reset
+    in mid-tick (arrival_early_core), which fails on the link buffer of
+    a62c7d5 with less than 0.6 ns to spare. The crossing monitor of the
+    testbench still requires 7 and 10 tx cycles around the results sample,
+    more than the 6.7 and 9.3 that the offsets allow; no run reached it.
