@@ -13,7 +13,7 @@ placer runs, in every place-and-route run of both images.
 * The shell, which holds the I/O ring, the PLLs, the host port, the
   resets, the accept decoder, the tick crossing and reload and the output
   links, has one placement for both images. It is kept in
-  ``flow/shell_placement.txt`` (16,044 cells), so every shell cell sits on
+  ``flow/shell_placement.txt`` (16,109 cells), so every shell cell sits on
   the same site in both images.
 * The block RAMs of the calibration copies, the weight copies and the event
   FIFO take fixed sites from ``flow/floorplan.txt``.
@@ -23,17 +23,21 @@ placer runs, in every place-and-route run of both images.
 Before routing, ``flow/pre_route.py`` checks every shell cell and every
 floorplanned block RAM against its committed BEL and user lock strength, and
 every core cell against its region, and stops the run on any difference.
-Sections 2 to 5 describe the release 1.0 placements, in which the core logic
-was placed freely.
+Sections 2 to 5 describe the release 1.0 placements, with the shell
+placement of that release (16,044 cells, written on seed 1 from the
+136-engine image of commit d07e903), in which the core logic was placed
+freely.
 
-The committed shell placement was written by ``make shell-placement`` on
-commit d07e903, the last change of the file before release 1.0, which
-placed the 136-engine stereo image on seed 1 (``SHELL_SEED``) with the block
-RAM floorplan of that tree and without the lock or the core regions. The
-file is frozen at release 1.0; on the present tree the target
-writes ``build/stereo/shell_placement.txt`` and leaves the committed file
-alone. A shell placement holds only where both images pack every shell
-cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
+The committed shell placement was written by ``make shell-placement`` from
+the 144-engine stereo image with the shell of commit ef920c8, placed on seed
+7 (``SHELL_SEED``) with the block RAM floorplan and without the lock. The target writes the file only when the placer's
+estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each
+target, which seed 1 missed with osc_125 at 79 MHz because the monitor's
+window counter was placed 84 tiles from the rest of the monitor (run record
+"Releases", Section 1.1). The file is frozen with the shell netlists, and
+the target writes ``build/stereo/shell_placement.txt`` and leaves the
+committed file alone. A shell placement holds only where both images pack
+every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
 the shell netlists so that no shell flip-flop shares a slot with a LUT
 whose choice depends on the image, and ``make shell-clusters`` compares the
 packed clusters of both images before any placement.
@@ -348,10 +352,10 @@ copy 0 all four. In the axial image copies 0 and 1 stayed in rows 70 and 82,
 copy 2 took three rows and copy 3 all four. The link receivers had no region
 of their own then, and receiver 0 of the axial image spread over X 2 to 80
 and Y 9 to 84. Receiver 0 held the rx0 paths that missed 120 MHz on two of
-the other seeds of release 1.0 (the run record "Releases", Section 3.2);
+the other seeds of release 1.0 (the run record "Releases", Section 4.2);
 the link regions of Section 6 replaced that spread, and no rx clock of the
 release-2.0 run of 6890205 is below 131.8 MHz (the run record "Releases",
-Section 1.2).
+Section 2.2).
 
 5 Congestion
 ============

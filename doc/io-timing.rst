@@ -25,22 +25,37 @@ clock insertion delays, the skew between two clock networks and the pin
 paths themselves never appear in the routed figures. A budget that depends
 on one of them says so.
 
-The 144-engine stereo image keeps the shell of release 1.0. Its netlists
-are equal byte for byte (``make shell-hash``) and its cells, the I/O cells
-among them, are locked to the same sites, so the device figures, the pin
-paths and every budget whose launch and capture cells are shell cells carry
-over unchanged. The routed figures of nets that a core cell drives into an
-I/O cell (the delay controls of the link inputs, for example) are those of
-the release-1.0 images and can move with the routing of the final images,
-as the shell's own nets can, because routing is not locked. On the
-committed seed 3 of the release-2.0 run of commit 6890205 (the run record
-"Releases", Section 1.4) every routed figure of both images stays within
-the largest release-1.0 figure of its budget, the axial RGMII transmit net
-(1.503 ns) equal to the 1.50 ns given below, and 17 of the 38 nets between
-shell cells differ between the two images, by up to 0.650 ns on one
-momentum-lane TXDATA net (2.075 ns stereo, 1.425 ns axial), within the
-3.79 ns that the transmit budget takes. The figures below therefore stay
-those of release 1.0.
+The shell of release 2.1 (commit 37abc98) differs from that of release 1.0
+in its netlists and in its placement (``flow/shell_placement.txt``), while
+every I/O cell keeps the site that the pinout gives it, so the device
+figures and the pin paths carry over and the routed figures can move. The
+figures below remain those of release 1.0. On the committed seed 3 of the
+release-2.1 run (run record "Releases", Section 1.5) every routed figure of
+both images stays within the largest release-1.0 figure of its budget,
+except the first three rows of the table below. Its last row gives the
+sampler skew of the reference input, which fell.
+
++--------------------------------------------------+----------------+--------------------------+
+| Figure (ns)                                      | Release 1.0    | Release 2.1, seed 3      |
++==================================================+================+==========================+
+| RGMII receive, IDDRX1F through a LUT, arrival    | 1.35 to 2.24   | 1.880 to 2.876 /         |
+|                                                  |                | 1.717 to 2.876           |
++--------------------------------------------------+----------------+--------------------------+
+| MDIO and DQ1, pad through a LUT, arrival         | 0.88 to 0.98   | 0.868 to 1.198 /         |
+|                                                  |                | 0.868 to 1.357           |
++--------------------------------------------------+----------------+--------------------------+
+| Flip-flop to pad, net (MDC, MDIO, SCK, DQ0)      | 0.74 to 1.19   | 0.769 to 1.263           |
++--------------------------------------------------+----------------+--------------------------+
+| Reference, skew between the two samplers         | 0.191 / 0.275  | 0.050 / 0.044            |
++--------------------------------------------------+----------------+--------------------------+
+
+The RGMII receive arrival is a fabric path that nextpnr times at 125 MHz
+(rgmii_rxc reached 182.1 and 188.8 MHz), and it takes no part in the margins
+at the pins. The MDIO figures lengthen the read path by up to 0.45 ns
+against 199 ns of setup margin, and they lengthen the path that the read
+hold rests on, which only adds to it. The reference samplers lie closer
+together than in release 1.0, which lowers the sum of the edge errors of
+Section 3, whose margin stays open on the phase p.
 
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.
@@ -146,7 +161,7 @@ link receiver 0, whose cells were spread over the device. In release 2.0
 each receiver is held in a link region beside its bank, and the rx clocks
 reach 131.8 to 174.2 MHz on all eight seeds of the release run of 6890205,
 142.5 to 164.7 MHz on the committed seed 3 of both images (the run record
-"Releases", Section 1.2).
+"Releases", Section 2.2).
 
 A good step has passed 1,280 bits, so the edges found are those of the eye
 at a bit error ratio near 10^-3, and the jitter terms above stand for the

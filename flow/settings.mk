@@ -31,14 +31,14 @@ PLACER       := static
 # release-2.0 run of 69a1d0f seeds 2 and 3 met every clock in both images,
 # seed 3 with the larger core_clk margin (stereo 95.3, axial 99.5 MHz
 # against 91.8), and seed 1 did not route in the stereo image (run record
-# "Releases", Section 2.2).
+# "Releases", Section 3.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
 # shell-placement). Seeds 1, 2, 5 and 6 left the monitor's window counter
 # far from the monitor, with the osc_125 estimate at 79 to 84 MHz; seeds 7,
 # 8 and 9 gave 112 to 113 MHz, and seed 7 alone kept tx_clk above its target
-# on the estimate (run record "Releases", Section 1.2).
+# on the estimate (run record "Releases", Section 1.1).
 SHELL_SEED   := 7
 # Clocks whose registers lie mostly in the shell, screened on the placer's
 # estimate before a shell placement is written
@@ -47,7 +47,7 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
-# Section 2.2).
+# Section 3.2).
 PNR_TIMEOUT  := 12600
 REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter

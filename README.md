@@ -68,7 +68,7 @@ Other targets are listed below.
 | `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
 | `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit ef920c8 (`make shell-digests` writes them from that commit) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | place the stereo image on seed 1 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it; the committed flow/shell_placement.txt, written this way from commit ef920c8, is not rewritten |
+| `make shell-placement` | place the stereo image on seed 7 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the shell of commit ef920c8, is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
 | `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
 | `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
@@ -87,87 +87,80 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit 48fa740, with the 136-engine stereo image and the
-axial image. Releases are named by commit, not by tag. `make release` ran in
-a fresh clone of it with build/ empty and passed every step in 2 h 14 min,
-and runs/release.md keeps its record.
+Release 2.1 is commit 37abc98, with the 144-engine stereo image and the
+axial image around the repaired shell of commit ef920c8. `make release` ran
+in a fresh clone of it with build/ empty (16:24 to 19:07 on 2026-12-24) and
+passed every step: all four seeds of both images meet every clock with no
+hold violation and every crossing bound of the per-path check, and the shell
+of both images compares equal cell for cell (runs/release.md, Section 1).
+Its shell placement comes from seed 7. A first release run of b7473b0, whose
+shell placement came from seed 1, routed axial seed 1 with osc_125 at
+104.6 MHz against 125.0 and was stopped (runs/release.md, Section 1.1).
+Releases are named by commit, not by tag. Release 2.0 (6890205) and release
+1.0 (48fa740) keep their records in Sections 2 to 4 of the same file.
 
-Release 2.0 is commit 6890205, with the 144-engine stereo image and the
-axial image closed again around the release-1.0 shell. `make release` ran
-in a fresh clone of it with build/ empty (08:59 to 12:11 on 2026-12-23)
-and passed every step: all four seeds of both images meet every clock with
-no hold violation and every crossing bound, and the shell of both images
-compares equal cell for cell (runs/release.md, Section 1). The committed
-seed is 3; it was chosen from an earlier release run of commit 69a1d0f, in
-which stereo seed 1, then the committed seed, reached the three-hour limit
-of its nextpnr run in router1 (runs/release.md, Section 2). The table below
-gives the state for the two release images, and each figure names the run
-and the commit it comes from.
-
-Main differs from release 2.0 in its RTL. Commit ef920c8 repairs the lane
-lock count, the arrival window of the link buffer, the accept decoder's
-word framing and pulse widths, and the reset of the crossing-held results
-and tick record (specification, Sections 2.2, 2.5 and 3.1 to 3.3; Clocks
-and Resets, Sections 2.2 and 2.3). The shell changed with these repairs,
-so f1569d6 takes new shell digests and a new shell placement, and the
-crossing check judges every path from the routed netlist and the SDF file
-with bounds taken from the clock periods. **The repaired design has not
-been placed and routed at full size** (known issue 16): the place-and-route,
-timing, crossing, shell comparison, bitstream, rate, coverage, netlist and
-four-state rows below give the figures of release 2.0, whose RTL, shell
-and shell placement differ from main. The rows that name CI hold for main.
+Main differs from release 2.1 in the testbench, the documents and one
+crossing bound, not in the RTL, the constraints or the shell placement.
+Commit 1212c6b adds the top-level test arrival_early_core, gives the core
+tick offset as 19.4 to 52.8 ns (Clocks and Resets, Section 2.2), derives the
+arrival limit from it (specification, Section 2.5) and bounds the results
+crossing at 6 instead of 7 tx cycles; `scripts/cdc_classes.py` with that
+bound passes over the eight routed runs of the release (runs/release.md,
+Section 1.4). The table below gives the state for the two release images,
+and each figure names the run and the commit it comes from.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | built and tested: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; release 2.0 closed both images around the unchanged release-1.0 shell; main carries a repaired shell (digests and placement of ef920c8) that was not laid out | doc/interface.rst, Section 11; runs/shell-digest.md |
-| Bit-exact model, tick by tick against both images | met: 17 of 17 top-level tests in the 144-engine, axial and 136-engine builds and 33 of 33 board tests in the 144-engine and axial images (CI on main); one unit case of the accept decoder is a known miss (known issue 4) | runs/tb-top.md, Section 13; runs/release.md, Section 1.5 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell; release 2.1 changes the shell for the repairs of ef920c8 and closes both images around it: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records | doc/interface.rst, Section 11; runs/release.md, Sections 1 and 2 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 33 of 33 board tests in the 144-engine and axial images (CI on main); one unit case of the accept decoder is a known miss (known issue 4) | runs/tb-top.md, Section 13; runs/release.md, Section 1.6 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | main (synthesis of ef920c8 on 2026-12-24): 47,603 / 45,639 LUTs (40,479 / 38,877 LUT4 + 2 x 3,198 / 3,043 CCU2C + 4 x 182 / 169 DPR16X4), 48,715 / 47,814 FF, 154 / 145 EBR; the axial image is 439 LUTs above 45,200 (known issue 8). Release 2.0: 47,346 / 45,178 LUTs (40,346 / 38,500 LUT4 + 2 x 3,136 / 3,001 CCU2C + 4 x 182 / 169 DPR16X4), 48,653 / 47,752 FF, 154 / 145 EBR, no multipliers (synthesis of 6890205 in its release run); the axial image is below 45,200, and the 144-engine image is 866 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.2 |
-| Place and route at full size, both images | met: in the release run of 6890205 all eight runs (four seeds per image, the release-1.0 shell locked, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,796 to 10,441 s of router1 on the stereo seeds and 2,275 to 9,383 s on the axial seeds; the plan's aim of about one hour of router1 is met by two axial seeds only (known issue 1) | runs/release.md, Section 1.2 |
-| Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.5 MHz (axial) against 91.8, other seeds 92.2 to 102.4 MHz, every rx clock 131.8 MHz or more (release run of 6890205) | runs/release.md, Section 1.2 |
-| One shell placement for both images, shell unchanged | main: the shell netlists equal the digests of ef920c8 (`make shell-hash`, in CI) and both images pack all shell cells into the same clusters (`make shell-clusters`, in CI); the placement of flow/shell_placement.txt (16,109 cells) was not used in a routed run. Release 2.0: the shell netlists equal those of release 1.0 (`make shell-hash`, in CI), both images pack all 16,044 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images in `make full` (release run of 6890205) | runs/release.md, Sections 1.2 and 1.4 |
-| Clock crossings listed and bounded in the routed delays | main: the per-path check listed 970 endpoints, every row at its RTL register count, 0 failing, on one axial seed-3 run of a62c7d5 with an SDF file regenerated from its routed netlist (known issue 16). Release 2.0, with the net-based check that missed crossings through logic: 651 stereo and 907 axial endpoints, 0 failing; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.412 to 1.646 ns against 2.0 ns (release run of 6890205) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.3 |
-| Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,573,952 bytes and axial 1,509,992 bytes (release run of 6890205) | runs/release.md, Sections 1.4 and 1.6 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the I/O and clock netlists of main equal those of release 1.0, but the I/O routing of the new shell placement was not measured (known issue 16); in release 2.0 every routed I/O figure of seed 3 of the release run of 6890205 stays within the largest of release 1.0 | doc/io-timing.rst; runs/release.md, Section 1.4 |
+| Resources, stereo 144 / axial | 47,603 / 45,639 LUTs (40,479 / 38,877 LUT4 + 2 x 3,198 / 3,043 CCU2C + 4 x 182 / 169 DPR16X4), 48,715 / 47,814 FF, 154 / 145 EBR, no multipliers (synthesis of 37abc98 in its release run, RTL of ef920c8); the axial image is 439 LUTs above 45,200, and the 144-engine image 1,123 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.3 |
+| Place and route at full size, both images | met: in the release run of 37abc98 all eight runs (four seeds per image, the shell locked to its seed-7 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,498 to 8,446 s of router1 on the stereo seeds and 1,713 to 3,978 s on the axial seeds; the plan's aim of about one hour of router1 is met by axial seeds 1, 3 and 4 only (known issue 1) | runs/release.md, Section 1.3 |
+| Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.8 MHz (axial) against 91.8, other seeds 95.7 to 101.8 MHz; osc_125 of the stereo image at 125.3 to 132.6 MHz against 125.0 (known issue 1); every rx clock 147.2 MHz or more (release run of 37abc98) | runs/release.md, Section 1.3 |
+| One shell placement for both images | met: the shell netlists equal the digests of ef920c8 (`make shell-hash`, in CI), both images pack all 16,109 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images (release run of 37abc98) | runs/release.md, Sections 1.3 and 1.5 |
+| Clock crossings listed and bounded in the routed delays | met: the per-path check of every release run, from the routed netlist and the SDF file nextpnr wrote in the run, listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.401 to 1.621 ns against 2.0 ns (release run of 37abc98); the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.4 |
+| Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,574,842 bytes and axial 1,517,307 bytes (release run of 37abc98) | runs/release.md, Sections 1.5 and 1.7 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of 37abc98 every routed I/O figure stays within the largest of release 1.0 except the RGMII receive fabric arrival (2.876 ns against 2.24) and the MDIO pad paths (1.357 and 1.263 ns against 0.98 and 1.19), which leave the margins as given | doc/io-timing.rst, Section 1; runs/release.md, Section 1.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
 | CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 13 minutes on commit 318cd53 (14:49 to 15:02 on 2026-12-24); the later commit changes this README only | `.ci/run` |
 | Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 318cd53) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of 6890205: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.5 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 6890205) | runs/release.md, Section 1.5 |
-| Line coverage 90% | met in the release run of 6890205: 96.2% of RTL lines (3,521 of 3,660) over the axial and 144-engine builds with the board tests | runs/release.md, Section 1.5 |
-| Smoke test on the synthesized netlist | met in the release run of 6890205: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.5 |
-| Four-state (Icarus) run after reset | met in the release run of 6890205: every control output known from 10 us after board reset, 1,697 / 1,698 reset registers known at 40 us (stereo 144 / axial), planted undriven reset caught with 1,056 unknown | runs/release.md, Section 1.5 |
+| Full-length rates | met in both images in the release run of 37abc98: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.6 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 37abc98) | runs/release.md, Section 1.6 |
+| Line coverage 90% | met in the release run of 37abc98: 96.3% of RTL lines (3,550 of 3,686) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.6 |
+| Smoke test on the synthesized netlist | met in the release run of 37abc98: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.6 |
+| Four-state (Icarus) run after reset | met in the release run of 37abc98: every control output known from 10 us after board reset, 1,682 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.6 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Router time and seed margin.** Router1 takes 1.3 to 2.9 hours on the
-   stereo seeds and 0.6 to 2.6 hours on the axial seeds in the release run
-   of 6890205, against the plan's aim of about one hour per run, so eight
-   runs side by side need the 12,600 s limit of `PNR_TIMEOUT`: stereo seed
-   1 routed after 11,105 s of wall time and would have been stopped by the
-   three-hour limit of the earlier release run of 69a1d0f, which it was,
-   together with axial seed 4 (runs/release.md, Sections 1.2 and 2.2). The
-   committed seed 3 was picked from that earlier run. The congestion lies
-   where the hit-path formatter, the SRAM unit and the DAQ counter banks
-   meet, which exchange the 608-bit hit vector and 1,216 counter bits, and
-   only the 144-engine build packs records across SRAM words with the
-   doubled rotators. Narrowing the formatter's interface to the SRAM unit
-   to one word per cycle would address the cause; it is an RTL change that
-   was not made. A region that moves the SRAM unit away did not legalise in
-   20 minutes (runs/full-size.md, Section 13). Stereo seeds 1 and 2 meet
-   core_clk by 0.4 and 0.5 MHz, on the configuration responder's read mux
-   and the tick strobe into the SRAM unit's word counts.
+1. **Router time and seed margin.** Router1 takes 1.2 to 2.3 hours on the
+   stereo seeds and 0.5 to 1.1 hours on the axial seeds in the release run
+   of 37abc98, against the plan's aim of about one hour per run, so eight
+   runs side by side need the 12,600 s limit of `PNR_TIMEOUT` (stereo seed
+   2 took 9,281 s of wall time). The congestion lies where the hit-path
+   formatter, the SRAM unit and the DAQ counter banks meet, which exchange
+   the 608-bit hit vector and 1,216 counter bits, and only the 144-engine
+   build packs records across SRAM words with the doubled rotators.
+   Narrowing the formatter's interface to the SRAM unit to one word per
+   cycle would address the cause; it is an RTL change that was not made. A
+   region that moves the SRAM unit away did not legalise in 20 minutes
+   (runs/full-size.md, Section 13). In the stereo image osc_125 meets
+   125.0 MHz by 0.31 to 7.56 MHz, on the DAQ readout's path from
+   `arrived_word` to `step_ahead` (seven levels, about 6.2 ns of routing),
+   which is core logic in the host clock domain; the shell placement of
+   seed 1 had missed osc_125 by 20 MHz on a shell path (runs/release.md,
+   Section 1.1), and `make shell-placement` screens only on the placer's
+   estimate.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
@@ -231,13 +224,13 @@ reason.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
    SRAM unit are above the LUT figures of the requirements' table. The
    repairs of ef920c8 added 257 LUTs to the 144-engine image and 461 to the
-   axial image, which is now 439 above 45,200 (45,639); where they went was
-   not measured, and the axial-only part (about 200) is thought to lie in the
-   momentum results, whose clear moved from the core reset into the load.
-   In release 2.0 the axial image was 45,178 LUTs, and the 144-engine image
-   (47,346) 866 LUTs above the table's figure with eight more engines (46,480),
-   mostly because the SRAM unit's playback fix added 686 LUTs
-   (runs/sram-unit.md, Section 9) and its length and reset fix about 300
+   axial image, which in release 2.1 is 439 above 45,200 (45,639), and the
+   144-engine image (47,603) is 1,123 above the table's figure with eight
+   more engines (46,480). Where the repairs' LUTs went was not measured,
+   and the axial-only part (about 200) is thought to lie in the momentum
+   results, whose clear moved from the core reset into the load. Release
+   2.0 was already 866 LUTs above 46,480, after the SRAM unit's playback
+   fix had added 686 LUTs (runs/sram-unit.md, Section 9) and its length and reset fix about 300
    more (Section 10), which were not broken down further.
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
    in two 512K x 36 parts, below the 65,000 of the requirements
@@ -271,26 +264,14 @@ reason.
     holds the digests of the shell of commit ef920c8 as this yosys build
     writes them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again.
-15. **Crossing check at full size.** The per-path check of
-    scripts/cdc_report.py ran on one routed image only (axial, seed 3, RTL
-    of a62c7d5), with an SDF file written by reading the routed netlist
-    back into nextpnr. That file gave wrong delays for the second LUT of
-    every carry pair, which the check caught (4,281 mismatches against the
-    timing report); with those delays corrected outside the tree it passed.
-    `make pnr` now writes the SDF file in the routing run, which has not
-    been run end to end at full size; the link out of context
-    (`flow/ooc/link.sh`) ran the check that way and passed with 0
-    mismatches. The stereo builds were checked on packed netlists
-    only (every row at its register count). The skew allowance of 0.50 ns
-    is assumed, and paths launched from pins are not treated as crossings
+15. **Crossing check assumptions.** The per-path check of
+    scripts/cdc_report.py ran in every run of the release of 37abc98 from
+    the SDF file written in the run, with 0 mismatches against the timing
+    report. The skew allowance of 0.50 ns between two global clock networks
+    is assumed, because nextpnr gives every clock network zero delay, and
+    paths launched from pins are not treated as crossings
     (runs/crossing-check.md).
-16. **Repaired design not laid out.** The repairs of ef920c8 change the
-    shell, the link buffer and the core results, and no full-size place
-    and route, release run, rate run, coverage, netlist smoke or four-state
-    run was made of main. Release 2.0 (6890205) remains the last design
-    with those results. The next release needs `make release` of main,
-    about three and a half hours.
-17. **Crossings after a move of the local tick.** The results and the tick
+16. **Crossings after a move of the local tick.** The results and the tick
     record now change only on their own edge of the tick, also in a reset,
     but a follow or reload of the local tick moves the tx edges until the
     core realigns at the next marker, so held data can be sampled near its
@@ -300,14 +281,14 @@ reason.
     back in that tick can be torn. The crossings of the SRAM FIFO pointers
     and command words, the DAQ counts and the receive ring were not
     reviewed for the same reset hazard.
-18. **Tick number change at a good word.** The output links tag each entry
+17. **Tick number change at a good word.** The output links tag each entry
     with the number in force when they take it from the core and compare
     the tag when they read it. By a reading of the RTL, not by a test, when
     a good word moves the number by -7 to +4 (modulo 256), entries taken
     before the change still match: at +1
     four frames leave a tick early, at -1 one frame is sent twice and one
     not at all (specification, Section 9.3).
-19. **Core tick offset after a jump.** The hysteresis of the tick crossing
+18. **Core tick offset after a jump.** The hysteresis of the tick crossing
     can keep the core count one core cycle early or late after a jump of the
     local phase, so the core tick starts 19.4 to 52.8 ns after the local tick
     (Clocks and Resets, Section 2.2), not only at the 30.5 to 41.6 ns of a
@@ -321,3 +302,11 @@ reason.
     a62c7d5 with less than 0.6 ns to spare. The crossing monitor of the
     testbench still requires 7 and 10 tx cycles around the results sample,
     more than the 6.7 and 9.3 that the offsets allow; no run reached it.
+19. **Synchronizer stage spacing.** The placement does not keep the two
+    stages of a synchronizer together. In axial seed 3 of the release run
+    of 37abc98 the second stage of the write count of links 0 and 1 sits
+    66 and 84 tiles from its first stage (`count_first`, held in the link
+    region), and the second stage of the shell's arrival count 65 tiles
+    from its first. nextpnr times these paths against a full core or tx
+    cycle, but the time left for a metastable first stage to settle was not
+    computed, and no placement rule keeps the stages close.

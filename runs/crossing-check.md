@@ -72,11 +72,28 @@ against the timing report:
 cdc_report: 42 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
 ```
 
+Release 2.1: every place-and-route run of `make release` of commit 37abc98
+wrote its SDF file in the routing run and passed the check, with 714 stereo
+and 970 axial endpoints on all four seeds, every row at its register count
+and 0 mismatches against the timing report. `make cdc-classes` over the
+eight runs passed, and so did `scripts/cdc_classes.py` with the results
+bound of commit 1212c6b (6 tx cycles instead of 7). Worst arrivals over the
+eight runs of the rows of the table above:
+
+| Row | Crossing | Registers | Worst ns | Bound ns |
+|---|---|---|---|---|
+| 30 | tick record, tx to core | 76 (76 through logic) | 3.837 | 32.180 (4 tx) |
+| 34 | results, core to tx | 66 stereo, 322 axial (all through logic) | 5.118 | 48.520 (6 tx) |
+| 61 | SRAM request, core to sram | 4 (4 through logic) | 3.358 | 7.157 |
+| 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 6.821 | 10.393 |
+| 71 | write count of each link, first stage | 32 | 1.621 | 2.000 |
+
+The run record "Releases", Section 1.4, gives every row on every run.
+
 ## 3 Not run or not checked
 
-- `make pnr` with the SDF file written by the routing run itself (only the
-  link out of context ran that way); no routed run of the stereo builds with the new check (their row counts were checked
-  on packed netlists only, by a script outside the tree).
-- `make cdc-classes` over the eight runs of `make full`.
 - The skew allowance of 0.50 ns is assumed; paths launched from pins are not
   crossings to the check.
+- The settling time between the first and second stage of a synchronizer is
+  not part of the check; in axial seed 3 of release 2.1 some stages sit up
+  to 84 tiles apart.

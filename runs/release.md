@@ -1,32 +1,363 @@
 # Releases
 
-Releases are named by commit. Release 2.0 is commit 6890205, with the
-144-engine stereo image and the axial image around the shell of release
-1.0; Section 1 gives its `make release` run. Section 2 keeps the earlier
-release-2.0 run of commit 69a1d0f, which failed, and Section 3 the record
+Releases are named by commit. Release 2.1 is commit 37abc98, with the
+144-engine stereo image and the axial image around the repaired shell of
+commit ef920c8; Section 1 gives its `make release` run and the stopped run
+of b7473b0 before it. Section 2 gives the run of release 2.0 (commit
+6890205), around the shell of release 1.0, Section 3 the earlier
+release-2.0 run of commit 69a1d0f, which failed, and Section 4 the record
 of release 1.0 (commit 48fa740), unchanged but for its section numbers.
 
-## 1 Release 2.0 (commit 6890205)
+## 1 Release 2.1 (commit 37abc98)
+
+Release 2.1 is commit 37abc98, the design of commit ef920c8 with its
+repairs of the lane lock count, the link buffer's arrival window, the
+accept decoder and the reset of the crossing-held results and tick record,
+laid out around the new shell with a shell placement written from seed 7.
+`make release` ran on it in a fresh clone under /var/cache, with build/
+empty, on 15 cores, from 16:24 to 19:07 on 2026-12-24 (2 h 43 min), and
+passed every step. Every figure of this section comes from that run unless
+a line says otherwise. Later commits change the testbench, the
+documents and row 34 of flow/cdc_allowed.txt, not the RTL, the constraints
+or the shell placement; Section 1.4 gives the crossing check again with that
+row.
+
+### 1.1 First run of b7473b0, stopped
+
+`make release` of commit b7473b0, whose shell placement had been written
+from seed 1, started at 15:15. Axial seed 1 routed at 15:59 and failed
+osc_125:
+
+```
+pnr_check: osc_125                             104.61 MHz  target  125.00 MHz  FAIL
+cdc_report: 970 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+```
+
+Its critical path started at the reference monitor's window counter, which
+the free placement of seed 1 had put at X106-108/Y2-3, 84 tiles from the
+rest of the monitor (X13-55), and spent 3.99 ns on one net. Every run locks
+the shell, so the seven runs still routing were stopped. The placement log
+of seed 1 had already given osc_125 79.15 MHz on the placer's estimate.
+
+Free placements of the 144-engine image, with the nextpnr command of `make
+shell-placement` on other seeds, gave these estimates (MHz; targets 125.0, 122.4 and 125.0):
+
+| Seed | osc_125 | tx_clk | rgmii_rxc |
+|---|---|---|---|
+| 1 | 79.15 | 126.01 | 197.20 |
+| 2 | 78.76 | 108.18 | 184.09 |
+| 5 | 83.66 | 105.61 | 192.05 |
+| 6 | 81.55 | 113.80 | 212.27 |
+| 7 | 112.73 | 124.33 | 168.04 |
+| 8 | 111.79 | 112.71 | 187.41 |
+| 9 | 113.44 | 120.61 | 177.27 |
+
+The osc_125 estimate falls in two groups, and seed 7 is the one seed of the
+upper group that keeps tx_clk above its target; it places the window counter
+at X14-15 beside the monitor. Commit 37abc98 writes flow/shell_placement.txt
+from it (16,109 cells, shell netlists unchanged), and
+`scripts/shell_placement.py` now refuses a placement whose estimate of
+osc_125, tx_clk or rgmii_rxc is below seven eighths of the target, which
+fails seeds 1, 2, 5 and 6. The estimate is only a screen: in the stopped
+run, the routed clocks came out at 0.93 to 1.44 times the estimates of the
+same run.
+
+The coverage, gate, four-state and efficiency steps of the stopped run
+passed before it was stopped; the rate steps were stopped with it.
+
+### 1.2 Steps
+
+```
+release of 37abc98e8e09f2867ff646b907e6e960930efdb4
+full           pass   156 min
+rates-stereo   pass    79 min
+rates-axial    pass    78 min
+coverage       pass    34 min
+gate           pass    32 min
+four-state     pass     9 min
+efficiency     pass    11 min
+```
+
+| Sign-off item | Step | Result |
+|---|---|---|
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 1.3) |
+| no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
+| every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of main for the results (Section 1.4) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 1.5) |
+| the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,574,842 bytes, axial 1,517,307 bytes |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.6) |
+| 90% line coverage | coverage | 96.3% (3,550 of 3,686 lines) |
+| smoke test on the synthesized netlist | gate | traffic passed in both images |
+| no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.5 |
+
+### 1.3 Place and route
+
+`make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
+with the shell locked to flow/shell_placement.txt, the block RAM floorplan
+and the two link regions of flow/core_regions.txt held, side by side with
+the other six steps. Every run logged `shell_lock: 16109 shell cells locked`
+with 132 (stereo) or 124 (axial) block RAMs on floorplan sites, and passed
+the pre-route check of every shell cell's BEL and lock strength and of every
+core cell's region (`83803 of 83803` stereo and `80694 of 80694` axial core
+cells inside their regions). `make region-fill` passed with links01 at
+58.9% / 58.9%, links23 at 58.6% / 58.9% and the formatter region at 61.7% /
+60.2% (stereo / axial). The summary table of the step (MHz achieved /
+target), committed seed first:
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| stereo | 3 | pass | 95.3 / 91.8 | 129.3 / 125.0 | 182.0 / 125.0 | 163.4 / 120.0 | 156.8 / 120.0 | 166.5 / 120.0 | 160.5 / 120.0 | 142.5 / 130.6 | 157.8 / 122.4 |
+| stereo | 1 | pass | 95.7 / 91.8 | 127.7 / 125.0 | 195.5 / 125.0 | 157.3 / 120.0 | 169.6 / 120.0 | 162.5 / 120.0 | 162.1 / 120.0 | 142.6 / 130.6 | 160.3 / 122.4 |
+| stereo | 2 | pass | 98.2 / 91.8 | 132.6 / 125.0 | 190.2 / 125.0 | 166.1 / 120.0 | 158.9 / 120.0 | 164.4 / 120.0 | 156.5 / 120.0 | 142.3 / 130.6 | 163.7 / 122.4 |
+| stereo | 4 | pass | 101.7 / 91.8 | 125.3 / 125.0 | 189.6 / 125.0 | 155.3 / 120.0 | 161.2 / 120.0 | 159.1 / 120.0 | 160.3 / 120.0 | 145.7 / 130.6 | 163.6 / 122.4 |
+| axial | 3 | pass | 99.8 / 91.8 | 148.3 / 125.0 | 188.8 / 125.0 | 155.9 / 120.0 | 150.4 / 120.0 | 151.0 / 120.0 | 154.1 / 120.0 | 155.5 / 130.6 | 157.8 / 122.4 |
+| axial | 1 | pass | 96.4 / 91.8 | 146.3 / 125.0 | 189.7 / 125.0 | 147.4 / 120.0 | 150.4 / 120.0 | 154.9 / 120.0 | 151.9 / 120.0 | 150.7 / 130.6 | 160.5 / 122.4 |
+| axial | 2 | pass | 96.4 / 91.8 | 146.0 / 125.0 | 187.8 / 125.0 | 147.2 / 120.0 | 162.0 / 120.0 | 150.4 / 120.0 | 147.3 / 120.0 | 145.5 / 130.6 | 163.1 / 122.4 |
+| axial | 4 | pass | 101.8 / 91.8 | 145.3 / 125.0 | 187.0 / 125.0 | 149.6 / 120.0 | 149.9 / 120.0 | 164.6 / 120.0 | 149.9 / 120.0 | 150.9 / 130.6 | 161.5 / 122.4 |
+
+Every run reported `hold violations 0` and `cdc_report: PASS`, and the
+sign-off rule passed (`pnr_check: PASS` over the table with `--committed
+3`). The targets are those of flow/clocks.txt, with the 2% relock margin on
+the clocks that PLL UL drives.
+
+Router1 time and wall time of each nextpnr run, all started at 16:31:
+
+| Run | Router1 s | Wall s |
+|---|---|---|
+| stereo 3 | 4,498 | 5,292 |
+| stereo 1 | 5,023 | 5,864 |
+| stereo 2 | 8,446 | 9,281 |
+| stereo 4 | 4,942 | 5,769 |
+| axial 3 | 3,398 | 4,196 |
+| axial 1 | 1,713 | 2,429 |
+| axial 2 | 3,978 | 4,698 |
+| axial 4 | 2,276 | 3,080 |
+
+The plan's aim of about one hour of router1 per run is met by axial seeds
+1, 3 and 4; the stereo runs take 1.2 to 2.3 hours, because of the
+congestion where the hit-path formatter, the SRAM unit and the DAQ counter
+banks meet (run record "Full-Size Place and Route", Section 13).
+
+The worst path of the clock with the least margin in each run
+(`scripts/worst_paths.py --limiting`):
+
+| Run | Clock | MHz | Target | Levels | Routing / path ns | Start | End |
+|---|---|---|---|---|---|---|---|
+| stereo 3 | osc_125 | 129.33 | 125.00 | 7 | 6.08 / 7.73 | core.daq.readout.arrived_word_TRELLIS_FF_Q_25 | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| stereo 1 | osc_125 | 127.71 | 125.00 | 7 | 6.17 / 7.83 | core.daq.readout.arrived_word_TRELLIS_FF_Q_25 | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| stereo 2 | osc_125 | 132.56 | 125.00 | 7 | 5.89 / 7.54 | core.daq.readout.arrived_word_TRELLIS_FF_Q_25 | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| stereo 4 | osc_125 | 125.31 | 125.00 | 7 | 6.32 / 7.98 | core.daq.readout.arrived_word_TRELLIS_FF_Q_17 | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| axial 3 | core_clk | 99.83 | 91.80 | 6 | 8.54 / 10.02 | shell.host.bridge.config_data_TRELLIS_FF_Q_17 | core.sram.end_seen_TRELLIS_FF_Q |
+| axial 1 | core_clk | 96.37 | 91.80 | 7 | 8.47 / 10.38 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q | core.sram.playback_fifo.g_ebr[0].ram |
+| axial 2 | core_clk | 96.39 | 91.80 | 7 | 8.72 / 10.38 | shell.host.bridge.config_address_TRELLIS_FF_Q_13 | core.hit_path.formatter.mask_TRELLIS_FF_Q_510 |
+| axial 4 | core_clk | 101.84 | 91.80 | 7 | 8.16 / 9.82 | core.config_responder.word_q_TRELLIS_FF_Q_6 | core.config_responder.config_read_data_TRELLIS_FF_Q_14 |
+
+In every stereo run osc_125 has the least margin, 0.31 to 7.56 MHz, on the
+DAQ readout's path from `arrived_word` to `step_ahead`, which is core logic
+in the host clock domain with about 6 ns of routing. In release 2.0 the
+stereo image met osc_125 at 138.1 to 142.4 MHz with the release-1.0 shell
+placement (Section 2.2). No rx clock is below 147.2 MHz.
+
+Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 50,943 / 48,757
+of 83,640, TRELLIS_FF 48,467 / 47,566 of 83,640, TRELLIS_RAMW 182 / 169,
+DP16KD 154 / 145 of 208, TRELLIS_IO 153 / 153 of 365, EHXPLLL 3 / 3 of 4,
+MULT18X18D 0. Synthesis: stereo 40,479 LUT4, 3,198 CCU2C, 182
+TRELLIS_DPR16X4 and 48,715 FF (47,603 LUTs counted as 2 per CCU2C and 4 per
+DPR16X4); axial 38,877, 3,043, 169 and 47,814 (45,639 LUTs).
+
+### 1.4 Crossings
+
+Every run's per-path check (`scripts/cdc_report.py` with the SDF file that
+nextpnr wrote in the run) reported, on all four seeds of each image:
+
+```
+stereo: cdc_report: 714 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+axial:  cdc_report: 970 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+```
+
+`make cdc-classes` ran on the outputs of the release run after it ended and
+passed over all eight runs. `scripts/cdc_classes.py` then ran again on the
+same outputs with flow/cdc_allowed.txt of commit 1212c6b, which bounds the
+results (row 34) at 6 tx cycles instead of 7, and passed; its table is given
+below, and the two tables differ only in that row's bound and margin (7 tx
+cycles, 56.690 ns, margin 51.572 ns in the run's own check). Cells give the
+capture registers and the worst arrival in ns, with the registers reached
+through a LUT that also takes capture-domain inputs.
+
+| Row | Launch | Capture | Bound | Bound ns | Minimum | stereo-3 | stereo-1 | stereo-2 | stereo-4 | axial-3 | axial-1 | axial-2 | axial-4 | Worst ns | Margin ns |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 27 | `tx_clk` | `core_clk` | 1 capture | 10.393 | 1 | 1 / 0.912 | 1 / 0.912 | 1 / 0.771 | 1 / 0.912 | 1 / 0.771 | 1 / 0.912 | 1 / 0.771 | 1 / 0.912 | 0.912 | 9.481 |
+| 30 | `tx_clk` | `core_clk` | 4 tx_clk | 32.180 | 76 | 76 / 3.837 (76 via logic) | 76 / 3.711 (76 via logic) | 76 / 3.709 (76 via logic) | 76 / 3.733 (76 via logic) | 76 / 3.709 (76 via logic) | 76 / 3.711 (76 via logic) | 76 / 3.790 (76 via logic) | 76 / 3.816 (76 via logic) | 3.837 | 28.343 |
+| 34 | `core_clk` | `tx_clk` | 6 tx_clk | 48.520 | 66/322 | 66 / 2.502 (66 via logic) | 66 / 2.712 (66 via logic) | 66 / 2.982 (66 via logic) | 66 / 2.712 (66 via logic) | 322 / 5.084 (322 via logic) | 322 / 4.601 (322 via logic) | 322 / 4.657 (322 via logic) | 322 / 5.118 (322 via logic) | 5.118 | 43.402 |
+| 39 | `core_clk` | `tx_clk` | 1 capture | 7.670 | 1 | 1 / 1.940 | 1 / 1.942 | 1 / 1.942 | 1 / 1.946 | 1 / 1.942 | 1 / 1.942 | 1 / 1.942 | 1 / 1.942 | 1.946 | 5.724 |
+| 40 | `core_clk` | `osc_125` | 1 capture | 7.500 | 1 | 1 / 1.867 | 1 / 1.867 | 1 / 1.867 | 1 / 1.867 | 1 / 1.867 | 1 / 1.867 | 1 / 1.867 | 1 / 2.010 | 2.010 | 5.490 |
+| 41 | `osc_125` | `tx_clk` | 1 capture | 7.670 | 2 | 2 / 1.137 | 2 / 1.137 | 2 / 1.182 | 2 / 1.137 | 2 / 1.137 | 2 / 1.137 | 2 / 1.137 | 2 / 1.137 | 1.182 | 6.488 |
+| 42 | `core_clk` | `rx_clk\[\d\]` | 1 capture | 7.833 | 4 | 4 / 1.141 | 4 / 1.161 | 4 / 1.149 | 4 / 0.967 | 4 / 1.196 | 4 / 1.161 | 4 / 1.196 | 4 / 0.963 | 1.196 | 6.637 |
+| 44 | `core_clk` | `osc_125` | 1 capture | 7.500 | 16 | 16 / 1.863 (16 via logic) | 16 / 2.223 (16 via logic) | 16 / 2.251 (16 via logic) | 16 / 2.022 (16 via logic) | 16 / 1.887 (16 via logic) | 16 / 2.098 (16 via logic) | 16 / 2.023 (16 via logic) | 16 / 1.932 (16 via logic) | 2.251 | 5.249 |
+| 46 | `core_clk` | `osc_125` | 1 capture | 7.500 | 1 | 1 / 1.522 (1 via logic) | 1 / 1.498 (1 via logic) | 1 / 1.258 (1 via logic) | 1 / 1.522 (1 via logic) | 1 / 1.469 (1 via logic) | 1 / 1.511 (1 via logic) | 1 / 1.503 (1 via logic) | 1 / 1.503 (1 via logic) | 1.522 | 5.978 |
+| 47 | `core_clk` | `tx_clk` | 1 capture | 7.670 | 1 | 1 / 1.777 (1 via logic) | 1 / 1.776 (1 via logic) | 1 / 1.225 (1 via logic) | 1 / 1.751 (1 via logic) | 1 / 1.624 (1 via logic) | 1 / 1.527 (1 via logic) | 1 / 1.266 (1 via logic) | 1 / 1.195 (1 via logic) | 1.777 | 5.893 |
+| 52 | `osc_125` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 1.623 | 4 / 1.716 | 4 / 1.640 | 4 / 1.640 | 4 / 1.640 | 4 / 1.623 | 4 / 1.640 | 4 / 1.640 | 1.716 | 8.677 |
+| 53 | `osc_125` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 0.983 | 4 / 0.966 | 4 / 0.983 | 4 / 0.983 | 4 / 0.966 | 4 / 0.966 | 4 / 0.983 | 4 / 0.983 | 0.983 | 9.410 |
+| 54 | `osc_125` | `tx_clk` | 1 capture | 7.670 | 4 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 4 / 1.628 | 1.628 | 6.042 |
+| 55 | `osc_125` | `rgmii_rxc` | 1 capture | 7.500 | 4 | 4 / 0.972 | 4 / 0.989 | 4 / 0.989 | 4 / 0.972 | 4 / 0.972 | 4 / 0.989 | 4 / 0.972 | 4 / 0.989 | 0.989 | 6.511 |
+| 56 | `osc_125` | `sram_clock` | 1 capture | 7.157 | 4 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 4 / 1.164 | 1.164 | 5.993 |
+| 57 | `osc_125` | `rx_clk\[\d\]` | 1 capture | 7.833 | 16 | 16 / 1.892 | 16 / 1.931 | 16 / 1.931 | 16 / 1.931 | 16 / 1.892 | 16 / 1.892 | 16 / 1.931 | 16 / 1.931 | 1.931 | 5.902 |
+| 61 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 4 | 4 / 3.358 (4 via logic) | 4 / 2.697 (4 via logic) | 4 / 2.924 (4 via logic) | 4 / 2.739 (4 via logic) | 4 / 3.272 (4 via logic) | 4 / 2.824 (4 via logic) | 4 / 2.647 (4 via logic) | 4 / 2.317 (4 via logic) | 3.358 | 3.799 |
+| 62 | `sram_clock` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 5.499 (4 via logic) | 4 / 5.717 (4 via logic) | 4 / 5.750 (4 via logic) | 4 / 5.659 (4 via logic) | 4 / 5.742 (4 via logic) | 4 / 6.094 (4 via logic) | 4 / 5.900 (4 via logic) | 4 / 6.821 (4 via logic) | 6.821 | 3.572 |
+| 67 | `tx_clk` | `osc_125` | 1 launch | 7.670 | 8 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 8 / 0.956 | 0.956 | 6.714 |
+| 68 | `rx_clk\[\d\]` | `osc_125` | 1 launch | 7.833 | 40 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 40 / 0.970 | 0.970 | 6.863 |
+| 71 | `rx_clk\[\d\]` | `core_clk` | 2 ns | 2.000 | 32 | 32 / 1.440 | 32 / 1.409 | 32 / 1.537 | 32 / 1.430 | 32 / 1.621 | 32 / 1.616 | 32 / 1.401 | 32 / 1.584 | 1.621 | 0.379 |
+| 73 | `rx_clk\[\d\]` | `core_clk` | 1 launch | 7.833 | 128 | 128 / 1.973 | 128 / 1.653 | 128 / 2.173 | 128 / 1.670 | 128 / 1.903 | 128 / 2.322 | 128 / 1.653 | 128 / 1.955 | 2.322 | 5.511 |
+| 75 | `rx_clk\[\d\]` | `tx_clk` | 1 launch | 7.833 | 32 | 32 / 2.024 (32 via logic) | 32 / 1.975 (32 via logic) | 32 / 1.982 (32 via logic) | 32 / 2.146 (32 via logic) | 32 / 2.146 (32 via logic) | 32 / 2.168 (32 via logic) | 32 / 2.021 (32 via logic) | 32 / 2.128 (32 via logic) | 2.168 | 5.665 |
+| 77 | `core_clk` | `osc_125` | 1 launch | 10.393 | 16 | 16 / 1.149 | 16 / 1.173 | 16 / 1.115 | 16 / 1.153 | 16 / 1.225 | 16 / 1.018 | 16 / 1.142 | 16 / 1.156 | 1.225 | 9.168 |
+| 78 | `osc_125` | `core_clk` | 1 launch | 7.500 | 15 | 15 / 1.131 | 15 / 1.190 | 15 / 1.122 | 15 / 1.012 | 15 / 1.186 | 15 / 1.170 | 15 / 1.163 | 15 / 1.186 | 1.190 | 6.310 |
+| 80 | `core_clk` | `sram_clock` | 1 launch | 10.393 | 21 | 21 / 1.661 | 21 / 1.174 | 21 / 1.378 | 21 / 1.324 | 21 / 1.343 | 21 / 1.204 | 21 / 1.660 | 21 / 1.551 | 1.661 | 8.732 |
+| 81 | `sram_clock` | `core_clk` | 1 launch | 7.157 | 21 | 21 / 1.454 | 21 / 1.577 | 21 / 1.599 | 21 / 1.369 | 21 / 1.337 | 21 / 1.336 | 21 / 1.410 | 21 / 1.317 | 1.599 | 5.558 |
+| 87 | `rx_clk\[\d\]` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 1.294 | 4 / 1.459 | 4 / 1.763 | 4 / 1.412 | 4 / 1.666 | 4 / 1.826 | 4 / 1.456 | 4 / 1.452 | 1.826 | 8.567 |
+| 90 | `osc_125` | `core_clk` | 1 capture | 10.393 | 56 | 56 / 3.945 (3 via logic) | 56 / 3.966 (3 via logic) | 56 / 3.869 (3 via logic) | 56 / 3.832 (3 via logic) | 56 / 3.869 (3 via logic) | 56 / 3.906 (3 via logic) | 56 / 3.743 (3 via logic) | 56 / 3.906 (3 via logic) | 3.966 | 6.427 |
+| 92 | `core_clk` | `osc_125` | 1 capture | 7.500 | 35 | 35 / 1.993 (34 via logic) | 35 / 1.774 (34 via logic) | 35 / 1.905 (34 via logic) | 35 / 1.802 (34 via logic) | 35 / 1.779 (34 via logic) | 35 / 1.970 (34 via logic) | 35 / 1.691 (34 via logic) | 35 / 1.852 (34 via logic) | 1.993 | 5.507 |
+| 95 | `rgmii_rxc` | `osc_125` | 1 capture | 7.500 | 16 | 16 / 1.174 | 16 / 1.174 | 16 / 1.186 | 16 / 1.174 | 16 / 1.174 | 16 / 1.186 | 16 / 1.174 | 16 / 1.174 | 1.186 | 6.314 |
+| 96 | `osc_125` | `rgmii_rxc` | 1 capture | 7.500 | 15 | 15 / 1.139 | 15 / 1.123 | 15 / 1.121 | 15 / 1.139 | 15 / 1.139 | 15 / 1.121 | 15 / 1.139 | 15 / 1.139 | 1.139 | 6.361 |
+| 99 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 21 | 21 / 2.907 (21 via logic) | 21 / 2.767 (21 via logic) | 21 / 2.694 (21 via logic) | 21 / 2.882 (21 via logic) | 21 / 2.908 (21 via logic) | 21 / 2.749 (21 via logic) | 21 / 2.728 (21 via logic) | 21 / 2.558 (21 via logic) | 2.908 | 4.249 |
+| 102 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 41 | 41 / 1.846 | 41 / 2.036 | 41 / 1.964 | 41 / 1.780 | 41 / 1.847 | 41 / 1.829 | 41 / 1.760 | 41 / 1.601 | 2.036 | 5.121 |
+cdc_classes: 34 rows, 8 runs, cells give capture registers / worst arrival in ns; 0 failing endpoints, 0 rows over their bound, 0 rows short, 0 report mismatches
+cdc_classes: PASS
+
+The write count of each link reaches its first synchronizer stage
+(`count_first`, row 71) within 1.401 to 1.621 ns against the 2.0 ns bound
+on every seed, the figure that the specification's arrival table gives. The
+tick record (row 30) arrives within 3.837 ns against 32.180 ns and the
+results (row 34) within 5.118 ns against 48.520 ns. The rows with the least
+margin are row 71 (0.379 ns), the SRAM acknowledge into the core (row 62,
+3.572 ns) and the SRAM request (row 61, 3.799 ns).
+
+### 1.5 Shell comparison, I/O paths and bitstreams
+
+`make full` ended with these steps on the committed seed 3:
+
+```
+shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL
+shell_io_paths: 515 I/O cell net endpoints, 247 in both images, largest difference 1.877 ns
+    (core.sram.controller.sram_write_data_TRELLIS_FF_Q_20.Q -> io.g_sram_dq[21].dq_pad$IOL.TXDATA0)
+ecppack --compress build/stereo/tsf-3.config build/stereo/tsf-3.bit   (1,574,842 bytes)
+ecppack --compress build/axial/tsf-3.config build/axial/tsf-3.bit     (1,517,307 bytes)
+```
+
+Of the 45 I/O cell nets of the table that shell cells drive, 19 have routed
+delays that differ between the two images, because the shell's placement is
+locked and its routing is not; the largest differences are nets that a core
+cell drives or that lead into the core.
+
+`scripts/io_budget.py` on seed 3 of both images of this run (run by hand on
+the run's outputs, passing on both) gives, against the release-1.0 figures
+that doc/io-timing.rst uses (ns, stereo / axial):
+
+| Path | Release 1.0 | This run, seed 3 |
+|---|---|---|
+| IDDRX2F to first receive flip-flop | 0.771 to 1.819 / 0.783 to 3.193 | 0.504 to 1.630 / 0.631 to 1.761 |
+| Last flip-flop to DELAYF controls | 0.669 to 1.896 / 0.796 to 2.927 | 0.134 to 1.688 / 0.134 to 1.898 |
+| Last flip-flop to transmit gearbox TXDATA | 0.750 to 3.782 / 0.674 to 3.789 | 0.674 to 3.272 / 0.881 to 3.277 |
+| SRAM: last flip-flop to IOLOGIC | 0.93 to 5.80 / 0.73 to 6.08 | 0.732 to 5.784 / 0.757 to 5.105 |
+| SRAM: input register to first flip-flop | 0.91 to 3.81 / 1.12 to 4.74 | 0.979 to 4.178 / 0.634 to 3.598 |
+| RGMII transmit, last flip-flop to ODDRX1F | 1.21 to 1.50 | 1.141 to 1.383 / 1.141 to 1.399 |
+| RGMII receive, IDDRX1F through a LUT, arrival | 1.35 to 2.24 | 1.880 to 2.876 / 1.717 to 2.876 |
+| MDC, MDIO, SCK, DQ0: flip-flop to pad | 0.74 to 1.19 | 0.769 to 1.263 |
+| MDIO and DQ1: pad through a LUT, arrival | 0.88 to 0.98 | 0.868 to 1.198 / 0.868 to 1.357 |
+| Reference: pin to the two samplers, arrival | 1.685 to 1.876 / 1.800 to 2.075 | 1.357 to 1.407 / 1.363 to 1.407 |
+
+Three figures exceed the largest release-1.0 figure: the RGMII receive
+arrival, a fabric path that nextpnr times at 125 MHz (rgmii_rxc 182.1 /
+188.8 MHz), and the two MDIO pad paths, which take 0.45 ns at most from a
+read setup margin of 199 ns and add to the read hold. doc/io-timing.rst,
+Section 1, lists them.
+
+The placement pictures runs/placement-stereo.png and
+runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per
+tile) show the routed seed-3 images of this run. The shell (yellow) and the
+host port (orange) lie along the top, the link receivers (blue) beside
+banks 7 and 6 on the left and bank 2 at the right, the DAQ (violet) in the
+upper right, the formatter (light blue) and the SRAM unit (red) share the
+middle of the lower half, and the engines and tables (green) fill the rest.
+
+### 1.6 Rates and tests
+
+| Test | stereo 144 | axial |
+|---|---|---|
+| rate_readout, raw events at 10 kHz, D = 40 | 217 of 217 events complete and exact, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.514 | 217 of 217, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.439 |
+| rate_record until the SRAM is full, input and output | 40,677 ticks, 524,282 words, 0 overflows | 40,329 ticks, 524,277 words, 0 overflows |
+| rate_record_input, input alone | 62,086 ticks, 0 overflows | 65,536 ticks, 0 overflows |
+| r5_phase, PLL UL phase swept by one reference period | 1,007,868 ticks, 0 mismatches, latency 32 in 273,720 of 273,720 frames, 29 linker ticks flagged | 1,007,868 ticks, 0 mismatches, latency 32 in 272,663 of 272,663 frames, 29 linker ticks flagged |
+
+The coverage step ran the 17 top-level tests and the 33 board tests of
+each image with line coverage, all passing, and gave `RTL total 3550 / 3686
+96.3 %  (target 90 %)`. The gate step passed the traffic test on both
+synthesized netlists (latency 32 in 42 of 42 and 46 of 46 frames). The
+four-state step reported 1,682 reset registers known 40 us after reset in
+each image and every control output known from 10 us on, and caught the
+planted undriven core reset with 1,024 registers unknown. The efficiency
+step passed all its 33 checks, with 0.99936 +- 0.00003 (10^6 tracks, 144
+engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped, as
+in release 2.0. The top-level test arrival_early_core came with commit
+1212c6b, after this run, and is not among the 17.
+
+### 1.7 Reproducibility
+
+The outputs of this run have the SHA-256 sums below.
+
+| File | SHA-256 |
+|---|---|
+| stereo/synth.json | 47b62591faefdc5da44adec791075964450e8573e2e9bd6f13b343a74d86a2b6 |
+| axial/synth.json | 9fb4b8122aa980315996661a741cb990cb536168993eb3b341a20240b72911a0 |
+| stereo/tsf-3.config | 4a53405d79cd7a2b80edfa36888505e36dc86b67a10d650b61de56b595b0df3b |
+| stereo/tsf-1.config | 1c1e4ba562e3988378d0e520520e09b8ccd31a7e81200772bb1144b2dec07b20 |
+| stereo/tsf-2.config | 4d81a2e78067977dd43bf5145de0cb21898251589548a43fb4c0ee6c1fde2ce7 |
+| stereo/tsf-4.config | ae08b314efad6571e7594447a34d5a26454e696b24c56827eab5d9aa013084cf |
+| axial/tsf-3.config | bac8c2eca47465f835f54f0c121fc5a4e4772ad33bac5bdd8c1f54fd919d82ea |
+| axial/tsf-1.config | 7e8b1b785d89ef1668f2ca63f993f324f4c1e223ae50ca5a4d325335d8cb2986 |
+| axial/tsf-2.config | 1f2bef3a2b91123f4429add40ac927fa6b112ba2a14ba01c89836e7a4334f6f7 |
+| axial/tsf-4.config | c7c4825ac2849928346ca00b0fa64d461d90716fa703f58fb8973fbe6e2db4f3 |
+| stereo/tsf-3.bit | 0e2430b1a38132df27d4df5948c152e1d7def8ad90166e57e6cd8bd7d56148ea |
+| axial/tsf-3.bit | 31bc32449ce18815898fa526fcb080adb2620fa17a08902407a4b3c3492c9e4e |
+
+### 1.8 Not run or not met
+
+- Router1 of the stereo runs takes 1.2 to 2.3 hours and of axial seed 2 1.1
+  hours, against the plan's aim of about one hour per run (Section 1.3).
+- osc_125 of stereo seed 4 meets its target by 0.31 MHz, on core logic of
+  the DAQ readout.
+- The synchronizer stages of the link write counts and of the shell's
+  arrival count sit up to 84 tiles apart; their settling time was not
+  computed.
+- The shell placement is screened on the placer's estimate only; the
+  routed runs of this release are its check.
+- The I/O budgets rest on assumed board and far-end figures. No hardware
+  was available, so nothing ran on a board.
+- The Murphi models and the long testbench targets are not part of `make
+  release` and did not run on this commit.
+
+## 2 Release 2.0 (commit 6890205)
 
 Release 2.0 is commit 6890205. `make release` ran on it in a fresh clone
 under /var/cache, with build/ empty and HOME unset, on 15 cores, from 08:59
 to 12:11 on 2026-12-23 (3 h 11 min), and passed every step. Every figure
 of this section comes from that run unless a line says otherwise.
 
-Commit 6890205 differs from 69a1d0f (Section 2) in the flow settings and
+Commit 6890205 differs from 69a1d0f (Section 3) in the flow settings and
 the Makefile only: the committed seed is 3 (seeds 1, 2 and 4 are the
 others), the time limit of a nextpnr run is 12,600 s instead of 10,800 s,
 and `make shell-placement` keeps seed 1 (`SHELL_SEED`). The committed seed
-was chosen from the run of Section 2, in which seeds 2 and 3 met every
+was chosen from the run of Section 3, in which seeds 2 and 3 met every
 clock in both images and seed 1 did not route in the stereo image; seed 3
 gave the larger core_clk margin. The synthesized netlists of both images
 are byte-identical to those of that run, and so are the routed
-configurations of the six runs that routed in both (Section 1.6). Seed 1 of
+configurations of the six runs that routed in both (Section 2.6). Seed 1 of
 the stereo image and seed 4 of the axial image, which reached the
 three-hour limit there, routed here within the longer limit and met every
 clock.
 
-### 1.1 Steps
+### 2.1 Steps
 
 ```
 release of 68902051080a3d81567d6ecf0e704c15be4ac054
@@ -41,19 +372,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 1.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 2.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 1.3) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 1.4) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 2.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 2.4) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,573,952 bytes, axial 1,509,992 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.4 |
 
-### 1.2 Place and route
+### 2.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -97,7 +428,7 @@ router2 and the reports), all started at 09:06:
 | axial 2 | 4,722 | 5,343 |
 | axial 4 | 9,383 | 10,003 |
 
-The router followed the same course as in Section 2, iteration by
+The router followed the same course as in Section 3, iteration by
 iteration, about 26% faster, because this time the other steps loaded the
 machine less. Stereo seed 1 would again have reached a 10,800 s limit. The
 plan's aim of about one hour of router1 per run is met by axial seeds 1 and
@@ -130,7 +461,7 @@ MULT18X18D 0. Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182
 TRELLIS_DPR16X4 and 48,653 FF (47,346 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,500, 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 1.3 Crossings
+### 2.3 Crossings
 
 `make cdc-classes` ran on the outputs of the release run after it ended
 and passed over all eight runs. It gives each row of flow/cdc_allowed.txt
@@ -195,7 +526,7 @@ The row with the least margin is row 54 (0.354 ns), then the SRAM bridge
 hold (row 40, 3.376 ns) and the reference-monitor bus into the core (row
 66, 3.917 ns).
 
-### 1.4 Shell comparison, I/O paths and bitstreams
+### 2.4 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -247,7 +578,7 @@ is orange and the DAQ violet along the top, the formatter (light blue) and
 the SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 1.5 Rates and tests
+### 2.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -266,13 +597,13 @@ reset registers known 40 us after reset and every control output known from
 unknown. The efficiency step passed all its checks, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped. Every figure of this section equals that of the run of
-Section 2.
+Section 3.
 
-### 1.6 Reproducibility
+### 2.6 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
 netlists and the configurations of stereo seeds 2, 3 and 4 and axial seeds
-1, 2 and 3 equal those of the run of Section 2, which wrote no
+1, 2 and 3 equal those of the run of Section 3, which wrote no
 configuration for stereo seed 1 and axial seed 4.
 
 | File | SHA-256 |
@@ -290,11 +621,11 @@ configuration for stereo seed 1 and axial seed 4.
 | stereo/tsf-3.bit | ca5cd12f74fb8287f339eeb163b2ab5ea2ac914e77a0583910f981b12514fb68 |
 | axial/tsf-3.bit | 2624cd64c03285dec1849c46c2d4163c3a43086b12c3af08af7e90f385f6572d |
 
-### 1.7 Not run or not met
+### 2.7 Not run or not met
 
 - Router1 of the stereo runs takes 1.3 to 2.9 hours and of axial seeds 2
   and 4 1.3 and 2.6 hours, against the plan's aim of about one hour per
-  run (Section 1.2).
+  run (Section 2.2).
 - Stereo seeds 1 and 2 meet core_clk with 0.4 and 0.5 MHz of margin over
   the relocked target.
 - The I/O budgets rest on assumed board and far-end figures. No hardware
@@ -302,7 +633,7 @@ configuration for stereo seed 1 and axial seed 4.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 2 Earlier release-2.0 run (commit 69a1d0f)
+## 3 Earlier release-2.0 run (commit 69a1d0f)
 
 This run did not make release 2.0. `make release` ran on commit 69a1d0f in a fresh
 clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
@@ -311,7 +642,7 @@ whose sign-off failed because the committed stereo seed 1 reached the
 three-hour limit of its nextpnr run in router1. Every figure of this
 section comes from that run unless a line says otherwise.
 
-### 2.1 Steps
+### 3.1 Steps
 
 ```
 release of 69a1d0fc1891a1772f60232b98a195c2f3bb5dc9
@@ -326,18 +657,18 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 2.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 3.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 2.3) |
-| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 2.4) |
-| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 2.4) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 3.3) |
+| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 3.4) |
+| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 3.4) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 2.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 3.4 |
 
-### 2.2 Place and route
+### 3.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt, the block RAM floorplan and the
@@ -374,7 +705,7 @@ Stereo seed 1 and axial seed 4 were ended by the three-hour limit
 (`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
 10,098 s with 37,335 arcs left. Both had held near those counts for more
 than 1,500 s, which is congestion that rip-up did not clear within the
-limit; with 12,600 s both routed on the same netlist (Section 1.2). Router1
+limit; with 12,600 s both routed on the same netlist (Section 2.2). Router1
 took 8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913
 and 4,225 s on axial seeds 1, 2 and 3. The runs started at 04:57, and
 stereo seed 3 ended after 10,186 s of wall time, 614 s short of the limit. The congestion lies where the hit-path
@@ -406,7 +737,7 @@ Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182 TRELLIS_DPR16X4 and 48,653
 FF (47,346 LUTs counted as 2 per CCU2C and 4 per DPR16X4); axial 38,500,
 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 2.3 Crossings
+### 3.3 Crossings
 
 scripts/cdc_classes.py, committed after the run and changing nothing in
 it, gives each row of flow/cdc_allowed.txt with its endpoints and worst
@@ -471,7 +802,7 @@ The write count of each link reaches its first synchronizer stage
 on every routed seed, the figure that the specification's arrival table now
 gives.
 
-### 2.4 Shell comparison, I/O paths and bitstreams
+### 3.4 Shell comparison, I/O paths and bitstreams
 
 Because `make full` stopped at its sign-off, the shell comparison, the I/O
 path table and `ecppack` were run by hand on the routed outputs of this
@@ -514,7 +845,7 @@ stereo seed 4 at 1.197 ns against 1.19 ns, 7 ps longer, in a budget of 245
 ns. The SRAM input net of stereo seed 4 (4.383 ns) exceeds the stereo
 figure of release 1.0 (3.81 ns) and stays below its axial figure (4.74 ns).
 
-### 2.5 Rates and tests
+### 3.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -534,10 +865,10 @@ unknown. The efficiency step passed all targets, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped.
 
-### 2.6 Not run or not met
+### 3.6 Not run or not met
 
 - Stereo seed 1, then the committed seed, and axial seed 4 did not finish
-  routing within three hours (Section 2.2), so the sign-off of `make full`
+  routing within three hours (Section 3.2), so the sign-off of `make full`
   failed and release 2.0 is not made.
 - The shell comparison, the I/O path table and the bitstreams come from
   stereo seed 4, not from the committed seed, and were run by hand.
@@ -546,7 +877,7 @@ of hits dropped.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 3 Release 1.0 (commit 48fa740)
+## 4 Release 1.0 (commit 48fa740)
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -559,7 +890,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-### 3.1 Steps
+### 4.1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -578,19 +909,19 @@ The sign-off items of the requirements map onto the steps as shown below.
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 3.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 4.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither `--timing-allow-fail` nor `--ignore-loops`, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images, constraints check in CI |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial crossing endpoints, 0 failing, on all eight runs |
 | one shell placement, compared cell for cell | full | `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` |
 | the bitstream packs | full | stereo 1,515,488 bytes, axial 1,498,209 bytes (seed 1) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.3) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.3) |
 | 90% line coverage | coverage | 95.8% (3,434 of 3,586 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 3.4) |
+| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 4.4) |
 
-### 3.2 Place and route
+### 4.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -661,7 +992,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-### 3.3 Full-length rates
+### 4.3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -677,7 +1008,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-### 3.4 Tests, netlist and four-state runs
+### 4.4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -696,7 +1027,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-### 3.5 Reproducibility
+### 4.5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -716,7 +1047,7 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-### 3.6 Not run or not met
+### 4.6 Not run or not met
 
 - Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1 of the README of release 1.0).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
