@@ -55,6 +55,15 @@ def common_faults(path, lines):
     return faults
 
 
+def read_fmax(path, line):
+    """Clock, achieved MHz, target MHz and verdict of one 'Max frequency' line."""
+    match = FMAX.match(line)
+    if not match:
+        raise CheckError(f"{path}: cannot parse '{line}'")
+    return (match.group("clock"), float(match.group("achieved")), float(match.group("target")),
+            match.group("verdict"))
+
+
 def routed_results(path, lines):
     """Clock results printed after routing, and the hold violation count."""
     ends = [index for index, line in enumerate(lines) if line == "Info: Routing complete."]
@@ -64,11 +73,8 @@ def routed_results(path, lines):
     for line in lines[ends[0]:]:
         # a failing clock is printed as a warning or, without allow-fail, as an error
         if line.startswith(("Info: Max frequency", "Warning: Max frequency", "ERROR: Max frequency")):
-            match = FMAX.match(line)
-            if not match:
-                raise CheckError(f"{path}: cannot parse '{line}'")
-            clocks[match.group("clock")] = (float(match.group("achieved")), float(match.group("target")),
-                                            match.group("verdict"))
+            clock, achieved, target, verdict = read_fmax(path, line)
+            clocks[clock] = (achieved, target, verdict)
         elif "Hold/min" in line:
             match = HOLD_COUNT.match(line)
             if match:

@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from pnr_check import FMAX, CheckError, clock_name, read_log
+from pnr_check import CheckError, clock_name, common_faults, read_fmax, read_log
 from shell_cells import NetlistError, shell_cells
 
 
@@ -21,17 +21,15 @@ ESTIMATE_SHARE = 7 / 8
 
 def placement_estimate(path, clocks):
     lines = read_log(path)
-    if not lines or lines[-1].strip() != "Info: Program finished normally.":
-        raise CheckError(f"{path}: placement did not finish normally")
+    faults = common_faults(path, lines)
+    if faults:
+        raise CheckError("; ".join(faults))
     estimate = {}
     for line in lines:
         if "Max frequency for clock" in line:
-            match = FMAX.match(line)
-            if not match:
-                raise CheckError(f"{path}: cannot parse '{line}'")
-            estimate[clock_name(match.group("clock"))] = (float(match.group("achieved")),
-                                                          float(match.group("target")))
-    faults = []
+            clock, achieved, target, _ = read_fmax(path, line)
+            estimate[clock_name(clock)] = (achieved, target)
+    slow = []
     for clock in clocks:
         if clock not in estimate:
             raise CheckError(f"{path}: no estimate for clock {clock}")
@@ -41,8 +39,8 @@ def placement_estimate(path, clocks):
         print(f"shell_placement: {clock:<12} estimate {achieved:7.2f} MHz  target {target:7.2f} MHz  "
               f"floor {floor:7.2f} MHz  {verdict}")
         if verdict == "FAIL":
-            faults.append(clock)
-    return faults
+            slow.append(clock)
+    return slow
 
 
 def main():

@@ -79,17 +79,27 @@ void ramp_pll(Run &run, int64_t first, int64_t last, double shift_ps) {
     run.bench->unconfirmed().set(first, last + 70, Expect::any);
 }
 
-std::string offset_note(const Offsets &offsets, int64_t first, int64_t last) {
+struct CoreRange {
     double low = 1e18, high = -1e18;
+    std::string note;
+};
+
+CoreRange core_start_range(const Offsets &offsets, int64_t first, int64_t last) {
+    CoreRange range;
     for (const auto &[tick, offset] : offsets.core_start)
         if (tick >= first && tick <= last) {
-            low  = std::min(low, offset);
-            high = std::max(high, offset);
+            range.low  = std::min(range.low, offset);
+            range.high = std::max(range.high, offset);
         }
     char text[120];
-    std::snprintf(text, sizeof text, "core tick starts %.1f to %.1f ns after the mark", low / 1000.0,
-                  high / 1000.0);
-    return text;
+    std::snprintf(text, sizeof text, "core tick starts %.1f to %.1f ns after the mark", range.low / 1000.0,
+                  range.high / 1000.0);
+    range.note = text;
+    return range;
+}
+
+std::string offset_note(const Offsets &offsets, int64_t first, int64_t last) {
+    return core_start_range(offsets, first, last).note;
 }
 
 // -----------------------------------------------------------------------------
@@ -296,26 +306,24 @@ bool arrival_range_end(RangeEnd end) {
                   LATE_LINK, arrival_ps / 1000.0, end.end_ps / 1000.0);
     auto check = [&, offsets, first_frame](Bench &b) {
         int64_t first = bench.settle_tick(), last = run->end - 40;
-        run->notes.push_back(offset_note(*offsets, first, last));
+        bool ok = true;
+        auto fail = [&](const std::string &failure) {
+            b.error(failure);
+            run->notes.push_back(failure);
+            ok = false;
+        };
+
+        CoreRange core = core_start_range(*offsets, first, last);
+        run->notes.push_back(core.note);
         LocalRange range = local_tick_range(*first_frame, first, last);
         run->notes.push_back(range.note);
-        bool ok = true;
-        if (range.low < end.end_ps - OFFSET_TOLERANCE_PS || range.high > end.end_ps + OFFSET_TOLERANCE_PS) {
-            std::string failure = "set-up: " + range.note + ", not at the end of its range, " + text;
-            b.error(failure);
-            run->notes.push_back(failure);
-            ok = false;
-        }
-        double core_latest = -1e18;
-        for (const auto &[tick, offset] : offsets->core_start)
-            if (tick >= first && tick <= last) core_latest = std::max(core_latest, offset);
-        if (core_latest > end.core_start_ps) {
+        if (range.low < end.end_ps - OFFSET_TOLERANCE_PS || range.high > end.end_ps + OFFSET_TOLERANCE_PS)
+            fail("set-up: " + range.note + ", not at the end of its range, " + text);
+        if (core.high > end.core_start_ps) {
             char failure[200];
             std::snprintf(failure, sizeof failure, "set-up: core tick starts up to %.1f ns after the mark, not by %.1f ns",
-                          core_latest / 1000.0, end.core_start_ps / 1000.0);
-            b.error(failure);
-            run->notes.push_back(failure);
-            ok = false;
+                          core.high / 1000.0, end.core_start_ps / 1000.0);
+            fail(failure);
         }
 
         LaneUse lanes = lane_use(*offsets, LATE_LINK, first, last);
@@ -326,9 +334,7 @@ bool arrival_range_end(RangeEnd end) {
                           "arrival limit (Section 2.5): %d of %d lane entries of link %d missed from sampled tick "
                           "%lld on, %s",
                           lanes.missed, lanes.missed + lanes.used, LATE_LINK, (long long)lanes.first_missed, text);
-            b.error(failure);
-            run->notes.push_back(failure);
-            ok = false;
+            fail(failure);
         }
         return ok;
     };
