@@ -127,8 +127,8 @@ The targets of the requirements are listed below with their state.
 | Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,574,842 bytes and axial 1,517,307 bytes (release run of 37abc98) | runs/release.md, Sections 1.5 and 1.7 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of 37abc98 every routed I/O figure stays within the largest of release 1.0 except the RGMII receive fabric arrival (2.876 ns against 2.24) and the MDIO pad paths (1.357 and 1.263 ns against 0.98 and 1.19), which leave the margins as given | doc/io-timing.rst, Section 1; runs/release.md, Section 1.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 14 minutes on commit 73865a1 (19:49 to 20:03 on 2026-12-24); the later commit changes this README only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 73865a1) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 14 minutes on commit 2083582 (20:31 to 20:44 on 2026-12-24); the later commit changes this README only | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 2083582) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
