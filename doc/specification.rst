@@ -707,7 +707,11 @@ table access was set in local tick S + 6 or S + 7.
 When a good word changes the local tick number, a frame whose entry the
 output links took from the core before the change leaves empty with the flag
 set, because its tag no longer matches, unless the new number lies within -7
-to +4 of the old one (modulo 256).
+to +4 of the old one (modulo 256). Within that range the tag still matches,
+so a change of +d sends the frame d ticks early and a change of -d sends it a
+second time d ticks later while as many later entries are replaced unread,
+and the frame keeps the tick flag of its sampled tick, which is clear when
+the number was confirmed in local tick S + 4.
 
 After a tx reset every linker and momentum frame is sent with the flag set
 until the local tick number is confirmed by a good broadcast word, because
@@ -1009,7 +1013,7 @@ does not list read zero.
 |              | + j       |              | superlayer s, j = 0 to B - 2,     |
 |              |           |              | m = 0 to 17                       |
 +--------------+-----------+--------------+-----------------------------------+
-| Stereo, both | 9s        | 35:34        | status bits 2s + 1:2s             |
+| Stereo       | 9s        | 35:34        | status bits 2s + 1:2s             |
 +--------------+-----------+--------------+-----------------------------------+
 | Stereo       | 36        | 23:0         | status bits 31:8                  |
 +--------------+-----------+--------------+-----------------------------------+

@@ -285,9 +285,10 @@ reason.
     with the number in force when they take it from the core and compare
     the tag when they read it. By a reading of the RTL, not by a test, when
     a good word moves the number by -7 to +4 (modulo 256), entries taken
-    before the change still match: at +1
-    four frames leave a tick early, at -1 one frame is sent twice and one
-    not at all (specification, Section 9.3).
+    before the change still match: at +1 four frames leave a tick early, at
+    -1 one frame is sent twice and one not at all, and each keeps the tick
+    flag of its sampled tick, which is clear when the number was confirmed
+    (specification, Section 9.3).
 18. **Core tick offset after a jump.** The hysteresis of the tick crossing
     can keep the core count one core cycle early or late after a jump of the
     local phase, so the core tick starts 19.4 to 52.8 ns after the local tick
