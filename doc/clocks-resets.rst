@@ -925,11 +925,10 @@ specification do not take. Before the width count was corrected, the decoder
 failed at 30 of the 40 phases of the second sweep, and ``word_edges`` lost 19
 of 20 words. The other top-level tests confirm the tick once and then need no
 further word, which hid it. The edge grid of Section 3.1 of the specification
-keeps the correction while either edge of a high phase is seen on the earlier
-sample at least once in 63 high phases. With the edges moved by up to 0.3,
-0.28, 0.26, 0.2 and 0.1 samples instead of 0.5, 0, 1, 10, 0 and 0 of the 40
-phases failed, every failing phase 0.25 samples after a sample, where an edge
-is seen on the earlier sample only once in about 50 cycles. These shorter
+moves only on an edge that cannot lie on its boundary. With the edges moved
+by up to 0.3, 0.28, 0.26, 0.2, 0.1, 0.05 and 0.02 samples instead of 0.5,
+none of the 40 phases failed (2,500 ticks each, scratch build of the unit
+testbench). These shorter
 moves are not part of the committed test. Apart from the lock and rate model
 of the outage tests, the tests drive ideal clocks, so no PLL phase transient
 is simulated.
@@ -938,8 +937,8 @@ is simulated.
 shell sources and fails unless each is caught. All twenty-one were caught,
 including a tick number counted instead of taken from the mark at a realign
 (decoder), a local tick that follows every realign (decoder), a width count
-that ignores a rising edge seen late, an edge grid that never moves to the
-later sample, an edge grid dropped at a missing edge and a broadcast word that
+that ignores a rising edge seen late, an accept bit of three samples decided
+before the next rising edge, an edge grid dropped at a missing edge and a broadcast word that
 runs on through a sequence error (decoder), a reference judged before PLL UL
 lock (shell), a return after 8 windows (outage), a phase copy of the output
 links that ignores the jump, a linker read used after a move past phase 16

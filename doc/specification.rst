@@ -259,17 +259,47 @@ rising edge is seen one sample after the grid is counted from the sample
 before it. A nominal width W then reads W or W + 1 at any sampling phase,
 which is the range that the bins of the table are set on.
 
-The grid is kept through missing edges and every other decode error. It moves
-to a rising edge seen one sample before it or two samples after it, which a
-drift or a step of the reference phase gives. A rising edge at any other
-place sets a new grid only when the line was lost before it or the rising
-edge before it was also off the grid, so a single glitch leaves the grid in
-place. An edge that drifts later crosses the next sample boundary with its
-falling edge first, which a grid left one sample behind would read as W + 2.
-The grid therefore moves to the later sample after 63 high phases in a row
-in which both edges were seen on the later sample. An edge that sits on a
-boundary keeps its grid while one of its edges is seen on the earlier sample
-at least once in 63 high phases.
+The grid is kept through missing edges and every other decode error, and an
+edge that sits on a boundary never moves it, whatever share of its edges is
+seen on either sample and for however long. The grid moves only on an edge
+that cannot lie on its boundary. A rising edge seen one sample before the grid
+becomes the grid, and one seen two samples after it is taken as the later
+sample of the next boundary, which is what a drift or a step of the reference
+phase gives. A rising edge at any other place sets a new grid only when the
+line was lost before it or the rising edge before it was also off the grid,
+so a single glitch leaves the grid in place.
+
+A width that no symbol can have on the present grid shows that the grid is
+one sample off. Such a high phase is read one sample shorter or longer, and
+the grid moves by that sample for the next rising edge. The table gives these
+widths, as counted on the grid.
+
++----------------------------+--------------------------+-----------+-----------+
+| Width on the grid          | Where                    | Read as   | Grid      |
++============================+==========================+===========+===========+
+| 1, rising edge on the grid | any cycle                | 0         | 1 earlier |
++----------------------------+--------------------------+-----------+-----------+
+| 5, rising edge on the grid | first cycle of a tick    | T         | 1 earlier |
++----------------------------+--------------------------+-----------+-----------+
+| 7, rising edge on the grid | first cycle of the tick  | W         | 1 earlier |
+|                            | after a word's last      |           |           |
++----------------------------+--------------------------+-----------+-----------+
+| 6, rising edge late        | accept or word bit       | 1         | 1 later   |
++----------------------------+--------------------------+-----------+-----------+
+| 8, rising edge late        | first cycle of a tick    | T         | 1 later   |
+|                            | inside a word            |           |           |
++----------------------------+--------------------------+-----------+-----------+
+| 10, rising edge late       | any cycle                | W         | 1 later   |
++----------------------------+--------------------------+-----------+-----------+
+
+The grid taken from the first rising edge after a tx reset or a lost line can
+be one sample late, and the first of these widths or a rising edge seen on the
+other sample corrects it. A width of 3 is a zero on a grid one sample early
+and a one on a grid one sample late, so it is read on the present grid and is
+wrong while the grid is one sample off. That happens after a tx reset or a
+lost line until the grid is corrected, and while a drifting edge has crossed
+a boundary with its falling edge only. The accept bit is therefore taken at
+the next rising edge, and a grid moved by that edge decides a width of 3.
 
 3.2 Broadcast word
 ------------------

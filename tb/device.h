@@ -19,7 +19,7 @@ struct TickProbe {
     bool     substitute   = false;
     bool     table_access = false;
     Time     start        = 0;   // when the core tick began
-    uint32_t status       = 0;   // shell and receiver state, traces only
+    uint32_t status       = 0;   // shell and receiver state, bit 3 decoder confirmation
 };
 
 class Device {

@@ -208,7 +208,8 @@ void ReferenceSource::fire(Time now, int tag) {
     if (tag == 0) {
         int width = symbol_width(cycle_);
         if (!stopped) pins_.ref_in = true;
-        scheduler_.at(round_ps(rising(cycle_) + width * SAMPLE_PS + width_offset_), this, 1);
+        double falling = fall_phase_ ? start_ + double(cycle_) * REF_PS + fall_phase_(cycle_) : rising(cycle_);
+        scheduler_.at(round_ps(falling + width * SAMPLE_PS + width_offset_), this, 1);
         cycle_++;
         scheduler_.at(round_ps(rising(cycle_)), this, 0);
     } else {

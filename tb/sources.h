@@ -171,6 +171,8 @@ public:
     void set_accept_rate(double per_tick) { accept_rate_ = per_tick; }
     void set_phase(std::function<double(int64_t)> phase) { phase_ = std::move(phase); }
     void set_width_offset(double ps) { width_offset_ = ps; }
+    // falling edges at start + c*REF_PS + width samples + fall_phase(c), apart from the rising phase
+    void set_fall_phase(std::function<double(int64_t)> phase) { fall_phase_ = std::move(phase); }
     void stop(Time begin, Time end) { stops_.push_back({begin, end}); }
     void corrupt_word(int64_t word_tick) { corrupt_.push_back(word_tick); }
     void force_accept(int64_t tick) { forced_.push_back(tick); }
@@ -195,6 +197,7 @@ private:
     double     accept_rate_ = 0;
     double     width_offset_ = 0;
     std::function<double(int64_t)> phase_;
+    std::function<double(int64_t)> fall_phase_;
     std::vector<Interval> stops_;
     std::vector<int64_t>  corrupt_;
     std::vector<int64_t>  forced_;

@@ -321,7 +321,8 @@ module tb_top #(
     probe_update_count = '0;
   end
 
-  // shell and receiver state for traces only, never checked
+  // Shell and receiver state for traces. Only the decoder confirmation
+  // (bit 3) is checked, by the boundary edge tests.
   assign probe_status = {12'd0,
                          `TB_HIT_PATH.g_link[3].receiver.running, `TB_HIT_PATH.g_link[2].receiver.running,
                          `TB_HIT_PATH.g_link[1].receiver.running, `TB_HIT_PATH.g_link[0].receiver.running,
@@ -354,6 +355,33 @@ module tb_top #(
 
   function int tb_good_words();
     return good_words;
+  endfunction
+
+  // decode errors and confirmation losses of the decoder
+  export "DPI-C" function tb_decoder_events;
+  int   decode_errors = 0, confirmation_losses = 0;
+  logic decode_error_q = 1'b0, confirmed_q = 1'b0;
+
+  always @(posedge `TB_SHELL.tx_clock) begin
+    decode_error_q <= `TB_SHELL.tx_decode_error;
+    confirmed_q    <= `TB_SHELL.tx_tick_confirmed;
+    if (`TB_SHELL.tx_decode_error && !decode_error_q) decode_errors <= decode_errors + 1;
+    if (!`TB_SHELL.tx_tick_confirmed && confirmed_q) confirmation_losses <= confirmation_losses + 1;
+  end
+
+  function int tb_decoder_events(input int losses);
+    return losses != 0 ? confirmation_losses : decode_errors;
+  endfunction
+
+  // Times of the last tx clock edges, which are the reference sample instants
+  export "DPI-C" function tb_tx_edge;
+  longint tx_rise_time = 0, tx_fall_time = 0;
+
+  always @(posedge `TB_SHELL.tx_clock) tx_rise_time = $time;
+  always @(negedge `TB_SHELL.tx_clock) tx_fall_time = $time;
+
+  function longint tb_tx_edge(input int falling);
+    return falling != 0 ? tx_fall_time : tx_rise_time;
   endfunction
 
   // PLL UL lock held low, as during a relock with a frequency excursion

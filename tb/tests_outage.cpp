@@ -416,6 +416,139 @@ bool test_word_edges() {
 }
 
 // -----------------------------------------------------------------------------
+// Reference edges on the sample boundaries
+// -----------------------------------------------------------------------------
+// Edge choice of one cycle, fixed by the seed so that every call agrees
+bool late_edge(uint64_t seed, int64_t cycle, int edge, double late_share) {
+    uint64_t x = seed ^ (uint64_t(cycle) * 2 + uint64_t(edge)) * 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    x ^= x >> 31;
+    return double(x >> 11) * 0x1.0p-53 < late_share;
+}
+
+// PLL UL runs from link 0 while the reference stays live, so the tx samples
+// follow link 0 and the reference keeps the phase that its own delay gives.
+// Link 0 has no wander, and each sample instant lies on link 0's clock grid.
+// Every edge of a high phase is put EDGE_PS before its instant, or EDGE_PS
+// after it with the share late_share, the rising and falling edges drawn
+// apart. A nominal width W must read W or W + 1, so every accept reaches the
+// DAQ and the tick stays confirmed.
+constexpr double  EDGE_PS            = 3.0;
+constexpr int64_t BOUNDARY_TICKS     = 1600;
+
+bool test_boundary_edges(const char *name, double late_share) {
+    const uint64_t seed = late_share > 0 ? 981 : 982;
+    auto run = make_run(seed, [](BenchSettings &settings) {
+        settings.wander_ps[0] = 0;
+        settings.ppm[0]       = 0;
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    ReferenceSource &reference = bench.reference();
+
+    // sample grid from the link 0 clock, against the nominal reference edges
+    const double reference_start = reference.tick_edge(r.F());
+    double grid = std::fmod(bench.link(0).frame_start(r.F()) - reference_start, SAMPLE_PS);
+    if (grid > SAMPLE_PS / 2) grid -= SAMPLE_PS;
+    if (grid < -SAMPLE_PS / 2) grid += SAMPLE_PS;
+
+    // schedule: switch to link 0, hold, placed edges, accepts, drain
+    const int64_t switched = r.start + 20;
+    const int64_t placed   = switched + SWITCH_HOLD_TICKS + 60;
+    const int64_t first    = placed + 70;
+    const int64_t last     = first + BOUNDARY_TICKS;
+    const int64_t end      = last + 150;
+    const int64_t placed_cycle = 4 * (placed - r.F());
+    auto place = [=](int edge) {
+        return [=](int64_t cycle) {
+            if (cycle < placed_cycle) return 0.0;
+            return grid + (late_edge(seed, cycle, edge, late_share) ? EDGE_PS : -EDGE_PS);
+        };
+    };
+    reference.set_phase(place(0));
+    reference.set_fall_phase(place(1));
+
+    std::mt19937_64 random(seed + 1);
+    std::uniform_int_distribution<int64_t> spacing(6, 14);
+    std::vector<int64_t> accepts;
+    for (int64_t tick = first + spacing(random); tick < last; tick += spacing(random)) {
+        reference.force_accept(tick);
+        accepts.push_back(tick);
+    }
+    bench.unconfirmed().set(switched - 10, end + 100, Expect::any);
+
+    // PLL UL on link 0 with the reference live, DAQ in best mode
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    set_daq(r, BEST, 0);
+    run_to(r, switched);
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(2, 0x1, 8)}), OK,
+                  "REFERENCE_CONTROL");
+    run_ticks(r, 2 * int64_t(WINDOW_TICKS) + 3);
+    PllInput input = pll_input();
+    r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
+    uint32_t status = read_word(r, address_of(SPACE_SHELL, REFERENCE_STATUS));
+    r.check((status & 0x1F) == 0x01, "REFERENCE_STATUS: link 0 selected, reference live");
+
+    // the sample instants against the nominal edges, once per tick
+    int64_t offset_min = INT64_MAX, offset_max = INT64_MIN;
+    std::function<void()> measure = [&] {
+        for (int falling = 0; falling < 2; falling++) {
+            int64_t instant = int64_t(tb_tx_edge(falling));
+            double nominal = reference_start + grid;
+            nominal += std::round((double(instant) - nominal) / SAMPLE_PS) * SAMPLE_PS;
+            int64_t offset = instant - int64_t(std::llround(nominal));
+            offset_min = std::min(offset_min, offset);
+            offset_max = std::max(offset_max, offset);
+        }
+    };
+    for (int64_t tick = placed; tick <= last; tick++) bench.at_tick(tick, 0.5, measure);
+
+    // the first good word after the placed edges starts the window
+    run_to(r, placed);
+    const int decode_start = tb_decoder_events(0);
+    int words = tb_good_words();
+    while (r.cursor < first - 1 && tb_good_words() == words) run_ticks(r, 1);
+    const int64_t confirmed = r.cursor + 1;
+    r.check(tb_good_words() > words, "no good broadcast word before the first accept");
+    const int loss_start = tb_decoder_events(1);
+
+    int64_t unconfirmed = 0, flagged = 0;
+    auto view = bench.on_step;
+    bench.on_step = [&, view](int64_t tick, const Bench::TickRecord &record) {
+        view(tick, record);
+        if (tick < confirmed || tick > last + 20) return;
+        if (!((record.probe.status >> 3) & 1)) unconfirmed++;
+        if (record.probe.unconfirmed) flagged++;
+    };
+    run_to(r, last + 20);
+    const int decode_errors = tb_decoder_events(0) - decode_start;
+    const int losses = tb_decoder_events(1) - loss_start;
+    run_to(r, end);
+    bench.on_step = view;
+
+    std::vector<Event> events = assemble(r);
+    NumberCheck numbers = check_event_numbers(r, events, {{first, last}});
+    note(r, "edges %.0f ps before or %.0f ps after the sample instants, %.0f%% after; instants %+lld to %+lld ps "
+            "from the nominal edges, link 0 grid %+.1f ps",
+         EDGE_PS, EDGE_PS, 100 * late_share, (long long)offset_min, (long long)offset_max, grid);
+    note(r, "%zu accepts sent, %zu events, %zu right, %zu wrong, %zu gaps; %d decode errors; from tick %lld, "
+            "%lld ticks unconfirmed at the decoder, %lld flagged, %d confirmation losses",
+         accepts.size(), numbers.events, numbers.right, numbers.wrong, numbers.gaps, decode_errors,
+         (long long)(confirmed - r.F()), (long long)unconfirmed, (long long)flagged, losses);
+    r.check(offset_min >= 1 - int64_t(EDGE_PS) && offset_max <= int64_t(EDGE_PS) - 1,
+            "reference edges on the wrong side of their sample instants");
+    r.check(numbers.events == accepts.size() && numbers.right == accepts.size() && numbers.gaps == 0,
+            "accepts lost or added");
+    r.check(decode_errors == 0, "decode errors");
+    r.check(unconfirmed == 0 && losses == 0 && flagged == 0, "ticks not confirmed after the first good word");
+    return finish(r, name, late_share > 0 ? "reference edges on the sample boundaries, mostly seen late"
+                                          : "reference edges just before the sample instants");
+}
+
+// -----------------------------------------------------------------------------
 // Event FIFO with sparse events close together
 // -----------------------------------------------------------------------------
 // One-word events with readout on, each accept one tick closer to the last

@@ -1455,6 +1455,8 @@ std::vector<TestEntry> all_tests() {
         {"outage_tx_reset",  test_outage_tx_reset},
         {"reference_modes",  test_reference_modes},
         {"word_edges",       test_word_edges},
+        {"boundary_late_edges",  [] { return test_boundary_edges("boundary_late_edges", 0.99); }},
+        {"boundary_early_edges", [] { return test_boundary_edges("boundary_early_edges", 0.0); }},
         {"daq_spacing",      test_daq_spacing},
         {"reset_core",       test_reset_core},
         {"reset_tx",         test_reset_tx},

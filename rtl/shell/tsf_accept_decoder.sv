@@ -66,9 +66,9 @@ module tsf_accept_decoder
   logic [3:0] high_count_q;
   logic [4:0] since_rise_q;
   logic       late_q;
+  logic       placed_q;
   logic [3:0] grid_q;
   logic       grid_lost_q;
-  logic [5:0] late_run_q;
   logic        edge_seen_q;
   logic [4:0]  rise_phase_q;
   logic [15:0] rise_tick_q;
@@ -121,35 +121,42 @@ module tsf_accept_decoder
   // Edge grid
   // A rising edge on a sample boundary can be seen a sample late, which reads
   // its high phase a sample short. grid_q is the offset of the word's earlier
-  // sample from the earliest sample that the rising edges are seen on, modulo
-  // one reference period, and an edge at offset 1 counts from the sample
-  // before. The grid moves to an edge at offset 9 or 2, which a drift or a
-  // step of the phase gives. An edge at any other offset sets the grid to
-  // itself only after a lost line or a second edge off the grid, so a glitch
-  // leaves the grid in place.
-  //
-  // An edge drifting later passes the next boundary with its falling edge
-  // first, which the grid would read W + 2. The grid therefore moves to the
-  // later sample after 63 high phases in a row with both edges seen late.
-  // An edge on the boundary shows an early rising or falling edge long
-  // before that.
+  // sample from the grid, the earlier of the two samples that the rising
+  // edges are seen on, modulo one reference period. An edge at offset 1 counts
+  // from the sample before. The grid moves only on an edge that cannot lie on
+  // its boundary: a rising edge one sample before it (offset 9) becomes the
+  // grid, a rising edge two samples after it (offset 2) the sample after the
+  // grid, which is what a drift or a step of the phase gives. A width that no
+  // symbol can have on the present grid moves it by one sample (see Symbols).
+  // An edge at any other offset sets the grid to itself only after a lost line
+  // or a second edge off the grid, so a glitch leaves the grid in place. An
+  // edge that sits on a boundary never moves the grid, however long it is seen
+  // on one side.
   logic [3:0] rise_offset_d;
   logic       grid_late_d;
-  logic       grid_lapse_d;
-  logic       grid_moved_d;
+  logic       grid_before_d;
+  logic       grid_after_d;
   logic       grid_off_d;
+  logic       grid_earlier_d;
+  logic       grid_later_d;
   logic [3:0] grid_d;
 
-  assign rise_offset_d  = !rise_second_d ? grid_q : grid_q == 4'(PERIOD - 1) ? 4'd0 : grid_q + 4'd1;
-  assign grid_late_d    = rise_offset_d == 4'd1 && late_run_q != '1;
-  assign grid_lapse_d   = rise_offset_d == 4'd1 && late_run_q == '1;
-  assign grid_moved_d   = (rise_offset_d == 4'(PERIOD - 1) || rise_offset_d == 4'd2) && !early_rise_d && !grid_lost_q;
-  assign grid_off_d     = rise_offset_d != 4'd0 && rise_offset_d != 4'd1 && !grid_moved_d;
+  assign rise_offset_d = !rise_second_d ? grid_q : grid_q == 4'(PERIOD - 1) ? 4'd0 : grid_q + 4'd1;
+  assign grid_before_d = rise_offset_d == 4'(PERIOD - 1) && !early_rise_d && !grid_lost_q;
+  assign grid_after_d  = rise_offset_d == 4'd2 && !early_rise_d && !grid_lost_q;
+  assign grid_late_d   = rise_offset_d == 4'd1 || grid_after_d;
+  assign grid_off_d    = rise_offset_d != 4'd0 && rise_offset_d != 4'd1 && !grid_before_d && !grid_after_d;
 
   always_comb begin
     grid_d = grid_q >= 4'(PERIOD - 2) ? grid_q - 4'(PERIOD - 2) : grid_q + 4'd2;
-    if (rise_d && (grid_moved_d || grid_lapse_d || (grid_off_d && grid_lost_q)))
+    if (!rise_d && grid_earlier_d)
+      grid_d = grid_q >= 4'(PERIOD - 3) ? grid_q - 4'(PERIOD - 3) : grid_q + 4'd3;
+    if (!rise_d && grid_later_d)
+      grid_d = grid_q == 4'(PERIOD - 1) ? 4'd0 : grid_q + 4'd1;
+    if (rise_d && (grid_before_d || (grid_off_d && grid_lost_q)))
       grid_d = rise_second_d ? 4'd1 : 4'd2;
+    if (rise_d && grid_after_d)
+      grid_d = rise_second_d ? 4'd2 : 4'd3;
   end
 
   always_ff @(posedge clock) begin
@@ -159,9 +166,9 @@ module tsf_accept_decoder
       high_count_q <= '0;
       since_rise_q <= '1;
       late_q       <= 1'b0;
+      placed_q     <= 1'b0;
       grid_q       <= '0;
       grid_lost_q  <= 1'b1;
-      late_run_q   <= '0;
       edge_seen_q  <= 1'b0;
       rise_phase_q <= '0;
       rise_tick_q  <= '0;
@@ -174,15 +181,10 @@ module tsf_accept_decoder
       grid_q       <= grid_d;
       if (rise_d) begin
         late_q      <= grid_late_d;
+        placed_q    <= !early_rise_d && !(grid_off_d && !grid_lost_q);
         grid_lost_q <= grid_off_d && !grid_lost_q;
       end
       if (missing_edge_d) grid_lost_q <= 1'b1;
-      if (rise_d && !grid_late_d)
-        late_run_q <= '0;
-      else if (pulse_end_d && late_q && !pulse_width_d[0])
-        late_run_q <= late_run_q + 6'd1;
-      else if (pulse_end_d && late_q)
-        late_run_q <= '0;
       if (rise_d)              edge_seen_q <= 1'b1;
       else if (missing_edge_d) edge_seen_q <= 1'b0;
       if (rise_d) begin
@@ -199,41 +201,100 @@ module tsf_accept_decoder
   // ---------------------------------------------------------------------------
   logic    symbol_valid_q;
   symbol_t symbol_q;
+  logic    symbol_open_q;
+  logic    symbol_late_q;
   logic    line_error_q;
+
+  // framing state, from the symbols before this one
+  logic        framed_q;
+  logic [1:0]  slot_q;
+  logic        word_active_q;
+  logic [4:0]  word_tick_q;
+
+  // A width that no symbol can have on the present grid shows that the grid
+  // is one sample off, early when the rising edge was taken as late and late
+  // otherwise. Such a width is read one sample shorter or longer, and the
+  // grid moves by that sample for the next rising edge. A width of 3 is a
+  // zero on a grid one sample early and a one on a grid one sample late, so
+  // it is read on the present grid.
+  logic [3:0] width_d;
+  logic       mark_due;
+  logic       tick_due;
+  logic       word_due;
+  logic       width_high_d;
+  logic       width_low_d;
+  logic [3:0] mended_width_d;
 
   // A high phase of one sample can end before late_q has taken its own rise,
   // and reads as a zero either way.
-  logic [3:0] width_d;
-  assign width_d = pulse_width_d + 4'(late_q);
+  assign width_d  = pulse_width_d + 4'(late_q);
+  assign mark_due = framed_q && slot_q == 2'd0;
+  assign tick_due = mark_due && word_active_q && word_tick_q != 5'd31;
+  assign word_due = mark_due && word_active_q && word_tick_q == 5'd31;
+
+  assign width_high_d = late_q && (width_d == 4'(PERIOD)
+                                || (framed_q && !mark_due && width_d == 4'd6)
+                                || (tick_due && width_d == 4'd8));
+  assign width_low_d  = !late_q && (width_d == 4'd1
+                                 || (mark_due && width_d == 4'd5)
+                                 || (word_due && width_d == 4'd7));
+  assign grid_later_d   = pulse_end_d && placed_q && width_high_d;
+  assign grid_earlier_d = pulse_end_d && placed_q && width_low_d;
+
+  assign mended_width_d = width_high_d ? width_d - 4'd1 : width_low_d ? width_d + 4'd1 : width_d;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       symbol_valid_q <= 1'b0;
       symbol_q       <= SYMBOL_ZERO;
+      symbol_open_q  <= 1'b0;
+      symbol_late_q  <= 1'b0;
       line_error_q   <= 1'b0;
     end else begin
       symbol_valid_q <= pulse_end_d && pulse_width_d < 4'(PERIOD);
+      symbol_open_q  <= pulse_width_d == 4'd3;
+      symbol_late_q  <= late_q;
       line_error_q   <= early_rise_d || stuck_high_d || missing_edge_d;
-      if (width_d >= 4'd8)      symbol_q <= SYMBOL_WORD;
-      else if (width_d >= 4'd6) symbol_q <= SYMBOL_TICK;
-      else if (width_d >= 4'd4) symbol_q <= SYMBOL_ONE;
-      else                      symbol_q <= SYMBOL_ZERO;
+      if (mended_width_d >= 4'd8)      symbol_q <= SYMBOL_WORD;
+      else if (mended_width_d >= 4'd6) symbol_q <= SYMBOL_TICK;
+      else if (mended_width_d >= 4'd4) symbol_q <= SYMBOL_ONE;
+      else                             symbol_q <= SYMBOL_ZERO;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Tick framing and broadcast word
   // ---------------------------------------------------------------------------
-  logic        framed_q;
-  logic [1:0]  slot_q;
-  logic        word_active_q;
-  logic [4:0]  word_tick_q;
   logic [63:0] word_q;
   logic [7:0]  word_crc_q;
   logic [5:0]  word_accepts_q;
   logic        word_done_q;
   logic [23:0] event_count_q;
   logic        event_known_q;
+
+  // The accept bit is taken at the next rising edge. A bit of three samples
+  // is a zero on a grid one sample early or a one on a grid one sample late,
+  // and the edge that moves the grid while the reference drifts over a
+  // boundary can be the next one.
+  logic        accept_wait_q;
+  logic        accept_one_q;
+  logic        accept_open_q;
+  logic        accept_late_q;
+  logic [15:0] accept_wait_tick_q;
+  logic        rise_seen_q;
+  logic        rise_before_q;
+  logic        rise_after_q;
+  logic        accept_taken;
+  logic        accept_bit;
+
+  assign accept_taken = accept_wait_q && (rise_seen_q || line_error_q);
+  assign accept_bit   = accept_open_q ? (accept_late_q ? !rise_after_q : rise_before_q) : accept_one_q;
+
+  always_ff @(posedge clock) begin
+    rise_seen_q   <= rise_d;
+    rise_before_q <= rise_d && grid_before_d;
+    rise_after_q  <= rise_d && grid_after_d;
+  end
 
   logic is_mark;
   logic sequence_error;
@@ -269,6 +330,11 @@ module tsf_accept_decoder
       word_done_q    <= 1'b0;
       event_count_q  <= '0;
       event_known_q  <= 1'b0;
+      accept_wait_q  <= 1'b0;
+      accept_one_q   <= 1'b0;
+      accept_open_q  <= 1'b0;
+      accept_late_q  <= 1'b0;
+      accept_wait_tick_q <= '0;
       accept         <= 1'b0;
       accept_tick    <= '0;
       accept_event   <= '0;
@@ -295,18 +361,27 @@ module tsf_accept_decoder
         end else begin
           slot_q <= slot_q + 2'd1;
           if (slot_q == 2'd1) begin
-            if (symbol_q == SYMBOL_ONE) begin
-              accept         <= event_known_q;
-              accept_tick    <= mark_tick_q;
-              accept_event   <= event_count_q;
-              event_count_q  <= event_count_q + 24'd1;
-              word_accepts_q <= word_accepts_q + 6'd1;
-            end
+            accept_wait_q      <= 1'b1;
+            accept_one_q       <= symbol_q == SYMBOL_ONE;
+            accept_open_q      <= symbol_open_q;
+            accept_late_q      <= symbol_late_q;
+            accept_wait_tick_q <= mark_tick_q;
           end else begin
             word_q <= {word_q[62:0], symbol_q == SYMBOL_ONE};
             if (word_tick_q < 5'd28) word_crc_q <= crc_step(word_crc_q, symbol_q == SYMBOL_ONE);
             if (slot_q == 2'd3 && word_active_q && word_tick_q == 5'd31) word_done_q <= 1'b1;
           end
+        end
+      end
+
+      if (accept_taken) begin
+        accept_wait_q <= 1'b0;
+        if (accept_bit) begin
+          accept         <= event_known_q;
+          accept_tick    <= accept_wait_tick_q;
+          accept_event   <= event_count_q;
+          event_count_q  <= event_count_q + 24'd1;
+          word_accepts_q <= word_accepts_q + 6'd1;
         end
       end
 

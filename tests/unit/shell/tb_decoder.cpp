@@ -873,8 +873,15 @@ static void boundary_late_rises(double late_rises, long ticks) {
               r.confirmed_ticks, r.errors_after_lock);
 }
 
+struct AcceptCount {
+  long decoded = 0;
+  long sent = 0;
+};
+
 // every accept decoded is one that was sent, and none sent from `from` on is lost
-static void check_accepts(const char* label, const Transmitter& tx, const Result& r, uint32_t from, uint32_t to) {
+static AcceptCount check_accepts(const char* label, const Transmitter& tx, const Result& r, uint32_t from,
+                                 uint32_t to) {
+  AcceptCount count;
   int wrong = 0, lost = 0;
   for (const Decoded& got : r.accepts) {
     bool sent = false;
@@ -887,12 +894,15 @@ static void check_accepts(const char* label, const Transmitter& tx, const Result
     if (a.tick < from || a.tick > to) continue;
     bool decoded = false;
     for (const Decoded& got : r.accepts) decoded = decoded || (a.tick == got.tick && a.event == got.event);
+    count.sent++;
+    count.decoded += decoded;
     if (!decoded && lost++ == 0)
       check(false, label, "Section 3.1: accept of tick " + std::to_string(a.tick) + " (event " +
                               std::to_string(a.event) + ") lost without a decode error");
   }
   if (wrong > 1) std::printf("  %d accepts decoded that were not sent\n", wrong);
   if (lost > 1) std::printf("  %d accepts lost\n", lost);
+  return count;
 }
 
 // The accept bit of the last tick of a word is sent without its rising edge.
@@ -1000,6 +1010,99 @@ static void phase0_jitter(bool runs, long words) {
               r.accepts.size());
 }
 
+// ---------------------------------------------------------------------------
+// Edges on the sample boundary, seen late in a set share
+// ---------------------------------------------------------------------------
+// Reference phase 0, every width exact. Each edge is seen on the later sample
+// with the given share, rising and falling edges drawn independently. Any
+// share is legal input, so from the first good word on no symbol may be
+// misread and no tick may lose its confirmation.
+static void boundary_shares(const char* name, const std::vector<double>& shares, int seeds, long ticks) {
+  std::printf("%s: phase 0, %d seeds of %ld ticks per share of late edges\n", name, seeds, ticks);
+  for (double share : shares) {
+    for (int i = 0; i < seeds; i++) {
+      Run run;
+      run.phase = 0;
+      run.ticks = ticks;
+      run.seed = 7000 + 100 * i + std::lround(100 * share);
+      run.edge_shift = late_shares(run.seed, share, share);
+      Transmitter tx(0x0A00 + 0x1000 * i, run.accept_rate, run.seed);
+      Result r = simulate(run, tx);
+      int before = failures;
+      char label[96];
+      std::snprintf(label, sizeof label, "%s, share %g, seed %lu", name, share, (unsigned long)run.seed);
+
+      check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
+      for (const Pulse& error : r.decode_errors) {
+        if (r.first_confirmed_cycle < 0 || error.cycle <= r.first_confirmed_cycle) continue;
+        check(false, label, "Section 3.1: " + std::to_string(r.errors_after_lock) +
+                                " decode error pulse(s) after lock, the first in tick " + std::to_string(error.tick));
+        break;
+      }
+      check(r.unconfirmed_after_lock == 0, label, "Section 3.2: ticks unconfirmed after the first good word: " +
+                                                      std::to_string(r.unconfirmed_after_lock));
+      if (!r.miscounted_ticks.empty())
+        check(false, label, "Section 3.3: local tick " + std::to_string(r.miscounted_ticks.front()) +
+                                " does not carry its counted number");
+      check(r.length_errors == 0, label, "Section 3.3: ticks not 20 cycles long: " + std::to_string(r.length_errors));
+      long flagged = 0;
+      for (const Record& record : r.records)
+        flagged += r.first_confirmed_cycle >= 0 && record.tick > r.first_checked_tick + 1 && record.flagged;
+      check(r.wrong_unflagged == 0, label, "Sections 3.2 and 9.3: unflagged records with a wrong number: " +
+                                               std::to_string(r.wrong_unflagged));
+      check(flagged == 0, label, "Section 9.3: records flagged after the first good word: " + std::to_string(flagged));
+      AcceptCount accepts = check_accepts(label, tx, r, r.first_checked_tick + 1, tx.first_tick + run.ticks - 8);
+
+      std::printf("  share %g seed %lu: %ld decode error pulse(s) after lock, %ld ticks unconfirmed, %ld records"
+                  " flagged, %ld wrong and unflagged, %ld of %ld accepts decoded%s\n",
+                  share, (unsigned long)run.seed, r.errors_after_lock, r.unconfirmed_after_lock, flagged,
+                  r.wrong_unflagged, accepts.decoded, accepts.sent, failures != before ? "  FAILED" : "");
+    }
+  }
+}
+
+// ---------------------------------------------------------------------------
+// Drifting edges with jitter
+// ---------------------------------------------------------------------------
+// Each edge is moved at random as well, so that every sample boundary on the
+// way is crossed with the edges seen on either side for a while.
+static void drift_jitter(double samples, long ticks, double jitter) {
+  Run run;
+  run.phase = 2.5;
+  run.ticks = ticks;
+  run.drift = samples;
+  run.edge_jitter = jitter;
+  run.seed = samples > 0 ? 13 : 14;
+  Transmitter tx(0x7400, run.accept_rate, run.seed);
+  Result r = simulate(run, tx);
+  int before = failures;
+  char label[96];
+  std::snprintf(label, sizeof label, "decoder_drift_jitter, drift %+.0f samples", samples);
+
+  check(r.first_confirmed_cycle >= 0, label, "no good word");
+  for (const Pulse& error : r.decode_errors) {
+    if (r.first_confirmed_cycle < 0 || error.cycle <= r.first_confirmed_cycle) continue;
+    char where[64];
+    std::snprintf(where, sizeof where, "tick %u, reference phase %.3f samples", error.tick,
+                  run.phase + run.drift * error.cycle / (20.0 * run.ticks + 200));
+    check(false, label, "Section 3.1: " + std::to_string(r.errors_after_lock) +
+                            " decode error pulse(s) after lock, the first in " + where);
+    break;
+  }
+  check(r.tick_mismatches == 0, label, "Section 3.3: tick number or mark mismatches: " +
+                                           std::to_string(r.tick_mismatches));
+  check(r.length_errors == 0, label, "Section 3.3: ticks not 20 cycles long: " + std::to_string(r.length_errors));
+  check(r.offset_changes >= 2, label, "mark offset moved only " + std::to_string(r.offset_changes) + " times");
+  check(r.wrong_unflagged == 0, label, "Sections 3.2 and 9.3: unflagged records with a wrong number: " +
+                                           std::to_string(r.wrong_unflagged));
+  AcceptCount accepts = check_accepts(label, tx, r, r.first_checked_tick + 1, tx.first_tick + run.ticks - 8);
+
+  std::printf("  drift %+.0f samples, edges within %.2f: %ld decode error pulse(s) after lock, %ld ticks not 20"
+              " cycles, mark offset moved %ld times, %ld records wrong (%ld unflagged), %ld of %ld accepts decoded%s\n",
+              samples, jitter, r.errors_after_lock, r.length_errors, r.offset_changes, r.wrong_records,
+              r.wrong_unflagged, accepts.decoded, accepts.sent, failures != before ? "  FAILED" : "");
+}
+
 int main(int argc, char** argv) {
   long total = 1000000;
   int phases = 40;
@@ -1015,6 +1118,16 @@ int main(int argc, char** argv) {
     else if (only == "missing_edge_phase0") missing_edge_phase0();
     else if (only == "phase0_jitter") phase0_jitter(false, 200);
     else if (only == "phase0_edge_runs") phase0_jitter(true, 200);
+    else if (only == "boundary_share_extreme") boundary_shares("decoder_boundary_share_extreme", {0.999, 0.9999, 0.001}, 12, 3000);
+    else if (only == "boundary_share_99") boundary_shares("decoder_boundary_share_99", {0.99}, 4, 3000);
+    else if (only == "boundary_share_97") boundary_shares("decoder_boundary_share_97", {0.97}, 4, 3000);
+    else if (only == "boundary_share_low") boundary_shares("decoder_boundary_share_low", {0.95, 0.90, 0.50}, 4, 3000);
+    else if (only == "boundary_share_early") boundary_shares("decoder_boundary_share_early", {0.01, 0.03}, 4, 3000);
+    else if (only == "drift_jitter") {
+      std::printf("decoder_drift_jitter: edges drift by 10 samples over 3000 ticks, each moved within 0.05\n");
+      drift_jitter(10.0, 3000, 0.05);
+      drift_jitter(-10.0, 3000, 0.05);
+    }
     else std::printf("decoder: unknown case %s\n", only.c_str()), failures++;
     std::printf("decoder %s: %s (%d failure%s)\n", only.c_str(), failures ? "FAIL" : "PASS", failures,
                 failures == 1 ? "" : "s");

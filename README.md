@@ -177,33 +177,25 @@ reason.
    (runs/ooc-core.md, Section 5). A lower core floor was not measured with
    the regions, because on an earlier tree a floor of 64 raised the
    legaliser's move fourfold (design review L3).
-4. **Late rising edges.** The edge grid of the decoder (specification,
-   Section 3.1) moves to the later sample after 63 high phases in a row in
-   which both edges were seen late. An edge just after a sample boundary
-   that is seen early less than once in 63 high phases can lose its grid
-   that way, and a falling edge seen early then reads its high phase a sample
-   short until a rising edge is seen early again. An edge that drifts by a
-   whole sample crosses each boundary with its falling edge first, and an
-   edge drifting earlier reads that high phase W - 1. The decoder unit test
-   drifts by +10 and -10 samples without jitter and passes, which does not
-   show that no crossing misreads. In runs of the phase sweep with every
-   edge moved at random by up to 0.3, 0.28, 0.26, 0.2 and 0.1 samples (40
-   phases, 2,500 ticks each), 0, 1, 10, 0 and 0 phases failed with decode
-   errors or lost accepts, every failing phase 0.25 samples after a sample.
-   A hold of 255 high phases failed only one of these phases but lost a
-   realign in the arrival-limit tests of the top-level testbench, whose PLL
-   ramp moves the edges by a sample in about 160 reference cycles. The
-   jitter of the board's edges is not known. The unit case
-   decoder_phase0_edge_runs fails and is listed in
-   tests/unit/shell/known_misses.txt: after reset the decoder takes the
-   first rising edge it sees as the grid, and when that edge was seen on
-   the later sample, widths read W - 1 until a rising edge is seen early
-   (5 decode errors, all before the first good word, so no frame or accept
-   leaves wrong). A change that moves the grid on a one-sample high phase
-   passed that case and the other decoder cases in a scratch build, but it
-   shortens the window without closing it and was not taken into the
-   shell. The case decoder_phase0_jitter passes on the unrepaired decoder
-   as well, so it does not tell the two apart.
+4. **Edge grid one sample off.** The decoder reads a high phase of 3
+   samples on its present grid (specification, Section 3.1). That width is a
+   zero seen late on a grid one sample early and a one seen early on a grid
+   one sample late, and no rule on the samples alone tells the two apart: an
+   edge that sits on a boundary and is seen late for a long time gives the
+   same samples as one that has drifted past it. The decoder keeps the grid
+   for the edge that sits still, so the grid is one sample off only after a
+   tx reset or a lost line whose first rising edge was seen on the later
+   sample, until an edge shows its side, and while a drifting edge has
+   crossed a boundary with its falling edge only. An accept bit read there is
+   lost or made up, and the event numbers are off by one until the next good
+   word. Two unit cases show it and are listed in
+   tests/unit/shell/known_misses.txt: decoder_boundary_share_extreme (edges
+   seen late with shares 0.999 and 0.9999, 12 runs each) fails 3 of 24 such
+   runs with one accept wrong, each after reset before the first edge seen
+   early, and decoder_drift_jitter (a drift of 10 samples with every edge
+   moved by up to 0.05 sample) fails its later drift with one zero read as a
+   one. The accept bit is taken at the next rising edge, which settles a
+   drift without jitter.
 5. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was
