@@ -92,8 +92,8 @@ shell: tables | $(SHELL_DIR)
 	        $(PYTHON) scripts/shell_pairs.py $(SHELL_DIR)/$$module-mapped.json $(SHELL_DIR)/$$module.json || exit 1; \
 	    done'
 
-# The shell netlists must stay those of commit ef920c8 byte for byte.
-SHELL_RELEASE := ef920c8
+# The shell netlists must stay those of commit 95f7d6f byte for byte.
+SHELL_RELEASE := 95f7d6f
 SHELL_DIGESTS := flow/shell_netlist.sha256
 
 shell-hash: shell
