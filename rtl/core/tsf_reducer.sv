@@ -15,6 +15,7 @@ module tsf_reducer
   input  logic           step_odd,
   input  logic           tick_end,
   input  logic           clear,
+  input  logic           clear_early,
 
   input  weight_t        weight [CELLS][2],
   input  logic [3:0]     position [CELLS][2],
@@ -113,6 +114,7 @@ module tsf_reducer
 
     candidate_t choice [4];
     candidate_t pair [2];
+    candidate_t winner;
     candidate_t best;
     weight_t    cell_weight [4][2];
     logic [3:0] cell_position [4][2];
@@ -135,8 +137,12 @@ module tsf_reducer
       return high.weight > low.weight ? high : low;
     endfunction
 
+    assign winner = better(pair[0], pair[1]);
+
     // Pipeline registers run every cycle. The inputs hold for the whole tick,
-    // so the result settles long before the tick edge loads the output.
+    // so the result settles long before the tick edge loads the output. The
+    // best stage is cleared on clear_early, which leads clear by one cycle,
+    // so the output register loads without a gate of its own.
     always_ff @(posedge clk) begin
       for (int member = 0; member < 4; member++) begin
         choice[member].index <= 2'(member);
@@ -150,18 +156,18 @@ module tsf_reducer
       end
       pair[0] <= better(choice[0], choice[1]);
       pair[1] <= better(choice[2], choice[3]);
-      best    <= better(pair[0], pair[1]);
+      best    <= clear_early || winner.weight == 2'd0 ? '0 : winner;
     end
 
     always_ff @(posedge clk)
-      if (tick_end) momentum <= clear || best.weight == 2'd0 ? '0 : momentum_word_t'(best);
+      if (tick_end) momentum <= momentum_word_t'(best);
   end else begin : idle_gen
-    logic unused_position;
+    logic unused_inputs;
 
     always_comb begin
-      unused_position = 1'b0;
+      unused_inputs = clear_early;
       for (int member = 0; member < CELLS; member++)
-        unused_position ^= ^position[member][0] ^ ^position[member][1];
+        unused_inputs ^= ^position[member][0] ^ ^position[member][1];
     end
 
     assign momentum = '0;

@@ -78,14 +78,15 @@ module tsf_reducer_array
       ) reducer (
         .clk,
         .reset,
-        .step_even (step_even[s]),
-        .step_odd  (step_odd[s]),
-        .tick_end  (tick_end[s]),
-        .clear     (clear[s]),
+        .step_even   (step_even[s]),
+        .step_odd    (step_odd[s]),
+        .tick_end    (tick_end[s]),
+        .clear       (clear[s]),
+        .clear_early (result_clear),
         .weight,
         .position,
         .occupancy,
-        .momentum  (momentum_word[SUPERCELLS_PER_LAYER * s + j])
+        .momentum    (momentum_word[SUPERCELLS_PER_LAYER * s + j])
       );
 
       assign linker_occupancy[0][SUPERCELLS_PER_LAYER * s + j] = occupancy[0];

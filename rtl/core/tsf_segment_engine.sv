@@ -199,8 +199,11 @@ module tsf_segment_engine
   assign expired      = last[4:1] == 4'd0;
   assign load         = emit_pipe[3] && !calibration_drop
                         && (!valid || expired || new_weight > held_weight);
-  assign present_even = valid && first <= 6'sd0;
-  assign present_odd  = valid && first <= 6'sd1 && last != 5'd0;
+
+  // The bounds on first are written as sign and zero tests, which map to
+  // LUTs. Written as signed compares, each took a carry chain.
+  assign present_even = valid && (first[5] || first == 6'sd0);
+  assign present_odd  = valid && (first[5] || first[4:1] == 4'd0) && last != 5'd0;
 
   always_ff @(posedge clk)
     if (reset) begin

@@ -174,8 +174,8 @@ module tsf_link_lane
       lock_lost     <= trained && lost_now;
       // In lock the count steps on every frame, so a bad frame never
       // moves the number that the next good frame is checked against.
-      if (framer_locked)  expected_tick <= expected_tick + 1'b1;
-      else if (crc_good) expected_tick <= data[7:0] + 1'b1;
+      if (framer_locked || crc_good)
+        expected_tick <= (framer_locked ? expected_tick : data[7:0]) + 1'b1;
       if (slip_now) begin
         slip <= slip + 1'b1;
         hold <= slip == 2'd3;
@@ -258,6 +258,10 @@ module tsf_link_lane
   assign tap_good = frame_crc_good && run_full;
   assign tap_bad  = (!frame_crc_good && run_long) || dwell_last;
 
+  // tap step, up in the sweep and down on the return
+  logic [TAP_BITS-1:0] tap_moved;
+  assign tap_moved = tap + (train_state == TRAIN_RETURN ? '1 : TAP_BITS'(1));
+
   always_ff @(posedge clk) begin
     unlock     <= 1'b0;
     delay_move <= 1'b0;
@@ -307,7 +311,7 @@ module tsf_link_lane
       TRAIN_STEP: begin
         if (!delay_move) begin
           delay_move <= 1'b1;
-          tap        <= tap + 1'b1;
+          tap        <= tap_moved;
           step_count <= step_count + 1'b1;
           if (step_count == STEP_BITS'(SWEEP_STEP - 1)) train_state <= TRAIN_SETTLE;
         end
@@ -328,7 +332,7 @@ module tsf_link_lane
           train_state <= TRAIN_DONE;
         end else if (!delay_move) begin
           delay_move <= 1'b1;
-          tap        <= tap - 1'b1;
+          tap        <= tap_moved;
         end
       end
 
