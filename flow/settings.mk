@@ -35,11 +35,12 @@ PLACER       := static
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
-# shell-placement). Seeds 1, 2, 5 and 6 left the monitor's window counter
-# far from the monitor, with the osc_125 estimate at 79 to 84 MHz; seeds 7,
-# 8 and 9 gave 112 to 113 MHz, and seed 7 alone kept tx_clk above its target
-# on the estimate (run record "Releases", Section 1.1).
-SHELL_SEED   := 7
+# shell-placement), from the 144-engine image of commit 01a19d8. Of seeds 6,
+# 8 and 13 to 24, seed 8 alone reached seven eighths of every shell clock's
+# target on the placer's estimate (osc_125 117.05, tx_clk 112.22, rgmii_rxc
+# 200.08 MHz); the others gave osc_125 at 69.6 to 108.8 MHz (run record
+# "Releases", Section 1.1).
+SHELL_SEED   := 8
 # Clocks whose registers lie mostly in the shell, screened on the placer's
 # estimate before a shell placement is written
 SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
