@@ -25,37 +25,48 @@ clock insertion delays, the skew between two clock networks and the pin
 paths themselves never appear in the routed figures. A budget that depends
 on one of them says so.
 
-The shell of release 2.1 (commit 37abc98) differs from that of release 1.0
-in its netlists and in its placement (``flow/shell_placement.txt``), while
-every I/O cell keeps the site that the pinout gives it, so the device
-figures and the pin paths carry over and the routed figures can move. The
-figures below remain those of release 1.0. On the committed seed 3 of the
-release-2.1 run (run record "Releases", Section 1.5) every routed figure of
-both images stays within the largest release-1.0 figure of its budget,
-except the first three rows of the table below. Its last row gives the
-sampler skew of the reference input, which fell.
+The shell of main (commit 95f7d6f, placed from seed 8) differs from that of
+release 1.0 in its netlists and in its placement
+(``flow/shell_placement.txt``), while every I/O cell keeps the site that the
+pinout gives it, so the device figures and the pin paths carry over and the
+routed figures can move. The figures below remain those of release 1.0,
+except those of the reference input in Section 3. On seed 3 of the release
+run of commit b5566c6 (run record "Releases", Section 1.5) every routed
+figure of both images stays within the largest release-1.0 figure of its
+budget, except the rows of the table below.
 
 +--------------------------------------------------+----------------+--------------------------+
-| Figure (ns)                                      | Release 1.0    | Release 2.1, seed 3      |
+| Figure (ns)                                      | Release 1.0    | b5566c6, seed 3,         |
+|                                                  |                | stereo / axial           |
 +==================================================+================+==========================+
-| RGMII receive, IDDRX1F through a LUT, arrival    | 1.35 to 2.24   | 1.880 to 2.876 /         |
-|                                                  |                | 1.717 to 2.876           |
+| Last flip-flop to DELAYF controls, net           | 0.669 to 1.896 | 0.746 to 1.924 /         |
+|                                                  |                | 0.629 to 1.599           |
 +--------------------------------------------------+----------------+--------------------------+
-| MDIO and DQ1, pad through a LUT, arrival         | 0.88 to 0.98   | 0.868 to 1.198 /         |
-|                                                  |                | 0.868 to 1.357           |
+| SRAM input register to first flip-flop, net      | 0.91 to 3.81   | 1.041 to 3.948 /         |
+|                                                  |                | 0.768 to 2.804           |
 +--------------------------------------------------+----------------+--------------------------+
-| Flip-flop to pad, net (MDC, MDIO, SCK, DQ0)      | 0.74 to 1.19   | 0.769 to 1.263           |
+| RGMII transmit, last flip-flop to ODDRX1F, net   | 1.21 to 1.50   | 0.806 to 1.983 /         |
+|                                                  |                | 0.806 to 1.922           |
 +--------------------------------------------------+----------------+--------------------------+
-| Reference, skew between the two samplers         | 0.191 / 0.275  | 0.050 / 0.044            |
+| RGMII receive, IDDRX1F through a LUT, arrival    | 1.35 to 2.24   | 1.794 to 2.627 /         |
+|                                                  |                | 1.891 to 2.533           |
++--------------------------------------------------+----------------+--------------------------+
+| MDIO and DQ1, pad through a LUT, arrival         | 0.88 to 0.98   | 1.182 to 1.709           |
++--------------------------------------------------+----------------+--------------------------+
+| Flip-flop to pad, net (MDC, MDIO, SCK, DQ0)      | 0.74 to 1.19   | 1.168 to 1.403 /         |
+|                                                  |                | 1.168 to 1.507           |
++--------------------------------------------------+----------------+--------------------------+
+| Reference, skew between the two samplers         | 0.191 / 0.275  | 0.241 / 0.667            |
 +--------------------------------------------------+----------------+--------------------------+
 
-The RGMII receive arrival is a fabric path that nextpnr times at 125 MHz
-(rgmii_rxc reached 182.1 and 188.8 MHz), and it takes no part in the margins
-at the pins. The MDIO figures lengthen the read path by up to 0.45 ns
-against 199 ns of setup margin, and they lengthen the path that the read
-hold rests on, which only adds to it. The reference samplers lie closer
-together than in release 1.0, which lowers the sum of the edge errors of
-Section 3, whose margin stays open on the phase p.
+The first four rows are fabric paths that nextpnr times within their clocks
+(the DELAYF controls and the SRAM input at the rx clocks and sram_clock, the
+RGMII paths at 125 MHz), and they take no part in the margins at the pins.
+The MDIO and flash figures lengthen the read path by up to 0.73 ns against
+199 ns of setup margin, and they lengthen the path that the read hold rests
+on, which only adds to it. The reference samplers are not locked in their
+routing from the pin, and in the axial image they lie 0.667 ns apart, which
+raises the sum of the edge errors of Section 3 to 1.37 ns.
 
 The device figures used in more than one budget are listed below. The timing
 data give one value for the rising and the falling edge of every arc.
@@ -161,7 +172,7 @@ link receiver 0, whose cells were spread over the device. In release 2.0
 each receiver is held in a link region beside its bank, and the rx clocks
 reach 131.8 to 174.2 MHz on all eight seeds of the release run of 6890205,
 142.5 to 164.7 MHz on the committed seed 3 of both images (the run record
-"Releases", Section 2.2).
+"Releases", Section 3.2).
 
 A good step has passed 1,280 bits, so the edges found are those of the eye
 at a bit error ratio near 10^-3, and the jitter terms above stand for the
@@ -211,13 +222,14 @@ that move the edges against the samples are given below.
 +==================================================+================================+================+
 | Sample period Ts at 120 MHz / at 122.4 MHz       | 4.167 / 4.085                  | specification  |
 +--------------------------------------------------+--------------------------------+----------------+
-| Pin to rising-edge sampler, arrival              | 1.685 to 1.712 /               | routed         |
-|                                                  | 1.800 to 1.827                 |                |
+| Pin to rising-edge sampler, arrival              | 2.018 to 2.045 /               | routed,        |
+|                                                  | 2.463 to 2.490                 | b5566c6        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Pin to falling-edge sampler, arrival             | 1.849 to 1.876 /               | routed         |
-|                                                  | 2.048 to 2.075                 |                |
+| Pin to falling-edge sampler, arrival             | 1.804 to 1.831 /               | routed,        |
+|                                                  | 1.823 to 1.850                 | b5566c6        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Skew between the two samplers, largest           | 0.191 / 0.275                  | routed         |
+| Skew between the two samplers, largest           | 0.241 / 0.667                  | routed,        |
+|                                                  |                                | b5566c6        |
 +--------------------------------------------------+--------------------------------+----------------+
 | LVDS input buffer, rise against fall             | 0                              | timing data    |
 +--------------------------------------------------+--------------------------------+----------------+
@@ -225,24 +237,24 @@ that move the edges against the samples are given below.
 +--------------------------------------------------+--------------------------------+----------------+
 | Pulse-width error of the reference at the pin    | 0.5                            | assumed        |
 +--------------------------------------------------+--------------------------------+----------------+
-| Sum of the edge errors                           | 0.89 / 0.98                    |                |
+| Sum of the edge errors                           | 0.94 / 1.37                    |                |
 +--------------------------------------------------+--------------------------------+----------------+
 | Phase p of the edges after a sample              | 0 to Ts                        | not derivable  |
 +--------------------------------------------------+--------------------------------+----------------+
-| Falling-edge sample to its retiming flip-flop,   | 0.52                           | routed         |
-| net                                              |                                |                |
+| Falling-edge sample to its retiming flip-flop,   | 0.58                           | routed,        |
+| net                                              |                                | b5566c6        |
 +--------------------------------------------------+--------------------------------+----------------+
 
-Margin: a lengthened pulse has at least Ts - 0.98 ns, 3.1 ns at 122.4 MHz.
-A shortened 1, T or W pulse has p - 0.98 ns (p - 0.89 ns in the stereo
-image), and a shortened 0 has Ts + p - 0.98 ns. The phase p is set by the
+Margin: a lengthened pulse has at least Ts - 1.37 ns, 2.7 ns at 122.4 MHz.
+A shortened 1, T or W pulse has p - 1.37 ns (p - 0.94 ns in the stereo
+image), and a shortened 0 has Ts + p - 1.37 ns. The phase p is set by the
 static phase of PLL UL, which runs on internal feedback, by the pin path and
 by the clock tree. None of them is in the timing data, so the budget cannot
-be closed, and in the worst case (p below 0.98 ns) it has no margin, as the
+be closed, and in the worst case (p below 1.37 ns) it has no margin, as the
 document "Clocks and Resets", Section 7, states for the bins. At the 2%
 relock margin a nominal width moves by 0.08 samples, and the ticks of a
 relock are flagged (the specification, Section 11.2). The falling-edge
-sample settles for 3.17 ns at 122.4 MHz before it is retimed, the
+sample settles for 3.11 ns at 122.4 MHz before it is retimed, the
 rising-edge sample for a whole cycle.
 
 Assumed figures:

@@ -216,10 +216,10 @@ covers its clock-to-output delay and routing. The first stage of each link is
 an instance of its own (``count_first``), so that the floorplan can place it
 beside the link's receiver, and its routed arrival is checked against 2.0 ns
 in every place-and-route run (document "Clocks and Resets", Section 5). In
-the release-2.1 run of commit 37abc98, with one link region per side, the
-worst routed arrival of the 32 first stages was 1.409 to 1.537 ns on the
-four seeds of the 144-engine image and 1.401 to 1.621 ns on the four axial
-seeds (run record "Releases", Section 1.4).
+the release run of commit b5566c6, with one link region per side, the
+worst routed arrival of the 32 first stages was 1.441 to 1.893 ns on the
+three routed seeds of the 144-engine image and 1.381 to 1.432 ns on the four
+axial seeds (run record "Releases", Section 1.4).
 
 3 Reference and Accept Stream
 =============================

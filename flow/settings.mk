@@ -31,7 +31,7 @@ PLACER       := static
 # release-2.0 run of 69a1d0f seeds 2 and 3 met every clock in both images,
 # seed 3 with the larger core_clk margin (stereo 95.3, axial 99.5 MHz
 # against 91.8), and seed 1 did not route in the stereo image (run record
-# "Releases", Section 3.2).
+# "Releases", Section 4.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
@@ -48,7 +48,9 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
-# Section 3.2).
+# Section 4.2). In the release run of b5566c6 stereo seed 1 reached this
+# limit in router1 with 61,206 arcs overused, and seed 4 routed in 11,433 s
+# of router1 ("Releases", Section 1.3).
 PNR_TIMEOUT  := 12600
 REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter

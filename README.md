@@ -87,80 +87,92 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.1 is commit 37abc98, with the 144-engine stereo image and the
-axial image around the repaired shell of commit ef920c8. `make release` ran
-in a fresh clone of it with build/ empty (16:24 to 19:07 on 2026-12-24) and
-passed every step: all four seeds of both images meet every clock with no
-hold violation and every crossing bound of the per-path check, and the shell
-of both images compares equal cell for cell (runs/release.md, Section 1).
-Its shell placement comes from seed 7. A first release run of b7473b0, whose
-shell placement came from seed 1, routed axial seed 1 with osc_125 at
-104.6 MHz against 125.0 and was stopped (runs/release.md, Section 1.1).
-Releases are named by commit, not by tag. Release 2.0 (6890205) and release
-1.0 (48fa740) keep their records in Sections 2 to 4 of the same file.
+Main is the design of commit b5566c6: the accept decoder of 95f7d6f, whose
+edge grid moves only on an edge that cannot lie on its boundary, and the
+LUT reductions of 01a19d8, around a new shell placement written from seed 8.
+`make release` ran on b5566c6 in a fresh clone with build/ empty (01:44 to
+05:23 on 2026-12-25) and did not pass: every step passed except `full`,
+because the stereo image misses core_clk on the committed seed 3 (90.10 MHz
+against 91.80) and on seed 2 (90.96), and seed 1 did not finish routing
+within the 12,600 s limit. Only stereo seed 4 meets every clock, so the
+sign-off rule (committed seed and one of three others) is not met in the
+stereo image; the axial image meets it on seeds 3, 1 and 4
+(runs/release.md, Section 1). b5566c6 is therefore not a release, and main
+has no signed-off layout (known issue 1).
 
-Main differs from release 2.1 in the testbench, the documents and one
-crossing bound, not in the RTL, the constraints or the shell placement.
-Commit 1212c6b adds the top-level test arrival_early_core, gives the core
-tick offset as 19.4 to 52.8 ns (Clocks and Resets, Section 2.2), derives the
-arrival limit from it (specification, Section 2.5) and bounds the results
-crossing at 6 instead of 7 tx cycles; `scripts/cdc_classes.py` with that
-bound passes over the eight routed runs of the release (runs/release.md,
-Section 1.4). The table below gives the state for the two release images,
-and each figure names the run and the commit it comes from.
+Release 2.1 (commit 37abc98) is the last release that passed `make
+release`, with the 144-engine stereo image and the axial image around the
+shell of commit ef920c8 and its seed-7 shell placement (runs/release.md,
+Section 2). Its accept decoder is the one that lost accepts with edges on a
+sample boundary (run record "Edge Grid on a Sample Boundary"). Releases are
+named by commit, not by tag; release 2.0 (6890205) and release 1.0 (48fa740)
+keep their records in Sections 3 to 5 of the same file. Later commits than
+b5566c6 change documents, run records and comments only. The table below gives
+the state of main, and each figure names the run and the commit it comes
+from.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell; release 2.1 changes the shell for the repairs of ef920c8 and closes both images around it: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records | doc/interface.rst, Section 11; runs/release.md, Sections 1 and 2 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 33 of 33 board tests in the 144-engine and axial images (CI on main); one unit case of the accept decoder is a known miss (known issue 4) | runs/tb-top.md, Section 13; runs/release.md, Section 1.6 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) is not closed in the stereo image (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 1 to 3 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of b5566c6, and the coverage step of its release run); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.6 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 47,603 / 45,639 LUTs (40,479 / 38,877 LUT4 + 2 x 3,198 / 3,043 CCU2C + 4 x 182 / 169 DPR16X4), 48,715 / 47,814 FF, 154 / 145 EBR, no multipliers (synthesis of 37abc98 in its release run, RTL of ef920c8); the axial image is 439 LUTs above 45,200, and the 144-engine image 1,123 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.3 |
-| Place and route at full size, both images | met: in the release run of 37abc98 all eight runs (four seeds per image, the shell locked to its seed-7 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 4,498 to 8,446 s of router1 on the stereo seeds and 1,713 to 3,978 s on the axial seeds; the plan's aim of about one hour of router1 is met by axial seeds 1, 3 and 4 only (known issue 1) | runs/release.md, Section 1.3 |
-| Every clock met, hold too, four seeds | met: every clock of all four seeds of both images, with no hold violation; committed seed 3 at core_clk 95.3 MHz (stereo) and 99.8 MHz (axial) against 91.8, other seeds 95.7 to 101.8 MHz; osc_125 of the stereo image at 125.3 to 132.6 MHz against 125.0 (known issue 1); every rx clock 147.2 MHz or more (release run of 37abc98) | runs/release.md, Section 1.3 |
-| One shell placement for both images | met: the shell netlists equal the digests of ef920c8 (`make shell-hash`, in CI), both images pack all 16,109 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight release runs, and `shell_compare` passed cell for cell on seed 3 of both images (release run of 37abc98) | runs/release.md, Sections 1.3 and 1.5 |
-| Clock crossings listed and bounded in the routed delays | met: the per-path check of every release run, from the routed netlist and the SDF file nextpnr wrote in the run, listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `make cdc-classes` gives the worst arrival of every row over the eight runs, and the write count of each link reaches its first stage within 1.401 to 1.621 ns against 2.0 ns (release run of 37abc98); the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.4 |
-| Bitstreams pack | met: `make full` packed seed 3 with `ecppack --compress`, stereo 1,574,842 bytes and axial 1,517,307 bytes (release run of 37abc98) | runs/release.md, Sections 1.5 and 1.7 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of 37abc98 every routed I/O figure stays within the largest of release 1.0 except the RGMII receive fabric arrival (2.876 ns against 2.24) and the MDIO pad paths (1.357 and 1.263 ns against 0.98 and 1.19), which leave the margins as given | doc/io-timing.rst, Section 1; runs/release.md, Section 1.5 |
+| Resources, stereo 144 / axial | 46,694 / 44,410 LUTs (40,562 / 38,492 LUT4 + 2 x 2,702 / 2,621 CCU2C + 4 x 182 / 169 DPR16X4), 48,735 / 47,834 FF, 154 / 145 EBR, no multipliers (synthesis of b5566c6 in its release run); the axial image is within 45,200, and the 144-engine image 214 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.3 |
+| Place and route at full size, both images | partly met: in the release run of b5566c6 seven of eight runs (four seeds per image, the shell locked to its seed-8 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 9,035 to 11,433 s of router1 on stereo seeds 3, 2 and 4 and 2,706 to 3,980 s on the axial seeds; stereo seed 1 reached the 12,600 s limit with 61,206 arcs overused (known issue 1) | runs/release.md, Section 1.3 |
+| Every clock met, hold too, four seeds | not met in the stereo image: committed seed 3 misses core_clk at 90.10 MHz against 91.80 and seed 2 at 90.96, on paths from the shell's tick crossing count into the SRAM unit; seed 4 meets every clock (core_clk 95.3 MHz); seed 1 did not route. Axial meets on seeds 3, 1 and 4 (core_clk 96.5 to 98.6 MHz), seed 2 misses osc_125 at 123.46 against 125.00. No hold violation in any routed run; tx_clk 125.2 to 130.0 MHz against 122.4 (release run of b5566c6, known issue 1) | runs/release.md, Section 1.3 |
+| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs, and `shell_compare`, run by hand on the outputs because `make full` stopped at its sign-off table, passed cell for cell on seeds 3 and 4 of both images (release run of b5566c6) | runs/release.md, Sections 1.3 and 1.5 |
+| Clock crossings listed and bounded in the routed delays | met on the seven routed runs of b5566c6: the per-path check from the routed netlist and the SDF file nextpnr wrote in the run listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `scripts/cdc_classes.py` over the seven runs passed, and the write count of each link reaches its first stage within 1.381 to 1.893 ns against 2.0 ns; stereo seed 1 has no report; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.4 |
+| Bitstreams pack | met by hand: `ecppack --compress` packed seed 3 of the release run of b5566c6, stereo 1,564,617 bytes and axial 1,499,653 bytes; the stereo image of that seed misses core_clk | runs/release.md, Sections 1.5 and 1.7 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of b5566c6 seven routed I/O figures exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 1.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 14 minutes on commit 2083582 (20:31 to 20:44 on 2026-12-24); the later commit changes this README only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 2083582) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 19 minutes on commit b5566c6 (01:45 to 02:04 on 2026-12-25, beside the release run) | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on b5566c6) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of 37abc98: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.6 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 37abc98) | runs/release.md, Section 1.6 |
-| Line coverage 90% | met in the release run of 37abc98: 96.3% of RTL lines (3,550 of 3,686) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.6 |
-| Smoke test on the synthesized netlist | met in the release run of 37abc98: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.6 |
-| Four-state (Icarus) run after reset | met in the release run of 37abc98: every control output known from 10 us after board reset, 1,682 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.6 |
+| Full-length rates | met in both images in the release run of b5566c6: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.6 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of b5566c6) | runs/release.md, Section 1.6 |
+| Line coverage 90% | met in the release run of b5566c6: 96.4% of RTL lines (3,576 of 3,709) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.6 |
+| Smoke test on the synthesized netlist | met in the release run of b5566c6: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.6 |
+| Four-state (Icarus) run after reset | met in the release run of b5566c6: every control output known from 10 us after board reset, 1,689 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.6 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Router time and seed margin.** Router1 takes 1.2 to 2.3 hours on the
-   stereo seeds and 0.5 to 1.1 hours on the axial seeds in the release run
-   of 37abc98, against the plan's aim of about one hour per run, so eight
-   runs side by side need the 12,600 s limit of `PNR_TIMEOUT` (stereo seed
-   2 took 9,281 s of wall time). The congestion lies where the hit-path
+1. **Layout of main not signed off.** In the release run of b5566c6 the
+   stereo image misses core_clk on the committed seed 3 (90.10 MHz against
+   91.80) and on seed 2 (90.96), both on paths from the shell's tick
+   crossing count (`cycle_q`) into the SRAM unit's playback control, with
+   about 9.3 ns of routing in six or seven levels: in seed 3 the path runs
+   from the count through a DAQ LUT and four SRAM LUTs spread over 37
+   columns to the enable of a playback FIFO block RAM. A register on the
+   count's decoded enable inside the core, before it fans out, is expected
+   to remove these paths; it is an RTL change that was not made, and no
+   layout ran after it. Stereo seed 1 reached the 12,600 s
+   limit of `PNR_TIMEOUT` in router1 with 61,206 arcs overused, and router1
+   took 2.5 to 3.2 hours on the other stereo seeds (1.2 to 2.3 hours in
+   release 2.1) and 0.8 to 1.1 hours on the axial seeds, against the plan's
+   aim of about one hour per run. The congestion lies where the hit-path
    formatter, the SRAM unit and the DAQ counter banks meet, which exchange
    the 608-bit hit vector and 1,216 counter bits, and only the 144-engine
-   build packs records across SRAM words with the doubled rotators.
-   Narrowing the formatter's interface to the SRAM unit to one word per
-   cycle would address the cause; it is an RTL change that was not made. A
-   region that moves the SRAM unit away did not legalise in 20 minutes
-   (runs/full-size.md, Section 13). In the stereo image osc_125 meets
-   125.0 MHz by 0.31 to 7.56 MHz, on the DAQ readout's path from
-   `arrived_word` to `step_ahead` (seven levels, about 6.2 ns of routing),
-   which is core logic in the host clock domain; the shell placement of
-   seed 1 had missed osc_125 by 20 MHz on a shell path (runs/release.md,
-   Section 1.1), and `make shell-placement` screens only on the placer's
-   estimate.
+   build packs records across SRAM words with the doubled rotators;
+   narrowing the formatter's interface to the SRAM unit to one word per
+   cycle was not done, and a region that moves the SRAM unit away did not
+   legalise in 20 minutes (runs/full-size.md, Section 13). Axial seed 2
+   misses osc_125 (123.46 MHz against 125.00) on a path from the shell's
+   host reset flip-flop into the DAQ readout, which takes that reset through
+   LUTs; osc_125 meets by 1.4 to 15.3 MHz on the other routed runs, on the same
+   kind of path. tx_clk meets by 2.8 to 7.6 MHz, on the accept decoder's
+   path from its samples to its grid. Only seed 8 of the fourteen seeds
+   screened gave a shell placement whose osc_125 estimate reached seven
+   eighths of its target (runs/release.md, Section 1.1), and `make
+   shell-placement` screens only on the placer's estimate.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
@@ -208,7 +220,11 @@ reason.
    insertion delay is below 0.65 ns (not in the timing data), the skew
    between the 120 MHz and 240 MHz clocks at the transmit gearboxes has no
    figure, and the SRAM needs an idle cycle between a read and a following
-   write with the assumed 3.2 ns output turn-off.
+   write with the assumed 3.2 ns output turn-off. The two reference
+   samplers of the axial image lie 0.667 ns apart on seed 3 of the run of
+   b5566c6 (0.241 ns in stereo), because their routing from the pin is not
+   locked with the shell; the sum of the edge errors of the reference
+   budget rises to 1.37 ns (doc/io-timing.rst, Section 3).
 7. **Tick reload limits.** The reload acts only after the 64-window switch
    hold (about 789 ticks) and flags every tick until then. A dropped accept
    after a single decode error costs up to 64 ticks of accepts, which leave
@@ -254,9 +270,9 @@ reason.
     writes them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again.
 15. **Crossing check assumptions.** The per-path check of
-    scripts/cdc_report.py ran in every run of the release of 37abc98 from
-    the SDF file written in the run, with 0 mismatches against the timing
-    report. The skew allowance of 0.50 ns between two global clock networks
+    scripts/cdc_report.py ran in every routed run of the release run of
+    b5566c6 from the SDF file written in the run, with 0 mismatches against
+    the timing report. The skew allowance of 0.50 ns between two global clock networks
     is assumed, because nextpnr gives every clock network zero delay, and
     paths launched from pins are not treated as crossings
     (runs/crossing-check.md).
@@ -293,10 +309,11 @@ reason.
     testbench still requires 7 and 10 tx cycles around the results sample,
     more than the 6.7 and 9.3 that the offsets allow; no run reached it.
 19. **Synchronizer stage spacing.** The placement does not keep the two
-    stages of a synchronizer together. In axial seed 3 of the release run
-    of 37abc98 the second stage of the write count of links 0 and 1 sits
+    stages of a synchronizer together. In axial seed 3 of release 2.1
+    (37abc98) the second stage of the write count of links 0 and 1 sits
     66 and 84 tiles from its first stage (`count_first`, held in the link
     region), and the second stage of the shell's arrival count 65 tiles
     from its first. nextpnr times these paths against a full core or tx
     cycle, but the time left for a metastable first stage to settle was not
-    computed, and no placement rule keeps the stages close.
+    computed, no placement rule keeps the stages close, and the spacing was
+    not measured in the runs of b5566c6.

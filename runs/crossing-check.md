@@ -72,23 +72,23 @@ against the timing report:
 cdc_report: 42 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
 ```
 
-Release 2.1: every place-and-route run of `make release` of commit 37abc98
-wrote its SDF file in the routing run and passed the check, with 714 stereo
-and 970 axial endpoints on all four seeds, every row at its register count
-and 0 mismatches against the timing report. `make cdc-classes` over the
-eight runs passed, and so did `scripts/cdc_classes.py` with the results
-bound of commit 1212c6b (6 tx cycles instead of 7). Worst arrivals over the
-eight runs of the rows of the table above:
+Release run of commit b5566c6: every routed place-and-route run wrote its
+SDF file in the routing run and passed the check, with 714 stereo endpoints
+on seeds 3, 2 and 4 and 970 axial endpoints on all four seeds, every row at
+its register count and 0 mismatches against the timing report; stereo seed 1
+did not finish routing and has no report. `scripts/cdc_classes.py` over the
+seven routed runs passed. Worst arrivals of the rows of the table above:
 
 | Row | Crossing | Registers | Worst ns | Bound ns |
 |---|---|---|---|---|
-| 30 | tick record, tx to core | 76 (76 through logic) | 3.837 | 32.180 (4 tx) |
-| 34 | results, core to tx | 66 stereo, 322 axial (all through logic) | 5.118 | 48.520 (6 tx) |
-| 61 | SRAM request, core to sram | 4 (4 through logic) | 3.358 | 7.157 |
-| 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 6.821 | 10.393 |
-| 71 | write count of each link, first stage | 32 | 1.621 | 2.000 |
+| 30 | tick record, tx to core | 76 (76 through logic) | 5.172 | 32.180 (4 tx) |
+| 34 | results, core to tx | 66 stereo, 322 axial (all through logic) | 4.785 | 48.520 (6 tx) |
+| 61 | SRAM request, core to sram | 4 (4 through logic) | 3.303 | 7.157 |
+| 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 3.906 | 10.393 |
+| 71 | write count of each link, first stage | 32 | 1.893 | 2.000 |
 
-The run record "Releases", Section 1.4, gives every row on every run.
+The run record "Releases", Section 1.4, gives every row on every run, and
+Section 2.4 those of release 2.1 (37abc98).
 
 ## 3 Not run or not checked
 

@@ -61,7 +61,8 @@ after, an accept every 6 to 14 ticks over 1,600 ticks, DAQ in best mode with
 D = 0): on the release-2.1 decoder 29 of 156 accepts were never read out, 4
 events carried a wrong accept, with 8 decode errors and 332 unconfirmed
 ticks, in both images. With the mended decoder all 156 were read out right,
-with no decode error and no unconfirmed tick (stereo). The control
+with no decode error and no unconfirmed tick, in both images (board tests of
+the CI run of b5566c6). The control
 `boundary_early_edges` (every edge before its instant) passes on both.
 
 ## 4 Not Checked

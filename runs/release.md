@@ -1,14 +1,357 @@
 # Releases
 
-Releases are named by commit. Release 2.1 is commit 37abc98, with the
-144-engine stereo image and the axial image around the repaired shell of
-commit ef920c8; Section 1 gives its `make release` run and the stopped run
-of b7473b0 before it. Section 2 gives the run of release 2.0 (commit
-6890205), around the shell of release 1.0, Section 3 the earlier
-release-2.0 run of commit 69a1d0f, which failed, and Section 4 the record
-of release 1.0 (commit 48fa740), unchanged but for its section numbers.
+Releases are named by commit. Section 1 gives the `make release` run of
+commit b5566c6, with the mended accept decoder and the new shell placement,
+which did not meet the sign-off rule in the stereo image. Section 2 gives
+release 2.1 (commit 37abc98), the last release, with the 144-engine stereo
+image and the axial image around the repaired shell of commit ef920c8, and
+the stopped run of b7473b0 before it. Section 3 gives the run of release
+2.0 (commit 6890205), around the shell of release 1.0, Section 4 the
+earlier release-2.0 run of commit 69a1d0f, which failed, and Section 5 the
+record of release 1.0 (commit 48fa740), unchanged but for its section
+numbers.
 
-## 1 Release 2.1 (commit 37abc98)
+## 1 Release run of commit b5566c6, sign-off not met
+
+Commit b5566c6 has the accept decoder of commit 95f7d6f, whose
+edge grid moves only on an edge that cannot lie on its boundary (run record
+"Edge Grid on a Sample Boundary"), and the equivalent core and link logic of
+commit 01a19d8, which brings the LUTs of the repairs back below the earlier
+figures; its shell placement is written from seed 8. `make release` ran on it in a fresh clone under /var/cache, with
+build/ empty, on 15 cores, from 01:44 to 05:23 on 2026-12-25 (3 h 39 min).
+Every step passed except `full`: the stereo image misses core_clk on its
+committed seed 3 and on seed 2, and seed 1 did not finish routing, so the
+sign-off rule is not met and b5566c6 is not a release (Sections 1.3 and
+1.8). Release 2.1 remains the last release. Every figure of this section
+comes from that run unless a line says otherwise.
+
+### 1.1 Shell placement
+
+The shell of 95f7d6f changed the accept decoder, so the placement of the
+release-2.1 shell no longer matched its cells. The nextpnr command of `make
+shell-placement` (free placement of the 144-engine image of 01a19d8 with
+the block RAM floorplan and the held link regions, no routing) ran on seeds
+6, 8 and 13 to 24, fourteen runs side by side, and `scripts/shell_placement.py`
+screened each on the placer's estimate (MHz; targets 125.0, 122.4 and 125.0,
+floors at seven eighths 109.4, 107.1 and 109.4):
+
+| Seed | osc_125 | tx_clk | rgmii_rxc | Monitor cells, columns and rows |
+|---|---|---|---|---|
+| 8 | 117.05 | 112.22 | 200.08 | X17-59 / Y3-31 |
+| 6 | 108.19 | 119.72 | 200.08 | X16-60 / Y2-19 |
+| 13 | 94.83 | 113.44 | 179.24 | X18-53 / Y9-42 |
+| 14 | 88.72 | 116.27 | 175.01 | X14-101 / Y5-31 |
+| 15 | 81.10 | 118.84 | 175.35 | X13-97 / Y7-33 |
+| 16 | 89.71 | 123.98 | 195.24 | X21-106 / Y2-17 |
+| 17 | 69.58 | 116.27 | 173.46 | X18-116 / Y2-39 |
+| 18 | 100.63 | 118.84 | 197.63 | X18-100 / Y6-29 |
+| 19 | 87.28 | 131.42 | 210.53 | X16-102 / Y2-16 |
+| 20 | 81.92 | 109.18 | 175.35 | X20-105 / Y9-45 |
+| 21 | 108.78 | 121.09 | 166.31 | X19-112 / Y4-21 |
+| 22 | 87.28 | 131.42 | 200.08 | X19-92 / Y6-33 |
+| 23 | 94.17 | 119.72 | 171.61 | X13-52 / Y4-19 |
+| 24 | 87.76 | 109.18 | 171.61 | X17-104 / Y9-33 |
+
+Seed 8 alone passes; every other seed fails on osc_125. Its placement
+(16,142 cells) is flow/shell_placement.txt. The screen used the netlist
+that the release run synthesized again: stereo/synth.json has the same
+SHA-256 in both (Section 1.7). The last column gives the span of the
+reference monitor's 608 cells: in nine of the thirteen failing seeds it
+spans 80 or more columns, against 43 (X17-59) on seed 8, much as seed 1 of
+release 2.1 had left the monitor's window counter 84 tiles from the rest of
+the monitor (Section 2.1). Seeds 6, 13 and 23 keep the monitor within 45
+columns and still fail, and seed 21 spans 94 columns and reaches 108.8 MHz,
+so the span is not the whole cause; free placements write no timing report, and the
+critical paths of the failing seeds were not traced.
+
+### 1.2 Steps
+
+```
+release of b5566c6a9d528973fb5b37be1029d33ba3a5dfbf
+full           FAIL   211 min
+rates-stereo   pass    75 min
+rates-axial    pass    74 min
+coverage       pass    36 min
+gate           pass    33 min
+four-state     pass    11 min
+efficiency     pass    13 min
+```
+
+| Sign-off item | Step | Result |
+|---|---|---|
+| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: stereo seed 3 (committed) and seed 2 miss core_clk, seed 1 hit the time limit; axial met on seeds 3, 1 and 4 (Section 1.3) |
+| no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
+| every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of the seven routed runs: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches; no report for stereo seed 1 (Section 1.4) |
+| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 3 and 4 passed (Section 1.5) |
+| the bitstream packs | by hand | `ecppack --compress` of seed 3 by hand: stereo 1,564,617 bytes, axial 1,499,653 bytes (Section 1.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.6) |
+| 90% line coverage | coverage | 96.4% (3,576 of 3,709 lines) |
+| smoke test on the synthesized netlist | gate | traffic passed in both images |
+| no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.5 |
+
+### 1.3 Place and route
+
+`make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
+with the shell locked to flow/shell_placement.txt, the block RAM floorplan
+and the two link regions of flow/core_regions.txt held, side by side with
+the other six steps. Every run logged `shell_lock: 16142 shell cells locked`
+with 132 (stereo) or 124 (axial) block RAMs on floorplan sites, and passed
+the pre-route check of every shell cell's BEL and lock strength and of every
+core cell's region (`82213 of 82213` stereo and `78876 of 78876` axial core
+cells inside their regions). `make region-fill` passed with links01 at
+54.5% / 54.3%, links23 at 56.3% and the formatter region at 61.6% in the
+stereo image. The summary table of the step (MHz achieved / target),
+committed seed first:
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| stereo | 3 | fail (2) | 90.1 / 91.8 | 130.1 / 125.0 | 185.2 / 125.0 | 158.2 / 120.0 | 147.4 / 120.0 | 146.2 / 120.0 | 134.0 / 120.0 | 156.6 / 130.6 | 126.5 / 122.4 |
+| stereo | 1 | fail (2) | - | - | - | - | - | - | - | - | - |
+| stereo | 2 | fail (2) | 91.0 / 91.8 | 126.4 / 125.0 | 181.6 / 125.0 | 160.3 / 120.0 | 158.2 / 120.0 | 152.6 / 120.0 | 153.8 / 120.0 | 165.1 / 130.6 | 130.0 / 122.4 |
+| stereo | 4 | pass | 95.3 / 91.8 | 127.1 / 125.0 | 181.6 / 125.0 | 159.6 / 120.0 | 153.9 / 120.0 | 153.3 / 120.0 | 151.7 / 120.0 | 158.4 / 130.6 | 125.2 / 122.4 |
+| axial | 3 | pass | 96.5 / 91.8 | 140.3 / 125.0 | 185.3 / 125.0 | 154.2 / 120.0 | 160.2 / 120.0 | 149.6 / 120.0 | 152.5 / 120.0 | 177.5 / 130.6 | 127.2 / 122.4 |
+| axial | 1 | pass | 97.4 / 91.8 | 133.2 / 125.0 | 184.1 / 125.0 | 155.3 / 120.0 | 156.2 / 120.0 | 152.0 / 120.0 | 149.2 / 120.0 | 143.4 / 130.6 | 127.2 / 122.4 |
+| axial | 2 | fail (2) | 97.5 / 91.8 | 123.5 / 125.0 | 181.8 / 125.0 | 154.2 / 120.0 | 155.8 / 120.0 | 153.5 / 120.0 | 149.5 / 120.0 | 172.3 / 130.6 | 126.5 / 122.4 |
+| axial | 4 | pass | 98.6 / 91.8 | 129.7 / 125.0 | 181.6 / 125.0 | 144.7 / 120.0 | 153.5 / 120.0 | 140.1 / 120.0 | 147.0 / 120.0 | 162.0 / 130.6 | 128.1 / 122.4 |
+
+The sign-off rule failed (`pnr_check: FAIL stereo: committed seed 3
+failed`), and `make full` stopped there, before its shell comparison, I/O
+path table and bitstreams. Stereo seed 1 reached the 12,600 s limit of
+`PNR_TIMEOUT` in router1 with 61,206 arcs still overused and wrote no
+report. Every run that finished reported `hold violations 0`. Only seed 4
+meets every clock in the stereo image, so no choice of committed seed meets
+the rule there.
+
+Router1 time of each nextpnr run, all started at 01:54:
+
+| Run | Router1 s | Ended |
+|---|---|---|
+| stereo 3 | 9,035 | 04:38 |
+| stereo 1 | stopped at 11,677 (limit) | 05:22 |
+| stereo 2 | 10,761 | 05:07 |
+| stereo 4 | 11,433 | 05:16 |
+| axial 3 | 3,980 | 03:12 |
+| axial 1 | 2,706 | 02:50 |
+| axial 2 | 3,578 | 03:06 |
+| axial 4 | 3,061 | 02:58 |
+
+The stereo runs took 2.5 to 3.2 hours of router1, against 1.2 to 2.3 hours
+in release 2.1 (Section 2.3) with the release-2.1 shell placement; the
+axial runs took 0.8 to 1.1 hours, against 0.5 to 1.1.
+
+The worst path of the clock with the least margin in each routed run
+(`scripts/worst_paths.py --limiting`):
+
+| Run | Clock | MHz | Target | Levels | Routing / path ns | Start | End |
+|---|---|---|---|---|---|---|---|
+| stereo 3 | core_clk | 90.10 | 91.80 | 6 | 9.37 / 11.10 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q_3 | core.sram.playback_fifo.g_ebr[1].ram |
+| stereo 2 | core_clk | 90.96 | 91.80 | 7 | 9.34 / 10.99 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q_2 | core.sram.stay_words_TRELLIS_FF_Q_1_DI_LUT4_Z_B_TRELLIS_FF_Q_1 |
+| stereo 4 | osc_125 | 127.08 | 125.00 | 7 | 6.21 / 7.87 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| axial 3 | tx_clk | 127.19 | 122.41 | 10 | 5.67 / 7.86 | shell.decoder.samples_q_TRELLIS_FF_Q | shell.decoder.grid_q_TRELLIS_FF_Q_1 |
+| axial 1 | tx_clk | 127.21 | 122.41 | 10 | 5.67 / 7.86 | shell.decoder.samples_q_TRELLIS_FF_Q | shell.decoder.grid_q_TRELLIS_FF_Q_1 |
+| axial 2 | osc_125 | 123.46 | 125.00 | 6 | 6.62 / 8.10 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.nonempty_TRELLIS_FF_Q |
+| axial 4 | osc_125 | 129.68 | 125.00 | 7 | 6.06 / 7.71 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+
+core_clk fails in stereo seeds 3 and 2 on paths from the shell's tick
+crossing count (`cycle_q`, placed by the shell placement at X44/Y39 in
+seed 3) into the SRAM unit's playback control, with 9.3 ns of routing in
+six or seven levels. In seed 3 the path runs through a DAQ LUT at X78/Y48
+and SRAM LUTs at X78 to X115, Y70 to Y79: the SRAM unit's control is spread
+over 37 columns, so the core cycle decode reaches it through four long
+nets. In release 2.1 the same start point limited axial seed 1 (96.4 MHz,
+Section 2.3). The osc_125 paths with the least margin start at the shell's
+host reset flip-flop and end in the DAQ readout (`step_ahead`, `nonempty`),
+so the host reset reaches core logic through LUTs (RESET_FLOOR 512); axial
+seed 2 misses by 1.54 MHz there. tx_clk now has 125.2 to 130.0 MHz against
+122.4, against 157.8 to 163.7 in release 2.1, on the accept decoder's path
+from its samples to its grid (ten levels), the logic that commit 95f7d6f
+added.
+
+Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 49,366 / 46,952
+of 83,640, TRELLIS_FF 48,487 / 47,586 of 83,640, TRELLIS_RAMW 182 / 169,
+DP16KD 154 / 145 of 208, TRELLIS_IO 153 / 153 of 365, EHXPLLL 3 / 3 of 4,
+MULT18X18D 0. Synthesis: stereo 40,562 LUT4, 2,702 CCU2C, 182
+TRELLIS_DPR16X4 and 48,735 FF (46,694 LUTs counted as 2 per CCU2C and 4 per
+DPR16X4); axial 38,492, 2,621, 169 and 47,834 (44,410 LUTs).
+
+### 1.4 Crossings
+
+The per-path check of every routed run (`scripts/cdc_report.py` with the
+SDF file that nextpnr wrote in the run) reported:
+
+```
+stereo (seeds 3, 2, 4): cdc_report: 714 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+axial (seeds 3, 1, 2, 4): cdc_report: 970 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+stereo seed 1: cdc_report: FAIL build/stereo/report-1.json: [Errno 2] No such file or directory
+```
+
+`make cdc-classes` needs all eight reports and was not run.
+`scripts/cdc_classes.py` ran by hand over the seven routed runs:
+
+Cells give the capture registers and the worst arrival in ns, with the
+registers reached through a LUT that also takes capture-domain inputs.
+
+| Row | Launch | Capture | Bound | Bound ns | Minimum | stereo-3 | stereo-2 | stereo-4 | axial-3 | axial-1 | axial-2 | axial-4 | Worst ns | Margin ns |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 27 | `tx_clk` | `core_clk` | 1 capture | 10.393 | 1 | 1 / 1.352 | 1 / 1.352 | 1 / 1.352 | 1 / 1.352 | 1 / 1.352 | 1 / 1.352 | 1 / 1.352 | 1.352 | 9.041 |
+| 30 | `tx_clk` | `core_clk` | 4 tx_clk | 32.180 | 76 | 76 / 5.046 (76 via logic) | 76 / 5.039 (76 via logic) | 76 / 5.172 (76 via logic) | 76 / 5.059 (76 via logic) | 76 / 4.985 (76 via logic) | 76 / 4.987 (76 via logic) | 76 / 5.145 (76 via logic) | 5.172 | 27.008 |
+| 34 | `core_clk` | `tx_clk` | 6 tx_clk | 48.520 | 66/322 | 66 / 2.964 (66 via logic) | 66 / 2.760 (66 via logic) | 66 / 2.562 (66 via logic) | 322 / 4.667 (322 via logic) | 322 / 4.785 (322 via logic) | 322 / 4.339 (322 via logic) | 322 / 4.468 (322 via logic) | 4.785 | 43.735 |
+| 39 | `core_clk` | `tx_clk` | 1 capture | 7.670 | 1 | 1 / 1.794 | 1 / 1.813 | 1 / 1.812 | 1 / 1.651 | 1 / 1.805 | 1 / 1.802 | 1 / 1.802 | 1.813 | 5.857 |
+| 40 | `core_clk` | `osc_125` | 1 capture | 7.500 | 1 | 1 / 1.199 | 1 / 1.199 | 1 / 1.199 | 1 / 1.199 | 1 / 1.225 | 1 / 1.610 | 1 / 1.405 | 1.610 | 5.890 |
+| 41 | `osc_125` | `tx_clk` | 1 capture | 7.670 | 2 | 2 / 0.974 | 2 / 0.974 | 2 / 0.974 | 2 / 0.974 | 2 / 0.974 | 2 / 0.974 | 2 / 0.974 | 0.974 | 6.696 |
+| 42 | `core_clk` | `rx_clk\[\d\]` | 1 capture | 7.833 | 4 | 4 / 1.175 | 4 / 1.340 | 4 / 1.480 | 4 / 1.210 | 4 / 0.998 | 4 / 1.114 | 4 / 0.974 | 1.480 | 6.353 |
+| 44 | `core_clk` | `osc_125` | 1 capture | 7.500 | 16 | 16 / 1.560 (16 via logic) | 16 / 1.590 (16 via logic) | 16 / 1.440 (16 via logic) | 16 / 2.063 (16 via logic) | 16 / 2.120 (16 via logic) | 16 / 2.263 (16 via logic) | 16 / 2.421 (16 via logic) | 2.421 | 5.079 |
+| 46 | `core_clk` | `osc_125` | 1 capture | 7.500 | 1 | 1 / 1.232 (1 via logic) | 1 / 1.400 (1 via logic) | 1 / 1.101 (1 via logic) | 1 / 1.101 (1 via logic) | 1 / 1.101 (1 via logic) | 1 / 1.101 (1 via logic) | 1 / 1.311 (1 via logic) | 1.400 | 6.100 |
+| 47 | `core_clk` | `tx_clk` | 1 capture | 7.670 | 1 | 1 / 1.236 (1 via logic) | 1 / 1.457 (1 via logic) | 1 / 1.288 (1 via logic) | 1 / 1.288 (1 via logic) | 1 / 1.288 (1 via logic) | 1 / 1.288 (1 via logic) | 1 / 1.498 (1 via logic) | 1.498 | 6.172 |
+| 52 | `osc_125` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 2.934 | 4 / 2.934 | 4 / 2.934 | 4 / 2.934 | 4 / 2.934 | 4 / 2.934 | 4 / 2.934 | 2.934 | 7.459 |
+| 53 | `osc_125` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 1.362 | 4 / 1.362 | 4 / 1.362 | 4 / 1.362 | 4 / 1.362 | 4 / 1.362 | 4 / 1.362 | 1.362 | 9.031 |
+| 54 | `osc_125` | `tx_clk` | 1 capture | 7.670 | 4 | 4 / 1.171 | 4 / 1.171 | 4 / 1.171 | 4 / 1.154 | 4 / 1.171 | 4 / 1.154 | 4 / 1.154 | 1.171 | 6.499 |
+| 55 | `osc_125` | `rgmii_rxc` | 1 capture | 7.500 | 4 | 4 / 1.145 | 4 / 1.145 | 4 / 1.145 | 4 / 1.145 | 4 / 1.145 | 4 / 1.145 | 4 / 1.145 | 1.145 | 6.355 |
+| 56 | `osc_125` | `sram_clock` | 1 capture | 7.157 | 4 | 4 / 1.330 | 4 / 1.363 | 4 / 1.330 | 4 / 1.330 | 4 / 1.330 | 4 / 1.330 | 4 / 1.330 | 1.363 | 5.794 |
+| 57 | `osc_125` | `rx_clk\[\d\]` | 1 capture | 7.833 | 16 | 16 / 1.736 | 16 / 1.736 | 16 / 1.736 | 16 / 1.736 | 16 / 1.736 | 16 / 1.791 | 16 / 1.736 | 1.791 | 6.042 |
+| 61 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 4 | 4 / 2.328 (4 via logic) | 4 / 2.170 (4 via logic) | 4 / 2.656 (4 via logic) | 4 / 2.154 (4 via logic) | 4 / 2.331 (4 via logic) | 4 / 3.303 (4 via logic) | 4 / 2.510 (4 via logic) | 3.303 | 3.854 |
+| 62 | `sram_clock` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 3.793 (4 via logic) | 4 / 3.906 (4 via logic) | 4 / 3.610 (4 via logic) | 4 / 3.263 (4 via logic) | 4 / 3.665 (4 via logic) | 4 / 3.487 (4 via logic) | 4 / 3.651 (4 via logic) | 3.906 | 6.487 |
+| 67 | `tx_clk` | `osc_125` | 1 launch | 7.670 | 8 | 8 / 0.914 | 8 / 0.914 | 8 / 0.914 | 8 / 0.914 | 8 / 0.914 | 8 / 0.914 | 8 / 0.914 | 0.914 | 6.756 |
+| 68 | `rx_clk\[\d\]` | `osc_125` | 1 launch | 7.833 | 40 | 40 / 1.142 | 40 / 1.151 | 40 / 1.151 | 40 / 1.151 | 40 / 1.151 | 40 / 1.142 | 40 / 1.151 | 1.151 | 6.682 |
+| 71 | `rx_clk\[\d\]` | `core_clk` | 2 ns | 2.000 | 32 | 32 / 1.893 | 32 / 1.598 | 32 / 1.441 | 32 / 1.402 | 32 / 1.406 | 32 / 1.432 | 32 / 1.381 | 1.893 | 0.107 |
+| 73 | `rx_clk\[\d\]` | `core_clk` | 1 launch | 7.833 | 128 | 128 / 2.429 | 128 / 1.960 | 128 / 1.890 | 128 / 1.771 | 128 / 1.999 | 128 / 1.637 | 128 / 1.668 | 2.429 | 5.404 |
+| 75 | `rx_clk\[\d\]` | `tx_clk` | 1 launch | 7.833 | 32 | 32 / 1.806 (32 via logic) | 32 / 1.717 (32 via logic) | 32 / 1.667 (32 via logic) | 32 / 1.716 (32 via logic) | 32 / 1.718 (32 via logic) | 32 / 1.834 (32 via logic) | 32 / 1.727 (32 via logic) | 1.834 | 5.999 |
+| 77 | `core_clk` | `osc_125` | 1 launch | 10.393 | 16 | 16 / 1.122 | 16 / 1.169 | 16 / 0.967 | 16 / 1.122 | 16 / 1.122 | 16 / 1.208 | 16 / 1.383 | 1.383 | 9.010 |
+| 78 | `osc_125` | `core_clk` | 1 launch | 7.500 | 15 | 15 / 1.905 | 15 / 1.362 | 15 / 1.550 | 15 / 1.552 | 15 / 1.911 | 15 / 1.421 | 15 / 1.894 | 1.911 | 5.589 |
+| 80 | `core_clk` | `sram_clock` | 1 launch | 10.393 | 21 | 21 / 1.325 | 21 / 1.335 | 21 / 1.548 | 21 / 1.571 | 21 / 1.338 | 21 / 1.367 | 21 / 1.391 | 1.571 | 8.822 |
+| 81 | `sram_clock` | `core_clk` | 1 launch | 7.157 | 21 | 21 / 1.544 | 21 / 1.394 | 21 / 1.526 | 21 / 1.251 | 21 / 1.726 | 21 / 1.517 | 21 / 1.333 | 1.726 | 5.431 |
+| 87 | `rx_clk\[\d\]` | `core_clk` | 1 capture | 10.393 | 4 | 4 / 1.639 | 4 / 1.649 | 4 / 1.453 | 4 / 1.674 | 4 / 1.637 | 4 / 1.474 | 4 / 1.463 | 1.674 | 8.719 |
+| 90 | `osc_125` | `core_clk` | 1 capture | 10.393 | 56 | 56 / 4.219 (3 via logic) | 56 / 3.950 (3 via logic) | 56 / 3.974 (3 via logic) | 56 / 4.084 (3 via logic) | 56 / 3.883 (3 via logic) | 56 / 3.820 (3 via logic) | 56 / 3.835 (3 via logic) | 4.219 | 6.174 |
+| 92 | `core_clk` | `osc_125` | 1 capture | 7.500 | 35 | 35 / 1.635 (34 via logic) | 35 / 1.635 (34 via logic) | 35 / 1.652 (34 via logic) | 35 / 1.635 (34 via logic) | 35 / 1.663 (34 via logic) | 35 / 1.635 (34 via logic) | 35 / 1.820 (34 via logic) | 1.820 | 5.680 |
+| 95 | `rgmii_rxc` | `osc_125` | 1 capture | 7.500 | 16 | 16 / 0.956 | 16 / 0.956 | 16 / 0.956 | 16 / 0.956 | 16 / 0.956 | 16 / 0.956 | 16 / 0.956 | 0.956 | 6.544 |
+| 96 | `osc_125` | `rgmii_rxc` | 1 capture | 7.500 | 15 | 15 / 1.018 | 15 / 1.174 | 15 / 1.115 | 15 / 1.018 | 15 / 1.156 | 15 / 1.018 | 15 / 1.105 | 1.174 | 6.326 |
+| 99 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 21 | 21 / 2.601 (21 via logic) | 21 / 2.542 (21 via logic) | 21 / 2.676 (21 via logic) | 21 / 2.634 (21 via logic) | 21 / 2.513 (21 via logic) | 21 / 2.685 (21 via logic) | 21 / 2.554 (21 via logic) | 2.685 | 4.472 |
+| 102 | `core_clk` | `sram_clock` | 1 capture | 7.157 | 41 | 41 / 1.776 | 41 / 1.742 | 41 / 1.952 | 41 / 1.603 | 41 / 1.753 | 41 / 1.767 | 41 / 2.283 | 2.283 | 4.874 |
+
+```
+cdc_classes: 34 rows, 7 runs, cells give capture registers / worst arrival in ns; 0 failing endpoints, 0 rows over their bound, 0 rows short, 0 report mismatches
+cdc_classes: PASS
+```
+
+The write count of each link reaches its first synchronizer stage
+(`count_first`, row 71) within 1.441 to 1.893 ns on the stereo seeds and
+1.381 to 1.432 ns on the axial seeds against the 2.0 ns bound, the figure
+that the specification's arrival table gives; stereo seed 3 keeps 0.107 ns.
+The tick record (row 30) arrives within 5.172 ns against 32.180 ns and the
+results (row 34) within 4.785 ns against 48.520 ns. After row 71 the least
+margin is that of the SRAM request (row 61, 3.854 ns).
+
+### 1.5 Shell comparison, I/O paths and bitstreams
+
+`make full` stopped before these steps; they ran by hand on the outputs of
+the run, with the commands of its recipe:
+
+```
+shell_compare (seed 3): PASS, 16142 shell cells identical in type, parameters and BEL
+shell_compare (seed 4): PASS, 16142 shell cells identical in type, parameters and BEL
+shell_io_paths (seed 3): 537 I/O cell net endpoints, 225 in both images, largest difference 2.156 ns
+    (io.g_sram_dq[5].dq_pad$IOL.INFF -> core.sram.controller.read_data_TRELLIS_FF_Q_4.M)
+ecppack --compress build/stereo/tsf-3.config   (1,564,617 bytes)
+ecppack --compress build/axial/tsf-3.config    (1,499,653 bytes)
+```
+
+The seed-3 bitstream of the stereo image misses core_clk and is not a
+release image.
+
+`scripts/io_budget.py` on seed 3 of both images (by hand, passing on both)
+gives, against the release-1.0 figures that doc/io-timing.rst uses (ns,
+stereo / axial):
+
+| Path | Release 1.0 | This run, seed 3 |
+|---|---|---|
+| IDDRX2F to first receive flip-flop | 0.771 to 1.819 / 0.783 to 3.193 | 0.707 to 1.817 / 0.709 to 1.717 |
+| Last flip-flop to DELAYF controls | 0.669 to 1.896 / 0.796 to 2.927 | 0.746 to 1.924 / 0.629 to 1.599 |
+| Last flip-flop to transmit gearbox TXDATA | 0.750 to 3.782 / 0.674 to 3.789 | 0.796 to 3.114 / 0.796 to 3.042 |
+| SRAM: last flip-flop to IOLOGIC | 0.93 to 5.80 / 0.73 to 6.08 | 0.923 to 5.578 / 1.122 to 4.770 |
+| SRAM: input register to first flip-flop | 0.91 to 3.81 / 1.12 to 4.74 | 1.041 to 3.948 / 0.768 to 2.804 |
+| RGMII transmit, last flip-flop to ODDRX1F | 1.21 to 1.50 | 0.806 to 1.983 / 0.806 to 1.922 |
+| RGMII receive, IDDRX1F through a LUT, arrival | 1.35 to 2.24 | 1.794 to 2.627 / 1.891 to 2.533 |
+| MDC, MDIO, SCK, DQ0: flip-flop to pad | 0.74 to 1.19 | 1.168 to 1.403 / 1.168 to 1.507 |
+| MDIO and DQ1: pad through a LUT, arrival | 0.88 to 0.98 | 1.182 to 1.709 |
+| Reference: pin to the two samplers, arrival | 1.685 to 1.876 / 1.800 to 2.075 | 1.804 to 2.045 / 1.823 to 2.490 |
+
+Seven figures exceed the largest of release 1.0: the stereo DELAYF control
+net (1.924 against 1.896) and SRAM input path (3.948 against 3.81), both
+timed by nextpnr within their clocks; the RGMII transmit net into ODDRX1F
+and the RGMII receive arrival, fabric paths timed at 125 MHz; the MDIO and
+flash pad paths; and the reference arrival of the axial image, whose two
+samplers now lie 0.667 ns apart (stereo 0.241 ns, release 1.0 0.191 /
+0.275). doc/io-timing.rst, Sections 1 and 3, take these figures.
+
+The placement pictures runs/placement-stereo.png and
+runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per
+tile) show the routed seed-3 images of this run. The host port (orange)
+lies along the top with the shell (yellow) at its left end, the link
+receivers (blue) beside banks 7 and 6 on the left and bank 2 at the right,
+the DAQ (violet) below the host port, the formatter (light blue) and the
+SRAM unit (red) share the middle of the lower half, and the engines and
+tables (green) fill the rest.
+
+### 1.6 Rates and tests
+
+| Test | stereo 144 | axial |
+|---|---|---|
+| rate_readout, raw events at 10 kHz, D = 40 | 217 of 217 events complete and exact, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.514 | 217 of 217, 0 missing, DAQ_LOST 0, 868 datagrams, link load 0.439 |
+| rate_record until the SRAM is full, input and output | 40,677 ticks, 524,282 words, 0 overflows | 40,329 ticks, 524,277 words, 0 overflows |
+| rate_record_input, input alone | 62,086 ticks, 0 overflows | 65,536 ticks, 0 overflows |
+| r5_phase, PLL UL phase swept by one reference period | 1,007,868 ticks, 0 mismatches, latency 32 in 273,720 of 273,720 frames, 29 linker ticks flagged | 1,007,868 ticks, 0 mismatches, latency 32 in 272,663 of 272,663 frames, 29 linker ticks flagged |
+
+The coverage step ran the 18 top-level tests and the 35 board tests of
+each image with line coverage, all passing, and gave `RTL total 3576 / 3709
+96.4 %  (target 90 %)`. The gate step passed the traffic test on both
+synthesized netlists (latency 32 in 42 of 42 and 46 of 46 frames). The
+four-state step reported 1,689 reset registers known 40 us after reset in
+each image and every control output known from 10 us on, and caught the
+planted undriven core reset with 1,024 registers unknown. The efficiency
+step passed all its 33 checks, with 0.99936 +- 0.00003 (10^6 tracks, 144
+engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped.
+
+### 1.7 Reproducibility
+
+The outputs of this run have the SHA-256 sums below. The synthesized
+netlists equal those of the seed screen of Section 1.1.
+
+| File | SHA-256 |
+|---|---|
+| stereo/synth.json | f78e47212492c7ff2fa0f3e7e00effbfb679d0b7dc4de565c7d64b91fbdaa7a9 |
+| axial/synth.json | d63951e7e3b6cab3ea28c230f9f284df084bae47c55e6362f8c5e9d73792093b |
+| stereo/tsf-3.config | 0925e80d484f5c77fe9b22fd9329a09cce1cce155a659e3d321bf7aa7a946f71 |
+| stereo/tsf-2.config | f23d97a7cf3644d690715068fbd674085966618e54c433924d1131b778b3ceb8 |
+| stereo/tsf-4.config | f196865b5a1ce96306551fe3aec58086ef3fb940cfc0cd329ad36fcebfbbc5ef |
+| axial/tsf-3.config | 26de7032eb0b967985568947bb40fc77d41936bbaacfee72c4d187773eeb1f69 |
+| axial/tsf-1.config | c5739b1bddee13337e44f79abc1df1740612a415883fb03fabd723a9e99c6992 |
+| axial/tsf-2.config | 615a61eb7c47be82e14e4729f368e041d5e7820fd4a5421922efda62823d8853 |
+| axial/tsf-4.config | 374860dcd12859d85362f299b4a444099e90f2ac2ce537c89d65b1e3a822238a |
+| stereo/tsf-3.bit (packed by hand) | 2327162103fcad0c7bb74efb2d5e0c100017f696061cb5638790fa00f1d774b7 |
+| axial/tsf-3.bit (packed by hand) | 467a9203fa1be49c69841b63e4b20d6c6c8cab6d9bb4191a9186110604c29710 |
+
+### 1.8 Not run or not met
+
+- The sign-off rule is not met in the stereo image: committed seed 3 misses
+  core_clk (90.10 MHz against 91.80), seed 2 too (90.96), and seed 1 did
+  not finish routing within 12,600 s; only seed 4 meets every clock.
+- Axial seed 2 misses osc_125 (123.46 MHz against 125.00); axial meets the
+  rule on seeds 3, 1 and 4.
+- `make full` stopped at the sign-off table; the shell comparison, the I/O
+  path table and the bitstreams ran by hand, and `make cdc-classes` did not
+  run (Section 1.4).
+- Router1 of the stereo runs takes 2.5 to 3.2 hours, against the plan's aim
+  of about one hour per run.
+- The reference samplers of the axial image lie 0.667 ns apart.
+- The shell placement is screened on the placer's estimate only.
+- The I/O budgets rest on assumed board and far-end figures. No hardware
+  was available, so nothing ran on a board.
+- The Murphi models and the long testbench targets are not part of `make
+  release` and did not run on this commit.
+
+## 2 Release 2.1 (commit 37abc98)
 
 Release 2.1 is commit 37abc98, the design of commit ef920c8 with its
 repairs of the lane lock count, the link buffer's arrival window, the
@@ -19,10 +362,10 @@ empty, on 15 cores, from 16:24 to 19:07 on 2026-12-24 (2 h 43 min), and
 passed every step. Every figure of this section comes from that run unless
 a line says otherwise. Later commits change the testbench, the
 documents and row 34 of flow/cdc_allowed.txt, not the RTL, the constraints
-or the shell placement; Section 1.4 gives the crossing check again with that
+or the shell placement; Section 2.4 gives the crossing check again with that
 row.
 
-### 1.1 First run of b7473b0, stopped
+### 2.1 First run of b7473b0, stopped
 
 `make release` of commit b7473b0, whose shell placement had been written
 from seed 1, started at 15:15. Axial seed 1 routed at 15:59 and failed
@@ -65,7 +408,7 @@ same run.
 The coverage, gate, four-state and efficiency steps of the stopped run
 passed before it was stopped; the rate steps were stopped with it.
 
-### 1.2 Steps
+### 2.2 Steps
 
 ```
 release of 37abc98e8e09f2867ff646b907e6e960930efdb4
@@ -80,19 +423,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 1.3) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 2.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of main for the results (Section 1.4) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 1.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of main for the results (Section 2.4) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 2.5) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,574,842 bytes, axial 1,517,307 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.6) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.6) |
 | 90% line coverage | coverage | 96.3% (3,550 of 3,686 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.5 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.5 |
 
-### 1.3 Place and route
+### 2.3 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -158,7 +501,7 @@ In every stereo run osc_125 has the least margin, 0.31 to 7.56 MHz, on the
 DAQ readout's path from `arrived_word` to `step_ahead`, which is core logic
 in the host clock domain with about 6 ns of routing. In release 2.0 the
 stereo image met osc_125 at 138.1 to 142.4 MHz with the release-1.0 shell
-placement (Section 2.2). No rx clock is below 147.2 MHz.
+placement (Section 3.2). No rx clock is below 147.2 MHz.
 
 Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 50,943 / 48,757
 of 83,640, TRELLIS_FF 48,467 / 47,566 of 83,640, TRELLIS_RAMW 182 / 169,
@@ -167,7 +510,7 @@ MULT18X18D 0. Synthesis: stereo 40,479 LUT4, 3,198 CCU2C, 182
 TRELLIS_DPR16X4 and 48,715 FF (47,603 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,877, 3,043, 169 and 47,814 (45,639 LUTs).
 
-### 1.4 Crossings
+### 2.4 Crossings
 
 Every run's per-path check (`scripts/cdc_report.py` with the SDF file that
 nextpnr wrote in the run) reported, on all four seeds of each image:
@@ -233,7 +576,7 @@ results (row 34) within 5.118 ns against 48.520 ns. The rows with the least
 margin are row 71 (0.379 ns), the SRAM acknowledge into the core (row 62,
 3.572 ns) and the SRAM request (row 61, 3.799 ns).
 
-### 1.5 Shell comparison, I/O paths and bitstreams
+### 2.5 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -281,7 +624,7 @@ banks 7 and 6 on the left and bank 2 at the right, the DAQ (violet) in the
 upper right, the formatter (light blue) and the SRAM unit (red) share the
 middle of the lower half, and the engines and tables (green) fill the rest.
 
-### 1.6 Rates and tests
+### 2.6 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -302,7 +645,7 @@ engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped, as
 in release 2.0. The top-level test arrival_early_core came with commit
 1212c6b, after this run, and is not among the 17.
 
-### 1.7 Reproducibility
+### 2.7 Reproducibility
 
 The outputs of this run have the SHA-256 sums below.
 
@@ -321,10 +664,10 @@ The outputs of this run have the SHA-256 sums below.
 | stereo/tsf-3.bit | 0e2430b1a38132df27d4df5948c152e1d7def8ad90166e57e6cd8bd7d56148ea |
 | axial/tsf-3.bit | 31bc32449ce18815898fa526fcb080adb2620fa17a08902407a4b3c3492c9e4e |
 
-### 1.8 Not run or not met
+### 2.8 Not run or not met
 
 - Router1 of the stereo runs takes 1.2 to 2.3 hours and of axial seed 2 1.1
-  hours, against the plan's aim of about one hour per run (Section 1.3).
+  hours, against the plan's aim of about one hour per run (Section 2.3).
 - osc_125 of stereo seed 4 meets its target by 0.31 MHz, on core logic of
   the DAQ readout.
 - The synchronizer stages of the link write counts and of the shell's
@@ -337,7 +680,7 @@ The outputs of this run have the SHA-256 sums below.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 2 Release 2.0 (commit 6890205)
+## 3 Release 2.0 (commit 6890205)
 
 Release 2.0 is commit 6890205. `make release` ran on it in a fresh clone
 under /var/cache, with build/ empty and HOME unset, on 15 cores, from 08:59
@@ -352,12 +695,12 @@ was chosen from the run of Section 3, in which seeds 2 and 3 met every
 clock in both images and seed 1 did not route in the stereo image; seed 3
 gave the larger core_clk margin. The synthesized netlists of both images
 are byte-identical to those of that run, and so are the routed
-configurations of the six runs that routed in both (Section 2.6). Seed 1 of
+configurations of the six runs that routed in both (Section 3.6). Seed 1 of
 the stereo image and seed 4 of the axial image, which reached the
 three-hour limit there, routed here within the longer limit and met every
 clock.
 
-### 2.1 Steps
+### 3.1 Steps
 
 ```
 release of 68902051080a3d81567d6ecf0e704c15be4ac054
@@ -372,19 +715,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 2.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 3.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 2.3) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 2.4) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 3.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 3.4) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,573,952 bytes, axial 1,509,992 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 3.4 |
 
-### 2.2 Place and route
+### 3.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -461,7 +804,7 @@ MULT18X18D 0. Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182
 TRELLIS_DPR16X4 and 48,653 FF (47,346 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,500, 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 2.3 Crossings
+### 3.3 Crossings
 
 `make cdc-classes` ran on the outputs of the release run after it ended
 and passed over all eight runs. It gives each row of flow/cdc_allowed.txt
@@ -526,7 +869,7 @@ The row with the least margin is row 54 (0.354 ns), then the SRAM bridge
 hold (row 40, 3.376 ns) and the reference-monitor bus into the core (row
 66, 3.917 ns).
 
-### 2.4 Shell comparison, I/O paths and bitstreams
+### 3.4 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -578,7 +921,7 @@ is orange and the DAQ violet along the top, the formatter (light blue) and
 the SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 2.5 Rates and tests
+### 3.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -599,7 +942,7 @@ unknown. The efficiency step passed all its checks, with 0.99936 +- 0.00003
 of hits dropped. Every figure of this section equals that of the run of
 Section 3.
 
-### 2.6 Reproducibility
+### 3.6 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
 netlists and the configurations of stereo seeds 2, 3 and 4 and axial seeds
@@ -621,11 +964,11 @@ configuration for stereo seed 1 and axial seed 4.
 | stereo/tsf-3.bit | ca5cd12f74fb8287f339eeb163b2ab5ea2ac914e77a0583910f981b12514fb68 |
 | axial/tsf-3.bit | 2624cd64c03285dec1849c46c2d4163c3a43086b12c3af08af7e90f385f6572d |
 
-### 2.7 Not run or not met
+### 3.7 Not run or not met
 
 - Router1 of the stereo runs takes 1.3 to 2.9 hours and of axial seeds 2
   and 4 1.3 and 2.6 hours, against the plan's aim of about one hour per
-  run (Section 2.2).
+  run (Section 3.2).
 - Stereo seeds 1 and 2 meet core_clk with 0.4 and 0.5 MHz of margin over
   the relocked target.
 - The I/O budgets rest on assumed board and far-end figures. No hardware
@@ -633,7 +976,7 @@ configuration for stereo seed 1 and axial seed 4.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 3 Earlier release-2.0 run (commit 69a1d0f)
+## 4 Earlier release-2.0 run (commit 69a1d0f)
 
 This run did not make release 2.0. `make release` ran on commit 69a1d0f in a fresh
 clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
@@ -642,7 +985,7 @@ whose sign-off failed because the committed stereo seed 1 reached the
 three-hour limit of its nextpnr run in router1. Every figure of this
 section comes from that run unless a line says otherwise.
 
-### 3.1 Steps
+### 4.1 Steps
 
 ```
 release of 69a1d0fc1891a1772f60232b98a195c2f3bb5dc9
@@ -657,18 +1000,18 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 3.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 4.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 3.3) |
-| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 3.4) |
-| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 3.4) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 4.3) |
+| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 4.4) |
+| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 4.4) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 3.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 4.4 |
 
-### 3.2 Place and route
+### 4.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt, the block RAM floorplan and the
@@ -705,7 +1048,7 @@ Stereo seed 1 and axial seed 4 were ended by the three-hour limit
 (`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
 10,098 s with 37,335 arcs left. Both had held near those counts for more
 than 1,500 s, which is congestion that rip-up did not clear within the
-limit; with 12,600 s both routed on the same netlist (Section 2.2). Router1
+limit; with 12,600 s both routed on the same netlist (Section 3.2). Router1
 took 8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913
 and 4,225 s on axial seeds 1, 2 and 3. The runs started at 04:57, and
 stereo seed 3 ended after 10,186 s of wall time, 614 s short of the limit. The congestion lies where the hit-path
@@ -737,7 +1080,7 @@ Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182 TRELLIS_DPR16X4 and 48,653
 FF (47,346 LUTs counted as 2 per CCU2C and 4 per DPR16X4); axial 38,500,
 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 3.3 Crossings
+### 4.3 Crossings
 
 scripts/cdc_classes.py, committed after the run and changing nothing in
 it, gives each row of flow/cdc_allowed.txt with its endpoints and worst
@@ -802,7 +1145,7 @@ The write count of each link reaches its first synchronizer stage
 on every routed seed, the figure that the specification's arrival table now
 gives.
 
-### 3.4 Shell comparison, I/O paths and bitstreams
+### 4.4 Shell comparison, I/O paths and bitstreams
 
 Because `make full` stopped at its sign-off, the shell comparison, the I/O
 path table and `ecppack` were run by hand on the routed outputs of this
@@ -845,7 +1188,7 @@ stereo seed 4 at 1.197 ns against 1.19 ns, 7 ps longer, in a budget of 245
 ns. The SRAM input net of stereo seed 4 (4.383 ns) exceeds the stereo
 figure of release 1.0 (3.81 ns) and stays below its axial figure (4.74 ns).
 
-### 3.5 Rates and tests
+### 4.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -865,10 +1208,10 @@ unknown. The efficiency step passed all targets, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped.
 
-### 3.6 Not run or not met
+### 4.6 Not run or not met
 
 - Stereo seed 1, then the committed seed, and axial seed 4 did not finish
-  routing within three hours (Section 3.2), so the sign-off of `make full`
+  routing within three hours (Section 4.2), so the sign-off of `make full`
   failed and release 2.0 is not made.
 - The shell comparison, the I/O path table and the bitstreams come from
   stereo seed 4, not from the committed seed, and were run by hand.
@@ -877,7 +1220,7 @@ of hits dropped.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 4 Release 1.0 (commit 48fa740)
+## 5 Release 1.0 (commit 48fa740)
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -890,7 +1233,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-### 4.1 Steps
+### 5.1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -909,19 +1252,19 @@ The sign-off items of the requirements map onto the steps as shown below.
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 4.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 5.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither `--timing-allow-fail` nor `--ignore-loops`, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images, constraints check in CI |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial crossing endpoints, 0 failing, on all eight runs |
 | one shell placement, compared cell for cell | full | `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` |
 | the bitstream packs | full | stereo 1,515,488 bytes, axial 1,498,209 bytes (seed 1) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.3) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 5.3) |
 | 90% line coverage | coverage | 95.8% (3,434 of 3,586 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 4.4) |
+| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 5.4) |
 
-### 4.2 Place and route
+### 5.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -992,7 +1335,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-### 4.3 Full-length rates
+### 5.3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -1008,7 +1351,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-### 4.4 Tests, netlist and four-state runs
+### 5.4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -1027,7 +1370,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-### 4.5 Reproducibility
+### 5.5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -1047,7 +1390,7 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-### 4.6 Not run or not met
+### 5.6 Not run or not met
 
 - Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1 of the README of release 1.0).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
