@@ -129,7 +129,7 @@ Router1 time of each nextpnr run, all started at 01:54:
 | Run | Router1 s | Ended |
 |---|---|---|
 | stereo 3 | 9,035 | 04:38 |
-| stereo 1 | stopped at 11,677 (limit) | 05:22 |
+| stereo 1 | stopped by the limit, last logged at 11,677 | 05:22 |
 | stereo 2 | 10,761 | 05:07 |
 | stereo 4 | 11,433 | 05:16 |
 | axial 3 | 3,980 | 03:12 |
@@ -159,15 +159,13 @@ crossing count (`cycle_q`, placed by the shell placement at X44/Y39 in
 seed 3) into the SRAM unit's playback control, with 9.3 ns of routing in
 six or seven levels. In seed 3 the path runs through a DAQ LUT at X78/Y48
 and SRAM LUTs at X78 to X115, Y70 to Y79: the SRAM unit's control is spread
-over 37 columns, so the core cycle decode reaches it through four long
-nets. In release 2.1 the same start point limited axial seed 1 (96.4 MHz,
+over 37 columns, and the path crosses four long nets. In release 2.1 the same start point limited axial seed 1 (96.4 MHz,
 Section 2.3). The osc_125 paths with the least margin start at the shell's
-host reset flip-flop and end in the DAQ readout (`step_ahead`, `nonempty`),
-so the host reset reaches core logic through LUTs (RESET_FLOOR 512); axial
-seed 2 misses by 1.54 MHz there. tx_clk now has 125.2 to 130.0 MHz against
+host reset flip-flop and end in the DAQ readout (`step_ahead`, `nonempty`)
+through six or seven LUT levels; axial seed 2 misses by 1.54 MHz there. tx_clk now has 125.2 to 130.0 MHz against
 122.4, against 157.8 to 163.7 in release 2.1, on the accept decoder's path
 from its samples to its grid (ten levels), the logic that commit 95f7d6f
-added.
+changed.
 
 Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 49,366 / 46,952
 of 83,640, TRELLIS_FF 48,487 / 47,586 of 83,640, TRELLIS_RAMW 182 / 169,
