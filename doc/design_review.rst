@@ -231,7 +231,7 @@ listed below. The states of L1 and L5 name the release run of commit
        Segment Finder Board: Floorplan", Section 6); all eight runs of the
        release run of 6890205 routed and met every clock with hold (run
        record "Releases", Section 3.2); in the earlier run of 69a1d0f two
-       of them did not finish routing within three hours (Section 2.2)
+       of them did not finish routing within three hours (Section 4.2)
    * - L2
      - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
        engines all go to copy 0: 84 engines on the left and 60 on the right.

@@ -34,8 +34,8 @@ the 144-engine stereo image of commit 01a19d8, with the shell of commit
 without the lock. The target writes the file only when the placer's
 estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each
 target. Of seeds 6, 8 and 13 to 24 only seed 8 did, with osc_125 at
-117.05 MHz; the others gave osc_125 at 69.6 to 108.8 MHz (run record "Releases", Section
-1.1). The file is frozen with the shell netlists, and
+117.05 MHz; the others gave osc_125 at 69.6 to 108.8 MHz (run record
+"Releases", Section 1.1). The file is frozen with the shell netlists, and
 the target writes ``build/stereo/shell_placement.txt`` and leaves the
 committed file alone. A shell placement holds only where both images pack
 every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites

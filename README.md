@@ -129,7 +129,7 @@ The targets of the requirements are listed below with their state.
 | Bitstreams pack | met by hand: `ecppack --compress` packed seed 3 of the release run of b5566c6, stereo 1,564,617 bytes and axial 1,499,653 bytes; the stereo image of that seed misses core_clk | runs/release.md, Sections 1.5 and 1.7 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of b5566c6 seven routed I/O figures exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 1.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 13 minutes on commit 89ff48e (05:30 to 05:43 on 2026-12-25) and in about 19 minutes on b5566c6 beside its release run; the later commits change run records and this README only | `.ci/run` |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 13 minutes on commit 89ff48e (05:30 to 05:43 on 2026-12-25) and in about 19 minutes on b5566c6 beside its release run; the later commits change documents, run records and this README only | `.ci/run` |
 | Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 89ff48e) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
@@ -167,8 +167,8 @@ reason.
    legalise in 20 minutes (runs/full-size.md, Section 13). Axial seed 2
    misses osc_125 (123.46 MHz against 125.00) on a path from the shell's
    host reset flip-flop into the DAQ readout, which takes that reset through
-   LUTs; osc_125 meets by 1.4 to 15.3 MHz on the other routed runs, on the same
-   kind of path. tx_clk meets by 2.8 to 7.6 MHz, on the accept decoder's
+   LUTs; osc_125 meets by 1.4 to 15.3 MHz on the other routed runs, and its
+   worst path in stereo seeds 3 and 4 and axial seed 4 is of the same kind. tx_clk meets by 2.8 to 7.6 MHz, on the accept decoder's
    path from its samples to its grid. Only seed 8 of the fourteen seeds
    screened gave a shell placement whose osc_125 estimate reached seven
    eighths of its target (runs/release.md, Section 1.1), and `make

@@ -816,8 +816,7 @@ left. The run record "Releases", Sections 4.2 and 4.3, gives the tables.
 The placement pictures in runs/ (`scripts/placement_picture.py`) showed
 the routed images of that run, axial seed 1 and stereo seed 4, because the
 committed stereo seed did not route; they now show seed 3 of both images of
-the release-2.0 run of 6890205 (the run record "Releases", Section 3.4), in
-which all eight runs routed on the same netlists within a limit of
-12,600 s. Link receivers are blue, beside banks 7 and 6 on the left
-and bank 2 at the top right; the formatter (light blue) and the SRAM unit
+the release run of b5566c6 (the run record "Releases", Section 1.5). Link
+receivers are blue, beside banks 7 and 6 on the left and bank 2 at the top
+right; the formatter (light blue) and the SRAM unit
 (red) share the middle of the lower half.

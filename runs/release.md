@@ -358,10 +358,10 @@ laid out around the new shell with a shell placement written from seed 7.
 `make release` ran on it in a fresh clone under /var/cache, with build/
 empty, on 15 cores, from 16:24 to 19:07 on 2026-12-24 (2 h 43 min), and
 passed every step. Every figure of this section comes from that run unless
-a line says otherwise. Later commits change the testbench, the
-documents and row 34 of flow/cdc_allowed.txt, not the RTL, the constraints
-or the shell placement; Section 2.4 gives the crossing check again with that
-row.
+a line says otherwise. The commits after it up to 1212c6b changed the
+testbench, the documents and row 34 of flow/cdc_allowed.txt, not the RTL,
+the constraints or the shell placement; Section 2.4 gives the crossing check
+again with that row.
 
 ### 2.1 First run of b7473b0, stopped
 
@@ -424,7 +424,7 @@ efficiency     pass    11 min
 | every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 2.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of main for the results (Section 2.4) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of 1212c6b for the results (Section 2.4) |
 | one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 2.5) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,574,842 bytes, axial 1,517,307 bytes |
 | stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.6) |
