@@ -130,6 +130,18 @@ the next cycle and flags it. After a core reset the count waits up to 30 core
 cycles for the first marker and then free-runs, so the core never sees a
 short first tick.
 
+The core sees the count as ``tick_cycle`` and ``tick_start``. While the count
+runs, ``tick_start`` is high in cycle 0 and only there; a restarted tick also
+shows cycle 0 with ``tick_start``. From a core reset to the first start the
+count holds at cycle 0 with ``tick_start`` low. The SRAM unit relies on this
+to register its cycle decodes a cycle ahead (``tsf_tick_ahead``): the next
+cycle is 1 after a start, 0 after cycle 14 or a held cycle 0, and one more
+otherwise, and ``tick_start`` selects the decodes of cycle 0. The prediction
+is wrong only in the first cycle of a core reset, when the unit is itself in
+reset. In simulation the unit compares its decodes with those of the cycle
+shown in every other cycle, and its unit test runs ``tsf_tick_ahead`` against
+this crossing with random phase jumps, resets and clock drift.
+
 A realign starts core tick L on the third core edge after the marker of tx
 tick L rises, which is 22.2 to 33.3 ns after the start of tx phase 1, or 30.5
 to 41.6 ns after tx tick L begins. The tx and core clocks come from one

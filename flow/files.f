@@ -21,6 +21,7 @@ rtl/sram/tsf_sram_sync.sv
 rtl/sram/tsf_sram_reset.sv
 rtl/sram/tsf_sram_fifo.sv
 rtl/sram/tsf_sram_zbt.sv
+rtl/sram/tsf_tick_ahead.sv
 rtl/sram/tsf_sram.sv
 rtl/core/tsf_config.sv
 rtl/core/tsf_core.sv

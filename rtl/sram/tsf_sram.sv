@@ -293,7 +293,7 @@ module tsf_sram
   logic        tick_active, assembly_ready;
   logic        flush_word, play_read, play_go, play_counted;
   logic [1:0]  play_reads;
-  logic [3:0]  slices, last_bytes, tick_words, wrap_words;
+  logic [3:0]  last_bytes, tick_words, wrap_words;
   logic [4:0]  tick_need;
   logic        capacity_left, space_left, space_play, space_wrap, length_done;
   logic        length_write, length_done_held, length_done_written;
@@ -312,8 +312,78 @@ module tsf_sram
   logic [18:0] port_address;
 
   assign run_record = run_mode != MODE_PLAYBACK;
-  assign slices     = run_io ? 4'(SLICES_IO) : 4'(SLICES_IN);
   assign last_bytes = run_io ? 4'(LAST_IO_BYTES) : 4'(LAST_IN_BYTES);
+
+  // ---------------------------------------------------------------------------
+  // Tick cycle decodes
+  // ---------------------------------------------------------------------------
+  // The tick schedule comes from the shell, across the device. Each decode of
+  // the cycle that this unit uses is registered a cycle ahead, from the cycle
+  // that follows (tsf_tick_ahead), once for each layout. A tick start always
+  // shows cycle 0, so it selects the decodes of cycle 0; only tick_start and
+  // the layout then meet the decodes in the cycle that uses them. Record slice
+  // j is handled in cycle j + 1, playback slice j is unpacked in cycle j + 2.
+  typedef struct packed {
+    logic                 tick_end;      // last cycle of the tick
+    logic                 read_slot;     // a playback word may be read
+    logic                 read_last;     // the last word of the record is read
+    logic                 record_slot;   // a record slice is handled
+    logic                 record_first;
+    logic                 record_last;
+    logic                 play_slot;     // a playback slice is unpacked
+    logic                 play_first;
+    logic                 play_last;
+    logic [SLICES_IN-1:0] play_at;       // playback slice j is unpacked
+  } cycle_decode_t;
+
+  function automatic cycle_decode_t decode_cycle(input logic [3:0] cycle, input logic io);
+    logic [3:0] count, record_slice, play_slice;
+    count        = io ? 4'(SLICES_IO) : 4'(SLICES_IN);
+    record_slice = cycle - 4'd1;
+    play_slice   = cycle - 4'd2;
+    decode_cycle.tick_end     = cycle == 4'(CORE_CYCLES_PER_TICK - 1);
+    decode_cycle.read_slot    = cycle < count;
+    decode_cycle.read_last    = cycle == count - 4'd1;
+    decode_cycle.record_slot  = cycle >= 4'd1 && record_slice < count;
+    decode_cycle.record_first = record_slice == 4'd0;
+    decode_cycle.record_last  = record_slice == count - 4'd1;
+    decode_cycle.play_slot    = cycle >= 4'd2 && play_slice < count;
+    decode_cycle.play_first   = play_slice == 4'd0;
+    decode_cycle.play_last    = play_slice == count - 4'd1;
+    for (int j = 0; j < SLICES_IN; j++) decode_cycle.play_at[j] = play_slice == 4'(j);
+  endfunction
+
+  logic [3:0]    next_cycle, cycle_ahead, cycle_shown;
+  cycle_decode_t ahead_io, ahead_in, cycle_now;
+
+  tsf_tick_ahead tick_ahead (
+    .tick_start (tick_start),
+    .tick_cycle (tick_cycle),
+    .next_cycle (next_cycle)
+  );
+
+  always_ff @(posedge clk) begin
+    ahead_io    <= decode_cycle(next_cycle, 1'b1);
+    ahead_in    <= decode_cycle(next_cycle, 1'b0);
+    cycle_ahead <= next_cycle;
+  end
+
+  assign cycle_now   = tick_start ? decode_cycle(4'd0, run_io) : run_io ? ahead_io : ahead_in;
+  // the cycle itself, for the record slice select
+  assign cycle_shown = tick_start ? 4'd0 : cycle_ahead;
+
+`ifndef SYNTHESIS
+  // The registered decodes must equal the decodes of the cycle shown. In the
+  // first cycle of a core reset the shell is back at cycle 0 while the
+  // decodes follow the old count; the unit is held in reset then.
+  logic reset_before;
+  initial reset_before = 1'b1;
+  always @(posedge clk) begin
+    if (!reset_before && (cycle_now != decode_cycle(tick_cycle, run_io) || cycle_shown != tick_cycle))
+      $error("%m: tick cycle decodes registered ahead do not match cycle %0d", tick_cycle);
+    reset_before <= reset;
+  end
+`endif
 
   // Playback reads the first word of a tick in the boundary cycle, so the
   // tick decision is registered one cycle ahead, from the words, room and
@@ -393,9 +463,7 @@ module tsf_sram
     end else begin
       flush_word <= 1'b0;
       wrap_start <= 1'b0;
-      if (tick_start)
-        tick_active <= 1'b0;
-      else if (tick_cycle == 4'd14)
+      if (tick_start || cycle_now.tick_end)
         tick_active <= 1'b0;
 
       case (state)
@@ -517,7 +585,6 @@ module tsf_sram
   localparam int VECTOR_WORDS = SLICES_IO;
 
   logic [VECTOR_WORDS*WORD-1:0] record_vector;
-  logic [3:0]                   record_slice, play_slice;
   logic                         record_step, play_step, play_had_read;
   logic                         record_last, read_last, play_last;
   word_t                        slice_word, record_rotated, record_merged, play_rotated, play_merged;
@@ -529,17 +596,15 @@ module tsf_sram
   assign record_vector = (VECTOR_WORDS*WORD)'({OUTPUT_FIELD'({record_momentum, record_linker}),
                                               INPUT_FIELD'(record_hits)});
 
-  assign record_slice = tick_cycle - 4'd1;
-  assign play_slice   = tick_cycle - 4'd2;
-  assign record_last  = record_slice == slices - 4'd1;
-  assign read_last    = tick_cycle == slices - 4'd1;
-  assign play_last    = play_slice == slices - 4'd1;
+  assign record_last  = cycle_now.record_last;
+  assign read_last    = cycle_now.read_last;
+  assign play_last    = cycle_now.play_last;
 
   // slice 0 is read in the boundary cycle, before tick_active rises
-  assign record_step  = tick_active && run_record && tick_cycle >= 4'd1 && record_slice < slices;
+  assign record_step  = tick_active && run_record && cycle_now.record_slot;
   assign play_read    = (tick_start && play_go)
-                        || (tick_active && !run_record && tick_cycle < slices && (!read_last || residual < last_bytes));
-  assign play_step    = tick_active && !run_record && tick_cycle >= 4'd2 && play_slice < slices;
+                        || (tick_active && !run_record && cycle_now.read_slot && (!read_last || residual < last_bytes));
+  assign play_step    = tick_active && !run_record && cycle_now.play_slot;
   assign playback_pop = play_read || port_pop;
 
   // The record vector holds still from cycle 0 to the tick edge, so slice j
@@ -548,7 +613,7 @@ module tsf_sram
   always_ff @(posedge clk) begin
     slice_word <= '0;
     for (int j = 0; j < VECTOR_WORDS; j++)
-      if (tick_cycle == 4'(j)) slice_word <= record_vector[WORD * j +: WORD];
+      if (cycle_shown == 4'(j)) slice_word <= record_vector[WORD * j +: WORD];
   end
 
   // byte selects of the rotation and the merge
@@ -589,7 +654,7 @@ module tsf_sram
   // that does not run keeps its residual. The counts are registered in
   // steps and settle by cycle 6.
   always_ff @(posedge clk) begin
-    if ((record_step && record_slice == 4'd0) || (play_step && play_slice == 4'd0))
+    if ((record_step && cycle_now.record_first) || (play_step && cycle_now.play_first))
       start_residual <= residual;
     follow_residual <= run_record ? (run_io ? RECORD_NEXT_IO[start_residual] : RECORD_NEXT_IN[start_residual])
                                   : (run_io ? PLAY_NEXT_IO[start_residual] : PLAY_NEXT_IN[start_residual]);
@@ -657,7 +722,7 @@ module tsf_sram
 
   for (genvar j = 0; j < SLICES_IN; j++) begin : g_assembly
     always_ff @(posedge clk)
-      if (play_step && play_slice == 4'(j))
+      if (play_step && cycle_now.play_at[j])
         assembly[WORD * j +: WORD] <= play_word;
   end
 

@@ -37,10 +37,27 @@ SHORT  := basic reset_core reset_sram mode_change port busy loop length bus
 FILLS  := stereo:fill_io stereo:fill_in extra2:fill_io extra2:fill_in
 RUNS   := $(foreach b,$(BUILDS),$(addprefix $(b):,$(SHORT))) $(FILLS)
 
-.PHONY: test long lint planted ooc clean
+.PHONY: test long lint planted tick-ahead ooc clean
 
-test: $(BUILDS:%=$(BUILD)/%/Vtb_sram)
+test: $(BUILDS:%=$(BUILD)/%/Vtb_sram) $(BUILD)/tick/Vtb_tick_ahead
 	@$(MAKE) --no-print-directory run LIST="$(RUNS)"
+	@$(MAKE) --no-print-directory tick-ahead
+
+# tsf_tick_ahead against the tick schedule of tsf_tick_crossing
+TICK_SOURCES := $(PKG) $(ROOT)/rtl/shell/tsf_bit_sync.sv $(ROOT)/rtl/shell/tsf_tick_crossing.sv \
+                $(ROOT)/rtl/sram/tsf_tick_ahead.sv $(CURDIR)/tb_tick_ahead.sv
+
+tick-ahead: $(BUILD)/tick/Vtb_tick_ahead
+	@if timeout 300 $< > $(BUILD)/tick/run.log 2>&1 && grep -q "^PASS tick_ahead" $(BUILD)/tick/run.log; then \
+	  grep "^tb_tick_ahead" $(BUILD)/tick/run.log; echo "PASS tick_ahead"; \
+	else \
+	  echo "FAIL tick_ahead (log in $(BUILD)/tick/run.log)"; grep -m 10 "ERROR\|FAIL\|%Error" $(BUILD)/tick/run.log; exit 1; \
+	fi
+
+$(BUILD)/tick/Vtb_tick_ahead: $(TICK_SOURCES)
+	@mkdir -p $(BUILD)/tick
+	$(VERILATOR) --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_tick_ahead \
+	  -Mdir $(BUILD)/tick $(TICK_SOURCES) > $(BUILD)/tick/build.log 2>&1 || { tail -20 $(BUILD)/tick/build.log; exit 1; }
 
 long: $(BUILD)/stereo/Vtb_sram $(BUILD)/extra2/Vtb_sram
 	@$(MAKE) --no-print-directory run LIST="$(FILLS)"
@@ -87,7 +104,9 @@ lint: $(PKG)
 #   return:  read issued right after a write (bus contention)
 #   ahead:   tick decision from the residual before the last slice
 #   bypass:  tick decision misses a length written just before the boundary
-PLANTS := bus:stereo:basic slice:stereo:basic residue:extra2:basic regmode:stereo:basic \
+#   cycle:   tsf_tick_ahead wraps one cycle early (check of the registered
+#            cycle decodes inside tsf_sram)
+PLANTS := cycle:stereo:basic bus:stereo:basic slice:stereo:basic residue:extra2:basic regmode:stereo:basic \
           restart:stereo:loop wrap:extra2:loop busy:stereo:busy late:stereo:bus early:stereo:port \
           turn:stereo:bus return:stereo:bus ahead:extra2:loop bypass:stereo:length
 
@@ -97,7 +116,7 @@ planted: $(PKG)
 	  dir=$(BUILD)/planted/$$name; mkdir -p $$dir/rtl; cp $(RTL) $$dir/rtl/; \
 	  case $$name in \
 	    bus)     sed -i 's/float_replica <= {8{!write_stage\[1\]}};/float_replica <= {8{!write_stage[0]}};/' $$dir/rtl/tsf_sram_zbt.sv ;; \
-	    slice)   sed -i "s/assign record_slice = tick_cycle - 4'd1;/assign record_slice = tick_cycle - 4'd0;/" $$dir/rtl/tsf_sram.sv ;; \
+	    slice)   sed -i "s/    record_slice = cycle - 4'd1;/    record_slice = cycle - 4'd0;/" $$dir/rtl/tsf_sram.sv ;; \
 	    residue) sed -i 's/        held              <= record_rotated;/        held              <= record_merged;/' $$dir/rtl/tsf_sram.sv ;; \
 	    regmode) sed -i 's/REGMODE_A    ("OUTREG")/REGMODE_A    ("NOREG")/' $$dir/rtl/tsf_sram_fifo.sv ;; \
 	    restart) sed -i 's/sram_pointer <= last_read \&\& wrap_next ?/sram_pointer <= 1'"'"'b0 \&\& wrap_next ?/' $$dir/rtl/tsf_sram.sv ;; \
@@ -109,6 +128,7 @@ planted: $(PKG)
 	    return)  sed -i 's/assign read_ready  = !last_write;/assign read_ready  = 1'"'"'b1;/' $$dir/rtl/tsf_sram_zbt.sv ;; \
 	    ahead)   sed -i 's/tick_words      <= tick_active ? follow_words : stay_words;/tick_words      <= stay_words;/' $$dir/rtl/tsf_sram.sv ;; \
 	    bypass)  sed -i 's/(length_write ? length_done_written : length_done_held);/length_done_held;/' $$dir/rtl/tsf_sram.sv ;; \
+	    cycle)   sed -i "s/tick_cycle == 4'(CORE_CYCLES_PER_TICK - 1))/tick_cycle == 4'(CORE_CYCLES_PER_TICK - 2))/" $$dir/rtl/tsf_tick_ahead.sv ;; \
 	  esac; \
 	  if diff -rq $$dir/rtl $(ROOT)/rtl/sram > /dev/null; then echo "planted $$name: sed found nothing"; status=1; continue; fi; \
 	  $(VERILATOR) $(VFLAGS) $$($(call PARAMS_OF,$$b)) -Mdir $$dir/obj \

@@ -28,7 +28,7 @@ for image in $images; do
   yosys -q -l "$build/$image.yosys.log" -p "
     read_slang -D SYNTHESIS -G AXIAL=$axial -G EXTRA_GROUPS=$extra $build/tsf_pkg.sv sim/ecp5/dp16kd.sv \
       rtl/sram/tsf_sram_sync.sv rtl/sram/tsf_sram_reset.sv rtl/sram/tsf_sram_fifo.sv \
-      rtl/sram/tsf_sram_zbt.sv rtl/sram/tsf_sram.sv --top tsf_sram
+      rtl/sram/tsf_sram_zbt.sv rtl/sram/tsf_tick_ahead.sv rtl/sram/tsf_sram.sv --top tsf_sram
     synth_ecp5 -nowidelut -top tsf_sram -json $build/$image.json
     tee -o $build/$image.stat.txt stat"
 
