@@ -49,9 +49,10 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
 # Section 4.2). In the release run of b5566c6 stereo seed 1 reached this
-# limit in router1 with 61,206 arcs overused, and seed 4 routed in 11,433 s
-# of router1 ("Releases", Section 1.3).
-PNR_TIMEOUT  := 12600
+# limit in router1 with 61,206 arcs overused, and seeds 2 to 4 took 9,035
+# to 11,433 s of router1 ("Releases", Section 1.3), which left the slowest
+# under 1,000 s of the limit. The limit is four hours since.
+PNR_TIMEOUT  := 14400
 REGIONS      := flow/core_regions.txt
 # Only the link regions are held: with the engine, reducer and formatter
 # regions as well the placement took 31% (axial) and 52% (stereo) more wire
