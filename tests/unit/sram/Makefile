@@ -137,7 +137,7 @@ planted: $(PKG)
 	  if $$dir/obj/Vtb_sram +test=$$t > $$dir/run.log 2>&1 && grep -q "^PASS" $$dir/run.log; then \
 	    echo "planted $$name: NOT caught by $$b $$t"; status=1; \
 	  else \
-	    echo "planted $$name: caught by $$b $$t ($$(grep -c ERROR $$dir/run.log) error lines)"; \
+	    echo "planted $$name: caught by $$b $$t ($$(grep -c "ERROR\|%Error" $$dir/run.log) error lines)"; \
 	  fi; \
 	done; exit $$status
 

@@ -259,3 +259,36 @@ A first version registered the reset, the board reset and every configuration in
 ### 10.4 Not Run
 
 The out-of-context runs of `tests/unit/sram/ooc.sh` were not repeated for this change, and the trace comparison of Section 9 was not made.
+
+## 11 Tick Cycle Decodes Registered Ahead
+
+### 11.1 Cause
+
+In the release run of commit b5566c6 (run record "Releases", Section 1.3) the stereo image missed core_clk on its committed seed 3 (90.10 MHz) and on seed 2 (90.96 MHz) against 91.80 MHz. Both paths began at the shell's `tick_crossing.cycle_q` register, at X44/Y39 and X50/Y45, and decoded the tick cycle in LUTs that synthesis had shared between the DAQ and this unit. Seed 3 then ran through `priming` and `play_read` into the CEB of the playback FIFO, seed 2 through the residual logic into `stay_words`; 9.37 and 9.34 ns of the 11.10 and 10.99 ns were routing.
+
+### 11.2 Fix
+
+`tsf_tick_ahead` gives the cycle that the tick schedule shows in the next core cycle: 1 after a start, 0 after cycle 14 or a held cycle 0, and one more otherwise. `tsf_sram` registers every decode of the cycle that it uses from that value, once for each record layout, together with a binary copy of the cycle for the record slice select. With `tick_start` high it takes the decodes of cycle 0, which covers a realigned start. The tick cycle from the shell now feeds only the prediction and the registers behind it, and in the cycle that uses a decode only `tick_start` and the layout select meet it. The Clocks and Resets document (Section 2.2) gives the behaviour of the schedule that this relies on.
+
+The prediction is wrong in one case, the first cycle of a core reset, when the shell has returned to cycle 0 and the unit is itself in reset with `tick_active` clear, so no decode acts. A simulation check inside `tsf_sram` compares the decodes and the cycle with those of the cycle shown in every other cycle.
+
+A first version decoded the record slice select one-hot. It took 535 more LUTs in the unit than the version before the change (4,760 against 4,229 in the 144-engine build, 3,231 against 2,691 in the axial build, seed 1) and was not kept.
+
+### 11.3 Results
+
+All figures were taken on commit 8295bbd, the change itself.
+
+- `make unit-sram`: 31 of 31 runs passed, and `tick_ahead` passed.
+- `tb_tick_ahead` runs `tsf_tick_ahead` against `tsf_tick_crossing` for two million core cycles. The tx phase jumps at random, the tx and core resets pulse at random, and the tx clock drifts by up to about 1,000 ppm around 120 MHz. The run saw 132,852 starts after a tick end, 525 realigned starts and 73 starts after a wait, with 1,730 core cycles in reset and no mismatch. A copy with the wrap moved to cycle 13 reported 97,043 mismatches.
+- `make -C tests/unit/sram planted`: 14 of 14 faults were caught. The new fault `cycle` (wrap at cycle 13) was caught by the check inside `tsf_sram` in the stereo basic case, and the `slice` fault now shifts the record slice in the decode function.
+- `make tb-stereo` and `make tb-axial` passed 18 of 18 each, and `make board-stereo` and `make board-axial` 35 of 35 each, with the check inside `tsf_sram` compiled in. `make lint` passed, and `make shell-hash` found all three shell digests unchanged.
+- `tests/unit/sram/ooc.sh`, seed 1, before (commit 2a97a1d) and after:
+
+| Build | LUT before / after | FF before / after | clk Fmax before / after | sram_clock Fmax before / after |
+|---|---|---|---|---|
+| Stereo, 144 engines | 4,229 / 4,309 | 2,563 / 2,589 | 140.4 / 144.5 MHz | 194.3 / 203.7 MHz |
+| Axial | 2,691 / 2,731 | 2,314 / 2,339 | 150.0 / 145.9 MHz | 213.2 / 204.6 MHz |
+
+### 11.4 Not Run
+
+The out-of-context runs used seed 1 only, and they cannot show the gain, because the cycle decode sat on the route from the shell. The timing in the image is in the run record "Releases". The 136-engine stereo build was not run out of context.
