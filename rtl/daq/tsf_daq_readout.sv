@@ -223,7 +223,10 @@ module tsf_daq_readout (
                         && ((state == LENGTH && header_arrived) || (state == STREAM && !(step && remaining_one)));
   assign skip_next    = !reset && !board_reset
                         && ((state == IDLE && !remaining_zero) || (state == SKIP && !remaining_one && !remaining_zero));
-  assign credits_next = (reset || board_reset) ? 4'd0 : credits + 4'(issue) - 4'(pop);
+  // The credits load their next count only outside a reset, and stream_next
+  // is low in a reset, so the count has no reset term: the host reset, which
+  // comes from the shell, reaches step_ahead through one LUT only.
+  assign credits_next = credits + 4'(issue) - 4'(pop);
 
   always_comb begin
     remaining_zero_next = remaining_zero;
@@ -252,8 +255,10 @@ module tsf_daq_readout (
   logic [3:0] occupancy_next;
   logic       nonempty;
 
+  // Outside a reset read_valid is nonempty, and the buffer and the credits
+  // take a pop only outside a reset, so the pop leaves the reset out.
   assign push           = tag_valid_3 && !tag_header_3;
-  assign pop            = read_valid && read_ready;
+  assign pop            = nonempty && read_ready;
   assign occupancy_next = occupancy + 4'(push) - 4'(pop);
 
   always_ff @(posedge clock) begin
