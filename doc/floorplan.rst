@@ -35,7 +35,7 @@ without the lock. The target writes the file only when the placer's
 estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each
 target. Of seeds 6, 8 and 13 to 24 only seed 8 did, with osc_125 at
 117.05 MHz; the others gave osc_125 at 69.6 to 108.8 MHz (run record
-"Releases", Section 1.1). The file is frozen with the shell netlists, and
+"Releases", Section 2.1). The file is frozen with the shell netlists, and
 the target writes ``build/stereo/shell_placement.txt`` and leaves the
 committed file alone. A shell placement holds only where both images pack
 every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites
@@ -353,10 +353,10 @@ copy 0 all four. In the axial image copies 0 and 1 stayed in rows 70 and 82,
 copy 2 took three rows and copy 3 all four. The link receivers had no region
 of their own then, and receiver 0 of the axial image spread over X 2 to 80
 and Y 9 to 84. Receiver 0 held the rx0 paths that missed 120 MHz on two of
-the other seeds of release 1.0 (the run record "Releases", Section 5.2);
+the other seeds of release 1.0 (the run record "Releases", Section 6.2);
 the link regions of Section 6 replaced that spread, and no rx clock of the
 release-2.0 run of 6890205 is below 131.8 MHz (the run record "Releases",
-Section 3.2).
+Section 4.2).
 
 5 Congestion
 ============

@@ -31,7 +31,7 @@ PLACER       := static
 # release-2.0 run of 69a1d0f seeds 2 and 3 met every clock in both images,
 # seed 3 with the larger core_clk margin (stereo 95.3, axial 99.5 MHz
 # against 91.8), and seed 1 did not route in the stereo image (run record
-# "Releases", Section 4.2).
+# "Releases", Section 5.2).
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
@@ -39,7 +39,7 @@ OTHER_SEEDS  := 1 2 4
 # 8 and 13 to 24, seed 8 alone reached seven eighths of every shell clock's
 # target on the placer's estimate (osc_125 117.05, tx_clk 112.22, rgmii_rxc
 # 200.08 MHz); the others gave osc_125 at 69.6 to 108.8 MHz (run record
-# "Releases", Section 1.1).
+# "Releases", Section 2.1).
 SHELL_SEED   := 8
 # Clocks whose registers lie mostly in the shell, screened on the placer's
 # estimate before a shell placement is written
@@ -48,9 +48,9 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
-# Section 4.2). In the release run of b5566c6 stereo seed 1 reached this
+# Section 5.2). In the release run of b5566c6 stereo seed 1 reached this
 # limit in router1 with 61,206 arcs overused, and seeds 2 to 4 took 9,035
-# to 11,433 s of router1 ("Releases", Section 1.3), which left the slowest
+# to 11,433 s of router1 ("Releases", Section 2.3), which left the slowest
 # under 1,000 s of the limit. The limit is four hours since.
 PNR_TIMEOUT  := 14400
 REGIONS      := flow/core_regions.txt

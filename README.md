@@ -61,7 +61,7 @@ Other targets are listed below.
 
 | Command | What it does |
 |---|---|
-| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about three and a half hours on 15 cores, bounded by the nextpnr time limit) |
+| `make release` | from a clean checkout with an empty build/: synthesis of both images, then `make full`, the rate runs of both images, line coverage, both netlist smoke runs, the four-state run and the efficiency study side by side, each logged in build/release/, with a pass or fail summary (outside CI, about four hours on 15 cores, bounded by the nextpnr time limit) |
 | `make full` | both images at full size, outside CI: synthesis, the shell digest and the shell cluster and region fill checks; place and route on the committed seed and three others, with the shell locked to flow/shell_placement.txt, the block RAMs of flow/floorplan.txt and the link regions of flow/core_regions.txt held; the shell and region check before routing and the timing, hold and crossing checks of every run; the sign-off rule over the summary table; then, on the committed seed, the cell-for-cell shell comparison, the routed delays of every I/O cell net of both images side by side and the bitstreams |
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed (the committed seed, 3, without `SEED`) |
 | `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound; fails when a run has no report |
@@ -87,92 +87,89 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Main is the design of commit b5566c6: the accept decoder of 95f7d6f, whose
-edge grid moves only on an edge that cannot lie on its boundary, and the
-LUT reductions of 01a19d8, around a new shell placement written from seed 8.
-`make release` ran on b5566c6 in a fresh clone with build/ empty (01:44 to
-05:23 on 2026-12-25) and did not pass: every step passed except `full`,
-because the stereo image misses core_clk on the committed seed 3 (90.10 MHz
-against 91.80) and on seed 2 (90.96), and seed 1 did not finish routing
-within the 12,600 s limit. Only stereo seed 4 meets every clock, so the
-sign-off rule (committed seed and one of three others) is not met in the
-stereo image; the axial image meets it on seeds 3, 1 and 4
-(runs/release.md, Section 1). b5566c6 is therefore not a release, and main
-has no signed-off layout (known issue 1).
+Main is the design of commit 5b499ef: the accept decoder of 95f7d6f and the
+LUT reductions of 01a19d8 around the shell placement written from seed 8,
+with the SRAM unit's tick cycle decodes registered one cycle ahead (8295bbd)
+and the DAQ readout's pop taken without the host reset (5b499ef). `make
+release` ran on 966f388, the commit before the readout change, in a fresh
+clone with build/ empty (06:23 to 10:30 on 2026-12-25) and did not pass:
+every step passed except `full`, because axial seed 3, the committed seed,
+misses osc_125 at 124.04 MHz against 125.00, on the path from the shell's
+host reset into the DAQ readout that 5b499ef changes. Axial seeds 1, 2 and 4
+meet every clock, and so do stereo seeds 1, 2 and 4, where core_clk reaches
+95.1 to 96.5 MHz against 91.8 with the SRAM decodes registered; stereo seed
+3, the committed seed, reached the 14,400 s limit in router1 with 23,009
+arcs overused (runs/release.md, Section 1). The axial image of 5b499ef was
+placed and routed on the four seeds outside a release and meets every clock
+on all four, with osc_125 at 133.9 to 142.1 MHz (runs/release.md, Section
+1.5). The stereo image of 5b499ef has no finished layout, so main has no
+signed-off layout (known issue 1).
 
 Release 2.1 (commit 37abc98) is the last release that passed `make
 release`, with the 144-engine stereo image and the axial image around the
 shell of commit ef920c8 and its seed-7 shell placement (runs/release.md,
-Section 2). Its accept decoder is the one that lost accepts with edges on a
+Section 3). Its accept decoder is the one that lost accepts with edges on a
 sample boundary (run record "Edge Grid on a Sample Boundary"). Releases are
 named by commit, not by tag; release 2.0 (6890205) and release 1.0 (48fa740)
-keep their records in Sections 3 to 5 of the same file. Later commits than
-b5566c6 change documents, run records and comments only. The table below gives
-the state of main, and each figure names the run and the commit it comes
-from.
+keep their records in Sections 4 to 6 of the same file. Later commits than
+5b499ef change documents, run records and comments only. The table below
+gives the state of main, and each figure names the run and the commit it
+comes from.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) is not closed in the stereo image (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 1 to 3 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of b5566c6, and the coverage step of its release run); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.6 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 3 and 4 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of @CICOMMIT@, and the coverage step of the release run of 966f388); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 46,694 / 44,410 LUTs (40,562 / 38,492 LUT4 + 2 x 2,702 / 2,621 CCU2C + 4 x 182 / 169 DPR16X4), 48,735 / 47,834 FF, 154 / 145 EBR, no multipliers (synthesis of b5566c6 in its release run); the axial image is within 45,200, and the 144-engine image 214 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.3 |
-| Place and route at full size, both images | partly met: in the release run of b5566c6 seven of eight runs (four seeds per image, the shell locked to its seed-8 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight) routed, in 9,035 to 11,433 s of router1 on stereo seeds 3, 2 and 4 and 2,706 to 3,980 s on the axial seeds; stereo seed 1 reached the 12,600 s limit with 61,206 arcs overused (known issue 1) | runs/release.md, Section 1.3 |
-| Every clock met, hold too, four seeds | not met in the stereo image: committed seed 3 misses core_clk at 90.10 MHz against 91.80 and seed 2 at 90.96, on paths from the shell's tick crossing count into the SRAM unit; seed 4 meets every clock (core_clk 95.3 MHz); seed 1 did not route. Axial meets on seeds 3, 1 and 4 (core_clk 96.5 to 98.6 MHz), seed 2 misses osc_125 at 123.46 against 125.00. No hold violation in any routed run; tx_clk 125.2 to 130.0 MHz against 122.4 (release run of b5566c6, known issue 1) | runs/release.md, Section 1.3 |
-| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs, and `shell_compare`, run by hand on the outputs because `make full` stopped at its sign-off table, passed cell for cell on seeds 3 and 4 of both images (release run of b5566c6) | runs/release.md, Sections 1.3 and 1.5 |
-| Clock crossings listed and bounded in the routed delays | met on the seven routed runs of b5566c6: the per-path check from the routed netlist and the SDF file nextpnr wrote in the run listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `scripts/cdc_classes.py` over the seven runs passed, and the write count of each link reaches its first stage within 1.381 to 1.893 ns against 2.0 ns; stereo seed 1 has no report; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.4 |
-| Bitstreams pack | met by hand: `ecppack --compress` packed seed 3 of the release run of b5566c6, stereo 1,564,617 bytes and axial 1,499,653 bytes; the stereo image of that seed misses core_clk | runs/release.md, Sections 1.5 and 1.7 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); on seed 3 of the release run of b5566c6 seven routed I/O figures exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 1.5 |
+| Resources, stereo 144 / axial | 46,660 / 44,631 LUTs (40,554 / 38,719 LUT4 + 2 x 2,689 / 2,618 CCU2C + 4 x 182 / 169 DPR16X4), 48,761 / 47,859 FF, 154 / 145 EBR, no multipliers (synthesis of 5b499ef, `make synth-stereo` and `make synth-axial` in the clone of the axial runs); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 180 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.5 |
+| Place and route at full size, both images | partly met: in the release run of 966f388 every run but stereo seed 3 routed (four seeds per image, the shell locked to its seed-8 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight), in 5,633 to 10,386 s of router1 on stereo seeds 4, 1 and 2 and 2,560 to 3,353 s on the axial seeds; stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused; the axial image of 5b499ef routed on all four seeds in 1,454 to 4,290 s (known issue 1) | runs/release.md, Sections 1.2 and 1.5 |
+| Every clock met, hold too, four seeds | not met on main: the axial image of 5b499ef meets every clock on seeds 3, 1, 2 and 4 (core_clk 98.0 to 101.4 MHz, osc_125 133.9 to 142.1, tx_clk 125.6 to 129.0), outside a release; its stereo image was not laid out. In the release run of 966f388 the committed axial seed 3 misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet, stereo seeds 1, 2 and 4 meet (core_clk 95.1 to 96.5 MHz), and stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused. No hold violation in any routed run | runs/release.md, Sections 1.2 and 1.5 |
+| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of 966f388 and the four axial runs of 5b499ef; the cell-for-cell `shell_compare` last ran on seeds 3 and 4 of b5566c6 (by hand) and did not run on 966f388, whose `make full` stopped at its sign-off table | runs/release.md, Sections 1.2 and 2.5 |
+| Clock crossings listed and bounded in the routed delays | met on every routed run of 966f388 and of the axial image of 5b499ef: the per-path check from the routed netlist and the SDF file nextpnr wrote in the run listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `make cdc-classes` did not run on these runs, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.3, 1.5 and 2.4 |
+| Bitstreams pack | met by hand for the axial image of 5b499ef: `ecppack --compress` packed seed 3 of its axial runs (1,504,583 bytes); the last stereo bitstream packed is seed 3 of b5566c6 (1,564,617 bytes), which misses core_clk | runs/release.md, Sections 1.5 and 2.5 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6, whose shell placement main keeps; `scripts/io_budget.py` was not run on 966f388 or 5b499ef. Seven routed figures there exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 2.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 13 minutes on commit 89ff48e (05:30 to 05:43 on 2026-12-25) and in about 19 minutes on b5566c6 beside its release run; the later commits change documents, run records and this README only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 89ff48e) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 12 minutes on commit dafafd5 (07:20 to 07:32 on 2026-12-25) and in @CITIME@ on @CICOMMIT@ | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on @CICOMMIT@) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of b5566c6: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.6 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of b5566c6) | runs/release.md, Section 1.6 |
-| Line coverage 90% | met in the release run of b5566c6: 96.4% of RTL lines (3,576 of 3,709) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.6 |
-| Smoke test on the synthesized netlist | met in the release run of b5566c6: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.6 |
-| Four-state (Icarus) run after reset | met in the release run of b5566c6: every control output known from 10 us after board reset, 1,689 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.6 |
+| Full-length rates | met in both images in the release run of 966f388: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.4 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 966f388) | runs/release.md, Section 1.4 |
+| Line coverage 90% | met in the release run of 966f388: 96.4% of RTL lines (3,604 of 3,737) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.1 |
+| Smoke test on the synthesized netlist | met in the release run of 966f388: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.1 |
+| Four-state (Icarus) run after reset | met in the release run of 966f388: every control output known from 10 us after board reset, 1,689 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.1 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Layout of main not signed off.** In the release run of b5566c6 the
-   stereo image misses core_clk on the committed seed 3 (90.10 MHz against
-   91.80) and on seed 2 (90.96), both on paths from the shell's tick
-   crossing count (`cycle_q`) into the SRAM unit's playback control, with
-   about 9.3 ns of routing in six or seven levels: in seed 3 the path runs
-   from the count through a DAQ LUT and four SRAM LUTs spread over 37
-   columns to the enable of a playback FIFO block RAM. A register on the
-   count's decoded enable inside the core, before it fans out, is expected
-   to remove these paths; it is an RTL change that was not made, and no
-   layout ran after it. Stereo seed 1 reached the 12,600 s
-   limit of `PNR_TIMEOUT` in router1 with 61,206 arcs overused, and router1
-   took 2.5 to 3.2 hours on the other stereo seeds (1.2 to 2.3 hours in
-   release 2.1) and 0.8 to 1.1 hours on the axial seeds, against the plan's
-   aim of about one hour per run. The congestion lies where the hit-path
-   formatter, the SRAM unit and the DAQ counter banks meet, which exchange
-   the 608-bit hit vector and 1,216 counter bits, and only the 144-engine
-   build packs records across SRAM words with the doubled rotators;
-   narrowing the formatter's interface to the SRAM unit to one word per
-   cycle was not done, and a region that moves the SRAM unit away did not
-   legalise in 20 minutes (runs/full-size.md, Section 13). Axial seed 2
-   misses osc_125 (123.46 MHz against 125.00) on a path from the shell's
-   host reset flip-flop into the DAQ readout, which takes that reset through
-   LUTs; osc_125 meets by 1.4 to 15.3 MHz on the other routed runs, and its
-   worst path in stereo seeds 3 and 4 and axial seed 4 is of the same kind. tx_clk meets by 2.8 to 7.6 MHz, on the accept decoder's
-   path from its samples to its grid. Only seed 8 of the fourteen seeds
-   screened gave a shell placement whose osc_125 estimate reached seven
-   eighths of its target (runs/release.md, Section 1.1), and `make
-   shell-placement` screens only on the placer's estimate.
+1. **Layout of main not signed off.** The stereo image of main (5b499ef)
+   has not been laid out, and the last release run, of 966f388, failed on
+   the committed axial seed 3: osc_125 reached 124.04 MHz against 125.00 on
+   the path from the shell's host reset flip-flop at X95/Y9 through the DAQ
+   readout's `read_valid` at X41/Y17 and its pop and credit count, with
+   6.41 ns of routing in 8.06 ns. Commit 5b499ef takes the host reset off
+   that path (proved equivalent at the module boundary), and its axial image
+   meets every clock on all four seeds with osc_125 at 133.9 to 142.1 MHz,
+   outside a release. In the run of 966f388 the committed stereo seed 3 reached the 14,400 s limit in router1 with 23,009 arcs still overused (last logged at 13,811 s), so the stereo image has no result on its committed seed; seeds 1, 2 and 4 meet every clock, with core_clk at 95.1 to 96.5 MHz where b5566c6 had missed it on seeds 3 and 2. Stereo router1 took
+   5,633 to 10,386 s on the seeds that finished, beside the axial runs and
+   the other release steps, against the plan's aim of about one hour per
+   run; the congestion lies where the hit-path formatter, the SRAM unit and
+   the DAQ counter banks meet (runs/full-size.md, Section 13). tx_clk meets
+   by 0.6 to 6.5 MHz on the accept decoder's path from its samples to its
+   grid, and it is the limiting clock of every axial run of 5b499ef. Axial
+   seed 2 of 966f388 keeps a core_clk path from the tick crossing's count
+   into a link buffer's loss counter (95.31 MHz). Only seed 8 of the
+   fourteen seeds screened gave a shell placement whose osc_125 estimate
+   reached seven eighths of its target (runs/release.md, Section 2.1), and
+   `make shell-placement` screens only on the placer's estimate.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
@@ -231,12 +228,13 @@ reason.
    as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
    SRAM unit are above the LUT figures of the requirements' table. The axial
-   image (44,410 LUTs) is within 45,200; the 144-engine image (46,694) is
-   214 above the 46,480 that the table gives with eight more engines at 160
+   image (44,631 LUTs) is within 45,200; the 144-engine image (46,660) is
+   180 above the 46,480 that the table gives with eight more engines at 160
    LUTs each. Release 2.0 was already 866 LUTs above 46,480, after the SRAM
    unit's playback fix had added 686 LUTs (runs/sram-unit.md, Section 9)
    and its length and reset fix about 300 more (Section 10), which were not
-   broken down further.
+   broken down further. The registered tick cycle decodes add 80 LUTs to
+   the 144-engine SRAM unit alone (Section 11).
 9. **Later-change record capacity.** Input alone fits 62,086 whole ticks
    in two 512K x 36 parts, below the 65,000 of the requirements
    (specification, Section 13), as rate_record_input measures.

@@ -356,3 +356,45 @@ through the column and depth multiplexer into `arrived_word` (5.51 ns before,
 The test itself was not changed, and it stays a known miss because its
 150-tick wait is shorter than the drain of its own burst. `make lint` passed
 on both images.
+
+## 9 Host Reset off the Readout Pop
+
+In the release run of commit 966f388 (run record "Releases", Section 1.2)
+axial seed 3, the committed seed, missed osc_125 at 124.04 MHz against
+125.00. The path
+started at the shell's `host_reset` flip-flop at X95/Y9 and ran through
+`read_valid` (`!reset && nonempty`) at X41/Y17, the pop, the credit count
+and the credit compare into `step_ahead`, with 6.41 of 8.06 ns in routing.
+Paths with the same start and end had limited osc_125 in three runs of
+commit b5566c6.
+
+Commit 5b499ef forms the pop from `nonempty && read_ready`. Outside a
+reset `read_valid` equals `nonempty`, and the buffer pointers, the
+occupancy and the credits load a pop only outside a reset, so none of
+their next states changes. The credit count that `step_ahead` compares has
+no reset term any more, because `stream_next` is low in a reset. The host
+reset then reaches `step_ahead` through `stream_next` alone. `read_valid`
+still masks the buffer in a reset, so the port shows no word there.
+
+The old and new modules were compared with yosys (`read_slang`, `proc`,
+`memory -nomap`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq
+2`, `equiv_status -assert`), with the three internal wires whose meaning
+changed (`pop`, `credits_next`, `occupancy_next`) renamed in the new copy
+so that only registers and outputs are paired. All 635 `$equiv` cells were
+proven. A copy whose credit count drops its pop term left 5 cells unproven,
+so the comparison does fail on a bad input. The comparison ran in a
+scratch folder and is not part of `make test`.
+
+`make unit-daq` passed 54 of 54, `make board-axial` and `make board-stereo`
+35 of 35 each, `make tb-axial` and `make tb-stereo` 18 of 18 each, and
+`make lint` passed. `flow/ooc/core.sh daq axial 1` gave these results,
+before (commit 2a97a1d) and after:
+
+| Build | LUT4 before / after | CCU2C | FF | clock Fmax before / after | host_clock Fmax before / after |
+|---|---|---|---|---|---|
+| Axial | 7,698 / 7,714 | 400 | 6,805 | 138.99 / 135.46 MHz | 174.79 / 188.01 MHz |
+
+The wrapper of `flow/ooc/core.sh` registers every port next to the unit,
+so these runs do not contain the route from the shell. The axial image
+after the change was placed and routed on four seeds (run record
+"Releases", Section 1.5).

@@ -1,17 +1,214 @@
 # Releases
 
 Releases are named by commit. Section 1 gives the `make release` run of
-commit b5566c6, with the mended accept decoder and the new shell placement,
-which did not meet the sign-off rule in the stereo image. Section 2 gives
+commit 966f388, with the SRAM unit's tick cycle decodes registered ahead,
+which did not meet the sign-off rule in the axial image, and the axial
+runs of commit 5b499ef outside a release. Section 2 gives the run of commit
+b5566c6, with the mended accept decoder and the new shell placement, which
+did not meet the sign-off rule in the stereo image. Section 3 gives
 release 2.1 (commit 37abc98), the last release, with the 144-engine stereo
 image and the axial image around the repaired shell of commit ef920c8, and
-the stopped run of b7473b0 before it. Section 3 gives the run of release
-2.0 (commit 6890205), around the shell of release 1.0, Section 4 the
-earlier release-2.0 run of commit 69a1d0f, which failed, and Section 5 the
+the stopped run of b7473b0 before it. Section 4 gives the run of release
+2.0 (commit 6890205), around the shell of release 1.0, Section 5 the
+earlier release-2.0 run of commit 69a1d0f, which failed, and Section 6 the
 record of release 1.0 (commit 48fa740), unchanged but for its section
 numbers.
 
-## 1 Release run of commit b5566c6, sign-off not met
+## 1 Release run of commit 966f388, sign-off not met
+
+Commit 966f388 has the SRAM unit of commit 8295bbd, which registers its tick
+cycle decodes one cycle ahead of the cycle that uses them (run record "SRAM
+Record and Playback Unit", Section 11), and a wall-time limit of 14,400 s
+per nextpnr run; the shell, its placement and the rest of the core are those
+of b5566c6 (Section 2). `make release` ran on it in a fresh clone under
+/var/cache, with build/ empty, on 15 cores, from 06:23 to 10:30 on
+2026-12-25. Every step passed except `full`: axial seed 3, the committed
+seed, misses osc_125 by 0.96 MHz, and stereo seed 3, the committed seed,
+reached the time limit in router1, so the sign-off rule is met in neither
+image and 966f388 is not a release. Every figure of this section comes from
+that run unless a line says otherwise.
+
+### 1.1 Steps
+
+```
+release of 966f388b3903d8697c425b150c7e80b4c2790027
+full           FAIL   240 min
+rates-stereo   pass    63 min
+rates-axial    pass    61 min
+coverage       pass    28 min
+gate           pass    25 min
+four-state     pass     6 min
+efficiency     pass     9 min
+```
+
+| Sign-off item | Step | Result |
+|---|---|---|
+| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: axial seed 3 (committed) misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet; stereo seed 3 (committed) reached the time limit in router1, stereo seeds 1, 2 and 4 meet (Section 1.2) |
+| no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option |
+| every port has its pin and I/O standard | full | 153 of 153 ports placed in both images |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of every routed run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches (Section 1.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, before the comparison, which was not run by hand |
+| the bitstream packs | none | not run: `make full` stopped before `ecppack` |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images, with the figures of Section 2.6 |
+| 90% line coverage | coverage | 96.4% (3,604 of 3,737 lines) |
+| smoke test on the synthesized netlist | gate | traffic passed in both images (latency 32 in 42 of 42 and 46 of 46 frames) |
+| no unknown control output after reset in Icarus | four-state | passed in both images, 1,689 reset registers known at 40 us; planted fault caught with 1,024 unknown |
+| efficiency | efficiency | 33 of 33 checks passed |
+
+### 1.2 Place and route
+
+`make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
+with the shell locked to flow/shell_placement.txt, the block RAM floorplan
+and the two link regions held. Every run logged `shell_lock: 16142 shell
+cells locked`, with 132 (stereo) or 124 (axial) block RAMs on floorplan
+sites, and passed the pre-route check (`82112 of 82112` stereo and `79080 of
+79080` axial core cells inside their regions). `make region-fill` passed
+(links01 54.5%, links23 56.1% / 56.0%, formatter region 61.6% / 60.1%).
+
+The summary table of the step (MHz achieved / target), committed seed first:
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| stereo | 3 | fail (2) | - | - | - | - | - | - | - | - | - |
+| stereo | 1 | pass | 95.7 / 91.8 | 129.8 / 125.0 | 185.2 / 125.0 | 154.7 / 120.0 | 167.2 / 120.0 | 148.2 / 120.0 | 148.1 / 120.0 | 145.2 / 130.6 | 125.9 / 122.4 |
+| stereo | 2 | pass | 95.1 / 91.8 | 127.6 / 125.0 | 181.6 / 125.0 | 168.0 / 120.0 | 153.0 / 120.0 | 153.9 / 120.0 | 143.0 / 120.0 | 162.0 / 130.6 | 126.6 / 122.4 |
+| stereo | 4 | pass | 96.5 / 91.8 | 129.5 / 125.0 | 185.0 / 125.0 | 160.4 / 120.0 | 160.2 / 120.0 | 149.8 / 120.0 | 145.0 / 120.0 | 159.0 / 130.6 | 127.9 / 122.4 |
+| axial | 3 | fail (2) | 94.3 / 91.8 | 124.0 / 125.0 | 181.6 / 125.0 | 153.9 / 120.0 | 157.8 / 120.0 | 144.2 / 120.0 | 145.9 / 120.0 | 161.5 / 130.6 | 126.4 / 122.4 |
+| axial | 1 | pass | 99.0 / 91.8 | 127.1 / 125.0 | 181.6 / 125.0 | 148.0 / 120.0 | 151.5 / 120.0 | 148.5 / 120.0 | 155.0 / 120.0 | 153.1 / 130.6 | 127.9 / 122.4 |
+| axial | 2 | pass | 95.3 / 91.8 | 131.5 / 125.0 | 185.0 / 125.0 | 159.0 / 120.0 | 156.3 / 120.0 | 155.0 / 120.0 | 153.6 / 120.0 | 161.4 / 130.6 | 127.8 / 122.4 |
+| axial | 4 | pass | 103.4 / 91.8 | 129.3 / 125.0 | 189.3 / 125.0 | 147.7 / 120.0 | 163.7 / 120.0 | 154.2 / 120.0 | 154.7 / 120.0 | 159.2 / 130.6 | 123.0 / 122.4 |
+
+The sign-off rule failed in both images (`pnr_check: FAIL axial: committed
+seed 3 failed`, `pnr_check: FAIL stereo: committed seed 3 failed`), and
+`make full` stopped there, before its shell comparison, I/O path table and
+bitstreams. Stereo seed 3 reached the 14,400 s limit of `PNR_TIMEOUT` in
+router1 with 23,009 arcs still overused (last logged at 13,811 s) and wrote
+no report. Stereo seeds 1, 2 and 4 and axial seeds 1, 2 and 4 meet every
+clock. Every run that finished reported `hold violations 0`.
+
+Router1 time of each run; the runs started at about 06:30:
+
+| Run | Router1 s | Ended |
+|---|---|---|
+| stereo 3 | stopped by the limit, last logged at 13,811 | 10:30 |
+| stereo 1 | 6,522 | 08:28 |
+| stereo 2 | 10,386 | 09:33 |
+| stereo 4 | 5,633 | 08:13 |
+| axial 3 | 3,353 | 07:34 |
+| axial 1 | 2,560 | 07:22 |
+| axial 2 | 2,659 | 07:23 |
+| axial 4 | 2,647 | 07:22 |
+
+The stereo runs that finished took 1.6 to 2.9 hours of router1 (2.5 to 3.2
+hours in the run of b5566c6), the axial runs 0.7 to 0.9 hours.
+
+The worst path of the clock with the least margin in each routed run
+(`scripts/worst_paths.py --limiting`):
+
+| Run | Clock | MHz | Target | Levels | Routing / path ns | Start | End |
+|---|---|---|---|---|---|---|---|
+| stereo 1 | tx_clk | 125.88 | 122.41 | 10 | 5.75 / 7.94 | shell.decoder.samples_q_TRELLIS_FF_Q | shell.decoder.grid_q_TRELLIS_FF_Q_3 |
+| stereo 2 | osc_125 | 127.65 | 125.00 | 7 | 6.18 / 7.83 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| stereo 4 | osc_125 | 129.50 | 125.00 | 7 | 6.07 / 7.72 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.nonempty_TRELLIS_FF_Q |
+| axial 3 | osc_125 | 124.04 | 125.00 | 7 | 6.41 / 8.06 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| axial 1 | osc_125 | 127.11 | 125.00 | 7 | 6.21 / 7.87 | shell.host_reset_TRELLIS_FF_Q | core.daq.readout.step_ahead_TRELLIS_FF_Q |
+| axial 2 | core_clk | 95.31 | 91.80 | 4 | 9.38 / 10.49 | shell.tick_crossing.cycle_q_TRELLIS_FF_Q_3 | core.hit_path.g_link[1].buffer.link_loss_count_TRELLIS_FF_Q_15 |
+| axial 4 | tx_clk | 123.00 | 122.41 | 10 | 5.93 / 8.13 | shell.decoder.samples_q_TRELLIS_FF_Q | shell.decoder.grid_q_TRELLIS_FF_Q_1 |
+
+No core_clk path of a stereo run starts at the shell's tick crossing any
+more; the core_clk paths of stereo seeds 1, 2 and 4 start in the
+configuration responder and the SRAM data port and reach 95.13 to 96.48
+MHz, where seeds 3 and 2 of b5566c6 gave 90.10 and 90.96. Axial seed 2
+still has a core_clk path from `tick_crossing.cycle_q` into a link
+buffer's loss counter (95.31 MHz), which is not in the SRAM unit. Axial
+seed 3 misses osc_125 on the path from the shell's `host_reset` flip-flop
+at X95/Y9 through the DAQ readout's `read_valid` at X41/Y17, its pop and
+credit count into `step_ahead`, with 6.41 ns of routing in 8.06 ns; the
+same start and end limit osc_125 in axial seed 1 (127.11 MHz) and stereo
+seeds 2 and 4 (127.65 and 129.50 MHz, the latter into `nonempty`). Commit 5b499ef takes the host reset
+off that path (Section 1.5).
+
+Synthesis: stereo 40,449 LUT4, 2,697 CCU2C, 182 TRELLIS_DPR16X4 and 48,761
+FF (46,571 LUTs counted as 2 per CCU2C and 4 per DPR16X4), 154 DP16KD;
+axial 38,677, 2,618, 169 and 47,859 (44,589 LUTs), 145 DP16KD. Packed
+utilization of axial seed 3: TRELLIS_COMB 47,131 and TRELLIS_FF 47,611 of
+83,640, DP16KD 145 of 208, TRELLIS_IO 153 of 365, EHXPLLL 3 of 4,
+MULT18X18D 0.
+
+### 1.3 Crossings
+
+The per-path check of every routed run (`scripts/cdc_report.py` with the
+SDF file that nextpnr wrote in the run) reported:
+
+```
+stereo (seeds 1, 2, 4): cdc_report: 714 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+axial (seeds 3, 1, 2, 4): cdc_report: 970 crossing endpoints (0 from distributed RAM contents), 0 failing, 0 rows short, 0 report mismatches
+```
+
+`make cdc-classes` was not run on this release run.
+
+### 1.4 Rates and tests
+
+The rate runs gave the figures of Section 2.6 again in both images:
+raw readout at 10 kHz with 217 of 217 events complete and exact, DAQ_LOST
+0 and link loads 0.514 (stereo 144) and 0.439 (axial); record until full
+40,677 and 40,329 ticks with 0 overflows; input alone 62,086 and 65,536
+ticks; r5_phase over 1,007,868 ticks with 0 mismatches and latency 32 in
+every frame. The coverage step ran the 18 top-level and 35 board tests of
+each image, all passing.
+
+### 1.5 Axial image of commit 5b499ef, outside a release
+
+Commit 5b499ef changes only the DAQ readout (run record "DAQ Unit Run Record",
+Section 9). Its axial image was synthesized and placed and routed on seeds
+3, 1, 2 and 4 in a fresh clone with `make synth-axial` and `make -j4
+pnr-axial-3 pnr-axial-1 pnr-axial-2 pnr-axial-4`, with the same lock,
+floorplan and regions, from 07:53 to 09:25. This is not a release run: the
+stereo image, the other release steps and the sign-off table were not part
+of it.
+
+The summary table (`scripts/pnr_check.py --table` over the four runs, MHz achieved / target):
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| axial | 3 | pass | 100.5 / 91.8 | 133.9 / 125.0 | 186.7 / 125.0 | 145.0 / 120.0 | 146.9 / 120.0 | 147.8 / 120.0 | 141.6 / 120.0 | 170.9 / 130.6 | 128.4 / 122.4 |
+| axial | 1 | pass | 100.1 / 91.8 | 142.1 / 125.0 | 181.6 / 125.0 | 149.0 / 120.0 | 149.7 / 120.0 | 157.6 / 120.0 | 140.5 / 120.0 | 178.2 / 130.6 | 125.6 / 122.4 |
+| axial | 2 | pass | 101.4 / 91.8 | 141.0 / 125.0 | 181.8 / 125.0 | 152.3 / 120.0 | 148.1 / 120.0 | 154.3 / 120.0 | 144.9 / 120.0 | 154.8 / 130.6 | 125.9 / 122.4 |
+| axial | 4 | pass | 98.0 / 91.8 | 136.9 / 125.0 | 181.6 / 125.0 | 150.2 / 120.0 | 151.4 / 120.0 | 147.2 / 120.0 | 149.5 / 120.0 | 162.4 / 130.6 | 128.9 / 122.4 |
+
+All four runs meet every clock, with `hold violations 0` and the per-path
+crossing check at 970 endpoints, 0 failing. osc_125 now reaches 133.94 to
+142.11 MHz, where the same seeds of 966f388 gave 124.04 to 131.48, and the
+limiting clock of every run is tx_clk on the accept decoder's path from its
+samples to its grid. Router1 took 1,454 to 4,290 s.
+
+### 1.6 Reproducibility
+
+| File | SHA-256 |
+|---|---|
+| stereo/synth.json | f0c871badad0801bd13bcc89e3f60f67d18de1c4bb1e00b7f0019b1c933f77e2 |
+| axial/synth.json | a9b9b929ca07c5ab01f53fc9f25ee3322fc053127b13960ffd47a07f9f4886dd |
+| stereo/tsf-1.config | e2b6fdaa1d449c189d2543604be143195d2b2ea7d157442958a3b333ee11a0e0 |
+| stereo/tsf-2.config | e3b0158e1cd186566d8876d3787fd5a85373c6717ac61701efe58964f6cd5b00 |
+| stereo/tsf-4.config | e590ca94c47102b128f72773f8b50bf81d5f1efdc460d428ba9bf2203b4ba6f9 |
+| axial/tsf-3.config | 1149e2db113f44107f7cbc68198081a18abab5d3df2e4c3c77db9c2cb38e77a2 |
+| axial/tsf-1.config | 636662b2222066320ea061a520210620e5171d829dec62f9f4278e907a6d4c6b |
+| axial/tsf-2.config | 31824662647562e271f00a2eb911014465fb40031f011398e9d6f8745fe3e094 |
+| axial/tsf-4.config | 4af993ff9351b47867dba252a17e5b53d76fbdc07029d75c323ca9b621cbfd28 |
+| axial/synth.json of 5b499ef (Section 1.5) | 7d59ff81fbd61af168e7d7dab6507e4c309c4bccd2eacb7cb5fcdb0186dab049 |
+| axial/tsf-3.config of 5b499ef | f31b000fc2c71541844418875ab4cc094c235f9d49de5e035a20a1ff34d35c4c |
+| axial/tsf-3.bit of 5b499ef (packed by hand) | c0512c3796fde8d6ea8cab515f432d7741f9dd38caf7b05030f02a34f85ab645 |
+
+### 1.7 Not run or not met
+
+- The sign-off rule is not met: axial committed seed 3 misses osc_125
+  (124.04 MHz against 125.00). Stereo committed seed 3 reached the 14,400 s limit in router1, so the stereo image of 966f388 has no result on its committed seed; its seeds 1, 2 and 4 meet every clock.
+- `make full` stopped at the sign-off table, so the shell comparison, the
+  I/O path table and the bitstreams did not run, and they were not run by
+  hand on this run.
+- `make cdc-classes` was not run.
+
+## 2 Release run of commit b5566c6, sign-off not met
 
 Commit b5566c6 has the accept decoder of commit 95f7d6f, whose
 edge grid moves only on an edge that cannot lie on its boundary (run record
@@ -21,11 +218,11 @@ figures; its shell placement is written from seed 8. `make release` ran on it in
 build/ empty, on 15 cores, from 01:44 to 05:23 on 2026-12-25 (3 h 39 min).
 Every step passed except `full`: the stereo image misses core_clk on its
 committed seed 3 and on seed 2, and seed 1 did not finish routing, so the
-sign-off rule is not met and b5566c6 is not a release (Sections 1.3 and
-1.8). Release 2.1 remains the last release. Every figure of this section
+sign-off rule is not met and b5566c6 is not a release (Sections 2.3 and
+2.8). Release 2.1 remains the last release. Every figure of this section
 comes from that run unless a line says otherwise.
 
-### 1.1 Shell placement
+### 2.1 Shell placement
 
 The shell of 95f7d6f changed the accept decoder, so the placement of the
 release-2.1 shell no longer matched its cells. The nextpnr command of `make
@@ -55,16 +252,16 @@ floors at seven eighths 109.4, 107.1 and 109.4):
 Seed 8 alone passes; every other seed fails on osc_125. Its placement
 (16,142 cells) is flow/shell_placement.txt. The screen used the netlist
 that the release run synthesized again: stereo/synth.json has the same
-SHA-256 in both (Section 1.7). The last column gives the span of the
+SHA-256 in both (Section 2.7). The last column gives the span of the
 reference monitor's 608 cells: in nine of the thirteen failing seeds it
 spans 80 or more columns, against 43 (X17-59) on seed 8, much as seed 1 of
 release 2.1 had left the monitor's window counter 84 tiles from the rest of
-the monitor (Section 2.1). Seeds 6, 13 and 23 keep the monitor within 45
+the monitor (Section 3.1). Seeds 6, 13 and 23 keep the monitor within 45
 columns and still fail, and seed 21 spans 94 columns and reaches 108.8 MHz,
 so the span is not the whole cause; free placements write no timing report, and the
 critical paths of the failing seeds were not traced.
 
-### 1.2 Steps
+### 2.2 Steps
 
 ```
 release of b5566c6a9d528973fb5b37be1029d33ba3a5dfbf
@@ -79,19 +276,19 @@ efficiency     pass    13 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: stereo seed 3 (committed) and seed 2 miss core_clk, seed 1 hit the time limit; axial met on seeds 3, 1 and 4 (Section 1.3) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: stereo seed 3 (committed) and seed 2 miss core_clk, seed 1 hit the time limit; axial met on seeds 3, 1 and 4 (Section 2.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of the seven routed runs: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches; no report for stereo seed 1 (Section 1.4) |
-| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 3 and 4 passed (Section 1.5) |
-| the bitstream packs | by hand | `ecppack --compress` of seed 3 by hand: stereo 1,564,617 bytes, axial 1,499,653 bytes (Section 1.5) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 1.6) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of the seven routed runs: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches; no report for stereo seed 1 (Section 2.4) |
+| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 3 and 4 passed (Section 2.5) |
+| the bitstream packs | by hand | `ecppack --compress` of seed 3 by hand: stereo 1,564,617 bytes, axial 1,499,653 bytes (Section 2.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.6) |
 | 90% line coverage | coverage | 96.4% (3,576 of 3,709 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 1.5 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.5 |
 
-### 1.3 Place and route
+### 2.3 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -138,7 +335,7 @@ Router1 time of each nextpnr run, all started at 01:54:
 | axial 4 | 3,061 | 02:58 |
 
 The stereo runs took 2.5 to 3.2 hours of router1, against 1.2 to 2.3 hours
-in release 2.1 (Section 2.3) with the release-2.1 shell placement; the
+in release 2.1 (Section 3.3) with the release-2.1 shell placement; the
 axial runs took 0.8 to 1.1 hours, against 0.5 to 1.1.
 
 The worst path of the clock with the least margin in each routed run
@@ -160,7 +357,7 @@ seed 3) into the SRAM unit's playback control, with 9.3 ns of routing in
 six or seven levels. In seed 3 the path runs through a DAQ LUT at X78/Y48
 and SRAM LUTs at X78 to X115, Y70 to Y79: the SRAM unit's control is spread
 over 37 columns, and the path crosses four long nets. In release 2.1 the same start point limited axial seed 1 (96.4 MHz,
-Section 2.3). The osc_125 paths with the least margin start at the shell's
+Section 3.3). The osc_125 paths with the least margin start at the shell's
 host reset flip-flop and end in the DAQ readout (`step_ahead`, `nonempty`)
 through six or seven LUT levels; axial seed 2 misses by 1.54 MHz there. tx_clk now has 125.2 to 130.0 MHz against
 122.4, against 157.8 to 163.7 in release 2.1, on the accept decoder's path
@@ -174,7 +371,7 @@ MULT18X18D 0. Synthesis: stereo 40,562 LUT4, 2,702 CCU2C, 182
 TRELLIS_DPR16X4 and 48,735 FF (46,694 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,492, 2,621, 169 and 47,834 (44,410 LUTs).
 
-### 1.4 Crossings
+### 2.4 Crossings
 
 The per-path check of every routed run (`scripts/cdc_report.py` with the
 SDF file that nextpnr wrote in the run) reported:
@@ -241,7 +438,7 @@ The tick record (row 30) arrives within 5.172 ns against 32.180 ns and the
 results (row 34) within 4.785 ns against 48.520 ns. After row 71 the least
 margin is that of the SRAM request (row 61, 3.854 ns).
 
-### 1.5 Shell comparison, I/O paths and bitstreams
+### 2.5 Shell comparison, I/O paths and bitstreams
 
 `make full` stopped before these steps; they ran by hand on the outputs of
 the run, with the commands of its recipe:
@@ -292,7 +489,7 @@ the DAQ (violet) below the host port, the formatter (light blue) and the
 SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 1.6 Rates and tests
+### 2.6 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -311,10 +508,10 @@ planted undriven core reset with 1,024 registers unknown. The efficiency
 step passed all its 33 checks, with 0.99936 +- 0.00003 (10^6 tracks, 144
 engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped.
 
-### 1.7 Reproducibility
+### 2.7 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
-netlists equal those of the seed screen of Section 1.1.
+netlists equal those of the seed screen of Section 2.1.
 
 | File | SHA-256 |
 |---|---|
@@ -330,7 +527,7 @@ netlists equal those of the seed screen of Section 1.1.
 | stereo/tsf-3.bit (packed by hand) | 2327162103fcad0c7bb74efb2d5e0c100017f696061cb5638790fa00f1d774b7 |
 | axial/tsf-3.bit (packed by hand) | 467a9203fa1be49c69841b63e4b20d6c6c8cab6d9bb4191a9186110604c29710 |
 
-### 1.8 Not run or not met
+### 2.8 Not run or not met
 
 - The sign-off rule is not met in the stereo image: committed seed 3 misses
   core_clk (90.10 MHz against 91.80), seed 2 too (90.96), and seed 1 did
@@ -339,7 +536,7 @@ netlists equal those of the seed screen of Section 1.1.
   rule on seeds 3, 1 and 4.
 - `make full` stopped at the sign-off table; the shell comparison, the I/O
   path table and the bitstreams ran by hand, and `make cdc-classes` did not
-  run (Section 1.4).
+  run (Section 2.4).
 - Router1 of the stereo runs takes 2.5 to 3.2 hours, against the plan's aim
   of about one hour per run.
 - The reference samplers of the axial image lie 0.667 ns apart.
@@ -349,7 +546,7 @@ netlists equal those of the seed screen of Section 1.1.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 2 Release 2.1 (commit 37abc98)
+## 3 Release 2.1 (commit 37abc98)
 
 Release 2.1 is commit 37abc98, the design of commit ef920c8 with its
 repairs of the lane lock count, the link buffer's arrival window, the
@@ -360,10 +557,10 @@ empty, on 15 cores, from 16:24 to 19:07 on 2026-12-24 (2 h 43 min), and
 passed every step. Every figure of this section comes from that run unless
 a line says otherwise. The commits after it up to 1212c6b changed the
 testbench, the documents and row 34 of flow/cdc_allowed.txt, not the RTL,
-the constraints or the shell placement; Section 2.4 gives the crossing check
+the constraints or the shell placement; Section 3.4 gives the crossing check
 again with that row.
 
-### 2.1 First run of b7473b0, stopped
+### 3.1 First run of b7473b0, stopped
 
 `make release` of commit b7473b0, whose shell placement had been written
 from seed 1, started at 15:15. Axial seed 1 routed at 15:59 and failed
@@ -406,7 +603,7 @@ same run.
 The coverage, gate, four-state and efficiency steps of the stopped run
 passed before it was stopped; the rate steps were stopped with it.
 
-### 2.2 Steps
+### 3.2 Steps
 
 ```
 release of 37abc98e8e09f2867ff646b907e6e960930efdb4
@@ -421,19 +618,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 2.3) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 3.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of 1212c6b for the results (Section 2.4) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 2.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of 1212c6b for the results (Section 3.4) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 3.5) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,574,842 bytes, axial 1,517,307 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.6) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.6) |
 | 90% line coverage | coverage | 96.3% (3,550 of 3,686 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.5 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 3.5 |
 
-### 2.3 Place and route
+### 3.3 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -499,7 +696,7 @@ In every stereo run osc_125 has the least margin, 0.31 to 7.56 MHz, on the
 DAQ readout's path from `arrived_word` to `step_ahead`, which is core logic
 in the host clock domain with about 6 ns of routing. In release 2.0 the
 stereo image met osc_125 at 138.1 to 142.4 MHz with the release-1.0 shell
-placement (Section 3.2). No rx clock is below 147.2 MHz.
+placement (Section 4.2). No rx clock is below 147.2 MHz.
 
 Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 50,943 / 48,757
 of 83,640, TRELLIS_FF 48,467 / 47,566 of 83,640, TRELLIS_RAMW 182 / 169,
@@ -508,7 +705,7 @@ MULT18X18D 0. Synthesis: stereo 40,479 LUT4, 3,198 CCU2C, 182
 TRELLIS_DPR16X4 and 48,715 FF (47,603 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,877, 3,043, 169 and 47,814 (45,639 LUTs).
 
-### 2.4 Crossings
+### 3.4 Crossings
 
 Every run's per-path check (`scripts/cdc_report.py` with the SDF file that
 nextpnr wrote in the run) reported, on all four seeds of each image:
@@ -574,7 +771,7 @@ results (row 34) within 5.118 ns against 48.520 ns. The rows with the least
 margin are row 71 (0.379 ns), the SRAM acknowledge into the core (row 62,
 3.572 ns) and the SRAM request (row 61, 3.799 ns).
 
-### 2.5 Shell comparison, I/O paths and bitstreams
+### 3.5 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -622,7 +819,7 @@ banks 7 and 6 on the left and bank 2 at the right, the DAQ (violet) in the
 upper right, the formatter (light blue) and the SRAM unit (red) share the
 middle of the lower half, and the engines and tables (green) fill the rest.
 
-### 2.6 Rates and tests
+### 3.6 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -643,7 +840,7 @@ engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped, as
 in release 2.0. The top-level test arrival_early_core came with commit
 1212c6b, after this run, and is not among the 17.
 
-### 2.7 Reproducibility
+### 3.7 Reproducibility
 
 The outputs of this run have the SHA-256 sums below.
 
@@ -662,10 +859,10 @@ The outputs of this run have the SHA-256 sums below.
 | stereo/tsf-3.bit | 0e2430b1a38132df27d4df5948c152e1d7def8ad90166e57e6cd8bd7d56148ea |
 | axial/tsf-3.bit | 31bc32449ce18815898fa526fcb080adb2620fa17a08902407a4b3c3492c9e4e |
 
-### 2.8 Not run or not met
+### 3.8 Not run or not met
 
 - Router1 of the stereo runs takes 1.2 to 2.3 hours and of axial seed 2 1.1
-  hours, against the plan's aim of about one hour per run (Section 2.3).
+  hours, against the plan's aim of about one hour per run (Section 3.3).
 - osc_125 of stereo seed 4 meets its target by 0.31 MHz, on core logic of
   the DAQ readout.
 - The synchronizer stages of the link write counts and of the shell's
@@ -678,27 +875,27 @@ The outputs of this run have the SHA-256 sums below.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 3 Release 2.0 (commit 6890205)
+## 4 Release 2.0 (commit 6890205)
 
 Release 2.0 is commit 6890205. `make release` ran on it in a fresh clone
 under /var/cache, with build/ empty and HOME unset, on 15 cores, from 08:59
 to 12:11 on 2026-12-23 (3 h 11 min), and passed every step. Every figure
 of this section comes from that run unless a line says otherwise.
 
-Commit 6890205 differs from 69a1d0f (Section 3) in the flow settings and
+Commit 6890205 differs from 69a1d0f (Section 4) in the flow settings and
 the Makefile only: the committed seed is 3 (seeds 1, 2 and 4 are the
 others), the time limit of a nextpnr run is 12,600 s instead of 10,800 s,
 and `make shell-placement` keeps seed 1 (`SHELL_SEED`). The committed seed
-was chosen from the run of Section 3, in which seeds 2 and 3 met every
+was chosen from the run of Section 4, in which seeds 2 and 3 met every
 clock in both images and seed 1 did not route in the stereo image; seed 3
 gave the larger core_clk margin. The synthesized netlists of both images
 are byte-identical to those of that run, and so are the routed
-configurations of the six runs that routed in both (Section 3.6). Seed 1 of
+configurations of the six runs that routed in both (Section 4.6). Seed 1 of
 the stereo image and seed 4 of the axial image, which reached the
 three-hour limit there, routed here within the longer limit and met every
 clock.
 
-### 3.1 Steps
+### 4.1 Steps
 
 ```
 release of 68902051080a3d81567d6ecf0e704c15be4ac054
@@ -713,19 +910,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 3.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 4.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 3.3) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 3.4) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 4.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 4.4) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,573,952 bytes, axial 1,509,992 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 3.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 4.4 |
 
-### 3.2 Place and route
+### 4.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -769,7 +966,7 @@ router2 and the reports), all started at 09:06:
 | axial 2 | 4,722 | 5,343 |
 | axial 4 | 9,383 | 10,003 |
 
-The router followed the same course as in Section 3, iteration by
+The router followed the same course as in Section 4, iteration by
 iteration, about 26% faster, because this time the other steps loaded the
 machine less. Stereo seed 1 would again have reached a 10,800 s limit. The
 plan's aim of about one hour of router1 per run is met by axial seeds 1 and
@@ -802,7 +999,7 @@ MULT18X18D 0. Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182
 TRELLIS_DPR16X4 and 48,653 FF (47,346 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,500, 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 3.3 Crossings
+### 4.3 Crossings
 
 `make cdc-classes` ran on the outputs of the release run after it ended
 and passed over all eight runs. It gives each row of flow/cdc_allowed.txt
@@ -867,7 +1064,7 @@ The row with the least margin is row 54 (0.354 ns), then the SRAM bridge
 hold (row 40, 3.376 ns) and the reference-monitor bus into the core (row
 66, 3.917 ns).
 
-### 3.4 Shell comparison, I/O paths and bitstreams
+### 4.4 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -919,7 +1116,7 @@ is orange and the DAQ violet along the top, the formatter (light blue) and
 the SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 3.5 Rates and tests
+### 4.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -938,13 +1135,13 @@ reset registers known 40 us after reset and every control output known from
 unknown. The efficiency step passed all its checks, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped. Every figure of this section equals that of the run of
-Section 3.
+Section 4.
 
-### 3.6 Reproducibility
+### 4.6 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
 netlists and the configurations of stereo seeds 2, 3 and 4 and axial seeds
-1, 2 and 3 equal those of the run of Section 3, which wrote no
+1, 2 and 3 equal those of the run of Section 4, which wrote no
 configuration for stereo seed 1 and axial seed 4.
 
 | File | SHA-256 |
@@ -962,11 +1159,11 @@ configuration for stereo seed 1 and axial seed 4.
 | stereo/tsf-3.bit | ca5cd12f74fb8287f339eeb163b2ab5ea2ac914e77a0583910f981b12514fb68 |
 | axial/tsf-3.bit | 2624cd64c03285dec1849c46c2d4163c3a43086b12c3af08af7e90f385f6572d |
 
-### 3.7 Not run or not met
+### 4.7 Not run or not met
 
 - Router1 of the stereo runs takes 1.3 to 2.9 hours and of axial seeds 2
   and 4 1.3 and 2.6 hours, against the plan's aim of about one hour per
-  run (Section 3.2).
+  run (Section 4.2).
 - Stereo seeds 1 and 2 meet core_clk with 0.4 and 0.5 MHz of margin over
   the relocked target.
 - The I/O budgets rest on assumed board and far-end figures. No hardware
@@ -974,7 +1171,7 @@ configuration for stereo seed 1 and axial seed 4.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 4 Earlier release-2.0 run (commit 69a1d0f)
+## 5 Earlier release-2.0 run (commit 69a1d0f)
 
 This run did not make release 2.0. `make release` ran on commit 69a1d0f in a fresh
 clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
@@ -983,7 +1180,7 @@ whose sign-off failed because the committed stereo seed 1 reached the
 three-hour limit of its nextpnr run in router1. Every figure of this
 section comes from that run unless a line says otherwise.
 
-### 4.1 Steps
+### 5.1 Steps
 
 ```
 release of 69a1d0fc1891a1772f60232b98a195c2f3bb5dc9
@@ -998,18 +1195,18 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 4.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 5.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 4.3) |
-| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 4.4) |
-| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 4.4) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 5.3) |
+| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 5.4) |
+| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 5.4) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 5.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 4.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 5.4 |
 
-### 4.2 Place and route
+### 5.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt, the block RAM floorplan and the
@@ -1046,7 +1243,7 @@ Stereo seed 1 and axial seed 4 were ended by the three-hour limit
 (`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
 10,098 s with 37,335 arcs left. Both had held near those counts for more
 than 1,500 s, which is congestion that rip-up did not clear within the
-limit; with 12,600 s both routed on the same netlist (Section 3.2). Router1
+limit; with 12,600 s both routed on the same netlist (Section 4.2). Router1
 took 8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913
 and 4,225 s on axial seeds 1, 2 and 3. The runs started at 04:57, and
 stereo seed 3 ended after 10,186 s of wall time, 614 s short of the limit. The congestion lies where the hit-path
@@ -1078,7 +1275,7 @@ Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182 TRELLIS_DPR16X4 and 48,653
 FF (47,346 LUTs counted as 2 per CCU2C and 4 per DPR16X4); axial 38,500,
 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 4.3 Crossings
+### 5.3 Crossings
 
 scripts/cdc_classes.py, committed after the run and changing nothing in
 it, gives each row of flow/cdc_allowed.txt with its endpoints and worst
@@ -1143,7 +1340,7 @@ The write count of each link reaches its first synchronizer stage
 on every routed seed, the figure that the specification's arrival table now
 gives.
 
-### 4.4 Shell comparison, I/O paths and bitstreams
+### 5.4 Shell comparison, I/O paths and bitstreams
 
 Because `make full` stopped at its sign-off, the shell comparison, the I/O
 path table and `ecppack` were run by hand on the routed outputs of this
@@ -1186,7 +1383,7 @@ stereo seed 4 at 1.197 ns against 1.19 ns, 7 ps longer, in a budget of 245
 ns. The SRAM input net of stereo seed 4 (4.383 ns) exceeds the stereo
 figure of release 1.0 (3.81 ns) and stays below its axial figure (4.74 ns).
 
-### 4.5 Rates and tests
+### 5.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -1206,10 +1403,10 @@ unknown. The efficiency step passed all targets, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped.
 
-### 4.6 Not run or not met
+### 5.6 Not run or not met
 
 - Stereo seed 1, then the committed seed, and axial seed 4 did not finish
-  routing within three hours (Section 4.2), so the sign-off of `make full`
+  routing within three hours (Section 5.2), so the sign-off of `make full`
   failed and release 2.0 is not made.
 - The shell comparison, the I/O path table and the bitstreams come from
   stereo seed 4, not from the committed seed, and were run by hand.
@@ -1218,7 +1415,7 @@ of hits dropped.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 5 Release 1.0 (commit 48fa740)
+## 6 Release 1.0 (commit 48fa740)
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -1231,7 +1428,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-### 5.1 Steps
+### 6.1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -1250,19 +1447,19 @@ The sign-off items of the requirements map onto the steps as shown below.
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 5.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 6.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither `--timing-allow-fail` nor `--ignore-loops`, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images, constraints check in CI |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial crossing endpoints, 0 failing, on all eight runs |
 | one shell placement, compared cell for cell | full | `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` |
 | the bitstream packs | full | stereo 1,515,488 bytes, axial 1,498,209 bytes (seed 1) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 5.3) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 6.3) |
 | 90% line coverage | coverage | 95.8% (3,434 of 3,586 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 5.4) |
+| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 6.4) |
 
-### 5.2 Place and route
+### 6.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -1333,7 +1530,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-### 5.3 Full-length rates
+### 6.3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -1349,7 +1546,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-### 5.4 Tests, netlist and four-state runs
+### 6.4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -1368,7 +1565,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-### 5.5 Reproducibility
+### 6.5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -1388,7 +1585,7 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-### 5.6 Not run or not met
+### 6.6 Not run or not met
 
 - Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1 of the README of release 1.0).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
