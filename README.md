@@ -129,7 +129,7 @@ The targets of the requirements are listed below with their state.
 | Resources, stereo 144 / axial | 46,660 / 44,631 LUTs (40,554 / 38,719 LUT4 + 2 x 2,689 / 2,618 CCU2C + 4 x 182 / 169 DPR16X4), 48,761 / 47,859 FF, 154 / 145 EBR, no multipliers (synthesis of 5b499ef, `make synth-stereo` and `make synth-axial` in the clone of the axial runs); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 180 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.5 |
 | Place and route at full size, both images | partly met: in the release run of 966f388 every run but stereo seed 3 routed (four seeds per image, the shell locked to its seed-8 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight), in 5,633 to 10,386 s of router1 on stereo seeds 4, 1 and 2 and 2,560 to 3,353 s on the axial seeds; stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused; the axial image of 5b499ef routed on all four seeds in 1,454 to 4,290 s (known issue 1) | runs/release.md, Sections 1.2 and 1.5 |
 | Every clock met, hold too, four seeds | not met on main: the axial image of 5b499ef meets every clock on seeds 3, 1, 2 and 4 (core_clk 98.0 to 101.4 MHz, osc_125 133.9 to 142.1, tx_clk 125.6 to 129.0), outside a release; its stereo image was not laid out. In the release run of 966f388 the committed axial seed 3 misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet, stereo seeds 1, 2 and 4 meet (core_clk 95.1 to 96.5 MHz), and stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused. No hold violation in any routed run | runs/release.md, Sections 1.2 and 1.5 |
-| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of 966f388 and the four axial runs of 5b499ef; the cell-for-cell `shell_compare` last ran on seeds 3 and 4 of b5566c6 (by hand) and did not run on 966f388, whose `make full` stopped at its sign-off table | runs/release.md, Sections 1.2 and 2.5 |
+| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of 966f388 and the four axial runs of 5b499ef; `shell_compare`, run by hand because `make full` stopped at its sign-off table, passed cell for cell on seeds 1, 2 and 4 of 966f388 and across its stereo seed 4 and the axial seed 3 of 5b499ef | runs/release.md, Sections 1.2 and 1.3 |
 | Clock crossings listed and bounded in the routed delays | met on every routed run of 966f388 and of the axial image of 5b499ef: the per-path check from the routed netlist and the SDF file nextpnr wrote in the run listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `make cdc-classes` did not run on these runs, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.3, 1.5 and 2.4 |
 | Bitstreams pack | met by hand for the axial image of 5b499ef: `ecppack --compress` packed seed 3 of its axial runs (1,504,583 bytes); the last stereo bitstream packed is seed 3 of b5566c6 (1,564,617 bytes), which misses core_clk | runs/release.md, Sections 1.5 and 2.5 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6, whose shell placement main keeps; `scripts/io_budget.py` was not run on 966f388 or 5b499ef. Seven routed figures there exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 2.5 |
@@ -150,17 +150,21 @@ The targets of the requirements are listed below with their state.
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Layout of main not signed off.** The stereo image of main (5b499ef)
-   has not been laid out, and the last release run, of 966f388, failed on
-   the committed axial seed 3: osc_125 reached 124.04 MHz against 125.00 on
-   the path from the shell's host reset flip-flop at X95/Y9 through the DAQ
-   readout's `read_valid` at X41/Y17 and its pop and credit count, with
-   6.41 ns of routing in 8.06 ns. Commit 5b499ef takes the host reset off
-   that path (proved equivalent at the module boundary), and its axial image
+1. **Layout of main not signed off.** The stereo image of main (5b499ef) has
+   not been laid out, and the last release run, of 966f388, failed on the
+   committed axial seed 3: osc_125 reached 124.04 MHz against 125.00 on the
+   path from the shell's host reset flip-flop at X95/Y9 through the DAQ
+   readout's `read_valid` at X41/Y17 and its pop and credit count, with 6.41
+   ns of routing in 8.06 ns. Commit 5b499ef takes the host reset off that
+   path (proved equivalent at the module boundary), and its axial image
    meets every clock on all four seeds with osc_125 at 133.9 to 142.1 MHz,
-   outside a release. In the run of 966f388 the committed stereo seed 3 reached the 14,400 s limit in router1 with 23,009 arcs still overused (last logged at 13,811 s), so the stereo image has no result on its committed seed; seeds 1, 2 and 4 meet every clock, with core_clk at 95.1 to 96.5 MHz where b5566c6 had missed it on seeds 3 and 2. Stereo router1 took
-   5,633 to 10,386 s on the seeds that finished, beside the axial runs and
-   the other release steps, against the plan's aim of about one hour per
+   outside a release. In the run of 966f388 the committed stereo seed 3
+   reached the 14,400 s limit in router1 with 23,009 arcs still overused
+   (last logged at 13,811 s), so the stereo image has no result on its
+   committed seed; seeds 1, 2 and 4 meet every clock, with core_clk at 95.1
+   to 96.5 MHz where b5566c6 had missed it on seeds 3 and 2. Stereo router1
+   took 5,633 to 10,386 s on the seeds that finished, beside the axial runs
+   and the other release steps, against the plan's aim of about one hour per
    run; the congestion lies where the hit-path formatter, the SRAM unit and
    the DAQ counter banks meet (runs/full-size.md, Section 13). tx_clk meets
    by 0.6 to 6.5 MHz on the accept decoder's path from its samples to its
@@ -174,7 +178,10 @@ reason.
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
    flip-flops outside their region in three of five stereo placements, for
-   a reason that was not traced. With the engine, reducer and formatter
+   a reason that was not traced. With only the two link regions held, the
+   pre-route check stopped stereo seed 2 of an unfinished release run of
+   5b499ef, which had left one links01 cell on a formatter BEL
+   (runs/release.md, Section 1.5). With the engine, reducer and formatter
    regions of the floorplan held as well, the placement took 31% (axial)
    and 52% (stereo) more wire and the axial image did not route
    (runs/core-floorplan.md), so those regions are defined and checked for
@@ -269,11 +276,11 @@ reason.
     shell-hash` until `make shell-digests` is run again.
 15. **Crossing check assumptions.** The per-path check of
     scripts/cdc_report.py ran in every routed run of the release run of
-    b5566c6 from the SDF file written in the run, with 0 mismatches against
-    the timing report. The skew allowance of 0.50 ns between two global clock networks
-    is assumed, because nextpnr gives every clock network zero delay, and
-    paths launched from pins are not treated as crossings
-    (runs/crossing-check.md).
+    966f388 and of the axial runs of 5b499ef from the SDF file written in
+    the run, with 0 mismatches against the timing report. The skew allowance
+    of 0.50 ns between two global clock networks is assumed, because nextpnr
+    gives every clock network zero delay, and paths launched from pins are
+    not treated as crossings (runs/crossing-check.md).
 16. **Crossings after a move of the local tick.** The results and the tick
     record now change only on their own edge of the tick, also in a reset,
     but a follow or reload of the local tick moves the tx edges until the
@@ -308,10 +315,10 @@ reason.
     more than the 6.7 and 9.3 that the offsets allow; no run reached it.
 19. **Synchronizer stage spacing.** The placement does not keep the two
     stages of a synchronizer together. In axial seed 3 of release 2.1
-    (37abc98) the second stage of the write count of links 0 and 1 sits
-    66 and 84 tiles from its first stage (`count_first`, held in the link
-    region), and the second stage of the shell's arrival count 65 tiles
-    from its first. nextpnr times these paths against a full core or tx
-    cycle, but the time left for a metastable first stage to settle was not
+    (37abc98) the second stage of the write count of links 0 and 1 sits 66
+    and 84 tiles from its first stage (`count_first`, held in the link
+    region), and the second stage of the shell's arrival count 65 tiles from
+    its first. nextpnr times these paths against a full core or tx cycle,
+    but the time left for a metastable first stage to settle was not
     computed, no placement rule keeps the stages close, and the spacing was
-    not measured in the runs of b5566c6.
+    not measured in the runs of b5566c6 or 966f388.

@@ -47,7 +47,7 @@ efficiency     pass     9 min
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of every routed run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches (Section 1.3) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, before the comparison, which was not run by hand |
+| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 1, 2 and 4 passed (Section 1.3) |
 | the bitstream packs | none | not run: `make full` stopped before `ecppack` |
 | stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images, with the figures of Section 2.6 |
 | 90% line coverage | coverage | 96.4% (3,604 of 3,737 lines) |
@@ -135,7 +135,7 @@ utilization of axial seed 3: TRELLIS_COMB 47,131 and TRELLIS_FF 47,611 of
 83,640, DP16KD 145 of 208, TRELLIS_IO 153 of 365, EHXPLLL 3 of 4,
 MULT18X18D 0.
 
-### 1.3 Crossings
+### 1.3 Crossings and shell comparison
 
 The per-path check of every routed run (`scripts/cdc_report.py` with the
 SDF file that nextpnr wrote in the run) reported:
@@ -146,6 +146,18 @@ axial (seeds 3, 1, 2, 4): cdc_report: 970 crossing endpoints (0 from distributed
 ```
 
 `make cdc-classes` was not run on this release run.
+
+`scripts/shell_compare.py`, with the prefixes of `make full`, ran by hand
+on the seeds that routed in both images, and once across the stereo image
+of seed 4 and the axial image of seed 3 of 5b499ef (Section 1.5), whose
+shell is the same:
+
+```
+shell_compare (seed 1): PASS, 16142 shell cells identical in type, parameters and BEL
+shell_compare (seed 2): PASS, 16142 shell cells identical in type, parameters and BEL
+shell_compare (seed 4): PASS, 16142 shell cells identical in type, parameters and BEL
+shell_compare (stereo seed 4 of 966f388, axial seed 3 of 5b499ef): PASS, 16142 shell cells identical in type, parameters and BEL
+```
 
 ### 1.4 Rates and tests
 
@@ -182,6 +194,15 @@ crossing check at 970 endpoints, 0 failing. osc_125 now reaches 133.94 to
 limiting clock of every run is tx_clk on the accept decoder's path from its
 samples to its grid. Router1 took 1,454 to 4,290 s.
 
+A `make release` of 5b499ef started at 08:29 in another fresh clone. When
+this record was written its axial runs had finished with the same
+axial/synth.json and the same tsf-3, tsf-1, tsf-2 and tsf-4 configurations
+as the runs above, byte for byte. Its stereo seed 2 had stopped in the
+pre-route check with one core cell of the links01 region (a lane's
+`expected_tick` LUT) on a formatter BEL at X14/Y28, and stereo seeds 3, 1
+and 4 were still in router1 after 6,300 s with 18,058 to 34,478 arcs
+overused. The run was stopped before it finished, so it has no result.
+
 ### 1.6 Reproducibility
 
 | File | SHA-256 |
@@ -202,11 +223,16 @@ samples to its grid. Router1 took 1,454 to 4,290 s.
 ### 1.7 Not run or not met
 
 - The sign-off rule is not met: axial committed seed 3 misses osc_125
-  (124.04 MHz against 125.00). Stereo committed seed 3 reached the 14,400 s limit in router1, so the stereo image of 966f388 has no result on its committed seed; its seeds 1, 2 and 4 meet every clock.
-- `make full` stopped at the sign-off table, so the shell comparison, the
-  I/O path table and the bitstreams did not run, and they were not run by
-  hand on this run.
+  (124.04 MHz against 125.00). Stereo committed seed 3 reached the
+  14,400 s limit in router1, so the stereo image of 966f388 has no result
+  on its committed seed; its seeds 1, 2 and 4 meet every clock.
+- `make full` stopped at the sign-off table. The shell comparison ran by
+  hand on seeds 1, 2 and 4; the I/O path table and the bitstreams of this
+  run were not made, and `scripts/io_budget.py` was not run on it.
 - `make cdc-classes` was not run.
+- The stereo image of 5b499ef has no finished layout (Section 1.5), and
+  the placement pictures are still those of seed 3 of b5566c6 (Section
+  2.5).
 
 ## 2 Release run of commit b5566c6, sign-off not met
 
