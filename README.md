@@ -122,7 +122,7 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 3 and 4 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of @CICOMMIT@, and the coverage step of the release run of 966f388); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of 5ad74a8, and the coverage step of the release run of 966f388); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
@@ -134,8 +134,8 @@ The targets of the requirements are listed below with their state.
 | Bitstreams pack | met by hand for the axial image of 5b499ef: `ecppack --compress` packed seed 3 of its axial runs (1,504,583 bytes); the last stereo bitstream packed is seed 3 of b5566c6 (1,564,617 bytes), which misses core_clk | runs/release.md, Sections 1.5 and 2.5 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6, whose shell placement main keeps; `scripts/io_budget.py` was not run on 966f388 or 5b499ef. Seven routed figures there exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 2.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 12 minutes on commit dafafd5 (07:20 to 07:32 on 2026-12-25) and in @CITIME@ on @CICOMMIT@ | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on @CICOMMIT@) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 12 minutes on commit dafafd5 (07:20 to 07:32 on 2026-12-25) and in about 15 minutes on 5ad74a8 (10:33 to 10:48), beside the unfinished release run of 5b499ef; the later commits change documents and run records only | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 5ad74a8) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |

@@ -179,7 +179,8 @@ floorplan and regions, from 07:53 to 09:25. This is not a release run: the
 stereo image, the other release steps and the sign-off table were not part
 of it.
 
-The summary table (`scripts/pnr_check.py --table` over the four runs, MHz achieved / target):
+The summary table (`scripts/pnr_check.py --table` over the four runs, MHz
+achieved / target):
 
 | Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -192,7 +193,14 @@ All four runs meet every clock, with `hold violations 0` and the per-path
 crossing check at 970 endpoints, 0 failing. osc_125 now reaches 133.94 to
 142.11 MHz, where the same seeds of 966f388 gave 124.04 to 131.48, and the
 limiting clock of every run is tx_clk on the accept decoder's path from its
-samples to its grid. Router1 took 1,454 to 4,290 s.
+samples to its grid. Router1 took 1,454 to 4,290 s. `ecppack --compress`
+packed the seed-3 configuration by hand into a bitstream of 1,504,583
+bytes.
+
+`make synth-stereo` then ran in the same clone. Synthesis of 5b499ef gives
+stereo 40,554 LUT4, 2,689 CCU2C, 182 TRELLIS_DPR16X4 and 48,761 FF (46,660
+LUTs counted as 2 per CCU2C and 4 per DPR16X4), 154 DP16KD; axial 38,719,
+2,618, 169 and 47,859 (44,631 LUTs), 145 DP16KD.
 
 A `make release` of 5b499ef started at 08:29 in another fresh clone. When
 this record was written its axial runs had finished with the same
@@ -216,6 +224,7 @@ overused. The run was stopped before it finished, so it has no result.
 | axial/tsf-1.config | 636662b2222066320ea061a520210620e5171d829dec62f9f4278e907a6d4c6b |
 | axial/tsf-2.config | 31824662647562e271f00a2eb911014465fb40031f011398e9d6f8745fe3e094 |
 | axial/tsf-4.config | 4af993ff9351b47867dba252a17e5b53d76fbdc07029d75c323ca9b621cbfd28 |
+| stereo/synth.json of 5b499ef (Section 1.5) | cfe9defb2a91e6aec633a4d1dd7cd6e0daa2397f7e73f86ae3a49fff6331d915 |
 | axial/synth.json of 5b499ef (Section 1.5) | 7d59ff81fbd61af168e7d7dab6507e4c309c4bccd2eacb7cb5fcdb0186dab049 |
 | axial/tsf-3.config of 5b499ef | f31b000fc2c71541844418875ab4cc094c235f9d49de5e035a20a1ff34d35c4c |
 | axial/tsf-3.bit of 5b499ef (packed by hand) | c0512c3796fde8d6ea8cab515f432d7741f9dd38caf7b05030f02a34f85ab645 |
