@@ -295,11 +295,46 @@ widths, as counted on the grid.
 The grid taken from the first rising edge after a tx reset or a lost line can
 be one sample late, and the first of these widths or a rising edge seen on the
 other sample corrects it. A width of 3 is a zero on a grid one sample early
-and a one on a grid one sample late, so it is read on the present grid and is
-wrong while the grid is one sample off. That happens after a tx reset or a
-lost line until the grid is corrected, and while a drifting edge has crossed
-a boundary with its falling edge only. The accept bit is therefore taken at
-the next rising edge, and a grid moved by that edge decides a width of 3.
+and a one on a grid one sample late, and the samples of that high phase alone
+do not tell the two apart. A broadcast word bit of 3 samples is read on the
+present grid, and the word CRC rejects a wrong reading.
+
+An accept bit of 3 samples is settled by the edges around it. Every rising
+edge, and the falling edge of every high phase whose symbol its width fixes,
+is seen on the grid or one sample after it. An edge seen on the grid rules
+out a grid one sample later, and an edge seen one sample after the grid rules
+out a grid one sample earlier, for 192 reference cycles from the edge. A
+drift of 17 ps per reference cycle, the rate of the phase sweep of the board
+testbench, needs more than that to carry an edge with the pulse-width error
+of the I/O timing document, Section 3, from one boundary to the next. A move
+of the grid settles the bit as well. The support ages start afresh after a tx reset, a
+missing rising edge and a new grid.
+
+The accept bit is taken at the next rising edge. A bit that no edge of the
+last 192 reference cycles settles is held, with the accepts behind it, in a
+queue of four, until an edge settles it. Accepts leave the queue in order, one
+per tick, up to 20 ticks after the tick that sent them, and the DAQ selects
+their rows by that tick (Section 12.2). A bit still held 64 reference cycles
+after the first held bit, or an accept that finds the queue full, is a decode
+error: the queue is dropped and the accepts are dropped up to the next good
+word (Section 3.2), while the word in progress and the tick confirmation are
+kept. The figures of the settling are these.
+
++-------------------------------+----------------------+
+| Parameter                     | Value                |
++===============================+======================+
+| Support age                   | 192 reference cycles |
++-------------------------------+----------------------+
+| Hold limit                    | 64 reference cycles  |
++-------------------------------+----------------------+
+| Accept queue                  | 4 accepts            |
++-------------------------------+----------------------+
+| Drift over the support age at | 0.78 sample          |
+| 17 ps per reference cycle     |                      |
++-------------------------------+----------------------+
+| Drift that the support age    | 0.88 sample (one     |
+| tolerates                     | sample less 0.5 ns)  |
++-------------------------------+----------------------+
 
 3.2 Broadcast word
 ------------------
@@ -334,7 +369,9 @@ flagged.
 Accepts decoded after a tx reset or a decode error, and before the next good
 word, are dropped and leave gaps in the DAQ event numbers. Accept bits can be
 lost while the line is in error, so their count is only known again from the
-word.
+word. When a held accept bit of a word's own ticks is dropped (Section 3.1),
+that word confirms the tick but does not restore the count, and the next good
+word restores it.
 
 3.3 Local tick
 --------------

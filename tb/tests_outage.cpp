@@ -549,6 +549,150 @@ bool test_boundary_edges(const char *name, double late_share) {
 }
 
 // -----------------------------------------------------------------------------
+// Reference phase drifting against the sample instants
+// -----------------------------------------------------------------------------
+// PLL UL runs from link 0 while the reference stays live, and the reference's
+// line delay then moves as a triangle of DRIFT_SPAN_PS either side of its
+// value at the start, DRIFT_STEP_PS per reference cycle. Each edge is sent a
+// further 0 to EDGE_LATE_PS late, drawn on its own. An accept may be missing
+// only if no good word came between a decode error and the accept, and every
+// event must carry the number and tick of its own accept.
+constexpr double  DRIFT_SPAN_PS  = 5000.0;
+constexpr double  DRIFT_STEP_PS  = 10.0;
+constexpr double  EDGE_LATE_PS   = 400.0;
+constexpr int64_t DRIFT_TICKS    = 4000;
+
+// uniform in [0, 1), fixed by the seed so that every call agrees
+double edge_draw(uint64_t seed, int64_t cycle, int edge) {
+    uint64_t x = (seed * 0xD1B54A32D192ED03ull) ^ (uint64_t(cycle) * 2 + uint64_t(edge)) * 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    x ^= x >> 31;
+    return double(x >> 11) * 0x1.0p-53;
+}
+
+double triangle(double travel, double span) {
+    double position = std::fmod(travel, 4 * span);
+    if (position < span) return position;
+    if (position < 3 * span) return 2 * span - position;
+    return position - 4 * span;
+}
+
+bool test_drift_jitter_edges() {
+    const uint64_t seed = 991;
+    auto run = make_run(seed, [](BenchSettings &settings) {
+        settings.wander_ps[0] = 0;
+        settings.ppm[0]       = 0;
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    ReferenceSource &reference = bench.reference();
+
+    // schedule: switch to link 0, hold, drift with accepts, drain
+    const int64_t switched = r.start + 20;
+    const int64_t moving   = switched + SWITCH_HOLD_TICKS + 60;
+    const int64_t last     = moving + DRIFT_TICKS;
+    const int64_t end      = last + 150;
+    const int64_t moving_cycle = 4 * (moving - r.F());
+    auto place = [=](int edge) {
+        return [=](int64_t cycle) {
+            if (cycle < moving_cycle) return 0.0;
+            return triangle(DRIFT_STEP_PS * double(cycle - moving_cycle), DRIFT_SPAN_PS) +
+                   EDGE_LATE_PS * edge_draw(seed, cycle, edge);
+        };
+    };
+    reference.set_phase(place(0));
+    reference.set_fall_phase(place(1));
+
+    std::mt19937_64 random(seed + 1);
+    std::uniform_int_distribution<int64_t> spacing(6, 14);
+    std::vector<int64_t> accepts;
+    for (int64_t tick = moving + spacing(random); tick < last; tick += spacing(random)) {
+        reference.force_accept(tick);
+        accepts.push_back(tick);
+    }
+    bench.unconfirmed().set(switched - 10, end + 100, Expect::any);
+
+    // PLL UL on link 0 with the reference live, DAQ in best mode
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    set_daq(r, BEST, 0);
+    run_to(r, switched);
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(2, 0x1, 8)}), OK,
+                  "REFERENCE_CONTROL");
+    run_ticks(r, 2 * int64_t(WINDOW_TICKS) + 3);
+    PllInput input = pll_input();
+    r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
+
+    // decode errors and good words, timed at the pins
+    run_to(r, moving - WORD_TICKS);
+    std::vector<Time> error_times, word_times;
+    int errors_seen = tb_decoder_events(0), words_seen = tb_good_words();
+    const int decode_start = errors_seen, loss_start = tb_decoder_events(1);
+    bench.on_eval = [&](Time now) {
+        const int errors = tb_decoder_events(0), words = tb_good_words();
+        if (errors != errors_seen) error_times.push_back(now);
+        if (words != words_seen) word_times.push_back(now);
+        errors_seen = errors;
+        words_seen  = words;
+    };
+    run_to(r, moving);
+    r.check(!word_times.empty() && error_times.empty(), "ticks not clean before the drift");
+    run_to(r, last + 20);
+    bench.on_eval = nullptr;
+    const int decode_errors = tb_decoder_events(0) - decode_start;
+    const int losses = tb_decoder_events(1) - loss_start;
+    run_to(r, end);
+
+    // events with the numbers of their accepts
+    std::vector<Event> events = assemble(r);
+    NumberCheck numbers = check_event_numbers(r, events, {});
+    std::vector<int64_t> sent;
+    for (int64_t tick = r.F(); tick < r.cursor; tick++)
+        if (reference.accept_of(tick)) sent.push_back(tick);
+    std::set<uint32_t> right;
+    for (const Event &event : events)
+        if (event.number < sent.size() && event.tick() == uint32_t(uint16_t(sent[event.number])))
+            right.insert(event.number);
+
+    // The accept bit is taken at the next rising edge, and a bit that the
+    // edges do not settle is held for up to 64 reference cycles before its
+    // decode error (specification, Section 3.1). An error seen up to 65
+    // reference cycles and four tx cycles after that edge still counts as
+    // before it.
+    const double allowance = 65 * REF_PS + 4 * TICK_PS / 20.0;
+    size_t dropped = 0, lost = 0;
+    for (size_t number = 0; number < sent.size(); number++) {
+        if (sent[number] < moving || sent[number] > last || right.count(uint32_t(number))) continue;
+        const double taken = reference.tick_edge(sent[number]) + 2 * REF_PS;
+        // only a word started after the error restores the count
+        double last_start = -1;
+        Time last_error = -1;
+        for (Time t : word_times)
+            if (double(t) <= taken + REF_PS) last_start = double(t) - 31 * TICK_PS;
+        for (Time t : error_times)
+            if (double(t) <= taken + allowance) last_error = t;
+        if (double(last_error) >= last_start) {
+            dropped++;
+        } else if (lost++ < 4) {
+            r.fail("accept %zu of tick %lld lost without a decode error since the last good word", number,
+                   (long long)(sent[number] - r.F()));
+        }
+    }
+
+    note(r, "line delay a triangle of %.0f ps either side at %.0f ps per reference cycle from tick %lld, each edge "
+            "0 to %.0f ps late",
+         DRIFT_SPAN_PS, DRIFT_STEP_PS, (long long)(moving - r.F()), EDGE_LATE_PS);
+    note(r, "%zu accepts sent, %zu events, %zu right, %zu wrong, %zu dropped after decode errors, %zu lost; %d decode "
+            "errors, %zu good words, %d confirmation losses",
+         accepts.size(), numbers.events, numbers.right, numbers.wrong, dropped, lost, decode_errors, word_times.size(),
+         losses);
+    if (lost > 4) r.fail("%zu accepts lost without a decode error", lost);
+    return finish(r, "drift_jitter_edges", "reference phase drifting with edge jitter");
+}
+
+// -----------------------------------------------------------------------------
 // Event FIFO with sparse events close together
 // -----------------------------------------------------------------------------
 // One-word events with readout on, each accept one tick closer to the last

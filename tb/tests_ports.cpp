@@ -1457,6 +1457,7 @@ std::vector<TestEntry> all_tests() {
         {"word_edges",       test_word_edges},
         {"boundary_late_edges",  [] { return test_boundary_edges("boundary_late_edges", 0.99); }},
         {"boundary_early_edges", [] { return test_boundary_edges("boundary_early_edges", 0.0); }},
+        {"drift_jitter_edges",   test_drift_jitter_edges},
         {"daq_spacing",      test_daq_spacing},
         {"reset_core",       test_reset_core},
         {"reset_tx",         test_reset_tx},

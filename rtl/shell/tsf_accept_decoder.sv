@@ -204,6 +204,7 @@ module tsf_accept_decoder
   logic    symbol_open_q;
   logic    symbol_late_q;
   logic    line_error_q;
+  logic    line_lost_q;
 
   // framing state, from the symbols before this one
   logic        framed_q;
@@ -215,8 +216,9 @@ module tsf_accept_decoder
   // is one sample off, early when the rising edge was taken as late and late
   // otherwise. Such a width is read one sample shorter or longer, and the
   // grid moves by that sample for the next rising edge. A width of 3 is a
-  // zero on a grid one sample early and a one on a grid one sample late, so
-  // it is read on the present grid.
+  // zero on a grid one sample early and a one on a grid one sample late. It
+  // is read on the present grid here, and an accept bit of 3 samples is
+  // settled in the Accept bits section.
   logic [3:0] width_d;
   logic       mark_due;
   logic       tick_due;
@@ -250,11 +252,13 @@ module tsf_accept_decoder
       symbol_open_q  <= 1'b0;
       symbol_late_q  <= 1'b0;
       line_error_q   <= 1'b0;
+      line_lost_q    <= 1'b0;
     end else begin
       symbol_valid_q <= pulse_end_d && pulse_width_d < 4'(PERIOD);
       symbol_open_q  <= pulse_width_d == 4'd3;
       symbol_late_q  <= late_q;
       line_error_q   <= early_rise_d || stuck_high_d || missing_edge_d;
+      line_lost_q    <= missing_edge_d;
       if (mended_width_d >= 4'd8)      symbol_q <= SYMBOL_WORD;
       else if (mended_width_d >= 4'd6) symbol_q <= SYMBOL_TICK;
       else if (mended_width_d >= 4'd4) symbol_q <= SYMBOL_ONE;
@@ -268,32 +272,252 @@ module tsf_accept_decoder
   logic [63:0] word_q;
   logic [7:0]  word_crc_q;
   logic [5:0]  word_accepts_q;
+  logic        word_counted_q;
   logic        word_done_q;
   logic [23:0] event_count_q;
   logic        event_known_q;
 
+  // ---------------------------------------------------------------------------
+  // Edge evidence
+  // ---------------------------------------------------------------------------
+  // Every edge whose nominal place is known shows on which sample of its
+  // boundary it was seen, on the grid (early) or one sample after it (late).
+  // The ages count reference cycles since the last early and the last late
+  // edge on the present grid. A drift at the rate of the phase sweep takes
+  // more than SUPPORT_CYCLES reference cycles to carry an edge from one
+  // boundary to the next, so an edge of either kind within that age rules
+  // out a grid one sample off to the other side. The inputs are registered
+  // copies, which keeps this logic off the grid path.
+  localparam int SUPPORT_CYCLES = 192;
+  localparam int HOLD_CYCLES    = 64;
+  localparam int QUEUE          = 4;
+
+  logic       rise_seen_q;
+  logic       rise_second_q;
+  logic       rise_glitch_q;
+  logic       rise_lost_q;
+  logic [3:0] rise_grid_q;
+  logic [3:0] symbol_width_q;
+  logic       symbol_placed_q;
+  logic       symbol_framed_q;
+  logic       symbol_mark_due_q;
+  logic       symbol_tick_due_q;
+  logic       symbol_word_due_q;
+
+  always_ff @(posedge clock) begin
+    rise_seen_q       <= rise_d;
+    rise_second_q     <= rise_second_d;
+    rise_glitch_q     <= early_rise_d;
+    rise_lost_q       <= grid_lost_q;
+    rise_grid_q       <= grid_q;
+    symbol_width_q    <= width_d;
+    symbol_placed_q   <= placed_q;
+    symbol_framed_q   <= framed_q;
+    symbol_mark_due_q <= mark_due;
+    symbol_tick_due_q <= tick_due;
+    symbol_word_due_q <= word_due;
+  end
+
+  // rising edges
+  logic [3:0] rise_place;
+  logic       rise_regular;
+  logic       regrid;
+  logic       rise_early;
+  logic       rise_late;
+  logic       rise_before;
+  logic       rise_after;
+
+  assign rise_place   = !rise_second_q ? rise_grid_q : rise_grid_q == 4'(PERIOD - 1) ? 4'd0 : rise_grid_q + 4'd1;
+  assign rise_regular = rise_seen_q && !rise_glitch_q;
+  assign regrid       = rise_seen_q && rise_lost_q && rise_place > 4'd1;
+  assign rise_early   = rise_regular && rise_place == 4'd0;
+  assign rise_late    = rise_regular && rise_place == 4'd1;
+  assign rise_before  = rise_regular && !rise_lost_q && rise_place == 4'(PERIOD - 1);
+  assign rise_after   = rise_regular && !rise_lost_q && rise_place == 4'd2;
+
+  // falling edges, the same test as the grid moves of the Symbols section
+  logic       fall_later;
+  logic       fall_earlier;
+  logic       fall_known;
+  logic [3:0] fall_nominal;
+  logic [3:0] fall_place;
+  logic       fall_early;
+  logic       fall_late;
+
+  assign fall_later   = symbol_valid_q && !rise_seen_q && symbol_placed_q && symbol_late_q
+                     && (symbol_width_q == 4'(PERIOD)
+                      || (symbol_framed_q && !symbol_mark_due_q && symbol_width_q == 4'd6)
+                      || (symbol_tick_due_q && symbol_width_q == 4'd8));
+  assign fall_earlier = symbol_valid_q && !rise_seen_q && symbol_placed_q && !symbol_late_q
+                     && (symbol_width_q == 4'd1
+                      || (symbol_mark_due_q && symbol_width_q == 4'd5)
+                      || (symbol_word_due_q && symbol_width_q == 4'd7));
+  assign fall_known   = (symbol_framed_q && !symbol_mark_due_q && !symbol_open_q)
+                     || symbol_tick_due_q || symbol_word_due_q;
+  assign fall_nominal = symbol_word_due_q ? 4'd8 : symbol_tick_due_q ? 4'd6 : symbol_q == SYMBOL_ONE ? 4'd4 : 4'd2;
+  assign fall_place   = symbol_width_q - fall_nominal;
+  assign fall_early   = symbol_valid_q && symbol_placed_q && fall_known && fall_place == 4'd0;
+  assign fall_late    = symbol_valid_q && symbol_placed_q && fall_known && fall_place == 4'd1;
+
+  // registered once more, which keeps the queue below off these paths
+  logic moved_later;
+  logic moved_earlier;
+  logic seen_early;
+  logic seen_late;
+  logic regridded;
+
+  always_ff @(posedge clock) begin
+    moved_later   <= rise_after || fall_later;
+    moved_earlier <= rise_before || fall_earlier;
+    seen_early    <= rise_early || fall_early;
+    seen_late     <= rise_late || fall_late;
+    regridded     <= regrid;
+  end
+
+  // ages, translated when the grid moves
+  logic [7:0] early_age_q;
+  logic [7:0] late_age_q;
+  logic       early_recent_q;
+  logic       late_recent_q;
+
+  always_ff @(posedge clock) begin
+    logic [7:0] early_age;
+    logic [7:0] late_age;
+
+    early_age = early_age_q + 8'(rise_seen_q && early_age_q != 8'(SUPPORT_CYCLES));
+    late_age  = late_age_q + 8'(rise_seen_q && late_age_q != 8'(SUPPORT_CYCLES));
+    if (reset || line_lost_q) begin
+      early_age = 8'(SUPPORT_CYCLES);
+      late_age  = 8'(SUPPORT_CYCLES);
+    end else if (regridded) begin
+      early_age = '0;
+      late_age  = 8'(SUPPORT_CYCLES);
+    end else if (moved_later) begin
+      early_age = late_age;
+      late_age  = '0;
+    end else if (moved_earlier) begin
+      late_age  = early_age;
+      early_age = '0;
+    end else begin
+      if (seen_early) early_age = '0;
+      if (seen_late)  late_age  = '0;
+    end
+
+    early_age_q    <= early_age;
+    late_age_q     <= late_age;
+    early_recent_q <= early_age != 8'(SUPPORT_CYCLES);
+    late_recent_q  <= late_age != 8'(SUPPORT_CYCLES);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accept bits
+  // ---------------------------------------------------------------------------
   // The accept bit is taken at the next rising edge. A bit of three samples
-  // is a zero on a grid one sample early or a one on a grid one sample late,
-  // and the edge that moves the grid while the reference drifts over a
-  // boundary can be the next one.
+  // is a zero on a grid one sample early and a one on a grid one sample late.
+  // It is read on the present grid when an edge within the support age rules
+  // out the other grid. Otherwise it is held, with the accepts behind it,
+  // until an edge rules out one of the two grids. The hold age runs from the
+  // first bit held, and after HOLD_CYCLES reference cycles the queue is
+  // dropped as a decode error. Accepts leave in order, at most one per tick,
+  // in the cycle after an accept bit is placed.
+  typedef enum logic [1:0] {
+    HELD_ZERO  = 2'd0,
+    HELD_ONE   = 2'd1,
+    HELD_LATE  = 2'd2,     // read as a one unless the grid moves later
+    HELD_EARLY = 2'd3      // read as a zero unless the grid moves earlier
+  } held_t;
+
+  function automatic held_t settle(input held_t state, input logic late_one, input logic late_zero,
+                                   input logic early_one, input logic early_zero);
+    if (state == HELD_LATE && late_zero)  return HELD_ZERO;
+    if (state == HELD_LATE && late_one)   return HELD_ONE;
+    if (state == HELD_EARLY && early_one) return HELD_ONE;
+    if (state == HELD_EARLY && early_zero) return HELD_ZERO;
+    return state;
+  endfunction
+
+  function automatic logic open_state(input held_t state);
+    return state == HELD_LATE || state == HELD_EARLY;
+  endfunction
+
+  logic late_one;
+  logic late_zero;
+  logic early_one;
+  logic early_zero;
+
+  assign late_zero  = moved_later;
+  assign late_one   = moved_earlier || seen_early || early_recent_q;
+  assign early_one  = moved_earlier;
+  assign early_zero = moved_later || seen_late || late_recent_q;
+
   logic        accept_wait_q;
   logic        accept_one_q;
   logic        accept_open_q;
   logic        accept_late_q;
   logic [15:0] accept_wait_tick_q;
-  logic        rise_seen_q;
-  logic        rise_before_q;
-  logic        rise_after_q;
   logic        accept_taken;
-  logic        accept_bit;
+  logic        accept_point;
 
+  // The bit is placed in the queue one cycle after the rising edge that
+  // takes it, when that edge's evidence has been registered.
   assign accept_taken = accept_wait_q && (rise_seen_q || line_error_q);
-  assign accept_bit   = accept_open_q ? (accept_late_q ? !rise_after_q : rise_before_q) : accept_one_q;
 
   always_ff @(posedge clock) begin
-    rise_seen_q   <= rise_d;
-    rise_before_q <= rise_d && grid_before_d;
-    rise_after_q  <= rise_d && grid_after_d;
+    if (reset) accept_point <= 1'b0;
+    else       accept_point <= accept_taken;
+  end
+
+  held_t       held_q [QUEUE];
+  logic [15:0] held_tick_q [QUEUE];
+  logic        held_before_q [QUEUE];    // sent before the running word
+  logic [2:0]  held_count_q;
+  logic [6:0]  hold_age_q;
+  logic        unsettled_q;
+  logic        overflow_one_q;
+  logic        overflow_open_q;
+
+  logic        emit_slot_q;
+  logic        error_drop_q;
+  logic        word_start;
+  held_t       arrival;
+  logic        any_open;
+  logic        pop;
+  logic        emit;
+  logic        push;
+  logic        overflow;
+  logic [2:0]  kept;
+  logic        unsettled;
+  logic        any_before;
+  logic        current_open;
+  logic [2:0]  current_ones;
+
+  // Every accept bit passes the queue. Decisions come from the registered
+  // queue, so an accept leaves one cycle after it is placed, in the emit slot.
+  always_comb begin
+    arrival = accept_open_q ? (accept_late_q ? HELD_LATE : HELD_EARLY) : accept_one_q ? HELD_ONE : HELD_ZERO;
+
+    any_open   = 1'b0;
+    any_before = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      any_open   = any_open || (3'(i) < held_count_q && open_state(held_q[i]));
+      any_before = any_before || (3'(i) < held_count_q && held_before_q[i]);
+    end
+
+    pop      = held_count_q != 3'd0 && (held_q[0] == HELD_ZERO || (held_q[0] == HELD_ONE && emit_slot_q));
+    emit     = held_count_q != 3'd0 && held_q[0] == HELD_ONE && emit_slot_q && !unsettled_q && !error_drop_q;
+    kept     = held_count_q - 3'(pop);
+    push     = accept_point && arrival != HELD_ZERO;
+    overflow = push && kept == 3'(QUEUE);
+
+    unsettled = overflow || (any_open && (hold_age_q == 7'(HOLD_CYCLES) || regridded));
+
+    // accepts of the running word in the queue when it is dropped
+    current_open = overflow_open_q;
+    current_ones = 3'(overflow_one_q);
+    for (int i = 0; i < QUEUE; i++) begin
+      current_open = current_open || (3'(i) < held_count_q && !held_before_q[i] && open_state(held_q[i]));
+      current_ones = current_ones + 3'(3'(i) < held_count_q && !held_before_q[i] && held_q[i] == HELD_ONE);
+    end
   end
 
   logic is_mark;
@@ -318,6 +542,62 @@ module tsf_accept_decoder
   logic good_word;
   assign good_word = word_done_q && word_crc_q == word_q[7:0] && word_q[52:48] == 5'd0;
 
+  // accept queue
+  assign word_start = symbol_valid_q && symbol_q == SYMBOL_WORD;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      emit_slot_q     <= 1'b0;
+      error_drop_q    <= 1'b0;
+      unsettled_q     <= 1'b0;
+      overflow_one_q  <= 1'b0;
+      overflow_open_q <= 1'b0;
+    end else begin
+      emit_slot_q     <= accept_point;
+      error_drop_q    <= any_error;
+      unsettled_q     <= unsettled && !unsettled_q && !error_drop_q;
+      overflow_one_q  <= overflow && arrival == HELD_ONE;
+      overflow_open_q <= overflow && open_state(arrival);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int i = 0; i < QUEUE; i++) begin
+        held_tick_q[i]   <= '0;
+        held_before_q[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        held_tick_q[i]   <= pop ? held_tick_q[i + 1] : held_tick_q[i];
+        held_before_q[i] <= (pop ? held_before_q[i + 1] : held_before_q[i]) || word_start;
+      end
+      held_before_q[QUEUE - 1] <= (!pop && held_before_q[QUEUE - 1]) || word_start;
+      if (push && !overflow) begin
+        held_tick_q[kept[1:0]]   <= accept_wait_tick_q;
+        held_before_q[kept[1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  // A decode error drops the queue one cycle later, off the error path.
+  always_ff @(posedge clock) begin
+    if (reset || unsettled_q || error_drop_q) begin
+      held_count_q <= '0;
+      hold_age_q   <= '0;
+      for (int i = 0; i < QUEUE; i++) held_q[i] <= HELD_ZERO;
+    end else begin
+      for (int i = 0; i < QUEUE - 1; i++)
+        held_q[i] <= settle(pop ? held_q[i + 1] : held_q[i], late_one, late_zero, early_one, early_zero);
+      held_q[QUEUE - 1] <= pop ? HELD_ZERO : settle(held_q[QUEUE - 1], late_one, late_zero, early_one, early_zero);
+      if (push && !overflow) held_q[kept[1:0]] <= settle(arrival, late_one, late_zero, early_one, early_zero);
+      if (!overflow) held_count_q <= kept + 3'(push);
+
+      if (!any_open && !(push && open_state(arrival))) hold_age_q <= '0;
+      else if (rise_seen_q && hold_age_q != 7'(HOLD_CYCLES)) hold_age_q <= hold_age_q + 7'd1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       framed_q       <= 1'b0;
@@ -327,6 +607,7 @@ module tsf_accept_decoder
       word_q         <= '0;
       word_crc_q     <= FRAME_CRC_INIT;
       word_accepts_q <= '0;
+      word_counted_q <= 1'b0;
       word_done_q    <= 1'b0;
       event_count_q  <= '0;
       event_known_q  <= 1'b0;
@@ -350,6 +631,7 @@ module tsf_accept_decoder
           word_tick_q    <= '0;
           word_crc_q     <= FRAME_CRC_INIT;
           word_accepts_q <= '0;
+          word_counted_q <= 1'b1;
         end else if (word_active_q) begin
           if (word_tick_q == 5'd31) word_active_q <= 1'b0;
           word_tick_q <= word_tick_q + 5'd1;
@@ -374,15 +656,13 @@ module tsf_accept_decoder
         end
       end
 
-      if (accept_taken) begin
-        accept_wait_q <= 1'b0;
-        if (accept_bit) begin
-          accept         <= event_known_q;
-          accept_tick    <= accept_wait_tick_q;
-          accept_event   <= event_count_q;
-          event_count_q  <= event_count_q + 24'd1;
-          word_accepts_q <= word_accepts_q + 6'd1;
-        end
+      if (accept_taken) accept_wait_q <= 1'b0;
+      if (emit) begin
+        accept         <= event_known_q;
+        accept_tick    <= held_tick_q[0];
+        accept_event   <= event_count_q;
+        event_count_q  <= event_count_q + 24'd1;
+        if (!held_before_q[0]) word_accepts_q <= word_accepts_q + 6'd1;
       end
 
       // A word running at a decode error is ended, misplaced marks included,
@@ -396,9 +676,16 @@ module tsf_accept_decoder
 
       // Accepts are dropped from a decode error to the next good word,
       // because accept bits may have been lost in between and the count is
-      // only restored from the word.
-      if (any_error) event_known_q <= 1'b0;
-      if (good_word) begin
+      // only restored from the word. An unsettled bit of the running word
+      // leaves it without a count, so then only a word started after the
+      // drop restores it. Accepts of the word's ticks still in the queue
+      // follow the restored count.
+      if (unsettled_q) begin
+        word_accepts_q <= word_accepts_q + 6'(current_ones);
+        if (current_open) word_counted_q <= 1'b0;
+      end
+      if (any_error || unsettled_q) event_known_q <= 1'b0;
+      if (good_word && word_counted_q && !any_before && !unsettled_q) begin
         event_count_q <= word_q[47:24] + 24'(word_accepts_q);
         event_known_q <= 1'b1;
       end
@@ -654,7 +941,7 @@ module tsf_accept_decoder
         command  <= word_q[23:16];
         argument <= word_q[15:8];
       end
-      decode_error <= any_error;
+      decode_error <= any_error || unsettled_q;
       word_good    <= good_word;
       word_error   <= word_done_q && !good_word;
     end

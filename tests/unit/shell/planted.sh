@@ -34,7 +34,7 @@ plant() {
 mkdir -p "$OUT"
 plant word_as_tick     tsf_accept_decoder.sv    "width_d >= 4'd8"                     "width_d >= 4'd9"                 decoder
 plant late_ignored     tsf_accept_decoder.sv    "pulse_width_d + 4'(late_q)"          "pulse_width_d"                   decoder
-plant accept_at_end    tsf_accept_decoder.sv    "accept_bit   = accept_open_q"        "accept_bit   = 1'b0 \&\& accept_open_q" decoder
+plant accept_at_end    tsf_accept_decoder.sv    "arrival = accept_open_q"             "arrival = 1'b0 \&\& accept_open_q" decoder
 plant break_forgets    tsf_accept_decoder.sv    "(grid_off_d \&\& grid_lost_q)"       "grid_lost_q"                     decoder
 plant word_runs_on     tsf_accept_decoder.sv    "if (any_error) word_active_q"        "if (line_error_q) word_active_q" decoder
 plant dead_substitute  tsf_reference_monitor.sv "else if (!link_seen\[link_q\])"      "else if (1'b0)"                  shell

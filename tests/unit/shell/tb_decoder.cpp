@@ -1010,14 +1010,94 @@ static void phase0_jitter(bool runs, long words) {
               r.accepts.size());
 }
 
+struct AcceptAudit {
+  long sent = 0;
+  long decoded = 0;
+  long before_word = 0;
+  long dropped = 0;
+  long lost = 0;
+  long wrong = 0;
+};
+
+// tx cycle that holds the pin sample of the rising edge of reference cycle k
+static long rise_cycle(const Run& run, long k) {
+  double cycles = run.ticks * 20.0 + 200.0;
+  double rise = 10.0 * k;
+  return (long)std::ceil(rise + run.phase + run.drift * (rise + run.phase) / (2.0 * cycles)) / 2;
+}
+
+// Every accept decoded must be one that was sent, with its tick and event,
+// and is decoded once. A sent accept may be missing only if no good word that
+// started after the tx reset or the latest decode error came before the
+// accept (specification, Section 3.2). The accept bit is taken at the next
+// rising edge, and a bit that the edges do not settle is held for up to 64
+// reference cycles before its decode error (Section 3.1), so an error
+// reported up to 65 reference cycles and a few tx cycles after that edge
+// still counts as before it.
+static AcceptAudit audit_accepts(const char* label, const Run& run, const Transmitter& tx, const Result& r,
+                                 long checked_ticks) {
+  const long allowance = 5 * 65 + 8;
+  const long word_span = 20 * 32 - 10;
+  AcceptAudit audit;
+
+  std::vector<std::pair<uint32_t, uint32_t>> seen;
+  for (const Decoded& got : r.accepts) {
+    bool sent = false;
+    for (const SentAccept& a : tx.accepts) sent = sent || (a.tick == got.tick && a.event == got.event);
+    bool repeated = std::find(seen.begin(), seen.end(), std::make_pair(got.tick, got.event)) != seen.end();
+    seen.push_back({got.tick, got.event});
+    if (sent && !repeated) continue;
+    if (audit.wrong++ == 0)
+      check(false, label, "Sections 3.2 and 12.2: accept of tick " + std::to_string(got.tick) + " decoded with event " +
+                              std::to_string(got.event) + (repeated ? " a second time" : ", which was not sent"));
+  }
+
+  for (const SentAccept& a : tx.accepts) {
+    long index = (long)((a.tick - tx.first_tick) & 0xFFFF);
+    if (index >= checked_ticks) continue;
+    audit.sent++;
+    bool decoded = std::find(seen.begin(), seen.end(), std::make_pair(a.tick, a.event)) != seen.end();
+    if (decoded) {
+      audit.decoded++;
+      continue;
+    }
+
+    long taken = rise_cycle(run, 4 * index + 2);
+    long last_word = -1, last_start = -1, last_error = -1;
+    for (const Pulse& word : r.good_words) {
+      if (word.cycle > taken + 8) continue;
+      last_word = word.cycle;
+      last_start = word.cycle - word_span;
+    }
+    for (const Pulse& error : r.decode_errors)
+      if (error.cycle <= taken + allowance) last_error = error.cycle;
+    if (last_word < 0) {
+      audit.before_word++;
+      continue;
+    }
+    if (last_error >= last_start) {
+      audit.dropped++;
+      continue;
+    }
+    if (audit.lost++ == 0)
+      check(false, label, "Section 3.1: accept of tick " + std::to_string(a.tick) + " (event " +
+                              std::to_string(a.event) + ") lost without a decode error since the last good word");
+  }
+  return audit;
+}
+
 // ---------------------------------------------------------------------------
 // Edges on the sample boundary, seen late in a set share
 // ---------------------------------------------------------------------------
 // Reference phase 0, every width exact. Each edge is seen on the later sample
 // with the given share, rising and falling edges drawn independently. Any
 // share is legal input, so from the first good word on no symbol may be
-// misread and no tick may lose its confirmation.
-static void boundary_shares(const char* name, const std::vector<double>& shares, int seeds, long ticks) {
+// misread and no tick may lose its confirmation. At the extreme shares an
+// edge seen on the other sample can be rarer than a drift allows, and an
+// accept bit that no edge settles may end in a decode error instead
+// (specification, Section 3.1).
+static void boundary_shares(const char* name, const std::vector<double>& shares, int seeds, long ticks,
+                            bool errors_allowed = false) {
   std::printf("%s: phase 0, %d seeds of %ld ticks per share of late edges\n", name, seeds, ticks);
   for (double share : shares) {
     for (int i = 0; i < seeds; i++) {
@@ -1034,7 +1114,7 @@ static void boundary_shares(const char* name, const std::vector<double>& shares,
 
       check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
       for (const Pulse& error : r.decode_errors) {
-        if (r.first_confirmed_cycle < 0 || error.cycle <= r.first_confirmed_cycle) continue;
+        if (errors_allowed || r.first_confirmed_cycle < 0 || error.cycle <= r.first_confirmed_cycle) continue;
         check(false, label, "Section 3.1: " + std::to_string(r.errors_after_lock) +
                                 " decode error pulse(s) after lock, the first in tick " + std::to_string(error.tick));
         break;
@@ -1051,7 +1131,14 @@ static void boundary_shares(const char* name, const std::vector<double>& shares,
       check(r.wrong_unflagged == 0, label, "Sections 3.2 and 9.3: unflagged records with a wrong number: " +
                                                std::to_string(r.wrong_unflagged));
       check(flagged == 0, label, "Section 9.3: records flagged after the first good word: " + std::to_string(flagged));
-      AcceptCount accepts = check_accepts(label, tx, r, r.first_checked_tick + 1, tx.first_tick + run.ticks - 8);
+      AcceptCount accepts;
+      if (errors_allowed) {
+        AcceptAudit audit = audit_accepts(label, run, tx, r, run.ticks - 8);
+        accepts.decoded = audit.decoded;
+        accepts.sent = audit.sent;
+      } else {
+        accepts = check_accepts(label, tx, r, r.first_checked_tick + 1, tx.first_tick + run.ticks - 8);
+      }
 
       std::printf("  share %g seed %lu: %ld decode error pulse(s) after lock, %ld ticks unconfirmed, %ld records"
                   " flagged, %ld wrong and unflagged, %ld of %ld accepts decoded%s\n",
@@ -1103,6 +1190,107 @@ static void drift_jitter(double samples, long ticks, double jitter) {
               r.wrong_unflagged, accepts.decoded, accepts.sent, failures != before ? "  FAILED" : "");
 }
 
+// ---------------------------------------------------------------------------
+// Accepts against the decode errors
+// ---------------------------------------------------------------------------
+// ---------------------------------------------------------------------------
+// Drifting edges with jitter, many seeds
+// ---------------------------------------------------------------------------
+// Where the samples cannot tell a width's two readings apart, the decoder may
+// report a decode error and drop the accepts up to the next good word, so
+// decode errors are counted here, not failed.
+static void drift_jitter_seeds(const std::vector<double>& drifts, const std::vector<double>& jitters, int seeds,
+                               long ticks) {
+  std::printf("decoder_drift_jitter_seeds: reference phase 2.5 samples, drifts over %ld ticks, seeds 1 to %d\n", ticks,
+              seeds);
+  for (double samples : drifts) {
+    for (double jitter : jitters) {
+      int failed_runs = 0;
+      for (int seed = 1; seed <= seeds; seed++) {
+        Run run;
+        run.phase = 2.5;
+        run.ticks = ticks;
+        run.drift = samples;
+        run.edge_jitter = jitter;
+        run.seed = seed;
+        Transmitter tx(0x7400, run.accept_rate, run.seed);
+        Result r = simulate(run, tx);
+        int before = failures;
+        char label[112];
+        std::snprintf(label, sizeof label, "decoder_drift_jitter_seeds, drift %+.0f over %ld ticks, jitter %.2f, seed %d",
+                      samples, ticks, jitter, seed);
+
+        check(r.first_confirmed_cycle >= 0, label, "no good word");
+        check(r.tick_mismatches == 0, label, "Section 3.3: tick number or mark mismatches: " +
+                                                 std::to_string(r.tick_mismatches));
+        check(r.length_errors == 0, label, "Sections 3.3 and 3.4: ticks not 20 cycles long: " +
+                                               std::to_string(r.length_errors));
+        check(r.wrong_unflagged == 0, label, "Sections 3.2 and 9.3: unflagged records with a wrong number: " +
+                                                 std::to_string(r.wrong_unflagged));
+        AcceptAudit audit = audit_accepts(label, run, tx, r, ticks - 8);
+        if (failures != before) failed_runs++;
+
+        std::printf("  drift %+3.0f over %ld ticks, jitter %.2f, seed %d: %ld decode error pulse(s) after lock, %ld of"
+                    " %ld accepts decoded, %ld before the first good word, %ld dropped after decode errors, %ld lost,"
+                    " %ld wrong, %ld ticks mismatched, %ld ticks not 20 cycles, %ld records wrong and unflagged%s\n",
+                    samples, ticks, jitter, seed, r.errors_after_lock, audit.decoded, audit.sent, audit.before_word,
+                    audit.dropped, audit.lost, audit.wrong, r.tick_mismatches, r.length_errors, r.wrong_unflagged,
+                    failures != before ? "  FAILED" : "");
+      }
+      std::printf("  drift %+.0f samples over %ld ticks, jitter %.2f: %d of %d runs failed\n", samples, ticks, jitter,
+                  failed_runs, seeds);
+    }
+  }
+}
+
+// ---------------------------------------------------------------------------
+// Edges on the boundary at extreme shares, from reset and a lost line
+// ---------------------------------------------------------------------------
+// The grid is taken from the first rising edge after reset and after the
+// line comes back. At these shares that edge is almost always on one side,
+// and an edge on the other side comes once in 1,000 or 10,000.
+static void share_extreme_restart(const std::vector<double>& shares, int seeds, long ticks) {
+  std::printf("decoder_share_extreme_restart: phase 0, %d seeds of %ld ticks per share of late edges, line held low for"
+              " 2 ticks at tick %ld\n", seeds, ticks, ticks / 2);
+  for (size_t s = 0; s < shares.size(); s++) {
+    double share = shares[s];
+    int failed_runs = 0;
+    for (int i = 0; i < seeds; i++) {
+      Run run;
+      run.phase = 0;
+      run.ticks = ticks;
+      run.seed = 9000 + 1000 * s + i;
+      run.edge_shift = late_shares(run.seed, share, share);
+      run.outage_start = 4 * (ticks / 2) + 2;
+      run.outage_length = 8;
+      Transmitter tx(0x0A00 + 0x0200 * i, run.accept_rate, run.seed);
+      Result r = simulate(run, tx);
+      int before = failures;
+      char label[96];
+      std::snprintf(label, sizeof label, "decoder_share_extreme_restart, share %g, seed %lu", share,
+                    (unsigned long)run.seed);
+
+      check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
+      if (!r.miscounted_ticks.empty())
+        check(false, label, "Section 3.3: local tick " + std::to_string(r.miscounted_ticks.front()) +
+                                " does not carry its counted number");
+      check(r.length_errors == 0, label, "Section 3.3: ticks not 20 cycles long: " + std::to_string(r.length_errors));
+      check(r.wrong_unflagged == 0, label, "Sections 3.2 and 9.3: unflagged records with a wrong number: " +
+                                               std::to_string(r.wrong_unflagged));
+      AcceptAudit audit = audit_accepts(label, run, tx, r, ticks - 8);
+      if (failures != before) failed_runs++;
+
+      std::printf("  share %g seed %lu: %ld decode error pulse(s) after lock, %ld of %ld accepts decoded, %ld before the"
+                  " first good word, %ld dropped after decode errors, %ld lost, %ld wrong, %zu ticks miscounted, %ld"
+                  " records wrong and unflagged%s\n",
+                  share, (unsigned long)run.seed, r.errors_after_lock, audit.decoded, audit.sent, audit.before_word,
+                  audit.dropped, audit.lost, audit.wrong, r.miscounted_ticks.size(), r.wrong_unflagged,
+                  failures != before ? "  FAILED" : "");
+    }
+    std::printf("  share %g: %d of %d runs failed\n", share, failed_runs, seeds);
+  }
+}
+
 int main(int argc, char** argv) {
   long total = 1000000;
   int phases = 40;
@@ -1118,7 +1306,7 @@ int main(int argc, char** argv) {
     else if (only == "missing_edge_phase0") missing_edge_phase0();
     else if (only == "phase0_jitter") phase0_jitter(false, 200);
     else if (only == "phase0_edge_runs") phase0_jitter(true, 200);
-    else if (only == "boundary_share_extreme") boundary_shares("decoder_boundary_share_extreme", {0.999, 0.9999, 0.001}, 12, 3000);
+    else if (only == "boundary_share_extreme") boundary_shares("decoder_boundary_share_extreme", {0.999, 0.9999, 0.001}, 12, 3000, true);
     else if (only == "boundary_share_99") boundary_shares("decoder_boundary_share_99", {0.99}, 4, 3000);
     else if (only == "boundary_share_97") boundary_shares("decoder_boundary_share_97", {0.97}, 4, 3000);
     else if (only == "boundary_share_low") boundary_shares("decoder_boundary_share_low", {0.95, 0.90, 0.50}, 4, 3000);
@@ -1128,6 +1316,13 @@ int main(int argc, char** argv) {
       drift_jitter(10.0, 3000, 0.05);
       drift_jitter(-10.0, 3000, 0.05);
     }
+    else if (only == "drift_jitter_seeds") {
+      drift_jitter_seeds({10.0, 3.0, -10.0}, {0.02, 0.05, 0.2}, 8, 3000);
+      // At the rate of the phase sweep the jitter stays within the pulse-width
+      // error of 0.5 ns (I/O timing, Section 3), 0.06 sample either way per edge.
+      drift_jitter_seeds({10.0, -10.0}, {0.02, 0.05, 0.06}, 8, 600);
+    }
+    else if (only == "share_extreme_restart") share_extreme_restart({0.999, 0.9999, 0.001, 0.0001}, 64, 3000);
     else std::printf("decoder: unknown case %s\n", only.c_str()), failures++;
     std::printf("decoder %s: %s (%d failure%s)\n", only.c_str(), failures ? "FAIL" : "PASS", failures,
                 failures == 1 ? "" : "s");

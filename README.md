@@ -122,7 +122,7 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 3 and 4 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of 5ad74a8, and the coverage step of the release run of 966f388); two unit cases of the accept decoder are known misses (known issue 4) | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of 5ad74a8, and the coverage step of the release run of 966f388); the board test drift_jitter_edges (a drifting reference with jittered edges) and the decoder unit cases decoder_drift_jitter_seeds and decoder_share_extreme_restart were added with the settling of Section 3.1, and every shell unit case passes | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
@@ -193,25 +193,20 @@ reason.
    (runs/ooc-core.md, Section 5). A lower core floor was not measured with
    the regions, because on an earlier tree a floor of 64 raised the
    legaliser's move fourfold (design review L3).
-4. **Edge grid one sample off.** The decoder reads a high phase of 3
-   samples on its present grid (specification, Section 3.1). That width is a
-   zero seen late on a grid one sample early and a one seen early on a grid
-   one sample late, and no rule on the samples alone tells the two apart: an
-   edge that sits on a boundary and is seen late for a long time gives the
-   same samples as one that has drifted past it. The decoder keeps the grid
-   for the edge that sits still, so the grid is one sample off only after a
-   tx reset or a lost line whose first rising edge was seen on the later
-   sample, until an edge shows its side, and while a drifting edge has
-   crossed a boundary with its falling edge only. An accept bit read there is
-   lost or made up, and the event numbers are off by one until the next good
-   word. Two unit cases show it and are listed in
-   tests/unit/shell/known_misses.txt: decoder_boundary_share_extreme (edges
-   seen late with shares 0.999 and 0.9999, 12 runs each) fails 3 of 24 such
-   runs with one accept wrong, each after reset before the first edge seen
-   early, and decoder_drift_jitter (a drift of 10 samples with every edge
-   moved by up to 0.05 sample) fails its later drift with one zero read as a
-   one. The accept bit is taken at the next rising edge, which settles a
-   drift without jitter.
+4. **Unsettled accept bits.** An accept bit of 3 samples that no edge
+   settles within 192 reference cycles before it or 64 after it is dropped
+   as a decode error, with the accepts up to the next good word
+   (specification, Section 3.1). Edges that sit on a boundary and are seen
+   on one sample in 999 of 1,000 cases or more give such errors: 22 decode
+   errors in 36 runs of decoder_boundary_share_extreme and 139 beside the
+   planted line losses in 256 runs of decoder_share_extreme_restart, with no
+   accept wrong. The settling holds while a drift stays below 0.88 sample in
+   192 reference cycles: at 17 ps per reference cycle with every edge moved
+   at random by up to 0.2 sample, four times the pulse-width error of the
+   I/O timing document, 6 of 16 unit runs made up or lost an accept (0 of 16
+   at 0.1 sample, scratch build of the unit bench). A held accept reaches the
+   DAQ up to 20 ticks after its tick, and the copy-time figures of
+   Section 12.2 were not measured with held accepts.
 5. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was

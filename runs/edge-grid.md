@@ -71,3 +71,91 @@ The residual cases of the table are listed in the README known issues. No
 rule was found that reads a width of 3 right both for an edge seen late for
 thousands of high phases and for a drift whose falling edge crosses first;
 a drift of the board's reference phase has not been measured.
+
+## 5 Accept Bits of Three Samples
+
+The mend above left two cases of the same cause. A width of 3 is a zero on a
+grid one sample early and a one on a grid one sample late, and the decoder
+of 95f7d6f read it on the present grid after waiting for the next rising
+edge. With jittered edges the first edge of a drift to cross a boundary is
+as often a falling edge as a rising one, and the next rising edge seldom
+shows the side, so a zero read as a one (drift later) or a one as a zero
+(drift earlier). The grid taken from a first rising edge seen late after a
+reset was read the same way until an edge showed its side. In both cases an
+accept was made up or lost without a decode error, and the accepts after it
+took their neighbours' numbers up to the next word.
+
+## 6 Settling
+
+`tsf_accept_decoder` now settles an accept bit of 3 samples from the edges
+around it (specification, Section 3.1). Every rising edge, and the falling
+edge of every high phase whose width fixes its symbol, is classed as seen on
+the grid or one sample after it, and two ages count reference cycles since
+the last edge of each class. An edge of the other class within 192 reference
+cycles rules out the second reading, because a drift of 17 ps per reference
+cycle moves an edge 0.78 sample in that time, less than the 0.88 sample
+(one sample less the 0.5 ns pulse-width error) that separates the two
+boundaries. A move of the grid settles the bit as well. A bit that nothing
+settles is held, with the accepts behind it, in a queue of four, and is
+dropped as a decode error 64 reference cycles after the first held bit. The
+accepts leave the queue in order, one per tick. A word in which an
+unsettled bit of its own ticks was dropped confirms the tick but does not
+restore the event count.
+
+The evidence and the queue run on registered copies of the pulse stage, and
+the queue is dropped one cycle after a decode error, which keeps both off the
+grid and symbol paths. Out of context (the decoder behind registered ports,
+160 MHz requested, seeds 1 to 3, static placer):
+
+| Decoder | Fmax, MHz | Worst path | LUT4 + CCU2C | FF |
+|---|---|---|---|---|
+| 95f7d6f | 135.9, 131.3, 145.9 | samples and high count to grid | 761 + 108 | 506 |
+| settled | 141.9, 135.6, 132.4 | samples to grid, word tick to symbol | 1,031 + 123 | 637 |
+
+The first versions of the queue timed at 85 and then 103 to 125 MHz, with
+the settle logic, the queue write index and the decode-error drop on one
+path; the evidence, the support flags, the emit slot and the drop were then
+registered.
+
+## 7 Results
+
+Decoder unit bench, the new cases against the decoder of 95f7d6f and the
+settled decoder (runs failed of 8 per row; a run fails on an accept made up,
+lost or misnumbered without a decode error, where an error up to 65
+reference cycles after the accept counts):
+
+| Drift, jitter per edge | 95f7d6f | Settled |
+|---|---|---|
+| +10 samples in 3,000 ticks, 0.02 / 0.05 / 0.2 | 5 / 4 / 4 | 0 / 0 / 0 |
+| +3 samples in 3,000 ticks, 0.02 / 0.05 / 0.2 | 3 / 2 / 3 | 0 / 0 / 0 |
+| -10 samples in 3,000 ticks, 0.02 / 0.05 / 0.2 | 2 / 2 / 1 | 0 / 0 / 0 |
+| +10 samples in 600 ticks, 0.02 / 0.05 / 0.06 | 2 / 5 / 3 | 0 / 0 / 0 |
+| -10 samples in 600 ticks, 0.02 / 0.05 / 0.06 | 0 / 2 / 2 | 0 / 0 / 0 |
+
+None of the 120 runs of the settled decoder reported a decode error. In
+`decoder_share_extreme_restart` (shares 0.999, 0.9999, 0.001 and 0.0001, 64
+runs each, the line held low for two ticks in mid-run) the decoder of
+95f7d6f failed 4 of 256 runs with an accept wrong, the settled decoder none,
+with 139 decode errors beside the 256 planted line losses.
+`decoder_boundary_share_extreme` now allows decode errors at its extreme
+shares, as Section 3.1 does, and passes with 22 decode errors in 36 runs;
+the decoder of 95f7d6f fails it on accepts made up. Every other shell unit
+case passes, the shares 0.99 to 0.50 and 0.03 to 0.01 without a decode
+error, and `decoder_drift_jitter` is no longer a known miss.
+
+Board test `drift_jitter_edges` (PLL UL on link 0 with the reference live,
+the line delay a triangle of 5,000 ps either side at 10 ps per reference
+cycle, each edge 0 to 400 ps late, an accept every 6 to 14 ticks, DAQ in
+best mode with D = 0, 7,407 ticks): on the decoder of 95f7d6f 399 events
+for 397 accepts, 14 wrong and 10 lost, with no decode error, in both
+images; settled, 397 of 397 right with no decode error in both images.
+`boundary_late_edges` and `boundary_early_edges` pass on both images.
+
+## 8 Not Checked
+
+With edge jitter of 0.2 sample at 17 ps per reference cycle, four times the
+pulse-width error, a scratch build of the unit bench still made up or lost
+an accept in 6 of 16 runs (0 of 16 at 0.1 sample), because the drift then
+leaves less than the support age between the two boundaries. The copy-time
+figures of Section 12.2 were not measured with accepts held in the queue.
+No layout carries the settled decoder yet.
