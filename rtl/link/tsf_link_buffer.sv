@@ -188,9 +188,13 @@ module tsf_link_buffer
           retrain_request <= 1'b0;
         end
       LINK_RELEASE:
+        // The stall sampled during training is cleared, as in reset. The
+        // restarted count need not show an advance by the next boundary,
+        // and a request made there would retrain a running receiver.
         if (!report_sync) begin
           state         <= LINK_CONFIRM;
           confirm_armed <= 1'b0;
+          stalled       <= 1'b0;
         end
       default:
         // The first boundary only takes a fresh count sample. A stall here

@@ -85,10 +85,12 @@ def main():
 
     add(wire_table_checks(args.root))
     add(run("tb_buffer", [str(args.build / "buffer" / "Vtsf_link_buffer")], 120))
-    for image, seed in (("stereo", 1), ("stereo", 2), ("axial", 3), ("stereo_extra2", 4)):
+    # the relock sweep of the real receiver runs once, about 10 s
+    for image, seed, options in (("stereo", 1, ["--relock-sweep"]), ("stereo", 2, []),
+                                 ("axial", 3, []), ("stereo_extra2", 4, [])):
         add(run(f"tb_hit_path {image} seed {seed}",
                 [str(args.build / image / "Vtsf_hit_path"), "--root", str(args.root),
-                 "--seed", str(seed)], 1200))
+                 "--seed", str(seed)] + options, 1200))
     print(f"{totals[0]} passed, {totals[1]} failed")
     return 1 if totals[1] else 0
 

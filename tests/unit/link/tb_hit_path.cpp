@@ -115,11 +115,20 @@ struct Lane {
   int  eye_high = 0;
   int  second_eye = 0;   // taps from here on are open one bit later
   bool dead = false;
+  bool zeros = false;    // zero frames with the clock running
   int  tap = 0;
   bool move_seen = false;
+  bool load_seen = false;
+  std::vector<int64_t> loads;   // times the receiver loaded the delay line
   int  shift = 0;
   std::array<int, HISTORY> clean_bits{};
   std::array<int64_t, HISTORY> clean_tick{};
+};
+
+struct Moment {
+  int64_t time;
+  int64_t tick;
+  int     cycle;
 };
 
 struct Link {
@@ -129,6 +138,8 @@ struct Link {
   int64_t cycle = 0;     // stream cycles, run on while the clock is stopped
   int64_t drift = 0;
   Lane    lanes[LANES];
+  uint8_t count_seen = 0;
+  std::vector<Moment> count_changes;
 };
 
 struct Bench {
@@ -156,6 +167,7 @@ struct Bench {
   int flag_errors = 0;
   int intact_errors = 0;
   int compared_ticks = 0;
+  int64_t first_checked = -1;
   std::string first_error;
 
   // per sampled tick, from the outputs of local tick S + 6
@@ -237,13 +249,14 @@ struct Bench {
     Lane& lane = links[l].lanes[k];
     bool open_first = lane.tap >= lane.eye_low && lane.tap <= lane.eye_high;
     bool open_second = lane.tap >= lane.second_eye;
-    clean = !lane.dead && (open_first || open_second);
+    clean = !lane.dead && !lane.zeros && (open_first || open_second);
     lane.shift = open_second ? 1 : 0;
     int value = 0;
     for (int j = 0; j < 4; j++) {
       int64_t stream_bit = 4 * n + lane.offset + lane.shift + j;
       int bit = clean ? frame_bit(stream_bit, l, k)
-                      : int(mix(seed ^ uint64_t(n) * 131 ^ (l * 16 + k * 4 + j)) & 1);
+                  : lane.zeros ? 0
+                  : int(mix(seed ^ uint64_t(n) * 131 ^ (l * 16 + k * 4 + j)) & 1);
       value |= bit << (3 - j);
     }
     return value;
@@ -280,6 +293,8 @@ struct Bench {
         bool move = (top.rx_delay_move >> index) & 1;
         bool direction = (top.rx_delay_direction >> index) & 1;
         if (!link.stopped) {
+          if (!loadn && !lane.load_seen) lane.loads.push_back(now);
+          lane.load_seen = !loadn;
           if (!loadn) lane.tap = 0;
           else if (move && !lane.move_seen) lane.tap = std::clamp(lane.tap + (direction ? -1 : 1), 0, 127);
           lane.move_seen = move;
@@ -332,6 +347,11 @@ struct Bench {
     for (int l = 0; l < LINKS; l++)
       if (links[l].next_edge == edge) rx_edge(l);
     top.eval();
+    for (int l = 0; l < LINKS; l++) {
+      uint8_t count = uint8_t(top.write_count_gray >> (8 * l));
+      if (count != links[l].count_seen) links[l].count_changes.push_back({now, tick, cycle});
+      links[l].count_seen = count;
+    }
   }
 
   void run_ticks(int64_t ticks) {
@@ -365,6 +385,7 @@ struct Bench {
   void check_tick() {
     int64_t sampled = tick - 6;
     if (sampled < 0 || core_reset) return;
+    if (first_checked < 0) first_checked = sampled;
     uint16_t valid = top.lane_valid;
     uint8_t lost = top.link_lost;
     bool flag = top.tick_flag_hits;
@@ -469,6 +490,65 @@ bool wait_all_valid(Bench& bench, int64_t limit, int64_t& taken) {
   return false;
 }
 
+// Delay loads of every lane of link l from `from` on, the local tick in which
+// its count moved again after the last of them, and the first local tick
+// that reads the link again. The buffer state of local tick L shows in
+// sampled tick L - 4.
+struct Recovery {
+  int     loads[LANES] = {};
+  int     late_loads = 0;
+  int64_t restart_tick = -1;
+  int     restart_cycle = -1;
+  int64_t back_tick = -1;
+
+  bool single_retrain() const { return loads[0] == 1 && loads[1] == 1 && loads[2] == 1 && late_loads == 0; }
+  int64_t back_after_restart() const { return back_tick < 0 ? -1 : back_tick - restart_tick; }
+};
+
+Recovery recovery(const Bench& bench, int l, int64_t from) {
+  Recovery r;
+  const Link& link = bench.links[l];
+  int64_t last_load = from;
+  for (int k = 0; k < LANES; k++)
+    for (int64_t time : link.lanes[k].loads)
+      if (time >= from) {
+        r.loads[k]++;
+        last_load = std::max(last_load, time);
+      }
+
+  int64_t restart_time = -1;
+  for (const Moment& change : link.count_changes)
+    if (change.time > last_load) {
+      restart_time = change.time;
+      r.restart_tick = change.tick;
+      r.restart_cycle = change.cycle;
+      break;
+    }
+  if (restart_time < 0) return r;
+  for (int k = 0; k < LANES; k++)
+    for (int64_t time : link.lanes[k].loads) r.late_loads += time > restart_time;
+
+  for (int64_t t = r.restart_tick; t - 4 < bench.tick - 7; t++)
+    if (t - 4 >= bench.first_checked && !bench.lost_of(t - 4, l)) {
+      r.back_tick = t;
+      break;
+    }
+  return r;
+}
+
+// The handshake follows the restarted count within a few core cycles, and the
+// link is taken back at the end of the first whole tick after it.
+bool taken_back_in_time(const Recovery& r) {
+  return r.back_after_restart() >= 2 && r.back_after_restart() <= 3;
+}
+
+std::string recovery_text(const Recovery& r) {
+  return "loads " + std::to_string(r.loads[0]) + " " + std::to_string(r.loads[1]) + " " +
+         std::to_string(r.loads[2]) + ", " + std::to_string(r.late_loads) +
+         " after the count moved again in core cycle " + std::to_string(r.restart_cycle) + ", taken back " +
+         std::to_string(r.back_after_restart()) + " ticks after it";
+}
+
 void lock_and_steady(Bench& bench) {
   bench.run_ticks(3);
   bench.top.rx_reset = 0;
@@ -487,6 +567,18 @@ void lock_and_steady(Bench& bench) {
   int invalid = 0;
   for (int64_t s = first; s < bench.tick - 6; s++) invalid += bench.valid_of(s) != 0xFFF;
   report("steady_state_all_lanes_valid", invalid == 0, std::to_string(invalid) + " ticks masked");
+
+  // one training per lane from reset, none after the new lock
+  int wrong = 0;
+  std::string text;
+  for (int l = 0; l < LINKS; l++) {
+    Recovery r = recovery(bench, l, 0);
+    uint16_t losses = uint16_t(bench.top.link_loss_count >> (16 * l));
+    if (!r.single_retrain() || !taken_back_in_time(r) || losses != 0) wrong++;
+    text += (l ? "; link " : "link ") + std::to_string(l) + ": " + recovery_text(r) + ", " +
+            std::to_string(losses) + " losses";
+  }
+  report("lock_from_reset_single_training", wrong == 0, text);
 }
 
 // lane 1 of link 1 delivers nothing for 400 ticks while lanes 0 and 2 run on
@@ -520,6 +612,8 @@ void dead_lane(Bench& bench) {
 void clock_stop(Bench& bench, int l, int ticks, const std::string& name) {
   Link& link = bench.links[l];
   int64_t stop_tick = bench.tick;
+  int64_t stop_time = bench.now;
+  uint16_t losses = uint16_t(bench.top.link_loss_count >> (16 * l));
   link.stopped = true;
   bench.run_ticks(ticks);
   link.stopped = false;
@@ -549,6 +643,68 @@ void clock_stop(Bench& bench, int l, int ticks, const std::string& name) {
   report(name + "_retrain_recovers_without_host", back && flicker == 0,
          "relocked " + std::to_string(taken) + " ticks after restart, " + std::to_string(flicker) +
          " drops after relock");
+
+  Recovery r = recovery(bench, l, stop_time);
+  losses = uint16_t(bench.top.link_loss_count >> (16 * l)) - losses;
+  report(name + "_single_retrain", r.single_retrain() && taken_back_in_time(r) && losses == 1,
+         recovery_text(r) + ", " + std::to_string(losses) + " losses counted");
+}
+
+// Link 3 sends zero frames for 50 ticks with its clock running, 20 times.
+// Each time its frames return one rx cycle earlier than the time before, so
+// the restarted count and the lock report fall once in every rx cycle of a
+// core tick.
+void zero_frames_sweep(Bench& bench) {
+  const int l = 3;
+  Link& link = bench.links[l];
+  int losses = 0, retrains = 0, late_loads = 0, late = 0, unrecovered = 0;
+  int64_t nearest = 1 << 30, farthest = -1, fewest = 1 << 30, most = -1;
+  uint32_t cycles = 0;
+  std::string first;
+
+  for (int step = 0; step < 20; step++) {
+    int64_t from = bench.now;
+    uint16_t counted = uint16_t(bench.top.link_loss_count >> (16 * l));
+    for (Lane& lane : link.lanes) lane.zeros = true;
+    bench.run_ticks(50);
+    int64_t returned = bench.tick;
+    for (Lane& lane : link.lanes) {
+      lane.zeros = false;
+      lane.offset += 4;
+    }
+    int64_t taken;
+    bool back = wait_all_valid(bench, 8000, taken);
+
+    Recovery r = recovery(bench, l, from);
+    counted = uint16_t(bench.top.link_loss_count >> (16 * l)) - counted;
+    bool ok = back && r.single_retrain() && taken_back_in_time(r) && counted == 1;
+    losses += counted;
+    retrains += std::min({r.loads[0], r.loads[1], r.loads[2]});
+    late_loads += r.late_loads;
+    late += !taken_back_in_time(r);
+    unrecovered += !back;
+    if (r.restart_cycle >= 0) cycles |= 1u << r.restart_cycle;
+    if (taken_back_in_time(r)) {
+      nearest = std::min(nearest, r.back_after_restart());
+      farthest = std::max(farthest, r.back_after_restart());
+      fewest = std::min(fewest, r.back_tick - returned);
+      most = std::max(most, r.back_tick - returned);
+    }
+    if (!ok && first.empty())
+      first = "loss " + std::to_string(step) + ": " + recovery_text(r) + ", " + std::to_string(counted) +
+              " losses counted" + (back ? "" : ", lanes not back");
+  }
+
+  char detail[320];
+  std::snprintf(detail, sizeof detail,
+                "20 losses, %d counted, %d retrains, %d loads after the count moved again, count restarted "
+                "in %d of 15 core cycles, %d taken back late, %d not relocked; taken back %lld to %lld ticks "
+                "after the count moved again and %lld to %lld ticks after the frames returned",
+                losses, retrains, late_loads, __builtin_popcount(cycles), late, unrecovered,
+                (long long)nearest, (long long)farthest, (long long)fewest, (long long)most);
+  bool ok = losses == 20 && retrains == 20 && late_loads == 0 && late == 0 && unrecovered == 0 &&
+            __builtin_popcount(cycles) == 15;
+  report("relock_zero_frames_swept_over_core_tick", ok, detail + (first.empty() ? "" : "; first: " + first));
 }
 
 void counter_rule(Bench& bench) {
@@ -612,11 +768,13 @@ int main(int argc, char** argv) {
   std::string root = ".";
   uint64_t seed = 1;
   bool full = true;
+  bool sweep = false;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--root" && i + 1 < argc) root = argv[++i];
     else if (arg == "--seed" && i + 1 < argc) seed = std::stoull(argv[++i]);
     else if (arg == "--short") full = false;
+    else if (arg == "--relock-sweep") sweep = true;
   }
   std::string image = STRINGIFY(IMAGE_NAME);
   std::printf("tb_hit_path: image %s, seed %llu\n", image.c_str(), (unsigned long long)seed);
@@ -629,6 +787,7 @@ int main(int argc, char** argv) {
   if (full) dead_lane(bench);
   clock_stop(bench, 2, 40, "clock_stop_40");
   if (full) clock_stop(bench, 2, 600, "clock_stop_600_across_wrap");
+  if (sweep) zero_frames_sweep(bench);
   model_summary(bench);
 
   std::printf("tb_hit_path %s: %d passed, %d failed\n", image.c_str(), passes, failures);
