@@ -11,7 +11,7 @@ wires), which stays a parameter value (`EXTRA_GROUPS=0`, build name
 top-level parameter `IMAGE` selects the image and `EXTRA_GROUPS` the stereo
 build. The shell has no image parameter, is synthesized once and is merged
 into both images, and its netlists must equal the digests of
-flow/shell_netlist.sha256, taken from commit 95f7d6f.
+flow/shell_netlist.sha256, taken from commit 539445e.
 
 The design is described in these documents:
 
@@ -53,7 +53,7 @@ and region checks), runs the short top-level testbench of the axial, 144-engine
 and 136-engine builds and the pin-level board tests of both images against the
 C++ model, synthesizes and packs both images, compares the packed clusters of
 the shell in both images, checks the shell netlists against the digests of
-95f7d6f, checks the constraints and runs the planted-bug check of
+539445e, checks the constraints and runs the planted-bug check of
 tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
 ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
 
@@ -66,7 +66,7 @@ Other targets are listed below.
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed (the committed seed, 3, without `SEED`) |
 | `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound; fails when a run has no report |
 | `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
-| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit 95f7d6f (`make shell-digests` writes them from that commit) |
+| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit 539445e (`make shell-digests` writes them from that commit) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
 | `make shell-placement` | place the stereo image on seed 8 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the image of commit 01a19d8, is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
@@ -266,7 +266,7 @@ reason.
     (space 0x3, word 0x002) tells stereo 144, stereo 136 and axial apart
     instead (doc/interface.rst).
 14. **Shell digest and the synthesis tool.** flow/shell_netlist.sha256
-    holds the digests of the shell of commit 95f7d6f as this yosys build
+    holds the digests of the shell of commit 539445e as this yosys build
     writes them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again.
 15. **Crossing check assumptions.** The per-path check of
