@@ -29,13 +29,12 @@ placement of that release (16,044 cells, written on seed 1 from the
 freely.
 
 The committed shell placement was written by ``make shell-placement`` from
-the 144-engine stereo image of commit 01a19d8, with the shell of commit
-95f7d6f, placed on seed 8 (``SHELL_SEED``) with the block RAM floorplan and
+the 144-engine stereo image of commit 2f023b9, with the shell of commit
+539445e, placed on seed 12 (``SHELL_SEED``) with the block RAM floorplan and
 without the lock. The target writes the file only when the placer's
 estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each
-target. Of seeds 6, 8 and 13 to 24 only seed 8 did, with osc_125 at
-117.05 MHz; the others gave osc_125 at 69.6 to 108.8 MHz (run record
-"Releases", Section 2.1). The file is frozen with the shell netlists, and
+target. Of seeds 1 to 12 only seed 12 did, with osc_125 at 110.34 MHz; the
+others gave osc_125 at 79.1 to 105.6 MHz (run record "Shell Placement"). The file is frozen with the shell netlists, and
 the target writes ``build/stereo/shell_placement.txt`` and leaves the
 committed file alone. A shell placement holds only where both images pack
 every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites

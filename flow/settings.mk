@@ -35,12 +35,12 @@ PLACER       := static
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
-# shell-placement), from the 144-engine image of commit 01a19d8. Of seeds 6,
-# 8 and 13 to 24, seed 8 alone reached seven eighths of every shell clock's
-# target on the placer's estimate (osc_125 117.05, tx_clk 112.22, rgmii_rxc
-# 200.08 MHz); the others gave osc_125 at 69.6 to 108.8 MHz (run record
-# "Releases", Section 2.1).
-SHELL_SEED   := 8
+# shell-placement), from the 144-engine image of commit 2f023b9. Of seeds 1
+# to 12, seed 12 alone reached seven eighths of every shell clock's target
+# on the placer's estimate (osc_125 110.34, tx_clk 118.84, rgmii_rxc 169.81
+# MHz); the others gave osc_125 at 79.1 to 105.6 MHz (run record "Shell
+# Placement").
+SHELL_SEED   := 12
 # Clocks whose registers lie mostly in the shell, screened on the placer's
 # estimate before a shell placement is written
 SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc

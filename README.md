@@ -68,7 +68,7 @@ Other targets are listed below.
 | `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
 | `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit 539445e (`make shell-digests` writes them from that commit) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | place the stereo image on seed 8 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the image of commit 01a19d8, is not rewritten |
+| `make shell-placement` | place the stereo image on seed 12 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the image of commit 01a19d8, is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
 | `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
 | `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
