@@ -87,32 +87,35 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Main is the design of commit 5b499ef: the accept decoder of 95f7d6f and the
-LUT reductions of 01a19d8 around the shell placement written from seed 8,
-with the SRAM unit's tick cycle decodes registered one cycle ahead (8295bbd)
-and the DAQ readout's pop taken without the host reset (5b499ef). `make
-release` ran on 966f388, the commit before the readout change, in a fresh
-clone with build/ empty (06:23 to 10:30 on 2026-12-25) and did not pass:
-every step passed except `full`, because axial seed 3, the committed seed,
-misses osc_125 at 124.04 MHz against 125.00, on the path from the shell's
-host reset into the DAQ readout that 5b499ef changes. Axial seeds 1, 2 and 4
-meet every clock, and so do stereo seeds 1, 2 and 4, where core_clk reaches
-95.1 to 96.5 MHz against 91.8 with the SRAM decodes registered; stereo seed
-3, the committed seed, reached the 14,400 s limit in router1 with 23,009
-arcs overused (runs/release.md, Section 1). The axial image of 5b499ef was
-placed and routed on the four seeds outside a release and meets every clock
-on all four, with osc_125 at 133.9 to 142.1 MHz (runs/release.md, Section
-1.5). The stereo image of 5b499ef has no finished layout, so main has no
-signed-off layout (known issue 1).
+Main is the design of commit 1ff9987. The accept decoder settles an accept
+bit of 3 samples from the edges around it and drops one that no edge
+settles as a decode error (539445e, specification Section 3.1), the link
+buffer no longer retrains a recovering link a second time (0831357), and the
+shell of 539445e has the digests of flow/shell_netlist.sha256 and a shell
+placement screened anew from seed 12 (1ff9987, run record "Shell
+Placement"). These sit on the LUT reductions of 01a19d8, the SRAM unit's
+tick cycle decodes registered ahead (8295bbd) and the DAQ readout's pop
+taken without the host reset (5b499ef).
+
+`make release` of 1ff9987 started in a fresh clone with build/ empty at
+15:29 on 2026-12-25. Its axial image meets every clock on all four seeds,
+hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9
+to 129.4 against 122.4), and synthesis, coverage, the smoke test, the
+four-state run, efficiency and the rate runs passed. Its four stereo runs
+were still in router1 when these figures were written, with 21,224 to
+51,237 arcs overused after about 5,800 s, the committed seed 3 at 45,149
+(runs/release.md, Section 1). So main has no signed-off layout (known issue
+1). The last finished release run, of 966f388 with the shell of 95f7d6f,
+failed on its committed seeds (runs/release.md, Section 2).
 
 Release 2.1 (commit 37abc98) is the last release that passed `make
 release`, with the 144-engine stereo image and the axial image around the
 shell of commit ef920c8 and its seed-7 shell placement (runs/release.md,
-Section 3). Its accept decoder is the one that lost accepts with edges on a
+Section 4). Its accept decoder is the one that lost accepts with edges on a
 sample boundary (run record "Edge Grid on a Sample Boundary"). Releases are
 named by commit, not by tag; release 2.0 (6890205) and release 1.0 (48fa740)
-keep their records in Sections 4 to 6 of the same file. Later commits than
-5b499ef change documents, run records and comments only. The table below
+keep their records in Sections 5 to 7 of the same file. Later commits than
+1ff9987 change documents, run records and comments only. The table below
 gives the state of main, and each figure names the run and the commit it
 comes from.
 
@@ -121,59 +124,55 @@ The targets of the requirements are listed below with their state.
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (95f7d6f) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 3 and 4 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 35 of 35 board tests in the 144-engine and axial images, among them boundary_late_edges, the accept stream with every reference edge on a sample boundary (CI of 5ad74a8, and the coverage step of the release run of 966f388); the board test drift_jitter_edges (a drifting reference with jittered edges) and the decoder unit cases decoder_drift_jitter_seeds and decoder_share_extreme_restart were added with the settling of Section 3.1, and every shell unit case passes | runs/tb-top.md, Section 13; runs/edge-grid.md; runs/release.md, Section 1.4 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (539445e) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 4 and 5 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 36 of 36 board tests in the 144-engine and axial images, among them boundary_late_edges (every reference edge on a sample boundary) and drift_jitter_edges (a drifting reference with jittered edges), and 17 of 17 shell unit cases with no known miss (CI of 1ff9987; coverage step of its release run) | runs/tb-top.md, Section 13; runs/edge-grid.md, Sections 5 to 8; runs/release.md, Section 1.1 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 46,660 / 44,631 LUTs (40,554 / 38,719 LUT4 + 2 x 2,689 / 2,618 CCU2C + 4 x 182 / 169 DPR16X4), 48,761 / 47,859 FF, 154 / 145 EBR, no multipliers (synthesis of 5b499ef, `make synth-stereo` and `make synth-axial` in the clone of the axial runs); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 180 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.5 |
-| Place and route at full size, both images | partly met: in the release run of 966f388 every run but stereo seed 3 routed (four seeds per image, the shell locked to its seed-8 placement, the block RAM floorplan and the two link regions held, pre-route check passed in all eight), in 5,633 to 10,386 s of router1 on stereo seeds 4, 1 and 2 and 2,560 to 3,353 s on the axial seeds; stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused; the axial image of 5b499ef routed on all four seeds in 1,454 to 4,290 s (known issue 1) | runs/release.md, Sections 1.2 and 1.5 |
-| Every clock met, hold too, four seeds | not met on main: the axial image of 5b499ef meets every clock on seeds 3, 1, 2 and 4 (core_clk 98.0 to 101.4 MHz, osc_125 133.9 to 142.1, tx_clk 125.6 to 129.0), outside a release; its stereo image was not laid out. In the release run of 966f388 the committed axial seed 3 misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet, stereo seeds 1, 2 and 4 meet (core_clk 95.1 to 96.5 MHz), and stereo seed 3, the committed seed, reached the 14,400 s limit in router1 with 23,009 arcs overused. No hold violation in any routed run | runs/release.md, Sections 1.2 and 1.5 |
-| One shell placement for both images | met: the shell netlists equal the digests of 95f7d6f (`make shell-hash`, in CI), both images pack all 16,142 shell cells into the same clusters (`make shell-clusters`, in CI), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of 966f388 and the four axial runs of 5b499ef; `shell_compare`, run by hand because `make full` stopped at its sign-off table, passed cell for cell on seeds 1, 2 and 4 of 966f388 and across its stereo seed 4 and the axial seed 3 of 5b499ef | runs/release.md, Sections 1.2 and 1.3 |
-| Clock crossings listed and bounded in the routed delays | met on every routed run of 966f388 and of the axial image of 5b499ef: the per-path check from the routed netlist and the SDF file nextpnr wrote in the run listed 714 stereo and 970 axial endpoints, every row at its RTL register count, 0 failing and 0 mismatches against the timing report; `make cdc-classes` did not run on these runs, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.3, 1.5 and 2.4 |
-| Bitstreams pack | met by hand for the axial image of 5b499ef: `ecppack --compress` packed seed 3 of its axial runs (1,504,583 bytes); the last stereo bitstream packed is seed 3 of b5566c6 (1,564,617 bytes), which misses core_clk | runs/release.md, Sections 1.5 and 2.5 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6, whose shell placement main keeps; `scripts/io_budget.py` was not run on 966f388 or 5b499ef. Seven routed figures there exceed the largest of release 1.0, among them the reference samplers of the axial image, 0.667 ns apart against 0.275, which doc/io-timing.rst, Section 3, takes into its margin | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 2.5 |
+| Resources, stereo 144 / axial | 46,983 / 44,817 LUTs (40,835 / 38,879 LUT4 + 2 x 2,710 / 2,631 CCU2C + 4 x 182 / 169 DPR16X4), 48,892 / 47,990 FF, 154 / 145 EBR, no multipliers (synthesis of the release run of 1ff9987); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 503 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.1 |
+| Place and route at full size, both images | partly met: in the release run of 1ff9987 the axial image routed on all four seeds in 1,835 to 2,890 s of router1, with the shell locked to its seed-12 placement, the block RAM floorplan and the two link regions held and the pre-route check passed in all eight runs; the four stereo runs were still in router1 after about 5,800 s, with 21,224 to 51,237 arcs overused (known issue 1). In the release run of 966f388 stereo seeds 4, 1 and 2 took 5,633 to 10,386 s and seed 3 reached the 14,400 s limit | runs/release.md, Sections 1.2 and 2.2 |
+| Every clock met, hold too, four seeds | not met on main: in the release run of 1ff9987 the axial image meets every clock on seeds 3, 1, 2 and 4, hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9 to 129.4 against 122.4, limiting on every seed); the stereo image had no finished run. No hold violation in any routed run | runs/release.md, Section 1.2 |
+| One shell placement for both images | partly met: the shell netlists equal the digests of 539445e (`make shell-hash`, in CI), both images pack all 16,647 shell cells into the same clusters (`make shell-clusters`, in CI and in the release run of 1ff9987), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of that release run; `shell_compare` needs a routed stereo run and has not run on this shell placement | runs/shell-placement.md; runs/release.md, Section 1.1 |
+| Clock crossings listed and bounded in the routed delays | partly met: on the four axial runs of 1ff9987 the per-path check from the routed netlist and the SDF file listed 970 endpoints, every row at its RTL register count, 0 failing and 0 mismatches; the stereo runs had not finished, `make cdc-classes` did not run, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.1 and 3.4 |
+| Bitstreams pack | met by hand for the axial image of 1ff9987: `ecppack --compress` packed seed 3 of its release run (1,504,729 bytes); no stereo bitstream of main's shell exists | runs/release.md, Section 1.2 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6 with the shell of 95f7d6f. On axial seed 3 of 1ff9987 `scripts/io_budget.py` puts the two reference samplers 0.03 ns apart (0.667 ns on b5566c6), and the full table was not made for the new shell placement | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Sections 1.2 and 3.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps in about 12 minutes on commit dafafd5 (07:20 to 07:32 on 2026-12-25) and in about 15 minutes on 5ad74a8 (10:33 to 10:48), beside the unfinished release run of 5b499ef; the later commits change documents and run records only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 5ad74a8) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit 1ff9987 in about 22 minutes (15:29 to 15:51 on 2026-12-25), beside the start of its release run; the later commits change documents and run records only | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 1ff9987) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of 966f388: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.4 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 966f388) | runs/release.md, Section 1.4 |
-| Line coverage 90% | met in the release run of 966f388: 96.4% of RTL lines (3,604 of 3,737) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.1 |
-| Smoke test on the synthesized netlist | met in the release run of 966f388: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.1 |
-| Four-state (Icarus) run after reset | met in the release run of 966f388: every control output known from 10 us after board reset, 1,689 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.1 |
+| Full-length rates | met in both images in the release run of 1ff9987: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.3 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 1ff9987) | runs/release.md, Section 1.3 |
+| Line coverage 90% | met in the release run of 1ff9987: 96.5% of RTL lines (3,715 of 3,850) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.1 |
+| Smoke test on the synthesized netlist | met in the release run of 1ff9987: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.1 |
+| Four-state (Icarus) run after reset | met in the release run of 1ff9987: every control output known from 10 us after board reset, 1,697 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.1 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Layout of main not signed off.** The stereo image of main (5b499ef) has
-   not been laid out, and the last release run, of 966f388, failed on the
-   committed axial seed 3: osc_125 reached 124.04 MHz against 125.00 on the
-   path from the shell's host reset flip-flop at X95/Y9 through the DAQ
-   readout's `read_valid` at X41/Y17 and its pop and credit count, with 6.41
-   ns of routing in 8.06 ns. Commit 5b499ef takes the host reset off that
-   path (proved equivalent at the module boundary), and its axial image
-   meets every clock on all four seeds with osc_125 at 133.9 to 142.1 MHz,
-   outside a release. In the run of 966f388 the committed stereo seed 3
-   reached the 14,400 s limit in router1 with 23,009 arcs still overused
-   (last logged at 13,811 s), so the stereo image has no result on its
-   committed seed; seeds 1, 2 and 4 meet every clock, with core_clk at 95.1
-   to 96.5 MHz where b5566c6 had missed it on seeds 3 and 2. Stereo router1
-   took 5,633 to 10,386 s on the seeds that finished, beside the axial runs
-   and the other release steps, against the plan's aim of about one hour per
-   run; the congestion lies where the hit-path formatter, the SRAM unit and
-   the DAQ counter banks meet (runs/full-size.md, Section 13). tx_clk meets
-   by 0.6 to 6.5 MHz on the accept decoder's path from its samples to its
-   grid, and it is the limiting clock of every axial run of 5b499ef. Axial
-   seed 2 of 966f388 keeps a core_clk path from the tick crossing's count
-   into a link buffer's loss counter (95.31 MHz). Only seed 8 of the
-   fourteen seeds screened gave a shell placement whose osc_125 estimate
-   reached seven eighths of its target (runs/release.md, Section 2.1), and
-   `make shell-placement` screens only on the placer's estimate.
+1. **Layout of main not signed off.** The release run of 1ff9987 had not
+   finished its stereo image when this was written: after about 5,800 s of
+   router1 the four stereo runs still had 21,224 to 51,237 arcs overused,
+   the committed seed 3 at 45,149 (runs/release.md, Section 1.2). Its axial
+   image meets every clock on all four seeds. In the last finished release
+   run, of 966f388 with the shell of 95f7d6f, stereo seeds 4, 1 and 2
+   routed in 5,633 to 10,386 s of router1 and the committed seed 3 reached
+   the 14,400 s limit with 23,009 arcs overused, against the plan's aim of
+   about one hour per run; the congestion lies where the hit-path
+   formatter, the SRAM unit and the DAQ counter banks meet (runs/full-size.md,
+   Section 13). A stereo run at that pace leaves a release about four hours
+   long. tx_clk meets by 2.5 to 7.0 MHz on the accept decoder's path from
+   its high count to its grid, and it is the limiting clock of every axial
+   run of 1ff9987. Axial seed 2 of 966f388 kept a core_clk path from the
+   tick crossing's count into a link buffer's loss counter (95.31 MHz),
+   which does not limit any axial run of 1ff9987. Only seed 12 of the
+   twelve seeds screened gave a shell placement whose osc_125 estimate
+   reached seven eighths of its target (seed 8 of fourteen for the shell of
+   95f7d6f), and `make shell-placement` screens only on the placer's
+   estimate.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
    the core; with every BEL shared the legaliser left `count_first`
@@ -181,7 +180,7 @@ reason.
    a reason that was not traced. With only the two link regions held, the
    pre-route check stopped stereo seed 2 of an unfinished release run of
    5b499ef, which had left one links01 cell on a formatter BEL
-   (runs/release.md, Section 1.5). With the engine, reducer and formatter
+   (runs/release.md, Section 2.5). With the engine, reducer and formatter
    regions of the floorplan held as well, the placement took 31% (axial)
    and 52% (stereo) more wire and the axial image did not route
    (runs/core-floorplan.md), so those regions are defined and checked for
@@ -230,9 +229,13 @@ reason.
    as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
    SRAM unit are above the LUT figures of the requirements' table. The axial
-   image (44,631 LUTs) is within 45,200; the 144-engine image (46,660) is
-   180 above the 46,480 that the table gives with eight more engines at 160
-   LUTs each. Release 2.0 was already 866 LUTs above 46,480, after the SRAM
+   image (44,817 LUTs) is within 45,200; the 144-engine image (46,983) is
+   503 above the 46,480 that the table gives with eight more engines at 160
+   LUTs each, and within the 47,346 stated before the repairs. The settling
+   of the accept decoder and the link buffer mend added 186 LUTs to the
+   axial image and 323 to the 144-engine image against the synthesis of
+   5b499ef. Release 2.0 was
+   already 866 LUTs above 46,480, after the SRAM
    unit's playback fix had added 686 LUTs (runs/sram-unit.md, Section 9)
    and its length and reset fix about 300 more (Section 10), which were not
    broken down further. The registered tick cycle decodes add 80 LUTs to
@@ -270,8 +273,8 @@ reason.
     writes them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again.
 15. **Crossing check assumptions.** The per-path check of
-    scripts/cdc_report.py ran in every routed run of the release run of
-    966f388 and of the axial runs of 5b499ef from the SDF file written in
+    scripts/cdc_report.py ran in every routed run of the release runs of
+    966f388 and of the axial runs of 1ff9987 from the SDF file written in
     the run, with 0 mismatches against the timing report. The skew allowance
     of 0.50 ns between two global clock networks is assumed, because nextpnr
     gives every clock network zero delay, and paths launched from pins are
@@ -317,3 +320,21 @@ reason.
     but the time left for a metastable first stage to settle was not
     computed, no placement rule keeps the stages close, and the spacing was
     not measured in the runs of b5566c6 or 966f388.
+20. **Receiver lock report and count crossing.** A receiver that is running
+    when a new retrain request rises raises its lock report from its old
+    state and holds it, so the handshake can end before the new training,
+    and the link buffer's request-again path covers the case. After a core
+    reset the request at the second boundary can reach a receiver that
+    started in the last 1.25 ticks without a count update yet, which costs
+    one more retrain. On a restart and after an rx reset the Gray write
+    count jumps by many steps at once, which the crossing does not expect;
+    it is not read while the link is out. None of the three was changed or
+    measured beyond the link unit tests.
+21. **Word bits and held accepts.** A broadcast word bit of 3 samples is
+    read on the present grid, so a drift with jittered edges can spoil a
+    word, which the CRC rejects without a decode error (122 good words
+    against 127 without the jitter in the board test drift_jitter_edges).
+    The accept check of the decoder and board tests counts a decode error up
+    to 65 reference cycles after a missing accept as covering it, the hold
+    limit of Section 3.1, so an unrelated error in that window would also
+    cover a lost accept.

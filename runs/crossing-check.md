@@ -87,7 +87,7 @@ seven routed runs passed. Worst arrivals of the rows of the table above:
 | 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 3.906 | 10.393 |
 | 71 | write count of each link, first stage | 32 | 1.893 | 2.000 |
 
-The run record "Releases", Section 2.4, gives every row on every run, and
+The run record "Releases", Section 3.4, gives every row on every run, and
 Section 2.4 those of release 2.1 (37abc98).
 
 ## 3 Not run or not checked

@@ -1,26 +1,123 @@
 # Releases
 
 Releases are named by commit. Section 1 gives the `make release` run of
+commit 1ff9987, with the settled accept decoder, the link buffer without the
+second retrain and a new shell placement, which had not finished when it was
+recorded. Section 2 gives the `make release` run of
 commit 966f388, with the SRAM unit's tick cycle decodes registered ahead,
 which did not meet the sign-off rule in the axial image, and the axial
-runs of commit 5b499ef outside a release. Section 2 gives the run of commit
+runs of commit 5b499ef outside a release. Section 3 gives the run of commit
 b5566c6, with the mended accept decoder and the new shell placement, which
-did not meet the sign-off rule in the stereo image. Section 3 gives
+did not meet the sign-off rule in the stereo image. Section 4 gives
 release 2.1 (commit 37abc98), the last release, with the 144-engine stereo
 image and the axial image around the repaired shell of commit ef920c8, and
-the stopped run of b7473b0 before it. Section 4 gives the run of release
-2.0 (commit 6890205), around the shell of release 1.0, Section 5 the
-earlier release-2.0 run of commit 69a1d0f, which failed, and Section 6 the
+the stopped run of b7473b0 before it. Section 5 gives the run of release
+2.0 (commit 6890205), around the shell of release 1.0, Section 6 the
+earlier release-2.0 run of commit 69a1d0f, which failed, and Section 7 the
 record of release 1.0 (commit 48fa740), unchanged but for its section
 numbers.
 
-## 1 Release run of commit 966f388, sign-off not met
+## 1 Release run of commit 1ff9987, unfinished
+
+Commit 1ff9987 carries the accept decoder that settles an accept bit of 3
+samples (539445e, specification Section 3.1), the link buffer that no
+longer retrains a recovering link twice (0831357), the shell digests of
+539445e and the shell placement screened from seed 12 (run record "Shell
+Placement"). `make release` ran on it in a fresh clone with build/ empty
+(/var/cache/loimaa-tsf/rel25), started at 15:29 on 2026-12-25, beside the CI
+run of the same commit until 15:51. When this record was written the four
+stereo runs were still in router1 and every other step had finished.
+
+### 1.1 Steps
+
+| Rule | Step | Result |
+|---|---|---|
+| synthesis, resources | synth-stereo, synth-axial | stereo 46,983 LUTs (40,835 LUT4 + 2 x 2,710 CCU2C + 4 x 182 DPR16X4), 48,892 FF, 154 EBR; axial 44,817 LUTs (38,879 + 2 x 2,631 + 4 x 169), 47,990 FF, 145 EBR; the stereo synth.json equals that of the shell placement screen (SHA-256 90653398...) |
+| every clock met, hold too, committed seed and one of three others | full | axial: all four seeds pass, hold violations 0 (Section 1.2); stereo: unfinished, in router1 (Section 1.2) |
+| every clock crossing listed and bounded in the routed delays | full | axial: 970 endpoints on each of the four seeds, 0 failing, 0 rows short, 0 mismatches; stereo not reached |
+| one shell placement | full | `shell_clusters` passed (16,647 shell cells in both packed images, no cluster shared with core cells), `region_fill` passed (links01 60.0% / 60.2%, links23 56.5% / 56.4%, formatter region 61.6% / 60.1%), the pre-route check passed on all eight runs; `shell_compare` not reached |
+| line coverage 90% | coverage | pass, 96.5% (3,715 of 3,850 RTL lines) |
+| smoke test on the synthesized netlist | gate | pass, latency 32 in 42 of 42 (stereo) and 46 of 46 (axial) frames |
+| four-state run after reset | four-state | pass in both images: 1,697 reset registers known 40 us after reset, every control output known from 10 us on; the planted undriven reset left 1,024 unknown |
+| efficiency | efficiency | pass, 33 of 33 |
+| stated rates | rates-stereo, rates-axial | pass in both images (Section 1.3) |
+| bitstreams | full | not reached; axial seed 3 packed by hand (Section 1.2) |
+
+### 1.2 Place and route
+
+Every run logged the shell lock and passed the pre-route check (`16647 shell
+cells and 132 block RAMs, 0 off their BEL or unlocked, 82166 of 82166 core
+cells inside their regions` in stereo, 124 block RAMs and 78,950 core cells
+in axial). The axial summary, written by `scripts/pnr_check.py --table` over
+the four axial runs (MHz achieved / target):
+
+| Image | Seed | Result | core_clk | osc_125 | rgmii_rxc | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | sram_clock | tx_clk |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| axial | 3 | pass | 100.7 / 91.8 | 129.5 / 125.0 | 182.9 / 125.0 | 150.5 / 120.0 | 157.7 / 120.0 | 153.7 / 120.0 | 147.6 / 120.0 | 165.4 / 130.6 | 125.0 / 122.4 |
+| axial | 1 | pass | 100.0 / 91.8 | 136.3 / 125.0 | 176.8 / 125.0 | 146.6 / 120.0 | 147.2 / 120.0 | 158.4 / 120.0 | 156.8 / 120.0 | 162.8 / 130.6 | 124.9 / 122.4 |
+| axial | 2 | pass | 100.3 / 91.8 | 134.4 / 125.0 | 178.9 / 125.0 | 156.7 / 120.0 | 158.9 / 120.0 | 157.7 / 120.0 | 137.2 / 120.0 | 164.8 / 130.6 | 125.0 / 122.4 |
+| axial | 4 | pass | 98.2 / 91.8 | 134.0 / 125.0 | 177.7 / 125.0 | 154.2 / 120.0 | 154.8 / 120.0 | 146.9 / 120.0 | 151.8 / 120.0 | 164.4 / 130.6 | 129.4 / 122.4 |
+
+Router1 took 2,436, 1,835, 2,890 and 1,972 s on axial seeds 3, 1, 2 and 4,
+which ended between 16:21 and 16:39. On every axial seed tx_clk is the
+clock with the least margin, on the decoder's path from its high count to
+its grid (`scripts/worst_paths.py --limiting`: 10 levels, 5.81 ns of routing
+in 8.00 ns on seed 3; 5.53 in 7.73 on seed 4). The osc_125 path from the
+host reset that failed seed 3 of 966f388 no longer limits any run.
+`ecppack --compress` packed the seed-3 configuration by hand into 1,504,729
+bytes; `make full` packs both images only after its sign-off table.
+runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per tile)
+shows the routed axial seed 3: the shell (yellow) and host port (orange)
+along the top left, the link receivers (blue) at both sides, the DAQ
+(violet) right of the centre, the formatter (light blue) and SRAM unit (red)
+in the middle of the lower half and the engines and tables (green) around
+them.
+
+`scripts/io_budget.py` on axial seed 3 (by hand, passing) puts the two
+reference samplers 1.969 to 1.999 ns from the pin (0.03 ns apart, against
+0.667 ns on seed 3 of b5566c6), the linker lanes' TXDATA nets at 3.072 to
+3.205 ns and the SRAM input path at 0.872 to 4.269 ns, within the largest
+figures of release 1.0 that doc/io-timing.rst uses; the stereo figures and
+the full table were not made.
+
+The four stereo runs entered router1 at about 15:45. Overused arcs logged
+by router1 (iterations and arcs at the time given):
+
+| Seed | at about 3,000 s | at about 4,800 s | at about 5,800 s |
+|---|---|---|---|
+| 3 | 73,005 | 53,014 | 45,149 |
+| 1 | 56,733 | 29,997 | 21,224 |
+| 2 | 75,061 | 54,524 | 41,649 |
+| 4 | 80,500 | 60,249 | 51,237 |
+
+The run of 966f388 routed stereo seeds 4, 1 and 2 in 5,633 to 10,386 s of
+router1 and stopped seed 3 at the 14,400 s limit with 23,009 arcs overused
+(Section 2.2), so the stereo image needs about the same router time with the
+new shell placement.
+
+### 1.3 Rates
+
+The rate runs gave the figures of Section 2.4 again: raw readout at 10 kHz,
+217 of 217 events complete and exact, link load 0.514 (stereo) and 0.439
+(axial); the record until full, 40,677 and 40,329 ticks with 0 overflows;
+the record of input alone, 62,086 and 65,536 ticks; R5 over 10^6 ticks with
+latency 32 in 273,720 and 272,663 frames and 0 mismatches.
+
+### 1.4 Not run or not met
+
+- The stereo runs and with them the sign-off table, `shell_compare`, the
+  I/O path table, the bitstreams and `make cdc-classes` had not finished.
+- The placement pictures of runs/ are those of the axial seed 3 of this run
+  and, for stereo, of seed 3 of b5566c6 (Section 3.5), which had the shell
+  of 95f7d6f.
+
+## 2 Release run of commit 966f388, sign-off not met
 
 Commit 966f388 has the SRAM unit of commit 8295bbd, which registers its tick
 cycle decodes one cycle ahead of the cycle that uses them (run record "SRAM
 Record and Playback Unit", Section 11), and a wall-time limit of 14,400 s
 per nextpnr run; the shell, its placement and the rest of the core are those
-of b5566c6 (Section 2). `make release` ran on it in a fresh clone under
+of b5566c6 (Section 3). `make release` ran on it in a fresh clone under
 /var/cache, with build/ empty, on 15 cores, from 06:23 to 10:30 on
 2026-12-25. Every step passed except `full`: axial seed 3, the committed
 seed, misses osc_125 by 0.96 MHz, and stereo seed 3, the committed seed,
@@ -28,7 +125,7 @@ reached the time limit in router1, so the sign-off rule is met in neither
 image and 966f388 is not a release. Every figure of this section comes from
 that run unless a line says otherwise.
 
-### 1.1 Steps
+### 2.1 Steps
 
 ```
 release of 966f388b3903d8697c425b150c7e80b4c2790027
@@ -43,19 +140,19 @@ efficiency     pass     9 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: axial seed 3 (committed) misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet; stereo seed 3 (committed) reached the time limit in router1, stereo seeds 1, 2 and 4 meet (Section 1.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: axial seed 3 (committed) misses osc_125 at 124.04 MHz against 125.00, axial seeds 1, 2 and 4 meet; stereo seed 3 (committed) reached the time limit in router1, stereo seeds 1, 2 and 4 meet (Section 2.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of every routed run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches (Section 1.3) |
-| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 1, 2 and 4 passed (Section 1.3) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of every routed run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches (Section 2.3) |
+| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 1, 2 and 4 passed (Section 2.3) |
 | the bitstream packs | none | not run: `make full` stopped before `ecppack` |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images, with the figures of Section 2.6 |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images, with the figures of Section 3.6 |
 | 90% line coverage | coverage | 96.4% (3,604 of 3,737 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images (latency 32 in 42 of 42 and 46 of 46 frames) |
 | no unknown control output after reset in Icarus | four-state | passed in both images, 1,689 reset registers known at 40 us; planted fault caught with 1,024 unknown |
 | efficiency | efficiency | 33 of 33 checks passed |
 
-### 1.2 Place and route
+### 2.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -126,7 +223,7 @@ at X95/Y9 through the DAQ readout's `read_valid` at X41/Y17, its pop and
 credit count into `step_ahead`, with 6.41 ns of routing in 8.06 ns; the
 same start and end limit osc_125 in axial seed 1 (127.11 MHz) and stereo
 seeds 2 and 4 (127.65 and 129.50 MHz, the latter into `nonempty`). Commit 5b499ef takes the host reset
-off that path (Section 1.5).
+off that path (Section 2.5).
 
 Synthesis: stereo 40,449 LUT4, 2,697 CCU2C, 182 TRELLIS_DPR16X4 and 48,761
 FF (46,571 LUTs counted as 2 per CCU2C and 4 per DPR16X4), 154 DP16KD;
@@ -135,7 +232,7 @@ utilization of axial seed 3: TRELLIS_COMB 47,131 and TRELLIS_FF 47,611 of
 83,640, DP16KD 145 of 208, TRELLIS_IO 153 of 365, EHXPLLL 3 of 4,
 MULT18X18D 0.
 
-### 1.3 Crossings and shell comparison
+### 2.3 Crossings and shell comparison
 
 The per-path check of every routed run (`scripts/cdc_report.py` with the
 SDF file that nextpnr wrote in the run) reported:
@@ -149,7 +246,7 @@ axial (seeds 3, 1, 2, 4): cdc_report: 970 crossing endpoints (0 from distributed
 
 `scripts/shell_compare.py`, with the prefixes of `make full`, ran by hand
 on the seeds that routed in both images, and once across the stereo image
-of seed 4 and the axial image of seed 3 of 5b499ef (Section 1.5), whose
+of seed 4 and the axial image of seed 3 of 5b499ef (Section 2.5), whose
 shell is the same:
 
 ```
@@ -159,9 +256,9 @@ shell_compare (seed 4): PASS, 16142 shell cells identical in type, parameters an
 shell_compare (stereo seed 4 of 966f388, axial seed 3 of 5b499ef): PASS, 16142 shell cells identical in type, parameters and BEL
 ```
 
-### 1.4 Rates and tests
+### 2.4 Rates and tests
 
-The rate runs gave the figures of Section 2.6 again in both images:
+The rate runs gave the figures of Section 3.6 again in both images:
 raw readout at 10 kHz with 217 of 217 events complete and exact, DAQ_LOST
 0 and link loads 0.514 (stereo 144) and 0.439 (axial); record until full
 40,677 and 40,329 ticks with 0 overflows; input alone 62,086 and 65,536
@@ -169,7 +266,7 @@ ticks; r5_phase over 1,007,868 ticks with 0 mismatches and latency 32 in
 every frame. The coverage step ran the 18 top-level and 35 board tests of
 each image, all passing.
 
-### 1.5 Axial image of commit 5b499ef, outside a release
+### 2.5 Axial image of commit 5b499ef, outside a release
 
 Commit 5b499ef changes only the DAQ readout (run record "DAQ Unit Run Record",
 Section 9). Its axial image was synthesized and placed and routed on seeds
@@ -211,7 +308,7 @@ pre-route check with one core cell of the links01 region (a lane's
 and 4 were still in router1 after 6,300 s with 18,058 to 34,478 arcs
 overused. The run was stopped before it finished, so it has no result.
 
-### 1.6 Reproducibility
+### 2.6 Reproducibility
 
 | File | SHA-256 |
 |---|---|
@@ -224,12 +321,12 @@ overused. The run was stopped before it finished, so it has no result.
 | axial/tsf-1.config | 636662b2222066320ea061a520210620e5171d829dec62f9f4278e907a6d4c6b |
 | axial/tsf-2.config | 31824662647562e271f00a2eb911014465fb40031f011398e9d6f8745fe3e094 |
 | axial/tsf-4.config | 4af993ff9351b47867dba252a17e5b53d76fbdc07029d75c323ca9b621cbfd28 |
-| stereo/synth.json of 5b499ef (Section 1.5) | cfe9defb2a91e6aec633a4d1dd7cd6e0daa2397f7e73f86ae3a49fff6331d915 |
-| axial/synth.json of 5b499ef (Section 1.5) | 7d59ff81fbd61af168e7d7dab6507e4c309c4bccd2eacb7cb5fcdb0186dab049 |
+| stereo/synth.json of 5b499ef (Section 2.5) | cfe9defb2a91e6aec633a4d1dd7cd6e0daa2397f7e73f86ae3a49fff6331d915 |
+| axial/synth.json of 5b499ef (Section 2.5) | 7d59ff81fbd61af168e7d7dab6507e4c309c4bccd2eacb7cb5fcdb0186dab049 |
 | axial/tsf-3.config of 5b499ef | f31b000fc2c71541844418875ab4cc094c235f9d49de5e035a20a1ff34d35c4c |
 | axial/tsf-3.bit of 5b499ef (packed by hand) | c0512c3796fde8d6ea8cab515f432d7741f9dd38caf7b05030f02a34f85ab645 |
 
-### 1.7 Not run or not met
+### 2.7 Not run or not met
 
 - The sign-off rule is not met: axial committed seed 3 misses osc_125
   (124.04 MHz against 125.00). Stereo committed seed 3 reached the
@@ -239,11 +336,11 @@ overused. The run was stopped before it finished, so it has no result.
   hand on seeds 1, 2 and 4; the I/O path table and the bitstreams of this
   run were not made, and `scripts/io_budget.py` was not run on it.
 - `make cdc-classes` was not run.
-- The stereo image of 5b499ef has no finished layout (Section 1.5), and
+- The stereo image of 5b499ef has no finished layout (Section 2.5), and
   the placement pictures are still those of seed 3 of b5566c6 (Section
   2.5).
 
-## 2 Release run of commit b5566c6, sign-off not met
+## 3 Release run of commit b5566c6, sign-off not met
 
 Commit b5566c6 has the accept decoder of commit 95f7d6f, whose
 edge grid moves only on an edge that cannot lie on its boundary (run record
@@ -253,11 +350,11 @@ figures; its shell placement is written from seed 8. `make release` ran on it in
 build/ empty, on 15 cores, from 01:44 to 05:23 on 2026-12-25 (3 h 39 min).
 Every step passed except `full`: the stereo image misses core_clk on its
 committed seed 3 and on seed 2, and seed 1 did not finish routing, so the
-sign-off rule is not met and b5566c6 is not a release (Sections 2.3 and
+sign-off rule is not met and b5566c6 is not a release (Sections 3.3 and
 2.8). Release 2.1 remains the last release. Every figure of this section
 comes from that run unless a line says otherwise.
 
-### 2.1 Shell placement
+### 3.1 Shell placement
 
 The shell of 95f7d6f changed the accept decoder, so the placement of the
 release-2.1 shell no longer matched its cells. The nextpnr command of `make
@@ -287,16 +384,16 @@ floors at seven eighths 109.4, 107.1 and 109.4):
 Seed 8 alone passes; every other seed fails on osc_125. Its placement
 (16,142 cells) is flow/shell_placement.txt. The screen used the netlist
 that the release run synthesized again: stereo/synth.json has the same
-SHA-256 in both (Section 2.7). The last column gives the span of the
+SHA-256 in both (Section 3.7). The last column gives the span of the
 reference monitor's 608 cells: in nine of the thirteen failing seeds it
 spans 80 or more columns, against 43 (X17-59) on seed 8, much as seed 1 of
 release 2.1 had left the monitor's window counter 84 tiles from the rest of
-the monitor (Section 3.1). Seeds 6, 13 and 23 keep the monitor within 45
+the monitor (Section 4.1). Seeds 6, 13 and 23 keep the monitor within 45
 columns and still fail, and seed 21 spans 94 columns and reaches 108.8 MHz,
 so the span is not the whole cause; free placements write no timing report, and the
 critical paths of the failing seeds were not traced.
 
-### 2.2 Steps
+### 3.2 Steps
 
 ```
 release of b5566c6a9d528973fb5b37be1029d33ba3a5dfbf
@@ -311,19 +408,19 @@ efficiency     pass    13 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: stereo seed 3 (committed) and seed 2 miss core_clk, seed 1 hit the time limit; axial met on seeds 3, 1 and 4 (Section 2.3) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | not met: stereo seed 3 (committed) and seed 2 miss core_clk, seed 1 hit the time limit; axial met on seeds 3, 1 and 4 (Section 3.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of the seven routed runs: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches; no report for stereo seed 1 (Section 2.4) |
-| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 3 and 4 passed (Section 2.5) |
-| the bitstream packs | by hand | `ecppack --compress` of seed 3 by hand: stereo 1,564,617 bytes, axial 1,499,653 bytes (Section 2.5) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 2.6) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check of the seven routed runs: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches; no report for stereo seed 1 (Section 3.4) |
+| one shell placement, compared cell for cell | full, then by hand | pre-route check passed on all eight runs; `make full` stopped at its sign-off table, and `shell_compare` run by hand on seeds 3 and 4 passed (Section 3.5) |
+| the bitstream packs | by hand | `ecppack --compress` of seed 3 by hand: stereo 1,564,617 bytes, axial 1,499,653 bytes (Section 3.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.6) |
 | 90% line coverage | coverage | 96.4% (3,576 of 3,709 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 2.5 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 3.5 |
 
-### 2.3 Place and route
+### 3.3 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -370,7 +467,7 @@ Router1 time of each nextpnr run, all started at 01:54:
 | axial 4 | 3,061 | 02:58 |
 
 The stereo runs took 2.5 to 3.2 hours of router1, against 1.2 to 2.3 hours
-in release 2.1 (Section 3.3) with the release-2.1 shell placement; the
+in release 2.1 (Section 4.3) with the release-2.1 shell placement; the
 axial runs took 0.8 to 1.1 hours, against 0.5 to 1.1.
 
 The worst path of the clock with the least margin in each routed run
@@ -392,7 +489,7 @@ seed 3) into the SRAM unit's playback control, with 9.3 ns of routing in
 six or seven levels. In seed 3 the path runs through a DAQ LUT at X78/Y48
 and SRAM LUTs at X78 to X115, Y70 to Y79: the SRAM unit's control is spread
 over 37 columns, and the path crosses four long nets. In release 2.1 the same start point limited axial seed 1 (96.4 MHz,
-Section 3.3). The osc_125 paths with the least margin start at the shell's
+Section 4.3). The osc_125 paths with the least margin start at the shell's
 host reset flip-flop and end in the DAQ readout (`step_ahead`, `nonempty`)
 through six or seven LUT levels; axial seed 2 misses by 1.54 MHz there. tx_clk now has 125.2 to 130.0 MHz against
 122.4, against 157.8 to 163.7 in release 2.1, on the accept decoder's path
@@ -406,7 +503,7 @@ MULT18X18D 0. Synthesis: stereo 40,562 LUT4, 2,702 CCU2C, 182
 TRELLIS_DPR16X4 and 48,735 FF (46,694 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,492, 2,621, 169 and 47,834 (44,410 LUTs).
 
-### 2.4 Crossings
+### 3.4 Crossings
 
 The per-path check of every routed run (`scripts/cdc_report.py` with the
 SDF file that nextpnr wrote in the run) reported:
@@ -473,7 +570,7 @@ The tick record (row 30) arrives within 5.172 ns against 32.180 ns and the
 results (row 34) within 4.785 ns against 48.520 ns. After row 71 the least
 margin is that of the SRAM request (row 61, 3.854 ns).
 
-### 2.5 Shell comparison, I/O paths and bitstreams
+### 3.5 Shell comparison, I/O paths and bitstreams
 
 `make full` stopped before these steps; they ran by hand on the outputs of
 the run, with the commands of its recipe:
@@ -515,16 +612,17 @@ flash pad paths; and the reference arrival of the axial image, whose two
 samplers now lie 0.667 ns apart (stereo 0.241 ns, release 1.0 0.191 /
 0.275). doc/io-timing.rst, Sections 1 and 3, take these figures.
 
-The placement pictures runs/placement-stereo.png and
-runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per
-tile) show the routed seed-3 images of this run. The host port (orange)
+The placement picture runs/placement-stereo.png (`scripts/placement_picture.py`,
+4 pixels per tile) shows the routed seed-3 stereo image of this run;
+runs/placement-axial.png showed its axial image and now shows seed 3 of the
+run of Section 1. The host port (orange)
 lies along the top with the shell (yellow) at its left end, the link
 receivers (blue) beside banks 7 and 6 on the left and bank 2 at the right,
 the DAQ (violet) below the host port, the formatter (light blue) and the
 SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 2.6 Rates and tests
+### 3.6 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -543,10 +641,10 @@ planted undriven core reset with 1,024 registers unknown. The efficiency
 step passed all its 33 checks, with 0.99936 +- 0.00003 (10^6 tracks, 144
 engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped.
 
-### 2.7 Reproducibility
+### 3.7 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
-netlists equal those of the seed screen of Section 2.1.
+netlists equal those of the seed screen of Section 3.1.
 
 | File | SHA-256 |
 |---|---|
@@ -562,7 +660,7 @@ netlists equal those of the seed screen of Section 2.1.
 | stereo/tsf-3.bit (packed by hand) | 2327162103fcad0c7bb74efb2d5e0c100017f696061cb5638790fa00f1d774b7 |
 | axial/tsf-3.bit (packed by hand) | 467a9203fa1be49c69841b63e4b20d6c6c8cab6d9bb4191a9186110604c29710 |
 
-### 2.8 Not run or not met
+### 3.8 Not run or not met
 
 - The sign-off rule is not met in the stereo image: committed seed 3 misses
   core_clk (90.10 MHz against 91.80), seed 2 too (90.96), and seed 1 did
@@ -571,7 +669,7 @@ netlists equal those of the seed screen of Section 2.1.
   rule on seeds 3, 1 and 4.
 - `make full` stopped at the sign-off table; the shell comparison, the I/O
   path table and the bitstreams ran by hand, and `make cdc-classes` did not
-  run (Section 2.4).
+  run (Section 3.4).
 - Router1 of the stereo runs takes 2.5 to 3.2 hours, against the plan's aim
   of about one hour per run.
 - The reference samplers of the axial image lie 0.667 ns apart.
@@ -581,7 +679,7 @@ netlists equal those of the seed screen of Section 2.1.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 3 Release 2.1 (commit 37abc98)
+## 4 Release 2.1 (commit 37abc98)
 
 Release 2.1 is commit 37abc98, the design of commit ef920c8 with its
 repairs of the lane lock count, the link buffer's arrival window, the
@@ -592,10 +690,10 @@ empty, on 15 cores, from 16:24 to 19:07 on 2026-12-24 (2 h 43 min), and
 passed every step. Every figure of this section comes from that run unless
 a line says otherwise. The commits after it up to 1212c6b changed the
 testbench, the documents and row 34 of flow/cdc_allowed.txt, not the RTL,
-the constraints or the shell placement; Section 3.4 gives the crossing check
+the constraints or the shell placement; Section 4.4 gives the crossing check
 again with that row.
 
-### 3.1 First run of b7473b0, stopped
+### 4.1 First run of b7473b0, stopped
 
 `make release` of commit b7473b0, whose shell placement had been written
 from seed 1, started at 15:15. Axial seed 1 routed at 15:59 and failed
@@ -638,7 +736,7 @@ same run.
 The coverage, gate, four-state and efficiency steps of the stopped run
 passed before it was stopped; the rate steps were stopped with it.
 
-### 3.2 Steps
+### 4.2 Steps
 
 ```
 release of 37abc98e8e09f2867ff646b907e6e960930efdb4
@@ -653,19 +751,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 3.3) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 4.3) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of 1212c6b for the results (Section 3.4) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 3.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | per-path check from the routed netlist and the SDF file of each run: 714 stereo and 970 axial endpoints, 0 failing, 0 rows short, 0 mismatches against the timing report; `make cdc-classes` over the eight runs passed, also with the 6 tx cycle bound of 1212c6b for the results (Section 4.4) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16109 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 4.5) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,574,842 bytes, axial 1,517,307 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 3.6) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.6) |
 | 90% line coverage | coverage | 96.3% (3,550 of 3,686 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 3.5 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 4.5 |
 
-### 3.3 Place and route
+### 4.3 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -731,7 +829,7 @@ In every stereo run osc_125 has the least margin, 0.31 to 7.56 MHz, on the
 DAQ readout's path from `arrived_word` to `step_ahead`, which is core logic
 in the host clock domain with about 6 ns of routing. In release 2.0 the
 stereo image met osc_125 at 138.1 to 142.4 MHz with the release-1.0 shell
-placement (Section 4.2). No rx clock is below 147.2 MHz.
+placement (Section 5.2). No rx clock is below 147.2 MHz.
 
 Packed utilization (seed 3, stereo / axial): TRELLIS_COMB 50,943 / 48,757
 of 83,640, TRELLIS_FF 48,467 / 47,566 of 83,640, TRELLIS_RAMW 182 / 169,
@@ -740,7 +838,7 @@ MULT18X18D 0. Synthesis: stereo 40,479 LUT4, 3,198 CCU2C, 182
 TRELLIS_DPR16X4 and 48,715 FF (47,603 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,877, 3,043, 169 and 47,814 (45,639 LUTs).
 
-### 3.4 Crossings
+### 4.4 Crossings
 
 Every run's per-path check (`scripts/cdc_report.py` with the SDF file that
 nextpnr wrote in the run) reported, on all four seeds of each image:
@@ -806,7 +904,7 @@ results (row 34) within 5.118 ns against 48.520 ns. The rows with the least
 margin are row 71 (0.379 ns), the SRAM acknowledge into the core (row 62,
 3.572 ns) and the SRAM request (row 61, 3.799 ns).
 
-### 3.5 Shell comparison, I/O paths and bitstreams
+### 4.5 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -854,7 +952,7 @@ banks 7 and 6 on the left and bank 2 at the right, the DAQ (violet) in the
 upper right, the formatter (light blue) and the SRAM unit (red) share the
 middle of the lower half, and the engines and tables (green) fill the rest.
 
-### 3.6 Rates and tests
+### 4.6 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -875,7 +973,7 @@ engines) on clean tracks and 0.98074 +- 0.00014 with 5% of hits dropped, as
 in release 2.0. The top-level test arrival_early_core came with commit
 1212c6b, after this run, and is not among the 17.
 
-### 3.7 Reproducibility
+### 4.7 Reproducibility
 
 The outputs of this run have the SHA-256 sums below.
 
@@ -894,10 +992,10 @@ The outputs of this run have the SHA-256 sums below.
 | stereo/tsf-3.bit | 0e2430b1a38132df27d4df5948c152e1d7def8ad90166e57e6cd8bd7d56148ea |
 | axial/tsf-3.bit | 31bc32449ce18815898fa526fcb080adb2620fa17a08902407a4b3c3492c9e4e |
 
-### 3.8 Not run or not met
+### 4.8 Not run or not met
 
 - Router1 of the stereo runs takes 1.2 to 2.3 hours and of axial seed 2 1.1
-  hours, against the plan's aim of about one hour per run (Section 3.3).
+  hours, against the plan's aim of about one hour per run (Section 4.3).
 - osc_125 of stereo seed 4 meets its target by 0.31 MHz, on core logic of
   the DAQ readout.
 - The synchronizer stages of the link write counts and of the shell's
@@ -910,27 +1008,27 @@ The outputs of this run have the SHA-256 sums below.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 4 Release 2.0 (commit 6890205)
+## 5 Release 2.0 (commit 6890205)
 
 Release 2.0 is commit 6890205. `make release` ran on it in a fresh clone
 under /var/cache, with build/ empty and HOME unset, on 15 cores, from 08:59
 to 12:11 on 2026-12-23 (3 h 11 min), and passed every step. Every figure
 of this section comes from that run unless a line says otherwise.
 
-Commit 6890205 differs from 69a1d0f (Section 4) in the flow settings and
+Commit 6890205 differs from 69a1d0f (Section 5) in the flow settings and
 the Makefile only: the committed seed is 3 (seeds 1, 2 and 4 are the
 others), the time limit of a nextpnr run is 12,600 s instead of 10,800 s,
 and `make shell-placement` keeps seed 1 (`SHELL_SEED`). The committed seed
-was chosen from the run of Section 4, in which seeds 2 and 3 met every
+was chosen from the run of Section 5, in which seeds 2 and 3 met every
 clock in both images and seed 1 did not route in the stereo image; seed 3
 gave the larger core_clk margin. The synthesized netlists of both images
 are byte-identical to those of that run, and so are the routed
-configurations of the six runs that routed in both (Section 4.6). Seed 1 of
+configurations of the six runs that routed in both (Section 5.6). Seed 1 of
 the stereo image and seed 4 of the axial image, which reached the
 three-hour limit there, routed here within the longer limit and met every
 clock.
 
-### 4.1 Steps
+### 5.1 Steps
 
 ```
 release of 68902051080a3d81567d6ecf0e704c15be4ac054
@@ -945,19 +1043,19 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 4.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images on all four seeds (Section 5.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images (TRELLIS_IO 153 of 365), constraints check in CI |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 4.3) |
-| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 4.4) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every seed, 0 failing; `make cdc-classes` over all eight runs passed (Section 5.3) |
+| one shell placement, compared cell for cell | full | pre-route check passed on all eight runs; `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` on seed 3 of both images (Section 5.4) |
 | the bitstream packs | full | `ecppack --compress` of seed 3: stereo 1,573,952 bytes, axial 1,509,992 bytes |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 4.5) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 5.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 4.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of seed 3 against those of release 1.0 are in Section 5.4 |
 
-### 4.2 Place and route
+### 5.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 3, 1, 2 and 4
 with the shell locked to flow/shell_placement.txt, the block RAM floorplan
@@ -1001,7 +1099,7 @@ router2 and the reports), all started at 09:06:
 | axial 2 | 4,722 | 5,343 |
 | axial 4 | 9,383 | 10,003 |
 
-The router followed the same course as in Section 4, iteration by
+The router followed the same course as in Section 5, iteration by
 iteration, about 26% faster, because this time the other steps loaded the
 machine less. Stereo seed 1 would again have reached a 10,800 s limit. The
 plan's aim of about one hour of router1 per run is met by axial seeds 1 and
@@ -1034,7 +1132,7 @@ MULT18X18D 0. Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182
 TRELLIS_DPR16X4 and 48,653 FF (47,346 LUTs counted as 2 per CCU2C and 4 per
 DPR16X4); axial 38,500, 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 4.3 Crossings
+### 5.3 Crossings
 
 `make cdc-classes` ran on the outputs of the release run after it ended
 and passed over all eight runs. It gives each row of flow/cdc_allowed.txt
@@ -1099,7 +1197,7 @@ The row with the least margin is row 54 (0.354 ns), then the SRAM bridge
 hold (row 40, 3.376 ns) and the reference-monitor bus into the core (row
 66, 3.917 ns).
 
-### 4.4 Shell comparison, I/O paths and bitstreams
+### 5.4 Shell comparison, I/O paths and bitstreams
 
 `make full` ended with these steps on the committed seed 3:
 
@@ -1151,7 +1249,7 @@ is orange and the DAQ violet along the top, the formatter (light blue) and
 the SRAM unit (red) share the middle of the lower half, and the engines and
 tables (green) fill the rest.
 
-### 4.5 Rates and tests
+### 5.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -1170,13 +1268,13 @@ reset registers known 40 us after reset and every control output known from
 unknown. The efficiency step passed all its checks, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped. Every figure of this section equals that of the run of
-Section 4.
+Section 5.
 
-### 4.6 Reproducibility
+### 5.6 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. The synthesized
 netlists and the configurations of stereo seeds 2, 3 and 4 and axial seeds
-1, 2 and 3 equal those of the run of Section 4, which wrote no
+1, 2 and 3 equal those of the run of Section 5, which wrote no
 configuration for stereo seed 1 and axial seed 4.
 
 | File | SHA-256 |
@@ -1194,11 +1292,11 @@ configuration for stereo seed 1 and axial seed 4.
 | stereo/tsf-3.bit | ca5cd12f74fb8287f339eeb163b2ab5ea2ac914e77a0583910f981b12514fb68 |
 | axial/tsf-3.bit | 2624cd64c03285dec1849c46c2d4163c3a43086b12c3af08af7e90f385f6572d |
 
-### 4.7 Not run or not met
+### 5.7 Not run or not met
 
 - Router1 of the stereo runs takes 1.3 to 2.9 hours and of axial seeds 2
   and 4 1.3 and 2.6 hours, against the plan's aim of about one hour per
-  run (Section 4.2).
+  run (Section 5.2).
 - Stereo seeds 1 and 2 meet core_clk with 0.4 and 0.5 MHz of margin over
   the relocked target.
 - The I/O budgets rest on assumed board and far-end figures. No hardware
@@ -1206,7 +1304,7 @@ configuration for stereo seed 1 and axial seed 4.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 5 Earlier release-2.0 run (commit 69a1d0f)
+## 6 Earlier release-2.0 run (commit 69a1d0f)
 
 This run did not make release 2.0. `make release` ran on commit 69a1d0f in a fresh
 clone under /var/cache, with build/ empty and HOME unset, on 15 cores, from
@@ -1215,7 +1313,7 @@ whose sign-off failed because the committed stereo seed 1 reached the
 three-hour limit of its nextpnr run in router1. Every figure of this
 section comes from that run unless a line says otherwise.
 
-### 5.1 Steps
+### 6.1 Steps
 
 ```
 release of 69a1d0fc1891a1772f60232b98a195c2f3bb5dc9
@@ -1230,18 +1328,18 @@ efficiency     pass    11 min
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 5.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | axial met (seeds 1, 2 and 3); stereo not met: seeds 2, 3 and 4 meet every clock, seed 1 did not finish routing (Section 6.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither option, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
-| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 5.3) |
-| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 5.4) |
-| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 5.4) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 5.5) |
+| every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial endpoints on every routed seed, 0 failing (Section 6.3) |
+| one shell placement, compared cell for cell | full, then by hand | the pre-route check passed on all eight runs; `make full` stopped before its comparison, which was run by hand on stereo seed 4 and axial seed 1 and passed (Section 6.4) |
+| the bitstream packs | full, then by hand | not run by `make full`; `ecppack --compress` packed stereo seed 4 and axial seed 1 by hand (Section 6.4) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 6.5) |
 | 90% line coverage | coverage | 96.2% (3,521 of 3,660 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 5.4 |
+| each external interface has a budget | none (document) | doc/io-timing.rst; the routed I/O figures of this run against those of release 1.0 are in Section 6.4 |
 
-### 5.2 Place and route
+### 6.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt, the block RAM floorplan and the
@@ -1278,7 +1376,7 @@ Stereo seed 1 and axial seed 4 were ended by the three-hour limit
 (`PNR_TIMEOUT`) in router1, at 10,052 s with 12,256 arcs left and at
 10,098 s with 37,335 arcs left. Both had held near those counts for more
 than 1,500 s, which is congestion that rip-up did not clear within the
-limit; with 12,600 s both routed on the same netlist (Section 4.2). Router1
+limit; with 12,600 s both routed on the same netlist (Section 5.2). Router1
 took 8,788, 9,491 and 6,792 s on stereo seeds 2, 3 and 4 and 3,306, 6,913
 and 4,225 s on axial seeds 1, 2 and 3. The runs started at 04:57, and
 stereo seed 3 ended after 10,186 s of wall time, 614 s short of the limit. The congestion lies where the hit-path
@@ -1310,7 +1408,7 @@ Synthesis: stereo 40,346 LUT4, 3,136 CCU2C, 182 TRELLIS_DPR16X4 and 48,653
 FF (47,346 LUTs counted as 2 per CCU2C and 4 per DPR16X4); axial 38,500,
 3,001, 169 and 47,752 (45,178 LUTs).
 
-### 5.3 Crossings
+### 6.3 Crossings
 
 scripts/cdc_classes.py, committed after the run and changing nothing in
 it, gives each row of flow/cdc_allowed.txt with its endpoints and worst
@@ -1375,7 +1473,7 @@ The write count of each link reaches its first synchronizer stage
 on every routed seed, the figure that the specification's arrival table now
 gives.
 
-### 5.4 Shell comparison, I/O paths and bitstreams
+### 6.4 Shell comparison, I/O paths and bitstreams
 
 Because `make full` stopped at its sign-off, the shell comparison, the I/O
 path table and `ecppack` were run by hand on the routed outputs of this
@@ -1418,7 +1516,7 @@ stereo seed 4 at 1.197 ns against 1.19 ns, 7 ps longer, in a budget of 245
 ns. The SRAM input net of stereo seed 4 (4.383 ns) exceeds the stereo
 figure of release 1.0 (3.81 ns) and stays below its axial figure (4.74 ns).
 
-### 5.5 Rates and tests
+### 6.5 Rates and tests
 
 | Test | stereo 144 | axial |
 |---|---|---|
@@ -1438,10 +1536,10 @@ unknown. The efficiency step passed all targets, with 0.99936 +- 0.00003
 (10^6 tracks, 144 engines) on clean tracks and 0.98074 +- 0.00014 with 5%
 of hits dropped.
 
-### 5.6 Not run or not met
+### 6.6 Not run or not met
 
 - Stereo seed 1, then the committed seed, and axial seed 4 did not finish
-  routing within three hours (Section 5.2), so the sign-off of `make full`
+  routing within three hours (Section 6.2), so the sign-off of `make full`
   failed and release 2.0 is not made.
 - The shell comparison, the I/O path table and the bitstreams come from
   stereo seed 4, not from the committed seed, and were run by hand.
@@ -1450,7 +1548,7 @@ of hits dropped.
 - The Murphi models and the long testbench targets are not part of `make
   release` and did not run on this commit.
 
-## 6 Release 1.0 (commit 48fa740)
+## 7 Release 1.0 (commit 48fa740)
 
 Release 1.0 is commit 48fa740, and releases are named by commit. It was built by `make release`
 in a fresh clone of that commit under /var/cache, with build/ empty and
@@ -1463,7 +1561,7 @@ same day and also passed every step, with the same place-and-route table
 and the same test figures. Its outputs were lost with that machine, so
 nothing here is taken from it.
 
-### 6.1 Steps
+### 7.1 Steps
 
 `make release` synthesizes both images and then runs six steps side by
 side, each logged in build/release/. Its summary reads as follows.
@@ -1482,19 +1580,19 @@ The sign-off items of the requirements map onto the steps as shown below.
 
 | Sign-off item | Step | Result |
 |---|---|---|
-| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 6.2) |
+| every clock met, hold too, committed seed and one of three others, all four reported | full | met in both images (Section 7.2) |
 | no allow-fail or allow-unconstrained option | full | the nextpnr command of every run has neither `--timing-allow-fail` nor `--ignore-loops`, and pnr_check fails a run whose log shows an ignored or unconstrained constraint |
 | every port has its pin and I/O standard | full | 153 of 153 ports placed in both images, constraints check in CI |
 | every clock crossing listed, synchronized and bounded in the routed delays | full | 651 stereo and 907 axial crossing endpoints, 0 failing, on all eight runs |
 | one shell placement, compared cell for cell | full | `shell_compare: PASS, 16044 shell cells identical in type, parameters and BEL` |
 | the bitstream packs | full | stereo 1,515,488 bytes, axial 1,498,209 bytes (seed 1) |
-| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 6.3) |
+| stated rates in full-length Verilator runs | rates-stereo, rates-axial | met in both images (Section 7.3) |
 | 90% line coverage | coverage | 95.8% (3,434 of 3,586 lines) |
 | smoke test on the synthesized netlist | gate | traffic passed in both images |
 | no unknown control output after reset in Icarus | four-state | passed in both images, planted fault caught |
-| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 6.4) |
+| each external interface has a budget | none (document) | doc/io-timing.rst, with figures from the seed-1 routed images of d07e903 (Section 7.4) |
 
-### 6.2 Place and route
+### 7.2 Place and route
 
 `make full JOBS=8` placed and routed both images on seeds 1 to 4 with the
 shell locked to flow/shell_placement.txt. Every run logged
@@ -1565,7 +1663,7 @@ Of the 38 I/O cell nets driven from the shell's own registers and logic,
 not. The larger differences of the table belong to nets driven from the
 core, such as the DELAYF controls of the link receivers.
 
-### 6.3 Full-length rates
+### 7.3 Full-length rates
 
 Both images ran the three full-length Verilator tests against the model.
 
@@ -1581,7 +1679,7 @@ rate_record: 40329 ticks recorded in 383.5 s (105 ticks per second): SRAM_STATUS
 r5_phase: linker latency 32 ticks in 272932 frames
 ```
 
-### 6.4 Tests, netlist and four-state runs
+### 7.4 Tests, netlist and four-state runs
 
 The coverage step ran the 12 top-level tests and the 27 board tests of
 each image with Verilator line coverage. All passed (`12 passed, 0 failed`
@@ -1600,7 +1698,7 @@ d07e903, and its synthesized netlists, packed results and the eight routed
 configurations of the earlier machine's release run were byte-identical
 to those of d07e903.
 
-### 6.5 Reproducibility
+### 7.5 Reproducibility
 
 The outputs of this run have the SHA-256 sums below. A release run of the
 same commit must give the same files.
@@ -1620,7 +1718,7 @@ same commit must give the same files.
 | stereo/tsf-1.bit | be827d17ab62dd6c50733b50a145b204c0e80993937c4f4797b3f2aad5da7670 |
 | axial/tsf-1.bit | 7789b4c5cca8aaf7591d404aeaddaeae7059930aea519c99c4608df1a6affef6 |
 
-### 6.6 Not run or not met
+### 7.6 Not run or not met
 
 - Stereo seed 4 and axial seed 3 miss rx_clk[0] (known issue 1 of the README of release 1.0).
 - The later-change build (`EXTRA_GROUPS=2`) is not part of the release.
