@@ -434,6 +434,31 @@ bool late_edge(uint64_t seed, int64_t cycle, int edge, double late_share) {
 // after it with the share late_share, the rising and falling edges drawn
 // apart. A nominal width W must read W or W + 1, so every accept reaches the
 // DAQ and the tick stays confirmed.
+// accepts every 6 to 14 ticks from first on, forced on the reference
+std::vector<int64_t> spaced_accepts(ReferenceSource &reference, uint64_t seed, int64_t first, int64_t last) {
+    std::mt19937_64 random(seed);
+    std::uniform_int_distribution<int64_t> spacing(6, 14);
+    std::vector<int64_t> accepts;
+    for (int64_t tick = first + spacing(random); tick < last; tick += spacing(random)) {
+        reference.force_accept(tick);
+        accepts.push_back(tick);
+    }
+    return accepts;
+}
+
+// PLL UL on link 0 with the reference live, DAQ in best mode
+void switch_to_link0(PortRun &r, int64_t switched) {
+    run_to(r, r.F() + 400);
+    r.check(open_session(r).status == OK, "OPEN");
+    set_daq(r, BEST, 0);
+    run_to(r, switched);
+    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(2, 0x1, 8)}), OK,
+                  "REFERENCE_CONTROL");
+    run_ticks(r, 2 * int64_t(WINDOW_TICKS) + 3);
+    PllInput input = pll_input();
+    r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
+}
+
 constexpr double  EDGE_PS            = 3.0;
 constexpr int64_t BOUNDARY_TICKS     = 1600;
 
@@ -470,25 +495,9 @@ bool test_boundary_edges(const char *name, double late_share) {
     reference.set_phase(place(0));
     reference.set_fall_phase(place(1));
 
-    std::mt19937_64 random(seed + 1);
-    std::uniform_int_distribution<int64_t> spacing(6, 14);
-    std::vector<int64_t> accepts;
-    for (int64_t tick = first + spacing(random); tick < last; tick += spacing(random)) {
-        reference.force_accept(tick);
-        accepts.push_back(tick);
-    }
+    std::vector<int64_t> accepts = spaced_accepts(reference, seed + 1, first, last);
     bench.unconfirmed().set(switched - 10, end + 100, Expect::any);
-
-    // PLL UL on link 0 with the reference live, DAQ in best mode
-    run_to(r, r.F() + 400);
-    r.check(open_session(r).status == OK, "OPEN");
-    set_daq(r, BEST, 0);
-    run_to(r, switched);
-    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(2, 0x1, 8)}), OK,
-                  "REFERENCE_CONTROL");
-    run_ticks(r, 2 * int64_t(WINDOW_TICKS) + 3);
-    PllInput input = pll_input();
-    r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
+    switch_to_link0(r, switched);
     uint32_t status = read_word(r, address_of(SPACE_SHELL, REFERENCE_STATUS));
     r.check((status & 0x1F) == 0x01, "REFERENCE_STATUS: link 0 selected, reference live");
 
@@ -605,25 +614,9 @@ bool test_drift_jitter_edges() {
     reference.set_phase(place(0));
     reference.set_fall_phase(place(1));
 
-    std::mt19937_64 random(seed + 1);
-    std::uniform_int_distribution<int64_t> spacing(6, 14);
-    std::vector<int64_t> accepts;
-    for (int64_t tick = moving + spacing(random); tick < last; tick += spacing(random)) {
-        reference.force_accept(tick);
-        accepts.push_back(tick);
-    }
+    std::vector<int64_t> accepts = spaced_accepts(reference, seed + 1, moving, last);
     bench.unconfirmed().set(switched - 10, end + 100, Expect::any);
-
-    // PLL UL on link 0 with the reference live, DAQ in best mode
-    run_to(r, r.F() + 400);
-    r.check(open_session(r).status == OK, "OPEN");
-    set_daq(r, BEST, 0);
-    run_to(r, switched);
-    expect_status(r, write_words(r, address_of(SPACE_SHELL, REFERENCE_CONTROL), {reference_control(2, 0x1, 8)}), OK,
-                  "REFERENCE_CONTROL");
-    run_ticks(r, 2 * int64_t(WINDOW_TICKS) + 3);
-    PllInput input = pll_input();
-    r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
+    switch_to_link0(r, switched);
 
     // decode errors and good words, timed at the pins
     run_to(r, moving - WORD_TICKS);
