@@ -101,11 +101,13 @@ taken without the host reset (5b499ef).
 15:29 on 2026-12-25. Its axial image meets every clock on all four seeds,
 hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9
 to 129.4 against 122.4), and synthesis, coverage, the smoke test, the
-four-state run, efficiency and the rate runs passed. Its four stereo runs
-were still in router1 when these figures were written, with 21,224 to
-51,237 arcs overused after about 5,800 s, the committed seed 3 at 45,149
-(runs/release.md, Section 1). So main has no signed-off layout (known issue
-1). The last finished release run, of 966f388 with the shell of 95f7d6f,
+four-state run, efficiency and the rate runs passed. Stereo seed 1 routed
+after 8,774 s of router1 and meets every clock with hold (core_clk 98.13
+MHz, osc_125 139.70, tx_clk 124.53), and its shell matches axial seed 1 cell
+for cell. Stereo seeds 3 (the committed seed), 2 and 4 were still in router1
+when these figures were written, with 17,768 to 29,332 arcs overused after
+about 9,500 s (runs/release.md, Section 1). So main has no signed-off layout
+(known issue 1). The last finished release run, of 966f388 with the shell of 95f7d6f,
 failed on its committed seeds (runs/release.md, Section 2).
 
 Release 2.1 (commit 37abc98) is the last release that passed `make
@@ -115,7 +117,8 @@ Section 4). Its accept decoder is the one that lost accepts with edges on a
 sample boundary (run record "Edge Grid on a Sample Boundary"). Releases are
 named by commit, not by tag; release 2.0 (6890205) and release 1.0 (48fa740)
 keep their records in Sections 5 to 7 of the same file. Later commits than
-1ff9987 change documents, run records and comments only. The table below
+1ff9987 change documents, run records and the board bench only (9acd4bb
+shares two setup steps of the board tests, with the same figures). The table below
 gives the state of main, and each figure names the run and the commit it
 comes from.
 
@@ -125,20 +128,20 @@ The targets of the requirements are listed below with their state.
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
 | Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (539445e) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 4 and 5 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 36 of 36 board tests in the 144-engine and axial images, among them boundary_late_edges (every reference edge on a sample boundary) and drift_jitter_edges (a drifting reference with jittered edges), and 17 of 17 shell unit cases with no known miss (CI of 1ff9987; coverage step of its release run) | runs/tb-top.md, Section 13; runs/edge-grid.md, Sections 5 to 8; runs/release.md, Section 1.1 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 36 of 36 board tests in the 144-engine and axial images, among them boundary_late_edges (every reference edge on a sample boundary) and drift_jitter_edges (a drifting reference with jittered edges), and 17 of 17 shell unit cases with no known miss (CI of 1ff9987 and 9acd4bb; coverage step of the release run of 1ff9987) | runs/tb-top.md, Section 13; runs/edge-grid.md, Sections 5 to 8; runs/release.md, Section 1.1 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
 | Resources, stereo 144 / axial | 46,983 / 44,817 LUTs (40,835 / 38,879 LUT4 + 2 x 2,710 / 2,631 CCU2C + 4 x 182 / 169 DPR16X4), 48,892 / 47,990 FF, 154 / 145 EBR, no multipliers (synthesis of the release run of 1ff9987); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 503 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.1 |
-| Place and route at full size, both images | partly met: in the release run of 1ff9987 the axial image routed on all four seeds in 1,835 to 2,890 s of router1, with the shell locked to its seed-12 placement, the block RAM floorplan and the two link regions held and the pre-route check passed in all eight runs; the four stereo runs were still in router1 after about 5,800 s, with 21,224 to 51,237 arcs overused (known issue 1). In the release run of 966f388 stereo seeds 4, 1 and 2 took 5,633 to 10,386 s and seed 3 reached the 14,400 s limit | runs/release.md, Sections 1.2 and 2.2 |
-| Every clock met, hold too, four seeds | not met on main: in the release run of 1ff9987 the axial image meets every clock on seeds 3, 1, 2 and 4, hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9 to 129.4 against 122.4, limiting on every seed); the stereo image had no finished run. No hold violation in any routed run | runs/release.md, Section 1.2 |
-| One shell placement for both images | partly met: the shell netlists equal the digests of 539445e (`make shell-hash`, in CI), both images pack all 16,647 shell cells into the same clusters (`make shell-clusters`, in CI and in the release run of 1ff9987), and flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of that release run; `shell_compare` needs a routed stereo run and has not run on this shell placement | runs/shell-placement.md; runs/release.md, Section 1.1 |
-| Clock crossings listed and bounded in the routed delays | partly met: on the four axial runs of 1ff9987 the per-path check from the routed netlist and the SDF file listed 970 endpoints, every row at its RTL register count, 0 failing and 0 mismatches; the stereo runs had not finished, `make cdc-classes` did not run, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.1 and 3.4 |
+| Place and route at full size, both images | partly met: in the release run of 1ff9987 the axial image routed on all four seeds in 1,835 to 2,890 s of router1, with the shell locked to its seed-12 placement, the block RAM floorplan and the two link regions held and the pre-route check passed in all eight runs; stereo seed 1 routed in 8,774 s, and stereo seeds 3, 2 and 4 were still in router1 after about 9,500 s, with 17,768 to 29,332 arcs overused (known issue 1). In the release run of 966f388 stereo seeds 4, 1 and 2 took 5,633 to 10,386 s and seed 3 reached the 14,400 s limit | runs/release.md, Sections 1.2 and 2.2 |
+| Every clock met, hold too, four seeds | not met on main: in the release run of 1ff9987 the axial image meets every clock on seeds 3, 1, 2 and 4, hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9 to 129.4 against 122.4, limiting on every seed); stereo seed 1 meets every clock, hold too (core_clk 98.13 MHz, osc_125 139.70, tx_clk 124.53), and the committed stereo seed 3 had not finished. No hold violation in any routed run | runs/release.md, Section 1.2 |
+| One shell placement for both images | partly met: the shell netlists equal the digests of 539445e (`make shell-hash`, in CI), both images pack all 16,647 shell cells into the same clusters (`make shell-clusters`, in CI and in the release run of 1ff9987), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of that release run, and `shell_compare`, run by hand across stereo seed 1 and axial seed 1, passed for all 16,647 shell cells; the committed seed 3 of stereo had not routed | runs/shell-placement.md; runs/release.md, Section 1.1 |
+| Clock crossings listed and bounded in the routed delays | partly met: on the four axial runs and stereo seed 1 of 1ff9987 the per-path check from the routed netlist and the SDF file listed 970 axial and 714 stereo endpoints, every row at its RTL register count, 0 failing and 0 mismatches; stereo seeds 3, 2 and 4 had not finished, `make cdc-classes` did not run, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.1 and 3.4 |
 | Bitstreams pack | met by hand for the axial image of 1ff9987: `ecppack --compress` packed seed 3 of its release run (1,504,729 bytes); no stereo bitstream of main's shell exists | runs/release.md, Section 1.2 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6 with the shell of 95f7d6f. On axial seed 3 of 1ff9987 `scripts/io_budget.py` puts the two reference samplers 0.03 ns apart (0.667 ns on b5566c6), and the full table was not made for the new shell placement | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Sections 1.2 and 3.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit 1ff9987 in about 22 minutes (15:29 to 15:51 on 2026-12-25), beside the start of its release run; the later commits change documents and run records only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 1ff9987) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit 1ff9987 in about 22 minutes (15:29 to 15:51 on 2026-12-25) and on 9acd4bb in about 23 minutes (17:44 to 18:07), beside the release run; the later commits change documents and run records only | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 9acd4bb) | tests/mutation/table.csv |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
@@ -154,10 +157,11 @@ Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
 1. **Layout of main not signed off.** The release run of 1ff9987 had not
-   finished its stereo image when this was written: after about 5,800 s of
-   router1 the four stereo runs still had 21,224 to 51,237 arcs overused,
-   the committed seed 3 at 45,149 (runs/release.md, Section 1.2). Its axial
-   image meets every clock on all four seeds. In the last finished release
+   finished its stereo image when this was written: stereo seed 1 routed in
+   8,774 s of router1 and meets every clock, while after about 9,500 s
+   seeds 3 (committed), 2 and 4 still had 27,515, 17,768 and 29,332 arcs
+   overused (runs/release.md, Section 1.2), and a stop of the session ends
+   the run. Its axial image meets every clock on all four seeds. In the last finished release
    run, of 966f388 with the shell of 95f7d6f, stereo seeds 4, 1 and 2
    routed in 5,633 to 10,386 s of router1 and the committed seed 3 reached
    the 14,400 s limit with 23,009 arcs overused, against the plan's aim of

@@ -25,17 +25,18 @@ longer retrains a recovering link twice (0831357), the shell digests of
 539445e and the shell placement screened from seed 12 (run record "Shell
 Placement"). `make release` ran on it in a fresh clone with build/ empty
 (/var/cache/loimaa-tsf/rel25), started at 15:29 on 2026-12-25, beside the CI
-run of the same commit until 15:51. When this record was written the four
-stereo runs were still in router1 and every other step had finished.
+run of the same commit until 15:51. When this record was written stereo
+seed 1 had finished and meets every clock, stereo seeds 3, 2 and 4 were
+still in router1, and every other step had finished.
 
 ### 1.1 Steps
 
 | Rule | Step | Result |
 |---|---|---|
 | synthesis, resources | synth-stereo, synth-axial | stereo 46,983 LUTs (40,835 LUT4 + 2 x 2,710 CCU2C + 4 x 182 DPR16X4), 48,892 FF, 154 EBR; axial 44,817 LUTs (38,879 + 2 x 2,631 + 4 x 169), 47,990 FF, 145 EBR; the stereo synth.json equals that of the shell placement screen (SHA-256 90653398...) |
-| every clock met, hold too, committed seed and one of three others | full | axial: all four seeds pass, hold violations 0 (Section 1.2); stereo: unfinished, in router1 (Section 1.2) |
-| every clock crossing listed and bounded in the routed delays | full | axial: 970 endpoints on each of the four seeds, 0 failing, 0 rows short, 0 mismatches; stereo not reached |
-| one shell placement | full | `shell_clusters` passed (16,647 shell cells in both packed images, no cluster shared with core cells), `region_fill` passed (links01 60.0% / 60.2%, links23 56.5% / 56.4%, formatter region 61.6% / 60.1%), the pre-route check passed on all eight runs; `shell_compare` not reached |
+| every clock met, hold too, committed seed and one of three others | full | axial: all four seeds pass, hold violations 0; stereo: seed 1 passes with hold violations 0, seeds 3 (committed), 2 and 4 unfinished in router1 (Section 1.2) |
+| every clock crossing listed and bounded in the routed delays | full | axial: 970 endpoints on each of the four seeds, stereo seed 1: 714 endpoints, 0 failing, 0 rows short, 0 mismatches |
+| one shell placement | full | `shell_clusters` passed (16,647 shell cells in both packed images, no cluster shared with core cells), `region_fill` passed (links01 60.0% / 60.2%, links23 56.5% / 56.4%, formatter region 61.6% / 60.1%), the pre-route check passed on all eight runs; `shell_compare` by hand across stereo seed 1 and axial seed 1: PASS, 16,647 shell cells identical in type, parameters and BEL |
 | line coverage 90% | coverage | pass, 96.5% (3,715 of 3,850 RTL lines) |
 | smoke test on the synthesized netlist | gate | pass, latency 32 in 42 of 42 (stereo) and 46 of 46 (axial) frames |
 | four-state run after reset | four-state | pass in both images: 1,697 reset registers known 40 us after reset, every control output known from 10 us on; the planted undriven reset left 1,024 unknown |
@@ -67,7 +68,8 @@ host reset that failed seed 3 of 966f388 no longer limits any run.
 `ecppack --compress` packed the seed-3 configuration by hand into 1,504,729
 bytes; `make full` packs both images only after its sign-off table.
 runs/placement-axial.png (`scripts/placement_picture.py`, 4 pixels per tile)
-shows the routed axial seed 3: the shell (yellow) and host port (orange)
+shows the routed axial seed 3, and runs/placement-stereo.png stereo seed 1,
+with the same shell cells: the shell (yellow) and host port (orange)
 along the top left, the link receivers (blue) at both sides, the DAQ
 (violet) right of the centre, the formatter (light blue) and SRAM unit (red)
 in the middle of the lower half and the engines and tables (green) around
@@ -80,15 +82,19 @@ reference samplers 1.969 to 1.999 ns from the pin (0.03 ns apart, against
 figures of release 1.0 that doc/io-timing.rst uses; the stereo figures and
 the full table were not made.
 
-The four stereo runs entered router1 at about 15:45. Overused arcs logged
-by router1 (iterations and arcs at the time given):
+The four stereo runs entered router1 at about 15:45. Stereo seed 1 ended
+at 18:16 after 8,774 s of router1 and meets every clock with hold violations
+0 (core_clk 98.13 MHz, osc_125 139.70, tx_clk 124.53 against 122.41, the
+least margin, on the decoder's path from its high count to its symbol,
+5.83 ns of routing in 8.03 ns); its crossing check listed 714 endpoints with
+0 failing. Overused arcs logged by router1 at the times given:
 
-| Seed | at about 3,000 s | at about 4,800 s | at about 5,800 s |
-|---|---|---|---|
-| 3 | 73,005 | 53,014 | 45,149 |
-| 1 | 56,733 | 29,997 | 21,224 |
-| 2 | 75,061 | 54,524 | 41,649 |
-| 4 | 80,500 | 60,249 | 51,237 |
+| Seed | about 3,000 s | about 5,800 s | about 8,300 s | about 9,500 s |
+|---|---|---|---|---|
+| 3 | 73,005 | 45,149 | 33,832 | 27,515 |
+| 1 | 56,733 | 21,224 | 7,387 | routed at 8,774 s |
+| 2 | 75,061 | 41,649 | 26,802 | 17,768 |
+| 4 | 80,500 | 51,237 | 37,238 | 29,332 |
 
 The run of 966f388 routed stereo seeds 4, 1 and 2 in 5,633 to 10,386 s of
 router1 and stopped seed 3 at the 14,400 s limit with 23,009 arcs overused
@@ -105,11 +111,12 @@ latency 32 in 273,720 and 272,663 frames and 0 mismatches.
 
 ### 1.4 Not run or not met
 
-- The stereo runs and with them the sign-off table, `shell_compare`, the
-  I/O path table, the bitstreams and `make cdc-classes` had not finished.
-- The placement pictures of runs/ are those of the axial seed 3 of this run
-  and, for stereo, of seed 3 of b5566c6 (Section 3.5), which had the shell
-  of 95f7d6f.
+- Stereo seeds 3, 2 and 4 had not finished, and with them the sign-off
+  table, `shell_compare` on seed 3, the I/O path table, the bitstreams and
+  `make cdc-classes`.
+- runs/placement-axial.png shows axial seed 3 and runs/placement-stereo.png
+  stereo seed 1 of this run, because the committed stereo seed had not
+  routed.
 
 ## 2 Release run of commit 966f388, sign-off not met
 
@@ -612,10 +619,9 @@ flash pad paths; and the reference arrival of the axial image, whose two
 samplers now lie 0.667 ns apart (stereo 0.241 ns, release 1.0 0.191 /
 0.275). doc/io-timing.rst, Sections 1 and 3, take these figures.
 
-The placement picture runs/placement-stereo.png (`scripts/placement_picture.py`,
-4 pixels per tile) shows the routed seed-3 stereo image of this run;
-runs/placement-axial.png showed its axial image and now shows seed 3 of the
-run of Section 1. The host port (orange)
+The placement pictures runs/placement-stereo.png and runs/placement-axial.png
+(`scripts/placement_picture.py`, 4 pixels per tile) showed the routed seed-3
+images of this run and now show the run of Section 1. The host port (orange)
 lies along the top with the shell (yellow) at its left end, the link
 receivers (blue) beside banks 7 and 6 on the left and bank 2 at the right,
 the DAQ (violet) below the host port, the formatter (light blue) and the
