@@ -418,22 +418,20 @@ bool test_word_edges() {
 // -----------------------------------------------------------------------------
 // Reference edges on the sample boundaries
 // -----------------------------------------------------------------------------
-// Edge choice of one cycle, fixed by the seed so that every call agrees
-bool late_edge(uint64_t seed, int64_t cycle, int edge, double late_share) {
+// uniform draw in [0, 1) of one edge, fixed by the seed so that every call agrees
+double edge_uniform(uint64_t seed, int64_t cycle, int edge) {
     uint64_t x = seed ^ (uint64_t(cycle) * 2 + uint64_t(edge)) * 0x9E3779B97F4A7C15ull;
     x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
     x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
     x ^= x >> 31;
-    return double(x >> 11) * 0x1.0p-53 < late_share;
+    return double(x >> 11) * 0x1.0p-53;
 }
 
-// PLL UL runs from link 0 while the reference stays live, so the tx samples
-// follow link 0 and the reference keeps the phase that its own delay gives.
-// Link 0 has no wander, and each sample instant lies on link 0's clock grid.
-// Every edge of a high phase is put EDGE_PS before its instant, or EDGE_PS
-// after it with the share late_share, the rising and falling edges drawn
-// apart. A nominal width W must read W or W + 1, so every accept reaches the
-// DAQ and the tick stays confirmed.
+// edge choice of one cycle
+bool late_edge(uint64_t seed, int64_t cycle, int edge, double late_share) {
+    return edge_uniform(seed, cycle, edge) < late_share;
+}
+
 // accepts every 6 to 14 ticks from first on, forced on the reference
 std::vector<int64_t> spaced_accepts(ReferenceSource &reference, uint64_t seed, int64_t first, int64_t last) {
     std::mt19937_64 random(seed);
@@ -459,6 +457,13 @@ void switch_to_link0(PortRun &r, int64_t switched) {
     r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
 }
 
+// PLL UL runs from link 0 while the reference stays live, so the tx samples
+// follow link 0 and the reference keeps the phase that its own delay gives.
+// Link 0 has no wander, and each sample instant lies on link 0's clock grid.
+// Every edge of a high phase is put EDGE_PS before its instant, or EDGE_PS
+// after it with the share late_share, the rising and falling edges drawn
+// apart. A nominal width W must read W or W + 1, so every accept reaches the
+// DAQ and the tick stays confirmed.
 constexpr double  EDGE_PS            = 3.0;
 constexpr int64_t BOUNDARY_TICKS     = 1600;
 
@@ -571,15 +576,6 @@ constexpr double  DRIFT_STEP_PS  = 10.0;
 constexpr double  EDGE_LATE_PS   = 400.0;
 constexpr int64_t DRIFT_TICKS    = 4000;
 
-// uniform in [0, 1), fixed by the seed so that every call agrees
-double edge_draw(uint64_t seed, int64_t cycle, int edge) {
-    uint64_t x = (seed * 0xD1B54A32D192ED03ull) ^ (uint64_t(cycle) * 2 + uint64_t(edge)) * 0x9E3779B97F4A7C15ull;
-    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
-    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
-    x ^= x >> 31;
-    return double(x >> 11) * 0x1.0p-53;
-}
-
 double triangle(double travel, double span) {
     double position = std::fmod(travel, 4 * span);
     if (position < span) return position;
@@ -608,7 +604,7 @@ bool test_drift_jitter_edges() {
         return [=](int64_t cycle) {
             if (cycle < moving_cycle) return 0.0;
             return triangle(DRIFT_STEP_PS * double(cycle - moving_cycle), DRIFT_SPAN_PS) +
-                   EDGE_LATE_PS * edge_draw(seed, cycle, edge);
+                   EDGE_LATE_PS * edge_uniform(seed * 0xD1B54A32D192ED03ull, cycle, edge);
         };
     };
     reference.set_phase(place(0));

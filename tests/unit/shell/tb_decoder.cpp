@@ -1191,9 +1191,6 @@ static void drift_jitter(double samples, long ticks, double jitter) {
 }
 
 // ---------------------------------------------------------------------------
-// Accepts against the decode errors
-// ---------------------------------------------------------------------------
-// ---------------------------------------------------------------------------
 // Drifting edges with jitter, many seeds
 // ---------------------------------------------------------------------------
 // Where the samples cannot tell a width's two readings apart, the decoder may
