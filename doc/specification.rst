@@ -312,29 +312,43 @@ missing rising edge and a new grid.
 
 The accept bit is taken at the next rising edge. A bit that no edge of the
 last 192 reference cycles settles is held, with the accepts behind it, in a
-queue of four, until an edge settles it. Accepts leave the queue in order, one
+queue of eight, until an edge settles it. Accepts leave the queue in order, one
 per tick, up to 20 ticks after the tick that sent them, and the DAQ selects
-their rows by that tick (Section 12.2). A bit still held 64 reference cycles
-after the first held bit, or an accept that finds the queue full, is a decode
-error: the queue is dropped and the accepts are dropped up to the next good
-word (Section 3.2), while the word in progress and the tick confirmation are
-kept. The figures of the settling are these.
+their rows by that tick (Section 12.2).
 
-+-------------------------------+----------------------+
-| Parameter                     | Value                |
-+===============================+======================+
-| Support age                   | 192 reference cycles |
-+-------------------------------+----------------------+
-| Hold limit                    | 64 reference cycles  |
-+-------------------------------+----------------------+
-| Accept queue                  | 4 accepts            |
-+-------------------------------+----------------------+
-| Drift over the support age at | 0.78 sample          |
-| 17 ps per reference cycle     |                      |
-+-------------------------------+----------------------+
-| Drift that the support age    | 0.88 sample (one     |
-| tolerates                     | sample less 0.5 ns)  |
-+-------------------------------+----------------------+
+A bit still held 64 reference cycles after the first held bit is read on the
+present grid if an edge of the kind that would settle it was seen within the
+1,000 reference cycles before it (the quiet age). Edges that sit on a
+boundary with one edge in a hundred on one side leave gaps of about 70
+reference cycles between such edges on average, so a gap longer than the
+support age is common there, and one longer than the quiet age is not. A
+steady drift that carries the edges from one boundary to the next within the
+quiet age also brings edges over the next boundary within the 64 cycles, and
+they settle the bit. A drift that stops with the edges just over the next
+boundary, seen there less than about once in a hundred, can leave the bit
+unsettled, and its reading on the present grid can then be wrong. Any other
+bit still held after 64 cycles, or an accept that finds the queue full, is a
+decode error: the queue is dropped and the accepts are dropped up to the next
+good word (Section 3.2), while the word in progress and the tick confirmation
+are kept. The figures of the settling are these.
+
++-------------------------------+------------------------+
+| Parameter                     | Value                  |
++===============================+========================+
+| Support age                   | 192 reference cycles   |
++-------------------------------+------------------------+
+| Hold limit                    | 64 reference cycles    |
++-------------------------------+------------------------+
+| Quiet age                     | 1,000 reference cycles |
++-------------------------------+------------------------+
+| Accept queue                  | 8 accepts              |
++-------------------------------+------------------------+
+| Drift over the support age at | 0.78 sample            |
+| 17 ps per reference cycle     |                        |
++-------------------------------+------------------------+
+| Drift that the support age    | 0.88 sample (one       |
+| tolerates                     | sample less 0.5 ns)    |
++-------------------------------+------------------------+
 
 3.2 Broadcast word
 ------------------

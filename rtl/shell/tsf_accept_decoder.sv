@@ -89,7 +89,6 @@ module tsf_accept_decoder
     since_rise_d  = since_rise_q;
     rise_d        = 1'b0;
     rise_second_d = 1'b0;
-    early_rise_d  = 1'b0;
     pulse_end_d   = 1'b0;
     pulse_width_d = '0;
 
@@ -97,7 +96,6 @@ module tsf_accept_decoder
       if (samples_q[i] && !level_d) begin
         rise_d        = 1'b1;
         rise_second_d = i == 0;
-        if (edge_seen_q && since_rise_d < 5'(PERIOD - 2)) early_rise_d = 1'b1;
         since_rise_d  = '0;
         high_count_d  = 4'd1;
       end else begin
@@ -111,6 +109,12 @@ module tsf_accept_decoder
       level_d = samples_q[i];
     end
   end
+
+  // A rising edge less than PERIOD - 2 samples after the last one is a
+  // glitch. Taken from the registers directly, which keeps the count's
+  // carry chain off the grid path.
+  assign early_rise_d = edge_seen_q && ((samples_q[1] && !level_q && since_rise_q < 5'(PERIOD - 2))
+                                     || (!samples_q[1] && samples_q[0] && since_rise_q < 5'(PERIOD - 3)));
 
   logic stuck_high_d;
   logic missing_edge_d;
@@ -234,14 +238,23 @@ module tsf_accept_decoder
   assign tick_due = mark_due && word_active_q && word_tick_q != 5'd31;
   assign word_due = mark_due && word_active_q && word_tick_q == 5'd31;
 
-  assign width_high_d = late_q && (width_d == 4'(PERIOD)
-                                || (framed_q && !mark_due && width_d == 4'd6)
-                                || (tick_due && width_d == 4'd8));
-  assign width_low_d  = !late_q && (width_d == 4'd1
-                                 || (mark_due && width_d == 4'd5)
-                                 || (word_due && width_d == 4'd7));
-  assign grid_later_d   = pulse_end_d && placed_q && width_high_d;
-  assign grid_earlier_d = pulse_end_d && placed_q && width_low_d;
+  // The width tests match the registered count against each width less
+  // late_q, which keeps the count's adders off the grid path.
+  function automatic logic pulse_is(input logic [3:0] count, input logic level, input logic [1:0] samples,
+                                    input int width);
+    return (level && !samples[1] && count == 4'(width))
+        || (level && samples[1] && !samples[0] && count == 4'(width - 1))
+        || (!level && samples[1] && !samples[0] && width == 1);
+  endfunction
+
+  assign width_high_d = late_q && (pulse_is(high_count_q, level_q, samples_q, PERIOD - 1)
+                                || (framed_q && !mark_due && pulse_is(high_count_q, level_q, samples_q, 5))
+                                || (tick_due && pulse_is(high_count_q, level_q, samples_q, 7)));
+  assign width_low_d  = !late_q && (pulse_is(high_count_q, level_q, samples_q, 1)
+                                 || (mark_due && pulse_is(high_count_q, level_q, samples_q, 5))
+                                 || (word_due && pulse_is(high_count_q, level_q, samples_q, 7)));
+  assign grid_later_d   = placed_q && width_high_d;
+  assign grid_earlier_d = placed_q && width_low_d;
 
   assign mended_width_d = width_high_d ? width_d - 4'd1 : width_low_d ? width_d + 4'd1 : width_d;
 
@@ -286,11 +299,16 @@ module tsf_accept_decoder
   // edge on the present grid. A drift at the rate of the phase sweep takes
   // more than SUPPORT_CYCLES reference cycles to carry an edge from one
   // boundary to the next, so an edge of either kind within that age rules
-  // out a grid one sample off to the other side. The inputs are registered
-  // copies, which keeps this logic off the grid path.
+  // out a grid one sample off to the other side. A drift that crosses a
+  // sample within QUIET_CYCLES brings edges over the next boundary within
+  // HOLD_CYCLES, so a bit that no edge settles in its hold is read on the
+  // present grid when an edge of the other kind came within QUIET_CYCLES.
+  // The inputs are registered copies, which keeps this logic off the grid
+  // path.
   localparam int SUPPORT_CYCLES = 192;
+  localparam int QUIET_CYCLES   = 1000;
   localparam int HOLD_CYCLES    = 64;
-  localparam int QUEUE          = 4;
+  localparam int QUEUE          = 8;
 
   logic       rise_seen_q;
   logic       rise_second_q;
@@ -375,23 +393,25 @@ module tsf_accept_decoder
   end
 
   // ages, translated when the grid moves
-  logic [7:0] early_age_q;
-  logic [7:0] late_age_q;
+  logic [9:0] early_age_q;
+  logic [9:0] late_age_q;
   logic       early_recent_q;
   logic       late_recent_q;
+  logic       early_near_q;
+  logic       late_near_q;
 
   always_ff @(posedge clock) begin
-    logic [7:0] early_age;
-    logic [7:0] late_age;
+    logic [9:0] early_age;
+    logic [9:0] late_age;
 
-    early_age = early_age_q + 8'(rise_seen_q && early_age_q != 8'(SUPPORT_CYCLES));
-    late_age  = late_age_q + 8'(rise_seen_q && late_age_q != 8'(SUPPORT_CYCLES));
+    early_age = early_age_q + 10'(rise_seen_q && early_age_q != 10'(QUIET_CYCLES));
+    late_age  = late_age_q + 10'(rise_seen_q && late_age_q != 10'(QUIET_CYCLES));
     if (reset || line_lost_q) begin
-      early_age = 8'(SUPPORT_CYCLES);
-      late_age  = 8'(SUPPORT_CYCLES);
+      early_age = 10'(QUIET_CYCLES);
+      late_age  = 10'(QUIET_CYCLES);
     end else if (regridded) begin
       early_age = '0;
-      late_age  = 8'(SUPPORT_CYCLES);
+      late_age  = 10'(QUIET_CYCLES);
     end else if (moved_later) begin
       early_age = late_age;
       late_age  = '0;
@@ -405,8 +425,10 @@ module tsf_accept_decoder
 
     early_age_q    <= early_age;
     late_age_q     <= late_age;
-    early_recent_q <= early_age != 8'(SUPPORT_CYCLES);
-    late_recent_q  <= late_age != 8'(SUPPORT_CYCLES);
+    early_recent_q <= early_age < 10'(SUPPORT_CYCLES);
+    late_recent_q  <= late_age < 10'(SUPPORT_CYCLES);
+    early_near_q   <= early_age != 10'(QUIET_CYCLES);
+    late_near_q    <= late_age != 10'(QUIET_CYCLES);
   end
 
   // ---------------------------------------------------------------------------
@@ -417,9 +439,11 @@ module tsf_accept_decoder
   // It is read on the present grid when an edge within the support age rules
   // out the other grid. Otherwise it is held, with the accepts behind it,
   // until an edge rules out one of the two grids. The hold age runs from the
-  // first bit held, and after HOLD_CYCLES reference cycles the queue is
-  // dropped as a decode error. Accepts leave in order, at most one per tick,
-  // in the cycle after an accept bit is placed.
+  // first bit held. After HOLD_CYCLES reference cycles the held bits are read
+  // on the present grid if each came within the quiet age of an edge of the
+  // other kind, and the queue is dropped as a decode error otherwise.
+  // Accepts leave in order, at most one per tick, in the cycle after an
+  // accept bit is placed.
   typedef enum logic [1:0] {
     HELD_ZERO  = 2'd0,
     HELD_ONE   = 2'd1,
@@ -438,6 +462,12 @@ module tsf_accept_decoder
 
   function automatic logic open_state(input held_t state);
     return state == HELD_LATE || state == HELD_EARLY;
+  endfunction
+
+  function automatic held_t present_grid(input held_t state);
+    if (state == HELD_LATE)  return HELD_ONE;
+    if (state == HELD_EARLY) return HELD_ZERO;
+    return state;
   endfunction
 
   logic late_one;
@@ -467,56 +497,86 @@ module tsf_accept_decoder
     else       accept_point <= accept_taken;
   end
 
-  held_t       held_q [QUEUE];
-  logic [15:0] held_tick_q [QUEUE];
-  logic        held_before_q [QUEUE];    // sent before the running word
-  logic [2:0]  held_count_q;
-  logic [6:0]  hold_age_q;
-  logic        unsettled_q;
-  logic        overflow_one_q;
-  logic        overflow_open_q;
+  // ring of held accept bits, ticks in distributed RAM
+  localparam int QUEUE_BITS = $clog2(QUEUE);
 
-  logic        emit_slot_q;
-  logic        error_drop_q;
-  logic        word_start;
-  held_t       arrival;
-  logic        any_open;
-  logic        pop;
-  logic        emit;
-  logic        push;
-  logic        overflow;
-  logic [2:0]  kept;
-  logic        unsettled;
-  logic        any_before;
-  logic        current_open;
-  logic [2:0]  current_ones;
+  held_t                 held_q [QUEUE];
+  held_t                 head_state_q;     // copy of the head entry
+  logic [QUEUE - 1:0]    held_valid_q;
+  logic [QUEUE - 1:0]    held_before_q;    // sent before the running word
+  logic [QUEUE - 1:0]    held_near_q;      // other kind of edge within the quiet age
+  logic [15:0]           held_tick_ram [QUEUE];
+  logic [QUEUE_BITS - 1:0] head_q;
+  logic [QUEUE_BITS - 1:0] tail_q;
+  logic [QUEUE_BITS:0]   held_count_q;
+  logic [6:0]            hold_age_q;
+  logic                  unsettled_q;
+  logic                  overflow_one_q;
+  logic                  overflow_open_q;
+
+  logic                  emit_slot_q;
+  logic                  error_drop_q;
+  logic                  word_start;
+  held_t                 arrival;
+  logic                  arrival_near;
+  held_t                 held_next [QUEUE];
+  logic [QUEUE_BITS - 1:0] head_next;
+  logic [15:0]           head_tick;
+  logic                  any_open;
+  logic                  all_near;
+  logic                  any_before;
+  logic                  expired;
+  logic                  read_held;
+  logic                  pop;
+  logic                  emit;
+  logic                  push;
+  logic                  overflow;
+  logic                  stored;
+  logic [QUEUE_BITS:0]   kept;
+  logic                  unsettled;
+  logic                  current_open;
+  logic [QUEUE_BITS:0]   current_ones;
+
+  assign head_tick = held_tick_ram[head_q];
 
   // Every accept bit passes the queue. Decisions come from the registered
   // queue, so an accept leaves one cycle after it is placed, in the emit slot.
   always_comb begin
-    arrival = accept_open_q ? (accept_late_q ? HELD_LATE : HELD_EARLY) : accept_one_q ? HELD_ONE : HELD_ZERO;
+    arrival      = accept_open_q ? (accept_late_q ? HELD_LATE : HELD_EARLY) : accept_one_q ? HELD_ONE : HELD_ZERO;
+    arrival_near = accept_late_q ? early_near_q : late_near_q;
 
     any_open   = 1'b0;
+    all_near   = 1'b1;
     any_before = 1'b0;
     for (int i = 0; i < QUEUE; i++) begin
-      any_open   = any_open || (3'(i) < held_count_q && open_state(held_q[i]));
-      any_before = any_before || (3'(i) < held_count_q && held_before_q[i]);
+      any_open   = any_open || (held_valid_q[i] && open_state(held_q[i]));
+      all_near   = all_near && !(held_valid_q[i] && open_state(held_q[i]) && !held_near_q[i]);
+      any_before = any_before || (held_valid_q[i] && held_before_q[i]);
     end
 
-    pop      = held_count_q != 3'd0 && (held_q[0] == HELD_ZERO || (held_q[0] == HELD_ONE && emit_slot_q));
-    emit     = held_count_q != 3'd0 && held_q[0] == HELD_ONE && emit_slot_q && !unsettled_q && !error_drop_q;
-    kept     = held_count_q - 3'(pop);
+    pop      = held_count_q != '0 && (head_state_q == HELD_ZERO || (head_state_q == HELD_ONE && emit_slot_q));
+    emit     = held_count_q != '0 && head_state_q == HELD_ONE && emit_slot_q && !unsettled_q && !error_drop_q;
+    kept     = held_count_q - (QUEUE_BITS + 1)'(pop);
     push     = accept_point && arrival != HELD_ZERO;
-    overflow = push && kept == 3'(QUEUE);
+    overflow = push && held_count_q == (QUEUE_BITS + 1)'(QUEUE) && !pop;
+    stored   = push && !overflow;
 
-    unsettled = overflow || (any_open && (hold_age_q == 7'(HOLD_CYCLES) || regridded));
+    expired   = any_open && hold_age_q == 7'(HOLD_CYCLES);
+    read_held = expired && all_near && !regridded && !overflow;
+    unsettled = overflow || (any_open && regridded) || (expired && !all_near);
+
+    for (int i = 0; i < QUEUE; i++) begin
+      held_next[i] = read_held ? present_grid(held_q[i]) : settle(held_q[i], late_one, late_zero, early_one, early_zero);
+      if (stored && tail_q == QUEUE_BITS'(i)) held_next[i] = settle(arrival, late_one, late_zero, early_one, early_zero);
+    end
+    head_next = head_q + QUEUE_BITS'(pop);
 
     // accepts of the running word in the queue when it is dropped
     current_open = overflow_open_q;
-    current_ones = 3'(overflow_one_q);
+    current_ones = (QUEUE_BITS + 1)'(overflow_one_q);
     for (int i = 0; i < QUEUE; i++) begin
-      current_open = current_open || (3'(i) < held_count_q && !held_before_q[i] && open_state(held_q[i]));
-      current_ones = current_ones + 3'(3'(i) < held_count_q && !held_before_q[i] && held_q[i] == HELD_ONE);
+      current_open = current_open || (held_valid_q[i] && !held_before_q[i] && open_state(held_q[i]));
+      current_ones = current_ones + (QUEUE_BITS + 1)'(held_valid_q[i] && !held_before_q[i] && held_q[i] == HELD_ONE);
     end
   end
 
@@ -562,20 +622,18 @@ module tsf_accept_decoder
   end
 
   always_ff @(posedge clock) begin
+    if (stored) held_tick_ram[tail_q] <= accept_wait_tick_q;
+  end
+
+  always_ff @(posedge clock) begin
     if (reset) begin
-      for (int i = 0; i < QUEUE; i++) begin
-        held_tick_q[i]   <= '0;
-        held_before_q[i] <= 1'b0;
-      end
+      held_before_q <= '0;
+      held_near_q   <= '0;
     end else begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
-        held_tick_q[i]   <= pop ? held_tick_q[i + 1] : held_tick_q[i];
-        held_before_q[i] <= (pop ? held_before_q[i + 1] : held_before_q[i]) || word_start;
-      end
-      held_before_q[QUEUE - 1] <= (!pop && held_before_q[QUEUE - 1]) || word_start;
-      if (push && !overflow) begin
-        held_tick_q[kept[1:0]]   <= accept_wait_tick_q;
-        held_before_q[kept[1:0]] <= 1'b0;
+      if (word_start) held_before_q <= '1;
+      if (stored) begin
+        held_before_q[tail_q] <= 1'b0;
+        held_near_q[tail_q]   <= arrival_near;
       end
     end
   end
@@ -583,17 +641,25 @@ module tsf_accept_decoder
   // A decode error drops the queue one cycle later, off the error path.
   always_ff @(posedge clock) begin
     if (reset || unsettled_q || error_drop_q) begin
+      held_valid_q <= '0;
+      head_q       <= '0;
+      tail_q       <= '0;
       held_count_q <= '0;
       hold_age_q   <= '0;
+      head_state_q <= HELD_ZERO;
       for (int i = 0; i < QUEUE; i++) held_q[i] <= HELD_ZERO;
     end else begin
-      for (int i = 0; i < QUEUE - 1; i++)
-        held_q[i] <= settle(pop ? held_q[i + 1] : held_q[i], late_one, late_zero, early_one, early_zero);
-      held_q[QUEUE - 1] <= pop ? HELD_ZERO : settle(held_q[QUEUE - 1], late_one, late_zero, early_one, early_zero);
-      if (push && !overflow) held_q[kept[1:0]] <= settle(arrival, late_one, late_zero, early_one, early_zero);
-      if (!overflow) held_count_q <= kept + 3'(push);
+      for (int i = 0; i < QUEUE; i++) held_q[i] <= held_next[i];
+      head_state_q <= held_next[head_next];
+      head_q       <= head_next;
+      if (pop) held_valid_q[head_q] <= 1'b0;
+      if (stored) begin
+        held_valid_q[tail_q] <= 1'b1;
+        tail_q               <= tail_q + 1'b1;
+      end
+      if (!overflow) held_count_q <= kept + (QUEUE_BITS + 1)'(push);
 
-      if (!any_open && !(push && open_state(arrival))) hold_age_q <= '0;
+      if (read_held || (!any_open && !(push && open_state(arrival)))) hold_age_q <= '0;
       else if (rise_seen_q && hold_age_q != 7'(HOLD_CYCLES)) hold_age_q <= hold_age_q + 7'd1;
     end
   end
@@ -659,10 +725,10 @@ module tsf_accept_decoder
       if (accept_taken) accept_wait_q <= 1'b0;
       if (emit) begin
         accept         <= event_known_q;
-        accept_tick    <= held_tick_q[0];
+        accept_tick    <= head_tick;
         accept_event   <= event_count_q;
         event_count_q  <= event_count_q + 24'd1;
-        if (!held_before_q[0]) word_accepts_q <= word_accepts_q + 6'd1;
+        if (!held_before_q[head_q]) word_accepts_q <= word_accepts_q + 6'd1;
       end
 
       // A word running at a decode error is ended, misplaced marks included,
@@ -719,23 +785,34 @@ module tsf_accept_decoder
   logic [4:0]  mark_step_q;
   logic        mark_in_place_q;
   logic [15:0] mark_number_q;
+  logic        mark_landing_early_q;
   logic [4:0]  rise_offset;
 
   assign rise_offset = rise_phase_q >= 5'(MARK_PHASE)
                      ? rise_phase_q - 5'(MARK_PHASE)
                      : rise_phase_q + 5'(LINK_CYCLES_PER_TICK - MARK_PHASE);
 
+  // Whether the realigned phase lands in the first half of a tick follows
+  // from the age of the mark's edge alone, which keeps the realign
+  // subtraction out of the number path.
+  localparam int EARLY_AGE = LINK_CYCLES_PER_TICK - MARK_PHASE - 1;
+
   // A mark opens the tick after the one its edge fell in, unless the edge
-  // came so late that the count had already passed the boundary.
+  // came so late that the count had already passed the boundary. These
+  // registers follow the rise registers one cycle behind, so they still hold
+  // the mark when the next rising edge comes in the cycle of its pulse end.
+  // The landing is taken from the mark's age one cycle on for that reason.
   always_ff @(posedge clock) begin
     if (reset) begin
-      mark_step_q     <= 5'((LINK_CYCLES_PER_TICK + 1 - RESET_OFFSET) % LINK_CYCLES_PER_TICK);
-      mark_in_place_q <= in_place(RESET_OFFSET);
-      mark_number_q   <= '0;
+      mark_step_q          <= 5'((LINK_CYCLES_PER_TICK + 1 - RESET_OFFSET) % LINK_CYCLES_PER_TICK);
+      mark_in_place_q      <= in_place(RESET_OFFSET);
+      mark_number_q        <= '0;
+      mark_landing_early_q <= 1'b0;
     end else begin
-      mark_step_q     <= rise_offset <= 5'd1 ? 5'd1 - rise_offset : 5'(LINK_CYCLES_PER_TICK + 1) - rise_offset;
-      mark_in_place_q <= in_place(int'(rise_offset));
-      mark_number_q   <= rise_tick_q + 16'(rise_phase_q >= 5'(MARK_PHASE - LINK_CYCLES_PER_TICK / 2));
+      mark_step_q          <= rise_offset <= 5'd1 ? 5'd1 - rise_offset : 5'(LINK_CYCLES_PER_TICK + 1) - rise_offset;
+      mark_in_place_q      <= in_place(int'(rise_offset));
+      mark_number_q        <= rise_tick_q + 16'(rise_phase_q >= 5'(MARK_PHASE - LINK_CYCLES_PER_TICK / 2));
+      mark_landing_early_q <= rise_age_q >= 5'(EARLY_AGE - 1) && rise_age_q < 5'(EARLY_AGE - 1 + LINK_CYCLES_PER_TICK / 2);
     end
   end
 
@@ -769,15 +846,9 @@ module tsf_accept_decoder
 
   // A realign can jump over phase 0 or pass it twice, so the number is set
   // from the mark, not counted. Landing just before the mark's tick starts
-  // leaves the reload to that start. Whether phase_d lands in the first half
-  // of a tick follows from the age of the mark's edge alone, which keeps the
-  // realign subtraction out of this path. Without a realign the next phase
-  // is 0 exactly when the phase is 19, so the number enables test phase_q
+  // leaves the reload to that start. Without a realign the next phase is 0
+  // exactly when the phase is 19, so the number enables test phase_q
   // directly and stay clear of the realign arithmetic as well.
-  localparam int EARLY_AGE = LINK_CYCLES_PER_TICK - MARK_PHASE - 1;
-
-  logic landing_early;
-  assign landing_early = rise_age_q >= 5'(EARLY_AGE) && rise_age_q < 5'(EARLY_AGE + LINK_CYCLES_PER_TICK / 2);
 
   // A link reload sets the decoder tick together with the local tick, which
   // takes its numbers from here.
@@ -804,7 +875,7 @@ module tsf_accept_decoder
       if (link_jump_q) begin
         mark_tick_q <= jump_number_q;
         reload_q    <= 1'b0;
-      end else if (realign && !landing_early) begin
+      end else if (realign && !mark_landing_early_q) begin
         mark_tick_q <= mark_number_q - 16'd1;
       end else if (realign) begin
         mark_tick_q <= reload_q ? reload_value_q : mark_number_q;
