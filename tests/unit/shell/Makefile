@@ -20,7 +20,8 @@ VFLAGS := --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal -Wno-UNUSEDPARAM \
 DECODER_CASES := decoder_misplaced_mark decoder_word_errors decoder_missing_edge_phase0 decoder_phase0_jitter \
                  decoder_phase0_edge_runs decoder_boundary_share_99 decoder_boundary_share_97 \
                  decoder_boundary_share_low decoder_boundary_share_early decoder_boundary_share_extreme \
-                 decoder_drift_jitter decoder_drift_jitter_seeds decoder_share_extreme_restart
+                 decoder_drift_jitter decoder_drift_jitter_seeds decoder_share_extreme_restart \
+                 decoder_drift_jitter_realign decoder_realign_word_mark decoder_boundary_share_seeds
 TESTS := decoder $(DECODER_CASES) output_links shell outage
 
 .PHONY: test lint synth planted clean $(filter-out $(DECODER_CASES),$(TESTS))

@@ -82,6 +82,7 @@ struct Run {
   double edge_jitter = 0;       // each edge moved at random within this many samples
   std::map<long, int> widths;   // reference cycles sent with another width, 0 for no rising edge
   std::function<double(long, int)> edge_shift;  // per-edge offset in samples, in place of the jitter
+  std::function<double(double)> phase_path;     // phase against the sample index, in place of phase and drift
 };
 
 static int failures = 0;
@@ -92,6 +93,12 @@ static void check(bool ok, const char* what, const std::string& detail) {
     failures++;
     std::printf("  FAIL %s: %s\n", what, detail.c_str());
   }
+}
+
+static std::vector<int> seed_range(int first, int last) {
+  std::vector<int> seeds;
+  for (int seed = first; seed <= last; seed++) seeds.push_back(seed);
+  return seeds;
 }
 
 // edge 0 is the rise and edge 1 the fall of reference cycle k
@@ -116,7 +123,9 @@ static Result simulate(const Run& run, Transmitter& tx) {
   auto top = std::make_unique<Vtsf_accept_decoder>(context.get());
 
   long cycles = run.ticks * 20 + 200;
-  auto phase_at = [&](double n) { return run.phase + run.drift * n / (2.0 * cycles); };
+  auto phase_at = [&](double n) {
+    return run.phase_path ? run.phase_path(n) : run.phase + run.drift * n / (2.0 * cycles);
+  };
   double hold_begin = 10.0 * run.slip_start;
   double hold_end = hold_begin + 10.0 * run.slip_hold;
   auto jitter = [&](long k, int edge) -> double {
@@ -247,7 +256,7 @@ static Result simulate(const Run& run, Transmitter& tx) {
         // one reference period of that while the edges drift
         int found = -1;
         uint32_t tick = 0;
-        int slack = run.drift != 0 ? 6 : 1;
+        int slack = run.drift != 0 || run.phase_path ? 6 : 1;
         for (int d = 6 - slack; d <= 8 + slack; d++) {
           auto it = mark_input_cycle.find(c - d);
           if (it != mark_input_cycle.end()) {
@@ -1023,6 +1032,7 @@ struct AcceptAudit {
 static long rise_cycle(const Run& run, long k) {
   double cycles = run.ticks * 20.0 + 200.0;
   double rise = 10.0 * k;
+  if (run.phase_path) return (long)std::ceil(rise + run.phase_path(rise + run.phase)) / 2;
   return (long)std::ceil(rise + run.phase + run.drift * (rise + run.phase) / (2.0 * cycles)) / 2;
 }
 
@@ -1196,14 +1206,14 @@ static void drift_jitter(double samples, long ticks, double jitter) {
 // Where the samples cannot tell a width's two readings apart, the decoder may
 // report a decode error and drop the accepts up to the next good word, so
 // decode errors are counted here, not failed.
-static void drift_jitter_seeds(const std::vector<double>& drifts, const std::vector<double>& jitters, int seeds,
-                               long ticks) {
-  std::printf("decoder_drift_jitter_seeds: reference phase 2.5 samples, drifts over %ld ticks, seeds 1 to %d\n", ticks,
-              seeds);
+static void drift_jitter_seeds(const char* name, const std::vector<double>& drifts, const std::vector<double>& jitters,
+                               const std::vector<int>& seeds, long ticks) {
+  std::printf("%s: reference phase 2.5 samples, drifts over %ld ticks, seeds %d to %d\n", name, ticks, seeds.front(),
+              seeds.back());
   for (double samples : drifts) {
     for (double jitter : jitters) {
       int failed_runs = 0;
-      for (int seed = 1; seed <= seeds; seed++) {
+      for (int seed : seeds) {
         Run run;
         run.phase = 2.5;
         run.ticks = ticks;
@@ -1214,8 +1224,8 @@ static void drift_jitter_seeds(const std::vector<double>& drifts, const std::vec
         Result r = simulate(run, tx);
         int before = failures;
         char label[112];
-        std::snprintf(label, sizeof label, "decoder_drift_jitter_seeds, drift %+.0f over %ld ticks, jitter %.2f, seed %d",
-                      samples, ticks, jitter, seed);
+        std::snprintf(label, sizeof label, "%s, drift %+.0f over %ld ticks, jitter %.2f, seed %d", name, samples, ticks,
+                      jitter, seed);
 
         check(r.first_confirmed_cycle >= 0, label, "no good word");
         check(r.tick_mismatches == 0, label, "Section 3.3: tick number or mark mismatches: " +
@@ -1234,10 +1244,84 @@ static void drift_jitter_seeds(const std::vector<double>& drifts, const std::vec
                     audit.dropped, audit.lost, audit.wrong, r.tick_mismatches, r.length_errors, r.wrong_unflagged,
                     failures != before ? "  FAILED" : "");
       }
-      std::printf("  drift %+.0f samples over %ld ticks, jitter %.2f: %d of %d runs failed\n", samples, ticks, jitter,
-                  failed_runs, seeds);
+      std::printf("  drift %+.0f samples over %ld ticks, jitter %.2f: %d of %zu runs failed\n", samples, ticks, jitter,
+                  failed_runs, seeds.size());
     }
   }
+}
+
+// ---------------------------------------------------------------------------
+// Realign on a W with both edges late
+// ---------------------------------------------------------------------------
+// Every edge sits on a sample boundary and is seen on the earlier sample.
+// Four times the line delay rises by one sample at 10 ps per reference cycle,
+// which takes 4,167 samples, and the next W is sent with both edges on the
+// later sample, followed by accepts every 4 to 6 ticks. Once the marks are
+// two tx cycles off, such a W realigns the decoder tick. At an odd phase its
+// falling edge and the next rising edge then fall in one tx cycle, with one
+// low sample between them. Both start phases are run, so both parities are
+// met.
+static void realign_word_mark(int start_phase) {
+  const uint32_t first = 0x2400;
+  const double ramp_samples = 4167;
+  const long ramp_ticks = (long)std::ceil(ramp_samples / 40);
+  Run run;
+  run.phase = start_phase;
+  run.seed = 51 + start_phase;
+
+  // ramps, late Ws and forced accepts
+  std::vector<double> ramp_starts;
+  std::vector<long> late_marks;
+  std::vector<uint32_t> forced;
+  std::mt19937_64 random(run.seed);
+  long tick = 160;
+  for (int step = 0; step < 4; step++) {
+    ramp_starts.push_back(40.0 * tick);
+    long word = (tick + ramp_ticks + 31) / 32 * 32;
+    late_marks.push_back(4 * word);
+    for (long t = word + 4 + (long)(random() % 3); t <= word + 30; t += 4 + (long)(random() % 3))
+      forced.push_back(first + (uint32_t)t);
+    tick = word + 40;
+  }
+  run.ticks = tick + 64;
+  run.phase_path = [=](double n) {
+    double phase = start_phase;
+    for (double begin : ramp_starts) phase += std::clamp((n - begin) / ramp_samples, 0.0, 1.0);
+    return phase;
+  };
+  run.edge_shift = [=](long k, int) {
+    return std::find(late_marks.begin(), late_marks.end(), k) != late_marks.end() ? 1e-3 : -1e-3;
+  };
+
+  Transmitter tx(first, run.accept_rate, run.seed);
+  tx.forced_accepts = forced;
+  Result r = simulate(run, tx);
+  char label[64];
+  std::snprintf(label, sizeof label, "decoder_realign_word_mark, phase %d", start_phase);
+  std::printf("%s: line delay raised by one sample four times, Ws of ticks", label);
+  for (long k : late_marks) std::printf(" %u", first + (uint32_t)(k / 4));
+  std::printf(" with both edges late\n");
+
+  check(r.first_confirmed_cycle >= 0 && r.first_confirmed_cycle < 20 * 80, label, "no good word within 80 ticks");
+  if (r.errors_after_lock)
+    check(false, label, "Section 3.1: " + std::to_string(r.errors_after_lock) + " decode error pulse(s) after lock");
+  check(r.offset_changes >= 1, label, "no realign of the decoder tick");
+  if (!r.miscounted_ticks.empty())
+    check(false, label, "Section 3.3: local tick " + std::to_string(r.miscounted_ticks.front()) + " carries another"
+                            " number (" + std::to_string(r.miscounted_ticks.size()) + " ticks)");
+  long wrong = 0;
+  for (const Record& record : r.records) {
+    if (record.cycle <= r.first_confirmed_cycle || record.number == record.tick) continue;
+    if (wrong++ == 0)
+      check(false, label, "Section 3.3: record of tick " + std::to_string(record.tick) + " loaded with number " +
+                              std::to_string(record.number) + (record.flagged ? ", flagged" : ", unflagged"));
+  }
+  check(r.length_errors == 0, label, "Section 3.3: ticks not 20 cycles long: " + std::to_string(r.length_errors));
+  AcceptCount accepts = check_accepts(label, tx, r, r.first_checked_tick + 1, first + run.ticks - 8);
+  std::printf("  mark offset moved %ld times, %ld decode error pulse(s) after lock, %zu ticks miscounted, %ld records"
+              " wrong (%ld unflagged), %ld of %ld accepts decoded\n",
+              r.offset_changes, r.errors_after_lock, r.miscounted_ticks.size(), wrong, r.wrong_unflagged,
+              accepts.decoded, accepts.sent);
 }
 
 // ---------------------------------------------------------------------------
@@ -1308,16 +1392,27 @@ int main(int argc, char** argv) {
     else if (only == "boundary_share_97") boundary_shares("decoder_boundary_share_97", {0.97}, 4, 3000);
     else if (only == "boundary_share_low") boundary_shares("decoder_boundary_share_low", {0.95, 0.90, 0.50}, 4, 3000);
     else if (only == "boundary_share_early") boundary_shares("decoder_boundary_share_early", {0.01, 0.03}, 4, 3000);
+    else if (only == "boundary_share_seeds")
+      boundary_shares("decoder_boundary_share_seeds", {0.01, 0.02, 0.03, 0.05, 0.10, 0.50, 0.90, 0.95, 0.97, 0.98, 0.99},
+                      64, 3000);
     else if (only == "drift_jitter") {
       std::printf("decoder_drift_jitter: edges drift by 10 samples over 3000 ticks, each moved within 0.05\n");
       drift_jitter(10.0, 3000, 0.05);
       drift_jitter(-10.0, 3000, 0.05);
     }
     else if (only == "drift_jitter_seeds") {
-      drift_jitter_seeds({10.0, 3.0, -10.0}, {0.02, 0.05, 0.2}, 8, 3000);
+      const std::vector<int> seeds = seed_range(1, 8);
+      drift_jitter_seeds("decoder_drift_jitter_seeds", {10.0, 3.0, -10.0}, {0.02, 0.05, 0.2}, seeds, 3000);
       // At the rate of the phase sweep the jitter stays within the pulse-width
       // error of 0.5 ns (I/O timing, Section 3), 0.06 sample either way per edge.
-      drift_jitter_seeds({10.0, -10.0}, {0.02, 0.05, 0.06}, 8, 600);
+      drift_jitter_seeds("decoder_drift_jitter_seeds", {10.0, -10.0}, {0.02, 0.05, 0.06}, seeds, 600);
+    }
+    else if (only == "drift_jitter_realign")
+      drift_jitter_seeds("decoder_drift_jitter_realign", {10.0, 3.0, -3.0, -10.0}, {0.02, 0.05, 0.2},
+                         seed_range(101, 164), 3000);
+    else if (only == "realign_word_mark") {
+      realign_word_mark(0);
+      realign_word_mark(1);
     }
     else if (only == "share_extreme_restart") share_extreme_restart({0.999, 0.9999, 0.001, 0.0001}, 64, 3000);
     else std::printf("decoder: unknown case %s\n", only.c_str()), failures++;
