@@ -457,18 +457,47 @@ void switch_to_link0(PortRun &r, int64_t switched) {
     r.check(input.select == SELECT_LINK && input.link == 0, "PLL UL on link 0 with the reference live");
 }
 
+// sample grid of the link 0 clock against the nominal reference edges, ps
+double link0_grid(PortRun &r) {
+    Bench &bench = *r.bench;
+    double grid = std::fmod(bench.link(0).frame_start(r.F()) - bench.reference().tick_edge(r.F()), SAMPLE_PS);
+    if (grid > SAMPLE_PS / 2) grid -= SAMPLE_PS;
+    if (grid < -SAMPLE_PS / 2) grid += SAMPLE_PS;
+    return grid;
+}
+
+// tx sample instants against a grid of period SAMPLE_PS through origin,
+// taken once per tick
+struct InstantOffsets {
+    int64_t min = INT64_MAX, max = INT64_MIN;
+};
+
+void measure_instants(Bench &bench, double origin, int64_t first, int64_t last, InstantOffsets &offsets) {
+    for (int64_t tick = first; tick <= last; tick++)
+        bench.at_tick(tick, 0.5, [&offsets, origin] {
+            for (int falling = 0; falling < 2; falling++) {
+                int64_t instant = int64_t(tb_tx_edge(falling));
+                double nominal = origin + std::round((double(instant) - origin) / SAMPLE_PS) * SAMPLE_PS;
+                int64_t offset = instant - int64_t(std::llround(nominal));
+                offsets.min = std::min(offsets.min, offset);
+                offsets.max = std::max(offsets.max, offset);
+            }
+        });
+}
+
 // PLL UL runs from link 0 while the reference stays live, so the tx samples
 // follow link 0 and the reference keeps the phase that its own delay gives.
 // Link 0 has no wander, and each sample instant lies on link 0's clock grid.
 // Every edge of a high phase is put EDGE_PS before its instant, or EDGE_PS
 // after it with the share late_share, the rising and falling edges drawn
 // apart. A nominal width W must read W or W + 1, so every accept reaches the
-// DAQ and the tick stays confirmed.
+// DAQ and the tick stays confirmed. The share of 1% is run on four seeds,
+// because the spacing of its few late edges differs from run to run.
 constexpr double  EDGE_PS            = 3.0;
 constexpr int64_t BOUNDARY_TICKS     = 1600;
+constexpr int64_t SHARE_TICKS        = 4000;
 
-bool test_boundary_edges(const char *name, double late_share) {
-    const uint64_t seed = late_share > 0 ? 981 : 982;
+bool test_boundary_edges(const char *name, double late_share, uint64_t seed, int64_t ticks) {
     auto run = make_run(seed, [](BenchSettings &settings) {
         settings.wander_ps[0] = 0;
         settings.ppm[0]       = 0;
@@ -477,18 +506,14 @@ bool test_boundary_edges(const char *name, double late_share) {
     PortRun &r = *run;
     Bench &bench = *r.bench;
     ReferenceSource &reference = bench.reference();
-
-    // sample grid from the link 0 clock, against the nominal reference edges
     const double reference_start = reference.tick_edge(r.F());
-    double grid = std::fmod(bench.link(0).frame_start(r.F()) - reference_start, SAMPLE_PS);
-    if (grid > SAMPLE_PS / 2) grid -= SAMPLE_PS;
-    if (grid < -SAMPLE_PS / 2) grid += SAMPLE_PS;
+    const double grid = link0_grid(r);
 
     // schedule: switch to link 0, hold, placed edges, accepts, drain
     const int64_t switched = r.start + 20;
     const int64_t placed   = switched + SWITCH_HOLD_TICKS + 60;
     const int64_t first    = placed + 70;
-    const int64_t last     = first + BOUNDARY_TICKS;
+    const int64_t last     = first + ticks;
     const int64_t end      = last + 150;
     const int64_t placed_cycle = 4 * (placed - r.F());
     auto place = [=](int edge) {
@@ -505,20 +530,8 @@ bool test_boundary_edges(const char *name, double late_share) {
     switch_to_link0(r, switched);
     uint32_t status = read_word(r, address_of(SPACE_SHELL, REFERENCE_STATUS));
     r.check((status & 0x1F) == 0x01, "REFERENCE_STATUS: link 0 selected, reference live");
-
-    // the sample instants against the nominal edges, once per tick
-    int64_t offset_min = INT64_MAX, offset_max = INT64_MIN;
-    std::function<void()> measure = [&] {
-        for (int falling = 0; falling < 2; falling++) {
-            int64_t instant = int64_t(tb_tx_edge(falling));
-            double nominal = reference_start + grid;
-            nominal += std::round((double(instant) - nominal) / SAMPLE_PS) * SAMPLE_PS;
-            int64_t offset = instant - int64_t(std::llround(nominal));
-            offset_min = std::min(offset_min, offset);
-            offset_max = std::max(offset_max, offset);
-        }
-    };
-    for (int64_t tick = placed; tick <= last; tick++) bench.at_tick(tick, 0.5, measure);
+    InstantOffsets offsets;
+    measure_instants(bench, reference_start + grid, placed, last, offsets);
 
     // the first good word after the placed edges starts the window
     run_to(r, placed);
@@ -547,19 +560,21 @@ bool test_boundary_edges(const char *name, double late_share) {
     NumberCheck numbers = check_event_numbers(r, events, {{first, last}});
     note(r, "edges %.0f ps before or %.0f ps after the sample instants, %.0f%% after; instants %+lld to %+lld ps "
             "from the nominal edges, link 0 grid %+.1f ps",
-         EDGE_PS, EDGE_PS, 100 * late_share, (long long)offset_min, (long long)offset_max, grid);
+         EDGE_PS, EDGE_PS, 100 * late_share, (long long)offsets.min, (long long)offsets.max, grid);
     note(r, "%zu accepts sent, %zu events, %zu right, %zu wrong, %zu gaps; %d decode errors; from tick %lld, "
             "%lld ticks unconfirmed at the decoder, %lld flagged, %d confirmation losses",
          accepts.size(), numbers.events, numbers.right, numbers.wrong, numbers.gaps, decode_errors,
          (long long)(confirmed - r.F()), (long long)unconfirmed, (long long)flagged, losses);
-    r.check(offset_min >= 1 - int64_t(EDGE_PS) && offset_max <= int64_t(EDGE_PS) - 1,
+    r.check(offsets.min >= 1 - int64_t(EDGE_PS) && offsets.max <= int64_t(EDGE_PS) - 1,
             "reference edges on the wrong side of their sample instants");
     r.check(numbers.events == accepts.size() && numbers.right == accepts.size() && numbers.gaps == 0,
             "accepts lost or added");
     r.check(decode_errors == 0, "decode errors");
     r.check(unconfirmed == 0 && losses == 0 && flagged == 0, "ticks not confirmed after the first good word");
-    return finish(r, name, late_share > 0 ? "reference edges on the sample boundaries, mostly seen late"
-                                          : "reference edges just before the sample instants");
+    char description[80];
+    std::snprintf(description, sizeof description, "reference edges on the sample boundaries, %.0f%% seen late",
+                  100 * late_share);
+    return finish(r, name, late_share > 0 ? description : "reference edges just before the sample instants");
 }
 
 // -----------------------------------------------------------------------------
@@ -679,6 +694,185 @@ bool test_drift_jitter_edges() {
          losses);
     if (lost > 4) r.fail("%zu accepts lost without a decode error", lost);
     return finish(r, "drift_jitter_edges", "reference phase drifting with edge jitter");
+}
+
+// -----------------------------------------------------------------------------
+// Realign on a W with both edges late
+// -----------------------------------------------------------------------------
+// PLL UL runs from link 0 and every edge is placed EDGE_PS before its sample
+// instant, as in the boundary tests. Four times the line delay then rises by
+// one sample at DRIFT_STEP_PS per reference cycle, and the next W is sent
+// with both edges EDGE_PS after their instants, followed by accepts every 4
+// to 6 ticks. Once the marks are two tx cycles off, such a W realigns the
+// decoder tick, and at one of the two sample parities its falling edge and
+// the next rising edge fall in one tx cycle. From the first good word on,
+// every core tick, every momentum tick field and every event must carry the
+// number of its own tick, flagged or not.
+constexpr int     REALIGN_STEPS       = 4;
+constexpr int64_t REALIGN_WORD_TICKS  = 32;
+constexpr int64_t REALIGN_ACCEPT_SPAN = 30;
+
+bool test_realign_word_edges() {
+    const uint64_t seed = 987;
+    auto run = make_run(seed, [](BenchSettings &settings) {
+        settings.wander_ps[0] = 0;
+        settings.ppm[0]       = 0;
+        settings.flagged_free = true;
+    });
+    PortRun &r = *run;
+    Bench &bench = *r.bench;
+    ReferenceSource &reference = bench.reference();
+    const double reference_start = reference.tick_edge(r.F());
+    const double grid = link0_grid(r);
+
+    // schedule: switch to link 0, hold, placed edges, four steps, drain
+    const int64_t switched = r.start + 20;
+    const int64_t placed   = switched + SWITCH_HOLD_TICKS + 60;
+    const int64_t ramp_ticks = int64_t(std::ceil(SAMPLE_PS / DRIFT_STEP_PS / 4));
+    std::vector<int64_t> ramps, marks;
+    int64_t tick = placed + 70;
+    for (int step = 0; step < REALIGN_STEPS; step++) {
+        ramps.push_back(tick);
+        int64_t word = tick + ramp_ticks;
+        word += (REALIGN_WORD_TICKS - word % REALIGN_WORD_TICKS) % REALIGN_WORD_TICKS;
+        marks.push_back(word);
+        tick = word + REALIGN_ACCEPT_SPAN + 10;
+    }
+    const int64_t last = tick;
+    const int64_t end  = last + 150;
+
+    const int64_t first_tick   = r.F();
+    const int64_t placed_cycle = 4 * (placed - first_tick);
+    auto delay = [=](int64_t cycle) {
+        double ps = 0;
+        for (int64_t ramp : ramps)
+            ps += std::clamp(DRIFT_STEP_PS * double(cycle - 4 * (ramp - first_tick)), 0.0, SAMPLE_PS);
+        return ps;
+    };
+    auto late = [=](int64_t cycle) {
+        for (int64_t word : marks)
+            if (cycle == 4 * (word - first_tick)) return true;
+        return false;
+    };
+    auto place = [=](int64_t cycle) {
+        if (cycle < placed_cycle) return 0.0;
+        return grid + delay(cycle) + (late(cycle) ? EDGE_PS : -EDGE_PS);
+    };
+    reference.set_phase(place);
+    reference.set_fall_phase(place);
+
+    // accepts every 4 to 6 ticks after each W
+    std::mt19937_64 random(seed + 1);
+    std::uniform_int_distribution<int64_t> spacing(4, 6);
+    std::vector<int64_t> accepts;
+    for (int64_t word : marks)
+        for (int64_t at = word + spacing(random); at <= word + REALIGN_ACCEPT_SPAN; at += spacing(random)) {
+            reference.force_accept(at);
+            accepts.push_back(at);
+        }
+
+    bench.unconfirmed().set(switched - 10, end + 100, Expect::any);
+    switch_to_link0(r, switched);
+    uint32_t status = read_word(r, address_of(SPACE_SHELL, REFERENCE_STATUS));
+    r.check((status & 0x1F) == 0x01, "REFERENCE_STATUS: link 0 selected, reference live");
+    InstantOffsets offsets;
+    measure_instants(bench, reference_start + grid, placed, last, offsets);
+
+    // distance of each W's placed edge to the next instant, seen in its tick
+    std::vector<double> mark_distances(marks.size(), -1);
+    for (size_t i = 0; i < marks.size(); i++)
+        bench.at_tick(marks[i], 0.5, [&reference, &mark_distances, i, word = marks[i]] {
+            double placed_edge = reference.tick_edge(word) - 2 * EDGE_PS;
+            double distance = std::fmod(double(tb_tx_edge(0)) - placed_edge, SAMPLE_PS);
+            mark_distances[i] = distance < 0 ? distance + SAMPLE_PS : distance;
+        });
+
+    // ticks clean: the first good word after the placed edges
+    run_to(r, placed);
+    const int decode_start = tb_decoder_events(0), loss_start = tb_decoder_events(1);
+    int words = tb_good_words();
+    while (r.cursor < ramps[0] - 1 && tb_good_words() == words) run_ticks(r, 1);
+    const int64_t clean = r.cursor + 1;
+    r.check(tb_good_words() > words, "no good broadcast word before the first step");
+
+    // confirmation losses, each a realign of the decoder tick
+    std::vector<int64_t> loss_ticks;
+    int losses_seen = tb_decoder_events(1);
+    bench.on_eval = [&](Time) {
+        const int losses = tb_decoder_events(1);
+        if (losses != losses_seen) loss_ticks.push_back(bench.current_tick());
+        losses_seen = losses;
+    };
+
+    // core tick numbers and momentum tick fields
+    int64_t core_wrong = 0, core_wrong_unflagged = 0, first_core_wrong = -1;
+    int64_t field_wrong = 0, field_wrong_unflagged = 0, first_field_wrong = -1, fields = 0;
+    auto step_view = bench.on_step;
+    bench.on_step = [&, step_view](int64_t at, const Bench::TickRecord &record) {
+        step_view(at, record);
+        if (at < clean || at > last + 20 || record.probe.local_tick == uint16_t(at)) return;
+        if (core_wrong++ == 0) first_core_wrong = at;
+        if (!record.probe.unconfirmed) core_wrong_unflagged++;
+    };
+    auto compare_view = bench.on_compare;
+    bench.on_compare = [&, compare_view](int64_t at, const Bench::TickRecord &record) {
+        compare_view(at, record);
+        if (at < clean || at > last + 20) return;
+        const uint8_t due = uint8_t((at - tsf::momentum_latency) & 0x7F);
+        for (int lane = 0; lane < 4; lane++)
+            for (size_t k = 0; k < record.momentum[lane].size(); k++) {
+                if (!record.momentum_good[lane][k]) continue;
+                MomentumFrame frame = momentum_frame_fields(record.momentum[lane][k]);
+                fields++;
+                if (frame.tick == due) continue;
+                if (field_wrong++ == 0) first_field_wrong = at;
+                if (!frame.flag) field_wrong_unflagged++;
+            }
+    };
+    run_to(r, last + 20);
+    bench.on_eval = nullptr;
+    bench.on_step = step_view;
+    bench.on_compare = compare_view;
+    const int decode_errors = tb_decoder_events(0) - decode_start;
+    const int losses = tb_decoder_events(1) - loss_start;
+    run_to(r, end);
+
+    std::vector<Event> events = assemble(r);
+    NumberCheck numbers = check_event_numbers(r, events, {{marks.front(), last}});
+    std::string mark_text, loss_text, distance_text;
+    for (size_t i = 0; i < marks.size(); i++) {
+        mark_text += " " + std::to_string(marks[i] - r.F());
+        char text[16];
+        std::snprintf(text, sizeof text, " %.1f", mark_distances[i]);
+        distance_text += text;
+    }
+    for (int64_t at : loss_ticks) loss_text += " " + std::to_string(at - r.F());
+    note(r, "line delay raised by %.0f ps %d times at %.0f ps per reference cycle; Ws with both edges %.0f ps late "
+            "in ticks%s, placed edges%s ps before the next instant; instants %+lld to %+lld ps from the grid",
+         SAMPLE_PS, REALIGN_STEPS, DRIFT_STEP_PS, EDGE_PS, mark_text.c_str(), distance_text.c_str(),
+         (long long)offsets.min, (long long)offsets.max);
+    note(r, "from tick %lld: %zu accepts sent, %zu events, %zu right, %zu wrong, %zu gaps; %d decode errors; "
+            "confirmation lost in ticks%s",
+         (long long)(clean - r.F()), accepts.size(), numbers.events, numbers.right, numbers.wrong, numbers.gaps,
+         decode_errors, loss_text.c_str());
+    note(r, "core ticks with another number: %lld (%lld unflagged)%s; momentum tick fields wrong: %lld of %lld "
+            "(%lld unflagged)%s",
+         (long long)core_wrong, (long long)core_wrong_unflagged,
+         core_wrong ? (", the first in tick " + std::to_string(first_core_wrong - r.F())).c_str() : "",
+         (long long)field_wrong, (long long)fields, (long long)field_wrong_unflagged,
+         field_wrong ? (", the first in tick " + std::to_string(first_field_wrong - r.F())).c_str() : "");
+
+    r.check(offsets.min >= 1 - int64_t(EDGE_PS) && offsets.max <= int64_t(EDGE_PS) - 1,
+            "reference edges on the wrong side of their sample instants");
+    for (double distance : mark_distances)
+        r.check(std::abs(distance - EDGE_PS) <= 1.0, "edges not placed 3 ps before the instants at a W");
+    r.check(losses >= 1, "no realign of the decoder tick");
+    r.check(decode_errors == 0, "Section 3.1: decode errors");
+    r.check(core_wrong == 0, "Section 3.3: core ticks with another number than their own");
+    r.check(field_wrong == 0, "Section 9.2: momentum tick fields other than the low bits of L - 24");
+    r.check(numbers.events == accepts.size() && numbers.right == accepts.size() && numbers.gaps == 0,
+            "Section 12.2: accepts not read out once with their own tick");
+    return finish(r, "realign_word_edges", "realign on a W with both edges late, after steps of the line delay");
 }
 
 // -----------------------------------------------------------------------------
