@@ -92,8 +92,8 @@ shell: tables | $(SHELL_DIR)
 	        $(PYTHON) scripts/shell_pairs.py $(SHELL_DIR)/$$module-mapped.json $(SHELL_DIR)/$$module.json || exit 1; \
 	    done'
 
-# The shell netlists must stay those of commit 539445e byte for byte.
-SHELL_RELEASE := 539445e
+# The shell netlists must stay those of commit 38fa3d9 byte for byte.
+SHELL_RELEASE := 38fa3d9
 SHELL_DIGESTS := flow/shell_netlist.sha256
 
 shell-hash: shell
