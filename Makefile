@@ -210,7 +210,7 @@ region-fill: $(addprefix pack-,$(IMAGES))
 # Shell placement from the stereo image, placed without the lock and
 # without routing, on SHELL_SEED and with the block RAM floorplan. The
 # committed flow/shell_placement.txt was written by this target from the
-# 144-engine image of commit 2f023b9 (shell of 539445e) and is frozen with the
+# 144-engine image of commit 6cacafd (shell of 38fa3d9) and is frozen with the
 # shell netlists; the target writes build/stereo/shell_placement.txt, which
 # replaces the committed file only for a new shell, and writes nothing when
 # a shell clock's estimate falls short (scripts/shell_placement.py).

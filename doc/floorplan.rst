@@ -29,12 +29,14 @@ placement of that release (16,044 cells, written on seed 1 from the
 freely.
 
 The committed shell placement was written by ``make shell-placement`` from
-the 144-engine stereo image of commit 2f023b9, with the shell of commit
-539445e, placed on seed 12 (``SHELL_SEED``) with the block RAM floorplan and
+the 144-engine stereo image of commit 6cacafd, with the shell of commit
+38fa3d9, placed on seed 11 (``SHELL_SEED``) with the block RAM floorplan and
 without the lock. The target writes the file only when the placer's
 estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each
-target. Of seeds 1 to 12 only seed 12 did, with osc_125 at 110.34 MHz; the
-others gave osc_125 at 79.1 to 105.6 MHz (run record "Shell Placement"). The file is frozen with the shell netlists, and
+target. Of seeds 1 to 12 seeds 2 and 11 did, and seed 11 had the larger
+tx_clk estimate (120.28 MHz); the others fell short on osc_125 (85.4 to
+106.3 MHz), on tx_clk (seed 10, 106.7 MHz) or on both (seed 4) (run record
+"Shell Placement"). The file is frozen with the shell netlists, and
 the target writes ``build/stereo/shell_placement.txt`` and leaves the
 committed file alone. A shell placement holds only where both images pack
 every shell cell into the same cluster. ``scripts/shell_pairs.py`` rewrites

@@ -35,12 +35,12 @@ PLACER       := static
 SEED         := 3
 OTHER_SEEDS  := 1 2 4
 # The frozen shell placement was written on this seed (make
-# shell-placement), from the 144-engine image of commit 2f023b9. Of seeds 1
-# to 12, seed 12 alone reached seven eighths of every shell clock's target
-# on the placer's estimate (osc_125 110.34, tx_clk 118.84, rgmii_rxc 169.81
-# MHz); the others gave osc_125 at 79.1 to 105.6 MHz (run record "Shell
+# shell-placement), from the 144-engine image of commit 6cacafd. Of seeds 1
+# to 12, seeds 2 and 11 reached seven eighths of every shell clock's target
+# on the placer's estimate, and seed 11 had the larger tx_clk estimate
+# (osc_125 111.40, tx_clk 120.28, rgmii_rxc 170.13 MHz; run record "Shell
 # Placement").
-SHELL_SEED   := 12
+SHELL_SEED   := 11
 # Clocks whose registers lie mostly in the shell, screened on the placer's
 # estimate before a shell placement is written
 SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
