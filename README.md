@@ -66,9 +66,9 @@ Other targets are listed below.
 | `make pnr IMAGE=stereo SEED=1` | one image, one seed (the committed seed, 3, without `SEED`) |
 | `make cdc-classes` | the endpoints and the worst routed arrival of every row of flow/cdc_allowed.txt in each run of `make full`, with its margin to the row's bound; fails when a run has no report |
 | `make region-fill` | pack both images and check the fill of the held regions of flow/core_regions.txt and of the remainder against 70%, with the engines each region holds |
-| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit 539445e (`make shell-digests` writes them from that commit) |
+| `make shell-hash` | synthesize the shell and compare its netlists with flow/shell_netlist.sha256, the digests of the shell of commit 38fa3d9 (`make shell-digests` writes them from that commit) |
 | `make shell-clusters` | pack both images and compare the packed clusters of every shell cell |
-| `make shell-placement` | place the stereo image on seed 12 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the image of commit 01a19d8, is not rewritten |
+| `make shell-placement` | place the stereo image on seed 11 (`SHELL_SEED`) with the block RAM floorplan and without the lock, and write build/stereo/shell_placement.txt from it when the placer's estimate of osc_125, tx_clk and rgmii_rxc reaches seven eighths of each target; the committed flow/shell_placement.txt, written this way from the image of commit 6cacafd, is not rewritten |
 | `make ooc UNIT=tsf_segment_array` | one unit with its default parameters (136-engine stereo) out of context at 120 MHz |
 | `flow/ooc/core.sh tsf_daq later` | one core unit out of context with its build parameters and registered ports (`flow/ooc/link.sh` for a link receiver) |
 | `make four-state` | the four-state run after reset in Icarus, both images (stereo with 144 engines) and a planted reset fault (release check, about ten minutes) |
@@ -197,19 +197,27 @@ reason.
    the regions, because on an earlier tree a floor of 64 raised the
    legaliser's move fourfold (design review L3).
 4. **Unsettled accept bits.** An accept bit of 3 samples that no edge
-   settles within 192 reference cycles before it or 64 after it is dropped
-   as a decode error, with the accepts up to the next good word
-   (specification, Section 3.1). Edges that sit on a boundary and are seen
-   on one sample in 999 of 1,000 cases or more give such errors: 22 decode
-   errors in 36 runs of decoder_boundary_share_extreme and 139 beside the
-   planted line losses in 256 runs of decoder_share_extreme_restart, with no
-   accept wrong. The settling holds while a drift stays below 0.88 sample in
-   192 reference cycles: at 17 ps per reference cycle with every edge moved
-   at random by up to 0.2 sample, four times the pulse-width error of the
-   I/O timing document, 6 of 16 unit runs made up or lost an accept (0 of 16
-   at 0.1 sample, scratch build of the unit bench). A held accept reaches the
-   DAQ up to 20 ticks after its tick, and the copy-time figures of
-   Section 12.2 were not measured with held accepts.
+   settles within 192 reference cycles before it or 64 after it is read on
+   the present grid if an edge of the settling kind came within the 1,000
+   reference cycles before it, and is a decode error otherwise, with the
+   accepts up to the next good word (specification, Section 3.1). Edges on
+   a boundary at shares from 0.01 to 0.99 give no decode error (704 runs of
+   decoder_boundary_share_seeds). At 1 in 1,000 and beyond they still do:
+   10 decode errors in 8 of 36 runs of decoder_boundary_share_extreme, and
+   313 decode error pulses with the 256 planted line losses among them in
+   256 runs of decoder_share_extreme_restart, with no accept wrong. Right
+   after reset, when no edge of either kind has been seen, a held bit is a
+   decode error at any share. The reading after the hold rests on a steady
+   drift: a drift that stops with the edges just over the next boundary,
+   seen there less than about once in a hundred, can make a held bit read
+   wrong without a decode error, and no test covers that case. The settling
+   holds while a drift stays below 0.88 sample in 192 reference cycles: at
+   17 ps per reference cycle with every edge moved at random by up to 0.2
+   sample, four times the pulse-width error of the I/O timing document, 6 of
+   16 unit runs of the decoder of 539445e made up or lost an accept (scratch
+   build, not repeated on 38fa3d9). A held accept reaches the DAQ up to 20
+   ticks after its tick, and the copy-time figures of Section 12.2 were not
+   measured with held accepts.
 5. **Sparse DAQ at large accept latency.** If every event had the largest
    two-word body, the copy deadline would drop 7.4e-3 of events at D = 63
    and 1.4e-4 at D = 40 (specification, Section 12.2); a faster scanner was

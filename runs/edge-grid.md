@@ -159,3 +159,85 @@ an accept in 6 of 16 runs (0 of 16 at 0.1 sample), because the drift then
 leaves less than the support age between the two boundaries. The copy-time
 figures of Section 12.2 were not measured with accepts held in the queue.
 No layout carries the settled decoder yet.
+
+## 9 Realign After a One-Sample Low Phase
+
+A W far enough off its place realigns the decoder tick and sets its number
+from the mark. Whether the realigned phase lands in the first half of a tick
+was read from `rise_age_q` in the cycle of the mark's symbol. When the W's
+falling edge is seen on the later sample and the next rising edge on the
+earlier one, both fall in one tx cycle, `rise_age_q` has already restarted
+for the next rising edge, and the decoder tick took the mark's number less
+one. The local tick and the accepts followed it up to the next word: 31 or
+32 ticks one low, unflagged, and the accepts of those ticks read out one
+tick low without a decode error. `mark_step_q` and `mark_number_q` were
+right, because they are registered one cycle behind the rise registers. The
+landing is now registered beside them from the mark's age one cycle on.
+
+## 10 Held Bits After the Hold
+
+A bit held for 64 reference cycles was a decode error. With edges on a
+boundary and one edge in a hundred on the other sample, an edge of the
+settling kind is rare. A scratch count over the 64 runs of
+`decoder_boundary_share_seeds` at share 0.01 gave gaps of 69.9 reference
+cycles on average between such edges (10,887 gaps, 6.4% longer than 192,
+longest 916), and 37.6 at share 0.99 (longest 494). Gaps of more than 192
++ 64 cycles were therefore common, and 30 of 64 runs at share 0.01 had
+decode errors after lock.
+
+A bit still held after 64 cycles is now read on the present grid when a
+settling edge came within the quiet age of 1,000 reference cycles before it,
+and is a decode error otherwise (specification, Section 3.1). A steady drift
+that crosses a sample within 1,000 cycles brings edges over the next
+boundary within the hold, and they settle the bit first. The ages are 10
+bits wide.
+
+Longer holds filled the queue of four at the bench's accept rate of 0.2 per
+tick (30 of 37 decode errors at share 0.01 in a scratch run were a full
+queue). Reading the held bits on the present grid as soon as the queue was
+nearly full read accepts wrong in 8 of 768 drift runs with jitter 0.2, so a
+full queue stays a decode error, and the queue is now a ring of eight with
+the ticks in distributed RAM and a registered copy of the head state. A ring
+of sixteen timed at 96 to 104 MHz out of context, with the head multiplexer,
+the overflow test and the write enables on one path.
+
+Two equivalent rewrites took the count adders off the grid path:
+`early_rise_d` and the width tests of the grid moves now compare the
+registered counts directly. Out of context (160 MHz requested, seeds 1 to 3,
+static placer):
+
+| Decoder | Fmax, MHz | Worst path | LUT4 + CCU2C + DPR16X4 | FF |
+|---|---|---|---|---|
+| 9a03e24 | 131.9, 132.7, 133.9 | high count to grid | 1,051 + 123 + 0 | 506 |
+| ring of eight | 124.6, 128.9, 128.3 | high count to grid | 1,127 + 121 + 4 | 617 |
+| with both rewrites (38fa3d9) | 139.8, 140.1, 140.2 | support ages, word tick to grid | 1,126 + 123 + 4 | 617 |
+
+## 11 Results
+
+The new cases were written from the specification against 9a03e24, where
+they fail, and pass on 38fa3d9:
+
+| Case | 9a03e24 | 38fa3d9 |
+|---|---|---|
+| `decoder_drift_jitter_realign`, seeds 101 to 164, drifts +10, +3, -3 and -10 samples in 3,000 ticks, jitter 0.02, 0.05 and 0.2 (768 runs) | 3 runs fail (seed 156: 32 ticks one low, 7 accepts one tick low; seeds 105 and 161: 31 ticks) | 0 fail |
+| `decoder_realign_word_mark`, four one-sample steps, W with both edges late, phases 0 and 1 | 2 of 2 fail, 31 ticks one low each | pass, 174 and 165 accepts right |
+| `decoder_boundary_share_seeds`, 11 shares from 0.01 to 0.99, 64 seeds each | share 0.01: 30 runs with 46 decode errors; 0.02: 1 run; 0.99: 4 runs with 5 | 704 of 704 runs without a decode error |
+| board `realign_word_edges`, both images | W of tick 3680 realigns, ticks 3681 to 3711 one low, 124 of 2,784 momentum tick fields wrong and unflagged, 5 of 22 accepts one tick low | 22 of 22 right, 0 tick fields wrong |
+| board `boundary_share_edges_1` to `_4`, 1% of edges late, 4,000 ticks, both images | `_3`: 3 decode errors, 21 of 410 accepts lost | 400, 408, 410 and 398 of as many right, no decode error |
+
+Every other shell unit case (20 of 20) and board test (41 of 41 in each
+image) passes, among them `decoder_drift_jitter_seeds`,
+`decoder_share_extreme_restart` and `drift_jitter_edges` (397 of 397 right,
+no decode error).
+
+## 12 Not Checked
+
+The quiet age rests on a steady drift. A drift that stops with the edges
+just over the next boundary, seen there less than about once in a hundred,
+can leave a bit held through its hold, and its reading on the present grid
+is then wrong without a decode error; no test covers that case. At shares of
+0.005 and 0.995 (32 scratch runs each) one run lost an accept to a decode
+error before the first good word that the bench's count does not excuse,
+and one found no good word within 80 ticks, both from bits held right after
+reset, when no edge of either kind has been seen. The copy-time figures of
+Section 12.2 were not measured with accepts held in the queue.
