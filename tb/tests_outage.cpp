@@ -432,6 +432,15 @@ bool late_edge(uint64_t seed, int64_t cycle, int edge, double late_share) {
     return edge_uniform(seed, cycle, edge) < late_share;
 }
 
+// link 0 without wander or offset, as PLL UL source of the reference tests
+std::unique_ptr<PortRun> make_link0_run(uint64_t seed) {
+    return make_run(seed, [](BenchSettings &settings) {
+        settings.wander_ps[0] = 0;
+        settings.ppm[0]       = 0;
+        settings.flagged_free = true;
+    });
+}
+
 // accepts every 6 to 14 ticks from first on, forced on the reference
 std::vector<int64_t> spaced_accepts(ReferenceSource &reference, uint64_t seed, int64_t first, int64_t last) {
     std::mt19937_64 random(seed);
@@ -498,11 +507,7 @@ constexpr int64_t BOUNDARY_TICKS     = 1600;
 constexpr int64_t SHARE_TICKS        = 4000;
 
 bool test_boundary_edges(const char *name, double late_share, uint64_t seed, int64_t ticks) {
-    auto run = make_run(seed, [](BenchSettings &settings) {
-        settings.wander_ps[0] = 0;
-        settings.ppm[0]       = 0;
-        settings.flagged_free = true;
-    });
+    auto run = make_link0_run(seed);
     PortRun &r = *run;
     Bench &bench = *r.bench;
     ReferenceSource &reference = bench.reference();
@@ -600,11 +605,7 @@ double triangle(double travel, double span) {
 
 bool test_drift_jitter_edges() {
     const uint64_t seed = 991;
-    auto run = make_run(seed, [](BenchSettings &settings) {
-        settings.wander_ps[0] = 0;
-        settings.ppm[0]       = 0;
-        settings.flagged_free = true;
-    });
+    auto run = make_link0_run(seed);
     PortRun &r = *run;
     Bench &bench = *r.bench;
     ReferenceSource &reference = bench.reference();
@@ -714,11 +715,7 @@ constexpr int64_t REALIGN_ACCEPT_SPAN = 30;
 
 bool test_realign_word_edges() {
     const uint64_t seed = 987;
-    auto run = make_run(seed, [](BenchSettings &settings) {
-        settings.wander_ps[0] = 0;
-        settings.ppm[0]       = 0;
-        settings.flagged_free = true;
-    });
+    auto run = make_link0_run(seed);
     PortRun &r = *run;
     Bench &bench = *r.bench;
     ReferenceSource &reference = bench.reference();
