@@ -34,7 +34,10 @@ plant() {
 mkdir -p "$OUT"
 plant word_as_tick     tsf_accept_decoder.sv    "width_d >= 4'd8"                     "width_d >= 4'd9"                 decoder
 plant late_ignored     tsf_accept_decoder.sv    "pulse_width_d + 4'(late_q)"          "pulse_width_d"                   decoder
-plant accept_at_end    tsf_accept_decoder.sv    "arrival = accept_open_q"             "arrival = 1'b0 \&\& accept_open_q" decoder
+plant accept_at_end    tsf_accept_decoder.sv    "arrival      = accept_open_q"        "arrival      = 1'b0 \&\& accept_open_q" decoder
+plant landing_restarts tsf_accept_decoder.sv    "realign \&\& !mark_landing_early_q"  "realign \&\& !(rise_age_q >= 5'(EARLY_AGE) \&\& rise_age_q < 5'(EARLY_AGE + 10))" decoder_drift_jitter_realign
+plant held_dropped     tsf_accept_decoder.sv    "expired \&\& all_near \&\& !regridded"  "1'b0 \&\& !regridded"          decoder_boundary_share_seeds
+plant quiet_ignored    tsf_accept_decoder.sv    "arrival_near = accept_late_q ? early_near_q : late_near_q" "arrival_near = 1'b1" decoder_drift_jitter_realign
 plant break_forgets    tsf_accept_decoder.sv    "(grid_off_d \&\& grid_lost_q)"       "grid_lost_q"                     decoder
 plant word_runs_on     tsf_accept_decoder.sv    "if (any_error) word_active_q"        "if (line_error_q) word_active_q" decoder
 plant dead_substitute  tsf_reference_monitor.sv "else if (!link_seen\[link_q\])"      "else if (1'b0)"                  shell
