@@ -27,13 +27,13 @@ STEREO_EXTRA_GROUPS := 2
 # Place and route
 # -----------------------------------------------------------------------------
 PLACER       := static
-# Committed seed: its bitstreams ship, and shell_compare runs on it. In the
-# release-2.0 run of 69a1d0f seeds 2 and 3 met every clock in both images,
-# seed 3 with the larger core_clk margin (stereo 95.3, axial 99.5 MHz
-# against 91.8), and seed 1 did not route in the stereo image (run record
-# "Releases", Section 6.2).
-SEED         := 3
-OTHER_SEEDS  := 1 2 4
+# Committed seed: its bitstreams ship, and shell_compare runs on it. Stereo
+# seed 3 did not route within PNR_TIMEOUT in the release runs of 966f388
+# and a01575e. In the run of a01575e seeds 2 and 1 met every clock in both
+# images, seed 2 with the larger stereo core_clk margin (104.73 against
+# 96.02 MHz), so seed 2 ships (run record "Releases", Section 1).
+SEED         := 2
+OTHER_SEEDS  := 1 3 4
 # The frozen shell placement was written on this seed (make
 # shell-placement), from the 144-engine image of commit 6cacafd. Of seeds 1
 # to 12, seeds 2 and 11 reached seven eighths of every shell clock's target
@@ -50,7 +50,7 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
 # Section 5.2). In the release run of b5566c6 stereo seed 1 reached this
 # limit in router1 with 61,206 arcs overused, and seeds 2 to 4 took 9,035
-# to 11,433 s of router1 ("Releases", Section 3.3), which left the slowest
+# to 11,433 s of router1 ("Releases", Section 4.3), which left the slowest
 # under 1,000 s of the limit. The limit is four hours since.
 PNR_TIMEOUT  := 14400
 REGIONS      := flow/core_regions.txt
