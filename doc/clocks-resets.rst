@@ -477,7 +477,7 @@ after it. Every linker and momentum frame is compared with the model
 throughout, with the latency measured on every non-zero frame. The cases and
 their results in both images are listed below. They come from the release
 run of commit 6890205, in which all 31 board tests passed in the 144-engine
-stereo image and in the axial image (run record "Releases", Section 5.5).
+stereo image and in the axial image (run record "Releases", Section 6.5).
 The board tests reset_crossing_core and reset_crossing_tx, added after that
 run, reset the core 30 times and tx 30 times at every cycle of the tick and
 check that the results and the tick record never change within the windows
@@ -853,7 +853,7 @@ sources.
 
 The top-level testbench runs ``r5_phase`` and ``startup`` among its twelve
 tests. All twelve passed in the 144-engine stereo image and the axial image
-in the release run of commit 6890205 (run record "Releases", Section 5.5),
+in the release run of commit 6890205 (run record "Releases", Section 6.5),
 and in the 136-engine build on commit 3b4a8f3 (run record "Top-Level
 Testbench on tsf_top", Section 13). The
 ``r5_phase`` test sweeps the phase of PLL UL by one reference period in one
@@ -864,7 +864,7 @@ unflagged. The long run of ``r5_phase`` over 1,007,868 ticks is one of the
 rate runs (``make rates``, part of ``make release``). It passed in both
 images in the release run of commit 6890205, with 0 mismatches and latency
 32 in 273,720 of 273,720 stereo and 272,663 of 272,663 axial frames, and in
-release 1.0 (run record "Releases", Sections 5.5 and 7.3).
+release 1.0 (run record "Releases", Sections 6.5 and 8.3).
 The following cases are not tested at the top level: a sweep in the other
 direction, a move of the local tick after the first lock, and a reload that
 arrives after local phase 16 while the decoder trails by 3 tx cycles or more

@@ -69,7 +69,7 @@ The findings of the first review are listed below.
      - Record until full in the later-change image, both modes.
      - passed: SRAM unit test, 40,677 and 62,086 ticks, and the same in
        the full-length rate runs of the release run of 6890205 (run record
-       "Releases", Section 5.5); 65,000 not reachable
+       "Releases", Section 6.5); 65,000 not reachable
    * - R5
      - A decoder clocked by the reference sees only its own edges and cannot
        measure the pulse width of the accept stream.
@@ -83,7 +83,7 @@ The findings of the first review are listed below.
        edges moved at random by up to 0.5 samples), top-level testbench at
        600 ticks in one direction, both images, and the 10^6-tick top-level
        run of ``make rates`` (both images, 0 mismatches, release run of
-       6890205, run record "Releases", Section 5.5); ``word_edges`` with the
+       6890205, run record "Releases", Section 6.5); ``word_edges`` with the
        samples on the reference edges and half a sample off, both images
    * - R6
      - The engine in the last weight slot gets its result in cycle 2 of the next
@@ -130,7 +130,7 @@ The findings of the first review are listed below.
      - passed: queue simulation, and the 10 kHz raw readout of
        ``make rates`` (stereo, 1,033 events, none lost; 217 of 217 in both
        images in the release run of 6890205, run record "Releases",
-       Section 4.5)
+       Section 5.5)
 
 3 Second Review
 ===============
@@ -230,7 +230,7 @@ listed below. The states of L1 and L5 name the release run of commit
        only the two link regions are held in the runs (document "Track
        Segment Finder Board: Floorplan", Section 6); all eight runs of the
        release run of 6890205 routed and met every clock with hold (run
-       record "Releases", Section 5.2); in the earlier run of 69a1d0f two
+       record "Releases", Section 6.2); in the earlier run of 69a1d0f two
        of them did not finish routing within three hours (Section 4.2)
    * - L2
      - Engine e uses calibration copy floor((e mod 60) / 30), so the eight new
@@ -276,4 +276,4 @@ listed below. The states of L1 and L5 name the release run of commit
      - arrival_limit passed in the 144-engine build (run record "Top-Level
        Testbench on tsf_top", Section 13); routed arrival 1.412 to 1.646 ns
        against 2.0 ns on all eight seeds of the release run of 6890205
-       (run record "Releases", Section 5.3)
+       (run record "Releases", Section 6.3)

@@ -354,10 +354,10 @@ copy 0 all four. In the axial image copies 0 and 1 stayed in rows 70 and 82,
 copy 2 took three rows and copy 3 all four. The link receivers had no region
 of their own then, and receiver 0 of the axial image spread over X 2 to 80
 and Y 9 to 84. Receiver 0 held the rx0 paths that missed 120 MHz on two of
-the other seeds of release 1.0 (the run record "Releases", Section 7.2);
+the other seeds of release 1.0 (the run record "Releases", Section 8.2);
 the link regions of Section 6 replaced that spread, and no rx clock of the
 release-2.0 run of 6890205 is below 131.8 MHz (the run record "Releases",
-Section 4.2).
+Section 5.2).
 
 5 Congestion
 ============

@@ -426,7 +426,7 @@ Stereo, 136 engines  37         1,186        5,633       45.1       0.451    0.4
 ===================  =========  ===========  ==========  =========  =======  ========
 
 The measured loads are those of the full-length test ``rate_readout`` in the
-release run of commit 6890205 (run record "Releases", Section 5.5) and, for
+release run of commit 6890205 (run record "Releases", Section 6.5) and, for
 the 136-engine image, in release 1.0 (the same record, release 1.0,
 Section 3). The test counts 74 bytes per datagram beside the packed words,
 the framing used above, so framing adds no difference. The measured loads

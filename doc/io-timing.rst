@@ -25,16 +25,17 @@ clock insertion delays, the skew between two clock networks and the pin
 paths themselves never appear in the routed figures. A budget that depends
 on one of them says so.
 
-The shell of main (commit 539445e, placed from seed 12) differs from that of
+The shell of main (commit 38fa3d9, placed from seed 11) differs from that of
 release 1.0 in its netlists and in its placement
 (``flow/shell_placement.txt``), while every I/O cell keeps the site that the
 pinout gives it, so the device figures and the pin paths carry over and the
 routed figures can move. The figures below remain those of release 1.0,
 except those of the reference input in Section 3. On seed 3 of the release
-run of commit b5566c6 (run record "Releases", Section 3.5), with the shell
+run of commit b5566c6 (run record "Releases", Section 4.5), with the shell
 of 95f7d6f placed from seed 8, every routed figure of both images stays
 within the largest release-1.0 figure of its budget, except the rows of the
-table below. The shell placement of main has no routed figures yet.
+table below. The routed figures of the shell placement of main were not
+tabulated.
 
 +--------------------------------------------------+----------------+--------------------------+
 | Figure (ns)                                      | Release 1.0    | b5566c6, seed 3,         |
@@ -173,7 +174,7 @@ link receiver 0, whose cells were spread over the device. In release 2.0
 each receiver is held in a link region beside its bank, and the rx clocks
 reach 131.8 to 174.2 MHz on all eight seeds of the release run of 6890205,
 142.5 to 164.7 MHz on the committed seed 3 of both images (the run record
-"Releases", Section 5.2).
+"Releases", Section 6.2).
 
 A good step has passed 1,280 bits, so the edges found are those of the eye
 at a bit error ratio near 10^-3, and the jitter terms above stand for the

@@ -121,7 +121,7 @@ place 5 transmit data lanes (``linker_lane``, ``momentum_lane[0..3]``) and
 2 forwarded transmit clocks, as Section 8 counts them. The 3 PLLs, 5 edge
 clock syncs and 4 dividers are cells of the committed shell placement, whose
 sites every run of the release-2.0 run of commit 6890205 matched before
-routing (run record "Releases", Section 5.2), which is why the sites carry
+routing (run record "Releases", Section 6.2), which is why the sites carry
 over. The clock resources were not read again from the routed release-2.0
 images. In the pin run the PLL, edge clock and divider sites are checked
 after routing by ``flow/pins/clock_sites.py``.
@@ -1363,7 +1363,7 @@ The table gives the figures of the pin run on seed 1. The targets are those
 of ``constraints/tsf.lpf``, in which PLL UL and PLL LL carry a 2% margin. The
 routed figures of the whole release-1.0 images are in the run record
 "Full-Size Place and Route", Section 10, and those of release 2.0 (commit
-6890205) in the run record "Releases", Section 5.2.
+6890205) in the run record "Releases", Section 6.2.
 
 .. list-table::
    :header-rows: 1

@@ -219,7 +219,7 @@ in every place-and-route run (document "Clocks and Resets", Section 5). In
 the release run of commit b5566c6, with one link region per side, the
 worst routed arrival of the 32 first stages was 1.441 to 1.893 ns on the
 three routed seeds of the 144-engine image and 1.381 to 1.432 ns on the four
-axial seeds (run record "Releases", Section 3.4).
+axial seeds (run record "Releases", Section 4.4).
 
 3 Reference and Accept Stream
 =============================

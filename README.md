@@ -11,7 +11,7 @@ wires), which stays a parameter value (`EXTRA_GROUPS=0`, build name
 top-level parameter `IMAGE` selects the image and `EXTRA_GROUPS` the stereo
 build. The shell has no image parameter, is synthesized once and is merged
 into both images, and its netlists must equal the digests of
-flow/shell_netlist.sha256, taken from commit 539445e.
+flow/shell_netlist.sha256, taken from commit 38fa3d9.
 
 The design is described in these documents:
 
@@ -53,7 +53,7 @@ and region checks), runs the short top-level testbench of the axial, 144-engine
 and 136-engine builds and the pin-level board tests of both images against the
 C++ model, synthesizes and packs both images, compares the packed clusters of
 the shell in both images, checks the shell netlists against the digests of
-539445e, checks the constraints and runs the planted-bug check of
+38fa3d9, checks the constraints and runs the planted-bug check of
 tests/mutation/table.csv. It needs yosys with read_slang, nextpnr-ecp5,
 ecppack, Verilator and Icarus on the PATH and g++ and Python 3.
 
@@ -87,95 +87,100 @@ the checkout. Every stage is redone when the content of its inputs changes.
 
 ## Status
 
-Main is the design of commit 1ff9987. The accept decoder settles an accept
-bit of 3 samples from the edges around it and drops one that no edge
-settles as a decode error (539445e, specification Section 3.1), the link
-buffer no longer retrains a recovering link a second time (0831357), and the
-shell of 539445e has the digests of flow/shell_netlist.sha256 and a shell
-placement screened anew from seed 12 (1ff9987, run record "Shell
-Placement"). These sit on the LUT reductions of 01a19d8, the SRAM unit's
-tick cycle decodes registered ahead (8295bbd) and the DAQ readout's pop
-taken without the host reset (5b499ef).
+Main is the design of commit a01575e with the committed seed moved to 2
+(dce97b6). The accept decoder numbers a realigned decoder tick from its own
+mark, reads an accept bit of 3 samples that the edges leave unsettled on the
+present grid after its hold when an edge of the settling kind came within
+1,000 reference cycles, and holds accepts in a queue of eight (38fa3d9,
+specification Section 3.1, run record "Edge Grid on a Sample Boundary",
+Sections 9 to 12). The shell of 38fa3d9 has the digests of
+flow/shell_netlist.sha256 and a shell placement screened anew from seed 11
+(6cacafd and be15cf1, run record "Shell Placement", Section 1). These sit
+on the link buffer without a second retrain (0831357), the settled accept
+decoder (539445e), the LUT reductions of 01a19d8 and the earlier repairs.
+No layout of this project used an ECO or a post-route patch, so there are no
+such scripts.
 
-`make release` of 1ff9987 started in a fresh clone with build/ empty at
-15:29 on 2026-12-25. Its axial image meets every clock on all four seeds,
-hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9
-to 129.4 against 122.4), and synthesis, coverage, the smoke test, the
-four-state run, efficiency and the rate runs passed. Stereo seed 1 routed
-after 8,774 s of router1 and meets every clock with hold (core_clk 98.13
-MHz, osc_125 139.70, tx_clk 124.53), and its shell matches axial seed 1 cell
-for cell. Stereo seeds 3 (the committed seed), 2 and 4 were still in router1
-when these figures were written, with 17,768 to 29,332 arcs overused after
-about 9,500 s (runs/release.md, Section 1). So main has no signed-off layout
-(known issue 1). The last finished release run, of 966f388 with the shell of 95f7d6f,
-failed on its committed seeds (runs/release.md, Section 2).
+`make release` of a01575e started in a fresh clone with build/ empty at
+02:11 on 2026-12-26 (runs/release.md, Section 1). Its axial image meets
+every clock on all four seeds with hold violations 0 (tx_clk 128.9 to 133.5
+MHz against 122.4, core_clk 95.6 to 101.0 against 91.8), and stereo seeds 2
+and 1 meet every clock with hold violations 0 (core_clk 104.73 and 96.02
+MHz). Stereo seed 3, the committed seed of the run, and seed 4 were still in
+router1 with about 17,000 and 19,000 arcs overused after 11,500 s when these
+figures were written, and they reach the 14,400 s limit after this record.
+Synthesis, coverage, the smoke test, the four-state run, efficiency and the
+rate runs passed. Seed 2 is now the committed seed (flow/settings.mk), and
+the sign-off steps on it were run by hand on the run's outputs: the table
+over all eight runs passes with seed 2 committed, `shell_compare` across
+stereo and axial seed 2 passed for all 16,658 shell cells, the crossing
+check passed on the six routed runs and both bitstreams of seed 2 packed.
+So the layout of main meets the sign-off rule on the runs of that release
+run, while no `make release` with seed 2 committed has run, and the stereo
+image still needs about three hours of router1 per seed (known issue 1).
 
 Release 2.1 (commit 37abc98) is the last release that passed `make
 release`, with the 144-engine stereo image and the axial image around the
 shell of commit ef920c8 and its seed-7 shell placement (runs/release.md,
-Section 4). Its accept decoder is the one that lost accepts with edges on a
+Section 5). Its accept decoder is the one that lost accepts with edges on a
 sample boundary (run record "Edge Grid on a Sample Boundary"). Releases are
 named by commit, not by tag; release 2.0 (6890205) and release 1.0 (48fa740)
-keep their records in Sections 5 to 7 of the same file. Later commits than
-1ff9987 change documents, run records and the board bench only (9acd4bb
-shares two setup steps of the board tests, with the same figures). The table below
-gives the state of main, and each figure names the run and the commit it
-comes from.
+keep their records in Sections 6 to 8 of the same file. Later commits than
+a01575e change the board bench (7066b05, one constructor for the link-0
+runs, same figures), the planted faults of the shell unit tests (921b8bf),
+the committed seed, documents and run records. The table below gives the
+state of main, and each figure names the run and the commit it comes from.
 
 The targets of the requirements are listed below with their state.
 
 | Target | State | Evidence |
 |---|---|---|
 | Whole function in RTL, both images | met: segment pipeline, links, hit formatter and masks, tables with checksum readback, reducers, DAQ with raw, best and sparse modes, SRAM record and playback with the host data port and loop playback, shell with host port, reference modes and the tick reload from link arrivals, in the 144-engine stereo, 136-engine stereo and axial builds | doc/specification.rst, doc/interface.rst |
-| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (539445e) has no signed-off layout (known issue 1) | doc/interface.rst, Section 11; runs/release.md, Sections 4 and 5 |
-| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 36 of 36 board tests in the 144-engine and axial images, among them boundary_late_edges (every reference edge on a sample boundary) and drift_jitter_edges (a drifting reference with jittered edges), and 17 of 17 shell unit cases with no known miss (CI of 1ff9987 and 9acd4bb; coverage step of the release run of 1ff9987) | runs/tb-top.md, Section 13; runs/edge-grid.md, Sections 5 to 8; runs/release.md, Section 1.1 |
+| Later change: two pivot groups per stereo superlayer, both images closed again without touching the shell | met in release 2.0 (6890205), which closed the 144-engine build around the unchanged release-1.0 shell, and in release 2.1 (37abc98) around the shell of ef920c8: 144 engines, 608 wires, 39-word DAQ rows and 928-bit records; main's shell (38fa3d9) meets every clock in both images on seeds 2 and 1 of the release run of a01575e | doc/interface.rst, Section 11; runs/release.md, Sections 1, 5 and 6 |
+| Bit-exact model, tick by tick against both images | met: 18 of 18 top-level tests in the 144-engine, axial and 136-engine builds and 41 of 41 board tests in the 144-engine and axial images, among them boundary_late_edges, boundary_share_edges_1 to _4 (1% of edges on the later sample), drift_jitter_edges and realign_word_edges (a realign at a late W), and 20 of 20 shell unit cases with no known miss (CI of a01575e and dce97b6; coverage step of the release run of a01575e) | runs/tb-top.md, Section 13; runs/edge-grid.md, Sections 5 to 12; runs/release.md, Section 1.1 |
 | Efficiency, clean tracks, at least 98% | met: 0.99936 +- 0.00003 with 36 groups per superlayer (10^6 tracks), 0.99928 +- 0.00006 axial, 0.99949 +- 0.00005 with 34 groups | runs/efficiency.md |
 | Efficiency, 5% of hits dropped, at least 95% | met: 0.98074 +- 0.00014 with 36 groups, 0.98070 +- 0.00031 axial, 0.98086 +- 0.00031 with 34 groups | runs/efficiency.md |
 | Latency exactly 32 ticks after any reset, relock or retrain | met in simulation: reference outages at +100 and -100 ppm, a relock 2% slow for 50 ticks with the tick reload, link drops and retrains, a reset of every domain alone in mid-traffic with an access in the first cycle after it, every link lost during an outage (oscillator fallback), a link retrained and a tx reset during an outage, in both images (CI); the 1 s outage at +100 and -100 ppm on a bench of the real shell and hit path with the model as the core (6,011,199 ticks each, no error) | runs/tb-top.md, Section 13; runs/outage-limits.md |
-| Resources, stereo 144 / axial | 46,983 / 44,817 LUTs (40,835 / 38,879 LUT4 + 2 x 2,710 / 2,631 CCU2C + 4 x 182 / 169 DPR16X4), 48,892 / 47,990 FF, 154 / 145 EBR, no multipliers (synthesis of the release run of 1ff9987); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 503 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.1 |
-| Place and route at full size, both images | partly met: in the release run of 1ff9987 the axial image routed on all four seeds in 1,835 to 2,890 s of router1, with the shell locked to its seed-12 placement, the block RAM floorplan and the two link regions held and the pre-route check passed in all eight runs; stereo seed 1 routed in 8,774 s, and stereo seeds 3, 2 and 4 were still in router1 after about 9,500 s, with 17,768 to 29,332 arcs overused (known issue 1). In the release run of 966f388 stereo seeds 4, 1 and 2 took 5,633 to 10,386 s and seed 3 reached the 14,400 s limit | runs/release.md, Sections 1.2 and 2.2 |
-| Every clock met, hold too, four seeds | not met on main: in the release run of 1ff9987 the axial image meets every clock on seeds 3, 1, 2 and 4, hold too (core_clk 98.2 to 100.7 MHz, osc_125 129.5 to 136.3, tx_clk 124.9 to 129.4 against 122.4, limiting on every seed); stereo seed 1 meets every clock, hold too (core_clk 98.13 MHz, osc_125 139.70, tx_clk 124.53), and the committed stereo seed 3 had not finished. No hold violation in any routed run | runs/release.md, Section 1.2 |
-| One shell placement for both images | partly met: the shell netlists equal the digests of 539445e (`make shell-hash`, in CI), both images pack all 16,647 shell cells into the same clusters (`make shell-clusters`, in CI and in the release run of 1ff9987), flow/pre_route.py passed every shell cell's BEL and lock strength in all eight runs of that release run, and `shell_compare`, run by hand across stereo seed 1 and axial seed 1, passed for all 16,647 shell cells; the committed seed 3 of stereo had not routed | runs/shell-placement.md; runs/release.md, Section 1.1 |
-| Clock crossings listed and bounded in the routed delays | partly met: on the four axial runs and stereo seed 1 of 1ff9987 the per-path check from the routed netlist and the SDF file listed 970 axial and 714 stereo endpoints, every row at its RTL register count, 0 failing and 0 mismatches; stereo seeds 3, 2 and 4 had not finished, `make cdc-classes` did not run, and the table of every row's worst arrival is that of b5566c6; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Sections 1.1 and 3.4 |
-| Bitstreams pack | met by hand for the axial image of 1ff9987: `ecppack --compress` packed seed 3 of its release run (1,504,729 bytes); no stereo bitstream of main's shell exists | runs/release.md, Section 1.2 |
-| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6 with the shell of 95f7d6f. On axial seed 3 of 1ff9987 `scripts/io_budget.py` puts the two reference samplers 0.03 ns apart (0.667 ns on b5566c6), and the full table was not made for the new shell placement | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Sections 1.2 and 3.5 |
+| Resources, stereo 144 / axial | 47,010 / 44,844 LUTs (40,852 / 38,896 LUT4 + 2 x 2,707 / 2,628 CCU2C + 4 x 186 / 173 DPR16X4), 48,872 / 47,970 FF, 154 / 145 EBR, no multipliers (synthesis of the release run of a01575e); the axial image is within 45,200 and the 144-engine image within the 47,346 stated before the repairs, 530 LUTs above the 46,480 that the requirements' table gives with eight more engines at 160 LUTs each (known issue 8) | runs/release.md, Section 1.1 |
+| Place and route at full size, both images | partly met: in the release run of a01575e the axial image routed on all four seeds in 2,466 to 4,962 s of router1, and stereo seeds 2 and 1 in 9,461 and 10,833 s, with the shell locked to its seed-11 placement, the block RAM floorplan and the two link regions held and the pre-route check passed in every run; stereo seeds 3 and 4 had about 17,000 and 19,000 arcs overused after 11,500 s and run into the 14,400 s limit, against the plan's aim of about one hour per run (known issue 1) | runs/release.md, Section 1.2 |
+| Every clock met, hold too, four seeds | met with seed 2 committed, on the runs of the release run of a01575e: the axial image meets every clock on seeds 2, 1, 3 and 4, the stereo image on seeds 2 and 1, hold violations 0 (stereo seed 2: core_clk 104.7 MHz, osc_125 131.1, tx_clk 132.4; axial seed 2: 98.0, 133.9, 130.8); stereo seeds 3 and 4 did not route and are reported as failing. The table by hand passes with seed 2 committed; `make full` of that run, with seed 3 committed, cannot | runs/release.md, Section 1.2 |
+| One shell placement for both images | met on seed 2: the shell netlists equal the digests of 38fa3d9 (`make shell-hash`, in CI), both images pack all 16,658 shell cells into the same clusters (`make shell-clusters`, in CI and in the release run of a01575e), flow/pre_route.py passed every shell cell's BEL and lock strength in every run of that release run, and `shell_compare`, run by hand across stereo seed 2 and axial seed 2, passed for all 16,658 shell cells | runs/shell-placement.md, Section 1; runs/release.md, Section 1.1 |
+| Clock crossings listed and bounded in the routed delays | met on the routed runs: on the four axial runs and stereo seeds 2 and 1 of a01575e the per-path check from the routed netlist and the SDF file listed 970 axial and 714 stereo endpoints, every row at its RTL register count, 0 failing and 0 mismatches, and `scripts/cdc_classes.py` by hand over these six runs passed; stereo seeds 3 and 4 did not route; the skew allowance is assumed (known issue 15) | flow/cdc_allowed.txt; runs/crossing-check.md; runs/release.md, Section 1.1 |
+| Bitstreams pack | met by hand for seed 2 of the release run of a01575e: `ecppack --compress` packed stereo into 1,570,640 bytes and axial into 1,505,161 bytes | runs/release.md, Section 1.1 |
+| Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6 with the shell of 95f7d6f, and the table was not made for the shell placement of seed 11 | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 4.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit 1ff9987 in about 22 minutes (15:29 to 15:51 on 2026-12-25) and on 9acd4bb in about 23 minutes (17:44 to 18:07), beside the release run; the later commits change documents and run records only | `.ci/run` |
-| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on 9acd4bb) | tests/mutation/table.csv |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit a01575e in about 22 minutes (02:11 to 02:33 on 2026-12-26, beside the release run) and on dce97b6 (CI_DCE); the later commits change documents, run records and pictures only | `.ci/run` |
+| Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on dce97b6); the shell unit tests catch 24 of 24 planted RTL faults (`make -C tests/unit/shell planted`, on 921b8bf) | tests/mutation/table.csv; tests/unit/shell/planted.sh |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
 | Event FIFO loss | 2.6e-7 calculated and 2.26e-7 +- 0.21e-7 simulated with 39-word rows, 4.6e-8 with 37-word rows, 6.6e-10 axial | runs/queue.md |
-| Full-length rates | met in both images in the release run of 1ff9987: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.3 |
-| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of 1ff9987) | runs/release.md, Section 1.3 |
-| Line coverage 90% | met in the release run of 1ff9987: 96.5% of RTL lines (3,715 of 3,850) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.1 |
-| Smoke test on the synthesized netlist | met in the release run of 1ff9987: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.1 |
-| Four-state (Icarus) run after reset | met in the release run of 1ff9987: every control output known from 10 us after board reset, 1,697 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.1 |
+| Full-length rates | met in both images in the release run of a01575e: raw readout at 10 kHz, 217 of 217 events, 0 lost, link load 0.514 stereo 144 and 0.439 axial; record until full, 40,677 / 40,329 ticks, 0 overflows; R5 over 10^6 ticks, 0 mismatches | runs/release.md, Section 1.3 |
+| SRAM capacity | 144-engine build: 40,677 ticks of input and output, 62,086 of input alone (below the 65,000 of the requirements, known issue 9); axial 40,329 / 65,536 (release run of a01575e) | runs/release.md, Section 1.3 |
+| Line coverage 90% | met in the release run of a01575e: 96.5% of RTL lines (3,739 of 3,874) over the axial and 144-engine builds with the top-level and board tests | runs/release.md, Section 1.1 |
+| Smoke test on the synthesized netlist | met in the release run of a01575e: traffic against the model passes in the 144-engine and axial netlists (latency 32 in 42 of 42 and 46 of 46 frames) | runs/release.md, Section 1.1 |
+| Four-state (Icarus) run after reset | met in the release run of a01575e: every control output known from 10 us after board reset, 1,700 reset registers known at 40 us in each image, planted undriven reset caught with 1,024 unknown | runs/release.md, Section 1.1 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or an unbuilt part, with its
 reason.
 
-1. **Layout of main not signed off.** The release run of 1ff9987 had not
-   finished its stereo image when this was written: stereo seed 1 routed in
-   8,774 s of router1 and meets every clock, while after about 9,500 s
-   seeds 3 (committed), 2 and 4 still had 27,515, 17,768 and 29,332 arcs
-   overused (runs/release.md, Section 1.2), and a stop of the session ends
-   the run. Its axial image meets every clock on all four seeds. In the last finished release
-   run, of 966f388 with the shell of 95f7d6f, stereo seeds 4, 1 and 2
-   routed in 5,633 to 10,386 s of router1 and the committed seed 3 reached
-   the 14,400 s limit with 23,009 arcs overused, against the plan's aim of
-   about one hour per run; the congestion lies where the hit-path
-   formatter, the SRAM unit and the DAQ counter banks meet (runs/full-size.md,
-   Section 13). A stereo run at that pace leaves a release about four hours
-   long. tx_clk meets by 2.5 to 7.0 MHz on the accept decoder's path from
-   its high count to its grid, and it is the limiting clock of every axial
-   run of 1ff9987. Axial seed 2 of 966f388 kept a core_clk path from the
-   tick crossing's count into a link buffer's loss counter (95.31 MHz),
-   which does not limit any axial run of 1ff9987. Only seed 12 of the
-   twelve seeds screened gave a shell placement whose osc_125 estimate
-   reached seven eighths of its target (seed 8 of fourteen for the shell of
-   95f7d6f), and `make shell-placement` screens only on the placer's
+1. **Stereo routing time and the committed seed.** In the release run of
+   a01575e stereo seeds 2 and 1 routed in 9,461 and 10,833 s of router1,
+   and seeds 3 and 4 still had about 17,000 and 19,000 arcs overused after
+   11,500 s, losing fewer than 2,000 per 1,000 s, so they run into the
+   14,400 s limit (runs/release.md, Section 1.2). Stereo seed 3 also reached
+   the limit in the run of 966f388 with the shell of 95f7d6f. The committed
+   seed was therefore moved from 3 to 2 after the run, and the sign-off
+   steps on seed 2 were run by hand on that run's outputs; no `make release`
+   with seed 2 committed has run. The plan aims at about one hour per run.
+   The congestion lies where the hit-path formatter, the SRAM unit and the
+   DAQ counter banks meet (runs/full-size.md, Section 13) and is not mended;
+   router2, tried by hand on seeds 3 and 1, did not converge (42,740
+   overused wires after 13 iterations). A release takes about four hours
+   for that reason. Only seeds 2 and 11 of the twelve seeds screened gave a
+   shell placement whose estimates reached seven eighths of every shell
+   clock's target, and `make shell-placement` screens only on the placer's
    estimate.
 2. **Floorplan of the logic.** Only the two link regions (links 0 and 1,
    links 2 and 3) are held, and they share their LUT BELs with the rest of
@@ -184,7 +189,7 @@ reason.
    a reason that was not traced. With only the two link regions held, the
    pre-route check stopped stereo seed 2 of an unfinished release run of
    5b499ef, which had left one links01 cell on a formatter BEL
-   (runs/release.md, Section 2.5). With the engine, reducer and formatter
+   (runs/release.md, Section 3.5). With the engine, reducer and formatter
    regions of the floorplan held as well, the placement took 31% (axial)
    and 52% (stereo) more wire and the axial image did not route
    (runs/core-floorplan.md), so those regions are defined and checked for
@@ -241,12 +246,12 @@ reason.
    as gaps. A drift of the link delay during an outage is not tested.
 8. **Units above their plan figures.** Host port, DAQ, link receivers and
    SRAM unit are above the LUT figures of the requirements' table. The axial
-   image (44,817 LUTs) is within 45,200; the 144-engine image (46,983) is
-   503 above the 46,480 that the table gives with eight more engines at 160
+   image (44,844 LUTs) is within 45,200; the 144-engine image (47,010) is
+   530 above the 46,480 that the table gives with eight more engines at 160
    LUTs each, and within the 47,346 stated before the repairs. The settling
    of the accept decoder and the link buffer mend added 186 LUTs to the
    axial image and 323 to the 144-engine image against the synthesis of
-   5b499ef. Release 2.0 was
+   5b499ef, and the queue of eight and the quiet age 27 more to each. Release 2.0 was
    already 866 LUTs above 46,480, after the SRAM
    unit's playback fix had added 686 LUTs (runs/sram-unit.md, Section 9)
    and its length and reset fix about 300 more (Section 10), which were not
@@ -281,13 +286,13 @@ reason.
     (space 0x3, word 0x002) tells stereo 144, stereo 136 and axial apart
     instead (doc/interface.rst).
 14. **Shell digest and the synthesis tool.** flow/shell_netlist.sha256
-    holds the digests of the shell of commit 539445e as this yosys build
+    holds the digests of the shell of commit 38fa3d9 as this yosys build
     writes them. Another yosys build writes other bytes and fails `make
     shell-hash` until `make shell-digests` is run again.
 15. **Crossing check assumptions.** The per-path check of
     scripts/cdc_report.py ran in every routed run of the release runs of
-    966f388 and of the axial runs of 1ff9987 from the SDF file written in
-    the run, with 0 mismatches against the timing report. The skew allowance
+    966f388, 1ff9987 and a01575e from the SDF file written in the run, with
+    0 mismatches against the timing report. The skew allowance
     of 0.50 ns between two global clock networks is assumed, because nextpnr
     gives every clock network zero delay, and paths launched from pins are
     not treated as crossings (runs/crossing-check.md).

@@ -187,7 +187,7 @@ itself and `placement_check: PASS` against flow/shell_placement.txt).
 | eth_rx (rgmii_rxc) | 125 | 189.93 |
 
 Router1 took 2,558 s on the axial image against 4,017 to 4,813 s for the
-axial release runs (the run record "Releases", Section 7.2). The stereo image of the
+axial release runs (the run record "Releases", Section 8.2). The stereo image of the
 later change did not route on seed 1 with the link regions within the
 time-out on this tree (runs/full-size.md, Section 12, has the runs of the
 final RTL). Because the full floorplan did not route, flow/settings.mk holds

@@ -87,8 +87,24 @@ seven routed runs passed. Worst arrivals of the rows of the table above:
 | 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 3.906 | 10.393 |
 | 71 | write count of each link, first stage | 32 | 1.893 | 2.000 |
 
-The run record "Releases", Section 3.4, gives every row on every run, and
-Section 2.4 those of release 2.1 (37abc98).
+The run record "Releases", Section 4.4, gives every row on every run, and
+Section 5.4 those of release 2.1 (37abc98).
+
+Release run of commit a01575e: every routed run passed the check, with 970
+axial endpoints on all four seeds and 714 stereo endpoints on seeds 2 and 1,
+every row at its register count and 0 mismatches. Stereo seeds 3 and 4 had
+not routed when the record was written. `scripts/cdc_classes.py`, run by
+hand over the six routed runs, passed (34 rows, 0 failing endpoints, 0 rows
+over their bound, 0 rows short, 0 report mismatches). Worst arrivals of the
+same rows:
+
+| Row | Crossing | Registers | Worst ns | Bound ns |
+|---|---|---|---|---|
+| 30 | tick record, tx to core | 76 (76 through logic) | 5.414 | 32.180 (4 tx) |
+| 34 | results, core to tx | 66 stereo, 322 axial (all through logic) | 4.783 | 48.520 (6 tx) |
+| 61 | SRAM request, core to sram | 4 (4 through logic) | 3.098 | 7.157 |
+| 62 | SRAM acknowledge, sram to core | 4 (4 through logic) | 4.809 | 10.393 |
+| 71 | write count of each link, first stage | 32 | 1.562 | 2.000 |
 
 ## 3 Not run or not checked
 

@@ -359,7 +359,7 @@ on both images.
 
 ## 9 Host Reset off the Readout Pop
 
-In the release run of commit 966f388 (run record "Releases", Section 2.2)
+In the release run of commit 966f388 (run record "Releases", Section 3.2)
 axial seed 3, the committed seed, missed osc_125 at 124.04 MHz against
 125.00. The path
 started at the shell's `host_reset` flip-flop at X95/Y9 and ran through
@@ -397,4 +397,4 @@ before (commit 2a97a1d) and after:
 The wrapper of `flow/ooc/core.sh` registers every port next to the unit,
 so these runs do not contain the route from the shell. The axial image
 after the change was placed and routed on four seeds (run record
-"Releases", Section 2.5).
+"Releases", Section 3.5).

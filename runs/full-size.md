@@ -811,12 +811,12 @@ seeds with the two link regions sharing their LUT BELs and the three-hour
 limit. Stereo seeds 2, 3 and 4 and axial seeds 1, 2 and 3 routed and met
 every clock with no hold violation and every crossing bound; stereo seed 1
 and axial seed 4 reached the limit in router1 with 12,256 and 37,335 arcs
-left. The run record "Releases", Sections 6.2 and 6.3, gives the tables.
+left. The run record "Releases", Sections 7.2 and 7.3, gives the tables.
 
 The placement pictures in runs/ (`scripts/placement_picture.py`) showed
 the routed images of that run, axial seed 1 and stereo seed 4, because the
 committed stereo seed did not route; they now show seed 3 of both images of
-the release run of b5566c6 (the run record "Releases", Section 3.5). Link
+the release run of b5566c6 (the run record "Releases", Section 4.5). Link
 receivers are blue, beside banks 7 and 6 on the left and bank 2 at the top
 right; the formatter (light blue) and the SRAM unit
 (red) share the middle of the lower half.

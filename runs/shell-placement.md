@@ -65,7 +65,7 @@ Seed 12 alone passes, and its placement is flow/shell_placement.txt
 (`SHELL_SEED := 12`). The reference monitor's 660 cells span X16-104 and
 Y2-32 on seed 12, so a wide monitor does not by itself keep a seed below
 the floor, as on the screen of the shell of 95f7d6f (run record "Releases",
-Section 2.1, where 1 of 14 seeds passed).
+Section 3.1, where 1 of 14 seeds passed).
 
 ## 3 Not Checked
 

@@ -264,7 +264,7 @@ The out-of-context runs of `tests/unit/sram/ooc.sh` were not repeated for this c
 
 ### 11.1 Cause
 
-In the release run of commit b5566c6 (run record "Releases", Section 3.3) the stereo image missed core_clk on its committed seed 3 (90.10 MHz) and on seed 2 (90.96 MHz) against 91.80 MHz. Both paths began at the shell's `tick_crossing.cycle_q` register, at X44/Y39 and X50/Y45, and decoded the tick cycle in LUTs that synthesis had shared between the DAQ and this unit. Seed 3 then ran through `priming` and `play_read` into the CEB of the playback FIFO, seed 2 through the residual logic into `stay_words`; 9.37 and 9.34 ns of the 11.10 and 10.99 ns were routing.
+In the release run of commit b5566c6 (run record "Releases", Section 4.3) the stereo image missed core_clk on its committed seed 3 (90.10 MHz) and on seed 2 (90.96 MHz) against 91.80 MHz. Both paths began at the shell's `tick_crossing.cycle_q` register, at X44/Y39 and X50/Y45, and decoded the tick cycle in LUTs that synthesis had shared between the DAQ and this unit. Seed 3 then ran through `priming` and `play_read` into the CEB of the playback FIFO, seed 2 through the residual logic into `stay_words`; 9.37 and 9.34 ns of the 11.10 and 10.99 ns were routing.
 
 ### 11.2 Fix
 
@@ -291,4 +291,4 @@ All figures were taken on commit 8295bbd, the change itself.
 
 ### 11.4 Not Run
 
-The out-of-context runs used seed 1 only, and they cannot show the gain, because the cycle decode sat on the route from the shell. The timing in the images is in the run record "Releases", Section 2.2. The 136-engine stereo build was not run out of context.
+The out-of-context runs used seed 1 only, and they cannot show the gain, because the cycle decode sat on the route from the shell. The timing in the images is in the run record "Releases", Section 3.2. The 136-engine stereo build was not run out of context.
