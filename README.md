@@ -149,7 +149,7 @@ The targets of the requirements are listed below with their state.
 | Bitstreams pack | met by hand for seed 2 of the release run of a01575e: `ecppack --compress` packed stereo into 1,570,640 bytes and axial into 1,505,161 bytes | runs/release.md, Section 1.1 |
 | Each external interface has a timing budget | met, with every board and far-end figure assumed (known issue 6); the routed I/O figures of doc/io-timing.rst come from seed 3 of the release run of b5566c6 with the shell of 95f7d6f, and the table was not made for the shell placement of seed 11 | doc/io-timing.rst, Sections 1 and 3; runs/release.md, Section 4.5 |
 | Lost link masked and flagged, recovery without reconfiguration | met in simulation: the top-level tests `link_drop`, `r2_stop40` and `r2_stop600` (one link's lanes idle for 50 ticks, one link's clock stopped for 40 and 600 ticks) pass in both images with every frame compared with the model, the ticks of the lost link flagged and the link back in the frames that follow, with no host access in the tests (CI) | runs/tb-top.md, Section 13 |
-| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit a01575e in about 22 minutes (02:11 to 02:33 on 2026-12-26, beside the release run) and on dce97b6 (CI_DCE); the later commits change documents, run records and pictures only | `.ci/run` |
+| CI: lint, self-checking tests, synthesis and pack, about twenty minutes | met: `make test` in a clean clone with HOME unset passed 19 of 19 steps on commit a01575e in about 22 minutes (02:11 to 02:33 on 2026-12-26, beside the release run) and on dce97b6 in about 19 minutes (05:45 to 06:04); the later commits change documents, run records and pictures only | `.ci/run` |
 | Planted bugs, at least three, one in the constraints or flow settings | met: 5 active rows of tests/mutation/table.csv, 3 in constraints/tsf.lpf and 2 in the RTL packages, each caught by the CI step named in its row (CI on dce97b6); the shell unit tests catch 24 of 24 planted RTL faults (`make -C tests/unit/shell planted`, on 921b8bf) | tests/mutation/table.csv; tests/unit/shell/planted.sh |
 | Pins and I/O standards | met: 153 of 153 ports, pin-only run placed, routed and packed; the pinout is that of release 1.0 | runs/pins.md |
 | Host protocol model-checked | met: both Murphi models pass, the message model also with malformed requests and the sequence window, each counterexample caught | runs/model-check.md |
