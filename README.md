@@ -108,7 +108,8 @@ MHz against 122.4, core_clk 95.6 to 101.0 against 91.8), and stereo seeds 2
 and 1 meet every clock with hold violations 0 (core_clk 104.73 and 96.02
 MHz). Stereo seed 3, the committed seed of the run, and seed 4 were still in
 router1 with about 17,000 and 19,000 arcs overused after 11,500 s when these
-figures were written, and they reach the 14,400 s limit after this record.
+figures were written, losing fewer than 2,000 per 1,000 s, and were left
+to run into the 14,400 s limit.
 Synthesis, coverage, the smoke test, the four-state run, efficiency and the
 rate runs passed. Seed 2 is now the committed seed (flow/settings.mk), and
 the sign-off steps on it were run by hand on the run's outputs: the table
