@@ -48,7 +48,7 @@ SHELL_CLOCKS := osc_125 tx_clk rgmii_rxc
 # than two hours of router1 beside seven other runs; stereo seed 3 of the
 # release-2.0 run of 69a1d0f ended about 600 s short of a three-hour limit
 # (run records "Full-Size Place and Route", Section 13, and "Releases",
-# Section 5.2). In the release run of b5566c6 stereo seed 1 reached this
+# Section 7.2). In the release run of b5566c6 stereo seed 1 reached this
 # limit in router1 with 61,206 arcs overused, and seeds 2 to 4 took 9,035
 # to 11,433 s of router1 ("Releases", Section 4.3), which left the slowest
 # under 1,000 s of the limit. The limit is four hours since.

@@ -815,8 +815,10 @@ left. The run record "Releases", Sections 7.2 and 7.3, gives the tables.
 
 The placement pictures in runs/ (`scripts/placement_picture.py`) showed
 the routed images of that run, axial seed 1 and stereo seed 4, because the
-committed stereo seed did not route; they now show seed 3 of both images of
-the release run of b5566c6 (the run record "Releases", Section 4.5). Link
+committed stereo seed did not route; they later showed seed 3 of both images
+of the release run of b5566c6 (the run record "Releases", Section 4.5) and
+now show seed 2 of both images of the release run of a01575e (Section 1.2
+of the same record). Link
 receivers are blue, beside banks 7 and 6 on the left and bank 2 at the top
 right; the formatter (light blue) and the SRAM unit
 (red) share the middle of the lower half.

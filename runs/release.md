@@ -31,8 +31,8 @@ the quiet age, and holds accepts in a queue of eight (specification, Section
 shell digests of 38fa3d9 and the shell placement screened from seed 11 (run
 record "Shell Placement", Section 1). `make release` ran on it in a fresh
 clone with build/ empty (/var/cache/loimaa-tsf/rel26), started at 02:11 on
-2026-12-26, beside the CI run of the same commit until 02:33. When this record was written axial seeds 3, 1, 2 and 4 and stereo seeds
-2 and 1 had finished and meet every clock, stereo seeds 3 and 4 were still
+2026-12-26, beside the CI run of the same commit until 02:33. When this record was
+written axial seeds 3, 1, 2 and 4 and stereo seeds 2 and 1 had finished and meet every clock, stereo seeds 3 and 4 were still
 in router1, and every other step had finished. Seed 3, the committed seed of
 the run, did not route, so `make full` cannot pass its sign-off table, and
 seed 2, which meets every clock in both images, became the committed seed
@@ -77,11 +77,12 @@ width tests and the glitch test of the grid path were taken from the
 registers directly; on axial seed 3 its limiting path runs from a held
 accept bit to the registered head state of the queue (`scripts/worst_paths.py
 --limiting`: 9 levels, 5.74 ns of routing in 7.76 ns). runs/placement-axial.png
-(`scripts/placement_picture.py`, 4 pixels per tile) shows the routed axial
-seed 3: the shell (yellow) and host port (orange) along the top left, the
-link receivers (blue) at both sides, the DAQ (violet) right of the centre,
-the formatter (light blue) and SRAM unit (red) in the middle of the lower
-half and the engines and tables (green) around them. runs/placement-axial.png and runs/placement-stereo.png show axial and stereo seed 2 with the same colours.
+and runs/placement-stereo.png (`scripts/placement_picture.py`, 4 pixels per
+tile) show seed 2 of both routed images: the shell (yellow) and host port
+(orange) along the top left, the link receivers (blue) at both sides, the
+DAQ (violet) right of the centre, the formatter (light blue) and SRAM unit
+(red) in the middle of the lower half and the engines and tables (green)
+around them.
 
 The four stereo runs entered router1 at about 02:38. Stereo seed 2 ended at
 05:16 after 9,461 s of router1 and meets every clock with hold violations 0
